@@ -1,0 +1,568 @@
+Interface specification
+=======================
+
+frascati-rxa takes four receive paths, each on its own forwarded clock, resamples
+every carrier onto the reference time grid and delivers the four carriers aligned,
+one 128-bit set per clk_div4 cycle. This document gives what is seen at the ports
+and registers of both levels, fully enough to verify the design from. Clocking,
+floorplan and the derivation of sizes and margins are in the plan (doc/plan.rst).
+
+Times are counted in clk_ref periods (8.138 ns) unless a unit is given. "The
+reference time" is the 48-bit count ``ref_time`` of clk_ref rising edges since
+``rst_n`` was released.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Notes
+   * - ``clk_ref``
+     - port
+     - 122.88 MHz
+     - master clock
+   * - ``clk_div2``
+     - divide by 2 in the block
+     - 61.44 MHz
+     - rises on clk_ref rising edges
+   * - ``clk_div4``
+     - divide by 4 in the block
+     - 30.72 MHz
+     - every rising edge is also a clk_div2 rising edge
+   * - ``clk_div4_out``
+     - port, copy of clk_div4
+     - 30.72 MHz
+     - the output bus is timed against it
+   * - ``rx0_clk`` to ``rx3_clk``
+     - ports
+     - 61.44 MHz +/-100 ppm
+     - asynchronous to clk_ref and to each other
+
+The divided clocks are stopped low while ``rst_n`` is asserted. After release, both
+first rise on the same clk_ref rising edge, and every clk_div4 rising edge is a
+clk_div2 rising edge. They never produce a pulse shorter than one clk_ref period.
+
+In scan shift mode (``scan_mode`` = 1) the tester clock enters on ``clk_ref``,
+the dividers are bypassed, every partition's receive domain is clocked from
+clk_ref and the reset synchronizers are bypassed. Functional operation needs
+``scan_mode`` = 0 and ``scan_en`` = 0.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_ref``
+     - in
+     - 1
+     -
+     - reference clock, tester clock in shift mode
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - reset of the reference family and the top, active low
+   * - ``frame_sync``
+     - in
+     - 1
+     - clk_ref
+     - frame start, captured on its rising edge
+   * - ``rx{n}_clk``
+     - in
+     - 1
+     -
+     - forwarded clock of receive path n
+   * - ``rx{n}_rst_n``
+     - in
+     - 1
+     - async
+     - reset of carrier n's capture domain alone, active low
+   * - ``rx{n}_data``
+     - in
+     - 16
+     - rx{n}_clk
+     - real sample, two's complement, I and Q words alternating
+   * - ``rx{n}_valid``
+     - in
+     - 1
+     - rx{n}_clk
+     - ``rx{n}_data`` holds a word
+   * - ``rx{n}_frame``
+     - in
+     - 1
+     - rx{n}_clk
+     - with ``rx{n}_valid``, marks an I word at a frame start
+   * - ``clk_div4_out``
+     - out
+     - 1
+     -
+     - forwarded clk_div4, stops low during ``rst_n``
+   * - ``out_data``
+     - out
+     - 128
+     - clk_div4_out
+     - lane c (bits 32c+31 to 32c) is carrier c, I in the upper 16 bits
+   * - ``out_valid``
+     - out
+     - 1
+     - clk_div4_out
+     - a set is offered
+   * - ``out_ready``
+     - in
+     - 1
+     - clk_div4_out
+     - the receiver takes the set
+   * - ``out_frame``
+     - out
+     - 1
+     - clk_div4_out
+     - the set is the first of a frame
+   * - ``out_timestamp``
+     - out
+     - 48
+     - clk_div4_out
+     - reference time of the set
+   * - ``cfg_in_data``
+     - in
+     - 32
+     - clk_div4
+     - configuration packet word
+   * - ``cfg_in_valid``
+     - in
+     - 1
+     - clk_div4
+     - a packet word is offered
+   * - ``cfg_in_ready``
+     - out
+     - 1
+     - clk_div4
+     - the word is taken
+   * - ``cfg_out_data``
+     - out
+     - 32
+     - clk_div4
+     - response word
+   * - ``cfg_out_valid``
+     - out
+     - 1
+     - clk_div4
+     - a response word is offered
+   * - ``cfg_out_ready``
+     - in
+     - 1
+     - clk_div4
+     - the receiver takes the response word
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test
+   * - ``scan_en``
+     - in
+     - 1
+     - clk_ref
+     - shift enable
+   * - ``scan_in``
+     - in
+     - 24
+     - clk_ref
+     - chain inputs: 0 to 7 at the top, 8+4c to 11+4c in partition c
+   * - ``scan_out``
+     - out
+     - 24
+     - clk_ref
+     - chain outputs, numbered as ``scan_in``
+
+A transfer on a valid/ready pair happens at a rising edge of its clock where both
+are high. An offered word or set stays unchanged until it is taken. The
+configuration port's clock is clk_div4 inside the block, and the chip balances it
+with clk_ref, so ``clk_div4_out`` is the timing reference only for the output bus.
+
+Receive path
+------------
+
+Each ``rx{n}_valid`` word is captured at the rising edge of ``rx{n}_clk``. Words
+alternate I, Q, I, Q. A word with ``rx{n}_frame`` high is an I word and starts a
+frame. Words may have gaps (``rx{n}_valid`` low); the alternation counts valid
+words only. The nominal rate is one valid word every rx clock cycle, which is one
+complex sample every 4 clk_ref periods.
+
+Each word is tagged with the reference time at which it was captured, read
+through a Gray-coded copy of ``ref_time[15:0]`` that is synchronized into the rx
+clock. The tag has a resolution of one clk_ref period and a fixed offset, which is
+the same for every carrier.
+
+After any reset of the carrier (``rx{n}_rst_n``, or ``rst_n``), the capture side
+writes nothing until the next word with ``rx{n}_frame`` high, and the I/Q
+alternation restarts at that word. Words presented during the first two
+``rx{n}_clk`` rising edges after ``rx{n}_rst_n`` rises are ignored, so a frame
+strobe there is missed and capture starts at the following one.
+
+The capture buffer holds 256 words. If it is full, an arriving word is discarded
+and the carrier's sticky overflow flag is set. If the read side finds it empty
+when a sample is needed, the sticky underflow flag is set. Both unlock the
+carrier's loop.
+
+Rate loop and resampling
+------------------------
+
+Each carrier's rate loop resamples its receive stream onto the reference grid.
+Output k of a carrier is produced at a fixed clk_div2 edge, the same for every
+carrier, once every two clk_div2 cycles. It is the interpolated value of the
+carrier's input signal at reference time ``T_k - D``, where ``T_k`` is the reference
+time at which the bank writer accepts output k and ``D`` is a constant given in the
+plan. ``D`` places each capture buffer near half full.
+
+Arithmetic of the loop, per output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - phase error ``e``
+     - signed 24 bits, unit 1/256 clk_ref period; positive when the interpolated
+       point is later than the expected time
+   * - rate estimate
+     - unsigned 32 bits, input samples per output sample, 30 fraction bits
+   * - PI integrator
+     - signed 40 bits, unit 2^-38 input samples per output sample
+   * - NCO phase
+     - 8 integer and 30 fraction bits, in input samples
+   * - ``mu``
+     - the top 14 fraction bits of the NCO phase
+   * - ``Kp``, ``Ki``
+     - unsigned 16 bits
+
+The interpolated point of output k lies at ``mu`` between input samples n and n+1,
+so its time is ``tag(n) + 4 mu`` clk_ref periods, and
+``e = tag(n) + 4 mu - (T_k - D)``, all modulo 2^14 and taken as a signed value.
+The loop updates once per output:
+
+- ``integrator += Ki * e * 2^4`` (saturating at the 40-bit limits)
+- ``rate = RATE_NOM - Kp * e * 2^4 - round(integrator / 2^8)`` (saturating to 32 bits)
+- ``phase += rate`` (30 fraction bits), and the integer part carried out (0, 1 or 2)
+  is the number of input samples by which the window advances.
+
+While the loop is not locked and ``|e|`` is 8 clk_ref periods or more, the
+window advance is forced, to 0 when ``e`` is positive and to 2 when it is
+negative, and the integrator is held. This pulls the loop in within about
+``D/4`` outputs.
+
+The loop is locked once ``|e|`` has stayed below ``LOCK.threshold`` for
+``LOCK.count`` consecutive outputs, and unlocked when ``|e|`` reaches four times
+the threshold, when the capture buffer overflows or underflows, when the
+carrier is disabled, and by any reset of the carrier.
+
+The interpolator is a Farrow structure of ``TAPS`` complex taps with fixed Lagrange
+coefficients of order ``TAPS - 1``, through the samples n-floor((TAPS-1)/2) to
+n+ceil((TAPS-1)/2). Results are rounded to the nearest and saturated to 16 bits.
+
+The latency from the clk_div2 edge at which the window takes a tagged sample to
+the clk_div2 edge at which the interpolator takes the phase that this tag
+produced is at most 6 clk_div4 cycles. An assertion in the RTL checks it on
+every tag.
+
+At +100 ppm the window advances by two samples on about one output in 10,000.
+The window holds ``TAPS + 1`` samples, so the advance of two never waits.
+
+Partition stream
+----------------
+
+The partition drives ``smp_data`` (I in bits 31:16, Q in 15:0), ``smp_valid`` and
+``smp_frame`` on clk_div2, for one clk_div2 cycle per output, at a fixed phase.
+``smp_valid`` is high only on outputs produced while the carrier's loop is
+locked. ``smp_frame`` marks exactly one output for each captured frame word: the
+first output whose window sample n is at or after the frame word. A window
+advance of two that passes the frame word carries the mark to that output, and
+an advance of zero does not repeat it. The mark is only given with
+``smp_valid``.
+
+Frame banks and alignment
+-------------------------
+
+Sample index
+   Every sample that a bank writer accepts gets the index ``s = ref_time[12:2]``
+   of the clk_ref edge at which it is accepted. The rule is the same for every
+   carrier, so samples taken at one reference time share one index, whatever
+   the carriers' frame strobes. Carrier c's sample s is stored in its bank
+   ``s[10:9]``, word ``s[8:1]``, half ``s[0]`` (bits 63:32 hold the odd sample).
+
+Schedule
+   Each carrier writes one word and reads one word in every 8 clk_ref cycles, in
+   a schedule aligned to clk_div4. A writer uses slot 1 or 5, the first that
+   follows the completion of its word. The reader uses slot 3 or 7, chosen by
+   the parity of the common read index. A bank never sees two requests in one
+   cycle.
+
+Read index
+   The common read index follows the write index at a distance of
+   ``READ_DELAY`` samples. Lane c shows carrier c's sample at index
+   ``r - OFFSET[c]``, where r is the common read index. The reader never
+   stalls.
+
+Read and write on one word
+   With ``READ_DELAY`` and the offsets in their legal ranges, the reader never
+   reads a word in the 8-cycle schedule in which it is written. The write of a
+   word in slot 1 or 5 is seen by a read of that word in a later slot.
+
+Admission of a carrier
+   A carrier is live, pending or dropped. After ``rst_n``, and whenever its
+   ``smp_valid`` is missing from an output slot or it is disabled in
+   ``CTRL.carrier_enable``, a carrier is dropped, and its lane carries zeros
+   from the next set on. A dropped carrier becomes pending at the first output
+   with ``smp_valid`` and ``smp_frame`` both high, and its writer starts with that
+   sample, whose index is s0. It becomes live when the common read index for
+   its lane reaches s0, and its lane carries its samples from that set on. So
+   after a receive reset a lane carries zeros until the loop has locked again,
+   a frame strobe has passed and the samples written after it reach the
+   reader. The other carriers are not disturbed.
+
+Aligner states
+   The aligner is idle after reset and while ``CTRL.enable`` is 0. Setting it
+   starts fill, which lasts ``READ_DELAY`` samples, then run. In run one set is
+   produced every clk_div4 cycle, each lane carrying its carrier's sample or
+   zeros. The state machine recovers from any illegal state code by returning
+   to idle on the next clk_ref edge, and the status register shows it.
+
+Output bus
+----------
+
+In run, one set a clk_div4 cycle is passed to the output stage, which holds up
+to two sets. A set is dropped whole, all four lanes together, when it arrives
+while both places are full, and ``DROPS`` counts it. While ``out_ready`` is low the
+presented set stays on the bus. Sets leave in order.
+
+``out_timestamp`` is ``4 R``, where R is the 46-bit extended common read index of
+the set: the set's samples were accepted by the writers at reference times
+``4 R`` to ``4 R + 3``. Consecutive sets differ by 4, so a gap shows each
+dropped set. ``out_frame`` is high on the set whose R equals bits 47:2 of the
+reference time captured at the last ``frame_sync`` rising edge, which is the set
+whose samples were accepted in the 4-cycle window that holds the frame sync. If
+that set is dropped, no frame strobe appears for that frame.
+
+Alignment accuracy: on a locked carrier, lane values represent the input signals
+at one reference time. The error between two carriers is at most one clk_ref
+period plus the spread of the ``ref_time_gray`` routes (under 1 ns), so 9.14 ns,
+plus the interpolator's own error.
+
+With ``out_ready`` high, one set is accepted per clk_div4 cycle in run: 1,000
+sets per 1,000 cycles.
+
+Configuration port
+------------------
+
+Packets travel on ``cfg_in_*`` and responses on ``cfg_out_*``, one word a transfer.
+One packet is handled at a time: ``cfg_in_ready`` stays low from the last word of
+a packet until its response has been taken.
+
+Request header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - 31:30
+     - opcode
+     - 01 write, 10 read; 00 and 11 are illegal
+   * - 29:27
+     - unit
+     - 0 to 3 carrier c, 4 the top; 5 to 7 are illegal
+   * - 26:24
+     - reserved
+     - must be 0
+   * - 23:16
+     - tag
+     - returned in the response
+   * - 15:4
+     - reserved
+     - must be 0
+   * - 3:0
+     - address
+     - register address in the unit
+
+A write packet is the header followed by one data word. A read packet is the
+header alone. A packet with an illegal opcode is one word long.
+
+Response header: bits 31:30 the opcode, 29:27 the unit, 23:16 the tag, 1:0 the
+status, all other bits 0. A read response is followed by a data word (0 when the
+status is not OK).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0
+     - OK
+   * - 1
+     - illegal opcode, unit or reserved bits, or an unmapped address; nothing
+       is changed
+   * - 2
+     - busy: the register may only be written while ``CTRL.enable`` is 0;
+       nothing is changed
+   * - 3
+     - value out of range; nothing is changed
+
+A write takes effect at the clk_div4 edge that ends the response header's
+transfer at the latest. A carrier's loop reads ``RATE_NOM``, ``GAINS`` and ``LOCK`` at
+every update, so the first update after the write uses the new value.
+
+Top registers (unit 4)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0
+     - CTRL
+     - rw
+     - 0x000000F0
+     - 0 enable the aligner; 7:4 carrier_enable
+   * - 0x1
+     - READ_DELAY
+     - rw, only while disabled
+     - 64
+     - 10:0 distance of the read index behind the write index, 16 to 1008
+   * - 0x2 to 0x5
+     - OFFSET0 to OFFSET3
+     - rw, only while disabled
+     - 0
+     - 10:0 lane delay of carrier c in samples, 0 to 1023
+   * - 0x6
+     - STATUS
+     - ro
+     - 0
+     - 1:0 aligner state (0 idle, 1 fill, 2 run); 2 an illegal state was
+       recovered (sticky, cleared by a write of 1); 7:4 live carriers; 11:8
+       pending carriers; 15:12 carriers with ``smp_valid`` in the last slot
+   * - 0x7
+     - DROPS
+     - rw
+     - 0
+     - 31:0 sets dropped by the output stage, saturating; any write clears it
+   * - 0x8
+     - FRAME_TIME_LO
+     - ro
+     - 0
+     - 31:0 of the reference time captured at the last ``frame_sync``; a read
+       also holds bits 47:32 for the next FRAME_TIME_HI read
+   * - 0x9
+     - FRAME_TIME_HI
+     - ro
+     - 0
+     - 15:0 bits 47:32 held at the last FRAME_TIME_LO read
+   * - 0xA
+     - ID
+     - ro
+     - 0x52584101
+     - block identifier
+
+Carrier registers (units 0 to 3)
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0
+     - CTRL
+     - rw
+     - 1
+     - 0 enable the carrier's loop
+   * - 0x1
+     - RATE_NOM
+     - rw
+     - 0x40000000
+     - 31:0 nominal rate, 2 integer and 30 fraction bits
+   * - 0x2
+     - GAINS
+     - rw
+     - 0x04000400
+     - 15:0 Kp, 31:16 Ki
+   * - 0x3
+     - LOCK
+     - rw
+     - 0x01000200
+     - 15:0 threshold in 1/256 clk_ref periods, 31:16 count of outputs
+   * - 0x4
+     - STATUS
+     - ro, write 1 to clear bits 1 and 2
+     - 0
+     - 0 locked; 1 capture overflow (sticky); 2 capture underflow (sticky);
+       3 receive domain in reset; 4 a frame word was captured since the last
+       reset
+   * - 0x5
+     - RATE_EST
+     - ro
+     - 0x40000000
+     - 31:0 current rate estimate
+   * - 0x6
+     - PHASE_ERR
+     - ro
+     - 0
+     - 23:0 last phase error ``e``, sign-extended to 32 bits
+   * - 0x7
+     - FILL
+     - ro
+     - 0
+     - 8:0 capture buffer fill in words, seen from the read side
+
+Addresses 0x8 to 0xF of a carrier and 0xB to 0xF of the top are unmapped.
+
+The register bus from the top to each partition runs on clk_div4: ``cfg_sel``
+(one per carrier), ``cfg_write``, ``cfg_addr``, ``cfg_wdata`` for one cycle, and
+``cfg_rdata``, which holds the addressed register one clk_div4 cycle after a read
+select.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 16 clk_ref cycles
+     - the reference family, the dividers, the top, every partition's clk_ref,
+       clk_div2 and clk_div4 logic and, through the reset-state flags, both
+       sides of each capture buffer
+   * - ``rx{n}_rst_n``
+     - 8 rx{n}_clk cycles
+     - carrier n's capture domain and, through the reset-state flag, the read
+       side of its capture buffer, its loop and its admission
+
+Both resets assert asynchronously and are released through synchronizers. While
+``rst_n`` is low, ``cfg_in_ready``, ``cfg_out_valid`` and ``out_valid`` are low and
+``clk_div4_out`` stops low within 8 clk_ref cycles. The divider reset passes through
+two clk_ref registers that have no asynchronous reset, so it never changes near a
+clk_ref edge. After ``rst_n`` rises, the divided clocks start within 6 clk_ref
+cycles, and the configuration port takes words once its clk_div4 logic is out of
+reset, within 4 clk_div4 cycles.
+
+A receive reset alone drops its carrier: the capture buffer is flushed on both
+sides, the loop unlocks, the lane carries zeros, and the carrier is readmitted as
+described under admission. The other carriers and the output bus go on.

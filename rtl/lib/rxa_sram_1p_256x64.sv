@@ -1,0 +1,57 @@
+// Single-port 256x64 SRAM with falling-edge input registers
+
+module rxa_sram_1p_256x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic        men_q;
+  logic        wen_q;
+  logic        ren_q;
+  logic [7:0]  addr_q;
+  logic [63:0] wdata_q;
+
+  // Launch every macro input on the falling edge, for hold margin at the macro pins
+  always_ff @(negedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      men_q <= 1'b0;
+      wen_q <= 1'b0;
+      ren_q <= 1'b0;
+    end else begin
+      men_q <= enable;
+      wen_q <= enable & write;
+      ren_q <= enable & ~write;
+    end
+  end
+
+  always_ff @(negedge clk) begin
+    addr_q  <= addr;
+    wdata_q <= wdata;
+  end
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK      (clk),
+    .A_MEN      (men_q),
+    .A_WEN      (wen_q),
+    .A_REN      (ren_q),
+    .A_ADDR     (addr_q),
+    .A_DIN      (wdata_q),
+    .A_DLY      (1'b1),
+    .A_DOUT     (rdata),
+    .A_BM       ({64{1'b1}}),
+    .A_BIST_CLK (1'b0),
+    .A_BIST_EN  (1'b0),
+    .A_BIST_MEN (1'b0),
+    .A_BIST_WEN (1'b0),
+    .A_BIST_REN (1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN (64'd0),
+    .A_BIST_BM  (64'd0)
+  );
+
+endmodule

@@ -1,0 +1,85 @@
+// Two-port 256x32 SRAM, write on port A and read on port B, with falling-edge input registers
+
+module rxa_sram_2p_256x32 (
+  input  logic        a_clk,
+  input  logic        a_rst_n,
+  input  logic        a_write,
+  input  logic [7:0]  a_addr,
+  input  logic [31:0] a_wdata,
+  input  logic        b_clk,
+  input  logic        b_rst_n,
+  input  logic        b_read,
+  input  logic [7:0]  b_addr,
+  output logic [31:0] b_rdata
+);
+
+  logic        a_write_q;
+  logic [7:0]  a_addr_q;
+  logic [31:0] a_wdata_q;
+  logic        b_read_q;
+  logic [7:0]  b_addr_q;
+
+  // Launch every macro input on the falling edge, for hold margin at the macro pins
+  always_ff @(negedge a_clk or negedge a_rst_n) begin
+    if (!a_rst_n) begin
+      a_write_q <= 1'b0;
+    end else begin
+      a_write_q <= a_write;
+    end
+  end
+
+  always_ff @(negedge a_clk) begin
+    a_addr_q  <= a_addr;
+    a_wdata_q <= a_wdata;
+  end
+
+  always_ff @(negedge b_clk or negedge b_rst_n) begin
+    if (!b_rst_n) begin
+      b_read_q <= 1'b0;
+    end else begin
+      b_read_q <= b_read;
+    end
+  end
+
+  always_ff @(negedge b_clk) begin
+    b_addr_q <= b_addr;
+  end
+
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK      (a_clk),
+    .A_MEN      (a_write_q),
+    .A_WEN      (a_write_q),
+    .A_REN      (1'b0),
+    .A_ADDR     (a_addr_q),
+    .A_DIN      (a_wdata_q),
+    .A_DLY      (1'b1),
+    .A_DOUT     (),
+    .A_BM       ({32{1'b1}}),
+    .A_BIST_CLK (1'b0),
+    .A_BIST_EN  (1'b0),
+    .A_BIST_MEN (1'b0),
+    .A_BIST_WEN (1'b0),
+    .A_BIST_REN (1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN (32'd0),
+    .A_BIST_BM  (32'd0),
+    .B_CLK      (b_clk),
+    .B_MEN      (b_read_q),
+    .B_WEN      (1'b0),
+    .B_REN      (b_read_q),
+    .B_ADDR     (b_addr_q),
+    .B_DIN      (32'd0),
+    .B_DLY      (1'b1),
+    .B_DOUT     (b_rdata),
+    .B_BM       ({32{1'b1}}),
+    .B_BIST_CLK (1'b0),
+    .B_BIST_EN  (1'b0),
+    .B_BIST_MEN (1'b0),
+    .B_BIST_WEN (1'b0),
+    .B_BIST_REN (1'b0),
+    .B_BIST_ADDR(8'd0),
+    .B_BIST_DIN (32'd0),
+    .B_BIST_BM  (32'd0)
+  );
+
+endmodule
