@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before design work began, from the requirements and the plan
+alone, by working concrete cases through it and recomputing its budgets. Findings
+R1 to R12 come from that review and S1 to S3 from a second review of the
+alignment and reset changes. Every fix is in the plan (doc/plan.rst) or the
+interface specification (doc/interface.rst). Testbench runs are given by name,
+and the RTL assertions are checked in every testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At +100 ppm the NCO advances by two on about one output in 10,000, but a
+       window of TAPS samples refilled once per output takes at most one, so the
+       capture buffer fills in about 42 ms.
+     - high
+     - The window holds TAPS+1 samples, the spare entry is filled at the
+       mid-output clk_div2 edge, and an output advances the window by 0, 1 or 2.
+     - runs ppm_plus and ppm_minus (capture-buffer fill stays bounded, overflow
+       asserts), run advance (forces advances of 0 and 2)
+   * - R2
+     - Counted from the tag leaving the buffer, the queueing before the window
+       made the loop latency 5.25 to 6.25 clk_div4 cycles.
+     - medium
+     - Latency counts from the clk_div2 edge at which the window takes the
+       tagged sample. The plan is 4 clk_div4 cycles against the bound of 6.
+     - RTL assertion on loop latency, on every tag
+   * - R3
+     - With bank slots tied only to clk_div4, a read register reloads between
+       the two halves of a word, and a writer's even sample overwrites a word
+       still waiting for its slot.
+     - high
+     - A writer uses slot 1 or 5, the first after its word completes, and the
+       reader slot 3 or 7 by the parity of the common read index.
+     - run frame_parity (frame_sync and each frame strobe in both parities), RTL
+       assertion on the bank schedule
+   * - R4
+     - The output rate equals the input rate, so a reader stalled by
+       ``out_ready`` never catches up. The writer overruns it after 2,048
+       stalled cycles and sets come out 66.7 us stale.
+     - high
+     - The read position always follows ``frame_sync``. ``out_stage`` holds the
+       presented set, drops later sets whole and counts them, and the next
+       timestamp shows the gap.
+     - run backpressure (``out_ready`` low for 1, 3 and 5,000 cycles and at
+       random, checking drops, timestamps and alignment afterwards)
+   * - R5
+     - With no drift to dither the tag, two carriers captured 7 ns apart get
+       equal tags and stay 7 ns apart.
+     - low
+     - No change of design. Accuracy is stated as one clk_ref period plus the
+       ``ref_time_gray`` spread, which a maximum-delay constraint bounds.
+     - run phases (0 ppm, receive clocks at several fixed phases), the
+       maximum-delay check in the sign-off timing reports
+   * - R6
+     - SRAM input hold at the slow corner is 0.85 to 1.1 ns, so rising-edge
+       launches need one or two delay cells on over a thousand pins, about 9% of
+       the top's cell area.
+     - high
+     - Every SRAM input of the banks and of both capture-buffer ports is
+       launched from a falling-edge register at the macro's pins. Bit masks are
+       tied high.
+     - sign-off hold slack at both corners, the hold-buffer area script at both
+       levels
+   * - R7
+     - A 2-bit counter with clk_div2 from bit 0 and clk_div4 from bit 1 gives
+       divided clocks that never rise together, while timing assumes they do.
+     - high
+     - Every clk_div4 rising edge is a clk_div2 rising edge, and both first
+       rise on the first clk_ref edge after release.
+     - RTL assertion on the divided clock edges, also after every reset in runs
+       resets and reset_min
+   * - R8
+     - An asynchronous clear of the divider flops cuts a clk_div4 pulse short,
+       and during ``rst_n`` the divided clocks have no edges to clear
+       synchronous state.
+     - medium
+     - The divider reset is synchronous from the clk_ref synchronizer, every
+       control register of the divided domains has an asynchronous reset, the
+       minimum ``rst_n`` is counted in clk_ref cycles, and the integration notes
+       say that ``clk_div4_out`` stops.
+     - run reset_min (``rst_n`` asserted in each clk_ref phase of clk_div4,
+       pulse widths and state after release)
+   * - R9
+     - A receive reset released on a Q word swaps I and Q for the rest of the
+       run.
+     - medium
+     - After its reset ``rx_capture`` writes nothing until ``rx_frame``, which
+       marks an I word.
+     - run resets (each receive reset released on an I word and on a Q word)
+   * - R10
+     - The insertion-delay budget of 5.0 ns becomes 5.25 ns with the 5% late
+       derate, over the 5.1 ns limit, and top sinks were budgeted 1.3 ns
+       earlier than partition sinks.
+     - high
+     - The nominal budget is 1.2 + 2.2 + 1.3 = 4.7 ns (4.94 ns derated), and top
+       sinks are 3.5 ns from the roots.
+     - the insertion-delay script on late-derated arrivals, at each level and
+       flat
+   * - R11
+     - Derates on the unshared trees add 0.4 ns to a skew budget of 0.35 ns,
+       over the 0.7 ns limit, and direct ratio paths then need about 0.5 ns of
+       hold delay.
+     - medium
+     - Physical skew budget of 0.25 ns, skew measured on derated arrivals, about
+       1.5% of partition area set aside for ratio-path hold cells.
+     - the skew script at ratio-path registers, flat, and the hold-buffer area
+       script
+   * - R12
+     - Referenced to the ``clk_ref`` pin, the 3.7 ns input delay of
+       ``frame_sync`` needs about 1.6 ns of hold delay.
+     - low
+     - None needed. The locked budgets count the frame sync and configuration
+       delays from the mean clock arrival, and the plan says so.
+     - sign-off hold slack on ``frame_sync`` at both corners
+   * - S1
+     - Placing samples by the frame strobe can leave two lanes a whole output
+       sample apart, when the marked words of two carriers fall on either side
+       of an output instant.
+     - high
+     - The sample index is the reference time at which the bank writer accepts
+       the sample (``s = ref_time[12:2]``), one rule for every carrier. The
+       strobe only admits a carrier and marks exactly one output.
+     - runs phases and frame_parity, the model's tests
+   * - S2
+     - After a receive reset a lane went live with old samples and an unlocked
+       loop.
+     - high
+     - ``smp_valid`` is high only while locked, the carrier is readmitted at the
+       first frame strobe after lock, and its lane is zero until the common
+       read index reaches the first sample written from that strobe.
+     - run resets, the model's admission test
+   * - S3
+     - An asynchronously asserted reset could reach the divider's D input near a
+       clk_ref edge, making it metastable and sending a runt pulse out on
+       ``clk_div4_out``.
+     - high
+     - The divider reset passes two clk_ref registers with no asynchronous
+       reset, and the divider stops only in its all-low state.
+     - run reset_min (pulse widths with ``rst_n`` asserted in every clk_ref
+       phase), sign-off timing of the divider-reset path

@@ -1,0 +1,814 @@
+Design plan
+===========
+
+frascati-rxa is the receive capture aligner of a radio-unit front end in IHP
+SG13G2. It takes four 20 MHz carriers, each from its own receive path on its own
+forwarded clock, resamples every carrier onto the reference time grid with a
+digital PLL and a Farrow interpolator, and delivers the four carriers aligned to a
+common frame as one 128-bit set per clk_div4 cycle. This plan gives the structure,
+clocking, floorplan and the derivation of the main sizes and margins. The ports
+and registers, and what is seen at them, are specified in the interface
+specification (doc/interface.rst), which you should read for any port or register
+detail.
+
+Figures marked *estimate* are taken from cell counts or kit data before
+synthesis. Measured values are kept in the run records in runs/.
+
+Levels and units
+----------------
+
+The block has two levels. The partition ``rxa_carrier`` is hardened once and placed
+four times (``u_carrier0`` to ``u_carrier3``), one per carrier. The top ``rxa_top``
+holds the four partitions, the frame banks and the common logic.
+
+.. list-table:: Partition ``rxa_carrier``
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``rx_capture``
+     - rx_clk
+     - registers the receive pins, tags each word with the reference time, writes
+       port A of the capture buffer
+   * - ``capture_buffer``
+     - A rx_clk, B clk_ref
+     - two-port 256x32 SRAM with Gray-coded pointers on each side
+   * - ``sample_feeder``
+     - clk_ref
+     - reads port B, pairs I with Q, offers one complex sample and its tag
+   * - ``farrow_interp``
+     - clk_div2
+     - window of TAPS+1 complex samples, Lagrange interpolator of order TAPS-1
+   * - ``rate_loop``
+     - clk_div4
+     - phase detector, PI filter, NCO and lock detector
+   * - ``carrier_regs``
+     - clk_div4
+     - the carrier's registers on the register bus
+
+.. list-table:: Top ``rxa_top``
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``clock_gen``
+     - clk_ref
+     - dividers, scan bypass muxes, matched root cells, ``clk_div4_out``
+   * - ``reset_gen``
+     - each
+     - ``rst_n`` synchronized into clk_ref, clk_div2 and clk_div4
+   * - ``ref_timer``
+     - clk_ref
+     - 48-bit reference time, its registered Gray copy (bits 15:0), ``frame_sync``
+       capture
+   * - ``bank_writer`` (four)
+     - clk_ref
+     - packs two samples of one carrier into a 64-bit word and writes its banks
+   * - ``frame_bank`` (sixteen)
+     - clk_ref
+     - single-port 256x64 SRAM, four per carrier
+   * - ``bank_reader``
+     - clk_ref
+     - common read position and the read registers at the bank pins
+   * - ``align_ctrl``
+     - clk_ref
+     - the aligner's state machine
+   * - ``out_stage``
+     - clk_div4
+     - two-place output buffer, frame strobe and timestamp
+   * - ``cfg_port``
+     - clk_div4
+     - packet parser and responder, top registers, register bus to the partitions
+
+The interpolator's tap count ``TAPS`` moves the partition's size most. Four taps
+are planned and three to six are accepted. Throughput does not depend on it, so
+``TAPS`` is set after the first synthesis to the value that comes nearest the
+planned partition size.
+
+Data flow and rates
+-------------------
+
+Every rate in the block is fixed by the clk_ref period of 8.138 ns (122.88 MHz):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Rate
+   * - receive pins
+     - one real 16-bit word per rx clock cycle, I and Q alternating
+   * - capture buffer, port A
+     - one 32-bit word (frame flag, I/Q flag, 14-bit tag, sample) per rx clock
+       cycle
+   * - capture buffer, port B
+     - up to one word per clk_ref cycle, twice the nominal need
+   * - interpolator output and ``smp_`` stream
+     - one complex sample (16+16 bits) every 4 clk_ref cycles (30.72 Msps)
+   * - bank writes
+     - one 64-bit word per carrier every 8 clk_ref cycles
+   * - output bus
+     - one 128-bit set per clk_div4 cycle
+
+Port B runs on clk_ref because a receive path may be 100 ppm fast. A read port on
+clk_div2 would give exactly the nominal 61.44 Mwords/s, so at +100 ppm the buffer
+would gain 6,144 words a second and fill its 256 words in about 42 ms.
+
+At +100 ppm the NCO advances by two input samples on about one output in 10,000.
+The window holds one more sample than the interpolator needs, and the feeder
+fills that spare entry at the clk_div2 edge in the middle of an output, so an
+advance of two never waits.
+
+The read position of the frame banks follows ``frame_sync`` and the offsets and
+never stalls. The output rate equals the input rate, so a reader that stalled for
+``out_ready`` could never catch up. ``out_stage`` holds the presented set while
+``out_ready`` is low, drops whole sets when both places are full, and counts them.
+
+Clocking
+--------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC clock
+     - Source
+     - Period (ns)
+     - Setup uncertainty (ns)
+   * - ``clk_ref``
+     - port ``clk_ref``
+     - 8.138
+     - 0.245
+   * - ``clk_div2``
+     - divide by 2 in ``clock_gen``
+     - 16.276
+     - 0.489
+   * - ``clk_div4``
+     - divide by 4 in ``clock_gen``
+     - 32.552
+     - 0.977
+   * - ``clk_div4_out``
+     - generated on port ``clk_div4_out``
+     - 32.552
+     - 0.977
+   * - ``rx0_clk`` to ``rx3_clk`` (``rx_clk`` in the partition)
+     - ports
+     - 16.274 (61.44 MHz + 100 ppm)
+     - 0.489
+   * - ``scan_clk``, shift mode only
+     - port ``clk_ref``
+     - 40.0
+     - 1.2
+
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps for every
+clock. The receive clocks are asynchronous to clk_ref and to each other.
+
+Divider and its reset
+~~~~~~~~~~~~~~~~~~~~~
+
+The divider is two clk_ref flops. clk_div2 toggles on every clk_ref rising edge
+and clk_div4 toggles on the edges where clk_div2 rises. From the all-low state the
+pair (clk_div2, clk_div4) runs through (1,1), (0,1), (1,0) and back to (0,0), so every clk_div4 rising
+edge is a clk_div2 rising edge, and both first rise on the same clk_ref edge after
+the divider's reset is released. The generated clocks in the SDC assume this,
+and timing would pass a divider that broke it, so an RTL assertion checks it in
+every run.
+
+The divider reset comes from the output of the clk_ref reset synchronizer and
+then passes two clk_ref registers that have no asynchronous reset. An
+asynchronously asserted ``rst_n`` therefore never reaches the divider's D inputs
+near a clk_ref edge, and the divider can never go metastable or send a runt
+pulse to its sinks or to ``clk_div4_out``. The path is an ordinary timed clk_ref
+path.
+
+While its reset is asserted the divider keeps counting until it reaches the
+all-low state and then holds there. This takes at most three clk_ref cycles and
+never cuts a high phase short. If the divider is not all-low after four cycles of
+reset (at power-up its state is unknown), it is forced there. The divided clocks,
+and ``clk_div4_out`` with them, are therefore stopped low during ``rst_n``.
+
+Shift mode
+~~~~~~~~~~
+
+With ``scan_mode`` at 1 the tester's 25 MHz clock enters on ``clk_ref``. The
+dividers are bypassed by the clock muxes in ``clock_gen``, each partition's
+``rx_clk`` is replaced by its ``clk_ref`` pin, and the reset synchronizers are
+bypassed, so every register is on the test clock and ``rst_n`` reaches every
+register directly. The clock muxes, clock gates and synchronizers are wrapper
+modules around kit cells, and every clock gate has a test enable.
+
+Ratio paths
+~~~~~~~~~~~
+
+All paths among clk_ref, clk_div2 and clk_div4 are timed as synchronous ratio
+paths. There are no false paths or clock groups among them, and a multicycle path
+is allowed only with a written reason in the SDC and an RTL assertion that the
+launching register holds its value across the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Bits
+     - Where
+   * - clk_ref
+     - clk_div2
+     - complex sample and tag
+     - feeder to interpolator, in each partition
+   * - clk_div4
+     - clk_div2
+     - NCO phase (advance and mu)
+     - rate loop to interpolator, in each partition
+   * - clk_div2
+     - clk_div4
+     - tag and fraction of the consumed sample
+     - interpolator to phase detector
+   * - clk_div4
+     - clk_ref, clk_div2
+     - configuration words
+     - ``carrier_regs`` and ``cfg_port``
+   * - clk_div2
+     - clk_ref
+     - ``smp_`` stream, 34 bits per carrier
+     - partition pins to ``bank_writer``
+   * - clk_ref
+     - clk_div4
+     - 128 bits of bank read data
+     - ``bank_reader`` to ``out_stage``
+
+The divided trees start after the divider and enter four partitions, so setup and
+hold on these paths contend over the difference in clock arrival. The clock
+budgets below keep that difference small enough for setup, and hold is met mainly
+by the trees, not by delay cells.
+
+Asynchronous crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every asynchronous crossing goes through the two-flop synchronizer wrapper.
+Multi-bit values cross only as Gray codes that change by one bit per step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+   * - clk_ref
+     - rx_clk
+     - reference time, 16-bit Gray, registered at the top
+   * - rx_clk
+     - clk_ref
+     - capture-buffer write pointer, 9-bit Gray
+   * - clk_ref
+     - rx_clk
+     - capture-buffer read pointer, 9-bit Gray
+   * - rx_clk and clk_ref
+     - each other
+     - reset-state flags of the two sides of the capture buffer
+   * - rx_clk
+     - clk_div4
+     - capture status flags
+   * - pins
+     - each domain
+     - ``rst_n`` and ``rx{n}_rst_n``, through reset synchronizers
+
+The capture buffer is a circular queue whose pointers carry one extra wrap bit, so
+full and empty are told apart by comparing the pointers, as in the FIFO of
+"VHDL programming: relazione sul lavoro svolto in laboratorio" (Politecnico di
+Torino), section 3 "Coda FIFO" of the first exercise set. Here each pointer
+crosses to the other side as a 9-bit Gray code, so a pointer sampled while it
+changes is off by at most one position, and the buffer then only looks fuller
+or emptier than it is.
+
+Clock tree budgets
+~~~~~~~~~~~~~~~~~~
+
+``clock_gen`` starts the three reference-family trees at one point. clk_ref passes
+an always-enabled clock gate that matches the divider flop's clock-to-output, so
+the three roots leave together. Each tree is built to one target at every
+register and SRAM of the family, partitions included, and the top allows for
+each partition clock pin's internal latency from the partition's timing views.
+SRAM clock pins hang on the register tree. Each partition's rx_clk tree is its
+own and is not balanced with the others.
+
+The budgets below are nominal. The limits hold at the slow corner with 5% OCV, so
+insertion delay is measured on late-derated arrivals and skew as the late
+arrival of one sink against the early arrival of the other after common-path
+removal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget (ns)
+   * - ``clk_ref`` pin to the roots in ``clock_gen``
+     - 1.2
+   * - roots to partition clock pins
+     - 2.2
+   * - partition clock pin to its sinks
+     - 1.3
+   * - roots to top sinks
+     - 3.5
+   * - insertion delay, nominal
+     - 4.7
+   * - physical skew within a domain, and between clk_ref and a divided clock at
+       ratio-path registers
+     - 0.25
+
+Insertion delay is 1.2 + 2.2 + 1.3 = 4.7 ns to a partition sink and
+1.2 + 3.5 = 4.7 ns to a top sink. With the 5% late derate this is 4.94 ns, which
+leaves 0.16 ns against the specification's 5.1 ns limit.
+
+For skew the common path ends where clk_ref splits into the matched gate and the
+divider, about 0.4 ns before the roots (*estimate*), so each of two sinks lies
+about 3.8 ns from the split point. The derates then add 5% of both arrivals,
+0.05 x 7.6 = 0.38 ns, to the physical skew, which gives 0.25 + 0.38 = 0.63 ns
+against the 0.7 ns limit. Within one domain the common path is longer and the
+derated skew is smaller.
+
+With 0.63 ns of derated skew and 50 ps of hold uncertainty, direct
+register-to-register ratio paths are still about 0.5 ns short of hold. About 250
+such endpoints per partition need one delay cell each (sg13g2_dlygate4sd3_1,
+16.3 um2), about 1.5% of the partition's cell area (*estimate*), which is set
+aside in the partition's area and stays well under the 10% hold-buffer limit.
+
+SRAM inputs on the falling edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros' input hold at the slow corner is 0.85 to 1.1 ns on the address and
+data pins. Launched from rising-edge registers on the same tree, more than a
+thousand macro pins would each need one or two delay cells, about 9% of the top's
+cell area. Every SRAM input (address, data and enables) of the frame banks and of
+both capture-buffer ports is therefore launched from a falling-edge register
+placed at the macro's pins, inside the SRAM wrapper. The bit masks are tied high,
+the BIST inputs are tied off, and A_DLY and B_DLY are tied to 1.
+
+Half a clk_ref period is 4.069 ns. Hold then has 4.069 - 1.1 - 0.05 = 2.92 ns
+before the launching register's clock-to-output is added, so about 3 ns. Setup
+has 4.069 - 0.85 - 0.245 = 2.97 ns for the enables, of which about 1 ns goes to
+clock-to-output, the short wire to the pin and the duty-cycle error of the
+falling edge (*estimate*), so about 2 ns remain.
+
+The read side is the other way round. Clock to data out is 5.2 to 5.3 ns at the
+slow corner, so each bank's DOUT goes straight into its own 64-bit rising-edge
+read register at the bank's pins, and the bank select follows that register.
+This leaves 8.138 - 5.3 - 0.245 = 2.59 ns for the DOUT wire, the register's
+setup and the skew.
+
+Port timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Time left inside the block (ns)
+   * - receive n
+     - input 8.1 ns against the rx clock pin
+     - 16.274 - 8.1 - 0.489 = 7.69
+   * - ``frame_sync``
+     - input 3.7 ns against the mean clk_ref arrival
+     - 8.138 - 3.7 - 0.245 = 4.19
+   * - output bus
+     - output 13.0 ns against ``clk_div4_out`` at its pin, minimum 0 ns
+     - 32.552 - 13.0 - 0.977 = 18.58
+   * - configuration
+     - input and output 14.6 ns against the mean clk_div4 arrival
+     - 32.552 - 14.6 - 0.977 = 16.98
+   * - scan, shift mode
+     - input and output 16.0 ns
+     - 40.0 - 16.0 - 1.2 = 22.8
+
+The frame sync and configuration budgets count from the mean clock arrival at the
+block's registers, because the chip balances clk_ref to them, so these ports
+need no delay cells for hold. ``clk_div4_out`` leaves the divider beside the
+clk_div4 root, so the ``out_`` data, launched from sinks of the same tree, change after it at
+the pins and meet the 0 ns minimum.
+
+Floorplan
+---------
+
+Utilization counts a level's standard cells and its own SRAMs over its core. At the
+top the partition outlines are taken out of the core. Both levels start at 56%
+utilization for die cost. The first estimate uses 17,000 cells per partition and
+13,000 at the top at about 16 um2 a cell (*estimate*). The first synthesis
+replaces these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Partition
+     - Top
+   * - standard cells (*estimate*)
+     - 17,000 x 16 = 272,000 um2
+     - 13,000 x 16 = 208,000 um2
+   * - SRAMs
+     - 1 x 702.83 x 136.97 = 96,267 um2
+     - 16 x 784.48 x 118.78 = 1,490,889 um2
+   * - core needed at 56%
+     - 657,619 um2
+     - 3,033,730 um2 outside the partitions
+   * - synthesized cell area
+     - *to be filled after the first synthesis*
+     - *to be filled after the first synthesis*
+
+The partition is 800 um wide, which holds the capture buffer and matches a bank
+column. Its core is 1,666 sites by 217 rows, 799.68 x 820.26 um, so its
+utilization is 56.1% and its outline is 800 x 820 um.
+
+The top core is as wide as four partitions with three 25 um channels,
+4 x 800 + 3 x 25 = 3,275 um. Its height follows from
+3,275 x H - 4 x 800 x 820.26 = 3,033,730 um2, which gives H = 1,727.5 um, or 457
+rows. A margin of about 30 um on every side holds the TopMetal2 power ring, so the
+die is about 3.34 x 1.79 mm (*estimate*).
+
+Partitions
+~~~~~~~~~~
+
+The four partitions stand in a row on the south core edge, partition n under
+carrier n's bank column, with plain 25 um channels between them. No channel between
+partitions is wider than 25 um.
+
+In a partition the capture buffer lies on the south edge, mirrored so that its pins
+face north. The receive pins are in the 97 um gap beside it. Capture and feeder
+logic run along the SRAM's pin edge, with the interpolator and the rate loop
+above them. The partition routes signals on Metal1 to Metal5.
+
+.. list-table:: Partition pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - north, middle
+     - ``clk_ref``, ``clk_div2``, ``clk_div4``
+   * - north
+     - ``rst_ref_n``, ``rst_div2_n``, ``rst_div4_n``, ``ref_time_gray[15:0]``,
+       ``smp_``, register bus, scan (136 pins in all)
+   * - south, beside the capture buffer
+     - ``rx_clk``, ``rx_rst_n``, ``rx_data[15:0]``, ``rx_valid``, ``rx_frame``
+
+Bank columns and top logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Above each partition is its carrier's column of four frame banks, 784.48 um wide in
+the 800 um column. The banks face in pairs across a logic channel: bank 0 mirrored
+with its pins north, the channel, bank 1 upright with its pins south, and the same
+for banks 2 and 3. The carrier's bank writer and the falling-edge input registers
+and read registers of both banks sit in each channel, at the pins that they
+drive or take.
+
+.. list-table:: Column stack above the partitions (*estimate*)
+   :header-rows: 1
+
+   * - From the partition's north edge
+     - Height (um)
+   * - pin fan-out of the partition
+     - 40
+   * - bank 0, pins north
+     - 118.78
+   * - logic channel for banks 0 and 1
+     - 100
+   * - bank 1, pins south
+     - 118.78
+   * - gap between the pairs
+     - 20
+   * - bank 2, pins north
+     - 118.78
+   * - logic channel for banks 2 and 3
+     - 100
+   * - bank 3, pins south
+     - 118.78
+   * - north strip, ``out_stage``, ``cfg_port``, ``ref_timer``
+     - 172
+
+``clock_gen`` sits in the middle of the die, in the gap between columns 1 and 2 just
+above the partitions, so that the roots are equally far from the two inner
+partitions and the two outer ones are symmetric. The top routes signals on
+Metal1 to TopMetal1.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - north, middle
+     - ``clk_ref``, ``rst_n``, ``clk_div4_out``
+   * - north
+     - ``out_data`` ordered by carrier from west to east, so each lane lies above
+       its column, ``out_valid``, ``out_ready``, ``out_frame``,
+       ``out_timestamp``, the configuration port
+   * - west
+     - ``frame_sync`` at the north end, by the strip, and ``scan_mode``,
+       ``scan_en``, ``scan_in``
+   * - east
+     - ``scan_out``
+   * - south
+     - receive port n below partition n's receive pins
+
+Power
+~~~~~
+
+A partition has Metal1 rails, Metal5 and TopMetal1 stripes, Metal5 straps across
+its SRAM's Metal4 supply pins, and its supply pins on TopMetal1. The top carries
+power on TopMetal2 straps joined to the partitions' TopMetal1 pins and on a
+TopMetal2 ring, with macro grids over the banks. The SRAM array supply
+(VDDARRAY!) joins VDD inside the block.
+
+TopMetal2 lines must keep 5 um apart wherever one of them is wider than 5 um and
+they run side by side for over 50 um (the kit's rule TM2.bR). This applies to the
+straps and the ring too. The straps and ring lines are 10 um wide
+(*estimate*), so every pair of neighbouring TopMetal2 lines is laid out at 5 um
+or more, and a project script measures the spacing on the final layout.
+
+The static IR-drop limit of 3% per rail is split into 1.5% for the partition and
+1.5% for the top, because the two drops add. Strap pitch is set so that the
+static analysis at the workload's activity meets each share.
+
+Rate loop
+---------
+
+Arithmetic
+~~~~~~~~~~
+
+The rate estimate limits alignment accuracy, so the specification fixes the loop's
+arithmetic widths, and those in the interface specification are the minimum. The
+RTL may widen them, never narrow them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Minimum width
+   * - rate estimate
+     - 32 bits unsigned, 30 fraction bits (LSB 2^-30 input samples per output)
+   * - PI integrator
+     - 40 bits, rounded into the rate estimate
+   * - NCO phase
+     - 8 integer and 30 fraction bits, mu is the top 14 fraction bits
+   * - Kp, Ki
+     - 16 bits
+   * - phase error
+     - 24 bits signed, 1/256 clk_ref period
+
+The loop aims output k at reference time ``T_k - D``. ``D`` is 256 clk_ref periods,
+the time that 128 words (half the capture buffer) take to arrive at two clk_ref
+periods a word. At lock the buffer then holds (D - P) / 2 words, where P is the
+time in clk_ref periods that a sample spends outside the buffer between its tag
+and the bank writer. P is at most 64 (*estimate*), so the buffer sits at 96 to
+128 of its 256 words, near half full, with room on both sides for the start-up
+spread and for the slewing during pull-in.
+
+Latency
+~~~~~~~
+
+Loop latency counts from the clk_div2 edge at which the window takes a tagged
+sample to the clk_div2 edge at which the interpolator takes the phase that this tag
+produced. Time that a sample waits in the buffer or the feeder is outside the loop,
+since its tag fixes when it was captured. The specification's bound is 6 clk_div4
+cycles, and an RTL assertion checks it on every tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Plan (clk_div4 cycles)
+     - RTL
+   * - window to the phase detector register (clk_div2 to clk_div4)
+     - 1
+     - *to be filled*
+   * - PI filter
+     - 1
+     - *to be filled*
+   * - NCO
+     - 1
+     - *to be filled*
+   * - crossing back into clk_div2, taken at the output boundary on the clk_div2
+       edge midway between clk_div4 edges
+     - 1
+     - *to be filled*
+   * - total, against the bound of 6
+     - 4
+     - *to be filled*
+
+Alignment accuracy
+~~~~~~~~~~~~~~~~~~
+
+The tag resolves one clk_ref period, 8.138 ns, and when the receive clock has no
+drift to dither it, two carriers captured less than a period apart can keep equal
+tags. The four ``ref_time_gray`` routes from ``ref_timer`` to the partitions are
+bounded by a maximum-delay constraint so that their spread stays under 1 ns. The
+alignment bound is the sum, one clk_ref period plus the route spread, and the
+testbench checks it.
+
+The rate estimate's LSB is 2^-30 input samples per output. Across the 2,048
+samples of a frame bank column the error that it can add is
+2,048 x 2^-30 x 32.552 ns = 0.062 ps, well under 1 ps, so the rate width does not
+limit alignment.
+
+Bank schedule
+-------------
+
+Every sample that a bank writer accepts gets the index ``s = ref_time[12:2]`` of the
+clk_ref edge at which it is accepted. The rule is the same for every carrier, so
+samples taken at one reference time share one index whatever the carriers' frame
+strobes. Carrier c's sample s is stored in its bank s[10:9], word s[8:1] and half
+s[0], so the four banks of a carrier hold 2,048 samples. The frame strobe only
+admits a carrier and marks one output.
+
+The banks run an 8-cycle schedule aligned to clk_div4. A writer uses slot 1 or 5,
+the first that follows the completion of its word, and the reader uses slot 3 or
+7, chosen by the parity of the common read index. A bank is written only by its
+own carrier's writer, at most once in 8 cycles and only in an odd slot 1 or 5, and
+read only by the reader, at most once in 8 cycles and only in slot 3 or 7. The
+two sets of slots never meet, so a bank never sees two requests in one cycle, and
+an RTL assertion checks this.
+
+A lane reads its carrier's sample ``READ_DELAY + OFFSET[c]`` samples behind the
+write index. The legal ranges of the two registers give 16 to 2,031 samples, so a
+word is read at least 8 schedules after it is written and at least 8 schedules
+before it is written again. A read and a write of one word therefore never fall in
+one schedule.
+
+``align_ctrl`` has the states idle, fill and run. Its encoding has unused codes, and
+every unused code returns to idle on the next clk_ref edge, as the safe machine of
+"Języki Opisu Sprzętu, Wykład 6: Automat skończony FSM" (AGH WFiIS), section
+"Bezpieczny automat", recommends. The status register shows the recovery.
+
+Resets
+------
+
+``rst_n`` resets the reference family and the top. ``rx{n}_rst_n`` resets carrier n's
+capture domain alone. Both assert asynchronously and are released through reset
+synchronizers. The divided clocks are stopped during ``rst_n``, so every control and
+valid register on clk_div2 and clk_div4 has an asynchronous reset, and the
+minimum length of ``rst_n`` is counted in clk_ref cycles. The resets reach the
+partitions as the timed resets ``rst_ref_n``, ``rst_div2_n`` and ``rst_div4_n``,
+whose release is checked for recovery and removal like any data path.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Each minimum adds the stages that the reset must clear, one after another, and
+counts each at its longest. Some of them overlap in practice, so the figures hold
+for any phase of the reset against every clock.
+
+.. list-table:: ``rst_n``, 16 clk_ref cycles
+   :header-rows: 1
+
+   * - Stage
+     - clk_ref cycles
+   * - phase of ``rst_n`` against clk_ref
+     - 1
+   * - clk_ref reset synchronizer
+     - 2
+   * - two divider-reset registers
+     - 2
+   * - divider reaches its all-low state (at most 3), or is forced there after 4
+     - 4
+   * - reset-state flag through the two-flop synchronizer into each rx clock and
+       taken by the write side, 3 rx clock cycles at -100 ppm (6.0006 clk_ref
+       cycles), counted whole
+     - 7
+   * - total
+     - 16
+
+.. list-table:: ``rx{n}_rst_n``, 8 rx clock cycles
+   :header-rows: 1
+
+   * - Stage
+     - rx clock cycles
+   * - phase of ``rx{n}_rst_n`` against rx_clk
+     - 1
+   * - rx reset synchronizer
+     - 2
+   * - reset-state flag into clk_ref and taken by the read side, 3 clk_ref
+       cycles, counted whole
+     - 2
+   * - the read side's cleared pointer back through the rx synchronizer, so that
+       the write side leaves reset with both pointers at zero
+     - 3
+   * - total
+     - 8
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` alone clears the dividers, the top and every partition's clk_ref,
+clk_div2 and clk_div4 logic, and through the reset-state flags both sides of every
+capture buffer. Every carrier is dropped, the aligner returns to idle and the
+registers return to their reset values. ``clk_div4_out`` stops low, and
+``cfg_in_ready``, ``cfg_out_valid`` and ``out_valid`` are low.
+
+``rx{n}_rst_n`` alone flushes both sides of carrier n's capture buffer through the
+reset-state flags, unlocks the carrier's loop and drops the carrier from alignment.
+Its lane carries zeros and the status registers show it, while the other carriers
+and the output bus go on. After its release ``rx_capture`` writes nothing until the
+next ``rx_frame``, which marks an I word, so a release on a Q word cannot swap I
+and Q. The carrier's ``smp_valid`` returns only when its loop has locked again, it
+is readmitted at the first frame strobe after lock, and its lane stays at zero
+until the common read index reaches the first sample written from that strobe.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Release
+~~~~~~~
+
+After ``rst_n`` rises:
+
+#. The clk_ref synchronizer releases ``rst_ref_n`` after two clk_ref edges, and the
+   reference time starts counting.
+#. The divider-reset registers release the divider two edges later, and
+   clk_div2 and clk_div4 both rise on the next clk_ref edge.
+#. ``rst_div2_n`` and ``rst_div4_n`` release after two edges of their own clocks,
+   and the configuration port starts taking words.
+#. Each capture side sees the read side's reset-state flag fall and waits for the
+   next ``rx_frame``.
+#. Each loop pulls in and locks, and its carrier is admitted at the next frame
+   strobe. The aligner stays idle until ``CTRL.enable`` is set, then fills for
+   ``READ_DELAY`` samples and runs.
+
+The interface specification gives the resulting limits on when the divided clocks
+start and when the configuration port first takes a word.
+
+Scan
+----
+
+Scan uses mux-D flops, swapped in after the floorplan and stitched by location
+after the first global placement. Chains stay inside their level and hold at most
+800 flops each. Each partition has four chains and the top up to eight, so the
+block has 24 scan ports (``scan_in`` and ``scan_out`` 0 to 7 at the top, 8+4c to
+11+4c in partition c). A partition holds about 2,500 flops and the top about 4,000
+(*estimate*), so four chains of 800 suffice in a partition and five to eight at
+the top. The first synthesis gives the real counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Reason
+   * - a lockup latch where a chain passes from one clock tree to another
+     - in shift every tree runs on the test clock but the trees are not balanced
+       with each other
+   * - the falling-edge registers at the SRAM pins at the head of their chains
+     - a falling-edge flop after a rising-edge flop would take the bit just
+       shifted into its neighbour in the same cycle and lose one, while a
+       rising-edge flop after a falling-edge one shifts correctly
+   * - no chain ends on a synchronizer's first stage
+     - that stage must drive only its second stage, to keep its full resolution
+       time
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured by
+   * - setup and hold in func and shift, slow corner with OCV, hold also fast
+     - slack of 0 or more
+     - sign-off, and the flat timing script
+   * - clock uncertainty
+     - 3% of the period, 50 ps hold
+     - sign-off (SDC)
+   * - skew within a domain and at ratio-path registers, derated
+     - 0.7 ns
+     - project script
+   * - insertion delay from the clk_ref pin, late-derated
+     - 5.1 ns
+     - project script
+   * - hold buffers
+     - under 10% of cell area per level
+     - project script
+   * - static IR drop
+     - 1.5% per level, 3% summed
+     - sign-off and project script
+   * - throughput
+     - one set per clk_div4 cycle
+     - bench figure ``bench_out_sets_per_kcycle`` of 1000
+   * - loop latency
+     - 6 clk_div4 cycles
+     - RTL assertion
+   * - alignment accuracy
+     - one clk_ref period plus the ``ref_time_gray`` spread
+     - testbench
+   * - dropped sets under back-pressure
+     - counted, never silent
+     - testbench
+   * - utilization
+     - 56% at the floorplan
+     - project script
+   * - TopMetal2 spacing
+     - 5 um
+     - project script
+
+Limits stand in the locked sign-off configuration of each level
+(signoff/rxa_carrier.limits.toml and signoff/rxa_top.limits.toml) and are never
+relaxed.
