@@ -245,16 +245,21 @@ Arithmetic of the loop, per output:
      - unsigned 16 bits
 
 The interpolated point of output k lies at ``mu`` between input samples n and n+1,
-so its time is ``tag(n) + 4 mu`` clk_ref periods, and
-``e = tag(n) + 4 mu - (T_k - D)``, all modulo 2^14 and taken as a signed value.
+so its time is ``tag(n) + 4 mu`` clk_ref periods. The phase detector reads the tag
+of the newest sample m that the window has taken, and takes the nominal
+spacing of 4 clk_ref periods for the distance back to n:
+``e = tag(m) - 4 (m - n) + 4 mu - (T_k - D)``, all modulo 2^14 and taken as a
+signed value. The term ``4 mu`` is truncated to the unit of ``e`` (``mu >> 4``).
 The loop updates once per output:
 
 - ``integrator += Ki * e * 2^4`` (saturating at the 40-bit limits)
-- ``rate = RATE_NOM - Kp * e * 2^4 - round(integrator / 2^8)`` (saturating to 32 bits)
+- ``rate = RATE_NOM - Kp * e * 2^4 - round(integrator / 2^8)``, saturating to the
+  range 0 to ``2 - 2^-30``, so that the carry below never exceeds 2; ``round``
+  adds one half and truncates
 - ``phase += rate`` (30 fraction bits), and the integer part carried out (0, 1 or 2)
   is the number of input samples by which the window advances.
 
-While the loop is not locked and ``|e|`` is 8 clk_ref periods or more, the
+While the loop is not locked and ``|e|`` is 16 clk_ref periods or more, the
 window advance is forced, to 0 when ``e`` is positive and to 2 when it is
 negative, and the integrator is held. This pulls the loop in within about
 ``D/4`` outputs.
@@ -273,8 +278,14 @@ the clk_div2 edge at which the interpolator takes the phase that this tag
 produced is at most 6 clk_div4 cycles. An assertion in the RTL checks it on
 every tag.
 
-At +100 ppm the window advances by two samples on about one output in 10,000.
-The window holds ``TAPS + 1`` samples, so the advance of two never waits.
+At +100 ppm the window advances by two samples a few tens of times in 10,000
+outputs, mostly in pairs of 0 and 2 while ``mu`` sits near a wrap. The window
+holds ``TAPS + 1`` samples, so the advance of two never waits.
+
+While a carrier's ``CTRL.enable`` is 0, its read side discards every word that
+reaches it, so the capture buffer stays nearly empty, the loop is held in its
+reset state and ``smp_valid`` is low. Setting the bit starts pull-in from the
+words that arrive next.
 
 Partition stream
 ----------------
@@ -286,7 +297,8 @@ locked. ``smp_frame`` marks exactly one output for each captured frame word: the
 first output whose window sample n is at or after the frame word. A window
 advance of two that passes the frame word carries the mark to that output, and
 an advance of zero does not repeat it. The mark is only given with
-``smp_valid``.
+``smp_valid``: a frame word whose output falls while the loop is unlocked
+gives no mark.
 
 Frame banks and alignment
 -------------------------
@@ -301,9 +313,10 @@ Sample index
 Schedule
    Each carrier writes one word and reads one word in every 8 clk_ref cycles, in
    a schedule aligned to clk_div4. A writer uses slot 1 or 5, the first that
-   follows the completion of its word. The reader uses slot 3 or 7, chosen by
-   the parity of the common read index. A bank never sees two requests in one
-   cycle.
+   follows the completion of its word. The reader of lane c uses slot 3 or 7,
+   chosen by the parity of the lane's own read index ``r - OFFSET[c]``, so an
+   odd offset moves its reads and not its data. A bank never sees two
+   requests in one cycle.
 
 Read index
    The common read index follows the write index at a distance of
@@ -340,8 +353,10 @@ Output bus
 
 In run, one set a clk_div4 cycle is passed to the output stage, which holds up
 to two sets. A set is dropped whole, all four lanes together, when it arrives
-while both places are full, and ``DROPS`` counts it. While ``out_ready`` is low the
-presented set stays on the bus. Sets leave in order.
+while both places are full, and ``DROPS`` counts it. A set that arrives at the
+edge where a set is taken gets the freed place, so ``out_ready`` low for N
+cycles (N at least 2) drops N - 1 sets. While ``out_ready`` is low the presented
+set stays on the bus. Sets leave in order.
 
 ``out_timestamp`` is ``4 R``, where R is the 46-bit extended common read index of
 the set: the set's samples were accepted by the writers at reference times
@@ -499,7 +514,7 @@ Carrier registers (units 0 to 3)
    * - 0x2
      - GAINS
      - rw
-     - 0x04000400
+     - 0x00400800
      - 15:0 Kp, 31:16 Ki
    * - 0x3
      - LOCK
