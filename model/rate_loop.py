@@ -7,7 +7,7 @@ import numpy
 from .fixed import round_shift, saturate_signed, saturate_unsigned, wrap_signed
 
 RATE_NOM_RESET = 0x40000000
-GAINS_RESET = 0x04000400
+GAINS_RESET = 0x00400800
 LOCK_RESET = 0x01000200
 
 ERROR_BITS = 24

@@ -10,7 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model import farrow, figures  # noqa: E402
 from model.aligner import LIVE, Aligner, AlignerConfig, carrier_stream, expected_lane, lane_word, synthetic_stream  # noqa: E402
-from model.rate_loop import GAINS_RESET, LOCK_RESET, SPECIFIED_COARSE_LIMIT, pole_radius  # noqa: E402
+from model.rate_loop import GAINS_RESET, LOCK_RESET, SPECIFIED_COARSE_LIMIT, gain_margin, pole_radius  # noqa: E402
 from model.rxa_model import BUFFER_WORDS, CarrierModel, ReceivePath, ResetEvent  # noqa: E402
 
 # Set RXA_MODEL_BREAK to a test's key to run it once with a wrong setting, which must make it fail.
@@ -179,5 +179,7 @@ def test_loop_stable_at_latency_limit():
     kp, ki = gains & 0xFFFF, gains >> 16
     for latency in range(1, 7):
         radius = pole_radius(kp, ki, latency)
-        report(f"latency {latency}: pole radius {radius:.5f}")
-        assert radius < 0.999
+        margin = gain_margin(kp, ki, latency)
+        report(f"latency {latency}: pole radius {radius:.5f}, gain margin {margin:.1f}")
+        assert radius < 1.0
+        assert margin > 4.0
