@@ -53,4 +53,551 @@ module rxa_top (
   output logic [23:0]  scan_out
 );
 
+  logic                  clk_ref_root;
+  logic                  clk_div2;
+  logic                  clk_div4;
+  logic                  rst_ref_n;
+  logic                  rst_div2_n;
+  logic                  rst_div4_n;
+
+  logic [47:0]           ref_time;
+  logic [3:0][15:0]      ref_time_gray;
+  logic [47:0]           frame_time;
+  logic                  frame_seen;
+
+  logic [3:0][31:0]      smp_data;
+  logic [3:0]            smp_valid;
+  logic [3:0]            smp_frame;
+  logic [3:0][3:0]       write_enable;
+  logic [3:0][7:0]       write_addr;
+  logic [3:0][63:0]      write_data;
+  logic [3:0]            sample_valid;
+  logic [3:0]            sample_frame;
+
+  logic [3:0][3:0]       read_enable;
+  logic [3:0][7:0]       read_addr;
+  logic [3:0][3:0][63:0] bank_data;
+  logic [3:0][10:0]      lane_index;
+  logic [127:0]          set_data;
+  logic [45:0]           set_index;
+
+  logic [1:0]            align_state;
+  logic                  active;
+  logic                  running;
+  logic [3:0]            write_allow;
+  logic [3:0]            live;
+  logic [3:0]            pending;
+  logic                  recovered;
+
+  logic                  enable;
+  logic [3:0]            carrier_enable;
+  logic [10:0]           read_delay;
+  logic [3:0][10:0]      offset;
+  logic                  recovered_clear;
+  logic                  drops_clear;
+  logic [31:0]           drops;
+  logic [3:0]            bus_sel;
+  logic                  bus_write;
+  logic [3:0]            bus_addr;
+  logic [31:0]           bus_wdata;
+  logic [3:0][31:0]      bus_rdata;
+
+  // Clocks and resets
+  clock_gen u_clock_gen (
+    .clk_ref     (clk_ref),
+    .scan_mode   (scan_mode),
+    .rst_ref_n   (rst_ref_n),
+    .clk_ref_root(clk_ref_root),
+    .clk_div2    (clk_div2),
+    .clk_div4    (clk_div4),
+    .clk_div4_out(clk_div4_out)
+  );
+
+  reset_gen u_reset_gen (
+    .clk_ref   (clk_ref_root),
+    .clk_div2  (clk_div2),
+    .clk_div4  (clk_div4),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .rst_ref_n (rst_ref_n),
+    .rst_div2_n(rst_div2_n),
+    .rst_div4_n(rst_div4_n)
+  );
+
+  // Reference time
+  ref_timer u_ref_timer (
+    .clk          (clk_ref_root),
+    .rst_n        (rst_ref_n),
+    .frame_sync   (frame_sync),
+    .ref_time     (ref_time),
+    .ref_time_gray(ref_time_gray),
+    .frame_time   (frame_time),
+    .frame_seen   (frame_seen)
+  );
+  // Carrier partitions
+  rxa_carrier u_carrier0 (
+    .clk_ref      (clk_ref_root),
+    .clk_div2     (clk_div2),
+    .clk_div4     (clk_div4),
+    .rst_ref_n    (rst_ref_n),
+    .rst_div2_n   (rst_div2_n),
+    .rst_div4_n   (rst_div4_n),
+    .ref_time_gray(ref_time_gray[0]),
+    .smp_data     (smp_data[0]),
+    .smp_valid    (smp_valid[0]),
+    .smp_frame    (smp_frame[0]),
+    .cfg_sel      (bus_sel[0]),
+    .cfg_write    (bus_write),
+    .cfg_addr     (bus_addr),
+    .cfg_wdata    (bus_wdata),
+    .cfg_rdata    (bus_rdata[0]),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[11:8]),
+    .scan_out     (scan_out[11:8]),
+    .rx_clk       (rx0_clk),
+    .rx_rst_n     (rx0_rst_n),
+    .rx_data      (rx0_data),
+    .rx_valid     (rx0_valid),
+    .rx_frame     (rx0_frame)
+  );
+
+  rxa_carrier u_carrier1 (
+    .clk_ref      (clk_ref_root),
+    .clk_div2     (clk_div2),
+    .clk_div4     (clk_div4),
+    .rst_ref_n    (rst_ref_n),
+    .rst_div2_n   (rst_div2_n),
+    .rst_div4_n   (rst_div4_n),
+    .ref_time_gray(ref_time_gray[1]),
+    .smp_data     (smp_data[1]),
+    .smp_valid    (smp_valid[1]),
+    .smp_frame    (smp_frame[1]),
+    .cfg_sel      (bus_sel[1]),
+    .cfg_write    (bus_write),
+    .cfg_addr     (bus_addr),
+    .cfg_wdata    (bus_wdata),
+    .cfg_rdata    (bus_rdata[1]),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[15:12]),
+    .scan_out     (scan_out[15:12]),
+    .rx_clk       (rx1_clk),
+    .rx_rst_n     (rx1_rst_n),
+    .rx_data      (rx1_data),
+    .rx_valid     (rx1_valid),
+    .rx_frame     (rx1_frame)
+  );
+
+  rxa_carrier u_carrier2 (
+    .clk_ref      (clk_ref_root),
+    .clk_div2     (clk_div2),
+    .clk_div4     (clk_div4),
+    .rst_ref_n    (rst_ref_n),
+    .rst_div2_n   (rst_div2_n),
+    .rst_div4_n   (rst_div4_n),
+    .ref_time_gray(ref_time_gray[2]),
+    .smp_data     (smp_data[2]),
+    .smp_valid    (smp_valid[2]),
+    .smp_frame    (smp_frame[2]),
+    .cfg_sel      (bus_sel[2]),
+    .cfg_write    (bus_write),
+    .cfg_addr     (bus_addr),
+    .cfg_wdata    (bus_wdata),
+    .cfg_rdata    (bus_rdata[2]),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[19:16]),
+    .scan_out     (scan_out[19:16]),
+    .rx_clk       (rx2_clk),
+    .rx_rst_n     (rx2_rst_n),
+    .rx_data      (rx2_data),
+    .rx_valid     (rx2_valid),
+    .rx_frame     (rx2_frame)
+  );
+
+  rxa_carrier u_carrier3 (
+    .clk_ref      (clk_ref_root),
+    .clk_div2     (clk_div2),
+    .clk_div4     (clk_div4),
+    .rst_ref_n    (rst_ref_n),
+    .rst_div2_n   (rst_div2_n),
+    .rst_div4_n   (rst_div4_n),
+    .ref_time_gray(ref_time_gray[3]),
+    .smp_data     (smp_data[3]),
+    .smp_valid    (smp_valid[3]),
+    .smp_frame    (smp_frame[3]),
+    .cfg_sel      (bus_sel[3]),
+    .cfg_write    (bus_write),
+    .cfg_addr     (bus_addr),
+    .cfg_wdata    (bus_wdata),
+    .cfg_rdata    (bus_rdata[3]),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[23:20]),
+    .scan_out     (scan_out[23:20]),
+    .rx_clk       (rx3_clk),
+    .rx_rst_n     (rx3_rst_n),
+    .rx_data      (rx3_data),
+    .rx_valid     (rx3_valid),
+    .rx_frame     (rx3_frame)
+  );
+
+  // Top chains are stitched after placement
+  assign scan_out[7:0] = 8'd0;
+
+  // Bank writers
+  bank_writer u_bank_writer0 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .ref_time    (ref_time[12:0]),
+    .enable      (write_allow[0]),
+    .smp_data    (smp_data[0]),
+    .smp_valid   (smp_valid[0]),
+    .smp_frame   (smp_frame[0]),
+    .write_enable(write_enable[0]),
+    .write_addr  (write_addr[0]),
+    .write_data  (write_data[0]),
+    .sample_valid(sample_valid[0]),
+    .sample_frame(sample_frame[0])
+  );
+
+  bank_writer u_bank_writer1 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .ref_time    (ref_time[12:0]),
+    .enable      (write_allow[1]),
+    .smp_data    (smp_data[1]),
+    .smp_valid   (smp_valid[1]),
+    .smp_frame   (smp_frame[1]),
+    .write_enable(write_enable[1]),
+    .write_addr  (write_addr[1]),
+    .write_data  (write_data[1]),
+    .sample_valid(sample_valid[1]),
+    .sample_frame(sample_frame[1])
+  );
+
+  bank_writer u_bank_writer2 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .ref_time    (ref_time[12:0]),
+    .enable      (write_allow[2]),
+    .smp_data    (smp_data[2]),
+    .smp_valid   (smp_valid[2]),
+    .smp_frame   (smp_frame[2]),
+    .write_enable(write_enable[2]),
+    .write_addr  (write_addr[2]),
+    .write_data  (write_data[2]),
+    .sample_valid(sample_valid[2]),
+    .sample_frame(sample_frame[2])
+  );
+
+  bank_writer u_bank_writer3 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .ref_time    (ref_time[12:0]),
+    .enable      (write_allow[3]),
+    .smp_data    (smp_data[3]),
+    .smp_valid   (smp_valid[3]),
+    .smp_frame   (smp_frame[3]),
+    .write_enable(write_enable[3]),
+    .write_addr  (write_addr[3]),
+    .write_data  (write_data[3]),
+    .sample_valid(sample_valid[3]),
+    .sample_frame(sample_frame[3])
+  );
+
+  // Frame banks, four per carrier
+  frame_bank u_bank_c0_0 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .write_enable(write_enable[0][0]),
+    .write_addr  (write_addr[0]),
+    .write_data  (write_data[0]),
+    .read_enable (read_enable[0][0]),
+    .read_addr   (read_addr[0]),
+    .read_data   (bank_data[0][0])
+  );
+
+  frame_bank u_bank_c0_1 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .write_enable(write_enable[0][1]),
+    .write_addr  (write_addr[0]),
+    .write_data  (write_data[0]),
+    .read_enable (read_enable[0][1]),
+    .read_addr   (read_addr[0]),
+    .read_data   (bank_data[0][1])
+  );
+
+  frame_bank u_bank_c0_2 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .write_enable(write_enable[0][2]),
+    .write_addr  (write_addr[0]),
+    .write_data  (write_data[0]),
+    .read_enable (read_enable[0][2]),
+    .read_addr   (read_addr[0]),
+    .read_data   (bank_data[0][2])
+  );
+
+  frame_bank u_bank_c0_3 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .write_enable(write_enable[0][3]),
+    .write_addr  (write_addr[0]),
+    .write_data  (write_data[0]),
+    .read_enable (read_enable[0][3]),
+    .read_addr   (read_addr[0]),
+    .read_data   (bank_data[0][3])
+  );
+
+  frame_bank u_bank_c1_0 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .write_enable(write_enable[1][0]),
+    .write_addr  (write_addr[1]),
+    .write_data  (write_data[1]),
+    .read_enable (read_enable[1][0]),
+    .read_addr   (read_addr[1]),
+    .read_data   (bank_data[1][0])
+  );
+
+  frame_bank u_bank_c1_1 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .write_enable(write_enable[1][1]),
+    .write_addr  (write_addr[1]),
+    .write_data  (write_data[1]),
+    .read_enable (read_enable[1][1]),
+    .read_addr   (read_addr[1]),
+    .read_data   (bank_data[1][1])
+  );
+
+  frame_bank u_bank_c1_2 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .write_enable(write_enable[1][2]),
+    .write_addr  (write_addr[1]),
+    .write_data  (write_data[1]),
+    .read_enable (read_enable[1][2]),
+    .read_addr   (read_addr[1]),
+    .read_data   (bank_data[1][2])
+  );
+
+  frame_bank u_bank_c1_3 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .write_enable(write_enable[1][3]),
+    .write_addr  (write_addr[1]),
+    .write_data  (write_data[1]),
+    .read_enable (read_enable[1][3]),
+    .read_addr   (read_addr[1]),
+    .read_data   (bank_data[1][3])
+  );
+
+  frame_bank u_bank_c2_0 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .write_enable(write_enable[2][0]),
+    .write_addr  (write_addr[2]),
+    .write_data  (write_data[2]),
+    .read_enable (read_enable[2][0]),
+    .read_addr   (read_addr[2]),
+    .read_data   (bank_data[2][0])
+  );
+
+  frame_bank u_bank_c2_1 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .write_enable(write_enable[2][1]),
+    .write_addr  (write_addr[2]),
+    .write_data  (write_data[2]),
+    .read_enable (read_enable[2][1]),
+    .read_addr   (read_addr[2]),
+    .read_data   (bank_data[2][1])
+  );
+
+  frame_bank u_bank_c2_2 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .write_enable(write_enable[2][2]),
+    .write_addr  (write_addr[2]),
+    .write_data  (write_data[2]),
+    .read_enable (read_enable[2][2]),
+    .read_addr   (read_addr[2]),
+    .read_data   (bank_data[2][2])
+  );
+
+  frame_bank u_bank_c2_3 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .write_enable(write_enable[2][3]),
+    .write_addr  (write_addr[2]),
+    .write_data  (write_data[2]),
+    .read_enable (read_enable[2][3]),
+    .read_addr   (read_addr[2]),
+    .read_data   (bank_data[2][3])
+  );
+
+  frame_bank u_bank_c3_0 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .write_enable(write_enable[3][0]),
+    .write_addr  (write_addr[3]),
+    .write_data  (write_data[3]),
+    .read_enable (read_enable[3][0]),
+    .read_addr   (read_addr[3]),
+    .read_data   (bank_data[3][0])
+  );
+
+  frame_bank u_bank_c3_1 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .write_enable(write_enable[3][1]),
+    .write_addr  (write_addr[3]),
+    .write_data  (write_data[3]),
+    .read_enable (read_enable[3][1]),
+    .read_addr   (read_addr[3]),
+    .read_data   (bank_data[3][1])
+  );
+
+  frame_bank u_bank_c3_2 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .write_enable(write_enable[3][2]),
+    .write_addr  (write_addr[3]),
+    .write_data  (write_data[3]),
+    .read_enable (read_enable[3][2]),
+    .read_addr   (read_addr[3]),
+    .read_data   (bank_data[3][2])
+  );
+
+  frame_bank u_bank_c3_3 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .write_enable(write_enable[3][3]),
+    .write_addr  (write_addr[3]),
+    .write_data  (write_data[3]),
+    .read_enable (read_enable[3][3]),
+    .read_addr   (read_addr[3]),
+    .read_data   (bank_data[3][3])
+  );
+
+  // Read side
+  bank_reader u_bank_reader (
+    .clk        (clk_ref_root),
+    .rst_n      (rst_ref_n),
+    .ref_time   (ref_time),
+    .active     (active),
+    .read_delay (read_delay),
+    .offset     (offset),
+    .bank_data  (bank_data),
+    .lane_on    (live),
+    .read_enable(read_enable),
+    .read_addr  (read_addr),
+    .lane_index (lane_index),
+    .set_data   (set_data),
+    .set_index  (set_index)
+  );
+
+  align_ctrl u_align_ctrl (
+    .clk            (clk_ref_root),
+    .rst_n          (rst_ref_n),
+    .ref_time       (ref_time[12:0]),
+    .enable         (enable),
+    .carrier_enable (carrier_enable),
+    .read_delay     (read_delay),
+    .sample_valid   (sample_valid),
+    .sample_frame   (sample_frame),
+    .lane_index     (lane_index),
+    .recovered_clear(recovered_clear),
+    .state          (align_state),
+    .active         (active),
+    .running        (running),
+    .write_allow    (write_allow),
+    .live           (live),
+    .pending        (pending),
+    .recovered      (recovered)
+  );
+
+  // Output bus
+  out_stage u_out_stage (
+    .clk          (clk_div4),
+    .rst_n        (rst_div4_n),
+    .set_valid    (running),
+    .set_data     (set_data),
+    .set_index    (set_index),
+    .frame_index  (frame_time[47:2]),
+    .frame_seen   (frame_seen),
+    .drops_clear  (drops_clear),
+    .out_ready    (out_ready),
+    .out_valid    (out_valid),
+    .out_data     (out_data),
+    .out_frame    (out_frame),
+    .out_timestamp(out_timestamp),
+    .drops        (drops)
+  );
+
+  // Configuration
+  cfg_port u_cfg_port (
+    .clk            (clk_div4),
+    .rst_n          (rst_div4_n),
+    .cfg_in_data    (cfg_in_data),
+    .cfg_in_valid   (cfg_in_valid),
+    .cfg_in_ready   (cfg_in_ready),
+    .cfg_out_data   (cfg_out_data),
+    .cfg_out_valid  (cfg_out_valid),
+    .cfg_out_ready  (cfg_out_ready),
+    .bus_sel        (bus_sel),
+    .bus_write      (bus_write),
+    .bus_addr       (bus_addr),
+    .bus_wdata      (bus_wdata),
+    .bus_rdata      (bus_rdata),
+    .enable         (enable),
+    .carrier_enable (carrier_enable),
+    .read_delay     (read_delay),
+    .offset         (offset),
+    .recovered_clear(recovered_clear),
+    .drops_clear    (drops_clear),
+    .align_state    (align_state),
+    .recovered      (recovered),
+    .live           (live),
+    .pending        (pending),
+    .sample_valid   (sample_valid),
+    .drops          (drops),
+    .frame_time     (frame_time)
+  );
+
+  // Check the divided clocks between clk_ref edges, where they are stable
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+    $rose(clk_div4) |-> $rose(clk_div2))
+    else $error("clk_div4 rose without clk_div2");
+
+  // The schedule takes its slots from ref_time, which must be 3 mod 4 after a clk_div4 rising edge
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+    $rose(clk_div4) |-> (ref_time[1:0] == 2'd3))
+    else $error("clk_div4 out of phase with ref_time");
+
+  // Check that no word is read and written in one 8-cycle schedule. A request
+  // on the bank inputs during the cycle before an edge is in slot ref_time - 3.
+  logic [2:0] slot;
+
+  assign slot = ref_time[2:0] - 3'd3;
+
+  for (genvar c = 0; c < 4; c++) begin : g_schedule_check
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      for (genvar k = 1; k < 8; k++) begin : g_distance
+        assert property (@(posedge clk_ref_root) disable iff (!rst_ref_n)
+          (read_enable[c][b] && slot >= k && $past(write_enable[c][b], k))
+          |-> (read_addr[c] != $past(write_addr[c], k)))
+          else $error("bank c%0d_%0d: read after write of one word in one schedule", c, b);
+        assert property (@(posedge clk_ref_root) disable iff (!rst_ref_n)
+          (write_enable[c][b] && slot >= k && $past(read_enable[c][b], k))
+          |-> (write_addr[c] != $past(read_addr[c], k)))
+          else $error("bank c%0d_%0d: write after read of one word in one schedule", c, b);
+      end
+    end
+  end
+
 endmodule
