@@ -1,0 +1,53 @@
+# IHP SG13G2 views
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set site_name CoreSite
+set row_height 3.78
+set site_width 0.48
+
+set capture_buffer_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set frame_bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
+
+proc sram_lef {master} {
+  return $::sram_dir/lef/$master.lef
+}
+
+proc sram_lib {master corner} {
+  return $::sram_dir/lib/${master}_$corner.lib
+}
+
+# Cells kept out of placement repair
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Scan twins of the flops, and the lockup latch
+set scan_flop_map {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set lockup_latch_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+
+# Tracks on the cells' grid, so that every pin sits on a track
+proc make_kit_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# Cells that a clock passes through on its way to a register: input pin and inversion
+set clock_path_cells {
+  sg13g2_buf_*       {A 0}
+  sg13g2_inv_*       {A 1}
+  sg13g2_slgcp_*     {CLK 0}
+  sg13g2_lgcp_*      {CLK 0}
+  sg13g2_dlygate4sd* {A 0}
+}

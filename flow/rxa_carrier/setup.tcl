@@ -1,0 +1,58 @@
+# rxa_carrier settings
+
+source $::env(FLOW_DIR)/lib/kit.tcl
+
+set design_name rxa_carrier
+set macro_lefs [list [sram_lef $capture_buffer_master]]
+set macro_libs [list [sram_lib $capture_buffer_master slow_1p08V_125C]]
+
+# Floorplan
+#
+# Utilization counts the cells and the capture buffer (702.83 x 136.97 um,
+# 96,267 um2) over the core, and starts at 56%. The outline is 799.68 um
+# wide (1,666 sites), which leaves 97 um beside the capture buffer for the
+# receive pins. The core sits one row in from the south and north edges and
+# ten sites in from the east and west edges, so it is 790.08 um wide, and
+# its height follows the netlist's cell area in whole rows.
+#
+# The plan's 17,000 cells at 16 um2 (272,000 um2) needed a core of
+# 657,620 um2: 835.38 um tall (221 rows) in an outline of 799.68 x 842.94 um.
+# The first synthesis gave 14,345 cells of 189,592 um2, so the core is
+# 646.38 um tall (171 rows) at 56.0%, in an outline of 799.68 x 653.94 um.
+set target_utilization 0.56
+set die_width 799.68
+set core_margin_x 4.80
+set core_margin_y 3.78
+set minimum_core_height 400.0
+set sram_halo 10.0
+
+# Pins
+set signal_pin_layer_vertical Metal4
+set signal_pin_layer_horizontal Metal3
+
+# Power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.20
+set strap_pitch 50.40
+set strap_offset 12.60
+set sram_strap_width 1.80
+set sram_strap_pitch 12.00
+set sram_strap_offset 3.00
+
+# Placement
+set place_density 0.70
+
+# Scan
+set scan_chain_count 4
+set scan_chain_limit 800
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set sync_first_stage_pattern {*stage1*}
+set scan_band_height 40.0
+
+# Routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set routing_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}

@@ -1,0 +1,179 @@
+# rxa_top floorplan
+
+# Find the partitions and banks
+set partitions [instances_of $partition_master]
+set banks [instances_of $frame_bank_master]
+if {[llength $partitions] != 4 || [llength $banks] != 16} {
+  error "expected 4 partitions and 16 frame banks, found [llength $partitions] and [llength $banks]"
+}
+set partition_width [to_um [[[lindex $partitions 0] getMaster] getWidth]]
+set partition_height [to_um [[[lindex $partitions 0] getMaster] getHeight]]
+set bank_width [to_um [[[lindex $banks 0] getMaster] getWidth]]
+set bank_height [to_um [[[lindex $banks 0] getMaster] getHeight]]
+
+# Size the core from the netlist, the north strip taking up the difference.
+# Taller bank channels instead spread the writers and read registers away
+# from the bank pins, which cost clk_ref slack and routing at placement.
+set cell_area [standard_cell_area]
+set bank_area [expr {16 * [master_area $frame_bank_master]}]
+set column_pitch [expr {$partition_width + $partition_channel}]
+set core_width [expr {4 * $partition_width + 3 * $partition_channel}]
+set free_core [expr {($cell_area + $bank_area) / $target_utilization}]
+set core_height [expr {($free_core + 4 * $partition_width * $partition_height) / $core_width}]
+set column_height [expr {$partition_height + $partition_gap + 4 * $bank_height \
+  + 2 * $bank_channel + $bank_back_gap + $north_gap}]
+set core_height [snap_up [expr {max($core_height, $column_height + $minimum_north_strip)}] $row_height]
+flow_log [format "bank channels %.2f um, north strip %.2f um" \
+  $bank_channel [expr {$core_height - $column_height}]]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+set free_area [expr {$core_width * $core_height - 4 * $partition_width * $partition_height}]
+flow_log [format "cells %.0f um2, banks %.0f um2, core %.2f x %.2f um, %.1f%% outside the partitions" \
+  $cell_area $bank_area $core_width $core_height [expr {100.0 * ($cell_area + $bank_area) / $free_area}]]
+
+# Make the outline and rows
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y \
+    [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+make_kit_tracks
+lassign [core_box] core_llx core_lly core_urx core_ury
+
+# Place partition n on the south edge under column n
+set column_x {}
+foreach partition $partitions {
+  if {![regexp {u_carrier(\d)} [$partition getName] -> carrier]} {
+    error "cannot tell the carrier of [$partition getName]"
+  }
+  set x [expr {$core_llx + $carrier * $column_pitch}]
+  place_macro_at $partition $x $core_lly R0
+  dict set column_x $carrier $x
+}
+
+# Stack each carrier's banks above its partition. Banks 0 and 2 are
+# mirrored so that each pair faces across its logic channel.
+set bank_y0 [snap_up [expr {$core_lly + $partition_height + $partition_gap}] $row_height]
+set bank_y1 [expr {$bank_y0 + $bank_height + $bank_channel}]
+set bank_y2 [snap_up [expr {$bank_y1 + $bank_height + $bank_back_gap}] $row_height]
+set bank_y3 [expr {$bank_y2 + $bank_height + $bank_channel}]
+set bank_rows [list $bank_y0 MX $bank_y1 R0 $bank_y2 MX $bank_y3 R0]
+foreach bank $banks {
+  if {![regexp {u_bank_c(\d)_(\d)} [$bank getName] -> carrier index]} {
+    error "cannot tell the carrier and bank of [$bank getName]"
+  }
+  set x [snap_down [expr {[dict get $column_x $carrier] + ($partition_width - $bank_width) / 2}] $site_width]
+  place_macro_at $bank $x [lindex $bank_rows [expr {2 * $index}]] [lindex $bank_rows [expr {2 * $index + 1}]]
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Keep the channels between partitions plain
+for {set carrier 0} {$carrier < 3} {incr carrier} {
+  set channel_llx [expr {[dict get $column_x $carrier] + $partition_width}]
+  remove_rows_within $channel_llx $core_lly \
+    [expr {$channel_llx + $partition_channel}] $bank_y0
+}
+
+# Keep clock_gen in the middle of the die, between columns 1 and 2
+set clock_gen_cells {}
+foreach inst [[block] getInsts] {
+  if {[string match $clock_gen_pattern [$inst getName]]} {
+    lappend clock_gen_cells $inst
+  }
+}
+set middle_x [expr {($core_llx + $core_urx) / 2}]
+set middle_y [expr {($core_lly + $core_ury) / 2}]
+if {[llength $clock_gen_cells] == 0} {
+  flow_log "no cells match $clock_gen_pattern, so clock_gen has no region"
+} else {
+  set half_width [expr {($column_pitch - $bank_width) / 2 - $macro_halo}]
+  set half_height [expr {$clock_gen_region_height / 2}]
+  set region [odb::dbRegion_create [block] clock_gen]
+  odb::dbBox_create $region [to_dbu [expr {$middle_x - $half_width}]] \
+    [to_dbu [expr {$middle_y - $half_height}]] [to_dbu [expr {$middle_x + $half_width}]] \
+    [to_dbu [expr {$middle_y + $half_height}]]
+  foreach inst $clock_gen_cells {
+    $region addInst $inst
+  }
+  flow_log "clock_gen: [llength $clock_gen_cells] cells in a region at the middle of the die"
+}
+
+# Place receive pins straight below their partition pins
+foreach partition $partitions {
+  regexp {u_carrier(\d)} [$partition getName] -> carrier
+  foreach iterm [$partition getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match rx_* $pin]} {
+      continue
+    }
+    set port [regsub {^rx_} $pin "rx${carrier}_"]
+    set box [$iterm getBBox]
+    set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    place_pin -pin_name $port -layer $signal_pin_layer_vertical -location [list $x 0] \
+      -force_to_die_boundary
+  }
+}
+
+# Place the output bus north, each lane above its column
+proc column_span {carrier from to} {
+  set left [expr {[dict get $::column_x $carrier]}]
+  return [list [expr {$left + $from * $::partition_width}] [expr {$left + $to * $::partition_width}]]
+}
+proc lane {carrier} {
+  set bits {}
+  foreach bit [ports out_data] {
+    regexp {\[(\d+)\]} $bit -> index
+    if {$index / 32 == $carrier} {
+      lappend bits $bit
+    }
+  }
+  return $bits
+}
+set north $signal_pin_layer_vertical
+place_pin_row [ports cfg_in_data cfg_in_valid cfg_in_ready] north $north {*}[column_span 0 0.05 0.45]
+place_pin_row [lane 0] north $north {*}[column_span 0 0.55 0.95]
+place_pin_row [lane 1] north $north {*}[column_span 1 0.05 0.45]
+place_pin_row [lrange [ports out_timestamp] 0 23] north $north {*}[column_span 1 0.55 0.95]
+place_pin_row [ports out_valid out_ready rst_n clk_ref clk_div4_out out_frame] north $north \
+  [expr {$middle_x - 60}] [expr {$middle_x + 60}]
+place_pin_row [lrange [ports out_timestamp] 24 47] north $north {*}[column_span 2 0.05 0.45]
+place_pin_row [lane 2] north $north {*}[column_span 2 0.55 0.95]
+place_pin_row [lane 3] north $north {*}[column_span 3 0.05 0.45]
+place_pin_row [ports cfg_out_data cfg_out_valid cfg_out_ready] north $north {*}[column_span 3 0.55 0.95]
+
+# Place frame sync and scan inputs west, scan outputs east
+set north_strip_lly [expr {$bank_y3 + $bank_height + $north_gap}]
+set side $signal_pin_layer_horizontal
+place_pin_row [ports frame_sync] west $side $north_strip_lly $core_ury
+place_pin_row [ports scan_mode scan_en scan_in] west $side $core_lly $bank_y1
+place_pin_row [ports scan_out] east $side $core_lly $bank_y1
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build rails, TopMetal1 straps and TopMetal2 power straps as the supply pins
+define_pdn_grid -name core_grid -voltage_domains CORE -pins $power_layer
+add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer $strap_layer -width $strap_width \
+  -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core_grid -layer $power_layer -width $power_width \
+  -pitch $power_pitch -offset $power_offset
+add_pdn_connect -grid core_grid -layers [list Metal1 $strap_layer]
+add_pdn_connect -grid core_grid -layers [list $strap_layer $power_layer]
+
+# Cross each bank's Metal4 supply pins with Metal5 straps
+define_pdn_grid -name bank_grid -macro -cells $frame_bank_master -voltage_domains CORE
+add_pdn_stripe -grid bank_grid -layer Metal5 -width $sram_strap_width \
+  -pitch $sram_strap_pitch -offset $sram_strap_offset
+add_pdn_connect -grid bank_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid bank_grid -layers [list Metal5 $strap_layer]
+
+# Join the partitions' TopMetal1 supply pins from TopMetal2
+define_pdn_grid -name partition_grid -macro -cells $partition_master -voltage_domains CORE
+add_pdn_connect -grid partition_grid -layers [list $strap_layer $power_layer]
+pdngen

@@ -1,0 +1,78 @@
+# rxa_top settings
+
+source $::env(FLOW_DIR)/lib/kit.tcl
+
+set design_name rxa_top
+set partition_master rxa_carrier
+set macro_lefs [list [sram_lef $frame_bank_master] [flow_env CARRIER_LEF]]
+set macro_libs [list [sram_lib $frame_bank_master slow_1p08V_125C]]
+
+# Floorplan
+#
+# Utilization counts the top's cells and the sixteen frame banks
+# (784.48 x 118.78 um, 1,490,888 um2 together) over the core less the four
+# partition outlines, and starts at 56%. Four partitions with three
+# 24.96 um channels make the core 3,273.60 um wide, with margins of
+# 10.08 um east and west and 11.34 um south and north. Each column stacks
+# its partition, a 30.24 um gap, bank 0, a 100.80 um channel, bank 1, an
+# 18.90 um gap, bank 2, a channel, bank 3 and an 18.90 um gap. The north
+# strip takes the rest of the height that gives 56%.
+#
+# The plan's 13,000 cells at 16 um2 (208,000 um2) and partitions of
+# 799.68 x 842.94 um needed 3,033,730 um2 outside the partitions, a core
+# 1,750.4 um tall and a die of about 3.29 x 1.77 mm. The first synthesis
+# gave 9,547 cells of 227,769 um2 and partitions 653.94 um tall, so the
+# core is 3,273.60 x 1,580.04 um at 55.8%, with a north strip 181.34 um
+# tall, in a die of 3,293.76 x 1,602.72 um.
+set target_utilization 0.56
+set core_margin_x 10.08
+set core_margin_y 11.34
+set partition_channel 24.96
+set partition_gap 30.24
+set bank_channel 100.80
+set bank_back_gap 18.90
+set north_gap 18.90
+set minimum_north_strip 60.48
+set macro_halo 10.0
+set clock_gen_pattern {u_clock_gen[./]*}
+set clock_gen_region_height 100.0
+
+# Pins
+set signal_pin_layer_vertical Metal4
+set signal_pin_layer_horizontal Metal3
+
+# Power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.20
+# Sparse TopMetal1 straps leave the tracks over the banks to signals
+set strap_pitch 100.80
+set strap_offset 12.60
+set power_layer TopMetal2
+# Straps at most 5 um wide stay clear of the 5 um spacing rule for wide TopMetal2
+set power_width 4.00
+set power_pitch 40.00
+set power_offset 10.00
+set sram_strap_width 1.80
+set sram_strap_pitch 12.00
+set sram_strap_offset 3.00
+
+# Placement
+set place_density 0.70
+
+# Scan
+set scan_chain_count 8
+set scan_chain_limit 800
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set sync_first_stage_pattern {*stage1*}
+set scan_band_height 60.0
+
+# Routing
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+# The banks block Metal1 to Metal4, so vertical routes over them have
+# TopMetal1 alone and those beside them the Metal2 and Metal4 of the gaps
+# between columns. Hold back little of these.
+set routing_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15 TopMetal1 0.05}

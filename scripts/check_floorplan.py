@@ -1,0 +1,665 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check"""
+
+import argparse
+import fnmatch
+import os
+import re
+import subprocess
+import sys
+from collections import defaultdict
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+
+# Targets of the plan, by level
+PLAN = {
+    "rxa_carrier": {
+        "utilization": 0.56,
+        "chains": (4, 4),
+        "chain_limit": 800,
+        "min_layer": "Metal2",
+        "max_layer": "Metal5",
+        "supply_layer": "TopMetal1",
+        "clock_span": 40.0,
+    },
+    "rxa_top": {
+        "utilization": 0.56,
+        "chains": (1, 8),
+        "chain_limit": 800,
+        "min_layer": "Metal2",
+        "max_layer": "TopMetal1",
+        "supply_layer": "TopMetal2",
+        "clock_span": 100.0,
+    },
+}
+UTILIZATION_TOLERANCE = 0.01
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+WIDE_TM2 = 5.0
+WIDE_TM2_SPACING = 5.0
+WIDE_TM2_RUN = 50.0
+EDGE_TOLERANCE = 1.0
+
+SETTINGS = [
+    "design_name", "tech_lef", "cell_lef", "macro_lefs", "target_utilization",
+    "core_margin_x", "core_margin_y", "min_routing_layer", "max_routing_layer",
+    "scan_chain_count", "scan_chain_limit", "scan_in_port", "scan_out_port",
+    "sync_first_stage_pattern", "scan_flop_map", "lockup_latch_master",
+    "capture_buffer_master", "frame_bank_master", "strap_layer",
+]
+OPTIONAL_SETTINGS = [
+    "sram_halo", "macro_halo", "partition_master", "partition_channel",
+    "power_layer",
+]
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def report(self, name, passed, detail):
+        print(f"  {'PASS' if passed else 'FAIL'}  {name}: {detail}", flush=True)
+        if not passed:
+            self.failures += 1
+
+
+# Settings of the flow, read by Tcl itself
+def read_settings(level, carrier_lef):
+    script = f"""
+proc flow_env {{name {{default ""}}}} {{
+  if {{[info exists ::env($name)] && $::env($name) ne ""}} {{ return $::env($name) }}
+  return $default
+}}
+source {{{ROOT}/flow/{level}/setup.tcl}}
+foreach name {{{' '.join(SETTINGS)}}} {{
+  puts "$name\\t[string map {{"\\n" " "}} [set ::$name]]"
+}}
+foreach name {{{' '.join(OPTIONAL_SETTINGS)}}} {{
+  if {{[info exists ::$name]}} {{ puts "$name\\t[string map {{"\\n" " "}} [set ::$name]]" }}
+}}
+foreach {{pattern entry}} $::clock_path_cells {{
+  puts "clock_path\\t$pattern [lindex $entry 0] [lindex $entry 1]"
+}}
+"""
+    env = dict(os.environ, FLOW_DIR=os.path.join(ROOT, "flow"))
+    if carrier_lef:
+        env["CARRIER_LEF"] = carrier_lef
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=env)
+    if result.returncode != 0:
+        raise RuntimeError(f"settings of {level} unreadable: {result.stderr.strip()}")
+    settings = {"clock_path": []}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("\t")
+        if name == "clock_path":
+            pattern, pin, inverts = value.split()
+            settings["clock_path"].append((pattern, pin, inverts == "1"))
+        else:
+            settings[name] = value
+    return settings
+
+
+# LEF macros: class, size and pins
+def read_lef(path, masters):
+    text = open(path).read()
+    for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+        name, body = match.groups()
+        size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+        kind = re.search(r"CLASS\s+(\w+)", body)
+        pins = {}
+        for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+            pin_name, pin_body = pin.groups()
+            direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+            use = re.search(r"USE\s+(\w+)", pin_body)
+            rects = [tuple(float(v) for v in r) for r in
+                     re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin_body)]
+            pins[pin_name] = {
+                "direction": direction.group(1) if direction else "INPUT",
+                "use": use.group(1) if use else "SIGNAL",
+                "rects": rects,
+            }
+        masters[name] = {
+            "class": kind.group(1) if kind else "CORE",
+            "width": float(size.group(1)) if size else 0.0,
+            "height": float(size.group(2)) if size else 0.0,
+            "pins": pins,
+        }
+
+
+# DEF: die, components, pins, nets and supply shapes
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in
+           re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design = {"die": die, "components": {}, "pins": {}, "nets": {}, "special": []}
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    for entry in section.group(1).split(";"):
+        match = re.search(r"- (\S+) (\S+).*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            design["components"][name] = (master, float(x) / units, float(y) / units, orient)
+        elif re.search(r"- (\S+) (\S+)", entry):
+            name, master = re.search(r"- (\S+) (\S+)", entry).groups()
+            design["components"][name] = (master, None, None, None)
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    for entry in section.group(1).split(";"):
+        name = re.search(r"- (\S+) \+ NET (\S+)", entry)
+        if not name:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", entry)
+        use = re.search(r"\+ USE (\w+)", entry)
+        design["pins"][name.group(1)] = {
+            "net": name.group(2),
+            "layer": layer.group(1) if layer else None,
+            "xy": (float(place.group(1)) / units, float(place.group(2)) / units) if place else None,
+            "use": use.group(1) if use else "SIGNAL",
+        }
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    for entry in section.group(1).split(";"):
+        name = re.search(r"- (\S+)", entry)
+        if not name:
+            continue
+        terms = re.findall(r"\( (\S+) (\S+) \)", entry)
+        design["nets"][name.group(1)] = terms
+
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if section:
+        for entry in section.group(1).split(";"):
+            name = re.search(r"- (\S+)", entry)
+            if not name:
+                continue
+            for layer, width, x1, y1, x2, y2 in re.findall(
+                    r"(?:ROUTED|NEW) (\S+) (\d+)(?: \+ SHAPE \w+)? \( (-?\d+) (-?\d+)(?: -?\d+)? \) "
+                    r"\( (\*|-?\d+) (\*|-?\d+)(?: -?\d+)? \)", entry):
+                x2 = x1 if x2 == "*" else x2
+                y2 = y1 if y2 == "*" else y2
+                design["special"].append((name.group(1), layer, float(width) / units,
+                                          float(x1) / units, float(y1) / units,
+                                          float(x2) / units, float(y2) / units))
+    return design
+
+
+def placed_box(component, masters):
+    master, x, y, orient = component
+    size = masters[master]
+    if orient in ("W", "E", "FW", "FE"):
+        return (x, y, x + size["height"], y + size["width"])
+    return (x, y, x + size["width"], y + size["height"])
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+# Edge of a macro that its signal pins sit on, after orientation
+def pin_edge(master, orient):
+    xs, ys = [], []
+    for pin in master["pins"].values():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for x1, y1, x2, y2 in pin["rects"]:
+            xs += [x1, x2]
+            ys += [y1, y2]
+    if not xs:
+        return None
+    width, height = master["width"], master["height"]
+    if orient in ("FS", "S"):
+        ys = [height - y for y in ys]
+    if orient in ("FN", "S"):
+        xs = [width - x for x in xs]
+    if orient not in ("N", "FS", "S", "FN"):
+        return None
+    if max(ys) <= EDGE_TOLERANCE:
+        return "south"
+    if min(ys) >= height - EDGE_TOLERANCE:
+        return "north"
+    if max(xs) <= EDGE_TOLERANCE:
+        return "west"
+    if min(xs) >= width - EDGE_TOLERANCE:
+        return "east"
+    return "several"
+
+
+def port_side(pin, die):
+    if pin["xy"] is None:
+        return "unplaced"
+    x, y = pin["xy"]
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    side, distance = min(distances.items(), key=lambda item: item[1])
+    return side if distance <= EDGE_TOLERANCE else "inside"
+
+
+def core_box(design, settings):
+    die = design["die"]
+    margin_x = float(settings["core_margin_x"])
+    margin_y = float(settings["core_margin_y"])
+    return (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
+
+
+def check_settings(checker, level, settings):
+    plan = PLAN[level]
+    checker.report("target utilization setting", abs(float(settings["target_utilization"]) - plan["utilization"]) < 1e-9,
+                   f"{float(settings['target_utilization']):.2f}, plan {plan['utilization']:.2f}")
+    count = int(settings["scan_chain_count"])
+    low, high = plan["chains"]
+    checker.report("scan chain count setting", low <= count <= high, f"{count}, plan {low} to {high}")
+    checker.report("scan chain limit setting", int(settings["scan_chain_limit"]) <= plan["chain_limit"],
+                   f"{settings['scan_chain_limit']}, plan at most {plan['chain_limit']}")
+    layers = f"{settings['min_routing_layer']} to {settings['max_routing_layer']}"
+    checker.report("signal routing layers", settings["min_routing_layer"] == plan["min_layer"]
+                   and settings["max_routing_layer"] == plan["max_layer"],
+                   f"{layers}, plan {plan['min_layer']} to {plan['max_layer']}")
+
+
+def check_utilization(checker, level, settings, design, masters):
+    core = core_box(design, settings)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cell_area = 0.0
+    own_macro_area = 0.0
+    partition_area = 0.0
+    partition = settings.get("partition_master")
+    for name, component in design["components"].items():
+        master = masters.get(component[0])
+        if master is None:
+            checker.report("utilization", False, f"no LEF for {component[0]} of {name}")
+            return
+        area = master["width"] * master["height"]
+        if component[0] == partition:
+            partition_area += area
+        elif master["class"] == "BLOCK":
+            own_macro_area += area
+        elif master["class"] == "CORE":
+            cell_area += area
+    free = core_area - partition_area
+    utilization = (cell_area + own_macro_area) / free
+    target = PLAN[level]["utilization"]
+    checker.report("utilization at the floorplan", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                   f"{100 * utilization:.1f}% ({cell_area:.0f} um2 of cells and {own_macro_area:.0f} um2 "
+                   f"of SRAM over {free:.0f} um2), plan {100 * target:.0f}% +/- {100 * UTILIZATION_TOLERANCE:.0f}")
+
+
+def macros_of(design, master_name):
+    return sorted((name, c) for name, c in design["components"].items() if c[0] == master_name)
+
+
+def check_macros(checker, level, settings, design, masters):
+    core = core_box(design, settings)
+    blocks = [(name, c) for name, c in design["components"].items()
+              if masters[c[0]]["class"] == "BLOCK"]
+    for name, component in blocks:
+        box = placed_box(component, masters)
+        inside = box[0] >= core[0] - 1e-6 and box[1] >= core[1] - 1e-6 \
+            and box[2] <= core[2] + 1e-6 and box[3] <= core[3] + 1e-6
+        if not inside:
+            checker.report("macro inside the core", False, f"{name} at {box}")
+    clashes = [(a[0], b[0]) for i, a in enumerate(blocks) for b in blocks[i + 1:]
+               if overlap(placed_box(a[1], masters), placed_box(b[1], masters))]
+    checker.report("macros apart", not clashes, f"{len(blocks)} macros, {len(clashes)} overlaps")
+
+    # Orientation: pins face the logic
+    if level == "rxa_carrier":
+        buffers = macros_of(design, settings["capture_buffer_master"])
+        checker.report("capture buffer count", len(buffers) == 1, f"{len(buffers)}")
+        for name, component in buffers:
+            edge = pin_edge(masters[component[0]], component[3])
+            checker.report("capture buffer pins face north", edge == "north",
+                           f"{name} {component[3]}, pins {edge}")
+            box = placed_box(component, masters)
+            checker.report("capture buffer on the south core edge", abs(box[1] - core[1]) < 1e-3,
+                           f"lower edge {box[1]:.2f}, core {core[1]:.2f}")
+    else:
+        banks = macros_of(design, settings["frame_bank_master"])
+        checker.report("frame bank count", len(banks) == 16, f"{len(banks)}")
+        wrong = []
+        for name, component in banks:
+            match = re.search(r"u_bank_c(\d)_(\d)", name)
+            if not match:
+                wrong.append(f"{name} unnamed")
+                continue
+            index = int(match.group(2))
+            expected = "north" if index % 2 == 0 else "south"
+            edge = pin_edge(masters[component[0]], component[3])
+            if edge != expected:
+                wrong.append(f"{name} {component[3]} pins {edge}")
+        checker.report("bank pins face their channel (0 and 2 north, 1 and 3 south)", not wrong,
+                       "; ".join(wrong) if wrong else f"{len(banks)} banks")
+        check_columns(checker, settings, design, masters, banks)
+
+
+# Partitions in a row on the south edge, each under its bank column
+def check_columns(checker, settings, design, masters, banks):
+    core = core_box(design, settings)
+    partitions = macros_of(design, settings["partition_master"])
+    checker.report("partition count", len(partitions) == 4, f"{len(partitions)}")
+    boxes = {}
+    for name, component in partitions:
+        match = re.search(r"u_carrier(\d)", name)
+        box = placed_box(component, masters)
+        boxes[int(match.group(1))] = box
+        checker.report(f"{name} on the south core edge", abs(box[1] - core[1]) < 1e-3,
+                       f"lower edge {box[1]:.2f}, core {core[1]:.2f}")
+    order = [boxes[k][0] for k in sorted(boxes)]
+    checker.report("partitions in carrier order west to east", order == sorted(order), f"{order}")
+    channels = [boxes[k + 1][0] - boxes[k][2] for k in range(len(boxes) - 1) if k + 1 in boxes]
+    checker.report("channels between partitions at most 25 um",
+                   all(0 < c <= 25.0 + 1e-6 for c in channels), ", ".join(f"{c:.2f}" for c in channels))
+    misplaced = []
+    for name, component in banks:
+        carrier = int(re.search(r"u_bank_c(\d)_", name).group(1))
+        box = placed_box(component, masters)
+        column = boxes.get(carrier)
+        if column is None or box[0] < column[0] or box[2] > column[2] or box[1] < column[3]:
+            misplaced.append(name)
+    checker.report("banks above their partition", not misplaced,
+                   ", ".join(misplaced) if misplaced else "16 banks")
+
+    # No cells in the plain channels
+    cells = [(n, c) for n, c in design["components"].items() if masters[c[0]]["class"] == "CORE"]
+    lowest_bank = min(placed_box(c, masters)[1] for _, c in banks) if banks else core[3]
+    intruders = 0
+    for k in range(len(boxes) - 1):
+        channel = (boxes[k][2], core[1], boxes[k + 1][0], lowest_bank)
+        intruders += sum(1 for _, c in cells if c[1] is not None and overlap(placed_box(c, masters), channel))
+    checker.report("partition channels plain", intruders == 0, f"{intruders} cells in them")
+
+
+def check_halos(checker, settings, design, masters):
+    halo = float(settings.get("sram_halo", settings.get("macro_halo", 0)))
+    blocks = [(n, placed_box(c, masters)) for n, c in design["components"].items()
+              if masters[c[0]]["class"] == "BLOCK"]
+    inside = 0
+    example = ""
+    for name, component in design["components"].items():
+        if masters[component[0]]["class"] != "CORE" or component[1] is None:
+            continue
+        box = placed_box(component, masters)
+        for block_name, block in blocks:
+            grown = (block[0] - halo + 1e-3, block[1] - halo + 1e-3, block[2] + halo - 1e-3, block[3] + halo - 1e-3)
+            if overlap(box, grown):
+                inside += 1
+                example = example or f", such as {name} by {block_name}"
+                break
+    checker.report(f"no cells within {halo:g} um of a macro", inside == 0, f"{inside} cells{example}")
+    unplaced = [n for n, c in design["components"].items() if c[1] is None]
+    checker.report("every instance placed", not unplaced, f"{len(unplaced)} unplaced")
+
+
+# Sides of the ports
+def expected_side(level, port):
+    base = re.sub(r"\[\d+\]$", "", port)
+    if level == "rxa_carrier":
+        return "south" if base.startswith("rx_") else "north"
+    if re.match(r"rx\d_", base):
+        return "south"
+    if base in ("frame_sync", "scan_in", "scan_mode", "scan_en"):
+        return "west"
+    if base == "scan_out":
+        return "east"
+    return "north"
+
+
+def check_pins(checker, level, settings, design, masters):
+    die = design["die"]
+    signal_pins = {n: p for n, p in design["pins"].items() if p["use"] not in ("POWER", "GROUND")}
+    wrong = [f"{n} {port_side(p, die)}" for n, p in signal_pins.items()
+             if port_side(p, die) != expected_side(level, n)]
+    checker.report("pin sides", not wrong and bool(signal_pins),
+                   f"{len(signal_pins)} pins" + (f", wrong: {', '.join(wrong[:8])}" if wrong else ""))
+
+    low = LAYERS.index(settings["min_routing_layer"])
+    high = LAYERS.index(settings["max_routing_layer"])
+    bad_layers = [f"{n} {p['layer']}" for n, p in signal_pins.items()
+                  if p["layer"] not in LAYERS or not low <= LAYERS.index(p["layer"]) <= high]
+    checker.report("signal pins on routing layers", not bad_layers, ", ".join(bad_layers[:8]) or "all")
+
+    supply_layer = PLAN[level]["supply_layer"]
+    supplies = {n: p for n, p in design["pins"].items() if p["use"] in ("POWER", "GROUND")}
+    checker.report(f"supply pins on {supply_layer}", len(supplies) >= 2
+                   and all(p["layer"] == supply_layer for p in supplies.values()),
+                   ", ".join(f"{n} {p['layer']}" for n, p in sorted(supplies.items())) or "none")
+    above = [s for s in design["special"] if LAYERS.index(s[1]) > LAYERS.index(supply_layer)
+             if s[1] in LAYERS]
+    checker.report(f"no supply wires above {supply_layer}", not above, f"{len(above)} shapes")
+
+    middle = (die[0] + die[2]) / 2
+    span = PLAN[level]["clock_span"]
+    clocks = ["clk_ref", "clk_div2", "clk_div4"] if level == "rxa_carrier" else ["clk_ref", "clk_div4_out"]
+    far = [f"{c} at {signal_pins[c]['xy'][0]:.1f}" for c in clocks
+           if c not in signal_pins or signal_pins[c]["xy"] is None
+           or abs(signal_pins[c]["xy"][0] - middle) > span]
+    checker.report("clock pins in the middle of the north edge", not far,
+                   ", ".join(far) or f"within {span:.0f} um of {middle:.0f}")
+
+    if level == "rxa_top":
+        check_top_pins(checker, settings, design, masters, signal_pins)
+
+
+def check_top_pins(checker, settings, design, masters, signal_pins):
+    partitions = {int(re.search(r"u_carrier(\d)", n).group(1)): c
+                  for n, c in macros_of(design, settings["partition_master"])}
+    lanes_off = []
+    for name, pin in signal_pins.items():
+        match = re.match(r"out_data\[(\d+)\]$", name)
+        if match and pin["xy"]:
+            box = placed_box(partitions[int(match.group(1)) // 32], masters)
+            if not box[0] <= pin["xy"][0] <= box[2]:
+                lanes_off.append(name)
+    checker.report("output lanes above their columns", not lanes_off, ", ".join(lanes_off[:8]) or "128 bits")
+
+    # Receive pins straight below the partition's own pins
+    master = masters[settings["partition_master"]]
+    off = []
+    count = 0
+    for name, pin in signal_pins.items():
+        match = re.match(r"rx(\d)_(.*)$", name)
+        if not match:
+            continue
+        count += 1
+        carrier, inner = int(match.group(1)), "rx_" + match.group(2)
+        component = partitions[carrier]
+        rects = master["pins"].get(inner, {}).get("rects", [])
+        if not rects or pin["xy"] is None:
+            off.append(name)
+            continue
+        x = component[1] + (rects[0][0] + rects[0][2]) / 2
+        if abs(pin["xy"][0] - x) > 0.5:
+            off.append(f"{name} at {pin['xy'][0]:.2f}, partition pin at {x:.2f}")
+    checker.report("receive pins below their partition pins", not off and count == 80,
+                   f"{count} pins" + (f", off: {'; '.join(off[:4])}" if off else ""))
+
+    # Wide TopMetal2 lines keep 5 um apart where they run side by side for over 50 um
+    lines = [s for s in design["special"] if s[1] == "TopMetal2"]
+    shapes = []
+    for net, layer, width, x1, y1, x2, y2 in lines:
+        if y1 == y2:
+            shapes.append((min(x1, x2), y1 - width / 2, max(x1, x2), y1 + width / 2, width))
+        else:
+            shapes.append((x1 - width / 2, min(y1, y2), x1 + width / 2, max(y1, y2), width))
+    close = 0
+    for i, a in enumerate(shapes):
+        for b in shapes[i + 1:]:
+            if max(a[4], b[4]) <= WIDE_TM2:
+                continue
+            run_x = min(a[2], b[2]) - max(a[0], b[0])
+            run_y = min(a[3], b[3]) - max(a[1], b[1])
+            gap_y = max(a[1], b[1]) - min(a[3], b[3])
+            gap_x = max(a[0], b[0]) - min(a[2], b[2])
+            if (run_x > WIDE_TM2_RUN and 0 <= gap_y < WIDE_TM2_SPACING) or \
+               (run_y > WIDE_TM2_RUN and 0 <= gap_x < WIDE_TM2_SPACING):
+                close += 1
+    widest = max((s[4] for s in shapes), default=0.0)
+    checker.report("TopMetal2 wide-line spacing", bool(shapes) and close == 0,
+                   f"{len(shapes)} lines, widest {widest:.2f} um, {close} pairs closer than {WIDE_TM2_SPACING:g} um")
+
+
+# Scan chains, traced through the netlist of the placed DEF
+class Netlist:
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.pins_of = defaultdict(dict)
+        self.loads = defaultdict(list)
+        self.driver = {}
+        self.port_nets = {}
+        for net, terms in design["nets"].items():
+            for inst, pin in terms:
+                if inst == "PIN":
+                    self.port_nets[pin] = net
+                    self.loads[net].append(("PIN", pin))
+                    continue
+                master = masters[design["components"][inst][0]]
+                direction = master["pins"].get(pin, {}).get("direction", "INPUT")
+                self.pins_of[inst][pin] = net
+                if direction == "OUTPUT":
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
+
+    def master(self, inst):
+        return self.design["components"][inst][0]
+
+
+def clock_root(netlist, settings, inst):
+    net = netlist.pins_of[inst].get("CLK")
+    inverted = False
+    for _ in range(64):
+        if net is None:
+            return ("unclocked", False)
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return (net, inverted)
+        entry = next((e for e in settings["clock_path"] if fnmatch.fnmatch(netlist.master(driver[0]), e[0])), None)
+        if entry is None:
+            return (net, inverted)
+        inverted ^= entry[2]
+        net = netlist.pins_of[driver[0]].get(entry[1])
+    return ("loop", inverted)
+
+
+def next_scan_loads(netlist, net, scan_masters, latch, depth=0):
+    found = []
+    for inst, pin in netlist.loads.get(net, []):
+        if inst == "PIN":
+            found.append(("PIN", pin))
+            continue
+        master = netlist.master(inst)
+        if master in scan_masters and pin == "SCD":
+            found.append((inst, pin))
+        elif master == latch and pin == "D":
+            found.append((inst, pin))
+        elif re.match(r"sg13g2_(buf|inv)_", master) and pin == "A" and depth < 8:
+            out = netlist.pins_of[inst].get("Y") or netlist.pins_of[inst].get("X")
+            if out:
+                found += next_scan_loads(netlist, out, scan_masters, latch, depth + 1)
+    return found
+
+
+def check_chains(checker, level, settings, design, masters):
+    netlist = Netlist(design, masters)
+    scan_masters = set(settings["scan_flop_map"].split()[1::2])
+    latch = settings["lockup_latch_master"]
+    patterns = settings["sync_first_stage_pattern"].split()
+    flops = [n for n, c in design["components"].items() if c[0] in scan_masters]
+    count = int(settings["scan_chain_count"])
+    limit = PLAN[level]["chain_limit"]
+    seen = set()
+    for k in range(count):
+        scan_in = f"{settings['scan_in_port']}[{k}]"
+        scan_out = f"{settings['scan_out_port']}[{k}]"
+        net = netlist.port_nets.get(scan_in.replace("[", "\\[").replace("]", "\\]")) \
+            or netlist.port_nets.get(scan_in)
+        chain, problems = [], []
+        previous = None
+        ended = False
+        while net is not None and len(chain) <= len(flops):
+            loads = [l for l in next_scan_loads(netlist, net, scan_masters, latch) if l[0] != "PIN"]
+            ports = [l[1] for l in next_scan_loads(netlist, net, scan_masters, latch) if l[0] == "PIN"]
+            if not loads:
+                ended = any(p.replace("\\", "") == scan_out for p in ports)
+                break
+            if len(loads) > 1:
+                problems.append(f"fans out to {len(loads)} scan inputs after {previous}")
+                break
+            inst, pin = loads[0]
+            if netlist.master(inst) == latch:
+                if previous is None:
+                    problems.append("starts on a lockup latch")
+                net = netlist.pins_of[inst].get("Q")
+                chain.append(("latch", inst))
+                continue
+            chain.append(("flop", inst))
+            seen.add(inst)
+            previous = inst
+            net = netlist.pins_of[inst].get("Q")
+        flop_names = [n for kind, n in chain if kind == "flop"]
+        if not ended:
+            problems.append(f"does not reach {scan_out}")
+        if len(flop_names) > limit:
+            problems.append(f"{len(flop_names)} flops, over {limit}")
+
+        # Falling-edge flops first, and lockups where a rising flop hands over to another tree
+        rising_seen = False
+        lockups = 0
+        for index, (kind, name) in enumerate(chain):
+            if kind == "latch":
+                lockups += 1
+                continue
+            root, falling = clock_root(netlist, settings, name)
+            if falling and rising_seen:
+                problems.append(f"falling-edge {name} after a rising-edge flop")
+            rising_seen = rising_seen or not falling
+            if index > 0 and chain[index - 1][0] == "flop":
+                before = chain[index - 1][1]
+                before_root, before_falling = clock_root(netlist, settings, before)
+                if before_root != root and not before_falling:
+                    problems.append(f"no lockup between {before} and {name}")
+        if flop_names and any(fnmatch.fnmatch(flop_names[-1], p) for p in patterns):
+            problems.append(f"ends on synchronizer first stage {flop_names[-1]}")
+        checker.report(f"scan chain {k}", not problems,
+                       f"{len(flop_names)} flops, {lockups} lockup latches"
+                       + (f"; {'; '.join(problems[:4])}" if problems else ""))
+    missing = len(flops) - len(seen)
+    checker.report("every scan flop on a chain", missing == 0 and bool(flops),
+                   f"{len(seen)} of {len(flops)} flops stitched")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, choices=sorted(PLAN))
+    parser.add_argument("--build", help="folder of the level's layout databases")
+    parser.add_argument("--floorplan-def", help="DEF of the floorplan, default BUILD/1_floorplan.def")
+    parser.add_argument("--placed-def", help="DEF after placement, default BUILD/5_detail_place.def")
+    parser.add_argument("--lef", help="the partition's abstract, for the top")
+    args = parser.parse_args()
+
+    floorplan_def = args.floorplan_def or os.path.join(args.build or "", "1_floorplan.def")
+    placed_def = args.placed_def or os.path.join(args.build or "", "5_detail_place.def")
+    print(f"{args.level}: checking {floorplan_def} and {placed_def}", flush=True)
+    checker = Checker()
+    try:
+        settings = read_settings(args.level, args.lef)
+        masters = {}
+        for lef in [settings["tech_lef"], settings["cell_lef"]] + settings["macro_lefs"].split():
+            read_lef(lef, masters)
+        check_settings(checker, args.level, settings)
+        print(f"{args.level}: floorplan", flush=True)
+        check_utilization(checker, args.level, settings, read_def(floorplan_def), masters)
+        print(f"{args.level}: placement", flush=True)
+        design = read_def(placed_def)
+        check_macros(checker, args.level, settings, design, masters)
+        check_halos(checker, settings, design, masters)
+        check_pins(checker, args.level, settings, design, masters)
+        print(f"{args.level}: scan", flush=True)
+        check_chains(checker, args.level, settings, design, masters)
+    except (OSError, RuntimeError, KeyError, ValueError, AttributeError, IndexError) as error:
+        checker.report("check ran", False, f"{type(error).__name__}: {error}")
+    verdict = "passed" if checker.failures == 0 else f"failed {checker.failures} checks"
+    print(f"{args.level}: floorplan check {verdict}", flush=True)
+    return 0 if checker.failures == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
