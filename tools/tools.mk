@@ -1,0 +1,66 @@
+# Tool commands and rules
+
+# Commands that the rest of the Makefile runs
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy sim
+EQUIV := eqcheck
+
+# Synthesis inputs and outputs, paths from the checkout's root
+SYNTH_DIR := build/synth
+CARRIER_SOURCES := $(wildcard rtl/lib/*.sv rtl/carrier/*.sv)
+TOP_SOURCES := $(CARRIER_SOURCES) $(wildcard rtl/top/*.sv)
+CARRIER_NETLIST := $(SYNTH_DIR)/rxa_carrier/rxa_carrier.v
+TOP_NETLIST := $(SYNTH_DIR)/rxa_top/rxa_top.v
+CARRIER_SYNTH_INPUTS := tools/synth.tcl constraints/rxa_carrier.func.sdc $(CARRIER_SOURCES)
+TOP_SYNTH_INPUTS := tools/synth.tcl constraints/rxa_top.func.sdc $(TOP_SOURCES)
+
+# Tap counts that the sizing sweep builds
+TAPS_SWEEP := 3 4 5 6
+
+# Synthesize one level: $(1) level, $(2) output folder, $(3) TAPS or empty
+define synthesize
+	@mkdir -p $(2)
+	@echo "synth: $(1) into $(2)"
+	@$(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 \
+	  || { tail -30 $(2)/synth.log; echo "synth: $(1) failed, see $(2)/synth.log"; exit 1; }
+	@grep -h "FLOW-040" $(2)/synth.log
+endef
+
+$(CARRIER_NETLIST): $(CARRIER_SYNTH_INPUTS)
+	$(call synthesize,rxa_carrier,$(SYNTH_DIR)/rxa_carrier,)
+
+$(TOP_NETLIST): $(TOP_SYNTH_INPUTS)
+	$(call synthesize,rxa_top,$(SYNTH_DIR)/rxa_top,)
+
+$(SYNTH_DIR)/taps-%/rxa_carrier.v: $(CARRIER_SYNTH_INPUTS)
+	$(call synthesize,rxa_carrier,$(SYNTH_DIR)/taps-$*,$*)
+
+# Cells and area of the partition at each tap count
+.PHONY: synth-taps
+synth-taps: $(foreach taps,$(TAPS_SWEEP),$(SYNTH_DIR)/taps-$(taps)/rxa_carrier.v)
+	@for taps in $(TAPS_SWEEP); do \
+	  printf 'TAPS %s: ' $$taps; \
+	  grep -E '^(cells|registers|area) ' $(SYNTH_DIR)/taps-$$taps/results.rpt | tr '\n' ' '; echo; \
+	done
+
+# Prove a synthesized level equal to its RTL: $(1) level, $(2) netlist
+define equiv_rules
+$(SYNTH_DIR)/$(1)/equiv/pass: $(2) tools/equiv.sh
+	@rm -f $$@
+	@bash tools/equiv.sh $(1) $(2) $(SYNTH_DIR)/$(1)/stages $(SYNTH_DIR)/$(1)/equiv > $(SYNTH_DIR)/$(1)/equiv.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/$(1)/equiv.log; exit 1; }
+	@tail -1 $(SYNTH_DIR)/$(1)/equiv.log
+	@touch $$@
+endef
+
+$(eval $(call equiv_rules,rxa_carrier,$(CARRIER_NETLIST)))
+$(eval $(call equiv_rules,rxa_top,$(TOP_NETLIST)))
+
+.PHONY: equiv-carrier equiv-top
+equiv-carrier: $(SYNTH_DIR)/rxa_carrier/equiv/pass
+equiv-top: $(SYNTH_DIR)/rxa_top/equiv/pass
+
+# Let rules that name the netlists by absolute path reach the rules above
+$(abspath $(CARRIER_NETLIST)): $(CARRIER_NETLIST) ;
+$(abspath $(TOP_NETLIST)): $(TOP_NETLIST) ;
