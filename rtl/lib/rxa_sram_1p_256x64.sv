@@ -2,7 +2,6 @@
 
 module rxa_sram_1p_256x64 (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -16,20 +15,13 @@ module rxa_sram_1p_256x64 (
   logic [7:0]  addr_q;
   logic [63:0] wdata_q;
 
-  // Launch every macro input on the falling edge, for hold margin at the macro pins
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      men_q <= 1'b0;
-      wen_q <= 1'b0;
-      ren_q <= 1'b0;
-    end else begin
-      men_q <= enable;
-      wen_q <= enable & write;
-      ren_q <= enable & ~write;
-    end
-  end
-
+  // Launch every macro input on the falling edge, for hold margin at the macro pins.
+  // These registers take no reset: the clock runs during reset and the logic in front
+  // holds the enables low, and a reset here would leave half a period for recovery.
   always_ff @(negedge clk) begin
+    men_q   <= enable;
+    wen_q   <= enable & write;
+    ren_q   <= enable & ~write;
     addr_q  <= addr;
     wdata_q <= wdata;
   end

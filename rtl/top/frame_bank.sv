@@ -19,7 +19,6 @@ module frame_bank (
 
   rxa_sram_1p_256x64 u_sram (
     .clk   (clk),
-    .rst_n (rst_n),
     .enable(write_enable | read_enable),
     .write (write_enable),
     .addr  (addr),

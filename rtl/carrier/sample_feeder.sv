@@ -1,0 +1,118 @@
+// Sample feeder from the capture buffer to the window
+
+module sample_feeder #(
+  parameter int DEPTH = 3
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        flush,
+
+  // capture buffer read port
+  output logic        read_request,
+  input  logic [1:0]  read_pending,
+  input  logic        read_valid,
+  input  logic [31:0] read_data,
+
+  // window, which flips take_toggle on clk_div2 for every sample it takes
+  input  logic        take_toggle,
+  output logic        head_valid,
+  output logic        head_frame,
+  output logic [13:0] head_tag,
+  output logic [15:0] head_i,
+  output logic [15:0] head_q,
+  output logic        full
+);
+
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int WORD_BITS  = $clog2(2 * DEPTH + 1);
+
+  logic                  take_seen;
+  logic                  pop;
+  logic                  push;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] kept;
+  logic [WORD_BITS-1:0]  occupancy;
+  logic                  held_valid;
+  logic                  held_frame;
+  logic [13:0]           held_tag;
+  logic [15:0]           held_i;
+  logic                  word_frame;
+  logic                  word_q;
+  logic [13:0]           word_tag;
+  logic [15:0]           word_sample;
+  logic                  entry_frame [DEPTH];
+  logic [13:0]           entry_tag   [DEPTH];
+  logic [15:0]           entry_i     [DEPTH];
+  logic [15:0]           entry_q     [DEPTH];
+
+  assign word_frame  = read_data[31];
+  assign word_q      = read_data[30];
+  assign word_tag    = read_data[29:16];
+  assign word_sample = read_data[15:0];
+
+  // Count the words held here or on their way, and ask for more while there is room
+  assign occupancy    = WORD_BITS'(2 * count) + WORD_BITS'(held_valid) + WORD_BITS'(read_pending);
+  assign read_request = occupancy < WORD_BITS'(2 * DEPTH);
+
+  // Pop once per flip of the window's take toggle
+  assign pop  = take_toggle != take_seen;
+  assign push = read_valid & word_q & held_valid;
+  assign kept = count - COUNT_BITS'(pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_seen  <= 1'b0;
+      count      <= '0;
+      held_valid <= 1'b0;
+    end else begin
+      take_seen <= take_toggle;
+      if (flush) begin
+        count      <= '0;
+        held_valid <= 1'b0;
+      end else begin
+        count <= kept + COUNT_BITS'(push);
+        if (read_valid) begin
+          held_valid <= ~word_q;
+        end
+      end
+    end
+  end
+
+  // Hold an I word until its Q word arrives
+  always_ff @(posedge clk) begin
+    if (read_valid & ~word_q) begin
+      held_frame <= word_frame;
+      held_tag   <= word_tag;
+      held_i     <= word_sample;
+    end
+  end
+
+  // Shift the queue towards the head on a pop and append each pair
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (push && COUNT_BITS'(e) == kept) begin
+        entry_frame[e] <= held_frame;
+        entry_tag[e]   <= held_tag;
+        entry_i[e]     <= held_i;
+        entry_q[e]     <= word_sample;
+      end else if (pop && e < DEPTH - 1) begin
+        entry_frame[e] <= entry_frame[e + 1];
+        entry_tag[e]   <= entry_tag[e + 1];
+        entry_i[e]     <= entry_i[e + 1];
+        entry_q[e]     <= entry_q[e + 1];
+      end
+    end
+  end
+
+  assign head_valid = count != '0;
+  assign head_frame = entry_frame[0];
+  assign head_tag   = entry_tag[0];
+  assign head_i     = entry_i[0];
+  assign head_q     = entry_q[0];
+  assign full       = count == COUNT_BITS'(DEPTH);
+
+  // Check that the window never takes from an empty queue
+  assert property (@(posedge clk) disable iff (!rst_n) pop |-> count != '0 || flush)
+    else $error("sample_feeder: window took a sample that was not there");
+
+endmodule
