@@ -15,6 +15,7 @@ module capture_buffer (
   input  logic        read_clk,
   input  logic        read_rst_n,
   input  logic        read_request,
+  input  logic        div4_rising,
   output logic        read_flush,
   output logic [1:0]  read_pending,
   output logic        read_valid,
@@ -163,7 +164,6 @@ module capture_buffer (
       issued       <= 1'b0;
       executing    <= 1'b0;
       read_valid   <= 1'b0;
-      fill         <= '0;
     end else if (read_flush) begin
       write_seen   <= '0;
       read_pointer <= '0;
@@ -171,7 +171,6 @@ module capture_buffer (
       issued       <= 1'b0;
       executing    <= 1'b0;
       read_valid   <= 1'b0;
-      fill         <= '0;
     end else begin
       write_seen <= write_decoded;
       if (issue) begin
@@ -181,7 +180,15 @@ module capture_buffer (
       issued     <= issue;
       executing  <= issued;
       read_valid <= executing;
-      fill       <= write_seen - read_pointer;
+    end
+  end
+
+  // Update the fill level for the registers between clk_div4 edges
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      fill <= '0;
+    end else if (!div4_rising) begin
+      fill <= read_flush ? 9'd0 : write_seen - read_pointer;
     end
   end
 
@@ -200,12 +207,10 @@ module capture_buffer (
 
   rxa_sram_2p_256x32 u_sram (
     .a_clk  (write_clk),
-    .a_rst_n(write_rst_n),
     .a_write(write),
     .a_addr (write_pointer[7:0]),
     .a_wdata(word),
     .b_clk  (read_clk),
-    .b_rst_n(read_rst_n),
     .b_read (issued),
     .b_addr (issued_address),
     .b_rdata(macro_data)

@@ -92,8 +92,8 @@ module carrier_regs (
     if (!rst_n) begin
       enable         <= 1'b1;
       rate_nom       <= 32'h4000_0000;
-      kp             <= 16'h0400;
-      ki             <= 16'h0400;
+      kp             <= 16'h0800;
+      ki             <= 16'h0040;
       lock_threshold <= 16'h0200;
       lock_count     <= 16'h0100;
     end else if (write_now) begin

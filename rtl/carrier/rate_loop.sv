@@ -25,6 +25,10 @@ module rate_loop #(
   input  logic        overflow,
   input  logic        underflow,
 
+  // phase of the divided clocks, clk_ref
+  output logic        div2_rising,
+  output logic        div4_rising,
+
   // NCO phase to the window, and status
   output logic [1:0]  advance,
   output logic [13:0] mu,
@@ -33,13 +37,14 @@ module rate_loop #(
   output logic [23:0] error
 );
 
-  localparam logic signed [21:0] COARSE_LIMIT = 22'sd2048;
+  localparam logic signed [21:0] COARSE_LIMIT = 22'sd4096;
 
   logic [15:0] time_gray;
   logic [13:0] time_binary;
   logic [13:0] expected;
+  logic        div4_coming;
 
-  // Decode the reference time on clk_ref and take T_k - D from it
+  // Decode the reference time on clk_ref
   always_comb begin
     for (int b = 0; b < 14; b++) begin
       time_binary[b] = ^(time_gray >> b);
@@ -48,7 +53,25 @@ module rate_loop #(
 
   always_ff @(posedge ref_clk) begin
     time_gray <= ref_time_gray;
-    expected  <= time_binary - 14'(TARGET_OFFSET);
+  end
+
+  // A clk_ref register that clk_div2 or clk_div4 logic reads may change only at clk_ref edges where its
+  // reader does not rise. At a shared edge the chip's balanced trees give the reader the old value, but
+  // a simulation, whose divided clocks come from registers on clk_ref, gives it the new one. Flag each
+  // coming edge from the reference time, which reaches time_binary two edges late: clk_div4 rises where
+  // the top's ref_time is 2 mod 4 and clk_div2 where it is even.
+  assign div4_coming = time_binary[1:0] == 2'd3;
+
+  always_ff @(posedge ref_clk) begin
+    div2_rising <= time_binary[0];
+    div4_rising <= div4_coming;
+  end
+
+  // Load T_k - D at the edge before each clk_div4 edge
+  always_ff @(posedge ref_clk) begin
+    if (div4_coming) begin
+      expected <= time_binary - 14'(TARGET_OFFSET);
+    end
   end
 
   // Phase detector: the expected time of sample n from the newest tag, against T_k - D

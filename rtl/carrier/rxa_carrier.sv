@@ -1,7 +1,7 @@
 // Carrier partition
 
 module rxa_carrier #(
-  parameter int TAPS = 4
+  parameter int TAPS = 5
 ) (
   // reference clocks and timed resets, north edge
   input  logic        clk_ref,
@@ -66,6 +66,9 @@ module rxa_carrier #(
   logic [15:0] head_i;
   logic [15:0] head_q;
   logic        feeder_full;
+  logic        feeder_flushing;
+  logic        div2_rising;
+  logic        div4_rising;
   logic [1:0]  advance;
   logic [13:0] mu;
   logic        locked;
@@ -123,6 +126,7 @@ module rxa_carrier #(
     .read_clk        (clk_ref),
     .read_rst_n      (rst_ref_n),
     .read_request    (read_request),
+    .div4_rising     (div4_rising),
     .read_flush      (read_flush),
     .read_pending    (read_pending),
     .read_valid      (read_valid),
@@ -134,6 +138,7 @@ module rxa_carrier #(
     .clk           (clk_ref),
     .rst_n         (rst_ref_n),
     .flush         (read_flush),
+    .div2_rising   (div2_rising),
     .read_request  (read_request),
     .read_pending  (read_pending),
     .read_valid    (read_valid),
@@ -144,7 +149,8 @@ module rxa_carrier #(
     .head_tag      (head_tag),
     .head_i        (head_i),
     .head_q        (head_q),
-    .full          (feeder_full)
+    .full          (feeder_full),
+    .flushing      (feeder_flushing)
   );
 
   farrow_interp #(
@@ -158,7 +164,7 @@ module rxa_carrier #(
     .head_i       (head_i),
     .head_q       (head_q),
     .feeder_full  (feeder_full),
-    .flush        (read_flush),
+    .flush        (feeder_flushing),
     .take_toggle  (take_toggle),
     .advance      (advance),
     .mu           (mu),
@@ -190,6 +196,8 @@ module rxa_carrier #(
     .lock_count    (lock_count),
     .overflow      (overflow),
     .underflow     (underflow),
+    .div2_rising   (div2_rising),
+    .div4_rising   (div4_rising),
     .advance       (advance),
     .mu            (mu),
     .locked        (locked),
@@ -232,6 +240,58 @@ module rxa_carrier #(
   // Check that the capture buffer never overflows under a locked loop
   assert property (@(posedge clk_div4) disable iff (!rst_div4_n) !(overflow && locked))
     else $error("rxa_carrier: capture buffer overflow while the loop is locked");
+
+  // Check that clk_ref registers read on a divided clock hold across its rising edges. A change of the
+  // clk_div2 toggle seen on clk_ref marks a clk_div2 edge one cycle back, and a rise of it a clk_div4 edge.
+  property div2_edge_flagged;
+    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n)
+    u_farrow_interp.phase_toggle != $past(u_farrow_interp.phase_toggle) |-> $past(div2_rising);
+  endproperty
+
+  property div4_edge_flagged;
+    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n || !rst_div4_n)
+    u_farrow_interp.phase_toggle && !$past(u_farrow_interp.phase_toggle) |-> $past(div4_rising);
+  endproperty
+
+  property held_at_div2(logic [15:0] value);
+    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n)
+    u_farrow_interp.phase_toggle != $past(u_farrow_interp.phase_toggle) |-> $stable(value);
+  endproperty
+
+  property held_at_div4(logic [15:0] value);
+    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n || !rst_div4_n)
+    u_farrow_interp.phase_toggle && !$past(u_farrow_interp.phase_toggle) |-> $stable(value);
+  endproperty
+
+  assert property (div2_edge_flagged)
+    else $error("rxa_carrier: clk_div2 rose at a clk_ref edge not flagged as one");
+
+  assert property (div4_edge_flagged)
+    else $error("rxa_carrier: clk_div4 rose at a clk_ref edge not flagged as one");
+
+  assert property (held_at_div2(16'(u_sample_feeder.count)))
+    else $error("rxa_carrier: feeder count changed at a clk_div2 edge");
+
+  assert property (held_at_div2(16'(u_sample_feeder.flushing)))
+    else $error("rxa_carrier: feeder flush changed at a clk_div2 edge");
+
+  assert property (held_at_div2(16'(u_sample_feeder.entry_frame[0])))
+    else $error("rxa_carrier: head frame flag changed at a clk_div2 edge");
+
+  assert property (held_at_div2(16'(u_sample_feeder.entry_tag[0])))
+    else $error("rxa_carrier: head tag changed at a clk_div2 edge");
+
+  assert property (held_at_div2(u_sample_feeder.entry_i[0]))
+    else $error("rxa_carrier: head I sample changed at a clk_div2 edge");
+
+  assert property (held_at_div2(u_sample_feeder.entry_q[0]))
+    else $error("rxa_carrier: head Q sample changed at a clk_div2 edge");
+
+  assert property (held_at_div4(16'(u_rate_loop.expected)))
+    else $error("rxa_carrier: expected time changed at a clk_div4 edge");
+
+  assert property (held_at_div4(16'(fill)))
+    else $error("rxa_carrier: fill level changed at a clk_div4 edge");
 
   // Check the loop latency of each tag that the phase detector uses first-hand. A tag taken at a
   // boundary (advance 2) reaches the window as a phase 6 clk_div2 edges later, and one taken as the

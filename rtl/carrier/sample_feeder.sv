@@ -6,6 +6,7 @@ module sample_feeder #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        flush,
+  input  logic        div2_rising,
 
   // capture buffer read port
   output logic        read_request,
@@ -20,14 +21,17 @@ module sample_feeder #(
   output logic [13:0] head_tag,
   output logic [15:0] head_i,
   output logic [15:0] head_q,
-  output logic        full
+  output logic        full,
+  output logic        flushing
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int WORD_BITS  = $clog2(2 * DEPTH + 1);
 
+  logic                  move;
   logic                  take_seen;
   logic                  pop;
+  logic                  pair_done;
   logic                  push;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] kept;
@@ -36,6 +40,9 @@ module sample_feeder #(
   logic                  held_frame;
   logic [13:0]           held_tag;
   logic [15:0]           held_i;
+  logic                  pair_valid;
+  logic [15:0]           pair_q;
+  logic [15:0]           push_q;
   logic                  word_frame;
   logic                  word_q;
   logic [13:0]           word_tag;
@@ -51,29 +58,45 @@ module sample_feeder #(
   assign word_sample = read_data[15:0];
 
   // Count the words held here or on their way, and ask for more while there is room
-  assign occupancy    = WORD_BITS'(2 * count) + WORD_BITS'(held_valid) + WORD_BITS'(read_pending);
+  assign occupancy    = WORD_BITS'(2 * count) + WORD_BITS'(held_valid) + WORD_BITS'(2 * pair_valid)
+                      + WORD_BITS'(read_pending);
   assign read_request = occupancy < WORD_BITS'(2 * DEPTH);
 
-  // Pop once per flip of the window's take toggle
-  assign pop  = take_toggle != take_seen;
-  assign push = read_valid & word_q & held_valid;
-  assign kept = count - COUNT_BITS'(pop);
+  // Move the queue and the window's flush only between clk_div2 edges, which read them.
+  // A pair completed at a clk_div2 edge waits in pair_q for the next edge.
+  assign move      = ~div2_rising;
+  assign pop       = move & (take_toggle != take_seen);
+  assign pair_done = read_valid & word_q & held_valid;
+  assign push      = move & (pair_valid | pair_done);
+  assign push_q    = pair_valid ? pair_q : word_sample;
+  assign kept      = count - COUNT_BITS'(pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       take_seen  <= 1'b0;
+      flushing   <= 1'b0;
       count      <= '0;
       held_valid <= 1'b0;
+      pair_valid <= 1'b0;
     end else begin
-      take_seen <= take_toggle;
-      if (flush) begin
-        count      <= '0;
+      if (move) begin
+        take_seen <= take_toggle;
+        flushing  <= flush;
+      end
+      if (flushing) begin
         held_valid <= 1'b0;
+        pair_valid <= 1'b0;
+        if (move) begin
+          count <= '0;
+        end
       end else begin
-        count <= kept + COUNT_BITS'(push);
+        if (move) begin
+          count <= kept + COUNT_BITS'(push);
+        end
         if (read_valid) begin
           held_valid <= ~word_q;
         end
+        pair_valid <= pair_done & ~move;
       end
     end
   end
@@ -85,6 +108,9 @@ module sample_feeder #(
       held_tag   <= word_tag;
       held_i     <= word_sample;
     end
+    if (pair_done) begin
+      pair_q <= word_sample;
+    end
   end
 
   // Shift the queue towards the head on a pop and append each pair
@@ -94,7 +120,7 @@ module sample_feeder #(
         entry_frame[e] <= held_frame;
         entry_tag[e]   <= held_tag;
         entry_i[e]     <= held_i;
-        entry_q[e]     <= word_sample;
+        entry_q[e]     <= push_q;
       end else if (pop && e < DEPTH - 1) begin
         entry_frame[e] <= entry_frame[e + 1];
         entry_tag[e]   <= entry_tag[e + 1];
@@ -112,7 +138,7 @@ module sample_feeder #(
   assign full       = count == COUNT_BITS'(DEPTH);
 
   // Check that the window never takes from an empty queue
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> count != '0 || flush)
+  assert property (@(posedge clk) disable iff (!rst_n) pop |-> count != '0 || flushing)
     else $error("sample_feeder: window took a sample that was not there");
 
 endmodule

@@ -2,12 +2,10 @@
 
 module rxa_sram_2p_256x32 (
   input  logic        a_clk,
-  input  logic        a_rst_n,
   input  logic        a_write,
   input  logic [7:0]  a_addr,
   input  logic [31:0] a_wdata,
   input  logic        b_clk,
-  input  logic        b_rst_n,
   input  logic        b_read,
   input  logic [7:0]  b_addr,
   output logic [31:0] b_rdata
@@ -19,29 +17,17 @@ module rxa_sram_2p_256x32 (
   logic        b_read_q;
   logic [7:0]  b_addr_q;
 
-  // Launch every macro input on the falling edge, for hold margin at the macro pins
-  always_ff @(negedge a_clk or negedge a_rst_n) begin
-    if (!a_rst_n) begin
-      a_write_q <= 1'b0;
-    end else begin
-      a_write_q <= a_write;
-    end
-  end
-
+  // Launch every macro input on the falling edge, for hold margin at the macro pins.
+  // These registers take no reset: the clocks run during reset and the logic in front
+  // holds the enables low, and a reset here would leave half a period for recovery.
   always_ff @(negedge a_clk) begin
+    a_write_q <= a_write;
     a_addr_q  <= a_addr;
     a_wdata_q <= a_wdata;
   end
 
-  always_ff @(negedge b_clk or negedge b_rst_n) begin
-    if (!b_rst_n) begin
-      b_read_q <= 1'b0;
-    end else begin
-      b_read_q <= b_read;
-    end
-  end
-
   always_ff @(negedge b_clk) begin
+    b_read_q <= b_read;
     b_addr_q <= b_addr;
   end
 
