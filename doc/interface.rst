@@ -342,8 +342,8 @@ Admission of a carrier
    reader. The other carriers are not disturbed.
 
 Aligner states
-   The aligner is idle after reset and while ``CTRL.enable`` is 0. Setting it
-   starts fill, which lasts ``READ_DELAY`` samples, then run. In run one set is
+   The aligner is idle after reset and while ``CTRL.enable`` is 0, and every
+   carrier is then dropped. Setting it starts fill, which lasts ``READ_DELAY`` samples, then run. In run one set is
    produced every clk_div4 cycle, each lane carrying its carrier's sample or
    zeros. The state machine recovers from any illegal state code by returning
    to idle on the next clk_ref edge, and the status register shows it.
@@ -360,11 +360,15 @@ set stays on the bus. Sets leave in order.
 
 ``out_timestamp`` is ``4 R``, where R is the 46-bit extended common read index of
 the set: the set's samples were accepted by the writers at reference times
-``4 R`` to ``4 R + 3``. Consecutive sets differ by 4, so a gap shows each
+``4 R`` to ``4 R + 3``. R is the index of the last sample accepted before the
+clk_div4 edge at which the output stage takes the set, less ``READ_DELAY``. Consecutive sets differ by 4, so a gap shows each
 dropped set. ``out_frame`` is high on the set whose R equals bits 47:2 of the
 reference time captured at the last ``frame_sync`` rising edge, which is the set
 whose samples were accepted in the 4-cycle window that holds the frame sync. If
-that set is dropped, no frame strobe appears for that frame.
+that set is dropped, no frame strobe appears for that frame. The captured time
+is that of the first clk_ref edge that sees ``frame_sync`` high after seeing it
+low; a level already high when reset ends is no rising edge, and no set carries
+``out_frame`` before the first one.
 
 Alignment accuracy: on a locked carrier, lane values represent the input signals
 at one reference time. The error between two carriers is at most one clk_ref
@@ -431,8 +435,11 @@ status is not OK).
    * - 3
      - value out of range; nothing is changed
 
-A write takes effect at the clk_div4 edge that ends the response header's
-transfer at the latest. A carrier's loop reads ``RATE_NOM``, ``GAINS`` and ``LOCK`` at
+A write takes effect before its response header is offered, which is 4 clk_div4
+cycles after the last word of the packet. A write to a read-only register
+returns OK and changes nothing. Bits outside a register's fields are ignored
+on write and read as 0, but a range check takes the whole data word. Where
+several statuses apply, illegal wins over busy, and busy over out of range. A carrier's loop reads ``RATE_NOM``, ``GAINS`` and ``LOCK`` at
 every update, so the first update after the write uses the new value.
 
 Top registers (unit 4)
