@@ -85,7 +85,8 @@ holds the four partitions, the frame banks and the common logic.
 The interpolator's tap count ``TAPS`` moves the partition's size most. Four taps
 are planned and three to six are accepted. Throughput does not depend on it, so
 ``TAPS`` is set after the first synthesis to the value that comes nearest the
-planned partition size.
+planned partition size. The first synthesis gave 10,685, 14,300, 17,072 and
+22,205 cells for three to six taps (runs/synth-first.rst), so ``TAPS`` is 5.
 
 Data flow and rates
 -------------------
@@ -414,9 +415,9 @@ replaces these figures.
    * - core needed at 56%
      - 657,619 um2
      - 3,033,730 um2 outside the partitions
-   * - synthesized cell area
-     - *to be filled after the first synthesis*
-     - *to be filled after the first synthesis*
+   * - synthesized cells and cell area (``TAPS`` = 5)
+     - 17,140 cells, 222,584 um2
+     - 9,531 cells, 227,709 um2
 
 The partition is 800 um wide, which holds the capture buffer and matches a bank
 column. Its core is 1,666 sites by 217 rows, 799.68 x 820.26 um, so its
@@ -550,19 +551,23 @@ RTL may widen them, never narrow them.
    * - PI integrator
      - 40 bits, rounded into the rate estimate
    * - NCO phase
-     - 8 integer and 30 fraction bits, mu is the top 14 fraction bits
+     - 8 integer and 30 fraction bits, mu is the top 14 fraction bits; the
+       integer part is kept as the window position, which each output's
+       carry of 0, 1 or 2 advances
    * - Kp, Ki
      - 16 bits
    * - phase error
      - 24 bits signed, 1/256 clk_ref period
 
-The loop aims output k at reference time ``T_k - D``. ``D`` is 256 clk_ref periods,
-the time that 128 words (half the capture buffer) take to arrive at two clk_ref
-periods a word. At lock the buffer then holds (D - P) / 2 words, where P is the
-time in clk_ref periods that a sample spends outside the buffer between its tag
-and the bank writer. P is at most 64 (*estimate*), so the buffer sits at 96 to
-128 of its 256 words, near half full, with room on both sides for the start-up
-spread and for the slewing during pull-in.
+The loop aims output k at reference time ``T_k - D``. ``D`` is 304 clk_ref periods.
+At lock the buffer holds (D - P) / 2 words, where P is the time in clk_ref periods
+that a sample spends outside the buffer between its tag and the bank writer. With
+the RTL's pipeline the buffer settles at 129 to 132 of its 256 words in a 2 ms
+simulation at +-100 ppm, near half full, with room on both sides for the
+start-up spread and for the slewing during pull-in. Measured in that simulation,
+output k carries the input at ``T_k - D`` plus about 2.5 clk_ref periods, the
+same on every carrier; the difference is the Gray register's lag and the
+synchronizer.
 
 Latency
 ~~~~~~~
@@ -579,22 +584,28 @@ cycles, and an RTL assertion checks it on every tag.
    * - Stage
      - Plan (clk_div4 cycles)
      - RTL
-   * - window to the phase detector register (clk_div2 to clk_div4)
+   * - window takes the sample; at the output boundary the newest tag is
+       registered, corrected back to sample n by 4 clk_ref periods a sample
      - 1
-     - *to be filled*
-   * - PI filter
+     - 0.5
+   * - phase error registered at the next clk_div4 edge
+     -
+     - 0.5
+   * - PI filter, rate, forced advance and lock detector
      - 1
-     - *to be filled*
-   * - NCO
      - 1
-     - *to be filled*
-   * - crossing back into clk_div2, taken at the output boundary on the clk_div2
-       edge midway between clk_div4 edges
+   * - NCO phase and advance
      - 1
-     - *to be filled*
+     - 1
+   * - crossing back into clk_div2, taken at the output boundary midway between
+       clk_div4 edges
+     - 1
+     - 0.5
    * - total, against the bound of 6
      - 4
-     - *to be filled*
+     - 3.5 for a sample taken as the spare entry, 3 at a boundary
+
+So the phase error of output k steers output k+3.
 
 Alignment accuracy
 ~~~~~~~~~~~~~~~~~~
