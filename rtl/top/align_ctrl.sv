@@ -1,20 +1,23 @@
-// Aligner and carrier admission control
+// Aligner, read position and carrier admission
 
 module align_ctrl (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [12:0]      ref_time,
+  input  logic [47:0]      ref_time,
   input  logic             enable,
   input  logic [3:0]       carrier_enable,
   input  logic [10:0]      read_delay,
-  input  logic [3:0]       sample_valid,
-  input  logic [3:0]       sample_frame,
-  input  logic [3:0][10:0] lane_index,
+  input  logic [3:0][10:0] offset,
+  input  logic [3:0]       smp_valid,
+  input  logic [3:0]       smp_frame,
   input  logic             recovered_clear,
   output logic [1:0]       state,
   output logic             active,
   output logic             running,
   output logic [3:0]       write_allow,
+  output logic [3:0][10:0] lane_delay,
+  output logic [45:0]      set_index,
+  output logic [3:0]       sample_valid,
   output logic [3:0]       live,
   output logic [3:0]       pending,
   output logic             recovered
@@ -32,7 +35,10 @@ module align_ctrl (
   localparam logic [1:0] LIVE    = 2'd2;
 
   logic             update;
+  logic             accept;
+  logic [3:0]       sample_frame;
   logic [10:0]      write_index;
+  logic [3:0][10:0] lane_index;
   logic [10:0]      fill_count;
   logic [3:0][1:0]  carrier;
   logic [3:0][10:0] start_index;
@@ -40,8 +46,38 @@ module align_ctrl (
   logic             illegal;
 
   // Step once per output slot, on the edge after the writers took it
+  assign accept      = ref_time[1:0] == 2'd3;
   assign update      = ref_time[1:0] == 2'd0;
   assign write_index = ref_time[12:2] - 11'd1;
+
+  // Status of the last output slot, taken at the writers' edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= '0;
+      sample_frame <= '0;
+    end else if (accept) begin
+      sample_valid <= smp_valid;
+      sample_frame <= smp_frame;
+    end
+  end
+
+  // Read position: each lane's distance behind the writers, the lane index
+  // of the set just read, held from ref_time 3 mod 4, and the common read
+  // index of the set that out_stage takes at the next clk_div4 edge
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      lane_delay[c] <= read_delay + offset[c];
+    end
+    set_index <= ref_time[47:2] - {35'd0, read_delay} - 46'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      for (int c = 0; c < 4; c++) begin
+        lane_index[c] <= ref_time[12:2] - lane_delay[c];
+      end
+    end
+  end
 
   assign active  = (state == FILL) | (state == RUN);
   assign running = state == RUN;

@@ -68,17 +68,18 @@ module rxa_top (
   logic [3:0][31:0]      smp_data;
   logic [3:0]            smp_valid;
   logic [3:0]            smp_frame;
-  logic [3:0][3:0]       write_enable;
-  logic [3:0][7:0]       write_addr;
-  logic [3:0][63:0]      write_data;
   logic [3:0]            sample_valid;
-  logic [3:0]            sample_frame;
 
-  logic [3:0][3:0]       read_enable;
-  logic [3:0][7:0]       read_addr;
+  // Bank requests by carrier, pair and bank within the pair
+  logic [3:0][1:0][1:0]  write_enable;
+  logic [3:0][1:0][7:0]  write_addr;
+  logic [3:0][1:0][63:0] write_data;
+  logic [3:0][1:0][1:0]  read_enable;
+  logic [3:0][1:0][7:0]  read_addr;
   logic [3:0][3:0][63:0] bank_data;
-  logic [3:0][10:0]      lane_index;
-  logic [127:0]          set_data;
+  logic [3:0][31:0]      lower_sample;
+  logic [3:0][31:0]      lane_sample;
+  logic [3:0][10:0]      lane_delay;
   logic [45:0]           set_index;
 
   logic [1:0]            align_state;
@@ -134,6 +135,7 @@ module rxa_top (
     .frame_time   (frame_time),
     .frame_seen   (frame_seen)
   );
+
   // Carrier partitions
   rxa_carrier u_carrier0 (
     .clk_ref      (clk_ref_root),
@@ -246,276 +248,413 @@ module rxa_top (
   // Top chains are stitched after placement
   assign scan_out[7:0] = 8'd0;
 
-  // Bank writers
-  bank_writer u_bank_writer0 (
+  // Bank writers, one per bank pair in the pair's channel
+  bank_writer #(.PAIR(0)) u_bank_writer_c0_0 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
     .ref_time    (ref_time[12:0]),
     .enable      (write_allow[0]),
     .smp_data    (smp_data[0]),
     .smp_valid   (smp_valid[0]),
-    .smp_frame   (smp_frame[0]),
-    .write_enable(write_enable[0]),
-    .write_addr  (write_addr[0]),
-    .write_data  (write_data[0]),
-    .sample_valid(sample_valid[0]),
-    .sample_frame(sample_frame[0])
+    .write_enable(write_enable[0][0]),
+    .write_addr  (write_addr[0][0]),
+    .write_data  (write_data[0][0])
   );
 
-  bank_writer u_bank_writer1 (
+  bank_writer #(.PAIR(1)) u_bank_writer_c0_1 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .ref_time    (ref_time[12:0]),
+    .enable      (write_allow[0]),
+    .smp_data    (smp_data[0]),
+    .smp_valid   (smp_valid[0]),
+    .write_enable(write_enable[0][1]),
+    .write_addr  (write_addr[0][1]),
+    .write_data  (write_data[0][1])
+  );
+
+  bank_writer #(.PAIR(0)) u_bank_writer_c1_0 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
     .ref_time    (ref_time[12:0]),
     .enable      (write_allow[1]),
     .smp_data    (smp_data[1]),
     .smp_valid   (smp_valid[1]),
-    .smp_frame   (smp_frame[1]),
-    .write_enable(write_enable[1]),
-    .write_addr  (write_addr[1]),
-    .write_data  (write_data[1]),
-    .sample_valid(sample_valid[1]),
-    .sample_frame(sample_frame[1])
+    .write_enable(write_enable[1][0]),
+    .write_addr  (write_addr[1][0]),
+    .write_data  (write_data[1][0])
   );
 
-  bank_writer u_bank_writer2 (
+  bank_writer #(.PAIR(1)) u_bank_writer_c1_1 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .ref_time    (ref_time[12:0]),
+    .enable      (write_allow[1]),
+    .smp_data    (smp_data[1]),
+    .smp_valid   (smp_valid[1]),
+    .write_enable(write_enable[1][1]),
+    .write_addr  (write_addr[1][1]),
+    .write_data  (write_data[1][1])
+  );
+
+  bank_writer #(.PAIR(0)) u_bank_writer_c2_0 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
     .ref_time    (ref_time[12:0]),
     .enable      (write_allow[2]),
     .smp_data    (smp_data[2]),
     .smp_valid   (smp_valid[2]),
-    .smp_frame   (smp_frame[2]),
-    .write_enable(write_enable[2]),
-    .write_addr  (write_addr[2]),
-    .write_data  (write_data[2]),
-    .sample_valid(sample_valid[2]),
-    .sample_frame(sample_frame[2])
+    .write_enable(write_enable[2][0]),
+    .write_addr  (write_addr[2][0]),
+    .write_data  (write_data[2][0])
   );
 
-  bank_writer u_bank_writer3 (
+  bank_writer #(.PAIR(1)) u_bank_writer_c2_1 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .ref_time    (ref_time[12:0]),
+    .enable      (write_allow[2]),
+    .smp_data    (smp_data[2]),
+    .smp_valid   (smp_valid[2]),
+    .write_enable(write_enable[2][1]),
+    .write_addr  (write_addr[2][1]),
+    .write_data  (write_data[2][1])
+  );
+
+  bank_writer #(.PAIR(0)) u_bank_writer_c3_0 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
     .ref_time    (ref_time[12:0]),
     .enable      (write_allow[3]),
     .smp_data    (smp_data[3]),
     .smp_valid   (smp_valid[3]),
-    .smp_frame   (smp_frame[3]),
-    .write_enable(write_enable[3]),
-    .write_addr  (write_addr[3]),
-    .write_data  (write_data[3]),
-    .sample_valid(sample_valid[3]),
-    .sample_frame(sample_frame[3])
+    .write_enable(write_enable[3][0]),
+    .write_addr  (write_addr[3][0]),
+    .write_data  (write_data[3][0])
+  );
+
+  bank_writer #(.PAIR(1)) u_bank_writer_c3_1 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .ref_time    (ref_time[12:0]),
+    .enable      (write_allow[3]),
+    .smp_data    (smp_data[3]),
+    .smp_valid   (smp_valid[3]),
+    .write_enable(write_enable[3][1]),
+    .write_addr  (write_addr[3][1]),
+    .write_data  (write_data[3][1])
   );
 
   // Frame banks, four per carrier
   frame_bank u_bank_c0_0 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
-    .write_enable(write_enable[0][0]),
-    .write_addr  (write_addr[0]),
-    .write_data  (write_data[0]),
-    .read_enable (read_enable[0][0]),
-    .read_addr   (read_addr[0]),
+    .write_enable(write_enable[0][0][0]),
+    .write_addr  (write_addr[0][0]),
+    .write_data  (write_data[0][0]),
+    .read_enable (read_enable[0][0][0]),
+    .read_addr   (read_addr[0][0]),
     .read_data   (bank_data[0][0])
   );
 
   frame_bank u_bank_c0_1 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
-    .write_enable(write_enable[0][1]),
-    .write_addr  (write_addr[0]),
-    .write_data  (write_data[0]),
-    .read_enable (read_enable[0][1]),
-    .read_addr   (read_addr[0]),
+    .write_enable(write_enable[0][0][1]),
+    .write_addr  (write_addr[0][0]),
+    .write_data  (write_data[0][0]),
+    .read_enable (read_enable[0][0][1]),
+    .read_addr   (read_addr[0][0]),
     .read_data   (bank_data[0][1])
   );
 
   frame_bank u_bank_c0_2 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
-    .write_enable(write_enable[0][2]),
-    .write_addr  (write_addr[0]),
-    .write_data  (write_data[0]),
-    .read_enable (read_enable[0][2]),
-    .read_addr   (read_addr[0]),
+    .write_enable(write_enable[0][1][0]),
+    .write_addr  (write_addr[0][1]),
+    .write_data  (write_data[0][1]),
+    .read_enable (read_enable[0][1][0]),
+    .read_addr   (read_addr[0][1]),
     .read_data   (bank_data[0][2])
   );
 
   frame_bank u_bank_c0_3 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
-    .write_enable(write_enable[0][3]),
-    .write_addr  (write_addr[0]),
-    .write_data  (write_data[0]),
-    .read_enable (read_enable[0][3]),
-    .read_addr   (read_addr[0]),
+    .write_enable(write_enable[0][1][1]),
+    .write_addr  (write_addr[0][1]),
+    .write_data  (write_data[0][1]),
+    .read_enable (read_enable[0][1][1]),
+    .read_addr   (read_addr[0][1]),
     .read_data   (bank_data[0][3])
   );
 
   frame_bank u_bank_c1_0 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
-    .write_enable(write_enable[1][0]),
-    .write_addr  (write_addr[1]),
-    .write_data  (write_data[1]),
-    .read_enable (read_enable[1][0]),
-    .read_addr   (read_addr[1]),
+    .write_enable(write_enable[1][0][0]),
+    .write_addr  (write_addr[1][0]),
+    .write_data  (write_data[1][0]),
+    .read_enable (read_enable[1][0][0]),
+    .read_addr   (read_addr[1][0]),
     .read_data   (bank_data[1][0])
   );
 
   frame_bank u_bank_c1_1 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
-    .write_enable(write_enable[1][1]),
-    .write_addr  (write_addr[1]),
-    .write_data  (write_data[1]),
-    .read_enable (read_enable[1][1]),
-    .read_addr   (read_addr[1]),
+    .write_enable(write_enable[1][0][1]),
+    .write_addr  (write_addr[1][0]),
+    .write_data  (write_data[1][0]),
+    .read_enable (read_enable[1][0][1]),
+    .read_addr   (read_addr[1][0]),
     .read_data   (bank_data[1][1])
   );
 
   frame_bank u_bank_c1_2 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
-    .write_enable(write_enable[1][2]),
-    .write_addr  (write_addr[1]),
-    .write_data  (write_data[1]),
-    .read_enable (read_enable[1][2]),
-    .read_addr   (read_addr[1]),
+    .write_enable(write_enable[1][1][0]),
+    .write_addr  (write_addr[1][1]),
+    .write_data  (write_data[1][1]),
+    .read_enable (read_enable[1][1][0]),
+    .read_addr   (read_addr[1][1]),
     .read_data   (bank_data[1][2])
   );
 
   frame_bank u_bank_c1_3 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
-    .write_enable(write_enable[1][3]),
-    .write_addr  (write_addr[1]),
-    .write_data  (write_data[1]),
-    .read_enable (read_enable[1][3]),
-    .read_addr   (read_addr[1]),
+    .write_enable(write_enable[1][1][1]),
+    .write_addr  (write_addr[1][1]),
+    .write_data  (write_data[1][1]),
+    .read_enable (read_enable[1][1][1]),
+    .read_addr   (read_addr[1][1]),
     .read_data   (bank_data[1][3])
   );
 
   frame_bank u_bank_c2_0 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
-    .write_enable(write_enable[2][0]),
-    .write_addr  (write_addr[2]),
-    .write_data  (write_data[2]),
-    .read_enable (read_enable[2][0]),
-    .read_addr   (read_addr[2]),
+    .write_enable(write_enable[2][0][0]),
+    .write_addr  (write_addr[2][0]),
+    .write_data  (write_data[2][0]),
+    .read_enable (read_enable[2][0][0]),
+    .read_addr   (read_addr[2][0]),
     .read_data   (bank_data[2][0])
   );
 
   frame_bank u_bank_c2_1 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
-    .write_enable(write_enable[2][1]),
-    .write_addr  (write_addr[2]),
-    .write_data  (write_data[2]),
-    .read_enable (read_enable[2][1]),
-    .read_addr   (read_addr[2]),
+    .write_enable(write_enable[2][0][1]),
+    .write_addr  (write_addr[2][0]),
+    .write_data  (write_data[2][0]),
+    .read_enable (read_enable[2][0][1]),
+    .read_addr   (read_addr[2][0]),
     .read_data   (bank_data[2][1])
   );
 
   frame_bank u_bank_c2_2 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
-    .write_enable(write_enable[2][2]),
-    .write_addr  (write_addr[2]),
-    .write_data  (write_data[2]),
-    .read_enable (read_enable[2][2]),
-    .read_addr   (read_addr[2]),
+    .write_enable(write_enable[2][1][0]),
+    .write_addr  (write_addr[2][1]),
+    .write_data  (write_data[2][1]),
+    .read_enable (read_enable[2][1][0]),
+    .read_addr   (read_addr[2][1]),
     .read_data   (bank_data[2][2])
   );
 
   frame_bank u_bank_c2_3 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
-    .write_enable(write_enable[2][3]),
-    .write_addr  (write_addr[2]),
-    .write_data  (write_data[2]),
-    .read_enable (read_enable[2][3]),
-    .read_addr   (read_addr[2]),
+    .write_enable(write_enable[2][1][1]),
+    .write_addr  (write_addr[2][1]),
+    .write_data  (write_data[2][1]),
+    .read_enable (read_enable[2][1][1]),
+    .read_addr   (read_addr[2][1]),
     .read_data   (bank_data[2][3])
   );
 
   frame_bank u_bank_c3_0 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
-    .write_enable(write_enable[3][0]),
-    .write_addr  (write_addr[3]),
-    .write_data  (write_data[3]),
-    .read_enable (read_enable[3][0]),
-    .read_addr   (read_addr[3]),
+    .write_enable(write_enable[3][0][0]),
+    .write_addr  (write_addr[3][0]),
+    .write_data  (write_data[3][0]),
+    .read_enable (read_enable[3][0][0]),
+    .read_addr   (read_addr[3][0]),
     .read_data   (bank_data[3][0])
   );
 
   frame_bank u_bank_c3_1 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
-    .write_enable(write_enable[3][1]),
-    .write_addr  (write_addr[3]),
-    .write_data  (write_data[3]),
-    .read_enable (read_enable[3][1]),
-    .read_addr   (read_addr[3]),
+    .write_enable(write_enable[3][0][1]),
+    .write_addr  (write_addr[3][0]),
+    .write_data  (write_data[3][0]),
+    .read_enable (read_enable[3][0][1]),
+    .read_addr   (read_addr[3][0]),
     .read_data   (bank_data[3][1])
   );
 
   frame_bank u_bank_c3_2 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
-    .write_enable(write_enable[3][2]),
-    .write_addr  (write_addr[3]),
-    .write_data  (write_data[3]),
-    .read_enable (read_enable[3][2]),
-    .read_addr   (read_addr[3]),
+    .write_enable(write_enable[3][1][0]),
+    .write_addr  (write_addr[3][1]),
+    .write_data  (write_data[3][1]),
+    .read_enable (read_enable[3][1][0]),
+    .read_addr   (read_addr[3][1]),
     .read_data   (bank_data[3][2])
   );
 
   frame_bank u_bank_c3_3 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
-    .write_enable(write_enable[3][3]),
-    .write_addr  (write_addr[3]),
-    .write_data  (write_data[3]),
-    .read_enable (read_enable[3][3]),
-    .read_addr   (read_addr[3]),
+    .write_enable(write_enable[3][1][1]),
+    .write_addr  (write_addr[3][1]),
+    .write_data  (write_data[3][1]),
+    .read_enable (read_enable[3][1][1]),
+    .read_addr   (read_addr[3][1]),
     .read_data   (bank_data[3][3])
   );
 
-  // Read side
-  bank_reader u_bank_reader (
-    .clk        (clk_ref_root),
-    .rst_n      (rst_ref_n),
-    .ref_time   (ref_time),
-    .active     (active),
-    .read_delay (read_delay),
-    .offset     (offset),
-    .bank_data  (bank_data),
-    .lane_on    (live),
-    .read_enable(read_enable),
-    .read_addr  (read_addr),
-    .lane_index (lane_index),
-    .set_data   (set_data),
-    .set_index  (set_index)
+  // Bank readers, one per bank pair in the pair's channel. The lower pair's
+  // sample goes to the upper pair, which sends the lane's sample north.
+  bank_reader #(.PAIR(0)) u_bank_reader_c0_0 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .ref_time    (ref_time[12:0]),
+    .active      (active),
+    .lane_delay  (lane_delay[0]),
+    .lane_on     (1'b0),
+    .bank_data   (bank_data[0][1:0]),
+    .lower_sample(32'd0),
+    .read_enable (read_enable[0][0]),
+    .read_addr   (read_addr[0][0]),
+    .sample      (lower_sample[0])
   );
 
+  bank_reader #(.PAIR(1)) u_bank_reader_c0_1 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .ref_time    (ref_time[12:0]),
+    .active      (active),
+    .lane_delay  (lane_delay[0]),
+    .lane_on     (live[0]),
+    .bank_data   (bank_data[0][3:2]),
+    .lower_sample(lower_sample[0]),
+    .read_enable (read_enable[0][1]),
+    .read_addr   (read_addr[0][1]),
+    .sample      (lane_sample[0])
+  );
+
+  bank_reader #(.PAIR(0)) u_bank_reader_c1_0 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .ref_time    (ref_time[12:0]),
+    .active      (active),
+    .lane_delay  (lane_delay[1]),
+    .lane_on     (1'b0),
+    .bank_data   (bank_data[1][1:0]),
+    .lower_sample(32'd0),
+    .read_enable (read_enable[1][0]),
+    .read_addr   (read_addr[1][0]),
+    .sample      (lower_sample[1])
+  );
+
+  bank_reader #(.PAIR(1)) u_bank_reader_c1_1 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .ref_time    (ref_time[12:0]),
+    .active      (active),
+    .lane_delay  (lane_delay[1]),
+    .lane_on     (live[1]),
+    .bank_data   (bank_data[1][3:2]),
+    .lower_sample(lower_sample[1]),
+    .read_enable (read_enable[1][1]),
+    .read_addr   (read_addr[1][1]),
+    .sample      (lane_sample[1])
+  );
+
+  bank_reader #(.PAIR(0)) u_bank_reader_c2_0 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .ref_time    (ref_time[12:0]),
+    .active      (active),
+    .lane_delay  (lane_delay[2]),
+    .lane_on     (1'b0),
+    .bank_data   (bank_data[2][1:0]),
+    .lower_sample(32'd0),
+    .read_enable (read_enable[2][0]),
+    .read_addr   (read_addr[2][0]),
+    .sample      (lower_sample[2])
+  );
+
+  bank_reader #(.PAIR(1)) u_bank_reader_c2_1 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .ref_time    (ref_time[12:0]),
+    .active      (active),
+    .lane_delay  (lane_delay[2]),
+    .lane_on     (live[2]),
+    .bank_data   (bank_data[2][3:2]),
+    .lower_sample(lower_sample[2]),
+    .read_enable (read_enable[2][1]),
+    .read_addr   (read_addr[2][1]),
+    .sample      (lane_sample[2])
+  );
+
+  bank_reader #(.PAIR(0)) u_bank_reader_c3_0 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .ref_time    (ref_time[12:0]),
+    .active      (active),
+    .lane_delay  (lane_delay[3]),
+    .lane_on     (1'b0),
+    .bank_data   (bank_data[3][1:0]),
+    .lower_sample(32'd0),
+    .read_enable (read_enable[3][0]),
+    .read_addr   (read_addr[3][0]),
+    .sample      (lower_sample[3])
+  );
+
+  bank_reader #(.PAIR(1)) u_bank_reader_c3_1 (
+    .clk         (clk_ref_root),
+    .rst_n       (rst_ref_n),
+    .ref_time    (ref_time[12:0]),
+    .active      (active),
+    .lane_delay  (lane_delay[3]),
+    .lane_on     (live[3]),
+    .bank_data   (bank_data[3][3:2]),
+    .lower_sample(lower_sample[3]),
+    .read_enable (read_enable[3][1]),
+    .read_addr   (read_addr[3][1]),
+    .sample      (lane_sample[3])
+  );
+
+  // Aligner and read position
   align_ctrl u_align_ctrl (
     .clk            (clk_ref_root),
     .rst_n          (rst_ref_n),
-    .ref_time       (ref_time[12:0]),
+    .ref_time       (ref_time),
     .enable         (enable),
     .carrier_enable (carrier_enable),
     .read_delay     (read_delay),
-    .sample_valid   (sample_valid),
-    .sample_frame   (sample_frame),
-    .lane_index     (lane_index),
+    .offset         (offset),
+    .smp_valid      (smp_valid),
+    .smp_frame      (smp_frame),
     .recovered_clear(recovered_clear),
     .state          (align_state),
     .active         (active),
     .running        (running),
     .write_allow    (write_allow),
+    .lane_delay     (lane_delay),
+    .set_index      (set_index),
+    .sample_valid   (sample_valid),
     .live           (live),
     .pending        (pending),
     .recovered      (recovered)
@@ -526,7 +665,7 @@ module rxa_top (
     .clk          (clk_div4),
     .rst_n        (rst_div4_n),
     .set_valid    (running),
-    .set_data     (set_data),
+    .set_data     (lane_sample),
     .set_index    (set_index),
     .frame_index  (frame_time[47:2]),
     .frame_seen   (frame_seen),
@@ -589,15 +728,54 @@ module rxa_top (
     for (genvar b = 0; b < 4; b++) begin : g_bank
       for (genvar k = 1; k < 8; k++) begin : g_distance
         assert property (@(posedge clk_ref_root) disable iff (!rst_ref_n)
-          (read_enable[c][b] && slot >= k && $past(write_enable[c][b], k))
-          |-> (read_addr[c] != $past(write_addr[c], k)))
+          (read_enable[c][b / 2][b % 2] && slot >= k && $past(write_enable[c][b / 2][b % 2], k))
+          |-> (read_addr[c][b / 2] != $past(write_addr[c][b / 2], k)))
           else $error("bank c%0d_%0d: read after write of one word in one schedule", c, b);
         assert property (@(posedge clk_ref_root) disable iff (!rst_ref_n)
-          (write_enable[c][b] && slot >= k && $past(read_enable[c][b], k))
-          |-> (write_addr[c] != $past(read_addr[c], k)))
+          (write_enable[c][b / 2][b % 2] && slot >= k && $past(read_enable[c][b / 2][b % 2], k))
+          |-> (write_addr[c][b / 2] != $past(read_addr[c][b / 2], k)))
           else $error("bank c%0d_%0d: write after read of one word in one schedule", c, b);
       end
     end
   end
+
+  // Check that every clk_ref register read on clk_div4 holds across each
+  // clk_div4 rising edge. A zero-delay simulation gives such a reader the
+  // value after the edge, while the silicon gives it the value before.
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+    $rose(clk_div4) |-> $stable(lane_sample))
+    else $error("lane samples changed at a clk_div4 edge");
+
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+    $rose(clk_div4) |-> $stable(set_index))
+    else $error("set index changed at a clk_div4 edge");
+
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+    $rose(clk_div4) |-> $stable(align_state))
+    else $error("aligner state changed at a clk_div4 edge");
+
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+    $rose(clk_div4) |-> $stable(live))
+    else $error("live carriers changed at a clk_div4 edge");
+
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+    $rose(clk_div4) |-> $stable(pending))
+    else $error("pending carriers changed at a clk_div4 edge");
+
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+    $rose(clk_div4) |-> $stable(recovered))
+    else $error("recovery flag changed at a clk_div4 edge");
+
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+    $rose(clk_div4) |-> $stable(sample_valid))
+    else $error("slot status changed at a clk_div4 edge");
+
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+    $rose(clk_div4) |-> $stable(frame_time))
+    else $error("frame time changed at a clk_div4 edge");
+
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+    $rose(clk_div4) |-> $stable(frame_seen))
+    else $error("frame seen flag changed at a clk_div4 edge");
 
 endmodule
