@@ -63,18 +63,22 @@ holds the four partitions, the frame banks and the common logic.
      - clk_ref
      - 48-bit reference time, its registered Gray copy (bits 15:0), ``frame_sync``
        capture
-   * - ``bank_writer`` (four)
+   * - ``bank_writer`` (eight)
      - clk_ref
-     - packs two samples of one carrier into a 64-bit word and writes its banks
+     - one per bank pair, in the pair's channel: packs two samples of its
+       carrier into a 64-bit word and writes the pair's banks
    * - ``frame_bank`` (sixteen)
      - clk_ref
      - single-port 256x64 SRAM, four per carrier
-   * - ``bank_reader``
+   * - ``bank_reader`` (eight)
      - clk_ref
-     - common read position and the read registers at the bank pins
+     - one per bank pair, in the pair's channel: read requests, bank and half
+       select into a 32-bit register; the upper pair's register is the lane
+       that goes to ``out_stage``
    * - ``align_ctrl``
      - clk_ref
-     - the aligner's state machine
+     - the aligner's state machine, the carriers' admission and the common
+       read position
    * - ``out_stage``
      - clk_div4
      - two-place output buffer, frame strobe and timestamp
@@ -624,6 +628,12 @@ limit alignment.
 
 Bank schedule
 -------------
+
+Each bank pair has its own writer and reader in the channel between its two
+banks, fed by the 34-bit sample stream and the common read position. Only the
+lane's 32 bits, the sample stream, the read position and the register bus cross
+the bank rows, which keeps global routing over the banks within its capacity
+(runs/top-crossings.rst).
 
 Every sample that a bank writer accepts gets the index ``s = ref_time[12:2]`` of the
 clk_ref edge at which it is accepted. The rule is the same for every carrier, so
