@@ -6,6 +6,7 @@ level=$1
 netlist=$2
 stages=$3
 work=$4
+swapped=${5:-}
 root=$(pwd -P)
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
@@ -41,13 +42,23 @@ mkdir -p "$work/in"
 cp "$netlist" "$work/in/net.v"
 cp -r "$stages" "$work/stages"
 
+# Hold scan_en low and take scan_out off both designs once the scan flops are swapped in
+remove_ports=()
+constants=""
+if [ "$swapped" = scan ]; then
+    echo "equiv: $level with scan flops, scan_en held at 0"
+    remove_ports=(--remove-port scan_out)
+    constants="constants: {scan_en: 0}"
+    tclsh tools/scan_netlist.tcl "$work/in/net.v"
+fi
+
 # Write the reference
 echo "equiv: $level reference"
 lib_words=()
 for lib in "${libs[@]}"; do
     lib_words+=(--lib "$lib")
 done
-gatesyn ref --top "$level" "${lib_words[@]}" "${boxes[@]}" --threads 4 \
+gatesyn ref --top "$level" "${lib_words[@]}" "${boxes[@]}" "${remove_ports[@]}" --threads 4 \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]/#/$root/}"
 
 # Let an x of the RTL take any value where the reference holds one
@@ -70,6 +81,7 @@ golden_x: $golden_x
 coarse_cells: true
 control_rule: off
 clock: $clocks
+$constants
 hints: ['stages']
 threads: 4
 budget_wall_s: 1800

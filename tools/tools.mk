@@ -64,3 +64,16 @@ equiv-top: $(SYNTH_DIR)/rxa_top/equiv/pass
 # Let rules that name the netlists by absolute path reach the rules above
 $(abspath $(CARRIER_NETLIST)): $(CARRIER_NETLIST) ;
 $(abspath $(TOP_NETLIST)): $(TOP_NETLIST) ;
+
+# Prove a placed partition equal to its RTL, with scan flops swapped in and scan_en held at 0:
+# $(1) netlist, $(2) working folder
+define placed_equiv_rules
+$(2)/pass: $(1) $(CARRIER_NETLIST) tools/equiv.sh tools/scan_netlist.tcl
+	@rm -f $$@
+	@mkdir -p $(2)
+	@echo "equiv: placed rxa_carrier against its RTL"
+	@bash tools/equiv.sh rxa_carrier $(1) $(SYNTH_DIR)/rxa_carrier/stages $(2) scan > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }
+	@tail -1 $(2).log
+	@touch $$@
+endef
