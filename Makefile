@@ -9,8 +9,6 @@ include flow/flow.mk
 
 all: synth equiv
 
-ci: synth equiv
-
 # Synthesis of both levels, the partition a black box at the top
 synth: synth-carrier synth-top
 synth-carrier: $(CARRIER_NETLIST)
@@ -18,3 +16,80 @@ synth-top: $(TOP_NETLIST)
 
 # Synthesized netlists against the RTL
 equiv: equiv-carrier equiv-top
+
+# Continuous integration, in order. A trial can build apart from the layout folders in use:
+#   make ci FLOW_BUILD=$PWD/build/NAME SYNTH_DIR=build/NAME/synth CI_OUT=build/NAME/ci
+.PHONY: ci-model ci-bench ci-flow ci-equiv ci-early ci-floorplan check-placed check-placed-faults
+.NOTPARALLEL: ci
+
+ci: ci-model ci-bench ci-flow ci-equiv ci-early ci-floorplan
+	@echo "ci: every step passed"
+
+CI_OUT := build/ci
+CI_LAYOUT := $(patsubst $(CURDIR)/%,%,$(FLOW_BUILD))/rxa_carrier
+CI_PLACED := $(CI_LAYOUT)/3_global_place
+
+# The layout rules name their files by absolute path
+PLACED_DB := $(FLOW_BUILD)/rxa_carrier/3_global_place.odb
+DETAIL_PLACED_DB := $(FLOW_BUILD)/rxa_carrier/5_detail_place.odb
+
+# Model against the specification's figures
+ci-model:
+	@echo "ci: model tests"
+	python3 -m pytest -q tests
+
+# Lock, design, bench and mutants of each level
+SIGNOFF_CORES := 4
+ci-bench:
+	@status=0; for level in rxa_top rxa_carrier; do \
+	  echo "ci: lock, design, bench and mutants of $$level"; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	    --out $(CI_OUT)/$$level || status=1; \
+	done; exit $$status
+
+# Synthesis of both levels, and the partition through global placement
+ci-flow: $(CARRIER_NETLIST) $(TOP_NETLIST) check-placed check-placed-faults
+
+check-placed: $(PLACED_DB)
+	@mkdir -p $(CI_OUT)/rxa_carrier
+	@echo "ci: placed check of $(CI_PLACED).def"
+	@PLACED_DEF=$(CI_PLACED).def SDC_FILE=constraints/rxa_carrier.func.sdc $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/check_placed.tcl > $(CI_OUT)/rxa_carrier/check_placed.log 2>&1; \
+	  status=$$?; grep -E '^  (PASS|FAIL)  ' $(CI_OUT)/rxa_carrier/check_placed.log | cut -c1-200; \
+	  test $$status -eq 0 || { echo "ci: placed check failed, see $(CI_OUT)/rxa_carrier/check_placed.log"; exit 1; }
+
+# The placed check must fail on each broken copy of its inputs
+check-placed-faults: $(PLACED_DB)
+	@echo "ci: placed check on broken inputs"
+	@OPENROAD=$(OPENROAD) tclsh tests/cases/placed_faults.tcl $(CI_PLACED).def constraints/rxa_carrier.func.sdc \
+	  $(CI_OUT)/rxa_carrier/faults
+
+# Placed partition netlist against the RTL
+ci-equiv: $(CI_OUT)/rxa_carrier/equiv/pass
+
+$(CI_OUT)/rxa_carrier/placed.v: $(PLACED_DB) scripts/write_placed_netlist.tcl
+	@echo "ci: netlist of $(CI_PLACED).def"
+	@PLACED_DEF=$(CI_PLACED).def NETLIST_FILE=$@ $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/write_placed_netlist.tcl > $(CI_OUT)/rxa_carrier/placed_netlist.log 2>&1 \
+	  || { tail -20 $(CI_OUT)/rxa_carrier/placed_netlist.log; exit 1; }
+
+$(eval $(call placed_equiv_rules,$(CI_OUT)/rxa_carrier/placed.v,$(CI_OUT)/rxa_carrier/equiv))
+
+# Constraints and taps of each level before routing: the partition placed, the top synthesized.
+# The detailed placement has its scan chains stitched, so the sign-off judges their ports too.
+# The best verdict of such a run is SIGNOFF PARTIAL.
+ci-early: $(DETAIL_PLACED_DB) $(TOP_NETLIST)
+	@mkdir -p $(CI_OUT)/early
+	@status=0; for run in rxa_carrier:$(CI_LAYOUT)/5_detail_place.def rxa_top:$(TOP_NETLIST); do \
+	  level=$${run%%:*}; design=$${run#*:}; \
+	  echo "ci: early sign-off of $$level on $$design"; \
+	  signoff run signoff/$$level.toml --early $$design -j $(SIGNOFF_CORES) --out $(CI_OUT)/early/$$level 2>&1 \
+	    | tee $(CI_OUT)/early/$$level.log; \
+	  tail -1 $(CI_OUT)/early/$$level.log | grep -q '^SIGNOFF PARTIAL' || status=1; \
+	done; exit $$status
+
+# Floorplan and scan targets of the placed partition, and the check on a turned capture buffer
+ci-floorplan: $(DETAIL_PLACED_DB)
+	@echo "ci: floorplan check of $(CI_LAYOUT)"
+	python3 scripts/check_floorplan.py --level rxa_carrier --build $(CI_LAYOUT)
+	python3 tests/cases/turned_capture_buffer.py --build $(CI_LAYOUT)

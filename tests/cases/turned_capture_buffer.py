@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
 """Floorplan check on a capture buffer turned the wrong way"""
 
+import argparse
 import os
 import re
 import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-BUILD = os.path.join(ROOT, "build", "rxa_carrier")
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--build", default=os.path.join(ROOT, "build", "rxa_carrier"),
+                    help="folder of the partition's layout databases")
+BUILD = parser.parse_args().build
 PLACED = os.path.join(BUILD, "5_detail_place.def")
 TURNED = os.path.join(BUILD, "cases", "turned_capture_buffer.def")
 EXPECTED = "FAIL  capture buffer pins face north"
