@@ -4,36 +4,69 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD := $(FLOW_ROOT)/build
 
-# The place and route executable comes from the tools include. Pictures use OpenROAD's viewer.
+# The place and route executable comes from the tools include. Pictures use OpenROAD's viewer,
+# and the GDS merge KLayout's Python module.
 PNR ?=
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 FLOW_THREADS := 4
 
 FLOW_LIB := $(wildcard $(FLOW_DIR)/lib/*.tcl)
-CARRIER_LEF := $(FLOW_BUILD)/rxa_carrier/rxa_carrier.lef
+CARRIER_VIEWS := $(FLOW_BUILD)/rxa_carrier/views
+CARRIER_LEF := $(CARRIER_VIEWS)/rxa_carrier.lef
+CARRIER_LIBS := $(foreach corner,slow typ fast,$(CARRIER_VIEWS)/rxa_carrier_$(corner).lib)
+CARRIER_GDS := $(FLOW_BUILD)/rxa_carrier/final.gds
 
-.PHONY: floorplan-carrier place-carrier floorplan-top place-top pictures check-floorplan
+# Kit views for the GDS merge
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_LEFS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+KIT_MAP := $(KIT_PLATFORM)/sg13g2.map
+rxa_carrier_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+rxa_top_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
 
-floorplan-carrier: $(FLOW_BUILD)/rxa_carrier/1_floorplan.odb $(CARRIER_LEF)
+.PHONY: floorplan-carrier place-carrier route-carrier views-carrier gds-carrier \
+  floorplan-top place-top route-top gds-top layout pictures routed-pictures check-floorplan
+
+floorplan-carrier: $(FLOW_BUILD)/rxa_carrier/1_floorplan.odb
 place-carrier: $(FLOW_BUILD)/rxa_carrier/5_detail_place.odb
+route-carrier: $(FLOW_BUILD)/rxa_carrier/final.odb
+views-carrier: $(CARRIER_LEF) $(CARRIER_LIBS)
+gds-carrier: $(CARRIER_GDS)
 floorplan-top: $(FLOW_BUILD)/rxa_top/1_floorplan.odb
 place-top: $(FLOW_BUILD)/rxa_top/5_detail_place.odb
+route-top: $(FLOW_BUILD)/rxa_top/final.odb
+gds-top: $(FLOW_BUILD)/rxa_top/final.gds
+layout: views-carrier gds-carrier gds-top
 pictures: $(FLOW_BUILD)/rxa_carrier/rxa_carrier.png $(FLOW_BUILD)/rxa_top/rxa_top.png
+routed-pictures: $(FLOW_BUILD)/rxa_carrier/rxa_carrier_routed.png $(FLOW_BUILD)/rxa_top/rxa_top_routed.png
 
-# Run one stage of one level: $(1) level, $(2) stage script
+# Run one stage of one level: $(1) level, $(2) stage script, $(3) log name, $(4) more variables
 define run_stage
 	@test -n "$(PNR)" || { echo "PNR is not set: include the tools make file"; exit 1; }
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
-	@echo "$(1): $(2)"
-	@cd $(FLOW_BUILD)/$(1) && env FLOW_DIR=$(FLOW_DIR) LEVEL=$(1) \
+	@echo "$(1): $(3)"
+	@cd $(FLOW_BUILD)/$(1) && start=$$(date +%s) && env FLOW_DIR=$(FLOW_DIR) LEVEL=$(1) \
 	  RESULTS_DIR=$(FLOW_BUILD)/$(1) REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports \
-	  NETLIST=$(abspath $($(1)_NETLIST)) SDC_FILE=$(abspath $($(1)_SDC)) CARRIER_LEF=$(CARRIER_LEF) \
-	  FLOW_THREADS=$(FLOW_THREADS) \
-	  $(PNR) -exit -no_init $(FLOW_DIR)/stages/$(2).tcl > logs/$(2).log 2>&1 \
-	  || { tail -20 logs/$(2).log; echo "$(1): $(2) failed, see $(FLOW_BUILD)/$(1)/logs/$(2).log"; exit 1; }
+	  NETLIST=$(abspath $($(1)_NETLIST)) SDC_FILE=$(abspath $($(1)_SDC)) \
+	  CARRIER_LEF=$(CARRIER_LEF) CARRIER_VIEWS=$(CARRIER_VIEWS) FLOW_THREADS=$(FLOW_THREADS) $(4) \
+	  $(PNR) -exit -no_init $(FLOW_DIR)/stages/$(2).tcl > logs/$(3).log 2>&1 \
+	  || { tail -20 logs/$(3).log; echo "$(1): $(3) failed, see $(FLOW_BUILD)/$(1)/logs/$(3).log"; exit 1; } ; \
+	  echo "$(3) $$(( $$(date +%s) - start )) s" >> logs/times.log
 endef
 
-# Stages of one level, each from the last one's database
+# Draw a DEF: $(1) level, $(2) DEF, $(3) picture, $(4) width in pixels
+define draw
+	@echo "$(1): picture $(notdir $(3))"
+	@cd $(FLOW_BUILD)/$(1) && env FLOW_DIR=$(FLOW_DIR) LEVEL=$(1) CARRIER_LEF=$(CARRIER_LEF) \
+	  CARRIER_VIEWS=$(CARRIER_VIEWS) PICTURE_DEF=$(2) PICTURE_FILE=$(3) PICTURE_WIDTH=$(4) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/stages/picture.tcl > logs/$(notdir $(basename $(3))).log 2>&1 \
+	  && test -s $(3) || { tail -20 logs/$(notdir $(basename $(3))).log; exit 1; }
+endef
+
+# Stages of one level, each from the last one's database: $(1) level, $(2) partition views, $(3) netlist,
+# $(4) partition GDS
 define level_rules
 $(1)_NETLIST ?= $(or $(3),$(FLOW_BUILD)/synth/$(1)/$(1).v)
 $(1)_SDC ?= $(FLOW_ROOT)/constraints/$(1).func.sdc
@@ -41,38 +74,65 @@ $(1)_SETUP := $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_LIB)
 
 $(FLOW_BUILD)/$(1)/1_floorplan.odb: $$($(1)_NETLIST) $(wildcard $$($(1)_SDC)) $$($(1)_SETUP) \
     $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/stages/floorplan.tcl $(2)
-	$$(call run_stage,$(1),floorplan)
+	$$(call run_stage,$(1),floorplan,floorplan)
 
 $(FLOW_BUILD)/$(1)/2_scan_swap.odb: $(FLOW_BUILD)/$(1)/1_floorplan.odb $$($(1)_SETUP) \
     $(FLOW_DIR)/stages/scan_swap.tcl
-	$$(call run_stage,$(1),scan_swap)
+	$$(call run_stage,$(1),scan_swap,scan_swap)
 
 $(FLOW_BUILD)/$(1)/3_global_place.odb: $(FLOW_BUILD)/$(1)/2_scan_swap.odb $$($(1)_SETUP) \
     $(FLOW_DIR)/stages/global_place.tcl
-	$$(call run_stage,$(1),global_place)
+	$$(call run_stage,$(1),global_place,global_place)
 
 $(FLOW_BUILD)/$(1)/4_scan_stitch.odb: $(FLOW_BUILD)/$(1)/3_global_place.odb $$($(1)_SETUP) \
     $(FLOW_DIR)/stages/scan_stitch.tcl
-	$$(call run_stage,$(1),scan_stitch)
+	$$(call run_stage,$(1),scan_stitch,scan_stitch)
 
 $(FLOW_BUILD)/$(1)/5_detail_place.odb: $(FLOW_BUILD)/$(1)/4_scan_stitch.odb $$($(1)_SETUP) \
     $(FLOW_DIR)/stages/detail_place.tcl
-	$$(call run_stage,$(1),detail_place)
+	$$(call run_stage,$(1),detail_place,detail_place)
+
+$(FLOW_BUILD)/$(1)/6_clock_tree.odb: $(FLOW_BUILD)/$(1)/5_detail_place.odb $$($(1)_SETUP) \
+    $(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/stages/clock_tree.tcl
+	$$(call run_stage,$(1),clock_tree,clock_tree)
+
+$(FLOW_BUILD)/$(1)/7_global_route.odb: $(FLOW_BUILD)/$(1)/6_clock_tree.odb $$($(1)_SETUP) \
+    $(FLOW_DIR)/stages/global_route.tcl
+	$$(call run_stage,$(1),global_route,global_route)
+
+$(FLOW_BUILD)/$(1)/8_detail_route.odb: $(FLOW_BUILD)/$(1)/7_global_route.odb $$($(1)_SETUP) \
+    $(FLOW_DIR)/stages/detail_route.tcl
+	$$(call run_stage,$(1),detail_route,detail_route)
+
+# The ECO stage writes the final database, DEF and netlist
+$(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/8_detail_route.odb $$($(1)_SETUP) \
+    $(FLOW_DIR)/$(1)/eco.tcl $(FLOW_DIR)/stages/eco.tcl
+	$$(call run_stage,$(1),eco,eco)
+$(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.v: $(FLOW_BUILD)/$(1)/final.odb ;
+
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def $(FLOW_ROOT)/scripts/write_gds.py $(4)
+	@echo "$(1): gds"
+	@cd $(FLOW_BUILD)/$(1) && $(PYTHON_EXE) $(FLOW_ROOT)/scripts/write_gds.py --def final.def --top $(1) \
+	  --map $(KIT_MAP) $(foreach lef,$(KIT_LEFS) $(KIT_SRAM)/lef/$($(1)_SRAM).lef $(filter %.lef,$(2)),--lef $(lef)) \
+	  $(foreach gds,$(KIT_GDS) $(KIT_SRAM)/gds/$($(1)_SRAM).gds $(4),--gds $(gds)) \
+	  --out final.gds > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
 
 $(FLOW_BUILD)/$(1)/$(1).png: $(FLOW_BUILD)/$(1)/5_detail_place.odb $(FLOW_DIR)/stages/picture.tcl
-	@echo "$(1): picture"
-	@cd $(FLOW_BUILD)/$(1) && env FLOW_DIR=$(FLOW_DIR) LEVEL=$(1) CARRIER_LEF=$(CARRIER_LEF) \
-	  PICTURE_DEF=$(FLOW_BUILD)/$(1)/5_detail_place.def PICTURE_FILE=$$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/stages/picture.tcl > logs/picture.log 2>&1 \
-	  && test -s $$@ || { tail -20 logs/picture.log; exit 1; }
+	$$(call draw,$(1),$(FLOW_BUILD)/$(1)/5_detail_place.def,$$@,1600)
+
+$(FLOW_BUILD)/$(1)/$(1)_routed.png: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_DIR)/stages/picture.tcl
+	$$(call draw,$(1),$(FLOW_BUILD)/$(1)/final.def,$$@,800)
 endef
 
-$(eval $(call level_rules,rxa_carrier,,$(CARRIER_NETLIST)))
-$(eval $(call level_rules,rxa_top,$(CARRIER_LEF),$(TOP_NETLIST)))
+$(eval $(call level_rules,rxa_carrier,,$(CARRIER_NETLIST),))
+$(eval $(call level_rules,rxa_top,$(CARRIER_LEF) $(CARRIER_LIBS),$(TOP_NETLIST),$(CARRIER_GDS)))
 
-# Partition outline and pins for the top
-$(CARRIER_LEF): $(FLOW_BUILD)/rxa_carrier/1_floorplan.odb $(FLOW_DIR)/stages/abstract.tcl
-	$(call run_stage,rxa_carrier,abstract)
+# Partition views from its final database, each in a session of its own
+$(CARRIER_LEF): $(FLOW_BUILD)/rxa_carrier/final.odb $(FLOW_DIR)/stages/views.tcl
+	$(call run_stage,rxa_carrier,views,views_abstract,VIEWS_DIR=$(CARRIER_VIEWS) VIEW=abstract)
+
+$(CARRIER_VIEWS)/rxa_carrier_%.lib: $(FLOW_BUILD)/rxa_carrier/final.odb $(FLOW_DIR)/stages/views.tcl
+	$(call run_stage,rxa_carrier,views,views_$*,VIEWS_DIR=$(CARRIER_VIEWS) VIEW=timing CORNER=$*)
 
 check-floorplan: $(FLOW_BUILD)/rxa_carrier/5_detail_place.odb $(FLOW_BUILD)/rxa_top/5_detail_place.odb
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --level rxa_carrier --build $(FLOW_BUILD)/rxa_carrier

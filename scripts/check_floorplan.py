@@ -550,7 +550,7 @@ def next_scan_loads(netlist, net, scan_masters, latch, depth=0):
             found.append((inst, pin))
         elif master == latch and pin == "D":
             found.append((inst, pin))
-        elif re.match(r"sg13g2_(buf|inv)_", master) and pin == "A" and depth < 8:
+        elif re.match(r"sg13g2_(buf|inv)_", master) and pin == "A" and depth < 64:
             out = netlist.pins_of[inst].get("Y") or netlist.pins_of[inst].get("X")
             if out:
                 found += next_scan_loads(netlist, out, scan_masters, latch, depth + 1)

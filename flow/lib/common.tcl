@@ -242,3 +242,409 @@ proc report_clock_slack {file} {
   report_tns
   report_wns
 }
+
+# Read technology, cells and macros with one timing corner each
+proc read_corner_libraries {corners} {
+  define_corners {*}$corners
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    foreach lib [concat [list [cell_lib $corner]] [macro_libs_at $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc load_stage_corners {stage corners} {
+  read_corner_libraries $corners
+  read_db [file join [flow_env RESULTS_DIR] $stage.odb]
+}
+
+# Read the SDC once the tree stands, so that port delays follow its mean arrival
+proc read_built_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc [flow_env SDC_FILE]
+  source $::platform_dir/setRC.tcl
+}
+
+# Worst slack and failing total per clock: setup at the slow corner, hold at every corner
+proc report_corner_slack {file} {
+  set channel [open $file w]
+  set checks {max slow setup}
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    lappend checks min $corner hold
+  }
+  foreach {delay corner check} $checks {
+    set worst [dict create]
+    set total [dict create]
+    foreach path_end [find_timing_paths -path_delay $delay -scenes $corner \
+        -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+      set clock [$path_end target_clk]
+      set name [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
+      set slack [sta::time_sta_ui [$path_end slack]]
+      if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} {
+        dict set worst $name [list $slack [get_full_name [[$path_end vertex] pin]]]
+      }
+      if {![dict exists $total $name]} {
+        dict set total $name 0.0
+      }
+      if {$slack < 0} {
+        dict set total $name [expr {[dict get $total $name] + $slack}]
+      }
+    }
+    foreach name [lsort [dict keys $worst]] {
+      lassign [dict get $worst $name] slack pin
+      set line [format "%-14s %-5s %-5s wns %8.3f tns %9.3f ns  at %s" \
+        $name $check $corner $slack [dict get $total $name] $pin]
+      flow_log $line
+      puts $channel $line
+    }
+  }
+  close $channel
+}
+
+# Cell count and area without fill
+proc report_cell_use {file} {
+  set count 0
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match sg13g2_fill_* [$master getName]]} {
+      continue
+    }
+    if {[$master isBlock]} {
+      continue
+    }
+    incr count
+    set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  }
+  set line [format "cells %d area %.0f um2" $count $area]
+  flow_log $line
+  set channel [open $file w]
+  puts $channel $line
+  close $channel
+  return [list $count $area]
+}
+
+# Clock pins of the SRAMs, with their nets
+proc sram_clock_pins {} {
+  set pins {}
+  foreach inst [[block] getInsts] {
+    if {[lsearch -exact $::sram_masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    foreach pin_name {A_CLK B_CLK} {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lappend pins $iterm [$iterm getNet]
+    }
+  }
+  return $pins
+}
+
+# The port or cell output that a clock net starts from, past buffers and
+# inverters, and whether it is inverted on the way
+proc clock_net_root {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    lassign [net_driver $net] kind term
+    if {$kind eq "bterm"} {
+      return [list [$term getName] $inverted]
+    }
+    if {$kind eq "none"} {
+      return [list [$net getName] $inverted]
+    }
+    set driver [$term getInst]
+    set entry [clock_path_entry [[$driver getMaster] getName]]
+    if {$entry eq {}} {
+      return [list [$net getName] $inverted]
+    }
+    lassign $entry input_pin inverts
+    set inverted [expr {$inverted ^ $inverts}]
+    set net [[$driver findITerm $input_pin] getNet]
+  }
+  error "clock net [$net getName] passes more than 64 cells"
+}
+
+proc net_load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Hang each SRAM clock pin on the nearest upright leaf net of the register
+# tree that has room under the fanout limit
+proc hang_sram_clocks {pins fanout_limit} {
+  set leaves [dict create]
+  foreach inst [[block] getInsts] {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+      continue
+    }
+    lassign [clock_net_root $net] root inverted
+    if {!$inverted} {
+      dict set leaves [$net getName] [list $root $net]
+    }
+  }
+  foreach {iterm root} $pins {
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    set best_distance 1e30
+    dict for {name entry} $leaves {
+      lassign $entry leaf_root net
+      if {$leaf_root ne $root || [net_load_count $net] >= $fanout_limit} {
+        continue
+      }
+      lassign [net_driver $net] kind driver
+      if {$kind ne "iterm"} {
+        continue
+      }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq {}} {
+      error "no leaf of $root has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    $iterm connect $best
+    flow_log [format "%s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$best getName] [to_um $best_distance]]
+  }
+}
+
+# Insertion delay and skew of each clock, with derates, at each corner
+proc report_clock_trees {file} {
+  set channel [open $file w]
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    puts $channel "corner $corner"
+    with_output_to_variable text {report_clock_latency -scenes $corner -include_internal_latency -digits 3}
+    puts $channel $text
+    with_output_to_variable text {report_clock_skew -scenes $corner -digits 3}
+    puts $channel $text
+  }
+  close $channel
+  flow_log "wrote [file tail $file]"
+}
+
+# Net that a clock's tree starts from: a port, or an instance pin given as INST/PIN
+proc clock_root_net {root} {
+  set bterm [[block] findBTerm $root]
+  if {$bterm ne "NULL"} {
+    return [$bterm getNet]
+  }
+  set inst [[block] findInst [file dirname $root]]
+  if {$inst eq "NULL"} {
+    error "no port or instance for clock root $root"
+  }
+  return [[$inst findITerm [file tail $root]] getNet]
+}
+
+# Bring every tree of a clock family to the mean arrival of the latest one,
+# with buffers at the roots of the earlier ones
+proc balance_clock_family {roots buffer tolerance} {
+  estimate_parasitics -placement
+  set means [dict create]
+  foreach {clock root} $roots {
+    dict set means $clock [mean_clock_arrival $clock slow]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  flow_log [format "family target %.3f ns at the slow corner" $target]
+  foreach {clock root} $roots {
+    set added 0
+    while {[dict get $means $clock] < $target - $tolerance && $added < 16} {
+      set net [clock_root_net $root]
+      insert_buffer -net [$net getName] -buffer_cell $buffer \
+        -buffer_name ${clock}_balance -net_name ${clock}_balance
+      incr added
+      estimate_parasitics -placement
+      dict set means $clock [mean_clock_arrival $clock slow]
+    }
+    flow_log [format "%s: %d balance buffers, mean arrival %.3f ns" \
+      $clock $added [dict get $means $clock]]
+  }
+}
+
+# Antenna diode beside an instance pin or a port, on its net
+proc add_diode {name net x y} {
+  set master [[ord::get_db] findMaster $::antenna_diode]
+  set diode [odb::dbInst_create [block] $master $name]
+  [$diode findITerm A] connect $net
+  $diode setLocation [to_dbu $x] [to_dbu $y]
+  $diode setPlacementStatus PLACED
+  return $diode
+}
+
+# A block's abstract has no antenna values, so a wire across its edge can
+# break the rule in the GDS while check_antennas passes. Give each input port
+# a diode beside its pin.
+proc protect_input_ports {} {
+  set count 0
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    lassign [core_box] core_llx core_lly core_urx core_ury
+    set x [expr {min(max([to_um $x], $core_llx), $core_urx - 2.0)}]
+    set y [expr {min(max([to_um $y], $core_lly), $core_ury - 4.0)}]
+    add_diode port_diode_$count $net $x $y
+    incr count
+  }
+  flow_log "added $count diodes at input ports"
+}
+
+# At the top, give each gate that a partition output drives a diode beside it
+proc protect_partition_loads {partition_master} {
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load getIoType] ne "INPUT" || [[[$load getInst] getMaster] isBlock]} {
+          continue
+        }
+        lassign [$load getAvgXY] found x y
+        add_diode partition_diode_$count $net [to_um $x] [to_um $y]
+        incr count
+      }
+    }
+  }
+  flow_log "added $count diodes at gates that the partitions drive"
+}
+
+# Worst slack over all corners, setup or hold
+proc worst_slack_of {delay} {
+  set path_ends [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {[llength $path_ends] == 0} {
+    return 1e30
+  }
+  return [sta::time_sta_ui [[lindex $path_ends 0] slack]]
+}
+
+proc extract_routed {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
+}
+
+# Place and location of every instance, to find what an edit touched
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
+}
+
+# Open an ECO round on a routed and filled database: fillers out, old cells
+# locked so that only new and resized cells move
+proc eco_begin {} {
+  remove_fillers
+  set ::eco_snapshot [placement_snapshot]
+  set ::eco_unlocked {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend ::eco_unlocked $inst
+    }
+  }
+  global_route -start_incremental
+}
+
+# Legalize the edits, reroute the nets whose pins changed or moved, and fill
+proc eco_end {} {
+  foreach inst $::eco_unlocked {
+    $inst setPlacementStatus LOCKED
+  }
+  set changed {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_snapshot $name]} {
+      lappend changed $inst
+      $inst setPlacementStatus PLACED
+    } elseif {[lindex [dict get $::eco_snapshot $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst $::eco_unlocked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set nets [dict create]
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::eco_snapshot $name]
+        && [dict get $::eco_snapshot $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  flow_log "ECO: [llength $changed] new or resized cells, [dict size $nets] nets to reroute"
+  global_route -end_incremental
+  filler_placement $::fill_cells
+  global_connect
+  detailed_route -output_drc [file join [flow_env REPORTS_DIR] eco_drc.rpt] -verbose 1
+  return [dict size $nets]
+}
+
+# Buffers that buffer_ports put between an input port and block pins alone
+proc block_port_buffers {} {
+  set names {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set only_blocks 1
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && ![[[$iterm getInst] getMaster] isBlock]} {
+        set only_blocks 0
+      }
+    }
+    if {$only_blocks} {
+      lappend names [$buffer getName]
+    }
+  }
+  return $names
+}

@@ -12,12 +12,28 @@ set site_width 0.48
 
 set capture_buffer_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set frame_bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_masters [list $capture_buffer_master $frame_bank_master]
 
 proc sram_lef {master} {
   return $::sram_dir/lef/$master.lef
 }
 
+# Liberty of each timing corner
+set corner_conditions {
+  slow {cells slow_1p08V_125C sram slow_1p08V_125C}
+  typ  {cells typ_1p20V_25C   sram typ_1p20V_25C}
+  fast {cells fast_1p32V_m40C sram fast_1p32V_m55C}
+}
+
+proc cell_lib {corner} {
+  set condition [dict get $::corner_conditions $corner cells]
+  return $::platform_dir/lib/sg13g2_stdcell_$condition.lib
+}
+
 proc sram_lib {master corner} {
+  if {[dict exists $::corner_conditions $corner]} {
+    set corner [dict get $::corner_conditions $corner sram]
+  }
   return $::sram_dir/lib/${master}_$corner.lib
 }
 
@@ -34,6 +50,11 @@ set scan_flop_map {
 set lockup_latch_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
 
+# Fill without decap cells, which break rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_diode sg13g2_antennanp
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
 # Tracks on the cells' grid, so that every pin sits on a track
 proc make_kit_tracks {} {
   foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -43,11 +64,11 @@ proc make_kit_tracks {} {
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
-# Cells that a clock passes through on its way to a register: input pin and inversion
+# Cells that a clock passes through on its way to a register: input pin and
+# inversion. Clock gates are left out, since each gate's output is the root of
+# a tree of its own, built apart from the registers ahead of the gate.
 set clock_path_cells {
   sg13g2_buf_*       {A 0}
   sg13g2_inv_*       {A 1}
-  sg13g2_slgcp_*     {CLK 0}
-  sg13g2_lgcp_*      {CLK 0}
   sg13g2_dlygate4sd* {A 0}
 }

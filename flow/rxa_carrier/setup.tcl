@@ -4,7 +4,11 @@ source $::env(FLOW_DIR)/lib/kit.tcl
 
 set design_name rxa_carrier
 set macro_lefs [list [sram_lef $capture_buffer_master]]
-set macro_libs [list [sram_lib $capture_buffer_master slow_1p08V_125C]]
+set macro_libs [list [sram_lib $capture_buffer_master slow]]
+
+proc macro_libs_at {corner} {
+  return [list [sram_lib $::capture_buffer_master $corner]]
+}
 
 # Floorplan
 #
@@ -17,8 +21,9 @@ set macro_libs [list [sram_lib $capture_buffer_master slow_1p08V_125C]]
 #
 # The plan's 17,000 cells at 16 um2 (272,000 um2) needed a core of
 # 657,620 um2: 835.38 um tall (221 rows) in an outline of 799.68 x 842.94 um.
-# The first synthesis gave 14,345 cells of 189,592 um2, so the core is
-# 646.38 um tall (171 rows) at 56.0%, in an outline of 799.68 x 653.94 um.
+# The synthesis of the present RTL gives 17,140 cells of 224,329 um2, so
+# the core is 725.76 um tall (192 rows) at 55.9%, in an outline of
+# 799.68 x 733.32 um.
 set target_utilization 0.56
 set die_width 799.68
 set core_margin_x 4.80
@@ -42,6 +47,7 @@ set sram_strap_offset 3.00
 
 # Placement
 set place_density 0.70
+set case_ports {scan_mode}
 
 # Scan
 set scan_chain_count 4
@@ -52,7 +58,12 @@ set scan_enable_port scan_en
 set sync_first_stage_pattern {*stage1*}
 set scan_band_height 40.0
 
+# Clock tree and repair
+set hold_margin 0.10
+set hold_area_limit 0.10
+
 # Routing
+set pin_diodes input_ports
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set routing_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}

@@ -66,6 +66,23 @@ foreach bank $banks {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Keep the gaps between bank columns beside the banks free of cells. Past the
+# banks, Metal2 and Metal4 run only in these gaps, and cells there take their
+# tracks. The clock_gen region beside bank 0 in the middle gap keeps its rows.
+set gap_rows 0
+for {set carrier 0} {$carrier < 3} {incr carrier} {
+  set gap_llx [expr {[dict get $column_x $carrier] + ($partition_width + $bank_width) / 2}]
+  set gap_urx [expr {[dict get $column_x [expr {$carrier + 1}]] + ($partition_width - $bank_width) / 2}]
+  foreach {bank_y orient} $bank_rows {
+    if {$carrier == 1 && $bank_y == $bank_y0} {
+      continue
+    }
+    incr gap_rows [remove_rows_within $gap_llx [expr {$bank_y - $macro_halo}] \
+      $gap_urx [expr {$bank_y + $bank_height + $macro_halo}]]
+  }
+}
+flow_log "removed $gap_rows rows in the gaps between bank columns"
+
 # Keep the channels between partitions plain
 for {set carrier 0} {$carrier < 3} {incr carrier} {
   set channel_llx [expr {[dict get $column_x $carrier] + $partition_width}]

@@ -5,7 +5,13 @@ source $::env(FLOW_DIR)/lib/kit.tcl
 set design_name rxa_top
 set partition_master rxa_carrier
 set macro_lefs [list [sram_lef $frame_bank_master] [flow_env CARRIER_LEF]]
-set macro_libs [list [sram_lib $frame_bank_master slow_1p08V_125C]]
+set carrier_views [flow_env CARRIER_VIEWS]
+set macro_libs [list [sram_lib $frame_bank_master slow] $carrier_views/${partition_master}_slow.lib]
+
+proc macro_libs_at {corner} {
+  return [list [sram_lib $::frame_bank_master $corner] \
+    $::carrier_views/${::partition_master}_$corner.lib]
+}
 
 # Floorplan
 #
@@ -20,10 +26,10 @@ set macro_libs [list [sram_lib $frame_bank_master slow_1p08V_125C]]
 #
 # The plan's 13,000 cells at 16 um2 (208,000 um2) and partitions of
 # 799.68 x 842.94 um needed 3,033,730 um2 outside the partitions, a core
-# 1,750.4 um tall and a die of about 3.29 x 1.77 mm. The first synthesis
-# gave 9,547 cells of 227,769 um2 and partitions 653.94 um tall, so the
-# core is 3,273.60 x 1,580.04 um at 55.8%, with a north strip 181.34 um
-# tall, in a die of 3,293.76 x 1,602.72 um.
+# 1,750.4 um tall and a die of about 3.29 x 1.77 mm. The synthesis of
+# the present RTL gives 11,299 cells of 266,143 um2 and partitions
+# 733.32 um tall, so the core is 3,273.60 x 1,678.32 um at 55.8%, with a
+# north strip 200.24 um tall, in a die of 3,293.76 x 1,701.00 um.
 set target_utilization 0.56
 set core_margin_x 10.08
 set core_margin_y 11.34
@@ -45,8 +51,11 @@ set signal_pin_layer_horizontal Metal3
 set rail_width 0.44
 set strap_layer TopMetal1
 set strap_width 2.20
-# Sparse TopMetal1 straps leave the tracks over the banks to signals
-set strap_pitch 100.80
+# Sparse TopMetal1 straps leave the tracks over the banks to signals. All
+# traffic between the north strip and the rest of the die crosses the top
+# bank row on TopMetal1, so every track there counts. At 201.6 um the Metal1
+# rails between straps still drop well under 1 mV.
+set strap_pitch 201.60
 set strap_offset 12.60
 set power_layer TopMetal2
 # Straps at most 5 um wide stay clear of the 5 um spacing rule for wide TopMetal2
@@ -54,11 +63,21 @@ set power_width 4.00
 set power_pitch 40.00
 set power_offset 10.00
 set sram_strap_width 1.80
-set sram_strap_pitch 12.00
+# Metal5 is the only horizontal layer over the banks. Straps every 12 um
+# took a fifth of its tracks there, which kept routes that cross the banks
+# from spreading sideways. Four straps a bank still cross every Metal4
+# supply pin.
+set sram_strap_pitch 36.00
 set sram_strap_offset 3.00
 
 # Placement
-set place_density 0.70
+#
+# The bank channels' logic fills 61% and 67% of their rows. At a target
+# density of 0.70 the placer spilled 390 reader and 161 bank-wrapper cells
+# into the north strip, and their nets crossed the top bank row. At 0.80
+# the spill falls to 191 and 124 cells.
+set place_density 0.80
+set case_ports {scan_mode}
 
 # Scan
 set scan_chain_count 8
@@ -66,10 +85,16 @@ set scan_chain_limit 800
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
-set sync_first_stage_pattern {*stage1*}
+# clock_gen retimes its stop request through stop_meta, a synchronizer first stage too
+set sync_first_stage_pattern {*stage1* *stop_meta*}
 set scan_band_height 60.0
 
+# Clock tree and repair
+set hold_margin 0.10
+set hold_area_limit 0.10
+
 # Routing
+set pin_diodes partition_loads
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 # The banks block Metal1 to Metal4, so vertical routes over them have

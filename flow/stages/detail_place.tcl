@@ -10,6 +10,23 @@ set timed [read_constraints]
 set_dont_use $dont_use_cells
 set_routing_adjustments
 
+# Put a buffer at every port that switches
+buffer_ports -inputs -outputs
+
+# Take the buffers off ports that reach only a partition. No row lies between
+# such a port and the partition's pin, so the buffer would stand far away.
+set port_buffers [block_port_buffers]
+if {[llength $port_buffers] > 0} {
+  remove_buffers {*}$port_buffers
+  flow_log "removed [llength $port_buffers] buffers between ports and partition pins"
+}
+
+# Buffer the ports under case analysis one by one, since buffer_ports leaves them out
+foreach port $case_ports {
+  insert_buffer -net [[[block] findBTerm $port] getNet] -buffer_cell sg13g2_buf_2 \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 # Buffer high fanout nets, scan enable among them
 estimate_parasitics -placement
 repair_design

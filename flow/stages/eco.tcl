@@ -1,0 +1,33 @@
+# ECO stage and final database
+
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
+set_thread_count [flow_env FLOW_THREADS]
+set reports [flow_env REPORTS_DIR]
+set results [flow_env RESULTS_DIR]
+
+# Load the routed database and time it on extracted wires
+load_stage_corners 8_detail_route {slow fast}
+read_built_constraints
+set_dont_use $dont_use_cells
+set_routing_adjustments
+extract_routed
+
+# Mend the last violations
+source $::env(FLOW_DIR)/$::env(LEVEL)/eco.tcl
+write_stage 9_eco
+
+# Write the final database, DEF and netlist
+write_db [file join $results final.odb]
+write_def [file join $results final.def]
+write_verilog [file join $results final.v]
+flow_log "wrote final.odb, final.def and final.v"
+
+# Report the final figures
+extract_routed
+report_corner_slack [file join $reports final_slack.rpt]
+report_clock_trees [file join $reports final_clock_tree.rpt]
+report_cell_use [file join $reports final_cells.rpt]
+report_design_area
+detailed_route -check_only -output_drc [file join $reports final_drc.rpt]
+check_antennas -report_file [file join $reports final_antenna.rpt]
