@@ -91,16 +91,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=ppm",
-      "+test=advance",
-      "+test=resets",
-      "+test=minreset",
-      "+test=backpressure",
-      "+test=frame",
-      "+test=phases",
-      "+test=cfg",
-      "+test=lanes"
+      "+test=workload +seed=1",
+      "+test=ppm +seed=2",
+      "+test=advance +seed=3",
+      "+test=resets +seed=4",
+      "+test=minreset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=backpressure +seed=6",
+      "+test=frame +seed=7",
+      "+test=phases +seed=8",
+      "+test=cfg +seed=9",
+      "+test=lanes +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -63,6 +63,7 @@
   "bench": {
     "top": "rxa_tb",
     "files": [
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
       "rtl/lib/rxa_clock_gate.sv",
       "rtl/lib/rxa_clock_mux.sv",
       "rtl/lib/rxa_reset_sync.sv",
@@ -82,21 +83,23 @@
       "tb/rxa_tb_pkg.sv",
       "tb/rxa_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=ppm",
-      "+test=advance",
-      "+test=resets",
-      "+test=minreset",
-      "+test=backpressure",
-      "+test=frame",
-      "+test=phases",
-      "+test=cfg",
-      "+test=lanes"
+      "+test=workload +seed=1",
+      "+test=ppm +seed=2",
+      "+test=advance +seed=3",
+      "+test=resets +seed=4",
+      "+test=minreset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=backpressure +seed=6",
+      "+test=frame +seed=7",
+      "+test=phases +seed=8",
+      "+test=cfg +seed=9",
+      "+test=lanes +seed=10"
     ],
     "instance": "dut.u_carrier0"
   },

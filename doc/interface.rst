@@ -354,8 +354,10 @@ Output bus
 In run, one set a clk_div4 cycle is passed to the output stage, which holds up
 to two sets. A set is dropped whole, all four lanes together, when it arrives
 while both places are full, and ``DROPS`` counts it. A set that arrives at the
-edge where a set is taken gets the freed place, so ``out_ready`` low for N
-cycles (N at least 2) drops N - 1 sets. While ``out_ready`` is low the presented
+edge where a set is taken gets the freed place. Sets arrive and leave at the
+same rate, so the stage keeps the number of sets it holds while ``out_ready`` is
+high. The first stall of N cycles after the aligner starts therefore drops
+N - 1 sets, and every later stall drops N. While ``out_ready`` is low the presented
 set stays on the bus. Sets leave in order.
 
 ``out_timestamp`` is ``4 R``, where R is the 46-bit extended common read index of

@@ -1,0 +1,2133 @@
+// Top-level testbench of frascati-rxa
+
+`timescale 1ns/1ps
+
+module rxa_tb;
+  import rxa_tb_pkg::*;
+
+  // run options
+  string test_name   = "workload";
+  int    seed        = 1;
+  real   ref_period  = 8.138;
+  real   watchdog_ns = 2.0e6;
+
+  // Ports
+
+  logic         clk_ref       = 1'b0;
+  logic         rst_n         = 1'b1;
+  logic         frame_sync    = 1'b0;
+  logic [3:0]   rx_clk        = '0;
+  logic [3:0]   rx_rst_n      = '0;
+  logic [15:0]  rx_data [4]   = '{default: '0};
+  logic [3:0]   rx_valid      = '0;
+  logic [3:0]   rx_frame      = '0;
+  logic         out_ready     = 1'b0;
+  logic [31:0]  cfg_in_data   = '0;
+  logic         cfg_in_valid  = 1'b0;
+  logic         cfg_out_ready = 1'b1;
+  logic         scan_mode     = 1'b0;
+  logic         scan_en       = 1'b0;
+  logic [23:0]  scan_in       = '0;
+
+  wire          clk_div4_out;
+  wire  [127:0] out_data;
+  wire          out_valid;
+  wire          out_frame;
+  wire  [47:0]  out_timestamp;
+  wire          cfg_in_ready;
+  wire  [31:0]  cfg_out_data;
+  wire          cfg_out_valid;
+  wire  [23:0]  scan_out;
+
+  rxa_top dut (
+    .clk_ref      (clk_ref),
+    .rst_n        (rst_n),
+    .frame_sync   (frame_sync),
+    .rx0_clk      (rx_clk[0]),
+    .rx0_rst_n    (rx_rst_n[0]),
+    .rx0_data     (rx_data[0]),
+    .rx0_valid    (rx_valid[0]),
+    .rx0_frame    (rx_frame[0]),
+    .rx1_clk      (rx_clk[1]),
+    .rx1_rst_n    (rx_rst_n[1]),
+    .rx1_data     (rx_data[1]),
+    .rx1_valid    (rx_valid[1]),
+    .rx1_frame    (rx_frame[1]),
+    .rx2_clk      (rx_clk[2]),
+    .rx2_rst_n    (rx_rst_n[2]),
+    .rx2_data     (rx_data[2]),
+    .rx2_valid    (rx_valid[2]),
+    .rx2_frame    (rx_frame[2]),
+    .rx3_clk      (rx_clk[3]),
+    .rx3_rst_n    (rx_rst_n[3]),
+    .rx3_data     (rx_data[3]),
+    .rx3_valid    (rx_valid[3]),
+    .rx3_frame    (rx_frame[3]),
+    .clk_div4_out (clk_div4_out),
+    .out_data     (out_data),
+    .out_valid    (out_valid),
+    .out_ready    (out_ready),
+    .out_frame    (out_frame),
+    .out_timestamp(out_timestamp),
+    .cfg_in_data  (cfg_in_data),
+    .cfg_in_valid (cfg_in_valid),
+    .cfg_in_ready (cfg_in_ready),
+    .cfg_out_data (cfg_out_data),
+    .cfg_out_valid(cfg_out_valid),
+    .cfg_out_ready(cfg_out_ready),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // Error reporting
+
+  int errors      = 0;
+  int error_limit = 60;
+  real worst_between = 0.0;   // largest window delay difference between carriers
+  real worst_drift   = 0.0;   // largest window delay change of one carrier
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= error_limit) $display("%t ERROR %s", $realtime, message);
+    if (errors == error_limit) $display("%t further errors are counted but not printed", $realtime);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("%t run %s: %s", $realtime, test_name, message);
+  endfunction
+
+  task automatic finish_bench();
+    note($sformatf("window delays: %0.2f ns largest difference between carriers, %0.2f ns largest change of one carrier",
+                   worst_between, worst_drift));
+    note($sformatf("%0d errors", errors));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+    // Exit non-zero too, for simulators that ignore the verdict line
+    $display("BENCH FAIL");
+    $fatal(1, "%0d errors", errors);
+  endtask
+
+  // Wait until an absolute time in ns
+  task automatic wait_until(input real t_ns);
+    real now;
+    now = $realtime;
+    if (t_ns > now) #(t_ns - now);
+  endtask
+
+  // Reference clock
+
+  longint ref_edges     = 0;     // clk_ref rising edges so far
+  real    last_ref_rise = -1.0;
+  event   ref_tick;              // every clk_ref falling edge, after sampling
+  event   div4_tick;             // the clk_ref falling edge after a clk_div4_out rise
+  bit     bench_started = 1'b0;
+
+  function automatic real ref_edge_time(input longint index);
+    return ref_period * (real'(index) + 0.5);
+  endfunction
+
+  initial begin
+    wait (bench_started);
+    forever begin
+      wait_until(ref_edge_time(ref_edges));
+      last_ref_rise = $realtime;
+      ref_edges++;
+      clk_ref = 1'b1;
+      wait_until(ref_edge_time(ref_edges - 1) + ref_period / 2.0);
+      clk_ref = 1'b0;
+    end
+  end
+
+  // Reset bookkeeping
+
+  bit     port_judge        = 1'b0;  // reset has acted, outputs may be judged
+  bit     clock_judge       = 1'b0;
+  int     rst_cycles        = 0;     // clk_ref falling edges seen with rst_n low
+  longint release_edge      = 0;     // index of the first clk_ref rise after rst_n release
+  real    release_time      = 0.0;
+  bit     wait_first_div4   = 1'b0;
+  bit     reset_in_high     = 1'b0;  // rst_n fell during the present clk_div4_out high pulse
+  bit     reset_in_low      = 1'b0;
+  int     reset_count       = 0;
+
+  // reference time of the design: ref_time x is at clk_ref rise x + time_base
+  longint time_base         = 0;
+  longint time_offset       = 0;     // time_base - release_edge, a design constant
+  bit     time_offset_known = 1'b0;
+
+  function automatic real ref_time_ns(input longint ref_time);
+    return ref_edge_time(ref_time + time_base);
+  endfunction
+
+  // Receive sources
+
+  typedef struct {
+    real t;
+    int  kind;     // 0 captured, 1 ignored by the design, 2 uncertain (near rst_n)
+  } strobe_t;
+
+  localparam int STROBE_CAPTURED = 0;
+  localparam int STROBE_IGNORED  = 1;
+  localparam int STROBE_UNSURE   = 2;
+
+  real     rx_ppm        [4] = '{default: 0.0};
+  real     rx_phase_ns   [4] = '{default: 0.0};
+  real     rx_stream_at  [4] = '{default: 0.0};
+  bit      rx_run        [4] = '{default: 1'b0};
+  bit      rx_running    [4] = '{default: 1'b0};
+  bit      rx_stream     [4] = '{default: 1'b0};
+  int      rx_gap        [4] = '{default: 0};
+  bit      rx_next_q     [4] = '{default: 1'b0};
+  longint  rx_samples    [4] = '{default: 0};
+  int      frame_samples [4] = '{default: 512};
+  int      frame_shift   [4] = '{default: 0};
+  bit      force_frame   [4] = '{default: 1'b0};
+  int      rx_edges_up   [4] = '{default: 0};    // rx rises since rx_rst_n release
+  real     tone_mhz      [4] = '{default: 0.1};
+  real     tone_phase    [4] = '{default: 0.0};
+  strobe_t strobes       [4][$];
+
+  // receive reset requests, served by the source at its falling edges
+  bit      rx_rst_cmd       [4] = '{default: 1'b0};
+  int      rx_rst_len       [4] = '{default: 8};
+  bit      rx_rst_release_q [4] = '{default: 1'b0};
+  bit      rx_rst_inject    [4] = '{default: 1'b0};
+  bit      rx_rst_active    [4] = '{default: 1'b0};
+  int      rx_rst_count     [4] = '{default: 0};
+  real     rx_rst_fell_at   [4] = '{default: 0.0};
+  real     rx_rst_rose_at   [4] = '{default: 0.0};
+
+  for (genvar c = 0; c < 4; c++) begin : g_rx
+    initial begin
+      real    period;
+      real    start;
+      real    rise;
+      longint cycle;
+      bit     word_frame;
+      wait (bench_started);
+      forever begin
+        wait (rx_run[c]);
+        period = 2.0 * ref_period / (1.0 + rx_ppm[c] * 1.0e-6);
+        start  = ref_edge_time(ref_edges + 1) + rx_phase_ns[c];
+        cycle  = 0;
+        rx_running[c] = 1'b1;
+        word_frame = 1'b0;
+        while (rx_run[c]) begin
+          rise = $rtoi((start + real'(cycle) * period) * 1000.0 + 0.5) / 1000.0;
+          wait_until(rise);
+          rx_clk[c] = 1'b1;
+          rx_rise(c, word_frame);
+          wait_until(rise + period / 2.0);
+          rx_clk[c] = 1'b0;
+          rx_fall(c);
+          cycle++;
+          rise = $rtoi((start + real'(cycle) * period) * 1000.0 + 0.5) / 1000.0;
+          rx_prepare(c, rise, word_frame);
+        end
+        rx_running[c] = 1'b0;
+      end
+    end
+  end
+
+  // Log a frame word at the rise that captures it
+  task automatic rx_rise(input int c, input bit word_frame);
+    int kind;
+    if (rx_rst_n[c] === 1'b1) rx_edges_up[c]++;
+    if (rx_rst_active[c]) rx_rst_count[c]++;
+    if (word_frame && rx_valid[c]) begin
+      kind = STROBE_CAPTURED;
+      if (rx_rst_n[c] !== 1'b1 || rx_edges_up[c] <= 2) kind = STROBE_IGNORED;
+      else if (rst_n !== 1'b1 || $realtime < release_time + 1000.0) kind = STROBE_UNSURE;
+      strobes[c].push_back('{t: $realtime, kind: kind});
+      if (strobes[c].size() > 64) void'(strobes[c].pop_front());
+    end
+  endtask
+
+  // Serve receive reset requests at a falling edge
+  task automatic rx_fall(input int c);
+    bit odd_length;
+    if (rx_rst_cmd[c] && !rx_rst_active[c]) begin
+      odd_length = rx_rst_len[c][0];
+      if (rx_rst_n[c] === 1'b0 || !rx_stream[c] || ((rx_next_q[c] ^ odd_length) == rx_rst_release_q[c])) begin
+        if (rx_rst_n[c] === 1'b1) begin
+          rx_rst_n[c] = 1'b0;
+          rx_rst_fell_at[c] = $realtime;
+          rx_reset_asserted(c);
+        end
+        rx_rst_cmd[c]    = 1'b0;
+        rx_rst_active[c] = 1'b1;
+        rx_rst_count[c]  = 0;
+      end
+    end else if (rx_rst_active[c] && rx_rst_count[c] >= rx_rst_len[c]) begin
+      if (!rx_stream[c] || rx_next_q[c] == rx_rst_release_q[c]) begin
+        rx_rst_n[c]       = 1'b1;
+        rx_rst_active[c]  = 1'b0;
+        rx_edges_up[c]    = 0;
+        rx_rst_rose_at[c] = $realtime;
+        if (rx_rst_inject[c]) force_frame[c] = 1'b1;
+        rx_reset_released(c);
+      end
+    end
+  endtask
+
+  // Drive the word for the next rise, sampled at that rise's own time
+  task automatic rx_prepare(input int c, input real rise, output bit word_frame);
+    bit q_word;
+    word_frame = 1'b0;
+    if (!rx_stream[c] || rise < rx_stream_at[c] || rx_gap[c] > 0) begin
+      if (rx_gap[c] > 0 && rx_stream[c] && rise >= rx_stream_at[c]) rx_gap[c]--;
+      rx_valid[c] = 1'b0;
+      rx_frame[c] = 1'b0;
+      rx_data[c]  = 16'($urandom);
+      return;
+    end
+    q_word = rx_next_q[c];
+    if (!q_word) begin
+      if ((rx_samples[c] + frame_shift[c]) % frame_samples[c] == 0) word_frame = 1'b1;
+      if (force_frame[c]) begin
+        word_frame = 1'b1;
+        force_frame[c] = 1'b0;
+      end
+      rx_samples[c]++;
+    end
+    rx_valid[c]  = 1'b1;
+    rx_frame[c]  = word_frame;
+    rx_data[c]   = tone_word(tone_mhz[c], tone_phase[c], rise, q_word);
+    rx_next_q[c] = !q_word;
+  endtask
+
+  // Start a receive clock and its stream
+  task automatic rx_start(input int c, input real ppm, input real phase_ns, input real stream_delay_ns);
+    rx_ppm[c]       = ppm;
+    rx_phase_ns[c]  = phase_ns;
+    rx_stream_at[c] = $realtime + stream_delay_ns;
+    rx_stream[c]    = 1'b1;
+    rx_run[c]       = 1'b1;
+  endtask
+
+  // Request a receive reset and wait until it is released
+  task automatic rx_reset(input int c, input int cycles, input bit release_on_q, input bit inject);
+    rx_rst_len[c]       = cycles;
+    rx_rst_release_q[c] = release_on_q;
+    rx_rst_inject[c]    = inject;
+    rx_rst_cmd[c]       = 1'b1;
+    wait (!rx_rst_cmd[c]);
+    wait (!rx_rst_active[c]);
+  endtask
+
+  // Bench model of registers it has written
+
+  int  read_delay     = 64;
+  int  lane_offset[4] = '{default: 0};
+  bit  aligner_on     = 1'b0;
+  real aligner_on_at  = 0.0;
+  real aligner_off_at = 0.0;
+
+  // Lane tracking
+
+  localparam int LANE_DROPPED = 0;
+  localparam int LANE_LIVE    = 1;
+  localparam int FIT_SETS     = 256;
+
+  int     lane_state      [4] = '{default: LANE_DROPPED};
+  longint lane_changed    [4] = '{default: 0};       // set count at the last change
+  bit     may_drop        [4] = '{default: 1'b0};
+  longint drop_due        [4] = '{default: -1};
+  bit     admit_block     [4] = '{default: 1'b0};
+  longint hold_until      [4] = '{default: 0};
+  real    epoch_at        [4] = '{default: 0.0};     // strobes before this can't admit
+  int     lock_phase      [4] = '{default: 0};       // 0 unknown, 1 unlocked seen, 2 locked seen
+  real    lock_seen_at    [4] = '{default: 0.0};
+  bit     unlock_allowed  [4] = '{default: 1'b0};
+  int     admissions      [4] = '{default: 0};
+  int     parity_seen     [4] = '{default: 0};       // bit 0 even s0, bit 1 odd s0
+  bit     admit_pending   [4] = '{default: 1'b0};
+  real    admit_t         [4] = '{default: 0.0};
+  int     lane_errors     [4] = '{default: 0};
+
+  // delay fits
+  bit     dref_known      [4] = '{default: 1'b0};
+  real    dref_i          [4] = '{default: 0.0};
+  real    dref_q          [4] = '{default: 0.0};
+  real    last_fit_i      [4] = '{default: 0.0};
+  longint last_fit_set    [4] = '{default: -1};
+  int     fit_n           [4] = '{default: 0};
+  real    fit_cc [4], fit_ss [4], fit_cs [4], fit_ic [4], fit_is [4], fit_qc [4], fit_qs [4];
+
+  longint set_count       = 0;      // accepted sets
+  bit     have_last_ts    = 1'b0;
+  longint last_ts         = 0;
+  longint bench_missing   = 0;      // sets missing from the timestamps since DROPS was cleared
+  longint ready_low_total = 0;      // edges with out_ready low
+  longint ready_low_mark [4] = '{default: 0};   // ready_low_total at the last four accepted sets
+  int     ready_high_run  = 0;      // consecutive edges with out_ready high
+  bit     lag_known       = 1'b0;
+  longint lag_cycles      = 0;
+  bit     frame_expected  [longint];
+  int     frames_seen     = 0;
+  bit [7:0] frame_positions = '0;
+  real    first_set_at    = -1.0;
+  bit     same_signal     = 1'b1;
+
+  function automatic real omega(input int c);
+    return 2.0 * PI * tone_mhz[c] * 1.0e-3;
+  endfunction
+
+  function automatic real tone_period(input int c);
+    return 1.0e3 / tone_mhz[c];
+  endfunction
+
+  function automatic void fit_clear(input int c);
+    fit_n[c]  = 0;
+    fit_cc[c] = 0.0;
+    fit_ss[c] = 0.0;
+    fit_cs[c] = 0.0;
+    fit_ic[c] = 0.0;
+    fit_is[c] = 0.0;
+    fit_qc[c] = 0.0;
+    fit_qs[c] = 0.0;
+  endfunction
+
+  function automatic void lane_fail(input int c, input string message);
+    lane_errors[c]++;
+    if (lane_errors[c] <= 5) fail($sformatf("lane %0d: %s", c, message));
+  endfunction
+
+  // Forget every lane on a reset of the top
+  function automatic void lanes_reset_all();
+    for (int c = 0; c < 4; c++) begin
+      lane_state[c]   = LANE_DROPPED;
+      lane_changed[c] = set_count;
+      drop_due[c]     = -1;
+      lock_phase[c]   = 0;
+      admit_pending[c] = 1'b0;
+      fit_clear(c);
+    end
+    have_last_ts = 1'b0;
+    lag_known    = 1'b0;
+    frame_expected.delete();
+  endfunction
+
+  // Mark a carrier disturbed: it may drop, unlock, and must be admitted again
+  function automatic void lane_disturb(input int c, input bit must_drop, input int due_sets);
+    may_drop[c]       = 1'b1;
+    unlock_allowed[c] = 1'b1;
+    lock_phase[c]     = 0;
+    if (must_drop && lane_state[c] == LANE_LIVE) drop_due[c] = set_count + due_sets;
+  endfunction
+
+  // Fit the lane's delay over a window and compare with its reference
+  function automatic void fit_finish(input int c);
+    real det;
+    real ai, bi, aq, bq;
+    real di, dq, amp_i, amp_q, rel_i, rel_q, period, shift;
+    period = tone_period(c);
+    det = fit_cc[c] * fit_ss[c] - fit_cs[c] * fit_cs[c];
+    if (det <= 0.0) begin
+      fit_clear(c);
+      return;
+    end
+    ai = (fit_ic[c] * fit_ss[c] - fit_is[c] * fit_cs[c]) / det;
+    bi = (fit_is[c] * fit_cc[c] - fit_ic[c] * fit_cs[c]) / det;
+    aq = (fit_qc[c] * fit_ss[c] - fit_qs[c] * fit_cs[c]) / det;
+    bq = (fit_qs[c] * fit_cc[c] - fit_qc[c] * fit_cs[c]) / det;
+    amp_i = $sqrt(ai * ai + bi * bi);
+    amp_q = $sqrt(aq * aq + bq * bq);
+    di = $atan2(bi, ai) / omega(c);
+    dq = $atan2(-aq, bq) / omega(c);
+    shift = 4.0 * real'(lane_offset[c]) * ref_period;
+    rel_i = wrap_delay(di - shift, period);
+    rel_q = wrap_delay(dq - shift, period);
+    if ($test$plusargs("windows")) note($sformatf("carrier %0d window delay %0.2f ns", c, rel_i));
+    fit_clear(c);
+
+    // Allow 1% of gain error, far above the interpolator's droop at these tones
+    if (amp_i < 0.99 * TONE_AMPLITUDE || amp_i > 1.01 * TONE_AMPLITUDE ||
+        amp_q < 0.99 * TONE_AMPLITUDE || amp_q > 1.01 * TONE_AMPLITUDE)
+      lane_fail(c, $sformatf("fitted amplitude I %0.1f Q %0.1f, expected %0.1f", amp_i, amp_q, TONE_AMPLITUDE));
+
+    // Q may be tagged with its own time or its I word's, one rx period apart
+    if (wrap_ns(rel_i - rel_q, period) > 2.0 * ref_period + ACCURACY_NS ||
+        wrap_ns(rel_i - rel_q, period) < -(2.0 * ref_period + ACCURACY_NS))
+      lane_fail(c, $sformatf("I delay %0.2f ns and Q delay %0.2f ns differ by more than an rx period", rel_i, rel_q));
+
+    if (!dref_known[c]) begin
+      dref_known[c] = 1'b1;
+      dref_i[c] = rel_i;
+      dref_q[c] = rel_q;
+      note($sformatf("carrier %0d follows its input at %0.2f ns (I) and %0.2f ns (Q) before the timestamp", c, rel_i, rel_q));
+      for (int other = 0; other < 4; other++) begin
+        if (other != c && dref_known[other] && tone_mhz[other] == tone_mhz[c]) begin
+          if (wrap_ns(dref_i[c] - dref_i[other], period) > ACCURACY_NS ||
+              wrap_ns(dref_i[c] - dref_i[other], period) < -ACCURACY_NS)
+            fail($sformatf("carriers %0d and %0d are %0.2f ns apart, more than %0.2f ns",
+                           c, other, wrap_ns(dref_i[c] - dref_i[other], period), ACCURACY_NS));
+        end
+      end
+    end else begin
+      if (wrap_ns(rel_i - dref_i[c], period) > worst_drift) worst_drift = wrap_ns(rel_i - dref_i[c], period);
+      if (-wrap_ns(rel_i - dref_i[c], period) > worst_drift) worst_drift = -wrap_ns(rel_i - dref_i[c], period);
+      if (wrap_ns(rel_i - dref_i[c], period) > ACCURACY_NS || wrap_ns(rel_i - dref_i[c], period) < -ACCURACY_NS ||
+          wrap_ns(rel_q - dref_q[c], period) > ACCURACY_NS || wrap_ns(rel_q - dref_q[c], period) < -ACCURACY_NS)
+        lane_fail(c, $sformatf("delay moved from %0.2f to %0.2f ns (I), %0.2f to %0.2f ns (Q)",
+                               dref_i[c], rel_i, dref_q[c], rel_q));
+    end
+
+    // compare with other carriers' windows that ended recently
+    for (int other = 0; other < 4; other++) begin
+      if (other != c && last_fit_set[other] >= 0 && set_count - last_fit_set[other] < FIT_SETS) begin
+        if (rel_i - last_fit_i[other] > worst_between) worst_between = rel_i - last_fit_i[other];
+        if (last_fit_i[other] - rel_i > worst_between) worst_between = last_fit_i[other] - rel_i;
+        if (rel_i - last_fit_i[other] > ACCURACY_NS || rel_i - last_fit_i[other] < -ACCURACY_NS)
+          fail($sformatf("carrier %0d window delay %0.2f ns against carrier %0d's %0.2f ns", c, rel_i, other, last_fit_i[other]));
+      end
+    end
+    last_fit_i[c]   = rel_i;
+    last_fit_set[c] = set_count;
+
+    if (admit_pending[c]) check_admission(c);
+  endfunction
+
+  // The first live sample must follow a frame word captured after the carrier's last disturbance
+  function automatic void check_admission(input int c);
+    real represented;
+    int  match;
+    real match_t;
+    admit_pending[c] = 1'b0;
+    represented = admit_t[c] - (dref_i[c] + 4.0 * real'(lane_offset[c]) * ref_period);
+    match = -1;
+    match_t = 0.0;
+    for (int k = 0; k < strobes[c].size(); k++) begin
+      if (represented - strobes[c][k].t >= -ACCURACY_NS &&
+          represented - strobes[c][k].t <= 8.0 * ref_period + ACCURACY_NS) begin
+        match = k;
+        match_t = strobes[c][k].t;
+      end
+    end
+    if (match < 0) begin
+      string nearby;
+      nearby = "";
+      for (int k = 0; k < strobes[c].size(); k++)
+        if (strobes[c][k].t > represented - 40000.0 && strobes[c][k].t < represented + 40000.0)
+          nearby = {nearby, $sformatf(" %0.1f", strobes[c][k].t)};
+      lane_fail(c, $sformatf("first live sample represents %0.1f ns, which follows no frame word (frame words at%s)", represented, nearby));
+      return;
+    end
+    if (strobes[c][match].kind == STROBE_IGNORED)
+      lane_fail(c, $sformatf("admitted at the frame word of %0.1f ns, which must be ignored", match_t));
+    if (match_t < epoch_at[c])
+      lane_fail(c, $sformatf("admitted at the frame word of %0.1f ns, before its reset ended", match_t));
+    for (int k = 0; k < strobes[c].size(); k++) begin
+      if (strobes[c][k].kind == STROBE_CAPTURED && strobes[c][k].t > epoch_at[c] &&
+          strobes[c][k].t < match_t && lock_phase[c] == 2 && strobes[c][k].t > lock_seen_at[c])
+        lane_fail(c, $sformatf("frame word of %0.1f ns came after lock but admission waited for %0.1f ns",
+                               strobes[c][k].t, match_t));
+    end
+    note($sformatf("carrier %0d admitted at the frame word of %0.1f ns", c, match_t));
+  endfunction
+
+  // Check one accepted set
+  function automatic void process_set(input logic [127:0] data, input logic [47:0] ts, input logic frame);
+    longint delta;
+    longint missing;
+    longint now_ref;
+    longint lag;
+    real    t_set;
+    int     yi [4];
+    int     yq [4];
+    bit     checked [4];
+    set_count++;
+
+    if ($isunknown(data) || $isunknown(ts) || $isunknown(frame)) begin
+      fail("accepted set has unknown bits");
+      return;
+    end
+
+    // timestamps step by 4, gaps only after out_ready was low
+    if (ts[1:0] != 2'b00) fail($sformatf("timestamp %0d is not a multiple of 4", ts));
+    if (have_last_ts) begin
+      delta = longint'(ts) - last_ts;
+      if (delta <= 0 || delta % 4 != 0) fail($sformatf("timestamp %0d follows %0d", ts, last_ts));
+      else begin
+        missing = delta / 4 - 1;
+        // A set dropped during a stall shows up to three accepted sets later, behind the two held ones
+        if (missing > 0 && missing > ready_low_total - ready_low_mark[3])
+          fail($sformatf("%0d sets missing before timestamp %0d, out_ready was low at %0d edges",
+                         missing, ts, ready_low_total - ready_low_mark[3]));
+        bench_missing += missing;
+      end
+    end
+    if (!have_last_ts && first_set_at < 0.0) first_set_at = $realtime;
+    have_last_ts = 1'b1;
+    last_ts = longint'(ts);
+    for (int k = 3; k > 0; k--) ready_low_mark[k] = ready_low_mark[k - 1];
+    ready_low_mark[0] = ready_low_total;
+
+    // distance of the read index behind the write index
+    now_ref = ref_edges - 1 - time_base;
+    lag = now_ref - longint'(ts);
+    if (ready_high_run >= 8 && time_offset_known) begin
+      if (!lag_known) begin
+        lag_known = 1'b1;
+        lag_cycles = lag;
+        note($sformatf("sets leave %0d clk_ref cycles after their timestamp, READ_DELAY %0d", lag, read_delay));
+      end
+      // R trails the last sample accepted before the output stage takes the set by
+      // READ_DELAY, and the set leaves at the next edge. Allow 4 for the sample
+      // window, 4 for that edge and 8 more for the output stage's own registers.
+      if (lag < 4 * read_delay || lag > 4 * read_delay + 16)
+        fail($sformatf("set with timestamp %0d leaves %0d cycles late, READ_DELAY %0d", ts, lag, read_delay));
+    end
+
+    // frame strobe placement
+    if (time_offset_known) begin
+      if (frame !== (frame_expected.exists(longint'(ts) >> 2) ? 1'b1 : 1'b0))
+        fail($sformatf("out_frame %0b on the set with timestamp %0d", frame, ts));
+      if (frame) frames_seen++;
+    end
+
+    t_set = ref_time_ns(longint'(ts));
+    for (int c = 0; c < 4; c++) begin
+      yi[c] = int'($signed(data[32 * c + 16 +: 16]));
+      yq[c] = int'($signed(data[32 * c +: 16]));
+      checked[c] = 1'b0;
+
+      if (drop_due[c] >= 0 && set_count > drop_due[c] && lane_state[c] == LANE_LIVE) begin
+        lane_fail(c, "still carries samples after its carrier was dropped");
+        drop_due[c] = -1;
+      end
+
+      if (lane_state[c] == LANE_DROPPED) begin
+        if (yi[c] != 0 || yq[c] != 0) begin
+          if (admit_block[c]) lane_fail(c, "carries samples while its carrier can't be admitted");
+          lane_state[c]   = LANE_LIVE;
+          lane_changed[c] = set_count;
+          drop_due[c]     = -1;
+          admissions[c]++;
+          admit_t[c] = t_set;
+          admit_pending[c] = 1'b1;
+          parity_seen[c] |= (((longint'(ts) >> 2) - lane_offset[c]) % 2 == 0) ? 1 : 2;
+          if (lock_phase[c] == 1) lane_fail(c, "went live before its loop was seen locked");
+          note($sformatf("carrier %0d live from timestamp %0d (s0 %0s)", c, ts,
+                         (((longint'(ts) >> 2) - lane_offset[c]) % 2 == 0) ? "even" : "odd"));
+          fit_clear(c);
+          if (dref_known[c]) check_admission(c);
+        end
+      end else if (yi[c] == 0 && yq[c] == 0) begin
+        if (!may_drop[c]) lane_fail(c, "dropped with no cause");
+        else note($sformatf("carrier %0d dropped at timestamp %0d", c, ts));
+        lane_state[c]   = LANE_DROPPED;
+        lane_changed[c] = set_count;
+        drop_due[c]     = -1;
+        fit_clear(c);
+      end else if (set_count >= hold_until[c]) begin
+        checked[c] = 1'b1;
+        check_lane(c, t_set, yi[c], yq[c]);
+      end
+    end
+
+    // lanes that carry one signal agree at one reference time
+    if (same_signal) begin
+      for (int c = 1; c < 4; c++) begin
+        for (int ref_lane = 0; ref_lane < c; ref_lane++) begin
+          if (checked[c] && checked[ref_lane] && lane_offset[c] == lane_offset[ref_lane]) begin
+            compare_lanes(c, ref_lane, t_set, yi, yq);
+            break;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Compare a lane with the ideal signal at its measured delay
+  function automatic void check_lane(input int c, input real t_set, input int yi, input int yq);
+    real w, phase_i, phase_q, expect_i, expect_q, tol_i, tol_q, shift, curvature;
+    real angle;
+    w = omega(c);
+    angle = w * t_set + tone_phase[c];
+    fit_cc[c] += $cos(angle) * $cos(angle);
+    fit_ss[c] += $sin(angle) * $sin(angle);
+    fit_cs[c] += $cos(angle) * $sin(angle);
+    fit_ic[c] += real'(yi) * $cos(angle);
+    fit_is[c] += real'(yi) * $sin(angle);
+    fit_qc[c] += real'(yq) * $cos(angle);
+    fit_qs[c] += real'(yq) * $sin(angle);
+    fit_n[c]++;
+
+    if (dref_known[c]) begin
+      shift = 4.0 * real'(lane_offset[c]) * ref_period;
+      phase_i = angle - w * (dref_i[c] + shift);
+      phase_q = angle - w * (dref_q[c] + shift);
+      expect_i = TONE_AMPLITUDE * $cos(phase_i);
+      expect_q = TONE_AMPLITUDE * $sin(phase_q);
+      curvature = TONE_AMPLITUDE * w * w * ACCURACY_NS * ACCURACY_NS / 2.0;
+      tol_i = TONE_AMPLITUDE * w * ACCURACY_NS * ($sin(phase_i) < 0.0 ? -$sin(phase_i) : $sin(phase_i)) + curvature + INTERP_LSB;
+      tol_q = TONE_AMPLITUDE * w * ACCURACY_NS * ($cos(phase_q) < 0.0 ? -$cos(phase_q) : $cos(phase_q)) + curvature + INTERP_LSB;
+      if (real'(yi) - expect_i > tol_i || expect_i - real'(yi) > tol_i ||
+          real'(yq) - expect_q > tol_q || expect_q - real'(yq) > tol_q)
+        lane_fail(c, $sformatf("at %0.1f ns I %0d Q %0d, expected %0.1f +- %0.1f and %0.1f +- %0.1f",
+                               t_set, yi, yq, expect_i, tol_i, expect_q, tol_q));
+    end
+
+    if (fit_n[c] >= FIT_SETS) fit_finish(c);
+  endfunction
+
+  // Compare two lanes that carry the same signal
+  function automatic void compare_lanes(input int c, input int ref_lane, input real t_set, input int yi [4], input int yq [4]);
+    real w, phase, tol_i, tol_q, curvature;
+    w = omega(c);
+    phase = w * (t_set - dref_i[ref_lane] - 4.0 * real'(lane_offset[c]) * ref_period) + tone_phase[c];
+    curvature = TONE_AMPLITUDE * w * w * ACCURACY_NS * ACCURACY_NS / 2.0;
+    tol_i = TONE_AMPLITUDE * w * ACCURACY_NS * ($sin(phase) < 0.0 ? -$sin(phase) : $sin(phase)) + curvature + 2.0 * INTERP_LSB;
+    tol_q = TONE_AMPLITUDE * w * ACCURACY_NS * ($cos(phase) < 0.0 ? -$cos(phase) : $cos(phase)) + curvature + 2.0 * INTERP_LSB;
+    if (!dref_known[ref_lane]) begin
+      tol_i = TONE_AMPLITUDE * w * ACCURACY_NS + curvature + 2.0 * INTERP_LSB;
+      tol_q = tol_i;
+    end
+    if (real'(yi[c] - yi[ref_lane]) > tol_i || real'(yi[ref_lane] - yi[c]) > tol_i ||
+        real'(yq[c] - yq[ref_lane]) > tol_q || real'(yq[ref_lane] - yq[c]) > tol_q)
+      lane_fail(c, $sformatf("at %0.1f ns I %0d Q %0d against lane %0d's I %0d Q %0d, allowed %0.1f and %0.1f",
+                             t_set, yi[c], yq[c], ref_lane, yi[ref_lane], yq[ref_lane], tol_i, tol_q));
+  endfunction
+
+  // Port sampling at clk_ref falling edges
+
+  logic         pre_div4 = 1'b0;
+  logic [127:0] pre_data;
+  logic         pre_valid;
+  logic         pre_frame;
+  logic [47:0]  pre_ts;
+  logic         pre_in_ready;
+  logic         pre_out_valid;
+  logic [31:0]  pre_out_data;
+
+  bit           hold_set     = 1'b0;
+  logic [127:0] hold_data;
+  logic [47:0]  hold_ts;
+  logic         hold_frame;
+  bit           hold_resp    = 1'b0;
+  logic [31:0]  hold_resp_data;
+
+  longint       div4_edges   = 0;
+  longint       measure_edges = 0;
+  longint       measure_sets  = 0;
+  bit           measuring    = 1'b0;
+
+  // configuration port state
+  bit           cfg_in_last     = 1'b0;
+  int           cfg_resp_words  = 0;     // words the packet in flight will be answered with
+  int           cfg_await       = 0;
+  bit           cfg_taken       = 1'b0;
+  logic [31:0]  cfg_resp_q [$];
+  longint       cfg_taken_edge  = 0;
+  bit           cfg_answering   = 1'b0;
+  longint       cfg_latency     = -1;
+
+  always @(negedge clk_ref) begin
+    logic cur_div4;
+    cur_div4 = clk_div4_out;
+
+    if (rst_n === 1'b0) begin
+      rst_cycles++;
+      if (port_judge) begin
+        if (out_valid !== 1'b0) fail("out_valid is not low during rst_n");
+        if (cfg_in_ready !== 1'b0) fail("cfg_in_ready is not low during rst_n");
+        if (cfg_out_valid !== 1'b0) fail("cfg_out_valid is not low during rst_n");
+      end
+      if (clock_judge && rst_cycles >= 8 && cur_div4 !== 1'b0)
+        fail($sformatf("clk_div4_out has not stopped low %0d cycles into rst_n", rst_cycles));
+    end
+
+    if (wait_first_div4 && clock_judge && ref_edges - release_edge >= 7) begin
+      fail("divided clocks have not started 6 clk_ref cycles after rst_n release");
+      wait_first_div4 = 1'b0;
+    end
+
+    if (pre_div4 === 1'b0 && cur_div4 === 1'b1 && rst_n === 1'b1) begin
+      div4_edges++;
+      div4_edge();
+      -> div4_tick;
+    end
+
+    pre_div4      = cur_div4;
+    pre_data      = out_data;
+    pre_valid     = out_valid;
+    pre_frame     = out_frame;
+    pre_ts        = out_timestamp;
+    pre_in_ready  = cfg_in_ready;
+    pre_out_valid = cfg_out_valid;
+    pre_out_data  = cfg_out_data;
+    -> ref_tick;
+  end
+
+  // Transfers and handshake rules at one clk_div4 rising edge
+  function automatic void div4_edge();
+    cfg_taken = 1'b0;
+    if (!port_judge) return;
+
+    // output bus
+    if (out_ready === 1'b1) ready_high_run++;
+    else begin
+      ready_high_run = 0;
+      ready_low_total++;
+    end
+    if (hold_set) begin
+      if (pre_valid !== 1'b1 || pre_data !== hold_data || pre_ts !== hold_ts || pre_frame !== hold_frame)
+        fail("presented set changed while out_ready was low");
+    end
+    hold_set = 1'b0;
+    if (pre_valid === 1'b1 && out_ready === 1'b1) begin
+      if (measuring) measure_sets++;
+      process_set(pre_data, pre_ts, pre_frame);
+    end else if (pre_valid === 1'b1) begin
+      hold_set   = 1'b1;
+      hold_data  = pre_data;
+      hold_ts    = pre_ts;
+      hold_frame = pre_frame;
+    end else if (pre_valid !== 1'b0) begin
+      fail("out_valid is unknown");
+    end
+    if (measuring) measure_edges++;
+
+    // configuration responses, offered a fixed number of cycles after the packet
+    if (cfg_await > 0 && pre_in_ready === 1'b1)
+      fail("cfg_in_ready is high before the response was taken");
+    if (cfg_await > 0 && !cfg_answering && pre_out_valid === 1'b1) begin
+      cfg_answering = 1'b1;
+      if (cfg_latency < 0) begin
+        cfg_latency = div4_edges - cfg_taken_edge;
+        note($sformatf("response offered %0d clk_div4 edges after the last packet word", cfg_latency));
+        if (cfg_latency < 4 || cfg_latency > 5) fail("response not offered 4 clk_div4 cycles after the packet");
+      end else if (div4_edges - cfg_taken_edge != cfg_latency) begin
+        fail($sformatf("response offered %0d clk_div4 edges after the packet, earlier %0d", div4_edges - cfg_taken_edge, cfg_latency));
+      end
+    end
+    if (cfg_await == 0) cfg_answering = 1'b0;
+    if (hold_resp) begin
+      if (pre_out_valid !== 1'b1 || pre_out_data !== hold_resp_data)
+        fail("response word changed while cfg_out_ready was low");
+    end
+    hold_resp = 1'b0;
+    if (pre_out_valid === 1'b1 && cfg_out_ready === 1'b1) begin
+      if (cfg_await == 0) fail($sformatf("unexpected response word %08h", pre_out_data));
+      else cfg_await--;
+      if (cfg_await == 0) cfg_answering = 1'b0;
+      cfg_resp_q.push_back(pre_out_data);
+    end else if (pre_out_valid === 1'b1) begin
+      hold_resp      = 1'b1;
+      hold_resp_data = pre_out_data;
+    end else if (pre_out_valid !== 1'b0) begin
+      fail("cfg_out_valid is unknown");
+    end
+
+    // configuration requests
+    if (cfg_in_valid === 1'b1 && pre_in_ready === 1'b1) begin
+      cfg_taken = 1'b1;
+      cfg_taken_edge = div4_edges;
+      if (cfg_in_last) cfg_await = cfg_resp_words;
+    end else if (pre_in_ready !== 1'b0 && pre_in_ready !== 1'b1) begin
+      fail("cfg_in_ready is unknown");
+    end
+  endfunction
+
+  // clk_div4_out pulse widths
+
+  real last_div4_rise = -1.0;
+  real last_div4_fall = -1.0;
+  int  cut_pulses     = 0;
+
+  always @(clk_div4_out) begin
+    real now;
+    real width;
+    now = $realtime;
+    if (clock_judge) begin
+      if (clk_div4_out === 1'b1) begin
+        if (last_ref_rise != now || clk_ref !== 1'b1) fail("clk_div4_out rises away from a clk_ref rising edge");
+        if (last_div4_fall >= 0.0) begin
+          width = now - last_div4_fall;
+          if (width < 2.0 * ref_period - 0.001) fail($sformatf("clk_div4_out low for %0.3f ns", width));
+          else if (!reset_in_low && (width > 2.0 * ref_period + 0.001))
+            fail($sformatf("clk_div4_out low for %0.3f ns with no reset", width));
+        end
+        if (rst_n === 1'b0 && rst_cycles >= 8) fail("clk_div4_out rises during rst_n");
+        if (wait_first_div4) begin
+          wait_first_div4 = 1'b0;
+          if (ref_edges - release_edge > 6)
+            fail($sformatf("divided clocks started %0d clk_ref cycles after release", ref_edges - release_edge));
+        end
+        last_div4_rise = now;
+        reset_in_high  = 1'b0;
+      end else if (clk_div4_out === 1'b0) begin
+        if (last_ref_rise != now || clk_ref !== 1'b1) fail("clk_div4_out falls away from a clk_ref rising edge");
+        if (last_div4_rise >= 0.0) begin
+          width = now - last_div4_rise;
+          // A pulse cut by rst_n may be one clk_ref period, the shortest that the clock rules allow
+          if (reset_in_high) begin
+            if (width < ref_period - 0.001) fail($sformatf("clk_div4_out high for %0.3f ns at rst_n", width));
+            else if (width < 2.0 * ref_period - 0.001) cut_pulses++;
+          end else if (width < 2.0 * ref_period - 0.001 || width > 2.0 * ref_period + 0.001) begin
+            fail($sformatf("clk_div4_out high for %0.3f ns", width));
+          end
+        end
+        last_div4_fall = now;
+        reset_in_low   = rst_n !== 1'b1;
+      end else begin
+        fail("clk_div4_out is unknown after reset");
+      end
+    end
+  end
+
+  // Reset drivers
+
+  // Assert rst_n a given number of clk_ref cycles after a clk_div4_out rise
+  task automatic rst_assert(input int phase);
+    if (rst_n === 1'b1 && clock_judge) begin
+      @(div4_tick);
+      repeat (phase) @(ref_tick);
+    end
+    #1;
+    rst_n = 1'b0;
+    rst_cycles    = 0;
+    reset_in_high = 1'b1;
+    reset_in_low  = 1'b1;
+    reset_count++;
+    aligner_on    = 1'b0;
+    read_delay    = 64;
+    lane_offset   = '{default: 0};
+    cfg_await     = 0;
+    cfg_resp_q.delete();
+    hold_set      = 1'b0;
+    hold_resp     = 1'b0;
+    lanes_reset_all();
+    for (int c = 0; c < 4; c++) begin
+      may_drop[c]       = 1'b1;
+      unlock_allowed[c] = 1'b1;
+      admit_block[c]    = 1'b1;
+    end
+  endtask
+
+  // Release rst_n after the given number of clk_ref cycles, optionally offering a packet word
+  task automatic rst_release(input int cycles, input bit offer_word, input logic [31:0] word);
+    while (rst_cycles < cycles) @(ref_tick);
+    if (offer_word) begin
+      cfg_in_data  = word;
+      cfg_in_valid = 1'b1;
+    end
+    #1;
+    rst_n = 1'b1;
+    release_edge    = ref_edges;
+    release_time    = $realtime;
+    time_base       = release_edge + time_offset;
+    wait_first_div4 = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      admit_block[c] = rx_rst_n[c] !== 1'b1;
+      epoch_at[c]    = $realtime + 1000.0;
+    end
+  endtask
+
+  // Receive reset bookkeeping, called by the sources
+  function automatic void rx_reset_asserted(input int c);
+    // Lane zero within 16 sets, for the reset synchronizer, loop update, output slot and two output places
+    lane_disturb(c, 1'b1, 16);
+    admit_block[c] = 1'b1;
+  endfunction
+
+  function automatic void rx_reset_released(input int c);
+    admit_block[c] = 1'b0;
+    epoch_at[c]    = $realtime;
+  endfunction
+
+  // Configuration port
+
+  bit   cfg_lock    = 1'b0;
+  int   tag_counter = 0;
+
+  task automatic cfg_acquire();
+    while (cfg_lock) @(div4_tick);
+    cfg_lock = 1'b1;
+  endtask
+
+  task automatic cfg_release();
+    cfg_lock = 1'b0;
+  endtask
+
+  // Offer one packet word and wait until it is taken
+  task automatic cfg_offer(input logic [31:0] word, input bit last, output bit ok);
+    int waited;
+    cfg_in_data  = word;
+    cfg_in_valid = 1'b1;
+    cfg_in_last  = last;
+    waited = 0;
+    ok = 1'b1;
+    do begin
+      @(div4_tick);
+      waited++;
+      if (waited > 256) begin
+        fail($sformatf("packet word %08h not taken in 256 cycles", word));
+        ok = 1'b0;
+        break;
+      end
+    end while (!cfg_taken);
+    cfg_in_valid = 1'b0;
+    cfg_in_last  = 1'b0;
+    cfg_in_data  = $urandom;
+  endtask
+
+  // Collect response words
+  task automatic cfg_collect(input int words, output logic [31:0] response [2], output bit ok);
+    int waited;
+    waited = 0;
+    ok = 1'b1;
+    while (cfg_resp_q.size() < words) begin
+      @(div4_tick);
+      waited++;
+      if (waited > 256) begin
+        fail("no response in 256 cycles");
+        ok = 1'b0;
+        cfg_await = 0;
+        return;
+      end
+    end
+    for (int k = 0; k < words; k++) response[k] = cfg_resp_q.pop_front();
+  endtask
+
+  // One process serves every packet, so that callers stay small
+  logic [31:0] request_header;
+  logic [31:0] request_data;
+  bit          request_valid = 1'b0;
+  bit          request_done  = 1'b0;
+  int          reply_status;
+  logic [31:0] reply_data;
+
+  task automatic cfg_packet(input logic [31:0] header, input logic [31:0] data,
+                            output int status, output logic [31:0] rdata);
+    cfg_acquire();
+    request_header = header;
+    request_data   = data;
+    request_done   = 1'b0;
+    request_valid  = 1'b1;
+    wait (request_done);
+    status = reply_status;
+    rdata  = reply_data;
+    cfg_release();
+  endtask
+
+  // Send a packet and check the response header
+  initial begin
+    logic [1:0]  opcode;
+    int          response_words;
+    logic [31:0] response [2];
+    bit          ok;
+    wait (bench_started);
+    forever begin
+      wait (request_valid);
+      request_valid  = 1'b0;
+      opcode         = request_header[31:30];
+      response_words = opcode == OP_READ ? 2 : 1;
+      reply_status   = -1;
+      reply_data     = '0;
+      cfg_resp_words = response_words;
+      cfg_offer(request_header, opcode != OP_WRITE, ok);
+      if (ok && opcode == OP_WRITE) cfg_offer(request_data, 1'b1, ok);
+      if (ok) cfg_collect(response_words, response, ok);
+      if (ok) begin
+        if (response[0][31:30] !== opcode || response[0][29:27] !== request_header[29:27] ||
+            response[0][23:16] !== request_header[23:16] || response[0][26:24] !== 3'b000 || response[0][15:2] !== 14'h0000)
+          fail($sformatf("response header %08h to request %08h", response[0], request_header));
+        reply_status = int'(response[0][1:0]);
+        if (response_words == 2) begin
+          reply_data = response[1];
+          if (reply_status != STATUS_OK && reply_data !== '0)
+            fail($sformatf("read data %08h with status %0d to request %08h", reply_data, reply_status, request_header));
+        end
+      end
+      request_done = 1'b1;
+    end
+  end
+
+  function automatic logic [7:0] next_tag();
+    tag_counter++;
+    return 8'(tag_counter * 37 + seed);
+  endfunction
+
+  task automatic cfg_write(input int unit, input int address, input logic [31:0] data, input int expect_status);
+    int status;
+    logic [31:0] rdata;
+    cfg_packet(cfg_header(OP_WRITE, unit, next_tag(), address), data, status, rdata);
+    if (status != expect_status)
+      fail($sformatf("write of %08h to unit %0d address %0h: status %0d, expected %0d", data, unit, address, status, expect_status));
+    if (status == STATUS_OK && unit == UNIT_TOP) begin
+      if (address == TOP_CTRL) begin
+        if (data[0] && !aligner_on) begin
+          aligner_on_at = $realtime;
+          have_last_ts  = 1'b0;
+          lag_known     = 1'b0;
+        end
+        if (!data[0] && aligner_on) aligner_off_at = $realtime;
+        aligner_on = data[0];
+      end
+      if (address == TOP_READ_DELAY) read_delay = int'(data[10:0]);
+      if (address >= TOP_OFFSET0 && address < TOP_OFFSET0 + 4) lane_offset[address - TOP_OFFSET0] = int'(data[10:0]);
+      if (address == TOP_DROPS) bench_missing = 0;
+    end
+  endtask
+
+  task automatic cfg_read(input int unit, input int address, output logic [31:0] data, input int expect_status);
+    int status;
+    cfg_packet(cfg_header(OP_READ, unit, next_tag(), address), '0, status, data);
+    if (status != expect_status)
+      fail($sformatf("read of unit %0d address %0h: status %0d, expected %0d", unit, address, status, expect_status));
+  endtask
+
+  task automatic cfg_expect(input int unit, input int address, input logic [31:0] expect_data, input string what);
+    logic [31:0] data;
+    cfg_read(unit, address, data, STATUS_OK);
+    if (data !== expect_data) fail($sformatf("%s reads %08h, expected %08h", what, data, expect_data));
+  endtask
+
+  // Status poller
+
+  bit  poll_enable    = 1'b0;
+  bit  poll_busy      = 1'b0;
+  bit  poll_fill      = 1'b0;
+  bit  flags_allowed  [4] = '{default: 1'b0};
+  bit  frame_bit_check[4] = '{default: 1'b0};
+  int  fill_min       [4] = '{default: 1000};
+  int  fill_max       [4] = '{default: -1};
+  int  poll_rounds    = 0;
+  int  top_state      = 0;
+
+  task automatic poll_carrier(input int c, input bit extra);
+    logic [31:0] status;
+    logic [31:0] value;
+    real started;
+    real rx_fell;
+    real rx_rose;
+    bit  rx_low;
+    started = $realtime;
+    rx_low  = rx_rst_n[c] !== 1'b1;
+    rx_fell = rx_rst_fell_at[c];
+    rx_rose = rx_rst_rose_at[c];
+    cfg_read(c, CAR_STATUS, status, STATUS_OK);
+    if ((status[1] || status[2]) && !flags_allowed[c]) begin
+      fail($sformatf("carrier %0d STATUS %08h shows a capture overflow or underflow", c, status));
+      flags_allowed[c] = 1'b1;
+    end
+
+    // receive reset seen through the status register
+    if (rx_low && rx_rst_n[c] !== 1'b1 && started - rx_fell > 500.0 && status[3] !== 1'b1)
+      fail($sformatf("carrier %0d STATUS %08h does not show its receive reset", c, status));
+    if (!rx_low && rx_rst_n[c] === 1'b1 && rx_rst_rose_at[c] == rx_rose && started - rx_rose > 500.0 && status[3] !== 1'b0)
+      fail($sformatf("carrier %0d STATUS %08h shows a receive reset that has ended", c, status));
+    if (frame_bit_check[c] && rx_rst_n[c] === 1'b1 && started > rx_rst_rose_at[c]) begin
+      bit  captured_before;
+      bit  captured_long_before;
+      captured_before      = 1'b0;
+      captured_long_before = 1'b0;
+      for (int k = 0; k < strobes[c].size(); k++) begin
+        if (strobes[c][k].kind == STROBE_CAPTURED && strobes[c][k].t > rx_rst_rose_at[c]) begin
+          if (strobes[c][k].t < $realtime) captured_before = 1'b1;
+          if (strobes[c][k].t < started - 1000.0) captured_long_before = 1'b1;
+        end
+      end
+      if (status[4] && !captured_before)
+        fail($sformatf("carrier %0d shows a captured frame word before any could be captured (reset released at %0.1f ns, read at %0.1f ns)",
+                       c, rx_rst_rose_at[c], $realtime));
+      if (!status[4] && captured_long_before)
+        fail($sformatf("carrier %0d does not show the frame word captured after its reset", c));
+      if (status[4] && captured_before) frame_bit_check[c] = 1'b0;
+    end
+
+    // lock
+    if (status[0]) begin
+      if (lock_phase[c] == 1) begin
+        lock_phase[c]   = 2;
+        lock_seen_at[c] = started;
+        note($sformatf("carrier %0d locked", c));
+      end
+    end else begin
+      if (lock_phase[c] == 2 && !unlock_allowed[c]) begin
+        fail($sformatf("carrier %0d lost lock", c));
+        unlock_allowed[c] = 1'b1;
+      end
+      if (lock_phase[c] == 2 || lock_phase[c] == 0) lock_phase[c] = 1;
+    end
+    if (lane_state[c] == LANE_LIVE && set_count - lane_changed[c] > 64 && !may_drop[c] && !status[0])
+      fail($sformatf("carrier %0d is live but not locked", c));
+
+    if (extra) begin
+      cfg_read(c, CAR_FILL, value, STATUS_OK);
+      if (status[0] && lane_state[c] == LANE_LIVE && !may_drop[c]) begin
+        if (int'(value[8:0]) < fill_min[c]) fill_min[c] = int'(value[8:0]);
+        if (int'(value[8:0]) > fill_max[c]) fill_max[c] = int'(value[8:0]);
+        // Half full is 128 words, and 64 either side covers the loop's phase error and the feeder's read-ahead
+        if (value[8:0] < 64 || value[8:0] > 192)
+          fail($sformatf("carrier %0d capture buffer holds %0d words while locked", c, value[8:0]));
+      end
+      if (value[31:9] !== '0) fail($sformatf("carrier %0d FILL reads %08h", c, value));
+      cfg_read(c, CAR_PHASE_ERR, value, STATUS_OK);
+      if (value[31:24] !== {8{value[23]}}) fail($sformatf("carrier %0d PHASE_ERR %08h is not sign-extended", c, value));
+      if (status[0] && ($signed(value) >= 2048 || $signed(value) <= -2048))
+        fail($sformatf("carrier %0d locked with phase error %0d", c, $signed(value)));
+      cfg_read(c, CAR_RATE_EST, value, STATUS_OK);
+      if (status[0] && (value < 32'h3F5C_28F6 || value > 32'h40A3_D70A))
+        fail($sformatf("carrier %0d locked with rate estimate %08h", c, value));
+    end
+  endtask
+
+  task automatic poll_top();
+    logic [31:0] status;
+    real started;
+    started = $realtime;
+    cfg_read(UNIT_TOP, TOP_STATUS, status, STATUS_OK);
+    top_state = int'(status[1:0]);
+    if (status[2]) fail($sformatf("top STATUS %08h shows a recovered illegal state", status));
+    if (status[1:0] == 2'b11) fail($sformatf("top STATUS %08h shows aligner state 3", status));
+    if (aligner_on && started - aligner_on_at > (4.0 * real'(read_delay) + 64.0) * ref_period && status[1:0] != 2'(ALIGN_RUN))
+      fail($sformatf("top STATUS %08h: aligner not in run", status));
+    if (!aligner_on && started - aligner_off_at > 1000.0 && status[1:0] != 2'(ALIGN_IDLE))
+      fail($sformatf("top STATUS %08h: aligner not idle", status));
+    for (int c = 0; c < 4; c++) begin
+      if (aligner_on && !may_drop[c] && set_count - lane_changed[c] > 64) begin
+        if (status[4 + c] !== (lane_state[c] == LANE_LIVE))
+          fail($sformatf("top STATUS %08h: live bit of carrier %0d disagrees with its lane", status, c));
+        if (lane_state[c] == LANE_LIVE && (status[12 + c] !== 1'b1 || status[8 + c] !== 1'b0))
+          fail($sformatf("top STATUS %08h: live carrier %0d without smp_valid or still pending", status, c));
+      end
+    end
+    if (status[31:16] !== '0) fail($sformatf("top STATUS %08h has bits set above 15", status));
+  endtask
+
+  initial begin
+    wait (bench_started);
+    forever begin
+      wait (poll_enable);
+      poll_busy = 1'b1;
+      for (int c = 0; c < 4; c++) if (poll_enable) poll_carrier(c, poll_fill && (poll_rounds % 4 == 0));
+      if (poll_enable) poll_top();
+      poll_rounds++;
+      poll_busy = 1'b0;
+      repeat (8) @(div4_tick);
+    end
+  end
+
+  task automatic poll_stop();
+    poll_enable = 1'b0;
+    wait (!poll_busy);
+  endtask
+
+  // Frame sync
+
+  bit     frame_enable = 1'b0;
+  bit     frame_busy   = 1'b0;
+  int     frame_period = 4099;
+  int     frame_width  = 1;
+  int     frame_pulses = 0;
+
+  // Pulse frame_sync and read FRAME_TIME back
+  task automatic frame_pulse(input int width);
+    longint capture_edge;
+    longint captured;
+    logic [31:0] low;
+    logic [31:0] high;
+    @(ref_tick);
+    frame_sync = 1'b1;
+    capture_edge = ref_edges;
+    repeat (width) @(ref_tick);
+    frame_sync = 1'b0;
+    frame_pulses++;
+    if (time_offset_known) frame_expected[(capture_edge - time_base) >> 2] = 1'b1;
+    cfg_read(UNIT_TOP, TOP_FRAME_LO, low, STATUS_OK);
+    cfg_read(UNIT_TOP, TOP_FRAME_HI, high, STATUS_OK);
+    if (rst_n !== 1'b1 || $realtime < release_time) return;
+    captured = {high[15:0], low};
+    frame_positions[captured % 8] = 1'b1;
+    if (high[31:16] !== '0) fail($sformatf("FRAME_TIME_HI reads %08h", high));
+    if (!time_offset_known) begin
+      time_offset = capture_edge - captured - release_edge;
+      time_base   = release_edge + time_offset;
+      time_offset_known = 1'b1;
+      frame_expected[(capture_edge - time_base) >> 2] = 1'b1;
+      note($sformatf("frame sync captured at reference time %0d, %0d cycles after rst_n release", captured, capture_edge - release_edge));
+      if (time_offset < -8 || time_offset > 8) fail($sformatf("reference time is %0d cycles off the count since release", time_offset));
+    end else if (captured != capture_edge - time_base) begin
+      fail($sformatf("FRAME_TIME reads %0d, expected %0d", captured, capture_edge - time_base));
+    end
+  endtask
+
+  initial begin
+    longint next_edge;
+    wait (bench_started);
+    next_edge = 0;
+    forever begin
+      wait (frame_enable);
+      while (ref_edges < next_edge && frame_enable) @(ref_tick);
+      if (frame_enable) begin
+        frame_busy = 1'b1;
+        next_edge = ref_edges + frame_period;
+        frame_pulse(frame_width);
+        frame_busy = 1'b0;
+      end
+    end
+  end
+
+  task automatic frame_stop();
+    frame_enable = 1'b0;
+    wait (!frame_busy);
+  endtask
+
+  // Common steps
+
+  // Hold every reset from time 0 and release it after the given lengths
+  task automatic power_on(input int ref_cycles, input int rx_cycles);
+    for (int c = 0; c < 4; c++) begin
+      rx_rst_len[c]       = rx_cycles;
+      rx_rst_release_q[c] = 1'b0;
+      rx_rst_inject[c]    = 1'b0;
+      rx_rst_cmd[c]       = 1'b1;
+    end
+    rst_assert(0);
+    rst_release(ref_cycles, 1'b0, '0);
+    for (int c = 0; c < 4; c++) wait (!rx_rst_cmd[c] && !rx_rst_active[c]);
+    note("resets released");
+  endtask
+
+  // Start all receive paths with their own rates and a start-up spread
+  task automatic start_receivers(input real ppm [4], input real spread_ns);
+    for (int c = 0; c < 4; c++)
+      rx_start(c, ppm[c], real'($urandom_range(0, 16000)) / 1000.0, real'($urandom_range(0, int'(spread_ns))));
+  endtask
+
+  // Learn the reference time, enable the aligner and wait for run
+  task automatic enable_aligner();
+    logic [31:0] status;
+    int tries;
+    if (!time_offset_known) frame_pulse(1);
+    frame_enable = 1'b1;
+    poll_enable  = 1'b1;
+    cfg_write(UNIT_TOP, TOP_CTRL, 32'h0000_00F1, STATUS_OK);
+    tries = 0;
+    do begin
+      repeat (16) @(div4_tick);
+      tries++;
+    end while (top_state != ALIGN_RUN && tries < 400);
+    if (top_state != ALIGN_RUN) fail("aligner never reached run");
+    else note("aligner in run");
+  endtask
+
+  // Wait until the given carriers are live and their delays are known
+  task automatic wait_live(input bit [3:0] carriers, input real timeout_ns);
+    real deadline;
+    bit  done;
+    deadline = $realtime + timeout_ns;
+    do begin
+      repeat (16) @(div4_tick);
+      done = 1'b1;
+      for (int c = 0; c < 4; c++)
+        if (carriers[c] && (lane_state[c] != LANE_LIVE || !dref_known[c] || admit_pending[c])) done = 1'b0;
+    end while (!done && $realtime < deadline);
+    if (!done) begin
+      for (int c = 0; c < 4; c++) begin
+        if (carriers[c] && lane_state[c] != LANE_LIVE) begin
+          fail($sformatf("carrier %0d was never admitted", c));
+          report_carrier(c);
+        end else if (carriers[c] && !dref_known[c]) begin
+          fail($sformatf("carrier %0d delay was never measured", c));
+        end
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (carriers[c] && lane_state[c] == LANE_LIVE) begin
+        may_drop[c]       = 1'b0;
+        unlock_allowed[c] = 1'b0;
+      end
+    end
+  endtask
+
+  // Print a carrier's status registers
+  task automatic report_carrier(input int c);
+    logic [31:0] status;
+    logic [31:0] fill;
+    logic [31:0] phase_error;
+    logic [31:0] rate;
+    cfg_read(c, CAR_STATUS, status, STATUS_OK);
+    cfg_read(c, CAR_FILL, fill, STATUS_OK);
+    cfg_read(c, CAR_PHASE_ERR, phase_error, STATUS_OK);
+    cfg_read(c, CAR_RATE_EST, rate, STATUS_OK);
+    note($sformatf("carrier %0d STATUS %08h FILL %0d PHASE_ERR %0d RATE_EST %08h",
+                   c, status, fill, $signed(phase_error), rate));
+  endtask
+
+  // Run on for a number of clk_div4 cycles
+  task automatic run_cycles(input int cycles);
+    repeat (cycles) @(div4_tick);
+  endtask
+
+  // Wait for a number of windows of every live lane
+  task automatic run_fits(input int windows);
+    run_cycles(windows * FIT_SETS + 8);
+  endtask
+
+  // Tests
+
+  real ppm_set  [4] = '{default: 0.0};
+
+  task automatic run_test();
+    for (int c = 0; c < 4; c++) begin
+      frame_shift[c] = $urandom_range(0, 511);
+      tone_mhz[c]    = 0.1;
+      tone_phase[c]  = 0.3;
+    end
+    case (test_name)
+      "workload":     test_workload();
+      "ppm":          test_ppm();
+      "advance":      test_advance();
+      "resets":       test_resets();
+      "minreset":     test_minreset();
+      "backpressure": test_backpressure();
+      "frame":        test_frame();
+      "phases":       test_phases();
+      "cfg":          test_cfg();
+      "lanes":        test_lanes();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // Bring every carrier up and wait until all four are aligned
+  task automatic bring_up(input real ppm [4], input real spread_ns);
+    start_receivers(ppm, spread_ns);
+    power_on(32, 16);
+    out_ready = 1'b1;
+    enable_aligner();
+    wait_live(4'hF, 300000.0);
+  endtask
+
+  // Wait until a lane has dropped
+  task automatic wait_drop(input int c, input real timeout_ns);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (lane_state[c] == LANE_LIVE && $realtime < deadline) @(div4_tick);
+    if (lane_state[c] == LANE_LIVE) fail($sformatf("carrier %0d was not dropped", c));
+  endtask
+
+  // Reset the top and offer a read of ID on the first clk_div4 edge after release
+  task automatic reset_with_access(input int phase, input int cycles);
+    int          waited;
+    logic [31:0] header;
+    logic [31:0] response [2];
+    bit          ok;
+    poll_stop();
+    frame_stop();
+    cfg_acquire();
+    rst_assert(phase);
+    cfg_out_ready = 1'b1;
+    header = cfg_header(OP_READ, UNIT_TOP, next_tag(), TOP_ID);
+    cfg_resp_words = 2;
+    cfg_in_last    = 1'b1;
+    rst_release(cycles, 1'b1, header);
+    waited = 0;
+    do begin
+      @(div4_tick);
+      waited++;
+    end while (!cfg_taken && waited < 16);
+    cfg_in_valid = 1'b0;
+    cfg_in_last  = 1'b0;
+    if (waited > 4) fail($sformatf("first packet word after rst_n taken at clk_div4 cycle %0d", waited));
+    else note($sformatf("rst_n of %0d cycles at phase %0d, first packet word taken at clk_div4 cycle %0d", cycles, phase, waited));
+    cfg_collect(2, response, ok);
+    if (ok && (response[0] !== {OP_READ, 3'(UNIT_TOP), 3'b000, header[23:16], 16'h0000} || response[1] !== RESET_ID))
+      fail($sformatf("first packet after rst_n answered %08h %08h", response[0], response[1]));
+    cfg_release();
+  endtask
+
+  // workload: sustained traffic, throughput figure and alignment
+  task automatic test_workload();
+    watchdog_ns = 1.2e6;
+    ppm_set = '{20.0, -35.0, 50.0, -10.0};
+    bring_up(ppm_set, 3000.0);
+    run_fits(1);
+    measure_edges = 0;
+    measure_sets  = 0;
+    measuring     = 1'b1;
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    run_cycles(4096);
+    measuring     = 1'b0;
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    $display("FIGURE out_sets_per_kcycle %0d", measure_sets * 1000 / measure_edges);
+    if (measure_sets != measure_edges)
+      fail($sformatf("%0d sets accepted in %0d clk_div4 cycles with out_ready high", measure_sets, measure_edges));
+    if (frames_seen == 0) fail("no out_frame seen");
+    note($sformatf("%0d sets, %0d frame strobes", set_count, frames_seen));
+  endtask
+
+  // ppm: receive clocks at +100 and -100 ppm, capture buffers bounded, lock held
+  task automatic test_ppm();
+    watchdog_ns = 1.5e6;
+    ppm_set = '{100.0, -100.0, 100.0, -100.0};
+    poll_fill = 1'b1;
+    bring_up(ppm_set, 4000.0);
+    for (int c = 0; c < 4; c++) begin
+      fill_min[c] = 1000;
+      fill_max[c] = -1;
+    end
+    run_cycles(16000);
+    for (int c = 0; c < 4; c++) begin
+      note($sformatf("carrier %0d at %0.0f ppm: capture buffer between %0d and %0d words", c, rx_ppm[c], fill_min[c], fill_max[c]));
+      if (fill_max[c] < 0) fail($sformatf("carrier %0d fill was never read while locked", c));
+      // Allow 32 words of spread, 4 for the loop's phase error, 14 for the feeder's window and the rest for synchronizer lag
+      else if (fill_max[c] - fill_min[c] > 32) fail($sformatf("carrier %0d capture buffer fill moves by %0d words", c, fill_max[c] - fill_min[c]));
+    end
+  endtask
+
+  // advance: window advances of 0 and 2, output continuous afterwards
+  task automatic test_advance();
+    watchdog_ns = 1.5e6;
+    ppm_set = '{0.0, 30.0, -30.0, 60.0};
+    bring_up(ppm_set, 2000.0);
+    run_fits(1);
+
+    // Carrier 1 loses 24 words (48 clk_ref periods), so it unlocks and is forced to advance by 0
+    note("gap of 24 words on carrier 1, RATE_NOM of 0.8 on carrier 2, gap of 2 words on carrier 3");
+    lane_disturb(1, 1'b1, 2048);
+    hold_until[1] = set_count + 2048;
+    rx_gap[1] = 24;
+
+    // Under Kp alone a rate 20% low settles 26 periods behind, past the
+    // forcing limit of 16, so carrier 2 unlocks and is forced to advance by 2
+    lane_disturb(2, 1'b1, 2048);
+    hold_until[2] = set_count + 4096;
+    cfg_write(2, CAR_RATE_NOM, 32'h3333_3333, STATUS_OK);
+
+    // Carrier 3 loses 4 clk_ref periods, under the unlock limit of 8, so it stays live and advances by 0 once
+    hold_until[3] = set_count + 1024;
+    rx_gap[3] = 2;
+
+    wait_drop(1, 100000.0);
+    wait_drop(2, 100000.0);
+    run_cycles(640);
+    note("RATE_NOM of carrier 2 restored");
+    cfg_write(2, CAR_RATE_NOM, RESET_RATE_NOM, STATUS_OK);
+    wait_live(4'hF, 300000.0);
+    run_fits(2);
+    for (int c = 0; c < 4; c++) note($sformatf("carrier %0d admitted %0d times", c, admissions[c]));
+  endtask
+
+  // resets: each reset alone in mid-traffic, with an access right after it ends
+  task automatic test_resets();
+    watchdog_ns = 1.5e6;
+    ppm_set = '{10.0, -20.0, 40.0, -5.0};
+    bring_up(ppm_set, 3000.0);
+    run_fits(1);
+
+    for (int c = 0; c < 4; c++) begin
+      note($sformatf("receive reset of carrier %0d, released before a%0s word", c, c % 2 ? " Q" : "n I"));
+      rx_reset(c, 123, c % 2 == 1, 1'b1);
+      frame_bit_check[c] = 1'b1;
+      run_cycles(160);
+    end
+    wait_live(4'hF, 300000.0);
+    run_fits(1);
+    for (int c = 0; c < 4; c++) begin
+      if (admissions[c] < 2) fail($sformatf("carrier %0d was not admitted again after its reset", c));
+      if (frame_bit_check[c]) fail($sformatf("carrier %0d never showed a captured frame word", c));
+    end
+
+    note("rst_n in mid-traffic");
+    reset_with_access($urandom_range(0, 3), 24);
+    enable_aligner();
+    wait_live(4'hF, 300000.0);
+    run_fits(1);
+  endtask
+
+  // Hold a packet in flight and reset the top in one of its cycles
+  task automatic reset_in_packet(input int step);
+    bit ok;
+    logic [31:0] response [2];
+    poll_stop();
+    frame_stop();
+    cfg_acquire();
+    cfg_out_ready = 1'b0;
+    if (step < 2) begin
+      cfg_resp_words = 1;
+      cfg_offer(cfg_header(OP_WRITE, UNIT_TOP, next_tag(), TOP_READ_DELAY), 1'b0, ok);
+      if (step == 1) cfg_offer(32'd100, 1'b1, ok);
+    end else begin
+      cfg_resp_words = 2;
+      cfg_offer(cfg_header(OP_READ, UNIT_TOP, next_tag(), TOP_ID), 1'b1, ok);
+      if (step == 3) begin
+        while (cfg_resp_q.size() == 0) begin
+          cfg_out_ready = 1'b1;
+          @(div4_tick);
+          cfg_out_ready = 1'b0;
+        end
+      end
+    end
+    repeat (step) @(div4_tick);
+    cfg_release();
+    note($sformatf("rst_n with a packet in flight, step %0d", step));
+    reset_with_access(step % 4, RST_MIN_REF_CYCLES);
+    cfg_out_ready = 1'b1;
+    cfg_expect(UNIT_TOP, TOP_READ_DELAY, RESET_READ_DELAY, "READ_DELAY after rst_n");
+  endtask
+
+  // minreset: minimum-length resets, alone and together, in every phase
+  task automatic test_minreset();
+    logic [31:0] value;
+    watchdog_ns = 1.5e6;
+    ppm_set = '{25.0, -25.0, 75.0, -75.0};
+    for (int c = 0; c < 4; c++) rx_start(c, ppm_set[c], real'($urandom_range(0, 16000)) / 1000.0, 60000.0 + real'($urandom_range(0, 2000)));
+
+    // every reset at its minimum length from the power-up state
+    for (int c = 0; c < 4; c++) begin
+      rx_rst_len[c] = RST_MIN_RX_CYCLES;
+      rx_rst_cmd[c] = 1'b1;
+    end
+    reset_with_access(0, RST_MIN_REF_CYCLES);
+    out_ready = 1'b1;
+
+    // state after release
+    cfg_expect(UNIT_TOP, TOP_CTRL, RESET_TOP_CTRL, "CTRL");
+    cfg_expect(UNIT_TOP, TOP_READ_DELAY, RESET_READ_DELAY, "READ_DELAY");
+    cfg_expect(UNIT_TOP, TOP_STATUS, '0, "STATUS");
+    cfg_expect(UNIT_TOP, TOP_DROPS, '0, "DROPS");
+    for (int c = 0; c < 4; c++) begin
+      cfg_expect(c, CAR_CTRL, RESET_CAR_CTRL, $sformatf("carrier %0d CTRL", c));
+      cfg_expect(c, CAR_RATE_NOM, RESET_RATE_NOM, $sformatf("carrier %0d RATE_NOM", c));
+      cfg_expect(c, CAR_STATUS, '0, $sformatf("carrier %0d STATUS", c));
+    end
+
+    // rst_n in each clk_ref cycle of two clk_div4 periods, with a set in flight or held
+    for (int phase = 0; phase < 8; phase++) begin
+      enable_aligner();
+      run_cycles(64);
+      out_ready = phase % 2 == 0;
+      run_cycles(3);
+      note($sformatf("rst_n at clk_ref phase %0d, out_ready %0b", phase, out_ready));
+      reset_with_access(phase, RST_MIN_REF_CYCLES);
+      out_ready = 1'b1;
+    end
+
+    // A level already high when reset ends is no rising edge
+    note("frame_sync held high through rst_n release");
+    frame_sync = 1'b1;
+    reset_with_access(1, RST_MIN_REF_CYCLES);
+    run_cycles(8);
+    frame_sync = 1'b0;
+    cfg_expect(UNIT_TOP, TOP_FRAME_LO, '0, "FRAME_TIME_LO after frame_sync held high through reset");
+
+    // rst_n in each cycle of a configuration packet
+    for (int step = 0; step < 4; step++) reset_in_packet(step);
+    cfg_read(UNIT_TOP, TOP_ID, value, STATUS_OK);
+
+    // receive resets at minimum length, each alone, once the carriers are aligned
+    enable_aligner();
+    wait_live(4'hF, 300000.0);
+    for (int c = 0; c < 4; c++) begin
+      note($sformatf("minimum receive reset of carrier %0d, released before a%0s word", c, c % 2 ? "n I" : " Q"));
+      rx_reset(c, RST_MIN_RX_CYCLES, c % 2 == 0, 1'b1);
+      frame_bit_check[c] = 1'b1;
+      run_cycles(64);
+    end
+    wait_live(4'hF, 300000.0);
+    run_fits(1);
+
+    // every reset together
+    note("rst_n and every receive reset together at minimum length");
+    for (int c = 0; c < 4; c++) begin
+      rx_rst_len[c]       = RST_MIN_RX_CYCLES;
+      rx_rst_release_q[c] = $urandom_range(0, 1);
+      rx_rst_inject[c]    = 1'b1;
+      rx_rst_cmd[c]       = 1'b1;
+    end
+    reset_with_access($urandom_range(0, 3), RST_MIN_REF_CYCLES);
+    enable_aligner();
+    wait_live(4'hF, 300000.0);
+    run_fits(1);
+    note($sformatf("%0d resets of the top, %0d high pulses cut to one clk_ref period", reset_count, cut_pulses));
+  endtask
+
+  // Stall the output for a number of cycles and check the sets missing.
+  // A set arriving as one is taken gets the freed place, so N cycles drop
+  // N - 1 sets while the second place is empty. A set arrives every cycle,
+  // so after the first stall that place stays full and N cycles drop N.
+  task automatic stall(input int cycles, input bit second_full);
+    longint missing_before;
+    longint expect_missing;
+    missing_before = bench_missing;
+    @(div4_tick);
+    out_ready = 1'b0;
+    repeat (cycles) @(div4_tick);
+    out_ready = 1'b1;
+    run_cycles(40);
+    expect_missing = second_full ? cycles : cycles - 1;
+    if (bench_missing - missing_before != expect_missing)
+      fail($sformatf("stall of %0d cycles lost %0d sets, expected %0d", cycles, bench_missing - missing_before, expect_missing));
+    else note($sformatf("stall of %0d cycles lost %0d sets", cycles, bench_missing - missing_before));
+  endtask
+
+  task automatic check_drops();
+    cfg_expect(UNIT_TOP, TOP_DROPS, 32'(bench_missing), "DROPS");
+    cfg_write(UNIT_TOP, TOP_DROPS, 32'hFFFF_FFFF, STATUS_OK);
+    cfg_expect(UNIT_TOP, TOP_DROPS, '0, "DROPS after clearing");
+  endtask
+
+  // backpressure: out_ready low for 1, 3 and 5,000 cycles and at random
+  task automatic test_backpressure();
+    watchdog_ns = 1.5e6;
+    ppm_set = '{15.0, -15.0, 30.0, -30.0};
+    bring_up(ppm_set, 2000.0);
+    run_fits(1);
+    check_drops();
+    stall(3, 1'b0);
+    repeat (3) stall(1, 1'b1);
+    check_drops();
+    repeat (2) stall(3, 1'b1);
+    check_drops();
+    stall(5000, 1'b1);
+    check_drops();
+    run_fits(1);
+
+    // Restart the aligner so that the output stage is empty again
+    note("aligner restarted, single-cycle stall with the second place empty");
+    for (int c = 0; c < 4; c++) begin
+      may_drop[c] = 1'b1;
+      epoch_at[c] = $realtime - dref_i[c];
+    end
+    cfg_write(UNIT_TOP, TOP_CTRL, RESET_TOP_CTRL, STATUS_OK);
+    run_cycles(8);
+    enable_aligner();
+    wait_live(4'hF, 300000.0);
+    stall(1, 1'b0);
+    stall(1, 1'b1);
+    check_drops();
+
+    note("out_ready at random for 2,000 cycles");
+    repeat (2000) begin
+      @(div4_tick);
+      out_ready = $urandom_range(0, 1);
+    end
+    @(div4_tick);
+    out_ready = 1'b1;
+    run_cycles(40);
+    note($sformatf("%0d sets missing under random out_ready", bench_missing));
+    if (bench_missing == 0) fail("random out_ready dropped no set");
+    check_drops();
+    run_fits(1);
+  endtask
+
+  // frame: frame sync at every position, carriers admitted at both parities
+  task automatic test_frame();
+    watchdog_ns = 1.5e6;
+    frame_period = 1027;
+    for (int c = 0; c < 4; c++) rx_start(c, 0.0, 1.3 + 3.7 * c, real'($urandom_range(0, 3000)));
+    power_on(32, 16);
+    out_ready = 1'b1;
+    enable_aligner();
+    wait_live(4'hF, 300000.0);
+    frame_width = 3;
+    run_fits(1);
+
+    // Shift each carrier's frame word by one sample and admit it again, for the other parity of s0
+    for (int c = 0; c < 4; c++) begin
+      frame_shift[c] += 1;
+      rx_reset(c, 40, c % 2 == 1, 1'b0);
+      run_cycles(96);
+    end
+    frame_width = 1;
+    wait_live(4'hF, 300000.0);
+    run_fits(2);
+    for (int c = 0; c < 4; c++)
+      if (parity_seen[c] != 3) fail($sformatf("carrier %0d admitted at one parity of its sample index only", c));
+    if (frame_positions != 8'hFF) fail($sformatf("frame sync seen at positions %08b of the 8-cycle schedule only", frame_positions));
+    note($sformatf("%0d frame sync pulses, %0d frame strobes on the output", frame_pulses, frames_seen));
+  endtask
+
+  // Restart a receive clock at a new phase under its reset
+  task automatic rx_restart(input int c, input real phase_ns);
+    rx_rst_n[c] = 1'b0;
+    rx_rst_fell_at[c] = $realtime;
+    rx_reset_asserted(c);
+    rx_run[c] = 1'b0;
+    wait (!rx_running[c]);
+    rx_phase_ns[c] = phase_ns;
+    rx_run[c] = 1'b1;
+    rx_reset(c, 16, 1'b0, 1'b0);
+  endtask
+
+  // phases: 0 ppm with the receive clocks at fixed phases
+  task automatic test_phases();
+    real low;
+    real high;
+    watchdog_ns = 1.5e6;
+    for (int c = 0; c < 4; c++) rx_start(c, 0.0, 0.4 + 2.1 * c, real'($urandom_range(0, 3000)));
+    power_on(32, 16);
+    out_ready = 1'b1;
+    enable_aligner();
+    wait_live(4'hF, 300000.0);
+    run_fits(3);
+
+    note("receive clocks moved to the second half of the rx period");
+    for (int c = 0; c < 4; c++) rx_restart(c, 8.9 + 2.1 * c);
+    wait_live(4'hF, 300000.0);
+    run_fits(3);
+    low = 1.0e9;
+    high = -1.0e9;
+    for (int c = 0; c < 4; c++) begin
+      if (dref_i[c] < low) low = dref_i[c];
+      if (dref_i[c] > high) high = dref_i[c];
+    end
+    note($sformatf("carrier delays spread over %0.2f ns, limit %0.2f ns", high - low, ACCURACY_NS));
+  endtask
+
+  // Expect a register to keep a value after a refused write
+  task automatic refused_write(input logic [31:0] header, input logic [31:0] data, input int expect_status);
+    int status;
+    logic [31:0] rdata;
+    cfg_packet(header, data, status, rdata);
+    if (status != expect_status)
+      fail($sformatf("request %08h %08h answered with status %0d, expected %0d", header, data, status, expect_status));
+  endtask
+
+  // cfg: every register, illegal packets, busy, range, back-to-back packets
+  task automatic test_cfg();
+    logic [31:0] value;
+    logic [31:0] response [2];
+    logic [31:0] header_a;
+    logic [31:0] header_b;
+    int          status;
+    bit          ok;
+    real         enabled_at;
+    real         first_short;
+    real         first_long;
+    watchdog_ns = 1.0e6;
+    ppm_set = '{40.0, -40.0, 0.0, 80.0};
+    for (int c = 0; c < 4; c++) rx_start(c, ppm_set[c], real'($urandom_range(0, 16000)) / 1000.0, 40000.0);
+    power_on(32, 16);
+    out_ready = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      may_drop[c]       = 1'b1;
+      unlock_allowed[c] = 1'b1;
+    end
+
+    note("reset values");
+    cfg_expect(UNIT_TOP, TOP_CTRL, RESET_TOP_CTRL, "CTRL");
+    cfg_expect(UNIT_TOP, TOP_READ_DELAY, RESET_READ_DELAY, "READ_DELAY");
+    for (int c = 0; c < 4; c++) cfg_expect(UNIT_TOP, TOP_OFFSET0 + c, '0, $sformatf("OFFSET%0d", c));
+    cfg_expect(UNIT_TOP, TOP_STATUS, '0, "STATUS");
+    cfg_expect(UNIT_TOP, TOP_DROPS, '0, "DROPS");
+    cfg_expect(UNIT_TOP, TOP_FRAME_LO, '0, "FRAME_TIME_LO");
+    cfg_expect(UNIT_TOP, TOP_FRAME_HI, '0, "FRAME_TIME_HI");
+    cfg_expect(UNIT_TOP, TOP_ID, RESET_ID, "ID");
+    for (int c = 0; c < 4; c++) begin
+      cfg_expect(c, CAR_CTRL, RESET_CAR_CTRL, $sformatf("carrier %0d CTRL", c));
+      cfg_expect(c, CAR_RATE_NOM, RESET_RATE_NOM, $sformatf("carrier %0d RATE_NOM", c));
+      cfg_expect(c, CAR_GAINS, RESET_GAINS, $sformatf("carrier %0d GAINS", c));
+      cfg_expect(c, CAR_LOCK, RESET_LOCK, $sformatf("carrier %0d LOCK", c));
+      cfg_expect(c, CAR_STATUS, '0, $sformatf("carrier %0d STATUS", c));
+      cfg_expect(c, CAR_RATE_EST, RESET_RATE_NOM, $sformatf("carrier %0d RATE_EST", c));
+      cfg_expect(c, CAR_PHASE_ERR, '0, $sformatf("carrier %0d PHASE_ERR", c));
+      cfg_expect(c, CAR_FILL, '0, $sformatf("carrier %0d FILL", c));
+    end
+
+    note("carrier registers, each unit alone");
+    for (int c = 0; c < 4; c++) begin
+      cfg_write(c, CAR_RATE_NOM, 32'h4000_1230 + c, STATUS_OK);
+      cfg_write(c, CAR_GAINS, 32'h1234_5670 ^ c, STATUS_OK);
+      cfg_write(c, CAR_LOCK, 32'h0080_0300 + c, STATUS_OK);
+      cfg_write(c, CAR_CTRL, 32'h0, STATUS_OK);
+    end
+    for (int c = 0; c < 4; c++) begin
+      cfg_expect(c, CAR_RATE_NOM, 32'h4000_1230 + c, $sformatf("carrier %0d RATE_NOM", c));
+      cfg_expect(c, CAR_GAINS, 32'h1234_5670 ^ c, $sformatf("carrier %0d GAINS", c));
+      cfg_expect(c, CAR_LOCK, 32'h0080_0300 + c, $sformatf("carrier %0d LOCK", c));
+      cfg_expect(c, CAR_CTRL, 32'h0, $sformatf("carrier %0d CTRL", c));
+    end
+    for (int c = 0; c < 4; c++) begin
+      cfg_write(c, CAR_RATE_NOM, RESET_RATE_NOM, STATUS_OK);
+      cfg_write(c, CAR_GAINS, RESET_GAINS, STATUS_OK);
+      cfg_write(c, CAR_LOCK, RESET_LOCK, STATUS_OK);
+      cfg_write(c, CAR_CTRL, RESET_CAR_CTRL, STATUS_OK);
+      cfg_expect(c, CAR_CTRL, RESET_CAR_CTRL, $sformatf("carrier %0d CTRL", c));
+    end
+
+    note("top registers and ranges");
+    cfg_write(UNIT_TOP, TOP_READ_DELAY, READ_DELAY_MIN, STATUS_OK);
+    cfg_expect(UNIT_TOP, TOP_READ_DELAY, READ_DELAY_MIN, "READ_DELAY");
+    cfg_write(UNIT_TOP, TOP_READ_DELAY, READ_DELAY_MAX, STATUS_OK);
+    cfg_expect(UNIT_TOP, TOP_READ_DELAY, READ_DELAY_MAX, "READ_DELAY");
+    cfg_write(UNIT_TOP, TOP_READ_DELAY, READ_DELAY_MIN - 1, STATUS_RANGE);
+    cfg_write(UNIT_TOP, TOP_READ_DELAY, READ_DELAY_MAX + 1, STATUS_RANGE);
+    cfg_write(UNIT_TOP, TOP_READ_DELAY, 0, STATUS_RANGE);
+    cfg_expect(UNIT_TOP, TOP_READ_DELAY, READ_DELAY_MAX, "READ_DELAY after refused writes");
+    cfg_write(UNIT_TOP, TOP_READ_DELAY, 100, STATUS_OK);
+    for (int c = 0; c < 4; c++) begin
+      cfg_write(UNIT_TOP, TOP_OFFSET0 + c, OFFSET_MAX, STATUS_OK);
+      cfg_expect(UNIT_TOP, TOP_OFFSET0 + c, OFFSET_MAX, $sformatf("OFFSET%0d", c));
+      cfg_write(UNIT_TOP, TOP_OFFSET0 + c, OFFSET_MAX + 1, STATUS_RANGE);
+      cfg_write(UNIT_TOP, TOP_OFFSET0 + c, 7 * c + 1, STATUS_OK);
+    end
+    for (int c = 0; c < 4; c++) cfg_expect(UNIT_TOP, TOP_OFFSET0 + c, 7 * c + 1, $sformatf("OFFSET%0d", c));
+    cfg_write(UNIT_TOP, TOP_CTRL, 32'h0000_00A0, STATUS_OK);
+    cfg_expect(UNIT_TOP, TOP_CTRL, 32'h0000_00A0, "CTRL");
+    cfg_write(UNIT_TOP, TOP_CTRL, RESET_TOP_CTRL, STATUS_OK);
+    cfg_write(UNIT_TOP, TOP_DROPS, 32'h5, STATUS_OK);
+    cfg_expect(UNIT_TOP, TOP_DROPS, '0, "DROPS after a write");
+    cfg_write(UNIT_TOP, TOP_STATUS, 32'h4, STATUS_OK);
+    cfg_expect(UNIT_TOP, TOP_STATUS, '0, "STATUS after clearing");
+
+    note("read-only registers, bits outside fields, whole-word ranges");
+    cfg_write(UNIT_TOP, TOP_ID, 32'h0, STATUS_OK);
+    cfg_expect(UNIT_TOP, TOP_ID, RESET_ID, "ID after a write");
+    cfg_write(UNIT_TOP, TOP_FRAME_LO, 32'h1234, STATUS_OK);
+    cfg_expect(UNIT_TOP, TOP_FRAME_LO, '0, "FRAME_TIME_LO after a write");
+    cfg_write(UNIT_TOP, TOP_FRAME_HI, 32'h1234, STATUS_OK);
+    cfg_expect(UNIT_TOP, TOP_FRAME_HI, '0, "FRAME_TIME_HI after a write");
+    for (int c = 0; c < 4; c++) begin
+      cfg_write(c, CAR_RATE_EST, 32'h1234_5678, STATUS_OK);
+      cfg_expect(c, CAR_RATE_EST, RESET_RATE_NOM, $sformatf("carrier %0d RATE_EST after a write", c));
+      cfg_write(c, CAR_PHASE_ERR, 32'h0000_0100, STATUS_OK);
+      cfg_expect(c, CAR_PHASE_ERR, '0, $sformatf("carrier %0d PHASE_ERR after a write", c));
+      cfg_write(c, CAR_FILL, 32'h0000_0010, STATUS_OK);
+      cfg_expect(c, CAR_FILL, '0, $sformatf("carrier %0d FILL after a write", c));
+      cfg_write(c, CAR_STATUS, 32'hFFFF_FFFF, STATUS_OK);
+      cfg_expect(c, CAR_STATUS, '0, $sformatf("carrier %0d STATUS after a write of ones", c));
+      cfg_write(c, CAR_CTRL, 32'hFFFF_FFFE, STATUS_OK);
+      cfg_expect(c, CAR_CTRL, '0, $sformatf("carrier %0d CTRL after a write of 0xFFFFFFFE", c));
+      cfg_write(c, CAR_CTRL, 32'hFFFF_FFFF, STATUS_OK);
+      cfg_expect(c, CAR_CTRL, RESET_CAR_CTRL, $sformatf("carrier %0d CTRL after a write of ones", c));
+    end
+    cfg_write(UNIT_TOP, TOP_CTRL, 32'hFFFF_FFFE, STATUS_OK);
+    cfg_expect(UNIT_TOP, TOP_CTRL, 32'h0000_00F0, "CTRL after a write of 0xFFFFFFFE");
+    cfg_write(UNIT_TOP, TOP_READ_DELAY, 32'h0000_0800 | READ_DELAY_MIN, STATUS_RANGE);
+    cfg_write(UNIT_TOP, TOP_OFFSET0, 32'h0001_0000, STATUS_RANGE);
+    cfg_expect(UNIT_TOP, TOP_READ_DELAY, 100, "READ_DELAY after a write with bit 11");
+    cfg_expect(UNIT_TOP, TOP_OFFSET0, 1, "OFFSET0 after a write with bit 16");
+
+    note("illegal requests");
+    refused_write({2'b00, 3'(UNIT_TOP), 3'b000, next_tag(), 12'h000, 4'(TOP_ID)}, '0, STATUS_ILLEGAL);
+    refused_write({2'b11, 3'(UNIT_TOP), 3'b000, next_tag(), 12'h000, 4'(TOP_READ_DELAY)}, '0, STATUS_ILLEGAL);
+    cfg_expect(UNIT_TOP, TOP_ID, RESET_ID, "ID after illegal opcodes");
+    for (int unit = 5; unit < 8; unit++) begin
+      cfg_read(unit, 0, value, STATUS_ILLEGAL);
+      refused_write(cfg_header(OP_WRITE, unit, next_tag(), TOP_READ_DELAY), 32'd300, STATUS_ILLEGAL);
+    end
+    refused_write(cfg_header(OP_WRITE, UNIT_TOP, next_tag(), TOP_READ_DELAY) | 32'h0100_0000, 32'd300, STATUS_ILLEGAL);
+    refused_write(cfg_header(OP_WRITE, UNIT_TOP, next_tag(), TOP_READ_DELAY) | 32'h0400_0000, 32'd300, STATUS_ILLEGAL);
+    refused_write(cfg_header(OP_WRITE, UNIT_TOP, next_tag(), TOP_READ_DELAY) | 32'h0000_0010, 32'd300, STATUS_ILLEGAL);
+    refused_write(cfg_header(OP_WRITE, UNIT_TOP, next_tag(), TOP_READ_DELAY) | 32'h0000_8000, 32'd300, STATUS_ILLEGAL);
+    refused_write(cfg_header(OP_READ, UNIT_TOP, next_tag(), TOP_READ_DELAY) | 32'h0000_0100, '0, STATUS_ILLEGAL);
+    cfg_expect(UNIT_TOP, TOP_READ_DELAY, 100, "READ_DELAY after illegal writes");
+    for (int address = 'hB; address < 16; address++) begin
+      cfg_read(UNIT_TOP, address, value, STATUS_ILLEGAL);
+      refused_write(cfg_header(OP_WRITE, UNIT_TOP, next_tag(), address), 32'hFFFF_FFFF, STATUS_ILLEGAL);
+    end
+    for (int address = 8; address < 16; address++) begin
+      cfg_read(address % 4, address, value, STATUS_ILLEGAL);
+      refused_write(cfg_header(OP_WRITE, address % 4, next_tag(), address), 32'hFFFF_FFFF, STATUS_ILLEGAL);
+    end
+    for (int c = 0; c < 4; c++) cfg_expect(c, CAR_RATE_NOM, RESET_RATE_NOM, $sformatf("carrier %0d RATE_NOM after illegal writes", c));
+    cfg_expect(UNIT_TOP, TOP_CTRL, RESET_TOP_CTRL, "CTRL after illegal writes");
+
+    note("back-to-back packets with cfg_out_ready low");
+    cfg_acquire();
+    cfg_out_ready  = 1'b0;
+    header_a = cfg_header(OP_READ, UNIT_TOP, next_tag(), TOP_ID);
+    header_b = cfg_header(OP_READ, UNIT_TOP, next_tag(), TOP_READ_DELAY);
+    cfg_resp_words = 2;
+    cfg_offer(header_a, 1'b1, ok);
+    cfg_in_data  = header_b;
+    cfg_in_valid = 1'b1;
+    cfg_in_last  = 1'b1;
+    repeat (24) begin
+      @(div4_tick);
+      if (cfg_taken) fail("second packet taken before the first response");
+    end
+    cfg_out_ready = 1'b1;
+    while (!cfg_taken) begin
+      @(div4_tick);
+      if (cfg_taken) begin
+        cfg_in_valid = 1'b0;
+        cfg_in_last  = 1'b0;
+      end
+      cfg_out_ready = $urandom_range(0, 1);
+    end
+    cfg_in_valid = 1'b0;
+    cfg_in_last  = 1'b0;
+    cfg_collect(2, response, ok);
+    if (ok && (response[0][23:16] !== header_a[23:16] || response[1] !== RESET_ID))
+      fail($sformatf("first back-to-back response %08h %08h", response[0], response[1]));
+    repeat (16) begin
+      @(div4_tick);
+      cfg_out_ready = $urandom_range(0, 1);
+    end
+    cfg_out_ready = 1'b1;
+    cfg_collect(2, response, ok);
+    if (ok && (response[0][23:16] !== header_b[23:16] || response[1] !== 32'd100))
+      fail($sformatf("second back-to-back response %08h %08h", response[0], response[1]));
+    cfg_release();
+
+    note("frame time");
+    frame_pulse(1);
+    frame_pulse(2);
+
+    note("busy while enabled, fill lasting READ_DELAY samples");
+    for (int c = 0; c < 4; c++) cfg_write(UNIT_TOP, TOP_OFFSET0 + c, 0, STATUS_OK);
+    cfg_write(UNIT_TOP, TOP_READ_DELAY, READ_DELAY_MIN, STATUS_OK);
+    first_set_at = -1.0;
+    cfg_write(UNIT_TOP, TOP_CTRL, 32'h0000_00F1, STATUS_OK);
+    enabled_at = $realtime;
+    cfg_write(UNIT_TOP, TOP_READ_DELAY, 200, STATUS_BUSY);
+    cfg_write(UNIT_TOP, TOP_OFFSET0 + 2, 9, STATUS_BUSY);
+    cfg_write(UNIT_TOP, TOP_READ_DELAY, 5000, STATUS_BUSY);
+    refused_write(cfg_header(OP_WRITE, UNIT_TOP, next_tag(), TOP_OFFSET0 + 1) | 32'h0000_0020, 32'd5000, STATUS_ILLEGAL);
+    cfg_expect(UNIT_TOP, TOP_READ_DELAY, READ_DELAY_MIN, "READ_DELAY after a busy write");
+    cfg_expect(UNIT_TOP, TOP_OFFSET0 + 2, '0, "OFFSET2 after a busy write");
+    run_cycles(300);
+    first_short = first_set_at - enabled_at;
+    cfg_write(UNIT_TOP, TOP_CTRL, RESET_TOP_CTRL, STATUS_OK);
+    run_cycles(16);
+    cfg_write(UNIT_TOP, TOP_READ_DELAY, READ_DELAY_MAX, STATUS_OK);
+    first_set_at = -1.0;
+    cfg_write(UNIT_TOP, TOP_CTRL, 32'h0000_00F1, STATUS_OK);
+    enabled_at = $realtime;
+    cfg_read(UNIT_TOP, TOP_STATUS, value, STATUS_OK);
+    if (value[1:0] != 2'(ALIGN_FILL)) fail($sformatf("STATUS %08h just after enabling, expected fill", value));
+    run_cycles(READ_DELAY_MAX + 200);
+    cfg_read(UNIT_TOP, TOP_STATUS, value, STATUS_OK);
+    if (value[1:0] != 2'(ALIGN_RUN)) fail($sformatf("STATUS %08h after fill, expected run", value));
+    first_long = first_set_at - enabled_at;
+    if (first_short < 0.0 || first_long < 0.0) fail("no set after enabling the aligner");
+    else begin
+      note($sformatf("first set %0.1f ns after enabling with READ_DELAY 16, %0.1f ns with 1008", first_short, first_long));
+      // 992 more samples of fill, within one clk_div4 cycle either way
+      if (first_long - first_short < 4.0 * 992.0 * ref_period - 4.0 * ref_period ||
+          first_long - first_short > 4.0 * 992.0 * ref_period + 4.0 * ref_period)
+        fail($sformatf("fill grew by %0.1f ns for 992 samples", first_long - first_short));
+    end
+    cfg_write(UNIT_TOP, TOP_CTRL, RESET_TOP_CTRL, STATUS_OK);
+    cfg_write(UNIT_TOP, TOP_READ_DELAY, RESET_READ_DELAY, STATUS_OK);
+
+    note("underflow on carrier 0 and write-1-to-clear");
+    enable_aligner();
+    poll_stop();
+    wait_live(4'h1, 300000.0);
+    flags_allowed[0] = 1'b1;
+    lane_disturb(0, 1'b1, 4096);
+    rx_gap[0] = 600;
+    run_cycles(1200);
+    cfg_read(0, CAR_STATUS, value, STATUS_OK);
+    if (value[2] !== 1'b1) fail($sformatf("carrier 0 STATUS %08h after a gap of 600 words, expected underflow", value));
+    cfg_write(0, CAR_STATUS, 32'h0000_001B, STATUS_OK);
+    cfg_read(0, CAR_STATUS, value, STATUS_OK);
+    if (value[2] !== 1'b1) fail($sformatf("carrier 0 STATUS %08h, underflow cleared by a write of 0", value));
+    cfg_write(0, CAR_STATUS, 32'h0000_0004, STATUS_OK);
+    cfg_read(0, CAR_STATUS, value, STATUS_OK);
+    if (value[2] !== 1'b0) fail($sformatf("carrier 0 STATUS %08h, underflow not cleared by a write of 1", value));
+    if (value[3] !== 1'b0) fail($sformatf("carrier 0 STATUS %08h shows a receive reset", value));
+    for (int c = 1; c < 4; c++) begin
+      cfg_read(c, CAR_STATUS, value, STATUS_OK);
+      if (value[2:1] !== 2'b00) fail($sformatf("carrier %0d STATUS %08h after carrier 0's underflow", c, value));
+    end
+  endtask
+
+  // lanes: lane order, I in the upper half, offsets, read delay, dropping carriers
+  task automatic test_lanes();
+    longint lag_before;
+    logic [31:0] value;
+    watchdog_ns = 1.5e6;
+    same_signal = 1'b0;
+    tone_mhz   = '{0.10, 0.13, 0.17, 0.21};
+    tone_phase = '{0.3, 1.1, 2.0, 2.9};
+    ppm_set    = '{5.0, -5.0, 15.0, -15.0};
+    bring_up(ppm_set, 2000.0);
+    run_fits(2);
+    lag_before = lag_cycles;
+
+    note("offsets 0, 5, 100 and 1023 with READ_DELAY 200");
+    for (int c = 0; c < 4; c++) may_drop[c] = 1'b1;
+    cfg_write(UNIT_TOP, TOP_CTRL, RESET_TOP_CTRL, STATUS_OK);
+    run_cycles(8);
+    for (int c = 0; c < 4; c++) fit_clear(c);
+    cfg_write(UNIT_TOP, TOP_OFFSET0 + 1, 5, STATUS_OK);
+    cfg_write(UNIT_TOP, TOP_OFFSET0 + 2, 100, STATUS_OK);
+    cfg_write(UNIT_TOP, TOP_OFFSET0 + 3, OFFSET_MAX, STATUS_OK);
+    cfg_write(UNIT_TOP, TOP_READ_DELAY, 200, STATUS_OK);
+    for (int c = 0; c < 4; c++) epoch_at[c] = $realtime - dref_i[c];
+    cfg_write(UNIT_TOP, TOP_CTRL, 32'h0000_00F1, STATUS_OK);
+    run_cycles(1200);
+    wait_live(4'hF, 300000.0);
+    run_fits(2);
+    if (!lag_known) fail("no set lag measured with READ_DELAY 200");
+    else if (lag_cycles - lag_before < 4 * 136 - 4 || lag_cycles - lag_before > 4 * 136 + 4)
+      fail($sformatf("set lag grew by %0d cycles for 136 samples of READ_DELAY", lag_cycles - lag_before));
+
+    note("carrier 1 dropped by CTRL.carrier_enable, carrier 2 by its CTRL.enable");
+    // Lane zero within 8 sets of the write, for the output stage's two places and the read pipeline
+    may_drop[1] = 1'b1;
+    may_drop[2] = 1'b1;
+    unlock_allowed[2] = 1'b1;
+    cfg_write(UNIT_TOP, TOP_CTRL, 32'h0000_00D1, STATUS_OK);
+    lane_disturb(1, 1'b1, 8);
+    unlock_allowed[1] = 1'b0;
+    admit_block[1] = 1'b1;
+    cfg_write(2, CAR_CTRL, 32'h0, STATUS_OK);
+    lane_disturb(2, 1'b1, 16);
+    admit_block[2] = 1'b1;
+    run_cycles(400);
+
+    // A disabled carrier discards what reaches its read side, and 16 words allow for the pointer synchronizers
+    cfg_read(2, CAR_FILL, value, STATUS_OK);
+    if (value > 16) fail($sformatf("disabled carrier 2 holds %0d words", value));
+    cfg_read(2, CAR_STATUS, value, STATUS_OK);
+    if (value[0] !== 1'b0) fail($sformatf("disabled carrier 2 STATUS %08h shows lock", value));
+    // Frame words captured up to one lane delay before re-enabling leave the partition afterwards
+    admit_block[1] = 1'b0;
+    epoch_at[1] = $realtime - dref_i[1];
+    cfg_write(UNIT_TOP, TOP_CTRL, 32'h0000_00F1, STATUS_OK);
+    admit_block[2] = 1'b0;
+    epoch_at[2] = $realtime - dref_i[2];
+    cfg_write(2, CAR_CTRL, RESET_CAR_CTRL, STATUS_OK);
+    wait_live(4'hF, 300000.0);
+    run_fits(1);
+    if (admissions[1] < 2 || admissions[2] < 2) fail("carriers 1 and 2 were not admitted again");
+  endtask
+
+  initial begin
+    $timeformat(-6, 3, " us", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", ref_period));
+    void'($urandom(seed));
+    if (ref_period < 1.0 || ref_period > 100.0) begin
+      $display("%t ERROR period_ns %f is out of range", $realtime, ref_period);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    note($sformatf("seed %0d, clk_ref period %0.3f ns", seed, ref_period));
+    for (int c = 0; c < 4; c++) fit_clear(c);
+    bench_started = 1'b1;
+    run_test();
+    finish_bench();
+  end
+
+  // Judge outputs once the first reset has acted
+  initial begin
+    wait (reset_count > 0);
+    repeat (8) @(ref_tick);
+    port_judge  = 1'b1;
+    clock_judge = 1'b1;
+  end
+
+  // Watchdog, moved by each test to its own limit
+  initial begin
+    wait (bench_started);
+    while ($realtime < watchdog_ns) #10000;
+    fail($sformatf("watchdog: test still running at %0.0f ns", watchdog_ns));
+    finish_bench();
+  end
+
+endmodule
