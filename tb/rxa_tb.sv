@@ -105,10 +105,11 @@ module rxa_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      // Exit non-zero too, for simulators that ignore the verdict line
+      $display("BENCH FAIL");
+      $fatal(1, "%0d errors", errors);
     end
-    // Exit non-zero too, for simulators that ignore the verdict line
-    $display("BENCH FAIL");
-    $fatal(1, "%0d errors", errors);
   endtask
 
   // Wait until an absolute time in ns

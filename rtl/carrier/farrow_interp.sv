@@ -83,7 +83,7 @@ module farrow_interp #(
   function automatic int trailing_zeros(input int n);
     int count;
     count = 0;
-    while (n % 2 == 0) begin
+    while (n != 0 && n % 2 == 0) begin
       n = n / 2;
       count = count + 1;
     end

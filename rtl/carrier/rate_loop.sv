@@ -89,6 +89,9 @@ module rate_loop #(
     if (!rst_n) begin
       error       <= '0;
       error_valid <= 1'b0;
+    end else if (!enable) begin
+      error       <= '0;
+      error_valid <= 1'b0;
     end else if (!active) begin
       error_valid <= 1'b0;
     end else begin

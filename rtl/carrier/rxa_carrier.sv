@@ -65,6 +65,7 @@ module rxa_carrier #(
   logic [13:0] head_tag;
   logic [15:0] head_i;
   logic [15:0] head_q;
+  logic        feeder_flush;
   logic        feeder_full;
   logic        feeder_flushing;
   logic        div2_rising;
@@ -134,10 +135,14 @@ module rxa_carrier #(
     .fill            (fill)
   );
 
+  // Discard every word that reaches the read side of a disabled carrier, which also holds its
+  // window and loop in reset. The enable is a clk_div4 register read on clk_ref, a timed ratio path.
+  assign feeder_flush = read_flush | ~enable;
+
   sample_feeder u_sample_feeder (
     .clk           (clk_ref),
     .rst_n         (rst_ref_n),
-    .flush         (read_flush),
+    .flush         (feeder_flush),
     .div2_rising   (div2_rising),
     .read_request  (read_request),
     .read_pending  (read_pending),

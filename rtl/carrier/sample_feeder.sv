@@ -1,7 +1,9 @@
 // Sample feeder from the capture buffer to the window
 
 module sample_feeder #(
-  parameter int DEPTH = 3
+  // Four entries cover the read latency at one word per clk_ref cycle, the rate that a pull-in
+  // with an advance of 2 on every output needs. Three gave only three samples in four clk_div2 cycles.
+  parameter int DEPTH = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
