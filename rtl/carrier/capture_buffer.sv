@@ -1,6 +1,8 @@
 // Capture buffer between the receive clock and clk_ref
 
 module capture_buffer (
+  input  logic        scan_mode,
+
   // write side, rx_clk
   input  logic        write_clk,
   input  logic        write_rst_n,
@@ -206,6 +208,7 @@ module capture_buffer (
   end
 
   rxa_sram_2p_256x32 u_sram (
+    .scan_mode(scan_mode),
     .a_clk  (write_clk),
     .a_write(write),
     .a_addr (write_pointer[7:0]),

@@ -116,6 +116,7 @@ module rxa_carrier #(
   );
 
   capture_buffer u_capture_buffer (
+    .scan_mode       (scan_mode),
     .write_clk       (rx_clock),
     .write_rst_n     (rx_reset_n),
     .word_valid      (word_valid),

@@ -1,7 +1,8 @@
-// Single-port 256x64 SRAM with falling-edge input registers
+// Single-port 256x64 SRAM with its input registers
 
 module rxa_sram_1p_256x64 (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -9,16 +10,28 @@ module rxa_sram_1p_256x64 (
   output logic [63:0] rdata
 );
 
+  logic        clk_inverted;
+  logic        launch_clk;
   logic        men_q;
   logic        wen_q;
   logic        ren_q;
   logic [7:0]  addr_q;
   logic [63:0] wdata_q;
 
-  // Launch every macro input on the falling edge, for hold margin at the macro pins.
+  // Launch the macro inputs on the falling edge for hold margin at the macro pins.
+  // In scan mode they take the rising edge, so that shifting has no half-period paths.
+  assign clk_inverted = ~clk;
+
+  rxa_clock_mux u_launch_clk_mux (
+    .clk_func   (clk_inverted),
+    .clk_test   (clk),
+    .select_test(scan_mode),
+    .clk_out    (launch_clk)
+  );
+
   // These registers take no reset: the clock runs during reset and the logic in front
   // holds the enables low, and a reset here would leave half a period for recovery.
-  always_ff @(negedge clk) begin
+  always_ff @(posedge launch_clk) begin
     men_q   <= enable;
     wen_q   <= enable & write;
     ren_q   <= enable & ~write;

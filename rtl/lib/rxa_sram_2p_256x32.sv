@@ -1,6 +1,7 @@
-// Two-port 256x32 SRAM, write on port A and read on port B, with falling-edge input registers
+// Two-port 256x32 SRAM, write on port A and read on port B, with its input registers
 
 module rxa_sram_2p_256x32 (
+  input  logic        scan_mode,
   input  logic        a_clk,
   input  logic        a_write,
   input  logic [7:0]  a_addr,
@@ -11,22 +12,44 @@ module rxa_sram_2p_256x32 (
   output logic [31:0] b_rdata
 );
 
+  logic        a_clk_inverted;
+  logic        b_clk_inverted;
+  logic        a_launch_clk;
+  logic        b_launch_clk;
   logic        a_write_q;
   logic [7:0]  a_addr_q;
   logic [31:0] a_wdata_q;
   logic        b_read_q;
   logic [7:0]  b_addr_q;
 
-  // Launch every macro input on the falling edge, for hold margin at the macro pins.
+  // Launch the macro inputs on the falling edge for hold margin at the macro pins.
+  // In scan mode they take the rising edge, so that shifting has no half-period paths.
+  assign a_clk_inverted = ~a_clk;
+  assign b_clk_inverted = ~b_clk;
+
+  rxa_clock_mux u_a_launch_clk_mux (
+    .clk_func   (a_clk_inverted),
+    .clk_test   (a_clk),
+    .select_test(scan_mode),
+    .clk_out    (a_launch_clk)
+  );
+
+  rxa_clock_mux u_b_launch_clk_mux (
+    .clk_func   (b_clk_inverted),
+    .clk_test   (b_clk),
+    .select_test(scan_mode),
+    .clk_out    (b_launch_clk)
+  );
+
   // These registers take no reset: the clocks run during reset and the logic in front
   // holds the enables low, and a reset here would leave half a period for recovery.
-  always_ff @(negedge a_clk) begin
+  always_ff @(posedge a_launch_clk) begin
     a_write_q <= a_write;
     a_addr_q  <= a_addr;
     a_wdata_q <= a_wdata;
   end
 
-  always_ff @(negedge b_clk) begin
+  always_ff @(posedge b_launch_clk) begin
     b_read_q <= b_read;
     b_addr_q <= b_addr;
   end

@@ -3,6 +3,7 @@
 module frame_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        write_enable,
   input  logic [7:0]  write_addr,
   input  logic [63:0] write_data,
@@ -18,7 +19,8 @@ module frame_bank (
   assign addr = write_enable ? write_addr : read_addr;
 
   rxa_sram_1p_256x64 u_sram (
-    .clk   (clk),
+    .clk      (clk),
+    .scan_mode(scan_mode),
     .enable(write_enable | read_enable),
     .write (write_enable),
     .addr  (addr),

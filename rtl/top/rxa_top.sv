@@ -349,6 +349,7 @@ module rxa_top (
   frame_bank u_bank_c0_0 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
+    .scan_mode   (scan_mode),
     .write_enable(write_enable[0][0][0]),
     .write_addr  (write_addr[0][0]),
     .write_data  (write_data[0][0]),
@@ -360,6 +361,7 @@ module rxa_top (
   frame_bank u_bank_c0_1 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
+    .scan_mode   (scan_mode),
     .write_enable(write_enable[0][0][1]),
     .write_addr  (write_addr[0][0]),
     .write_data  (write_data[0][0]),
@@ -371,6 +373,7 @@ module rxa_top (
   frame_bank u_bank_c0_2 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
+    .scan_mode   (scan_mode),
     .write_enable(write_enable[0][1][0]),
     .write_addr  (write_addr[0][1]),
     .write_data  (write_data[0][1]),
@@ -382,6 +385,7 @@ module rxa_top (
   frame_bank u_bank_c0_3 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
+    .scan_mode   (scan_mode),
     .write_enable(write_enable[0][1][1]),
     .write_addr  (write_addr[0][1]),
     .write_data  (write_data[0][1]),
@@ -393,6 +397,7 @@ module rxa_top (
   frame_bank u_bank_c1_0 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
+    .scan_mode   (scan_mode),
     .write_enable(write_enable[1][0][0]),
     .write_addr  (write_addr[1][0]),
     .write_data  (write_data[1][0]),
@@ -404,6 +409,7 @@ module rxa_top (
   frame_bank u_bank_c1_1 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
+    .scan_mode   (scan_mode),
     .write_enable(write_enable[1][0][1]),
     .write_addr  (write_addr[1][0]),
     .write_data  (write_data[1][0]),
@@ -415,6 +421,7 @@ module rxa_top (
   frame_bank u_bank_c1_2 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
+    .scan_mode   (scan_mode),
     .write_enable(write_enable[1][1][0]),
     .write_addr  (write_addr[1][1]),
     .write_data  (write_data[1][1]),
@@ -426,6 +433,7 @@ module rxa_top (
   frame_bank u_bank_c1_3 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
+    .scan_mode   (scan_mode),
     .write_enable(write_enable[1][1][1]),
     .write_addr  (write_addr[1][1]),
     .write_data  (write_data[1][1]),
@@ -437,6 +445,7 @@ module rxa_top (
   frame_bank u_bank_c2_0 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
+    .scan_mode   (scan_mode),
     .write_enable(write_enable[2][0][0]),
     .write_addr  (write_addr[2][0]),
     .write_data  (write_data[2][0]),
@@ -448,6 +457,7 @@ module rxa_top (
   frame_bank u_bank_c2_1 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
+    .scan_mode   (scan_mode),
     .write_enable(write_enable[2][0][1]),
     .write_addr  (write_addr[2][0]),
     .write_data  (write_data[2][0]),
@@ -459,6 +469,7 @@ module rxa_top (
   frame_bank u_bank_c2_2 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
+    .scan_mode   (scan_mode),
     .write_enable(write_enable[2][1][0]),
     .write_addr  (write_addr[2][1]),
     .write_data  (write_data[2][1]),
@@ -470,6 +481,7 @@ module rxa_top (
   frame_bank u_bank_c2_3 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
+    .scan_mode   (scan_mode),
     .write_enable(write_enable[2][1][1]),
     .write_addr  (write_addr[2][1]),
     .write_data  (write_data[2][1]),
@@ -481,6 +493,7 @@ module rxa_top (
   frame_bank u_bank_c3_0 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
+    .scan_mode   (scan_mode),
     .write_enable(write_enable[3][0][0]),
     .write_addr  (write_addr[3][0]),
     .write_data  (write_data[3][0]),
@@ -492,6 +505,7 @@ module rxa_top (
   frame_bank u_bank_c3_1 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
+    .scan_mode   (scan_mode),
     .write_enable(write_enable[3][0][1]),
     .write_addr  (write_addr[3][0]),
     .write_data  (write_data[3][0]),
@@ -503,6 +517,7 @@ module rxa_top (
   frame_bank u_bank_c3_2 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
+    .scan_mode   (scan_mode),
     .write_enable(write_enable[3][1][0]),
     .write_addr  (write_addr[3][1]),
     .write_data  (write_data[3][1]),
@@ -514,6 +529,7 @@ module rxa_top (
   frame_bank u_bank_c3_3 (
     .clk         (clk_ref_root),
     .rst_n       (rst_ref_n),
+    .scan_mode   (scan_mode),
     .write_enable(write_enable[3][1][1]),
     .write_addr  (write_addr[3][1]),
     .write_data  (write_data[3][1]),
