@@ -25,9 +25,9 @@ set_case_analysis 0 [get_ports scan_mode]
 # in check_setup.
 set_disable_timing -from A1 -to X [get_cells u_rx_clk_mux/u_cell]
 
-# Cut the capture buffer's launch muxes' test inputs alike, so that its input registers
-# take only the inverted clock in this mode
-set_disable_timing -from A1 -to X [get_cells {u_capture_buffer/u_sram/u_a_launch_clk_mux/u_cell u_capture_buffer/u_sram/u_b_launch_clk_mux/u_cell}]
+# Cut the capture buffer's clock muxes' test inputs alike, so that its input registers
+# take only the inverted clock and the macro only the plain one in this mode
+set_disable_timing -from A1 -to X [get_cells u_capture_buffer/u_sram/u_*_clk_mux/u_cell]
 
 # Hold scan_en low at sign-off. The flow leaves it free so that shift paths get hold repair.
 if {[info exists ::env(SIGNOFF_MODE)]} {

@@ -17,9 +17,9 @@ set_case_analysis 1 [get_ports scan_mode]
 # Cut the rx_clk mux's functional input, which the tester leaves idle
 set_disable_timing -from A0 -to X [get_cells u_rx_clk_mux/u_cell]
 
-# Cut the capture buffer's launch muxes' inverted inputs, so that its input registers
-# shift on the rising edge like every other register
-set_disable_timing -from A0 -to X [get_cells {u_capture_buffer/u_sram/u_a_launch_clk_mux/u_cell u_capture_buffer/u_sram/u_b_launch_clk_mux/u_cell}]
+# Cut the capture buffer's clock muxes' functional inputs. Its input registers then
+# shift on the rising edge like every other register, and the macro takes the falling edge.
+set_disable_timing -from A0 -to X [get_cells u_capture_buffer/u_sram/u_*_clk_mux/u_cell]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -33,9 +33,9 @@ set_case_analysis 0 [get_ports scan_mode]
 # clocks' registers in check_setup.
 set_disable_timing -from A1 -to X [get_cells {u_clock_gen/u_div2_mux/u_cell u_clock_gen/u_div4_mux/u_cell u_clock_gen/u_div4_out_mux/u_cell}]
 
-# Cut the frame banks' launch muxes' test inputs alike, so that their input registers
-# take only the inverted clock in this mode
-set_disable_timing -from A1 -to X [get_cells u_bank_c*_*/u_sram/u_launch_clk_mux/u_cell]
+# Cut the frame banks' clock muxes' test inputs alike, so that their input registers
+# take only the inverted clock and the macros only the plain one in this mode
+set_disable_timing -from A1 -to X [get_cells u_bank_c*_*/u_sram/u_*_clk_mux/u_cell]
 
 # Hold scan_en low at sign-off. The flow leaves it free so that shift paths get hold repair.
 if {[info exists ::env(SIGNOFF_MODE)]} {

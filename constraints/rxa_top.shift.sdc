@@ -20,9 +20,9 @@ set_case_analysis 1 [get_ports scan_mode]
 # Cut the bypass muxes' functional inputs, which stand still while the dividers are bypassed
 set_disable_timing -from A0 -to X [get_cells {u_clock_gen/u_div2_mux/u_cell u_clock_gen/u_div4_mux/u_cell u_clock_gen/u_div4_out_mux/u_cell}]
 
-# Cut the frame banks' launch muxes' inverted inputs, so that their input registers
-# shift on the rising edge like every other register
-set_disable_timing -from A0 -to X [get_cells u_bank_c*_*/u_sram/u_launch_clk_mux/u_cell]
+# Cut the frame banks' clock muxes' functional inputs. Their input registers then
+# shift on the rising edge like every other register, and the macros take the falling edge.
+set_disable_timing -from A0 -to X [get_cells u_bank_c*_*/u_sram/u_*_clk_mux/u_cell]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

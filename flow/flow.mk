@@ -9,7 +9,7 @@ FLOW_BUILD := $(FLOW_ROOT)/build
 PNR ?=
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
-FLOW_THREADS := 4
+FLOW_THREADS := 8
 
 FLOW_LIB := $(wildcard $(FLOW_DIR)/lib/*.tcl)
 CARRIER_VIEWS := $(FLOW_BUILD)/rxa_carrier/views

@@ -341,6 +341,11 @@ proc sram_clock_pins {} {
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         continue
       }
+      # Leave a pin behind its own clock mux there: the mux inputs are the tree's sinks
+      lassign [net_driver [$iterm getNet]] kind driver
+      if {$kind eq "iterm" && [string match sg13g2_mux2* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
       lappend pins $iterm [$iterm getNet]
     }
   }

@@ -12,6 +12,7 @@ module rxa_sram_1p_256x64 (
 
   logic        clk_inverted;
   logic        launch_clk;
+  logic        macro_clk;
   logic        men_q;
   logic        wen_q;
   logic        ren_q;
@@ -29,6 +30,15 @@ module rxa_sram_1p_256x64 (
     .clk_out    (launch_clk)
   );
 
+  // Clock the macro on the opposite edge in scan mode as well. Its inputs then keep
+  // half a shift period of hold, where the same edge would need delay cells on every pin.
+  rxa_clock_mux u_macro_clk_mux (
+    .clk_func   (clk),
+    .clk_test   (clk_inverted),
+    .select_test(scan_mode),
+    .clk_out    (macro_clk)
+  );
+
   // These registers take no reset: the clock runs during reset and the logic in front
   // holds the enables low, and a reset here would leave half a period for recovery.
   always_ff @(posedge launch_clk) begin
@@ -40,7 +50,7 @@ module rxa_sram_1p_256x64 (
   end
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
-    .A_CLK      (clk),
+    .A_CLK      (macro_clk),
     .A_MEN      (men_q),
     .A_WEN      (wen_q),
     .A_REN      (ren_q),

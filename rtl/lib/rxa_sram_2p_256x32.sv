@@ -16,6 +16,8 @@ module rxa_sram_2p_256x32 (
   logic        b_clk_inverted;
   logic        a_launch_clk;
   logic        b_launch_clk;
+  logic        a_macro_clk;
+  logic        b_macro_clk;
   logic        a_write_q;
   logic [7:0]  a_addr_q;
   logic [31:0] a_wdata_q;
@@ -41,6 +43,22 @@ module rxa_sram_2p_256x32 (
     .clk_out    (b_launch_clk)
   );
 
+  // Clock the macro on the opposite edge in scan mode as well. Its inputs then keep
+  // half a shift period of hold, where the same edge would need delay cells on every pin.
+  rxa_clock_mux u_a_macro_clk_mux (
+    .clk_func   (a_clk),
+    .clk_test   (a_clk_inverted),
+    .select_test(scan_mode),
+    .clk_out    (a_macro_clk)
+  );
+
+  rxa_clock_mux u_b_macro_clk_mux (
+    .clk_func   (b_clk),
+    .clk_test   (b_clk_inverted),
+    .select_test(scan_mode),
+    .clk_out    (b_macro_clk)
+  );
+
   // These registers take no reset: the clocks run during reset and the logic in front
   // holds the enables low, and a reset here would leave half a period for recovery.
   always_ff @(posedge a_launch_clk) begin
@@ -55,7 +73,7 @@ module rxa_sram_2p_256x32 (
   end
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
-    .A_CLK      (a_clk),
+    .A_CLK      (a_macro_clk),
     .A_MEN      (a_write_q),
     .A_WEN      (a_write_q),
     .A_REN      (1'b0),
@@ -72,7 +90,7 @@ module rxa_sram_2p_256x32 (
     .A_BIST_ADDR(8'd0),
     .A_BIST_DIN (32'd0),
     .A_BIST_BM  (32'd0),
-    .B_CLK      (b_clk),
+    .B_CLK      (b_macro_clk),
     .B_MEN      (b_read_q),
     .B_WEN      (1'b0),
     .B_REN      (b_read_q),
