@@ -1,6 +1,9 @@
 include = "signoff/rxa_carrier.limits.toml"
 design = "designs/rxa_carrier.json"
 
+# The reference family comes from one divider at the top, edges aligned
+related_clocks = [["clk_ref", "clk_div2", "clk_div4"]]
+
 [files]
 synth = "build/synth/rxa_carrier/rxa_carrier.v"
 def = "build/rxa_carrier/final.def"
@@ -63,3 +66,45 @@ output_ns = [0.0, 19.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 15
+
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ref_time_gray"]
+to = ["u_rx_capture.g_time_sync[*].u_sync.stage1"]
+modes = ["func"]
+reason = "Gray-coded reference time from the top, changing one bit per clk_ref cycle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture_buffer.write_gray", "u_capture_buffer.read_gray"]
+reason = "Gray-coded capture-buffer pointers between rx_clk and clk_ref"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture_buffer.overflow_request", "u_carrier_regs.overflow_ack", "u_rx_capture.frame_seen"]
+reason = "level handshakes and sticky status bits, each held until the other side has seen it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset_sync.stage1", "u_rx_reset_sync.stage2"]
+modes = ["func"]
+reason = "receive reset from the pin, asserted at once and released on rx_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_capture_buffer.read_resetting", "u_capture_buffer.write_resetting"]
+reason = "each side of the capture buffer clears the other's pointer synchronizer while it is in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan chain ends, read only while shifting; in function scan_en is low and the top ignores them"

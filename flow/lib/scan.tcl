@@ -31,7 +31,7 @@ proc output_net {inst pin_name} {
   return $net
 }
 
-# Replace a cell by another with the same pins and more, keeping name and nets.
+# Replace a cell by another with the same pins and more, keeping name, nets and region.
 # The database swaps only masters of equal pin count.
 proc replace_master {inst master} {
   set name [$inst getName]
@@ -45,8 +45,12 @@ proc replace_master {inst master} {
   set location [$inst getLocation]
   set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
+  set region [$inst getRegion]
   odb::dbInst_destroy $inst
   set twin [odb::dbInst_create [block] $master $name]
+  if {$region ne "NULL"} {
+    $region addInst $twin
+  }
   foreach {pin net} $connections {
     [$twin findITerm $pin] connect $net
   }
@@ -249,6 +253,40 @@ proc fix_chain_end {chain} {
   return $chain
 }
 
+# Put each synchronizer's second stage straight after its first, so that the
+# first stage's output never reaches a lockup latch
+proc pair_sync_stages {chain} {
+  set k 0
+  while {$k < [llength $chain]} {
+    set inst [lindex $chain $k]
+    set is_first_stage 0
+    foreach pattern $::sync_first_stage_pattern {
+      if {[string match $pattern [$inst getName]]} {
+        set is_first_stage 1
+      }
+    }
+    if {$is_first_stage} {
+      set second {}
+      foreach iterm [[output_net $inst Q] getITerms] {
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && [is_scan_flop $load]} {
+          set second $load
+        }
+      }
+      set position [lsearch -exact $chain $second]
+      if {$second ne {} && $position >= 0 && $position != $k + 1} {
+        set chain [lreplace $chain $position $position]
+        if {$position < $k} {
+          incr k -1
+        }
+        set chain [linsert $chain [expr {$k + 1}] $second]
+      }
+    }
+    incr k
+  }
+  return $chain
+}
+
 # A latch that holds the last register of one tree for the next tree
 proc add_lockup {name from_inst} {
   set db [ord::get_db]
@@ -262,29 +300,41 @@ proc add_lockup {name from_inst} {
   set out_net [odb::dbNet_create [block] ${name}_q]
   [$latch findITerm Q] connect $out_net
   lassign [$from_inst getLocation] x y
+  set region [$from_inst getRegion]
   foreach cell [list $latch $tie] {
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
+    if {$region ne "NULL"} {
+      $region addInst $cell
+    }
   }
   return $out_net
 }
 
-# Hand a scan output port over to the net that the chain ends on
+# Hand a scan output port over to the net that the chain ends on. Remove the
+# constant that drove the port, with any buffers that synthesis put after it.
 proc drive_scan_out {port_name net} {
   set bterm [[block] findBTerm $port_name]
   set old_net [$bterm getNet]
   if {$old_net ne "NULL"} {
     $bterm disconnect
-    foreach iterm [$old_net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match sg13g2_tie* $master] && [llength [$old_net getITerms]] == 1} {
-        odb::dbInst_destroy $inst
+  }
+  while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 \
+      && [llength [$old_net getITerms]] == 1} {
+    set inst [[lindex [$old_net getITerms] 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set input_net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && ![$iterm isSpecial]} {
+        set input_net [$iterm getNet]
       }
     }
-    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-      odb::dbNet_destroy $old_net
-    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $old_net
+    set old_net $input_net
   }
   $bterm connect $net
 }
@@ -297,7 +347,7 @@ proc stitch_scan_chains {count band} {
     if {[llength $chain] == 0} {
       error "chain $k has no flops"
     }
-    set chain [fix_chain_end $chain]
+    set chain [pair_sync_stages [fix_chain_end $chain]]
     set net [port_net "$::scan_in_port\[$k\]"]
     set previous {}
     set previous_root {}
