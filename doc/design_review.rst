@@ -67,9 +67,11 @@ and the RTL assertions are checked in every testbench run.
      - high
      - Every SRAM input of the banks and of both capture-buffer ports is
        launched from a falling-edge register at the macro's pins. Bit masks are
-       tied high.
-     - sign-off hold slack at both corners, the hold-buffer area script at both
-       levels
+       tied high. In scan mode clock muxes swap both edges, so these registers
+       shift on the rising edge and the macro still captures half a period
+       later.
+     - sign-off hold slack in both modes at both corners, the hold-buffer area
+       script at both levels
    * - R7
      - A 2-bit counter with clk_div2 from bit 0 and clk_div4 from bit 1 gives
        divided clocks that never rise together, while timing assumes they do.

@@ -358,6 +358,15 @@ has 4.069 - 0.85 - 0.245 = 2.97 ns for the enables, of which about 1 ns goes to
 clock-to-output, the short wire to the pin and the duty-cycle error of the
 falling edge (*estimate*), so about 2 ns remain.
 
+In scan mode each wrapper swaps both edges with two clock muxes selected by
+``scan_mode``. The input registers then take the rising edge of the test clock,
+like every other scan flop, and the macro takes the falling edge. Shift paths from
+``scan_en`` and ``scan_in`` therefore have a whole 40 ns period, and the macro's
+inputs still keep half a period of hold. With the macro on the rising edge as
+well, the partition's shift hold at the macro pins missed by 0.73 ns at the slow
+corner, and with the registers on the falling edge the shift setup from
+``scan_en`` missed by 5.2 ns against the port budget.
+
 The read side is the other way round. Clock to data out is 5.2 to 5.3 ns at the
 slow corner, so each bank's DOUT goes straight into its own 64-bit rising-edge
 read register at the bank's pins, and the bank select follows that register.
@@ -776,11 +785,13 @@ the top. The first synthesis gives the real counts.
    * - a lockup latch where a chain passes from one clock tree to another
      - in shift every tree runs on the test clock but the trees are not balanced
        with each other
-   * - the falling-edge registers at the SRAM pins at the head of their chains
+   * - every scan flop shifts on the rising edge, the SRAM input registers
+       included (their clock muxes select the plain clock in scan mode)
      - a falling-edge flop after a rising-edge flop would take the bit just
-       shifted into its neighbour in the same cycle and lose one, while a
-       rising-edge flop after a falling-edge one shifts correctly
-   * - no chain ends on a synchronizer's first stage
+       shifted into its neighbour in the same cycle, and ``scan_en`` could not
+       reach a falling-edge flop within half a shift period
+   * - a synchronizer's second stage follows its first in the chain, and no
+       chain ends on a first stage
      - that stage must drive only its second stage, to keep its full resolution
        time
 
