@@ -16,3 +16,5 @@ top-route-10,2026-12-25,6cc6e0f-dirty,rxa_top,global_route,,,,1270,,,stop_meta k
 top-route-11,2026-12-25,6cc6e0f-dirty,rxa_top,global_route,0.650,0.000,0.076,938,,,falling-edge branches given trees; clock slew at registers 0.24 to 0.08 ns at slow
 top-route-12,2026-12-25,6cc6e0f-dirty,rxa_top,global_route,0.379,0.000,0.087,823,,416399,placement density 0.80
 top-route-13,2026-12-25,6cc6e0f-dirty,rxa_top,global_route,0.267,0.000,0.104,812,,410356,hold margin 0.10
+carrier-signoff-1,2026-12-25,19021d8,rxa_carrier,signoff,1.838,0.000,-0.733,0,0,263386,first whole sign-off; shift hold at the capture buffer pins; 6 checks failed
+carrier-signoff-2,2026-12-25,5d5b244,rxa_carrier,signoff,2.098,0.000,0.055,0,0,263491,macro clock mux in scan mode; slack structure and crossings pass (partial runs)
