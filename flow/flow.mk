@@ -139,3 +139,31 @@ check-floorplan: $(FLOW_BUILD)/rxa_carrier/5_detail_place.odb $(FLOW_BUILD)/rxa_
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --level rxa_top --build $(FLOW_BUILD)/rxa_top \
 	  --lef $(CARRIER_LEF)
 	python3 $(FLOW_ROOT)/tests/cases/turned_capture_buffer.py
+
+# Small pictures of the routed levels for the README, committed with this rule as their generator
+.PHONY: readme-pictures
+readme-pictures: $(FLOW_ROOT)/doc/images/rxa_carrier.png $(FLOW_ROOT)/doc/images/rxa_top.png
+
+$(FLOW_ROOT)/doc/images/%.png: $(FLOW_BUILD)/%/final.odb $(FLOW_DIR)/stages/picture.tcl
+	@mkdir -p $(dir $@)
+	$(call draw,$*,$(FLOW_BUILD)/$*/final.def,$@,480)
+
+# Hand-off views of both levels: GDS, netlist, SPEF and SDC by mode, with the
+# partition's LEF, Liberty at each corner and pin order
+HANDOFF := $(FLOW_BUILD)/handoff
+.PHONY: handoff
+
+$(FLOW_BUILD)/%/final.spef: $(FLOW_BUILD)/%/final.odb $(FLOW_DIR)/stages/spef.tcl
+	$(call run_stage,$*,spef,spef,SPEF_FILE=$@)
+
+handoff: $(foreach level,rxa_carrier rxa_top,$(FLOW_BUILD)/$(level)/final.gds $(FLOW_BUILD)/$(level)/final.spef) \
+    $(CARRIER_LEF) $(CARRIER_LIBS)
+	@mkdir -p $(HANDOFF)
+	@for level in rxa_carrier rxa_top; do \
+	  cp $(FLOW_BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
+	  cp $(FLOW_BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
+	  cp $(FLOW_BUILD)/$$level/final.spef $(HANDOFF)/$$level.spef; \
+	  for mode in func shift; do cp $(FLOW_ROOT)/constraints/$$level.$$mode.sdc $(HANDOFF)/; done; \
+	done
+	@cp $(CARRIER_LEF) $(CARRIER_LIBS) $(CARRIER_VIEWS)/rxa_carrier.pins $(HANDOFF)/
+	@echo "handoff: views in $(HANDOFF)"; ls $(HANDOFF)
