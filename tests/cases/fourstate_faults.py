@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+# Four-state check on RTL with a reset taken out
+
+import argparse
+import glob
+import os
+import shlex
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+
+# Each case drops one register from the reset branch of one file
+CASES = {
+    "fourstate_out_valid": {
+        "file": "rtl/top/out_stage.sv",
+        "old": "    if (!rst_n) begin\n      out_valid  <= 1'b0;\n",
+        "new": "    if (!rst_n) begin\n",
+        "fault": "out_valid of the output stage has no reset",
+        "bench": "fourstate_top_tb",
+        "units": ["lib", "carrier", "top"],
+    },
+    "fourstate_underflow_flag": {
+        "file": "rtl/carrier/carrier_regs.sv",
+        "old": "      overflow_sticky  <= 1'b0;\n      underflow_sticky <= 1'b0;\n",
+        "new": "      overflow_sticky  <= 1'b0;\n",
+        "fault": "the sticky underflow flag of a carrier has no reset",
+        "bench": "fourstate_carrier_tb",
+        "units": ["lib", "carrier"],
+    },
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="The four-state check must fail on each broken RTL copy")
+    parser.add_argument("--simulate", required=True)
+    parser.add_argument("--models", action="append", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    missed = []
+    for name, case in CASES.items():
+        folder = os.path.abspath(os.path.join(args.out, name))
+        copy = os.path.join(folder, "rtl")
+        if os.path.isdir(copy):
+            shutil.rmtree(copy)
+        shutil.copytree(os.path.join(ROOT, "rtl"), copy)
+
+        # Take the reset out of the copy, once
+        target = os.path.join(folder, case["file"])
+        with open(target) as handle:
+            text = handle.read()
+        if text.count(case["old"]) != 1:
+            print(f"fourstate faults: {name}: the reset to remove is not found once in {case['file']}")
+            return 1
+        with open(target, "w") as handle:
+            handle.write(text.replace(case["old"], case["new"]))
+        print(f"fourstate faults: {name}: {case['fault']} ({case['file']})", flush=True)
+
+        # Run the level's testbench on the copy, which must fail
+        sources = []
+        for unit in case["units"]:
+            sources += sorted(glob.glob(os.path.join(copy, unit, "*.sv")))
+        bench = os.path.join(ROOT, "scripts", "signoff", case["bench"].replace("_tb", "_tb.sv"))
+        command = shlex.split(args.simulate) + ["--top", case["bench"], "--"] + args.models + sources + [bench]
+        result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+        log = result.stdout + result.stderr
+        with open(os.path.join(folder, "run.log"), "w") as handle:
+            handle.write(log)
+        passed = result.returncode == 0 and any(
+            line.startswith("FOURSTATE ") and line.endswith(" PASS") for line in log.splitlines())
+        if passed:
+            print(f"fourstate faults: {name}: MISSED, the check passed")
+            missed.append(name)
+            continue
+        print(f"fourstate faults: {name}: failed as it must")
+        for line in [l for l in log.splitlines() if l.startswith("fourstate:   ")][:3]:
+            print(f"    {line.strip()}")
+
+    if missed:
+        print(f"fourstate faults: FAIL, the check passed on {', '.join(missed)}")
+        return 1
+    print(f"fourstate faults: PASS, the check failed on all {len(CASES)} broken copies")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
