@@ -4,6 +4,8 @@
 
 include tools/tools.mk
 include flow/flow.mk
+-include scripts/signoff/signoff.mk
+-include scripts/signoff/sim.mk
 
 .PHONY: all ci synth synth-carrier synth-top equiv
 
@@ -93,3 +95,32 @@ ci-floorplan: $(DETAIL_PLACED_DB)
 	@echo "ci: floorplan check of $(CI_LAYOUT)"
 	python3 scripts/check_floorplan.py --level rxa_carrier --build $(CI_LAYOUT)
 	python3 tests/cases/turned_capture_buffer.py --build $(CI_LAYOUT)
+
+# Sign-off: every level from this checkout to GDS, the whole sign-off of each, and the
+# project's own checks. Every step runs, and the target fails if any of them failed.
+.PHONY: signoff signoff-runs signoff-own
+SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS := 8
+
+signoff: layout handoff
+	@status=0; \
+	for step in signoff-runs signoff-own; do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: some steps failed"; fi; \
+	exit $$status
+
+signoff-runs:
+	@status=0; for level in rxa_carrier rxa_top; do \
+	  echo "signoff: $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level \
+	    > $(SIGNOFF_OUT)-$$level.log 2>&1; \
+	  tail -1 $(SIGNOFF_OUT)-$$level.log; \
+	  tail -1 $(SIGNOFF_OUT)-$$level.log | grep -Eq '^SIGNOFF (PASS|OPEN)' || status=1; \
+	done; exit $$status
+
+signoff-own:
+	@status=0; for check in signoff-own-sta signoff-scan-sim signoff-fourstate signoff-own-faults signoff-sim-faults; do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; exit $$status
