@@ -219,11 +219,7 @@ module capture_buffer (
     .b_rdata(macro_data)
   );
 
-  // Check that each pointer crosses as a Gray word
-  assert property (@(posedge write_clk) disable iff (!write_rst_n)
-    !$past(write_flush) |-> $countones(write_gray ^ $past(write_gray)) <= 1)
-    else $error("capture_buffer: write pointer Gray word changed in more than one bit");
-
+  // Check that the read pointer crosses as a Gray word
   assert property (@(posedge read_clk) disable iff (!read_rst_n)
     !$past(read_flush) |-> $countones(read_gray ^ $past(read_gray)) <= 1)
     else $error("capture_buffer: read pointer Gray word changed in more than one bit");

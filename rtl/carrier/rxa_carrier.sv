@@ -243,6 +243,18 @@ module rxa_carrier #(
   logic unused_scan;
   assign unused_scan = scan_en ^ (^scan_in);
 
+  // Check that the write pointer crosses as a Gray word. The check also stops while rx_rst_n is low,
+  // because a simulation that starts with rx_rst_n low clears rx_reset_n only at the first rx_clock edge.
+  assert property (@(posedge rx_clock) disable iff (!rx_rst_n || !rx_reset_n)
+    !$past(write_flush) |-> $countones(u_capture_buffer.write_gray ^ $past(u_capture_buffer.write_gray)) <= 1)
+    else $error("rxa_carrier: capture buffer write pointer Gray word changed in more than one bit");
+
+  // Check that the window never takes from an empty queue. The take toggle is a clk_div2 register, so the
+  // check waits for rst_div2_n too.
+  assert property (@(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n)
+    u_sample_feeder.pop |-> u_sample_feeder.count != '0 || feeder_flushing)
+    else $error("rxa_carrier: window took a sample that was not there");
+
   // Check that the capture buffer never overflows under a locked loop
   assert property (@(posedge clk_div4) disable iff (!rst_div4_n) !(overflow && locked))
     else $error("rxa_carrier: capture buffer overflow while the loop is locked");

@@ -139,8 +139,4 @@ module sample_feeder #(
   assign head_q     = entry_q[0];
   assign full       = count == COUNT_BITS'(DEPTH);
 
-  // Check that the window never takes from an empty queue
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> count != '0 || flushing)
-    else $error("sample_feeder: window took a sample that was not there");
-
 endmodule
