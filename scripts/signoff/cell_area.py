@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+"""Hold-buffer share and utilization of a routed level"""
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+from check_floorplan import read_settings  # noqa: E402
+
+# Instances that hold repair inserts are named hold<N>; delay cells count wherever they stand
+HOLD_NAME = re.compile(r"(^|/)hold\d+$")
+HOLD_MASTER = re.compile(r"^sg13g2_dlygate")
+HOLD_LIMIT = 0.10
+UTILIZATION_START = 0.56
+UTILIZATION_TOLERANCE = 0.01
+
+
+def read_masters(paths):
+    masters = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            name, body = match.groups()
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+([\w ]+?)\s*;", body)
+            if not size or not kind:
+                raise ValueError(f"{path}: macro {name} has no SIZE or CLASS")
+            masters[name] = (kind.group(1).split(), float(size.group(1)) * float(size.group(2)))
+    return masters
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in
+           re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise ValueError(f"{path}: no COMPONENTS section")
+    components = re.findall(r"^\s*- (\S+) (\S+)", section.group(2), re.M)
+    if len(components) != int(section.group(1)):
+        raise ValueError(f"{path}: {len(components)} components read, {section.group(1)} declared")
+    return die, components
+
+
+def cell_areas(components, masters):
+    totals = {"cells": 0.0, "spacers": 0.0, "blocks": {}, "hold": 0.0, "hold_count": 0, "count": 0}
+    for name, master in components:
+        if master not in masters:
+            raise ValueError(f"no LEF for {master} of {name}")
+        kind, area = masters[master]
+        if kind[0] == "BLOCK":
+            totals["blocks"].setdefault(master, [0, 0.0])
+            totals["blocks"][master][0] += 1
+            totals["blocks"][master][1] += area
+        elif kind[0] == "CORE" and "SPACER" in kind:
+            totals["spacers"] += area
+        elif kind[0] == "CORE":
+            totals["cells"] += area
+            totals["count"] += 1
+            if HOLD_NAME.search(name.replace("\\", "")) or HOLD_MASTER.match(master):
+                totals["hold"] += area
+                totals["hold_count"] += 1
+        else:
+            raise ValueError(f"{name} is a {' '.join(kind)} cell ({master}), which neither check counts")
+    return totals
+
+
+# Core as the floorplan makes it: the die less the level's margins
+def core_area(die, settings):
+    width = die[2] - die[0] - 2 * float(settings["core_margin_x"])
+    height = die[3] - die[1] - 2 * float(settings["core_margin_y"])
+    return width * height
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--check", required=True, choices=["hold", "utilization"])
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--partition", help="master of the partition, whose outline leaves the core")
+    parser.add_argument("--carrier-lef", help="the partition's abstract, which the top's settings name")
+    parser.add_argument("--report", help="file for the result line")
+    args = parser.parse_args()
+
+    print(f"{args.level}: {args.check} from {args.def_file}", flush=True)
+    try:
+        masters = read_masters(args.lef)
+        die, components = read_def(args.def_file)
+        totals = cell_areas(components, masters)
+        if totals["count"] == 0:
+            raise ValueError("no standard cells")
+        if args.check == "hold":
+            share = totals["hold"] / totals["cells"]
+            passed = share < HOLD_LIMIT
+            line = (f"{args.level} hold buffers {totals['hold_count']} cells, {totals['hold']:.0f} um2 of "
+                    f"{totals['cells']:.0f} um2 standard-cell area: {100 * share:.2f}% (limit under "
+                    f"{100 * HOLD_LIMIT:.0f}%)")
+        else:
+            partition_area = 0.0
+            own_blocks = 0.0
+            for master, (count, area) in totals["blocks"].items():
+                if master == args.partition:
+                    partition_area += area
+                else:
+                    own_blocks += area
+            if args.partition and partition_area == 0.0:
+                raise ValueError(f"no instance of the partition {args.partition}")
+            settings = read_settings(args.level, args.carrier_lef)
+            free = core_area(die, settings) - partition_area
+            utilization = (totals["cells"] + own_blocks) / free
+            passed = utilization >= UTILIZATION_START - UTILIZATION_TOLERANCE
+            line = (f"{args.level} utilization {100 * utilization:.1f}%: {totals['cells']:.0f} um2 of cells and "
+                    f"{own_blocks:.0f} um2 of SRAM over {free:.0f} um2 of core"
+                    + (f" outside {partition_area:.0f} um2 of partitions" if args.partition else "")
+                    + f" (start {100 * UTILIZATION_START:.0f}%, at least "
+                    f"{100 * (UTILIZATION_START - UTILIZATION_TOLERANCE):.0f}% in the final layout)")
+    except (OSError, ValueError, AttributeError, KeyError, RuntimeError) as error:
+        passed = False
+        line = f"{args.level} {args.check} check could not run: {type(error).__name__}: {error}"
+    result = f"{'PASS' if passed else 'FAIL'}  {line}"
+    print(result, flush=True)
+    if args.report:
+        with open(args.report, "w") as channel:
+            channel.write(result + "\n")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

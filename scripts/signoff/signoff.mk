@@ -1,0 +1,150 @@
+# Own sign-off scripts
+
+SIGNOFF_OWN_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+SIGNOFF_OWN_ROOT := $(abspath $(dir $(SIGNOFF_OWN_MK))/../..)
+include $(SIGNOFF_OWN_ROOT)/tools/sta.mk
+
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+SIGNOFF_SCRIPTS := scripts/signoff
+
+# Inputs, which default to the final layouts of both levels
+SIGNOFF_OWN_DIR ?= build/signoff-own
+CARRIER_FINAL_DEF ?= build/rxa_carrier/final.def
+TOP_FINAL_DEF ?= build/rxa_top/final.def
+TOP_FINAL_GDS ?= build/rxa_top/final.gds
+CARRIER_ABSTRACT ?= build/rxa_carrier/views/rxa_carrier.lef
+CARRIER_SIGNOFF_RUN ?= build/signoff/rxa_carrier
+TOP_SIGNOFF_RUN ?= build/signoff/rxa_top
+TOP_CONSTRAINTS ?= constraints/rxa_top
+FLAT_CORNER_LIST ?= slow typ fast
+CLOCK_SLEW_SDC ?= $(wildcard constraints/*.sdc)
+
+# Parasitics and netlists of each level, written together from its final DEF
+CARRIER_PARASITICS ?= $(SIGNOFF_OWN_DIR)/parasitics/rxa_carrier
+TOP_PARASITICS ?= $(SIGNOFF_OWN_DIR)/parasitics/rxa_top
+CARRIER_FLAT_NETLIST ?= $(CARRIER_PARASITICS)/rxa_carrier.v
+TOP_FLAT_NETLIST ?= $(TOP_PARASITICS)/rxa_top.v
+
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+KIT_SRAM_LEF_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+CARRIER_LEFS := $(KIT_LEF_DIR)/sg13g2_tech.lef $(KIT_LEF_DIR)/sg13g2_stdcell.lef \
+  $(KIT_SRAM_LEF_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+TOP_LEFS := $(KIT_LEF_DIR)/sg13g2_tech.lef $(KIT_LEF_DIR)/sg13g2_stdcell.lef \
+  $(KIT_SRAM_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(CARRIER_ABSTRACT)
+
+OWN_STA_CHECKS := flat-timing-func flat-timing-shift clock-skew crossing-table hold-share-carrier \
+  hold-share-top utilization-carrier utilization-top topmetal2-spacing ir-drop-sum clock-slew-limit
+
+.PHONY: signoff-own-sta signoff-own-faults crossing-table own-parasitics $(OWN_STA_CHECKS)
+
+# Run every own check, each to its end, and list the verdicts
+signoff-own-sta:
+	@mkdir -p $(SIGNOFF_OWN_DIR)
+	@rm -f $(SIGNOFF_OWN_DIR)/*.result
+	@status=0; $(MAKE) --no-print-directory -k -f $(SIGNOFF_OWN_MK) $(OWN_STA_CHECKS) || status=1; \
+	  echo "own sign-off checks:"; \
+	  for check in $(OWN_STA_CHECKS); do \
+	    if test -s $(SIGNOFF_OWN_DIR)/$$check.result; then sed 's/^/  /' $(SIGNOFF_OWN_DIR)/$$check.result; \
+	    else echo "  FAIL  $$check: no result"; status=1; fi; \
+	  done; \
+	  if test $$status -eq 0; then echo "own sign-off checks: PASS"; else echo "own sign-off checks: FAIL"; fi; \
+	  exit $$status
+
+# Run one timer script on the flat design: $(1) script, $(2) log and result name, $(3) mode,
+# $(4) corners, $(5) more variables
+define flat_run
+	@mkdir -p $(SIGNOFF_OWN_DIR)
+	@echo "own sign-off: $(2)"
+	@test -n "$(FLAT_TIMER)" || { echo "FLAT_TIMER is not set: include the tools make file"; exit 1; }
+	@env FLAT_MODE=$(3) FLAT_CORNERS="$(4)" CARRIER_NETLIST=$(CARRIER_FLAT_NETLIST) TOP_NETLIST=$(TOP_FLAT_NETLIST) \
+	  CARRIER_PARASITICS=$(CARRIER_PARASITICS) TOP_PARASITICS=$(TOP_PARASITICS) \
+	  TOP_SDC=$(TOP_CONSTRAINTS).$(3).sdc FLAT_SDC="$(SIGNOFF_SCRIPTS)/flat_partitions.sdc $(FLAT_EXTRA_SDC)" $(5) \
+	  $(FLAT_TIMER) $(SIGNOFF_SCRIPTS)/$(1) > $(SIGNOFF_OWN_DIR)/$(2).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(SIGNOFF_OWN_DIR)/$(2).log > $(SIGNOFF_OWN_DIR)/$(2).result; \
+	  cat $(SIGNOFF_OWN_DIR)/$(2).result; \
+	  if test $$status -ne 0; then \
+	    grep -q '^FAIL' $(SIGNOFF_OWN_DIR)/$(2).result || { tail -5 $(SIGNOFF_OWN_DIR)/$(2).log; \
+	      echo "FAIL  $(2) did not finish, see $(SIGNOFF_OWN_DIR)/$(2).log" | tee -a $(SIGNOFF_OWN_DIR)/$(2).result; }; \
+	    exit 1; fi
+endef
+
+# Run one script that prints its verdict: $(1) result name, $(2) command
+define own_run
+	@mkdir -p $(SIGNOFF_OWN_DIR)
+	@echo "own sign-off: $(1)"
+	@$(2) > $(SIGNOFF_OWN_DIR)/$(1).log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) ' $(SIGNOFF_OWN_DIR)/$(1).log > $(SIGNOFF_OWN_DIR)/$(1).result; \
+	  if test $$status -ne 0 && ! grep -q '^FAIL' $(SIGNOFF_OWN_DIR)/$(1).result; then \
+	    tail -5 $(SIGNOFF_OWN_DIR)/$(1).log; echo "FAIL  $(1) did not finish" >> $(SIGNOFF_OWN_DIR)/$(1).result; fi; \
+	  cat $(SIGNOFF_OWN_DIR)/$(1).result; exit $$status
+endef
+
+# Extract each level from its final DEF
+own-parasitics: $(CARRIER_PARASITICS)/slow.spef $(TOP_PARASITICS)/slow.spef
+
+$(CARRIER_PARASITICS)/slow.spef: $(CARRIER_FINAL_DEF) $(SIGNOFF_SCRIPTS)/extract.tcl
+	@mkdir -p $(CARRIER_PARASITICS)
+	@echo "own sign-off: parasitics of $(CARRIER_FINAL_DEF)"
+	@EXTRACT_LEVEL=rxa_carrier EXTRACT_DEF=$(CARRIER_FINAL_DEF) EXTRACT_DIR=$(CARRIER_PARASITICS) \
+	  $(OPENROAD) -threads 4 -no_init -no_splash -exit $(SIGNOFF_SCRIPTS)/extract.tcl \
+	  > $(CARRIER_PARASITICS)/extract.log 2>&1 || { tail -5 $(CARRIER_PARASITICS)/extract.log; exit 1; }
+
+$(TOP_PARASITICS)/slow.spef: $(TOP_FINAL_DEF) $(CARRIER_ABSTRACT) $(SIGNOFF_SCRIPTS)/extract.tcl
+	@mkdir -p $(TOP_PARASITICS)
+	@echo "own sign-off: parasitics of $(TOP_FINAL_DEF)"
+	@EXTRACT_LEVEL=rxa_top EXTRACT_DEF=$(TOP_FINAL_DEF) CARRIER_LEF=$(CARRIER_ABSTRACT) EXTRACT_DIR=$(TOP_PARASITICS) \
+	  $(OPENROAD) -threads 4 -no_init -no_splash -exit $(SIGNOFF_SCRIPTS)/extract.tcl \
+	  > $(TOP_PARASITICS)/extract.log 2>&1 || { tail -5 $(TOP_PARASITICS)/extract.log; exit 1; }
+
+# Flat timing in each mode
+flat-timing-func flat-timing-shift: flat-timing-%: own-parasitics
+	$(call flat_run,flat_timing.tcl,flat-timing-$*,$*,$(FLAT_CORNER_LIST),FLAT_REPORT=$(SIGNOFF_OWN_DIR)/flat-timing-$*.rpt)
+
+# Skew and insertion delay, functional mode at the slow corner
+clock-skew: own-parasitics
+	$(call flat_run,clock_skew.tcl,clock-skew,func,slow,SKEW_REPORT=$(SIGNOFF_OWN_DIR)/clock-skew.rpt)
+
+# Table of the ratio crossings
+crossing-table: own-parasitics
+	$(call flat_run,crossing_table.tcl,crossing-table,func,slow fast,CROSSING_TABLE=$(SIGNOFF_OWN_DIR)/crossings.rst)
+
+# Hold-buffer share and utilization of each level
+hold-share-carrier:
+	$(call own_run,hold-share-carrier,python3 $(SIGNOFF_SCRIPTS)/cell_area.py --check hold --level rxa_carrier \
+	  --def $(CARRIER_FINAL_DEF) $(addprefix --lef ,$(CARRIER_LEFS)))
+
+hold-share-top:
+	$(call own_run,hold-share-top,python3 $(SIGNOFF_SCRIPTS)/cell_area.py --check hold --level rxa_top \
+	  --def $(TOP_FINAL_DEF) $(addprefix --lef ,$(TOP_LEFS)))
+
+utilization-carrier:
+	$(call own_run,utilization-carrier,python3 $(SIGNOFF_SCRIPTS)/cell_area.py --check utilization \
+	  --level rxa_carrier --def $(CARRIER_FINAL_DEF) $(addprefix --lef ,$(CARRIER_LEFS)))
+
+utilization-top:
+	$(call own_run,utilization-top,python3 $(SIGNOFF_SCRIPTS)/cell_area.py --check utilization --level rxa_top \
+	  --def $(TOP_FINAL_DEF) $(addprefix --lef ,$(TOP_LEFS)) --partition rxa_carrier \
+	  --carrier-lef $(CARRIER_ABSTRACT))
+
+# TopMetal2 spacing on the top's GDS
+topmetal2-spacing:
+	$(call own_run,topmetal2-spacing,$(PYTHON_EXE) $(SIGNOFF_SCRIPTS)/topmetal2_spacing.py --gds $(TOP_FINAL_GDS) \
+	  --top rxa_top)
+
+# IR drop of both levels added, from their sign-off runs
+ir-drop-sum:
+	$(call own_run,ir-drop-sum,python3 $(SIGNOFF_SCRIPTS)/ir_sum.py \
+	  --run rxa_carrier=$(CARRIER_SIGNOFF_RUN):$(CARRIER_FINAL_DEF) --run rxa_top=$(TOP_SIGNOFF_RUN):$(TOP_FINAL_DEF))
+
+# No SDC limits the slew on clock paths, so no clock-pin slew is measured. Fail once one does,
+# until the measurement stands beside it.
+clock-slew-limit:
+	$(call own_run,clock-slew-limit,sh $(SIGNOFF_SCRIPTS)/clock_slew_limit.sh $(CLOCK_SLEW_SDC))
+
+# Each check on its broken input
+signoff-own-faults: own-parasitics
+	@SIGNOFF_OWN_MK=$(SIGNOFF_OWN_MK) SIGNOFF_OWN_DIR=$(SIGNOFF_OWN_DIR)/faults MAKE="$(MAKE)" \
+	  CARRIER_PARASITICS=$(CARRIER_PARASITICS) TOP_PARASITICS=$(TOP_PARASITICS) \
+	  CARRIER_FINAL_DEF=$(CARRIER_FINAL_DEF) TOP_FINAL_DEF=$(TOP_FINAL_DEF) CARRIER_ABSTRACT=$(CARRIER_ABSTRACT) \
+	  PYTHON_EXE=$(PYTHON_EXE) sh tests/cases/signoff_faults.sh

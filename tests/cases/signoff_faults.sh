@@ -1,0 +1,82 @@
+#!/bin/sh
+# Own sign-off checks on broken inputs
+
+cases=tests/cases
+out=${SIGNOFF_OWN_DIR:?}
+mk=${SIGNOFF_OWN_MK:?}
+make_cmd=${MAKE:-make}
+mkdir -p "$out"
+missed=0
+
+# Run one case, which must fail with a line that matches the pattern: name, pattern, command
+expect_fail() {
+  name=$1
+  pattern=$2
+  shift 2
+  echo "case $name"
+  "$@" > "$out/$name.log" 2>&1
+  status=$?
+  if test $status -ne 0 && grep -E -q "$pattern" "$out/$name.log"; then
+    echo "  PASS  $name: $(grep -E -m1 "$pattern" "$out/$name.log" | cut -c1-160)"
+  else
+    echo "  FAIL  $name: exit $status, no line matching '$pattern', see $out/$name.log"
+    missed=$((missed + 1))
+  fi
+}
+
+# Flat timing with an output far too late, and with the partition's typical parasitics missing
+expect_fail flat_late_output '^FAIL +func +slow +setup +clk_div4_out ' \
+  $make_cmd --no-print-directory -f "$mk" flat-timing-func SIGNOFF_OWN_DIR="$out/flat_late_output" \
+  FLAT_EXTRA_SDC=$cases/signoff_late_output.sdc FLAT_CORNER_LIST=slow
+mkdir -p "$out/slow_only"
+ln -sf "$(realpath "${CARRIER_PARASITICS:?}/slow.spef")" "$out/slow_only/slow.spef"
+ln -sf "$(realpath "$CARRIER_PARASITICS/rxa_carrier.v")" "$out/slow_only/rxa_carrier.v"
+expect_fail flat_no_parasitics '^FAIL  CARRIER_PARASITICS: cannot read .*typ.spef' \
+  $make_cmd --no-print-directory -f "$mk" flat-timing-func SIGNOFF_OWN_DIR="$out/flat_no_parasitics" \
+  CARRIER_PARASITICS="$out/slow_only" FLAT_CORNER_LIST="slow typ"
+
+# Skew and insertion delay with clock paths 60% slower
+expect_fail clock_slow_tree '^FAIL  insertion delay clk_div4 ' \
+  $make_cmd --no-print-directory -f "$mk" clock-skew SIGNOFF_OWN_DIR="$out/clock_slow_tree" \
+  FLAT_EXTRA_SDC=$cases/signoff_slow_tree.sdc
+
+# Crossing table with the NCO phase crossing cut
+expect_fail crossing_cut '^FAIL  no timed paths from clk_div4 to clk_div2' \
+  $make_cmd --no-print-directory -f "$mk" crossing-table SIGNOFF_OWN_DIR="$out/crossing_cut" \
+  FLAT_EXTRA_SDC=$cases/signoff_cut_ratio.sdc
+
+# Hold buffers over a tenth of the cell area, and a core far too large
+expect_fail hold_heavy '^FAIL  rxa_carrier hold buffers 3 cells' \
+  $make_cmd --no-print-directory -f "$mk" hold-share-carrier SIGNOFF_OWN_DIR="$out/hold_heavy" \
+  CARRIER_FINAL_DEF=$cases/signoff_hold_heavy.def
+expect_fail sparse_core '^FAIL  rxa_carrier utilization 0\.' \
+  $make_cmd --no-print-directory -f "$mk" utilization-carrier SIGNOFF_OWN_DIR="$out/sparse_core" \
+  CARRIER_FINAL_DEF=$cases/signoff_sparse_core.def
+
+# Wide TopMetal2 line 3 um beside a strap
+${PYTHON_EXE:-python3} $cases/signoff_tm2_close.py "$out/tm2_close.gds" > "$out/tm2_close_gds.log" 2>&1
+expect_fail tm2_close '^FAIL  TopMetal2 spacing of rxa_top: .* 1 places closer' \
+  $make_cmd --no-print-directory -f "$mk" topmetal2-spacing SIGNOFF_OWN_DIR="$out/tm2_close" \
+  TOP_FINAL_GDS="$out/tm2_close.gds"
+
+# IR drops that pass alone and fail added, and a run of another layout
+python3 $cases/signoff_ir_runs.py "$out/ir_runs" $cases/signoff_hold_heavy.def > "$out/ir_runs.log" 2>&1
+expect_fail ir_sum '^FAIL  IR drop VDD summed 3\.08' \
+  $make_cmd --no-print-directory -f "$mk" ir-drop-sum SIGNOFF_OWN_DIR="$out/ir_sum" \
+  CARRIER_SIGNOFF_RUN="$out/ir_runs/partition" TOP_SIGNOFF_RUN="$out/ir_runs/top" \
+  CARRIER_FINAL_DEF=$cases/signoff_hold_heavy.def TOP_FINAL_DEF=$cases/signoff_hold_heavy.def
+expect_fail ir_stale 'judged another' \
+  $make_cmd --no-print-directory -f "$mk" ir-drop-sum SIGNOFF_OWN_DIR="$out/ir_stale" \
+  CARRIER_SIGNOFF_RUN="$out/ir_runs/partition" TOP_SIGNOFF_RUN="$out/ir_runs/stale" \
+  CARRIER_FINAL_DEF=$cases/signoff_hold_heavy.def TOP_FINAL_DEF=$cases/signoff_hold_heavy.def
+
+# Clock-path slew limit that no script measures
+expect_fail clock_slew '^FAIL  clock-path slew: the constraints limit' \
+  $make_cmd --no-print-directory -f "$mk" clock-slew-limit SIGNOFF_OWN_DIR="$out/clock_slew" \
+  CLOCK_SLEW_SDC="constraints/rxa_top.func.sdc $cases/signoff_clock_slew.sdc"
+
+if test $missed -gt 0; then
+  echo "own sign-off faults: $missed cases were not caught"
+  exit 1
+fi
+echo "own sign-off faults: every case caught"
