@@ -6,10 +6,6 @@ def saturate_signed(value, bits):
     return max(-limit, min(limit - 1, value))
 
 
-def saturate_unsigned(value, bits):
-    return max(0, min((1 << bits) - 1, value))
-
-
 def wrap_signed(value, bits):
     value &= (1 << bits) - 1
     if value >> (bits - 1):

@@ -4,7 +4,7 @@ from collections import deque
 
 import numpy
 
-from .fixed import round_shift, saturate_signed, saturate_unsigned, wrap_signed
+from .fixed import round_shift, saturate_signed, wrap_signed
 
 RATE_NOM_RESET = 0x40000000
 GAINS_RESET = 0x00400800
@@ -16,6 +16,8 @@ TAG_BITS = 14
 INTEGRATOR_BITS = 40
 RATE_BITS = 32
 PHASE_FRACTION_BITS = 30
+# The rate saturates below 2, so that one NCO step carries at most 2
+RATE_MAX = (2 << PHASE_FRACTION_BITS) - 1
 PHASE_BITS = 38
 MU_BITS = 14
 SPECIFIED_COARSE_LIMIT = 8 * ERROR_UNITS_PER_PERIOD
@@ -90,7 +92,7 @@ class RateLoop:
         if not coarse:
             self.integrator = saturate_signed(self.integrator + self.ki * error * 16, INTEGRATOR_BITS)
         rate = self.rate_nom - self.kp * error * 16 - round_shift(self.integrator, 8)
-        self.rate = saturate_unsigned(rate, RATE_BITS)
+        self.rate = max(0, min(RATE_MAX, rate))
 
         # lock detector
         if self.locked:

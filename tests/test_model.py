@@ -183,3 +183,23 @@ def test_loop_stable_at_latency_limit():
         report(f"latency {latency}: pole radius {radius:.5f}, gain margin {margin:.1f}")
         assert radius < 1.0
         assert margin > 4.0
+
+
+def test_rate_saturates_below_two():
+    import model.rate_loop as rate_loop
+
+    limit = (1 << 32) - 1 if wrong("rate_saturation") else rate_loop.RATE_MAX
+    original = rate_loop.RATE_MAX
+    rate_loop.RATE_MAX = limit
+    try:
+        loop = rate_loop.RateLoop(rate_nom=0xFFFF_FFFF, gains=0, latency=1)
+        advances = []
+        for _ in range(64):
+            loop.update(0)
+            advances.append(loop.advance())
+    finally:
+        rate_loop.RATE_MAX = original
+    report(f"RATE_NOM FFFFFFFF: rate {loop.rate:08X}, advances {sorted(set(advances))}, clamped {loop.clamped}")
+    assert loop.rate == 0x7FFF_FFFF
+    assert max(advances) == 2
+    assert loop.clamped == 0

@@ -146,8 +146,8 @@ module rate_loop #(
   always_comb begin
     if (rate_sum < 0) begin
       rate_next = '0;
-    end else if (rate_sum > 46'sh0000_FFFF_FFFF) begin
-      rate_next = '1;
+    end else if (rate_sum > 46'sh0000_7FFF_FFFF) begin
+      rate_next = 32'h7FFF_FFFF;
     end else begin
       rate_next = rate_sum[31:0];
     end
@@ -204,7 +204,8 @@ module rate_loop #(
     end
   end
 
-  // NCO: the integer carry of each step is the window advance, held to 2
+  // NCO: the integer carry of each step is the window advance. The rate stays
+  // below 2, so the carry is 0, 1 or 2.
 
   logic [32:0] phase_sum;
   logic [2:0]  carry;
@@ -223,8 +224,6 @@ module rate_loop #(
       phase <= phase_sum[29:0];
       if (forced) begin
         advance <= forced_two ? 2'd2 : 2'd0;
-      end else if (carry > 3'd2) begin
-        advance <= 2'd2;
       end else begin
         advance <= carry[1:0];
       end
