@@ -108,3 +108,23 @@ from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan chain ends, read only while shifting; in function scan_en is low and the top ignores them"
+
+[[coverage.exclude]]
+module = "carrier_regs"
+text = ["default: cfg_rdata <= '0;"]
+reason = "cfg_port answers a read of carrier addresses 8 to 15 with status 1 and never selects the partition for it"
+
+[[coverage.exclude]]
+module = "rate_loop"
+text = ["if (measure_valid) begin"]
+reason = "the window clears active at the clk_div2 edge where it stops its measurements, so the detector never sees an active window without one"
+
+[[coverage.exclude]]
+module = "rate_loop"
+text = ["end else if (!enable) begin"]
+reason = "a cleared CTRL.enable flushes the feeder, which stops the window within two clk_ref cycles, before the next clk_div4 edge, so the branch for an inactive window is taken first"
+
+[[coverage.exclude]]
+module = "rxa_reset_sync"
+text = ["assign rst_out_n = scan_mode ? rst_in_n : stage2;"]
+reason = "the bypass serves scan shift alone, and functional operation needs scan_mode at 0"

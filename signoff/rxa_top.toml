@@ -42,9 +42,9 @@ reason = "the timestamp is four times the common read index, so its two low bits
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_gen.u_ref_sync.stage1", "u_reset_gen.u_ref_sync.stage2"]
+to = ["u_reset_gen.u_ref_sync.stage1", "u_reset_gen.u_ref_sync.stage2", "u_reset_gen.u_div*_sync.stage*"]
 modes = ["func"]
-reason = "block reset from the pin, asserted at once and released on clk_ref"
+reason = "block reset from the pin, asserted at once and released on clk_ref, then on each divided clock behind it"
 
 [[crossing]]
 scheme = "other"
@@ -66,3 +66,38 @@ from = ["u_carrier*.scan_out"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan chain ends, read only while shifting"
+
+[[coverage.exclude]]
+module = "align_ctrl"
+text = ["default: begin"]
+reason = "the aligner and admission state codes 3 have no entry from any port, and the bench reaches the design through its ports only"
+
+[[coverage.exclude]]
+module = "align_ctrl"
+text = ["end else if (illegal) begin"]
+reason = "set only by the unused state code 3 of the aligner or of an admission state, which no port sequence produces"
+
+[[coverage.exclude]]
+module = "cfg_port"
+text = ["default: phase_next = HEADER;"]
+reason = "the packet sequence has seven codes and no port sequence leads to the eighth"
+
+[[coverage.exclude]]
+module = "carrier_regs"
+text = ["default: cfg_rdata <= '0;"]
+reason = "cfg_port answers a read of carrier addresses 8 to 15 with status 1 and never selects the partition for it"
+
+[[coverage.exclude]]
+module = "rate_loop"
+text = ["if (measure_valid) begin"]
+reason = "the window clears active at the clk_div2 edge where it stops its measurements, so the detector never sees an active window without one"
+
+[[coverage.exclude]]
+module = "rate_loop"
+text = ["end else if (!enable) begin"]
+reason = "a cleared CTRL.enable flushes the feeder, which stops the window within two clk_ref cycles, before the next clk_div4 edge, so the branch for an inactive window is taken first"
+
+[[coverage.exclude]]
+module = "rxa_reset_sync"
+text = ["assign rst_out_n = scan_mode ? rst_in_n : stage2;"]
+reason = "the bypass serves scan shift alone, and functional operation needs scan_mode at 0"

@@ -191,6 +191,17 @@ module rxa_tb;
   real     tone_mhz      [4] = '{default: 0.1};
   real     tone_phase    [4] = '{default: 0.0};
   strobe_t strobes       [4][$];
+  bit      rx_retune     [4] = '{default: 1'b0};   // take a new rate from the next cycle on
+
+  // constant levels in place of the tone
+  bit          level_mode       = 1'b0;
+  logic [15:0] level_i      [4] = '{default: '0};
+  logic [15:0] level_q      [4] = '{default: '0};
+  logic [15:0] level_prev_i [4] = '{default: '0};
+  logic [15:0] level_prev_q [4] = '{default: '0};
+  int          level_between[4] = '{default: 0};
+  longint      level_grace  [4] = '{default: 0};      // sets still in flight from the tone
+  longint      level_sets   [4] = '{default: 0};
 
   // receive reset requests, served by the source at its falling edges
   bit      rx_rst_cmd       [4] = '{default: 1'b0};
@@ -226,6 +237,12 @@ module rxa_tb;
           rx_clk[c] = 1'b0;
           rx_fall(c);
           cycle++;
+          if (rx_retune[c]) begin
+            start  = rise;
+            cycle  = 1;
+            period = 2.0 * ref_period / (1.0 + rx_ppm[c] * 1.0e-6);
+            rx_retune[c] = 1'b0;
+          end
           rise = $rtoi((start + real'(cycle) * period) * 1000.0 + 0.5) / 1000.0;
           rx_prepare(c, rise, word_frame);
         end
@@ -297,7 +314,8 @@ module rxa_tb;
     end
     rx_valid[c]  = 1'b1;
     rx_frame[c]  = word_frame;
-    rx_data[c]   = tone_word(tone_mhz[c], tone_phase[c], rise, q_word);
+    if (level_mode) rx_data[c] = q_word ? level_q[c] : level_i[c];
+    else rx_data[c] = tone_word(tone_mhz[c], tone_phase[c], rise, q_word);
     rx_next_q[c] = !q_word;
   endtask
 
@@ -308,6 +326,14 @@ module rxa_tb;
     rx_stream_at[c] = $realtime + stream_delay_ns;
     rx_stream[c]    = 1'b1;
     rx_run[c]       = 1'b1;
+  endtask
+
+  // Change a receive clock's rate, keeping its stream
+  task automatic rx_retime(input int c, input real ppm);
+    rx_run[c] = 1'b0;
+    wait (!rx_running[c]);
+    rx_ppm[c] = ppm;
+    rx_run[c] = 1'b1;
   endtask
 
   // Request a receive reset and wait until it is released
@@ -325,6 +351,7 @@ module rxa_tb;
   int  read_delay     = 64;
   int  lane_offset[4] = '{default: 0};
   bit  aligner_on     = 1'b0;
+  bit  sets_forbidden = 1'b0;     // from rst_n until the aligner is first enabled
   real aligner_on_at  = 0.0;
   real aligner_off_at = 0.0;
 
@@ -625,6 +652,8 @@ module rxa_tb;
         lane_changed[c] = set_count;
         drop_due[c]     = -1;
         fit_clear(c);
+      end else if (level_mode) begin
+        check_level(c, yi[c], yq[c]);
       end else if (set_count >= hold_until[c]) begin
         checked[c] = 1'b1;
         check_lane(c, t_set, yi[c], yq[c]);
@@ -675,6 +704,25 @@ module rxa_tb;
     end
 
     if (fit_n[c] >= FIT_SETS) fit_finish(c);
+  endfunction
+
+  // A constant input must come out exactly, give or take the final rounding. A change of level
+  // spreads over the interpolator taps, and 8 sets are allowed for it.
+  function automatic bit near(input int value, input logic [15:0] level);
+    return value - int'($signed(level)) <= 1 && int'($signed(level)) - value <= 1;
+  endfunction
+
+  function automatic void check_level(input int c, input int yi, input int yq);
+    if (set_count < level_grace[c]) return;
+    level_sets[c]++;
+    if ((near(yi, level_i[c]) && near(yq, level_q[c])) || (near(yi, level_prev_i[c]) && near(yq, level_prev_q[c]))) begin
+      level_between[c] = 0;
+    end else begin
+      level_between[c]++;
+      if (level_between[c] > 8)
+        lane_fail(c, $sformatf("I %0d Q %0d, expected the levels %0d %0d or %0d %0d", yi, yq,
+                               $signed(level_i[c]), $signed(level_q[c]), $signed(level_prev_i[c]), $signed(level_prev_q[c])));
+    end
   endfunction
 
   // Compare two lanes that carry the same signal
@@ -781,6 +829,10 @@ module rxa_tb;
         fail("presented set changed while out_ready was low");
     end
     hold_set = 1'b0;
+    if (pre_valid === 1'b1 && sets_forbidden) begin
+      fail("a set is offered after rst_n while the aligner has not been enabled");
+      sets_forbidden = 1'b0;
+    end
     if (pre_valid === 1'b1 && out_ready === 1'b1) begin
       if (measuring) measure_sets++;
       process_set(pre_data, pre_ts, pre_frame);
@@ -897,6 +949,7 @@ module rxa_tb;
     reset_in_low  = 1'b1;
     reset_count++;
     aligner_on    = 1'b0;
+    sets_forbidden = 1'b1;
     read_delay    = 64;
     lane_offset   = '{default: 0};
     cfg_await     = 0;
@@ -1063,6 +1116,7 @@ module rxa_tb;
       fail($sformatf("write of %08h to unit %0d address %0h: status %0d, expected %0d", data, unit, address, status, expect_status));
     if (status == STATUS_OK && unit == UNIT_TOP) begin
       if (address == TOP_CTRL) begin
+        if (data[0]) sets_forbidden = 1'b0;
         if (data[0] && !aligner_on) begin
           aligner_on_at = $realtime;
           have_last_ts  = 1'b0;
@@ -1329,14 +1383,14 @@ module rxa_tb;
       repeat (16) @(div4_tick);
       done = 1'b1;
       for (int c = 0; c < 4; c++)
-        if (carriers[c] && (lane_state[c] != LANE_LIVE || !dref_known[c] || admit_pending[c])) done = 1'b0;
+        if (carriers[c] && (lane_state[c] != LANE_LIVE || (!level_mode && (!dref_known[c] || admit_pending[c])))) done = 1'b0;
     end while (!done && $realtime < deadline);
     if (!done) begin
       for (int c = 0; c < 4; c++) begin
         if (carriers[c] && lane_state[c] != LANE_LIVE) begin
           fail($sformatf("carrier %0d was never admitted", c));
           report_carrier(c);
-        end else if (carriers[c] && !dref_known[c]) begin
+        end else if (carriers[c] && !dref_known[c] && !level_mode) begin
           fail($sformatf("carrier %0d delay was never measured", c));
         end
       end
@@ -1347,6 +1401,18 @@ module rxa_tb;
         unlock_allowed[c] = 1'b0;
       end
     end
+  endtask
+
+  // Poll a carrier's STATUS until its loop is locked
+  task automatic wait_locked(input int c, input real timeout_ns);
+    logic [31:0] status;
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    do begin
+      run_cycles(16);
+      cfg_read(c, CAR_STATUS, status, STATUS_OK);
+    end while (!status[0] && $realtime < deadline);
+    if (!status[0]) fail($sformatf("carrier %0d did not lock again", c));
   endtask
 
   // Print a carrier's status registers
@@ -1475,9 +1541,18 @@ module rxa_tb;
       fill_min[c] = 1000;
       fill_max[c] = -1;
     end
-    run_cycles(16000);
+    run_cycles(8000);
+
+    // Swap the signs without a break in the clocks, so that every carrier's window also
+    // advances by two while its lane is checked
+    note("receive clocks at -100, +100, -100 and +100 ppm");
     for (int c = 0; c < 4; c++) begin
-      note($sformatf("carrier %0d at %0.0f ppm: capture buffer between %0d and %0d words", c, rx_ppm[c], fill_min[c], fill_max[c]));
+      rx_ppm[c]    = -rx_ppm[c];
+      rx_retune[c] = 1'b1;
+    end
+    run_cycles(8000);
+    for (int c = 0; c < 4; c++) begin
+      note($sformatf("carrier %0d: capture buffer between %0d and %0d words", c, fill_min[c], fill_max[c]));
       if (fill_max[c] < 0) fail($sformatf("carrier %0d fill was never read while locked", c));
       // Allow 32 words of spread, 4 for the loop's phase error, 14 for the feeder's window and the rest for synchronizer lag
       else if (fill_max[c] - fill_min[c] > 32) fail($sformatf("carrier %0d capture buffer fill moves by %0d words", c, fill_max[c] - fill_min[c]));
@@ -1486,6 +1561,7 @@ module rxa_tb;
 
   // advance: window advances of 0 and 2, output continuous afterwards
   task automatic test_advance();
+    logic [31:0] value;
     watchdog_ns = 1.5e6;
     ppm_set = '{0.0, 30.0, -30.0, 60.0};
     bring_up(ppm_set, 2000.0);
@@ -1514,6 +1590,39 @@ module rxa_tb;
     cfg_write(2, CAR_RATE_NOM, RESET_RATE_NOM, STATUS_OK);
     wait_live(4'hF, 300000.0);
     run_fits(2);
+
+    // A threshold of 0 unlocks carrier 3 for good. Its receive clock then runs at three times
+    // its rate, faster than the window can take words, and the buffer fills within 40 outputs.
+    // The loop is unlocked first because the words ahead in the buffer would keep it locked.
+    note("carrier 3 unlocked by a threshold of 0, receive clock at three times its rate");
+    flags_allowed[3] = 1'b1;
+    lane_disturb(3, 1'b1, 64);
+    hold_until[3]  = set_count + 2048;
+    admit_block[3] = 1'b1;
+    cfg_write(3, CAR_LOCK, 32'h0100_0000, STATUS_OK);
+    wait_drop(3, 10000.0);
+    rx_retime(3, 2.0e6);
+    run_cycles(400);
+    cfg_read(3, CAR_STATUS, value, STATUS_OK);
+    if (value[1] !== 1'b1) fail($sformatf("carrier 3 STATUS %08h after overrunning its capture buffer, expected overflow", value));
+    if (value[0] !== 1'b0) fail($sformatf("carrier 3 STATUS %08h shows lock after an overflow", value));
+    cfg_read(2, CAR_STATUS, value, STATUS_OK);
+    if (value[2:1] !== 2'b00) fail($sformatf("carrier 2 STATUS %08h after carrier 3's overflow", value));
+
+    // Restore the rate under a receive reset, then clear the flag
+    cfg_write(3, CAR_LOCK, RESET_LOCK, STATUS_OK);
+    rx_ppm[3] = ppm_set[3];
+    rx_restart(3, 5.5);
+    admit_block[3] = 1'b0;
+    cfg_write(3, CAR_STATUS, 32'h0000_001D, STATUS_OK);
+    cfg_read(3, CAR_STATUS, value, STATUS_OK);
+    if (value[1] !== 1'b1) fail($sformatf("carrier 3 STATUS %08h, overflow cleared by a write of 0", value));
+    cfg_write(3, CAR_STATUS, 32'h0000_0002, STATUS_OK);
+    cfg_read(3, CAR_STATUS, value, STATUS_OK);
+    if (value[1] !== 1'b0) fail($sformatf("carrier 3 STATUS %08h, overflow not cleared by a write of 1", value));
+    flags_allowed[3] = 1'b0;
+    wait_live(4'hF, 300000.0);
+    run_fits(1);
     for (int c = 0; c < 4; c++) note($sformatf("carrier %0d admitted %0d times", c, admissions[c]));
   endtask
 
@@ -1764,7 +1873,7 @@ module rxa_tb;
     real low;
     real high;
     watchdog_ns = 1.5e6;
-    for (int c = 0; c < 4; c++) rx_start(c, 0.0, 0.4 + 2.1 * c, real'($urandom_range(0, 3000)));
+    for (int c = 0; c < 4; c++) rx_start(c, 0.0, 0.4 + 2.1 * ((c + 2) % 4), real'($urandom_range(0, 3000)));
     power_on(32, 16);
     out_ready = 1'b1;
     enable_aligner();
@@ -1772,7 +1881,7 @@ module rxa_tb;
     run_fits(3);
 
     note("receive clocks moved to the second half of the rx period");
-    for (int c = 0; c < 4; c++) rx_restart(c, 8.9 + 2.1 * c);
+    for (int c = 0; c < 4; c++) rx_restart(c, 8.9 + 2.1 * ((c + 2) % 4));
     wait_live(4'hF, 300000.0);
     run_fits(3);
     low = 1.0e9;
@@ -2010,7 +2119,104 @@ module rxa_tb;
         fail($sformatf("fill grew by %0.1f ns for 992 samples", first_long - first_short));
     end
     cfg_write(UNIT_TOP, TOP_CTRL, RESET_TOP_CTRL, STATUS_OK);
+    run_cycles(16);
+
+    // Disable the aligner in mid-fill
+    note("aligner disabled during fill");
+    first_set_at = -1.0;
+    cfg_write(UNIT_TOP, TOP_CTRL, 32'h0000_00F1, STATUS_OK);
+    run_cycles(200);
+    cfg_read(UNIT_TOP, TOP_STATUS, value, STATUS_OK);
+    if (value[1:0] != 2'(ALIGN_FILL)) fail($sformatf("STATUS %08h 200 cycles into a fill of 1008 samples, expected fill", value));
+    cfg_write(UNIT_TOP, TOP_CTRL, RESET_TOP_CTRL, STATUS_OK);
+    run_cycles(4);
+    cfg_read(UNIT_TOP, TOP_STATUS, value, STATUS_OK);
+    if (value[1:0] != 2'(ALIGN_IDLE)) fail($sformatf("STATUS %08h after disabling in fill, expected idle", value));
+    run_cycles(READ_DELAY_MAX);
+    cfg_read(UNIT_TOP, TOP_STATUS, value, STATUS_OK);
+    if (value[1:0] != 2'(ALIGN_IDLE)) fail($sformatf("STATUS %08h long after disabling in fill, expected idle", value));
+    if (first_set_at >= 0.0) fail("a set left the aligner that was disabled in fill");
     cfg_write(UNIT_TOP, TOP_READ_DELAY, RESET_READ_DELAY, STATUS_OK);
+
+    // With Kp at 0 the estimate is RATE_NOM less the integrator, which has summed the phase
+    // errors of thousands of outputs since pull-in and can't be at 0. It settles over more
+    // than 200 us, so only a bound of 0.1% is set on its size.
+    note("rate estimate from the integrator alone");
+    for (int c = 0; c < 4; c++) begin
+      longint offset;
+      cfg_write(c, CAR_GAINS, {RESET_GAINS[31:16], 16'h0000}, STATUS_OK);
+      cfg_read(c, CAR_RATE_EST, value, STATUS_OK);
+      offset = longint'(value) - longint'(RESET_RATE_NOM);
+      note($sformatf("carrier %0d at %0.0f ppm: RATE_EST %08h with Kp 0, %0d from RATE_NOM", c, ppm_set[c], value, offset));
+      if (offset == 0 || offset > 1073741 || offset < -1073741)
+        fail($sformatf("carrier %0d RATE_EST %08h with Kp 0 is %0d from RATE_NOM", c, value, offset));
+
+      // With both gains at 0 the integrator holds, so RATE_EST follows RATE_NOM step for step
+      cfg_write(c, CAR_GAINS, 32'h0, STATUS_OK);
+      begin
+        logic [31:0] estimate [3];
+        logic [31:0] nominal  [3];
+        nominal = '{32'h4000_0000, 32'h40AA_AAAA, 32'h3FD5_5555};
+        for (int k = 0; k < 3; k++) begin
+          cfg_write(c, CAR_RATE_NOM, nominal[k], STATUS_OK);
+          cfg_read(c, CAR_RATE_EST, estimate[k], STATUS_OK);
+        end
+        for (int k = 1; k < 3; k++)
+          if (estimate[k] - estimate[0] !== nominal[k] - nominal[0])
+            fail($sformatf("carrier %0d RATE_EST %08h after RATE_NOM %08h, and %08h after %08h, with both gains 0",
+                           c, estimate[k], nominal[k], estimate[0], nominal[0]));
+      end
+      cfg_write(c, CAR_RATE_NOM, RESET_RATE_NOM, STATUS_OK);
+      cfg_write(c, CAR_GAINS, RESET_GAINS, STATUS_OK);
+    end
+
+    // A threshold of 0 can never be met, even for a count of one output
+    note("lock threshold 0");
+    for (int c = 0; c < 4; c++) cfg_write(c, CAR_LOCK, 32'h0001_0000, STATUS_OK);
+    for (int k = 0; k < 6; k++) begin
+      for (int c = 0; c < 4; c++) begin
+        cfg_read(c, CAR_STATUS, value, STATUS_OK);
+        if (value[0] !== 1'b0) fail($sformatf("carrier %0d STATUS %08h shows lock with a threshold of 0", c, value));
+      end
+    end
+
+    // From unlocked, a count of 4096 outputs can't be met within 400 cycles
+    for (int c = 0; c < 4; c++) cfg_write(c, CAR_LOCK, {16'd4096, RESET_LOCK[15:0]}, STATUS_OK);
+    run_cycles(400);
+    for (int c = 0; c < 4; c++) begin
+      cfg_read(c, CAR_STATUS, value, STATUS_OK);
+      if (value[0] !== 1'b0) fail($sformatf("carrier %0d STATUS %08h shows lock within 400 outputs of a count of 4096", c, value));
+    end
+    for (int c = 0; c < 4; c++) cfg_write(c, CAR_LOCK, RESET_LOCK, STATUS_OK);
+
+    // A disabled carrier discards what reaches its read side, and 16 words allow for the pointer synchronizers
+    note("every carrier disabled by its CTRL.enable");
+    for (int c = 0; c < 4; c++) cfg_write(c, CAR_CTRL, 32'h0, STATUS_OK);
+    run_cycles(200);
+    for (int c = 0; c < 4; c++) begin
+      cfg_read(c, CAR_FILL, value, STATUS_OK);
+      if (value > 16) fail($sformatf("disabled carrier %0d holds %0d words", c, value));
+      cfg_read(c, CAR_STATUS, value, STATUS_OK);
+      if (value[0] !== 1'b0) fail($sformatf("disabled carrier %0d STATUS %08h shows lock", c, value));
+      cfg_read(c, CAR_PHASE_ERR, value, STATUS_OK);
+      if (value !== '0) fail($sformatf("disabled carrier %0d PHASE_ERR reads %08h", c, value));
+    end
+    for (int c = 0; c < 4; c++) cfg_write(c, CAR_CTRL, RESET_CAR_CTRL, STATUS_OK);
+
+    // Push the loop against both ends of the rate range
+    note("rate estimate saturation");
+    for (int c = 1; c < 4; c++) begin
+      cfg_write(c, CAR_RATE_NOM, 32'hFFFF_FFFF, STATUS_OK);
+      run_cycles(8);
+      cfg_read(c, CAR_RATE_EST, value, STATUS_OK);
+      if (value > 32'h7FFF_FFFF) fail($sformatf("carrier %0d RATE_EST %08h with RATE_NOM FFFFFFFF, above 2 - 2^-30", c, value));
+      cfg_write(c, CAR_RATE_NOM, 32'h0, STATUS_OK);
+      run_cycles(8);
+      cfg_read(c, CAR_RATE_EST, value, STATUS_OK);
+      if (value > 32'h7FFF_FFFF) fail($sformatf("carrier %0d RATE_EST %08h with RATE_NOM 0, above 2 - 2^-30", c, value));
+      cfg_write(c, CAR_RATE_NOM, RESET_RATE_NOM, STATUS_OK);
+    end
+    for (int c = 0; c < 4; c++) wait_locked(c, 100000.0);
 
     note("underflow on carrier 0 and write-1-to-clear");
     enable_aligner();
@@ -2048,13 +2254,13 @@ module rxa_tb;
     run_fits(2);
     lag_before = lag_cycles;
 
-    note("offsets 0, 5, 100 and 1023 with READ_DELAY 200");
+    note("offsets 0, 5, 101 and 1023 with READ_DELAY 200");
     for (int c = 0; c < 4; c++) may_drop[c] = 1'b1;
     cfg_write(UNIT_TOP, TOP_CTRL, RESET_TOP_CTRL, STATUS_OK);
     run_cycles(8);
     for (int c = 0; c < 4; c++) fit_clear(c);
     cfg_write(UNIT_TOP, TOP_OFFSET0 + 1, 5, STATUS_OK);
-    cfg_write(UNIT_TOP, TOP_OFFSET0 + 2, 100, STATUS_OK);
+    cfg_write(UNIT_TOP, TOP_OFFSET0 + 2, 101, STATUS_OK);
     cfg_write(UNIT_TOP, TOP_OFFSET0 + 3, OFFSET_MAX, STATUS_OK);
     cfg_write(UNIT_TOP, TOP_READ_DELAY, 200, STATUS_OK);
     for (int c = 0; c < 4; c++) epoch_at[c] = $realtime - dref_i[c];
@@ -2095,6 +2301,33 @@ module rxa_tb;
     wait_live(4'hF, 300000.0);
     run_fits(1);
     if (admissions[1] < 2 || admissions[2] < 2) fail("carriers 1 and 2 were not admitted again");
+    run_levels();
+  endtask
+
+  // Replace the tones by constant levels, then by their complements, which every lane must
+  // carry exactly once it has passed the samples already in flight
+  task automatic run_levels();
+    note("constant levels on every lane");
+    for (int c = 0; c < 4; c++) level_grace[c] = set_count + read_delay + lane_offset[c] + 256;
+    level_i = '{16'h2AAA, 16'h1555, 16'h3333, 16'h0F0F};
+    level_q = '{16'hD555, 16'hEAAA, 16'hCCCC, 16'hF0F0};
+    level_prev_i = level_i;
+    level_prev_q = level_q;
+    level_mode   = 1'b1;
+    run_cycles(read_delay + OFFSET_MAX + 512);
+
+    note("every level complemented");
+    for (int c = 0; c < 4; c++) begin
+      level_prev_i[c] = level_i[c];
+      level_prev_q[c] = level_q[c];
+      level_i[c] = ~level_i[c];
+      level_q[c] = ~level_q[c];
+    end
+    run_cycles(read_delay + OFFSET_MAX + 512);
+    for (int c = 0; c < 4; c++) begin
+      note($sformatf("carrier %0d: %0d sets checked against its levels", c, level_sets[c]));
+      if (level_sets[c] < 1000) fail($sformatf("carrier %0d: only %0d sets checked against its levels", c, level_sets[c]));
+    end
   endtask
 
   initial begin
@@ -2115,12 +2348,14 @@ module rxa_tb;
     finish_bench();
   end
 
-  // Judge outputs once the first reset has acted
+  // Judge outputs once the first reset has acted. The clk_div4 registers take their
+  // power-up reset in simulation only at the first clk_div4 edge, after the release.
   initial begin
     wait (reset_count > 0);
     repeat (8) @(ref_tick);
-    port_judge  = 1'b1;
     clock_judge = 1'b1;
+    @(div4_tick);
+    port_judge  = 1'b1;
   end
 
   // Watchdog, moved by each test to its own limit
