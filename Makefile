@@ -40,12 +40,12 @@ ci-model:
 	@echo "ci: model tests"
 	python3 -m pytest -q tests
 
-# Lock, design, bench and mutants of each level
+# Lock, design, bench, coverage and mutants of each level
 SIGNOFF_CORES := 4
 ci-bench:
 	@status=0; for level in rxa_top rxa_carrier; do \
-	  echo "ci: lock, design, bench and mutants of $$level"; \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  echo "ci: lock, design, bench, coverage and mutants of $$level"; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out $(CI_OUT)/$$level || status=1; \
 	done; exit $$status
 
