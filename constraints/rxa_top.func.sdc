@@ -92,8 +92,12 @@ set_max_delay -ignore_clock_latency 2.0 -to [get_pins u_carrier*/rx_rst_n]
 set_input_delay -clock clk_ref 0.0 [get_ports {scan_in[*]}]
 set_output_delay -clock clk_ref 0.0 [get_ports {scan_out[*]}]
 
-# Cut the scan input in this mode, since the tester drives it only while shifting
-set_false_path -from [get_ports {scan_in[*]}]
+# Bound the scan inputs to the 3.0 ns of routing that the partition's shift budget leaves the top,
+# and cut their hold. The tester holds them still in this mode, but each partition's first chain
+# starts on a receive-clock register, so they cross into rx_clk there. The top's own first flops
+# see the bound only while the flow leaves scan_en free.
+set_max_delay -ignore_clock_latency 3.0 -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # Cut the scan output in this mode, since the tester reads it only while shifting
 set_false_path -to [get_ports {scan_out[*]}]

@@ -17,8 +17,18 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 # Dividers and reset synchronizers bypassed
 set_case_analysis 1 [get_ports scan_mode]
 
+# Hold the receive clocks low, as the tester does in this mode. Each partition then shifts its
+# receive registers on its clk_ref pin, which its functional timing view cannot show.
+set_case_analysis 0 [get_ports {rx0_clk rx1_clk rx2_clk rx3_clk}]
+
 # Cut the bypass muxes' functional inputs, which stand still while the dividers are bypassed
 set_disable_timing -from A0 -to X [get_cells {u_clock_gen/u_div2_mux/u_cell u_clock_gen/u_div4_mux/u_cell u_clock_gen/u_div4_out_mux/u_cell}]
+
+# Cut the partitions' falling-edge checks of scan_en against clk_ref. The view takes them from the
+# capture buffer's input registers, which shift on the rising edge in this mode, so the half period
+# is not real here. The view's rising-edge checks against clk_div2 and clk_div4, on the same tester
+# clock in this mode, are tighter than the clk_ref ones that go with them and stay.
+set_disable_timing -from clk_ref -to scan_en [get_cells {u_carrier0 u_carrier1 u_carrier2 u_carrier3}]
 
 # Cut the frame banks' clock muxes' functional inputs. Their input registers then
 # shift on the rising edge like every other register, and the macros take the falling edge.
@@ -48,3 +58,7 @@ foreach port [all_outputs] {
 }
 set_output_delay {*}[at_mean_arrival scan_clk] -max 16.0 $outputs
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0 $outputs
+
+# Bound the route from each partition's last chain output, which the view launches from the held
+# receive clock, to the 16.0 ns port budget and the 3.0 ns of routing that the partition allows
+set_max_delay -ignore_clock_latency 19.0 -from [get_pins {u_carrier*/scan_out[3]}] -to [get_ports {scan_out[*]}]

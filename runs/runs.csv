@@ -18,3 +18,23 @@ top-route-12,2026-12-25,6cc6e0f-dirty,rxa_top,global_route,0.379,0.000,0.087,823
 top-route-13,2026-12-25,6cc6e0f-dirty,rxa_top,global_route,0.267,0.000,0.104,812,,410356,hold margin 0.10
 carrier-signoff-1,2026-12-25,19021d8,rxa_carrier,signoff,1.838,0.000,-0.733,0,0,263386,first whole sign-off; shift hold at the capture buffer pins; 6 checks failed
 carrier-signoff-2,2026-12-25,5d5b244,rxa_carrier,signoff,2.098,0.000,0.055,0,0,263491,macro clock mux in scan mode; slack structure and crossings pass (partial runs)
+top-route-14,2026-12-25,19021d8-dirty,rxa_top,global_route,-3.107,-22.735,0.103,10696,,427376,north-strip units in a region; the scan swap re-created their flops outside it
+top-route-15,2026-12-25,19021d8-dirty,rxa_top,global_route,0.418,0.000,0.108,14,,420035,scan swap keeps each flop's region; 17 in the first pass
+top-route-16,2026-12-25,a6bc07c-dirty,rxa_top,global_route,0.082,0.000,0.057,35,,414650,TopMetal1 adjustment 0.05 to 0; TopMetal1 overflow 0
+top-route-17,2026-12-25,a6bc07c-dirty,rxa_top,global_route,0.727,0.000,0.103,0,,420687,Metal2 0.25 and Metal4 0.10; 7 in the first pass and 0 after the repair's reroute
+top-route-18,2026-12-25,5d5b244-dirty,rxa_top,detail_route,0.528,0.000,0.097,9,0,415871,as top-route-17 on rebuilt partition views; first pass without repair
+top-route-19,2026-12-25,36a7d22-dirty,rxa_top,final,0.504,0.000,0.104,1,0,418693,scan ports bounded in both SDCs; 8 in the first pass
+top-route-20,2026-12-25,36a7d22-dirty,rxa_top,global_route,0.466,0.000,0.035,20,,416615,new buffers join the region of their loads
+top-route-21,2026-12-25,36a7d22-dirty,rxa_top,global_route,0.567,0.000,0.080,0,,426879,every logic cell whose loads lie in one region joins it
+top-route-22,2026-12-25,36a7d22-dirty,rxa_top,global_route,0.507,0.000,0.037,9,,417107,join only where the cell's pins centre inside the region; reverted
+top-route-23,2026-12-25,36a7d22-dirty,rxa_top,global_route,0.063,0.000,0.052,2,,418598,single-load cells join only beside their load; reverted
+top-route-24,2026-12-25,36a7d22-dirty,rxa_top,final,0.243,0.000,0.066,0,0,426907,top-route-21 to GDS; sign-off: launch-mux fanout 76 and shift slack fail
+top-route-25,2026-12-25,e0b2d3c-dirty,rxa_top,final,0.552,0.000,0.082,0,0,429962,trees behind the banks' launch muxes; 1318 shift hold misses
+top-route-26,2026-12-25,e0b2d3c-dirty,rxa_top,final,0.552,0.000,0.001,0,0,457646,ECO times shift mode and mends it (2077 cells); sign-off shift hold -0.053
+top-route-27,2026-12-25,e0b2d3c-dirty,rxa_top,final,0.552,0.000,0.114,0,0,462808,shift ECO hold margin 0.10 (2311 cells); sign-off slack passes 48 of 48
+top-route-28,2026-12-25,e0b2d3c-dirty,rxa_top,final,0.324,0.000,0.103,1,0,448496,bank clock cells moved up the tree (shift ECO 1620 cells)
+top-route-29,2026-12-25,e0b2d3c-dirty,rxa_top,final,0.370,0.000,0.113,0,0,450797,Metal2 0.20; sign-off shift scan_out[11] -0.130
+top-route-30,2026-12-25,e0b2d3c-dirty,rxa_top,final,0.663,0.000,0.112,0,0,452054,shift ECO setup margin 0.60; sign-off cap 329 fF at u_carrier1/cfg_rdata[26]
+top-route-31,2026-12-25,e0b2d3c-dirty,rxa_top,final,0.670,0.000,0.109,0,0,452156,repair_design in the shift ECO; partition views rebuilt during the run
+top-route-32,2026-12-25,42dd860-dirty,rxa_top,final,0.495,0.000,0.113,1,0,456436,present RTL and partition views; one gcell edge over in the middle column gap
+top-route-33,2026-12-25,42dd860-dirty,rxa_top,final,0.590,0.000,0.100,0,0,454957,Metal4 0.0; sign-off slack 48 of 48 (setup 0.478 hold 0.064); port buffers and shift port skew fail

@@ -552,6 +552,72 @@ proc extract_routed {} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
 }
 
+# Put each logic cell outside every region into the region of the cells that it
+# serves. Repair, clock and hold buffers join no region, and the placer keeps
+# every region as a fence, so it had moved buffer trees that feed cells inside a
+# region out to the region's edge, and their nets crossed the bank rows twice.
+# A cell joins when every load that it drives lies in one region, and an antenna
+# diode when every other load on its net does. Registers stay put.
+proc join_regions {} {
+  if {[llength [[block] getRegions]] == 0} {
+    return 0
+  }
+  set candidates {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getRegion] eq "NULL" && ![$master isBlock] && ![$master isSequential]
+        && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend candidates $inst
+    }
+  }
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst $candidates {
+      if {[$inst getRegion] ne "NULL"} {
+        continue
+      }
+      set region [region_served $inst]
+      if {$region ne "NULL"} {
+        $region addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  flow_log "$joined cells joined the regions of their loads"
+  return $joined
+}
+
+# Region that holds every load of a cell, or NULL
+proc region_served {inst} {
+  set diode [expr {[[$inst getMaster] getName] eq $::antenna_diode}]
+  set regions {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || !($diode || [$iterm getIoType] eq "OUTPUT")} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return NULL
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $inst && [$other getIoType] eq "INPUT"
+          && [[$cell getMaster] getName] ne $::antenna_diode} {
+        lappend regions [$cell getRegion]
+      }
+    }
+  }
+  set regions [lsort -unique $regions]
+  if {[llength $regions] != 1} {
+    return NULL
+  }
+  return $regions
+}
+
 # Place and location of every instance, to find what an edit touched
 proc placement_snapshot {} {
   set snapshot [dict create]
@@ -591,6 +657,7 @@ proc eco_end {} {
       $inst setPlacementStatus PLACED
     }
   }
+  join_regions
   detailed_placement
   foreach inst $::eco_unlocked {
     if {[$inst getPlacementStatus] eq "LOCKED"} {

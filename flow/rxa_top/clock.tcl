@@ -6,6 +6,8 @@
 # keeps one place free for the bank clock pins that are hung on after the tree.
 set clock_fanout_limit 8
 set clock_cluster_size 7
+set clock_hook_buffer sg13g2_buf_8
+set clock_hook_delay 0.10
 
 # Bound the skew, or the builder spends it on timing. 0.2 ns of the 0.25 ns
 # physical budget leaves the rest to routing.
@@ -34,16 +36,17 @@ set clock_nets [list [[clock_root_net clk_ref] getName]]
 foreach {clock root} $clock_family_roots {
   lappend clock_nets [[clock_root_net $root] getName]
 }
-# List the falling-edge branches behind the inverters at the bank pins too.
-# A net behind an inverter gets a tree only if it is listed, and one
-# inverter drove 75 registers with a slew of 0.24 ns at the slow corner.
+# List the branches behind the inverters and the launch clock muxes at the
+# bank pins too. A net behind a cell gets a tree only if it is listed, and one
+# inverter drove 75 registers with a slew of 0.24 ns at the slow corner, one
+# launch mux 76 registers with 0.78 ns at typical.
 foreach inst [[block] getInsts] {
   if {![is_scan_flop $inst]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
   lassign [net_driver $net] kind driver
-  if {$kind eq "iterm" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+  if {$kind eq "iterm" && [regexp {^sg13g2_(inv|mux2)_} [[[$driver getInst] getMaster] getName]]} {
     lappend clock_nets [$net getName]
   }
 }
@@ -53,6 +56,86 @@ clock_tree_synthesis -clk_nets $clock_nets \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 -sink_clustering_size $clock_cluster_size \
   -max_skew $clock_max_skew
+
+# Move each bank's clock cells (the inverter ahead of the launch mux, and the
+# launch and macro muxes) up the register tree by the latency of the launch
+# mux and the tree behind it. Left on a leaf, the bank's input registers took
+# the clock 0.36 to 0.46 ns after the registers beside them. In shift mode both
+# take the rising edge, and the writers' words into the banks needed 2,300 hold
+# cells.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach mux [[block] getInsts] {
+  if {![string match */u_launch_clk_mux/u_cell [$mux getName]]} {
+    continue
+  }
+  set wrapper [file dirname [file dirname [$mux getName]]]
+  lassign [net_driver [[$mux findITerm A0] getNet]] kind inverter_pin
+  set pins [list [$mux findITerm A1] [[$inverter_pin getInst] findITerm A] \
+    [[[block] findInst $wrapper/u_macro_clk_mux/u_cell] findITerm A0]]
+  set leaf_net [[lindex $pins 0] getNet]
+
+  # Arrivals at the mux, at the launch registers, which take the falling edge
+  # in function mode, and at the leaf's own registers
+  set at_mux [get_property [get_pins [$mux getName]/A1] arrival_max_rise]
+  set launch {}
+  foreach reg_pin [get_pins $wrapper/*_q*/CLK] {
+    lappend launch [get_property $reg_pin arrival_max_rise]
+  }
+  set leaf {}
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [is_scan_flop [$iterm getInst]]} {
+      lappend leaf [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+    }
+  }
+  if {[llength $launch] == 0 || [llength $leaf] == 0} {
+    flow_log "$wrapper: no launch or leaf registers found, clock cells left on [$leaf_net getName]"
+    continue
+  }
+  set period [get_property [get_clocks clk_ref] period]
+  set lateness [expr {[tcl::mathfunc::max {*}$launch] - $period / 2 - [tcl::mathfunc::max {*}$leaf]}]
+  set target [expr {$at_mux - $lateness}]
+
+  # Walk up the tree to the net whose driver leaves the cells closest to the target
+  set net $leaf_net
+  set best $leaf_net
+  set best_gap [expr {abs($at_mux - $target)}]
+  for {set level 0} {$level < 8} {incr level} {
+    lassign [net_driver $net] kind driver_pin
+    if {$kind ne "iterm" || ![string match sg13g2_buf_* [[[$driver_pin getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver_pin getInst] findITerm A] getNet]
+    lassign [net_driver $net] kind upper_pin
+    if {$kind ne "iterm"} {
+      break
+    }
+    set at_net [get_property [get_pins [[$upper_pin getInst] getName]/[[$upper_pin getMTerm] getName]] arrival_max_rise]
+    if {abs($at_net + $clock_hook_delay - $target) < $best_gap && [net_load_count $net] < $clock_fanout_limit} {
+      set best $net
+      set best_gap [expr {abs($at_net + $clock_hook_delay - $target)}]
+    }
+  }
+  if {$best eq $leaf_net} {
+    flow_log [format "%s: launch registers %.3f ns late, clock cells stay on the leaf" $wrapper $lateness]
+    continue
+  }
+
+  # Drive the cells from a buffer of their own on that net, beside the launch mux
+  set hook [odb::dbInst_create [block] [[ord::get_db] findMaster $clock_hook_buffer] ${wrapper}_clock_hook]
+  set hook_net [odb::dbNet_create [block] ${wrapper}_clock_hooked]
+  $hook_net setSigType CLOCK
+  [$hook findITerm A] connect $best
+  [$hook findITerm X] connect $hook_net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $hook_net
+  }
+  $hook setLocation {*}[$mux getLocation]
+  $hook setPlacementStatus PLACED
+  flow_log [format "%s: launch registers %.3f ns late, clock cells moved to %s" $wrapper $lateness [$best getName]]
+}
+estimate_parasitics -placement
 
 # Balance the family with buffers at the earlier roots
 set clock_balance_buffer sg13g2_buf_8

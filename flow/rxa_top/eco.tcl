@@ -1,12 +1,62 @@
 # rxa_top ECO
 
-# Repair setup and hold left on the extracted routes, and reroute what moved
-if {[worst_slack_of max] < 0 || [worst_slack_of min] < 0} {
+# Worst setup and hold slack over some scenes
+proc scene_slack {scenes} {
+  set worst {max 1e30 min 1e30}
+  foreach scene $scenes {
+    foreach delay {max min} {
+      set path_ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
+      if {[llength $path_ends] > 0} {
+        set slack [sta::time_sta_ui [[lindex $path_ends 0] slack]]
+        dict set worst $delay [expr {min([dict get $worst $delay], $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Repair setup and hold left on the extracted routes in function mode, and reroute what moved
+set func_slack [scene_slack {slow fast}]
+if {[dict get $func_slack max] < 0 || [dict get $func_slack min] < 0} {
   eco_begin
   repair_timing -setup
   repair_timing -hold -hold_margin 0.0
   eco_end
   extract_routed
 } else {
-  flow_log "ECO: routed timing is met, nothing to mend"
+  flow_log "ECO: routed timing is met in function mode, nothing to mend"
+}
+
+# Time shift mode on scenes of its own beside function mode. The stages
+# before repair function mode alone.
+set_mode shift
+foreach corner {slow fast} {
+  define_scene shift_$corner -mode shift -liberty [concat [list [cell_lib $corner]] [macro_libs_at $corner]]
+}
+read_sdc -mode shift [string map {.func.sdc .shift.sdc} [flow_env SDC_FILE]]
+source $::platform_dir/setRC.tcl
+extract_routed
+report_corner_slack [file join $reports eco_shift_slack_before.rpt]
+
+# Mend what shift mode alone sees, and the loads that the new cells put on the
+# partitions' pins. The margins cover the sign-off's extraction: the hold margin
+# is that of the earlier repairs, and the setup margin covers the long routes
+# from the partitions' chain ends to the east edge, which the sign-off read
+# 0.56 ns slower than this estimate.
+set shift_setup_margin 0.60
+set shift_slack [scene_slack {shift_slow shift_fast}]
+if {[dict get $shift_slack max] < $shift_setup_margin || [dict get $shift_slack min] < $hold_margin} {
+  lassign [report_cell_use [file join $reports cells_before_shift_eco.rpt]] cells_before area_before
+  eco_begin
+  repair_timing -setup -setup_margin $shift_setup_margin
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [expr {100 * $hold_area_limit}]
+  repair_design
+  eco_end
+  extract_routed
+  lassign [report_cell_use [file join $reports cells_after_shift_eco.rpt]] cells_after area_after
+  flow_log [format "ECO in shift mode: %d cells, %.0f um2, %.2f%% of cell area" \
+    [expr {$cells_after - $cells_before}] [expr {$area_after - $area_before}] \
+    [expr {100.0 * ($area_after - $area_before) / $area_after}]]
+} else {
+  flow_log "ECO: routed timing is met in shift mode, nothing to mend"
 }

@@ -114,6 +114,32 @@ if {[llength $clock_gen_cells] == 0} {
   flow_log "clock_gen: [llength $clock_gen_cells] cells in a region at the middle of the die"
 }
 
+# Keep the north strip's units above the top bank row, less the rows along
+# the north edge, which the port buffers take. Left free, the placer drew
+# cfg_port and align_ctrl down into both channels, and some 300 of their own
+# nets then crossed the bank rows. This placer keeps every other cell out of
+# a region of any type, so the gray copies, which must stay at the partition
+# pins, are left out of it.
+set hub_cells {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  foreach pattern $hub_patterns {
+    if {[string match $pattern $name] && ![string match $hub_exception $name]} {
+      lappend hub_cells $inst
+      break
+    }
+  }
+}
+set hub_lly [expr {$bank_y3 + $bank_height + $macro_halo}]
+set hub_ury [expr {$core_ury - $port_band_height}]
+set region [odb::dbRegion_create [block] north_hubs]
+odb::dbBox_create $region [to_dbu $core_llx] [to_dbu $hub_lly] [to_dbu $core_urx] [to_dbu $hub_ury]
+foreach inst $hub_cells {
+  $region addInst $inst
+}
+flow_log [format "north hubs: %d cells in a region from %.2f to %.2f um" \
+  [llength $hub_cells] $hub_lly $hub_ury]
+
 # Place receive pins straight below their partition pins
 foreach partition $partitions {
   regexp {u_carrier(\d)} [$partition getName] -> carrier

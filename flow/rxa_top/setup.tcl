@@ -43,6 +43,12 @@ set macro_halo 10.0
 set clock_gen_pattern {u_clock_gen[./]*}
 set clock_gen_region_height 100.0
 
+# Units held in the north strip, and the band along the north edge left to
+# the port buffers
+set hub_patterns {u_cfg_port/* u_align_ctrl/* u_ref_timer/* u_out_stage/*}
+set hub_exception {u_ref_timer/ref_time_gray*}
+set port_band_height 15.12
+
 # Pins
 set signal_pin_layer_vertical Metal4
 set signal_pin_layer_horizontal Metal3
@@ -99,5 +105,13 @@ set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 # The banks block Metal1 to Metal4, so vertical routes over them have
 # TopMetal1 alone and those beside them the Metal2 and Metal4 of the gaps
-# between columns. Hold back little of these.
-set routing_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15 TopMetal1 0.05}
+# between columns. Hold back little of these. The router rounds each gcell
+# edge's capacity down: a gcell holds three TopMetal1 tracks, and 0.05 there
+# took one of them, a third of the layer over the banks, so TopMetal1 keeps all.
+set routing_adjustments {Metal2 0.20 Metal3 0.30 Metal4 0.0 Metal5 0.15 TopMetal1 0.0}
+
+# ECO
+#
+# The stages before the ECO repair function mode alone, so the ECO times
+# shift mode beside it and mends what that mode alone sees.
+set eco_modes {func shift}

@@ -48,7 +48,8 @@ set channel [open [file join $reports hold_cells.rpt] w]
 puts $channel $hold_line
 close $channel
 
-# Legalize and report
+# Legalize, buffers with the region of their loads, and report
+join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -33,7 +33,8 @@ repair_design
 global_connect
 report_design_area
 
-# Legalize
+# Legalize, buffers with the region of their loads
+join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

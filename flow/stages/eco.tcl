@@ -6,8 +6,12 @@ set_thread_count [flow_env FLOW_THREADS]
 set reports [flow_env REPORTS_DIR]
 set results [flow_env RESULTS_DIR]
 
-# Load the routed database and time it on extracted wires
+# Load the routed database and time it on extracted wires. A level that times
+# more modes here names the functional one first.
 load_stage_corners 8_detail_route {slow fast}
+if {[info exists eco_modes]} {
+  set_mode [lindex $eco_modes 0]
+}
 read_built_constraints
 set_dont_use $dont_use_cells
 set_routing_adjustments

@@ -16,6 +16,7 @@ switch $pin_diodes {
   input_ports { protect_input_ports }
   partition_loads { protect_partition_loads $partition_master }
 }
+join_regions
 detailed_placement
 global_connect
 
@@ -33,6 +34,7 @@ if {[worst_slack_of max] < 0 || [worst_slack_of min] < 0} {
   repair_design
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
+  join_regions
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
