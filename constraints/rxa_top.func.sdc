@@ -92,11 +92,13 @@ set_max_delay -ignore_clock_latency 2.0 -to [get_pins u_carrier*/rx_rst_n]
 set_input_delay -clock clk_ref 0.0 [get_ports {scan_in[*]}]
 set_output_delay -clock clk_ref 0.0 [get_ports {scan_out[*]}]
 
-# Bound the scan inputs to the 3.0 ns of routing that the partition's shift budget leaves the top,
-# and cut their hold. The tester holds them still in this mode, but each partition's first chain
-# starts on a receive-clock register, so they cross into rx_clk there. The top's own first flops
-# see the bound only while the flow leaves scan_en free.
-set_max_delay -ignore_clock_latency 3.0 -from [get_ports {scan_in[*]}]
+# Bound the scan inputs to one clk_ref period, and cut their hold. The tester holds them still in
+# this mode and scan_en low keeps every chain from reading them, but each partition's first chain
+# starts on a receive-clock register, so they cross into rx_clk there and keep a bound, the same
+# clk_ref period as the partition's other crossings. The 3.0 ns of routing that the partition's
+# shift budget leaves the top is a shift-mode figure, and the flat timing of that mode times these
+# paths whole against the tester clock.
+set_max_delay -ignore_clock_latency 8.138 -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # Cut the scan output in this mode, since the tester reads it only while shifting

@@ -445,9 +445,12 @@ die is about 3.34 x 1.79 mm (*estimate*).
 Partitions
 ~~~~~~~~~~
 
-The four partitions stand in a row on the south core edge, partition n under
+The four partitions stand in a row along the south side, partition n under
 carrier n's bank column, with plain 25 um channels between them. No channel between
-partitions is wider than 25 um.
+partitions is wider than 25 um. Below them a band of three rows and a free row
+(15.12 um) runs the width of the core and holds an input buffer for each receive
+port, right below its partition pin. The band comes out of the north strip, so the
+die stays 3,293.76 x 1,712.34 um and the core 3,273.60 x 1,689.66 um at 55.8%.
 
 In a partition the capture buffer lies on the south edge, mirrored so that its pins
 face north. The receive pins are in the 97 um gap beside it. Capture and feeder

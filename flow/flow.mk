@@ -139,6 +139,7 @@ check-floorplan: $(FLOW_BUILD)/rxa_carrier/5_detail_place.odb $(FLOW_BUILD)/rxa_
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --level rxa_top --build $(FLOW_BUILD)/rxa_top \
 	  --lef $(CARRIER_LEF)
 	python3 $(FLOW_ROOT)/tests/cases/turned_capture_buffer.py
+	python3 $(FLOW_ROOT)/tests/cases/raised_partition.py --build $(FLOW_BUILD)/rxa_top --lef $(CARRIER_LEF)
 
 # Small pictures of the routed levels for the README, committed with this rule as their generator
 .PHONY: readme-pictures

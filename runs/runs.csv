@@ -38,3 +38,6 @@ top-route-30,2026-12-25,e0b2d3c-dirty,rxa_top,final,0.663,0.000,0.112,0,0,452054
 top-route-31,2026-12-25,e0b2d3c-dirty,rxa_top,final,0.670,0.000,0.109,0,0,452156,repair_design in the shift ECO; partition views rebuilt during the run
 top-route-32,2026-12-25,42dd860-dirty,rxa_top,final,0.495,0.000,0.113,1,0,456436,present RTL and partition views; one gcell edge over in the middle column gap
 top-route-33,2026-12-25,42dd860-dirty,rxa_top,final,0.590,0.000,0.100,0,0,454957,Metal4 0.0; sign-off slack 48 of 48 (setup 0.478 hold 0.064); port buffers and shift port skew fail
+top-route-34,2026-12-25,bcaccc4-dirty,rxa_top,final,0.294,0.000,0.100,1,4,452891,port band of four rows under the partitions and bypass delay; band's top rail shorts the partitions' Metal1 (4 router violations)
+top-route-35,2026-12-25,bcaccc4-dirty,rxa_top,final,0.500,0.000,0.120,1,0,450639,three rows and a free row; port_buffers passes; flat shift hold -0.001 at fast; cap 339 fF at u_carrier1/cfg_rdata[23]
+top-route-36,2026-12-25,bcaccc4-dirty,rxa_top,final,0.529,0.000,0.119,1,0,447661,bypass delay ends 20 ps late and ECO repair_design at a 20% cap margin; flat timing passes in both modes; cap 367 fF at u_carrier2/cfg_rdata[29]

@@ -48,7 +48,7 @@ SETTINGS = [
 ]
 OPTIONAL_SETTINGS = [
     "sram_halo", "macro_halo", "partition_master", "partition_channel",
-    "power_layer",
+    "power_layer", "port_row_count", "port_band_gap", "row_height",
 ]
 
 
@@ -329,18 +329,27 @@ def check_macros(checker, level, settings, design, masters):
         check_columns(checker, settings, design, masters, banks)
 
 
-# Partitions in a row on the south edge, each under its bank column
+# Height of the row band between the south core edge and the partitions
+def port_band(settings):
+    rows = int(settings.get("port_row_count", 0))
+    if rows == 0:
+        return 0.0
+    return rows * float(settings["row_height"]) + float(settings.get("port_band_gap", 0))
+
+
+# Partitions in a row along the south side, above the port band, each under its bank column
 def check_columns(checker, settings, design, masters, banks):
     core = core_box(design, settings)
     partitions = macros_of(design, settings["partition_master"])
     checker.report("partition count", len(partitions) == 4, f"{len(partitions)}")
+    band = port_band(settings)
     boxes = {}
     for name, component in partitions:
         match = re.search(r"u_carrier(\d)", name)
         box = placed_box(component, masters)
         boxes[int(match.group(1))] = box
-        checker.report(f"{name} on the south core edge", abs(box[1] - core[1]) < 1e-3,
-                       f"lower edge {box[1]:.2f}, core {core[1]:.2f}")
+        checker.report(f"{name} on the port band", abs(box[1] - core[1] - band) < 1e-3,
+                       f"lower edge {box[1]:.2f}, core {core[1]:.2f}, band {band:.2f}")
     order = [boxes[k][0] for k in sorted(boxes)]
     checker.report("partitions in carrier order west to east", order == sorted(order), f"{order}")
     channels = [boxes[k + 1][0] - boxes[k][2] for k in range(len(boxes) - 1) if k + 1 in boxes]
@@ -361,23 +370,25 @@ def check_columns(checker, settings, design, masters, banks):
     lowest_bank = min(placed_box(c, masters)[1] for _, c in banks) if banks else core[3]
     intruders = 0
     for k in range(len(boxes) - 1):
-        channel = (boxes[k][2], core[1], boxes[k + 1][0], lowest_bank)
+        channel = (boxes[k][2], boxes[k][1], boxes[k + 1][0], lowest_bank)
         intruders += sum(1 for _, c in cells if c[1] is not None and overlap(placed_box(c, masters), channel))
     checker.report("partition channels plain", intruders == 0, f"{intruders} cells in them")
 
 
 def check_halos(checker, settings, design, masters):
     halo = float(settings.get("sram_halo", settings.get("macro_halo", 0)))
-    blocks = [(n, placed_box(c, masters)) for n, c in design["components"].items()
-              if masters[c[0]]["class"] == "BLOCK"]
+    blocks = [(n, placed_box(c, masters), c[0] == settings.get("partition_master"))
+              for n, c in design["components"].items() if masters[c[0]]["class"] == "BLOCK"]
     inside = 0
     example = ""
     for name, component in design["components"].items():
         if masters[component[0]]["class"] != "CORE" or component[1] is None:
             continue
         box = placed_box(component, masters)
-        for block_name, block in blocks:
-            grown = (block[0] - halo + 1e-3, block[1] - halo + 1e-3, block[2] + halo - 1e-3, block[3] + halo - 1e-3)
+        for block_name, block, partition in blocks:
+            # The port buffers stand in the band right below the partitions
+            below = 0.0 if partition and port_band(settings) > 0 else halo
+            grown = (block[0] - halo + 1e-3, block[1] - below + 1e-3, block[2] + halo - 1e-3, block[3] + halo - 1e-3)
             if overlap(box, grown):
                 inside += 1
                 example = example or f", such as {name} by {block_name}"

@@ -691,32 +691,3 @@ proc eco_end {} {
   detailed_route -output_drc [file join [flow_env REPORTS_DIR] eco_drc.rpt] -verbose 1
   return [dict size $nets]
 }
-
-# Buffers that buffer_ports put between an input port and block pins alone
-proc block_port_buffers {} {
-  set names {}
-  foreach bterm [[block] getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
-      continue
-    }
-    set loads [$net getITerms]
-    if {[llength $loads] != 1} {
-      continue
-    }
-    set buffer [[lindex $loads 0] getInst]
-    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-      continue
-    }
-    set only_blocks 1
-    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-      if {[$iterm getIoType] eq "INPUT" && ![[[$iterm getInst] getMaster] isBlock]} {
-        set only_blocks 0
-      }
-    }
-    if {$only_blocks} {
-      lappend names [$buffer getName]
-    }
-  }
-  return $names
-}

@@ -67,3 +67,11 @@ set pin_diodes input_ports
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set routing_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+
+# Output ports
+#
+# The top's wires from the register-bus and sample pins run up to the north
+# strip, and sign-off read 367 fF on them against the 0.3 pF that sg13g2_buf_1
+# allows. A stronger output buffer raises the limit at the partition's pins.
+set output_port_buffer sg13g2_buf_4
+

@@ -14,7 +14,7 @@ set clock_hook_delay 0.10
 set clock_max_skew 0.20
 
 # Leave each receive clock unbuffered. It reaches only its partition's pin,
-# straight above the port, and no row lies between them.
+# straight above the port across the port band.
 set receive_clock_nets {}
 foreach carrier {0 1 2 3} {
   lappend receive_clock_nets [[[[block] findBTerm rx${carrier}_clk] getNet] getName]
@@ -136,6 +136,36 @@ foreach mux [[block] getInsts] {
   flow_log [format "%s: launch registers %.3f ns late, clock cells moved to %s" $wrapper $lateness [$best getName]]
 }
 estimate_parasitics -placement
+
+# Delay the test inputs of the divider muxes by the divider registers' clock
+# to output. In shift mode the divided roots take clk_ref there and skip the
+# registers, so they left clock_gen ahead of the clk_ref root and missed hold
+# into the partitions' receive registers. Function mode cuts these inputs.
+# The chain ends once the test input is at least 20 ps late, since the mux
+# passes it about that much faster, and the partitions' clk_div4 pins already
+# take the clock some 0.1 ns before their clk_ref pins.
+set bypass_buffer sg13g2_buf_2
+set bypass_tolerance 0.02
+proc rise_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+foreach mux {u_div2_mux u_div4_mux u_div4_out_mux} {
+  set cell u_clock_gen/$mux/u_cell
+  set location [[[block] findInst $cell] getLocation]
+  set gap [expr {[rise_arrival $cell/A0] - [rise_arrival $cell/A1]}]
+  set ahead $gap
+  set added 0
+  while {$gap > -$bypass_tolerance && $added < 16} {
+    insert_buffer -buffer_cell $bypass_buffer -load_pins [get_pins $cell/A1] \
+      -location [list [to_um [lindex $location 0]] [to_um [lindex $location 1]]] \
+      -buffer_name ${mux}_bypass_delay -net_name ${mux}_bypass_delayed
+    incr added
+    estimate_parasitics -placement
+    set gap [expr {[rise_arrival $cell/A0] - [rise_arrival $cell/A1]}]
+  }
+  flow_log [format "%s: test input %.3f ns ahead of the divider output, %d delay buffers, %.3f ns after them" \
+    $mux $ahead $added $gap]
+}
 
 # Balance the family with buffers at the earlier roots
 set clock_balance_buffer sg13g2_buf_8

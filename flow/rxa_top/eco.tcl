@@ -36,7 +36,6 @@ foreach corner {slow fast} {
 read_sdc -mode shift [string map {.func.sdc .shift.sdc} [flow_env SDC_FILE]]
 source $::platform_dir/setRC.tcl
 extract_routed
-report_corner_slack [file join $reports eco_shift_slack_before.rpt]
 
 # Mend what shift mode alone sees, and the loads that the new cells put on the
 # partitions' pins. The margins cover the sign-off's extraction: the hold margin
@@ -44,19 +43,20 @@ report_corner_slack [file join $reports eco_shift_slack_before.rpt]
 # from the partitions' chain ends to the east edge, which the sign-off read
 # 0.56 ns slower than this estimate.
 set shift_setup_margin 0.60
-set shift_slack [scene_slack {shift_slow shift_fast}]
-if {[dict get $shift_slack max] < $shift_setup_margin || [dict get $shift_slack min] < $hold_margin} {
-  lassign [report_cell_use [file join $reports cells_before_shift_eco.rpt]] cells_before area_before
-  eco_begin
-  repair_timing -setup -setup_margin $shift_setup_margin
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [expr {100 * $hold_area_limit}]
-  repair_design
-  eco_end
-  extract_routed
-  lassign [report_cell_use [file join $reports cells_after_shift_eco.rpt]] cells_after area_after
-  flow_log [format "ECO in shift mode: %d cells, %.0f um2, %.2f%% of cell area" \
-    [expr {$cells_after - $cells_before}] [expr {$area_after - $area_before}] \
-    [expr {100.0 * ($area_after - $area_before) / $area_after}]]
-} else {
-  flow_log "ECO: routed timing is met in shift mode, nothing to mend"
-}
+report_corner_slack [file join $reports eco_shift_slack_before.rpt]
+
+# Repair always, since the sign-off's extraction read the partitions' long
+# outputs to cfg_port up to 13% above this one. repair_design keeps that
+# capacitance margin.
+set cap_margin 20
+lassign [report_cell_use [file join $reports cells_before_shift_eco.rpt]] cells_before area_before
+eco_begin
+repair_timing -setup -setup_margin $shift_setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [expr {100 * $hold_area_limit}]
+repair_design -cap_margin $cap_margin
+eco_end
+extract_routed
+lassign [report_cell_use [file join $reports cells_after_shift_eco.rpt]] cells_after area_after
+flow_log [format "ECO in shift mode: %d cells, %.0f um2, %.2f%% of cell area" \
+  [expr {$cells_after - $cells_before}] [expr {$area_after - $area_before}] \
+  [expr {100.0 * ($area_after - $area_before) / $area_after}]]

@@ -20,7 +20,8 @@ set column_pitch [expr {$partition_width + $partition_channel}]
 set core_width [expr {4 * $partition_width + 3 * $partition_channel}]
 set free_core [expr {($cell_area + $bank_area) / $target_utilization}]
 set core_height [expr {($free_core + 4 * $partition_width * $partition_height) / $core_width}]
-set column_height [expr {$partition_height + $partition_gap + 4 * $bank_height \
+set port_band [expr {$port_row_count * $row_height + $port_band_gap}]
+set column_height [expr {$port_band + $partition_height + $partition_gap + 4 * $bank_height \
   + 2 * $bank_channel + $bank_back_gap + $north_gap}]
 set core_height [snap_up [expr {max($core_height, $column_height + $minimum_north_strip)}] $row_height]
 flow_log [format "bank channels %.2f um, north strip %.2f um" \
@@ -39,20 +40,21 @@ initialize_floorplan -site $site_name \
 make_kit_tracks
 lassign [core_box] core_llx core_lly core_urx core_ury
 
-# Place partition n on the south edge under column n
+# Place partition n above the port band under column n
+set partition_y [expr {$core_lly + $port_band}]
 set column_x {}
 foreach partition $partitions {
   if {![regexp {u_carrier(\d)} [$partition getName] -> carrier]} {
     error "cannot tell the carrier of [$partition getName]"
   }
   set x [expr {$core_llx + $carrier * $column_pitch}]
-  place_macro_at $partition $x $core_lly R0
+  place_macro_at $partition $x $partition_y R0
   dict set column_x $carrier $x
 }
 
 # Stack each carrier's banks above its partition. Banks 0 and 2 are
 # mirrored so that each pair faces across its logic channel.
-set bank_y0 [snap_up [expr {$core_lly + $partition_height + $partition_gap}] $row_height]
+set bank_y0 [snap_up [expr {$partition_y + $partition_height + $partition_gap}] $row_height]
 set bank_y1 [expr {$bank_y0 + $bank_height + $bank_channel}]
 set bank_y2 [snap_up [expr {$bank_y1 + $bank_height + $bank_back_gap}] $row_height]
 set bank_y3 [expr {$bank_y2 + $bank_height + $bank_channel}]
@@ -64,7 +66,26 @@ foreach bank $banks {
   set x [snap_down [expr {[dict get $column_x $carrier] + ($partition_width - $bank_width) / 2}] $site_width]
   place_macro_at $bank $x [lindex $bank_rows [expr {2 * $index}]] [lindex $bank_rows [expr {2 * $index + 1}]]
 }
+
+# Cut the rows under the macros and their halos, then give the port band back
+# its full rows. The halo would leave it a single row under the partitions.
+set band_orients [dict create]
+foreach row [[block] getRows] {
+  set y [to_um [[$row getBBox] yMin]]
+  if {$y < $partition_y - 1e-3} {
+    dict set band_orients [format %.2f $y] [$row getOrient]
+    set site [$row getSite]
+  }
+}
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+remove_rows_within $core_llx $core_lly $core_urx $partition_y
+set site_count [expr {round(($core_urx - $core_llx) / $site_width)}]
+for {set index 0} {$index < $port_row_count} {incr index} {
+  set y [expr {$core_lly + $index * $row_height}]
+  odb::dbRow_create [block] port_row_$index $site [to_dbu $core_llx] [to_dbu $y] \
+    [dict get $band_orients [format %.2f $y]] HORIZONTAL $site_count [to_dbu $site_width]
+}
+flow_log [format "port band: %d rows from %.2f um, partitions at %.2f um" $port_row_count $core_lly $partition_y]
 
 # Keep the gaps between bank columns beside the banks free of cells. Past the
 # banks, Metal2 and Metal4 run only in these gaps, and cells there take their
@@ -86,7 +107,7 @@ flow_log "removed $gap_rows rows in the gaps between bank columns"
 # Keep the channels between partitions plain
 for {set carrier 0} {$carrier < 3} {incr carrier} {
   set channel_llx [expr {[dict get $column_x $carrier] + $partition_width}]
-  remove_rows_within $channel_llx $core_lly \
+  remove_rows_within $channel_llx $partition_y \
     [expr {$channel_llx + $partition_channel}] $bank_y0
 }
 
@@ -206,6 +227,12 @@ add_pdn_stripe -grid core_grid -layer $strap_layer -width $strap_width \
   -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core_grid -layer $power_layer -width $power_width \
   -pitch $power_pitch -offset $power_offset
+
+# Run a VDD strap up each channel between partitions. The partitions cut the
+# TopMetal1 straps, so only a strap in a channel joins the TopMetal2 straps
+# over the partitions to the grid above, and at this pitch only VSS lands in one.
+add_pdn_stripe -grid core_grid -layer $strap_layer -width $strap_width -nets VDD \
+  -pitch $column_pitch -offset [expr {$partition_width + $partition_channel / 2}] -number_of_straps 3
 add_pdn_connect -grid core_grid -layers [list Metal1 $strap_layer]
 add_pdn_connect -grid core_grid -layers [list $strap_layer $power_layer]
 

@@ -20,20 +20,25 @@ proc macro_libs_at {corner} {
 # partition outlines, and starts at 56%. Four partitions with three
 # 24.96 um channels make the core 3,273.60 um wide, with margins of
 # 10.08 um east and west and 11.34 um south and north. Each column stacks
-# its partition, a 30.24 um gap, bank 0, a 100.80 um channel, bank 1, an
-# 18.90 um gap, bank 2, a channel, bank 3 and an 18.90 um gap. The north
+# a band of three rows and a free row (15.12 um) for the receive ports' input
+# buffers, its partition, a 30.24 um gap, bank 0, a 100.80 um channel, bank 1,
+# an 18.90 um gap, bank 2, a channel, bank 3 and an 18.90 um gap. The north
 # strip takes the rest of the height that gives 56%.
 #
 # The plan's 13,000 cells at 16 um2 (208,000 um2) and partitions of
 # 799.68 x 842.94 um needed 3,033,730 um2 outside the partitions, a core
 # 1,750.4 um tall and a die of about 3.29 x 1.77 mm. The synthesis of
-# the present RTL gives 11,299 cells of 266,143 um2 and partitions
-# 733.32 um tall, so the core is 3,273.60 x 1,678.32 um at 55.8%, with a
-# north strip 200.24 um tall, in a die of 3,293.76 x 1,701.00 um.
+# the present RTL gives 266,909 um2 of cells and partitions 744.66 um
+# tall, so the core is 3,273.60 x 1,689.66 um at 55.8%, with a north strip
+# 185.12 um tall, in a die of 3,293.76 x 1,712.34 um.
 set target_utilization 0.56
 set core_margin_x 10.08
 set core_margin_y 11.34
 set partition_channel 24.96
+set port_row_count 3
+# One free row between the band and the partitions keeps the band's top rail
+# off the partitions' Metal1 supply at their edge
+set port_band_gap 3.78
 set partition_gap 30.24
 set bank_channel 100.80
 set bank_back_gap 18.90

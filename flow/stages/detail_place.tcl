@@ -10,15 +10,19 @@ set timed [read_constraints]
 set_dont_use $dont_use_cells
 set_routing_adjustments
 
-# Put a buffer at every port that switches
-buffer_ports -inputs -outputs
+# Put a buffer at every port that switches, outputs with the level's own cell if it names one
+buffer_ports -inputs
+if {[info exists output_port_buffer]} {
+  buffer_ports -outputs -buffer_cell $output_port_buffer
 
-# Take the buffers off ports that reach only a partition. No row lies between
-# such a port and the partition's pin, so the buffer would stand far away.
-set port_buffers [block_port_buffers]
-if {[llength $port_buffers] > 0} {
-  remove_buffers {*}$port_buffers
-  flow_log "removed [llength $port_buffers] buffers between ports and partition pins"
+  # Keep later repairs from sizing these buffers back down
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $output_port_buffer && [string match output* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+} else {
+  buffer_ports -outputs
 }
 
 # Buffer the ports under case analysis one by one, since buffer_ports leaves them out
