@@ -429,18 +429,21 @@ replaces these figures.
      - 657,619 um2
      - 3,033,730 um2 outside the partitions
    * - synthesized cells and cell area (``TAPS`` = 5)
-     - 17,140 cells, 222,584 um2
-     - 9,531 cells, 227,709 um2
+     - 17,451 cells, 229,012 um2
+     - 11,194 cells, 266,843 um2
 
 The partition is 800 um wide, which holds the capture buffer and matches a bank
-column. Its core is 1,666 sites by 217 rows, 799.68 x 820.26 um, so its
-utilization is 56.1% and its outline is 800 x 820 um.
+column. With the synthesized netlist its core is 1,646 sites by 195 rows,
+790.08 x 737.10 um, so its utilization at the floorplan is 55.9% and its outline is
+799.68 x 744.66 um.
 
-The top core is as wide as four partitions with three 25 um channels,
-4 x 800 + 3 x 25 = 3,275 um. Its height follows from
-3,275 x H - 4 x 800 x 820.26 = 3,033,730 um2, which gives H = 1,727.5 um, or 457
-rows. A margin of about 30 um on every side holds the TopMetal2 power ring, so the
-die is about 3.34 x 1.79 mm (*estimate*).
+The top core is as wide as four partitions with three 24.96 um channels,
+3,273.60 um. Its height gives 56% over the core less the four partition outlines:
+with the synthesized top it is 1,689.66 um, of which a 15.12 um band under the
+partitions holds the receive-port buffers and a 185.12 um strip lies north of the
+banks. Margins of 10.08 um east and west and 11.34 um south and north make the die
+3,293.76 x 1,712.34 um, at 55.8%. These outlines come from the floorplan stage of
+the runs recorded in runs/top-closure.rst and runs/carrier-signoff.rst.
 
 Partitions
 ~~~~~~~~~~

@@ -93,6 +93,19 @@ proc crossing_ends {from to delay corner} {
     }
     set launch [pin_latencies $start_pin $corner]
     if {![dict exists $launch $from]} {
+      # A two-port SRAM has a clock pin for each port: take the one on this clock
+      foreach other [get_pins -of_objects [get_cells -of_objects $start_pin]] {
+        if {[get_property $other direction] eq "input" && [get_property $other is_clock]} {
+          set other_launch [pin_latencies $other $corner]
+          if {[dict exists $other_launch $from]} {
+            set start_pin $other
+            set launch $other_launch
+            break
+          }
+        }
+      }
+    }
+    if {![dict exists $launch $from]} {
       fail_run "no $from arrival at [get_full_name $start_pin]"
     }
     lassign [dict get $launch $from] launch_early launch_late

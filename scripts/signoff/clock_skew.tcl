@@ -51,18 +51,36 @@ foreach clock $reference_family {
 }
 note "$sinks clock pins of the reference family"
 
-# Skew within each domain, over every register pair with a path, without uncertainty
-foreach clock [concat $reference_family [lsort [lmap c [get_clocks rx*_clk] {get_name $c}]]] {
-  foreach check {setup hold} {
-    with_output_to_variable text {report_clock_skew -$check -scenes $corner -clocks $clock -digits 4}
-    if {![regexp {(-?[\d.]+) source latency (\S+)} $text -> source source_pin]
-        || ![regexp {(-?[\d.]+) target latency (\S+)} $text -> target target_pin]
-        || ![regexp {(-?[\d.]+) CRPR} $text -> crpr]} {
-      fail_run "unread skew report of $clock ($check): $text"
+# Skew within each domain, at the worst path of every register endpoint, on derated arrivals.
+# The scan inputs carry data only while shifting, and the clock-generation registers are
+# clocked at the clk_ref pin ahead of the trees by design, so neither counts here.
+set clock_generation {u_clock_gen/stop* u_clock_gen/div2_q* u_clock_gen/div4_q*}
+proc clock_generation_group {group} {
+  foreach pattern $::clock_generation {
+    if {[string match $pattern $group]} {
+      return 1
     }
-    set skew [expr {abs($source + $target + $crpr)}]
-    result [expr {$skew <= $skew_limit}] [format "skew within %-8s %-5s %6.3f ns from %s to %s (limit %.1f ns)" \
-      $clock $check $skew $source_pin $target_pin $skew_limit]
+  }
+  return 0
+}
+foreach clock [concat $reference_family [lsort [lmap c [get_clocks rx*_clk] {get_name $c}]]] {
+  foreach delay {max min} check {setup hold} {
+    set ends {}
+    set left_out 0
+    foreach end [crossing_ends $clock $clock $delay $corner] {
+      if {[clock_generation_group [lindex $end 0]] || [clock_generation_group [lindex $end 1]]} {
+        incr left_out
+        continue
+      }
+      lappend ends $end
+    }
+    if {[llength $ends] == 0} {
+      result 0 "skew within $clock ($check): no register paths found"
+      continue
+    }
+    lassign [lindex [lsort -real -decreasing -index 3 $ends] 0] launch_group capture_group slack skew difference
+    result [expr {$skew <= $skew_limit}] [format "skew within %-8s %-5s %6.3f ns over %d endpoints, worst %s to %s (limit %.1f ns, %d clock-generation endpoints left out)" \
+      $clock $check $skew [llength $ends] $launch_group $capture_group $skew_limit $left_out]
   }
 }
 
