@@ -24,7 +24,7 @@ and the RTL assertions are checked in every testbench run.
      - high
      - The window holds TAPS+1 samples, the spare entry is filled at the
        mid-output clk_div2 edge, and an output advances the window by 0, 1 or 2.
-     - runs ppm_plus and ppm_minus (capture-buffer fill stays bounded, overflow
+     - run ppm (+100 and -100 ppm, capture-buffer fill stays bounded, overflow
        asserts), run advance (forces advances of 0 and 2)
    * - R2
      - Counted from the tag leaving the buffer, the queueing before the window
@@ -40,7 +40,7 @@ and the RTL assertions are checked in every testbench run.
      - high
      - A writer uses slot 1 or 5, the first after its word completes, and the
        reader slot 3 or 7 by the parity of the common read index.
-     - run frame_parity (frame_sync and each frame strobe in both parities), RTL
+     - run frame (frame_sync and each frame strobe in both parities), RTL
        assertion on the bank schedule
    * - R4
      - The output rate equals the input rate, so a reader stalled by
@@ -79,7 +79,7 @@ and the RTL assertions are checked in every testbench run.
      - Every clk_div4 rising edge is a clk_div2 rising edge, and both first
        rise on the first clk_ref edge after release.
      - RTL assertion on the divided clock edges, also after every reset in runs
-       resets and reset_min
+       resets and minreset
    * - R8
      - An asynchronous clear of the divider flops cuts a clk_div4 pulse short,
        and during ``rst_n`` the divided clocks have no edges to clear
@@ -89,7 +89,7 @@ and the RTL assertions are checked in every testbench run.
        control register of the divided domains has an asynchronous reset, the
        minimum ``rst_n`` is counted in clk_ref cycles, and the integration notes
        say that ``clk_div4_out`` stops.
-     - run reset_min (``rst_n`` asserted in each clk_ref phase of clk_div4,
+     - run minreset (``rst_n`` asserted in each clk_ref phase of clk_div4,
        pulse widths and state after release)
    * - R9
      - A receive reset released on a Q word swaps I and Q for the rest of the
@@ -131,7 +131,7 @@ and the RTL assertions are checked in every testbench run.
      - The sample index is the reference time at which the bank writer accepts
        the sample (``s = ref_time[12:2]``), one rule for every carrier. The
        strobe only admits a carrier and marks exactly one output.
-     - runs phases and frame_parity, the model's tests
+     - runs phases and frame, the model's tests
    * - S2
      - After a receive reset a lane went live with old samples and an unlocked
        loop.
@@ -147,5 +147,5 @@ and the RTL assertions are checked in every testbench run.
      - high
      - The divider reset passes two clk_ref registers with no asynchronous
        reset, and the divider stops only in its all-low state.
-     - run reset_min (pulse widths with ``rst_n`` asserted in every clk_ref
+     - run minreset (pulse widths with ``rst_n`` asserted in every clk_ref
        phase), sign-off timing of the divider-reset path
