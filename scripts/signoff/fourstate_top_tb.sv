@@ -17,7 +17,7 @@ module fourstate_top_tb;
   localparam real RX_PHASE  [4] = '{1.3, 5.7, 9.1, 13.9};
 
   logic         clk_ref = 1'b0;
-  logic         rst_n   = 1'b0;
+  logic         rst_n   = 1'b1;
   logic         frame_sync = 1'b0;
   logic [3:0]   rx_clk = '0;
   logic [3:0]   rx_rst_n = '0;
@@ -252,7 +252,11 @@ module fourstate_top_tb;
     $display("fourstate: rxa_top, rst_n low for %0d clk_ref cycles, rx resets for %0d rx cycles",
              RESET_CYCLES, RX_RESET_CYCLES);
 
-    // Hold every reset for its minimum length from time zero, the receive resets on their own clocks
+    // Assert rst_n just after time zero, as a power-on reset does, so that its falling
+    // edge clears the divided-clock synchronizers while their clocks are stopped
+    #1 rst_n = 1'b0;
+
+    // Hold every reset for its minimum length, the receive resets on their own clocks
     fork
       begin
         repeat (8) @(negedge clk_ref);
