@@ -850,3 +850,15 @@ Targets
 Limits stand in the locked sign-off configuration of each level
 (signoff/rxa_carrier.limits.toml and signoff/rxa_top.limits.toml) and are never
 relaxed.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 73ce2a9. The first full pass to GDS and the whole
+sign-off runs of both levels asked for three last changes, all in the RTL by then:
+the SRAM wrappers swap both clock edges in scan mode, the divided-clock reset
+synchronizers take ``rst_n`` as their clear, and the rate saturates below 2 as the
+interface specification states. The bench then covers every line and branch at both
+levels, with the exclusions listed in the sign-off configurations. After the freeze
+an RTL change needs a reason from a report, a review or a failing test, named in its
+commit message.
