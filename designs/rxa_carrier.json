@@ -99,7 +99,8 @@
       "+test=frame +seed=7",
       "+test=phases +seed=8",
       "+test=cfg +seed=9",
-      "+test=lanes +seed=10"
+      "+test=lanes +seed=10",
+      "+test=rate +seed=11"
     ],
     "instance": "dut.u_carrier0"
   },

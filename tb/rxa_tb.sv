@@ -87,6 +87,7 @@ module rxa_tb;
   int error_limit = 60;
   real worst_between = 0.0;   // largest window delay difference between carriers
   real worst_drift   = 0.0;   // largest window delay change of one carrier
+  real worst_curve   = 0.0;   // largest residual of the tone's recurrence
 
   function automatic void fail(input string message);
     errors++;
@@ -101,6 +102,8 @@ module rxa_tb;
   task automatic finish_bench();
     note($sformatf("window delays: %0.2f ns largest difference between carriers, %0.2f ns largest change of one carrier",
                    worst_between, worst_drift));
+    note($sformatf("largest residual of the tone's recurrence %0.1f LSB, largest magnitude error %0.1f LSB",
+                   worst_curve, worst_magnitude));
     note($sformatf("%0d errors", errors));
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -367,6 +370,7 @@ module rxa_tb;
   longint drop_due        [4] = '{default: -1};
   bit     admit_block     [4] = '{default: 1'b0};
   longint hold_until      [4] = '{default: 0};
+  bit     magnitude_only  [4] = '{default: 1'b0};    // during hold_until, still check the I/Q magnitude
   real    epoch_at        [4] = '{default: 0.0};     // strobes before this can't admit
   int     lock_phase      [4] = '{default: 0};       // 0 unknown, 1 unlocked seen, 2 locked seen
   real    lock_seen_at    [4] = '{default: 0.0};
@@ -400,6 +404,12 @@ module rxa_tb;
   bit [7:0] frame_positions = '0;
   real    first_set_at    = -1.0;
   bit     same_signal     = 1'b1;
+
+  // last two samples of each lane for the recurrence check
+  int     curve_count [4] = '{default: 0};
+  longint curve_ts    [4] = '{default: 0};
+  int     curve_i     [4][2];
+  int     curve_q     [4][2];
 
   function automatic real omega(input int c);
     return 2.0 * PI * tone_mhz[c] * 1.0e-3;
@@ -656,8 +666,17 @@ module rxa_tb;
         check_level(c, yi[c], yq[c]);
       end else if (set_count >= hold_until[c]) begin
         checked[c] = 1'b1;
+        check_magnitude(c, longint'(ts), yi[c], yq[c]);
         check_lane(c, t_set, yi[c], yq[c]);
+      end else if (magnitude_only[c]) begin
+        check_magnitude(c, longint'(ts), yi[c], yq[c]);
       end
+    end
+
+    // consecutive samples of a lane follow the tone's recurrence
+    for (int c = 0; c < 4; c++) begin
+      if (checked[c]) check_curve(c, longint'(ts), yi[c], yq[c]);
+      else curve_count[c] = 0;
     end
 
     // lanes that carry one signal agree at one reference time
@@ -671,6 +690,52 @@ module rxa_tb;
         end
       end
     end
+  endfunction
+
+  // A tone sampled every 4 clk_ref periods obeys y[k+1] + y[k-1] = 2 cos(4 w T) y[k]. The loop
+  // moves the sampling instants so slowly that the residual stays within what one change of
+  // the sampling step and the rounding of three samples give, far below the lane tolerance.
+  function automatic void check_curve(input int c, input longint ts, input int yi, input int yq);
+    real w, gain, residual_i, residual_q, tol;
+    if (curve_count[c] > 0 && ts != curve_ts[c] + 4) curve_count[c] = 0;
+    if (curve_count[c] >= 2) begin
+      w = omega(c);
+      gain = 2.0 * $cos(w * 4.0 * ref_period);
+      residual_i = real'(yi) + real'(curve_i[c][1]) - gain * real'(curve_i[c][0]);
+      residual_q = real'(yq) + real'(curve_q[c][1]) - gain * real'(curve_q[c][0]);
+      tol = TONE_AMPLITUDE * w * STEP_CHANGE_PERIODS * ref_period + 4.0 * INTERP_LSB;
+      if (residual_i < 0.0) residual_i = -residual_i;
+      if (residual_q < 0.0) residual_q = -residual_q;
+      if (residual_i > worst_curve) worst_curve = residual_i;
+      if (residual_q > worst_curve) worst_curve = residual_q;
+      if (residual_i > tol || residual_q > tol)
+        lane_fail(c, $sformatf("timestamp %0d breaks the tone's recurrence by %0.1f (I) and %0.1f (Q), allowed %0.1f",
+                               ts, residual_i, residual_q, tol));
+    end
+    curve_i[c][1] = curve_i[c][0];
+    curve_q[c][1] = curve_q[c][0];
+    curve_i[c][0] = yi;
+    curve_q[c][0] = yq;
+    curve_ts[c]   = ts;
+    if (curve_count[c] < 2) curve_count[c]++;
+  endfunction
+
+  // I and Q are interpolated at one instant, whatever the loop's phase error. The Q word is
+  // sampled one rx period after its I word, so Q is the tone's sine an angle b later, and
+  // (Q - I sin b) / cos b with I gives the tone's amplitude at any instant.
+  real worst_magnitude = 0.0;
+
+  function automatic void check_magnitude(input int c, input longint ts, input int yi, input int yq);
+    real angle, sine, magnitude, error;
+    angle = omega(c) * 2.0 * ref_period / (1.0 + rx_ppm[c] * 1.0e-6);
+    sine = (real'(yq) - real'(yi) * $sin(angle)) / $cos(angle);
+    magnitude = $sqrt(real'(yi) * real'(yi) + sine * sine);
+    error = magnitude - TONE_AMPLITUDE;
+    if (error < 0.0) error = -error;
+    if (error > worst_magnitude) worst_magnitude = error;
+    if (error > 2.0 * INTERP_LSB)
+      lane_fail(c, $sformatf("timestamp %0d: I %0d Q %0d have magnitude %0.1f, expected %0.1f +- %0.1f",
+                             ts, yi, yq, magnitude, TONE_AMPLITUDE, 2.0 * INTERP_LSB));
   endfunction
 
   // Compare a lane with the ideal signal at its measured delay
@@ -1460,6 +1525,7 @@ module rxa_tb;
       "phases":       test_phases();
       "cfg":          test_cfg();
       "lanes":        test_lanes();
+      "rate":         test_rate();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1646,11 +1712,54 @@ module rxa_tb;
       if (frame_bit_check[c]) fail($sformatf("carrier %0d never showed a captured frame word", c));
     end
 
+    // The buffers must stay empty after rst_n until a frame word, so no stale word is written
+    note("rst_n in mid-traffic, FILL read as the first access after release");
+    for (int delay = 3; delay < 7; delay++)
+      for (int c = 0; c < 4; c++) reset_fill_probe(c, delay);
+
     note("rst_n in mid-traffic");
     reset_with_access($urandom_range(0, 3), 24);
     enable_aligner();
     wait_live(4'hF, 300000.0);
     run_fits(1);
+  endtask
+
+  // Reset the top in mid-traffic and read a carrier's FILL as the first access, a given number of
+  // clk_div4 cycles after release. Until a frame word is captured nothing may be written, so any
+  // read answered before the carrier's first frame word after release must find the buffer empty.
+  task automatic reset_fill_probe(input int c, input int delay);
+    int          waited;
+    logic [31:0] header;
+    logic [31:0] response [2];
+    bit          ok;
+    real         answered;
+    poll_stop();
+    frame_stop();
+    cfg_acquire();
+    rst_assert(delay % 4);
+    cfg_out_ready = 1'b1;
+    rst_release(RST_MIN_REF_CYCLES, 1'b0, '0);
+    repeat (delay) @(div4_tick);
+    header = cfg_header(OP_READ, c, next_tag(), CAR_FILL);
+    cfg_resp_words = 2;
+    cfg_in_data    = header;
+    cfg_in_valid   = 1'b1;
+    cfg_in_last    = 1'b1;
+    waited = 0;
+    do begin
+      @(div4_tick);
+      waited++;
+    end while (!cfg_taken && waited < 16);
+    cfg_in_valid = 1'b0;
+    cfg_in_last  = 1'b0;
+    cfg_collect(2, response, ok);
+    answered = $realtime;
+    cfg_release();
+    if (!ok) return;
+    for (int k = 0; k < strobes[c].size(); k++)
+      if (strobes[c][k].t > release_time && strobes[c][k].t < answered) return;
+    if (response[1] !== '0)
+      fail($sformatf("carrier %0d FILL reads %0d, %0d clk_div4 cycles after rst_n and before any frame word", c, response[1], delay));
   endtask
 
   // Hold a packet in flight and reset the top in one of its cycles
@@ -2239,6 +2348,44 @@ module rxa_tb;
       cfg_read(c, CAR_STATUS, value, STATUS_OK);
       if (value[2:1] !== 2'b00) fail($sformatf("carrier %0d STATUS %08h after carrier 0's underflow", c, value));
     end
+  endtask
+
+  // rate: RATE_NOM stepped between 1.25 and 0.75 on carriers 0 and 1 under a lock that
+  // can't be lost, so that their windows advance by two at large mu while the lanes are live
+  task automatic test_rate();
+    watchdog_ns = 1.0e6;
+    tone_mhz = '{default: 0.35};
+    ppm_set  = '{30.0, -30.0, 60.0, -60.0};
+    bring_up(ppm_set, 2000.0);
+    run_fits(1);
+
+    // Unlock needs |e| of 4 x 0xFFFF units, and Ki at 0 keeps the integrator where it is,
+    // so the loop returns to its old delay once RATE_NOM is back
+    note("RATE_NOM between 1.25 and 0.75 on carriers 0 and 1, lock threshold 0xFFFF, Ki 0");
+    for (int c = 0; c < 2; c++) begin
+      hold_until[c]     = set_count + 64'd1_000_000;
+      magnitude_only[c] = 1'b1;
+      cfg_write(c, CAR_LOCK, 32'h0001_FFFF, STATUS_OK);
+      cfg_write(c, CAR_GAINS, {16'h0000, RESET_GAINS[15:0]}, STATUS_OK);
+    end
+    for (int step = 0; step < 24; step++) begin
+      for (int c = 0; c < 2; c++) cfg_write(c, CAR_RATE_NOM, step % 2 == 0 ? 32'h5000_0000 : 32'h3000_0000, STATUS_OK);
+      run_cycles(48);
+    end
+
+    note("RATE_NOM, GAINS and LOCK restored");
+    for (int c = 0; c < 2; c++) cfg_write(c, CAR_RATE_NOM, RESET_RATE_NOM, STATUS_OK);
+    run_cycles(600);
+    for (int c = 0; c < 2; c++) begin
+      cfg_write(c, CAR_GAINS, RESET_GAINS, STATUS_OK);
+      cfg_write(c, CAR_LOCK, RESET_LOCK, STATUS_OK);
+      magnitude_only[c] = 1'b0;
+      hold_until[c]     = set_count + 16;
+      fit_clear(c);
+    end
+    run_fits(2);
+    for (int c = 0; c < 4; c++)
+      if (lane_state[c] != LANE_LIVE) fail($sformatf("carrier %0d is not live after the rate steps", c));
   endtask
 
   // lanes: lane order, I in the upper half, offsets, read delay, dropping carriers

@@ -65,6 +65,12 @@ package rxa_tb_pkg;
   // so 4 LSB leaves margin for coefficient rounding inside the interpolator.
   localparam real INTERP_LSB = 4.0;
 
+  // Largest change of the sampling step between two outputs of a locked loop, in clk_ref
+  // periods. Consecutive phase errors differ by at most two tag quanta (512 units), and the
+  // proportional path turns that into a rate step of Kp * 512 * 2^4 * 2^-30 input samples
+  // of 4 periods each, with Kp at its reset value. The integrator adds under 10^-5 of it.
+  localparam real STEP_CHANGE_PERIODS = 4.0 * real'(RESET_GAINS[15:0]) * 512.0 * 16.0 / 1073741824.0;
+
   localparam real TONE_AMPLITUDE = 16000.0;
   localparam real PI = 3.14159265358979323846;
 
