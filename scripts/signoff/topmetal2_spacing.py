@@ -71,7 +71,7 @@ def main():
                 markers.append((pair.distance() * dbu, box.left * dbu, box.bottom * dbu,
                                 box.right * dbu, box.top * dbu, max(first, second)))
         widest = 0.0
-        for polygon in wide.each():
+        for polygon in metal.each():
             box = polygon.bbox()
             widest = max(widest, min(box.width(), box.height()) * dbu)
         passed = not markers
