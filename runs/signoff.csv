@@ -26,7 +26,7 @@ rxa_top,exceptions,17
 rxa_top,hold_slack_ns,0.101153
 rxa_top,max_delays_ns,34.138
 rxa_top,period_ns,8.138
-rxa_top,power_mw,31.5097
+rxa_top,power_mw,84.4353
 rxa_top,setup_slack_ns,0.394918
 rxa_top,synth_cells,11174
 rxa_top,timed_endpoints,25214

@@ -1,0 +1,54 @@
+Top: whole sign-off
+===================
+
+These runs judge ``rxa_top`` with every check of ``signoff run signoff/rxa_top.toml``,
+on the layout of the record of the top's closure, after the partition's own run. You
+repeat them with::
+
+    make layout
+    signoff run signoff/rxa_carrier.toml -j 8
+    signoff run signoff/rxa_top.toml -j 8
+
+The partition must be judged first, because the top's ``levels`` and ``lvs`` checks
+take the partition's GDS as clean only on the word of its own passing run.
+
+First run
+---------
+
+The first whole run (top-route-33, commit d4e8804) failed the supply grid, the
+receive-port buffers, LVS and the partition check:
+
+.. code-block:: text
+
+   FAIL  grid         6 of 7 items passed
+           fail connected/VDD: 2000 pins and shapes are cut off: FILLER_42_0/VDD, ...
+   FAIL  electrical   18 of 19 items passed
+           fail port_buffers: 76 ports meet logic with no buffer or pad between: rx0_data[0], ...
+   ERROR ir           1 of 2 items passed
+           error drop/VDD: VDD is not in one piece; see the check grid
+   FAIL  lvs          10 of 11 items passed
+           fail opens: 1 opens: VDD is in 2 pieces, the smallest with u_carrier0/VDD ...
+
+The record of the top's closure gives the causes and fixes: the VDD straps in the
+channels between partitions, the port band under the partitions, and the partition's
+stronger output buffers.
+
+Second run
+----------
+
+The second run (top-route-36 layout at commit 09a3edd) passed every check but LVS,
+the partition check and the mutants, with DRC clean after 57 minutes:
+
+.. code-block:: text
+
+   ERROR lvs          11 of 12 items passed
+           error inside/rxa_carrier: nothing shows that this macro is clean: give its SPICE as
+           netlist, or give its gds and sign that off first
+   FAIL  levels       0 of 1 items passed
+           fail rxa_carrier: no run of its own has judged this GDS
+   OPEN  mutants      fail all: 63.333 % (at least 85), 19 of 30 caught
+
+The partition's run had started together with the top's and had not finished when
+the top's LVS looked for it, and the partition's design description (its bench runs)
+changed before the top's run reached the partition check, so no passing run of the
+partition matched. The two levels are now run one after the other.

@@ -1,0 +1,116 @@
+# frascati-rxa
+
+frascati-rxa is the four-carrier receive capture aligner of a radio-unit front-end
+chip, in IHP SG13G2 at 122.88 MHz. Four hardened carrier partitions (`rxa_carrier`)
+each capture one receive path on its own forwarded clock, tag every sample with the
+reference time, lock a rate loop to the tags and resample onto the reference grid
+with a Farrow interpolator of five taps. The top (`rxa_top`) writes the four carriers
+into sixteen frame banks, reads them back at a common frame offset and delivers one
+aligned 128-bit set per `clk_div4` cycle, with a frame strobe and a 48-bit timestamp.
+Configuration travels as packets on a 32-bit valid/ready port.
+
+![rxa_top, routed](doc/images/rxa_top.png)
+
+The routed top, 3,293.76 x 1,712.34 um: the four partitions along the south side,
+each under its column of four frame banks, and the configuration, alignment and
+output units in the strip along the north edge. `make readme-pictures` draws it, and
+the partition alone (`doc/images/rxa_carrier.png`, 799.68 x 744.66 um), from the
+routed databases.
+
+## Status
+
+The RTL is frozen (see below). Both levels are routed to GDS from this checkout and
+judged by whole sign-off runs:
+
+- `rxa_carrier`: **SIGNOFF PASS**.
+- `rxa_top`: SIGNOFF OPEN, not signed off. Every check passes but the mutants, which stand in `signoff/pending`.
+
+The figures come from the whole sign-off runs (`signoff run`, slow corner 1.08 V
+125 C with 5% OCV and extracted parasitics, hold also at the fast corner 1.32 V
+-40 C) on the layouts of commit 09a3edd, which later commits leave unchanged and a
+clean clone of 9a1d41d rebuilt bit for bit, and from the project's own checks
+(`make signoff-own-sta`) where the command does not measure a target:
+
+| Target (specification) | Limit | `rxa_carrier` | `rxa_top` |
+|---|---|---|---|
+| setup, function mode, slow | slack >= 0 | +2.027 ns | +0.395 ns |
+| hold, function mode, fast | slack >= 0 | +0.071 ns | +0.101 ns |
+| setup, shift mode, slow | slack >= 0 | +11.890 ns | +1.541 ns |
+| hold, shift mode, fast | slack >= 0 | +0.055 ns | +0.101 ns |
+| flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.407 ns (func, clk_ref), hold +0.006 ns (shift, fast) |
+| skew within each domain, derated (own check, flat) | <= 0.7 ns | - | **missed**: clk_ref 1.10 ns (setup), 1.39 ns (hold); clk_div4 0.77 ns (hold); others 0.36 to 0.70 ns |
+| skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.40 to 0.61 ns |
+| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 4.48 ns (clk_ref), 3.65 (clk_div2), 3.80 (clk_div4) |
+| hold buffers, share of cell area (own check) | < 10% | 0.12% | 5.21% |
+| static IR drop, both levels added (own check) | <= 3% per rail | 0.037% (partition) | 0.246% VDD, 0.296% VSS |
+| utilization at the floorplan | 56% | 55.9% | 55.8% |
+| throughput after alignment, sets per 1,000 clk_div4 cycles | 1000 | 1000 (bench workload run) | same bench |
+| DRC and LVS with the kit's decks | clean | clean | clean |
+| coverage of lines and branches | 90% | 100%, 100% | 100%, 99.4% |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | **21 of 30**, 15 of 20 |
+
+Open items, each listed with its figure in `signoff/pending` (sign-off items under
+`NAME:CHECK`, the project's own checks under a key without a colon):
+
+- `rxa_top:mutants`: 21 of 30 mutants caught over all modules, against 26. The nine
+  survivors change no port in any legal sequence that was found (their reasons are in
+  `signoff/pending`).
+- `clock-skew` (own check): derated skew within clk_ref is 1.10 ns at setup and
+  1.39 ns at hold at the frame banks' input registers, which hang on their own
+  launch-mux trees, and within clk_div4 0.77 ns at hold in `cfg_port`, against 0.7 ns.
+  Timing is met on every one of these paths.
+
+The records in `runs/` say how each figure was reached; `runs/runs.csv` has the table
+of runs and `runs/signoff.csv` the figures of the last recorded sign-off runs.
+
+## RTL freeze
+
+The RTL is frozen from commit 73ce2a9. The last changes came from the sign-off
+runs and the bench: the divided-clock reset synchronizers (gate-level simulation from
+a random start), the rate saturation (configuration run) and the SRAM wrappers'
+scan-mode clocking (shift hold). From here an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
+
+## What you need
+
+- The installed `signoff` command, which is this project's sign-off. Only its
+  SIGNOFF PASS counts as signed off.
+- The synthesis, place-and-route, simulation and equivalence programs that
+  [tools/README.rst](tools/README.rst) names, with their versions and the step that
+  each one runs.
+- OpenROAD (pictures, parasitics of the own checks), KLayout's Python module (GDS
+  merge), Verilator, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
+
+## Test command
+
+    make ci
+
+`.ci/run` installs what it uses and runs this. It checks the reference model, runs
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the
+partition through global placement and holds it to its constraints, floorplan and
+scan targets, proves the placed netlist equal to the RTL and runs
+`signoff run --early` on both levels. Each check of the project's own is also run
+on a broken input, on which it must fail.
+
+## Building
+
+| Command | Result |
+|---|---|
+| `make synth` | netlists of both levels in `build/synth/` |
+| `make views-carrier gds-carrier` | routed partition, its LEF, Liberty (slow, typ, fast), pin order and GDS |
+| `make gds-top` | routed top and its GDS on four copies of the partition |
+| `make handoff` | GDS, netlist, SPEF and SDC by mode of both levels, with the partition's views, in `build/handoff/` |
+| `make signoff` | all of the above from a clean checkout, the whole sign-off of both levels and the project's own checks |
+| `make readme-pictures` | the pictures in `doc/images/` |
+
+`build/` is the output folder. Every stage writes its database, DEF and reports there
+and restarts from the last one's database.
+
+## Documents
+
+- [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking and the derived sizes.
+- [doc/interface.rst](doc/interface.rst): ports, registers and packet format of both levels.
+- [doc/integration.rst](doc/integration.rst): what the block needs from the chip.
+- [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them.
+- [doc/model.rst](doc/model.rst): the reference model.
+- [tb/README.rst](tb/README.rst): the testbench and its runs.
