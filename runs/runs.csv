@@ -41,3 +41,7 @@ top-route-33,2026-12-25,42dd860-dirty,rxa_top,final,0.590,0.000,0.100,0,0,454957
 top-route-34,2026-12-25,bcaccc4-dirty,rxa_top,final,0.294,0.000,0.100,1,4,452891,port band of four rows under the partitions and bypass delay; band's top rail shorts the partitions' Metal1 (4 router violations)
 top-route-35,2026-12-25,bcaccc4-dirty,rxa_top,final,0.500,0.000,0.120,1,0,450639,three rows and a free row; port_buffers passes; flat shift hold -0.001 at fast; cap 339 fF at u_carrier1/cfg_rdata[23]
 top-route-36,2026-12-25,bcaccc4-dirty,rxa_top,final,0.529,0.000,0.119,1,0,447661,bypass delay ends 20 ps late and ECO repair_design at a 20% cap margin; flat timing passes in both modes; cap 367 fF at u_carrier2/cfg_rdata[29]
+carrier-signoff-3,2026-12-25,09a3edd,rxa_carrier,signoff,2.027,0.000,0.055,0,0,265577,SIGNOFF PASS; output ports on sg13g2_buf_4
+top-signoff-1,2026-12-25,d4e8804,rxa_top,signoff,,,,0,0,,SIGNOFF FAIL: VDD grid in two pieces; 76 ports without buffer; LVS opens
+top-signoff-2,2026-12-25,09a3edd,rxa_top,signoff,,,,0,0,,SIGNOFF FAIL: lvs and levels found no matching partition run; DRC clean
+top-signoff-3,2026-12-25,09a3edd,rxa_top,signoff,0.395,0.000,0.101,0,0,455567,SIGNOFF OPEN: every check but mutants (21 of 30)

@@ -52,3 +52,34 @@ The partition's run had started together with the top's and had not finished whe
 the top's LVS looked for it, and the partition's design description (its bench runs)
 changed before the top's run reached the partition check, so no passing run of the
 partition matched. The two levels are now run one after the other.
+
+Third run
+---------
+
+With the partition judged first (SIGNOFF PASS, 28 checks), the top's run gives
+SIGNOFF OPEN: 29 checks pass, DRC clean in 27 minutes, and only the mutants stay
+open, as ``signoff/pending`` lists them.
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  drc          3 of 3 items passed, 1647 s
+   OPEN  mutants      fail all: 70 % (at least 85), 21 of 30 caught
+   SIGNOFF OPEN rxa_top (not signed off): 29 passed; open: mutants
+
+==============================================  ============  ============
+Figure (sign-off)                               Second run    Third run
+==============================================  ============  ============
+setup WNS, slow, func (ns)                      -             0.395
+hold WNS, fast, func (ns)                       -             0.101
+setup WNS, slow, shift (ns)                     -             1.541
+hold WNS, fast, shift (ns)                      -             0.101
+IR drop, VDD and VSS                            -             0.209%, 0.258%
+DRC markers, router violations                  0, 0          0, 0
+placed cells of the top, no fill                -             25,371
+mutants caught, all modules                     19 of 30      21 of 30
+==============================================  ============  ============
+
+The second run's report was overwritten by the third before its figures were kept,
+so only its verdict lines stand here.
