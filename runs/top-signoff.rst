@@ -62,7 +62,7 @@ open, as ``signoff/pending`` lists them.
 
 .. code-block:: text
 
-   PASS  lvs          12 of 12 items passed
+   PASS  lvs          11 of 11 items passed
    PASS  levels       1 of 1 items passed
    PASS  drc          3 of 3 items passed, 1647 s
    OPEN  mutants      fail all: 70 % (at least 85), 21 of 30 caught
