@@ -85,3 +85,22 @@ router DRC markers                              0             0
 The "after" figures come from ``signoff run --only slack`` (at a6bc07c) and ``--only
 structure,crossings`` (at 5d5b244) on scratch builds, not from a whole run. The cell
 counts and DRC markers are the flow's.
+
+Later runs
+----------
+
+The divided-clock reset synchronizers' new clear (commit e0b2d3c) cured the
+gate-level failure from the random start, and the extended bench caught 27 of 30
+and 15 of 20 mutants. The whole run at 09a3edd, with the outputs on sg13g2_buf_4,
+gives SIGNOFF PASS with all 28 checks, and wrote the record row:
+
+.. code-block:: text
+
+   PASS  gatesim      20 of 20 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS rxa_carrier: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Setup WNS is +2.027 ns at the slow corner in function mode, hold +0.055 ns at the fast
+corner in shift mode, and IR drop 0.037%. The same run on the eleven-run bench, and
+``make signoff`` in a clean clone, give SIGNOFF PASS again.
