@@ -83,3 +83,21 @@ mutants caught, all modules                     19 of 30      21 of 30
 
 The second run's report was overwritten by the third before its figures were kept,
 so only its verdict lines stand here.
+
+Clean rebuild
+-------------
+
+``make signoff`` in a fresh clone of commit 9a1d41d, with an empty build folder, took
+37 minutes. Both levels' final DEFs came out bit for bit equal to those judged above.
+The partition gave SIGNOFF PASS. The top gave the third run's results, but its record
+check failed on one figure, because that commit's ``runs/signoff.csv`` still held the
+second run's row, whose power left out the partitions, which the failed partition
+check had not counted:
+
+.. code-block:: text
+
+   fail power_mw: 84.435, recorded as 31.51 (within 0.63)
+
+The row now holds the third run's figures. Of the project's own checks, the skew
+check failed as listed in ``signoff/pending``, and the scan-shift, four-state and
+broken-input checks passed.
