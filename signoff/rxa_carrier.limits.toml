@@ -44,3 +44,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline at the 56% utilization of the frozen RTL: 799.68 x 744.66 um
+[[goal]]
+figure = "die_area_um2"
+max = 596000

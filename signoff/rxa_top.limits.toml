@@ -91,3 +91,8 @@ load_ff = 15
 [[goal]]
 figure = "bench_out_sets_per_kcycle"   # output sets per 1,000 clk_div4 cycles, out_ready high
 min = 1000
+
+# outline at the 56% utilization of the frozen RTL: 3,293.76 x 1,712.34 um
+[[goal]]
+figure = "die_area_um2"
+max = 5641000
