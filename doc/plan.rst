@@ -433,17 +433,21 @@ replaces these figures.
      - 11,194 cells, 266,843 um2
 
 The partition is 800 um wide, which holds the capture buffer and matches a bank
-column. With the synthesized netlist its core is 1,646 sites by 195 rows,
-790.08 x 737.10 um, so its utilization at the floorplan is 55.9% and its outline is
-799.68 x 744.66 um.
+column. With the synthesized netlist of the frozen RTL its core is 1,646 sites by
+195 rows, 790.08 x 737.10 um, so its utilization at the floorplan is 55.9% and its
+outline is 799.68 x 744.66 um (595,490 um2).
 
 The top core is as wide as four partitions with three 24.96 um channels,
 3,273.60 um. Its height gives 56% over the core less the four partition outlines:
 with the synthesized top it is 1,689.66 um, of which a 15.12 um band under the
 partitions holds the receive-port buffers and a 185.12 um strip lies north of the
 banks. Margins of 10.08 um east and west and 11.34 um south and north make the die
-3,293.76 x 1,712.34 um, at 55.8%. These outlines come from the floorplan stage of
-the runs recorded in runs/top-closure.rst and runs/carrier-signoff.rst.
+3,293.76 x 1,712.34 um (5,640,053 um2), at 55.8%.
+
+Both outlines are frozen at these figures, which the floorplan scripts state
+instead of sizing the core from each netlist. The floorplan stage logs the
+utilization that a netlist gives in the frozen outline. A change that would need
+more area is reported as a finding, and the outline stays.
 
 Partitions
 ~~~~~~~~~~

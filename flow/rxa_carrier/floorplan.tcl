@@ -1,6 +1,6 @@
 # rxa_carrier floorplan
 
-# Size the core from the netlist
+# Report the utilization that the netlist gives in the frozen outline
 set capture_buffers [instances_of $capture_buffer_master]
 if {[llength $capture_buffers] != 1} {
   error "expected one $capture_buffer_master, found [llength $capture_buffers]"
@@ -8,12 +8,10 @@ if {[llength $capture_buffers] != 1} {
 set cell_area [standard_cell_area]
 set sram_area [master_area $capture_buffer_master]
 set core_width [expr {$die_width - 2 * $core_margin_x}]
-set core_height [expr {($cell_area + $sram_area) / $target_utilization / $core_width}]
-set core_height [snap_up [expr {max($core_height, $minimum_core_height)}] $row_height]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-flow_log [format "cells %.0f um2, capture buffer %.0f um2, core %.2f x %.2f um, %.1f%%" \
-  $cell_area $sram_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+set utilization [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]
+flow_log [format "cells %.0f um2, capture buffer %.0f um2, core %.2f x %.2f um, %.1f%% (target %.0f%%)" \
+  $cell_area $sram_area $core_width $core_height [expr {100.0 * $utilization}] [expr {100.0 * $target_utilization}]]
 
 # Make the outline and rows
 initialize_floorplan -site $site_name \

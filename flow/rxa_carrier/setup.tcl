@@ -12,23 +12,17 @@ proc macro_libs_at {corner} {
 
 # Floorplan
 #
-# Utilization counts the cells and the capture buffer (702.83 x 136.97 um,
-# 96,267 um2) over the core, and starts at 56%. The outline is 799.68 um
-# wide (1,666 sites), which leaves 97 um beside the capture buffer for the
-# receive pins. The core sits one row in from the south and north edges and
-# ten sites in from the east and west edges, so it is 790.08 um wide, and
-# its height follows the netlist's cell area in whole rows.
-#
-# The plan's 17,000 cells at 16 um2 (272,000 um2) needed a core of
-# 657,620 um2: 835.38 um tall (221 rows) in an outline of 799.68 x 842.94 um.
-# The synthesis of the present RTL gives 17,140 cells of 224,329 um2, so
-# the core is 725.76 um tall (192 rows) at 55.9%, in an outline of
-# 799.68 x 733.32 um.
+# The outline is frozen at 799.68 x 744.66 um, the size that the frozen RTL's
+# netlist gave at 56% (derived in the plan). It is 1,666 sites wide, which
+# leaves 97 um beside the capture buffer (702.83 x 136.97 um) for the receive
+# pins. The core sits one row in from the south and north edges and ten sites
+# in from the east and west edges, so it is 790.08 x 737.10 um (195 rows).
+# Utilization counts the cells and the capture buffer over the core.
 set target_utilization 0.56
 set die_width 799.68
+set die_height 744.66
 set core_margin_x 4.80
 set core_margin_y 3.78
-set minimum_core_height 400.0
 set sram_halo 10.0
 
 # Pins

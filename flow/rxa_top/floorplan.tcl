@@ -11,26 +11,31 @@ set partition_height [to_um [[[lindex $partitions 0] getMaster] getHeight]]
 set bank_width [to_um [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [to_um [[[lindex $banks 0] getMaster] getHeight]]
 
-# Size the core from the netlist, the north strip taking up the difference.
+# Fit the columns into the frozen outline, the north strip taking the rest.
 # Taller bank channels instead spread the writers and read registers away
 # from the bank pins, which cost clk_ref slack and routing at placement.
 set cell_area [standard_cell_area]
 set bank_area [expr {16 * [master_area $frame_bank_master]}]
 set column_pitch [expr {$partition_width + $partition_channel}]
-set core_width [expr {4 * $partition_width + 3 * $partition_channel}]
-set free_core [expr {($cell_area + $bank_area) / $target_utilization}]
-set core_height [expr {($free_core + 4 * $partition_width * $partition_height) / $core_width}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+if {abs($core_width - (4 * $partition_width + 3 * $partition_channel)) > 0.005} {
+  error [format "core %.2f um wide does not hold four partitions of %.2f um with %.2f um channels" \
+    $core_width $partition_width $partition_channel]
+}
 set port_band [expr {$port_row_count * $row_height + $port_band_gap}]
 set column_height [expr {$port_band + $partition_height + $partition_gap + 4 * $bank_height \
   + 2 * $bank_channel + $bank_back_gap + $north_gap}]
-set core_height [snap_up [expr {max($core_height, $column_height + $minimum_north_strip)}] $row_height]
+if {$core_height < $column_height + $minimum_north_strip} {
+  error [format "core %.2f um tall leaves no %.2f um north strip above the %.2f um columns" \
+    $core_height $minimum_north_strip $column_height]
+}
 flow_log [format "bank channels %.2f um, north strip %.2f um" \
   $bank_channel [expr {$core_height - $column_height}]]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
 set free_area [expr {$core_width * $core_height - 4 * $partition_width * $partition_height}]
-flow_log [format "cells %.0f um2, banks %.0f um2, core %.2f x %.2f um, %.1f%% outside the partitions" \
-  $cell_area $bank_area $core_width $core_height [expr {100.0 * ($cell_area + $bank_area) / $free_area}]]
+flow_log [format "cells %.0f um2, banks %.0f um2, core %.2f x %.2f um, %.1f%% outside the partitions (target %.0f%%)" \
+  $cell_area $bank_area $core_width $core_height [expr {100.0 * ($cell_area + $bank_area) / $free_area}] \
+  [expr {100.0 * $target_utilization}]]
 
 # Make the outline and rows
 initialize_floorplan -site $site_name \

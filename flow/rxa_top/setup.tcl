@@ -15,23 +15,20 @@ proc macro_libs_at {corner} {
 
 # Floorplan
 #
-# Utilization counts the top's cells and the sixteen frame banks
-# (784.48 x 118.78 um, 1,490,888 um2 together) over the core less the four
-# partition outlines, and starts at 56%. Four partitions with three
-# 24.96 um channels make the core 3,273.60 um wide, with margins of
-# 10.08 um east and west and 11.34 um south and north. Each column stacks
-# a band of three rows and a free row (15.12 um) for the receive ports' input
-# buffers, its partition, a 30.24 um gap, bank 0, a 100.80 um channel, bank 1,
-# an 18.90 um gap, bank 2, a channel, bank 3 and an 18.90 um gap. The north
-# strip takes the rest of the height that gives 56%.
-#
-# The plan's 13,000 cells at 16 um2 (208,000 um2) and partitions of
-# 799.68 x 842.94 um needed 3,033,730 um2 outside the partitions, a core
-# 1,750.4 um tall and a die of about 3.29 x 1.77 mm. The synthesis of
-# the present RTL gives 266,909 um2 of cells and partitions 744.66 um
-# tall, so the core is 3,273.60 x 1,689.66 um at 55.8%, with a north strip
-# 185.12 um tall, in a die of 3,293.76 x 1,712.34 um.
+# The outline is frozen at 3,293.76 x 1,712.34 um, the size that the frozen
+# RTL's netlist gave at 56% (derived in the plan). Four partitions with three
+# 24.96 um channels make the core 3,273.60 um wide, with margins of 10.08 um
+# east and west and 11.34 um south and north, so the core is
+# 3,273.60 x 1,689.66 um. Utilization counts the top's cells and the sixteen
+# frame banks (784.48 x 118.78 um, 1,490,888 um2 together) over the core less
+# the four partition outlines. Each column stacks a band of three rows and a
+# free row (15.12 um) for the receive ports' input buffers, its partition, a
+# 30.24 um gap, bank 0, a 100.80 um channel, bank 1, an 18.90 um gap, bank 2,
+# a channel, bank 3 and an 18.90 um gap. The north strip takes the rest of
+# the core's height, 185.12 um.
 set target_utilization 0.56
+set die_width 3293.76
+set die_height 1712.34
 set core_margin_x 10.08
 set core_margin_y 11.34
 set partition_channel 24.96
