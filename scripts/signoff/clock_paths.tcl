@@ -109,12 +109,15 @@ proc crossing_ends {from to delay corner} {
       fail_run "no $from arrival at [get_full_name $start_pin]"
     }
     lassign [dict get $launch $from] launch_early launch_late
+    # The timer gives the common-path credit with the sign that it takes in the
+    # required time: positive at setup and negative at hold. Adding it removes the
+    # pessimism in both checks.
     set capture [expr {[sta::time_sta_ui [$path_end target_clk_delay]]}]
     set crpr [sta::time_sta_ui [$path_end check_crpr]]
     if {$delay eq "max"} {
       set difference [expr {$capture + $crpr - $launch_late}]
     } else {
-      set difference [expr {$capture - $crpr - $launch_early}]
+      set difference [expr {$capture + $crpr - $launch_early}]
     }
     lappend ends [list [register_group $start_pin] [register_group $end_pin] \
       [sta::time_sta_ui [$path_end slack]] [expr {abs($difference)}] $difference]

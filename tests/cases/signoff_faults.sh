@@ -40,6 +40,11 @@ expect_fail clock_slow_tree '^FAIL  insertion delay clk_div4 ' \
   $make_cmd --no-print-directory -f "$mk" clock-skew SIGNOFF_OWN_DIR="$out/clock_slow_tree" \
   FLAT_EXTRA_SDC=$cases/signoff_slow_tree.sdc
 
+# Skew within clk_div4 with one leaf buffer of its tree far too slow
+expect_fail clock_late_leaf '^FAIL  skew within clk_div4 hold ' \
+  $make_cmd --no-print-directory -f "$mk" clock-skew SIGNOFF_OWN_DIR="$out/clock_late_leaf" \
+  FLAT_EXTRA_SDC=$cases/signoff_late_leaf.sdc
+
 # Crossing table with the NCO phase crossing cut
 expect_fail crossing_cut '^FAIL  no timed paths from clk_div4 to clk_div2' \
   $make_cmd --no-print-directory -f "$mk" crossing-table SIGNOFF_OWN_DIR="$out/crossing_cut" \
