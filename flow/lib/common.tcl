@@ -479,6 +479,23 @@ proc balance_clock_family {roots buffer tolerance} {
       estimate_parasitics -placement
       dict set means $clock [mean_clock_arrival $clock slow]
     }
+    # Resize the last buffer where it steps over the target, which one buffer's
+    # whole delay can do
+    if {[info exists ::clock_balance_trim_sizes] && $added > 0 && [dict get $means $clock] > $target + $tolerance} {
+      set last [[lindex [[clock_root_net $root] getITerms] 0] getInst]
+      set best [list [[$last getMaster] getName] [expr {abs([dict get $means $clock] - $target)}]]
+      foreach size $::clock_balance_trim_sizes {
+        $last swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set error [expr {abs([mean_clock_arrival $clock slow] - $target)}]
+        if {$error < [lindex $best 1]} {
+          set best [list $size $error]
+        }
+      }
+      $last swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+      estimate_parasitics -placement
+      dict set means $clock [mean_clock_arrival $clock slow]
+    }
     flow_log [format "%s: %d balance buffers, mean arrival %.3f ns" \
       $clock $added [dict get $means $clock]]
   }

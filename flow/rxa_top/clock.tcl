@@ -9,9 +9,11 @@ set clock_cluster_size 7
 set clock_hook_buffer sg13g2_buf_8
 set clock_hook_delay 0.10
 
-# Bound the skew, or the builder spends it on timing. 0.2 ns of the 0.25 ns
-# physical budget leaves the rest to routing.
-set clock_max_skew 0.20
+# Bound the skew tightly, or the builder spends it on timing. Bounded at
+# 0.2 ns, the clk_ref tree came out in two groups of leaves 0.23 ns apart on
+# extracted wires, and with the derates the ratio paths from the partitions
+# into align_ctrl and the bank writers reached 0.75 ns of skew.
+set clock_max_skew 0.05
 
 # Leave each receive clock unbuffered. It reaches only its partition's pin,
 # straight above the port across the port band.
@@ -57,83 +59,154 @@ clock_tree_synthesis -clk_nets $clock_nets \
   -root_buf sg13g2_buf_16 -sink_clustering_size $clock_cluster_size \
   -max_skew $clock_max_skew
 
-# Move each bank's clock cells (the inverter ahead of the launch mux, and the
-# launch and macro muxes) up the register tree by the latency of the launch
-# mux and the tree behind it. Left on a leaf, the bank's input registers took
-# the clock 0.36 to 0.46 ns after the registers beside them. In shift mode both
-# take the rising edge, and the writers' words into the banks needed 2,300 hold
-# cells.
+# Bring each bank's launch registers and macro clock pin to the mean arrival
+# of the clk_ref registers. The builder treats the wrapper's clock cells as
+# sinks of a leaf, so the launch registers, behind the inverter, the launch
+# mux and a tree of their own, took the clock up to 1.1 ns after the macro pin
+# beside them, and the macro pin, behind its own mux, 0.2 ns after the
+# registers around it. Each side moves up the register tree on a buffer of
+# its own, to the latest net that leaves it early, and delay buffers make up
+# the rest. The common path then ends no higher than needed, which keeps the
+# derates on the separate branches small.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set bank_pad_buffer sg13g2_buf_2
+set bank_pad_tolerance 0.03
+set bank_pad_limit 12
+set half_period [expr {[get_property [get_clocks clk_ref] period] / 2}]
+
+proc rise_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Mean late arrival at the rising-edge registers of the clk_ref tree
+proc register_tree_mean {root_net_name} {
+  set arrivals {}
+  foreach inst [[block] getInsts] {
+    if {![is_scan_flop $inst] || [string match */u_sram/* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [clock_net_root $net] root inverted
+    if {$root eq $root_net_name && !$inverted} {
+      lappend arrivals [rise_arrival [$inst getName]/CLK]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "no registers on $root_net_name"
+  }
+  return [mean $arrivals]
+}
+
+# Mean late arrival of a wrapper's launch registers, from the falling edge
+proc launch_arrival {wrapper} {
+  set arrivals {}
+  foreach reg_pin [get_pins $wrapper/*_q*/CLK] {
+    lappend arrivals [get_property $reg_pin arrival_max_rise]
+  }
+  if {[llength $arrivals] == 0} {
+    error "$wrapper: no launch registers found"
+  }
+  return [expr {[mean $arrivals] - $::half_period}]
+}
+
+proc macro_arrival {wrapper} {
+  return [rise_arrival $wrapper/u_macro/A_CLK]
+}
+
+# A net and the nets above it, each with the arrival at its driver's output
+proc tree_path {leaf_net} {
+  set path {}
+  set net $leaf_net
+  for {set level 0} {$level < 16} {incr level} {
+    lassign [net_driver $net] kind driver_pin
+    if {$kind ne "iterm" || ![string match sg13g2_buf_* [[[$driver_pin getInst] getMaster] getName]]} {
+      break
+    }
+    lappend path $net [rise_arrival [[$driver_pin getInst] getName]/X]
+    set net [[[$driver_pin getInst] findITerm A] getNet]
+  }
+  return $path
+}
+
+# Hang some clock pins of a wrapper on a buffer of their own, on the latest
+# tree net that brings the side's sinks to the target or earlier, then pad
+proc hang_side {wrapper side pins measure target} {
+  set leaf_net [[lindex $pins 0] getNet]
+  set at_pins [rise_arrival [[[lindex $pins 0] getInst] getName]/[[[lindex $pins 0] getMTerm] getName]]
+  set side_delay [expr {[$measure $wrapper] - $at_pins}]
+  set wanted [expr {$target - $side_delay}]
+  set candidates {}
+  foreach {net at_net} [tree_path $leaf_net] {
+    if {[net_load_count $net] < $::clock_fanout_limit && $at_net + $::clock_hook_delay <= $wanted + $::bank_pad_tolerance} {
+      lappend candidates $net
+    }
+  }
+  if {[llength $candidates] == 0} {
+    flow_log [format "%s: %s %.3f ns from the target, no net above it has room" \
+      $wrapper $side [expr {[$measure $wrapper] - $target}]]
+    return
+  }
+
+  # Take the first candidate, and go higher while the side is still late
+  set hook [odb::dbInst_create [block] [[ord::get_db] findMaster $::clock_hook_buffer] ${wrapper}_${side}_hook]
+  set hook_net [odb::dbNet_create [block] ${wrapper}_${side}_hooked]
+  $hook_net setSigType CLOCK
+  [$hook findITerm X] connect $hook_net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $hook_net
+  }
+  set first_inst [[lindex $pins 0] getInst]
+  $hook setLocation {*}[$first_inst getLocation]
+  $hook setPlacementStatus PLACED
+  foreach net $candidates {
+    set hook_input [$hook findITerm A]
+    if {[$hook_input getNet] ne "NULL"} {
+      $hook_input disconnect
+    }
+    $hook_input connect $net
+    estimate_parasitics -placement
+    set gap [expr {$target - [$measure $wrapper]}]
+    if {$gap >= -$::bank_pad_tolerance} {
+      break
+    }
+  }
+
+  # Pad the side up to the target
+  set location [list [to_um [lindex [$first_inst getLocation] 0]] [to_um [lindex [$first_inst getLocation] 1]]]
+  set load_pins [get_pins [lmap pin $pins {string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]}]]
+  set pads 0
+  while {$gap > $::bank_pad_tolerance && $pads < $::bank_pad_limit} {
+    insert_buffer -buffer_cell $::bank_pad_buffer -load_pins $load_pins -location $location \
+      -buffer_name ${wrapper}_${side}_pad -net_name ${wrapper}_${side}_padded
+    incr pads
+    estimate_parasitics -placement
+    set gap [expr {$target - [$measure $wrapper]}]
+  }
+  flow_log [format "%s: %s on %s with %d delay buffers, %.3f ns from the target" \
+    $wrapper $side [[[$hook findITerm A] getNet] getName] $pads [expr {-$gap}]]
+}
+
+set register_target [register_tree_mean [[clock_root_net u_clock_gen/u_ref_root/u_cell/GCLK] getName]]
+flow_log [format "clk_ref registers: mean arrival %.3f ns at the slow corner" $register_target]
 foreach mux [[block] getInsts] {
   if {![string match */u_launch_clk_mux/u_cell [$mux getName]]} {
     continue
   }
   set wrapper [file dirname [file dirname [$mux getName]]]
   lassign [net_driver [[$mux findITerm A0] getNet]] kind inverter_pin
-  set pins [list [$mux findITerm A1] [[$inverter_pin getInst] findITerm A] \
-    [[[block] findInst $wrapper/u_macro_clk_mux/u_cell] findITerm A0]]
-  set leaf_net [[lindex $pins 0] getNet]
-
-  # Arrivals at the mux, at the launch registers, which take the falling edge
-  # in function mode, and at the leaf's own registers
-  set at_mux [get_property [get_pins [$mux getName]/A1] arrival_max_rise]
-  set launch {}
-  foreach reg_pin [get_pins $wrapper/*_q*/CLK] {
-    lappend launch [get_property $reg_pin arrival_max_rise]
-  }
-  set leaf {}
-  foreach iterm [$leaf_net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [is_scan_flop [$iterm getInst]]} {
-      lappend leaf [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
-    }
-  }
-  if {[llength $launch] == 0 || [llength $leaf] == 0} {
-    flow_log "$wrapper: no launch or leaf registers found, clock cells left on [$leaf_net getName]"
-    continue
-  }
-  set period [get_property [get_clocks clk_ref] period]
-  set lateness [expr {[tcl::mathfunc::max {*}$launch] - $period / 2 - [tcl::mathfunc::max {*}$leaf]}]
-  set target [expr {$at_mux - $lateness}]
-
-  # Walk up the tree to the net whose driver leaves the cells closest to the target
-  set net $leaf_net
-  set best $leaf_net
-  set best_gap [expr {abs($at_mux - $target)}]
-  for {set level 0} {$level < 8} {incr level} {
-    lassign [net_driver $net] kind driver_pin
-    if {$kind ne "iterm" || ![string match sg13g2_buf_* [[[$driver_pin getInst] getMaster] getName]]} {
-      break
-    }
-    set net [[[$driver_pin getInst] findITerm A] getNet]
-    lassign [net_driver $net] kind upper_pin
-    if {$kind ne "iterm"} {
-      break
-    }
-    set at_net [get_property [get_pins [[$upper_pin getInst] getName]/[[$upper_pin getMTerm] getName]] arrival_max_rise]
-    if {abs($at_net + $clock_hook_delay - $target) < $best_gap && [net_load_count $net] < $clock_fanout_limit} {
-      set best $net
-      set best_gap [expr {abs($at_net + $clock_hook_delay - $target)}]
-    }
-  }
-  if {$best eq $leaf_net} {
-    flow_log [format "%s: launch registers %.3f ns late, clock cells stay on the leaf" $wrapper $lateness]
-    continue
-  }
-
-  # Drive the cells from a buffer of their own on that net, beside the launch mux
-  set hook [odb::dbInst_create [block] [[ord::get_db] findMaster $clock_hook_buffer] ${wrapper}_clock_hook]
-  set hook_net [odb::dbNet_create [block] ${wrapper}_clock_hooked]
-  $hook_net setSigType CLOCK
-  [$hook findITerm A] connect $best
-  [$hook findITerm X] connect $hook_net
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $hook_net
-  }
-  $hook setLocation {*}[$mux getLocation]
-  $hook setPlacementStatus PLACED
-  flow_log [format "%s: launch registers %.3f ns late, clock cells moved to %s" $wrapper $lateness [$best getName]]
+  set macro_mux [[block] findInst $wrapper/u_macro_clk_mux/u_cell]
+  hang_side $wrapper macro [list [$macro_mux findITerm A0]] macro_arrival $register_target
+  hang_side $wrapper launch [list [$mux findITerm A1] [[$inverter_pin getInst] findITerm A]] \
+    launch_arrival $register_target
 }
 estimate_parasitics -placement
 
@@ -146,9 +219,6 @@ estimate_parasitics -placement
 # take the clock some 0.1 ns before their clk_ref pins.
 set bypass_buffer sg13g2_buf_2
 set bypass_tolerance 0.02
-proc rise_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
 foreach mux {u_div2_mux u_div4_mux u_div4_out_mux} {
   set cell u_clock_gen/$mux/u_cell
   set location [[[block] findInst $cell] getLocation]
@@ -170,3 +240,4 @@ foreach mux {u_div2_mux u_div4_mux u_div4_out_mux} {
 # Balance the family with buffers at the earlier roots
 set clock_balance_buffer sg13g2_buf_8
 set clock_balance_tolerance 0.03
+set clock_balance_trim_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_16}
