@@ -210,31 +210,68 @@ foreach mux [[block] getInsts] {
 }
 estimate_parasitics -placement
 
-# Delay the test inputs of the divider muxes by the divider registers' clock
-# to output. In shift mode the divided roots take clk_ref there and skip the
-# registers, so they left clock_gen ahead of the clk_ref root and missed hold
-# into the partitions' receive registers. Function mode cuts these inputs.
-# The chain ends once the test input is at least 20 ps late, since the mux
-# passes it about that much faster, and the partitions' clk_div4 pins already
-# take the clock some 0.1 ns before their clk_ref pins.
+# Delay the forwarded clock's test input by the divider register's clock to
+# output, so that clk_div4_out leaves clock_gen in shift mode as it does in
+# function mode. Function mode cuts this input. The chain ends once the test
+# input is at least 20 ps late, since the mux passes it about that much faster.
 set bypass_buffer sg13g2_buf_2
 set bypass_tolerance 0.02
-foreach mux {u_div2_mux u_div4_mux u_div4_out_mux} {
-  set cell u_clock_gen/$mux/u_cell
-  set location [[[block] findInst $cell] getLocation]
+set cell u_clock_gen/u_div4_out_mux/u_cell
+set location [[[block] findInst $cell] getLocation]
+set gap [expr {[rise_arrival $cell/A0] - [rise_arrival $cell/A1]}]
+set ahead $gap
+set added 0
+while {$gap > -$bypass_tolerance && $added < 16} {
+  insert_buffer -buffer_cell $bypass_buffer -load_pins [get_pins $cell/A1] \
+    -location [list [to_um [lindex $location 0]] [to_um [lindex $location 1]]] \
+    -buffer_name u_div4_out_mux_bypass_delay -net_name u_div4_out_mux_bypass_delayed
+  incr added
+  estimate_parasitics -placement
   set gap [expr {[rise_arrival $cell/A0] - [rise_arrival $cell/A1]}]
-  set ahead $gap
-  set added 0
-  while {$gap > -$bypass_tolerance && $added < 16} {
-    insert_buffer -buffer_cell $bypass_buffer -load_pins [get_pins $cell/A1] \
-      -location [list [to_um [lindex $location 0]] [to_um [lindex $location 1]]] \
-      -buffer_name ${mux}_bypass_delay -net_name ${mux}_bypass_delayed
-    incr added
-    estimate_parasitics -placement
-    set gap [expr {[rise_arrival $cell/A0] - [rise_arrival $cell/A1]}]
+}
+flow_log [format "u_div4_out_mux: test input %.3f ns ahead of the divider output, %d delay buffers, %.3f ns after them" \
+  $ahead $added $gap]
+
+# Delay the divided roots' test inputs until, in shift mode, each partition's
+# clk_div2 and clk_div4 pins take the test clock with its clk_ref pin. Inside a
+# partition the receive registers shift on the clk_ref pin and hand words to
+# clk_div4 and clk_div2 registers with little data delay, and the partitions'
+# views, made in function mode, hide these paths from repair. Function mode
+# cuts the test inputs, so this runs once the family is balanced. Shift-mode
+# arrivals are taken as the test input's arrival plus the mux and the tree
+# below it in function mode.
+proc mean_pin_arrival {pattern} {
+  set arrivals {}
+  foreach pin [get_pins $pattern] {
+    lappend arrivals [get_property $pin arrival_max_rise]
   }
-  flow_log [format "%s: test input %.3f ns ahead of the divider output, %d delay buffers, %.3f ns after them" \
-    $mux $ahead $added $gap]
+  return [mean $arrivals]
+}
+
+proc balance_test_clocks {} {
+  estimate_parasitics -placement
+  set target [mean_pin_arrival u_carrier*/clk_ref]
+  foreach {mux clock} {u_div2_mux clk_div2 u_div4_mux clk_div4} {
+    set cell u_clock_gen/$mux/u_cell
+    set location [[[block] findInst $cell] getLocation]
+    set below [expr {[mean_pin_arrival u_carrier*/$clock] - [rise_arrival $cell/A0]}]
+    set shift_arrival [expr {[rise_arrival $cell/A1] + $below}]
+    set early [expr {$target - $shift_arrival}]
+    set step 0.08
+    set added 0
+    while {$target - $shift_arrival > $step / 2 && $added < 16} {
+      insert_buffer -buffer_cell $::bypass_buffer -load_pins [get_pins $cell/A1] \
+        -location [list [to_um [lindex $location 0]] [to_um [lindex $location 1]]] \
+        -buffer_name ${mux}_bypass_delay -net_name ${mux}_bypass_delayed
+      incr added
+      estimate_parasitics -placement
+      set next [expr {[rise_arrival $cell/A1] + $below}]
+      set step [expr {$next - $shift_arrival}]
+      set shift_arrival $next
+    }
+    flow_log [format "%s: partitions' %s pins %.3f ns ahead of clk_ref in shift mode, %d delay buffers, %.3f ns ahead after them" \
+      $mux $clock $early $added [expr {$target - $shift_arrival}]]
+  }
 }
 
 # Balance the family with buffers at the earlier roots

@@ -87,6 +87,15 @@ set sram_strap_offset 3.00
 set place_density 0.80
 set case_ports {scan_mode}
 
+# Receive inputs behind a delay cell. In shift mode each partition's receive
+# registers take the test clock through its rx_clk mux, some 0.15 ns after the
+# mean arrival that the ports' budgets count from, and flat timing read hold at
+# the fast corner 8 ps short at carrier 0. The partitions' function-mode views
+# show no such path, so repair can't see it. In function mode these inputs
+# have about 8 ns of setup to spare.
+set delayed_input_ports {rx*_data* rx*_valid rx*_frame}
+set delayed_input_cell sg13g2_dlygate4sd1_1
+
 # Scan
 set scan_chain_count 8
 set scan_chain_limit 800

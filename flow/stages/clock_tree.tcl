@@ -29,6 +29,9 @@ report_cts -out_file [file join $reports cts.rpt]
 # Time the ports from the built trees, and bring the family to one target
 read_built_constraints
 balance_clock_family $clock_family_roots $clock_balance_buffer $clock_balance_tolerance
+if {[llength [info procs balance_test_clocks]] > 0} {
+  balance_test_clocks
+}
 read_built_constraints
 estimate_parasitics -placement
 report_clock_trees [file join $reports clock_tree.rpt]

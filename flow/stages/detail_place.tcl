@@ -25,6 +25,28 @@ if {[info exists output_port_buffer]} {
   buffer_ports -outputs
 }
 
+# Give the ports that the level names a delay cell in place of the buffer, kept
+# from later repairs
+if {[info exists delayed_input_ports]} {
+  set delayed 0
+  foreach pattern $delayed_input_ports {
+    foreach bterm [[block] getBTerms] {
+      if {![string match $pattern [$bterm getName]]} {
+        continue
+      }
+      foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match input* [$inst getName]]} {
+          $inst swapMaster [[ord::get_db] findMaster $delayed_input_cell]
+          $inst setDoNotTouch 1
+          incr delayed
+        }
+      }
+    }
+  }
+  flow_log "$delayed input port buffers swapped to $delayed_input_cell"
+}
+
 # Buffer the ports under case analysis one by one, since buffer_ports leaves them out
 foreach port $case_ports {
   insert_buffer -net [[[block] findBTerm $port] getNet] -buffer_cell sg13g2_buf_2 \
