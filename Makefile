@@ -124,3 +124,42 @@ signoff-own:
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; exit $$status
+
+# Floorplan pictures and the top's clock arrival map, drawn from the layouts in build/ and
+# committed with these rules as their generator
+.PHONY: doc-pictures
+PICTURE_DIR := doc/images
+PICTURE_BUILD := build/pictures
+PICTURE_SCRIPTS := scripts/pictures/canvas.py scripts/pictures/floorplan.py scripts/def_layout.py
+
+doc-pictures: $(PICTURE_DIR)/rxa_carrier_floorplan.png $(PICTURE_DIR)/rxa_top_floorplan.png \
+    $(PICTURE_DIR)/rxa_top_clock_arrival.png
+
+$(PICTURE_DIR)/rxa_carrier_floorplan.png: $(CARRIER_FINAL_DEF) $(PICTURE_SCRIPTS)
+	$(PYTHON_EXE) scripts/pictures/floorplan.py --level rxa_carrier --def $(CARRIER_FINAL_DEF) \
+	  $(addprefix --lef ,$(CARRIER_LEFS)) --width 1800 --out $@
+
+$(PICTURE_DIR)/rxa_top_floorplan.png: $(TOP_FINAL_DEF) $(CARRIER_ABSTRACT) $(PICTURE_SCRIPTS)
+	$(PYTHON_EXE) scripts/pictures/floorplan.py --level rxa_top --def $(TOP_FINAL_DEF) \
+	  $(addprefix --lef ,$(TOP_LEFS)) --width 2400 --out $@
+
+$(PICTURE_BUILD)/clock_arrivals.txt: $(CARRIER_PARASITICS)/slow.spef $(TOP_PARASITICS)/slow.spef \
+    scripts/pictures/clock_arrivals.tcl $(SIGNOFF_SCRIPTS)/flat_design.tcl $(SIGNOFF_SCRIPTS)/clock_paths.tcl
+	@mkdir -p $(PICTURE_BUILD)
+	@echo "pictures: clock arrivals of the flat design, slow corner, function mode"
+	@test -n "$(FLAT_TIMER)" || { echo "FLAT_TIMER is not set: include the tools make file"; exit 1; }
+	@env FLAT_MODE=func FLAT_CORNERS=slow CARRIER_NETLIST=$(CARRIER_FLAT_NETLIST) TOP_NETLIST=$(TOP_FLAT_NETLIST) \
+	  CARRIER_PARASITICS=$(CARRIER_PARASITICS) TOP_PARASITICS=$(TOP_PARASITICS) TOP_SDC=$(TOP_CONSTRAINTS).func.sdc \
+	  FLAT_SDC=$(SIGNOFF_SCRIPTS)/flat_partitions.sdc ARRIVAL_FILE=$@.part \
+	  $(FLAT_TIMER) scripts/pictures/clock_arrivals.tcl > $(PICTURE_BUILD)/clock_arrivals.log 2>&1 \
+	  || { tail -5 $(PICTURE_BUILD)/clock_arrivals.log; echo "pictures: FAILED, see $(PICTURE_BUILD)/clock_arrivals.log"; \
+	       rm -f $@.part; exit 1; }
+	@grep -E '^\[flat .*(clock pins|wrote)' $(PICTURE_BUILD)/clock_arrivals.log
+	@mv $@.part $@
+
+$(PICTURE_DIR)/rxa_top_clock_arrival.png: $(PICTURE_BUILD)/clock_arrivals.txt $(TOP_FINAL_DEF) $(CARRIER_FINAL_DEF) \
+    scripts/pictures/clock_map.py $(PICTURE_SCRIPTS)
+	$(PYTHON_EXE) scripts/pictures/clock_map.py --arrivals $< --top-def $(TOP_FINAL_DEF) \
+	  --carrier-def $(CARRIER_FINAL_DEF) $(addprefix --lef ,$(CARRIER_LEFS) $(filter-out $(CARRIER_LEFS),$(TOP_LEFS))) \
+	  --points $(PICTURE_BUILD)/clock_arrival_points.txt --width 2400 --out $@
+
