@@ -126,11 +126,13 @@ signoff-own:
 	done; exit $$status
 
 # Floorplan pictures and the top's clock arrival map, drawn from the layouts in build/ and
-# committed with these rules as their generator
-.PHONY: doc-pictures
+# committed with these rules as their generator, and the top's cell breakdown
+.PHONY: doc-pictures top-cell-breakdown
 PICTURE_DIR := doc/images
 PICTURE_BUILD := build/pictures
 PICTURE_SCRIPTS := scripts/pictures/canvas.py scripts/pictures/floorplan.py scripts/def_layout.py
+TOP_STAGES := floorplan scan_swap global_place scan_stitch detail_place clock_tree global_route detail_route
+TOP_STAGE_DEFS := $(foreach stage,$(TOP_STAGES),$(firstword $(wildcard build/rxa_top/*_$(stage).def)))
 
 doc-pictures: $(PICTURE_DIR)/rxa_carrier_floorplan.png $(PICTURE_DIR)/rxa_top_floorplan.png \
     $(PICTURE_DIR)/rxa_top_clock_arrival.png
@@ -163,3 +165,9 @@ $(PICTURE_DIR)/rxa_top_clock_arrival.png: $(PICTURE_BUILD)/clock_arrivals.txt $(
 	  --carrier-def $(CARRIER_FINAL_DEF) $(addprefix --lef ,$(CARRIER_LEFS) $(filter-out $(CARRIER_LEFS),$(TOP_LEFS))) \
 	  --points $(PICTURE_BUILD)/clock_arrival_points.txt --width 2400 --out $@
 
+# The netlist is read as it stands, not remade, since a newer synthesis would not match the layout
+top-cell-breakdown: $(TOP_FINAL_DEF) scripts/cell_breakdown.py scripts/def_layout.py
+	@mkdir -p $(PICTURE_BUILD)
+	python3 scripts/cell_breakdown.py --level rxa_top --def $(TOP_FINAL_DEF) --netlist $(TOP_NETLIST) \
+	  $(foreach stage,$(TOP_STAGES),--stage $(stage)=$(or $(filter %_$(stage).def,$(TOP_STAGE_DEFS)),build/rxa_top/missing_$(stage).def)) \
+	  $(addprefix --lef ,$(TOP_LEFS)) --report $(PICTURE_BUILD)/rxa_top_cells.rst
