@@ -45,11 +45,11 @@ REGION_COLOURS = [0x008000, 0xb00060, 0x6000c0]
 PIN_COLOURS = {"INPUT": 0xc00000, "OUTPUT": 0x0040c0, "INOUT": 0x606060}
 
 
+START = time.monotonic()
+
+
 def progress(message):
     print(f"[floorplan {time.monotonic() - START:5.1f} s] {message}", flush=True)
-
-
-START = time.monotonic()
 
 
 # Unit of a cell: its first hierarchy level with carrier and bank numbers folded
