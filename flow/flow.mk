@@ -127,12 +127,50 @@ endef
 $(eval $(call level_rules,rxa_carrier,,$(CARRIER_NETLIST),))
 $(eval $(call level_rules,rxa_top,$(CARRIER_LEF) $(CARRIER_LIBS),$(TOP_NETLIST),$(CARRIER_GDS)))
 
-# Partition views from its final database, each in a session of its own
-$(CARRIER_LEF): $(FLOW_BUILD)/rxa_carrier/final.odb $(FLOW_DIR)/stages/views.tcl
-	$(call run_stage,rxa_carrier,views,views_abstract,VIEWS_DIR=$(CARRIER_VIEWS) VIEW=abstract)
+# Parasitics of each level at each corner, from the sign-off scripts' extraction, so that the views
+# and the hand-off carry the parasitics that the flat timing reads: $(1) level, $(2) partition abstract
+define parasitics_rules
+$(FLOW_BUILD)/$(1)/parasitics/slow.spef: $(FLOW_BUILD)/$(1)/final.def $(FLOW_ROOT)/scripts/signoff/extract.tcl $(2)
+	@mkdir -p $(FLOW_BUILD)/$(1)/parasitics
+	@echo "$(1): parasitics"
+	@EXTRACT_LEVEL=$(1) EXTRACT_DEF=$(FLOW_BUILD)/$(1)/final.def EXTRACT_DIR=$(FLOW_BUILD)/$(1)/parasitics \
+	  CARRIER_LEF=$(CARRIER_LEF) $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit \
+	  $(FLOW_ROOT)/scripts/signoff/extract.tcl > $(FLOW_BUILD)/$(1)/parasitics/extract.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/parasitics/extract.log; exit 1; }
+$(FLOW_BUILD)/$(1)/parasitics/typ.spef $(FLOW_BUILD)/$(1)/parasitics/fast.spef: $(FLOW_BUILD)/$(1)/parasitics/slow.spef ;
+endef
 
-$(CARRIER_VIEWS)/rxa_carrier_%.lib: $(FLOW_BUILD)/rxa_carrier/final.odb $(FLOW_DIR)/stages/views.tcl
-	$(call run_stage,rxa_carrier,views,views_$*,VIEWS_DIR=$(CARRIER_VIEWS) VIEW=timing CORNER=$*)
+$(eval $(call parasitics_rules,rxa_carrier,))
+$(eval $(call parasitics_rules,rxa_top,$(CARRIER_LEF)))
+
+# Views of each level from its final database, each timing view in a session of its own with one
+# corner loaded: $(1) level, $(2) partition views that the shift views time with
+VIEW_CORNERS := slow typ fast
+define view_rules
+$(1)_VIEWS := $(FLOW_BUILD)/$(1)/views
+$(1)_FUNC_LIBS := $$(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/$(1)/views/$(1)_$$(corner).lib)
+$(1)_SHIFT_LIBS := $$(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/$(1)/views/$(1)_shift_$$(corner).lib)
+
+$(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_DIR)/stages/views.tcl
+	$$(call run_stage,$(1),views,views_abstract,VIEWS_DIR=$(FLOW_BUILD)/$(1)/views VIEW=abstract)
+$(FLOW_BUILD)/$(1)/views/$(1).pins: $(FLOW_BUILD)/$(1)/views/$(1).lef ;
+
+$$($(1)_FUNC_LIBS): $(FLOW_BUILD)/$(1)/views/$(1)_%.lib: $(FLOW_BUILD)/$(1)/final.odb \
+    $(FLOW_BUILD)/$(1)/parasitics/%.spef $(FLOW_ROOT)/constraints/$(1).func.sdc $(FLOW_DIR)/stages/views.tcl
+	$$(call run_stage,$(1),views,views_$$*,VIEWS_DIR=$(FLOW_BUILD)/$(1)/views VIEW=timing MODE=func CORNER=$$* \
+	  VIEW_SDC=$(FLOW_ROOT)/constraints/$(1).func.sdc VIEW_SPEF=$(FLOW_BUILD)/$(1)/parasitics/$$*.spef)
+
+$$($(1)_SHIFT_LIBS): $(FLOW_BUILD)/$(1)/views/$(1)_shift_%.lib: $(FLOW_BUILD)/$(1)/final.odb \
+    $(FLOW_BUILD)/$(1)/parasitics/%.spef $(FLOW_ROOT)/constraints/$(1).shift.sdc $(FLOW_DIR)/stages/views.tcl $(2)
+	$$(call run_stage,$(1),views,views_shift_$$*,VIEWS_DIR=$(FLOW_BUILD)/$(1)/views VIEW=timing MODE=shift \
+	  CORNER=$$* VIEW_SDC=$(FLOW_ROOT)/constraints/$(1).shift.sdc VIEW_SPEF=$(FLOW_BUILD)/$(1)/parasitics/$$*.spef)
+endef
+
+$(eval $(call view_rules,rxa_carrier,))
+$(eval $(call view_rules,rxa_top,$(CARRIER_VIEWS)/rxa_carrier_shift_%.lib))
+
+.PHONY: views-top
+views-top: $(rxa_top_VIEWS)/rxa_top.lef $(rxa_top_FUNC_LIBS) $(rxa_top_SHIFT_LIBS)
 
 check-floorplan: $(FLOW_BUILD)/rxa_carrier/5_detail_place.odb $(FLOW_BUILD)/rxa_top/5_detail_place.odb
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --level rxa_carrier --build $(FLOW_BUILD)/rxa_carrier
@@ -149,22 +187,25 @@ $(FLOW_ROOT)/doc/images/%.png: $(FLOW_BUILD)/%/final.odb $(FLOW_DIR)/stages/pict
 	@mkdir -p $(dir $@)
 	$(call draw,$*,$(FLOW_BUILD)/$*/final.def,$@,480)
 
-# Hand-off views of both levels: GDS, netlist, SPEF and SDC by mode, with the
-# partition's LEF, Liberty at each corner and pin order
+# Hand-off views of both levels: GDS, netlist, abstract and pin order, Liberty of each mode at each
+# corner, SPEF at each corner and SDC of each mode
 HANDOFF := $(FLOW_BUILD)/handoff
+HANDOFF_LEVELS := rxa_carrier rxa_top
 .PHONY: handoff
 
-$(FLOW_BUILD)/%/final.spef: $(FLOW_BUILD)/%/final.odb $(FLOW_DIR)/stages/spef.tcl
-	$(call run_stage,$*,spef,spef,SPEF_FILE=$@)
-
-handoff: $(foreach level,rxa_carrier rxa_top,$(FLOW_BUILD)/$(level)/final.gds $(FLOW_BUILD)/$(level)/final.spef) \
-    $(CARRIER_LEF) $(CARRIER_LIBS)
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(FLOW_BUILD)/$(level)/final.gds $(FLOW_BUILD)/$(level)/final.v \
+    $(FLOW_BUILD)/$(level)/views/$(level).pins $($(level)_FUNC_LIBS) $($(level)_SHIFT_LIBS) \
+    $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/$(level)/parasitics/$(corner).spef))
+	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
-	@for level in rxa_carrier rxa_top; do \
+	@for level in $(HANDOFF_LEVELS); do \
 	  cp $(FLOW_BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
 	  cp $(FLOW_BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
-	  cp $(FLOW_BUILD)/$$level/final.spef $(HANDOFF)/$$level.spef; \
+	  cp $(FLOW_BUILD)/$$level/views/$$level.lef $(FLOW_BUILD)/$$level/views/$$level.pins $(HANDOFF)/; \
+	  for corner in $(VIEW_CORNERS); do \
+	    cp $(FLOW_BUILD)/$$level/views/$${level}_$$corner.lib $(FLOW_BUILD)/$$level/views/$${level}_shift_$$corner.lib $(HANDOFF)/; \
+	    cp $(FLOW_BUILD)/$$level/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef; \
+	  done; \
 	  for mode in func shift; do cp $(FLOW_ROOT)/constraints/$$level.$$mode.sdc $(HANDOFF)/; done; \
 	done
-	@cp $(CARRIER_LEF) $(CARRIER_LIBS) $(CARRIER_VIEWS)/rxa_carrier.pins $(HANDOFF)/
 	@echo "handoff: views in $(HANDOFF)"; ls $(HANDOFF)
