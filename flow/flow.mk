@@ -127,8 +127,8 @@ endef
 $(eval $(call level_rules,rxa_carrier,,$(CARRIER_NETLIST),))
 $(eval $(call level_rules,rxa_top,$(CARRIER_LEF) $(CARRIER_LIBS),$(TOP_NETLIST),$(CARRIER_GDS)))
 
-# Parasitics of each level at each corner, from the sign-off scripts' extraction, so that the views
-# and the hand-off carry the parasitics that the flat timing reads: $(1) level, $(2) partition abstract
+# Parasitics of each level at each corner, from the sign-off scripts' extraction, so that the
+# hand-off carries the parasitics that the flat timing reads: $(1) level, $(2) partition abstract
 define parasitics_rules
 $(FLOW_BUILD)/$(1)/parasitics/slow.spef: $(FLOW_BUILD)/$(1)/final.def $(FLOW_ROOT)/scripts/signoff/extract.tcl $(2)
 	@mkdir -p $(FLOW_BUILD)/$(1)/parasitics
@@ -156,14 +156,14 @@ $(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_DIR)/stag
 $(FLOW_BUILD)/$(1)/views/$(1).pins: $(FLOW_BUILD)/$(1)/views/$(1).lef ;
 
 $$($(1)_FUNC_LIBS): $(FLOW_BUILD)/$(1)/views/$(1)_%.lib: $(FLOW_BUILD)/$(1)/final.odb \
-    $(FLOW_BUILD)/$(1)/parasitics/%.spef $(FLOW_ROOT)/constraints/$(1).func.sdc $(FLOW_DIR)/stages/views.tcl
+    $(FLOW_ROOT)/constraints/$(1).func.sdc $(FLOW_DIR)/stages/views.tcl
 	$$(call run_stage,$(1),views,views_$$*,VIEWS_DIR=$(FLOW_BUILD)/$(1)/views VIEW=timing MODE=func CORNER=$$* \
-	  VIEW_SDC=$(FLOW_ROOT)/constraints/$(1).func.sdc VIEW_SPEF=$(FLOW_BUILD)/$(1)/parasitics/$$*.spef)
+	  VIEW_SDC=$(FLOW_ROOT)/constraints/$(1).func.sdc)
 
 $$($(1)_SHIFT_LIBS): $(FLOW_BUILD)/$(1)/views/$(1)_shift_%.lib: $(FLOW_BUILD)/$(1)/final.odb \
-    $(FLOW_BUILD)/$(1)/parasitics/%.spef $(FLOW_ROOT)/constraints/$(1).shift.sdc $(FLOW_DIR)/stages/views.tcl $(2)
+    $(FLOW_ROOT)/constraints/$(1).shift.sdc $(FLOW_DIR)/stages/views.tcl $(2)
 	$$(call run_stage,$(1),views,views_shift_$$*,VIEWS_DIR=$(FLOW_BUILD)/$(1)/views VIEW=timing MODE=shift \
-	  CORNER=$$* VIEW_SDC=$(FLOW_ROOT)/constraints/$(1).shift.sdc VIEW_SPEF=$(FLOW_BUILD)/$(1)/parasitics/$$*.spef)
+	  CORNER=$$* VIEW_SDC=$(FLOW_ROOT)/constraints/$(1).shift.sdc)
 endef
 
 $(eval $(call view_rules,rxa_carrier,))
