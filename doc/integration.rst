@@ -6,9 +6,14 @@ frascati-rxa is the four-carrier receive capture aligner, hardened as one block
 It runs on the chip's 122.88 MHz reference clock and delivers the four carriers
 aligned, one 128-bit set per cycle of its forwarded clock ``clk_div4_out``. These
 notes give what the block needs from the chip and what you receive with it. The
-ports and registers are specified in the interface specification
-(doc/interface.rst) and the sizes and margins are derived in the plan
-(doc/plan.rst).
+ports and registers are specified in the interface specification and the sizes
+and margins are derived in the plan.
+
+The figures that depend on the layout are printed by ``scripts/handoff_tables.py``
+from the outputs of ``make handoff`` into ``doc/handoff_figures.rst``, which is
+included at the end of these notes and names the commit of its run. After a
+rebuild, run ``make handoff`` and then
+``python3 scripts/handoff_tables.py > doc/handoff_figures.rst``.
 
 What the block needs
 --------------------
@@ -19,12 +24,41 @@ Clocks
 ``clk_ref`` comes from the chip's reference clock pad. The chip must balance it to
 the block's registers, not to the block's pin, because the frame sync and
 configuration budgets count from the mean clock arrival at those registers. Take
-the block's internal clock latency from its Liberty view and include it in the
-chip's clock tree. Inside the block, insertion delay from the ``clk_ref`` pin is at
-most 5.1 ns, late-derated.
+the block's internal latency from the ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables of ``clk_ref`` in ``rxa_top_CORNER.lib`` and include
+it in the chip's tree. The clock latency table at the end lists them at zero input
+slew. Note that the earliest figure (about 0.4 ns at the slow corner) belongs to
+the clock generation registers, which take ``clk_ref`` at the pin ahead of the
+trees and meet no port in function mode, so balance the chip to the latest
+registers' figure. Insertion delay from the ``clk_ref`` pin is at most 5.1 ns,
+late-derated, including clk_div2 and clk_div4, which are divided inside the block.
 
 Each ``rx{n}_clk`` is the forwarded clock of receive path n, 61.44 MHz within
-100 ppm and asynchronous to everything else. The block has its own tree for each.
+100 ppm and asynchronous to everything else. The block has its own tree for each,
+inside each partition.
+
+Forwarded clock and output bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_div4_out`` is clk_div4 driven out beside the output bus, from the same
+divider as the internal clk_div4. The output bus (``out_data``, ``out_valid``,
+``out_frame``, ``out_timestamp``) is launched on the clk_div4 rising edge that also
+raises ``clk_div4_out``, and ``out_ready`` is captured on that clock. You must
+capture the bus on ``clk_div4_out`` as it arrives at your registers, not on a copy
+of clk_ref. The block's budget is an output delay of 13.0 ns and a minimum of 0 ns
+against ``clk_div4_out`` at its pin, and an input delay of 13.0 ns for
+``out_ready``. The table of the forwarded clock at the end gives the delays of
+``clk_div4_out`` and of the bus from the ``clk_ref`` pin at each corner, and how
+long after ``clk_div4_out`` the bus changes.
+
+In the Liberty view ``clk_div4_out`` is an output with a ``rising_edge`` arc from
+``clk_ref``, since the model cannot carry the division. Define it at the chip as a
+generated clock on the block's ``clk_div4_out`` pin, divided by 4 from ``clk_ref``,
+and time the bus against it.
+
+The configuration port runs on the block's internal clk_div4, which is balanced
+with clk_ref, so its master must be clocked from the chip's clk_ref tree and work
+in step with ``clk_div4_out``.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -49,19 +83,16 @@ Port budgets
      - input and output delay 14.6 ns
    * - scan, shift mode
      - test clock on ``clk_ref``
-     - input and output delay 16.0 ns
+     - input and output delay 16.0 ns, minimum 0 ns
 
 The receive budget is the chip's to keep. The pad-ring path from the transceiver
 to the block's pins must leave the data changing 8.1 ns after the rx clock edge as
-both arrive at the block. The output bus is timed only against ``clk_div4_out``,
-so the receiver must capture ``out_`` on that clock and not on a copy of clk_ref.
-The configuration port runs on the block's internal clk_div4, which is balanced
-with clk_ref, so its master must be clocked from the chip's clk_ref tree and work
-in step with ``clk_div4_out``.
+both arrive at the block.
 
 Inputs are timed as driven by sg13g2_buf_4 and outputs as loaded with 15 fF. A
 larger load on an output, ``clk_div4_out`` included, is outside the block's
-timing.
+timing. The Liberty views are written without the driving cells, so their arcs
+start at the pins.
 
 Reset
 ~~~~~
@@ -80,23 +111,25 @@ Reset
      - ``rx{n}_clk`` and clk_ref
 
 Both resets assert asynchronously and are released inside the block through
-synchronizers, so you need not time their release. At power-up, hold ``rst_n``
-for its minimum length after clk_ref and the receive clocks are running. If a
-receive clock starts later, assert that path's ``rx{n}_rst_n`` for its minimum
-length once its clock runs.
+synchronizers, so you need not time their release beyond the bounds of the block's
+own constraints (4.0 ns from the ``rst_n`` pin, 2.0 ns from each ``rx{n}_rst_n``
+pin to its partition). At
+power-up, hold ``rst_n`` for its minimum length after clk_ref and the receive
+clocks are running. If a receive clock starts later, assert that path's
+``rx{n}_rst_n`` for its minimum length once its clock runs.
 
-``clk_div4_out`` stops low while ``rst_n`` is asserted and restarts after release,
-without a short pulse either way. Logic on the chip that runs from
-``clk_div4_out`` sees no edges during ``rst_n`` and must be reset with it. The
-interface specification gives the cycle counts for the stop and the restart.
+``clk_div4_out`` stops low within 8 clk_ref cycles of ``rst_n`` falling and
+restarts within 6 clk_ref cycles of its release, without a short pulse either way.
+Logic on the chip that runs from ``clk_div4_out`` sees no edges during ``rst_n``
+and must be reset with it.
 
 A typical start is:
 
 #. Start clk_ref and the receive clocks, and assert ``rst_n`` and every
    ``rx{n}_rst_n``.
 #. Release the resets after their minimum lengths.
-#. Once the configuration port takes words, write the carriers' rate words, loop
-   gains and lock settings, and the top's ``READ_DELAY`` and offsets.
+#. Once the configuration port takes words, write the carriers' rate words, loop gains and lock settings,
+   and the top's ``READ_DELAY`` and offsets.
 #. Wait for every carrier to report lock, then set ``CTRL.enable`` at the top.
 
 A receive reset alone drops its carrier from the output, whose lane then carries
@@ -106,67 +139,151 @@ Scan
 ~~~~
 
 Scan test needs ``scan_mode`` at 1 throughout and the tester's 25 MHz clock on
-``clk_ref``. Every receive domain is then clocked from clk_ref and the reset
-synchronizers and dividers are bypassed. The block has 24 chains of at most 800
-flops, ``scan_in`` and ``scan_out`` 0 to 7 at the top and 8+4c to 11+4c in
-partition c, so a full load takes at most 800 shift cycles. ``scan_en`` selects
-shift. In functional use tie ``scan_mode`` and ``scan_en`` to 0.
+``clk_ref``, with every ``rx{n}_clk`` held low. With ``scan_mode`` at 1 every
+receive domain is clocked from clk_ref, the dividers and the reset synchronizers
+are bypassed, so the resets act straight from their pins, and ``clk_div4_out``
+carries the test clock. ``scan_en`` at 1 selects shift. Every scan flop shifts on
+the rising edge of the test clock, and a lockup latch sits wherever a chain passes
+from one clock tree to another. In functional use tie ``scan_mode`` and
+``scan_en`` to 0.
+
+The block has 24 chains: ``scan_in`` and ``scan_out`` 0 to 7 at the top and
+8 + 4c to 11 + 4c in partition c, each chain from ``scan_in[k]`` to
+``scan_out[k]``. No chain inverts, and none is longer than 800 flops. A full load
+takes as many shift cycles as the longest chain has flops, since the lockup latches
+add none. The chain table at the end gives each chain's length, head and tail as
+the flow stitched them.
 
 Power
 ~~~~~
 
-The block's supply pins are VDD and VSS on TopMetal2, on its ring and straps. The
-SRAM array supply is joined to VDD inside the block. The block's static IR drop is
-limited to 3% per rail from its supply pins, 1.5% in the partitions and 1.5% at
-the top, so the chip's own grid drop to those pins must be budgeted on top of
-that. The block uses every routing layer, TopMetal2 for power, so the chip routes
-no signals over it. Chip TopMetal2 lines beside the block's ring must keep 5 um
-from it where either is wider than 5 um and they run side by side for over
+The block's supply pins are VDD and VSS, the TopMetal2 straps of its grid, listed
+shape by shape at the end of ``rxa_top.pins``. The partition's are its TopMetal1
+straps, which the top joins from TopMetal2. The SRAM array supply is joined to VDD
+inside the block. The block's static IR drop is limited to 3% per rail from its
+supply pins, 1.5% in the partitions and 1.5% at the top, because the drops of the
+levels add. The chip's own grid drop to the block's pins comes on top of these and
+must be budgeted by the chip. Chip TopMetal2 lines beside the block must keep 5 um
+from its straps where either is wider than 5 um and they run side by side for over
 50 um.
 
-Hand-off views
---------------
+Pins and keep-outs
+~~~~~~~~~~~~~~~~~~
 
-The Makefile builds every view from a clean checkout.
+The top's receive pins are on the south edge, each straight below its partition's
+pin, ``frame_sync`` and the scan inputs, ``scan_mode`` and ``scan_en`` on the west
+edge, the scan outputs on the east edge, and the output bus, the configuration port,
+``clk_ref``, ``rst_n`` and ``clk_div4_out`` on the north edge. The north and south
+pins are on Metal4 and the east and west pins on Metal3. ``rxa_top.pins`` lists
+every pin with its edge, its index along that edge (west to east on the north and
+south edges, south to north on the east and west edges), its layer and its
+position. The pin table at the end counts them by edge.
+
+The abstract blocks every layer from Metal1 to TopMetal2 over the whole outline,
+so the chip routes nothing across the block and places nothing inside it. The
+block's outermost cells stand 10.08 um from the east and west edges and 11.34 um
+from the south and north edges, which leaves the chip's wires room to reach the
+pins.
+
+What you receive
+----------------
+
+``make handoff`` builds every view from a clean checkout and collects it in
+``build/handoff``. Each timing view is written in a session of its own with one
+corner loaded, from the SDC of its mode without the driving cells. The views are
+timed on the router's extraction at its nominal rules, while the SPEF files carry
+the extraction at the corners (slow with 11.5% more and fast with 12.2% less
+capacitance than nominal, 1.6% more and less resistance), as the flat timing reads
+them.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - the block with its partitions merged in
-   * - LEF
-     - the block's abstract, with its pins and blockages
-   * - Liberty
-     - the block's timing view at the slow and fast corners
-   * - netlist
-     - Verilog of the top and of the partition
-   * - SPEF
-     - parasitics of both levels at each corner
-   * - SDC
-     - one file per mode, ``func`` and ``shift``, for each level
-   * - partition abstract
-     - LEF and Liberty of ``rxa_carrier`` with its pin order
-   * - ratio-crossing table
-     - every crossing among clk_ref, clk_div2 and clk_div4, with its worst setup
-       and hold slack and the clock-arrival difference at its registers
+   * - ``LEVEL.gds``
+     - the layout, the top with its partitions and SRAMs merged in
+   * - ``LEVEL.lef``
+     - the abstract: outline, pins, supply pins and an obstruction on each layer
+   * - ``LEVEL.pins``
+     - the pin order: every pin by edge and position, then every supply shape
+   * - ``LEVEL_CORNER.lib``
+     - the timing view in function mode at the slow, typ and fast corners
+   * - ``LEVEL_shift_CORNER.lib``
+     - the timing view in shift mode at each corner
+   * - ``LEVEL.v``
+     - the routed netlist
+   * - ``LEVEL_CORNER.spef``
+     - parasitics at each corner; the top's stop at the partitions' pins, so read
+       ``rxa_carrier_CORNER.spef`` under each partition instance
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode, as the sign-off reads them
 
-The pin order lists every partition pin with its edge and position. The
-ratio-crossing table covers the paths that the plan lists
-under ratio paths, flat across both levels.
+The corners are slow (1.08 V, 125 C), typ (1.2 V, 25 C) and fast (1.32 V, -40 C),
+with the SRAMs' fast view at -55 C. The ratio crossings among clk_ref, clk_div2
+and clk_div4, with their worst slack and clock-arrival differences, are tabulated
+in the ratio-crossing table of the design documents, from the flat timing.
 
-Status
-------
+How the top uses the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top places each partition by its abstract, unrotated, above the receive pins'
+buffer band and under its column of banks, and takes its receive pins straight
+below the partition's south pins, which ``rxa_carrier.pins`` lists. The top's
+router reaches the partition's pins through the abstract, which blocks Metal1 to
+TopMetal1 over the partition, so the top's wires end at the pins on the partition's
+edges, and the top's TopMetal2 grid joins the partition's TopMetal1 supply straps
+by vias. The top's layout and its sign-off time each partition by its function-mode
+views.
+
+Shift mode and the timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A function-mode view of the partition is wrong in shift mode at these arcs:
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - State
-   * - synthesis of both levels
-     - open
-   * - placement, routing and sign-off
-     - open
-   * - hand-off views and ratio-crossing table
-     - open
+   * - Arcs of the function-mode view
+     - In shift mode
+   * - ``scan_en`` against ``clk_ref``, rising and falling edge
+     - the capture buffer's input registers and the receive registers shift on the
+       rising edge of ``clk_ref``, so the falling-edge checks are not real and the
+       rising-edge ones are too loose; the top's shift SDC cuts all of them
+   * - ``rx_data``, ``rx_valid``, ``rx_frame``, ``rx_rst_n`` and ``scan_in[0]``
+       against ``rx_clk``
+     - the receive registers take ``clk_ref``; ``rx_clk`` is held low, so the top
+       times none of these
+   * - ``scan_out[3]`` from the falling edge of ``rx_clk``
+     - launched from ``clk_ref``; the top's shift SDC bounds the route from the
+       partition's pin to 19.0 ns instead
+
+The shift-mode views (``*_shift_CORNER.lib``) are written from the shift SDC, with
+the test clock split into one clock on each of ``clk_ref``, ``clk_div2`` and
+``clk_div4``, so each arc keeps the pin that the top drives through its own tree.
+The top's shift views time the partitions by their shift views and leave out the
+arc cut and the 19.0 ns bound. Time the block's shift mode at the chip with
+``rxa_top_shift_CORNER.lib``.
+
+Inside the block, shift mode is timed whole by the flat timing of both levels
+(``make flat-timing-shift``), which covers every arc of the table. The top's
+sign-off times shift mode by the function-mode partition views, because it takes
+one view per corner for every mode, so the arcs above rest on the flat timing.
+
+What was not checked
+--------------------
+
+- The Liberty views are not compared with the layout by any check of the
+  project; the flat timing of both levels is the reference across the partition
+  boundary. The views are timed on nominal parasitics, so they differ from the
+  flat timing by the corners' RC spread.
+- The split clocks of the shift views carry no clock uncertainty, which enters
+  only their ``minimum_period`` figures.
+- The top's timing views were read back into the timer but have not been used to
+  time a chip.
+- The hand-off SPEF was read back into the timer with the hand-off netlists at
+  every corner. The only drivers left without parasitics drive no load (unused SRAM
+  outputs in the partition, clock buffers left without loads at the top).
+- No chip-level IR drop, antenna or DRC check was run with the block in place.
+
+.. include:: handoff_figures.rst
