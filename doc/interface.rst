@@ -345,8 +345,27 @@ Aligner states
    The aligner is idle after reset and while ``CTRL.enable`` is 0, and every
    carrier is then dropped. Setting it starts fill, which lasts ``READ_DELAY`` samples, then run. In run one set is
    produced every clk_div4 cycle, each lane carrying its carrier's sample or
-   zeros. The state machine recovers from any illegal state code by returning
-   to idle on the next clk_ref edge, and the status register shows it.
+   zeros.
+
+Illegal state codes
+   The aligner's state and each carrier's admission state leave one code (3)
+   unused. Either kind of illegal code is left at the next clk_ref edge and
+   sets ``STATUS`` bit 2, which stays set until a write of 1 to it.
+
+   From an illegal aligner code the aligner is idle at the next clk_ref edge,
+   and every carrier is dropped at the next output slot. Because
+   ``CTRL.enable`` is still 1, fill starts at the first output slot at which the
+   aligner is idle, and run follows as after setting the bit. The output stage
+   therefore receives no set for ``READ_DELAY`` + 1 clk_div4 cycles, or for
+   ``READ_DELAY`` cycles when the code appears in the first clk_ref cycle after
+   a clk_div4 rising edge. The sets that it holds leave as usual. The
+   timestamps skip the sets that were not produced, and ``DROPS`` does not
+   count them. The carriers are then admitted again as described above, and
+   their loops stay locked. With ``CTRL.enable`` at 0 the aligner stays idle.
+
+   From an illegal admission code the carrier is dropped, and its lane carries
+   zeros until it is admitted again as described above. The aligner and the
+   other carriers go on.
 
 Output bus
 ----------
@@ -444,6 +463,14 @@ on write and read as 0, but a range check takes the whole data word. Where
 several statuses apply, illegal wins over busy, and busy over out of range. A carrier's loop reads ``RATE_NOM``, ``GAINS`` and ``LOCK`` at
 every update, so the first update after the write uses the new value.
 
+The packet sequence also has an unused code. From it the port returns to
+waiting for a request header at the next clk_div4 edge, with ``cfg_in_ready``
+high from that edge on, and no status bit shows it. The packet in progress is
+abandoned and gets no response, so a response word on offer is withdrawn at
+that edge. A word taken at that edge is discarded. A write in the abandoned
+packet has taken effect if the code appeared in the second clk_div4 cycle after
+the edge that took its last word or later, and has not if it appeared earlier.
+
 Top registers (unit 4)
 ----------------------
 
@@ -472,7 +499,7 @@ Top registers (unit 4)
      - 10:0 lane delay of carrier c in samples, 0 to 1023
    * - 0x6
      - STATUS
-     - ro
+     - ro, write 1 to clear bit 2
      - 0
      - 1:0 aligner state (0 idle, 1 fill, 2 run); 2 an illegal state was
        recovered (sticky, cleared by a write of 1); 7:4 live carriers; 11:8
