@@ -1526,6 +1526,7 @@ module rxa_tb;
       "cfg":          test_cfg();
       "lanes":        test_lanes();
       "rate":         test_rate();
+      "recovery":     test_recovery();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2475,6 +2476,252 @@ module rxa_tb;
       note($sformatf("carrier %0d: %0d sets checked against its levels", c, level_sets[c]));
       if (level_sets[c] < 1000) fail($sformatf("carrier %0d: only %0d sets checked against its levels", c, level_sets[c]));
     end
+  endtask
+
+  // recovery: illegal state codes in mid-traffic
+
+  // The recovery run binds the injector of tb/rxa_fault.sv into the bench. It deposits a code
+  // between two clock edges and returns the register's value after the next edge, so that
+  // this file still drives the design through its ports alone.
+  localparam int FAULT_ALIGNER   = 0;
+  localparam int FAULT_ADMISSION = 1;    // plus the carrier
+  localparam int FAULT_PHASE     = 5;
+  localparam logic [2:0] PHASE_HEADER = 3'd0;
+
+  int          fault_target  = FAULT_ALIGNER;
+  logic [2:0]  fault_code    = '0;
+  int          fault_request = 0;
+  wire  [31:0] fault_served;
+  wire  [2:0]  fault_after;
+  wire         fault_bound;
+  int          recover_state = ALIGN_IDLE;
+
+  // Deposit a code a number of clk_ref falling edges after the present one, and wait
+  // until the register has taken its next edge and the bench has sampled the ports
+  task automatic inject(input int target, input logic [2:0] code, input int phase, output logic [2:0] after);
+    repeat (phase) @(ref_tick);
+    fault_target  = target;
+    fault_code    = code;
+    fault_request = fault_request + 1;
+    wait (fault_served == 32'(fault_request));
+    after = fault_after;
+    @(ref_tick);
+  endtask
+
+  // Read the top STATUS and compare the fields that a recovery sets, the live bits only
+  // where live_care is 1 and smp_valid only while every loop is locked
+  task automatic expect_top_status(input int state, input bit recovered, input logic [3:0] live,
+                                   input logic [3:0] live_care, input bit all_valid, input string what);
+    logic [31:0] status;
+    cfg_read(UNIT_TOP, TOP_STATUS, status, STATUS_OK);
+    if (int'(status[1:0]) != state || status[2] !== recovered || (status[7:4] & live_care) !== (live & live_care) ||
+        (all_valid && status[15:12] !== 4'hF))
+      fail($sformatf("%s: top STATUS %08h, expected state %0d, recovered %0b, live %04b of %04b%s",
+                     what, status, state, recovered, live, live_care, all_valid ? ", smp_valid 1111" : ""));
+  endtask
+
+  // The recovered bit holds until a write of 1 to it
+  task automatic clear_recovered(input int state, input bit all_valid);
+    cfg_write(UNIT_TOP, TOP_STATUS, 32'h0000_0000, STATUS_OK);
+    expect_top_status(state, 1'b1, 4'h0, 4'h0, all_valid, "after a write of 0 to STATUS");
+    cfg_write(UNIT_TOP, TOP_STATUS, 32'hFFFF_FFFB, STATUS_OK);
+    expect_top_status(state, 1'b1, 4'h0, 4'h0, all_valid, "after a write of 1 to every STATUS bit but 2");
+    cfg_write(UNIT_TOP, TOP_STATUS, 32'h0000_0004, STATUS_OK);
+    expect_top_status(state, 1'b0, 4'h0, 4'h0, all_valid, "after a write of 1 to STATUS bit 2");
+  endtask
+
+  // Aligner state 3 in run: idle at the next clk_ref edge, then fill and run again
+  task automatic recover_aligner(input int phase);
+    logic [2:0]  after;
+    logic [31:0] value;
+    longint      sets_before;
+    longint      ts_before;
+    longint      skipped;
+    int          expect_skipped;
+    int          waited;
+    note($sformatf("aligner state 3 in run, %0d clk_ref cycles into a clk_div4 period", phase));
+    poll_stop();
+    for (int c = 0; c < 4; c++) begin
+      may_drop[c] = 1'b1;
+      epoch_at[c] = $realtime - dref_i[c];
+    end
+    @(div4_tick);
+    inject(FAULT_ALIGNER, 3'd3, phase, after);
+    if (after != 3'(recover_state))
+      fail($sformatf("aligner state %0d at the clk_ref edge after code 3, expected %0d", after, recover_state));
+
+    // Let the held set leave, then no set may come until fill has ended
+    run_cycles(3);
+    sets_before  = set_count;
+    ts_before    = last_ts;
+    have_last_ts = 1'b0;
+    lag_known    = 1'b0;
+    expect_top_status(ALIGN_FILL, 1'b1, 4'h0, 4'hF, 1'b1, "during the fill after code 3");
+    for (int c = 0; c < 4; c++) begin
+      cfg_read(c, CAR_STATUS, value, STATUS_OK);
+      if (value[0] !== 1'b1) fail($sformatf("carrier %0d STATUS %08h lost lock in the aligner's recovery", c, value));
+    end
+    waited = 0;
+    while (set_count == sets_before && waited < 4 * read_delay + 64) begin
+      @(div4_tick);
+      waited++;
+    end
+    skipped = (last_ts - ts_before) / 4 - 1;
+    expect_skipped = phase == 0 ? read_delay : read_delay + 1;
+    if (set_count == sets_before) fail("no set after the aligner's recovery");
+    else if (skipped != expect_skipped)
+      fail($sformatf("%0d sets skipped by the aligner's recovery, expected %0d", skipped, expect_skipped));
+    else note($sformatf("%0d sets skipped, first set after recovery at timestamp %0d", skipped, last_ts));
+
+    clear_recovered(ALIGN_RUN, 1'b1);
+    poll_enable = 1'b1;
+    wait_live(4'hF, 300000.0);
+    check_drops();
+    run_fits(1);
+  endtask
+
+  // Admission state 3 of one carrier: dropped at the next clk_ref edge, the rest goes on
+  task automatic recover_admission(input int c);
+    logic [2:0] after;
+    logic [3:0] others;
+    note($sformatf("admission state 3 of carrier %0d", c));
+    poll_stop();
+    may_drop[c] = 1'b1;
+    drop_due[c] = set_count + 8;
+    epoch_at[c] = $realtime - dref_i[c];
+    @(div4_tick);
+    inject(FAULT_ADMISSION + c, 3'd3, c % 3, after);
+    if (after != 3'd0)
+      fail($sformatf("carrier %0d admission state %0d at the clk_ref edge after code 3, expected 0 (dropped)", c, after));
+    wait_drop(c, 2000.0);
+    others = 4'hF;
+    others[c] = 1'b0;
+    expect_top_status(ALIGN_RUN, 1'b1, others, 4'hF, 1'b1, $sformatf("after admission code 3 of carrier %0d", c));
+    clear_recovered(ALIGN_RUN, 1'b1);
+    poll_enable = 1'b1;
+    wait_live(4'hF, 300000.0);
+    run_fits(1);
+  endtask
+
+  // Offer one word by hand, answered or not as the caller has set up
+  task automatic offer_word(input logic [31:0] word, input int words_answered);
+    cfg_in_last    = words_answered > 0;
+    cfg_resp_words = words_answered;
+    cfg_in_data    = word;
+    cfg_in_valid   = 1'b1;
+    do @(div4_tick); while (!cfg_taken);
+    cfg_in_valid   = 1'b0;
+    cfg_in_last    = 1'b0;
+  endtask
+
+  // No response may come, and cfg_in_ready must be high, for some cycles
+  task automatic expect_no_response(input string what);
+    repeat (12) begin
+      @(div4_tick);
+      if (cfg_out_valid !== 1'b0 || cfg_in_ready !== 1'b1)
+        fail($sformatf("%s: cfg_out_valid %b, cfg_in_ready %b, expected 0 and 1", what, cfg_out_valid, cfg_in_ready));
+    end
+  endtask
+
+  // Packet sequence code 7 at each step of a packet
+  task automatic recover_packet();
+    logic [2:0]  after;
+    logic [31:0] write_header;
+    logic [31:0] lock_value;
+    logic [31:0] lock_new;
+    lock_new     = RESET_LOCK + 32'h0000_0100;
+    write_header = cfg_header(OP_WRITE, 0, next_tag(), CAR_LOCK);
+
+    note("packet sequence code 7 with the port idle and a word offered");
+    cfg_acquire();
+    @(div4_tick);
+    cfg_in_data  = cfg_header(OP_READ, UNIT_TOP, next_tag(), TOP_ID);
+    cfg_in_valid = 1'b1;
+    inject(FAULT_PHASE, 3'd7, 1, after);
+    if (after != PHASE_HEADER) fail($sformatf("packet sequence %0d after code 7, expected %0d", after, PHASE_HEADER));
+    if (!cfg_taken) fail("the word offered during code 7 was not taken");
+    cfg_in_valid = 1'b0;
+    expect_no_response("after a word taken during code 7");
+
+    note("packet sequence code 7 between a write header and its data");
+    offer_word(write_header, 0);
+    inject(FAULT_PHASE, 3'd7, 1, after);
+    if (after != PHASE_HEADER) fail($sformatf("packet sequence %0d after code 7, expected %0d", after, PHASE_HEADER));
+    expect_no_response("after code 7 in a write packet");
+    cfg_release();
+    cfg_expect(0, CAR_LOCK, RESET_LOCK, "LOCK after a write cut before its data");
+    cfg_expect(UNIT_TOP, TOP_ID, RESET_ID, "ID after code 7");
+
+    note("packet sequence code 7 one and two cycles after a write's last word");
+    for (int step = 1; step <= 2; step++) begin
+      cfg_acquire();
+      offer_word(cfg_header(OP_WRITE, 0, next_tag(), CAR_LOCK), 0);
+      offer_word(lock_new, 0);
+      repeat (step - 1) @(div4_tick);
+      inject(FAULT_PHASE, 3'd7, 1, after);
+      if (after != PHASE_HEADER) fail($sformatf("packet sequence %0d after code 7, expected %0d", after, PHASE_HEADER));
+      expect_no_response($sformatf("after code 7 %0d cycles after a write", step));
+      cfg_release();
+      cfg_expect(0, CAR_LOCK, step == 1 ? RESET_LOCK : lock_new,
+                 $sformatf("LOCK after code 7 %0d cycles after its write", step));
+    end
+    cfg_write(0, CAR_LOCK, RESET_LOCK, STATUS_OK);
+
+    note("packet sequence code 7 while a read response is held by cfg_out_ready");
+    cfg_acquire();
+    cfg_out_ready = 1'b0;
+    offer_word(cfg_header(OP_READ, UNIT_TOP, next_tag(), TOP_ID), 2);
+    while (cfg_out_valid !== 1'b1) @(div4_tick);
+    inject(FAULT_PHASE, 3'd7, 1, after);
+    if (after != PHASE_HEADER) fail($sformatf("packet sequence %0d after code 7, expected %0d", after, PHASE_HEADER));
+    // The withdrawn response is the specified outcome here, not a handshake fault
+    hold_resp     = 1'b0;
+    cfg_await     = 0;
+    cfg_answering = 1'b0;
+    expect_no_response("after code 7 with a response offered");
+    cfg_out_ready = 1'b1;
+    expect_no_response("after code 7 once cfg_out_ready is high");
+    cfg_resp_q.delete();
+    cfg_release();
+    cfg_expect(UNIT_TOP, TOP_ID, RESET_ID, "ID after code 7 in a response");
+    expect_top_status(ALIGN_RUN, 1'b0, 4'hF, 4'hF, 1'b1, "after the packet sequence's recoveries");
+  endtask
+
+  task automatic test_recovery();
+    logic [2:0] after;
+    watchdog_ns = 1.5e6;
+    void'($value$plusargs("recover_state=%d", recover_state));
+    ppm_set = '{25.0, -40.0, 10.0, -5.0};
+    start_receivers(ppm_set, 2000.0);
+    power_on(32, 16);
+    if (fault_bound !== 1'b1) begin
+      fail("the recovery run needs the fault injector of tb/rxa_fault.sv");
+      return;
+    end
+    out_ready = 1'b1;
+
+    note("aligner state 3 in idle, with CTRL.enable 0");
+    @(div4_tick);
+    inject(FAULT_ALIGNER, 3'd3, 2, after);
+    if (after != 3'(recover_state))
+      fail($sformatf("aligner state %0d at the clk_ref edge after code 3, expected %0d", after, recover_state));
+    run_cycles(16);
+    expect_top_status(ALIGN_IDLE, 1'b1, 4'h0, 4'hF, 1'b0, "after code 3 in idle");
+    clear_recovered(ALIGN_IDLE, 1'b0);
+
+    enable_aligner();
+    wait_live(4'hF, 300000.0);
+    run_fits(1);
+    // A code in the last clk_ref cycle of a clk_div4 period recovers at the clk_div4 edge,
+    // where the RTL's assertions forbid the aligner's outputs to change, so the run keeps
+    // to the first three cycles
+    for (int phase = 0; phase < 3; phase++) recover_aligner(phase);
+    for (int c = 0; c < 4; c++) recover_admission(c);
+    poll_stop();
+    recover_packet();
+    poll_enable = 1'b1;
+    run_fits(1);
+    note($sformatf("%0d sets, %0d admissions of carrier 0", set_count, admissions[0]));
   endtask
 
   initial begin

@@ -123,3 +123,32 @@ sim-netlist-from-def:
 	  CARRIER_VIEWS=$(CARRIER_VIEWS) $(OPENROAD) -no_init -no_splash -exit scripts/signoff/scan_placed_netlist.tcl \
 	  > $(SIM_NETLIST_OUT).log 2>&1 || { tail -20 $(SIM_NETLIST_OUT).log; exit 1; }
 	@echo "wrote $(SIM_NETLIST_OUT)"
+
+# Recovery from illegal state codes, with the fault injector bound into the top's testbench.
+# It reaches inside the design, so it runs here and not among the sign-off bench's runs.
+RECOVERY_FILES := $(SIM_TOP_CORES) $(SIM_TOP_MODELS) $(TOP_SOURCES) tb/rxa_tb_pkg.sv tb/rxa_tb.sv tb/rxa_fault.sv
+RECOVERY_ARGS := +test=recovery +seed=20 +period_ns=8.138
+RECOVERY_BAD_ARGS = $(shell grep -v '^#' tests/cases/recovery_wrong_state.args)
+
+.PHONY: sim-recovery sim-recovery-fault
+
+# One recovery run, which sets status to 1 where the run fails: $(1) name, $(2) plusargs
+define recovery_run
+mkdir -p $(SIM_SIGNOFF_DIR)/recovery; echo "recovery: $(1), log $(SIM_SIGNOFF_DIR)/recovery/$(1).log"; \
+start=$$(date +%s); $(SIM_RUN) --top rxa_tb -- $(RECOVERY_FILES) $(2) > $(SIM_SIGNOFF_DIR)/recovery/$(1).log 2>&1; \
+run_status=$$?; grep -E 'ERROR|^BENCH ' $(SIM_SIGNOFF_DIR)/recovery/$(1).log | head -8; \
+echo "recovery: $(1) took $$(( $$(date +%s) - start )) s"; \
+if test $$run_status -ne 0 || test "$$(tail -n 1 $(SIM_SIGNOFF_DIR)/recovery/$(1).log)" != "BENCH PASS"; then status=1; fi
+endef
+
+sim-recovery:
+	@status=0; $(call recovery_run,seed20,$(RECOVERY_ARGS)); \
+	  test $$status -eq 0 && echo "recovery: PASS" || { echo "recovery: FAIL"; exit 1; }
+
+# The same run expecting the wrong state after the aligner's recovery must fail on that check
+sim-recovery-fault:
+	@status=0; $(call recovery_run,wrong_state,$(RECOVERY_BAD_ARGS)); \
+	  if test $$status -eq 0; then echo "recovery: the run with a wrong expectation passed"; exit 1; fi; \
+	  grep -q 'ERROR aligner state 0 at the clk_ref edge after code 3, expected 1' \
+	    $(SIM_SIGNOFF_DIR)/recovery/wrong_state.log || { echo "recovery: failed, but not on the recovery check"; exit 1; }; \
+	  echo "recovery: the run with a wrong expectation failed on the recovery check, as it must"
