@@ -70,17 +70,17 @@ reason = "scan chain ends, read only while shifting"
 [[coverage.exclude]]
 module = "align_ctrl"
 text = ["default: begin"]
-reason = "the aligner and admission state codes 3 have no entry from any port, and the bench reaches the design through its ports only"
+reason = "the aligner and admission state codes 3 have no entry from any port. The recovery run (make sim-recovery) deposits them inside the design and checks the recovery. No run of the bench can, because the mutant runs replace the design by a flat netlist"
 
 [[coverage.exclude]]
 module = "align_ctrl"
 text = ["end else if (illegal) begin"]
-reason = "set only by the unused state code 3 of the aligner or of an admission state, which no port sequence produces"
+reason = "set only by the unused state code 3 of the aligner or of an admission state, which no port sequence produces. The recovery run (make sim-recovery) deposits the codes and checks the flag"
 
 [[coverage.exclude]]
 module = "cfg_port"
 text = ["default: phase_next = HEADER;"]
-reason = "the packet sequence has seven codes and no port sequence leads to the eighth"
+reason = "the packet sequence has seven codes and no port sequence leads to the eighth. The recovery run (make sim-recovery) deposits it and checks the port"
 
 [[coverage.exclude]]
 module = "carrier_regs"
