@@ -21,10 +21,10 @@ equiv: equiv-carrier equiv-top
 
 # Continuous integration, in order. A trial can build apart from the layout folders in use:
 #   make ci FLOW_BUILD=$PWD/build/NAME SYNTH_DIR=build/NAME/synth CI_OUT=build/NAME/ci
-.PHONY: ci-model ci-bench ci-flow ci-equiv ci-early ci-floorplan check-placed check-placed-faults
+.PHONY: ci-model ci-bench ci-recovery ci-flow ci-equiv ci-early ci-floorplan check-placed check-placed-faults
 .NOTPARALLEL: ci
 
-ci: ci-model ci-bench ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-model ci-bench ci-recovery ci-flow ci-equiv ci-early ci-floorplan
 	@echo "ci: every step passed"
 
 CI_OUT := build/ci
@@ -48,6 +48,11 @@ ci-bench:
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out $(CI_OUT)/$$level || status=1; \
 	done; exit $$status
+
+# Recovery from illegal state codes, and the same run seen to fail on a wrong expectation
+ci-recovery:
+	@echo "ci: recovery run"
+	@$(MAKE) --no-print-directory sim-recovery sim-recovery-fault
 
 # Synthesis of both levels, and the partition through global placement
 ci-flow: $(CARRIER_NETLIST) $(TOP_NETLIST) check-placed check-placed-faults
@@ -120,7 +125,7 @@ signoff-runs:
 	done; exit $$status
 
 signoff-own:
-	@status=0; for check in signoff-own-sta signoff-scan-sim signoff-fourstate signoff-own-faults signoff-sim-faults; do \
+	@status=0; for check in signoff-own-sta signoff-scan-sim signoff-fourstate sim-recovery signoff-own-faults signoff-sim-faults sim-recovery-fault; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; exit $$status
