@@ -106,6 +106,8 @@ ci-floorplan: $(DETAIL_PLACED_DB)
 .PHONY: signoff signoff-runs signoff-own
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS := 8
+# Give SIGNOFF_FLAGS=--record after a change that moves the recorded figures
+SIGNOFF_FLAGS :=
 
 signoff: layout handoff
 	@status=0; \
@@ -118,7 +120,7 @@ signoff: layout handoff
 signoff-runs:
 	@status=0; for level in rxa_carrier rxa_top; do \
 	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
 	    > $(SIGNOFF_OUT)-$$level.log 2>&1; \
 	  tail -1 $(SIGNOFF_OUT)-$$level.log; \
 	  tail -1 $(SIGNOFF_OUT)-$$level.log | grep -Eq '^SIGNOFF (PASS|OPEN)' || status=1; \

@@ -335,6 +335,18 @@ about 3.8 ns from the split point. The derates then add 5% of both arrivals,
 against the 0.7 ns limit. Within one domain the common path is longer and the
 derated skew is smaller.
 
+Each frame bank's launch registers sit behind the wrapper's inverter, launch mux and a
+tree of their own, and its macro clock pin behind the macro mux. The tree builder sees
+only the wrapper's clock cells as sinks, so after the tree is built each side hangs on a
+buffer of its own, on the latest net of the register tree that leaves it early, and
+delay buffers bring it to the mean arrival of the clk_ref registers. The tree's skew is
+bounded at 0.05 ns, so that the builder spends none of the budget on timing.
+
+In shift mode the divided roots skip the divider registers. Their test inputs are
+delayed, once the family is balanced, until each partition's clk_div2 and clk_div4 pins
+take the test clock with its clk_ref pin, since inside a partition the receive registers
+shift on the clk_ref pin and hand words to the divided domains with little data delay.
+
 With 0.63 ns of derated skew and 50 ps of hold uncertainty, direct
 register-to-register ratio paths are still about 0.5 ns short of hold. About 250
 such endpoints per partition need one delay cell each (sg13g2_dlygate4sd3_1,

@@ -4,9 +4,10 @@ Top: cell growth from synthesis to the final layout
 The top synthesizes to 11,194 instances (11,174 standard cells, the four partitions and
 the sixteen frame banks), and its final layout places 25,371 standard cells. This record
 sorts those cells by the step that made them, to tell the part that the function needs
-from the part that the layout adds. The layouts are those of commit 09a3edd, which a clean
-clone of commit 9a1d41d rebuilt bit for bit. The flow, RTL and constraints are unchanged
-from there to f03132b. You repeat the breakdown with::
+from the part that the layout adds. It was first made on the layouts of commit 09a3edd,
+which a clean clone of commit 9a1d41d rebuilt bit for bit, and made again on top-route-41,
+the layout of commit 2e03047 (``runs/top-clock-skew.rst``), which places 23,566 cells. You
+repeat the breakdown with::
 
     make top-cell-breakdown
 
@@ -20,35 +21,41 @@ layout's own one-input cells to the units that it joins. It took 5 s.
 Breakdown
 ---------
 
-The hold cells are split by mode. The stages up to the routed database repair function
-mode alone, and the ECO found function mode met (``[flow] ECO: routed timing is met in
-function mode, nothing to mend``), so its hold cells all come from its shift-mode pass.
+The hold cells are split by the stage that first holds them. The stages up to the routed
+database repair function mode alone, and the ECO found function mode met, so the ECO's
+hold cells come from its shift-mode pass.
 
-======================================  ======  ========  ==================
-Kind                                    Cells   Area um2  Share of cell area
-======================================  ======  ========  ==================
-Synthesized logic                       9,822   316,426   69.5%
-Repair buffers                          8,334   65,454    14.4%
-Tie cells split off by repair           3,296   23,921    5.3%
-Clock tree buffers                      943     19,592    4.3%
-Hold cells, shift mode (ECO)            1,721   19,481    4.3%
-Port buffers                            337     2,988     0.7%
-Hold cells, function mode               329     3,117     0.7%
-Antenna diodes at partition pins        414     2,253     0.5%
-Logic remapped by timing repair         94      936       0.2%
-Scan lockup latches and their ties      37      683       0.1%
-Clock hooks, balance and bypass cells   38      678       0.1%
-Antenna diodes from antenna repair      4       22        0.0%
-Tie cells, synthesized                  2       15        0.0%
-Placed cells                            25,371  455,567   100.0%
-Fillers and decap cells                 62,475  699,103
-======================================  ======  ========  ==================
+======================================  ===============  ===============  =============
+Kind                                    09a3edd cells    top-route-41     area (um2),
+                                                         cells            top-route-41
+======================================  ===============  ===============  =============
+Synthesized logic                       9,822            9,825            316,324
+Repair buffers                          8,334            8,092            63,357
+Tie cells split off by repair           3,296            3,296            23,921
+Clock tree buffers                      943              985              23,620
+Hold cells, shift mode (ECO)            1,721            373              3,124
+Port buffers                            337              337              4,587
+Hold cells, function mode               329              40               414
+Antenna diodes at partition pins        414              415              2,259
+Logic remapped by timing repair         94               89               885
+Scan lockup latches and their ties      37               37               683
+Clock hooks, pads, balance and bypass   38               71               1,197
+Antenna diodes from antenna repair      4                4                22
+Tie cells, synthesized                  2                2                15
+Placed cells                            25,371           23,566           440,406
+Fillers                                 62,475           63,040           714,264
+======================================  ===============  ===============  =============
 
-The kit has no tap cells, because its cells carry their own well ties. Of the 11,174
-synthesized standard cells, 1,350 are no longer in the layout, where repair removed or
-remapped them. The function needs the 9,824 synthesized cells that remain (69.5% of the
+In top-route-41 the 72 receive port buffers are delay cells (``runs/top-clock-skew.rst``),
+which makes the port buffers 1.0% of the cell area. In 09a3edd the clock-tree stage
+added 43 hold cells, and the count's 329 function-mode hold cells include cells of later
+stages, which were not traced further here.
+
+The kit has no tap cells, because its cells carry their own well ties. In 09a3edd, of the
+11,174 synthesized standard cells, 1,350 are no longer in the layout, where repair removed
+or remapped them. The function needs the 9,824 synthesized cells that remain (69.5% of the
 area), and scan needs the 37 lockup cells. The other 15,510 cells (30.4% of the area) are
-there for the layout. The clock trees, port buffers and antenna diodes (1,736 cells) are
+there for the layout. In top-route-41 they are 13,704 cells (28.1%). The clock trees, port buffers and antenna diodes (1,736 cells) are
 the usual price of a die this size. The growth lies in three groups.
 
 .. list-table:: Standard cells without fillers after each stage
@@ -102,7 +109,7 @@ Suggested fix: keep the global placement's repairs virtual and leave the real bu
 to the repair on the legal placement at the detailed-placement stage. OpenROAD's
 ``global_placement`` takes ``-keep_resize_below_overflow`` for the overflow under which it
 keeps them. Its default and the value that keeps none were not checked here. That stage then buffers
-nets whose length is known. This was not run, so its saving is not known.
+nets whose length is known. It was run as top-route-43, below.
 
 Tie cells for the reset pins
 ----------------------------
@@ -119,13 +126,14 @@ The function needs at most one tie cell for a few neighbouring pins.
 Suggested fix: keep the repairs off the tie nets (``set_dont_touch`` on them before
 global placement), and after global placement give each group of up to eight neighbouring
 RESET_B pins one tie cell of its own, placed among them. At about 460 tie cells and no
-buffers, that would save some 3,900 cells and 28,000 um2. This is an estimate, not a run.
+buffers, that would save some 3,900 cells and 28,000 um2 (*estimate*). It was run as
+top-route-42, below.
 
 Hold cells in shift mode
 ------------------------
 
-The ECO's shift-mode pass added 1,721 hold cells. Before it the worst shift-mode hold
-slack was:
+The ECO's shift-mode pass added 1,721 hold cells to 09a3edd. Before it the worst
+shift-mode hold slack was:
 
 .. code-block:: text
 
@@ -134,20 +142,42 @@ slack was:
 
 Of the paths that these cells delay, 1,322 end at the banks' ``wdata_q`` registers and 121
 at ``addr_q``. These launch registers take the falling edge in function mode and the
-rising edge in shift mode, where the bank writers that feed them take the same edge, so
-the half period that covers their hold in function mode is gone. The function does not
-need these cells. They come from the wrappers' clock muxing, which is in the RTL. All hold
-cells together stay at 5.0% of the cell area (the sign-off's own count, which adds the
-port buffers that repair sized to delay cells, is 5.21%), under the 10% limit.
+rising edge in shift mode, where the bank writers that feed them take the same edge. They
+took it about 0.4 ns after the writers, because each bank's clock cells hung on one
+buffer placed for the macro pin. That was the layout's doing, not the function's. Since
+top-route-39 each bank's launch side hangs on its own buffer at the clk_ref registers'
+mean arrival (``runs/top-clock-skew.rst``), and the shift-mode pass of top-route-41 adds
+389 cells (373 of them hold cells, 5,407 um2, 1.23% of the cell area), most of them for
+the 0.10 ns hold margin.
 
-Suggested fix: none in the flow. An ECO patch could have the launch mux keep the falling
-edge in shift mode as well, which would put the half period back. It must then be
-checked against the scan shift simulation.
+Tie cells and placement buffers tried
+-------------------------------------
+
+Both suggested fixes above were run on top-route-41's flow, at four threads:
+
+* top-route-42 kept the tie nets under dont_touch through global placement and, at the
+  detailed placement, shared each tie net out over tie cells of up to eight loads in
+  30 um bins. It placed 1,038 tie cells instead of 3,316, and 22,460 cells in all
+  (-1,126). The placement changed enough to move the clock tree, and the skew check
+  missed twice: 0.705 ns within clk_ref at setup (``u_ref_timer/ref_time_gray`` into the
+  partitions' ``time_gray``) and 0.729 ns from clk_div2 into clk_ref at hold. Flat
+  timing passed.
+* top-route-43 added ``-keep_resize_below_overflow 0`` to the global placement, so that
+  its repairs stay virtual. It placed 20,493 cells (-3,073 against top-route-41), with
+  364 ``rebuffer`` cells instead of 5,434, but flat shift hold missed by 0.067 ns at the
+  fast corner (``u_ref_timer/sync_q``, ``u_reset_gen/u_div4_sync/stage1``), and the
+  clk_ref setup slack of the flow fell from +0.53 to +0.42 ns.
+
+Neither was taken into the flow, because each missed a target that top-route-41 meets.
+These two groups, some 3,300 tie cells and 7,000 placement buffers (about 19% of the cell
+area), remain the cell growth that the layout calls for and that is not fixed. A fix needs
+the skew margins of ``runs/top-clock-skew.rst`` to hold over a changed placement.
 
 Unchecked
 ---------
 
-None of the suggested fixes was run. The route of a buffer is taken from its first driver
+top-route-42 and top-route-43 were judged on the own checks alone, without a sign-off run.
+The route of a buffer is taken from its first driver
 and last loads past the layout's own buffers, so a buffer on a net that serves several
 units is counted under one route. The split of the hold cells by mode rests on the stage
 in which each cell first appears and on the ECO's log line above.

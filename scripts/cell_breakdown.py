@@ -20,7 +20,8 @@ PORT_BUFFER_NAME = re.compile(r"^(input\d+|output\d+|\w+_buffer\d*)$")
 HOLD_NAME = re.compile(r"^hold\d+$")
 CLOCK_KINDS = [
     (re.compile(r"^clkbuf_"), "clock tree buffers"),
-    (re.compile(r"_clock_hook$"), "clock hooks at the banks' clock cells"),
+    (re.compile(r"_(launch|macro)_hook$"), "clock hooks at the banks' clock cells"),
+    (re.compile(r"_(launch|macro)_pad\d*$"), "delay buffers at the banks' clock cells"),
     (re.compile(r"_balance\d*$"), "clock family balance buffers"),
     (re.compile(r"_bypass_delay\d*$"), "divider bypass delay buffers"),
 ]
