@@ -3,9 +3,8 @@ Layout pictures
 
 The pictures in this folder are generated files. ``make doc-pictures`` draws them from the
 layouts in ``build/`` with the scripts in ``scripts/pictures``, and you commit them again
-after a layout changes. The copies here come from the routed layouts of commit 09a3edd,
-which a clean clone of commit 9a1d41d rebuilt bit for bit. The flow, RTL and constraints
-are unchanged from that commit to f03132b.
+after a layout changes. The copies here come from the routed layouts of commit 2e03047
+(top-route-41 in ``runs/runs.csv``).
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +19,7 @@ are unchanged from that commit to f03132b.
      - 2400 x 1261 px
      - the top's final DEF
    * - ``rxa_top_clock_arrival.png``
-     - 2400 x 1325 px
+     - 2400 x 1390 px
      - flat timing of both levels' final layouts, with the top's and the partition's final DEF
    * - ``rxa_carrier.png``, ``rxa_top.png``
      - 480 px wide
@@ -57,9 +56,8 @@ DEF. An SRAM's marker stands at its clock pin.
 The scale starts at the arrival that 1% of the pins are under, so that the
 clock-generation registers, which are clocked at the clk_ref pin ahead of the trees, do
 not stretch it. Pins under the scale are drawn black and counted in the legend. In this
-layout those are the eight clock-generation and lockup registers at 0.47 to 0.50 ns and
-the clock pins of carrier 0's four banks at 2.79 to 3.25 ns. The latest arrivals (4.01 to
-4.48 ns) are the launch registers of the bank wrappers of carriers 1 to 3 (write data,
-address and enables, 75 in each of eleven banks), which take the falling edge.
+layout those are 11 pins at 0.46 to 3.09 ns, among them the clock-generation and lockup
+registers, which are clocked at the clk_ref pin. The top's clk_ref sinks, the banks'
+falling-edge launch registers and macro pins among them, reach 3.69 ns at the latest.
 ``build/pictures/clock_arrival_points.txt`` holds every pin with its position, clock and
 arrival.
