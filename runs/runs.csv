@@ -45,3 +45,12 @@ carrier-signoff-3,2026-12-25,09a3edd,rxa_carrier,signoff,2.027,0.000,0.055,0,0,2
 top-signoff-1,2026-12-25,d4e8804,rxa_top,signoff,,,,0,0,,SIGNOFF FAIL: VDD grid in two pieces; 76 ports without buffer; LVS opens
 top-signoff-2,2026-12-25,09a3edd,rxa_top,signoff,,,,0,0,,SIGNOFF FAIL: lvs and levels found no matching partition run; DRC clean
 top-signoff-3,2026-12-25,09a3edd,rxa_top,signoff,0.395,0.000,0.101,0,0,455567,SIGNOFF OPEN: every check but mutants (21 of 30)
+top-route-37,2026-12-25,b601d42-dirty,rxa_top,final,0.584,0.000,0.107,0,,,each bank's launch side on its own hook up to the macro pin; skew within clk_ref 0.52/0.60 ns but clk_div2 to clk_ref hold 0.725 ns
+top-route-38,2026-12-25,4a3015b-dirty,rxa_top,final,0.515,0.000,0.103,0,,,both bank sides to the clk_ref registers' mean at a tree skew bound of 0.2 ns; four skew figures up to 0.754 ns
+top-route-39,2026-12-25,7b10f78,rxa_top,final,0.547,0.000,0.102,0,,,tree skew bound 0.05 ns; every skew figure met; flat shift hold -0.010 ns at rx0_data
+top-route-40,2026-12-25,7b10f78-dirty,rxa_top,final,0.526,0.000,0.103,0,,,receive inputs behind delay cells; flat shift hold -0.102 ns in the partitions' overflow synchronizers
+top-route-41,2026-12-25,2e03047,rxa_top,final,0.526,0.000,0.103,0,,440406,test inputs of the divided roots aligned at the partition pins; flat timing and skew met; shift ECO 389 cells
+top-route-42,2026-12-25,2e03047-dirty,rxa_top,final,0.557,0.000,0.112,0,,,tie nets shared out over 1038 tie cells; skew 0.705 and 0.729 ns missed; not taken
+top-route-43,2026-12-25,2e03047-dirty,rxa_top,final,0.419,0.000,0.119,0,,,as 42 with the placer's repairs virtual; 20493 cells; flat shift hold -0.067 ns; not taken
+top-route-44,2026-12-25,f70703f-dirty,rxa_top,final,0.396,0.000,0.121,0,,,tie buffers removed and ties shared at detailed placement; four skew figures and flat shift hold missed; not taken
+top-signoff-4,2026-12-25,7b10f78,rxa_top,signoff,,,,0,0,441390,layout of top-route-39: SIGNOFF FAIL on record (cell area 3% under the recorded run) and mutants open; DRC and LVS clean

@@ -153,7 +153,8 @@ the 0.10 ns hold margin.
 Tie cells and placement buffers tried
 -------------------------------------
 
-Both suggested fixes above were run on top-route-41's flow, at four threads:
+Both suggested fixes above were run on top-route-41's flow, at four threads, and the tie
+sharing once more without touching the global placement:
 
 * top-route-42 kept the tie nets under dont_touch through global placement and, at the
   detailed placement, shared each tie net out over tie cells of up to eight loads in
@@ -168,7 +169,14 @@ Both suggested fixes above were run on top-route-41's flow, at four threads:
   fast corner (``u_ref_timer/sync_q``, ``u_reset_gen/u_div4_sync/stage1``), and the
   clk_ref setup slack of the flow fell from +0.53 to +0.42 ns.
 
-Neither was taken into the flow, because each missed a target that top-route-41 meets.
+* top-route-44 left the global placement as it is and, at the detailed placement, took
+  the 1,707 buffers off the tie nets and shared the nets out as in top-route-42, over
+  1,372 tie cells. The changed placement moved the clock tree again: four skew figures
+  missed by 1 to 63 ps (0.753 ns within clk_ref at setup in ``u_align_ctrl``, 0.763 ns
+  from clk_div2 into clk_ref at hold), and flat shift hold missed by 0.004 ns at the fast
+  corner in carrier_regs' overflow synchronizer.
+
+None was taken into the flow, because each missed a target that top-route-41 meets.
 These two groups, some 3,300 tie cells and 7,000 placement buffers (about 19% of the cell
 area), remain the cell growth that the layout calls for and that is not fixed. A fix needs
 the skew margins of ``runs/top-clock-skew.rst`` to hold over a changed placement.
@@ -176,7 +184,7 @@ the skew margins of ``runs/top-clock-skew.rst`` to hold over a changed placement
 Unchecked
 ---------
 
-top-route-42 and top-route-43 were judged on the own checks alone, without a sign-off run.
+top-route-42 to top-route-44 were judged on the own checks alone, without a sign-off run.
 The route of a buffer is taken from its first driver
 and last loads past the layout's own buffers, so a buffer on a net that serves several
 units is counted under one route. The split of the hold cells by mode rests on the stage
