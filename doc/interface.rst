@@ -46,10 +46,8 @@ The divided clocks are stopped low while ``rst_n`` is asserted. After release, b
 first rise on the same clk_ref rising edge, and every clk_div4 rising edge is a
 clk_div2 rising edge. They never produce a pulse shorter than one clk_ref period.
 
-In scan shift mode (``scan_mode`` = 1) the tester clock enters on ``clk_ref``,
-the dividers are bypassed, every partition's receive domain is clocked from
-clk_ref and the reset synchronizers are bypassed. Functional operation needs
-``scan_mode`` = 0 and ``scan_en`` = 0.
+Functional operation needs ``scan_mode`` = 0 and ``scan_en`` = 0. Scan mode is
+described under `Scan mode`_ at the end of this document.
 
 Top-level ports
 ---------------
@@ -208,6 +206,12 @@ alternation restarts at that word. Words presented during the first two
 ``rx{n}_clk`` rising edges after ``rx{n}_rst_n`` rises are ignored, so a frame
 strobe there is missed and capture starts at the following one.
 
+The capture buffer is empty after each reset. Its first word is that frame word,
+and every later valid word follows in the order it arrived, each with its frame
+flag, its I/Q flag and its tag, until a word finds the buffer full. The read
+side returns the words in the same order, from the first. A word already on its
+way when a reset asserts may still be written and read behind the old ones.
+
 The capture buffer holds 256 words. If it is full, an arriving word is discarded
 and the carrier's sticky overflow flag is set. If the read side finds it empty
 when a sample is needed, the sticky underflow flag is set. Both unlock the
@@ -312,11 +316,23 @@ Sample index
 
 Schedule
    Each carrier writes one word and reads one word in every 8 clk_ref cycles, in
-   a schedule aligned to clk_div4. A writer uses slot 1 or 5, the first that
-   follows the completion of its word. The reader of lane c uses slot 3 or 7,
-   chosen by the parity of the lane's own read index ``r - OFFSET[c]``, so an
-   odd offset moves its reads and not its data. A bank never sees two
-   requests in one cycle.
+   a schedule aligned to clk_div4. Slot n is the clk_ref cycle that starts at
+   the rising edge whose reference time t has ``t - 2 = n`` modulo 8, so slots 0
+   and 4 start at clk_div4 rising edges. A bank's macro takes a request made in
+   a slot at the clk_ref rising edge that ends the slot. In every other slot
+   the bank's enable is low.
+
+   A writer writes in slot 5 alone, which starts at the edge that accepts the
+   word's odd sample (t = 7 modulo 8). The word goes to bank ``t[12:11]``,
+   word ``t[10:3]``.
+
+   The reader of lane c reads in slot 3 or 7. At each edge with t = 1 modulo 4
+   in fill and run it takes the lane index ``L = t[12:2] - READ_DELAY -
+   OFFSET[c]`` modulo 2,048. If L is even, it reads word ``L[8:1]`` of
+   carrier c's bank ``L[10:9]``, which holds samples L and L + 1, in the slot
+   that starts at that edge (7 where ``t[2]`` is 0, 3 where it is 1). An odd
+   L reads nothing, so an odd offset moves the lane's reads and not its data.
+   A bank never sees two requests in one cycle.
 
 Read index
    The common read index follows the write index at a distance of
@@ -590,3 +606,44 @@ reset, within 4 clk_div4 cycles.
 A receive reset alone drops its carrier: the capture buffer is flushed on both
 sides, the loop unlocks, the lane carries zeros, and the carrier is readmitted as
 described under admission. The other carriers and the output bus go on.
+
+Scan mode
+---------
+
+With ``scan_mode`` = 1 the block runs every clock domain on ``clk_ref``, which
+carries the tester clock, and hands every reset to its pin. This mode serves scan
+test. The chains themselves are stitched in the layout, so ``scan_en``,
+``scan_in`` and ``scan_out`` act only in the netlist, and ``scan_out`` is 0 in the
+RTL. With ``scan_en`` = 0 the logic works as it does in function mode, with these
+differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - With ``scan_mode`` = 1
+   * - ``clk_div2``, ``clk_div4``
+     - ``clk_ref`` itself, through the bypass of the dividers
+   * - ``clk_div4_out``
+     - follows ``clk_ref``, also while ``rst_n`` is low
+   * - receive domains
+     - clocked by ``clk_ref``, so ``rx{n}_data``, ``rx{n}_valid`` and
+       ``rx{n}_frame`` are taken at its rising edges and ``rx{n}_clk`` is not used
+   * - resets
+     - the synchronizers are bypassed, so ``rst_n`` and ``rx{n}_rst_n`` assert and
+       release their domains at once
+   * - frame bank and capture buffer macros
+     - clocked on the falling edge of their clock, with their input registers on
+       the rising edge (the other way round in function mode)
+
+Because the resets pass straight through, the first clk_ref rising edge after
+``rst_n`` rises sees reference time 0, and ``cfg_in_ready`` rises at that edge,
+so the first packet word is taken at the second. A frame word at the first clk_ref
+edge after ``rx{n}_rst_n`` rises is captured, and the capture buffer then fills as
+in function mode, one word per clk_ref cycle at most.
+
+The configuration port and the output bus transfer at clk_ref rising edges. The
+aligner keeps the bank schedule of `Frame banks and alignment`_ on the reference
+time, and in run the output stage takes one set at every clk_ref rising edge.
+The rate loops and the interpolators also run on clk_ref, at four times their
+rate, so lock, ``FILL`` and the lane contents are not defined in this mode.
