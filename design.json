@@ -101,7 +101,8 @@
       "+test=phases +seed=8",
       "+test=cfg +seed=9",
       "+test=lanes +seed=10",
-      "+test=rate +seed=11"
+      "+test=rate +seed=11",
+      "+test=scan +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -105,3 +105,23 @@ reason = "the bypass serves scan shift alone, and functional operation needs sca
 [[timing.offset]]
 name = ["u_clock_gen/stop*", "u_clock_gen/div2_q*", "u_clock_gen/div4_q*"]
 reason = "clock generation registers, clocked at the clk_ref pin ahead of the trees so that the divided clocks leave clock_gen with the clk_ref root; they meet a port only through scan_en in shift mode"
+
+# The same bench with the checks of tb/rxa_tb_checks.sv bound to the SRAM macros: the
+# frame bank schedule and the capture buffer contents, which no port shows
+[[extra_bench]]
+top = "rxa_tb"
+files = ["tb/rxa_tb_pkg.sv", "tb/rxa_tb.sv", "tb/rxa_tb_checks.sv"]
+plusargs = [
+  "+test=workload +seed=1",
+  "+test=ppm +seed=2",
+  "+test=advance +seed=3",
+  "+test=resets +seed=4",
+  "+test=minreset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+  "+test=backpressure +seed=6",
+  "+test=frame +seed=7",
+  "+test=phases +seed=8",
+  "+test=cfg +seed=9",
+  "+test=lanes +seed=10",
+  "+test=rate +seed=11",
+  "+test=scan +seed=12",
+]

@@ -167,6 +167,29 @@ module rxa_tb;
     return ref_edge_time(ref_time + time_base);
   endfunction
 
+  // Macro access checks
+
+  // The checks in tb/rxa_tb_checks.sv are bound to the SRAM macros and read these.
+  // They are compiled only into the second bench of the top's sign-off configuration.
+  bit          macro_checks        = 1'b0;   // set by the bound checks
+  bit          access_judge        = 1'b0;   // rst_n has held the wrappers' enables low
+  bit          bank_reads_expected = 1'b0;   // the aligner was seen in fill or run and is still enabled
+  bit          show_accesses       = 1'b0;
+  int          bank_reads   [4][4] = '{default: '{default: 0}};
+  int          capture_writes  [4] = '{default: 0};
+  logic [31:0] capture_first   [4] = '{default: '0};
+  int          tag_lag_low         = 1 << 20;
+  int          tag_lag_high        = -(1 << 20);
+  int          bank_read_epoch     = 0;      // counts the disables and resets of the aligner
+  int          disable_pending     = 0;
+
+  initial begin
+    show_accesses = $test$plusargs("accesses");
+    wait (bench_started);
+    wait (rst_n === 1'b0 && rst_cycles >= 2);
+    access_judge = 1'b1;
+  end
+
   // Receive sources
 
   typedef struct {
@@ -861,7 +884,7 @@ module rxa_tb;
       wait_first_div4 = 1'b0;
     end
 
-    if (pre_div4 === 1'b0 && cur_div4 === 1'b1 && rst_n === 1'b1) begin
+    if ((pre_div4 === 1'b0 && cur_div4 === 1'b1 || scan_mode === 1'b1) && rst_n === 1'b1) begin
       div4_edges++;
       div4_edge();
       -> div4_tick;
@@ -1009,6 +1032,8 @@ module rxa_tb;
     end
     #1;
     rst_n = 1'b0;
+    bank_reads_expected = 1'b0;
+    bank_read_epoch++;
     rst_cycles    = 0;
     reset_in_high = 1'b1;
     reset_in_low  = 1'b1;
@@ -1176,7 +1201,14 @@ module rxa_tb;
   task automatic cfg_write(input int unit, input int address, input logic [31:0] data, input int expect_status);
     int status;
     logic [31:0] rdata;
+    // A status read that overlaps a disable may not restore the read expectation
+    if (unit == UNIT_TOP && address == TOP_CTRL && !data[0]) begin
+      bank_reads_expected = 1'b0;
+      bank_read_epoch++;
+      disable_pending++;
+    end
     cfg_packet(cfg_header(OP_WRITE, unit, next_tag(), address), data, status, rdata);
+    if (unit == UNIT_TOP && address == TOP_CTRL && !data[0]) disable_pending--;
     if (status != expect_status)
       fail($sformatf("write of %08h to unit %0d address %0h: status %0d, expected %0d", data, unit, address, status, expect_status));
     if (status == STATUS_OK && unit == UNIT_TOP) begin
@@ -1302,9 +1334,13 @@ module rxa_tb;
   task automatic poll_top();
     logic [31:0] status;
     real started;
+    int  epoch;
     started = $realtime;
+    epoch   = bank_read_epoch;
     cfg_read(UNIT_TOP, TOP_STATUS, status, STATUS_OK);
     top_state = int'(status[1:0]);
+    if (aligner_on && epoch == bank_read_epoch && disable_pending == 0 && (top_state == ALIGN_FILL || top_state == ALIGN_RUN))
+      bank_reads_expected = 1'b1;
     if (status[2]) fail($sformatf("top STATUS %08h shows a recovered illegal state", status));
     if (status[1:0] == 2'b11) fail($sformatf("top STATUS %08h shows aligner state 3", status));
     if (aligner_on && started - aligner_on_at > (4.0 * real'(read_delay) + 64.0) * ref_period && status[1:0] != 2'(ALIGN_RUN))
@@ -1526,6 +1562,7 @@ module rxa_tb;
       "cfg":          test_cfg();
       "lanes":        test_lanes();
       "rate":         test_rate();
+      "scan":         test_scan();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2451,6 +2488,126 @@ module rxa_tb;
     run_levels();
   endtask
 
+  // scan: scan_mode at 1, every domain on clk_ref and the resets straight through
+
+  int scan_clock_misses = 0;
+  int scan_first_take   = 2;
+
+  // Compare clk_div4_out with clk_ref in the middle of each half period
+  always @(clk_ref) begin
+    if (scan_mode === 1'b1) begin
+      #(ref_period / 4.0);
+      if (clk_div4_out !== clk_ref) begin
+        scan_clock_misses++;
+        if (scan_clock_misses <= 4) fail("clk_div4_out does not follow clk_ref in scan mode");
+      end
+    end
+  end
+
+  // Present words on every receive path at clk_ref rising edges, a frame word first
+  task automatic scan_words(input int words, input logic [15:0] base);
+    for (int k = 0; k < words; k++) begin
+      for (int c = 0; c < 4; c++) begin
+        rx_valid[c] = 1'b1;
+        rx_frame[c] = k % 32 == 0;
+        rx_data[c]  = base + 16'(256 * c + k);
+      end
+      @(ref_tick);
+    end
+    rx_valid = '0;
+    rx_frame = '0;
+  endtask
+
+  task automatic test_scan();
+    int          waited;
+    logic [31:0] header;
+    logic [31:0] response [2];
+    logic [31:0] value;
+    bit          ok;
+    logic [31:0] drops_before;
+    int          writes_before [4];
+    watchdog_ns = 3.0e5;
+    // A wrong expectation on request, to show that the checks fail
+    if ($test$plusargs("wrong_scan_take")) scan_first_take = 1;
+    // Turn the RTL assertions off: the partition's clock-phase assertions assume
+    // divided clocks and do not stop for scan_mode
+    $assertoff;
+    scan_mode   = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      flags_allowed[c]  = 1'b1;
+      unlock_allowed[c] = 1'b1;
+      may_drop[c]       = 1'b1;
+    end
+
+    note("rst_n and the receive resets with scan_mode at 1");
+    rx_rst_n = '0;
+    rst_assert(0);
+    cfg_acquire();
+    cfg_out_ready  = 1'b1;
+    header         = cfg_header(OP_READ, UNIT_TOP, next_tag(), TOP_ID);
+    cfg_resp_words = 2;
+    cfg_in_last    = 1'b1;
+    rst_release(RST_MIN_REF_CYCLES, 1'b1, header);
+    waited = 0;
+    do begin
+      @(div4_tick);
+      waited++;
+    end while (!cfg_taken && waited < 16);
+    cfg_in_valid = 1'b0;
+    cfg_in_last  = 1'b0;
+    // cfg_in_ready rises at the first edge after release, so the word goes at the second
+    note($sformatf("first packet word taken at clk_ref edge %0d after release", waited));
+    if (waited != scan_first_take) fail($sformatf("with scan_mode at 1 the first packet word was taken %0d clk_ref edges after rst_n, not at edge %0d", waited, scan_first_take));
+    cfg_collect(2, response, ok);
+    if (ok && response[1] !== RESET_ID) fail($sformatf("ID reads %08h with scan_mode at 1", response[1]));
+    cfg_release();
+
+    // A receive reset passes straight through, so a frame word at the first edge after it is captured
+    @(ref_tick);
+    rx_rst_n = '1;
+    scan_words(64, 16'h1000);
+    run_cycles(32);
+    for (int c = 0; c < 4 && macro_checks; c++) begin
+      if (capture_writes[c] != 64)
+        fail($sformatf("carrier %0d: %0d of 64 words written to its capture buffer with scan_mode at 1", c, capture_writes[c]));
+      if (capture_first[c][15:0] !== 16'(16'h1000 + 256 * c))
+        fail($sformatf("carrier %0d: first capture word %08h, not the frame word at the first edge after its reset", c, capture_first[c]));
+    end
+
+    note("aligner on clk_ref");
+    enable_aligner();
+    note($sformatf("reference time starts %0d clk_ref edges after rst_n release", time_offset));
+    if (time_offset != 0) fail($sformatf("with scan_mode at 1 the reference time is %0d cycles off the count since release", time_offset));
+    // Read every bank of every carrier: the lane index passes all 2,048 samples in 8,192 cycles
+    run_cycles(8400);
+    for (int c = 0; c < 4 && macro_checks; c++)
+      for (int b = 0; b < 4; b++)
+        if (bank_reads[c][b] < 200) fail($sformatf("bank c%0d_%0d read %0d times with scan_mode at 1", c, b, bank_reads[c][b]));
+    if (out_valid !== 1'b1) fail("no set offered in run with scan_mode at 1");
+
+    // With out_ready low the full output stage drops the set of every clk_ref cycle
+    cfg_read(UNIT_TOP, TOP_DROPS, drops_before, STATUS_OK);
+    run_cycles(400);
+    cfg_read(UNIT_TOP, TOP_DROPS, value, STATUS_OK);
+    note($sformatf("DROPS grew by %0d in 400 clk_ref cycles and one read", value - drops_before));
+    if (value - drops_before < 400 || value - drops_before > 440)
+      fail($sformatf("DROPS grew by %0d in 400 clk_ref cycles with scan_mode at 1", value - drops_before));
+
+    note("more words after a receive reset in run");
+    for (int c = 0; c < 4; c++) writes_before[c] = capture_writes[c];
+    rx_rst_n = '0;
+    repeat (2) @(ref_tick);
+    rx_rst_n = '1;
+    scan_words(64, 16'h2000);
+    run_cycles(32);
+    for (int c = 0; c < 4 && macro_checks; c++)
+      if (capture_writes[c] - writes_before[c] != 64)
+        fail($sformatf("carrier %0d: %0d of 64 words written after its receive reset", c, capture_writes[c] - writes_before[c]));
+    cfg_write(UNIT_TOP, TOP_CTRL, RESET_TOP_CTRL, STATUS_OK);
+    poll_stop();
+    frame_stop();
+  endtask
+
   // Replace the tones by constant levels, then by their complements, which every lane must
   // carry exactly once it has passed the samples already in flight
   task automatic run_levels();
@@ -2500,7 +2657,7 @@ module rxa_tb;
   initial begin
     wait (reset_count > 0);
     repeat (8) @(ref_tick);
-    clock_judge = 1'b1;
+    clock_judge = scan_mode !== 1'b1;
     @(div4_tick);
     port_judge  = 1'b1;
   end
