@@ -2492,12 +2492,13 @@ module rxa_tb;
 
   int scan_clock_misses = 0;
   int scan_first_take   = 2;
+  bit scan_clock_flip   = 1'b0;
 
   // Compare clk_div4_out with clk_ref in the middle of each half period
   always @(clk_ref) begin
     if (scan_mode === 1'b1) begin
       #(ref_period / 4.0);
-      if (clk_div4_out !== clk_ref) begin
+      if (clk_div4_out !== (clk_ref ^ scan_clock_flip)) begin
         scan_clock_misses++;
         if (scan_clock_misses <= 4) fail("clk_div4_out does not follow clk_ref in scan mode");
       end
@@ -2529,6 +2530,7 @@ module rxa_tb;
     watchdog_ns = 3.0e5;
     // A wrong expectation on request, to show that the checks fail
     if ($test$plusargs("wrong_scan_take")) scan_first_take = 1;
+    if ($test$plusargs("wrong_scan_clock")) scan_clock_flip = 1'b1;
     // Turn the RTL assertions off: the partition's clock-phase assertions assume
     // divided clocks and do not stop for scan_mode
     $assertoff;
