@@ -24,10 +24,10 @@ set_case_analysis 0 [get_ports {rx0_clk rx1_clk rx2_clk rx3_clk}]
 # Cut the bypass muxes' functional inputs, which stand still while the dividers are bypassed
 set_disable_timing -from A0 -to X [get_cells {u_clock_gen/u_div2_mux/u_cell u_clock_gen/u_div4_mux/u_cell u_clock_gen/u_div4_out_mux/u_cell}]
 
-# Cut the partitions' falling-edge checks of scan_en against clk_ref. The view takes them from the
-# capture buffer's input registers, which shift on the rising edge in this mode, so the half period
-# is not real here. The view's rising-edge checks against clk_div2 and clk_div4, on the same tester
-# clock in this mode, are tighter than the clk_ref ones that go with them and stay.
+# Cut the partitions' checks of scan_en against clk_ref. The function-mode view takes them from the
+# capture buffer's input registers, which shift on the rising edge in this mode, so its half-period
+# checks are not real here. The cut also drops the rising-edge clk_ref checks, which the shift-mode
+# view puts up to 0.46 ns above the clk_div2 ones that stay, so these paths rest on the flat timing.
 set_disable_timing -from clk_ref -to scan_en [get_cells {u_carrier0 u_carrier1 u_carrier2 u_carrier3}]
 
 # Cut the frame banks' clock muxes' functional inputs. Their input registers then
