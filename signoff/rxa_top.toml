@@ -97,11 +97,6 @@ module = "rate_loop"
 text = ["end else if (!enable) begin"]
 reason = "a cleared CTRL.enable flushes the feeder, which stops the window within two clk_ref cycles, before the next clk_div4 edge, so the branch for an inactive window is taken first"
 
-[[coverage.exclude]]
-module = "rxa_reset_sync"
-text = ["assign rst_out_n = scan_mode ? rst_in_n : stage2;"]
-reason = "the bypass serves scan shift alone, and functional operation needs scan_mode at 0"
-
 [[timing.offset]]
 name = ["u_clock_gen/stop*", "u_clock_gen/div2_q*", "u_clock_gen/div4_q*"]
 reason = "clock generation registers, clocked at the clk_ref pin ahead of the trees so that the divided clocks leave clock_gen with the clk_ref root; they meet a port only through scan_en in shift mode"
