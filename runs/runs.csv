@@ -54,3 +54,5 @@ top-route-42,2026-12-25,2e03047-dirty,rxa_top,final,0.557,0.000,0.112,0,,,tie ne
 top-route-43,2026-12-25,2e03047-dirty,rxa_top,final,0.419,0.000,0.119,0,,,as 42 with the placer's repairs virtual; 20493 cells; flat shift hold -0.067 ns; not taken
 top-route-44,2026-12-25,f70703f-dirty,rxa_top,final,0.396,0.000,0.121,0,,,tie buffers removed and ties shared at detailed placement; four skew figures and flat shift hold missed; not taken
 top-signoff-4,2026-12-25,7b10f78,rxa_top,signoff,,,,0,0,441390,layout of top-route-39: SIGNOFF FAIL on record (cell area 3% under the recorded run) and mutants open; DRC and LVS clean
+carrier-signoff-4,2026-12-25,f70703f,rxa_carrier,signoff,2.027,0.000,0.055,0,0,265577,SIGNOFF PASS on the layout of 09a3edd; recorded
+top-signoff-5,2026-12-25,f70703f,rxa_top,signoff,0.468,0.000,0.108,0,0,440406,layout of top-route-41: SIGNOFF OPEN with the mutants alone open; bench coverage and mutants recorded again at 527ff95 (24 of 30)
