@@ -343,7 +343,7 @@ Read index
 Read and write on one word
    With ``READ_DELAY`` and the offsets in their legal ranges, the reader never
    reads a word in the 8-cycle schedule in which it is written. The write of a
-   word in slot 1 or 5 is seen by a read of that word in a later slot.
+   word in slot 5 is seen by a read of that word in a later slot.
 
 Admission of a carrier
    A carrier is live, pending or dropped. After ``rst_n``, and whenever its

@@ -674,9 +674,11 @@ s[0], so the four banks of a carrier hold 2,048 samples. The frame strobe only
 admits a carrier and marks one output.
 
 The banks run an 8-cycle schedule aligned to clk_div4. A writer uses slot 1 or 5,
-the first that follows the completion of its word, and the reader uses slot 3 or
-7, chosen by the parity of the common read index. A bank is written only by its
-own carrier's writer, at most once in 8 cycles and only in an odd slot 1 or 5, and
+the first that follows the completion of its word. Since every word completes at
+the edge that accepts its odd sample (reference time 7 modulo 8), that is always
+slot 5. The reader uses slot 3 or 7, chosen by the parity of the common read index.
+A bank is written only by its own carrier's writer, at most once in 8 cycles and
+only in slot 5, and
 read only by the reader, at most once in 8 cycles and only in slot 3 or 7. The
 two sets of slots never meet, so a bank never sees two requests in one cycle, and
 an RTL assertion checks this.

@@ -11,7 +11,7 @@ Configuration travels as packets on a 32-bit valid/ready port.
 
 ![rxa_top, routed](doc/images/rxa_top.png)
 
-The routed top, 3,293.76 x 1,712.34 um: the four partitions along the south side,
+The routed top (top-route-41), 3,293.76 x 1,712.34 um: the four partitions along the south side,
 each under its column of four frame banks, and the configuration, alignment and
 output units in the strip along the north edge. `make readme-pictures` draws it, and
 the partition alone (`doc/images/rxa_carrier.png`, 799.68 x 744.66 um), from the
@@ -19,46 +19,56 @@ routed databases.
 
 ## Status
 
-The RTL is frozen (see below). Both levels are routed to GDS from this checkout and
-judged by whole sign-off runs:
+Release 1.0 (see [doc/release_notes.rst](doc/release_notes.rst)). The RTL is frozen
+(see below). Both levels are routed to GDS from this checkout and judged by whole
+sign-off runs:
 
 - `rxa_carrier`: **SIGNOFF PASS**.
-- `rxa_top`: SIGNOFF OPEN, not signed off. Every check passes but the mutants, which stand in `signoff/pending`.
+- `rxa_top`: SIGNOFF OPEN, not signed off. Every check passes but the mutants, which
+  stand in `signoff/pending`.
 
-The figures come from the whole sign-off runs (`signoff run`, slow corner 1.08 V
-125 C with 5% OCV and extracted parasitics, hold also at the fast corner 1.32 V
--40 C) on the layouts of commit 09a3edd, which later commits leave unchanged and a
-clean clone of 9a1d41d rebuilt bit for bit, and from the project's own checks
-(`make signoff-own-sta`) where the command does not measure a target:
+Every project-own check passes. The figures come from the whole sign-off runs
+(`signoff run`, slow corner 1.08 V 125 C with 5% OCV and extracted parasitics, hold
+also at the fast corner 1.32 V -40 C) carrier-signoff-4 and top-signoff-5 in
+`runs/runs.csv`, on the layouts of commit 2e03047 (top-route-41), which later commits
+leave unchanged, and from the project's own checks (`make signoff-own-sta`) on the
+same layouts where the command does not measure a target:
 
 | Target (specification) | Limit | `rxa_carrier` | `rxa_top` |
 |---|---|---|---|
-| setup, function mode, slow | slack >= 0 | +2.027 ns | +0.395 ns |
-| hold, function mode, fast | slack >= 0 | +0.071 ns | +0.101 ns |
-| setup, shift mode, slow | slack >= 0 | +11.890 ns | +1.541 ns |
-| hold, shift mode, fast | slack >= 0 | +0.055 ns | +0.101 ns |
-| flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.407 ns (func, clk_ref), hold +0.006 ns (shift, fast) |
-| skew within each domain, derated (own check, flat) | <= 0.7 ns | - | **missed**: clk_ref 1.10 ns (setup), 1.39 ns (hold); clk_div4 0.77 ns (hold); others 0.36 to 0.70 ns |
-| skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.40 to 0.61 ns |
-| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 4.48 ns (clk_ref), 3.65 (clk_div2), 3.80 (clk_div4) |
-| hold buffers, share of cell area (own check) | < 10% | 0.12% | 5.21% |
-| static IR drop, both levels added (own check) | <= 3% per rail | 0.037% (partition) | 0.246% VDD, 0.296% VSS |
-| utilization at the floorplan | 56% | 55.9% | 55.8% |
+| setup, function mode, slow | slack >= 0 | +2.027 ns | +0.468 ns |
+| hold, function mode, fast | slack >= 0 | +0.071 ns | +0.108 ns |
+| setup, shift mode, slow | slack >= 0 | +11.890 ns | +5.938 ns |
+| hold, shift mode, fast | slack >= 0 | +0.055 ns | +0.108 ns |
+| flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.552 ns (func, clk_ref), hold +0.033 ns (shift, fast) |
+| skew within each domain, derated (own check, flat) | <= 0.7 ns | - | met: clk_ref 0.622 ns (setup), 0.517 ns (hold); others 0.11 to 0.49 ns |
+| skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.41 to 0.61 ns |
+| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 3.69 ns (clk_ref), 3.44 (clk_div2), 3.44 (clk_div4) |
+| hold buffers, share of cell area (own check) | < 10% | 0.12% | 1.73% |
+| static IR drop, both levels added (own check) | <= 3% per rail | 0.037% (partition) | 0.243% VDD, 0.306% VSS |
+| utilization at the floorplan, outline frozen | 56% | 55.9%, 799.68 x 744.66 um | 55.8%, 3,293.76 x 1,712.34 um |
 | throughput after alignment, sets per 1,000 clk_div4 cycles | 1000 | 1000 (bench workload run) | same bench |
 | DRC and LVS with the kit's decks | clean | clean | clean |
-| coverage of lines and branches | 90% | 100%, 100% | 100%, 99.4% |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | **21 of 30**, 15 of 20 |
+| coverage of lines and branches, design's own bench | 90% | 100%, 100% | 100%, 100% |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | **24 of 30**, 16 of 20 (20 of 30 by the design's own bench) |
 
-Open items, each listed with its figure in `signoff/pending` (sign-off items under
-`NAME:CHECK`, the project's own checks under a key without a colon):
+Open item, listed with its figure in `signoff/pending`:
 
-- `rxa_top:mutants`: 21 of 30 mutants caught over all modules, against 26. The nine
-  survivors change no port in any legal sequence that was found (their reasons are in
-  `signoff/pending`).
-- `clock-skew` (own check): derated skew within clk_ref is 1.10 ns at setup and
-  1.39 ns at hold at the frame banks' input registers, which hang on their own
-  launch-mux trees, and within clk_div4 0.77 ns at hold in `cfg_port`, against 0.7 ns.
-  Timing is met on every one of these paths.
+- `rxa_top:mutants`: 24 of 30 mutants caught over all modules with the bench and its
+  second copy that checks at the SRAM macros, against 26. A release counts the design's
+  own bench alone, which catches 20 of 30. The six survivors change no port and no
+  specified register in any legal sequence.
+
+Known weaknesses, each written down where it is measured:
+
+- The skew margins are thin in places (0.078 ns within clk_ref, 0.092 ns from clk_div2
+  into clk_ref), and placements that differed slightly moved them by up to 0.1 ns
+  (`runs/top-clock-skew.rst`).
+- Some 3,300 tie cells and 7,000 placement repair buffers at the top are layout
+  growth that three tried fixes did not remove without missing a target
+  (`runs/top-cell-growth.rst`).
+- The recovery from illegal state codes is tested by `make sim-recovery`, outside the
+  sign-off's bench, so its coverage exclusions stay (`runs/top-recovery.rst`).
 
 The records in `runs/` say how each figure was reached; `runs/runs.csv` has the table
 of runs and `runs/signoff.csv` the figures of the last recorded sign-off runs.
@@ -86,7 +96,8 @@ report, a review or a failing test, named in its commit.
     make ci
 
 `.ci/run` installs what it uses and runs this. It checks the reference model, runs
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, runs the
+recovery run and its failing case, takes the
 partition through global placement and holds it to its constraints, floorplan and
 scan targets, proves the placed netlist equal to the RTL and runs
 `signoff run --early` on both levels. Each check of the project's own is also run
@@ -99,9 +110,9 @@ on a broken input, on which it must fail.
 | `make synth` | netlists of both levels in `build/synth/` |
 | `make views-carrier gds-carrier` | routed partition, its LEF, Liberty (slow, typ, fast), pin order and GDS |
 | `make gds-top` | routed top and its GDS on four copies of the partition |
-| `make handoff` | GDS, netlist, SPEF and SDC by mode of both levels, with the partition's views, in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty (slow, typ, fast, in both modes), netlist, SPEF per corner and SDC by mode of both levels, with the pin order of each, in `build/handoff/` |
 | `make signoff` | all of the above from a clean checkout, the whole sign-off of both levels and the project's own checks |
-| `make readme-pictures` | the pictures in `doc/images/` |
+| `make readme-pictures`, `make doc-pictures` | the pictures in `doc/images/`: the README's, the floorplans and the top's clock-arrival map |
 
 `build/` is the output folder. Every stage writes its database, DEF and reports there
 and restarts from the last one's database.
@@ -110,7 +121,9 @@ and restarts from the last one's database.
 
 - [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking and the derived sizes.
 - [doc/interface.rst](doc/interface.rst): ports, registers and packet format of both levels.
-- [doc/integration.rst](doc/integration.rst): what the block needs from the chip.
+- [doc/integration.rst](doc/integration.rst): what the block needs from the chip and the hand-off views.
+- [doc/ratio_crossings.rst](doc/ratio_crossings.rst): every ratio crossing with its slacks and clock-arrival difference.
+- [doc/release_notes.rst](doc/release_notes.rst): release 1.0.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them.
 - [doc/model.rst](doc/model.rst): the reference model.
 - [tb/README.rst](tb/README.rst): the testbench and its runs.
