@@ -21,7 +21,7 @@ HOLD_NAME = re.compile(r"^hold\d+$")
 CLOCK_KINDS = [
     (re.compile(r"^clkbuf_"), "clock tree buffers"),
     (re.compile(r"_(launch|macro)_hook$"), "clock hooks at the banks' clock cells"),
-    (re.compile(r"_(launch|macro)_pad\d*$"), "delay buffers at the banks' clock cells"),
+    (re.compile(r"_(launch|macro|test)_pad\d*$"), "delay buffers at the banks' clock cells"),
     (re.compile(r"_balance\d*$"), "clock family balance buffers"),
     (re.compile(r"_bypass_delay\d*$"), "divider bypass delay buffers"),
 ]

@@ -482,17 +482,29 @@ proc balance_clock_family {roots buffer tolerance} {
     # Resize the last buffer where it steps over the target, which one buffer's
     # whole delay can do
     if {[info exists ::clock_balance_trim_sizes] && $added > 0 && [dict get $means $clock] > $target + $tolerance} {
-      set last [[lindex [[clock_root_net $root] getITerms] 0] getInst]
+      set last {}
+      foreach iterm [[clock_root_net $root] getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          set last [$iterm getInst]
+        }
+      }
+      if {$last eq {} || ![string match *${clock}_balance* [$last getName]]} {
+        error "$clock: no balance buffer on the root net to resize"
+      }
       set best [list [[$last getMaster] getName] [expr {abs([dict get $means $clock] - $target)}]]
       foreach size $::clock_balance_trim_sizes {
-        $last swapMaster [[ord::get_db] findMaster $size]
+        if {![$last swapMaster [[ord::get_db] findMaster $size]]} {
+          error "$clock: cannot resize [$last getName] to $size"
+        }
         estimate_parasitics -placement
         set error [expr {abs([mean_clock_arrival $clock slow] - $target)}]
         if {$error < [lindex $best 1]} {
           set best [list $size $error]
         }
       }
-      $last swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+      if {![$last swapMaster [[ord::get_db] findMaster [lindex $best 0]]]} {
+        error "$clock: cannot resize [$last getName] to [lindex $best 0]"
+      }
       estimate_parasitics -placement
       dict set means $clock [mean_clock_arrival $clock slow]
     }

@@ -195,6 +195,34 @@ proc hang_side {wrapper side pins measure target} {
     $wrapper $side [[[$hook findITerm A] getNet] getName] $pads [expr {-$gap}]]
 }
 
+# Delay a bank clock mux's test input to its functional input's arrival. In shift
+# mode the launch mux passes the clock ahead of the inverter and the macro mux
+# the inverted clock from high on the tree, so without this the launch registers
+# took the test clock 0.33 ns early and the macro pin 0.8 ns early. Function
+# mode cuts these inputs, so repair sees the delay buffers as idle and took them
+# out until they were kept from it. Each offset takes out the half period of an
+# input on the inverted clock.
+proc pad_test_input {cell func_offset test_offset} {
+  set location [[[block] findInst $cell] getLocation]
+  set gap [expr {[rise_arrival $cell/A0] - $func_offset - [rise_arrival $cell/A1] + $test_offset}]
+  set early $gap
+  set step 0.08
+  set pads 0
+  while {$gap > $step / 2 && $pads < $::bank_pad_limit} {
+    insert_buffer -buffer_cell $::bank_pad_buffer -load_pins [get_pins $cell/A1] \
+      -location [list [to_um [lindex $location 0]] [to_um [lindex $location 1]]] \
+      -buffer_name [file dirname $cell]_test_pad -net_name [file dirname $cell]_test_padded
+    lassign [net_driver [[[[block] findInst $cell] findITerm A1] getNet]] kind pad_pin
+    [$pad_pin getInst] setDoNotTouch 1
+    incr pads
+    estimate_parasitics -placement
+    set next [expr {[rise_arrival $cell/A0] - $func_offset - [rise_arrival $cell/A1] + $test_offset}]
+    set step [expr {$gap - $next}]
+    set gap $next
+  }
+  flow_log [format "%s: test input %.3f ns ahead, %d delay buffers, %.3f ns after them" $cell $early $pads $gap]
+}
+
 set register_target [register_tree_mean [[clock_root_net u_clock_gen/u_ref_root/u_cell/GCLK] getName]]
 flow_log [format "clk_ref registers: mean arrival %.3f ns at the slow corner" $register_target]
 foreach mux [[block] getInsts] {
@@ -207,6 +235,8 @@ foreach mux [[block] getInsts] {
   hang_side $wrapper macro [list [$macro_mux findITerm A0]] macro_arrival $register_target
   hang_side $wrapper launch [list [$mux findITerm A1] [[$inverter_pin getInst] findITerm A]] \
     launch_arrival $register_target
+  pad_test_input $wrapper/u_launch_clk_mux/u_cell $half_period 0
+  pad_test_input $wrapper/u_macro_clk_mux/u_cell 0 $half_period
 }
 estimate_parasitics -placement
 
@@ -233,13 +263,14 @@ flow_log [format "u_div4_out_mux: test input %.3f ns ahead of the divider output
   $ahead $added $gap]
 
 # Delay the divided roots' test inputs until, in shift mode, each partition's
-# clk_div2 and clk_div4 pins take the test clock with its clk_ref pin. Inside a
-# partition the receive registers shift on the clk_ref pin and hand words to
-# clk_div4 and clk_div2 registers with little data delay, and the partitions'
-# views, made in function mode, hide these paths from repair. Function mode
-# cuts the test inputs, so this runs once the family is balanced. Shift-mode
-# arrivals are taken as the test input's arrival plus the mux and the tree
-# below it in function mode.
+# clk_div2 and clk_div4 pins take the test clock just ahead of its clk_ref
+# pin. Inside a partition the receive registers shift on the clk_ref pin and
+# hand words to clk_div4 and clk_div2 registers with little data delay, and
+# the partitions' views, made in function mode, hide these paths from repair.
+# Function mode cuts the test inputs, so this runs once the family is
+# balanced. Shift-mode arrivals are taken as the test input's arrival, plus
+# the mux's test arc scaled as the timer scales its functional arc, plus the
+# tree below the mux.
 proc mean_pin_arrival {pattern} {
   set arrivals {}
   foreach pin [get_pins $pattern] {
@@ -248,14 +279,33 @@ proc mean_pin_arrival {pattern} {
   return [mean $arrivals]
 }
 
+# Rising delay of one cell arc from the delay calculator, which gives it also
+# where case analysis disables the arc in timing
+proc rising_arc_delay {cell from to} {
+  with_output_to_variable text {report_dcalc -scene slow -from [get_pins $cell/$from] -to [get_pins $cell/$to] -digits 4}
+  set start [string first "$from ^ -> $to ^" $text]
+  if {$start < 0 || ![regexp {Delay = ([0-9.]+)} [string range $text $start end] -> delay] || $delay <= 0} {
+    error "no rising $from to $to delay of $cell in: $text"
+  }
+  return $delay
+}
+
+# The divided pins lead by a margin, since flat timing read shift hold 0.04 ns
+# short at the fast corner in the partitions' synchronizers from the receive
+# domain into clk_div4 with the pins aligned.
+set shift_divided_lead 0.08
+
 proc balance_test_clocks {} {
   estimate_parasitics -placement
-  set target [mean_pin_arrival u_carrier*/clk_ref]
+  set target [expr {[mean_pin_arrival u_carrier*/clk_ref] - $::shift_divided_lead}]
   foreach {mux clock} {u_div2_mux clk_div2 u_div4_mux clk_div4} {
     set cell u_clock_gen/$mux/u_cell
     set location [[[block] findInst $cell] getLocation]
-    set below [expr {[mean_pin_arrival u_carrier*/$clock] - [rise_arrival $cell/A0]}]
-    set shift_arrival [expr {[rise_arrival $cell/A1] + $below}]
+    # Scale the test arc as the timer scales the functional one, derate included
+    set functional_arc [expr {[rise_arrival $cell/X] - [rise_arrival $cell/A0]}]
+    set test_arc [expr {$functional_arc * [rising_arc_delay $cell A1 X] / [rising_arc_delay $cell A0 X]}]
+    set below [expr {[mean_pin_arrival u_carrier*/$clock] - [rise_arrival $cell/X]}]
+    set shift_arrival [expr {[rise_arrival $cell/A1] + $test_arc + $below}]
     set early [expr {$target - $shift_arrival}]
     set step 0.08
     set added 0
@@ -265,12 +315,13 @@ proc balance_test_clocks {} {
         -buffer_name ${mux}_bypass_delay -net_name ${mux}_bypass_delayed
       incr added
       estimate_parasitics -placement
-      set next [expr {[rise_arrival $cell/A1] + $below}]
+      set test_arc [expr {$functional_arc * [rising_arc_delay $cell A1 X] / [rising_arc_delay $cell A0 X]}]
+      set next [expr {[rise_arrival $cell/A1] + $test_arc + $below}]
       set step [expr {$next - $shift_arrival}]
       set shift_arrival $next
     }
     flow_log [format "%s: partitions' %s pins %.3f ns ahead of clk_ref in shift mode, %d delay buffers, %.3f ns ahead after them" \
-      $mux $clock $early $added [expr {$target - $shift_arrival}]]
+      $mux $clock [expr {$early + $::shift_divided_lead}] $added [expr {$target - $shift_arrival + $::shift_divided_lead}]]
   }
 }
 

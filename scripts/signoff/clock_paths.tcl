@@ -9,14 +9,17 @@ proc edge_times {clock_name} {
   return [list [sta::time_sta_ui $rise] [sta::time_sta_ui $fall]]
 }
 
-# {clock {early late}} at a pin, as latency from the clock's own edge: the rising transition,
-# or the falling one at a pin that takes only that (a latch's GATE_N). A pin that takes the
-# inverted clock counts from the falling edge.
+# {clock {early late}} at a pin, as latency from the clock's own edge: the pin's rising
+# transition, or its falling one at a latch's GATE_N. A pin that takes the inverted clock
+# counts from the falling edge.
 proc pin_latencies {pin corner} {
   set key "[get_full_name $pin] $corner"
   if {[info exists ::latency_cache($key)]} {
     return $::latency_cache($key)
   }
+  # Take the pin's own active transition from the line of the clock edge that gives it, so
+  # that a register on the inverted clock counts from the falling edge of the clock
+  set falling_pin [expr {[get_property $pin lib_pin_name] eq "GATE_N"}]
   with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
   set found {}
   foreach line [split $text "\n"] {
@@ -27,7 +30,7 @@ proc pin_latencies {pin corner} {
         early late fall_early fall_late]} {
       fail_run "unread arrival line at [get_full_name $pin]: $line"
     }
-    if {$early eq "---"} {
+    if {$falling_pin} {
       set early $fall_early
       set late $fall_late
     }

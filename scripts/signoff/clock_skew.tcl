@@ -6,6 +6,16 @@ set report_file [input SKEW_REPORT]
 set skew_limit 0.7
 set insertion_limit 5.1
 set corner slow
+
+# Shift mode has one domain, the test clock, which every register takes
+if {$mode eq "shift"} {
+  set reference_family {scan_clk}
+  set other_domains {}
+  set ratio_pairs {}
+} else {
+  set other_domains [lsort [lmap c [get_clocks rx*_clk] {get_name $c}]]
+  set ratio_pairs {clk_ref clk_div2 clk_div2 clk_ref clk_ref clk_div4 clk_div4 clk_ref}
+}
 if {$corner ni $corners} {
   fail_run "the skew check needs the slow corner"
 }
@@ -63,7 +73,7 @@ proc clock_generation_group {group} {
   }
   return 0
 }
-foreach clock [concat $reference_family [lsort [lmap c [get_clocks rx*_clk] {get_name $c}]]] {
+foreach clock [concat $reference_family $other_domains] {
   foreach delay {max min} check {setup hold} {
     set ends {}
     set left_out 0
@@ -85,7 +95,7 @@ foreach clock [concat $reference_family [lsort [lmap c [get_clocks rx*_clk] {get
 }
 
 # Skew between clk_ref and each divided clock at the ratio-path registers, both ways
-foreach {from to} {clk_ref clk_div2 clk_div2 clk_ref clk_ref clk_div4 clk_div4 clk_ref} {
+foreach {from to} $ratio_pairs {
   foreach delay {max min} check {setup hold} {
     set ends [crossing_ends $from $to $delay $corner]
     if {[llength $ends] == 0} {

@@ -33,7 +33,7 @@ CARRIER_LEFS := $(KIT_LEF_DIR)/sg13g2_tech.lef $(KIT_LEF_DIR)/sg13g2_stdcell.lef
 TOP_LEFS := $(KIT_LEF_DIR)/sg13g2_tech.lef $(KIT_LEF_DIR)/sg13g2_stdcell.lef \
   $(KIT_SRAM_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(CARRIER_ABSTRACT)
 
-OWN_STA_CHECKS := flat-timing-func flat-timing-shift clock-skew crossing-table hold-share-carrier \
+OWN_STA_CHECKS := flat-timing-func flat-timing-shift clock-skew clock-skew-shift crossing-table hold-share-carrier \
   hold-share-top utilization-carrier utilization-top topmetal2-spacing ir-drop-sum clock-slew-limit
 
 .PHONY: signoff-own-sta signoff-own-faults crossing-table own-parasitics $(OWN_STA_CHECKS)
@@ -101,9 +101,13 @@ $(TOP_PARASITICS)/slow.spef: $(TOP_FINAL_DEF) $(CARRIER_ABSTRACT) $(SIGNOFF_SCRI
 flat-timing-func flat-timing-shift: flat-timing-%: own-parasitics
 	$(call flat_run,flat_timing.tcl,flat-timing-$*,$*,$(FLAT_CORNER_LIST),FLAT_REPORT=$(SIGNOFF_OWN_DIR)/flat-timing-$*.rpt)
 
-# Skew and insertion delay, functional mode at the slow corner
+# Skew and insertion delay, function mode at the slow corner
 clock-skew: own-parasitics
 	$(call flat_run,clock_skew.tcl,clock-skew,func,slow,SKEW_REPORT=$(SIGNOFF_OWN_DIR)/clock-skew.rpt)
+
+# Skew and insertion delay in shift mode at the slow corner, within the test clock
+clock-skew-shift: own-parasitics
+	$(call flat_run,clock_skew.tcl,clock-skew-shift,shift,slow,SKEW_REPORT=$(SIGNOFF_OWN_DIR)/clock-skew-shift.rpt)
 
 # Table of the ratio crossings
 crossing-table: own-parasitics
