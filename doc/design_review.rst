@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work began, from the requirements and the plan
 alone, by working concrete cases through it and recomputing its budgets. Findings
-R1 to R12 come from that review and S1 to S3 from a second review of the
-alignment and reset changes. Every fix is in the plan (doc/plan.rst) or the
+R1 to R12 come from that review, S1 to S3 from a second review of the
+alignment and reset changes, and C1 to C5 from a review of the top's clock stage
+after the skew closure (``runs/top-clock-skew.rst``). Every fix is in the plan (doc/plan.rst) or the
 interface specification (doc/interface.rst). Testbench runs are given by name,
 and the RTL assertions are checked in every testbench run.
 
@@ -149,3 +150,45 @@ and the RTL assertions are checked in every testbench run.
        reset, and the divider stops only in its all-low state.
      - run minreset (pulse widths with ``rst_n`` asserted in every clk_ref
        phase), sign-off timing of the divider-reset path
+   * - C1
+     - In shift mode the banks' launch muxes pass the test clock ahead of the
+       inverter and their macro muxes the inverted clock from high on the tree:
+       skew within the test clock 0.93 ns (writers into the launch registers)
+       and 1.09 ns (macros into their read registers), and nothing measured it.
+     - medium
+     - Each bank clock mux's test input takes delay buffers up to its
+       functional input's arrival, kept from repair. The own skew check also
+       runs in shift mode. ``cfg_port`` into ``align_ctrl`` stays at 0.783 ns
+       at hold, listed in ``signoff/pending``.
+     - own check clock-skew-shift (top-route-46: 0.640 ns setup, 0.783 ns hold)
+   * - C2
+     - The skew check read a register on the inverted clock from the pin's
+       falling transition after the rising clock edge, understating hold skew
+       there by up to 0.083 ns.
+     - low
+     - Each pin's own active transition is read, rising at a register or
+       SRAM clock pin and falling at a latch's GATE_N.
+     - own checks clock-skew and clock-skew-shift
+   * - C3
+     - The resize of the last balance buffer at a root took the root cell for
+       that buffer, so it could never act and said nothing.
+     - medium
+     - The buffer is found on the root net, and a refused resize stops the
+       stage.
+     - clock-tree stage of every top run (not triggered in top-route-46)
+   * - C4
+     - The partitions' divided pins led their clk_ref pins by 0.09 to 0.15 ns in
+       shift mode where the flow's estimate said 0.036 ns, since it took the
+       mux's test arc as slow as its functional arc.
+     - low
+     - The test arc comes from the delay calculator, scaled as the timer
+       scales the functional arc, and the pins lead by a stated 0.08 ns for
+       the partitions' synchronizers from the receive domain.
+     - flat timing in shift mode (top-route-46: hold +0.033 ns at fast)
+   * - C5
+     - The clk_ref tree is built with a skew bound of 0.05 ns but reaches
+       135.6 ps in the builder's own report, which the plan called a held bound.
+     - low
+     - The plan says that the bound stops the builder from spending skew on
+       timing, not that the tree keeps it.
+     - own check clock-skew on every layout

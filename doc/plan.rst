@@ -339,13 +339,21 @@ Each frame bank's launch registers sit behind the wrapper's inverter, launch mux
 tree of their own, and its macro clock pin behind the macro mux. The tree builder sees
 only the wrapper's clock cells as sinks, so after the tree is built each side hangs on a
 buffer of its own, on the latest net of the register tree that leaves it early, and
-delay buffers bring it to the mean arrival of the clk_ref registers. The tree's skew is
-bounded at 0.05 ns, so that the builder spends none of the budget on timing.
+delay buffers bring it to the mean arrival of the clk_ref registers. The builder is
+given a skew bound of 0.05 ns, which keeps it from spending skew on timing. The tree it
+builds does not keep that bound (the clk_ref tree reports 0.14 ns), and the skew is
+judged on the routed design.
 
-In shift mode the divided roots skip the divider registers. Their test inputs are
-delayed, once the family is balanced, until each partition's clk_div2 and clk_div4 pins
-take the test clock with its clk_ref pin, since inside a partition the receive registers
-shift on the clk_ref pin and hand words to the divided domains with little data delay.
+In shift mode the banks' muxes take the test clock at their other inputs: the launch
+mux ahead of the inverter and the macro mux from the inverter. These test inputs take
+delay buffers up to their functional inputs' arrival, so that the banks keep their
+balance in both modes. The divided roots skip the divider registers. Their test inputs
+are delayed, once the family is balanced, until each partition's clk_div2 and clk_div4
+pins take the test clock 0.08 ns ahead of its clk_ref pin, since inside a partition the
+receive registers shift on the clk_ref pin and hand flags to clk_div4 synchronizers
+with little data delay. The same lead puts the top's clk_div4 registers ahead of its
+clk_ref registers in shift mode, which is where the skew within the test clock misses
+the 0.7 ns limit (listed in ``signoff/pending``).
 
 With 0.63 ns of derated skew and 50 ps of hold uncertainty, direct
 register-to-register ratio paths are still about 0.5 ns short of hold. About 250

@@ -2,8 +2,9 @@ Top: clock skew within clk_ref and the shift-mode clocks
 =========================================================
 
 These runs close the skew within a domain, the one target of the specification that
-the layouts of 09a3edd still missed. The last one is top-route-41, the layout of commit
-2e03047, and you repeat it with::
+the layouts of 09a3edd still missed in function mode. top-route-41 (commit 2e03047)
+met it, a review of that clock stage then found the skew in shift mode over the limit,
+and the last run is top-route-46, the layout of commit 312c5fa. You repeat it with::
 
     make layout
     make signoff-own-sta
@@ -94,42 +95,93 @@ clk_ref pin:
 Flat shift hold then passes at every corner (+0.033 ns at the fast corner, at
 ``u_carrier0/u_rx_reset_sync/stage2``).
 
+Review and shift mode
+---------------------
+
+A review of top-route-41's clock stage against the requirements and the plan found no
+timing failure and these faults:
+
+* Nothing measured skew in shift mode, where it was over the limit: 0.933 ns from the
+  bank writers into the banks' launch registers, 1.091 ns from the macros into their
+  read registers and 0.727 ns from ``cfg_port`` into ``align_ctrl``. In shift mode the
+  launch mux passes the test clock ahead of the inverter, and the macro mux the inverted
+  clock from high on the tree.
+* The skew check read a register on the inverted clock from the wrong line of the
+  arrival report (the pin's falling transition after the rising clock edge), which
+  understated hold skew there by up to 0.083 ns. It now takes each pin's own active
+  transition.
+* The resize of the last balance buffer took the root cell for that buffer, so it could
+  never act. It did not fire in top-route-41; it now finds the buffer and fails when a
+  resize is refused.
+* The partitions' divided pins were 0.09 to 0.15 ns ahead of their clk_ref pins at the
+  slow corner in shift mode, where the flow's log said 0.036 ns, because the estimate
+  took the mux's test arc to be as slow as its functional arc.
+* The tree does not keep its bound of 0.05 ns: the builder reports 135.6 ps on the
+  clk_ref tree and passes its own check, so the bound stops it from spending skew on
+  timing but is no limit on the result.
+
+The own skew check now also runs in shift mode (``clock-skew-shift``), and two runs
+followed (top-route-44 is a tie-sharing run of ``runs/top-cell-growth.rst``):
+
+* top-route-45 gave each bank clock mux's test input delay buffers up to its
+  functional input's arrival, and the divided roots' test inputs the mux's own test arc
+  from the delay calculator. Repair had taken the first such buffers out, since function
+  mode cuts these inputs, so they are kept from it. The skew in shift mode fell to
+  0.631 ns (setup) and 0.636 ns (hold), but with the partitions' divided pins now aligned
+  with their clk_ref pins, flat shift hold read -0.037 ns at the fast corner in the
+  partitions' overflow synchronizers, from the receive domain into clk_div4.
+* top-route-46 lets the divided pins lead the clk_ref pins by 0.08 ns. Flat shift hold
+  passes again (+0.033 ns at the fast corner), and the skew in shift mode is 0.640 ns at
+  setup and 0.783 ns at hold, from ``u_cfg_port/offset`` into
+  ``u_align_ctrl/lane_delay``.
+
+In shift mode one divided root serves both the partitions' clk_div4 pins and the top's
+clk_div4 registers, so the lead that the partitions' synchronizers need also puts the
+top's clk_div4 registers ahead of its clk_ref registers. The shift-mode skew at hold
+stays listed in ``signoff/pending``, with the banks' test-clock buffers, the aligned pins
+and the leading pins as its three attempts.
+
 Before and after
 ----------------
 
-==========================================  =====================  ===============
-Figure                                      09a3edd (old / fixed)  top-route-41
-==========================================  =====================  ===============
-skew within clk_ref, setup (ns)             1.101 / 1.101          0.622
-skew within clk_ref, hold (ns)              1.386 / 0.993          0.517
-skew within clk_div2, setup / hold (ns)     0.362 / 0.120          0.330 / 0.112
-skew within clk_div4, setup / hold (ns)     0.539 / 0.221          0.199 / 0.188
-skew within each rx clock, setup / hold     0.489 / 0.376          0.489 / 0.376
-clk_ref to clk_div2, setup / hold (ns)      0.401 / 0.466          0.406 / 0.455
-clk_div2 to clk_ref, setup / hold (ns)      0.456 / 0.507          0.452 / 0.608
-clk_ref to clk_div4, setup / hold (ns)      0.487 / 0.521          0.564 / 0.509
-clk_div4 to clk_ref, setup / hold (ns)      0.566 / 0.443          0.510 / 0.561
-insertion delay clk_ref / div2 / div4 (ns)  4.481 / 3.649 / 3.803  3.691 / 3.443 / 3.441
-hold cells at the clock tree stage          43 (512 um2, 0.12%)    40 (399 um2, 0.09%)
-shift-mode ECO cells                        1,778 (20,472 um2,     389 (5,407 um2,
-                                            4.49%)                 1.23%)
-flat setup, clk_ref at slow (ns)            +0.407                 +0.552
+==========================================  =====================  =====================
+Figure                                      09a3edd (old / fixed)  top-route-46
+==========================================  =====================  =====================
+skew within clk_ref, setup (ns)             1.101 / 1.101          0.591
+skew within clk_ref, hold (ns)              1.386 / 0.993          0.538
+skew within clk_div2, setup / hold (ns)     0.362 / 0.120          0.352 / 0.098
+skew within clk_div4, setup / hold (ns)     0.539 / 0.221          0.168 / 0.231
+skew within each rx clock, setup / hold     0.489 / 0.376          0.487 / 0.376
+clk_ref to clk_div2, setup / hold (ns)      0.401 / 0.466          0.391 / 0.488
+clk_div2 to clk_ref, setup / hold (ns)      0.456 / 0.507          0.478 / 0.615
+clk_ref to clk_div4, setup / hold (ns)      0.487 / 0.521          0.610 / 0.537
+clk_div4 to clk_ref, setup / hold (ns)      0.566 / 0.443          0.537 / 0.613
+skew within the test clock, shift mode      not measured           0.640 / 0.783
+(setup / hold, ns)
+insertion delay clk_ref / div2 / div4 (ns)  4.481 / 3.649 / 3.803  3.677 / 3.440 / 3.504
+hold cells at the clock tree stage          43 (512 um2, 0.12%)    37 (361 um2, 0.08%)
+shift-mode ECO cells                        1,778 (20,472 um2,     745 (6,494 um2,
+                                            4.49%)                 1.47%)
+flat setup, clk_ref at slow (ns)            +0.407                 +0.547
 flat shift hold at fast (ns)                +0.006                 +0.033
-==========================================  =====================  ===============
+==========================================  =====================  =====================
 
 The 09a3edd column gives the check as it was and, after the slash, with the hold credit
-removed, where the two differ. The ratio-path rows count both edges of the check.
-Within clk_ref the worst endpoints are now the reset synchronizer's output into
-``u_ref_timer`` (setup) and the banks' macros into their read registers (hold). The
-shift-mode ECO had delayed the bank writers' words into the launch registers, which in
-shift mode take the same edge as the writers and had taken it 0.4 ns later.
+removed, where the two differ; the figures of top-route-46 also take each register's own
+clock edge. The ratio-path rows count both edges of the check. Within clk_ref the worst
+endpoints are now the reset synchronizer's output into ``u_ref_timer`` (setup) and the
+banks' macros into their read registers (hold). The shift-mode ECO had delayed the bank
+writers' words into the launch registers, which in shift mode take the same edge as the
+writers and had taken it 0.4 ns later. top-route-41 gave 389 ECO cells in shift mode,
+and top-route-46, whose launch registers take the test clock later, 745.
 
 What failed or was not checked
 ------------------------------
 
-top-route-37 to top-route-40 each missed one figure, as above. The figures rest on the
-own extraction of each level, the same as the flat timing. The margins are thin in
-places: 0.078 ns within clk_ref at setup, 0.092 ns from clk_div2 into clk_ref at hold,
-and 0.033 ns of flat shift hold, and placements that differed only slightly moved these
+top-route-37 to top-route-40 and top-route-45 each missed one figure, as above, and
+top-route-46 misses the shift-mode skew at hold. The figures rest on the own extraction
+of each level, the same as the flat timing. The margins are thin in places: 0.085 ns
+from clk_div2 into clk_ref at hold, 0.087 ns from clk_div4 into clk_ref at hold, and
+0.033 ns of flat shift hold, and placements that differed only slightly moved these
 figures by up to 0.1 ns (top-route-42 in ``runs/top-cell-growth.rst`` missed two skew
-figures by 5 and 29 ps). The skew is measured in function mode only.
+figures by 5 and 29 ps).
