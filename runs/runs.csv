@@ -56,3 +56,5 @@ top-route-44,2026-12-25,f70703f-dirty,rxa_top,final,0.396,0.000,0.121,0,,,tie bu
 top-signoff-4,2026-12-25,7b10f78,rxa_top,signoff,,,,0,0,441390,layout of top-route-39: SIGNOFF FAIL on record (cell area 3% under the recorded run) and mutants open; DRC and LVS clean
 carrier-signoff-4,2026-12-25,f70703f,rxa_carrier,signoff,2.027,0.000,0.055,0,0,265577,SIGNOFF PASS on the layout of 09a3edd; recorded
 top-signoff-5,2026-12-25,f70703f,rxa_top,signoff,0.468,0.000,0.108,0,0,440406,layout of top-route-41: SIGNOFF OPEN with the mutants alone open; bench coverage and mutants recorded again at 527ff95 (24 of 30)
+top-route-45,2026-12-25,ec65e99-dirty,rxa_top,final,0.534,0.000,0.099,0,,,banks' test inputs padded and the divided roots' test arc from the delay calculator; shift skew 0.631/0.636 ns but flat shift hold -0.037 ns
+top-route-46,2026-12-25,312c5fa,rxa_top,final,0.547,0.000,0.100,0,,442436,divided pins 0.08 ns ahead in shift mode; flat timing and function-mode skew met; shift skew 0.640/0.783 ns

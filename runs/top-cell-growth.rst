@@ -5,8 +5,8 @@ The top synthesizes to 11,194 instances (11,174 standard cells, the four partiti
 the sixteen frame banks), and its final layout places 25,371 standard cells. This record
 sorts those cells by the step that made them, to tell the part that the function needs
 from the part that the layout adds. It was first made on the layouts of commit 09a3edd,
-which a clean clone of commit 9a1d41d rebuilt bit for bit, and made again on top-route-41,
-the layout of commit 2e03047 (``runs/top-clock-skew.rst``), which places 23,566 cells. You
+which a clean clone of commit 9a1d41d rebuilt bit for bit, and made again on top-route-46,
+the layout of commit 312c5fa (``runs/top-clock-skew.rst``), which places 24,022 cells. You
 repeat the breakdown with::
 
     make top-cell-breakdown
@@ -26,28 +26,28 @@ database repair function mode alone, and the ECO found function mode met, so the
 hold cells come from its shift-mode pass.
 
 ======================================  ===============  ===============  =============
-Kind                                    09a3edd cells    top-route-41     area (um2),
-                                                         cells            top-route-41
+Kind                                    09a3edd cells    top-route-46     area (um2),
+                                                         cells            top-route-46
 ======================================  ===============  ===============  =============
-Synthesized logic                       9,822            9,825            316,324
-Repair buffers                          8,334            8,092            63,357
+Synthesized logic                       9,822            9,823            316,364
+Repair buffers                          8,334            8,223            64,259
 Tie cells split off by repair           3,296            3,296            23,921
 Clock tree buffers                      943              985              23,620
-Hold cells, shift mode (ECO)            1,721            373              3,124
-Port buffers                            337              337              4,587
-Hold cells, function mode               329              40               414
-Antenna diodes at partition pins        414              415              2,259
-Logic remapped by timing repair         94               89               885
+Hold cells, shift mode (ECO)            1,721            620              4,805
+Port buffers                            337              337              3,268
+Hold cells, function mode               329              37               381
+Antenna diodes at partition pins        414              417              2,270
+Logic remapped by timing repair         94               87               871
 Scan lockup latches and their ties      37               37               683
-Clock hooks, pads, balance and bypass   38               71               1,197
-Antenna diodes from antenna repair      4                4                22
+Clock hooks, pads, balance and bypass   38               157              1,977
+Antenna diodes from antenna repair      4                1                5
 Tie cells, synthesized                  2                2                15
-Placed cells                            25,371           23,566           440,406
-Fillers                                 62,475           63,040           714,264
+Placed cells                            25,371           24,022           442,436
+Fillers                                 62,475           63,082           712,234
 ======================================  ===============  ===============  =============
 
-In top-route-41 the 72 receive port buffers are delay cells (``runs/top-clock-skew.rst``),
-which makes the port buffers 1.0% of the cell area. In 09a3edd the clock-tree stage
+In top-route-46 the 72 receive port buffers are delay cells (``runs/top-clock-skew.rst``),
+which makes the port buffers 0.7% of the cell area. In 09a3edd the clock-tree stage
 added 43 hold cells, and the count's 329 function-mode hold cells include cells of later
 stages, which were not traced further here.
 
@@ -55,7 +55,7 @@ The kit has no tap cells, because its cells carry their own well ties. In 09a3ed
 11,174 synthesized standard cells, 1,350 are no longer in the layout, where repair removed
 or remapped them. The function needs the 9,824 synthesized cells that remain (69.5% of the
 area), and scan needs the 37 lockup cells. The other 15,510 cells (30.4% of the area) are
-there for the layout. In top-route-41 they are 13,704 cells (28.1%). The clock trees, port buffers and antenna diodes (1,736 cells) are
+there for the layout. In top-route-46 they are 14,162 cells (28.3%). The clock trees, port buffers and antenna diodes (1,736 cells) are
 the usual price of a die this size. The growth lies in three groups.
 
 .. list-table:: Standard cells without fillers after each stage
@@ -148,7 +148,8 @@ buffer placed for the macro pin. That was the layout's doing, not the function's
 top-route-39 each bank's launch side hangs on its own buffer at the clk_ref registers'
 mean arrival (``runs/top-clock-skew.rst``), and the shift-mode pass of top-route-41 adds
 389 cells (373 of them hold cells, 5,407 um2, 1.23% of the cell area), most of them for
-the 0.10 ns hold margin.
+the 0.10 ns hold margin. top-route-46, whose launch registers also take the test clock
+at the target in shift mode, adds 745 (620 hold cells, 6,494 um2, 1.47%).
 
 Tie cells and placement buffers tried
 -------------------------------------
