@@ -162,7 +162,7 @@ insertion delay clk_ref / div2 / div4 (ns)  4.481 / 3.649 / 3.803  3.677 / 3.440
 hold cells at the clock tree stage          43 (512 um2, 0.12%)    37 (361 um2, 0.08%)
 shift-mode ECO cells                        1,778 (20,472 um2,     745 (6,494 um2,
                                             4.49%)                 1.47%)
-flat setup, clk_ref at slow (ns)            +0.407                 +0.547
+flat setup, clk_ref at slow (ns)            +0.407                 +0.339
 flat shift hold at fast (ns)                +0.006                 +0.033
 ==========================================  =====================  =====================
 
