@@ -4,7 +4,7 @@ Release 1.0
 Release 1.0 of frascati-rxa is the four-carrier receive capture aligner in IHP SG13G2
 at 122.88 MHz: the carrier partition ``rxa_carrier``, hardened once and placed four
 times, and the top ``rxa_top`` with its sixteen frame banks. The RTL is frozen at
-commit 73ce2a9 and the layouts are those of top-route-41 (commit 2e03047), which the
+commit 73ce2a9 and the layouts are those of top-route-46 (commit 312c5fa), which the
 release commit leaves unchanged. The partition's layout is bit for bit that of commit
 09a3edd.
 
@@ -14,18 +14,20 @@ Sign-off
 ========================  ==============  ====================================================
 Level                     Verdict         Run
 ========================  ==============  ====================================================
-``rxa_carrier``           SIGNOFF PASS    carrier-signoff-4, 29 checks passed
-``rxa_top``               SIGNOFF OPEN    top-signoff-5, 29 checks passed, mutants open
+``rxa_carrier``           SIGNOFF PASS    carrier-signoff-5, 29 checks passed
+``rxa_top``               SIGNOFF OPEN    top-signoff-6, 29 checks passed, mutants open
 ========================  ==============  ====================================================
 
 ``rxa_top`` is not signed off. Its one open check is the mutants: 24 of 30 caught with
 the bench and its second copy that checks at the SRAM macros, against a bar of 26, and
 20 of 30 by the design's own bench, which a release counts. The six survivors change no
 port and no specified register in any legal sequence. ``signoff/pending`` gives each
-one's reason. Every check of the project's own passes: flat timing of both levels in
-both modes at every corner, clock skew and insertion delay, hold-buffer share,
-utilization, summed IR drop, TopMetal2 spacing, the scan shift through all 24 chains,
-the four-state runs and the recovery run, each with its broken-input cases. The run
+one's reason. Every check of the project's own passes but the skew in shift mode:
+flat timing of both levels in both modes at every corner, clock skew and insertion
+delay in function mode, hold-buffer share, utilization, summed IR drop, TopMetal2
+spacing, the scan shift through all 24 chains, the four-state runs and the recovery
+run, each with its broken-input cases. In shift mode the skew within the test clock is
+0.783 ns at hold against 0.7 ns, listed in ``signoff/pending`` as ``clock-skew-shift``. The run
 record is ``runs/signoff-release.rst``.
 
 Measured targets
@@ -37,16 +39,17 @@ with 5% OCV, hold also at the fast corner:
 ========================================================  ==========  ===============  ===============
 Target                                                    Limit       ``rxa_carrier``  ``rxa_top``
 ========================================================  ==========  ===============  ===============
-setup, function mode (ns)                                 >= 0        +2.027           +0.468
-hold, function mode (ns)                                  >= 0        +0.071           +0.108
-setup, shift mode (ns)                                    >= 0        +11.890          +5.938
-hold, shift mode (ns)                                     >= 0        +0.055           +0.108
-flat timing, both levels, setup and hold (ns)             >= 0        -                +0.552, +0.033
-skew within a domain, derated, worst (ns)                 <= 0.7      -                0.622
-skew at ratio-path registers, worst (ns)                  <= 0.7      -                0.608
-insertion delay, late-derated (ns)                        <= 5.1      -                3.691
-hold buffers, share of cell area                          < 10%       0.12%            1.73%
-static IR drop, both levels added, VDD and VSS            <= 3%       -                0.243%, 0.306%
+setup, function mode (ns)                                 >= 0        +2.027           +0.325
+hold, function mode (ns)                                  >= 0        +0.071           +0.098
+setup, shift mode (ns)                                    >= 0        +11.890          +7.302
+hold, shift mode (ns)                                     >= 0        +0.055           +0.098
+flat timing, both levels, setup and hold (ns)             >= 0        -                +0.339, +0.033
+skew within a domain, function mode, worst (ns)           <= 0.7      -                0.591
+skew within the test clock, shift mode, worst (ns)        <= 0.7      -                **0.783**
+skew at ratio-path registers, worst (ns)                  <= 0.7      -                0.615
+insertion delay, late-derated (ns)                        <= 5.1      -                3.677
+hold buffers, share of cell area                          < 10%       0.12%            1.56%
+static IR drop, both levels added, VDD and VSS            <= 3%       -                0.283%, 0.337%
 die (um)                                                  frozen      799.68 x 744.66  3,293.76 x 1,712.34
 utilization at the floorplan                              56%         55.9%            55.8%
 throughput, sets per 1,000 clk_div4 cycles                1000        1000             1000
@@ -66,14 +69,19 @@ Known limitations
 -----------------
 
 * ``rxa_top`` is not signed off: the mutants stay open as above.
+* In shift mode the skew within the test clock misses the limit at 0.783 ns, from
+  ``cfg_port``'s clk_div4 registers into ``align_ctrl``. One divided root serves the
+  partitions' clk_div4 pins, which lead their clk_ref pins by 0.08 ns for the
+  partitions' synchronizers from the receive domain, and the top's clk_div4 registers.
+  Shift-mode setup and hold are met.
 * The recovery from illegal state codes is tested by ``make sim-recovery``, whose
   injector reaches inside the design. The sign-off's bench may not, and its mutant
   builds have no internal names, so the run stands outside the sign-off and the
   coverage exclusions of those recovery branches stay. A code in the last clk_ref cycle
   of a clk_div4 period was not simulated.
-* The skew margins are thin in places (0.078 ns within clk_ref at setup, 0.092 ns from
-  clk_div2 into clk_ref at hold), and placements that differed slightly moved them by
-  up to 0.1 ns. The skew is measured in function mode only.
+* The skew margins are thin in places (0.085 ns from clk_div2 into clk_ref at hold,
+  0.087 ns from clk_div4 into clk_ref at hold), and placements that differed slightly
+  moved them by up to 0.1 ns.
 * At the top some 3,300 tie cells and 7,000 repair buffers from the global placement
   are growth that the layout calls for. Three tried fixes each missed a target, so
   they are not in the flow (``runs/top-cell-growth.rst``).

@@ -58,3 +58,6 @@ carrier-signoff-4,2026-12-25,f70703f,rxa_carrier,signoff,2.027,0.000,0.055,0,0,2
 top-signoff-5,2026-12-25,f70703f,rxa_top,signoff,0.468,0.000,0.108,0,0,440406,layout of top-route-41: SIGNOFF OPEN with the mutants alone open; bench coverage and mutants recorded again at 527ff95 (24 of 30)
 top-route-45,2026-12-25,ec65e99-dirty,rxa_top,final,0.534,0.000,0.099,0,,,banks' test inputs padded and the divided roots' test arc from the delay calculator; shift skew 0.631/0.636 ns but flat shift hold -0.037 ns
 top-route-46,2026-12-25,312c5fa,rxa_top,final,0.547,0.000,0.100,0,,442436,divided pins 0.08 ns ahead in shift mode; flat timing and function-mode skew met; shift skew 0.640/0.783 ns
+release-candidate-1,2026-12-25,ec65e99,both,signoff,0.468,0.000,0.108,0,0,440406,make signoff in a clean clone on top-route-41: every step passed; rxa_carrier SIGNOFF PASS; rxa_top SIGNOFF OPEN on mutants alone; superseded by the shift-mode review
+carrier-signoff-5,2026-12-25,312c5fa,rxa_carrier,signoff,2.027,0.000,0.055,0,0,265577,SIGNOFF PASS; recorded
+top-signoff-6,2026-12-25,312c5fa,rxa_top,signoff,0.325,0.000,0.098,0,0,442436,layout of top-route-46: SIGNOFF OPEN with the mutants alone open; recorded

@@ -1,66 +1,66 @@
 Sign-off of both levels for release 1.0
 =======================================
 
-This record covers the whole sign-off of both levels on top-route-41 (the layouts of
-commit 2e03047, unchanged to the release commit) and the release run that followed it.
+This record covers the whole sign-off of both levels on top-route-46 (the layouts of
+commit 312c5fa, unchanged to the release commit) and the release run that followed it.
 You repeat the first with::
 
     make layout
     make signoff-runs SIGNOFF_FLAGS=--record
     make signoff-own
 
-Recorded run (carrier-signoff-4, top-signoff-5)
+Recorded run (carrier-signoff-5, top-signoff-6)
 -----------------------------------------------
 
 The partition's layout is bit for bit that of 09a3edd. The run of each level, with
-``--record``, took 6 minutes for the partition and 33 minutes for the top, 27 of them
-in DRC:
+``--record``, took about 10 minutes for the partition and 40 minutes for the top,
+31 of them in DRC, with other work on the machine:
 
 .. code-block:: text
 
    SIGNOFF PASS rxa_carrier: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   PASS  drc          3 of 3 items passed, 1637 s
-   PASS  lvs          11 of 11 items passed, 322 s
+   PASS  lvs          11 of 11 items passed, 432 s
+   OPEN  mutants      1 of 2 items passed, 794 s
+   PASS  drc          3 of 3 items passed, 1884 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        2 of 2 items passed, 0 s
-   OPEN  mutants      1 of 2 items passed, 583 s
    SIGNOFF OPEN rxa_top (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
 
-The top's bench then gained the scan-mode run and the second bench's checks at the SRAM
-macros, so its bench, coverage and mutants were run and recorded again
-(``--only bench,coverage,mutants --record``):
+The mutants of the top read ``fail all: 80 % (at least 85), 24 of 30 caught (2 others
+proved equivalent)``. The project's own checks (``make signoff-own-sta``) all passed on
+these layouts but the skew within the test clock in shift mode:
 
 .. code-block:: text
 
-   PASS  coverage     10 of 10 items passed, 95 s
-   OPEN  mutants      fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+   FAIL  skew within scan_clk hold   0.783 ns over 11714 endpoints, worst u_cfg_port/offset to u_align_ctrl/lane_delay (limit 0.7 ns, 7 clock-generation endpoints left out)
+   PASS  IR drop VDD summed 0.283% (limit 3%): rxa_carrier 0.447 mV (0.037%) + rxa_top 2.950 mV (0.246%)
+   PASS  IR drop VSS summed 0.337% (limit 3%): rxa_carrier 0.448 mV (0.037%) + rxa_top 3.600 mV (0.300%)
 
-The project's own checks (``make signoff-own-sta``) all passed on these layouts, the
-skew within each domain among them (``runs/top-clock-skew.rst``).
+==============================================  ================  ================
+Figure (sign-off)                               ``rxa_carrier``   ``rxa_top``
+==============================================  ================  ================
+setup WNS, slow, func (ns)                      +2.027            +0.325
+hold WNS, fast, func (ns)                       +0.071            +0.098
+setup WNS, slow, shift (ns)                     +11.890           +7.302
+hold WNS, fast, shift (ns)                      +0.055            +0.098
+IR drop, VDD and VSS (share of 1.5% each)       0.037%, 0.037%    0.246%, 0.300%
+DRC markers                                     0                 0
+placed cells, no fill                           18,994            24,022
+cell area (um2)                                 265,577           442,436
+coverage, lines and branches                    100%, 100%        100%, 100%
+mutants, all modules and control                27 of 30,         24 of 30,
+                                                15 of 20          16 of 20
+==============================================  ================  ================
 
-==============================================  =============  =============
-Figure (sign-off)                               ``rxa_carrier``  ``rxa_top``
-==============================================  =============  =============
-setup WNS, slow, func (ns)                      +2.027         +0.468
-hold WNS, fast, func (ns)                       +0.071         +0.108
-setup WNS, slow, shift (ns)                     +11.890        +5.938
-hold WNS, fast, shift (ns)                      +0.055         +0.108
-IR drop, VDD and VSS (share of 1.5% each)       0.037%, 0.037%  0.206%, 0.269%
-DRC markers                                     0              0
-placed cells, no fill                           18,994         23,566
-cell area (um2)                                 265,577        440,406
-coverage, lines and branches                    100%, 100%     100%, 100%
-mutants, all modules and control                27 and 15      24 and 16
-                                                of 30 and 20   of 30 and 20
-==============================================  =============  =============
-
-Against top-signoff-3 (09a3edd) the top's setup WNS rose from +0.395 to +0.468 ns and
-its hold WNS from +0.101 to +0.108 ns, and its cell area fell by 3.3%, mostly the
-shift-mode ECO's hold cells. The worst setup path is the reference time into
-``u_carrier1/ref_time_gray[0]``.
+Against top-signoff-3 (09a3edd) the top's setup WNS fell from +0.395 to +0.325 ns, at
+the reference time into ``u_bank_writer_c3_1/odd_q[8]``, its hold WNS went from +0.101
+to +0.098 ns, and its cell area fell by 2.9%, mostly the shift-mode ECO's hold cells.
+top-signoff-5, on top-route-41, had given +0.468 ns and +0.108 ns with the same checks
+passed.
 
 Open
 ----
 
 ``rxa_top:mutants`` stays open at 24 of 30 against 26, and at 20 of 30 for the design's
-own bench, which a release counts. ``signoff/pending`` gives each survivor's reason.
+own bench, which a release counts. ``clock-skew-shift`` stays open at 0.783 ns.
+``signoff/pending`` gives the reasons.

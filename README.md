@@ -11,7 +11,7 @@ Configuration travels as packets on a 32-bit valid/ready port.
 
 ![rxa_top, routed](doc/images/rxa_top.png)
 
-The routed top (top-route-41), 3,293.76 x 1,712.34 um: the four partitions along the south side,
+The routed top (top-route-46), 3,293.76 x 1,712.34 um: the four partitions along the south side,
 each under its column of four frame banks, and the configuration, alignment and
 output units in the strip along the north edge. `make readme-pictures` draws it, and
 the partition alone (`doc/images/rxa_carrier.png`, 799.68 x 744.66 um), from the
@@ -27,43 +27,49 @@ sign-off runs:
 - `rxa_top`: SIGNOFF OPEN, not signed off. Every check passes but the mutants, which
   stand in `signoff/pending`.
 
-Every project-own check passes. The figures come from the whole sign-off runs
-(`signoff run`, slow corner 1.08 V 125 C with 5% OCV and extracted parasitics, hold
-also at the fast corner 1.32 V -40 C) carrier-signoff-4 and top-signoff-5 in
-`runs/runs.csv`, on the layouts of commit 2e03047 (top-route-41), which later commits
-leave unchanged, and from the project's own checks (`make signoff-own-sta`) on the
-same layouts where the command does not measure a target:
+The figures come from the whole sign-off runs (`signoff run`, slow corner 1.08 V
+125 C with 5% OCV and extracted parasitics, hold also at the fast corner 1.32 V
+-40 C) carrier-signoff-5 and top-signoff-6 in `runs/runs.csv`, on the layouts of
+commit 312c5fa (top-route-46), which later commits leave unchanged, and from the
+project's own checks (`make signoff-own-sta`) on the same layouts where the command
+does not measure a target:
 
 | Target (specification) | Limit | `rxa_carrier` | `rxa_top` |
 |---|---|---|---|
-| setup, function mode, slow | slack >= 0 | +2.027 ns | +0.468 ns |
-| hold, function mode, fast | slack >= 0 | +0.071 ns | +0.108 ns |
-| setup, shift mode, slow | slack >= 0 | +11.890 ns | +5.938 ns |
-| hold, shift mode, fast | slack >= 0 | +0.055 ns | +0.108 ns |
-| flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.552 ns (func, clk_ref), hold +0.033 ns (shift, fast) |
-| skew within each domain, derated (own check, flat) | <= 0.7 ns | - | met: clk_ref 0.622 ns (setup), 0.517 ns (hold); others 0.11 to 0.49 ns |
-| skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.41 to 0.61 ns |
-| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 3.69 ns (clk_ref), 3.44 (clk_div2), 3.44 (clk_div4) |
-| hold buffers, share of cell area (own check) | < 10% | 0.12% | 1.73% |
-| static IR drop, both levels added (own check) | <= 3% per rail | 0.037% (partition) | 0.243% VDD, 0.306% VSS |
+| setup, function mode, slow | slack >= 0 | +2.027 ns | +0.325 ns |
+| hold, function mode, fast | slack >= 0 | +0.071 ns | +0.098 ns |
+| setup, shift mode, slow | slack >= 0 | +11.890 ns | +7.302 ns |
+| hold, shift mode, fast | slack >= 0 | +0.055 ns | +0.098 ns |
+| flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.339 ns (func, clk_ref), hold +0.033 ns (shift, fast) |
+| skew within each domain, function mode, derated (own check, flat) | <= 0.7 ns | - | met: clk_ref 0.591 ns (setup), 0.538 ns (hold); others 0.10 to 0.49 ns |
+| skew within the test clock, shift mode, derated (own check, flat) | <= 0.7 ns | - | **missed**: 0.640 ns (setup), 0.783 ns (hold) |
+| skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.39 to 0.62 ns |
+| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 3.68 ns (clk_ref), 3.44 (clk_div2), 3.50 (clk_div4) |
+| hold buffers, share of cell area (own check) | < 10% | 0.12% | 1.56% |
+| static IR drop, both levels added (own check) | <= 3% per rail | 0.037% (partition) | 0.283% VDD, 0.337% VSS |
 | utilization at the floorplan, outline frozen | 56% | 55.9%, 799.68 x 744.66 um | 55.8%, 3,293.76 x 1,712.34 um |
 | throughput after alignment, sets per 1,000 clk_div4 cycles | 1000 | 1000 (bench workload run) | same bench |
 | DRC and LVS with the kit's decks | clean | clean | clean |
 | coverage of lines and branches, design's own bench | 90% | 100%, 100% | 100%, 100% |
 | mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | **24 of 30**, 16 of 20 (20 of 30 by the design's own bench) |
 
-Open item, listed with its figure in `signoff/pending`:
+Open items, each listed with its figure in `signoff/pending`:
 
 - `rxa_top:mutants`: 24 of 30 mutants caught over all modules with the bench and its
   second copy that checks at the SRAM macros, against 26. A release counts the design's
   own bench alone, which catches 20 of 30. The six survivors change no port and no
   specified register in any legal sequence.
+- `clock-skew-shift` (own check): in shift mode the skew within the test clock is
+  0.783 ns at hold, from `cfg_port`'s clk_div4 registers into `align_ctrl`, against
+  0.7 ns. One divided root serves the partitions' clk_div4 pins, which must lead their
+  clk_ref pins for the partitions' synchronizers, and the top's clk_div4 registers.
+  Shift timing itself is met at both levels and flat.
 
 Known weaknesses, each written down where it is measured:
 
-- The skew margins are thin in places (0.078 ns within clk_ref, 0.092 ns from clk_div2
-  into clk_ref), and placements that differed slightly moved them by up to 0.1 ns
-  (`runs/top-clock-skew.rst`).
+- The skew margins are thin in places (0.085 ns from clk_div2 into clk_ref, 0.033 ns
+  of flat shift hold), and placements that differed slightly moved them by up to
+  0.1 ns (`runs/top-clock-skew.rst`).
 - Some 3,300 tie cells and 7,000 placement repair buffers at the top are layout
   growth that three tried fixes did not remove without missing a target
   (`runs/top-cell-growth.rst`).
