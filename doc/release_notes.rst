@@ -5,7 +5,9 @@ Release 1.0 of frascati-rxa is the four-carrier receive capture aligner in IHP S
 at 122.88 MHz: the carrier partition ``rxa_carrier``, hardened once and placed four
 times, and the top ``rxa_top`` with its sixteen frame banks. The RTL is frozen at
 commit 73ce2a9 and the layouts are those of top-route-46 (commit 312c5fa), which the
-release commit leaves unchanged. The partition's layout is bit for bit that of commit
+release commit 9dc4e0b leaves unchanged. A clean clone's ``make signoff`` on the release
+commit (release-1) rebuilt both layouts bit for bit and passed the sign-off's record
+check at both levels. The partition's layout is bit for bit that of commit
 09a3edd.
 
 Sign-off
@@ -22,7 +24,9 @@ Level                     Verdict         Run
 the bench and its second copy that checks at the SRAM macros, against a bar of 26, and
 20 of 30 by the design's own bench, which a release counts. The six survivors change no
 port and no specified register in any legal sequence. ``signoff/pending`` gives each
-one's reason. Every check of the project's own passes but the skew in shift mode:
+one's reason. ``signoff run --release`` gives SIGNOFF PASS for ``rxa_carrier`` (30
+checks) and SIGNOFF FAIL for ``rxa_top`` on the mutants alone, 21 of 30 by the design's
+own bench. Every check of the project's own passes but the skew in shift mode:
 flat timing of both levels in both modes at every corner, clock skew and insertion
 delay in function mode, hold-buffer share, utilization, summed IR drop, TopMetal2
 spacing, the scan shift through all 24 chains, the four-state runs and the recovery

@@ -61,3 +61,5 @@ top-route-46,2026-12-25,312c5fa,rxa_top,final,0.547,0.000,0.100,0,,442436,divide
 release-candidate-1,2026-12-25,ec65e99,both,signoff,0.468,0.000,0.108,0,0,440406,make signoff in a clean clone on top-route-41: every step passed; rxa_carrier SIGNOFF PASS; rxa_top SIGNOFF OPEN on mutants alone; superseded by the shift-mode review
 carrier-signoff-5,2026-12-25,312c5fa,rxa_carrier,signoff,2.027,0.000,0.055,0,0,265577,SIGNOFF PASS; recorded
 top-signoff-6,2026-12-25,312c5fa,rxa_top,signoff,0.325,0.000,0.098,0,0,442436,layout of top-route-46: SIGNOFF OPEN with the mutants alone open; recorded
+release-1,2026-12-25,9dc4e0b,both,signoff,0.325,0.000,0.098,0,0,442436,make signoff in a clean clone of the release commit: DEFs equal to the recorded run; record passed at both levels; rxa_carrier SIGNOFF PASS; rxa_top SIGNOFF OPEN on mutants; own checks all pass but clock-skew-shift
+release-1-bars,2026-12-25,9dc4e0b,both,signoff,0.325,0.000,0.098,0,0,442436,signoff run --release: rxa_carrier SIGNOFF PASS (30); rxa_top SIGNOFF FAIL on mutants (21 of 30 by the design's own bench)

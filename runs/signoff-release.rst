@@ -64,3 +64,42 @@ Open
 ``rxa_top:mutants`` stays open at 24 of 30 against 26, and at 20 of 30 for the design's
 own bench, which a release counts. ``clock-skew-shift`` stays open at 0.783 ns.
 ``signoff/pending`` gives the reasons.
+
+Release run (release-1)
+-----------------------
+
+``make signoff`` in a fresh clone of the release commit 9dc4e0b, with an empty build
+folder, took 50 minutes beside other work. Both levels' final DEFs came out bit for bit
+equal to those of the recorded run above, and the record check passed at both levels,
+so the results equal the recorded figures and the README's within the sign-off's
+tolerance:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rxa_carrier: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN rxa_top (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults
+   FAIL  skew within scan_clk hold   0.783 ns over 11714 endpoints, worst u_cfg_port/offset to u_align_ctrl/lane_delay (limit 0.7 ns, 7 clock-generation endpoints left out)
+   scan shift: PASS at both levels
+   fourstate: PASS at both levels
+   recovery: PASS
+   own sign-off faults: every case caught
+   signoff: some steps failed
+
+The lock check does not apply in a clone that stands alone. Every own check passed
+but ``clock-skew-shift``, the listed miss, and every broken-input case failed as it
+must.
+
+``signoff run --release`` on the same layouts in the working build, one level after
+the other:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_carrier: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FAIL  mutants      1 of 2 items passed, 1115 s
+           fail all: 70 % (at least 85), 21 of 30 caught (2 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL rxa_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+At a release the second bench does not count, so the top's mutants read 21 of 30 by
+the design's own bench, and the open item fails.

@@ -19,8 +19,10 @@ routed databases.
 
 ## Status
 
-Release 1.0 (see [doc/release_notes.rst](doc/release_notes.rst)). The RTL is frozen
-(see below). Both levels are routed to GDS from this checkout and judged by whole
+Release 1.0 is commit 9dc4e0b (see [doc/release_notes.rst](doc/release_notes.rst)). A
+clean clone's `make signoff` on it (release-1 in `runs/runs.csv`, recorded in
+`runs/signoff-release.rst`) rebuilt both layouts bit for bit and reproduced the figures
+below within the sign-off's record tolerance. The RTL is frozen (see below). Both levels are routed to GDS from this checkout and judged by whole
 sign-off runs:
 
 - `rxa_carrier`: **SIGNOFF PASS**.
