@@ -69,3 +69,14 @@ set routing_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 # allows. A stronger output buffer raises the limit at the partition's pins.
 set output_port_buffer sg13g2_buf_4
 
+
+# ECO
+#
+# In shift mode the top feeds the clk_ref, clk_div2 and clk_div4 pins with the
+# test clock from separate roots, aligned only to some tens of ps at each corner.
+# Inside, registers on one pin hand data to registers on another with little
+# data delay (the receive registers into the clk_div4 flag synchronizers), and
+# the views do not carry these paths to the top. The ECO times shift mode with
+# a clock on each pin and repairs hold between pins with this tolerance.
+set eco_modes {func shift}
+set shift_pin_tolerance 0.15
