@@ -158,9 +158,10 @@ and the RTL assertions are checked in every testbench run.
      - medium
      - Each bank clock mux's test input takes delay buffers up to its
        functional input's arrival, kept from repair. The own skew check also
-       runs in shift mode. ``cfg_port`` into ``align_ctrl`` stays at 0.783 ns
-       at hold, listed in ``signoff/pending``.
-     - own check clock-skew-shift (top-route-46: 0.640 ns setup, 0.783 ns hold)
+       runs in shift mode. ``cfg_port`` into ``align_ctrl`` read 0.783 ns at
+       hold while the divided pins led (row C4); with the pins aligned it is
+       within the limit.
+     - own check clock-skew-shift (top-route-47: 0.634 ns setup, 0.588 ns hold)
    * - C2
      - The skew check read a register on the inverted clock from the pin's
        falling transition after the rising clock edge, understating hold skew
@@ -182,9 +183,12 @@ and the RTL assertions are checked in every testbench run.
        mux's test arc as slow as its functional arc.
      - low
      - The test arc comes from the delay calculator, scaled as the timer
-       scales the functional arc, and the pins lead by a stated 0.08 ns for
-       the partitions' synchronizers from the receive domain.
-     - flat timing in shift mode (top-route-46: hold +0.033 ns at fast)
+       scales the functional arc, and the divided pins are aligned with the
+       clk_ref pins. A lead of 0.08 ns, which the partitions' synchronizers
+       from the receive domain needed, put the top's clk_div4 registers ahead
+       of its clk_ref registers (0.783 ns of skew), so each partition now holds
+       its paths between clock pins to a 0.15 ns tolerance in shift mode.
+     - flat timing in shift mode (top-route-47: hold +0.060 ns at fast)
    * - C5
      - The clk_ref tree is built with a skew bound of 0.05 ns but reaches
        135.6 ps in the builder's own report, which the plan called a held bound.

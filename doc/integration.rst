@@ -265,6 +265,14 @@ The top's shift views time the partitions by their shift views and leave out the
 arc cut and the 19.0 ns bound. Time the block's shift mode at the chip with
 ``rxa_top_shift_CORNER.lib``.
 
+The views hold no path between two clock pins of the partition, and in shift mode some
+of these have little data delay: the receive registers, which then shift on
+``clk_ref``, hand flags to synchronizers on ``clk_div4``. The partition holds every
+path between two of its clock pins to 0.15 ns of hold beyond the 50 ps uncertainty
+in shift mode, so its ``clk_ref``, ``clk_div2`` and ``clk_div4`` pins may take the
+test clock up to 0.15 ns apart in either order. The top aligns them at the slow
+corner; a new top must keep them within that tolerance at every corner.
+
 Inside the block, shift mode is timed whole by the flat timing of both levels
 (``make flat-timing-shift``), which covers every arc of the table. The top's
 sign-off times shift mode by the function-mode partition views, because it takes

@@ -349,11 +349,14 @@ mux ahead of the inverter and the macro mux from the inverter. These test inputs
 delay buffers up to their functional inputs' arrival, so that the banks keep their
 balance in both modes. The divided roots skip the divider registers. Their test inputs
 are delayed, once the family is balanced, until each partition's clk_div2 and clk_div4
-pins take the test clock 0.08 ns ahead of its clk_ref pin, since inside a partition the
-receive registers shift on the clk_ref pin and hand flags to clk_div4 synchronizers
-with little data delay. The same lead puts the top's clk_div4 registers ahead of its
-clk_ref registers in shift mode, which is where the skew within the test clock misses
-the 0.7 ns limit (listed in ``signoff/pending``).
+pins take the test clock with its clk_ref pin, so that the top's divided registers also
+take it with its clk_ref registers. The alignment is made at the slow corner and drifts
+by some tens of ps at the fast one. Inside a partition the receive registers shift on
+the clk_ref pin and hand flags to clk_div4 synchronizers with little data delay, paths
+that the partition's views do not carry to the top. Each partition therefore holds every
+path between two of its clock pins to 0.15 ns of hold beyond the 50 ps uncertainty in
+shift mode: its ECO times shift mode with a clock on each pin and repairs hold between
+pins with that tolerance.
 
 With 0.63 ns of derated skew and 50 ps of hold uncertainty, direct
 register-to-register ratio paths are still about 0.5 ns short of hold. About 250

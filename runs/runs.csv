@@ -63,3 +63,6 @@ carrier-signoff-5,2026-12-25,312c5fa,rxa_carrier,signoff,2.027,0.000,0.055,0,0,2
 top-signoff-6,2026-12-25,312c5fa,rxa_top,signoff,0.325,0.000,0.098,0,0,442436,layout of top-route-46: SIGNOFF OPEN with the mutants alone open; recorded
 release-1,2026-12-25,9dc4e0b,both,signoff,0.325,0.000,0.098,0,0,442436,make signoff in a clean clone of the release commit: DEFs equal to the recorded run; record passed at both levels; rxa_carrier SIGNOFF PASS; rxa_top SIGNOFF OPEN on mutants; own checks all pass but clock-skew-shift
 release-1-bars,2026-12-25,9dc4e0b,both,signoff,0.325,0.000,0.098,0,0,442436,signoff run --release: rxa_carrier SIGNOFF PASS (30); rxa_top SIGNOFF FAIL on mutants (21 of 30 by the design's own bench)
+carrier-route-4,2026-12-25,d0f60ca,rxa_carrier,final,2.025,0.000,0.048,0,,267537,ECO holds paths between clock pins to 0.15 ns in shift mode (224 cells)
+top-route-47,2026-12-25,d0f60ca,rxa_top,final,0.585,0.000,0.105,0,,440983,divided pins aligned in shift mode on carrier-route-4; own checks all pass: shift skew 0.634/0.588 ns, flat shift hold +0.060 ns, flat setup +0.514 ns
+carrier-signoff-6,2026-12-25,d0f60ca,rxa_carrier,signoff,2.027,0.000,0.055,0,0,267537,layout of carrier-route-4: SIGNOFF PASS; recorded

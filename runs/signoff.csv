@@ -2,19 +2,19 @@ name,figure,value
 rxa_carrier,bench_out_sets_per_kcycle,1000
 rxa_carrier,bench_workload_end_ns,187150
 rxa_carrier,bench_workload_start_ns,53817
-rxa_carrier,cell_area_um2,265577
+rxa_carrier,cell_area_um2,267537
 rxa_carrier,core_area_um2,582368
 rxa_carrier,die_area_um2,595490
 rxa_carrier,excepted_endpoints,126
 rxa_carrier,exceptions,19
-rxa_carrier,hold_slack_ns,0.054859
+rxa_carrier,hold_slack_ns,0.054873
 rxa_carrier,max_delays_ns,19.138
 rxa_carrier,period_ns,8.138
-rxa_carrier,power_mw,13.2314
-rxa_carrier,setup_slack_ns,2.0266
+rxa_carrier,power_mw,13.2433
+rxa_carrier,setup_slack_ns,2.02661
 rxa_carrier,synth_cells,17450
 rxa_carrier,timed_endpoints,8927
-rxa_carrier,wire_length_um,601532
+rxa_carrier,wire_length_um,603046
 rxa_top,bench_out_sets_per_kcycle,1000
 rxa_top,bench_workload_end_ns,187150
 rxa_top,bench_workload_start_ns,53817

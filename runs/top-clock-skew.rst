@@ -4,7 +4,9 @@ Top: clock skew within clk_ref and the shift-mode clocks
 These runs close the skew within a domain, the one target of the specification that
 the layouts of 09a3edd still missed in function mode. top-route-41 (commit 2e03047)
 met it, a review of that clock stage then found the skew in shift mode over the limit,
-and the last run is top-route-46, the layout of commit 312c5fa. You repeat it with::
+top-route-46 (commit 312c5fa) missed it there at 0.783 ns, and the last run is
+top-route-47, the layouts of commit d0f60ca (carrier-route-4 and top-route-47), which
+meets it. You repeat it with::
 
     make layout
     make signoff-own-sta
@@ -137,34 +139,68 @@ followed (top-route-44 is a tie-sharing run of ``runs/top-cell-growth.rst``):
 
 In shift mode one divided root serves both the partitions' clk_div4 pins and the top's
 clk_div4 registers, so the lead that the partitions' synchronizers need also puts the
-top's clk_div4 registers ahead of its clk_ref registers. The shift-mode skew at hold
-stays listed in ``signoff/pending``, with the banks' test-clock buffers, the aligned pins
-and the leading pins as its three attempts.
+top's clk_div4 registers ahead of its clk_ref registers.
+
+Tolerance between the partition's clock pins
+--------------------------------------------
+
+The lead made up at the top for what the partition left unguarded: the paths between
+its clock pins in shift mode, which its views do not carry and its layout did not time.
+In carrier-route-4 the partition's ECO times shift mode with the test clock split into
+one clock on each of clk_ref, clk_div2 and clk_div4, and repairs hold between two pins
+with 0.15 ns more uncertainty. The split clocks come from the shift SDC by a text change
+that stops the stage if the clock or uncertainty lines are missing; a first try that
+redefined the clock after reading the SDC lost the input delays' mean arrival and read
+-1 ns on every input path, and was not used. Before the repair, at the fast corner:
+
+.. code-block:: text
+
+   [flow] scan_clk       hold  shift_fast wns   -0.024 tns    -0.156 ns  at smp_frame
+   [flow] scan_clk_div2  hold  shift_fast wns   -0.075 tns    -0.300 ns  at u_farrow_interp/horner[4][21]$_DFF_P_/SCD
+   [flow] scan_clk_div4  hold  shift_fast wns   -0.093 tns    -3.545 ns  at u_carrier_regs/cfg_rdata[20]$_DFFE_PN0P_/RESET_B
+   [flow] ECO in shift mode: 224 cells, 1960 um2, 0.73% of cell area
+
+The partition's hold cells rise from 0.12% to 0.94% of its cell area (own check
+hold-share-carrier). top-route-47 then sets the lead to 0, so the partitions' divided
+pins take the test clock with their clk_ref pins at the slow corner:
+
+.. code-block:: text
+
+   [flow] u_div2_mux: partitions' clk_div2 pins 0.459 ns ahead of clk_ref in shift mode, 5 delay buffers, -0.034 ns ahead after them
+   [flow] u_div4_mux: partitions' clk_div4 pins 0.413 ns ahead of clk_ref in shift mode, 4 delay buffers, 0.018 ns ahead after them
+
+The skew within the test clock falls to 0.634 ns at setup (``u_ref_timer/ref_time``
+into ``ref_time_gray``) and 0.588 ns at hold (``u_cfg_port/enable`` into
+``u_align_ctrl/state``), and flat shift hold rises to +0.060 ns at the fast corner
+(``u_carrier1/u_rx_reset_sync/stage2``, a reset pin). The overflow synchronizers that
+bound top-route-46 are no longer the worst endpoints. Every function-mode skew figure
+stays within the limit, and the top's placement, which the new partition views moved,
+left the flat clk_ref setup at +0.514 ns.
 
 Before and after
 ----------------
 
-==========================================  =====================  =====================
-Figure                                      09a3edd (old / fixed)  top-route-46
-==========================================  =====================  =====================
-skew within clk_ref, setup (ns)             1.101 / 1.101          0.591
-skew within clk_ref, hold (ns)              1.386 / 0.993          0.538
-skew within clk_div2, setup / hold (ns)     0.362 / 0.120          0.352 / 0.098
-skew within clk_div4, setup / hold (ns)     0.539 / 0.221          0.168 / 0.231
-skew within each rx clock, setup / hold     0.489 / 0.376          0.487 / 0.376
-clk_ref to clk_div2, setup / hold (ns)      0.401 / 0.466          0.391 / 0.488
-clk_div2 to clk_ref, setup / hold (ns)      0.456 / 0.507          0.478 / 0.615
-clk_ref to clk_div4, setup / hold (ns)      0.487 / 0.521          0.610 / 0.537
-clk_div4 to clk_ref, setup / hold (ns)      0.566 / 0.443          0.537 / 0.613
-skew within the test clock, shift mode      not measured           0.640 / 0.783
+==========================================  =====================  =====================  =====================
+Figure                                      09a3edd (old / fixed)  top-route-46           top-route-47
+==========================================  =====================  =====================  =====================
+skew within clk_ref, setup (ns)             1.101 / 1.101          0.591                  0.634
+skew within clk_ref, hold (ns)              1.386 / 0.993          0.538                  0.374
+skew within clk_div2, setup / hold (ns)     0.362 / 0.120          0.352 / 0.098          0.294 / 0.133
+skew within clk_div4, setup / hold (ns)     0.539 / 0.221          0.168 / 0.231          0.196 / 0.193
+skew within each rx clock, setup / hold     0.489 / 0.376          0.487 / 0.376          0.487 / 0.377
+clk_ref to clk_div2, setup / hold (ns)      0.401 / 0.466          0.391 / 0.488          0.463 / 0.423
+clk_div2 to clk_ref, setup / hold (ns)      0.456 / 0.507          0.478 / 0.615          0.413 / 0.574
+clk_ref to clk_div4, setup / hold (ns)      0.487 / 0.521          0.610 / 0.537          0.503 / 0.526
+clk_div4 to clk_ref, setup / hold (ns)      0.566 / 0.443          0.537 / 0.613          0.527 / 0.493
+skew within the test clock, shift mode      not measured           0.640 / 0.783          0.634 / 0.588
 (setup / hold, ns)
-insertion delay clk_ref / div2 / div4 (ns)  4.481 / 3.649 / 3.803  3.677 / 3.440 / 3.504
-hold cells at the clock tree stage          43 (512 um2, 0.12%)    37 (361 um2, 0.08%)
-shift-mode ECO cells                        1,778 (20,472 um2,     745 (6,494 um2,
-                                            4.49%)                 1.47%)
-flat setup, clk_ref at slow (ns)            +0.407                 +0.339
-flat shift hold at fast (ns)                +0.006                 +0.033
-==========================================  =====================  =====================
+insertion delay clk_ref / div2 / div4 (ns)  4.481 / 3.649 / 3.803  3.677 / 3.440 / 3.504  3.688 / 3.463 / 3.602
+hold cells at the clock tree stage          43 (512 um2, 0.12%)    37 (361 um2, 0.08%)    48 (617 um2, 0.14%)
+shift-mode ECO cells                        1,778 (20,472 um2,     745 (6,494 um2,        680 (6,635 um2,
+                                            4.49%)                 1.47%)                 1.50%)
+flat setup, clk_ref at slow (ns)            +0.407                 +0.339                 +0.514
+flat shift hold at fast (ns)                +0.006                 +0.033                 +0.060
+==========================================  =====================  =====================  =====================
 
 The 09a3edd column gives the check as it was and, after the slash, with the hold credit
 removed, where the two differ; the figures of top-route-46 also take each register's own
@@ -179,9 +215,11 @@ What failed or was not checked
 ------------------------------
 
 top-route-37 to top-route-40 and top-route-45 each missed one figure, as above, and
-top-route-46 misses the shift-mode skew at hold. The figures rest on the own extraction
-of each level, the same as the flat timing. The margins are thin in places: 0.085 ns
-from clk_div2 into clk_ref at hold, 0.087 ns from clk_div4 into clk_ref at hold, and
-0.033 ns of flat shift hold, and placements that differed only slightly moved these
-figures by up to 0.1 ns (top-route-42 in ``runs/top-cell-growth.rst`` missed two skew
-figures by 5 and 29 ps).
+top-route-46 missed the shift-mode skew at hold. top-route-47 meets every skew figure.
+The figures rest on the own extraction of each level, the same as the flat timing. The
+margins are thin in places: in top-route-47, 0.066 ns within clk_ref at setup, 0.066 ns
+within the test clock at setup and 0.060 ns of flat shift hold; placements that differed
+only slightly moved such figures by up to 0.1 ns (top-route-42 in
+``runs/top-cell-growth.rst`` missed two skew figures by 5 and 29 ps). The partition's
+0.15 ns tolerance is checked only through the flat timing of this top; the partition's
+own sign-off times its pins as one clock.
