@@ -228,6 +228,8 @@ def write_breakdown(args, layout, synthesized, stages):
                 kind = "tie cells, synthesized"
             elif leaf.startswith("scan_lockup_"):
                 kind = "tie cells at scan lockups"
+            elif re.search(r"_share\d+$", leaf):
+                kind = "tie cells shared among neighbouring loads"
             else:
                 kind = "tie cells split off by repair"
         elif name in synthesized:

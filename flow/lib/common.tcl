@@ -523,6 +523,102 @@ proc add_diode {name net x y} {
   return $diode
 }
 
+# Share each tie net among tie cells of up to group_size neighbouring loads.
+# The buffers that an earlier repair put on a tie net are taken off first. The
+# loads are binned on a grid of pitch um, and each run of up to group_size
+# loads in a bin, in order along x, gets a tie cell of its own at its first
+# load, under dont_touch so that later repairs leave it as it is.
+proc share_tie_cells {masters group_size pitch} {
+  set tie_buffers {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pending [list [$iterm getNet]]
+      while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach load [$net getITerms] {
+          set load_inst [$load getInst]
+          if {[$load getIoType] eq "INPUT" && [string match sg13g2_buf_* [[$load_inst getMaster] getName]]} {
+            lappend tie_buffers [$load_inst getName]
+            lappend pending [[$load_inst findITerm X] getNet]
+          }
+        }
+      }
+    }
+  }
+  # An empty list would strip every buffer
+  if {[llength $tie_buffers] > 0} {
+    remove_buffers {*}$tie_buffers
+  }
+  flow_log "took [llength $tie_buffers] buffers off the tie nets"
+
+  set ties {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] in $masters} {
+      lappend ties $inst
+    }
+  }
+  set groups 0
+  set grid [to_dbu $pitch]
+  foreach tie $ties {
+    set output {}
+    foreach iterm [$tie getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set output $iterm
+      }
+    }
+    if {$output eq {} || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list [expr {int($x / $grid)}] [expr {int($y / $grid)}] $x $iterm]
+      }
+    }
+    if {[llength $loads] <= $group_size} {
+      continue
+    }
+    set bins [dict create]
+    foreach load $loads {
+      dict lappend bins "[lindex $load 0] [lindex $load 1]" $load
+    }
+    set master [$tie getMaster]
+    set pin_name [[$output getMTerm] getName]
+    dict for {key members} $bins {
+      set members [lsort -integer -index 2 $members]
+      for {set first 0} {$first < [llength $members]} {incr first $group_size} {
+        set group [lrange $members $first [expr {$first + $group_size - 1}]]
+        set name [$tie getName]_share$groups
+        set new_tie [odb::dbInst_create [block] $master $name]
+        set new_net [odb::dbNet_create [block] ${name}_net]
+        [$new_tie findITerm $pin_name] connect $new_net
+        foreach load $group {
+          set iterm [lindex $load 3]
+          $iterm disconnect
+          $iterm connect $new_net
+        }
+        $new_tie setLocation {*}[[[lindex [lindex $group 0] 3] getInst] getLocation]
+        $new_tie setPlacementStatus PLACED
+        $new_net setDoNotTouch 1
+        incr groups
+      }
+    }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+  flow_log "tie loads shared out over $groups tie cells of up to $group_size loads"
+  return $groups
+}
+
 # A block's abstract has no antenna values, so a wire across its edge can
 # break the rule in the GDS while check_antennas passes. Give each input port
 # a diode beside its pin.

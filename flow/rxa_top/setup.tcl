@@ -87,6 +87,20 @@ set sram_strap_offset 3.00
 set place_density 0.80
 set case_ports {scan_mode}
 
+# The timing-driven placement repairs at its timing iterations and keeps what
+# it adds, while the cells are still far from their places: 7,113 buffers
+# (runs/top-cell-growth.rst). Its repairs stay virtual, and the repair on the
+# legal placement at the detailed-placement stage buffers nets whose length is
+# known.
+set place_keep_resize 0
+
+# Tie cells shared by up to eight loads within a 30 um bin. The registers
+# without a reset hold RESET_B high, 3,673 pins on one tie net, which repair
+# split into a tie cell for each load (3,296 cells and 24,000 um2).
+set tie_masters {sg13g2_tiehi sg13g2_tielo}
+set tie_group_size 8
+set tie_group_pitch 30.0
+
 # Receive inputs behind a delay cell. In shift mode each partition's receive
 # registers take the test clock through its rx_clk mux, some 0.15 ns after the
 # mean arrival that the ports' budgets count from, and flat timing read hold at

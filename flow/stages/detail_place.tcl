@@ -10,6 +10,11 @@ set timed [read_constraints]
 set_dont_use $dont_use_cells
 set_routing_adjustments
 
+# Share the tie nets out over tie cells for a few neighbouring loads each
+if {[info exists tie_group_size]} {
+  share_tie_cells $tie_masters $tie_group_size $tie_group_pitch
+}
+
 # Put a buffer at every port that switches, outputs with the level's own cell if it names one
 buffer_ports -inputs
 if {[info exists output_port_buffer]} {

@@ -15,5 +15,8 @@ set options [list -density $place_density -routability_driven]
 if {$timed} {
   lappend options -timing_driven
 }
+if {[info exists place_keep_resize]} {
+  lappend options -keep_resize_below_overflow $place_keep_resize
+}
 global_placement {*}$options
 write_stage 3_global_place
