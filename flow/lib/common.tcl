@@ -524,10 +524,11 @@ proc add_diode {name net x y} {
 }
 
 # Share each tie net among tie cells of up to group_size neighbouring loads.
-# The buffers that an earlier repair put on a tie net are taken off first. The
-# loads are binned on a grid of pitch um, and each run of up to group_size
-# loads in a bin, in order along x, gets a tie cell of its own at its first
-# load, under dont_touch so that later repairs leave it as it is.
+# The buffers that synthesis or an earlier repair put on a tie net are taken
+# off first. The cell loads are binned on a grid of pitch um, and each run of
+# up to group_size loads in a bin, in order along x, gets a tie cell of its
+# own at its first load, under dont_touch so that later repairs leave it as it
+# is. A tie net that also drives ports keeps its tie cell for them.
 proc share_tie_cells {masters group_size pitch} {
   set tie_buffers {}
   foreach inst [[block] getInsts] {
@@ -612,8 +613,12 @@ proc share_tie_cells {masters group_size pitch} {
         incr groups
       }
     }
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $net
+    if {[llength [$net getBTerms]] > 0} {
+      flow_log "[$tie getName] keeps [llength [$net getBTerms]] ports of [$net getName]"
+    } else {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
   }
   flow_log "tie loads shared out over $groups tie cells of up to $group_size loads"
   return $groups
