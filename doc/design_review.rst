@@ -161,7 +161,7 @@ and the RTL assertions are checked in every testbench run.
        runs in shift mode. ``cfg_port`` into ``align_ctrl`` read 0.783 ns at
        hold while the divided pins led (row C4); with the pins aligned it is
        within the limit.
-     - own check clock-skew-shift (top-route-47: 0.634 ns setup, 0.588 ns hold)
+     - own check clock-skew-shift (top-route-47: 0.634 ns setup, 0.588 ns hold; top-route-48: 0.520 ns, 0.550 ns)
    * - C2
      - The skew check read a register on the inverted clock from the pin's
        falling transition after the rising clock edge, understating hold skew
@@ -188,7 +188,7 @@ and the RTL assertions are checked in every testbench run.
        from the receive domain needed, put the top's clk_div4 registers ahead
        of its clk_ref registers (0.783 ns of skew), so each partition now holds
        its paths between clock pins to a 0.15 ns tolerance in shift mode.
-     - flat timing in shift mode (top-route-47: hold +0.060 ns at fast)
+     - flat timing in shift mode (top-route-47: hold +0.060 ns at fast; top-route-48: +0.075 ns)
    * - C5
      - The clk_ref tree is built with a skew bound of 0.05 ns but reaches
        135.6 ps in the builder's own report, which the plan called a held bound.

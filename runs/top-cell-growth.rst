@@ -6,8 +6,9 @@ the sixteen frame banks), and its final layout places 25,371 standard cells. Thi
 sorts those cells by the step that made them, to tell the part that the function needs
 from the part that the layout adds. It was first made on the layouts of commit 09a3edd,
 which a clean clone of commit 9a1d41d rebuilt bit for bit, and made again on top-route-46,
-the layout of commit 312c5fa (``runs/top-clock-skew.rst``), which places 24,022 cells. You
-repeat the breakdown with::
+the layout of commit 312c5fa (``runs/top-clock-skew.rst``), which places 24,022 cells, and
+on top-route-48, the layout of commit 0a29b6a, which takes the two fixes below into the
+flow and places 20,063. You repeat the breakdown with::
 
     make top-cell-breakdown
 
@@ -177,15 +178,72 @@ sharing once more without touching the global placement:
   from clk_div2 into clk_ref at hold), and flat shift hold missed by 0.004 ns at the fast
   corner in carrier_regs' overflow synchronizer.
 
-None was taken into the flow, because each missed a target that top-route-41 meets.
-These two groups, some 3,300 tie cells and 7,000 placement buffers (about 19% of the cell
-area), remain the cell growth that the layout calls for and that is not fixed. A fix needs
-the skew margins of ``runs/top-clock-skew.rst`` to hold over a changed placement.
+None was taken into the flow then, because each missed a target that top-route-41 meets.
+
+Both fixes taken (top-route-48)
+-------------------------------
+
+The misses of top-route-42 to top-route-44 came from the thin skew margins and from flat
+shift hold in the partitions' synchronizers. top-route-47 removed the second cause: each
+partition now holds its paths between clock pins to a 0.15 ns tolerance in shift mode
+(``runs/top-clock-skew.rst``). On its flow both fixes were run again, first the tie
+sharing of top-route-44 alone (at four threads), then with the virtual placement repairs
+of top-route-43 added:
+
+* Tie sharing alone placed 21,295 cells and met every own check, but with less margin
+  than top-route-47: 0.665 ns within clk_ref at setup (``u_reset_gen/u_ref_sync/stage2``
+  into ``u_ref_timer/ref_time_gray``), 0.643 ns from clk_div2 into clk_ref at hold, and
+  flat shift hold +0.038 ns at the fast corner.
+* Both together (commit 09c4b8b) placed 19,755 cells and met every own check with more
+  skew margin than either: the worst skew figure was 0.543 ns (clk_div2 into clk_ref at
+  hold). The same flow at eight threads gave the same DEF as at four. Its sign-off run
+  was stopped at the RTL check, which failed: the constant outputs ``out_timestamp[0]``
+  and ``[1]`` had lost their driver, since the tie-low net that drives them was
+  destroyed with its tie cell once its cell loads had moved to shared tie cells.
+* top-route-48 (commit 0a29b6a) keeps the tie cell of a net that drives ports. The
+  placement moved again: it places 20,063 cells (410,559 um2), against 23,849
+  (440,983 um2) in top-route-47, and meets every own check. The worst skew figure is
+  0.584 ns (clk_div2 into clk_ref at hold), within clk_ref 0.513 ns (setup) and
+  0.482 ns (hold), within the test clock 0.520 ns and 0.550 ns. Flat setup is +0.155 ns
+  (clk_ref, at ``u_ref_timer/ref_time_gray``) and flat shift hold +0.075 ns at the fast
+  corner.
+
+The global placement now keeps none of its repairs (``place_keep_resize`` in the top's
+settings), and the detailed-placement stage takes the 498 buffers that stood on the tie
+nets off them and shares the nets out over 1,339 tie cells of up to eight loads in
+30 um bins (``share_tie_cells``). The repair at that stage, on the legal placement, adds
+the buffers. Its log says that 416 of the shared tie cells hold more pins or wire than
+it would give one tie cell, and it leaves them as they are (they are under dont_touch).
+
+==========================================  ================  ================
+Kind                                        top-route-47      top-route-48
+                                            cells (um2)       cells (um2)
+==========================================  ================  ================
+Synthesized logic                           9,826 (316,297)   10,349 (320,525)
+Repair buffers                              8,139 (63,979)    5,877 (43,789)
+Tie cells split off by repair, or shared    3,296 (23,921)    1,339 (9,718)
+Clock tree buffers                          940 (22,399)      939 (22,045)
+Hold cells                                  575 (4,601)       542 (4,569)
+Port buffers                                337 (3,767)       374 (4,781)
+Antenna diodes                              433 (2,357)       440 (2,395)
+Other clock cells, lockups, remapped logic  303 (3,664)       203 (2,739)
+Placed cells                                23,849 (440,983)  20,063 (410,559)
+==========================================  ================  ================
+
+Of the cells that the layout adds, the repair buffers fall from 8,139 to 5,877 and the
+tie cells from 3,296 to 1,339, and the cell area falls by 30,424 um2 (6.9%). More
+synthesized cells stay in the layout (10,349 against 9,826), since the repair on the
+legal placement removes fewer of them. The remaining repair buffers follow the
+floorplan's long nets, as in the table of routes above; the function needs at most one
+tie cell for eight neighbouring pins, and the shared tie cells come to that. The cost is
+setup margin: flat setup fell from +0.514 ns (top-route-47) to +0.155 ns, and the
+sign-off's own figure is in ``runs/runs.csv`` (top-signoff-7).
 
 Unchecked
 ---------
 
-top-route-42 to top-route-44 were judged on the own checks alone, without a sign-off run.
+top-route-42 to top-route-44 and the tie-sharing run before top-route-48 were judged on
+the own checks alone, without a sign-off run; top-route-48 has one (top-signoff-7).
 The route of a buffer is taken from its first driver
 and last loads past the layout's own buffers, so a buffer on a net that serves several
 units is counted under one route. The split of the hold cells by mode rests on the stage

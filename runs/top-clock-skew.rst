@@ -6,7 +6,8 @@ the layouts of 09a3edd still missed in function mode. top-route-41 (commit 2e030
 met it, a review of that clock stage then found the skew in shift mode over the limit,
 top-route-46 (commit 312c5fa) missed it there at 0.783 ns, and the last run is
 top-route-47, the layouts of commit d0f60ca (carrier-route-4 and top-route-47), which
-meets it. You repeat it with::
+meets it. top-route-48 (commit 0a29b6a), whose placement changed with the cell-growth
+fixes of ``runs/top-cell-growth.rst``, meets it too. You repeat it with::
 
     make layout
     make signoff-own-sta
@@ -180,31 +181,32 @@ left the flat clk_ref setup at +0.514 ns.
 Before and after
 ----------------
 
-==========================================  =====================  =====================  =====================
-Figure                                      09a3edd (old / fixed)  top-route-46           top-route-47
-==========================================  =====================  =====================  =====================
-skew within clk_ref, setup (ns)             1.101 / 1.101          0.591                  0.634
-skew within clk_ref, hold (ns)              1.386 / 0.993          0.538                  0.374
-skew within clk_div2, setup / hold (ns)     0.362 / 0.120          0.352 / 0.098          0.294 / 0.133
-skew within clk_div4, setup / hold (ns)     0.539 / 0.221          0.168 / 0.231          0.196 / 0.193
-skew within each rx clock, setup / hold     0.489 / 0.376          0.487 / 0.376          0.487 / 0.377
-clk_ref to clk_div2, setup / hold (ns)      0.401 / 0.466          0.391 / 0.488          0.463 / 0.423
-clk_div2 to clk_ref, setup / hold (ns)      0.456 / 0.507          0.478 / 0.615          0.413 / 0.574
-clk_ref to clk_div4, setup / hold (ns)      0.487 / 0.521          0.610 / 0.537          0.503 / 0.526
-clk_div4 to clk_ref, setup / hold (ns)      0.566 / 0.443          0.537 / 0.613          0.527 / 0.493
-skew within the test clock, shift mode      not measured           0.640 / 0.783          0.634 / 0.588
-(setup / hold, ns)
-insertion delay clk_ref / div2 / div4 (ns)  4.481 / 3.649 / 3.803  3.677 / 3.440 / 3.504  3.688 / 3.463 / 3.602
-hold cells at the clock tree stage          43 (512 um2, 0.12%)    37 (361 um2, 0.08%)    48 (617 um2, 0.14%)
-shift-mode ECO cells                        1,778 (20,472 um2,     745 (6,494 um2,        680 (6,635 um2,
-                                            4.49%)                 1.47%)                 1.50%)
-flat setup, clk_ref at slow (ns)            +0.407                 +0.339                 +0.514
-flat shift hold at fast (ns)                +0.006                 +0.033                 +0.060
-==========================================  =====================  =====================  =====================
+==========================================  =====================  =====================  =====================  =====================
+Figure                                      09a3edd (old / fixed)  top-route-46           top-route-47           top-route-48
+==========================================  =====================  =====================  =====================  =====================
+skew within clk_ref, setup (ns)             1.101 / 1.101          0.591                  0.634                  0.513
+skew within clk_ref, hold (ns)              1.386 / 0.993          0.538                  0.374                  0.482
+skew within clk_div2, setup / hold (ns)     0.362 / 0.120          0.352 / 0.098          0.294 / 0.133          0.280 / 0.119
+skew within clk_div4, setup / hold (ns)     0.539 / 0.221          0.168 / 0.231          0.196 / 0.193          0.287 / 0.126
+skew within each rx clock, setup / hold     0.489 / 0.376          0.487 / 0.376          0.487 / 0.377          0.487 / 0.377
+clk_ref to clk_div2, setup / hold (ns)      0.401 / 0.466          0.391 / 0.488          0.463 / 0.423          0.275 / 0.463
+clk_div2 to clk_ref, setup / hold (ns)      0.456 / 0.507          0.478 / 0.615          0.413 / 0.574          0.452 / 0.584
+clk_ref to clk_div4, setup / hold (ns)      0.487 / 0.521          0.610 / 0.537          0.503 / 0.526          0.318 / 0.513
+clk_div4 to clk_ref, setup / hold (ns)      0.566 / 0.443          0.537 / 0.613          0.527 / 0.493          0.513 / 0.466
+test clock, shift mode, setup / hold (ns)   not measured           0.640 / 0.783          0.634 / 0.588          0.520 / 0.550
+insertion delay clk_ref / div2 / div4 (ns)  4.481 / 3.649 / 3.803  3.677 / 3.440 / 3.504  3.688 / 3.463 / 3.602  3.532 / 3.348 / 3.448
+hold cells at the clock tree stage          43 (512 um2, 0.12%)    37 (361 um2, 0.08%)    48 (617 um2, 0.14%)    34 (350 um2, 0.09%)
+shift-mode ECO cells                        1,778 (20,472 um2)     745 (6,494 um2)        680 (6,635 um2)        408 (4,946 um2)
+flat setup, clk_ref at slow (ns)            +0.407                 +0.339                 +0.514                 +0.155
+flat shift hold at fast (ns)                +0.006                 +0.033                 +0.060                 +0.075
+==========================================  =====================  =====================  =====================  =====================
 
 The 09a3edd column gives the check as it was and, after the slash, with the hold credit
-removed, where the two differ; the figures of top-route-46 also take each register's own
-clock edge. The ratio-path rows count both edges of the check. Within clk_ref the worst
+removed, where the two differ; the later figures also take each register's own clock
+edge. top-route-48 is the layout of commit 0a29b6a, which shares the tie nets and keeps
+the global placement's repairs virtual (``runs/top-cell-growth.rst``); its placement
+changed, single figures moved either way by up to 0.19 ns, and the worst skew figure
+fell from 0.634 ns to 0.584 ns, while flat setup fell from +0.514 ns to +0.155 ns. The ratio-path rows count both edges of the check. Within clk_ref the worst
 endpoints are now the reset synchronizer's output into ``u_ref_timer`` (setup) and the
 banks' macros into their read registers (hold). The shift-mode ECO had delayed the bank
 writers' words into the launch registers, which in shift mode take the same edge as the
@@ -215,10 +217,12 @@ What failed or was not checked
 ------------------------------
 
 top-route-37 to top-route-40 and top-route-45 each missed one figure, as above, and
-top-route-46 missed the shift-mode skew at hold. top-route-47 meets every skew figure.
+top-route-46 missed the shift-mode skew at hold. top-route-47 and top-route-48 meet every
+skew figure.
 The figures rest on the own extraction of each level, the same as the flat timing. The
-margins are thin in places: in top-route-47, 0.066 ns within clk_ref at setup, 0.066 ns
-within the test clock at setup and 0.060 ns of flat shift hold; placements that differed
+margins are thin in places: in top-route-48, 0.116 ns from clk_div2 into clk_ref at hold,
+0.075 ns of flat shift hold and 0.155 ns of flat setup (top-route-47: 0.066 ns within
+clk_ref at setup); placements that differed
 only slightly moved such figures by up to 0.1 ns (top-route-42 in
 ``runs/top-cell-growth.rst`` missed two skew figures by 5 and 29 ps). The partition's
 0.15 ns tolerance is checked only through the flat timing of this top; the partition's
