@@ -1,3 +1,79 @@
+Release 1.1
+===========
+
+Release 1.1 takes the layouts of commit 0a29b6a: the partition of carrier-route-4 and
+the top of top-route-48. The RTL is that of release 1.0, frozen at commit 73ce2a9.
+
+Changes from 1.0
+----------------
+
+* Each partition's ECO times shift mode with a clock on each of its clock pins and
+  repairs hold between pins with 0.15 ns of tolerance (224 cells). The top now aligns
+  the partitions' divided pins with their clk_ref pins in shift mode instead of leading
+  them by 0.08 ns, and the skew within the test clock falls from 0.783 ns to 0.550 ns:
+  the one own check that 1.0 missed now passes (``runs/top-clock-skew.rst``).
+* The top's global placement keeps none of its repairs, and each tie net is shared out
+  over tie cells of up to eight neighbouring loads. The top places 20,063 cells instead
+  of 24,022 in 1.0, with 410,559 um2 of cells instead of 442,436
+  (``runs/top-cell-growth.rst``).
+* The integration notes state the partition's shift-mode pin tolerance, which a new top
+  must keep.
+
+Sign-off
+--------
+
+========================  ==============  ====================================================
+Level                     Verdict         Run
+========================  ==============  ====================================================
+``rxa_carrier``           SIGNOFF PASS    carrier-signoff-6, 29 checks passed
+``rxa_top``               SIGNOFF OPEN    top-signoff-7, 29 checks passed, mutants open
+========================  ==============  ====================================================
+
+``rxa_top`` is not signed off. Its one open check is the mutants, as in 1.0: 24 of 30
+caught with the bench and its second copy that checks at the SRAM macros, against a bar
+of 26, and 20 of 30 by the design's own bench, which a release counts. The six survivors
+change no port and no specified register in any legal sequence; ``signoff/pending``
+gives each one's reason. Every check of the project's own passes (``make
+signoff-own``), with each broken-input case failing as it must.
+
+Measured targets
+----------------
+
+From the sign-off runs above and the own checks on the same layouts, at the slow corner
+with 5% OCV, hold also at the fast corner:
+
+========================================================  ==========  ===============  ===============
+Target                                                    Limit       ``rxa_carrier``  ``rxa_top``
+========================================================  ==========  ===============  ===============
+setup, function mode (ns)                                 >= 0        +2.027           +0.137
+hold, function mode (ns)                                  >= 0        +0.094           +0.115
+setup, shift mode (ns)                                    >= 0        +11.888          +8.855
+hold, shift mode (ns)                                     >= 0        +0.055           +0.094
+flat timing, both levels, setup and hold (ns)             >= 0        -                +0.155, +0.075
+skew within a domain, function mode, worst (ns)           <= 0.7      -                0.513
+skew within the test clock, shift mode, worst (ns)        <= 0.7      -                0.550
+skew at ratio-path registers, worst (ns)                  <= 0.7      -                0.584
+insertion delay, late-derated (ns)                        <= 5.1      -                3.532
+hold buffers, share of cell area                          < 10%       0.94%            2.01%
+static IR drop, both levels added, VDD and VSS            <= 3%       -                0.293%, 0.407%
+die (um)                                                  frozen      799.68 x 744.66  3,293.76 x 1,712.34
+utilization at the floorplan                              56%         55.9%            55.8%
+throughput, sets per 1,000 clk_div4 cycles                1000        1000             1000
+========================================================  ==========  ===============  ===============
+
+Known limitations
+-----------------
+
+* ``rxa_top`` is not signed off: the mutants stay open as above.
+* The top's setup margin is thinner than in 1.0: +0.137 ns at sign-off (1.0: +0.325 ns)
+  and +0.155 ns in the flat timing, at ``u_ref_timer``'s Gray copy of the reference
+  time. The skew margin is 0.116 ns at the worst figure, and placements that differed
+  slightly moved skew figures by up to 0.19 ns.
+* The partition's shift-mode pin tolerance is checked only by the flat timing of this
+  top; the partition's own sign-off times its pins as one clock.
+* The limitations of 1.0 below on the recovery run, the shift-mode views, the views'
+  parasitics and chip-level checks stand as they were.
+
 Release 1.0
 ===========
 

@@ -66,3 +66,5 @@ release-1-bars,2026-12-25,9dc4e0b,both,signoff,0.325,0.000,0.098,0,0,442436,sign
 carrier-route-4,2026-12-25,d0f60ca,rxa_carrier,final,2.025,0.000,0.048,0,,267537,ECO holds paths between clock pins to 0.15 ns in shift mode (224 cells)
 top-route-47,2026-12-25,d0f60ca,rxa_top,final,0.585,0.000,0.105,0,,440983,divided pins aligned in shift mode on carrier-route-4; own checks all pass: shift skew 0.634/0.588 ns, flat shift hold +0.060 ns, flat setup +0.514 ns
 carrier-signoff-6,2026-12-25,d0f60ca,rxa_carrier,signoff,2.027,0.000,0.055,0,0,267537,layout of carrier-route-4: SIGNOFF PASS; recorded
+top-route-48,2026-12-25,0a29b6a,rxa_top,final,0.627,0.000,0.121,0,,410559,tie nets shared and global placement repairs kept virtual; 20063 placed cells; own checks all pass: worst skew 0.584 ns, flat setup +0.155 ns, flat shift hold +0.075 ns
+top-signoff-7,2026-12-25,0a29b6a,rxa_top,signoff,0.137,0.000,0.094,0,0,410559,layout of top-route-48: SIGNOFF OPEN with the mutants alone open; recorded

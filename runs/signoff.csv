@@ -18,16 +18,16 @@ rxa_carrier,wire_length_um,603046
 rxa_top,bench_out_sets_per_kcycle,1000
 rxa_top,bench_workload_end_ns,187150
 rxa_top,bench_workload_start_ns,53817
-rxa_top,cell_area_um2,442436
+rxa_top,cell_area_um2,410559
 rxa_top,core_area_um2,5.53127e+06
 rxa_top,die_area_um2,5.64004e+06
 rxa_top,excepted_endpoints,162
 rxa_top,exceptions,17
-rxa_top,hold_slack_ns,0.097751
+rxa_top,hold_slack_ns,0.093629
 rxa_top,max_delays_ns,34.138
 rxa_top,period_ns,8.138
-rxa_top,power_mw,86.6481
-rxa_top,setup_slack_ns,0.324858
+rxa_top,power_mw,86.3633
+rxa_top,setup_slack_ns,0.137184
 rxa_top,synth_cells,11174
 rxa_top,timed_endpoints,25214
-rxa_top,wire_length_um,2.61711e+06
+rxa_top,wire_length_um,2.83242e+06

@@ -11,7 +11,7 @@ Configuration travels as packets on a 32-bit valid/ready port.
 
 ![rxa_top, routed](doc/images/rxa_top.png)
 
-The routed top (top-route-46), 3,293.76 x 1,712.34 um: the four partitions along the south side,
+The routed top (top-route-48), 3,293.76 x 1,712.34 um: the four partitions along the south side,
 each under its column of four frame banks, and the configuration, alignment and
 output units in the strip along the north edge. `make readme-pictures` draws it, and
 the partition alone (`doc/images/rxa_carrier.png`, 799.68 x 744.66 um), from the
@@ -19,62 +19,59 @@ routed databases.
 
 ## Status
 
-Release 1.0 is commit 9dc4e0b (see [doc/release_notes.rst](doc/release_notes.rst)). A
-clean clone's `make signoff` on it (release-1 in `runs/runs.csv`, recorded in
-`runs/signoff-release.rst`) rebuilt both layouts bit for bit and reproduced the figures
-below within the sign-off's record tolerance. The RTL is frozen (see below). Both levels are routed to GDS from this checkout and judged by whole
+Release 1.1 (see [doc/release_notes.rst](doc/release_notes.rst)) takes the layouts of
+commit 0a29b6a: carrier-route-4 and top-route-48 in `runs/runs.csv`. The RTL is frozen
+(see below). Both levels are routed to GDS from this checkout and judged by whole
 sign-off runs:
 
-- `rxa_carrier`: **SIGNOFF PASS**.
-- `rxa_top`: SIGNOFF OPEN, not signed off. Every check passes but the mutants, which
-  stand in `signoff/pending`.
+- `rxa_carrier`: **SIGNOFF PASS** (carrier-signoff-6).
+- `rxa_top`: SIGNOFF OPEN, not signed off (top-signoff-7). Every check passes but the
+  mutants, which stand in `signoff/pending`.
 
-The figures come from the whole sign-off runs (`signoff run`, slow corner 1.08 V
-125 C with 5% OCV and extracted parasitics, hold also at the fast corner 1.32 V
--40 C) carrier-signoff-5 and top-signoff-6 in `runs/runs.csv`, on the layouts of
-commit 312c5fa (top-route-46), which later commits leave unchanged, and from the
-project's own checks (`make signoff-own-sta`) on the same layouts where the command
-does not measure a target:
+Every check of the project's own passes, in both modes. The figures come from the
+whole sign-off runs (`signoff run`, slow corner 1.08 V 125 C with 5% OCV and extracted
+parasitics, hold also at the fast corner 1.32 V -40 C) carrier-signoff-6 and
+top-signoff-7 in `runs/runs.csv`, on the layouts of commit 0a29b6a, which later commits
+leave unchanged, and from the project's own checks (`make signoff-own`) on the same
+layouts where the command does not measure a target:
 
 | Target (specification) | Limit | `rxa_carrier` | `rxa_top` |
 |---|---|---|---|
-| setup, function mode, slow | slack >= 0 | +2.027 ns | +0.325 ns |
-| hold, function mode, fast | slack >= 0 | +0.071 ns | +0.098 ns |
-| setup, shift mode, slow | slack >= 0 | +11.890 ns | +7.302 ns |
-| hold, shift mode, fast | slack >= 0 | +0.055 ns | +0.098 ns |
-| flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.339 ns (func, clk_ref), hold +0.033 ns (shift, fast) |
-| skew within each domain, function mode, derated (own check, flat) | <= 0.7 ns | - | met: clk_ref 0.591 ns (setup), 0.538 ns (hold); others 0.10 to 0.49 ns |
-| skew within the test clock, shift mode, derated (own check, flat) | <= 0.7 ns | - | **missed**: 0.640 ns (setup), 0.783 ns (hold) |
-| skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.39 to 0.62 ns |
-| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 3.68 ns (clk_ref), 3.44 (clk_div2), 3.50 (clk_div4) |
-| hold buffers, share of cell area (own check) | < 10% | 0.12% | 1.56% |
-| static IR drop, both levels added (own check) | <= 3% per rail | 0.037% (partition) | 0.283% VDD, 0.337% VSS |
+| setup, function mode, slow | slack >= 0 | +2.027 ns | +0.137 ns |
+| hold, function mode, fast | slack >= 0 | +0.094 ns | +0.115 ns |
+| setup, shift mode, slow | slack >= 0 | +11.888 ns | +8.855 ns |
+| hold, shift mode, fast | slack >= 0 | +0.055 ns | +0.094 ns |
+| flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.155 ns (func, clk_ref), hold +0.075 ns (shift, fast) |
+| skew within each domain, function mode, derated (own check, flat) | <= 0.7 ns | - | met: clk_ref 0.513 ns (setup), 0.482 ns (hold); others 0.12 to 0.49 ns |
+| skew within the test clock, shift mode, derated (own check, flat) | <= 0.7 ns | - | met: 0.520 ns (setup), 0.550 ns (hold) |
+| skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.28 to 0.58 ns |
+| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 3.53 ns (clk_ref), 3.35 (clk_div2), 3.45 (clk_div4) |
+| hold buffers, share of cell area (own check) | < 10% | 0.94% | 2.01% |
+| static IR drop, both levels added (own check) | <= 3% per rail | 0.037% (partition) | 0.293% VDD, 0.407% VSS |
 | utilization at the floorplan, outline frozen | 56% | 55.9%, 799.68 x 744.66 um | 55.8%, 3,293.76 x 1,712.34 um |
 | throughput after alignment, sets per 1,000 clk_div4 cycles | 1000 | 1000 (bench workload run) | same bench |
 | DRC and LVS with the kit's decks | clean | clean | clean |
 | coverage of lines and branches, design's own bench | 90% | 100%, 100% | 100%, 100% |
 | mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | **24 of 30**, 16 of 20 (20 of 30 by the design's own bench) |
 
-Open items, each listed with its figure in `signoff/pending`:
+Open item, listed with its figure in `signoff/pending`:
 
 - `rxa_top:mutants`: 24 of 30 mutants caught over all modules with the bench and its
   second copy that checks at the SRAM macros, against 26. A release counts the design's
   own bench alone, which catches 20 of 30. The six survivors change no port and no
   specified register in any legal sequence.
-- `clock-skew-shift` (own check): in shift mode the skew within the test clock is
-  0.783 ns at hold, from `cfg_port`'s clk_div4 registers into `align_ctrl`, against
-  0.7 ns. One divided root serves the partitions' clk_div4 pins, which must lead their
-  clk_ref pins for the partitions' synchronizers, and the top's clk_div4 registers.
-  Shift timing itself is met at both levels and flat.
 
 Known weaknesses, each written down where it is measured:
 
-- The skew margins are thin in places (0.085 ns from clk_div2 into clk_ref, 0.033 ns
-  of flat shift hold), and placements that differed slightly moved them by up to
-  0.1 ns (`runs/top-clock-skew.rst`).
-- Some 3,300 tie cells and 7,000 placement repair buffers at the top are layout
-  growth that three tried fixes did not remove without missing a target
-  (`runs/top-cell-growth.rst`).
+- Some margins are thin: top setup +0.137 ns at sign-off and +0.155 ns in the flat
+  timing, flat shift hold +0.075 ns, and 0.116 ns of skew margin from clk_div2 into
+  clk_ref at hold. Placements that differed slightly moved skew figures by up to
+  0.19 ns (`runs/top-clock-skew.rst`).
+- Each partition holds its paths between clock pins to 0.15 ns in shift mode; its own
+  sign-off times its pins as one clock, so only the flat timing checks that tolerance
+  (`doc/integration.rst`).
+- The top still places some 5,900 repair buffers, on the floorplan's long nets, and
+  1,339 shared tie cells; the growth record is `runs/top-cell-growth.rst`.
 - The recovery from illegal state codes is tested by `make sim-recovery`, outside the
   sign-off's bench, so its coverage exclusions stay (`runs/top-recovery.rst`).
 
@@ -131,7 +128,7 @@ and restarts from the last one's database.
 - [doc/interface.rst](doc/interface.rst): ports, registers and packet format of both levels.
 - [doc/integration.rst](doc/integration.rst): what the block needs from the chip and the hand-off views.
 - [doc/ratio_crossings.rst](doc/ratio_crossings.rst): every ratio crossing with its slacks and clock-arrival difference.
-- [doc/release_notes.rst](doc/release_notes.rst): release 1.0.
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.1 and 1.0.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them.
 - [doc/model.rst](doc/model.rst): the reference model.
 - [tb/README.rst](tb/README.rst): the testbench and its runs.
