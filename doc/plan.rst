@@ -539,6 +539,13 @@ above the partitions, so that the roots are equally far from the two inner
 partitions and the two outer ones are symmetric. The top routes signals on
 Metal1 to TopMetal1.
 
+The top's global placement keeps none of the repairs that it makes at its timing
+iterations, because the cells are then still far from their places. The repair on
+the legal placement buffers the long nets of the north strip and of the partitions'
+register buses instead. About 3,700 reset pins of registers without a reset are held
+high, and one tie cell serves at most eight neighbouring pins within a 30 um bin, so
+that neither a buffer tree nor a tie cell for each pin is built for a constant.
+
 .. list-table:: Top pins
    :header-rows: 1
 
