@@ -2,7 +2,10 @@ Release 1.1
 ===========
 
 Release 1.1 takes the layouts of commit 0a29b6a: the partition of carrier-route-4 and
-the top of top-route-48. The RTL is that of release 1.0, frozen at commit 73ce2a9.
+the top of top-route-48, which the release commit 2b3ab7d leaves unchanged. The RTL is
+that of release 1.0, frozen at commit 73ce2a9. A clean clone's ``make signoff`` on the
+release commit (release-2) rebuilt both layouts bit for bit, passed the sign-off's record
+check at both levels and passed every step.
 
 Changes from 1.0
 ----------------
@@ -33,8 +36,11 @@ Level                     Verdict         Run
 caught with the bench and its second copy that checks at the SRAM macros, against a bar
 of 26, and 20 of 30 by the design's own bench, which a release counts. The six survivors
 change no port and no specified register in any legal sequence; ``signoff/pending``
-gives each one's reason. Every check of the project's own passes (``make
-signoff-own``), with each broken-input case failing as it must.
+gives each one's reason. ``signoff run --release`` gives SIGNOFF PASS for
+``rxa_carrier`` (30 checks) and SIGNOFF FAIL for ``rxa_top`` on the mutants alone, 21 of
+30 by the design's own bench. Every check of the project's own passes (``make
+signoff-own``), with each broken-input case failing as it must. The run record is
+``runs/signoff-release.rst``.
 
 Measured targets
 ----------------

@@ -68,3 +68,5 @@ top-route-47,2026-12-25,d0f60ca,rxa_top,final,0.585,0.000,0.105,0,,440983,divide
 carrier-signoff-6,2026-12-25,d0f60ca,rxa_carrier,signoff,2.027,0.000,0.055,0,0,267537,layout of carrier-route-4: SIGNOFF PASS; recorded
 top-route-48,2026-12-25,0a29b6a,rxa_top,final,0.627,0.000,0.121,0,,410559,tie nets shared and global placement repairs kept virtual; 20063 placed cells; own checks all pass: worst skew 0.584 ns, flat setup +0.155 ns, flat shift hold +0.075 ns
 top-signoff-7,2026-12-25,0a29b6a,rxa_top,signoff,0.137,0.000,0.094,0,0,410559,layout of top-route-48: SIGNOFF OPEN with the mutants alone open; recorded
+release-2,2026-12-25,2b3ab7d,both,signoff,0.137,0.000,0.094,0,0,410559,make signoff in a clean clone of the release 1.1 commit: DEFs and top GDS equal to the recorded run; record passed at both levels; rxa_carrier SIGNOFF PASS; rxa_top SIGNOFF OPEN on mutants; every own check passed
+release-2-bars,2026-12-25,2b3ab7d,both,signoff,0.137,0.000,0.094,0,0,410559,signoff run --release: rxa_carrier SIGNOFF PASS (30); rxa_top SIGNOFF FAIL on mutants (21 of 30 by the design's own bench)

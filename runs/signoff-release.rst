@@ -1,5 +1,5 @@
-Sign-off of both levels for release 1.0
-=======================================
+Sign-off of both levels for releases 1.0 and 1.1
+================================================
 
 This record covers the whole sign-off of both levels on top-route-46 (the layouts of
 commit 312c5fa, unchanged to the release commit) and the release run that followed it.
@@ -103,3 +103,38 @@ the other:
 
 At a release the second bench does not count, so the top's mutants read 21 of 30 by
 the design's own bench, and the open item fails.
+
+Release 1.1
+-----------
+
+Release 1.1 takes the layouts of commit 0a29b6a (carrier-route-4 and top-route-48),
+which the release commit 2b3ab7d leaves unchanged. carrier-signoff-6 and top-signoff-7
+are its recorded runs (``runs/runs.csv``). ``make signoff`` in a fresh clone of
+2b3ab7d (release-2), with an empty build folder, took 40 minutes beside other work. Both
+levels' final DEFs and the top's GDS came out bit for bit equal to those of the recorded
+runs, and the record check passed at both levels:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rxa_carrier: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN rxa_top (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults
+   scan shift: PASS at both levels
+   fourstate: PASS at both levels
+   recovery: PASS
+   own sign-off faults: every case caught
+   signoff: every step passed
+
+Every own check passed, ``clock-skew-shift`` among them, and every broken-input case
+failed as it must. ``signoff run --release`` on the same layouts in the working build
+(release-2-bars):
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_carrier: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FAIL  mutants      1 of 2 items passed, 914 s
+           fail all: 70 % (at least 85), 21 of 30 caught (2 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL rxa_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+The top's mutants are the one open item, as in release 1.0.

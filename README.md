@@ -20,7 +20,10 @@ routed databases.
 ## Status
 
 Release 1.1 (see [doc/release_notes.rst](doc/release_notes.rst)) takes the layouts of
-commit 0a29b6a: carrier-route-4 and top-route-48 in `runs/runs.csv`. The RTL is frozen
+commit 0a29b6a: carrier-route-4 and top-route-48 in `runs/runs.csv`. A clean clone's
+`make signoff` on the release commit 2b3ab7d (release-2, recorded in
+`runs/signoff-release.rst`) rebuilt both layouts bit for bit, reproduced the figures
+below within the sign-off's record tolerance, and passed every step. The RTL is frozen
 (see below). Both levels are routed to GDS from this checkout and judged by whole
 sign-off runs:
 
