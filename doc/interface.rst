@@ -405,7 +405,9 @@ whose samples were accepted in the 4-cycle window that holds the frame sync. If
 that set is dropped, no frame strobe appears for that frame. The captured time
 is that of the first clk_ref edge that sees ``frame_sync`` high after seeing it
 low; a level already high when reset ends is no rising edge, and no set carries
-``out_frame`` before the first one.
+``out_frame`` before the first one. While no set is offered, ``out_frame`` has no
+defined value, except that it stays low in every cycle from ``rst_n`` until the first
+``frame_sync`` rising edge after it.
 
 Alignment accuracy: on a locked carrier, lane values represent the input signals
 at one reference time. The error between two carriers is at most one clk_ref

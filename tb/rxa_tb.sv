@@ -841,6 +841,8 @@ module rxa_tb;
   logic         pre_in_ready;
   logic         pre_out_valid;
   logic [31:0]  pre_out_data;
+  logic         pre_sync     = 1'b0;
+  bit           frame_armed  = 1'b0;
 
   bit           hold_set     = 1'b0;
   logic [127:0] hold_data;
@@ -878,6 +880,16 @@ module rxa_tb;
       if (clock_judge && rst_cycles >= 8 && cur_div4 !== 1'b0)
         fail($sformatf("clk_div4_out has not stopped low %0d cycles into rst_n", rst_cycles));
     end
+
+    // No frame strobe, with or without a set, before a frame_sync rising edge since rst_n
+    if (rst_n !== 1'b1) begin
+      frame_armed = 1'b0;
+    end else begin
+      if (pre_sync === 1'b0 && frame_sync === 1'b1) frame_armed = 1'b1;
+      if (!frame_armed && port_judge && out_frame !== 1'b0)
+        fail("out_frame is high before any frame_sync rising edge since rst_n");
+    end
+    pre_sync = frame_sync;
 
     if (wait_first_div4 && clock_judge && ref_edges - release_edge >= 7) begin
       fail("divided clocks have not started 6 clk_ref cycles after rst_n release");
