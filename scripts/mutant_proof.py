@@ -1,0 +1,248 @@
+#!/usr/bin/env python3
+# Mutant equivalence proofs
+
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "mutants"
+
+# Each group holds the mutated unit and its readers, in two copies. The units in front of it,
+# which the mutation cannot reach, are shared by both copies.
+TIMER = ["rtl/lib/rxa_reset_sync.sv", "rtl/top/ref_timer.sv"]
+RESETS = ["rtl/lib/rxa_sync.sv", "rtl/lib/rxa_reset_sync.sv", "rtl/top/reset_gen.sv"]
+GROUPS = {
+    "align": (TIMER + ["rtl/top/align_ctrl.sv"], "align_ctrl", ["rxa_reset_sync", "ref_timer"]),
+    "writer": (TIMER + ["rtl/top/bank_writer.sv"], "writer_group", ["rxa_reset_sync", "ref_timer"]),
+    "timer": (TIMER, "ref_timer", ["rxa_reset_sync"]),
+    "loop": (RESETS + ["rtl/top/ref_timer.sv", "rtl/carrier/sample_feeder.sv", "rtl/carrier/farrow_interp.sv",
+                       "rtl/carrier/rate_loop.sv", "rtl/carrier/carrier_regs.sv"],
+             "loop_group", ["reset_gen", "ref_timer"]),
+    "frame": (RESETS + ["rtl/top/ref_timer.sv", "rtl/top/align_ctrl.sv", "rtl/top/out_stage.sv",
+                        "rtl/top/cfg_port.sv"],
+              "frame_group", ["reset_gen"]),
+    "config": (RESETS + ["rtl/top/ref_timer.sv", "rtl/top/cfg_port.sv"], "cfg_port", ["reset_gen", "ref_timer"]),
+}
+
+# Registers compared inside a group in place of the outputs behind them. The interpolator's datapath
+# to smp_data is a pipeline without feedback from these registers alone, so equal registers in every
+# cycle, from one power-up state, give an equal smp_data.
+OBSERVED = {
+    "loop": ["u_farrow_interp.window_i[0]", "u_farrow_interp.window_q[0]", "u_farrow_interp.mu_taken",
+             "u_farrow_interp.phase_toggle"],
+}
+
+# Mutant, group and time limit in seconds
+PROOFS = {
+    "m01": ("loop", 1800),
+    "m03": ("timer", 600),
+    "m11": ("writer", 600),
+    "m12": ("align", 600),
+    "m22": ("loop", 1800),
+    "m25": ("frame", 1800),
+    "m00": ("config", 600),
+}
+
+DIVIDED = {"\\clk_div2": "\\div2_enable", "\\clk_div4": "\\div4_enable"}
+
+
+def run(command, log, cwd, limit=None):
+    with open(log, "w") as out:
+        return subprocess.run(command, cwd=cwd, stdout=out, stderr=subprocess.STDOUT, timeout=limit).returncode
+
+
+def elaborate(work, variant, files, tops, name):
+    group_file = CASES / (tops[0] + ".sv")
+    sources = [str(work / variant / file) for file in files] + ([str(group_file)] if group_file.exists() else [])
+    script = (f"design -reset\n"
+              f"read_slang {' '.join('--top ' + top for top in tops)} --single-unit --compat vcs --ignore-timing "
+              f"--ignore-assertions --unroll-limit 100000 {' '.join(sources)}\n"
+              f"setattr -mod -unset keep_hierarchy\nproc\nmemory\nopt_clean\n")
+    if name:
+        script += f"hierarchy -top {tops[0]}\nflatten\nopt_clean\nrename {tops[0]} {tops[0]}_{name}\n"
+    return script + f"design -stash {name or 'shared'}\n"
+
+
+def cells(text):
+    # Split RTLIL into cell blocks and the rest, keeping the order
+    return re.split(r"(?m)^(  cell .*?^  end\n)", text, flags=re.S)
+
+
+def retime_divided(text):
+    """Clock each divided-clock register on clk_ref with its edge as the enable."""
+    parts = cells(text)
+    moved = 0
+    for index, part in enumerate(parts):
+        head = re.match(r"  cell (\$\w+) ", part)
+        if not head:
+            continue
+        clock = re.search(r"(?m)^    connect \\CLK (\S+)$", part)
+        if not clock or clock.group(1) not in DIVIDED:
+            continue
+        kind = head.group(1)
+        if kind not in ("$dff", "$adff", "$aldff"):
+            raise SystemExit(f"mutant proof: register {part.splitlines()[0]} of type {kind} on a divided clock")
+        enable = DIVIDED[clock.group(1)]
+        part = part.replace(f"  cell {kind} ", f"  cell {kind}e ", 1)
+        part = part.replace(f"    connect \\CLK {clock.group(1)}\n",
+                            f"    connect \\CLK \\clk_ref\n    connect \\EN {enable}\n")
+        part = part.replace("    parameter \\CLK_POLARITY", "    parameter \\EN_POLARITY 1'1\n    parameter \\CLK_POLARITY", 1)
+        parts[index] = part
+        moved += 1
+    return "".join(parts), moved
+
+
+def power_up(text):
+    """Start both copies from one power-up state: equal registers in the first step."""
+    outputs = {}
+    for part in cells(text):
+        head = re.match(r"  cell (\$\w+) ", part)
+        if not head or not re.match(r"\$(a?l?dffe?|ff)$", head.group(1)):
+            continue
+        width = int(re.search(r"parameter \\WIDTH (\d+)", part).group(1))
+        signal = re.search(r"(?m)^    connect \\Q (.+)$", part).group(1)
+        outputs[signal] = width
+    pairs = [(signal, signal.replace("\\gold.", "\\mutant.", 1), width) for signal, width in outputs.items()
+             if signal.startswith("\\gold.") and signal.replace("\\gold.", "\\mutant.", 1) in outputs]
+    unpaired = sum(1 for signal in outputs if signal.startswith("\\mutant.")) - len(pairs)
+    added = ["  wire \\power_up\n", "  cell $initstate \\power_up_cell\n    connect \\Y \\power_up\n  end\n"]
+    for number, (gold, mutant, width) in enumerate(pairs):
+        added.append(f"  wire \\power_up_equal_{number}\n"
+                     f"  cell $eq \\power_up_compare_{number}\n"
+                     f"    parameter \\A_SIGNED 0\n    parameter \\B_SIGNED 0\n"
+                     f"    parameter \\A_WIDTH {width}\n    parameter \\B_WIDTH {width}\n    parameter \\Y_WIDTH 1\n"
+                     f"    connect \\A {gold}\n    connect \\B {mutant}\n    connect \\Y \\power_up_equal_{number}\n"
+                     f"  end\n"
+                     f"  cell $assume \\power_up_assume_{number}\n"
+                     f"    connect \\A \\power_up_equal_{number}\n    connect \\EN \\power_up\n"
+                     f"  end\n")
+    position = text.rindex("end\n")
+    return text[:position] + "".join(added) + text[position:], len(pairs), unpaired
+
+
+def observe(text, names):
+    """Assert each named register equal in both copies in every cycle."""
+    added = []
+    for number, name in enumerate(names):
+        declared = re.search(r"(?m)^  wire (?:width (\d+) )?" + re.escape(f"\\gold.{name}") + "$", text)
+        if not declared:
+            raise SystemExit(f"mutant proof: no register {name} in the group")
+        width = int(declared.group(1) or 1)
+        added.append(f"  wire \\observed_equal_{number}\n"
+                     f"  cell $eq \\observed_compare_{number}\n"
+                     f"    parameter \\A_SIGNED 0\n    parameter \\B_SIGNED 0\n"
+                     f"    parameter \\A_WIDTH {width}\n    parameter \\B_WIDTH {width}\n    parameter \\Y_WIDTH 1\n"
+                     f"    connect \\A \\gold.{name}\n    connect \\B \\mutant.{name}\n"
+                     f"    connect \\Y \\observed_equal_{number}\n"
+                     f"  end\n"
+                     f"  cell $assert \\observed_assert_{number}\n"
+                     f"    connect \\A \\observed_equal_{number}\n    connect \\EN 1'1\n"
+                     f"  end\n")
+    position = text.rindex("end\n")
+    return text[:position] + "".join(added) + text[position:]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("mutant", choices=sorted(PROOFS))
+    parser.add_argument("--out", default="build/mutant-proofs")
+    parser.add_argument("--expect-difference", action="store_true",
+                        help="pass only where the proof finds a counterexample")
+    parser.add_argument("--limit", type=int, help="time limit in seconds")
+    args = parser.parse_args()
+
+    group, limit = PROOFS[args.mutant]
+    limit = args.limit or limit
+    files, top, shared = GROUPS[group]
+    check = f"{group}_check"
+    work = (ROOT / args.out / args.mutant).resolve()
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
+
+    # Copy the RTL twice and apply the mutation to the second copy
+    print(f"mutant proof {args.mutant}: group {top}, limit {limit} s", flush=True)
+    for variant in ("gold", "mutant"):
+        shutil.copytree(ROOT / "rtl", work / variant / "rtl")
+    patch = CASES / f"{args.mutant}.patch"
+    if run(["patch", "-p1", "-i", str(patch)], work / "patch.log", work / "mutant") != 0:
+        print(f"mutant proof {args.mutant}: FAIL, the patch does not apply (see {work / 'patch.log'})")
+        return 1
+
+    # Elaborate both copies and join them in the check
+    script = elaborate(work, "gold", files, [top], "gold") + elaborate(work, "mutant", files, [top], "mutant")
+    if shared:
+        script += elaborate(work, "gold", files, shared, None) + "design -load shared\n"
+    else:
+        script += "design -reset\n"
+    script += (f"design -copy-from gold -as {top}_gold {top}_gold\n"
+               f"design -copy-from mutant -as {top}_mutant {top}_mutant\n"
+               f"read_verilog -formal -sv {CASES / 'legal_reset.sv'} {CASES / (check + '.sv')}\n"
+               f"hierarchy -top {check}\nproc\nsetattr -mod -unset keep_hierarchy\nflatten\n")
+    for name in OBSERVED.get(group, []):
+        pattern = name.replace("[", "?").replace("]", "?")
+        script += f"setattr -set keep 1 w:gold.{pattern} w:mutant.{pattern}\n"
+    script += f"opt_clean\nwrite_rtlil {work / 'joined.il'}\n"
+    (work / "join.ys").write_text(script)
+    if run(["yosys", "-q", "-l", str(work / "join.log"), "-s", str(work / "join.ys")], work / "join.out", work) != 0:
+        print(f"mutant proof {args.mutant}: FAIL, the design did not elaborate (see {work / 'join.log'})")
+        return 1
+
+    text, moved = retime_divided((work / "joined.il").read_text())
+    text, paired, unpaired = power_up(text)
+    text = observe(text, OBSERVED.get(group, []))
+    (work / "miter.il").write_text(text)
+    print(f"mutant proof {args.mutant}: {moved} registers on divided clocks, {paired} register pairs "
+          f"from one power-up state, {unpaired} mutant registers without a partner", flush=True)
+
+    # Prove with property-directed reachability, which gives an unbounded proof or a trace
+    (work / "proof.sby").write_text(f"[options]\nmode prove\ntimeout {limit}\n\n[engines]\nabc pdr\n\n"
+                                    f"[script]\nread_rtlil miter.il\nprep -top {check}\n\n"
+                                    f"[files]\n{work / 'miter.il'}\n")
+    start = time.monotonic()
+    try:
+        run(["sby", "-f", "proof.sby"], work / "proof.log", work, limit + 120)
+        timed_out = False
+    except subprocess.TimeoutExpired:
+        timed_out = True
+    elapsed = time.monotonic() - start
+    log = (work / "proof.log").read_text()
+    verdict = re.search(r"DONE \((\w+), rc=\d+\)", log)
+    verdict = verdict.group(1) if verdict else ("TIMEOUT" if timed_out else "ERROR")
+    for line in re.findall(r"(?m)^.*(?:summary: |DONE ).*$", log)[-6:]:
+        print("  " + line.split("] ", 1)[-1])
+
+    # Reach eight cycles after a reset, so that the assumptions are seen to be satisfiable
+    (work / "cover.sby").write_text(f"[options]\nmode cover\ndepth 28\ntimeout 600\n\n[engines]\nsmtbmc z3\n\n"
+                                    f"[script]\nread_rtlil miter.il\nprep -top {check}\n\n"
+                                    f"[files]\n{work / 'miter.il'}\n")
+    try:
+        run(["sby", "-f", "cover.sby"], work / "cover.log", work, 720)
+    except subprocess.TimeoutExpired:
+        pass
+    covered = re.search(r"DONE \((\w+), rc=\d+\)", (work / "cover.log").read_text())
+    if not covered or covered.group(1) != "PASS":
+        print(f"mutant proof {args.mutant}: FAIL, the environment was not seen to leave reset "
+              f"(see {work / 'cover.log'})")
+        return 1
+    print(f"mutant proof {args.mutant}: environment leaves reset (cover reached)", flush=True)
+
+    if args.expect_difference:
+        if verdict == "FAIL":
+            print(f"mutant proof {args.mutant}: PASS, counterexample found as expected in {elapsed:.1f} s")
+            return 0
+        print(f"mutant proof {args.mutant}: FAIL, no counterexample ({verdict}, {elapsed:.1f} s)")
+        return 1
+    if verdict == "PASS":
+        print(f"mutant proof {args.mutant}: PASS, equivalent in {elapsed:.1f} s")
+        return 0
+    print(f"mutant proof {args.mutant}: FAIL, {verdict} after {elapsed:.1f} s (see {work / 'proof.log'})")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
