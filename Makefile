@@ -133,8 +133,8 @@ signoff-own:
 	done; exit $$status
 
 # Equivalence of the top's surviving mutants with the design under the environment that the
-# specification allows, one proof at a time, and the same proof on a mutant that the bench
-# catches, which must end in a counterexample. Neither is part of ci or signoff-own.
+# specification allows, one proof at a time, and the same proofs on mutants that must end in a
+# counterexample. Neither is part of ci or signoff-own.
 .PHONY: mutant-proofs mutant-proofs-fault
 MUTANT_PROOFS := m01 m03 m11 m12 m22 m25
 MUTANT_PROOF_OUT := build/mutant-proofs
@@ -146,8 +146,11 @@ mutant-proofs:
 	if [ $$status -eq 0 ]; then echo "mutant proofs: every survivor proved"; else echo "mutant proofs: FAIL"; fi; \
 	exit $$status
 
+# The caught cfg_port mutant, and a forced advance of 1 in rate_loop for the strengthened proof
 mutant-proofs-fault:
-	@python3 scripts/mutant_proof.py m00 --expect-difference --out $(MUTANT_PROOF_OUT)
+	@status=0; for mutant in m00 m90; do \
+	  python3 scripts/mutant_proof.py $$mutant --expect-difference --out $(MUTANT_PROOF_OUT) || status=1; \
+	done; exit $$status
 
 # Floorplan pictures and the top's clock arrival map, drawn from the layouts in build/ and
 # committed with these rules as their generator, and the top's cell breakdown

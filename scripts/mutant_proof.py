@@ -39,13 +39,37 @@ OBSERVED = {
 
 # Mutant, group and time limit in seconds
 PROOFS = {
-    "m01": ("loop", 1800),
+    "m01": ("loop", 600),
     "m03": ("timer", 600),
     "m11": ("writer", 600),
     "m12": ("align", 600),
-    "m22": ("loop", 1800),
-    "m25": ("frame", 1800),
+    "m22": ("loop", 600),
+    "m25": ("frame", 900),
     "m00": ("config", 600),
+    "m90": ("loop", 600),
+}
+
+# Where the difference stays in a few registers for a while, every other register of the mutant
+# copy is driven from its partner and the two next states are proved equal. Where invariants are
+# given, k-induction runs beside the reachability proof. They state when the mutated registers
+# may differ, in a module of tests/mutants whose ports are tied to the named wires. Mutant, the
+# registers that may differ, induction depth, invariant module and port map. m90 forces an
+# advance of 1 in place of 0, which the proof must find.
+RESET_PORTS = {
+    "rst_ref_n": "rst_ref_n", "sync_stage1": "u_reset_gen.u_div2_sync.stage1",
+    "sync_stage2": "u_reset_gen.u_div2_sync.stage2", "started": "started", "ref_time": "ref_time",
+    "phase_toggle": "gold.u_farrow_interp.phase_toggle", "active": "gold.u_farrow_interp.active",
+}
+ADVANCE_PORTS = dict(RESET_PORTS, advance_gold="gold.u_rate_loop.advance",
+                     advance_mutant="mutant.u_rate_loop.advance")
+ERROR_PORTS = dict(RESET_PORTS, count="gold.u_farrow_interp.count", enable="gold.u_carrier_regs.enable",
+                   error_valid_gold="gold.u_rate_loop.error_valid",
+                   error_valid_mutant="mutant.u_rate_loop.error_valid")
+INVARIANTS = {
+    "m01": (["u_rate_loop.advance"], 4, "m01_invariants", ADVANCE_PORTS),
+    "m22": (["u_rate_loop.error_valid"], 12, "m22_invariants", ERROR_PORTS),
+    "m25": (["u_ref_timer.frame_seen", "u_out_stage.out_frame", "u_out_stage.skid_frame"], None, None, {}),
+    "m90": (["u_rate_loop.advance"], 4, "m01_invariants", ADVANCE_PORTS),
 }
 
 DIVIDED = {"\\clk_div2": "\\div2_enable", "\\clk_div4": "\\div4_enable"}
@@ -82,8 +106,11 @@ def retime_divided(text):
         if not head:
             continue
         clock = re.search(r"(?m)^    connect \\CLK (\S+)$", part)
-        if not clock or clock.group(1) not in DIVIDED:
+        if not clock or clock.group(1) == "\\clk_ref":
             continue
+        if clock.group(1) not in DIVIDED:
+            raise SystemExit(f"mutant proof: register {part.splitlines()[0]} on clock {clock.group(1)}, "
+                             f"which the model does not have")
         kind = head.group(1)
         if kind not in ("$dff", "$adff", "$aldff"):
             raise SystemExit(f"mutant proof: register {part.splitlines()[0]} of type {kind} on a divided clock")
@@ -125,26 +152,103 @@ def power_up(text):
     return text[:position] + "".join(added) + text[position:], len(pairs), unpaired
 
 
-def observe(text, names):
+def observe(text, names, label="observed"):
     """Assert each named register equal in both copies in every cycle."""
     added = []
     for number, name in enumerate(names):
-        declared = re.search(r"(?m)^  wire (?:width (\d+) )?" + re.escape(f"\\gold.{name}") + "$", text)
+        declared = re.search(r"(?m)^  wire (.*)" + re.escape(f"\\gold.{name}") + "$", text)
         if not declared:
             raise SystemExit(f"mutant proof: no register {name} in the group")
-        width = int(declared.group(1) or 1)
-        added.append(f"  wire \\observed_equal_{number}\n"
-                     f"  cell $eq \\observed_compare_{number}\n"
+        width = int((re.search(r"width (\d+)", declared.group(1)) or re.match("()", "")).group(1) or 1)
+        added.append(f"  wire \\{label}_equal_{number}\n"
+                     f"  cell $eq \\{label}_compare_{number}\n"
                      f"    parameter \\A_SIGNED 0\n    parameter \\B_SIGNED 0\n"
                      f"    parameter \\A_WIDTH {width}\n    parameter \\B_WIDTH {width}\n    parameter \\Y_WIDTH 1\n"
                      f"    connect \\A \\gold.{name}\n    connect \\B \\mutant.{name}\n"
-                     f"    connect \\Y \\observed_equal_{number}\n"
+                     f"    connect \\Y \\{label}_equal_{number}\n"
                      f"  end\n"
-                     f"  cell $assert \\observed_assert_{number}\n"
-                     f"    connect \\A \\observed_equal_{number}\n    connect \\EN 1'1\n"
+                     f"  cell $assert \\{label}_assert_{number}\n"
+                     f"    connect \\A \\{label}_equal_{number}\n    connect \\EN 1'1\n"
                      f"  end\n")
     position = text.rindex("end\n")
     return text[:position] + "".join(added) + text[position:]
+
+
+def register(part):
+    """Type, parameters and connections of a register cell."""
+    kind = re.match(r"  cell (\$\w+) ", part).group(1)
+    parameters = dict(re.findall(r"(?m)^    parameter \\(\w+) (.+)$", part))
+    connections = dict(re.findall(r"(?m)^    connect \\(\w+) (.+)$", part))
+    return kind, parameters, connections
+
+
+def speculate(text, mutant):
+    """Drive each mutant register but the mutated one from its partner, and prove the two next states equal.
+
+    Where both copies start equal and every pair loads equal next states, the pairs stay equal, so
+    the substitution changes no reachable behaviour. It lets both copies share their logic.
+    """
+    differing, depth, module, ports = INVARIANTS[mutant]
+    parts = cells(text)
+    gold = {}
+    for part in parts:
+        head = re.match(r"  cell (\$\w+) ", part)
+        if head and re.match(r"\$(a?l?dffe?|ff)$", head.group(1)):
+            kind, parameters, connections = register(part)
+            gold[connections["Q"]] = (kind, parameters, connections)
+    wires = []
+    added = []
+    count = 0
+    for index, part in enumerate(parts):
+        head = re.match(r"  cell (\$\w+) ", part)
+        if not head or not re.match(r"\$(a?l?dffe?|ff)$", head.group(1)):
+            continue
+        kind, parameters, connections = register(part)
+        signal = connections["Q"]
+        if not signal.startswith("\\mutant.") or signal.split()[0] in [f"\\mutant.{name}" for name in differing]:
+            continue
+        partner = gold.get(signal.replace("\\mutant.", "\\gold.", 1))
+        if not partner or partner[0] != kind or partner[1] != parameters:
+            continue
+        width = int(parameters["WIDTH"])
+        held = partner[2]["Q"]
+        parts[index] = part.replace(f"    connect \\Q {signal}\n", f"    connect \\Q \\speculated_{count}_free\n")
+        wires.append(f"  wire width {width} \\speculated_{count}_free\n")
+        added.append(f"  connect {signal} {held}\n")
+        compared = []
+        for side, wiring in (("gold", partner[2]), ("mutant", connections)):
+            if "EN" in wiring:
+                hold, load = (held, wiring["D"]) if parameters.get("EN_POLARITY", "1'1").endswith("1") else (wiring["D"], held)
+                wires.append(f"  wire width {width} \\speculated_{count}_{side}\n")
+                added.append(f"  cell $mux \\speculated_{count}_{side}_mux\n    parameter \\WIDTH {width}\n"
+                             f"    connect \\A {hold}\n    connect \\B {load}\n    connect \\S {wiring['EN']}\n"
+                             f"    connect \\Y \\speculated_{count}_{side}\n  end\n")
+                compared.append((f"\\speculated_{count}_{side}", width))
+            else:
+                compared.append((wiring["D"], width))
+        pairs = [compared]
+        for control in ("ALOAD", "ARST", "AD"):
+            if control in connections and connections[control] != partner[2][control]:
+                control_width = width if control == "AD" else 1
+                pairs.append([(partner[2][control], control_width), (connections[control], control_width)])
+        for number, ((left, size), (right, _)) in enumerate(pairs):
+            name = f"speculated_{count}_{number}"
+            wires.append(f"  wire \\{name}_equal\n")
+            added.append(f"  cell $eq \\{name}_compare\n"
+                         f"    parameter \\A_SIGNED 0\n    parameter \\B_SIGNED 0\n"
+                         f"    parameter \\A_WIDTH {size}\n    parameter \\B_WIDTH {size}\n    parameter \\Y_WIDTH 1\n"
+                         f"    connect \\A {left}\n    connect \\B {right}\n    connect \\Y \\{name}_equal\n  end\n"
+                         f"  cell $assert \\{name}_assert\n"
+                         f"    connect \\A \\{name}_equal\n    connect \\EN 1'1\n  end\n")
+        count += 1
+    if module:
+        connections = "".join(f"    connect \\{port} \\{wire}\n" for port, wire in ports.items())
+        added.append(f"  cell \\{module} \\u_invariants\n{connections}  end\n")
+    text = "".join(parts)
+    position = text.rindex("end\n")
+    text = text[:position] + "".join(added) + text[position:]
+    position = text.index("\n", text.index("\nmodule ") + 1) + 1
+    return text[:position] + "".join(wires) + text[position:], count
 
 
 def main():
@@ -200,9 +304,27 @@ def main():
           f"from one power-up state, {unpaired} mutant registers without a partner", flush=True)
 
     # Prove with property-directed reachability, which gives an unbounded proof or a trace
-    (work / "proof.sby").write_text(f"[options]\nmode prove\ntimeout {limit}\n\n[engines]\nabc pdr\n\n"
-                                    f"[script]\nread_rtlil miter.il\nprep -top {check}\n\n"
-                                    f"[files]\n{work / 'miter.il'}\n")
+    engines = "abc pdr\n"
+    reads = "read_rtlil miter.il\n"
+    files = f"{work / 'miter.il'}\n"
+    depth = 20
+    if args.mutant in INVARIANTS:
+        text, equal = speculate(text, args.mutant)
+        (work / "miter.il").write_text(text)
+        print(f"mutant proof {args.mutant}: {equal} register pairs driven from one copy, their next states "
+              f"compared", flush=True)
+        induction, module = INVARIANTS[args.mutant][1:3]
+        if module:
+            depth = induction
+            print(f"mutant proof {args.mutant}: k-induction of depth {depth} beside it with "
+                  f"tests/mutants/{module}.sv", flush=True)
+            engines += "smtbmc z3\n"
+            reads = f"read_verilog -formal -sv {module}.sv\n" + reads
+            files += f"{CASES / (module + '.sv')}\n"
+    (work / "proof.sby").write_text(f"[options]\nmode prove\ndepth {depth}\ntimeout {limit}\n\n"
+                                    f"[engines]\n{engines}\n"
+                                    f"[script]\n{reads}prep -top {check}\nflatten\n\n"
+                                    f"[files]\n{files}")
     start = time.monotonic()
     try:
         run(["sby", "-f", "proof.sby"], work / "proof.log", work, limit + 120)
@@ -218,8 +340,8 @@ def main():
 
     # Reach eight cycles after a reset, so that the assumptions are seen to be satisfiable
     (work / "cover.sby").write_text(f"[options]\nmode cover\ndepth 28\ntimeout 600\n\n[engines]\nsmtbmc z3\n\n"
-                                    f"[script]\nread_rtlil miter.il\nprep -top {check}\n\n"
-                                    f"[files]\n{work / 'miter.il'}\n")
+                                    f"[script]\n{reads}prep -top {check}\nflatten\n\n"
+                                    f"[files]\n{files}")
     try:
         run(["sby", "-f", "cover.sby"], work / "cover.log", work, 720)
     except subprocess.TimeoutExpired:

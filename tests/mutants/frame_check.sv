@@ -75,9 +75,18 @@ module frame_check (
     .bus_addr(mutant_out[385:382]), .bus_wdata(mutant_out[417:386])
   );
 
-  // Compare every output that leaves the group in every cycle
+  // Compare every output that leaves the group in every cycle, but a set and a response word only
+  // while they are offered: a transfer needs valid high, and the ports carry no value without it
   always @* begin
-    assert (gold_out == mutant_out);
+    assert (gold_out[165:0] == mutant_out[165:0]);
+    assert (gold_out[343] == mutant_out[343]);
+    assert (gold_out[417:376] == mutant_out[417:376]);
+    if (gold_out[165]) begin
+      assert (gold_out[342:166] == mutant_out[342:166]);
+    end
+    if (gold_out[376]) begin
+      assert (gold_out[375:344] == mutant_out[375:344]);
+    end
   end
 
 endmodule
