@@ -1,0 +1,234 @@
+Top: equivalence proofs of the surviving mutants
+================================================
+
+Six of the 30 mutants that the top's sign-off draws survive both benches. Each one
+is now compared with the design by a formal proof, in the smallest group of units
+that holds the mutated register and every unit that reads it, under the environment
+that the interface specification allows. You repeat the proofs with::
+
+    make mutant-proofs
+    make mutant-proofs-fault
+
+``scripts/mutant_proof.py`` runs one proof. It copies ``rtl/`` twice into
+``build/mutant-proofs/NAME``, applies ``tests/mutants/NAME.patch`` to the second
+copy, elaborates the group from each copy, and joins both in the check
+``tests/mutants/GROUP_check.sv``, which compares the group's outputs in every
+clk_ref cycle. Units in front of the group, which the mutation cannot reach, are
+elaborated once and feed both copies. The proof is unbounded, by property-directed
+reachability (``abc pdr`` in sby). A bound reached without a proof, a time-out or
+a tool error fails. Each run also reaches eight cycles after a reset in a cover
+run, so that the assumptions are seen to leave room for operation.
+
+The rate loop group holds both multipliers of the PI filter in each copy, and
+reachability alone had not finished it after 10 minutes. For mutants 1, 22 and
+25 every register of the mutant copy but the mutated ones is therefore driven from
+its partner in the original copy, and the run proves that the two next states
+are equal in every cycle. Since both copies power up alike, the pairs then stay
+equal, and the copies share their logic. For mutants 1 and 22, k-induction
+(``smtbmc z3``) runs beside the reachability proof, with the invariants in ``tests/mutants/m01_invariants.sv``
+and ``m22_invariants.sv``: the clk_div2 reset synchronizer and the window's
+``phase_toggle`` in step with the reference time, and the states in which the
+mutated register may differ. The same run proves every invariant. A failing run
+of this kind can end on a register pair that differs before any output does, so
+its trace must be read before a mutant is called different.
+
+Environment
+-----------
+
+Every assumption is one that the specification states. Where the model allows
+more than the specification, the proof covers more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption
+     - Source
+   * - ``rst_n`` is low in the first cycle and, each time it is asserted, stays low
+       for 16 clk_ref cycles
+     - interface specification, Resets (minimum length)
+   * - clk_div4 rises at the clk_ref edges where ``ref_time`` is 2 modulo 4
+     - interface specification, Frame banks and alignment, Schedule (slots 0 and 4
+       start at clk_div4 rising edges)
+   * - clk_div2 rises at the clk_ref edges where ``ref_time`` is even, both divided
+       clocks rise first at the same edge, and every clk_div4 edge is a clk_div2 edge
+     - interface specification, Clocks
+   * - while the reference reset is in effect, the divided clocks may rise at any
+       clk_ref edge (the specification stops them within 8 cycles)
+     - interface specification, Clocks and Resets
+   * - ``scan_mode`` and ``scan_en`` are 0
+     - interface specification, Clocks (functional operation)
+   * - every other input of the group is free in every cycle
+     - no assumption
+
+The model has one clock step per clk_ref rising edge. A register on a divided clock
+is clocked on clk_ref with its edge as the enable, and takes the values from before
+the edge, as the balanced trees give it. ``rst_n`` changes at clk_ref edges, and an
+asynchronous clear acts in the cycle in which it asserts. Both copies power up in
+one state, which is otherwise free: every register pair is equal in the first step.
+The design's reset synchronizers, reference timer and divided-clock resets are
+modelled as the RTL has them.
+
+Groups
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Group, in two copies
+     - Shared in front
+     - Compared in every cycle
+   * - 1, ``rate_loop`` advance while inactive
+     - ``sample_feeder``, ``farrow_interp``, ``rate_loop``, ``carrier_regs``
+     - ``reset_gen``, ``ref_timer``
+     - ``read_request``, ``div4_rising``, ``smp_valid``, ``smp_frame``,
+       ``cfg_rdata``, ``overflow_ack``, and the registers that feed the
+       interpolator's datapath
+   * - 22, ``rate_loop`` ``error_valid`` while disabled
+     - as mutant 1
+     - as mutant 1
+     - as mutant 1
+   * - 3, ``ref_timer`` ``sync_prev`` without reset
+     - ``ref_timer``
+     - reference reset synchronizer
+     - every output of ``ref_timer``
+   * - 25, ``ref_timer`` ``frame_seen`` without reset
+     - ``ref_timer``, ``align_ctrl``, ``out_stage``, ``cfg_port``
+     - ``reset_gen``
+     - the outputs to the ports, banks, readers and partitions; sets and response
+       words only while offered
+   * - 11, ``bank_writer`` ``even_q[5]`` hold arm
+     - ``bank_writer`` of pair 1
+     - reference reset synchronizer, ``ref_timer``
+     - bank enables in every cycle, address and data in a cycle with a write
+   * - 12, ``align_ctrl`` ``lane_index`` hold arm
+     - ``align_ctrl``
+     - reference reset synchronizer, ``ref_timer``
+     - every output of ``align_ctrl``
+
+``smp_data`` is the end of the interpolator's pipeline, which has no feedback and
+is fed only by the window's I and Q words, ``mu_taken`` and ``phase_toggle``. The
+loop group compares those registers instead, and the pipeline drops out of the
+model. The bank writer's outputs are compared where the frame bank's input
+registers take them: they load on the falling edge inside the request cycle, and
+the macro reads address and data only with a request.
+
+Results
+-------
+
+The times are those of the proof alone, from the runs of ``make mutant-proofs`` and
+``make mutant-proofs-fault`` with the final script. Each engine runs on one core,
+and mutants 1 and 22 run two engines side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Result
+     - Time
+   * - 1, advance while inactive
+     - proved equivalent (reachability)
+     - 6.9 s
+   * - 3, ``sync_prev`` without reset
+     - proved equivalent
+     - 1.3 s
+   * - 11, ``even_q[5]`` hold arm
+     - proved equivalent
+     - 0.8 s
+   * - 12, ``lane_index[14]`` hold arm
+     - proved equivalent
+     - 2.1 s
+   * - 22, ``error_valid`` while disabled
+     - proved equivalent (k-induction)
+     - 5.5 s
+   * - 25, ``frame_seen`` without reset
+     - not proved: a legal counterexample at ``out_frame`` while ``out_valid`` is
+       low, and with sets compared only while offered, time-out
+     - 825 s to the counterexample, time-out at 900 s
+   * - 0, caught ``cfg_port`` mutant (fault case)
+     - counterexample, as required, in reset at step 1
+     - 1.5 s
+   * - forced advance of 1 in place of 0 (``m90.patch``, fault case of the
+       strengthened proof)
+     - counterexample, as required, at step 55 (the window's ``spare_full`` would
+       differ at the next edge)
+     - 71.0 s
+
+Lines of the runs:
+
+::
+
+    mutant proof m01: PASS, equivalent in 6.9 s
+    mutant proof m03: PASS, equivalent in 1.3 s
+    mutant proof m11: PASS, equivalent in 0.8 s
+    mutant proof m12: PASS, equivalent in 2.1 s
+      summary: successful proof by k-induction.
+    mutant proof m22: PASS, equivalent in 5.5 s
+      DONE (TIMEOUT, rc=8)
+    mutant proof m25: FAIL, TIMEOUT after 901.3 s (see /work/wt-proofs/build/mutant-proofs/m25/proof.log)
+    mutant proofs: FAIL
+    mutant proof m00: PASS, counterexample found as expected in 1.5 s
+      summary:   failed assertion loop_check.speculated_59_0_assert at  step 55
+    mutant proof m90: PASS, counterexample found as expected in 71.0 s
+
+Mutant 25
+---------
+
+With every output compared in every cycle, the proof of mutant 25 ended in a
+counterexample of 112 clk_ref cycles. A frame sync pulse sets ``frame_seen`` in
+both copies. ``rst_n`` then clears it in the design but not in the mutant, and
+``frame_time`` is 0 in both. ``READ_DELAY`` is written (16 in the trace) and the
+aligner stays idle. ``set_index`` counts up with the reference time and reaches 0,
+which equals ``frame_time[47:2]``. At that clk_div4 edge the output stage loads
+``out_frame`` high in the mutant and low in the design, while ``out_valid`` is low
+in both:
+
+::
+
+    ref_time=71  g.out_valid=0 m.out_valid=0 g.out_frame=0 m.out_frame=1  running=0
+
+Every input in the trace is legal, so the mutant changes a port in a legal
+sequence, but only in a cycle without an offered set. The specification gives
+``out_frame`` only for a set, so a bench written from it has nothing to compare
+there, and the check now compares a set only while it is offered. That proof
+timed out at 900 s, also with the mutant copy driven from the original. An offered
+set has ``set_index`` 0 only after the 48-bit reference time has wrapped, 2^48
+clk_ref cycles (26.5 days) after the reset, because the fill that precedes the
+run starts after the configuration port has written ``CTRL``. This was reasoned
+from the RTL and not proved. That sequence is legal as well, and no bench can
+reach it.
+
+The project's own four-state check catches the mutant. Without a reset the
+mutant's ``frame_seen`` stays unknown from power-up, so ``out_frame`` is unknown
+for the clk_div4 cycle in which ``set_index`` passes 0, 263 clk_ref cycles after
+the release, before the check's run enables the aligner. ``make fourstate-rtl-top``
+on a copy of the RTL with ``m25.patch`` applied:
+
+::
+
+    fourstate: 71004 output checks, 4 unknown, 0 not low in reset
+    fourstate:   2286.8 ns: out_frame is x
+    FOURSTATE rxa_top FAIL
+
+The same run on the design gives ``0 unknown`` and ``FOURSTATE rxa_top PASS``. The
+sign-off's mutant runs use the bench in two states, so this catch does not count
+there. A bench check would need the specification to give ``out_frame`` a value
+while ``out_valid`` is low, and no such check was added.
+
+What failed or was not checked
+------------------------------
+
+- Mutant 25 is not proved, and its remaining difference (after the reference time
+  wraps) rests on reasoning. ``make mutant-proofs`` therefore fails.
+- The equivalence tool of the flow takes no assumption on inputs. Its trials are
+  kept in ``tools/eqcheck_mutant_trials.log`` (see ``tools/README.rst``).
+- Reachability alone did not finish the rate loop group of mutants 1 and 22
+  within 10 to 20 minutes, before the mutant copy was driven from the original
+  one. An earlier k-induction with every register pair asserted equal, but both
+  copies kept whole, had not finished its induction step after 8 minutes.
+- k-induction runs on z3. The widest sum in any group has 48 bits.
+- The frame bank macros, the falling-edge registers of the SRAM wrappers, the
+  capture side of the partition and scan mode are not in any group.
+- The groups take every input from outside as free, so a proof also covers
+  sequences that the rest of the design cannot produce. A counterexample must
+  therefore be checked against the specification, as was done for mutant 25.
