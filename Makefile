@@ -146,9 +146,9 @@ mutant-proofs:
 	if [ $$status -eq 0 ]; then echo "mutant proofs: every survivor proved"; else echo "mutant proofs: FAIL"; fi; \
 	exit $$status
 
-# The caught cfg_port mutant, and a forced advance of 1 in rate_loop for the strengthened proof
+# The caught cfg_port mutant, and one fault of our own for each other check
 mutant-proofs-fault:
-	@status=0; for mutant in m00 m90; do \
+	@status=0; for mutant in m00 m90 m91 m92 m93; do \
 	  python3 scripts/mutant_proof.py $$mutant --expect-difference --out $(MUTANT_PROOF_OUT) || status=1; \
 	done; exit $$status
 

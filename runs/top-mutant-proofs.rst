@@ -23,8 +23,8 @@ The rate loop group holds both multipliers of the PI filter in each copy, and
 reachability alone had not finished it after 10 minutes. For mutants 1, 22 and
 25 every register of the mutant copy but the mutated ones is therefore driven from
 its partner in the original copy, and the run proves that the two next states
-are equal in every cycle. Since both copies power up alike, the pairs then stay
-equal, and the copies share their logic. For mutants 1 and 22, k-induction
+are equal in every cycle. Since a pair starts equal, or with its clear value in
+both copies, it then stays equal, and the copies share their logic. For mutants 1 and 22, k-induction
 (``smtbmc z3``) runs beside the reachability proof, with the invariants in ``tests/mutants/m01_invariants.sv``
 and ``m22_invariants.sv``: the clk_div2 reset synchronizer and the window's
 ``phase_toggle`` in step with the reference time, and the states in which the
@@ -63,8 +63,10 @@ more than the specification, the proof covers more.
 The model has one clock step per clk_ref rising edge. A register on a divided clock
 is clocked on clk_ref with its edge as the enable, and takes the values from before
 the edge, as the balanced trees give it. ``rst_n`` changes at clk_ref edges, and an
-asynchronous clear acts in the cycle in which it asserts. Both copies power up in
-one state, which is otherwise free: every register pair is equal in the first step.
+asynchronous clear acts in the cycle in which it asserts. A register without a
+clear powers up alike in both copies, at a value that is otherwise free. A register
+with a clear powers up free in each copy, because ``rst_n`` is low in the first
+step and the register shows its clear value until it is loaded.
 The design's reset synchronizers, reference timer and divided-clock resets are
 modelled as the RTL has them.
 
@@ -128,48 +130,72 @@ and mutants 1 and 22 run two engines side by side.
      - Time
    * - 1, advance while inactive
      - proved equivalent (reachability)
-     - 6.9 s
+     - 8.2 s
    * - 3, ``sync_prev`` without reset
      - proved equivalent
-     - 1.3 s
+     - 5.5 s
    * - 11, ``even_q[5]`` hold arm
      - proved equivalent
-     - 0.8 s
+     - 0.9 s
    * - 12, ``lane_index[14]`` hold arm
      - proved equivalent
-     - 2.1 s
+     - 10.1 s
    * - 22, ``error_valid`` while disabled
      - proved equivalent (k-induction)
-     - 5.5 s
+     - 3.4 s
    * - 25, ``frame_seen`` without reset
      - not proved: a legal counterexample at ``out_frame`` while ``out_valid`` is
        low, and with sets compared only while offered, time-out
      - 825 s to the counterexample, time-out at 900 s
-   * - 0, caught ``cfg_port`` mutant (fault case)
-     - counterexample, as required, in reset at step 1
-     - 1.5 s
-   * - forced advance of 1 in place of 0 (``m90.patch``, fault case of the
-       strengthened proof)
-     - counterexample, as required, at step 55 (the window's ``spare_full`` would
-       differ at the next edge)
-     - 71.0 s
+   * - 0, caught ``cfg_port`` mutant
+     - counterexample, as required, at step 1
+     - 1.4 s
+
+The fault target also runs one fault of our own through each other check. Each
+must end in a counterexample, and each did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Check
+     - Fault
+     - Counterexample
+   * - ``m90.patch``
+     - ``loop_check.sv`` with ``m01_invariants.sv``
+     - a forced advance of 1 in place of 0
+     - step 51, 76.0 s (the window's ``spare_full`` would differ at the next edge)
+   * - ``m91.patch``
+     - ``timer_check.sv``
+     - ``sync_q`` cleared to 0
+     - step 20, 1.5 s
+   * - ``m92.patch``
+     - ``writer_check.sv``
+     - bank enable cleared to 1
+     - 0.6 s
+   * - ``m93.patch``
+     - ``align_check.sv``
+     - lane index one higher
+     - step 27, 2.5 s
 
 Lines of the runs:
 
 ::
 
-    mutant proof m01: PASS, equivalent in 6.9 s
-    mutant proof m03: PASS, equivalent in 1.3 s
-    mutant proof m11: PASS, equivalent in 0.8 s
-    mutant proof m12: PASS, equivalent in 2.1 s
+    mutant proof m01: PASS, equivalent in 8.2 s
+    mutant proof m03: PASS, equivalent in 5.5 s
+    mutant proof m11: PASS, equivalent in 0.9 s
+    mutant proof m12: PASS, equivalent in 10.1 s
       summary: successful proof by k-induction.
-    mutant proof m22: PASS, equivalent in 5.5 s
+    mutant proof m22: PASS, equivalent in 3.4 s
       DONE (TIMEOUT, rc=8)
-    mutant proof m25: FAIL, TIMEOUT after 901.3 s (see /work/wt-proofs/build/mutant-proofs/m25/proof.log)
+    mutant proof m25: FAIL, TIMEOUT after 901.5 s (see /work/wt-proofs/build/mutant-proofs/m25/proof.log)
     mutant proofs: FAIL
-    mutant proof m00: PASS, counterexample found as expected in 1.5 s
-      summary:   failed assertion loop_check.speculated_59_0_assert at  step 55
-    mutant proof m90: PASS, counterexample found as expected in 71.0 s
+    mutant proof m00: PASS, counterexample found as expected in 1.4 s
+    mutant proof m90: PASS, counterexample found as expected in 76.0 s
+    mutant proof m91: PASS, counterexample found as expected in 1.5 s
+    mutant proof m92: PASS, counterexample found as expected in 0.6 s
+    mutant proof m93: PASS, counterexample found as expected in 2.5 s
 
 Mutant 25
 ---------
@@ -201,8 +227,15 @@ reach it.
 The project's own four-state check catches the mutant. Without a reset the
 mutant's ``frame_seen`` stays unknown from power-up, so ``out_frame`` is unknown
 for the clk_div4 cycle in which ``set_index`` passes 0, 263 clk_ref cycles after
-the release, before the check's run enables the aligner. ``make fourstate-rtl-top``
-on a copy of the RTL with ``m25.patch`` applied:
+the release, before the check's run enables the aligner. The run on a patched copy
+of the RTL:
+
+::
+
+    mkdir -p build/m25-rtl && cp -r rtl build/m25-rtl/
+    (cd build/m25-rtl && patch -p1 < ../../tests/mutants/m25.patch)
+    make fourstate-rtl-top SIM_SIGNOFF_DIR=build/m25-fourstate \
+      TOP_SOURCES="$(echo build/m25-rtl/rtl/lib/*.sv build/m25-rtl/rtl/carrier/*.sv build/m25-rtl/rtl/top/*.sv)"
 
 ::
 
@@ -220,6 +253,12 @@ What failed or was not checked
 
 - Mutant 25 is not proved, and its remaining difference (after the reference time
   wraps) rests on reasoning. ``make mutant-proofs`` therefore fails.
+- A first version held every register pair equal in the first step, also those
+  with a clear, whose shown value there is the clear value. On ``m91.patch``, which
+  changes a clear value, that assumption had no solution, the proof passed, and the
+  cover run failed (``unreached cover statements``). Registers with a clear now
+  power up free, and every proof and fault case above was run again after the
+  change.
 - The equivalence tool of the flow takes no assumption on inputs. Its trials are
   kept in ``tools/eqcheck_mutant_trials.log`` (see ``tools/README.rst``).
 - Reachability alone did not finish the rate loop group of mutants 1 and 22

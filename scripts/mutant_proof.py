@@ -37,7 +37,8 @@ OBSERVED = {
              "u_farrow_interp.phase_toggle"],
 }
 
-# Mutant, group and time limit in seconds
+# Mutant, group and time limit in seconds. m00 is the caught cfg_port mutant, and m90 to m93 are
+# faults of our own, one for each other check, which must end in a counterexample as well.
 PROOFS = {
     "m01": ("loop", 600),
     "m03": ("timer", 600),
@@ -47,6 +48,9 @@ PROOFS = {
     "m25": ("frame", 900),
     "m00": ("config", 600),
     "m90": ("loop", 600),
+    "m91": ("timer", 600),
+    "m92": ("writer", 600),
+    "m93": ("align", 600),
 }
 
 # Where the difference stays in a few registers for a while, every other register of the mutant
@@ -125,8 +129,14 @@ def retime_divided(text):
 
 
 def power_up(text):
-    """Start both copies from one power-up state: equal registers in the first step."""
+    """Start both copies from one power-up state: equal registers in the first step.
+
+    Registers with an asynchronous clear are left free in both copies. rst_n is low in the first
+    step, so each of them shows its clear value there and never shows its power-up value, and an
+    equality of the values shown would contradict a mutant that changes a clear value.
+    """
     outputs = {}
+    cleared = set()
     for part in cells(text):
         head = re.match(r"  cell (\$\w+) ", part)
         if not head or not re.match(r"\$(a?l?dffe?|ff)$", head.group(1)):
@@ -134,8 +144,11 @@ def power_up(text):
         width = int(re.search(r"parameter \\WIDTH (\d+)", part).group(1))
         signal = re.search(r"(?m)^    connect \\Q (.+)$", part).group(1)
         outputs[signal] = width
+        if re.search(r"(?m)^    connect \\(ALOAD|ARST) ", part):
+            cleared.add(signal)
     pairs = [(signal, signal.replace("\\gold.", "\\mutant.", 1), width) for signal, width in outputs.items()
-             if signal.startswith("\\gold.") and signal.replace("\\gold.", "\\mutant.", 1) in outputs]
+             if signal.startswith("\\gold.") and signal.replace("\\gold.", "\\mutant.", 1) in outputs
+             and signal not in cleared and signal.replace("\\gold.", "\\mutant.", 1) not in cleared]
     unpaired = sum(1 for signal in outputs if signal.startswith("\\mutant.")) - len(pairs)
     added = ["  wire \\power_up\n", "  cell $initstate \\power_up_cell\n    connect \\Y \\power_up\n  end\n"]
     for number, (gold, mutant, width) in enumerate(pairs):
@@ -301,7 +314,7 @@ def main():
     text = observe(text, OBSERVED.get(group, []))
     (work / "miter.il").write_text(text)
     print(f"mutant proof {args.mutant}: {moved} registers on divided clocks, {paired} register pairs "
-          f"from one power-up state, {unpaired} mutant registers without a partner", flush=True)
+          f"without a clear from one power-up state, {unpaired} mutant registers free", flush=True)
 
     # Prove with property-directed reachability, which gives an unbounded proof or a trace
     engines = "abc pdr\n"
