@@ -24,9 +24,10 @@ reachability alone had not finished it after 10 minutes. For mutants 1, 22 and
 25 every register of the mutant copy but the mutated ones is therefore driven from
 its partner in the original copy, and the run proves that the two next states
 are equal in every cycle. Since a pair starts equal, or with its clear value in
-both copies, it then stays equal, and the copies share their logic. For mutants 1 and 22, k-induction
-(``smtbmc z3``) runs beside the reachability proof, with the invariants in ``tests/mutants/m01_invariants.sv``
-and ``m22_invariants.sv``: the clk_div2 reset synchronizer and the window's
+both copies, it then stays equal, and the copies share their logic. For mutants 1
+and 22, k-induction (``smtbmc z3``) runs beside the reachability proof, with the
+invariants in ``tests/mutants/m01_invariants.sv`` and ``m22_invariants.sv``: the
+clk_div2 reset synchronizer and the window's
 ``phase_toggle`` in step with the reference time, and the states in which the
 mutated register may differ. The same run proves every invariant. A failing run
 of this kind can end on a register pair that differs before any output does, so
