@@ -148,6 +148,9 @@ and mutants 1 and 22 run two engines side by side.
      - not proved: a legal counterexample at ``out_frame`` while ``out_valid`` is
        low, and with sets compared only while offered, time-out
      - 825 s to the counterexample, time-out at 900 s
+   * - 25, below reference time 2^47 (added assumption, ``m25-unwrapped``)
+     - proved equivalent (k-induction)
+     - 4.2 s
    * - 0, caught ``cfg_port`` mutant
      - counterexample, as required, at step 1
      - 1.4 s
@@ -221,9 +224,24 @@ there, and the check now compares a set only while it is offered. That proof
 timed out at 900 s, also with the mutant copy driven from the original. An offered
 set has ``set_index`` 0 only after the 48-bit reference time has wrapped, 2^48
 clk_ref cycles (26.5 days) after the reset, because the fill that precedes the
-run starts after the configuration port has written ``CTRL``. This was reasoned
-from the RTL and not proved. That sequence is legal as well, and no bench can
-reach it.
+run starts after the configuration port has written ``CTRL``. That sequence is
+legal as well, and no bench can reach it.
+
+The limit to the wrap is proved with one assumption of the proof's own, that the
+reference time stays below 2^47 (13 days after the reset), which the specification
+does not state::
+
+    python3 scripts/mutant_proof.py m25-unwrapped
+
+It drives the mutant copy from the original as for mutants 1 and 22 and proves the
+invariants of ``tests/mutants/m25_invariants.sv`` by k-induction of depth 8 in
+4.2 s: the configuration port writes ``CTRL`` no earlier than reference time 23,
+``READ_DELAY`` holds while the aligner fills or runs, the fill starts late enough
+that ``set_index`` is at least 1 in a run, and the flags and marks differ only
+before the first capture and where no set is offered. The same run with the run's
+bound raised from ``READ_DELAY`` + 3 to ``READ_DELAY`` + 30 failed at step 376, so
+the model reaches a run. Beyond 2^47 cycles the argument above is reasoned, not
+proved.
 
 The project's own four-state check catches the mutant. Without a reset the
 mutant's ``frame_seen`` stays unknown from power-up, so ``out_frame`` is unknown
@@ -252,8 +270,9 @@ while ``out_valid`` is low, and no such check was added.
 What failed or was not checked
 ------------------------------
 
-- Mutant 25 is not proved, and its remaining difference (after the reference time
-  wraps) rests on reasoning. ``make mutant-proofs`` therefore fails.
+- Mutant 25 is not proved under the specified environment, so
+  ``make mutant-proofs`` fails. It is proved below reference time 2^47 only, and its
+  difference at the wrap rests on reasoning.
 - A first version held every register pair equal in the first step, also those
   with a clear, whose shown value there is the clear value. On ``m91.patch``, which
   changes a clear value, that assumption had no solution, the proof passed, and the

@@ -51,6 +51,7 @@ PROOFS = {
     "m91": ("timer", 600),
     "m92": ("writer", 600),
     "m93": ("align", 600),
+    "m25-unwrapped": ("frame", 1800),
 }
 
 # Where the difference stays in a few registers for a while, every other register of the mutant
@@ -58,7 +59,8 @@ PROOFS = {
 # given, k-induction runs beside the reachability proof. They state when the mutated registers
 # may differ, in a module of tests/mutants whose ports are tied to the named wires. Mutant, the
 # registers that may differ, induction depth, invariant module and port map. m90 forces an
-# advance of 1 in place of 0, which the proof must find.
+# advance of 1 in place of 0, which the proof must find. m25-unwrapped is mutant 25 with the
+# assumption, in its invariant module, that the reference time stays below 2^47.
 RESET_PORTS = {
     "rst_ref_n": "rst_ref_n", "sync_stage1": "u_reset_gen.u_div2_sync.stage1",
     "sync_stage2": "u_reset_gen.u_div2_sync.stage2", "started": "started", "ref_time": "ref_time",
@@ -69,10 +71,25 @@ ADVANCE_PORTS = dict(RESET_PORTS, advance_gold="gold.u_rate_loop.advance",
 ERROR_PORTS = dict(RESET_PORTS, count="gold.u_farrow_interp.count", enable="gold.u_carrier_regs.enable",
                    error_valid_gold="gold.u_rate_loop.error_valid",
                    error_valid_mutant="mutant.u_rate_loop.error_valid")
+FRAME_PORTS = {
+    "rst_ref_n": "rst_ref_n", "sync_stage1": "u_reset_gen.u_div4_sync.stage1",
+    "sync_stage2": "u_reset_gen.u_div4_sync.stage2", "ref_time": "gold.u_ref_timer.ref_time",
+    "frame_seen_gold": "gold.u_ref_timer.frame_seen", "frame_seen_mutant": "mutant.u_ref_timer.frame_seen",
+    "frame_time": "gold.u_ref_timer.frame_time", "out_valid": "gold.u_out_stage.out_valid",
+    "skid_valid": "gold.u_out_stage.skid_valid", "out_frame_gold": "gold.u_out_stage.out_frame",
+    "out_frame_mutant": "mutant.u_out_stage.out_frame", "skid_frame_gold": "gold.u_out_stage.skid_frame",
+    "skid_frame_mutant": "mutant.u_out_stage.skid_frame", "state": "gold.u_align_ctrl.state",
+    "fill_count": "gold.u_align_ctrl.fill_count", "read_delay": "gold.u_cfg_port.read_delay",
+    "set_index": "gold.u_align_ctrl.set_index", "enable": "gold.u_cfg_port.enable",
+    "cfg_in_ready": "gold.u_cfg_port.cfg_in_ready", "top_write": "gold.u_cfg_port.top_write",
+    "phase": "gold.u_cfg_port.phase", "header": "gold.u_cfg_port.header",
+}
+FRAME_DIFFERING = ["u_ref_timer.frame_seen", "u_out_stage.out_frame", "u_out_stage.skid_frame"]
 INVARIANTS = {
     "m01": (["u_rate_loop.advance"], 4, "m01_invariants", ADVANCE_PORTS),
     "m22": (["u_rate_loop.error_valid"], 12, "m22_invariants", ERROR_PORTS),
-    "m25": (["u_ref_timer.frame_seen", "u_out_stage.out_frame", "u_out_stage.skid_frame"], None, None, {}),
+    "m25": (FRAME_DIFFERING, None, None, {}),
+    "m25-unwrapped": (FRAME_DIFFERING, 8, "m25_invariants", FRAME_PORTS),
     "m90": (["u_rate_loop.advance"], 4, "m01_invariants", ADVANCE_PORTS),
 }
 
@@ -285,7 +302,7 @@ def main():
     print(f"mutant proof {args.mutant}: group {top}, limit {limit} s", flush=True)
     for variant in ("gold", "mutant"):
         shutil.copytree(ROOT / "rtl", work / variant / "rtl")
-    patch = CASES / f"{args.mutant}.patch"
+    patch = CASES / f"{args.mutant.split('-')[0]}.patch"
     if run(["patch", "-p1", "-i", str(patch)], work / "patch.log", work / "mutant") != 0:
         print(f"mutant proof {args.mutant}: FAIL, the patch does not apply (see {work / 'patch.log'})")
         return 1
