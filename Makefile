@@ -127,16 +127,16 @@ signoff-runs:
 	done; exit $$status
 
 signoff-own:
-	@status=0; for check in signoff-own-sta signoff-scan-sim signoff-fourstate sim-recovery signoff-own-faults signoff-sim-faults sim-recovery-fault; do \
+	@status=0; for check in signoff-own-sta signoff-scan-sim signoff-fourstate sim-recovery signoff-own-faults signoff-sim-faults sim-recovery-fault mutant-proofs mutant-proofs-fault; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; exit $$status
 
 # Equivalence of the top's surviving mutants with the design under the environment that the
 # specification allows, one proof at a time, and the same proofs on mutants that must end in a
-# counterexample. Neither is part of ci or signoff-own.
+# counterexample. The bench catches mutant 25, whose proof (m25) stays for its record.
 .PHONY: mutant-proofs mutant-proofs-fault
-MUTANT_PROOFS := m01 m03 m11 m12 m22 m25
+MUTANT_PROOFS := m01 m03 m11 m12 m22
 MUTANT_PROOF_OUT := build/mutant-proofs
 
 mutant-proofs:

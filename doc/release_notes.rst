@@ -2,10 +2,7 @@ Release 1.1
 ===========
 
 Release 1.1 takes the layouts of commit 0a29b6a: the partition of carrier-route-4 and
-the top of top-route-48, which the release commit 2b3ab7d leaves unchanged. The RTL is
-that of release 1.0, frozen at commit 73ce2a9. A clean clone's ``make signoff`` on the
-release commit (release-2) rebuilt both layouts bit for bit, passed the sign-off's record
-check at both levels and passed every step.
+the top of top-route-48. The RTL is that of release 1.0, frozen at commit 73ce2a9.
 
 Changes from 1.0
 ----------------
@@ -21,6 +18,12 @@ Changes from 1.0
   (``runs/top-cell-growth.rst``).
 * The integration notes state the partition's shift-mode pin tolerance, which a new top
   must keep.
+* The interface specification states that ``out_frame`` stays low from ``rst_n`` until
+  the first ``frame_sync`` rising edge, also while no set is offered, and the bench
+  checks it. The top's mutants rise from 24 to 25 of 30.
+* ``make mutant-proofs`` proves each of the five surviving mutants equal to the design
+  under every input sequence that the specification allows (``runs/top-mutant-proofs.rst``),
+  and ``make signoff-own`` runs it with its failing cases.
 
 Sign-off
 --------
@@ -32,15 +35,12 @@ Level                     Verdict         Run
 ``rxa_top``               SIGNOFF OPEN    top-signoff-7, 29 checks passed, mutants open
 ========================  ==============  ====================================================
 
-``rxa_top`` is not signed off. Its one open check is the mutants, as in 1.0: 24 of 30
-caught with the bench and its second copy that checks at the SRAM macros, against a bar
-of 26, and 20 of 30 by the design's own bench, which a release counts. The six survivors
-change no port and no specified register in any legal sequence; ``signoff/pending``
-gives each one's reason. ``signoff run --release`` gives SIGNOFF PASS for
-``rxa_carrier`` (30 checks) and SIGNOFF FAIL for ``rxa_top`` on the mutants alone, 21 of
-30 by the design's own bench. Every check of the project's own passes (``make
-signoff-own``), with each broken-input case failing as it must. The run record is
-``runs/signoff-release.rst``.
+``rxa_top`` is not signed off. Its one open check is the mutants: 25 of 30 caught with
+the bench and its second copy that checks at the SRAM macros, against a bar of 26, and
+21 of 30 by the design's own bench, which a release counts. The five survivors are
+proved equal to the design under the specified environment; ``signoff/pending`` gives
+each one's reason. Every check of the project's own passes (``make signoff-own``), with
+each broken-input case failing as it must. The run record is ``runs/signoff-release.rst``.
 
 Measured targets
 ----------------

@@ -1,8 +1,8 @@
 Top: equivalence proofs of the surviving mutants
 ================================================
 
-Six of the 30 mutants that the top's sign-off draws survive both benches. Each one
-is now compared with the design by a formal proof, in the smallest group of units
+Six of the 30 mutants that the top's sign-off drew survived both benches of release
+1.1. Each one was compared with the design by a formal proof, in the smallest group of units
 that holds the mutated register and every unit that reads it, under the environment
 that the interface specification allows. You repeat the proofs with::
 
@@ -182,24 +182,27 @@ must end in a counterexample, and each did:
      - lane index one higher
      - step 27, 2.5 s
 
-Lines of the runs:
+Lines of the runs of ``make mutant-proofs`` and ``make mutant-proofs-fault`` at commit
+8f56207 with the five survivors, whose figures differ from the table by the machine's
+load:
 
 ::
 
-    mutant proof m01: PASS, equivalent in 8.2 s
-    mutant proof m03: PASS, equivalent in 5.5 s
-    mutant proof m11: PASS, equivalent in 0.9 s
-    mutant proof m12: PASS, equivalent in 10.1 s
-      summary: successful proof by k-induction.
-    mutant proof m22: PASS, equivalent in 3.4 s
-      DONE (TIMEOUT, rc=8)
-    mutant proof m25: FAIL, TIMEOUT after 901.5 s (see /work/wt-proofs/build/mutant-proofs/m25/proof.log)
-    mutant proofs: FAIL
-    mutant proof m00: PASS, counterexample found as expected in 1.4 s
-    mutant proof m90: PASS, counterexample found as expected in 76.0 s
-    mutant proof m91: PASS, counterexample found as expected in 1.5 s
-    mutant proof m92: PASS, counterexample found as expected in 0.6 s
-    mutant proof m93: PASS, counterexample found as expected in 2.5 s
+    mutant proof m01: PASS, equivalent in 8.4 s
+    mutant proof m03: PASS, equivalent in 5.7 s
+    mutant proof m11: PASS, equivalent in 1.0 s
+    mutant proof m12: PASS, equivalent in 8.2 s
+    mutant proof m22: PASS, equivalent in 4.1 s
+    mutant proofs: every survivor proved
+    mutant proof m00: PASS, counterexample found as expected in 1.7 s
+    mutant proof m90: PASS, counterexample found as expected in 79.4 s
+    mutant proof m91: PASS, counterexample found as expected in 1.7 s
+    mutant proof m92: PASS, counterexample found as expected in 0.7 s
+    mutant proof m93: PASS, counterexample found as expected in 3.2 s
+
+The proof of mutant 25 with sets compared only while offered (``m25``) ended so::
+
+    mutant proof m25: FAIL, TIMEOUT after 901.5 s
 
 Mutant 25
 ---------
@@ -264,15 +267,22 @@ of the RTL:
 
 The same run on the design gives ``0 unknown`` and ``FOURSTATE rxa_top PASS``. The
 sign-off's mutant runs use the bench in two states, so this catch does not count
-there. A bench check would need the specification to give ``out_frame`` a value
-while ``out_valid`` is low, and no such check was added.
+there.
+
+The counterexample showed a gap in the specification, not a test that no bench can
+write. The interface specification now states that ``out_frame`` stays low in every
+cycle from ``rst_n`` until the first ``frame_sync`` rising edge after it, as the RTL
+has it, and the bench checks that at every clk_ref edge. The sign-off's mutant run
+then catches mutant 25 in ``test=resets,seed=4`` by the design's own bench, and the
+top's mutants rise from 24 to 25 of 30 (21 of 30 by the design's own bench). The
+mutant leaves the survivors, so ``make mutant-proofs`` proves the other five.
 
 What failed or was not checked
 ------------------------------
 
-- Mutant 25 is not proved under the specified environment, so
-  ``make mutant-proofs`` fails. It is proved below reference time 2^47 only, and its
-  difference at the wrap rests on reasoning.
+- Mutant 25 is not proved under the specified environment. It is proved below
+  reference time 2^47 only, and its difference at the wrap rests on reasoning. The
+  bench now catches it in an idle cycle, so it no longer counts as a survivor.
 - A first version held every register pair equal in the first step, also those
   with a clear, whose shown value there is the clear value. On ``m91.patch``, which
   changes a clear value, that assumption had no solution, the proof passed, and the

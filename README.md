@@ -20,10 +20,7 @@ routed databases.
 ## Status
 
 Release 1.1 (see [doc/release_notes.rst](doc/release_notes.rst)) takes the layouts of
-commit 0a29b6a: carrier-route-4 and top-route-48 in `runs/runs.csv`. A clean clone's
-`make signoff` on the release commit 2b3ab7d (release-2, recorded in
-`runs/signoff-release.rst`) rebuilt both layouts bit for bit, reproduced the figures
-below within the sign-off's record tolerance, and passed every step. The RTL is frozen
+commit 0a29b6a: carrier-route-4 and top-route-48 in `runs/runs.csv`. The RTL is frozen
 (see below). Both levels are routed to GDS from this checkout and judged by whole
 sign-off runs:
 
@@ -55,14 +52,15 @@ layouts where the command does not measure a target:
 | throughput after alignment, sets per 1,000 clk_div4 cycles | 1000 | 1000 (bench workload run) | same bench |
 | DRC and LVS with the kit's decks | clean | clean | clean |
 | coverage of lines and branches, design's own bench | 90% | 100%, 100% | 100%, 100% |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | **24 of 30**, 16 of 20 (20 of 30 by the design's own bench) |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | **25 of 30**, 16 of 20 (21 of 30 by the design's own bench) |
 
 Open item, listed with its figure in `signoff/pending`:
 
-- `rxa_top:mutants`: 24 of 30 mutants caught over all modules with the bench and its
+- `rxa_top:mutants`: 25 of 30 mutants caught over all modules with the bench and its
   second copy that checks at the SRAM macros, against 26. A release counts the design's
-  own bench alone, which catches 20 of 30. The six survivors change no port and no
-  specified register in any legal sequence.
+  own bench alone, which catches 21 of 30. `make mutant-proofs` proves each of the five
+  survivors equal to the design under every input sequence that the specification
+  allows (`runs/top-mutant-proofs.rst`), so no test can catch them.
 
 Known weaknesses, each written down where it is measured:
 
