@@ -2,7 +2,10 @@ Release 1.1
 ===========
 
 Release 1.1 takes the layouts of commit 0a29b6a: the partition of carrier-route-4 and
-the top of top-route-48. The RTL is that of release 1.0, frozen at commit 73ce2a9.
+the top of top-route-48, which the release commit 26c9ad8 leaves unchanged. The RTL is
+that of release 1.0, frozen at commit 73ce2a9. A clean clone's ``make signoff`` on the
+release commit (release-3) rebuilt both layouts bit for bit, passed the sign-off's record
+check at both levels and passed every step.
 
 Changes from 1.0
 ----------------
@@ -31,15 +34,17 @@ Sign-off
 ========================  ==============  ====================================================
 Level                     Verdict         Run
 ========================  ==============  ====================================================
-``rxa_carrier``           SIGNOFF PASS    carrier-signoff-6, 29 checks passed
-``rxa_top``               SIGNOFF OPEN    top-signoff-7, 29 checks passed, mutants open
+``rxa_carrier``           SIGNOFF PASS    carrier-signoff-6 and release-3, 29 checks passed
+``rxa_top``               SIGNOFF OPEN    top-signoff-7 and release-3, 29 checks passed,
+                                          mutants open
 ========================  ==============  ====================================================
 
 ``rxa_top`` is not signed off. Its one open check is the mutants: 25 of 30 caught with
 the bench and its second copy that checks at the SRAM macros, against a bar of 26, and
-21 of 30 by the design's own bench, which a release counts. The five survivors are
+22 of 30 by the design's own bench, which a release counts. The five survivors are
 proved equal to the design under the specified environment; ``signoff/pending`` gives
-each one's reason. Every check of the project's own passes (``make signoff-own``), with
+each one's reason. ``signoff run --release`` gives SIGNOFF PASS for ``rxa_carrier`` (30
+checks) and SIGNOFF FAIL for ``rxa_top`` on the mutants alone (release-3-bars). Every check of the project's own passes (``make signoff-own``), with
 each broken-input case failing as it must. The run record is ``runs/signoff-release.rst``.
 
 Measured targets

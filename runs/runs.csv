@@ -72,3 +72,5 @@ release-2,2026-12-25,2b3ab7d,both,signoff,0.137,0.000,0.094,0,0,410559,make sign
 release-2-bars,2026-12-25,2b3ab7d,both,signoff,0.137,0.000,0.094,0,0,410559,signoff run --release: rxa_carrier SIGNOFF PASS (30); rxa_top SIGNOFF FAIL on mutants (21 of 30 by the design's own bench)
 top-mutants-1,2026-12-25,fda8bdf,rxa_top,signoff,,,,,,,signoff run --only mutants with the bench's out_frame check: 25 of 30 caught (21 by the design's own bench); frame_seen without reset caught in test=resets
 mutant-proofs-1,2026-12-25,8f56207,rxa_top,proof,,,,,,,make mutant-proofs: the five survivors proved equal under the specified environment (1 to 9 s each); make mutant-proofs-fault: five counterexamples as required
+release-3,2026-12-25,26c9ad8,both,signoff,0.137,0.000,0.094,0,0,410559,make signoff in a clean clone of the release 1.1 commit: both DEFs and GDS equal to the recorded runs; record passed at both levels; rxa_carrier SIGNOFF PASS; rxa_top SIGNOFF OPEN on mutants (25 of 30); every own check passed with the mutant proofs
+release-3-bars,2026-12-25,26c9ad8,both,signoff,0.137,0.000,0.094,0,0,410559,signoff run --release: rxa_carrier SIGNOFF PASS (30); rxa_top SIGNOFF FAIL on mutants (22 of 30 by the design's own bench)

@@ -108,33 +108,39 @@ Release 1.1
 -----------
 
 Release 1.1 takes the layouts of commit 0a29b6a (carrier-route-4 and top-route-48),
-which the release commit 2b3ab7d leaves unchanged. carrier-signoff-6 and top-signoff-7
-are its recorded runs (``runs/runs.csv``). ``make signoff`` in a fresh clone of
-2b3ab7d (release-2), with an empty build folder, took 40 minutes beside other work. Both
-levels' final DEFs and the top's GDS came out bit for bit equal to those of the recorded
-runs, and the record check passed at both levels:
+which the release commit 26c9ad8 leaves unchanged. carrier-signoff-6 and top-signoff-7
+are the recorded runs of these layouts (``runs/runs.csv``). A first clean-clone run on
+commit 2b3ab7d (release-2) passed every step with 24 of 30 mutants. The bench then
+gained the ``out_frame`` check and the own checks the mutant proofs, and the release
+commit 26c9ad8 was run again.
+
+``make signoff`` in a fresh clone of 26c9ad8 (release-3), with an empty build folder,
+took 41 minutes beside other work. Both levels' final DEFs and GDS came out bit for bit
+equal to those of the recorded runs, and the record check passed at both levels:
 
 .. code-block:: text
 
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS rxa_carrier: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF OPEN rxa_top (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults
    scan shift: PASS at both levels
    fourstate: PASS at both levels
-   recovery: PASS
    own sign-off faults: every case caught
+   mutant proofs: every survivor proved
    signoff: every step passed
 
-Every own check passed, ``clock-skew-shift`` among them, and every broken-input case
-failed as it must. ``signoff run --release`` on the same layouts in the working build
-(release-2-bars):
+Every own check passed, ``clock-skew-shift`` and the mutant proofs among them, and
+every broken-input case failed as it must. ``signoff run --release`` on the same
+layouts in the working build, at commit 26c9ad8 (release-3-bars):
 
 .. code-block:: text
 
    SIGNOFF PASS rxa_carrier: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   FAIL  mutants      1 of 2 items passed, 914 s
-           fail all: 70 % (at least 85), 21 of 30 caught (2 others proved equivalent, 1 set aside)
+   FAIL  mutants      1 of 2 items passed, 888 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (2 others proved equivalent, 1 set aside)
    SIGNOFF FAIL rxa_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
 
-The top's mutants are the one open item, as in release 1.0.
+The top's mutants are the one open item: 25 of 30 with the second bench and 22 of 30
+at a release, where the design's own bench alone counts.

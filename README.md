@@ -20,19 +20,22 @@ routed databases.
 ## Status
 
 Release 1.1 (see [doc/release_notes.rst](doc/release_notes.rst)) takes the layouts of
-commit 0a29b6a: carrier-route-4 and top-route-48 in `runs/runs.csv`. The RTL is frozen
+commit 0a29b6a: carrier-route-4 and top-route-48 in `runs/runs.csv`. A clean clone's
+`make signoff` on the release commit 26c9ad8 (release-3, recorded in
+`runs/signoff-release.rst`) rebuilt both layouts bit for bit, reproduced the figures
+below within the sign-off's record tolerance and passed every step. The RTL is frozen
 (see below). Both levels are routed to GDS from this checkout and judged by whole
 sign-off runs:
 
-- `rxa_carrier`: **SIGNOFF PASS** (carrier-signoff-6).
-- `rxa_top`: SIGNOFF OPEN, not signed off (top-signoff-7). Every check passes but the
-  mutants, which stand in `signoff/pending`.
+- `rxa_carrier`: **SIGNOFF PASS** (carrier-signoff-6, release-3).
+- `rxa_top`: SIGNOFF OPEN, not signed off (top-signoff-7, release-3). Every check
+  passes but the mutants, which stand in `signoff/pending`.
 
 Every check of the project's own passes, in both modes. The figures come from the
 whole sign-off runs (`signoff run`, slow corner 1.08 V 125 C with 5% OCV and extracted
 parasitics, hold also at the fast corner 1.32 V -40 C) carrier-signoff-6 and
 top-signoff-7 in `runs/runs.csv`, on the layouts of commit 0a29b6a, which later commits
-leave unchanged, and from the project's own checks (`make signoff-own`) on the same
+leave unchanged (the top's mutants from release-3), and from the project's own checks (`make signoff-own`) on the same
 layouts where the command does not measure a target:
 
 | Target (specification) | Limit | `rxa_carrier` | `rxa_top` |
@@ -52,13 +55,13 @@ layouts where the command does not measure a target:
 | throughput after alignment, sets per 1,000 clk_div4 cycles | 1000 | 1000 (bench workload run) | same bench |
 | DRC and LVS with the kit's decks | clean | clean | clean |
 | coverage of lines and branches, design's own bench | 90% | 100%, 100% | 100%, 100% |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | **25 of 30**, 16 of 20 (21 of 30 by the design's own bench) |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | **25 of 30**, 16 of 20 (22 of 30 at a release, by the design's own bench) |
 
 Open item, listed with its figure in `signoff/pending`:
 
 - `rxa_top:mutants`: 25 of 30 mutants caught over all modules with the bench and its
   second copy that checks at the SRAM macros, against 26. A release counts the design's
-  own bench alone, which catches 21 of 30. `make mutant-proofs` proves each of the five
+  own bench alone, which catches 22 of 30 at a release. `make mutant-proofs` proves each of the five
   survivors equal to the design under every input sequence that the specification
   allows (`runs/top-mutant-proofs.rst`), so no test can catch them.
 
