@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include scripts/signoff/signoff.mk
 -include scripts/signoff/sim.mk
+include scripts/port_compare.mk
 
 .PHONY: all ci synth synth-carrier synth-top equiv
 
