@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work began, from the requirements and the plan
 alone, by working concrete cases through it and recomputing its budgets. Findings
 R1 to R12 come from that review, S1 to S3 from a second review of the
-alignment and reset changes, and C1 to C5 from a review of the top's clock stage
-after the skew closure (``runs/top-clock-skew.rst``). Every fix is in the plan (doc/plan.rst) or the
+alignment and reset changes, C1 to C5 from a review of the top's clock stage
+after the skew closure (``runs/top-clock-skew.rst``), and G1 to G6 from a review of
+the clock-gating plan of release 1.2, given the requirements and the plan alone. Every fix is in the plan (doc/plan.rst) or the
 interface specification (doc/interface.rst). Testbench runs are given by name,
 and the RTL assertions are checked in every testbench run.
 
@@ -196,3 +197,55 @@ and the RTL assertions are checked in every testbench run.
      - The plan says that the bound stops the builder from spending skew on
        timing, not that the tree keeps it.
      - own check clock-skew on every layout
+   * - G1
+     - The frame bank's 64 read registers lie along the 784 um bank under one
+       gate, the arrangement that the plan had rejected for the SRAM wrapper's
+       write data, which would lead the registers by some 2.3 ns and break the
+       insertion and skew budgets.
+     - medium
+     - No change of the read gate. It is on the register tree, not behind the
+       wrapper's inverter and mux, so the builder balances it with its own
+       tree (lead up to 0.7 ns, now stated). The wrapper's write-side gates
+       were dropped for the reason the finding gives.
+     - own checks clock-skew and clock-skew-shift (read registers within
+       clk_ref, hold 0.516 ns in the run of ``runs/power-1.2.rst``)
+   * - G2
+     - Crossings among clk_ref, clk_div2 and clk_div4 that end at a gate's
+       enable (the bank writers' accept from the partitions' stream) have an
+       arrival difference of 0.9 to 1.2 ns, outside the 0.7 ns limit if they
+       counted.
+     - medium
+     - The skew limit applies at registers. A gate's enable is held by the
+       clock-gating setup and hold checks at every corner, and the hand-off
+       crossing table now lists each gate enable with its slack and arrival
+       difference.
+     - sign-off slack (gating checks), ``doc/ratio_crossings.rst``
+   * - G3
+     - The plan's table of ratio paths left out the spare-entry take inside
+       the partition and the clk_ref to clk_div4 paths into ``out_stage`` and
+       ``cfg_port``.
+     - low
+     - The table lists them.
+     - ``doc/ratio_crossings.rst`` (every timed crossing of the flat design)
+   * - G4
+     - The SRAM wrapper's gates on the inverted clock had about 0.8 ns less
+       for their enables than the plan claimed, and the write request fanned
+       out to nine gates across the bank.
+     - low
+     - The wrapper's input registers stay on the free launch clock.
+     - port comparison and the bench (unchanged wrapper)
+   * - G5
+     - The reset rule did not say which reset opens a gate, and a gate opened
+       by another domain's reset misses the divided clocks' first edges.
+     - low
+     - Each gate opens on the clear of its own registers, the module's reset
+       input, as the plan now states.
+     - bench runs resets and minreset, port comparison (every run matches
+       release 1.1)
+   * - G6
+     - Wording and arithmetic: the derated skew is 0.64 ns, not 0.63 ns, the
+       insertion claim quoted a measurement instead of the budget, and the 0.03
+       ns skew growth holds only for a 0.3 ns lead.
+     - low
+     - Corrected in the plan.
+     - none needed

@@ -244,6 +244,18 @@ launching register holds its value across the window.
      - clk_div4
      - 128 bits of bank read data
      - ``bank_reader`` to ``out_stage``
+   * - clk_div2
+     - clk_ref
+     - take of the spare window entry
+     - interpolator to feeder, in each partition
+   * - clk_ref
+     - clk_div4
+     - valid, frame strobe and 48-bit timestamp
+     - ``align_ctrl`` and ``ref_timer`` to ``out_stage``
+   * - clk_ref
+     - clk_div4
+     - frame time and aligner status
+     - ``ref_timer`` and ``align_ctrl`` to ``cfg_port``
 
 The divided trees start after the divider and enter four partitions, so setup and
 hold on these paths contend over the difference in clock arrival. The clock
@@ -330,8 +342,8 @@ leaves 0.16 ns against the specification's 5.1 ns limit.
 
 For skew the common path ends where clk_ref splits into the matched gate and the
 divider, about 0.4 ns before the roots (*estimate*), so each of two sinks lies
-about 3.8 ns from the split point. The derates then add 5% of both arrivals,
-0.05 x 7.6 = 0.38 ns, to the physical skew, which gives 0.25 + 0.38 = 0.63 ns
+about 3.9 ns from the split point. The derates then add 5% of both arrivals,
+0.05 x 7.8 = 0.39 ns, to the physical skew, which gives 0.25 + 0.39 = 0.64 ns
 against the 0.7 ns limit. Within one domain the common path is longer and the
 derated skew is smaller.
 
@@ -358,7 +370,7 @@ path between two of its clock pins to 0.15 ns of hold beyond the 50 ps uncertain
 shift mode: its ECO times shift mode with a clock on each pin and repairs hold between
 pins with that tolerance.
 
-With 0.63 ns of derated skew and 50 ps of hold uncertainty, direct
+With 0.64 ns of derated skew and 50 ps of hold uncertainty, direct
 register-to-register ratio paths are still about 0.5 ns short of hold. About 250
 such endpoints per partition need one delay cell each (sg13g2_dlygate4sd3_1,
 16.3 um2), about 1.5% of the partition's cell area (*estimate*), which is set
@@ -395,6 +407,220 @@ slow corner, so each bank's DOUT goes straight into its own 64-bit rising-edge
 read register at the bank's pins, and the bank select follows that register.
 This leaves 8.138 - 5.3 - 0.245 = 2.59 ns for the DOUT wire, the register's
 setup and the skew.
+
+Clock gating
+~~~~~~~~~~~~
+
+In release 1.1 most register power at the workload was the clock power of
+registers that hold their value, and the frame banks alone took 9.8 mW of the
+top's 33.4 mW (``runs/power-1.1.rst``). Registers that take a new value in few
+cycles are therefore clocked through a clock gate. Each gate is the clock-gate
+wrapper ``rxa_clock_gate`` around the kit's latch-based gate with a test enable
+(``sg13g2_slgcp_1``). A group is the set of registers of one module that load
+under one enable, and each group has one gate, instantiated in that module. A
+gated register has no enable mux. It takes its next value at every edge of its
+gated clock.
+
+The groups below are gated. Load rates are the share of clock cycles in which
+the group takes a new value at the workload, from the 1.1 activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 26 28 8 8
+
+   * - Level
+     - Module (instances)
+     - Registers
+     - Enable
+     - Count
+     - Load rate
+   * - rxa_top
+     - frame_bank (16)
+     - ``read_data``
+     - ``read_load``, a register that follows ``read_enable`` one edge later and is set in reset
+     - 64
+     - 3.1%
+   * - rxa_top
+     - bank_writer (8)
+     - ``even_q``, ``odd_q``
+     - ``accept_even``, ``accept_odd``
+     - 2 x 32
+     - 6.3%
+   * - rxa_top
+     - bank_writer (8)
+     - ``write_addr``
+     - reference time 0 modulo 8
+     - 8
+     - 12.5%
+   * - rxa_top
+     - bank_reader (8)
+     - ``read_addr``, and ``sample`` of the lower pair
+     - reference time 0 modulo 4, or the aligner idle
+     - 8 or 40
+     - 25%
+   * - rxa_top
+     - bank_reader, upper pair (4)
+     - ``sample``
+     - ``lane_load``
+     - 32
+     - 25%
+   * - rxa_top
+     - align_ctrl
+     - ``lane_delay``, ``set_index``, ``lane_index``, ``start_index`` (one gate a carrier)
+     - aligner idle, set update, accept, carrier update
+     - 44, 46, 44, 4 x 11
+     - 0 to 25%
+   * - rxa_top
+     - ref_timer
+     - ``frame_time``, ``frame_seen``
+     - frame capture
+     - 49
+     - 0.02%
+   * - rxa_top
+     - out_stage
+     - ``skid_data`` and ``skid_index``, ``drops``
+     - skid load, drop count
+     - 174, 32
+     - 0%
+   * - rxa_top
+     - cfg_port
+     - ``header``, ``wdata``, ``reply_data``, ``cfg_out_data``, ``frame_time_high``, ``read_delay``, offsets (one gate each)
+     - their write or load strobes
+     - 11 to 32
+     - 0 to 27%
+   * - rxa_carrier
+     - farrow_interp
+     - window entries 0 to 4
+     - a window shift by one or two
+     - 162
+     - 45 to 49%
+   * - rxa_carrier
+     - farrow_interp
+     - spare window entry
+     - a fill or spare take
+     - 47
+     - 50 to 54%
+   * - rxa_carrier
+     - farrow_interp
+     - ``mu_taken``, ``measure_tag``, ``out_i``; ``smp_data``
+     - output boundary; the clk_div4 edge between
+     - 44; 32
+     - 50%
+   * - rxa_carrier
+     - farrow_interp
+     - phase stages of the Horner chain (two gates)
+     - clk_div4 edge or boundary, or the loop inactive
+     - 2 x 28
+     - 50 to 54%
+   * - rxa_carrier
+     - sample_feeder
+     - queue entries 0 to 3 (one gate each)
+     - append, or pop into that entry
+     - 4 x 47
+     - 0 to 49%
+   * - rxa_carrier
+     - sample_feeder
+     - ``held_frame``, ``held_tag``, ``held_i``; ``pair_q``
+     - read of a word's first half; pair complete
+     - 31; 16
+     - 23%
+   * - rxa_carrier
+     - capture_buffer
+     - ``read_data``
+     - a read executing or flushing
+     - 32
+     - 45 to 49%
+   * - rxa_carrier
+     - rate_loop
+     - ``expected``
+     - the clk_div4 edge ahead
+     - 14
+     - 25%
+   * - rxa_carrier
+     - carrier_regs
+     - ``rate_nom``, loop gains, lock settings, ``cfg_rdata`` (one gate each)
+     - write or read of that register
+     - 32 each
+     - 0 to 2.7%
+
+The rules for a group are as follows.
+
+* The smallest group worth a gate holds eight registers. The gate's clock pin and
+  latch cost about as much as one register's clock pin, and its output net
+  replaces the registers' share of a leaf net, so a smaller group saves little.
+* A group that loads in more than about 60% of its cycles stays on the free
+  clock, as the output register and the reference time do.
+* Synchronizers, the reset synchronizers, the clock generator's registers and
+  the scan lockup latches are never gated.
+* The frame-bank SRAM wrappers' input registers stay on the free launch clock.
+  Their clock already passes an inverter and a clock mux, and the tree is hung
+  on an earlier net to make up for them (see `Clock tree budgets`_). A gate
+  behind the mux, with its own tree across the 784 um bank, put the registers
+  1.6 to 2.4 ns behind the mux, and eight of the sixteen banks found no net early
+  enough on the register tree. Gates for each data byte at the macro pins did not
+  bring them all within reach either (``runs/power-1.2.rst``).
+* Where a group had an enable, the gate takes that enable. Where the registers
+  loaded at every edge but take a new value only after an event, the enable is
+  derived from the request that causes the event, and an RTL assertion checks
+  in every testbench run that the register's D input equals its Q whenever the
+  gate is closed. The frame bank's read register is one case: the macro holds
+  its output between reads, so the register is clocked only at the edge after a
+  read request, in both modes.
+* The gates of registers with an asynchronous clear also open while that clear
+  is asserted, on the same reset input as the registers. The clear does not need
+  a clock edge, but a simulation that starts with the reset low applies it only
+  at one.
+
+Gates in the clock tree
+^^^^^^^^^^^^^^^^^^^^^^^
+
+After global placement each gate is moved to the centre of the clock pins that
+it drives, so that the tree behind it stays short. The tree builder then builds
+the trees behind the gates first, then those behind the bank wrappers' inverters
+and clock muxes, and the roots last, so that each tree is balanced with the time
+behind the cells that it reaches. A gate's clock pin therefore sees the clock
+earlier than its registers by the gate's delay and its own tree. The lead is
+about 0.3 ns for eight registers near the gate and up to 0.7 ns for the frame
+bank's 64 read registers along the macro's pins (*estimate*, slow corner).
+
+The gate's latch is open while its clock is low and closes at the rising edge,
+so the enable must settle before that edge at the gate's clock pin. An enable
+launched from a rising-edge register of the same tree has one clk_ref period
+less the gate's lead of up to 0.7 ns, the setup uncertainty and the latch setup,
+about 6.9 ns. Hold at a gate is easier than at a register, since its clock
+arrives early. Every gate is on the rising edge.
+
+Gates in scan
+^^^^^^^^^^^^^
+
+Every gate's test enable is ``scan_en``. While ``scan_en`` is high every gate
+passes the clock, so every register shifts. In scan capture (``scan_mode`` at 1,
+``scan_en`` at 0) each gate follows its functional enable, and a capture cycle
+tests the enable logic as function mode does. The gate's latch is not a scan
+cell. In the shift-mode constraints ``scan_en`` reaches the gates' test enables
+within the 40 ns shift period, like the scan flops' select pins.
+
+Budgets
+^^^^^^^
+
+The gated registers have the same insertion-delay target as every other
+register of the family, and the gate moves up the tree by its own delay, so the
+insertion delay keeps the budget of `Clock tree budgets`_ (4.7 ns nominal). A
+gate adds a branch point below the common path of a gated and a free register,
+so their derated skew grows by 5% of the gate's lead on each side, 0.03 ns for
+a lead of 0.3 ns and 0.07 ns for 0.7 ns (*estimate*), out of the 0.06 ns that
+the budget leaves. The tree builder's balance, not the budget, decides the
+skew, which is measured on the routed design. The bank writers' sample registers are
+ratio-path registers (clk_div2 data into clk_ref) and the bank readers' sample
+registers feed clk_div4 registers, so their gates must reach the family target
+like any register. Skew within a domain and at ratio-path registers is judged
+on the routed design, at the clock pins of registers and SRAMs. A gate's clock
+pin is a node of the tree that leads its registers by design, so the path into
+a gate's enable counts for the clock-gating setup and hold checks, which the
+sign-off times with the other checks at every corner, and not for the skew
+limit. This holds for enables from another clock of the family too, such as the
+bank writers' accept from the partitions' clk_div2 stream. The hand-off table of
+ratio crossings lists every gate enable with its slack and arrival difference.
 
 Port timing
 ~~~~~~~~~~~
