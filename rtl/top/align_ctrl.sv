@@ -3,6 +3,7 @@
 module align_ctrl (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [47:0]      ref_time,
   input  logic             enable,
   input  logic [3:0]       carrier_enable,
@@ -44,6 +45,13 @@ module align_ctrl (
   logic [3:0][10:0] start_index;
   logic [3:0]       carrier_illegal;
   logic             illegal;
+  logic             accept_clk;
+  logic             delay_load;
+  logic             delay_clk;
+  logic             index_step;
+  logic             index_clk;
+  logic [3:0]       start_load;
+  logic [3:0]       start_clk;
 
   // Step once per output slot, on the edge after the writers took it
   assign accept      = ref_time[1:0] == 2'd3;
@@ -63,21 +71,60 @@ module align_ctrl (
 
   // Read position: each lane's distance behind the writers, the lane index
   // of the set just read, held from ref_time 3 mod 4, and the common read
-  // index of the set that out_stage takes at the next clk_div4 edge
-  always_ff @(posedge clk) begin
+  // index of the set that out_stage takes at the next clk_div4 edge.
+  // The configuration is written only while the aligner is idle, so the
+  // distances load only then, and the read index after each step of ref_time.
+  // Both load in reset, where the aligner is idle and ref_time is 0.
+  assign delay_load = ~active;
+  assign index_step = update | ~active;
+
+  rxa_clock_gate u_delay_gate (
+    .clk        (clk),
+    .enable     (delay_load),
+    .test_enable(scan_en),
+    .clk_out    (delay_clk)
+  );
+
+  rxa_clock_gate u_index_gate (
+    .clk        (clk),
+    .enable     (index_step),
+    .test_enable(scan_en),
+    .clk_out    (index_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
     for (int c = 0; c < 4; c++) begin
       lane_delay[c] <= read_delay + offset[c];
     end
+  end
+
+  always_ff @(posedge index_clk) begin
     set_index <= ref_time[47:2] - {35'd0, read_delay} - 46'd1;
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      for (int c = 0; c < 4; c++) begin
-        lane_index[c] <= ref_time[12:2] - lane_delay[c];
-      end
+  rxa_clock_gate u_accept_gate (
+    .clk        (clk),
+    .enable     (accept),
+    .test_enable(scan_en),
+    .clk_out    (accept_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      lane_index[c] <= ref_time[12:2] - lane_delay[c];
     end
   end
+
+  // Check that the distances and the read index hold what they would load on a held edge
+  for (genvar c = 0; c < 4; c++) begin : g_delay_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !delay_load |-> (lane_delay[c] === 11'(read_delay + offset[c])))
+      else $error("aligner: lane %0d distance changed while held", c);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !index_step |-> (set_index === ref_time[47:2] - {35'd0, read_delay} - 46'd1))
+    else $error("aligner: read index changed while held");
 
   assign active  = (state == FILL) | (state == RUN);
   assign running = state == RUN;
@@ -152,13 +199,24 @@ module align_ctrl (
     end
   end
 
-  // First index of a pending carrier
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      if (update && carrier[c] == DROPPED) begin
-        start_index[c] <= write_index;
-      end
+  // First index of a pending carrier, one register and gate per carrier
+  for (genvar c = 0; c < 4; c++) begin : g_start
+    logic [10:0] first_index;
+
+    assign start_load[c] = update & (carrier[c] == DROPPED);
+
+    rxa_clock_gate u_start_gate (
+      .clk        (clk),
+      .enable     (start_load[c]),
+      .test_enable(scan_en),
+      .clk_out    (start_clk[c])
+    );
+
+    always_ff @(posedge start_clk[c]) begin
+      first_index <= write_index;
     end
+
+    assign start_index[c] = first_index;
   end
 
   // Sticky flag of a recovered illegal code

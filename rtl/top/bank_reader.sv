@@ -5,6 +5,7 @@ module bank_reader #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic [12:0]     ref_time,
   input  logic            active,
   input  logic [10:0]     lane_delay,
@@ -22,6 +23,8 @@ module bank_reader #(
   logic [2:0]  select_index;
   logic [63:0] word;
   logic [31:0] pair_word;
+  logic        index_step;
+  logic        index_clk;
 
   // Lane index of the set that the next launch reads
   assign lane_next = ref_time[12:2] - lane_delay;
@@ -40,9 +43,24 @@ module bank_reader #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load the address after each step of the lane index, and while the aligner
+  // is idle, where lane_delay may change. ref_time is 0 in reset.
+  assign index_step = (ref_time[1:0] == 2'd0) | ~active;
+
+  rxa_clock_gate u_index_gate (
+    .clk        (clk),
+    .enable     (index_step),
+    .test_enable(scan_en),
+    .clk_out    (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
     read_addr <= lane_next[8:1];
   end
+
+  // Check that the address holds what it would load on a held edge
+  assert property (@(posedge clk) disable iff (!rst_n) !index_step |-> (read_addr === lane_next[8:1]))
+    else $error("bank reader: read address changed while held");
 
   // Hold the pair, bank and half of the index from ref_time 3 mod 4, one
   // edge after the read, until the next set
@@ -65,25 +83,43 @@ module bank_reader #(
   // edge that reads it, also in a zero-delay simulation. The reset clears the
   // lane at once, as a dropped carrier does.
   if (PAIR == 0) begin : g_lower
-    always_ff @(posedge clk) begin
+    // Read data and bank select move only at edges with ref_time 3 mod 4, so
+    // the sample takes the address's clock
+    always_ff @(posedge index_clk) begin
       sample <= pair_word;
     end
+
+    // Check that the sample holds what it would load on a held edge
+    assert property (@(posedge clk) disable iff (!rst_n) !index_step |-> (sample === pair_word))
+      else $error("bank reader: lower sample changed while held");
   end else begin : g_upper
     logic lane_load;
+    logic lane_gate_enable;
+    logic lane_clk;
 
     assign lane_load = ref_time[1:0] == 2'd1;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Open the gate in reset too. A simulation applies the asynchronous clear
+    // at a clock edge or a falling reset, and a reset low from the start has
+    // no falling edge.
+    assign lane_gate_enable = lane_load | ~rst_n;
+
+    rxa_clock_gate u_lane_gate (
+      .clk        (clk),
+      .enable     (lane_gate_enable),
+      .test_enable(scan_en),
+      .clk_out    (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
       if (!rst_n) begin
         sample <= 32'd0;
-      end else if (lane_load) begin
-        if (!lane_on) begin
-          sample <= 32'd0;
-        end else if (select_index[2]) begin
-          sample <= pair_word;
-        end else begin
-          sample <= lower_sample;
-        end
+      end else if (!lane_on) begin
+        sample <= 32'd0;
+      end else if (select_index[2]) begin
+        sample <= pair_word;
+      end else begin
+        sample <= lower_sample;
       end
     end
   end

@@ -5,6 +5,7 @@ module bank_writer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [12:0] ref_time,
   input  logic        enable,
   input  logic [31:0] smp_data,
@@ -20,6 +21,10 @@ module bank_writer #(
   logic [31:0] even_q;
   logic [31:0] odd_q;
   logic [1:0]  bank_select;
+  logic        even_clk;
+  logic        odd_clk;
+  logic        address_step;
+  logic        address_clk;
 
   // Take each output one clk_ref period after its clk_div2 launch. Those
   // edges see ref_time 3 mod 4, and ref_time[2] is the parity of the index.
@@ -30,13 +35,26 @@ module bank_writer #(
   assign accept_odd  = accept & ref_time[2];
 
   // Pack two samples per word, odd sample high
-  always_ff @(posedge clk) begin
-    if (accept_even) begin
-      even_q <= smp_data;
-    end
-    if (accept_odd) begin
-      odd_q <= smp_data;
-    end
+  rxa_clock_gate u_even_gate (
+    .clk        (clk),
+    .enable     (accept_even),
+    .test_enable(scan_en),
+    .clk_out    (even_clk)
+  );
+
+  rxa_clock_gate u_odd_gate (
+    .clk        (clk),
+    .enable     (accept_odd),
+    .test_enable(scan_en),
+    .clk_out    (odd_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    even_q <= smp_data;
+  end
+
+  always_ff @(posedge odd_clk) begin
+    odd_q <= smp_data;
   end
 
   assign write_data = {odd_q, even_q};
@@ -54,9 +72,23 @@ module bank_writer #(
   end
 
   // The address may move one edge after the request, because the wrapper
-  // takes it on the falling edge inside the request slot
-  always_ff @(posedge clk) begin
+  // takes it on the falling edge inside the request slot. It takes a new
+  // value only after ref_time[10:3] steps, and ref_time is 0 in reset.
+  assign address_step = ref_time[2:0] == 3'd0;
+
+  rxa_clock_gate u_address_gate (
+    .clk        (clk),
+    .enable     (address_step),
+    .test_enable(scan_en),
+    .clk_out    (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     write_addr <= ref_time[10:3];
   end
+
+  // Check that the address holds what it would load on a held edge
+  assert property (@(posedge clk) disable iff (!rst_n) !address_step |-> (write_addr === ref_time[10:3]))
+    else $error("bank writer: write address changed while held");
 
 endmodule

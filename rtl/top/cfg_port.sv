@@ -3,6 +3,7 @@
 module cfg_port (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // packet port
   input  logic [31:0]      cfg_in_data,
@@ -76,6 +77,21 @@ module cfg_port (
   logic        out_of_range;
   logic        in_take;
   logic        out_take;
+
+  logic        header_load;
+  logic        header_clk;
+  logic        wdata_load;
+  logic        wdata_clk;
+  logic        reply_load;
+  logic        reply_clk;
+  logic        response_load;
+  logic        response_clk;
+  logic        frame_high_load;
+  logic        frame_high_clk;
+  logic        read_delay_load;
+  logic        read_delay_clk;
+  logic [3:0]  offset_load;
+  logic [3:0]  offset_clk;
 
   assign opcode   = header[31:30];
   assign unit     = header[29:27];
@@ -160,13 +176,29 @@ module cfg_port (
   end
 
   // Packet words
-  always_ff @(posedge clk) begin
-    if (in_take && phase == HEADER) begin
-      header <= cfg_in_data;
-    end
-    if (in_take && phase == DATA) begin
-      wdata <= cfg_in_data;
-    end
+  assign header_load = in_take & (phase == HEADER);
+  assign wdata_load  = in_take & (phase == DATA);
+
+  rxa_clock_gate u_header_gate (
+    .clk        (clk),
+    .enable     (header_load),
+    .test_enable(scan_en),
+    .clk_out    (header_clk)
+  );
+
+  rxa_clock_gate u_wdata_gate (
+    .clk        (clk),
+    .enable     (wdata_load),
+    .test_enable(scan_en),
+    .clk_out    (wdata_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header <= cfg_in_data;
+  end
+
+  always_ff @(posedge wdata_clk) begin
+    wdata <= cfg_in_data;
   end
 
   // Access strobes, one cycle in ACCESS
@@ -191,28 +223,60 @@ module cfg_port (
     if (!rst_n) begin
       enable          <= 1'b0;
       carrier_enable  <= 4'hF;
-      read_delay      <= 11'd64;
-      offset          <= '0;
       recovered_clear <= 1'b0;
       drops_clear     <= 1'b0;
     end else begin
       recovered_clear <= top_write & (addr == 4'h6) & wdata[2];
       drops_clear     <= top_write & (addr == 4'h7);
-      if (top_write) begin
-        case (addr)
-          4'h0: begin
-            enable         <= wdata[0];
-            carrier_enable <= wdata[7:4];
-          end
-          4'h1: read_delay <= wdata[10:0];
-          4'h2: offset[0]  <= wdata[10:0];
-          4'h3: offset[1]  <= wdata[10:0];
-          4'h4: offset[2]  <= wdata[10:0];
-          4'h5: offset[3]  <= wdata[10:0];
-          default: ;
-        endcase
+      if (top_write && addr == 4'h0) begin
+        enable         <= wdata[0];
+        carrier_enable <= wdata[7:4];
       end
     end
+  end
+
+  // Read delay and offsets, each on a clock gated by its own write. Their
+  // gates open in reset too, because a simulation applies the asynchronous
+  // clear at a clock edge or a falling reset, and a reset low from the start
+  // has no falling edge.
+  assign read_delay_load = (top_write & (addr == 4'h1)) | ~rst_n;
+
+  rxa_clock_gate u_read_delay_gate (
+    .clk        (clk),
+    .enable     (read_delay_load),
+    .test_enable(scan_en),
+    .clk_out    (read_delay_clk)
+  );
+
+  always_ff @(posedge read_delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_delay <= 11'd64;
+    end else begin
+      read_delay <= wdata[10:0];
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_offset
+    logic [10:0] lane_offset;
+
+    assign offset_load[c] = (top_write & (addr == 4'(c + 2))) | ~rst_n;
+
+    rxa_clock_gate u_offset_gate (
+      .clk        (clk),
+      .enable     (offset_load[c]),
+      .test_enable(scan_en),
+      .clk_out    (offset_clk[c])
+    );
+
+    always_ff @(posedge offset_clk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_offset <= '0;
+      end else begin
+        lane_offset <= wdata[10:0];
+      end
+    end
+
+    assign offset[c] = lane_offset;
   end
 
   // Top register read
@@ -235,31 +299,55 @@ module cfg_port (
 
   // Take the read data at the end of WAIT, one cycle after the partition's select.
   // A FRAME_TIME_LO read keeps bits 47:32 of the same snapshot for FRAME_TIME_HI.
-  always_ff @(posedge clk) begin
-    if (phase == WAIT) begin
-      if (!is_read || status != OK) begin
-        reply_data <= 32'd0;
-      end else if (unit == TOP) begin
-        reply_data <= top_rdata;
-      end else begin
-        reply_data <= bus_rdata[unit[1:0]];
-      end
+  assign reply_load      = phase == WAIT;
+  assign frame_high_load = ((phase == WAIT) & is_read & (status == OK) & (unit == TOP) & (addr == 4'h8)) | ~rst_n;
+
+  rxa_clock_gate u_reply_gate (
+    .clk        (clk),
+    .enable     (reply_load),
+    .test_enable(scan_en),
+    .clk_out    (reply_clk)
+  );
+
+  rxa_clock_gate u_frame_high_gate (
+    .clk        (clk),
+    .enable     (frame_high_load),
+    .test_enable(scan_en),
+    .clk_out    (frame_high_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
+    if (!is_read || status != OK) begin
+      reply_data <= 32'd0;
+    end else if (unit == TOP) begin
+      reply_data <= top_rdata;
+    end else begin
+      reply_data <= bus_rdata[unit[1:0]];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_high_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_time_high <= '0;
-    end else if (phase == WAIT && is_read && status == OK && unit == TOP && addr == 4'h8) begin
+    end else begin
       frame_time_high <= frame_time[47:32];
     end
   end
 
   // Response words
-  always_ff @(posedge clk) begin
+  assign response_load = (phase == WAIT) | ((phase == REPLY) & out_take);
+
+  rxa_clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (response_load),
+    .test_enable(scan_en),
+    .clk_out    (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (phase == WAIT) begin
       cfg_out_data <= {opcode, unit, 3'd0, header[23:16], 14'd0, status};
-    end else if (phase == REPLY && out_take) begin
+    end else begin
       cfg_out_data <= reply_data;
     end
   end

@@ -4,6 +4,7 @@ module frame_bank (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [7:0]  write_addr,
   input  logic [63:0] write_data,
@@ -14,6 +15,8 @@ module frame_bank (
 
   logic [7:0]  addr;
   logic [63:0] sram_data;
+  logic        read_load;
+  logic        read_clk;
 
   // Writes come in slot 1 or 5 and reads in slot 3 or 7, so one request at most
   assign addr = write_enable ? write_addr : read_addr;
@@ -28,14 +31,36 @@ module frame_bank (
     .rdata (sram_data)
   );
 
-  // Register the macro output at its pins. The macro holds its output between
-  // reads, so the register loads on every edge and needs no enable.
-  always_ff @(posedge clk) begin
+  // Load the read register at the end of the cycle after each read request,
+  // when the macro output is new in both modes. The macro holds its output
+  // between reads. The enable is set in reset, where the register takes the
+  // output that the macro holds from power-up.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_load <= 1'b1;
+    end else begin
+      read_load <= read_enable;
+    end
+  end
+
+  rxa_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_load),
+    .test_enable(scan_en),
+    .clk_out    (read_clk)
+  );
+
+  // Register the macro output at its pins
+  always_ff @(posedge read_clk) begin
     read_data <= sram_data;
   end
 
   // Check one request per cycle
   assert property (@(posedge clk) disable iff (!rst_n) !(write_enable && read_enable))
     else $error("frame bank: read and write requested in one cycle");
+
+  // Check that the read register holds what it would load on a held edge
+  assert property (@(posedge clk) disable iff (!rst_n) !read_load |-> (read_data === sram_data))
+    else $error("frame bank: macro output changed while the read register was held");
 
 endmodule

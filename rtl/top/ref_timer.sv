@@ -3,6 +3,7 @@
 module ref_timer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             frame_sync,
   output logic [47:0]      ref_time,
   output logic [3:0][15:0] ref_time_gray,
@@ -17,6 +18,8 @@ module ref_timer (
   logic        divider_edge;
   logic        capture;
   logic        capture_late;
+  logic        capture_gate_enable;
+  logic        capture_clk;
 
   // Count clk_ref edges
   always_ff @(posedge clk or negedge rst_n) begin
@@ -67,11 +70,23 @@ module ref_timer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open the gate in reset too. A simulation applies the asynchronous clear at
+  // a clock edge or a falling reset, and a reset low from the start has no
+  // falling edge.
+  assign capture_gate_enable = capture | ~rst_n;
+
+  rxa_clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (capture_gate_enable),
+    .test_enable(scan_en),
+    .clk_out    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_time <= '0;
       frame_seen <= 1'b0;
-    end else if (capture) begin
+    end else begin
       frame_time <= ref_time - {46'd0, capture_late, ~capture_late};
       frame_seen <= 1'b1;
     end
