@@ -2,6 +2,7 @@
 
 module capture_buffer (
   input  logic        scan_mode,
+  input  logic        scan_en,
 
   // write side, rx_clk
   input  logic        write_clk,
@@ -47,6 +48,8 @@ module capture_buffer (
   logic [7:0] issued_address;
   logic       executing;
   logic [31:0] macro_data;
+  logic        read_load;
+  logic        data_clk;
 
   // Write side
 
@@ -202,8 +205,20 @@ module capture_buffer (
 
   assign read_pending = 2'(issued) + 2'(executing) + 2'(read_valid);
 
-  // Register the read word at the macro pins
-  always_ff @(posedge read_clk) begin
+  // Register the read word at the macro pins. The macro holds its output between reads, so the
+  // register loads only in the cycle after a read, and in reset, where it takes the output that
+  // the macro holds from power-up. It also loads while flushing, because a read issued in the
+  // cycle before a flush still reaches the macro.
+  assign read_load = executing | read_flush | ~read_rst_n;
+
+  rxa_clock_gate u_data_gate (
+    .clk        (read_clk),
+    .enable     (read_load),
+    .test_enable(scan_en),
+    .clk_out    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     read_data <= macro_data;
   end
 
@@ -218,6 +233,10 @@ module capture_buffer (
     .b_addr (issued_address),
     .b_rdata(macro_data)
   );
+
+  // Check that the read register holds what it would load on a held edge
+  assert property (@(posedge read_clk) disable iff (!read_rst_n) !read_load |-> read_data === macro_data)
+    else $error("capture_buffer: macro output changed while the read register was held");
 
   // Check that the read pointer crosses as a Gray word
   assert property (@(posedge read_clk) disable iff (!read_rst_n)

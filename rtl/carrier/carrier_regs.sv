@@ -3,6 +3,7 @@
 module carrier_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // register bus
   input  logic        cfg_sel,
@@ -50,6 +51,14 @@ module carrier_regs (
   logic        underflow_sticky;
   logic        write_now;
   logic        read_now;
+  logic        rate_load;
+  logic        gains_load;
+  logic        lock_load;
+  logic        read_load;
+  logic        rate_clk;
+  logic        gains_clk;
+  logic        lock_clk;
+  logic        read_clk;
   logic [31:0] status;
 
   // Bring in the receive side's flags
@@ -87,34 +96,68 @@ module carrier_regs (
   assign write_now = cfg_sel & cfg_write;
   assign read_now  = cfg_sel & ~cfg_write;
 
-  // Configuration registers
+  // Control register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable         <= 1'b1;
-      rate_nom       <= 32'h4000_0000;
-      kp             <= 16'h0800;
-      ki             <= 16'h0040;
+      enable <= 1'b1;
+    end else if (write_now && cfg_addr == ADDR_CTRL) begin
+      enable <= cfg_wdata[0];
+    end
+  end
+
+  // Loop configuration, clocked only by a write to its own address. Each gate also opens in
+  // reset, because a simulation that starts with rst_n already low sees no falling edge of it,
+  // and these registers then take their reset values only at a clock edge.
+  assign rate_load  = (write_now && cfg_addr == ADDR_RATE_NOM) || !rst_n;
+  assign gains_load = (write_now && cfg_addr == ADDR_GAINS) || !rst_n;
+  assign lock_load  = (write_now && cfg_addr == ADDR_LOCK) || !rst_n;
+
+  rxa_clock_gate u_rate_gate (
+    .clk        (clk),
+    .enable     (rate_load),
+    .test_enable(scan_en),
+    .clk_out    (rate_clk)
+  );
+
+  rxa_clock_gate u_gains_gate (
+    .clk        (clk),
+    .enable     (gains_load),
+    .test_enable(scan_en),
+    .clk_out    (gains_clk)
+  );
+
+  rxa_clock_gate u_lock_gate (
+    .clk        (clk),
+    .enable     (lock_load),
+    .test_enable(scan_en),
+    .clk_out    (lock_clk)
+  );
+
+  always_ff @(posedge rate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_nom <= 32'h4000_0000;
+    end else begin
+      rate_nom <= cfg_wdata;
+    end
+  end
+
+  always_ff @(posedge gains_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kp <= 16'h0800;
+      ki <= 16'h0040;
+    end else begin
+      kp <= cfg_wdata[15:0];
+      ki <= cfg_wdata[31:16];
+    end
+  end
+
+  always_ff @(posedge lock_clk or negedge rst_n) begin
+    if (!rst_n) begin
       lock_threshold <= 16'h0200;
       lock_count     <= 16'h0100;
-    end else if (write_now) begin
-      case (cfg_addr)
-        ADDR_CTRL: begin
-          enable <= cfg_wdata[0];
-        end
-        ADDR_RATE_NOM: begin
-          rate_nom <= cfg_wdata;
-        end
-        ADDR_GAINS: begin
-          kp <= cfg_wdata[15:0];
-          ki <= cfg_wdata[31:16];
-        end
-        ADDR_LOCK: begin
-          lock_threshold <= cfg_wdata[15:0];
-          lock_count     <= cfg_wdata[31:16];
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      lock_threshold <= cfg_wdata[15:0];
+      lock_count     <= cfg_wdata[31:16];
     end
   end
 
@@ -139,11 +182,20 @@ module carrier_regs (
 
   assign status = {27'd0, frame_seen, rx_in_reset, underflow_sticky, overflow_sticky, locked};
 
-  // Read data, held until the next select
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Read data, held until the next select, with its gate also open in reset
+  assign read_load = read_now || !rst_n;
+
+  rxa_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_load),
+    .test_enable(scan_en),
+    .clk_out    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rdata <= '0;
-    end else if (read_now) begin
+    end else begin
       case (cfg_addr)
         ADDR_CTRL:      cfg_rdata <= {31'd0, enable};
         ADDR_RATE_NOM:  cfg_rdata <= rate_nom;

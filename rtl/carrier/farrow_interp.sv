@@ -5,6 +5,7 @@ module farrow_interp #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // feeder head and state, clk_ref
   input  logic        head_valid,
@@ -169,10 +170,26 @@ module farrow_interp #(
   logic                  shift_one;
   logic                  shift_two;
   logic                  mark;
-  logic                  window_frame [TAPS+1];
-  logic [13:0]           window_tag   [TAPS+1];
-  logic [15:0]           window_i     [TAPS+1];
-  logic [15:0]           window_q     [TAPS+1];
+  logic                  window_shift;
+  logic                  spare_load;
+  logic                  div4_edge;
+  logic                  shift_clk;
+  logic                  spare_clk;
+  logic                  boundary_clk;
+  logic                  div4_edge_clk;
+  logic                  mu_odd_load;
+  logic                  mu_even_load;
+  logic                  mu_odd_clk;
+  logic                  mu_even_clk;
+  logic                  window_frame [TAPS];
+  logic [13:0]           window_tag   [TAPS];
+  logic [15:0]           window_i     [TAPS];
+  logic [15:0]           window_q     [TAPS];
+  logic                  spare_frame;
+  logic [13:0]           spare_tag;
+  logic [15:0]           spare_i;
+  logic [15:0]           spare_q;
+  logic                  second_frame;
   logic [13:0]           mu_taken;
 
   // Tell clk_div4 edges (toggle low before them) from the boundaries midway between them
@@ -184,7 +201,23 @@ module farrow_interp #(
     end
   end
 
-  assign boundary = phase_toggle;
+  assign boundary  = phase_toggle;
+  assign div4_edge = ~phase_toggle;
+
+  // Clock the registers that load once per output at their own edge
+  rxa_clock_gate u_boundary_gate (
+    .clk        (clk),
+    .enable     (boundary),
+    .test_enable(scan_en),
+    .clk_out    (boundary_clk)
+  );
+
+  rxa_clock_gate u_div4_edge_gate (
+    .clk        (clk),
+    .enable     (div4_edge),
+    .test_enable(scan_en),
+    .clk_out    (div4_edge_clk)
+  );
 
   // Fill the window after a reset, flush or underflow, then run once the feeder is full too
   assign filled     = count == COUNT_BITS'(TAPS + 1);
@@ -204,13 +237,20 @@ module farrow_interp #(
   assign shift_one = (take_fill & head_valid & ~flush) | (boundary & active & (step == 2'd1));
   assign shift_two = take_boundary;
 
-  // Mark the output whose sample n reaches or passes a frame word
+  // Mark the output whose sample n reaches or passes a frame word. The second sample past n is
+  // the spare entry at 3 taps.
+  if (BEFORE + 2 < TAPS) begin : g_second_window
+    assign second_frame = window_frame[BEFORE + 2];
+  end else begin : g_second_spare
+    assign second_frame = spare_frame;
+  end
+
   always_comb begin
     mark = 1'b0;
     if (step == 2'd1) begin
       mark = window_frame[BEFORE + 1];
     end else if (step == 2'd2) begin
-      mark = window_frame[BEFORE + 1] | window_frame[BEFORE + 2];
+      mark = window_frame[BEFORE + 1] | second_frame;
     end
   end
 
@@ -253,53 +293,85 @@ module farrow_interp #(
   end
 
   // Move the window by the NCO's advance and take the feeder head where needed
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < TAPS - 1; e++) begin
-      if (shift_one) begin
-        window_frame[e] <= window_frame[e + 1];
-        window_tag[e]   <= window_tag[e + 1];
-        window_i[e]     <= window_i[e + 1];
-        window_q[e]     <= window_q[e + 1];
-      end else if (shift_two) begin
+  assign window_shift = shift_one | shift_two;
+  assign spare_load   = take_fill | take_spare;
+
+  rxa_clock_gate u_shift_gate (
+    .clk        (clk),
+    .enable     (window_shift),
+    .test_enable(scan_en),
+    .clk_out    (shift_clk)
+  );
+
+  rxa_clock_gate u_spare_gate (
+    .clk        (clk),
+    .enable     (spare_load),
+    .test_enable(scan_en),
+    .clk_out    (spare_clk)
+  );
+
+  // Select the step by shift_two. The gate opens for one of the two shifts at a time, and shift_one
+  // also depends on the feeder's count, which then reaches the gate alone and not every window register.
+  for (genvar e = 0; e < TAPS - 2; e++) begin : g_window
+    always_ff @(posedge shift_clk) begin
+      if (shift_two) begin
         window_frame[e] <= window_frame[e + 2];
         window_tag[e]   <= window_tag[e + 2];
         window_i[e]     <= window_i[e + 2];
         window_q[e]     <= window_q[e + 2];
+      end else begin
+        window_frame[e] <= window_frame[e + 1];
+        window_tag[e]   <= window_tag[e + 1];
+        window_i[e]     <= window_i[e + 1];
+        window_q[e]     <= window_q[e + 1];
       end
     end
+  end
 
-    if (shift_one) begin
-      window_frame[TAPS-1] <= window_frame[TAPS];
-      window_tag[TAPS-1]   <= window_tag[TAPS];
-      window_i[TAPS-1]     <= window_i[TAPS];
-      window_q[TAPS-1]     <= window_q[TAPS];
-    end else if (shift_two) begin
+  always_ff @(posedge shift_clk) begin
+    if (shift_two) begin
+      window_frame[TAPS-2] <= spare_frame;
+      window_tag[TAPS-2]   <= spare_tag;
+      window_i[TAPS-2]     <= spare_i;
+      window_q[TAPS-2]     <= spare_q;
       window_frame[TAPS-1] <= head_frame;
       window_tag[TAPS-1]   <= head_tag;
       window_i[TAPS-1]     <= head_i;
       window_q[TAPS-1]     <= head_q;
-    end
-
-    if (take_fill | take_spare) begin
-      window_frame[TAPS] <= head_frame;
-      window_tag[TAPS]   <= head_tag;
-      window_i[TAPS]     <= head_i;
-      window_q[TAPS]     <= head_q;
+    end else begin
+      window_frame[TAPS-2] <= window_frame[TAPS-1];
+      window_tag[TAPS-2]   <= window_tag[TAPS-1];
+      window_i[TAPS-2]     <= window_i[TAPS-1];
+      window_q[TAPS-2]     <= window_q[TAPS-1];
+      window_frame[TAPS-1] <= spare_frame;
+      window_tag[TAPS-1]   <= spare_tag;
+      window_i[TAPS-1]     <= spare_i;
+      window_q[TAPS-1]     <= spare_q;
     end
   end
 
+  // Keep the spare entry apart from the window, since it loads on its own clock
+  always_ff @(posedge spare_clk) begin
+    spare_frame <= head_frame;
+    spare_tag   <= head_tag;
+    spare_i     <= head_i;
+    spare_q     <= head_q;
+  end
+
+  // Check that the window never shifts by one and by two at once
+  assert property (@(posedge clk) disable iff (!rst_n) !(shift_one && shift_two))
+    else $error("farrow_interp: window shift by one and by two in one cycle");
+
   // Take the phase and the tag of the newest sample at each boundary.
   // The newest sample lies AFTER samples past n, or one more after an advance of 0.
-  always_ff @(posedge clk) begin
-    if (boundary) begin
-      mu_taken <= mu;
-      if (step == 2'd2) begin
-        measure_tag <= head_tag;
-      end else if (step == 2'd1) begin
-        measure_tag <= window_tag[TAPS];
-      end else begin
-        measure_tag <= window_tag[TAPS] - 14'd4;
-      end
+  always_ff @(posedge boundary_clk) begin
+    mu_taken <= mu;
+    if (step == 2'd2) begin
+      measure_tag <= head_tag;
+    end else if (step == 2'd1) begin
+      measure_tag <= spare_tag;
+    end else begin
+      measure_tag <= spare_tag - 14'd4;
     end
   end
 
@@ -310,7 +382,7 @@ module farrow_interp #(
   logic signed [COEF_BITS-1:0]   coef_sum [TAPS];
   logic signed [COEF_BITS-1:0]   coef [TAPS];
   logic signed [COEF_BITS-1:0]   line [LINES];
-  logic [13:0]                   mu_line [1:TAPS-1];
+  logic [TAPS-1:1][13:0]         mu_line;
   logic signed [HORNER_BITS-1:0] horner [1:TAPS-1];
   logic signed [FINAL_BITS-1:0]  scaled;
   logic signed [FINAL_BITS-1:0]  rounded;
@@ -352,30 +424,70 @@ module farrow_interp #(
     end
   end
 
+  // Clock each stage of the mu line only where its input is new. mu_taken changes at boundaries, so the
+  // odd stages load at clk_div4 edges and the even ones at boundaries. Every stage loads on each edge
+  // while the window is inactive, because a reset restarts the boundaries out of step with the line.
+  assign mu_odd_load  = div4_edge | ~active;
+  assign mu_even_load = boundary | ~active;
+
+  rxa_clock_gate u_mu_odd_gate (
+    .clk        (clk),
+    .enable     (mu_odd_load),
+    .test_enable(scan_en),
+    .clk_out    (mu_odd_clk)
+  );
+
+  rxa_clock_gate u_mu_even_gate (
+    .clk        (clk),
+    .enable     (mu_even_load),
+    .test_enable(scan_en),
+    .clk_out    (mu_even_clk)
+  );
+
   // Horner steps in mu, truncated to FRACTION bits
   for (genvar m = 1; m < TAPS; m++) begin : g_horner
     logic signed [HORNER_BITS-1:0]    carried;
     logic signed [COEF_BITS-1:0]      added;
     logic signed [HORNER_BITS+14:0]   product;
+    logic [13:0]                      mu_before;
+    logic [13:0]                      mu_stage;
 
     if (m == 1) begin : g_first
-      assign carried = HORNER_BITS'(coef[TAPS-1]) <<< (FRACTION + row_zeros(TAPS - 1));
-      assign added   = coef[TAPS-2];
+      assign carried   = HORNER_BITS'(coef[TAPS-1]) <<< (FRACTION + row_zeros(TAPS - 1));
+      assign added     = coef[TAPS-2];
+      assign mu_before = mu_taken;
     end else begin : g_later
-      assign carried = horner[m-1];
-      assign added   = line[line_start(TAPS-1-m) + m - 2];
+      assign carried   = horner[m-1];
+      assign added     = line[line_start(TAPS-1-m) + m - 2];
+      assign mu_before = mu_line[m-1];
     end
 
     assign product = (HORNER_BITS+15)'(carried) * $signed({1'b0, mu_line[m]});
 
     always_ff @(posedge clk) begin
-      if (m == 1) begin
-        mu_line[m] <= mu_taken;
-      end else begin
-        mu_line[m] <= mu_line[m-1];
-      end
       horner[m] <= HORNER_BITS'(product >>> 14) + (HORNER_BITS'(added) <<< (FRACTION + row_zeros(TAPS - 1 - m)));
     end
+
+    // Hold each stage in its own register, since the stages load on two clocks
+    if (m % 2 == 1) begin : g_mu_odd
+      always_ff @(posedge mu_odd_clk) begin
+        mu_stage <= mu_before;
+      end
+
+      // Check that the stage holds its input on each edge where its clock is off
+      assert property (@(posedge clk) disable iff (!rst_n) !mu_odd_load |-> mu_stage === mu_before)
+        else $error("farrow_interp: mu stage %0d changed while its clock was off", m);
+    end else begin : g_mu_even
+      always_ff @(posedge mu_even_clk) begin
+        mu_stage <= mu_before;
+      end
+
+      // Check that the stage holds its input on each edge where its clock is off
+      assert property (@(posedge clk) disable iff (!rst_n) !mu_even_load |-> mu_stage === mu_before)
+        else $error("farrow_interp: mu stage %0d changed while its clock was off", m);
+    end
+
+    assign mu_line[m] = mu_stage;
   end
 
   // Divide by the odd part 2**b - 1 of (TAPS-1)! as 2**-b times the product of (1 + 2**-kb) for k = 1, 2, 4
@@ -428,27 +540,24 @@ module farrow_interp #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (boundary == I_AT_BOUNDARY) begin
+  if (I_AT_BOUNDARY) begin : g_pair_direct
+    always_ff @(posedge boundary_clk) begin
       out_i <= result;
     end
-  end
 
-  if (I_AT_BOUNDARY) begin : g_pair_direct
-    always_ff @(posedge clk) begin
-      if (!boundary) begin
-        smp_data <= {out_i, result};
-      end
+    always_ff @(posedge div4_edge_clk) begin
+      smp_data <= {out_i, result};
     end
   end else begin : g_pair_held
     logic signed [15:0] out_q;
 
-    always_ff @(posedge clk) begin
-      if (boundary) begin
-        out_q <= result;
-      end else begin
-        smp_data <= {out_i, out_q};
-      end
+    always_ff @(posedge div4_edge_clk) begin
+      out_i    <= result;
+      smp_data <= {out_i, out_q};
+    end
+
+    always_ff @(posedge boundary_clk) begin
+      out_q <= result;
     end
   end
 

@@ -5,6 +5,7 @@ module rate_loop #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // reference time, clk_ref
   input  logic        ref_clk,
@@ -43,6 +44,7 @@ module rate_loop #(
   logic [13:0] time_binary;
   logic [13:0] expected;
   logic        div4_coming;
+  logic        expected_clk;
 
   // Decode the reference time on clk_ref
   always_comb begin
@@ -68,10 +70,15 @@ module rate_loop #(
   end
 
   // Load T_k - D at the edge before each clk_div4 edge
-  always_ff @(posedge ref_clk) begin
-    if (div4_coming) begin
-      expected <= time_binary - 14'(TARGET_OFFSET);
-    end
+  rxa_clock_gate u_expected_gate (
+    .clk        (ref_clk),
+    .enable     (div4_coming),
+    .test_enable(scan_en),
+    .clk_out    (expected_clk)
+  );
+
+  always_ff @(posedge expected_clk) begin
+    expected <= time_binary - 14'(TARGET_OFFSET);
   end
 
   // Phase detector: the expected time of sample n from the newest tag, against T_k - D

@@ -117,6 +117,7 @@ module rxa_carrier #(
 
   capture_buffer u_capture_buffer (
     .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .write_clk       (rx_clock),
     .write_rst_n     (rx_reset_n),
     .word_valid      (word_valid),
@@ -143,6 +144,7 @@ module rxa_carrier #(
   sample_feeder u_sample_feeder (
     .clk           (clk_ref),
     .rst_n         (rst_ref_n),
+    .scan_en       (scan_en),
     .flush         (feeder_flush),
     .div2_rising   (div2_rising),
     .read_request  (read_request),
@@ -164,6 +166,7 @@ module rxa_carrier #(
   ) u_farrow_interp (
     .clk          (clk_div2),
     .rst_n        (rst_div2_n),
+    .scan_en      (scan_en),
     .head_valid   (head_valid),
     .head_frame   (head_frame),
     .head_tag     (head_tag),
@@ -189,6 +192,7 @@ module rxa_carrier #(
   ) u_rate_loop (
     .clk           (clk_div4),
     .rst_n         (rst_div4_n),
+    .scan_en       (scan_en),
     .ref_clk       (clk_ref),
     .ref_time_gray (ref_time_gray),
     .active        (active),
@@ -214,6 +218,7 @@ module rxa_carrier #(
   carrier_regs u_carrier_regs (
     .clk             (clk_div4),
     .rst_n           (rst_div4_n),
+    .scan_en         (scan_en),
     .cfg_sel         (cfg_sel),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),
@@ -241,7 +246,7 @@ module rxa_carrier #(
   assign scan_out = '0;
 
   logic unused_scan;
-  assign unused_scan = scan_en ^ (^scan_in);
+  assign unused_scan = ^scan_in;
 
   // Check that the write pointer crosses as a Gray word. The check also stops while rx_rst_n is low,
   // because a simulation that starts with rx_rst_n low clears rx_reset_n only at the first rx_clock edge.

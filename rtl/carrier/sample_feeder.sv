@@ -7,6 +7,7 @@ module sample_feeder #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        flush,
   input  logic        div2_rising,
 
@@ -49,10 +50,15 @@ module sample_feeder #(
   logic                  word_q;
   logic [13:0]           word_tag;
   logic [15:0]           word_sample;
-  logic                  entry_frame [DEPTH];
-  logic [13:0]           entry_tag   [DEPTH];
-  logic [15:0]           entry_i     [DEPTH];
-  logic [15:0]           entry_q     [DEPTH];
+  logic                  held_load;
+  logic                  held_clk;
+  logic                  pair_clk;
+
+  // Entries of the queue, each held in its own registers below
+  logic [DEPTH-1:0]       entry_frame;
+  logic [DEPTH-1:0][13:0] entry_tag;
+  logic [DEPTH-1:0][15:0] entry_i;
+  logic [DEPTH-1:0][15:0] entry_q;
 
   assign word_frame  = read_data[31];
   assign word_q      = read_data[30];
@@ -104,32 +110,80 @@ module sample_feeder #(
   end
 
   // Hold an I word until its Q word arrives
-  always_ff @(posedge clk) begin
-    if (read_valid & ~word_q) begin
-      held_frame <= word_frame;
-      held_tag   <= word_tag;
-      held_i     <= word_sample;
-    end
-    if (pair_done) begin
-      pair_q <= word_sample;
-    end
+  assign held_load = read_valid & ~word_q;
+
+  rxa_clock_gate u_held_gate (
+    .clk        (clk),
+    .enable     (held_load),
+    .test_enable(scan_en),
+    .clk_out    (held_clk)
+  );
+
+  rxa_clock_gate u_pair_gate (
+    .clk        (clk),
+    .enable     (pair_done),
+    .test_enable(scan_en),
+    .clk_out    (pair_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_frame <= word_frame;
+    held_tag   <= word_tag;
+    held_i     <= word_sample;
   end
 
-  // Shift the queue towards the head on a pop and append each pair
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (push && COUNT_BITS'(e) == kept) begin
-        entry_frame[e] <= held_frame;
-        entry_tag[e]   <= held_tag;
-        entry_i[e]     <= held_i;
-        entry_q[e]     <= push_q;
-      end else if (pop && e < DEPTH - 1) begin
-        entry_frame[e] <= entry_frame[e + 1];
-        entry_tag[e]   <= entry_tag[e + 1];
-        entry_i[e]     <= entry_i[e + 1];
-        entry_q[e]     <= entry_q[e + 1];
+  always_ff @(posedge pair_clk) begin
+    pair_q <= word_sample;
+  end
+
+  // Shift the queue towards the head on a pop and append each pair. Each entry has a clock gate
+  // and registers of its own, since its loads differ from the others'.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic        append;
+    logic        entry_load;
+    logic        entry_clk;
+    logic        frame;
+    logic [13:0] tag;
+    logic [15:0] sample_i;
+    logic [15:0] sample_q;
+
+    assign append     = push && COUNT_BITS'(e) == kept;
+    assign entry_load = append || (pop && e < DEPTH - 1);
+
+    rxa_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (entry_load),
+      .test_enable(scan_en),
+      .clk_out    (entry_clk)
+    );
+
+    if (e < DEPTH - 1) begin : g_shift
+      always_ff @(posedge entry_clk) begin
+        if (append) begin
+          frame    <= held_frame;
+          tag      <= held_tag;
+          sample_i <= held_i;
+          sample_q <= push_q;
+        end else begin
+          frame    <= entry_frame[e + 1];
+          tag      <= entry_tag[e + 1];
+          sample_i <= entry_i[e + 1];
+          sample_q <= entry_q[e + 1];
+        end
+      end
+    end else begin : g_append
+      always_ff @(posedge entry_clk) begin
+        frame    <= held_frame;
+        tag      <= held_tag;
+        sample_i <= held_i;
+        sample_q <= push_q;
       end
     end
+
+    assign entry_frame[e] = frame;
+    assign entry_tag[e]   = tag;
+    assign entry_i[e]     = sample_i;
+    assign entry_q[e]     = sample_q;
   end
 
   assign head_valid = count != '0;
