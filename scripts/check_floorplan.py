@@ -49,6 +49,7 @@ SETTINGS = [
 OPTIONAL_SETTINGS = [
     "sram_halo", "macro_halo", "partition_master", "partition_channel",
     "power_layer", "port_row_count", "port_band_gap", "row_height",
+    "clock_gate_pattern", "clock_root_gates",
 ]
 
 
@@ -542,7 +543,11 @@ def clock_root(netlist, settings, inst):
         driver = netlist.driver.get(net)
         if driver is None:
             return (net, inverted)
-        entry = next((e for e in settings["clock_path"] if fnmatch.fnmatch(netlist.master(driver[0]), e[0])), None)
+        master = netlist.master(driver[0])
+        entry = next((e for e in settings["clock_path"] if fnmatch.fnmatch(master, e[0])), None)
+        if entry is None and fnmatch.fnmatch(master, settings.get("clock_gate_pattern", "")) \
+                and driver[0] not in settings.get("clock_root_gates", "").split():
+            entry = (master, "CLK", False)
         if entry is None:
             return (net, inverted)
         inverted ^= entry[2]

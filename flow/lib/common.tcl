@@ -821,3 +821,207 @@ proc eco_end {} {
   detailed_route -output_drc [file join [flow_env REPORTS_DIR] eco_drc.rpt] -verbose 1
   return [dict size $nets]
 }
+
+# The net that leaves the cells under an instance prefix with the most loads
+# outside them, such as a synchronizer's output
+proc module_output_net {prefix} {
+  set best NULL
+  set best_count 0
+  foreach inst [[block] getInsts] {
+    if {![string match $prefix/* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+        continue
+      }
+      set count 0
+      foreach load [$net getITerms] {
+        if {[$load getIoType] eq "INPUT" && ![string match $prefix/* [[$load getInst] getName]]} {
+          incr count
+        }
+      }
+      if {$count > $best_count} {
+        set best $net
+        set best_count $count
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no net leaves $prefix"
+  }
+  return $best
+}
+
+# Split points {x y ...} by place into groups of up to size, halving the set
+# across its wider side with the counts of the halves in proportion
+proc split_by_place {points size} {
+  set count [llength $points]
+  if {$count <= $size} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set groups [expr {($count + $size - 1) / $size}]
+  set first [expr {round(double($count) * ($groups / 2) / $groups)}]
+  set sorted [lsort -integer -index $axis $points]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$first - 1}]] $size] \
+    [split_by_place [lrange $sorted $first end] $size]]
+}
+
+# Drive the loads of a net through a tree of buffers, built level by level
+# from the loads up: the pins of each level are split by place into groups of
+# up to fanout, and each group gets a buffer at its centre, of the level's
+# cell in the list (the last serves the levels above). A root buffer beside
+# the driver takes the top level. The buffers and their nets are kept from
+# repair, which had strung the loads of such a net along one chain of
+# repeaters that passed from group to group.
+proc buffer_tree {net cells fanout name} {
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq {}} {
+    error "[$net getName] has no cell driver"
+  }
+  set level 0
+  set tree_nets {}
+  while {1} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lassign [$iterm getAvgXY] found x y
+        lappend pins [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+      }
+    }
+    set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
+    if {[llength $pins] <= $fanout} {
+      lassign [$driver getAvgXY] found x y
+      set groups [list $pins]
+      set root 1
+    } else {
+      set groups [split_by_place $pins $fanout]
+      set root 0
+    }
+    foreach group $groups {
+      if {!$root} {
+        set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
+      }
+      set load_pins [lmap pin $group {string cat [[lindex $pin 2] getName] / [lindex $pin 3]}]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pins] \
+        -location [list [to_um $x] [to_um $y]] -buffer_name ${name}_$level -net_name ${name}_$level
+      lassign [lindex $group 0] x y inst pin_name
+      lappend tree_nets [[$inst findITerm $pin_name] getNet]
+    }
+    flow_log [format "%s: level %d, %d %s for %d pins" $name $level [llength $groups] $cell [llength $pins]]
+    incr level
+    if {$root} {
+      break
+    }
+  }
+
+  # Keep the tree once it stands, since a buffer under dont_touch takes no new loads
+  foreach tree_net $tree_nets {
+    $tree_net setDoNotTouch 1
+    foreach iterm [$tree_net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
+  }
+  return [llength $tree_nets]
+}
+
+# Size each buffer on a signal net whose worst setup slack at the slow corner
+# is under the slack limit for the wire that it drives: the smallest of the
+# cells, in the order given, whose output slew there is within the slew
+# limit, or else the last. Buffers are taken from the loads back to the
+# drivers, so that each is sized for the inputs after it.
+proc size_repeaters {cells slew_limit slack_limit} {
+  set candidates {}
+  set total 0
+  foreach inst [[block] getInsts] {
+    if {[lsearch -exact $cells [[$inst getMaster] getName]] < 0 || [$inst isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set output $iterm
+      }
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    incr total
+    set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+    if {[catch {expr {double([get_property $pin slack_max])}} slack] || $slack >= $slack_limit} {
+      continue
+    }
+    lappend candidates [list [get_property $pin arrival_max_rise] $inst $pin]
+  }
+
+  set resized [dict create]
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate arrival inst pin
+    if {[get_property $pin slew_max] <= $slew_limit} {
+      continue
+    }
+    set from [[$inst getMaster] getName]
+    foreach cell [lrange $cells [expr {[lsearch -exact $cells $from] + 1}] end] {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      if {[get_property $pin slew_max] <= $slew_limit} {
+        break
+      }
+    }
+    dict incr resized "$from [[$inst getMaster] getName]"
+  }
+  set count 0
+  dict for {change number} $resized {
+    flow_log "repeaters: $number from [lindex $change 0] to [lindex $change 1]"
+    incr count $number
+  }
+  flow_log [format "repeaters: %d of %d under %.2f ns of slack sized for a slew of %.2f ns, of %d on signal nets" \
+    $count [llength $candidates] $slack_limit $slew_limit $total]
+  return $count
+}
+
+# Place each clock gate below the roots at the centre of the clock pins that it
+# drives, so that the tree behind it stays short and the builder balances
+# through it
+proc place_clock_gates {} {
+  set moved 0
+  foreach inst [[block] getInsts] {
+    if {![string match $::clock_gate_pattern [[$inst getMaster] getName]] || [$inst getName] in $::clock_root_gates} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  flow_log "$moved clock gates placed at their registers"
+}
+

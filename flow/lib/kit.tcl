@@ -72,3 +72,10 @@ set clock_path_cells {
   sg13g2_inv_*       {A 1}
   sg13g2_dlygate4sd* {A 0}
 }
+
+# Clock gates below the roots are balanced with the free branches of their tree,
+# so a scan chain passes them without a lockup latch. A gate that is the root
+# of a tree, as clk_ref's in clock_gen, stays a root: the clock generator's
+# registers at the pin are not on its tree.
+set clock_gate_pattern sg13g2_slgcp_*
+set clock_root_gates {}

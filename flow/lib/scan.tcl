@@ -110,7 +110,7 @@ proc clock_path_entry {master_name} {
   return {}
 }
 
-# Trace a register's clock back through buffers, inverters and gates to the
+# Trace a register's clock back through buffers, inverters and clock gates to the
 # root of its tree: a port or the output of a mux or divider. Returns the
 # root's name and whether the register takes the falling edge.
 proc clock_root {inst} {
@@ -128,7 +128,11 @@ proc clock_root {inst} {
       return [list [$net getName] $inverted]
     }
     set driver [$term getInst]
-    set entry [clock_path_entry [[$driver getMaster] getName]]
+    set master [[$driver getMaster] getName]
+    set entry [clock_path_entry $master]
+    if {$entry eq {} && [string match $::clock_gate_pattern $master] && [$driver getName] ni $::clock_root_gates} {
+      set entry {CLK 0}
+    }
     if {$entry eq {}} {
       return [list [$net getName] $inverted]
     }

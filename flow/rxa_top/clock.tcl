@@ -38,26 +38,56 @@ set clock_nets [list [[clock_root_net clk_ref] getName]]
 foreach {clock root} $clock_family_roots {
   lappend clock_nets [[clock_root_net $root] getName]
 }
-# List the branches behind the inverters and the launch clock muxes at the
-# bank pins too. A net behind a cell gets a tree only if it is listed, and one
-# inverter drove 75 registers with a slew of 0.24 ns at the slow corner, one
-# launch mux 76 registers with 0.78 ns at typical.
+# List the branches behind the inverters, the launch clock muxes at the bank
+# pins and the clock gates too. A net behind a cell gets a tree only if it is
+# listed, and one inverter drove 75 registers with a slew of 0.24 ns at the
+# slow corner, one launch mux 76 registers with 0.78 ns at typical. The builder
+# balances each gate's clock pin with the delay of the gate and its tree.
 foreach inst [[block] getInsts] {
   if {![is_scan_flop $inst]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
   lassign [net_driver $net] kind driver
-  if {$kind eq "iterm" && [regexp {^sg13g2_(inv|mux2)_} [[[$driver getInst] getMaster] getName]]} {
+  if {$kind eq "iterm" && [regexp {^sg13g2_(inv|mux2|slgcp)_} [[[$driver getInst] getMaster] getName]]} {
     lappend clock_nets [$net getName]
   }
 }
 set clock_nets [lsort -unique $clock_nets]
 
-clock_tree_synthesis -clk_nets $clock_nets \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 -sink_clustering_size $clock_cluster_size \
-  -max_skew $clock_max_skew
+# Build the trees behind the gates first, then those behind the inverters and
+# muxes, then the roots, so that each tree is balanced with the time behind
+# the cells that it reaches
+proc driver_kind {net_name} {
+  lassign [net_driver [[block] findNet $net_name]] kind driver
+  if {$kind ne "iterm"} {
+    return root
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {[string match $::clock_gate_pattern $master] && [[$driver getInst] getName] ni $::clock_root_gates} {
+    return gate
+  }
+  if {[regexp {^sg13g2_(inv|mux2)_} $master]} {
+    return cell
+  }
+  return root
+}
+foreach kind {gate cell root} {
+  set nets {}
+  foreach net_name $clock_nets {
+    if {[driver_kind $net_name] eq $kind} {
+      lappend nets $net_name
+    }
+  }
+  flow_log "clock trees behind ${kind}s: [llength $nets] nets"
+  if {[llength $nets] == 0} {
+    continue
+  }
+  clock_tree_synthesis -clk_nets $nets \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -root_buf sg13g2_buf_16 -sink_clustering_size $clock_cluster_size \
+    -max_skew $clock_max_skew
+}
 
 # Bring each bank's launch registers and macro clock pin to the mean arrival
 # of the clk_ref registers. The builder treats the wrapper's clock cells as
@@ -136,6 +166,42 @@ proc tree_path {leaf_net} {
   return $path
 }
 
+# Nearest buffered net of a leaf's tree with room for one more load whose
+# arrival leaves the side at the target or earlier, as a list of none or one
+proc nearest_early_net {leaf_net wanted pin} {
+  lassign [clock_net_root $leaf_net] root inverted
+  lassign [$pin getAvgXY] found x y
+  set best {}
+  set best_distance 1e30
+  foreach net [[block] getNets] {
+    if {[net_load_count $net] >= $::clock_fanout_limit} {
+      continue
+    }
+    lassign [net_driver $net] kind driver
+    if {$kind ne "iterm" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[lindex [clock_net_root $net] 0] ne $root} {
+      continue
+    }
+    set at_net [rise_arrival [[$driver getInst] getName]/X]
+    if {$at_net + $::clock_hook_delay > $wanted + $::bank_pad_tolerance} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    return {}
+  }
+  flow_log [format "%s: hook net %s, %.1f um away, off the side's own path" [[$pin getInst] getName] [$best getName] [to_um $best_distance]]
+  return [list $best]
+}
+
 # Hang some clock pins of a wrapper on a buffer of their own, on the latest
 # tree net that brings the side's sinks to the target or earlier, then pad
 proc hang_side {wrapper side pins measure target} {
@@ -148,6 +214,12 @@ proc hang_side {wrapper side pins measure target} {
     if {[net_load_count $net] < $::clock_fanout_limit && $at_net + $::clock_hook_delay <= $wanted + $::bank_pad_tolerance} {
       lappend candidates $net
     }
+  }
+  # Where every net above the side is full, take the nearest net of the tree
+  # that leaves the side early and has room. With the request gates the launch
+  # sides hang near the root, where two neighbouring banks found no room.
+  if {[llength $candidates] == 0} {
+    set candidates [nearest_early_net $leaf_net $wanted [lindex $pins 0]]
   }
   if {[llength $candidates] == 0} {
     flow_log [format "%s: %s %.3f ns from the target, no net above it has room" \
@@ -293,7 +365,7 @@ proc rising_arc_delay {cell from to} {
 # The divided pins take the test clock with the clk_ref pins. Each partition
 # holds its paths between pins to its shift-mode pin tolerance, which covers
 # what this alignment at the slow corner leaves at the fast one.
-set shift_divided_lead 0.0
+set shift_divided_lead -0.08
 
 proc balance_test_clocks {} {
   estimate_parasitics -placement

@@ -47,13 +47,14 @@ report_corner_slack [file join $reports eco_shift_slack_before.rpt]
 
 # Repair always, since the sign-off's extraction read the partitions' long
 # outputs to cfg_port up to 13% above this one. repair_design keeps that
-# capacitance margin.
+# margin on capacitance and on slew.
 set cap_margin 20
+set slew_margin 20
 lassign [report_cell_use [file join $reports cells_before_shift_eco.rpt]] cells_before area_before
 eco_begin
 repair_timing -setup -setup_margin $shift_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [expr {100 * $hold_area_limit}]
-repair_design -cap_margin $cap_margin
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 eco_end
 extract_routed
 lassign [report_cell_use [file join $reports cells_after_shift_eco.rpt]] cells_after area_after

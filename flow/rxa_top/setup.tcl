@@ -43,6 +43,7 @@ set north_gap 18.90
 set minimum_north_strip 60.48
 set macro_halo 10.0
 set clock_gen_pattern {u_clock_gen[./]*}
+set clock_root_gates {u_clock_gen/u_ref_root/u_cell}
 set clock_gen_region_height 100.0
 
 # Units held in the north strip, and the band along the north edge left to
@@ -110,6 +111,15 @@ set tie_group_pitch 30.0
 set delayed_input_ports {rx*_data* rx*_valid rx*_frame}
 set delayed_input_cell sg13g2_dlygate4sd1_1
 
+# Reset tree from the clk_ref reset synchronizer, whose output clears some 350
+# registers and the four partitions all over the die. Repair strung these
+# loads along one chain of about 40 repeaters, 7.1 ns long, and sign-off read
+# 0.48 ns of recovery slack at its end. Groups of up to eight loads by place
+# take a buffer each, level by level, under a root buffer at the synchronizer.
+set tree_sources {u_reset_gen/u_ref_sync}
+set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_fanout 8
+
 # Scan
 set scan_chain_count 8
 set scan_chain_limit 800
@@ -123,6 +133,22 @@ set scan_band_height 60.0
 # Clock tree and repair
 set hold_margin 0.10
 set hold_area_limit 0.10
+
+# Size the repeaters for their wires after each setup repair that sizes every
+# cell. Repair buffers long nets with sg13g2_buf_1, which the kit's limits
+# (2.5 ns and 0.3 pF on every cell) let drive some hundred microns, and the
+# setup repair on the placement sizes the rest down to its margin. Routed,
+# nine such repeaters took 4.3 ns into a Gray copy of carrier 3, and sign-off
+# read that path 0.71 ns slower than the clock tree stage, 0.14 ns from
+# failing. Repeaters on paths with less than twice that slack are sized here.
+set repeater_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set repeater_slew 0.20
+set repeater_slack 1.5
+
+# Keep half of the kit's 2.5 ns slew limit in hand in the repair before the
+# routes. An xor2_1 that drove a net of 0.10 pF with a slew of 1.3 ns there
+# drove 0.20 pF with 2.6 ns at sign-off, routed round a bank.
+set repair_slew_margin 50
 
 # Routing
 set pin_diodes partition_loads

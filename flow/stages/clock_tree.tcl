@@ -38,8 +38,15 @@ report_clock_trees [file join $reports clock_tree.rpt]
 report_corner_slack [file join $reports clock_tree_slack_before.rpt]
 
 # Repair setup, then hold at both corners
-repair_design
+if {[info exists repair_slew_margin]} {
+  repair_design -slew_margin $repair_slew_margin
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin 0.1
+if {[info exists repeater_slew]} {
+  size_repeaters $repeater_cells $repeater_slew $repeater_slack
+}
 lassign [report_cell_use [file join $reports cells_before_hold.rpt]] cells_before area_before
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [expr {100 * $hold_area_limit}]
 lassign [report_cell_use [file join $reports cells_after_hold.rpt]] cells_after area_after

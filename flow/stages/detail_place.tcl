@@ -58,6 +58,16 @@ foreach port $case_ports {
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# Drive the loads of the nets that the level names through trees of buffers
+if {[info exists tree_sources]} {
+  foreach source $tree_sources {
+    buffer_tree [module_output_net $source] $tree_cells $tree_fanout [file tail $source]_tree
+  }
+}
+
+# Bring each clock gate to its registers
+place_clock_gates
+
 # Buffer high fanout nets, scan enable among them
 estimate_parasitics -placement
 repair_design

@@ -33,6 +33,9 @@ if {[worst_slack_of max] < 0 || [worst_slack_of min] < 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup
+  if {[info exists repeater_slew]} {
+    size_repeaters $repeater_cells $repeater_slew $repeater_slack
+  }
   repair_timing -hold -hold_margin $hold_margin
   join_regions
   detailed_placement
