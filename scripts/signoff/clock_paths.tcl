@@ -1,6 +1,8 @@
 # Clock arrivals and ratio crossings of the flat design
 
 set reference_family {clk_ref clk_div2 clk_div4}
+set clock_gate_cells {sg13g2_*lgcp_*}
+set gate_ends_left_out [dict create]
 
 # Clock edge times of each clock, in ns
 proc edge_times {clock_name} {
@@ -81,12 +83,18 @@ proc register_group {pin} {
 # The skew is the late arrival of one register's clock against the early arrival of the
 # other after common-path removal, and the difference is capture minus launch, both as
 # the check times them.
-proc crossing_ends {from to delay corner} {
+proc crossing_ends {from to delay corner {with_gates 0}} {
   set ends {}
   foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
       -scenes $corner -group_path_count 10000000 -endpoint_path_count 1] {
     # Leave out the scan inputs, whose paths carry data only while shifting
     if {![$path_end is_check] || [get_property [$path_end pin] lib_pin_name] in {SCD SCE}} {
+      continue
+    }
+    # Leave out the enables of clock gates unless asked for: their clock pins lead
+    # their registers by design, and the clock-gating checks hold them
+    if {!$with_gates && [string match $::clock_gate_cells [get_property [get_cells -of_objects [$path_end pin]] ref_name]]} {
+      dict incr ::gate_ends_left_out "$from $to $delay"
       continue
     }
     set start_pin [register_clock_pin [$path_end startpoint]]

@@ -73,6 +73,12 @@ proc clock_generation_group {group} {
   }
   return 0
 }
+proc gate_ends {from to delay} {
+  if {[dict exists $::gate_ends_left_out "$from $to $delay"]} {
+    return [dict get $::gate_ends_left_out "$from $to $delay"]
+  }
+  return 0
+}
 foreach clock [concat $reference_family $other_domains] {
   foreach delay {max min} check {setup hold} {
     set ends {}
@@ -89,8 +95,8 @@ foreach clock [concat $reference_family $other_domains] {
       continue
     }
     lassign [lindex [lsort -real -decreasing -index 3 $ends] 0] launch_group capture_group slack skew difference
-    result [expr {$skew <= $skew_limit}] [format "skew within %-8s %-5s %6.3f ns over %d endpoints, worst %s to %s (limit %.1f ns, %d clock-generation endpoints left out)" \
-      $clock $check $skew [llength $ends] $launch_group $capture_group $skew_limit $left_out]
+    result [expr {$skew <= $skew_limit}] [format "skew within %-8s %-5s %6.3f ns over %d endpoints, worst %s to %s (limit %.1f ns, %d clock-generation endpoints and %d clock-gate enables left out)" \
+      $clock $check $skew [llength $ends] $launch_group $capture_group $skew_limit $left_out [gate_ends $clock $clock $delay]]
   }
 }
 
@@ -104,8 +110,8 @@ foreach {from to} $ratio_pairs {
     }
     set worst_end [lindex [lsort -real -decreasing -index 3 $ends] 0]
     lassign $worst_end launch_group capture_group slack skew difference
-    result [expr {$skew <= $skew_limit}] [format "skew %-8s to %-8s %-5s %6.3f ns over %d endpoints, worst %s to %s (limit %.1f ns)" \
-      $from $to $check $skew [llength $ends] $launch_group $capture_group $skew_limit]
+    result [expr {$skew <= $skew_limit}] [format "skew %-8s to %-8s %-5s %6.3f ns over %d endpoints, worst %s to %s (limit %.1f ns, %d clock-gate enables left out)" \
+      $from $to $check $skew [llength $ends] $launch_group $capture_group $skew_limit [gate_ends $from $to $delay]]
   }
 }
 close $channel

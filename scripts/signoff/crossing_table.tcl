@@ -20,7 +20,7 @@ foreach from $reference_family {
     }
     foreach {delay corner} $checks {
       note "$from to $to, [expr {$delay eq "max" ? "setup" : "hold"}] at $corner"
-      foreach end [crossing_ends $from $to $delay $corner] {
+      foreach end [crossing_ends $from $to $delay $corner 1] {
         lassign $end launch_group capture_group slack skew difference
         set key [list $from $to $capture_group]
         set field [expr {$delay eq "max" ? "setup" : "hold"}]
@@ -86,6 +86,9 @@ puts $channel "grouped by the registers that capture them. Setup slack is at the
 puts $channel "slack is the worst of the corners [join $corners {, }]. The clock-arrival difference is the"
 puts $channel "capture clock's arrival minus the launch clock's at the register pins of the setup paths,"
 puts $channel "derated as the check takes them and after common-path removal. Scan inputs are left out."
+puts $channel "A clock gate's enable is listed as the gate's group (a name that ends in ``_gate/u_cell``). A"
+puts $channel "gate's clock pin leads its registers by the gate and its own tree, so its arrival difference"
+puts $channel "is larger by design and is not held to the skew limit, which applies at registers."
 puts $channel "The table is written by scripts/signoff/crossing_table.tcl (make crossing-table)."
 puts $channel ""
 puts $channel ".. list-table::"
