@@ -7,6 +7,7 @@ include flow/flow.mk
 -include scripts/signoff/signoff.mk
 -include scripts/signoff/sim.mk
 include scripts/port_compare.mk
+include scripts/carrier_checks.mk
 
 .PHONY: all ci synth synth-carrier synth-top equiv
 
@@ -128,7 +129,7 @@ signoff-runs:
 	done; exit $$status
 
 signoff-own:
-	@status=0; for check in signoff-own-sta signoff-scan-sim signoff-fourstate sim-recovery signoff-own-faults signoff-sim-faults sim-recovery-fault mutant-proofs mutant-proofs-fault; do \
+	@status=0; for check in signoff-own-sta signoff-scan-sim signoff-fourstate sim-recovery signoff-own-faults signoff-sim-faults sim-recovery-fault carrier-checks carrier-checks-faults mutant-proofs mutant-proofs-fault; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; exit $$status

@@ -128,3 +128,51 @@ reason = "a cleared CTRL.enable flushes the feeder, which stops the window withi
 module = "rxa_reset_sync"
 text = ["assign rst_out_n = scan_mode ? rst_in_n : stage2;"]
 reason = "the bypass serves scan shift alone, and functional operation needs scan_mode at 0"
+
+# The same bench with the partition checks of tests/benches/carrier_checks.sv bound to the capture
+# buffer macro, the feeder's clock gates and the partition pins, the points that keep their names in
+# the flattened design of the mutant runs
+[[extra_bench]]
+top = "rxa_tb"
+files = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
+  "rtl/lib/rxa_clock_gate.sv",
+  "rtl/lib/rxa_clock_mux.sv",
+  "rtl/lib/rxa_reset_sync.sv",
+  "rtl/lib/rxa_sram_1p_256x64.sv",
+  "rtl/lib/rxa_sram_2p_256x32.sv",
+  "rtl/lib/rxa_sync.sv",
+  "rtl/top/align_ctrl.sv",
+  "rtl/top/bank_reader.sv",
+  "rtl/top/bank_writer.sv",
+  "rtl/top/cfg_port.sv",
+  "rtl/top/clock_gen.sv",
+  "rtl/top/frame_bank.sv",
+  "rtl/top/out_stage.sv",
+  "rtl/top/ref_timer.sv",
+  "rtl/top/reset_gen.sv",
+  "rtl/top/rxa_top.sv",
+  "tb/rxa_tb_pkg.sv",
+  "tb/rxa_tb.sv",
+  "tests/benches/carrier_checks.sv",
+]
+inc = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload +seed=1",
+  "+test=ppm +seed=2",
+  "+test=advance +seed=3",
+  "+test=resets +seed=4",
+  "+test=minreset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+  "+test=backpressure +seed=6",
+  "+test=frame +seed=7",
+  "+test=phases +seed=8",
+  "+test=cfg +seed=9",
+  "+test=lanes +seed=10",
+  "+test=rate +seed=11",
+]
+
+# Power at the bench's workload, no higher than release 1.1's
+[[goal]]
+figure = "power_mw"
+max = 13.24

@@ -120,3 +120,9 @@ plusargs = [
   "+test=rate +seed=11",
   "+test=scan +seed=12",
 ]
+
+# Power at the bench's workload, partitions included: at most 70.0 mW, about 19%
+# below release 1.1's 86.4 mW
+[[goal]]
+figure = "power_mw"
+max = 70.0
