@@ -8,6 +8,7 @@ include flow/flow.mk
 -include scripts/signoff/sim.mk
 include scripts/port_compare.mk
 include scripts/carrier_checks.mk
+include scripts/mutant_proofs.mk
 
 .PHONY: all ci synth synth-carrier synth-top equiv
 
@@ -129,29 +130,9 @@ signoff-runs:
 	done; exit $$status
 
 signoff-own:
-	@status=0; for check in signoff-own-sta signoff-scan-sim signoff-fourstate sim-recovery signoff-own-faults signoff-sim-faults sim-recovery-fault carrier-checks carrier-checks-faults mutant-proofs mutant-proofs-fault; do \
+	@status=0; for check in signoff-own-sta signoff-scan-sim signoff-fourstate sim-recovery signoff-own-faults signoff-sim-faults sim-recovery-fault carrier-checks carrier-checks-faults mutant-proofs mutant-proofs-fault mutant-proofs-scan mutant-proofs-scan-fault; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
-	done; exit $$status
-
-# Equivalence of the top's surviving mutants with the design under the environment that the
-# specification allows, one proof at a time, and the same proofs on mutants that must end in a
-# counterexample. The bench catches mutant 25, whose proof (m25) stays for its record.
-.PHONY: mutant-proofs mutant-proofs-fault
-MUTANT_PROOFS := m01 m03 m11 m12 m22
-MUTANT_PROOF_OUT := build/mutant-proofs
-
-mutant-proofs:
-	@status=0; for mutant in $(MUTANT_PROOFS); do \
-	  python3 scripts/mutant_proof.py $$mutant --out $(MUTANT_PROOF_OUT) || status=1; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "mutant proofs: every survivor proved"; else echo "mutant proofs: FAIL"; fi; \
-	exit $$status
-
-# The caught cfg_port mutant, and one fault of our own for each other check
-mutant-proofs-fault:
-	@status=0; for mutant in m00 m90 m91 m92 m93; do \
-	  python3 scripts/mutant_proof.py $$mutant --expect-difference --out $(MUTANT_PROOF_OUT) || status=1; \
 	done; exit $$status
 
 # Floorplan pictures and the top's clock arrival map, drawn from the layouts in build/ and

@@ -1,6 +1,8 @@
 // Configuration port against its mutant
 
-module config_check (
+module config_check #(
+  parameter bit SCAN_MODE = 1'b0
+) (
   input logic             clk_ref,
   input logic             clk_div2,
   input logic             clk_div4,
@@ -38,17 +40,18 @@ module config_check (
   legal_reset u_reset (.clk_ref(clk_ref), .rst_n(rst_n));
 
   reset_gen u_reset_gen (
-    .clk_ref(clk_ref), .clk_div2(clk_div2), .clk_div4(clk_div4), .rst_n(rst_n), .scan_mode(1'b0),
+    .clk_ref(clk_ref), .clk_div2(clk_div2), .clk_div4(clk_div4), .rst_n(rst_n), .scan_mode(SCAN_MODE),
     .rst_ref_n(rst_ref_n), .rst_div2_n(rst_div2_n), .rst_div4_n(rst_div4_n)
   );
 
   ref_timer u_ref_timer (
-    .clk(clk_ref), .rst_n(rst_ref_n), .frame_sync(1'b0), .ref_time(ref_time),
+    .clk(clk_ref), .rst_n(rst_ref_n), .scan_en(1'b0), .frame_sync(1'b0), .ref_time(ref_time),
     .ref_time_gray(ref_time_gray), .frame_time(frame_time), .frame_seen(frame_seen)
   );
 
   // Place the divided clock edges on the reference time: clk_div4 where it is 2 modulo 4,
   // clk_div2 where it is even, both first at the same edge, and any edges in reset
+  // in function mode. In scan capture every register is clocked at each clk_ref edge instead.
   always @(posedge clk_ref) begin
     started <= rst_ref_n & (started | ref_time[1:0] == 2'd2);
   end
@@ -57,7 +60,7 @@ module config_check (
   assign div2_enable = rst_ref_n ? ~ref_time[0] & (started | ref_time[1:0] == 2'd2) : div2_free;
 
   cfg_port_gold gold (
-    .clk(clk_div4), .rst_n(rst_div4_n), .cfg_in_data(cfg_in_data), .cfg_in_valid(cfg_in_valid),
+    .clk(clk_div4), .rst_n(rst_div4_n), .scan_en(1'b0), .cfg_in_data(cfg_in_data), .cfg_in_valid(cfg_in_valid),
     .cfg_out_ready(cfg_out_ready), .bus_rdata(bus_rdata), .align_state(align_state), .recovered(recovered),
     .live(live), .pending(pending), .sample_valid(sample_valid), .drops(drops), .frame_time(frame_time),
     .cfg_in_ready(gold_out[0]), .cfg_out_data(gold_out[32:1]), .cfg_out_valid(gold_out[33]),
@@ -68,7 +71,7 @@ module config_check (
   );
 
   cfg_port_mutant mutant (
-    .clk(clk_div4), .rst_n(rst_div4_n), .cfg_in_data(cfg_in_data), .cfg_in_valid(cfg_in_valid),
+    .clk(clk_div4), .rst_n(rst_div4_n), .scan_en(1'b0), .cfg_in_data(cfg_in_data), .cfg_in_valid(cfg_in_valid),
     .cfg_out_ready(cfg_out_ready), .bus_rdata(bus_rdata), .align_state(align_state), .recovered(recovered),
     .live(live), .pending(pending), .sample_valid(sample_valid), .drops(drops), .frame_time(frame_time),
     .cfg_in_ready(mutant_out[0]), .cfg_out_data(mutant_out[32:1]), .cfg_out_valid(mutant_out[33]),

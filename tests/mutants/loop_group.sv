@@ -7,6 +7,7 @@ module loop_group (
   input  logic        rst_ref_n,
   input  logic        rst_div2_n,
   input  logic        rst_div4_n,
+  input  logic        scan_en,
   input  logic [15:0] ref_time_gray,
   input  logic        read_flush,
   input  logic [1:0]  read_pending,
@@ -61,6 +62,7 @@ module loop_group (
   sample_feeder u_sample_feeder (
     .clk         (clk_ref),
     .rst_n       (rst_ref_n),
+    .scan_en     (scan_en),
     .flush       (feeder_flush),
     .div2_rising (div2_rising),
     .read_request(read_request),
@@ -80,6 +82,7 @@ module loop_group (
   farrow_interp #(.TAPS(5)) u_farrow_interp (
     .clk          (clk_div2),
     .rst_n        (rst_div2_n),
+    .scan_en      (scan_en),
     .head_valid   (head_valid),
     .head_frame   (head_frame),
     .head_tag     (head_tag),
@@ -104,6 +107,7 @@ module loop_group (
   rate_loop #(.TARGET_OFFSET(280)) u_rate_loop (
     .clk           (clk_div4),
     .rst_n         (rst_div4_n),
+    .scan_en       (scan_en),
     .ref_clk       (clk_ref),
     .ref_time_gray (ref_time_gray),
     .active        (active),
@@ -129,6 +133,7 @@ module loop_group (
   carrier_regs u_carrier_regs (
     .clk             (clk_div4),
     .rst_n           (rst_div4_n),
+    .scan_en         (scan_en),
     .cfg_sel         (cfg_sel),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),

@@ -1,6 +1,8 @@
 // Reference timer against its mutant
 
-module timer_check (
+module timer_check #(
+  parameter bit SCAN_MODE = 1'b0
+) (
   input logic clk_ref,
   input logic rst_n,
   input logic frame_sync
@@ -12,16 +14,16 @@ module timer_check (
 
   legal_reset u_reset (.clk_ref(clk_ref), .rst_n(rst_n));
 
-  rxa_reset_sync u_ref_sync (.clk(clk_ref), .rst_in_n(rst_n), .scan_mode(1'b0), .rst_out_n(rst_ref_n));
+  rxa_reset_sync u_ref_sync (.clk(clk_ref), .rst_in_n(rst_n), .scan_mode(SCAN_MODE), .rst_out_n(rst_ref_n));
 
   ref_timer_gold gold (
-    .clk(clk_ref), .rst_n(rst_ref_n), .frame_sync(frame_sync),
+    .clk(clk_ref), .rst_n(rst_ref_n), .scan_en(1'b0), .frame_sync(frame_sync),
     .ref_time(gold_out[47:0]), .ref_time_gray(gold_out[111:48]), .frame_time(gold_out[159:112]),
     .frame_seen(gold_out[160])
   );
 
   ref_timer_mutant mutant (
-    .clk(clk_ref), .rst_n(rst_ref_n), .frame_sync(frame_sync),
+    .clk(clk_ref), .rst_n(rst_ref_n), .scan_en(1'b0), .frame_sync(frame_sync),
     .ref_time(mutant_out[47:0]), .ref_time_gray(mutant_out[111:48]), .frame_time(mutant_out[159:112]),
     .frame_seen(mutant_out[160])
   );

@@ -1,6 +1,8 @@
 // Bank writer against its mutant, as the bank's macro sees it
 
-module writer_check (
+module writer_check #(
+  parameter bit SCAN_MODE = 1'b0
+) (
   input logic        clk_ref,
   input logic        rst_n,
   input logic        enable,
@@ -22,20 +24,20 @@ module writer_check (
 
   legal_reset u_reset (.clk_ref(clk_ref), .rst_n(rst_n));
 
-  rxa_reset_sync u_ref_sync (.clk(clk_ref), .rst_in_n(rst_n), .scan_mode(1'b0), .rst_out_n(rst_ref_n));
+  rxa_reset_sync u_ref_sync (.clk(clk_ref), .rst_in_n(rst_n), .scan_mode(SCAN_MODE), .rst_out_n(rst_ref_n));
 
   ref_timer u_ref_timer (
-    .clk(clk_ref), .rst_n(rst_ref_n), .frame_sync(1'b0), .ref_time(ref_time),
+    .clk(clk_ref), .rst_n(rst_ref_n), .scan_en(1'b0), .frame_sync(1'b0), .ref_time(ref_time),
     .ref_time_gray(ref_time_gray), .frame_time(frame_time), .frame_seen(frame_seen)
   );
 
   writer_group_gold gold (
-    .clk(clk_ref), .rst_n(rst_ref_n), .ref_time(ref_time[12:0]), .enable(enable), .smp_data(smp_data),
+    .clk(clk_ref), .rst_n(rst_ref_n), .scan_en(1'b0), .ref_time(ref_time[12:0]), .enable(enable), .smp_data(smp_data),
     .smp_valid(smp_valid), .write_enable(gold_enable), .write_addr(gold_addr), .write_data(gold_data)
   );
 
   writer_group_mutant mutant (
-    .clk(clk_ref), .rst_n(rst_ref_n), .ref_time(ref_time[12:0]), .enable(enable), .smp_data(smp_data),
+    .clk(clk_ref), .rst_n(rst_ref_n), .scan_en(1'b0), .ref_time(ref_time[12:0]), .enable(enable), .smp_data(smp_data),
     .smp_valid(smp_valid), .write_enable(mutant_enable), .write_addr(mutant_addr), .write_data(mutant_data)
   );
 

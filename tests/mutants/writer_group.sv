@@ -3,6 +3,7 @@
 module writer_group (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [12:0] ref_time,
   input  logic        enable,
   input  logic [31:0] smp_data,
