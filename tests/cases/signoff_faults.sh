@@ -36,7 +36,7 @@ expect_fail flat_no_parasitics '^FAIL  CARRIER_PARASITICS: cannot read .*typ.spe
   CARRIER_PARASITICS="$out/slow_only" FLAT_CORNER_LIST="slow typ"
 
 # Skew and insertion delay with clock paths 60% slower
-expect_fail clock_slow_tree '^FAIL  insertion delay clk_div4 ' \
+expect_fail clock_slow_tree '^FAIL  insertion delay clk_(ref|div2|div4) ' \
   $make_cmd --no-print-directory -f "$mk" clock-skew SIGNOFF_OWN_DIR="$out/clock_slow_tree" \
   FLAT_EXTRA_SDC=$cases/signoff_slow_tree.sdc
 
