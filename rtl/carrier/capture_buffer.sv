@@ -234,9 +234,21 @@ module capture_buffer (
     .b_rdata(macro_data)
   );
 
+`ifndef SYNTHESIS
+  // Arm the check of the gated read register at the first edge in reset. Before it, as
+  // from a random start, the register holds any value.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge read_clk) begin
+    if (!read_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that the read register holds what it would load on a held edge
-  assert property (@(posedge read_clk) disable iff (!read_rst_n) !read_load |-> read_data === macro_data)
+  assert property (@(posedge read_clk) disable iff (!read_rst_n || !checks_armed) !read_load |-> read_data === macro_data)
     else $error("capture_buffer: macro output changed while the read register was held");
+`endif
 
   // Check that the read pointer crosses as a Gray word
   assert property (@(posedge read_clk) disable iff (!read_rst_n)

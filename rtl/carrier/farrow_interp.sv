@@ -358,9 +358,21 @@ module farrow_interp #(
     spare_q     <= head_q;
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks of the gated registers at the first edge in reset. Before it, as
+  // from a random start, the registers hold any value.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that the window never shifts by one and by two at once
-  assert property (@(posedge clk) disable iff (!rst_n) !(shift_one && shift_two))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(shift_one && shift_two))
     else $error("farrow_interp: window shift by one and by two in one cycle");
+`endif
 
   // Take the phase and the tag of the newest sample at each boundary.
   // The newest sample lies AFTER samples past n, or one more after an advance of 0.
@@ -474,17 +486,21 @@ module farrow_interp #(
         mu_stage <= mu_before;
       end
 
+`ifndef SYNTHESIS
       // Check that the stage holds its input on each edge where its clock is off
-      assert property (@(posedge clk) disable iff (!rst_n) !mu_odd_load |-> mu_stage === mu_before)
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !mu_odd_load |-> mu_stage === mu_before)
         else $error("farrow_interp: mu stage %0d changed while its clock was off", m);
+`endif
     end else begin : g_mu_even
       always_ff @(posedge mu_even_clk) begin
         mu_stage <= mu_before;
       end
 
+`ifndef SYNTHESIS
       // Check that the stage holds its input on each edge where its clock is off
-      assert property (@(posedge clk) disable iff (!rst_n) !mu_even_load |-> mu_stage === mu_before)
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !mu_even_load |-> mu_stage === mu_before)
         else $error("farrow_interp: mu stage %0d changed while its clock was off", m);
+`endif
     end
 
     assign mu_line[m] = mu_stage;

@@ -248,41 +248,59 @@ module rxa_carrier #(
   logic unused_scan;
   assign unused_scan = ^scan_in;
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first edge in reset. Before it, as from a random start,
+  // the registers hold any value.
+  logic checks_armed = 1'b0;
+  logic rx_checks_armed = 1'b0;
+
+  always_ff @(posedge clk_ref) begin
+    if (!rst_ref_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge rx_clock) begin
+    if (!rx_rst_n) begin
+      rx_checks_armed <= 1'b1;
+    end
+  end
+
   // Check that the write pointer crosses as a Gray word. The check also stops while rx_rst_n is low,
   // because a simulation that starts with rx_rst_n low clears rx_reset_n only at the first rx_clock edge.
-  assert property (@(posedge rx_clock) disable iff (!rx_rst_n || !rx_reset_n)
+  assert property (@(posedge rx_clock) disable iff (!rx_rst_n || !rx_reset_n || !rx_checks_armed)
     !$past(write_flush) |-> $countones(u_capture_buffer.write_gray ^ $past(u_capture_buffer.write_gray)) <= 1)
     else $error("rxa_carrier: capture buffer write pointer Gray word changed in more than one bit");
 
   // Check that the window never takes from an empty queue. The take toggle is a clk_div2 register, so the
   // check waits for rst_div2_n too.
-  assert property (@(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n)
+  assert property (@(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n || !checks_armed)
     u_sample_feeder.pop |-> u_sample_feeder.count != '0 || feeder_flushing)
     else $error("rxa_carrier: window took a sample that was not there");
 
   // Check that the capture buffer never overflows under a locked loop
-  assert property (@(posedge clk_div4) disable iff (!rst_div4_n) !(overflow && locked))
+  assert property (@(posedge clk_div4) disable iff (!rst_div4_n || !checks_armed) !(overflow && locked))
     else $error("rxa_carrier: capture buffer overflow while the loop is locked");
 
   // Check that clk_ref registers read on a divided clock hold across its rising edges. A change of the
   // clk_div2 toggle seen on clk_ref marks a clk_div2 edge one cycle back, and a rise of it a clk_div4 edge.
   property div2_edge_flagged;
-    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n)
+    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n || !checks_armed)
     u_farrow_interp.phase_toggle != $past(u_farrow_interp.phase_toggle) |-> $past(div2_rising);
   endproperty
 
   property div4_edge_flagged;
-    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n || !rst_div4_n)
+    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n || !rst_div4_n || !checks_armed)
     u_farrow_interp.phase_toggle && !$past(u_farrow_interp.phase_toggle) |-> $past(div4_rising);
   endproperty
 
   property held_at_div2(logic [15:0] value);
-    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n)
+    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n || !checks_armed)
     u_farrow_interp.phase_toggle != $past(u_farrow_interp.phase_toggle) |-> $stable(value);
   endproperty
 
   property held_at_div4(logic [15:0] value);
-    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n || !rst_div4_n)
+    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n || !rst_div4_n || !checks_armed)
     u_farrow_interp.phase_toggle && !$past(u_farrow_interp.phase_toggle) |-> $stable(value);
   endproperty
 
@@ -324,17 +342,18 @@ module rxa_carrier #(
   localparam int LATENCY_TAKEN = 6;
   localparam int LATENCY_SPARE = 7;
 
-  assert property (@(posedge clk_div2) disable iff (!rst_div2_n || !rst_div4_n)
+  assert property (@(posedge clk_div2) disable iff (!rst_div2_n || !rst_div4_n || !checks_armed)
     $past(u_farrow_interp.output_now && u_farrow_interp.boundary_taken, LATENCY_TAKEN)
     && $past(active, 5) && $past(active, 3) && $past(active, 1) && active
     |-> u_farrow_interp.boundary && $past(u_rate_loop.error_valid, 3) && LATENCY_TAKEN <= LATENCY_LIMIT)
     else $error("rxa_carrier: loop latency over the bound for a tag taken at a boundary");
 
-  assert property (@(posedge clk_div2) disable iff (!rst_div2_n || !rst_div4_n)
+  assert property (@(posedge clk_div2) disable iff (!rst_div2_n || !rst_div4_n || !checks_armed)
     $past(u_farrow_interp.spare_taken, LATENCY_SPARE)
     && $past(u_farrow_interp.output_now && u_farrow_interp.step != 2'd2, LATENCY_SPARE - 1)
     && $past(active, 5) && $past(active, 3) && $past(active, 1) && active
     |-> u_farrow_interp.boundary && $past(u_rate_loop.error_valid, 3) && LATENCY_SPARE <= LATENCY_LIMIT)
     else $error("rxa_carrier: loop latency over the bound for a tag taken as the spare");
+`endif
 
 endmodule
