@@ -103,6 +103,7 @@ ci-floorplan: $(DETAIL_PLACED_DB)
 	@echo "ci: floorplan check of $(CI_LAYOUT)"
 	python3 scripts/check_floorplan.py --level rxa_carrier --build $(CI_LAYOUT)
 	python3 tests/cases/turned_capture_buffer.py --build $(CI_LAYOUT)
+	python3 tests/cases/grown_outline.py --build $(CI_LAYOUT)
 
 # Sign-off: every level from this checkout to GDS, the whole sign-off of each, and the
 # project's own checks. Every step runs, and the target fails if any of them failed.

@@ -208,7 +208,7 @@ and the RTL assertions are checked in every testbench run.
        tree (lead up to 0.7 ns, now stated). The wrapper's write-side gates
        were dropped for the reason the finding gives.
      - own checks clock-skew and clock-skew-shift (read registers within
-       clk_ref, hold 0.516 ns in the run of ``runs/power-1.2.rst``)
+       clk_ref, hold 0.516 ns in the run of ``runs/power-gating.rst``)
    * - G2
      - Crossings among clk_ref, clk_div2 and clk_div4 that end at a gate's
        enable (the bank writers' accept from the partitions' stream) have an

@@ -167,6 +167,45 @@ must be budgeted by the chip. Chip TopMetal2 lines beside the block must keep 5 
 from its straps where either is wider than 5 um and they run side by side for over
 50 um.
 
+At the bench's workload the block draws 66.0 mW from VDD at 1.2 V (typical corner,
+25 C, function mode, release 1.2's sign-off run on the layouts of that release, which
+``runs/signoff-release.rst`` names). Budget the supply by level and kind from the
+table. The four partitions count the figure of the partition's own run each. Glitch
+power is not in these figures, since the activity comes from a simulation without cell
+delays, and the other corners were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (mW)
+     - ``rxa_top``, own cells
+     - ``rxa_carrier``, each
+     - Block
+   * - clock tree
+     - 12.51
+     - 1.82
+     - 19.79
+   * - registers
+     - 8.42
+     - 4.16
+     - 25.05
+   * - logic
+     - 1.37
+     - 2.28
+     - 10.49
+   * - SRAM macros
+     - 0.93
+     - 2.45
+     - 10.73
+   * - total
+     - 23.22
+     - 10.71
+     - 66.05
+
+The workload of 187.15 us takes 12,360.6 nJ. At this power the static drop from the
+block's supply pins is 0.195% on VDD and 0.226% on VSS at the top, and 0.033% and
+0.030% inside a partition, 0.228% and 0.256% added, against the 3% limit.
+
 Pins and keep-outs
 ~~~~~~~~~~~~~~~~~~
 

@@ -558,7 +558,7 @@ The rules for a group are as follows.
   behind the mux, with its own tree across the 784 um bank, put the registers
   1.6 to 2.4 ns behind the mux, and eight of the sixteen banks found no net early
   enough on the register tree. Gates for each data byte at the macro pins did not
-  bring them all within reach either (``runs/power-1.2.rst``).
+  bring them all within reach either (``runs/power-gating.rst``).
 * Where a group had an enable, the gate takes that enable. Where the registers
   loaded at every edge but take a new value only after an event, the enable is
   derived from the request that causes the event, and an RTL assertion checks
@@ -696,7 +696,9 @@ banks. Margins of 10.08 um east and west and 11.34 um south and north make the d
 Both outlines are frozen at these figures, which the floorplan scripts state
 instead of sizing the core from each netlist. The floorplan stage logs the
 utilization that a netlist gives in the frozen outline. A change that would need
-more area is reported as a finding, and the outline stays.
+more area is reported as a finding, and the outline stays. The clock-gated netlists
+of release 1.2 are smaller and give 54.2% in the partition and 55.2% at the top,
+and the outlines of release 1.1 stay.
 
 Partitions
 ~~~~~~~~~~
@@ -1124,3 +1126,8 @@ interface specification states. The bench then covers every line and branch at b
 levels, with the exclusions listed in the sign-off configurations. After the freeze
 an RTL change needs a reason from a report, a review or a failing test, named in its
 commit message.
+
+Release 1.2 opened the freeze for the clock gates of `Clock gating`_ and their enables,
+on the power record of release 1.1, and for arming the partition's RTL checks at the
+first edge in reset, which the sign-off's gate-level runs from a random start asked for.
+The RTL is frozen again at the release commit of 1.2.

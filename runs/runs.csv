@@ -74,3 +74,17 @@ top-mutants-1,2026-12-25,fda8bdf,rxa_top,signoff,,,,,,,signoff run --only mutant
 mutant-proofs-1,2026-12-25,8f56207,rxa_top,proof,,,,,,,make mutant-proofs: the five survivors proved equal under the specified environment (1 to 9 s each); make mutant-proofs-fault: five counterexamples as required
 release-3,2026-12-25,26c9ad8,both,signoff,0.137,0.000,0.094,0,0,410559,make signoff in a clean clone of the release 1.1 commit: both DEFs and GDS equal to the recorded runs; record passed at both levels; rxa_carrier SIGNOFF PASS; rxa_top SIGNOFF OPEN on mutants (25 of 30); every own check passed with the mutant proofs
 release-3-bars,2026-12-25,26c9ad8,both,signoff,0.137,0.000,0.094,0,0,410559,signoff run --release: rxa_carrier SIGNOFF PASS (30); rxa_top SIGNOFF FAIL on mutants (22 of 30 by the design's own bench)
+top-route-49,2026-12-25,9d1dd0a-dirty,rxa_top,final,0.575,0.000,0.118,0,0,409653,release 1.1 RTL with the reset tree and repeater sizing (runs/top-reset-repeaters.rst): reset spread 5.43 -> 0.73 ns; recovery +0.48 -> +5.51 ns; Gray copies moved to the partition pins
+gate-1,2026-12-25,47bcf4d-dirty,rxa_top,final,,,,0,,,top RTL gated with 1.1 partition; trees in one call: gated registers 0.8 to 1.0 ns late; own skew within clk_ref 1.782 ns; power 65.1 mW (runs/power-gating.rst)
+gate-2,2026-12-25,47bcf4d-dirty,rxa_top,final,,,,0,,,trees behind gates built first: gated registers balanced; two banks' launch sides without an early net; skew within clk_ref hold 1.549 ns; power 68.5 mW
+gate-3,2026-12-25,47bcf4d-dirty,rxa_top,eco,,,,,,,SRAM wrapper data gated by byte: seven launch sides 0.9 to 1.2 ns late; shift hold repair stopped at its buffer limit (RSZ-0060); wrapper gates dropped
+gate-4,2026-12-25,1a33358-dirty,both,final,,,,0,,,both levels gated with reset tree and Gray copies at the partition pins: partition 10.71 mW; skew within clk_ref setup 0.735 ns and within the test clock 0.756 / 0.844 ns
+gate-5,2026-12-25,1a33358-dirty,both,final,,,,0,,,Gray copies left to the placer: every own check passed but the test clock's hold skew 0.748 ns
+gate-6,2026-12-25,1a33358-dirty,both,final,0.448,0.000,0.073,0,0,424297,divided pins 0.08 ns after clk_ref in shift mode: every own check passed; the flow of release 1.2
+gate-7,2026-12-25,1a33358-dirty,rxa_top,final,,,,0,,,clock tree built without sg13g2_buf_16: top's own logic 23.74 against 23.22 mW and insertion 4.14 ns; dropped
+carrier-route-5,2026-12-25,3c6b4b1,rxa_carrier,final,1.954,0.000,0.074,0,0,257013,clock-gated partition (18 gates); make signoff in a clean clone
+top-route-50,2026-12-25,3c6b4b1,rxa_top,final,0.448,0.000,0.073,0,0,424297,clock-gated top (88 gates) with the reset tree and repeater sizing; make signoff in a clean clone
+release-4-pre,2026-12-25,3c6b4b1,both,signoff,0.448,0.000,0.073,0,0,424297,make signoff in a clean clone: top power 66.05 mW; failed the top's gate-level runs (partition RTL checks before reset from a random start); partition mutants 25 of 30 before its second bench; record; one own broken-input case; the mutant proofs of 1.1
+carrier-signoff-7,2026-12-25,2e4094f,rxa_carrier,signoff,1.954,0.000,0.074,0,0,257013,signoff run --record on the layouts of 3c6b4b1: SIGNOFF PASS; power 10.707 mW; mutants 27 of 30 with the second bench
+top-signoff-8,2026-12-25,2e4094f,rxa_top,signoff,0.448,0.000,0.073,0,0,424297,signoff run --record on the layouts of 3c6b4b1: SIGNOFF PASS (29 checks); power 66.047 mW (goal 70.0); mutants 27 of 30; gate-level runs 24 of 24
+release-4-bars,2026-12-25,2e4094f,both,signoff,0.448,0.000,0.073,0,0,424297,signoff run --release on the layouts of 3c6b4b1: SIGNOFF FAIL at both levels on mutants alone by the design's own bench (rxa_carrier 25 of 30; rxa_top 24 of 30); record passed 18 of 18 at both levels

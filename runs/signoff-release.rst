@@ -1,5 +1,5 @@
-Sign-off of both levels for releases 1.0 and 1.1
-================================================
+Sign-off of both levels for releases 1.0, 1.1 and 1.2
+=====================================================
 
 This record covers the whole sign-off of both levels on top-route-46 (the layouts of
 commit 312c5fa, unchanged to the release commit) and the release run that followed it.
@@ -144,3 +144,63 @@ layouts in the working build, at commit 26c9ad8 (release-3-bars):
 
 The top's mutants are the one open item: 25 of 30 with the second bench and 22 of 30
 at a release, where the design's own bench alone counts.
+
+Release 1.2
+-----------
+
+Release 1.2 takes the layouts of commit 3c6b4b1 (carrier-route-5 and top-route-50), built by
+a clean clone's ``make signoff`` (release-4-pre). That run failed four steps, each fixed
+without touching a netlist or a layout before the recorded runs:
+
+* The top's gate-level runs from a random start fired the partition's RTL checks at time
+  0, before the reset had acted (``mu stage 4 changed while its clock was off``, then
+  ``capture buffer overflow while the loop is locked``). The checks are now armed at the
+  first clock edge in reset, in simulation only; the netlists are the same byte for byte.
+* The partition's mutants were 25 of 30 until its second bench was added.
+* The own checks' slow-tree case expected clk_div4's insertion delay to fail, which now
+  stays 7 ps under the limit while clk_ref's fails. The case takes any family clock.
+* The mutant proofs still named the survivors of 1.1.
+
+The recorded runs, ``signoff run --record`` on those layouts at commit 2e4094f
+(carrier-signoff-7, top-signoff-8), and the release runs on the same build
+(release-4-bars):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 483 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS rxa_carrier: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   PASS  power        7 of 7 items passed, 218 s
+   PASS  gatesim      24 of 24 items passed, 292 s
+   PASS  mutants      2 of 2 items passed, 594 s
+   PASS  drc          3 of 3 items passed, 1228 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS rxa_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+   --release:
+   fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL rxa_carrier (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 2 set aside)
+   SIGNOFF FAIL rxa_top (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, rebuilt, faults
+
+==============================================  ================  ================
+Figure (sign-off)                               ``rxa_carrier``   ``rxa_top``
+==============================================  ================  ================
+setup WNS, slow, func (ns)                      +1.954            +0.448
+hold WNS, fast, func (ns)                       +0.082            +0.095
+setup WNS, slow, shift (ns)                     +12.257           +1.464
+hold WNS, fast, shift (ns)                      +0.074            +0.073
+power at the workload, typical (mW)             10.707            66.047
+IR drop, VDD and VSS (share of 1.5% each)       0.033%, 0.030%    0.195%, 0.226%
+DRC markers                                     0                 0
+cell area (um2)                                 257,013           424,297
+coverage, lines and branches                    100%, 100%        100%, 100%
+mutants, all modules and control                27 of 30,         27 of 30,
+                                                18 of 20          16 of 20
+==============================================  ================  ================
+
+The top's shift-mode setup fell from +8.855 to +1.464 ns. Its worst path is the recovery
+from ``rst_n``, which in shift mode passes the bypassed synchronizers, into the clock-gated
+``u_out_stage/drops``. The top's function-mode setup rose from +0.137 to +0.448 ns with
+the repeater sizing. The partition's power is read by the top from the partition's own run.
+

@@ -3,8 +3,8 @@ Layout pictures
 
 The pictures in this folder are generated files. ``make doc-pictures`` draws them from the
 layouts in ``build/`` with the scripts in ``scripts/pictures``, and you commit them again
-after a layout changes. The copies here come from the routed layouts of commit 0a29b6a
-(carrier-route-4 and top-route-48 in ``runs/runs.csv``).
+after a layout changes. The copies here come from the routed layouts of commit 3c6b4b1
+(carrier-route-5 and top-route-50 in ``runs/runs.csv``), those of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +56,8 @@ DEF. An SRAM's marker stands at its clock pin.
 The scale starts at the arrival that 1% of the pins are under, so that the
 clock-generation registers, which are clocked at the clk_ref pin ahead of the trees, do
 not stretch it. Pins under the scale are drawn black and counted in the legend. In this
-layout those are 10 pins at 0.45 to 2.99 ns, among them the clock-generation and lockup
-registers, which are clocked at the clk_ref pin. The top's clk_ref sinks, the banks'
-falling-edge launch registers and macro pins among them, reach 3.53 ns at the latest.
+layout those are 8 pins at 0.45 to 0.46 ns, the clock-generation registers, which are
+clocked at the clk_ref pin. The top's clk_ref sinks, the gated registers, the banks'
+falling-edge launch registers and macro pins among them, reach 3.58 ns at the latest.
 ``build/pictures/clock_arrival_points.txt`` holds every pin with its position, clock and
 arrival.

@@ -11,7 +11,7 @@ Configuration travels as packets on a 32-bit valid/ready port.
 
 ![rxa_top, routed](doc/images/rxa_top.png)
 
-The routed top (top-route-48), 3,293.76 x 1,712.34 um: the four partitions along the south side,
+The routed top (top-route-50), 3,293.76 x 1,712.34 um: the four partitions along the south side,
 each under its column of four frame banks, and the configuration, alignment and
 output units in the strip along the north edge. `make readme-pictures` draws it, and
 the partition alone (`doc/images/rxa_carrier.png`, 799.68 x 744.66 um), from the
@@ -19,76 +19,97 @@ routed databases.
 
 ## Status
 
-Release 1.1 (see [doc/release_notes.rst](doc/release_notes.rst)) takes the layouts of
-commit 0a29b6a: carrier-route-4 and top-route-48 in `runs/runs.csv`. A clean clone's
-`make signoff` on the release commit 26c9ad8 (release-3, recorded in
-`runs/signoff-release.rst`) rebuilt both layouts bit for bit, reproduced the figures
-below within the sign-off's record tolerance and passed every step. The RTL is frozen
-(see below). Both levels are routed to GDS from this checkout and judged by whole
-sign-off runs:
+Release 1.2 (see [doc/release_notes.rst](doc/release_notes.rst)) gates the clocks of the
+registers that seldom load and takes the layouts of commit 3c6b4b1: carrier-route-5 and
+top-route-50 in `runs/runs.csv`. At the bench's workload the block draws 66.05 mW, against
+86.36 mW in release 1.1 and the goal of 70.0 mW, and each partition 10.71 mW against
+13.24 mW (`runs/power-gating.rst`). The RTL is frozen again at the release commit (see
+below). Both levels are routed to GDS from this checkout and judged by whole sign-off runs
+with `--record` on these layouts (carrier-signoff-7, top-signoff-8):
 
-- `rxa_carrier`: **SIGNOFF PASS** (carrier-signoff-6, release-3).
-- `rxa_top`: SIGNOFF OPEN, not signed off (top-signoff-7, release-3). Every check
-  passes but the mutants, which stand in `signoff/pending`.
+- `rxa_carrier`: **SIGNOFF PASS**.
+- `rxa_top`: **SIGNOFF PASS**.
 
-Every check of the project's own passes, in both modes. The figures come from the
-whole sign-off runs (`signoff run`, slow corner 1.08 V 125 C with 5% OCV and extracted
-parasitics, hold also at the fast corner 1.32 V -40 C) carrier-signoff-6 and
-top-signoff-7 in `runs/runs.csv`, on the layouts of commit 0a29b6a, which later commits
-leave unchanged (the top's mutants from release-3), and from the project's own checks (`make signoff-own`) on the same
-layouts where the command does not measure a target:
+Every check of the project's own passes, in both modes. The figures come from the whole
+sign-off runs (`signoff run`, slow corner 1.08 V 125 C with 5% OCV and extracted
+parasitics, hold also at the fast corner 1.32 V -40 C, power at the typical corner) and
+from the project's own checks (`make signoff-own`) on the same layouts where the command
+does not measure a target:
 
 | Target (specification) | Limit | `rxa_carrier` | `rxa_top` |
 |---|---|---|---|
-| setup, function mode, slow | slack >= 0 | +2.027 ns | +0.137 ns |
-| hold, function mode, fast | slack >= 0 | +0.094 ns | +0.115 ns |
-| setup, shift mode, slow | slack >= 0 | +11.888 ns | +8.855 ns |
-| hold, shift mode, fast | slack >= 0 | +0.055 ns | +0.094 ns |
-| flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.155 ns (func, clk_ref), hold +0.075 ns (shift, fast) |
-| skew within each domain, function mode, derated (own check, flat) | <= 0.7 ns | - | met: clk_ref 0.513 ns (setup), 0.482 ns (hold); others 0.12 to 0.49 ns |
-| skew within the test clock, shift mode, derated (own check, flat) | <= 0.7 ns | - | met: 0.520 ns (setup), 0.550 ns (hold) |
-| skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.28 to 0.58 ns |
-| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 3.53 ns (clk_ref), 3.35 (clk_div2), 3.45 (clk_div4) |
-| hold buffers, share of cell area (own check) | < 10% | 0.94% | 2.01% |
-| static IR drop, both levels added (own check) | <= 3% per rail | 0.037% (partition) | 0.293% VDD, 0.407% VSS |
-| utilization at the floorplan, outline frozen | 56% | 55.9%, 799.68 x 744.66 um | 55.8%, 3,293.76 x 1,712.34 um |
+| setup, function mode, slow | slack >= 0 | +1.954 ns | +0.448 ns |
+| hold, function mode, fast | slack >= 0 | +0.082 ns | +0.073 ns |
+| setup, shift mode, slow | slack >= 0 | +12.257 ns | +1.464 ns (recovery from `rst_n`) |
+| hold, shift mode, fast | slack >= 0 | +0.074 ns | +0.073 ns |
+| flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.241 ns (func, clk_div2), hold +0.034 ns (func, fast), +0.074 ns (shift, fast) |
+| skew within each domain, function mode, derated (own check, flat) | <= 0.7 ns | - | met: clk_ref 0.623 ns (setup), 0.536 ns (hold); others 0.11 to 0.35 ns |
+| skew within the test clock, shift mode, derated (own check, flat) | <= 0.7 ns | - | met: 0.574 ns (setup), 0.642 ns (hold) |
+| skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.37 to 0.65 ns |
+| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 3.58 ns (clk_ref), 3.32 (clk_div2), 3.34 (clk_div4) |
+| hold buffers, share of cell area (own check) | < 10% | 0.88% | 5.22% |
+| static IR drop, both levels added (own check) | <= 3% per rail | 0.033% (partition) | 0.228% VDD, 0.256% VSS |
+| utilization at the floorplan, outline of 1.1 kept | 56% | **54.2%**, 799.68 x 744.66 um | 55.2%, 3,293.76 x 1,712.34 um |
 | throughput after alignment, sets per 1,000 clk_div4 cycles | 1000 | 1000 (bench workload run) | same bench |
 | DRC and LVS with the kit's decks | clean | clean | clean |
 | coverage of lines and branches, design's own bench | 90% | 100%, 100% | 100%, 100% |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | **25 of 30**, 16 of 20 (22 of 30 at a release, by the design's own bench) |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (with its second bench) | 27 of 30, 16 of 20 |
+| power at the bench's workload, typical corner (goal of the project's own configuration) | 70.0 mW (top), 13.24 mW (partition) | 10.71 mW | 66.05 mW, partitions included |
 
-Open item, listed with its figure in `signoff/pending`:
+Misses, each written down where it is measured:
 
-- `rxa_top:mutants`: 25 of 30 mutants caught over all modules with the bench and its
-  second copy that checks at the SRAM macros, against 26. A release counts the design's
-  own bench alone, which catches 22 of 30 at a release. `make mutant-proofs` proves each of the five
-  survivors equal to the design under every input sequence that the specification
-  allows (`runs/top-mutant-proofs.rst`), so no test can catch them.
+- A release counts the design's own bench alone for the mutants. The partition's bench
+  catches 25 of 30 there and the top's 24 of 30, against 26, so `signoff run --release`
+  gives SIGNOFF FAIL at both levels on the mutants alone, every other check and the
+  record passing (release-4-bars in `runs/runs.csv`). The partition's second bench
+  (`tests/benches/carrier_checks.sv`) reaches 27. The top's three survivors are proved
+  equal to the design in function mode and in scan capture (`make mutant-proofs`,
+  `make mutant-proofs-scan`, `runs/top-mutant-proofs.rst`).
+- The partition starts at 54.2% utilization in its frozen outline, under the 56% that
+  sized it, because the gated netlist has about 10,000 um2 less of cells (enable muxes gone).
+  The outlines of 1.1 are kept, as this release requires, so the die cost is that of
+  1.1. The floorplan check (`scripts/check_floorplan.py`) now holds the frozen outline
+  and fails above 57%, and reports a utilization under 55% without failing.
+- The port comparison against release 1.1 (`make port-compare`) matches every port of the
+  top in every bench run and every partition port in every run from a known start. In the
+  run from a random start (minreset) the partitions' `smp_data` differs while `smp_valid`
+  is low, because the start values are drawn by register name and the gated registers
+  were renamed; a copy of 1.1 with the names alone changed gives the same difference.
 
 Known weaknesses, each written down where it is measured:
 
-- Some margins are thin: top setup +0.137 ns at sign-off and +0.155 ns in the flat
-  timing, flat shift hold +0.075 ns, and 0.116 ns of skew margin from clk_div2 into
-  clk_ref at hold. Placements that differed slightly moved skew figures by up to
-  0.19 ns (`runs/top-clock-skew.rst`).
+- Some margins are thin: flat hold +0.034 ns at the fast corner in function mode (inside a
+  partition, `u_farrow_interp/mu_taken`), the top's hold +0.073 ns at sign-off, and 0.05 ns
+  of skew margin from clk_div2 into clk_ref at hold (`runs/power-gating.rst`).
+- The sixteen SRAM wrappers' launch registers are not gated, and their trees draw 6.7 mW,
+  the largest item of the top's clock; a gate behind the wrappers' launch mux could not be
+  balanced (`runs/power-gating.rst`).
 - Each partition holds its paths between clock pins to 0.15 ns in shift mode; its own
   sign-off times its pins as one clock, so only the flat timing checks that tolerance
   (`doc/integration.rst`).
-- The top still places some 5,900 repair buffers, on the floorplan's long nets, and
-  1,339 shared tie cells; the growth record is `runs/top-cell-growth.rst`.
 - The recovery from illegal state codes is tested by `make sim-recovery`, outside the
   sign-off's bench, so its coverage exclusions stay (`runs/top-recovery.rst`).
 
 The records in `runs/` say how each figure was reached; `runs/runs.csv` has the table
 of runs and `runs/signoff.csv` the figures of the last recorded sign-off runs.
 
+## Release 1.1
+
+Release 1.1 stays buildable from its commit 26c9ad8, on the same tools:
+
+    git clone REPOSITORY rxa-1.1 && cd rxa-1.1 && git checkout 26c9ad8
+    make signoff
+
+Its layouts, figures and verdicts are in `runs/signoff-release.rst` and the release notes.
+
 ## RTL freeze
 
-The RTL is frozen from commit 73ce2a9. The last changes came from the sign-off
-runs and the bench: the divided-clock reset synchronizers (gate-level simulation from
-a random start), the rate saturation (configuration run) and the SRAM wrappers'
-scan-mode clocking (shift hold). From here an RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+The RTL of release 1.0 was frozen at commit 73ce2a9. Release 1.2 opened it for the clock
+gates and their enables, which the power record of 1.1 (`runs/power-1.1.rst`) asked for,
+and for simulation-only arming of the partition's RTL checks, which the sign-off's
+gate-level runs asked for. It is frozen again at the release commit of 1.2. From there
+an RTL change needs a reason from a report, a review or a failing test, named in its
+commit.
 
 ## What you need
 
@@ -132,7 +153,7 @@ and restarts from the last one's database.
 - [doc/interface.rst](doc/interface.rst): ports, registers and packet format of both levels.
 - [doc/integration.rst](doc/integration.rst): what the block needs from the chip and the hand-off views.
 - [doc/ratio_crossings.rst](doc/ratio_crossings.rst): every ratio crossing with its slacks and clock-arrival difference.
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.1 and 1.0.
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.2, 1.1 and 1.0.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them.
 - [doc/model.rst](doc/model.rst): the reference model.
 - [tb/README.rst](tb/README.rst): the testbench and its runs.
