@@ -4,7 +4,9 @@ Release 1.2
 Release 1.2 lowers the block's power at the bench's workload from 86.36 mW to 66.05 mW
 (goal 70.0 mW) at the same function, clocks, outline and targets. It takes the layouts of
 commit 3c6b4b1: the partition of carrier-route-5 and the top of top-route-50, which the
-release commit leaves unchanged. The RTL is frozen again at the release commit.
+release commit b98e48c leaves unchanged. The RTL is frozen again at the release commit. A
+clean clone's ``make signoff`` on the release commit (release-4) rebuilt both layouts byte
+for byte, passed the sign-off's record check at both levels and passed every step.
 
 Changes from 1.1
 ----------------

@@ -87,4 +87,6 @@ top-route-50,2026-12-25,3c6b4b1,rxa_top,final,0.448,0.000,0.073,0,0,424297,clock
 release-4-pre,2026-12-25,3c6b4b1,both,signoff,0.448,0.000,0.073,0,0,424297,make signoff in a clean clone: top power 66.05 mW; failed the top's gate-level runs (partition RTL checks before reset from a random start); partition mutants 25 of 30 before its second bench; record; one own broken-input case; the mutant proofs of 1.1
 carrier-signoff-7,2026-12-25,2e4094f,rxa_carrier,signoff,1.954,0.000,0.074,0,0,257013,signoff run --record on the layouts of 3c6b4b1: SIGNOFF PASS; power 10.707 mW; mutants 27 of 30 with the second bench
 top-signoff-8,2026-12-25,2e4094f,rxa_top,signoff,0.448,0.000,0.073,0,0,424297,signoff run --record on the layouts of 3c6b4b1: SIGNOFF PASS (29 checks); power 66.047 mW (goal 70.0); mutants 27 of 30; gate-level runs 24 of 24
-release-4-bars,2026-12-25,2e4094f,both,signoff,0.448,0.000,0.073,0,0,424297,signoff run --release on the layouts of 3c6b4b1: SIGNOFF FAIL at both levels on mutants alone by the design's own bench (rxa_carrier 25 of 30; rxa_top 24 of 30); record passed 18 of 18 at both levels
+release-4-pre-bars,2026-12-25,2e4094f,both,signoff,0.448,0.000,0.073,0,0,424297,signoff run --release on the layouts of 3c6b4b1: SIGNOFF FAIL at both levels on mutants alone by the design's own bench (rxa_carrier 25 of 30; rxa_top 24 of 30); record passed 18 of 18 at both levels
+release-4,2026-12-25,b98e48c,both,signoff,0.448,0.000,0.073,0,0,424297,make signoff in a clean clone of the release 1.2 commit (38 min): both DEFs and the top GDS equal to those of release-4-pre; record passed 18 of 18 at both levels; rxa_carrier SIGNOFF PASS (29); rxa_top SIGNOFF PASS (30); every own check passed with the mutant proofs in both modes
+release-4-bars,2026-12-25,b98e48c,both,signoff,0.448,0.000,0.073,0,0,424297,signoff run --release on the build of release-4: SIGNOFF FAIL at both levels on the mutants alone by the design's own bench (rxa_carrier 25 of 30; rxa_top 24 of 30; bar 26); record 18 of 18 at both levels

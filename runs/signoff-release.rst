@@ -163,7 +163,7 @@ without touching a netlist or a layout before the recorded runs:
 
 The recorded runs, ``signoff run --record`` on those layouts at commit 2e4094f
 (carrier-signoff-7, top-signoff-8), and the release runs on the same build
-(release-4-bars):
+(release-4-pre-bars):
 
 .. code-block:: text
 
@@ -203,4 +203,28 @@ The top's shift-mode setup fell from +8.855 to +1.464 ns. Its worst path is the 
 from ``rst_n``, which in shift mode passes the bypassed synchronizers, into the clock-gated
 ``u_out_stage/drops``. The top's function-mode setup rose from +0.137 to +0.448 ns with
 the repeater sizing. The partition's power is read by the top from the partition's own run.
+
+Release run (release-4)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of the release commit b98e48c ran ``make signoff`` in 38 minutes. Both
+final DEFs and the top's GDS came out byte for byte those of release-4-pre, the record
+check passed 18 of 18 at both levels, and every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_carrier: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS rxa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   own sign-off checks: PASS
+   signoff: every step passed
+
+``signoff run --release`` on that build (release-4-bars) fails at both levels on the mutants
+alone, by the design's own bench, with the record passing 18 of 18:
+
+.. code-block:: text
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL rxa_carrier (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 2 set aside)
+   SIGNOFF FAIL rxa_top (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, rebuilt, faults
 

@@ -21,11 +21,14 @@ routed databases.
 
 Release 1.2 (see [doc/release_notes.rst](doc/release_notes.rst)) gates the clocks of the
 registers that seldom load and takes the layouts of commit 3c6b4b1: carrier-route-5 and
-top-route-50 in `runs/runs.csv`. At the bench's workload the block draws 66.05 mW, against
+top-route-50 in `runs/runs.csv`. Its release commit is b98e48c. A clean clone's
+`make signoff` on it (release-4, recorded in `runs/signoff-release.rst`) rebuilt both
+layouts byte for byte, passed the sign-off's record check at both levels and passed every
+step. At the bench's workload the block draws 66.05 mW, against
 86.36 mW in release 1.1 and the goal of 70.0 mW, and each partition 10.71 mW against
 13.24 mW (`runs/power-gating.rst`). The RTL is frozen again at the release commit (see
 below). Both levels are routed to GDS from this checkout and judged by whole sign-off runs
-with `--record` on these layouts (carrier-signoff-7, top-signoff-8):
+with `--record` on these layouts (carrier-signoff-7, top-signoff-8) and again in release-4:
 
 - `rxa_carrier`: **SIGNOFF PASS**.
 - `rxa_top`: **SIGNOFF PASS**.
