@@ -6,7 +6,7 @@ layouts of 0a29b6a), at the typical corner in the functional mode with the activ
 workload test. rxa_top draws 86.36 mW and each rxa_carrier 13.24 mW. The record was generated from
 that run, and you regenerate it with::
 
-    python3 scripts/power_record.py --release 1.1 --source 'the clean-clone sign-off run of release 1.1 (commit 26c9ad8, layouts of 0a29b6a)' /var/cache/frascati-rxa/release4/build/signoff > runs/power-1.1.rst
+    python3 scripts/power_record.py --release 1.1 --source 'the clean-clone sign-off run of release 1.1 (commit 26c9ad8, layouts of 0a29b6a)' build/signoff > runs/power-1.1.rst
 
 The script reads each level's report.json, power/instances.tsv, activity/activity.tcl,
 power/mode.sdc and power/clocks.log, and traces the clock trees through layout/final.odb in
