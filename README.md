@@ -42,7 +42,7 @@ does not measure a target:
 | Target (specification) | Limit | `rxa_carrier` | `rxa_top` |
 |---|---|---|---|
 | setup, function mode, slow | slack >= 0 | +1.954 ns | +0.448 ns |
-| hold, function mode, fast | slack >= 0 | +0.082 ns | +0.073 ns |
+| hold, function mode, fast | slack >= 0 | +0.082 ns | +0.095 ns |
 | setup, shift mode, slow | slack >= 0 | +12.257 ns | +1.464 ns (recovery from `rst_n`) |
 | hold, shift mode, fast | slack >= 0 | +0.074 ns | +0.073 ns |
 | flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.241 ns (func, clk_div2), hold +0.034 ns (func, fast), +0.074 ns (shift, fast) |
@@ -82,7 +82,7 @@ Misses, each written down where it is measured:
 Known weaknesses, each written down where it is measured:
 
 - Some margins are thin: flat hold +0.034 ns at the fast corner in function mode (inside a
-  partition, `u_farrow_interp/mu_taken`), the top's hold +0.073 ns at sign-off, and 0.05 ns
+  partition, `u_farrow_interp/mu_taken`), the top's shift-mode hold +0.073 ns at sign-off, and 0.05 ns
   of skew margin from clk_div2 into clk_ref at hold (`runs/power-gating.rst`).
 - The sixteen SRAM wrappers' launch registers are not gated, and their trees draw 6.7 mW,
   the largest item of the top's clock; a gate behind the wrappers' launch mux could not be
