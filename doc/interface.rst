@@ -517,11 +517,12 @@ Top registers (unit 4)
      - 10:0 lane delay of carrier c in samples, 0 to 1023
    * - 0x6
      - STATUS
-     - ro, write 1 to clear bit 2
+     - ro, write 1 to clear bits 2 and 19:16
      - 0
      - 1:0 aligner state (0 idle, 1 fill, 2 run); 2 an illegal state was
        recovered (sticky, cleared by a write of 1); 7:4 live carriers; 11:8
-       pending carriers; 15:12 carriers with ``smp_valid`` in the last slot
+       pending carriers; 15:12 carriers with ``smp_valid`` in the last slot;
+       19:16 lost carriers (sticky, each cleared by a write of 1 to it)
    * - 0x7
      - DROPS
      - rw
@@ -541,8 +542,69 @@ Top registers (unit 4)
    * - 0xA
      - ID
      - ro
-     - 0x52584101
-     - block identifier
+     - 0x52584102
+     - block identifier; bits 7:0 are the revision (0x01 in release 1.2,
+       0x02 from release 1.3)
+
+Lost carriers
+   ``STATUS`` bits 7:4 show the live carriers at the moment of the read, so a
+   carrier that is dropped and admitted again between two reads does not show
+   there. Bit 16 + c is set when carrier c, live or pending, is dropped for any
+   cause other than a write to ``CTRL`` or ``rst_n``:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Drop of carrier c
+        - Bit 16 + c
+      * - ``smp_valid`` missing from an output slot while the aligner is in
+          fill or run and ``CTRL.carrier_enable`` bit c is 1 (a receive reset
+          or an unlocked loop shows this way)
+        - set at the clk_ref edge that drops the carrier
+      * - recovery from an illegal aligner code, at the next output slot
+        - set at that slot's edge, for every carrier that is live or pending
+          there with ``CTRL.carrier_enable`` bit c at 1
+      * - illegal admission code
+        - set at the clk_ref edge that leaves the code
+      * - ``CTRL.carrier_enable`` bit c cleared, or ``CTRL.enable`` cleared
+          (the aligner idle)
+        - not set, even if ``smp_valid`` is missing in the same slot
+      * - ``rst_n``
+        - cleared with the rest of the register
+
+   An output slot's drop is decided at the clk_ref rising edge whose reference
+   time is 0 modulo 4, one edge after the writers took the slot's samples. A bit stays set until a write of 1 to it. Bits 2 and 19:16
+   are cleared independently, each by a 1 in its own position of the data
+   word, so one write can clear any of them and leave the rest.
+
+   A write takes effect at a clk_div4 rising edge W, and the bits are cleared
+   at the first clk_ref rising edge after W. That edge and the three that
+   follow it, up to and including the next clk_div4 rising edge, are the four
+   clk_ref cycles of the write's clk_div4 cycle:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Loss of carrier c at
+        - Bit 16 + c after the write of 1
+      * - W or earlier
+        - cleared (the loss is older than the write)
+      * - the first clk_ref edge after W, where the clear acts
+        - set: a loss and a clear at one edge leave the bit set
+      * - the second, third or fourth clk_ref edge after W
+        - set again at that edge, after the clear
+
+   So a loss in any clk_ref cycle of the write's clk_div4 cycle is kept. A
+   ``STATUS`` read takes bits 19:16 at the clk_div4 edge that takes its data
+   (the end of the port's wait cycle, see `Configuration port`_), and the bits
+   never change at a clk_div4 rising edge, because the drops and the clear fall
+   on the first and second clk_ref edges after one. To clear only what was
+   seen, write back the bits that a read returned: a loss after the read keeps
+   its bit unless it came before the write took effect.
+
+   An illegal admission code may appear at any clk_ref edge, so its bit, like
+   bit 2, can change at a clk_div4 edge. A read there returns the bit before or
+   after the change.
 
 Carrier registers (units 0 to 3)
 --------------------------------
