@@ -6,6 +6,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch)
 ECO_NETLIST := $(ECO_DIR)/synth/rxa_top.v
 ECO_TB := $(wildcard tb/*.sv)
+ECO_RUNS := $(wildcard eco/bench_runs)
 
 .PHONY: eco-src eco-synth
 
@@ -14,7 +15,7 @@ eco-synth: $(ECO_NETLIST)
 
 # Copy the RTL, bench and constraints and apply the patches to the copy
 $(ECO_SRC)/applied: $(ECO_PATCHES) $(TOP_SOURCES) $(ECO_TB) $(wildcard constraints/*.sdc) design.json \
-    scripts/eco_design.py
+    scripts/eco_design.py $(ECO_RUNS)
 	@echo "eco: patched copy in $(ECO_SRC)"
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
@@ -23,7 +24,7 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(TOP_SOURCES) $(ECO_TB) $(wildcard constrain
 	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch \
 	    || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
-	@python3 scripts/eco_design.py design.json $(ECO_SRC) > $(ECO_SRC)/design.json
+	@python3 scripts/eco_design.py design.json $(ECO_SRC) $(ECO_RUNS) > $(ECO_SRC)/design.json
 	@touch $@
 
 $(ECO_NETLIST): $(ECO_SRC)/applied tools/synth.tcl

@@ -19,6 +19,11 @@ def main():
     bench = design["bench"]
     bench["files"] = [moved(path, folder) for path in bench["files"]]
     bench["inc"] = [moved(path, folder) for path in bench["inc"]]
+    for runs in sys.argv[3:]:
+        for line in open(runs):
+            line = line.strip()
+            if line and not line.startswith("#"):
+                bench["plusargs"].append(line)
     json.dump(design, sys.stdout, indent=2)
     print()
 
