@@ -465,8 +465,8 @@ What was run
        $(FLAT_TIMER) scripts/hold_buffer_paths.tcl
      python3 scripts/hold_buffer_tables.py --release 1.1 BUILD_1.1 --release 1.2 build \
        --paths WORK --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
- The stage logs under
-  ``build/rxa_top/logs`` give the repair lines quoted above.
+
+- The stage logs under ``build/rxa_top/logs`` give the repair lines quoted above.
 
 What was not run: no layout was changed or rebuilt, so the proposals above are not
 measured, and the slack without the buffers is an estimate from the path, not a timing
