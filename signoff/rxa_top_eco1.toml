@@ -126,3 +126,8 @@ plusargs = [
 [[goal]]
 figure = "power_mw"
 max = 70.0
+
+# The ECO against the routed top of release 1.2, which make rebuilds from the frozen scripts
+[frozen]
+start = "build/rxa_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
