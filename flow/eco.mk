@@ -35,7 +35,7 @@ $(ECO_NETLIST): $(ECO_SRC)/applied tools/synth.tcl
 ECO_START := $(FLOW_BUILD)/rxa_top/final.odb
 ECO_LAYOUT := $(abspath $(ECO_DIR))/rxa_top
 ECO_SETTINGS := flow/eco1/cones.json
-ECO_FLOW := flow/eco1/setup.tcl flow/eco1/apply.tcl $(FLOW_LIB) flow/rxa_top/setup.tcl
+ECO_FLOW := flow/eco1/setup.tcl flow/eco1/apply.tcl flow/eco1/report.tcl $(FLOW_LIB) flow/rxa_top/setup.tcl
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 .PHONY: eco-layout eco-gds eco-handoff
@@ -73,6 +73,13 @@ $(ECO_LAYOUT)/final.odb: $(ECO_DIR)/edits.tcl $(ECO_START) $(ECO_FLOW) $(CARRIER
 	  $(PNR) -exit -no_init $(FLOW_DIR)/eco1/apply.tcl > logs/eco.log 2>&1 \
 	  || { tail -20 logs/eco.log; echo "eco: failed, see $(ECO_LAYOUT)/logs/eco.log"; exit 1; }; \
 	  echo "eco $$(( $$(date +%s) - start )) s" >> logs/times.log
+	@for mode in func shift; do \
+	  cd $(ECO_LAYOUT) && env FLOW_DIR=$(FLOW_DIR) LEVEL=rxa_top RESULTS_DIR=$(ECO_LAYOUT) REPORTS_DIR=$(ECO_LAYOUT)/reports \
+	    SDC_FILE=$(FLOW_ROOT)/constraints/rxa_top.func.sdc CARRIER_LEF=$(CARRIER_LEF) CARRIER_VIEWS=$(CARRIER_VIEWS) \
+	    ECO_MODE=$$mode $(PNR) -exit -no_init $(FLOW_DIR)/eco1/report.tcl > logs/report_$$mode.log 2>&1 \
+	    || { tail -20 logs/report_$$mode.log; exit 1; }; \
+	done
+	@grep -hE "^clk_ref|^clk_div|^scan_clk" $(ECO_LAYOUT)/reports/final_func_slack.rpt $(ECO_LAYOUT)/reports/final_shift_slack.rpt
 $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.odb ;
 
 $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def $(FLOW_ROOT)/scripts/write_gds.py $(CARRIER_LEF) $(CARRIER_GDS)

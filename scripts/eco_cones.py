@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import json
 import math
+import os
 import re
 import sys
 from collections import defaultdict
@@ -271,6 +272,32 @@ def main():
                 raise SystemExit(f"eco cones: {cell}/{pin} has no net in the database")
             boundary_nets[bit] = net
 
+    # Reuse the database's own gates where a cone gate has the same kind and the same inputs, from
+    # the boundary up, so that only logic whose function changed is copied
+    log("matching cone gates to the database")
+    functions = cell_functions(settings["liberty"].replace("$PDK_ROOT", os.environ["PDK_ROOT"]))
+    target_bits = {new.pin_bit(name, pin) for name, pin in targets}
+    matched = match_signatures(new, db, cone, target_bits, boundary_nets, functions, settings)
+    for bit, net in matched.items():
+        boundary_nets[bit] = net
+        boundary_bits[bit] = ("matched", net)
+    needed = []
+    stack = [new.pin_bit(name, pin) for name, pin in targets]
+    reached = set()
+    while stack:
+        bit = stack.pop()
+        if bit in reached or isinstance(bit, str) or bit in boundary_bits:
+            continue
+        reached.add(bit)
+        cell = new.driver[bit][0]
+        if cell not in needed:
+            needed.append(cell)
+        for in_pin, direction in new.cells[cell]["port_directions"].items():
+            if direction == "input":
+                stack.extend(new.cells[cell]["connections"][in_pin])
+    log(f"{len(matched)} cone nets found in the database, {len(needed)} of {len(cone)} gates to copy")
+    cone = [cell for cell in cone if cell in set(needed)]
+
     # Estimate places from the loads, which lie in the units that the cones serve. The sources
     # weigh little, because some of them are far away (the partitions' read data), and a cell
     # placed between would pull its wires across the bank rows.
@@ -488,6 +515,243 @@ def main():
     json.dump(report, open(args.report, "w"), indent=2)
     log(f"wrote {args.tcl}: {len(cone)} cone cells, {len(added)} registers, {len(rewired)} rewired D pins, "
         f"{len(stitches)} stitches")
+
+
+def cell_functions(liberty):
+    """Output pin and Python expression of each combinational cell in a Liberty file."""
+    text = open(liberty).read()
+    functions = {}
+    for cell in re.finditer(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)\s*\{', text):
+        name = cell.group(1)
+        end = text.find("\n  cell (", cell.end())
+        body = text[cell.end(): end if end > 0 else len(text)]
+        if "ff (" in body or "latch (" in body or "clock_gating_integrated_cell" in body:
+            continue
+        outputs = []
+        for pin in re.finditer(r'pin\s*\(\s*"?(\w+)"?\s*\)\s*\{(.*?)\n\s{4}\}', body, re.S):
+            found = re.search(r'function\s*:\s*"([^"]*)"', pin.group(2))
+            if found and re.search(r'direction\s*:\s*"?output', pin.group(2)):
+                outputs.append((pin.group(1), found.group(1)))
+        if len(outputs) == 1:
+            pin, expression = outputs[0]
+            python = expression.replace("!", " ~").replace("*", " & ").replace("+", " | ")
+            functions[name] = (pin, python)
+    return functions
+
+
+def evaluate(expression, values, mask):
+    return eval(expression, {"__builtins__": {}}, values) & mask
+
+
+def match_signatures(new, db, cone, targets, boundary_nets, functions, settings):
+    """Output bits of cone gates whose function equals a database net's, by random simulation of
+    both netlists from the same boundary values. The sign-off's equivalence check proves the result."""
+    import random
+    width = settings["signature_bits"]
+    mask = (1 << width) - 1
+    generator = random.Random(settings["signature_seed"])
+    values = {}
+
+    def source_value(net):
+        if net not in values:
+            values[net] = generator.getrandbits(width)
+        return values[net]
+
+    # Simulate the database's gates from every net that no gate drives
+    gates = {}
+    for cell, (master, x, y, status) in db.cells.items():
+        if master in functions and master not in TIE_TYPES and not matches(master, BOUNDARY_TYPES):
+            gates[cell] = master
+    driver_gate = {}
+    for cell in gates:
+        pin = functions[gates[cell]][0]
+        net = db.pins[cell].get(pin)
+        if net:
+            driver_gate[net] = cell
+    for master, value in (("sg13g2_tielo", 0), ("sg13g2_tiehi", mask)):
+        for cell, item in db.cells.items():
+            if item[0] == master:
+                for net in db.pins[cell].values():
+                    values[net] = value
+    db_value = {}
+
+    def net_value(net):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in db_value:
+                stack.pop()
+                continue
+            cell = driver_gate.get(top)
+            if cell is None:
+                db_value[top] = source_value(top)
+                stack.pop()
+                continue
+            pending = [other for pin, other in db.pins[cell].items()
+                       if pin != functions[gates[cell]][0] and other not in db_value]
+            if pending:
+                stack.extend(pending)
+                continue
+            inputs = {pin: db_value[other] for pin, other in db.pins[cell].items()
+                      if pin != functions[gates[cell]][0]}
+            db_value[top] = evaluate(functions[gates[cell]][1], inputs, mask)
+            stack.pop()
+        return db_value[net]
+
+    by_value = {}
+    for net in list(driver_gate) + [n for n in values]:
+        by_value.setdefault(net_value(net), []).append(net)
+
+    # Simulate the cone from the boundary values, in the order of its inputs
+    bit_value = {}
+    for bit, net in boundary_nets.items():
+        if net is not None:
+            bit_value[bit] = net_value(net)
+
+    def new_value(bit):
+        if isinstance(bit, str):
+            return mask if bit == "1" else 0
+        if bit in bit_value:
+            return bit_value[bit]
+        return None
+
+    order = []
+    seen = set()
+    cone_set = set(cone)
+
+    def visit(cell):
+        stack = [(cell, False)]
+        while stack:
+            item, done = stack.pop()
+            if done:
+                order.append(item)
+                continue
+            if item in seen:
+                continue
+            seen.add(item)
+            stack.append((item, True))
+            for pin, bits in new.cells[item]["connections"].items():
+                if new.cells[item]["port_directions"][pin] == "input":
+                    driver = new.driver.get(bits[0])
+                    if driver and driver[0] in cone_set and driver[0] not in seen:
+                        stack.append((driver[0], False))
+
+    for cell in cone:
+        visit(cell)
+    mapped = {}
+    for cell in order:
+        kind = new.cells[cell]["type"]
+        if kind not in functions:
+            continue
+        pin_out, expression = functions[kind]
+        inputs = {}
+        for pin, bits in new.cells[cell]["connections"].items():
+            if pin != pin_out:
+                inputs[pin] = new_value(bits[0])
+        if any(value is None for value in inputs.values()):
+            continue
+        bit = new.cells[cell]["connections"][pin_out][0]
+        value = evaluate(expression, inputs, mask)
+        bit_value[bit] = value
+        if bit in targets:
+            continue
+        candidates = by_value.get(value)
+        if candidates and value not in (0, mask):
+            centre = settings["start_place"]
+            mapped[bit] = min(candidates, key=lambda net: (distance(db.net_place(net) or centre, centre),
+                                                           len(db.loads(net))))
+    return mapped
+
+
+SYMMETRIC = {"nand2", "nand3", "nand4", "nor2", "nor3", "nor4", "and2", "and3", "and4", "or2", "or3", "or4",
+             "xor2", "xnor2"}
+
+
+def family(master):
+    """Kind of a gate without its drive strength."""
+    return re.sub(r"_\d+$", "", master)
+
+
+def gate_key(kind, inputs):
+    if kind.replace("sg13g2_", "") in SYMMETRIC:
+        return (kind, tuple(sorted(net for pin, net in inputs)))
+    return (kind, tuple(sorted(inputs)))
+
+
+def match_gates(new, db, cone, boundary_nets, settings):
+    """Output bits of cone gates that equal a database gate: same kind, same pins on the same nets,
+    nets taken back through buffers and delay cells to their source."""
+    path_cells = settings["scan_path_cells"][:1] + settings["scan_path_cells"][2:]
+
+    def root(net):
+        for _ in range(64):
+            driver = db.driver(net)
+            if driver is None or driver[0] == "port" or not matches(db.cells[driver[0]][0], path_cells):
+                return net
+            net = db.pins[driver[0]]["A"]
+        return net
+
+    index = {}
+    for cell, (master, x, y, status) in db.cells.items():
+        if matches(master, BOUNDARY_TYPES) or matches(master, path_cells) or master.startswith("sg13g2_fill") \
+                or master in TIE_TYPES or master == "sg13g2_antennanp":
+            continue
+        pins = db.pins[cell]
+        inputs = []
+        outputs = []
+        for pin, net in pins.items():
+            direction = next(d for c, p, d in db.net_pins[net] if c == cell and p == pin)
+            if direction == "OUTPUT":
+                outputs.append((pin, net))
+            else:
+                inputs.append((pin, root(net)))
+        if len(outputs) != 1:
+            continue
+        index.setdefault(gate_key(family(master), inputs), (outputs[0][0], outputs[0][1]))
+
+    mapped = {}
+    order = []
+    seen = set()
+
+    def visit(cell):
+        if cell in seen:
+            return
+        seen.add(cell)
+        for pin, bits in new.cells[cell]["connections"].items():
+            if new.cells[cell]["port_directions"][pin] == "input":
+                driver = new.driver.get(bits[0])
+                if driver and driver[0] in cone_set:
+                    visit(driver[0])
+        order.append(cell)
+
+    cone_set = set(cone)
+    for cell in cone:
+        visit(cell)
+    for cell in order:
+        kind = family(new.cells[cell]["type"])
+        inputs = []
+        output = None
+        for pin, bits in new.cells[cell]["connections"].items():
+            bit = bits[0]
+            if new.cells[cell]["port_directions"][pin] == "output":
+                output = (pin, bit)
+                continue
+            if bit in mapped:
+                inputs.append((pin, root(mapped[bit])))
+            elif bit in boundary_nets and boundary_nets[bit] is not None:
+                inputs.append((pin, root(boundary_nets[bit])))
+            else:
+                inputs = None
+                break
+        if inputs is None or output is None:
+            continue
+        if matches(new.cells[cell]["type"], path_cells) and len(inputs) == 1:
+            mapped[output[1]] = inputs[0][1]
+            continue
+        found = index.get(gate_key(kind, inputs))
+        if found and found[0] == output[0]:
+            mapped[output[1]] = found[1]
+    return mapped
 
 
 def scan_chains(db, settings):

@@ -247,21 +247,24 @@ proc split_overloaded {limit master_name} {
       lappend moved [lindex $item 1]
       incr extra -1
     }
-    incr added
-    set buffer_name [format "%s_fanout%d" [flow_env ECO_PREFIX eco1] $added]
-    set buffer [odb::dbInst_create [block] $master $buffer_name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend ::eco_new_cells $buffer
-    set output [odb::dbNet_create [block] ${buffer_name}_net]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $output
+    set before [net_loads $net]
+    for {set first 0} {$first < [llength $moved]} {incr first $limit} {
+      incr added
+      set buffer_name [format "%s_fanout%d" [flow_env ECO_PREFIX eco1] $added]
+      set buffer [odb::dbInst_create [block] $master $buffer_name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend ::eco_new_cells $buffer
+      set output [odb::dbNet_create [block] ${buffer_name}_net]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      foreach iterm [lrange $moved $first [expr {$first + $limit - 1}]] {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      dict set ::eco_touched [$output getName] 1
     }
-    dict set ::eco_touched [$output getName] 1
-    flow_log "ECO: $name had [expr {[net_loads $net] + [llength $moved] - 1}] loads, [llength $moved] moved behind $buffer_name"
+    flow_log "ECO: $name had $before loads, [llength $moved] moved behind buffers, [net_loads $net] left"
   }
   return $added
 }
@@ -291,6 +294,23 @@ close_route $eco_route_rounds
 extract_routed
 report_corner_slack [file join $reports eco_func_slack_after.rpt]
 
+# Hold every start cell as it is while repair works, so that repair buffers the ECO's nets and
+# sizes the ECO's own cells, and no start cell is resized, moved or taken out. The round's end
+# places them again as they were.
+proc hold_start_cells {flag} {
+  set held 0
+  foreach inst [[block] getInsts] {
+    if {[dict exists $::eco_snapshot [$inst getName]]} {
+      $inst setDoNotTouch $flag
+      if {$flag && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+      incr held
+    }
+  }
+  return $held
+}
+
 # Worst setup and hold slack over some scenes
 proc scene_slack {scenes} {
   set worst {max 1e30 min 1e30}
@@ -311,8 +331,10 @@ set func_slack [scene_slack {slow fast}]
 flow_log "ECO: function mode setup [dict get $func_slack max] ns, hold [dict get $func_slack min] ns"
 if {[dict get $func_slack max] < $eco_setup_floor || [dict get $func_slack min] < $eco_hold_floor} {
   eco_begin
-  repair_timing -setup -setup_margin $eco_setup_floor
-  repair_timing -hold -hold_margin $eco_hold_floor
+  hold_start_cells 1
+  repair_timing -setup -setup_margin $eco_setup_floor -skip_cell_moves -skip_placing_again
+  repair_timing -hold -hold_margin $eco_hold_floor -skip_cell_moves -skip_placing_again
+  hold_start_cells 0
   eco_end
   close_route $eco_route_rounds
   extract_routed
@@ -330,7 +352,9 @@ set shift_slack [scene_slack {shift_slow shift_fast}]
 flow_log "ECO: shift mode setup [dict get $shift_slack max] ns, hold [dict get $shift_slack min] ns"
 if {[dict get $shift_slack min] < $eco_hold_floor} {
   eco_begin
-  repair_timing -hold -hold_margin $eco_hold_floor
+  hold_start_cells 1
+  repair_timing -hold -hold_margin $eco_hold_floor -skip_cell_moves -skip_placing_again
+  hold_start_cells 0
   eco_end
   close_route $eco_route_rounds
   extract_routed
