@@ -370,6 +370,23 @@ path between two of its clock pins to 0.15 ns of hold beyond the 50 ps uncertain
 shift mode: its ECO times shift mode with a clock on each pin and repairs hold between
 pins with that tolerance.
 
+Function mode needs the same care. The top balances each partition pin by the
+internal latency that the partition's view gives for it, so a difference between the
+views' clk_div2 and clk_div4 latencies becomes an offset between the pins at the top,
+while the partition's own sign-off times all three pins from one instant. In release
+1.2 the partition's clock gates made its clk_div2 latency about 0.06 ns shorter than
+its clk_div4 latency, the top delivered clk_div2 0.06 to 0.10 ns after clk_div4, and
+the NCO phase path from ``u_rate_loop/phase`` (clk_div4) to ``u_farrow_interp/mu_taken``
+(clk_div2) read +0.199 ns of hold in the partition's sign-off and +0.034 ns flat
+(``runs/flat-hold-partition.rst``). A path between two clock pins loses at the fast
+corner the views' latency difference, plus 0.03 ns of balance tolerance at the top,
+plus the 5% derates on the unshared top tree at both pins (about 0.85 ns each),
+less about 0.015 ns of common path: about 0.10 ns beyond the latency difference.
+The next hardening of the partition must therefore keep the views' clk_div2 and
+clk_div4 latencies within 0.02 ns of each other and hold every function-mode path
+between two clock pins to 0.12 ns of hold beyond the 50 ps uncertainty, or 0.17 ns
+where the latencies are left as they are in release 1.2.
+
 With 0.64 ns of derated skew and 50 ps of hold uncertainty, direct
 register-to-register ratio paths are still about 0.5 ns short of hold. About 250
 such endpoints per partition need one delay cell each (sg13g2_dlygate4sd3_1,
@@ -1131,3 +1148,148 @@ Release 1.2 opened the freeze for the clock gates of `Clock gating`_ and their e
 on the power record of release 1.1, and for arming the partition's RTL checks at the
 first edge in reset, which the sign-off's gate-level runs from a random start asked for.
 The RTL is frozen again at the release commit of 1.2.
+
+ECO 1: lost carriers (release 1.3)
+----------------------------------
+
+Release 1.3 adds the lost-carrier flags of ``STATUS`` bits 19:16 and revision 0x02 of
+``ID`` (see the interface specification, `Top registers (unit 4)`). The change is made
+as a functional ECO on the routed top of release 1.2, whose RTL, scripts and databases
+stay as they are: ``make`` still rebuilds release 1.2 byte for byte, and the ECO runs
+on its routed top. The partitions, the block's ports, its pins and its outline do not
+change.
+
+Change and cones
+~~~~~~~~~~~~~~~~
+
+The RTL change is eco/rtl.patch, which ``make eco-src`` applies to a copy of the RTL
+under build/eco1/src. The copy is synthesized with the frozen synthesis script. Six
+registers of release 1.2 change their next-state function and ten registers are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Clock and reset
+     - Change
+   * - ``reply_data[16]`` to ``[19]``
+     - cfg_port
+     - clk_div4, none
+     - a read of ``STATUS`` returns ``lost``
+   * - ``reply_data[0]``, ``[1]``
+     - cfg_port
+     - clk_div4, none
+     - a read of ``ID`` returns revision 0x02
+   * - ``lost_clear[3:0]`` (new)
+     - cfg_port
+     - clk_div4, ``rst_div4_n``
+     - the bits 19:16 of a ``STATUS`` write, for one clk_div4 cycle, like
+       ``recovered_clear``
+   * - ``clear_seen`` (new)
+     - align_ctrl
+     - clk_ref, ``rst_ref_n``
+     - set in every clk_ref cycle after the first one of a clear, so that a clear
+       acts once
+   * - ``recovery_drop`` (new)
+     - align_ctrl
+     - clk_ref, ``rst_ref_n``
+     - marks the output slot after an illegal aligner code, at which every carrier
+       is dropped
+   * - ``lost[3:0]`` (new)
+     - align_ctrl
+     - clk_ref, ``rst_ref_n``
+     - set by a drop other than by ``CTRL`` or ``rst_n``, cleared by the first clk_ref
+       edge of a clear; a set wins
+
+``lost`` is set from the carrier admission states, ``update``, ``active``, the slot's
+``smp_valid`` and ``CTRL.carrier_enable``, all registers of align_ctrl or cfg_port. The
+new registers take no clock gate, since each of them may change in any output slot.
+
+The ECO script copies the fan-in cone of every new and changed register from the
+resynthesized netlist into the routed database, up to registers, ports, macros and the
+kept wrappers (clock gates, clock muxes, synchronizers), whose names match in both
+netlists. Both netlists are then simulated from the same random register values, and
+every cone net whose function equals a net of the routed top is taken from the routed
+top instead of being copied. Of 212 gates in the cones, 62 are copied. The rest,
+among them the old read-data multiplexers of bits 19:16 and 1:0, the address decode and
+``update``, are reused as they stand, so no cell of release 1.2 becomes dead. The sweep
+of dead logic runs all the same and lists what it removes. The sign-off's equivalence
+check proves the patched netlist against the resynthesized one.
+
+Ratio paths
+~~~~~~~~~~~
+
+The ECO adds two ratio paths, both timed as single-cycle paths with no exception.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Relation
+   * - ``u_cfg_port/lost_clear`` (clk_div4)
+     - ``u_align_ctrl/clear_seen``, ``u_align_ctrl/lost`` (clk_ref)
+     - setup to the first clk_ref edge after the launching clk_div4 edge (8.138 ns),
+       hold at the launching edge
+   * - ``u_align_ctrl/lost`` (clk_ref)
+     - ``u_cfg_port/reply_data[19:16]`` (clk_div4)
+     - setup to the next clk_div4 edge, one clk_ref period after the last clk_ref
+       edge that can launch (8.138 ns), hold at the clk_div4 edge
+   * - ``u_align_ctrl/lost`` and the admission state (clk_ref)
+     - ``u_align_ctrl/lost`` (clk_ref)
+     - within clk_ref
+
+``lost`` changes only at the first and second clk_ref edges after a clk_div4 rising
+edge (the clear and the drops of an output slot), so the value that the clk_div4
+capture takes is stable around its edge, as for the other status bits. An illegal
+admission code, which the recovery run deposits, is the exception, as it is for
+``recovered``. An RTL assertion checks in every run that ``lost`` holds across each
+clk_div4 rising edge. The new rows of doc/ratio_crossings.rst, written from the patched
+top, are those with capture registers ``u_align_ctrl/clear_seen`` and
+``u_align_ctrl/lost`` and the ``reply_data`` row that now lists ``u_align_ctrl/lost``
+among its launch registers.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell is placed at the mean of its loads' places, which lie in cfg_port and
+align_ctrl in the north strip, and legalized with every start cell locked, so no start
+cell moves. The sources weigh nothing there, because the partitions' read data would
+otherwise pull the read multiplexers across the bank rows, where TopMetal1 has no
+spare tracks. Every new register joins the nearest leaf net of its clock's ungated
+tree that has fewer than eight sinks, and its reset and ``scan_en`` pins join the
+nearest net of the buffer trees that carry them. A net that the new loads take above
+the fanout limit of eight gives the new loads their own buffer.
+
+Each new register goes into the nearest scan chain at a register of the same clock
+tree, ahead of the register whose scan input it takes over, so no lockup latch is
+needed. The six clk_ref registers join the chain of ``scan_in[5]`` (527 to 533 flops)
+and the four clk_div4 registers the chain of ``scan_in[0]`` (522 to 526 flops), well
+within the limit of 800.
+
+Timing
+~~~~~~
+
+The new paths are short and local. In function mode both ratio paths have a clk_ref
+period of setup. The one place where the ECO costs timing is the extra load on nets of
+release 1.2 that the new cones read: the admission states' decode into the bank
+readers lost 0.3 ns of setup at the routed estimate when the new loads joined it, and
+three buffers give that back. In shift mode every register shifts on the test clock at
+25 MHz, and a new register's scan input is fed by its neighbour in the chain, which
+needs a delay cell or two of hold at the fast corner.
+
+Repair after the ECO works only under floors taken from the frozen top's own worst
+routed slack, 0.50 ns of setup and 0.09 ns of hold in both modes, and holds every start
+cell unchanged, so it buffers the ECO's nets and sizes the ECO's own cells and nothing
+else.
+
+Estimate
+~~~~~~~~
+
+From the cone copy's own count, before the ECO's routing and sign-off: 72 cells for the
+cones and new registers, up to ten buffers for fanout, and up to 40 repair cells, so at
+most 120 cells added; no cell moved or removed; and the nets of the new cells, those
+that gain or lose a load, and the neighbours that the router reroutes, at most 600
+nets. These are the goals ``cells_added``, ``cells_moved`` and ``nets_rerouted`` of the
+ECO's sign-off configuration, signoff/rxa_top_eco1.toml.

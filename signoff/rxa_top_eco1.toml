@@ -127,6 +127,19 @@ plusargs = [
 figure = "power_mw"
 max = 70.0
 
+# The ECO's own targets, from the plan's estimate (doc/plan.rst, ECO 1: lost carriers)
+[[goal]]
+figure = "cells_added"
+max = 120
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
+
 # The ECO against the routed top of release 1.2, which make rebuilds from the frozen scripts
 [frozen]
 start = "build/rxa_top/final.def"

@@ -333,7 +333,7 @@ if {[dict get $func_slack max] < $eco_setup_floor || [dict get $func_slack min] 
   eco_begin
   hold_start_cells 1
   repair_timing -setup -setup_margin $eco_setup_floor -skip_cell_moves -skip_placing_again
-  repair_timing -hold -hold_margin $eco_hold_floor -skip_cell_moves -skip_placing_again
+  repair_timing -hold -hold_margin $eco_hold_floor -hold_missed_only -skip_cell_moves -skip_placing_again
   hold_start_cells 0
   eco_end
   close_route $eco_route_rounds
@@ -353,7 +353,7 @@ flow_log "ECO: shift mode setup [dict get $shift_slack max] ns, hold [dict get $
 if {[dict get $shift_slack min] < $eco_hold_floor} {
   eco_begin
   hold_start_cells 1
-  repair_timing -hold -hold_margin $eco_hold_floor -skip_cell_moves -skip_placing_again
+  repair_timing -hold -hold_margin $eco_hold_floor -hold_missed_only -skip_cell_moves -skip_placing_again
   hold_start_cells 0
   eco_end
   close_route $eco_route_rounds
