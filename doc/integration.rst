@@ -312,10 +312,59 @@ in shift mode, so its ``clk_ref``, ``clk_div2`` and ``clk_div4`` pins may take t
 test clock up to 0.15 ns apart in either order. The top aligns them at the slow
 corner; a new top must keep them within that tolerance at every corner.
 
+In function mode the views hold no path between two clock pins either, and the
+partition's own sign-off times its three pins from one instant. A path from the
+``clk_div4`` pin to the ``clk_div2`` pin loses at the fast corner the top's arrival
+difference between the pins plus the derates on the unshared tree. In release 1.2 that
+was 0.166 ns at carrier 2, where the NCO phase path (``u_rate_loop/phase`` to
+``u_farrow_interp/mu_taken``) reads +0.199 ns of hold in the partition alone and
++0.034 ns flat. A new top must keep the divided pins within 0.03 ns of the offset that
+the views imply and time these paths flat. The next hardening of the partition keeps
+0.12 ns of hold on them beyond the 50 ps uncertainty, with its clk_div2 and clk_div4
+latencies within 0.02 ns of each other (doc/plan.rst, `Clock tree budgets`).
+
 Inside the block, shift mode is timed whole by the flat timing of both levels
 (``make flat-timing-shift``), which covers every arc of the table. The top's
 sign-off times shift mode by the function-mode partition views, because it takes
 one view per corner for every mode, so the arcs above rest on the flat timing.
+
+Release 1.3
+-----------
+
+Release 1.3 changes two registers of the top's configuration unit and nothing at the
+block's ports or pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.2
+     - Release 1.3
+   * - ``STATUS`` (unit 4, address 0x6)
+     - bits 31:16 read 0
+     - bits 19:16 are the lost-carrier flags, sticky, each cleared by a write of 1;
+       bits 31:20 read 0
+   * - ``ID`` (unit 4, address 0xA)
+     - 0x52584101
+     - 0x52584102
+
+Software can tell the releases apart by the revision byte of ``ID``. The port
+comparison of both releases (``make port-compare-eco``) runs every bench run that both
+releases have and finds every port equal cycle for cycle, apart from the data word of
+``STATUS`` and ``ID`` read responses.
+
+The change is a functional ECO on the routed top of release 1.2 (doc/plan.rst, `ECO 1:
+lost carriers (release 1.3)`). The partition's GDS, LEF, Liberty views, netlist and
+SPEF are those of release 1.2. The top's outline, pins, pin order, placement of every
+cell of release 1.2 and its clock tree are unchanged, which the ECO's sign-off checks
+against release 1.2's routed top. The top's hand-off of release 1.3 is its GDS, netlist,
+SPEF at each corner and SDC of each mode, in build/eco1/handoff. Its LEF and pin order
+are those of release 1.2. The top's Liberty views were not written again for release
+1.3. Those of release 1.2 differ from the patched top only where the new registers
+load the ``scan_en`` and reset trees, so time the block at the chip with the netlist
+and SPEF of release 1.3, or take the arcs from ``scan_en`` and ``rst_n`` in the views of
+release 1.2 as estimates. The port budgets of the patched top are checked by the ECO's
+sign-off.
 
 What was not checked
 --------------------
