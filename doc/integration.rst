@@ -318,10 +318,10 @@ partition's own sign-off times its three pins from one instant. A path from the
 difference between the pins plus the derates on the unshared tree. In release 1.2 that
 was 0.166 ns at carrier 2, where the NCO phase path (``u_rate_loop/phase`` to
 ``u_farrow_interp/mu_taken``) reads +0.199 ns of hold in the partition alone and
-+0.034 ns flat. A new top must keep the divided pins within 0.03 ns of the offset that
++0.034 ns flat. A new top must keep the divided pins within 0.04 ns of the offset that
 the views imply and time these paths flat. The next hardening of the partition keeps
-0.12 ns of hold on them beyond the 50 ps uncertainty, with its clk_div2 and clk_div4
-latencies within 0.02 ns of each other (doc/plan.rst, `Clock tree budgets`).
+0.15 ns of hold on them beyond the 50 ps uncertainty, with the view latencies of its
+three clock pins within 0.02 ns of each other (Design plan, section Clock tree budgets).
 
 Inside the block, shift mode is timed whole by the flat timing of both levels
 (``make flat-timing-shift``), which covers every arc of the table. The top's
@@ -353,8 +353,8 @@ comparison of both releases (``make port-compare-eco``) runs every bench run tha
 releases have and finds every port equal cycle for cycle, apart from the data word of
 ``STATUS`` and ``ID`` read responses.
 
-The change is a functional ECO on the routed top of release 1.2 (doc/plan.rst, `ECO 1:
-lost carriers (release 1.3)`). The partition's GDS, LEF, Liberty views, netlist and
+The change is a functional ECO on the routed top of release 1.2 (Design plan, section ECO 1:
+lost carriers). The partition's GDS, LEF, Liberty views, netlist and
 SPEF are those of release 1.2. The top's outline, pins, pin order, placement of every
 cell of release 1.2 and its clock tree are unchanged, which the ECO's sign-off checks
 against release 1.2's routed top. The top's hand-off of release 1.3 is its GDS, netlist,

@@ -475,7 +475,10 @@ status is not OK).
      - value out of range; nothing is changed
 
 A write takes effect before its response header is offered, which is 4 clk_div4
-cycles after the last word of the packet. A write to a read-only register
+cycles after the last word of the packet. Counted in clk_div4 rising edges from the
+edge E that takes a packet's last word (the data word of a write, the header of a
+read), a write takes effect at E + 2, and a read takes the addressed register's value
+at E + 3, the edge from which its response header is offered. A write to a read-only register
 returns OK and changes nothing. Bits outside a register's fields are ignored
 on write and read as 0, but a range check takes the whole data word. Where
 several statuses apply, illegal wins over busy, and busy over out of range. A carrier's loop reads ``RATE_NOM``, ``GAINS`` and ``LOCK`` at
@@ -549,8 +552,8 @@ Top registers (unit 4)
 Lost carriers
    ``STATUS`` bits 7:4 show the live carriers at the moment of the read, so a
    carrier that is dropped and admitted again between two reads does not show
-   there. Bit 16 + c is set when carrier c, live or pending, is dropped for any
-   cause other than a write to ``CTRL`` or ``rst_n``:
+   there. Bit 16 + c is set when carrier c is dropped for any cause other than a
+   write to the top's ``CTRL`` (unit 4) or ``rst_n``:
 
    .. list-table::
       :header-rows: 1
@@ -558,14 +561,18 @@ Lost carriers
       * - Drop of carrier c
         - Bit 16 + c
       * - ``smp_valid`` missing from an output slot while the aligner is in
-          fill or run and ``CTRL.carrier_enable`` bit c is 1 (a receive reset
-          or an unlocked loop shows this way)
+          fill or run, carrier c is live or pending, and ``CTRL.carrier_enable``
+          bit c is 1. A receive reset, a write of 0 to carrier c's own
+          ``CTRL`` (unit c) and an unlocked loop all show this way.
         - set at the clk_ref edge that drops the carrier
-      * - recovery from an illegal aligner code, at the next output slot
+      * - recovery from an illegal aligner code: the first output slot whose edge
+          leaves the code or comes after the edge that leaves it
         - set at that slot's edge, for every carrier that is live or pending
-          there with ``CTRL.carrier_enable`` bit c at 1
-      * - illegal admission code
-        - set at the clk_ref edge that leaves the code
+          there with ``CTRL.carrier_enable`` bit c at 1, whatever its
+          ``smp_valid``
+      * - illegal admission code of carrier c
+        - set at the clk_ref edge that leaves the code, whatever the state of the
+          aligner and of ``CTRL``
       * - ``CTRL.carrier_enable`` bit c cleared, or ``CTRL.enable`` cleared
           (the aligner idle)
         - not set, even if ``smp_valid`` is missing in the same slot
@@ -573,14 +580,20 @@ Lost carriers
         - cleared with the rest of the register
 
    An output slot's drop is decided at the clk_ref rising edge whose reference
-   time is 0 modulo 4, one edge after the writers took the slot's samples. A bit stays set until a write of 1 to it. Bits 2 and 19:16
-   are cleared independently, each by a 1 in its own position of the data
-   word, so one write can clear any of them and leave the rest.
+   time is 0 modulo 4, one edge after the writers took the slot's samples. The
+   time from a receive reset to the first slot without ``smp_valid`` depends on
+   the loop and the capture buffer and is not specified, so a clearing write made
+   while a receive reset takes effect may come before or after the loss.
 
-   A write takes effect at a clk_div4 rising edge W, and the bits are cleared
-   at the first clk_ref rising edge after W. That edge and the three that
-   follow it, up to and including the next clk_div4 rising edge, are the four
-   clk_ref cycles of the write's clk_div4 cycle:
+   A bit stays set until a write of 1 to it. Bits 2 and 19:16 are cleared
+   independently, each by a 1 in its own position of the data word, so one write
+   can clear any of them and leave the rest.
+
+   A write takes effect at the clk_div4 rising edge W = E + 2 (see
+   `Configuration port`_), and bits 19:16 are cleared at the first clk_ref rising
+   edge after W. That edge and the three that follow it, up to and including the
+   next clk_div4 rising edge, are the four clk_ref cycles of the write's clk_div4
+   cycle:
 
    .. list-table::
       :header-rows: 1
@@ -595,14 +608,20 @@ Lost carriers
         - set again at that edge, after the clear
 
    So a loss in any clk_ref cycle of the write's clk_div4 cycle is kept. A
-   ``STATUS`` read takes bits 19:16 at the clk_div4 edge that takes its data
-   (the end of the port's wait cycle, see `Configuration port`_), and the bits
-   never change at a clk_div4 rising edge, because the drops and the clear fall
-   on the first and second clk_ref edges after one. To clear only what was
+   ``STATUS`` read takes bits 19:16 at E + 3, and the bits never change at a
+   clk_div4 rising edge, because the clear falls on the first clk_ref edge after
+   one and the drops of an output slot on the second. To clear only what was
    seen, write back the bits that a read returned: a loss after the read keeps
    its bit unless it came before the write took effect.
 
-   An illegal admission code may appear at any clk_ref edge, so its bit, like
+   Bit 2 keeps its rule of release 1.2: it is cleared at
+   each of the four clk_ref edges of the write's clk_div4 cycle at which no
+   illegal code is left. A code left at the fourth of these edges keeps the bit
+   set. A code left at the first, second or third sets the bit at that edge, and a
+   later edge of the same cycle clears it again, so such a recovery does not show
+   in bit 2. Bits 19:16 keep every loss of that cycle.
+
+   An illegal admission code may be left at any clk_ref edge, so its bit, like
    bit 2, can change at a clk_div4 edge. A read there returns the bit before or
    after the change.
 
@@ -726,6 +745,11 @@ differences:
    * - frame bank and capture buffer macros
      - clocked on the falling edge of their clock, with their input registers on
        the rising edge (the other way round in function mode)
+   * - ``STATUS`` bits 19:16
+     - the write's clk_div4 cycle is a single clk_ref cycle, so a loss at the
+       first clk_ref edge after W is kept and one at W or earlier is cleared;
+       the bits can change at any clk_ref edge, and a read takes the value from
+       before its edge
 
 Because the resets pass straight through, the first clk_ref rising edge after
 ``rst_n`` rises sees reference time 0, and ``cfg_in_ready`` rises at that edge,

@@ -371,20 +371,22 @@ shift mode: its ECO times shift mode with a clock on each pin and repairs hold b
 pins with that tolerance.
 
 Function mode needs the same care. The top balances each partition pin by the
-internal latency that the partition's view gives for it, so a difference between the
-views' clk_div2 and clk_div4 latencies becomes an offset between the pins at the top,
-while the partition's own sign-off times all three pins from one instant. In release
-1.2 the partition's clock gates made its clk_div2 latency about 0.06 ns shorter than
-its clk_div4 latency, the top delivered clk_div2 0.06 to 0.10 ns after clk_div4, and
-the NCO phase path from ``u_rate_loop/phase`` (clk_div4) to ``u_farrow_interp/mu_taken``
-(clk_div2) read +0.199 ns of hold in the partition's sign-off and +0.034 ns flat
-(``runs/flat-hold-partition.rst``). A path between two clock pins loses at the fast
-corner the views' latency difference, plus 0.03 ns of balance tolerance at the top,
-plus the 5% derates on the unshared top tree at both pins (about 0.85 ns each),
-less about 0.015 ns of common path: about 0.10 ns beyond the latency difference.
-The next hardening of the partition must therefore keep the views' clk_div2 and
-clk_div4 latencies within 0.02 ns of each other and hold every function-mode path
-between two clock pins to 0.12 ns of hold beyond the 50 ps uncertainty, or 0.17 ns
+internal latency that the partition's view gives for it, so a difference between two
+pins' view latencies becomes an offset between the pins at the top, while the
+partition's own sign-off times all three pins from one instant. In release 1.2 the
+partition's clock gates made its clk_div2 latency about 0.06 ns shorter than its
+clk_div4 latency, the top delivered clk_div2 0.06 to 0.10 ns after clk_div4 at the fast
+corner, and the NCO phase path from ``u_rate_loop/phase`` (clk_div4) to
+``u_farrow_interp/mu_taken`` (clk_div2) read +0.199 ns of hold in the partition's
+sign-off and +0.034 ns flat, a loss of 0.165 ns (run record `Flat hold at the
+partition's divided clock pins`). A path between two clock pins loses at the fast
+corner the two pins' view latency difference, plus up to 0.04 ns of balance tolerance
+at the top, plus the 5% derates on the top's tree between its split and each pin
+(about 0.85 ns each at the fast corner, so 0.085 ns): about 0.125 ns beyond the latency
+difference, with no credit taken for common path. The next hardening of the partition
+must therefore keep the view latencies of its clk_ref, clk_div2 and clk_div4 pins
+within 0.02 ns of each other, pair by pair, and hold every function-mode path between
+two of its clock pins to 0.15 ns of hold beyond the 50 ps uncertainty, or 0.19 ns
 where the latencies are left as they are in release 1.2.
 
 With 0.64 ns of derated skew and 50 ps of hold uncertainty, direct
@@ -1220,7 +1222,7 @@ check proves the patched netlist against the resynthesized one.
 Ratio paths
 ~~~~~~~~~~~
 
-The ECO adds two ratio paths, both timed as single-cycle paths with no exception.
+The ECO adds three ratio paths, all timed as single-cycle paths with no exception.
 
 .. list-table::
    :header-rows: 1
@@ -1236,6 +1238,10 @@ The ECO adds two ratio paths, both timed as single-cycle paths with no exception
      - ``u_cfg_port/reply_data[19:16]`` (clk_div4)
      - setup to the next clk_div4 edge, one clk_ref period after the last clk_ref
        edge that can launch (8.138 ns), hold at the clk_div4 edge
+   * - ``u_cfg_port/carrier_enable`` (clk_div4)
+     - ``u_align_ctrl/lost`` (clk_ref)
+     - as for ``lost_clear``; the register already reaches the admission states
+       this way
    * - ``u_align_ctrl/lost`` and the admission state (clk_ref)
      - ``u_align_ctrl/lost`` (clk_ref)
      - within clk_ref
@@ -1244,11 +1250,12 @@ The ECO adds two ratio paths, both timed as single-cycle paths with no exception
 edge (the clear and the drops of an output slot), so the value that the clk_div4
 capture takes is stable around its edge, as for the other status bits. An illegal
 admission code, which the recovery run deposits, is the exception, as it is for
-``recovered``. An RTL assertion checks in every run that ``lost`` holds across each
-clk_div4 rising edge. The new rows of doc/ratio_crossings.rst, written from the patched
-top, are those with capture registers ``u_align_ctrl/clear_seen`` and
-``u_align_ctrl/lost`` and the ``reply_data`` row that now lists ``u_align_ctrl/lost``
-among its launch registers.
+``recovered``. An RTL assertion checks that ``lost`` holds across each clk_div4 rising
+edge in function mode; it is off in scan mode, where clk_div4 is clk_ref, and the
+recovery run leaves no illegal admission code at a clk_div4 edge. The new rows of the
+ratio crossing table (`Ratio crossings`), written from the patched top, are those with
+capture registers ``u_align_ctrl/clear_seen`` and ``u_align_ctrl/lost`` and the
+``reply_data`` row that now lists ``u_align_ctrl/lost`` among its launch registers.
 
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1271,13 +1278,17 @@ within the limit of 800.
 Timing
 ~~~~~~
 
-The new paths are short and local. In function mode both ratio paths have a clk_ref
-period of setup. The one place where the ECO costs timing is the extra load on nets of
-release 1.2 that the new cones read: the admission states' decode into the bank
-readers lost 0.3 ns of setup at the routed estimate when the new loads joined it, and
-three buffers give that back. In shift mode every register shifts on the test clock at
-25 MHz, and a new register's scan input is fed by its neighbour in the chain, which
-needs a delay cell or two of hold at the fast corner.
+The new paths are short and local. In function mode each ratio path has a clk_ref
+period of setup. For hold, the new ratio paths are direct register-to-register paths
+in the north strip, and by the budget above such a path can be up to 0.5 ns short of
+hold, so up to 13 endpoints (``lost``, ``clear_seen`` and ``reply_data[19:16]``) may
+need a delay cell each. The other place where the ECO costs timing is the extra load
+on nets of release 1.2 that the new cones read: the admission states' decode into the
+bank readers lost 0.3 ns of setup at the routed estimate when the new loads joined it,
+and three buffers give that back. In shift mode every register shifts on the test
+clock at 25 MHz, and a new register's scan input is fed by its neighbour in the chain,
+which needs a delay cell or two of hold at the fast corner, up to 20 for the ten new
+registers.
 
 Repair after the ECO works only under floors taken from the frozen top's own worst
 routed slack, 0.50 ns of setup and 0.09 ns of hold in both modes, and holds every start
@@ -1288,8 +1299,22 @@ Estimate
 ~~~~~~~~
 
 From the cone copy's own count, before the ECO's routing and sign-off: 72 cells for the
-cones and new registers, up to ten buffers for fanout, and up to 40 repair cells, so at
-most 120 cells added; no cell moved or removed; and the nets of the new cells, those
-that gain or lose a load, and the neighbours that the router reroutes, at most 600
-nets. These are the goals ``cells_added``, ``cells_moved`` and ``nets_rerouted`` of the
-ECO's sign-off configuration, signoff/rxa_top_eco1.toml.
+cones and new registers, up to ten buffers for fanout, and up to 40 repair cells (13
+function-mode hold cells, 20 shift-mode hold cells and a few setup buffers), so at most
+122 cells added; no cell moved or removed; and the nets of the new cells, those that
+gain or lose a load, and the neighbours that the router reroutes, at most 600 nets.
+These are the goals ``cells_added``, ``cells_moved`` and ``nets_rerouted`` of the ECO's
+sign-off configuration, signoff/rxa_top_eco1.toml.
+
+Sign-off
+~~~~~~~~
+
+The ECO has a sign-off configuration of its own, signoff/rxa_top_eco1.toml. It includes
+the top's locked limits, judges the patched copy's RTL and bench, and names the
+resynthesized netlist as the reference for equivalence; its RTL check compares the
+patched top with the patched RTL. Its ``[frozen]`` table holds the ports, pins, pin
+order, outline, the place of every start cell and the clock tree to release 1.2's
+routed top, with the new registers on the tree and any cell that the sweep removes
+listed as exceptions. The bench change is a second patch, eco/bench.patch, applied
+with the RTL patch, and the project's own checks run on the patched top as they run on
+release 1.2's.

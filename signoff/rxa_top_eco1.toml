@@ -130,7 +130,7 @@ max = 70.0
 # The ECO's own targets, from the plan's estimate (doc/plan.rst, ECO 1: lost carriers)
 [[goal]]
 figure = "cells_added"
-max = 120
+max = 122
 
 [[goal]]
 figure = "cells_moved"
