@@ -165,7 +165,8 @@ def read_def(path):
         name = re.search(r"- (\S+)", entry)
         if not name:
             continue
-        terms = re.findall(r"\( (\S+) (\S+) \)", entry)
+        # Read the connections ahead of the first property, since routed wires follow
+        terms = re.findall(r"\( (\S+) (\S+) \)", entry.split(" + ", 1)[0])
         design["nets"][name.group(1)] = terms
 
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
@@ -577,7 +578,8 @@ def next_scan_loads(netlist, net, scan_masters, latch, depth=0):
             found.append((inst, pin))
         elif master == latch and pin == "D":
             found.append((inst, pin))
-        elif re.match(r"sg13g2_(buf|inv)_", master) and pin == "A" and depth < 64:
+        # Pass delay cells as well, since hold repair puts them on the scan paths of a routed level
+        elif re.match(r"sg13g2_(buf|inv|dlygate)", master) and pin == "A" and depth < 64:
             out = netlist.pins_of[inst].get("Y") or netlist.pins_of[inst].get("X")
             if out:
                 found += next_scan_loads(netlist, out, scan_masters, latch, depth + 1)
