@@ -1,0 +1,54 @@
+# Own checks on the patched top of the ECO
+
+ECO_OWN_DIR := build/signoff-own-eco
+ECO_SIM_DIR := build/signoff-sim-eco
+ECO_SIGNOFF_RUN := build/signoff/rxa_top_eco1
+
+# The checks of the top alone. The partition is that of release 1.2, so its own checks are
+# those of make signoff-own.
+ECO_STA_CHECKS := flat-timing-func flat-timing-shift clock-skew clock-skew-shift crossing-table hold-share-top \
+  utilization-top topmetal2-spacing ir-drop-sum clock-slew-limit
+ECO_OWN_CHECKS := signoff-own-sta signoff-scan-top fourstate-rtl-top fourstate-netlist-top sim-recovery \
+  floorplan-check-eco floorplan-check-eco-fault
+
+# RTL of the patched copy, listed by the make that runs the checks, after the copy exists
+ECO_TOP_SOURCES = $(wildcard $(ECO_SRC)/rtl/lib/*.sv $(ECO_SRC)/rtl/carrier/*.sv $(ECO_SRC)/rtl/top/*.sv)
+
+# Inputs of the own checks moved to the patched top, its copy of the RTL and bench, and the
+# sign-off run of the ECO's configuration. The partition's run stays that of release 1.2.
+ECO_OWN_INPUTS := SIGNOFF_OWN_DIR=$(ECO_OWN_DIR) SIM_SIGNOFF_DIR=$(ECO_SIM_DIR) \
+  TOP_FINAL_DEF=$(ECO_DIR)/rxa_top/final.def TOP_FINAL_GDS=$(ECO_DIR)/rxa_top/final.gds \
+  TOP_SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) SIM_TOP_NETLIST=$(ECO_LAYOUT)/final.v SIM_BENCH_DIR=$(ECO_SRC)/tb \
+  'SIM_TOP_SOURCES=$$(ECO_TOP_SOURCES)' 'OWN_STA_CHECKS=$(ECO_STA_CHECKS)'
+
+.PHONY: signoff-own-eco floorplan-check-eco floorplan-check-eco-fault
+
+# Run every check to its verdict, then list the verdicts
+signoff-own-eco: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.v $(ECO_SRC)/applied
+	@mkdir -p $(ECO_OWN_DIR)
+	@rm -f $(ECO_OWN_DIR)/verdicts.txt
+	@status=0; for check in $(ECO_OWN_CHECKS); do \
+	  echo "signoff-own-eco: $$check"; \
+	  if $(MAKE) --no-print-directory $$check $(ECO_OWN_INPUTS); then \
+	    echo "PASS  $$check" >> $(ECO_OWN_DIR)/verdicts.txt; \
+	  else \
+	    echo "FAIL  $$check" >> $(ECO_OWN_DIR)/verdicts.txt; status=1; \
+	  fi; \
+	done; \
+	echo "own checks of the patched top:"; sed 's/^/  /' $(ECO_OWN_DIR)/verdicts.txt; \
+	if test $$status -eq 0; then echo "own checks of the patched top: PASS"; \
+	else echo "own checks of the patched top: FAIL"; fi; exit $$status
+
+# Floorplan and scan targets on the routed patched top. The ECO keeps the floorplan of
+# release 1.2, so the floorplan part reads that, and the placement and chains the final DEF.
+floorplan-check-eco: $(ECO_LAYOUT)/final.def
+	@mkdir -p $(ECO_OWN_DIR)
+	@echo "own sign-off: floorplan and scan of $(ECO_LAYOUT)/final.def"
+	@python3 scripts/check_floorplan.py --level rxa_top --floorplan-def $(FLOW_BUILD)/rxa_top/1_floorplan.def \
+	  --placed-def $(ECO_LAYOUT)/final.def --lef $(CARRIER_LEF) > $(ECO_OWN_DIR)/floorplan.log 2>&1; \
+	  status=$$?; grep -E 'FAIL|scan chain|every|check (passed|failed)' $(ECO_OWN_DIR)/floorplan.log; exit $$status
+
+# The same check on a copy of the final DEF with a delay cell of a chain cut off its next flop
+floorplan-check-eco-fault: $(ECO_LAYOUT)/final.def
+	@python3 tests/cases/cut_scan_delay.py --def $(ECO_LAYOUT)/final.def \
+	  --floorplan-def $(FLOW_BUILD)/rxa_top/1_floorplan.def --lef $(CARRIER_LEF) --out $(ECO_OWN_DIR)/cases
