@@ -28,14 +28,14 @@ QUALIFIERS = {
 def sources(args):
     design = json.loads(Path(args.design).read_text())
     for name in design["files"]:
-        print(Path(args.design).parent / name)
+        print(Path(args.base or Path(args.design).parent) / name)
     return 0
 
 
 def bench(args):
     design = json.loads(Path(args.design).read_text())
     for name in design["bench"]["files"]:
-        print(Path(args.design).parent / name)
+        print(Path(args.base or Path(args.design).parent) / name)
     return 0
 
 
@@ -97,8 +97,87 @@ def read_header(handle):
     return line.split()[1:]
 
 
-def compare_record(name, reference_path, candidate_path, show):
-    """Return True when both records exist, are non-empty and agree in every line."""
+def read_word(value):
+    try:
+        return int(value, 16)
+    except ValueError:
+        return None
+
+
+def free_read_cycles(path, reads):
+    """Cycles of the top record in which cfg_out_data holds the data word of a read response
+    to one of the given (unit, address) pairs, from its offer until the next word is offered.
+
+    The values of a record line are those after the clk_ref edge. Inputs change between the
+    edges, so a word offered on cfg_in is taken at a clk_div4 rising edge where cfg_in_valid is
+    high on that edge's line and cfg_in_ready on the line before, and a response word where
+    cfg_out_valid and cfg_out_data are on the line before and cfg_out_ready on that edge's line.
+    With scan_mode high the port's clock is the test clock, so every line is an edge.
+    A response belongs to the last read request taken before it with the same unit and tag.
+    The divided clocks stop during rst_n, so clk_div4_out low for more than two lines ends any
+    packet in progress."""
+    free = set()
+    with open(path) as record:
+        columns = read_header(record)
+        needed = ("cycle", "clk_div4_out", "cfg_in_data", "cfg_in_valid", "cfg_in_ready", "cfg_out_data",
+                  "cfg_out_valid", "cfg_out_ready", "scan_mode")
+        if columns is None or any(column not in columns for column in needed):
+            return None
+        index = {column: columns.index(column) for column in needed}
+        previous = None
+        write_data_next = False
+        last_read = None
+        data_on_offer = False
+        data_free = False
+        lingering = False
+        low_lines = 0
+        for line in record:
+            words = line.split()
+            row = {column: words[position] for column, position in index.items()}
+            low_lines = low_lines + 1 if row["clk_div4_out"] == "0" and row["scan_mode"] != "1" else 0
+            if low_lines > 2:
+                write_data_next = False
+                last_read = None
+                data_on_offer = False
+            rising = previous is not None and previous["clk_div4_out"] == "0" and row["clk_div4_out"] == "1"
+            if previous is not None and (rising or row["scan_mode"] == "1"):
+
+                # Request word taken
+                if row["cfg_in_valid"] == "1" and previous["cfg_in_ready"] == "1":
+                    word = read_word(row["cfg_in_data"])
+                    if write_data_next:
+                        write_data_next = False
+                    elif word is not None:
+                        opcode = word >> 30
+                        write_data_next = opcode == 1
+                        if opcode == 2:
+                            last_read = ((word >> 27) & 7, (word >> 16) & 0xFF, word & 0xF)
+
+                # Response word taken
+                if previous["cfg_out_valid"] == "1" and row["cfg_out_ready"] == "1":
+                    if data_on_offer:
+                        data_on_offer = False
+                        lingering = data_free
+                    else:
+                        word = read_word(previous["cfg_out_data"])
+                        if word is not None and word >> 30 == 2:
+                            unit, tag = (word >> 27) & 7, (word >> 16) & 0xFF
+                            data_on_offer = True
+                            data_free = last_read is not None and last_read[:2] == (unit, tag) \
+                                and (unit, last_read[2]) in reads
+
+            # A taken free word may stay on the port until the next offer
+            if lingering and row["cfg_out_valid"] != "0":
+                lingering = False
+            if (data_on_offer and data_free) or lingering:
+                free.add(row["cycle"])
+            previous = row
+    return free
+
+
+def compare_record(name, reference_path, candidate_path, show, free_cycles=None):
+    """Return True when both records exist, are non-empty and agree in every line, but for
+    cfg_out_data in the free cycles."""
     missing = [str(path) for path in (reference_path, candidate_path) if not path.is_file()]
     if missing:
         print(f"  {name}: FAIL, no record {' '.join(missing)}")
@@ -115,6 +194,8 @@ def compare_record(name, reference_path, candidate_path, show):
             return False
 
         # Walk both records together, keeping the first few differences
+        free_cycles = free_cycles or set()
+        freed = 0
         cycles = 0
         differing = 0
         first = None
@@ -130,6 +211,13 @@ def compare_record(name, reference_path, candidate_path, show):
             if reference_line != candidate_line:
                 reference_words = reference_line.split()
                 candidate_words = candidate_line.split()
+                if reference_words[0] in free_cycles and len(reference_words) == len(candidate_words) and all(
+                        old == new or column == "cfg_out_data"
+                        for column, old, new in zip(columns, reference_words, candidate_words)):
+                    freed += 1
+                    reference_line = reference.readline()
+                    candidate_line = candidate.readline()
+                    continue
                 differing += 1
                 last = reference_words[0]
                 if first is None:
@@ -172,6 +260,9 @@ def compare_record(name, reference_path, candidate_path, show):
         return False
 
     passed = differing == 0 and reference_extra == 0 and candidate_extra == 0
+    if passed and freed:
+        print(f"  {name}: {cycles} cycles, every port matches but cfg_out_data in {freed} cycles of free read data")
+        return True
     if passed:
         print(f"  {name}: {cycles} cycles, every port matches")
         return True
@@ -204,8 +295,25 @@ def compare(args):
                 if path.name[: -len(SUFFIX)] not in names:
                     names.append(path.name[: -len(SUFFIX)])
 
+    # Read data that may differ, where both records agree on when it is on the port
+    free = None
+    if args.free_read:
+        reads = set()
+        for pair in args.free_read:
+            unit, _, address = pair.partition(":")
+            reads.add((int(unit, 0), int(address, 0)))
+        spans = [free_read_cycles(folder / f"{TOP_RECORD}{SUFFIX}", reads)
+                 if (folder / f"{TOP_RECORD}{SUFFIX}").is_file() else set() for folder in (reference, candidate)]
+        if None in spans:
+            print(f"  {TOP_RECORD}: FAIL, the record lacks the configuration port columns")
+            return 1
+        free = spans[0] & spans[1]
+        listed = ", ".join(f"unit {unit} address 0x{address:X}" for unit, address in sorted(reads))
+        print(f"  read data of {listed} may differ: {len(free)} cycles of the top record")
+
     results = [
-        compare_record(name, reference / f"{name}{SUFFIX}", candidate / f"{name}{SUFFIX}", args.show)
+        compare_record(name, reference / f"{name}{SUFFIX}", candidate / f"{name}{SUFFIX}", args.show,
+                       free if name == TOP_RECORD else None)
         for name in names
     ]
     if all(results):
@@ -243,10 +351,12 @@ def main():
 
     command = commands.add_parser("sources", help="print the RTL files that a design.json lists")
     command.add_argument("design")
+    command.add_argument("--base", help="folder the paths start from, default the design's")
     command.set_defaults(action=sources)
 
     command = commands.add_parser("bench", help="print the bench files that a design.json lists")
     command.add_argument("design")
+    command.add_argument("--base", help="folder the paths start from, default the design's")
     command.set_defaults(action=bench)
 
     command = commands.add_parser("runs", help="print name, seed and plusargs of each bench run")
@@ -262,6 +372,8 @@ def main():
     command.add_argument("--reference", required=True)
     command.add_argument("--candidate", required=True)
     command.add_argument("--show", type=int, default=8, help="differing cycles to print for each record")
+    command.add_argument("--free-read", action="append", metavar="UNIT:ADDRESS",
+                         help="a register whose read data may differ in the top record")
     command.set_defaults(action=compare)
 
     command = commands.add_parser("expect", help="check a comparison's log against a fault case's Expect lines")

@@ -7,9 +7,13 @@ module port_trace_top (
   input logic         out_valid,
   input logic         out_frame,
   input logic [47:0]  out_timestamp,
+  input logic [31:0]  cfg_in_data,
+  input logic         cfg_in_valid,
   input logic         cfg_in_ready,
   input logic [31:0]  cfg_out_data,
   input logic         cfg_out_valid,
+  input logic         cfg_out_ready,
+  input logic         scan_mode,
   input logic [23:0]  scan_out
 );
 
@@ -27,15 +31,16 @@ module port_trace_top (
     scope = $sformatf("%m");
     file = $fopen({folder, "/", scope.substr(0, scope.len() - 14), ".trace"}, "w");
     if (file == 0) $fatal(1, "port trace: cannot open a record in %s", folder);
-    $fdisplay(file, "# cycle time_ps clk_div4_out out_data out_valid out_frame out_timestamp cfg_in_ready",
-              " cfg_out_data cfg_out_valid scan_out");
+    $fdisplay(file, "# cycle time_ps clk_div4_out out_data out_valid out_frame out_timestamp cfg_in_data",
+              " cfg_in_valid cfg_in_ready cfg_out_data cfg_out_valid cfg_out_ready scan_mode scan_out");
   end
 
   // Write the settled values of each clk_ref rising edge
   always @(posedge clk_ref) begin
     cycle = cycle + 1;
-    $fstrobe(file, "%0d %0d %h %h %h %h %h %h %h %h %h", cycle, longint'($realtime * 1000.0), clk_div4_out, out_data,
-             out_valid, out_frame, out_timestamp, cfg_in_ready, cfg_out_data, cfg_out_valid, scan_out);
+    $fstrobe(file, "%0d %0d %h %h %h %h %h %h %h %h %h %h %h %h %h", cycle, longint'($realtime * 1000.0),
+             clk_div4_out, out_data, out_valid, out_frame, out_timestamp, cfg_in_data, cfg_in_valid, cfg_in_ready,
+             cfg_out_data, cfg_out_valid, cfg_out_ready, scan_mode, scan_out);
   end
 
   final $fclose(file);
@@ -106,9 +111,13 @@ bind rxa_top port_trace_top u_port_trace (
   .out_valid    (out_valid),
   .out_frame    (out_frame),
   .out_timestamp(out_timestamp),
+  .cfg_in_data  (cfg_in_data),
+  .cfg_in_valid (cfg_in_valid),
   .cfg_in_ready (cfg_in_ready),
   .cfg_out_data (cfg_out_data),
   .cfg_out_valid(cfg_out_valid),
+  .cfg_out_ready(cfg_out_ready),
+  .scan_mode    (scan_mode),
   .scan_out     (scan_out)
 );
 
