@@ -5,6 +5,8 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 reference=26c9ad8
 against=""
+candidate_copy=""
+free_reads=()
 patch_file=""
 only=""
 out=""
@@ -12,9 +14,11 @@ timeout_s=600
 threads=2
 
 usage() {
-  echo "usage: port_compare.sh [--ref COMMIT] [--against COMMIT] [--patch FILE] [--only RUN,...]" >&2
-  echo "                       [--timeout S] [--threads N] --out DIR" >&2
-  echo "Without --against the candidate is the checkout's own rtl/ and design.json." >&2
+  echo "usage: port_compare.sh [--ref COMMIT] [--against COMMIT | --candidate DIR] [--patch FILE]" >&2
+  echo "                       [--free-read UNIT:ADDRESS] [--only RUN,...] [--timeout S] [--threads N] --out DIR" >&2
+  echo "Without --against or --candidate the candidate is the checkout's own rtl/ and design.json." >&2
+  echo "--candidate takes a patched copy with its own rtl/, tb/ and design.json, whose paths start" >&2
+  echo "from the checkout; each tree then runs its own bench, the reference the one of its commit." >&2
   exit 2
 }
 
@@ -22,6 +26,8 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --ref) reference=$2; shift 2 ;;
     --against) against=$2; shift 2 ;;
+    --candidate) candidate_copy=$(realpath -s "$2"); shift 2 ;;
+    --free-read) free_reads+=(--free-read "$2"); shift 2 ;;
     --patch) patch_file=$(realpath "$2"); shift 2 ;;
     --only) only=$2; shift 2 ;;
     --timeout) timeout_s=$2; shift 2 ;;
@@ -56,8 +62,21 @@ rm -rf "$out/reference" "$out/candidate"
 mkdir -p "$out/reference/tree" "$out/candidate/tree"
 reference_id=$(git rev-parse --short "$reference^{commit}") || { echo "port compare: FAIL, no commit $reference"; exit 1; }
 echo "port compare: reference $reference_id into $out/reference/tree"
-git archive "$reference_id" rtl design.json | tar -x -C "$out/reference/tree" || exit 1
-if [ -n "$against" ]; then
+if [ -n "$candidate_copy" ]; then
+  git archive "$reference_id" rtl tb design.json | tar -x -C "$out/reference/tree" || exit 1
+else
+  git archive "$reference_id" rtl design.json | tar -x -C "$out/reference/tree" || exit 1
+fi
+if [ -n "$candidate_copy" ]; then
+  [ -f "$candidate_copy/design.json" ] || { echo "port compare: FAIL, no design.json in $candidate_copy"; exit 1; }
+  copy_prefix=$(realpath -s --relative-to="$root" "$candidate_copy")
+  candidate_name="the copy in $copy_prefix"
+  cp -r "$candidate_copy/rtl" "$candidate_copy/tb" "$out/candidate/tree/" || exit 1
+  sed "s|\"$copy_prefix/|\"|g" "$candidate_copy/design.json" > "$out/candidate/tree/design.json" || exit 1
+  if grep -qF "\"$copy_prefix/" "$out/candidate/tree/design.json"; then
+    echo "port compare: FAIL, the copy's design.json keeps paths under $copy_prefix"; exit 1
+  fi
+elif [ -n "$against" ]; then
   against_id=$(git rev-parse --short "$against^{commit}") || { echo "port compare: FAIL, no commit $against"; exit 1; }
   candidate_name="commit $against_id"
   git archive "$against_id" rtl design.json | tar -x -C "$out/candidate/tree" || exit 1
@@ -74,12 +93,17 @@ if [ -n "$patch_file" ]; then
   candidate_name="$candidate_name with $(basename "$patch_file")"
 fi
 
-# Write each tree's file list: models, its own RTL, then the locked bench and the port records
+# Write each tree's file list: models, its own RTL, then the locked bench or, for a patched
+# copy, each tree's own bench, and the port records
 for tree in reference candidate; do
   {
     printf '%s\n' "${models[@]}"
     python3 scripts/port_compare.py sources "$out/$tree/tree/design.json" || exit 1
-    python3 scripts/port_compare.py bench design.json | sed "s|^|$root/|" || exit 1
+    if [ -n "$candidate_copy" ]; then
+      python3 scripts/port_compare.py bench "$out/$tree/tree/design.json" || exit 1
+    else
+      python3 scripts/port_compare.py bench design.json | sed "s|^|$root/|" || exit 1
+    fi
     echo "$root/tests/port_compare/port_trace.sv"
   } > "$out/$tree/sources.f" || { echo "port compare: FAIL, no file list for the $tree"; exit 1; }
 done
@@ -93,8 +117,24 @@ cat "$out/ports.log"
 
 # Take the sign-off bench's runs, or those that --only names. A run that Verilator starts from
 # random register values starts from the same random values here, drawn from its Verilator seed,
-# and runs a second time from unknown values in four states, named NAME-x.
-python3 scripts/port_compare.py runs design.json > "$out/runs.list" || exit 1
+# and runs a second time from unknown values in four states, named NAME-x. A patched copy's
+# runs are compared where the reference has the same run, and the others are listed.
+runs_design=design.json
+[ -n "$candidate_copy" ] && runs_design="$out/candidate/tree/design.json"
+python3 scripts/port_compare.py runs "$runs_design" > "$out/runs.list" || exit 1
+python3 scripts/port_compare.py runs "$out/reference/tree/design.json" > "$out/reference/runs.list" || exit 1
+: > "$out/unmatched.txt"
+if [ -n "$candidate_copy" ] && [ -z "$only" ]; then
+  while IFS= read -r line; do
+    grep -qxF "$line" "$out/reference/runs.list" \
+      || printf 'new\t%s\n' "$line" >> "$out/unmatched.txt"
+  done < "$out/runs.list"
+  while IFS= read -r line; do
+    grep -qxF "$line" "$out/runs.list" || printf 'dropped\t%s\n' "$line" >> "$out/unmatched.txt"
+  done < "$out/reference/runs.list"
+  grep -vxF -f <(cut -f2- "$out/unmatched.txt") "$out/runs.list" > "$out/runs.both" || true
+  mv "$out/runs.both" "$out/runs.list"
+fi
 : > "$out/runs.txt"
 while IFS=$'\t' read -r run seed plusargs; do
   if [[ " $plusargs " == *" +verilator+rand+reset+2 "* ]]; then
@@ -182,7 +222,7 @@ while IFS=$'\t' read -r run seed start_state plusargs; do
   done
 
   python3 scripts/port_compare.py compare --reference "$out/reference/$run" --candidate "$out/candidate/$run" \
-    > "$out/$run.compare.log" 2>&1
+    "${free_reads[@]}" > "$out/$run.compare.log" 2>&1
   compare_status=$?
   sed 's/^/  /' "$out/$run.compare.log"
   [ $compare_status -eq 0 ] || run_failed=1
@@ -201,6 +241,19 @@ while IFS=$'\t' read -r run seed start_state plusargs; do
   printf '%-13s %s  %-13s reference %s; candidate %s\n' "$run" "$verdict_word" "$cycles" "${results[0]}" \
     "${results[1]}" >> "$summary"
 done < "$out/runs.txt"
+
+# A run of one tree alone has nothing to be compared with: a new run of the copy is listed, and
+# a run of the reference that the copy lacks fails
+while IFS=$'\t' read -r kind run seed plusargs; do
+  if [ "$kind" = new ]; then
+    echo "port compare: $run ($plusargs) is new in the candidate, with no run of the reference to compare"
+    printf '%-13s NEW   not compared, the reference has no such run (%s)\n' "$run" "$plusargs" >> "$summary"
+  else
+    echo "port compare: $run ($plusargs) of the reference is missing from the candidate"
+    printf '%-13s FAIL  the candidate has no such run (%s)\n' "$run" "$plusargs" >> "$summary"
+    failed=1
+  fi
+done < "$out/unmatched.txt"
 
 echo "port compare: summary in $summary"
 cat "$summary"
