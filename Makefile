@@ -6,11 +6,11 @@ include tools/tools.mk
 include flow/flow.mk
 -include scripts/signoff/signoff.mk
 -include scripts/signoff/sim.mk
-include scripts/port_compare.mk
 include scripts/carrier_checks.mk
 include scripts/mutant_proofs.mk
 include flow/eco.mk
 include scripts/signoff/eco.mk
+include scripts/port_compare.mk
 
 .PHONY: all ci synth synth-carrier synth-top equiv
 
