@@ -107,24 +107,26 @@ ci-floorplan: $(DETAIL_PLACED_DB)
 	python3 tests/cases/turned_capture_buffer.py --build $(CI_LAYOUT)
 	python3 tests/cases/grown_outline.py --build $(CI_LAYOUT)
 
-# Sign-off: every level from this checkout to GDS, the whole sign-off of each, and the
-# project's own checks. Every step runs, and the target fails if any of them failed.
+# Sign-off: every level from this checkout to GDS, the ECO on the routed top, the whole sign-off
+# of each and of the ECO's configuration, and the project's own checks on both tops. Every step
+# runs, and the target fails if any of them failed.
 .PHONY: signoff signoff-runs signoff-own
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS := 8
+SIGNOFF_CONFIGS := rxa_carrier rxa_top rxa_top_eco1
 # Give SIGNOFF_FLAGS=--record after a change that moves the recorded figures
 SIGNOFF_FLAGS :=
 
-signoff: layout handoff
+signoff: layout handoff eco-handoff
 	@status=0; \
-	for step in signoff-runs signoff-own; do \
+	for step in signoff-runs signoff-own signoff-own-eco; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: some steps failed"; fi; \
 	exit $$status
 
 signoff-runs:
-	@status=0; for level in rxa_carrier rxa_top; do \
+	@status=0; for level in $(SIGNOFF_CONFIGS); do \
 	  echo "signoff: $$level"; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
 	    > $(SIGNOFF_OUT)-$$level.log 2>&1; \
