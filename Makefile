@@ -26,10 +26,11 @@ equiv: equiv-carrier equiv-top
 
 # Continuous integration, in order. A trial can build apart from the layout folders in use:
 #   make ci FLOW_BUILD=$PWD/build/NAME SYNTH_DIR=build/NAME/synth CI_OUT=build/NAME/ci
-.PHONY: ci-model ci-bench ci-recovery ci-flow ci-equiv ci-early ci-floorplan check-placed check-placed-faults
+.PHONY: ci-model ci-bench ci-eco-bench ci-recovery ci-flow ci-equiv ci-early ci-floorplan check-placed \
+  check-placed-faults
 .NOTPARALLEL: ci
 
-ci: ci-model ci-bench ci-recovery ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-model ci-bench ci-eco-bench ci-recovery ci-flow ci-equiv ci-early ci-floorplan
 	@echo "ci: every step passed"
 
 CI_OUT := build/ci
@@ -53,6 +54,12 @@ ci-bench:
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out $(CI_OUT)/$$level || status=1; \
 	done; exit $$status
+
+# Lock, design, bench and coverage of the ECO's configuration on its patched copy
+ci-eco-bench: eco-src
+	@echo "ci: lock, design, bench and coverage of rxa_top_eco1"
+	@signoff run signoff/rxa_top_eco1.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) \
+	  --out $(CI_OUT)/rxa_top_eco1
 
 # Recovery from illegal state codes, and the same run seen to fail on a wrong expectation
 ci-recovery:
