@@ -43,10 +43,10 @@ signoff-own-eco: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.v $(ECO_SRC)/applie
 # release 1.2, so the floorplan part reads that, and the placement and chains the final DEF.
 floorplan-check-eco: $(ECO_LAYOUT)/final.def
 	@mkdir -p $(ECO_OWN_DIR)
-	@echo "own sign-off: floorplan and scan of $(ECO_LAYOUT)/final.def"
+	@echo "own sign-off: floorplan of $(FLOW_BUILD)/rxa_top/1_floorplan.def, placement and scan of $(ECO_LAYOUT)/final.def"
 	@python3 scripts/check_floorplan.py --level rxa_top --floorplan-def $(FLOW_BUILD)/rxa_top/1_floorplan.def \
 	  --placed-def $(ECO_LAYOUT)/final.def --lef $(CARRIER_LEF) > $(ECO_OWN_DIR)/floorplan.log 2>&1; \
-	  status=$$?; grep -E 'FAIL|scan chain|every|check (passed|failed)' $(ECO_OWN_DIR)/floorplan.log; exit $$status
+	  status=$$?; grep -E '^  (PASS|FAIL)  |check (passed|failed)' $(ECO_OWN_DIR)/floorplan.log; exit $$status
 
 # The same check on a copy of the final DEF with a delay cell of a chain cut off its next flop
 floorplan-check-eco-fault: $(ECO_LAYOUT)/final.def
