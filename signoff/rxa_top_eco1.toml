@@ -119,6 +119,7 @@ plusargs = [
   "+test=lanes +seed=10",
   "+test=rate +seed=11",
   "+test=scan +seed=12",
+  "+test=lost +seed=13",
 ]
 
 # Power at the bench's workload, partitions included: at most 70.0 mW, about 19%
