@@ -11,6 +11,7 @@ include scripts/mutant_proofs.mk
 include flow/eco.mk
 include scripts/signoff/eco.mk
 include scripts/port_compare.mk
+include scripts/eco_bench.mk
 
 .PHONY: all ci synth synth-carrier synth-top equiv
 
