@@ -5,8 +5,10 @@ The plan was reviewed before design work began, from the requirements and the pl
 alone, by working concrete cases through it and recomputing its budgets. Findings
 R1 to R12 come from that review, S1 to S3 from a second review of the
 alignment and reset changes, C1 to C5 from a review of the top's clock stage
-after the skew closure (``runs/top-clock-skew.rst``), and G1 to G6 from a review of
-the clock-gating plan of release 1.2, given the requirements and the plan alone. Every fix is in the plan (doc/plan.rst) or the
+after the skew closure (``runs/top-clock-skew.rst``), G1 to G6 from a review of
+the clock-gating plan of release 1.2, given the requirements and the plan alone, and E1
+to E12 from a review of the ECO of release 1.3 (the lost-carrier flags), given the
+requirements, the interface specification and the plan alone. Every fix is in the plan (doc/plan.rst) or the
 interface specification (doc/interface.rst). Testbench runs are given by name,
 and the RTL assertions are checked in every testbench run.
 
@@ -248,4 +250,90 @@ and the RTL assertions are checked in every testbench run.
        ns skew growth holds only for a 0.3 ns lead.
      - low
      - Corrected in the plan.
+     - none needed
+   * - E1
+     - The lost flags' clear was given relative to the edge W where a write takes
+       effect, but the specification tied W to no edge at the ports, so a loss 6 to
+       16 clk_ref edges after the last word could read 0 or 1.
+     - high
+     - The configuration port's timing now gives W = E + 2 and the read's edge E + 3,
+       counted from the edge E that takes the packet's last word.
+     - bench run lost (a loss at each clk_ref edge from W - 1 to W + 4 of a clearing
+       write)
+   * - E2
+     - The edge at which a ``STATUS`` read takes bits 19:16 pointed at an undefined
+       "wait cycle".
+     - medium
+     - Same as E1: a read takes its register at E + 3.
+     - bench run lost (reads at the edge of a loss)
+   * - E3
+     - With an illegal aligner code held into an output slot's edge, "the next output
+       slot" was open, and a carrier dropped there for a missing ``smp_valid`` could
+       lose its flag.
+     - medium
+     - The recovery slot is the first output slot whose edge leaves the code or comes
+       after it, and every live or pending enabled carrier's flag is set there,
+       whatever its ``smp_valid``.
+     - recovery run (codes deposited in each clk_ref phase, flags checked)
+   * - E4
+     - The claim that the flags never change at a clk_div4 edge fails in scan mode and
+       when an illegal admission code is left at a clk_div4 edge, and the assertion
+       was said to run in every run.
+     - medium
+     - Scan mode has its own row in the specification; the plan states that the
+       assertion is off in scan mode and that the recovery run leaves no admission
+       code at a clk_div4 edge.
+     - RTL assertion in every function-mode run, bench run scan
+   * - E5
+     - The ECO's timing left out function-mode hold on the new ratio paths, and the
+       table missed the path from ``CTRL.carrier_enable`` (clk_div4) into ``lost``
+       (clk_ref).
+     - low
+     - The path is listed, and up to 13 hold cells are counted in the estimate.
+     - the ECO's sign-off (slack, both modes) and the flat timing
+   * - E6
+     - The estimate's parts add to 122 cells against a goal of 120.
+     - low
+     - The estimate and the goal are 122.
+     - the ECO's sign-off (goals)
+   * - E7
+     - The partition's hold rule between clock pins bounded only the clk_div2 and
+       clk_div4 view latencies, while the clk_ref pin loses hold the same way.
+     - medium
+     - All three pins' view latencies are held within 0.02 ns pair by pair.
+     - next hardening; stated in the plan and the integration notes
+   * - E8
+     - The hold-loss figure took 0.03 ns of balance tolerance where release 1.2
+       shows 0.04 ns, and subtracted a common-path credit from an unshared tree.
+     - low
+     - 0.04 ns, no credit, and the fast corner named: 0.15 ns beyond the uncertainty
+       (0.19 ns with the latencies of release 1.2).
+     - flat timing (make flat-timing-func) on each new layout
+   * - E9
+     - The lead sentence of the lost flags exempted "a write to CTRL", which could
+       be read as a carrier's own ``CTRL``, and limited the flags to live or pending
+       carriers while the admission-code row set them unconditionally.
+     - low
+     - The top's ``CTRL`` (unit 4) is named, a carrier's own ``CTRL`` is listed as a
+       cause, and the admission-code row says that it sets the flag whatever the
+       state.
+     - bench run lost (a carrier's loop disabled), recovery run
+   * - E10
+     - The outcome of an illegal code left during the clear of bit 2 was not
+       specified.
+     - low
+     - The specification states bit 2's rule of release 1.2: cleared at each edge of
+       the write's clk_div4 cycle without a code, so a code at the first three
+       edges does not show.
+     - recovery run
+   * - E11
+     - No latency was given from a receive reset to its loss, so the order against a
+       clearing write in that window was open.
+     - low
+     - The specification states that the order is free within that window.
+     - none needed; bench run lost checks the flag only after the drop
+   * - E12
+     - The new text cited two documents by file name.
+     - low
+     - Cited by title and section.
      - none needed

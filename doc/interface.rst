@@ -561,27 +561,30 @@ Lost carriers
       * - Drop of carrier c
         - Bit 16 + c
       * - ``smp_valid`` missing from an output slot while the aligner is in
-          fill or run, carrier c is live or pending, and ``CTRL.carrier_enable``
-          bit c is 1. A receive reset, a write of 0 to carrier c's own
-          ``CTRL`` (unit c) and an unlocked loop all show this way.
+          fill or run, carrier c is live or pending, and ``CTRL.enable`` and
+          ``CTRL.carrier_enable`` bit c are 1. A receive reset, a write of 0 to
+          carrier c's own ``CTRL`` (unit c) and an unlocked loop all show this
+          way.
         - set at the clk_ref edge that drops the carrier
       * - recovery from an illegal aligner code: the first output slot whose edge
           leaves the code or comes after the edge that leaves it
         - set at that slot's edge, for every carrier that is live or pending
-          there with ``CTRL.carrier_enable`` bit c at 1, whatever its
-          ``smp_valid``
+          there, with ``CTRL.enable`` and ``CTRL.carrier_enable`` bit c at 1,
+          whatever its ``smp_valid``
       * - illegal admission code of carrier c
         - set at the clk_ref edge that leaves the code, whatever the state of the
           aligner and of ``CTRL``
-      * - ``CTRL.carrier_enable`` bit c cleared, or ``CTRL.enable`` cleared
-          (the aligner idle)
+      * - any drop in an output slot at whose edge ``CTRL.enable`` or
+          ``CTRL.carrier_enable`` bit c is 0, the slots in which the aligner
+          stops or has stopped after ``CTRL.enable`` was cleared included
         - not set, even if ``smp_valid`` is missing in the same slot
       * - ``rst_n``
         - cleared with the rest of the register
 
    An output slot's drop is decided at the clk_ref rising edge whose reference
-   time is 0 modulo 4, one edge after the writers took the slot's samples. The
-   time from a receive reset to the first slot without ``smp_valid`` depends on
+   time is 0 modulo 4, one edge after the writers took the slot's samples, and
+   ``CTRL`` is read at that edge: a write that takes effect at W affects every slot
+   whose edge comes after W. The time from a receive reset to the first slot without ``smp_valid`` depends on
    the loop and the capture buffer and is not specified, so a clearing write made
    while a receive reset takes effect may come before or after the loss.
 

@@ -1204,8 +1204,9 @@ registers of release 1.2 change their next-state function and ten registers are 
      - set by a drop other than by ``CTRL`` or ``rst_n``, cleared by the first clk_ref
        edge of a clear; a set wins
 
-``lost`` is set from the carrier admission states, ``update``, ``active``, the slot's
-``smp_valid`` and ``CTRL.carrier_enable``, all registers of align_ctrl or cfg_port. The
+``lost`` is set from the carrier admission states, ``update``, ``active``,
+``recovery_drop``, the slot's ``smp_valid``, ``CTRL.enable`` and ``CTRL.carrier_enable``,
+all registers of align_ctrl or cfg_port. The
 new registers take no clock gate, since each of them may change in any output slot.
 
 The ECO script copies the fan-in cone of every new and changed register from the
@@ -1238,10 +1239,10 @@ The ECO adds three ratio paths, all timed as single-cycle paths with no exceptio
      - ``u_cfg_port/reply_data[19:16]`` (clk_div4)
      - setup to the next clk_div4 edge, one clk_ref period after the last clk_ref
        edge that can launch (8.138 ns), hold at the clk_div4 edge
-   * - ``u_cfg_port/carrier_enable`` (clk_div4)
+   * - ``u_cfg_port/enable``, ``u_cfg_port/carrier_enable`` (clk_div4)
      - ``u_align_ctrl/lost`` (clk_ref)
-     - as for ``lost_clear``; the register already reaches the admission states
-       this way
+     - as for ``lost_clear``; both registers already reach the aligner and the
+       admission states this way
    * - ``u_align_ctrl/lost`` and the admission state (clk_ref)
      - ``u_align_ctrl/lost`` (clk_ref)
      - within clk_ref

@@ -33,9 +33,9 @@
      end
    end
  
-+  // Carriers lost other than by CTRL or reset. Every carrier that is live or
-+  // pending when an illegal aligner code is left is dropped at the next output
-+  // slot, which recovery_drop marks.
++  // Carriers lost other than by CTRL or reset, with CTRL read at the slot's edge.
++  // Every carrier that is live or pending when an illegal aligner code is left is
++  // dropped at the next output slot, which recovery_drop marks.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      recovery_drop <= 1'b0;
@@ -47,7 +47,7 @@
 +  always_comb begin
 +    for (int c = 0; c < 4; c++) begin
 +      lost_set[c] = carrier_illegal[c]
-+                  | (update & ((carrier[c] == PENDING) | (carrier[c] == LIVE)) & carrier_enable[c]
++                  | (update & ((carrier[c] == PENDING) | (carrier[c] == LIVE)) & enable & carrier_enable[c]
 +                     & (active ? ~sample_valid[c] : ((state == 2'd3) | recovery_drop)));
 +    end
 +  end

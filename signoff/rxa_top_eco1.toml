@@ -159,5 +159,55 @@ except = [
   "u_cfg_port.lost_clear[1]$_DFF_PP0_",
   "u_cfg_port.lost_clear[2]$_DFF_PP0_",
   "u_cfg_port.lost_clear[3]$_DFF_PP0_",
+  "load_slew67122",
+  "load_slew67123",
+  "load_slew67124",
+  "load_slew67125",
+  "load_slew67126",
+  "load_slew67127",
+  "load_slew67128",
+  "load_slew67129",
+  "load_slew67130",
+  "max_length67569",
+  "max_length67570",
+  "max_length67571",
+  "max_length67572",
+  "max_length67573",
+  "max_length67870",
+  "max_length68067",
+  "max_length68068",
+  "max_length68069",
+  "max_length68070",
+  "max_length68071",
+  "max_length68072",
+  "max_length68814",
+  "max_length68819",
+  "max_length69816",
+  "partition_diode_0",
+  "partition_diode_118",
+  "partition_diode_237",
+  "partition_diode_352",
+  "u_cfg_port._0665_",
+  "u_cfg_port._0666_",
+  "u_cfg_port._0667_",
+  "u_cfg_port._0668_",
+  "u_cfg_port._0669_",
+  "u_cfg_port._0670_",
+  "u_cfg_port._0671_",
+  "u_cfg_port._0672_",
+  "u_cfg_port._0673_",
+  "u_cfg_port._0674_",
+  "u_cfg_port._0675_",
+  "u_cfg_port._0676_",
+  "u_cfg_port._0678_",
+  "u_cfg_port._0679_",
+  "u_cfg_port._0680_",
+  "u_cfg_port._0681_",
+  "u_cfg_port._0682_",
+  "u_cfg_port._0684_",
+  "u_cfg_port._0688_",
+  "u_cfg_port._0689_",
+  "u_cfg_port._0690_",
+  "u_cfg_port._0692_",
 ]
-# 10 registers added on the clock tree, 0 dead cells removed
+# 10 registers added on the clock tree, 50 dead cells removed
