@@ -10,7 +10,9 @@ import re
 import sys
 from collections import defaultdict
 
-BOUNDARY_TYPES = ["sg13g2_df*", "sg13g2_sdf*", "sg13g2_dl*", "sg13g2_*lgcp*", "RM_*", "rxa_carrier"]
+FLOP_TYPES = ["sg13g2_df*", "sg13g2_sdf*"]
+REGISTER_TYPES = FLOP_TYPES + ["sg13g2_dlh*", "sg13g2_dll*"]
+BOUNDARY_TYPES = REGISTER_TYPES + ["sg13g2_*lgcp*", "RM_*", "rxa_carrier"]
 TIE_TYPES = {"sg13g2_tiehi": "1", "sg13g2_tielo": "0"}
 BUFFER_TYPES = ["sg13g2_buf_*"]
 SKIPPED_TYPES = ["$scopeinfo"]
@@ -105,7 +107,7 @@ class NewNetlist:
         return any(cell.startswith(prefix) for prefix in self.wrappers)
 
     def registers(self):
-        return [name for name in self.cells if matches(self.cells[name]["type"], BOUNDARY_TYPES[:3])]
+        return [name for name in self.cells if matches(self.cells[name]["type"], REGISTER_TYPES)]
 
 
 class Database:
@@ -194,7 +196,7 @@ def main():
     log("pairing registers")
     new_registers = new.registers()
     db_registers = {plain_name(name) for name, cell in db.cells.items()
-                    if matches(cell[0], BOUNDARY_TYPES[:2]) and not fnmatch.fnmatchcase(name, "scan_lockup_*")}
+                    if matches(cell[0], FLOP_TYPES) and not fnmatch.fnmatchcase(name, "scan_lockup_*")}
     added = sorted(name for name in new_registers if name not in db_registers)
     removed = sorted(name for name in db_registers if name not in set(new_registers))
     changed = sorted(name for name in new_registers
@@ -391,18 +393,26 @@ def main():
         best = None
         for candidate in db.buffered_nets(root):
             sinks = [load for load in db.loads(candidate)
-                     if load[0] != "port" and matches(db.cells[load[0]][0], BOUNDARY_TYPES[:2]) and load[1] == "CLK"]
+                     if load[0] != "port" and matches(db.cells[load[0]][0], FLOP_TYPES) and load[1] == "CLK"]
             if not sinks:
                 continue
             loads = len(db.loads(candidate)) + extra_loads[candidate]
-            key = (loads >= settings["clock_fanout_cap"], distance(db.net_place(candidate), places[cell]))
+            avoided = any(star_match(plain_name(sink[0]), pattern)
+                          for sink in sinks for pattern in settings["clock_leaf_avoid"])
+            centroid = (sum(db.place(sink[0])[0] for sink in sinks) / len(sinks),
+                        sum(db.place(sink[0])[1] for sink in sinks) / len(sinks))
+            far = distance(centroid, places[cell])
+            key = (loads >= settings["clock_fanout_cap"], far > settings["clock_leaf_reach"], avoided,
+                   extra_loads[candidate] > 0, far)
             if best is None or key < best[0]:
-                best = (key, candidate)
+                best = (key, candidate, sinks)
         if best is None:
             raise SystemExit(f"eco cones: no clock leaf for {cell}")
         if best[0][0]:
             raise SystemExit(f"eco cones: every clock leaf near {cell} is full")
         extra_loads[best[1]] += 1
+        points = [db.place(sink[0]) for sink in best[2]]
+        places[cell] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
         return best[1]
 
     # Name the new nets
@@ -421,6 +431,44 @@ def main():
             new_nets[bit] = name
         return new_nets[bit]
 
+    # Give the new registers of each clock a leaf buffer of their own, a twin of the leaf buffer
+    # whose registers lie nearest, on the same parent net, so that they arrive with that leaf
+    # and no register of release 1.2 gains load on its leaf
+    clock_nets = {}
+    leaf_buffers = []
+    by_clock = defaultdict(list)
+    for cell in added:
+        bit = new.pin_bit(cell, "CLK")
+        source = new.driver[bit]
+        root = db.ports[source[1]][1] if source[0] == "port" else db.pins[db_name(source[0])][source[1]]
+        by_clock[root].append(cell)
+    for index, (root, cells) in enumerate(sorted(by_clock.items())):
+        centre = (sum(places[c][0] for c in cells) / len(cells), sum(places[c][1] for c in cells) / len(cells))
+        best = None
+        for candidate in db.buffered_nets(root):
+            sinks = [load for load in db.loads(candidate)
+                     if load[0] != "port" and matches(db.cells[load[0]][0], FLOP_TYPES) and load[1] == "CLK"]
+            driver = db.driver(candidate)
+            if not sinks or driver is None or driver[0] == "port":
+                continue
+            parent = db.pins[driver[0]]["A"]
+            if len(db.loads(parent)) + extra_loads[parent] >= settings["clock_fanout_cap"]:
+                continue
+            centroid = (sum(db.place(sink[0])[0] for sink in sinks) / len(sinks),
+                        sum(db.place(sink[0])[1] for sink in sinks) / len(sinks))
+            key = distance(centroid, centre)
+            if best is None or key < best[0]:
+                best = (key, driver[0], parent)
+        if best is None:
+            raise SystemExit(f"eco cones: no leaf buffer with room on its parent for the registers of {root}")
+        key, twin, parent = best
+        extra_loads[parent] += 1
+        name = f"{settings['prefix']}_clock_leaf{index + 1}"
+        leaf_buffers.append((name, db.cells[twin][0], centre, parent, f"{name}_net", twin))
+        for cell in cells:
+            clock_nets[cell] = f"{name}_net"
+        log(f"{len(cells)} new registers on {name}, a twin of {plain_name(twin)} on {parent}")
+
     # Write the edit script
     log("writing the edit script")
     lines = ["# Generated by scripts/eco_cones.py from the resynthesized top and the frozen top's dump"]
@@ -434,6 +482,8 @@ def main():
         cell_names[cell] = db_name(cell)
         x, y = places[cell]
         lines.append(f"eco_cell {{{cell_names[cell]}}} {settings['scan_twins'][new.cells[cell]['type']]} {x:.2f} {y:.2f}")
+    for name, master, (x, y), parent, output, twin in leaf_buffers:
+        lines.append(f"eco_cell {{{name}}} {master} {x:.2f} {y:.2f}")
 
     def net_of(bit, point):
         if isinstance(bit, str) or (bit in boundary_bits and boundary_bits[bit][0] == "const"):
@@ -448,7 +498,7 @@ def main():
             bit = bits[0]
             direction = new.cells[cell]["port_directions"][pin]
             if pin == "CLK" and cell in added:
-                net = choose_clock(cell)
+                net = clock_nets[cell]
             elif direction == "output":
                 net = new_net_for(bit)
             else:
@@ -463,6 +513,10 @@ def main():
         rewired.append((db_name(name), "D", net, db.pins[db_name(name)]["D"]))
     for net in sorted(set(new_nets.values())):
         lines.append(f"eco_net {{{net}}}")
+    for name, master, place, parent, output, twin in leaf_buffers:
+        lines.append(f"eco_clock_net {{{output}}}")
+        lines.append(f"eco_connect {{{name}}} A {{{parent}}}")
+        lines.append(f"eco_connect {{{name}}} X {{{output}}}")
     for cell, pin, net in connections:
         lines.append(f"eco_connect {{{cell}}} {pin} {{{net}}}")
     for cell, pin, net, old in rewired:
@@ -474,6 +528,9 @@ def main():
     stitches = []
     for cell in added:
         clock_net = [net for c, pin, net in connections if c == cell_names[cell] and pin == "CLK"][0]
+        for name, master, place, parent, output, twin in leaf_buffers:
+            if clock_net == output:
+                clock_net = parent
         root = clock_root(db, clock_net, settings)
         best = None
         for chain_index, chain in enumerate(chains):
@@ -505,6 +562,8 @@ def main():
         "registers_added": added,
         "registers_changed": changed,
         "cone_cells": len(cone),
+        "clock_leaf_buffers": [{"name": name, "master": master, "parent": parent, "twin": plain_name(twin)}
+                               for name, master, place, parent, output, twin in leaf_buffers],
         "new_nets": len(new_nets),
         "boundary_signals": len(boundary_bits),
         "stitches": [{"chain": c, "register": r, "after": a, "before": b, "length": len(chains[c]) + 1}
@@ -545,7 +604,9 @@ def evaluate(expression, values, mask):
 
 def match_signatures(new, db, cone, targets, boundary_nets, functions, settings):
     """Output bits of cone gates whose function equals a database net's, by random simulation of
-    both netlists from the same boundary values. The sign-off's equivalence check proves the result."""
+    both netlists from the same boundary values. A function that is rarely 0 or rarely 1, such as
+    a wide decode, is not matched, since a few patterns cannot tell it from another. The
+    sign-off's equivalence check proves the result."""
     import random
     width = settings["signature_bits"]
     mask = (1 << width) - 1
@@ -653,10 +714,10 @@ def match_signatures(new, db, cone, targets, boundary_nets, functions, settings)
         bit = new.cells[cell]["connections"][pin_out][0]
         value = evaluate(expression, inputs, mask)
         bit_value[bit] = value
-        if bit in targets:
-            continue
         candidates = by_value.get(value)
-        if candidates and value not in (0, mask):
+        ones = bin(value).count("1")
+        balanced = settings["signature_least_ones"] <= ones <= width - settings["signature_least_ones"]
+        if candidates and balanced:
             centre = settings["start_place"]
             mapped[bit] = min(candidates, key=lambda net: (distance(db.net_place(net) or centre, centre),
                                                            len(db.loads(net))))

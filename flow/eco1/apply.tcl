@@ -60,6 +60,11 @@ proc eco_net {name} {
   odb::dbNet_create [block] $name
 }
 
+proc eco_clock_net {name} {
+  eco_net $name
+  [[block] findNet $name] setSigType CLOCK
+}
+
 proc eco_connect {inst_name pin net_name} {
   set iterm [[eco_find_inst $inst_name] findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -125,7 +130,7 @@ proc sweep_dead_logic {nets} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] getName] eq $::antenna_diode} {
-        lappend removed [$inst getName]
+        lappend ::eco_removed_diodes [$inst getName]
         odb::dbInst_destroy $inst
       }
     }
@@ -193,12 +198,13 @@ proc close_route {rounds} {
 # Copy the cones, sweep the old ones and stitch the new registers
 eco_begin
 set eco_old_nets {}
+set eco_removed_diodes {}
 source [flow_env ECO_EDITS]
 set removed [sweep_dead_logic $eco_old_nets]
 set channel [open [file join $reports eco_removed.txt] w]
 puts $channel [join $removed "\n"]
 close $channel
-flow_log "ECO: [llength $eco_new_cells] cells added, [llength $removed] dead cells removed"
+flow_log "ECO: [llength $eco_new_cells] cells added, [llength $removed] dead cells and [llength $eco_removed_diodes] of their antenna diodes removed"
 
 # Give a touched net that now has too many loads a buffer for the loads nearest to the ECO's
 # own, until the net is within the limit again
