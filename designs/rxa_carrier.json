@@ -100,7 +100,8 @@
       "+test=phases +seed=8",
       "+test=cfg +seed=9",
       "+test=lanes +seed=10",
-      "+test=rate +seed=11"
+      "+test=rate +seed=11",
+      "+test=overflow +seed=13"
     ],
     "instance": "dut.u_carrier0"
   },

@@ -170,6 +170,7 @@ plusargs = [
   "+test=cfg +seed=9",
   "+test=lanes +seed=10",
   "+test=rate +seed=11",
+  "+test=overflow +seed=13",
 ]
 
 # Power at the bench's workload, no higher than release 1.1's

@@ -1576,6 +1576,7 @@ module rxa_tb;
       "rate":         test_rate();
       "recovery":     test_recovery();
       "scan":         test_scan();
+      "overflow":     test_overflow();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2436,6 +2437,114 @@ module rxa_tb;
     run_fits(2);
     for (int c = 0; c < 4; c++)
       if (lane_state[c] != LANE_LIVE) fail($sformatf("carrier %0d is not live after the rate steps", c));
+  endtask
+
+  // overflow: a capture buffer filled to exactly its size while its read side stands still
+
+  // Let a given number of words through on a held receive path, then hold it again. Each
+  // word is prepared at the falling edge that follows a rise, so counting rises counts words.
+  task automatic rx_let_through(input int c, input int words);
+    int rises;
+    rises = rx_edges_up[c];
+    wait (rx_edges_up[c] != rises);
+    rx_gap[c] = 0;
+    repeat (words) begin
+      rises = rx_edges_up[c];
+      wait (rx_edges_up[c] != rises);
+    end
+    rx_gap[c] = 1 << 30;
+  endtask
+
+  task automatic test_overflow();
+    localparam int C = 1;
+    logic [31:0] value;
+    int          held;
+    int          buffer_words;
+    watchdog_ns = 8.0e5;
+    // A wrong expectation on request, to show that the checks fail
+    buffer_words = $test$plusargs("wrong_buffer_words") ? 255 : 256;
+    ppm_set = '{20.0, -40.0, 35.0, -15.0};
+    bring_up(ppm_set, 2000.0);
+    run_fits(1);
+
+    // Stop carrier 1's window: a rate of 0 with both gains at 0, and a threshold of 0xFFFF so
+    // that the loop stays locked and never forces an advance. The window then takes no sample,
+    // the feeder stops reading, and the buffer grows by one word per receive cycle. The phase
+    // error falls by 4 periods an output, so the loop unlocks only after about 256 outputs.
+    note("carrier 1's window stopped by RATE_NOM and both gains at 0, lock threshold 0xFFFF");
+    poll_stop();
+    flags_allowed[C] = 1'b1;
+    lane_disturb(C, 1'b1, 4096);
+    hold_until[C]  = set_count + 64'd1_000_000;
+    admit_block[C] = 1'b1;
+    cfg_write(C, CAR_LOCK, 32'h0100_FFFF, STATUS_OK);
+    cfg_write(C, CAR_GAINS, 32'h0000_0000, STATUS_OK);
+    cfg_write(C, CAR_RATE_NOM, 32'h0000_0000, STATUS_OK);
+    run_cycles(16);
+
+    // Hold the words back, so that FILL stands still at the number of words held
+    rx_gap[C] = 1 << 30;
+    run_cycles(8);
+    cfg_read(C, CAR_FILL, value, STATUS_OK);
+    held = int'(value[8:0]);
+    cfg_read(C, CAR_FILL, value, STATUS_OK);
+    note($sformatf("carrier %0d holds %0d words with its window and its words stopped", C, held));
+    if (int'(value[8:0]) != held)
+      fail($sformatf("carrier %0d FILL moved from %0d to %0d with its window and its words stopped", C, held, value[8:0]));
+    if (held < 64 || held > 240)
+      fail($sformatf("carrier %0d holds %0d words before the fill, expected 64 to 240", C, held));
+    cfg_read(C, CAR_STATUS, value, STATUS_OK);
+    if (value[0] !== 1'b1 || value[1] !== 1'b0)
+      fail($sformatf("carrier %0d STATUS %08h before the fill, expected locked and no overflow", C, value));
+
+    // Fill the buffer to its size: every word must be written and none may set the flag
+    rx_let_through(C, buffer_words - held);
+    run_cycles(8);
+    cfg_read(C, CAR_FILL, value, STATUS_OK);
+    note($sformatf("carrier %0d FILL %0d after %0d more words", C, value[8:0], buffer_words - held));
+    if (int'(value[8:0]) != buffer_words)
+      fail($sformatf("carrier %0d FILL reads %0d after %0d more words, expected %0d", C, value[8:0], buffer_words - held, buffer_words));
+    cfg_read(C, CAR_STATUS, value, STATUS_OK);
+    if (value[1] !== 1'b0)
+      fail($sformatf("carrier %0d STATUS %08h shows an overflow with %0d words held", C, value, buffer_words));
+
+    // One word more finds the buffer full: it is discarded, sets the flag and unlocks the loop.
+    // The RTL asserts that its buffer never overflows under a locked loop, which this stopped
+    // window breaks on purpose, so its assertions are off until the loop has unlocked.
+    $assertoff;
+    rx_let_through(C, 1);
+    run_cycles(8);
+    $asserton;
+    cfg_read(C, CAR_STATUS, value, STATUS_OK);
+    if (value[1] !== 1'b1)
+      fail($sformatf("carrier %0d STATUS %08h after a word arrived at %0d words held, expected overflow", C, value, buffer_words));
+    if (value[0] !== 1'b0)
+      fail($sformatf("carrier %0d STATUS %08h shows lock after an overflow", C, value));
+    cfg_read(C, CAR_FILL, value, STATUS_OK);
+    if (int'(value[8:0]) > 256)
+      fail($sformatf("carrier %0d FILL reads %0d, more than the buffer holds", C, value[8:0]));
+    for (int c = 0; c < 4; c++) begin
+      cfg_read(c, CAR_STATUS, value, STATUS_OK);
+      if (c != C && value[2:1] !== 2'b00) fail($sformatf("carrier %0d STATUS %08h after carrier %0d's overflow", c, value, C));
+    end
+
+    // Restore the registers, flush the buffer by a receive reset and clear the flag
+    note("carrier 1 restored and reset");
+    cfg_write(C, CAR_RATE_NOM, RESET_RATE_NOM, STATUS_OK);
+    cfg_write(C, CAR_GAINS, RESET_GAINS, STATUS_OK);
+    cfg_write(C, CAR_LOCK, RESET_LOCK, STATUS_OK);
+    rx_gap[C] = 0;
+    rx_restart(C, 3.5);
+    admit_block[C] = 1'b0;
+    cfg_write(C, CAR_STATUS, 32'h0000_0002, STATUS_OK);
+    cfg_read(C, CAR_STATUS, value, STATUS_OK);
+    if (value[1] !== 1'b0) fail($sformatf("carrier %0d STATUS %08h, overflow not cleared by a write of 1", C, value));
+    flags_allowed[C] = 1'b0;
+    hold_until[C]    = set_count;
+    poll_enable      = 1'b1;
+    wait_live(4'hF, 300000.0);
+    run_fits(1);
+    if (admissions[C] < 2) fail($sformatf("carrier %0d was not admitted again after its overflow", C));
   endtask
 
   // lanes: lane order, I in the upper half, offsets, read delay, dropping carriers
