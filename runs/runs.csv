@@ -90,3 +90,4 @@ top-signoff-8,2026-12-25,2e4094f,rxa_top,signoff,0.448,0.000,0.073,0,0,424297,si
 release-4-pre-bars,2026-12-25,2e4094f,both,signoff,0.448,0.000,0.073,0,0,424297,signoff run --release on the layouts of 3c6b4b1: SIGNOFF FAIL at both levels on mutants alone by the design's own bench (rxa_carrier 25 of 30; rxa_top 24 of 30); record passed 18 of 18 at both levels
 release-4,2026-12-25,b98e48c,both,signoff,0.448,0.000,0.073,0,0,424297,make signoff in a clean clone of the release 1.2 commit (38 min): both DEFs and the top GDS equal to those of release-4-pre; record passed 18 of 18 at both levels; rxa_carrier SIGNOFF PASS (29); rxa_top SIGNOFF PASS (30); every own check passed with the mutant proofs in both modes
 release-4-bars,2026-12-25,b98e48c,both,signoff,0.448,0.000,0.073,0,0,424297,signoff run --release on the build of release-4: SIGNOFF FAIL at both levels on the mutants alone by the design's own bench (rxa_carrier 25 of 30; rxa_top 24 of 30; bar 26); record 18 of 18 at both levels
+release-5-bars,2026-12-25,576c249,both,signoff,0.448,0.000,0.073,0,0,424297,signoff run --release on the build of release-4 with the partition's overflow run: rxa_carrier SIGNOFF PASS (mutants 27 of 30; gate-level runs 24 of 24); rxa_top SIGNOFF FAIL on the mutants alone (24 of 30; bar 26)

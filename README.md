@@ -56,18 +56,20 @@ does not measure a target:
 | throughput after alignment, sets per 1,000 clk_div4 cycles | 1000 | 1000 (bench workload run) | same bench |
 | DRC and LVS with the kit's decks | clean | clean | clean |
 | coverage of lines and branches, design's own bench | 90% | 100%, 100% | 100%, 100% |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (with its second bench) | 27 of 30, 16 of 20 |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 by its own bench (18 of 20 with its second) | 27 of 30, 16 of 20 with its second bench; **24 of 30**, 15 of 20 by its own |
 | power at the bench's workload, typical corner (goal of the project's own configuration) | 70.0 mW (top), 13.24 mW (partition) | 10.71 mW | 66.05 mW, partitions included |
 
 Misses, each written down where it is measured:
 
-- A release counts the design's own bench alone for the mutants. The partition's bench
-  catches 25 of 30 there and the top's 24 of 30, against 26, so `signoff run --release`
-  gives SIGNOFF FAIL at both levels on the mutants alone, every other check and the
-  record passing (release-4-bars in `runs/runs.csv`). The partition's second bench
-  (`tests/benches/carrier_checks.sv`) reaches 27. The top's three survivors are proved
-  equal to the design in function mode and in scan capture (`make mutant-proofs`,
-  `make mutant-proofs-scan`, `runs/top-mutant-proofs.rst`).
+- A release counts the design's own bench alone for the mutants. With its overflow run
+  the partition's bench catches 27 of 30 there, and `signoff run --release` passes at
+  the partition. The top's bench catches 24 of 30 against 26, so the release fails at
+  the top on the mutants alone, every other check and the record passing
+  (release-5-bars in `runs/runs.csv`, `runs/mutants-release.rst`). Of the top's six
+  survivors, five change no output in any run of the bench, two of them proved equal to
+  the design (`runs/top-mutant-proofs.rst`), and the sixth (22) shows at the ports only
+  within what the specification allows. The top's list already holds the twelve runs
+  that the sign-off command takes (`tb/README.rst`, Survivors at a release).
 - The partition starts at 54.2% utilization in its frozen outline, under the 56% that
   sized it, because the gated netlist has about 10,000 um2 less of cells (enable muxes gone).
   The outlines of 1.1 are kept, as this release requires, so the die cost is that of
