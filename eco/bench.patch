@@ -1,8 +1,6 @@
-diff --git a/tb/README.rst b/tb/README.rst
-index ab76624..b524149 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -78,6 +78,12 @@ Other checks run in every run:
+@@ -78,6 +78,12 @@
  * A status poller reads every carrier's ``STATUS`` and the top ``STATUS``. The
    capture flags must stay clear, lock may only be lost where the bench caused
    it, and the live, pending and ``smp_valid`` bits must agree with the lanes.
@@ -15,7 +13,7 @@ index ab76624..b524149 100644
  
  Runs
  ----
-@@ -184,6 +190,22 @@ period comes from ``+period_ns``.
+@@ -184,6 +190,22 @@
         lane must carry its carrier's levels within 1 LSB, with at most 8 sets
         in between at each change.
       - Output bus, Admission of a carrier
@@ -38,9 +36,9 @@ index ab76624..b524149 100644
     * - scan
       - ``+test=scan +seed=12``
       - ``scan_mode`` at 1 from the start, ``scan_en`` at 0, the receive clocks
-@@ -216,6 +238,39 @@ period comes from ``+period_ns``.
-        restored, all four lanes must be live and at their old delay.
-      - Rate loop and resampling, Interpolator
+@@ -238,6 +260,39 @@
+ sign-off does not run it. The partition's list in turn has no room for the scan
+ run.
  
 +The design's bench holds twelve runs, the most that the sign-off command takes,
 +so the lost run is listed only in the second bench of the sign-off
@@ -78,7 +76,7 @@ index ab76624..b524149 100644
  The recovery run is not in the sign-off bench's list, because its injector
  reaches inside the design, and the sign-off command's mutant runs replace the
  design by a flat netlist in which those registers have no names. You run it in
-@@ -246,8 +301,13 @@ the simulator by make:
+@@ -268,8 +323,13 @@
         one and two clk_div4 cycles after a write's last word (the write must
         be lost and made), and with a read response held by ``cfg_out_ready``
         (withdrawn). After each, no response, ``cfg_in_ready`` high, and the
@@ -94,7 +92,7 @@ index ab76624..b524149 100644
  
  ``make sim-recovery`` runs it (about 3 s). ``+recover_state=N`` makes the run
  expect aligner state N after code 3. ``make sim-recovery-fault`` runs it with
-@@ -376,9 +436,24 @@ What is not checked
+@@ -465,9 +525,24 @@
    registers that clk_div4 reads fire, because a zero-delay simulation gives
    the reader the value after the edge. The recovery run keeps to the first
    three cycles.
@@ -122,11 +120,10 @@ index ab76624..b524149 100644
  * Scan shift (``scan_en`` at 1). The RTL has no chains (they are stitched in
    the layout), so shifting is left to the scan shift simulation of the
    netlist. The scan run checks capture mode at RTL alone, and lock, ``FILL``
-diff --git a/tb/rxa_tb.sv b/tb/rxa_tb.sv
-index ae81499..9e71028 100644
+Only in b/tb: README.rst.orig
 --- a/tb/rxa_tb.sv
 +++ b/tb/rxa_tb.sv
-@@ -1162,6 +1162,7 @@ module rxa_tb;
+@@ -1162,6 +1162,7 @@
    task automatic cfg_packet(input logic [31:0] header, input logic [31:0] data,
                              output int status, output logic [31:0] rdata);
      cfg_acquire();
@@ -134,7 +131,7 @@ index ae81499..9e71028 100644
      request_header = header;
      request_data   = data;
      request_done   = 1'b0;
-@@ -1367,7 +1368,7 @@ module rxa_tb;
+@@ -1367,7 +1368,7 @@
            fail($sformatf("top STATUS %08h: live carrier %0d without smp_valid or still pending", status, c));
        end
      end
@@ -143,7 +140,7 @@ index ae81499..9e71028 100644
    endtask
  
    initial begin
-@@ -1388,6 +1389,77 @@ module rxa_tb;
+@@ -1388,6 +1389,77 @@
      wait (!poll_busy);
    endtask
  
@@ -221,15 +218,15 @@ index ae81499..9e71028 100644
    // Frame sync
  
    bit     frame_enable = 1'b0;
-@@ -1574,6 +1646,7 @@ module rxa_tb;
+@@ -1574,6 +1646,7 @@
        "cfg":          test_cfg();
        "lanes":        test_lanes();
        "rate":         test_rate();
 +      "lost":         test_lost();
        "recovery":     test_recovery();
        "scan":         test_scan();
-       default:        fail($sformatf("unknown test %s", test_name));
-@@ -2649,6 +2722,292 @@ module rxa_tb;
+       "overflow":     test_overflow();
+@@ -2758,6 +2831,292 @@
      end
    endtask
  
@@ -522,7 +519,7 @@ index ae81499..9e71028 100644
    // recovery: illegal state codes in mid-traffic
  
    // The recovery run binds the injector of tb/rxa_fault.sv into the bench. It deposits a code
-@@ -2679,6 +3038,8 @@ module rxa_tb;
+@@ -2788,6 +3147,8 @@
      @(ref_tick);
    endtask
  
@@ -531,7 +528,7 @@ index ae81499..9e71028 100644
    // Read the top STATUS and compare the fields that a recovery sets, the live bits only
    // where live_care is 1 and smp_valid only while every loop is locked
    task automatic expect_top_status(input int state, input bit recovered, input logic [3:0] live,
-@@ -2686,9 +3047,9 @@ module rxa_tb;
+@@ -2795,9 +3156,9 @@
      logic [31:0] status;
      cfg_read(UNIT_TOP, TOP_STATUS, status, STATUS_OK);
      if (int'(status[1:0]) != state || status[2] !== recovered || (status[7:4] & live_care) !== (live & live_care) ||
@@ -544,7 +541,7 @@ index ae81499..9e71028 100644
    endtask
  
    // The recovered bit holds until a write of 1 to it
-@@ -2696,6 +3057,7 @@ module rxa_tb;
+@@ -2805,6 +3166,7 @@
      cfg_write(UNIT_TOP, TOP_STATUS, 32'h0000_0000, STATUS_OK);
      expect_top_status(state, 1'b1, 4'h0, 4'h0, all_valid, "after a write of 0 to STATUS");
      cfg_write(UNIT_TOP, TOP_STATUS, 32'hFFFF_FFFB, STATUS_OK);
@@ -552,7 +549,7 @@ index ae81499..9e71028 100644
      expect_top_status(state, 1'b1, 4'h0, 4'h0, all_valid, "after a write of 1 to every STATUS bit but 2");
      cfg_write(UNIT_TOP, TOP_STATUS, 32'h0000_0004, STATUS_OK);
      expect_top_status(state, 1'b0, 4'h0, 4'h0, all_valid, "after a write of 1 to STATUS bit 2");
-@@ -2720,6 +3082,7 @@ module rxa_tb;
+@@ -2829,6 +3191,7 @@
      inject(FAULT_ALIGNER, 3'd3, phase, after);
      if (after != 3'(recover_state))
        fail($sformatf("aligner state %0d at the clk_ref edge after code 3, expected %0d", after, recover_state));
@@ -560,7 +557,7 @@ index ae81499..9e71028 100644
  
      // Let the held set leave, then no set may come until fill has ended
      run_cycles(3);
-@@ -2764,6 +3127,7 @@ module rxa_tb;
+@@ -2873,6 +3236,7 @@
      inject(FAULT_ADMISSION + c, 3'd3, c % 3, after);
      if (after != 3'd0)
        fail($sformatf("carrier %0d admission state %0d at the clk_ref edge after code 3, expected 0 (dropped)", c, after));
@@ -568,7 +565,7 @@ index ae81499..9e71028 100644
      wait_drop(c, 2000.0);
      others = 4'hF;
      others[c] = 1'b0;
-@@ -2774,6 +3138,67 @@ module rxa_tb;
+@@ -2883,6 +3247,67 @@
      run_fits(1);
    endtask
  
@@ -636,7 +633,7 @@ index ae81499..9e71028 100644
    // Offer one word by hand, answered or not as the caller has set up
    task automatic offer_word(input logic [31:0] word, input int words_answered);
      cfg_in_last    = words_answered > 0;
-@@ -2888,6 +3313,11 @@ module rxa_tb;
+@@ -2997,6 +3422,11 @@
      // to the first three cycles
      for (int phase = 0; phase < 3; phase++) recover_aligner(phase);
      for (int c = 0; c < 4; c++) recover_admission(c);
@@ -648,11 +645,10 @@ index ae81499..9e71028 100644
      poll_stop();
      recover_packet();
      poll_enable = 1'b1;
-diff --git a/tb/rxa_tb_pkg.sv b/tb/rxa_tb_pkg.sv
-index 976fd0b..f9084d1 100644
+Only in b/tb: rxa_tb.sv.orig
 --- a/tb/rxa_tb_pkg.sv
 +++ b/tb/rxa_tb_pkg.sv
-@@ -35,7 +35,7 @@ package rxa_tb_pkg;
+@@ -35,7 +35,7 @@
    // reset values
    localparam logic [31:0] RESET_TOP_CTRL   = 32'h0000_00F0;
    localparam logic [31:0] RESET_READ_DELAY = 32'd64;
