@@ -1214,10 +1214,12 @@ resynthesized netlist into the routed database, up to registers, ports, macros a
 kept wrappers (clock gates, clock muxes, synchronizers), whose names match in both
 netlists. Both netlists are then simulated from the same random register values, and
 every cone net whose function equals a net of the routed top is taken from the routed
-top instead of being copied. Of 212 gates in the cones, 62 are copied. The rest,
-among them the old read-data multiplexers of bits 19:16 and 1:0, the address decode and
-``update``, are reused as they stand, so no cell of release 1.2 becomes dead. The sweep
-of dead logic runs all the same and lists what it removes. The sign-off's equivalence
+top instead of being copied, if at least 16 of 65,536 random patterns give it a 1 and
+16 a 0 (a rarer function, such as a wide decode, cannot be told apart from another by
+so few patterns). Of 198 gates in the cones, 83 are copied and the rest, among them the
+address decode, ``update`` and the admission decode, are taken from the routed top. The
+old read multiplexers of the six changed bits are then read by nothing, and the sweep of
+dead logic removes them (37 cells). The sign-off's equivalence
 check proves the patched netlist against the resynthesized one.
 
 Ratio paths
@@ -1265,10 +1267,19 @@ Each new cell is placed at the mean of its loads' places, which lie in cfg_port 
 align_ctrl in the north strip, and legalized with every start cell locked, so no start
 cell moves. The sources weigh nothing there, because the partitions' read data would
 otherwise pull the read multiplexers across the bank rows, where TopMetal1 has no
-spare tracks. Every new register joins the nearest leaf net of its clock's ungated
-tree that has fewer than eight sinks, and its reset and ``scan_en`` pins join the
-nearest net of the buffer trees that carry them. A net that the new loads take above
-the fanout limit of eight gives the new loads their own buffer.
+spare tracks. A net of release 1.2 that the new cones read and that has less than
+3.0 ns of setup slack at the routed estimate gives the new loads a buffer of its own
+beside its driver: the admission states' decode, driven by an inv_1 and a nor2_1, lost
+2.4 ns in flat timing when it drove the new loads directly. A net that the new loads
+take above the fanout limit of eight gives them their own buffer too.
+
+The new registers of each clock hang on a leaf buffer of their own, a twin of a leaf
+buffer of the tree, placed beside the driver of that leaf's parent net. No leaf of
+release 1.2 gains a load, so its registers keep their arrival, and the parent gains only
+a short stub. The parent drives leaf buffers alone, so the twin stands at a leaf's
+depth (17 buffers from the clk_ref root gate). Where the twin stood at the new registers
+instead, 100 um from the parent's driver, the rerouted parent moved its other leaves
+enough that the skew from clk_div2 into clk_ref at hold read 0.735 ns.
 
 Each new register goes into the nearest scan chain at a register of the same clock
 tree, ahead of the register whose scan input it takes over, so no lockup latch is
@@ -1299,11 +1310,12 @@ else.
 Estimate
 ~~~~~~~~
 
-From the cone copy's own count, before the ECO's routing and sign-off: 72 cells for the
-cones and new registers, up to ten buffers for fanout, and up to 40 repair cells (13
-function-mode hold cells, 20 shift-mode hold cells and a few setup buffers), so at most
-122 cells added; no cell moved or removed; and the nets of the new cells, those that
-gain or lose a load, and the neighbours that the router reroutes, at most 600 nets.
+From the cone copy's own count, before the ECO's routing and sign-off: 83 gates of the
+cones, 10 registers and 2 leaf buffers, up to 20 buffers on nets with little slack and
+up to 10 for fanout, and up to 20 repair cells (hold cells on the new paths in both
+modes and a few setup buffers), so at most 145 cells added; no cell moved, and the
+sweep's dead cells removed; and the nets of the new cells, those that gain or lose a
+load, and the neighbours that the router reroutes, at most 600 nets.
 These are the goals ``cells_added``, ``cells_moved`` and ``nets_rerouted`` of the ECO's
 sign-off configuration, signoff/rxa_top_eco1.toml.
 

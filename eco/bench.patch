@@ -120,10 +120,20 @@
  * Scan shift (``scan_en`` at 1). The RTL has no chains (they are stitched in
    the layout), so shifting is left to the scan shift simulation of the
    netlist. The scan run checks capture mode at RTL alone, and lock, ``FILL``
-Only in b/tb: README.rst.orig
 --- a/tb/rxa_tb.sv
 +++ b/tb/rxa_tb.sv
-@@ -1162,6 +1162,7 @@
+@@ -899,7 +899,10 @@
+     if ((pre_div4 === 1'b0 && cur_div4 === 1'b1 || scan_mode === 1'b1) && rst_n === 1'b1) begin
+       div4_edges++;
+       div4_edge();
++      lost_follow(1'b1);
+       -> div4_tick;
++    end else begin
++      lost_follow(1'b0);
+     end
+ 
+     pre_div4      = cur_div4;
+@@ -1162,6 +1165,7 @@
    task automatic cfg_packet(input logic [31:0] header, input logic [31:0] data,
                              output int status, output logic [31:0] rdata);
      cfg_acquire();
@@ -131,7 +141,7 @@ Only in b/tb: README.rst.orig
      request_header = header;
      request_data   = data;
      request_done   = 1'b0;
-@@ -1367,7 +1368,7 @@
+@@ -1367,7 +1371,7 @@
            fail($sformatf("top STATUS %08h: live carrier %0d without smp_valid or still pending", status, c));
        end
      end
@@ -140,7 +150,7 @@ Only in b/tb: README.rst.orig
    endtask
  
    initial begin
-@@ -1388,6 +1389,77 @@
+@@ -1388,6 +1392,87 @@
      wait (!poll_busy);
    endtask
  
@@ -160,14 +170,6 @@ Only in b/tb: README.rst.orig
 +  int     lane_seen      [4] = '{default: LANE_DROPPED};
 +  longint drop_edge      [4] = '{default: -1};     // clk_ref rise of the last drop seen on the bus
 +
-+  always @(negedge rst_n) begin
-+    for (int c = 0; c < 4; c++) begin
-+      lost_may[c]      = 1'b0;
-+      lost_must[c]     = 1'b0;
-+      lost_bring_up[c] = 1'b1;
-+      lost_events[c]++;
-+    end
-+  end
 +
 +  // Count the writes that clear a bit or drop a carrier when they are requested
 +  function automatic void lost_request(input logic [31:0] header, input logic [31:0] data);
@@ -182,10 +184,28 @@ Only in b/tb: README.rst.orig
 +    end
 +  endfunction
 +
-+  // Follow the loops that may unlock, and find each lane's drop edge L from its first zero set.
-+  // The lane carries zeros from the set that the output stage takes at L + 2, whose R is the
-+  // index of the sample accepted at L - 1 less READ_DELAY, so L = 4 R + 4 + 4 READ_DELAY.
-+  always @(div4_tick) begin
++  // Restart the view at each rst_n, and follow the loops that may unlock and each lane's drop
++  // edge L from its first zero set. The lane carries zeros from the set that the output stage
++  // takes at L + 2, whose R is the index of the sample accepted at L - 1 less READ_DELAY, so
++  // L = 4 R + 4 + 4 READ_DELAY. Called from the clk_ref monitor, which adds no process to the
++  // bench, so that the random streams stay those of release 1.2.
++  bit lost_in_reset = 1'b0;
++
++  function automatic void lost_follow(input bit div4_rise);
++    if (rst_n !== 1'b1) begin
++      if (!lost_in_reset) begin
++        for (int c = 0; c < 4; c++) begin
++          lost_may[c]      = 1'b0;
++          lost_must[c]     = 1'b0;
++          lost_bring_up[c] = 1'b1;
++          lost_events[c]++;
++        end
++      end
++      lost_in_reset = 1'b1;
++      return;
++    end
++    lost_in_reset = 1'b0;
++    if (!div4_rise) return;
 +    for (int c = 0; c < 4; c++) begin
 +      if (!unlock_allowed[c]) lost_bring_up[c] = 1'b0;
 +      else if (!lost_bring_up[c]) lost_may[c] = 1'b1;
@@ -193,7 +213,7 @@ Only in b/tb: README.rst.orig
 +        drop_edge[c] = last_ts + 4 + 4 * longint'(read_delay) + time_base;
 +      lane_seen[c] = lane_state[c];
 +    end
-+  end
++  endfunction
 +
 +  // Judge the lost bits of a status read. Lock and lanes are undefined in scan mode.
 +  function automatic void check_lost(input logic [31:0] status);
@@ -218,7 +238,7 @@ Only in b/tb: README.rst.orig
    // Frame sync
  
    bit     frame_enable = 1'b0;
-@@ -1574,6 +1646,7 @@
+@@ -1574,6 +1659,7 @@
        "cfg":          test_cfg();
        "lanes":        test_lanes();
        "rate":         test_rate();
@@ -226,7 +246,7 @@ Only in b/tb: README.rst.orig
        "recovery":     test_recovery();
        "scan":         test_scan();
        "overflow":     test_overflow();
-@@ -2758,6 +2831,292 @@
+@@ -2758,6 +2844,292 @@
      end
    endtask
  
@@ -519,7 +539,7 @@ Only in b/tb: README.rst.orig
    // recovery: illegal state codes in mid-traffic
  
    // The recovery run binds the injector of tb/rxa_fault.sv into the bench. It deposits a code
-@@ -2788,6 +3147,8 @@
+@@ -2788,6 +3160,8 @@
      @(ref_tick);
    endtask
  
@@ -528,7 +548,7 @@ Only in b/tb: README.rst.orig
    // Read the top STATUS and compare the fields that a recovery sets, the live bits only
    // where live_care is 1 and smp_valid only while every loop is locked
    task automatic expect_top_status(input int state, input bit recovered, input logic [3:0] live,
-@@ -2795,9 +3156,9 @@
+@@ -2795,9 +3169,9 @@
      logic [31:0] status;
      cfg_read(UNIT_TOP, TOP_STATUS, status, STATUS_OK);
      if (int'(status[1:0]) != state || status[2] !== recovered || (status[7:4] & live_care) !== (live & live_care) ||
@@ -541,7 +561,7 @@ Only in b/tb: README.rst.orig
    endtask
  
    // The recovered bit holds until a write of 1 to it
-@@ -2805,6 +3166,7 @@
+@@ -2805,6 +3179,7 @@
      cfg_write(UNIT_TOP, TOP_STATUS, 32'h0000_0000, STATUS_OK);
      expect_top_status(state, 1'b1, 4'h0, 4'h0, all_valid, "after a write of 0 to STATUS");
      cfg_write(UNIT_TOP, TOP_STATUS, 32'hFFFF_FFFB, STATUS_OK);
@@ -549,7 +569,7 @@ Only in b/tb: README.rst.orig
      expect_top_status(state, 1'b1, 4'h0, 4'h0, all_valid, "after a write of 1 to every STATUS bit but 2");
      cfg_write(UNIT_TOP, TOP_STATUS, 32'h0000_0004, STATUS_OK);
      expect_top_status(state, 1'b0, 4'h0, 4'h0, all_valid, "after a write of 1 to STATUS bit 2");
-@@ -2829,6 +3191,7 @@
+@@ -2829,6 +3204,7 @@
      inject(FAULT_ALIGNER, 3'd3, phase, after);
      if (after != 3'(recover_state))
        fail($sformatf("aligner state %0d at the clk_ref edge after code 3, expected %0d", after, recover_state));
@@ -557,7 +577,7 @@ Only in b/tb: README.rst.orig
  
      // Let the held set leave, then no set may come until fill has ended
      run_cycles(3);
-@@ -2873,6 +3236,7 @@
+@@ -2873,6 +3249,7 @@
      inject(FAULT_ADMISSION + c, 3'd3, c % 3, after);
      if (after != 3'd0)
        fail($sformatf("carrier %0d admission state %0d at the clk_ref edge after code 3, expected 0 (dropped)", c, after));
@@ -565,7 +585,7 @@ Only in b/tb: README.rst.orig
      wait_drop(c, 2000.0);
      others = 4'hF;
      others[c] = 1'b0;
-@@ -2883,6 +3247,67 @@
+@@ -2883,6 +3260,67 @@
      run_fits(1);
    endtask
  
@@ -633,7 +653,7 @@ Only in b/tb: README.rst.orig
    // Offer one word by hand, answered or not as the caller has set up
    task automatic offer_word(input logic [31:0] word, input int words_answered);
      cfg_in_last    = words_answered > 0;
-@@ -2997,6 +3422,11 @@
+@@ -2997,6 +3435,11 @@
      // to the first three cycles
      for (int phase = 0; phase < 3; phase++) recover_aligner(phase);
      for (int c = 0; c < 4; c++) recover_admission(c);
@@ -645,7 +665,6 @@ Only in b/tb: README.rst.orig
      poll_stop();
      recover_packet();
      poll_enable = 1'b1;
-Only in b/tb: rxa_tb.sv.orig
 --- a/tb/rxa_tb_pkg.sv
 +++ b/tb/rxa_tb_pkg.sv
 @@ -35,7 +35,7 @@

@@ -72,10 +72,35 @@ Runs
    * - eco-7
      - RTL: ``CTRL.enable`` at the slot's edge also keeps the flags clear (the lost
        run had caught a flag set in the slot where the aligner stops)
-     - 69 of 198 gates copied. The resynthesized read path no longer matches the
-       old one, so the sweep removed the old multiplexers of the six read-data bits
-       (50 cells). 92 cells added, 50 removed, none moved. This is the ECO of
-       release 1.3.
+     - 69 of 198 gates copied; the resynthesized read path no longer matched the old
+       one, so the sweep removed the old multiplexers of the six read-data bits. The
+       sign-off's equivalence check failed on ``reply_data[1:0]``: a wide decode, 1 on
+       only a few of 256 patterns, had been matched to a net of another function, and
+       every gate-level run read ``ID`` as 0x52584100. The own checks also failed the
+       skew within clk_ref (0.712 ns, ``u_reset_gen/u_ref_sync/stage2`` into the
+       partitions) and from clk_div2 into clk_ref at hold (0.713 ns, into
+       ``u_align_ctrl/sample_frame``): the new registers had joined leaves that hold
+       these registers.
+   * - eco-8
+     - Signatures over 65,536 patterns, and only for functions with at least 16 ones
+       and 16 zeros; delay cells simulated as buffers (the matcher had taken them for
+       latches); new registers on two leaf buffers of their own, twins of leaves on
+       the nearest parent net, placed at the new registers
+     - 83 of 198 gates copied, equivalence passed, every gate-level run passed. Own
+       checks still failed the same two skews (0.708 and 0.735 ns): the parent net,
+       routed again with a 100 um branch to the twin, moved its other leaves, which
+       hold ``sample_frame`` and the reset synchronizer. Flat setup fell to +0.108 ns
+       in clk_ref, through the admission decode (an inv_1 and a nor2_1) that now drove
+       the new loads across the north strip.
+   * - eco-9
+     - Nets with under 3.0 ns of setup slack give the new loads a buffer beside their
+       driver (19 nets); the twin leaf buffer beside the parent's driver, on a parent
+       that drives leaf buffers alone
+     - 123 cells added, 37 removed, none moved. Routed estimate: setup +0.539 ns,
+       hold +0.096 ns in both modes. Own checks: skew within clk_ref 0.665 ns (setup),
+       from clk_div2 into clk_ref 0.671 ns (hold), ``lost`` into ``reply_data``
+       0.596 ns; flat setup +0.430 ns in clk_ref, hold +0.085 ns (function, fast) and
+       +0.073 ns (shift). This is the ECO of release 1.3.
 
 Notes
 -----

@@ -14,6 +14,15 @@ capture. You repeat the proofs with::
     make mutant-proofs-scan
     make mutant-proofs-scan-fault
 
+Correction (release 1.3). The proof named 22 does not cover the sign-off's mutant 22.
+``tests/mutants/m22.patch`` sets ``error_valid`` in the loop's disabled branch, while the
+sign-off's mutated netlist loads ``error_valid`` with 1 in every clk_div4 cycle while the
+carrier is enabled, as a replay of that netlist in every bench run shows
+(``runs/mutants-release.rst``). That mutant changes the outputs within what the
+specification allows: carrier 3 locks one output early and lane 3 moves by 1 LSB at
+times. It stays a survivor, and the proofs below hold only for the changes that their
+patches make. Mutants 1 and 2 match their patches.
+
 The rules are in ``scripts/mutant_proofs.mk``. ``MUTANT_PROOF_RTL`` names another RTL
 folder and ``MUTANT_PROOF_OUT`` another build folder. ``scripts/mutant_proof.py``
 runs one proof. It copies the RTL folder twice into ``build/mutant-proofs/NAME``,

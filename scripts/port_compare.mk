@@ -45,7 +45,7 @@ ECO_COMPARE_REF := b98e48c
 ECO_COMPARE_OUT ?= build/port-compare-eco
 ECO_COMPARE_FAULT_OUT ?= build/port-compare-eco-fault
 ECO_COMPARE_FREE := --free-read 4:0x6 --free-read 4:0xA
-ECO_COMPARE_FAULT := tests/cases/eco_compare_drops.patch
+ECO_COMPARE_FAULT := tests/cases/compare_eco_drops.patch
 
 .PHONY: port-compare-eco port-compare-eco-fault
 

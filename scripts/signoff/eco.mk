@@ -9,7 +9,7 @@ ECO_SIGNOFF_RUN := build/signoff/rxa_top_eco1
 ECO_STA_CHECKS := flat-timing-func flat-timing-shift clock-skew clock-skew-shift crossing-table hold-share-top \
   utilization-top topmetal2-spacing ir-drop-sum clock-slew-limit
 ECO_OWN_CHECKS := signoff-own-sta signoff-scan-top fourstate-rtl-top fourstate-netlist-top sim-recovery \
-  floorplan-check-eco floorplan-check-eco-fault
+  floorplan-check-eco floorplan-check-eco-fault eco-bench-faults port-compare-eco port-compare-eco-fault
 
 # RTL of the patched copy, listed by the make that runs the checks, after the copy exists
 ECO_TOP_SOURCES = $(wildcard $(ECO_SRC)/rtl/lib/*.sv $(ECO_SRC)/rtl/carrier/*.sv $(ECO_SRC)/rtl/top/*.sv)
