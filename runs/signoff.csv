@@ -31,3 +31,19 @@ rxa_top,setup_slack_ns,0.44847
 rxa_top,synth_cells,8746
 rxa_top,timed_endpoints,25540
 rxa_top,wire_length_um,2.79678e+06
+rxa_top_eco1,bench_out_sets_per_kcycle,1000
+rxa_top_eco1,bench_workload_end_ns,187150
+rxa_top_eco1,bench_workload_start_ns,53817
+rxa_top_eco1,cell_area_um2,425662
+rxa_top_eco1,core_area_um2,5.53127e+06
+rxa_top_eco1,die_area_um2,5.64004e+06
+rxa_top_eco1,excepted_endpoints,162
+rxa_top_eco1,exceptions,17
+rxa_top_eco1,hold_slack_ns,0.072254
+rxa_top_eco1,max_delays_ns,34.138
+rxa_top_eco1,period_ns,8.138
+rxa_top_eco1,power_mw,66.1808
+rxa_top_eco1,setup_slack_ns,0.33134
+rxa_top_eco1,synth_cells,8817
+rxa_top_eco1,timed_endpoints,25610
+rxa_top_eco1,wire_length_um,2.8435e+06
