@@ -1,3 +1,53 @@
+Release 1.3
+===========
+
+Release 1.3 adds the lost-carrier flags of ``STATUS`` (bits 19:16) and revision 0x02 of
+``ID`` (0x52584102) as a functional ECO on the routed top of release 1.2. The partitions,
+the block's ports, pins, pin order and outline, the placement of every cell of release 1.2
+and its clock tree stay as they are. Release 1.2 is still built byte for byte by
+``make``, and the ECO is a scripted stage on its routed top (the plan, section ECO 1).
+
+Change
+------
+
+* ``STATUS`` bits 19:16: bit 16 + c is set when carrier c is dropped for any cause other
+  than a write to the top's ``CTRL`` or ``rst_n``: a missing ``smp_valid`` in an output
+  slot (a receive reset, a carrier's own loop disabled, an unlocked loop), the aligner's
+  recovery from an illegal state code, or an illegal admission code. Each bit stays set
+  until a write of 1 to it, and a loss in any clk_ref cycle of the clearing write's
+  clk_div4 cycle is kept (the interface specification, Lost carriers).
+* ``ID`` reads 0x52584102.
+* Every port matches release 1.2 cycle for cycle in every bench run that both releases
+  have, apart from the data word of ``STATUS`` and ``ID`` read responses
+  (``make port-compare-eco``).
+* The bench gains the lost run (``+test=lost``), which aims losses at each clk_ref edge
+  of a clearing write that a port can reach, and checks in every run that reads
+  ``STATUS``; the recovery run checks the flags after each deposited code, at every
+  edge around a clearing write. The lost run stands in the ECO configuration's second
+  bench, because the design's list already holds the twelve runs that the sign-off
+  takes.
+
+The ECO
+-------
+
+=========================================  =========
+Figure (sign-off's frozen check)           Value
+=========================================  =========
+cells added                                123
+cells removed (dead read multiplexers)     37
+cells moved or resized                     0
+nets rerouted                              552
+=========================================  =========
+
+Of the 198 gates in the new and changed registers' cones, 83 are copied and the rest
+are taken from the routed top, where random simulation of both netlists shows the same
+function and the equivalence check proves it. The ten new registers hang on two new
+leaf buffers, 19 nets of release 1.2 with little setup slack give the new loads a buffer
+of their own, and repair added a few setup and hold cells. The ``[frozen]`` table
+(ports, pins, pin order, outline, placement, clock tree) passes with the new registers,
+the two leaf buffers and the 37 removed cells listed as its exceptions
+(``runs/eco1.rst``).
+
 Release 1.2
 ===========
 
