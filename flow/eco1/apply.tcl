@@ -195,16 +195,78 @@ proc close_route {rounds} {
   return $count
 }
 
-# Copy the cones, sweep the old ones and stitch the new registers
-eco_begin
-set eco_old_nets {}
-set eco_removed_diodes {}
-source [flow_env ECO_EDITS]
-set removed [sweep_dead_logic $eco_old_nets]
-set channel [open [file join $reports eco_removed.txt] w]
-puts $channel [join $removed "\n"]
-close $channel
-flow_log "ECO: [llength $eco_new_cells] cells added, [llength $removed] dead cells and [llength $eco_removed_diodes] of their antenna diodes removed"
+# Setup slack of each net's driver before the edits, for the nets that the ECO loads
+set eco_start_slack [dict create]
+
+proc net_driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return {}
+}
+
+proc eco_note_start_slack {names} {
+  foreach name $names {
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [net_driver_pin $net]
+    if {$pin ne {}} {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF" && $slack ne ""} {
+        dict set ::eco_start_slack $name $slack
+      }
+    }
+  }
+}
+
+# Put the ECO's loads on a net with little setup slack behind one buffer beside the net's
+# driver, so that the net keeps its own loads' wire and timing. The ECO's loads lie in
+# the north strip, and a weak driver of release 1.2 lost up to 2.4 ns when it drove them
+# directly.
+proc isolate_loaded_nets {limit master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set added 0
+  dict for {name slack} $::eco_start_slack {
+    if {$slack >= $limit} {
+      continue
+    }
+    set net [[block] findNet $name]
+    set moved {}
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $inst
+      } elseif {[lsearch -exact $::eco_new_cells $inst] >= 0} {
+        lappend moved $iterm
+      }
+    }
+    if {[llength $moved] == 0 || $driver eq "NULL"} {
+      continue
+    }
+    incr added
+    set buffer_name [format "%s_isolate%d" [flow_env ECO_PREFIX eco1] $added]
+    set buffer [odb::dbInst_create [block] $master $buffer_name]
+    lassign [inst_xy $driver] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::eco_new_cells $buffer
+    set output [odb::dbNet_create [block] ${buffer_name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    dict set ::eco_touched [$output getName] 1
+  }
+  flow_log "ECO: $added nets under $limit ns of setup slack give the new loads a buffer of their own"
+  return $added
+}
 
 # Give a touched net that now has too many loads a buffer for the loads nearest to the ECO's
 # own, until the net is within the limit again
@@ -275,6 +337,18 @@ proc split_overloaded {limit master_name} {
   return $added
 }
 
+# Copy the cones, sweep the old ones and stitch the new registers
+eco_begin
+set eco_old_nets {}
+set eco_removed_diodes {}
+source [flow_env ECO_EDITS]
+set removed [sweep_dead_logic $eco_old_nets]
+set channel [open [file join $reports eco_removed.txt] w]
+puts $channel [join $removed "\n"]
+close $channel
+flow_log "ECO: [llength $eco_new_cells] cells added, [llength $removed] dead cells and [llength $eco_removed_diodes] of their antenna diodes removed"
+
+isolate_loaded_nets $eco_isolate_slack $isolate_buffer
 split_overloaded $max_fanout $fanout_buffer
 
 # Lock only the cells that are left, since the round's list held the removed ones

@@ -12,3 +12,8 @@ set eco_route_rounds 4
 # Liberty's fanout limit, which a net that the ECO loads further must keep
 set max_fanout 8
 set fanout_buffer sg13g2_buf_2
+
+# Nets of release 1.2 with less setup slack than this at the routed estimate give
+# the ECO's loads a buffer beside their driver
+set eco_isolate_slack 3.0
+set isolate_buffer sg13g2_buf_2
