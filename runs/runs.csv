@@ -93,6 +93,6 @@ release-4-bars,2026-12-25,b98e48c,both,signoff,0.448,0.000,0.073,0,0,424297,sign
 release-5-bars,2026-12-25,576c249,both,signoff,0.448,0.000,0.073,0,0,424297,signoff run --release on the build of release-4 with the partition's overflow run: rxa_carrier SIGNOFF PASS (mutants 27 of 30; gate-level runs 24 of 24); rxa_top SIGNOFF FAIL on the mutants alone (24 of 30; bar 26)
 carrier-signoff-8,2026-12-26,9024580,rxa_carrier,signoff,1.954,0.000,0.074,0,0,257013,signoff run on the layouts of 3c6b4b1 with the 1.2 bench: SIGNOFF PASS (30 checks) and the record within 2%; the levels basis of the top and the ECO
 eco1-1,2026-12-26,2a985f8-dirty,rxa_top,eco,,,,0,370,,whole cones copied (213 gates) and placed among all their neighbours: read multiplexers between the partitions and the north strip; 370 routing violations over the top bank row left
-eco1-9,2026-12-26,32bbf1b,rxa_top,eco,0.539,0.000,0.096,0,0,425662,the ECO of release 1.3: 83 of 198 cone gates copied; 123 cells added; 37 removed; none moved; routed clean; own checks of the patched top all pass
-eco1-signoff-1,2026-12-26,32bbf1b,rxa_top_eco1,signoff,0.331,0.000,0.072,0,0,425662,signoff run --record of the ECO configuration: SIGNOFF PASS (31 checks); frozen table passes; power 66.181 mW; mutants 27 of 30 with the second bench; setup worst in shift mode on scan_en into u_carrier3
+eco1-9,2026-12-26,9f5fe7e,rxa_top,eco,0.539,0.000,0.096,0,0,425662,the ECO of release 1.3: 83 of 198 cone gates copied; 123 cells added; 37 removed; none moved; routed clean; own checks of the patched top all pass
+eco1-signoff-1,2026-12-26,9f5fe7e,rxa_top_eco1,signoff,0.331,0.000,0.072,0,0,425662,signoff run --record of the ECO configuration: SIGNOFF PASS (31 checks); frozen table passes; power 66.181 mW; mutants 27 of 30 with the second bench; setup worst in shift mode on scan_en into u_carrier3
 top-signoff-9,2026-12-26,c6a35aa,rxa_top,signoff,0.448,0.000,0.073,0,0,424297,signoff run on the layouts of 3c6b4b1 with the bench of release 1.3: SIGNOFF PASS (31 checks); record 18 of 18
