@@ -258,14 +258,16 @@ and the RTL assertions are checked in every testbench run.
      - high
      - The configuration port's timing now gives W = E + 2 and the read's edge E + 3,
        counted from the edge E that takes the packet's last word.
-     - bench run lost (a loss at each clk_ref edge from W - 1 to W + 4 of a clearing
-       write)
+     - bench run lost (a loss at W + 2, the only edge of a clearing write that a
+       port reaches) and the recovery run (admission codes left at each edge from
+       W - 3 to W + 4), both with the edge W from E + 2
    * - E2
      - The edge at which a ``STATUS`` read takes bits 19:16 pointed at an undefined
        "wait cycle".
      - medium
      - Same as E1: a read takes its register at E + 3.
-     - bench run lost (reads at the edge of a loss)
+     - none: no run aims a read at the edge of a loss; the flags never change at a
+       clk_div4 edge in function mode, which the RTL assertion checks in every run
    * - E3
      - With an illegal aligner code held into an output slot's edge, "the next output
        slot" was open, and a carrier dropped there for a missing ``smp_valid`` could
@@ -274,7 +276,9 @@ and the RTL assertions are checked in every testbench run.
      - The recovery slot is the first output slot whose edge leaves the code or comes
        after it, and every live or pending enabled carrier's flag is set there,
        whatever its ``smp_valid``.
-     - recovery run (codes deposited in each clk_ref phase, flags checked)
+     - recovery run (aligner codes in three of the four clk_ref phases of a clk_div4
+       cycle, the flags checked after each); a pending or disabled carrier at the
+       recovery is not run
    * - E4
      - The claim that the flags never change at a clk_div4 edge fails in scan mode and
        when an illegal admission code is left at a clk_div4 edge, and the assertion
