@@ -27,7 +27,8 @@ of 1.2 and its clock tree unchanged. `make` rebuilds release 1.2 byte for byte f
 frozen RTL and scripts, and the ECO is a scripted stage on its routed top
 (`flow/eco1/`, `scripts/eco_cones.py`, the plan's section ECO 1, `runs/eco1.rst`); the RTL
 and bench change is a patch in `eco/` that make applies to a copy under `build/eco1/src`.
-RELEASE_RUN_PARAGRAPH
+The release runs of 1.3, a clean clone's `make signoff` on the release commit and
+`signoff run --release` at each configuration, are recorded in `runs/signoff-release.rst`.
 
 The sign-off runs with `--record` on these layouts (carrier-signoff-8, top-signoff-9,
 eco1-signoff-1 in `runs/runs.csv`) give:
@@ -67,7 +68,14 @@ figure in brackets where it differs:
 
 Misses, each written down where it is measured:
 
-RELEASE_MISSES
+- A release counts the design's own bench alone for the mutants. The partition's bench
+  catches 27 of 30 there with its overflow run, and its release passes. The top's bench
+  catches 24 of 30 against 26 on release 1.2's top (release-5-bars in `runs/runs.csv`,
+  `runs/mutants-release.rst`): of its six survivors five change no output in any run of
+  the bench and the sixth (22) changes them only within what the specification allows,
+  and the top's list already holds the twelve runs that the sign-off command takes
+  (`tb/README.rst`, Survivors at a release). The release verdict of the ECO's
+  configuration is in `runs/signoff-release.rst`.
 - The partition starts at 54.2% utilization in its frozen outline, under the 56% that
   sized it, because the gated netlist of release 1.2 has about 10,000 um2 less of cells.
   The outlines of 1.1 are kept, so the die cost is that of 1.1. The floorplan check
