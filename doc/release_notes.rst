@@ -48,6 +48,60 @@ of their own, and repair added a few setup and hold cells. The ``[frozen]`` tabl
 the two leaf buffers and the 37 removed cells listed as its exceptions
 (``runs/eco1.rst``).
 
+Timing, skew and power
+----------------------
+
+The patched top against the top of release 1.2, from the sign-off runs and the project's
+own checks (flat timing and skew across both levels):
+
+==============================================  ================  ================
+Figure                                          ``rxa_top`` 1.2   patched top 1.3
+==============================================  ================  ================
+setup, slow, function mode (ns)                 +0.448            +0.419
+hold, fast, function mode (ns)                  +0.095            +0.082
+setup, slow, shift mode (ns)                    +1.464            +0.331
+hold, fast, shift mode (ns)                     +0.073            +0.072
+skew within clk_ref, setup and hold (ns)        0.623, 0.536      0.665, 0.609
+skew within the test clock (ns)                 0.574, 0.642      0.563, 0.655
+skew at ratio-path registers, worst (ns)        0.650             0.671
+insertion delay from the clk_ref pin (ns)       3.58              3.64
+power at the workload, typical (mW)             66.047            66.181
+hold buffers, share of cell area                5.22%             5.21%
+IR drop summed, VDD and VSS                     0.228%, 0.256%    0.228%, 0.322%
+==============================================  ================  ================
+
+The shift-mode setup of the patched top is the ``scan_en`` tree into partition 3, whose
+nets gained the new registers' scan enables.
+
+Sign-off
+--------
+
+===================  ==============  ==============================================
+Configuration        Verdict         Run
+===================  ==============  ==============================================
+``rxa_carrier``      SIGNOFF PASS    carrier-signoff-8, release-6
+``rxa_top``          SIGNOFF PASS    top-signoff-9, release-6
+``rxa_top_eco1``     SIGNOFF PASS    eco1-signoff-1 (``--record``), release-6
+===================  ==============  ==============================================
+
+The release commit is 142848d. A clean clone's ``make signoff`` on it (release-6) rebuilt
+release 1.2 byte for byte and the patched top as signed off, and passed every step.
+``signoff run --release`` passes at ``rxa_carrier`` (27 of 30 mutants by the design's own
+bench, with its new overflow run) and gives SIGNOFF FAIL at ``rxa_top`` and
+``rxa_top_eco1`` on the mutants alone, 24 of 30 against 26 (release-6-bars).
+
+Listed misses
+-------------
+
+* Release mutants at the top and the ECO's configuration, by the design's own bench: the
+  six survivors change no output in any run of the bench, or only within what the
+  specification allows, and the top's list holds the twelve runs that the sign-off takes
+  (``runs/mutants-release.rst``).
+* The lost run counts for the ECO configuration's coverage, mutant and gate-level runs but
+  not at a release, because it stands in the second bench.
+* The top's Liberty views were not written again for release 1.3.
+* The partition's utilization stays 54.2% in the frozen outline of release 1.1.
+
 Release 1.2
 ===========
 

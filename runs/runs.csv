@@ -96,3 +96,5 @@ eco1-1,2026-12-26,2a985f8-dirty,rxa_top,eco,,,,0,370,,whole cones copied (213 ga
 eco1-9,2026-12-26,9f5fe7e,rxa_top,eco,0.539,0.000,0.096,0,0,425662,the ECO of release 1.3: 83 of 198 cone gates copied; 123 cells added; 37 removed; none moved; routed clean; own checks of the patched top all pass
 eco1-signoff-1,2026-12-26,9f5fe7e,rxa_top_eco1,signoff,0.331,0.000,0.072,0,0,425662,signoff run --record of the ECO configuration: SIGNOFF PASS (31 checks); frozen table passes; power 66.181 mW; mutants 27 of 30 with the second bench; setup worst in shift mode on scan_en into u_carrier3
 top-signoff-9,2026-12-26,c6a35aa,rxa_top,signoff,0.448,0.000,0.073,0,0,424297,signoff run on the layouts of 3c6b4b1 with the bench of release 1.3: SIGNOFF PASS (31 checks); record 18 of 18
+release-6,2026-12-26,142848d,all,signoff,0.419,0.000,0.072,0,0,425662,make signoff in a clean clone of the release 1.3 commit (69 min): 1.2 DEFs and GDS equal to release-4 and the ECO equal to eco1-signoff-1; rxa_carrier SIGNOFF PASS (29); rxa_top SIGNOFF PASS (30); rxa_top_eco1 SIGNOFF PASS (31); every own check of both tops passed
+release-6-bars,2026-12-26,142848d,all,signoff,0.419,0.000,0.072,0,0,425662,signoff run --release on the build of the release commit: rxa_carrier SIGNOFF PASS (mutants 27 of 30); rxa_top and rxa_top_eco1 SIGNOFF FAIL on the mutants alone (24 of 30; bar 26); record passed at each

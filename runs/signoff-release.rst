@@ -1,5 +1,5 @@
-Sign-off of both levels for releases 1.0, 1.1 and 1.2
-=====================================================
+Sign-off of both levels for releases 1.0 to 1.3
+===============================================
 
 This record covers the whole sign-off of both levels on top-route-46 (the layouts of
 commit 312c5fa, unchanged to the release commit) and the release run that followed it.
@@ -227,4 +227,81 @@ alone, by the design's own bench, with the record passing 18 of 18:
    SIGNOFF FAIL rxa_carrier (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
    fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 2 set aside)
    SIGNOFF FAIL rxa_top (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, rebuilt, faults
+
+Release 1.3
+-----------
+
+Release 1.3 keeps the partition and the top of release 1.2 and adds the ECO's patched top
+(``runs/eco1.rst``), judged by its own configuration, ``signoff/rxa_top_eco1.toml``. The
+recorded runs on the release's layouts are carrier-signoff-8, top-signoff-9 and
+eco1-signoff-1 (``--record``, which wrote the ECO's row of ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_carrier: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS rxa_top: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  frozen       7 of 7 items passed, 84 s
+   PASS  goals        ... cells_added 123 (at most 145), cells_moved 0 (at most 0), nets_rerouted 552 (at most 600)
+   SIGNOFF PASS rxa_top_eco1: 31 passed; not applicable: rebuilt, faults, record
+
+==============================================  ================  ================
+Figure (sign-off)                               ``rxa_top`` 1.2   ``rxa_top_eco1``
+==============================================  ================  ================
+setup WNS, slow, func (ns)                      +0.448            +0.419
+hold WNS, fast, func (ns)                       +0.095            +0.082
+setup WNS, slow, shift (ns)                     +1.464            +0.331
+hold WNS, fast, shift (ns)                      +0.073            +0.072
+power at the workload, typical (mW)             66.047            66.181
+clock power (mW)                                12.509            12.589
+cell area (um2)                                 424,297           425,662
+placed cells                                    18,361            18,447
+mutants, all and control (with second bench)    27 of 30,         27 of 30,
+                                                16 of 20          16 of 20
+==============================================  ================  ================
+
+The patched top's shift-mode setup is the ``scan_en`` tree into partition 3, whose nets
+gained the new registers' scan enables; release 1.2's was the recovery from ``rst_n``.
+
+Release runs (release-6, release-6-bars)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of the release commit 142848d ran ``make signoff`` in 69 minutes. The
+partition's and the top's final DEFs and GDS of release 1.2 came out byte for byte those of
+release-4 (SHA-256 ``b3f1545f...`` and ``ba39e344...`` for the DEFs), and the patched top's
+DEF, GDS and netlist byte for byte those of eco1-signoff-1. Every step passed, the own
+checks of both tops, the mutant proofs, the ECO's bench faults and both port comparisons
+included:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_carrier: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS rxa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS rxa_top_eco1: 31 passed; not applicable: lock, rebuilt, faults
+   own sign-off checks: PASS
+   own checks of the patched top: PASS
+   PORT COMPARE PASS
+   signoff: every step passed
+
+The lock check has nothing to compare in a clone outside the project's workspace, so it
+reads not applicable there; the runs in the checkout pass it.
+
+``signoff run --release`` at each configuration on the build of the release commit
+142848d (release-6-bars), with the record passing at each:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_carrier: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 2 set aside)
+   SIGNOFF FAIL rxa_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+   fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 2 set aside)
+   SIGNOFF FAIL rxa_top_eco1 (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, faults
+
+The partition's release passes with its overflow run (``runs/mutants-release.rst``). The
+top and the ECO's configuration draw the same thirty mutants (the draw follows each
+expression's own text, and the ECO's new logic drew none), and the same six survive by
+the design's own bench: 1, 2, 7, 19, 20 and 22. The replay of each survivor in every run
+of the bench found no output changed by 1, 2, 7, 19 and 20, and 22 changes the outputs
+only within what the specification allows; the top's list holds the twelve runs that the
+command takes, so no run can be added for them (``tb/README.rst``, Survivors at a
+release). This is the listed shortfall of the release.
 

@@ -27,8 +27,12 @@ of 1.2 and its clock tree unchanged. `make` rebuilds release 1.2 byte for byte f
 frozen RTL and scripts, and the ECO is a scripted stage on its routed top
 (`flow/eco1/`, `scripts/eco_cones.py`, the plan's section ECO 1, `runs/eco1.rst`); the RTL
 and bench change is a patch in `eco/` that make applies to a copy under `build/eco1/src`.
-The release runs of 1.3, a clean clone's `make signoff` on the release commit and
-`signoff run --release` at each configuration, are recorded in `runs/signoff-release.rst`.
+Its release commit is 142848d. A clean clone's `make signoff` on it (release-6, 69 min,
+recorded in `runs/signoff-release.rst`) rebuilt release 1.2's DEFs and GDS byte for byte
+and the patched top byte for byte as signed off, gave SIGNOFF PASS at all three
+configurations and passed every step. `signoff run --release` passes at the partition and
+fails at the top and the ECO's configuration on the mutants alone (release-6-bars, see the
+misses below). The figures here come from commit 142848d's runs.
 
 The sign-off runs with `--record` on these layouts (carrier-signoff-8, top-signoff-9,
 eco1-signoff-1 in `runs/runs.csv`) give:
@@ -74,8 +78,8 @@ Misses, each written down where it is measured:
   `runs/mutants-release.rst`): of its six survivors five change no output in any run of
   the bench and the sixth (22) changes them only within what the specification allows,
   and the top's list already holds the twelve runs that the sign-off command takes
-  (`tb/README.rst`, Survivors at a release). The release verdict of the ECO's
-  configuration is in `runs/signoff-release.rst`.
+  (`tb/README.rst`, Survivors at a release). The ECO's configuration draws the same
+  thirty mutants, none in the new logic, and the same six survive (release-6-bars).
 - The partition starts at 54.2% utilization in its frozen outline, under the 56% that
   sized it, because the gated netlist of release 1.2 has about 10,000 um2 less of cells.
   The outlines of 1.1 are kept, so the die cost is that of 1.1. The floorplan check
