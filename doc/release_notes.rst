@@ -64,7 +64,7 @@ hold, fast, shift mode (ns)                     +0.073            +0.072
 skew within clk_ref, setup and hold (ns)        0.623, 0.536      0.665, 0.609
 skew within the test clock (ns)                 0.574, 0.642      0.563, 0.655
 skew at ratio-path registers, worst (ns)        0.650             0.671
-insertion delay from the clk_ref pin (ns)       3.58              3.64
+insertion delay from the clk_ref pin (ns)       3.58              3.61
 power at the workload, typical (mW)             66.047            66.181
 hold buffers, share of cell area                5.22%             5.21%
 IR drop summed, VDD and VSS                     0.228%, 0.256%    0.228%, 0.322%

@@ -60,7 +60,7 @@ figure in brackets where it differs:
 | skew within each domain, function mode, derated (own check, flat) | <= 0.7 ns | - | met: clk_ref 0.665 ns (setup), 0.609 ns (hold) (0.623, 0.536); others 0.11 to 0.37 ns |
 | skew within the test clock, shift mode, derated (own check, flat) | <= 0.7 ns | - | met: 0.563 ns (setup), 0.655 ns (hold) |
 | skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.37 to 0.67 ns (0.37 to 0.65) |
-| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 3.64 ns at most (3.58) |
+| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 3.61 ns (clk_ref; 3.58), 3.34 (clk_div2), 3.36 (clk_div4), 3.64 (test clock) |
 | hold buffers, share of cell area (own check) | < 10% | 0.88% | 5.21% (5.22%) |
 | static IR drop, both levels added (own check) | <= 3% per rail | 0.033% (partition) | 0.228% VDD, 0.322% VSS (0.228, 0.256) |
 | utilization at the floorplan, outline of 1.1 kept | 56% | **54.2%**, 799.68 x 744.66 um | 55.2%, 3,293.76 x 1,712.34 um |
