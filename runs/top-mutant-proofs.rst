@@ -428,7 +428,7 @@ What failed or was not checked
 - The first run on the clock-gated RTL failed on mutant 1 with ``scan_en`` open in
   the loop group (see Groups). Every check now ties it to 0.
 - The equivalence tool of the flow takes no assumption on inputs. Its trials are
-  kept in ``tools/eqcheck_mutant_trials.log`` (see ``tools/README.rst``).
+  kept as a log excerpt in ``tools/`` (see ``tools/README.rst``).
 - Reachability alone does not finish the rate loop group of mutants 1 and 22
   within 10 minutes unless the mutant copy is driven from the original one. Without
   the bus assumption it did not find mutant 22's difference in scan capture in 30
