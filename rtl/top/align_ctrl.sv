@@ -12,6 +12,7 @@ module align_ctrl (
   input  logic [3:0]       smp_valid,
   input  logic [3:0]       smp_frame,
   input  logic             recovered_clear,
+  input  logic [3:0]       lost_clear,
   output logic [1:0]       state,
   output logic             active,
   output logic             running,
@@ -21,7 +22,8 @@ module align_ctrl (
   output logic [3:0]       sample_valid,
   output logic [3:0]       live,
   output logic [3:0]       pending,
-  output logic             recovered
+  output logic             recovered,
+  output logic [3:0]       lost
 );
 
   // Safe state machine, as in "Języki Opisu Sprzętu, Wykład 6: Automat
@@ -52,6 +54,10 @@ module align_ctrl (
   logic             index_clk;
   logic [3:0]       start_load;
   logic [3:0]       start_clk;
+  logic             recovery_drop;
+  logic             clear_seen;
+  logic [3:0]       lost_set;
+  logic [3:0]       lost_clear_now;
 
   // Step once per output slot, on the edge after the writers took it
   assign accept      = ref_time[1:0] == 2'd3;
@@ -235,6 +241,45 @@ module align_ctrl (
       recovered <= 1'b1;
     end else if (recovered_clear) begin
       recovered <= 1'b0;
+    end
+  end
+
+  // Carriers lost other than by CTRL or reset, with CTRL read at the slot's edge.
+  // Every carrier that is live or pending when an illegal aligner code is left is
+  // dropped at the next output slot, which recovery_drop marks.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recovery_drop <= 1'b0;
+    end else begin
+      recovery_drop <= (state == 2'd3) | (recovery_drop & ~update);
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      lost_set[c] = carrier_illegal[c]
+                  | (update & ((carrier[c] == PENDING) | (carrier[c] == LIVE)) & enable & carrier_enable[c]
+                     & (active ? ~sample_valid[c] : ((state == 2'd3) | recovery_drop)));
+    end
+  end
+
+  // Clear at the first clk_ref edge of the clk_div4 cycle that holds the write.
+  // A loss at that edge or later in the cycle wins, so none is missed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_seen <= 1'b0;
+    end else begin
+      clear_seen <= |lost_clear;
+    end
+  end
+
+  assign lost_clear_now = clear_seen ? 4'd0 : lost_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost <= '0;
+    end else begin
+      lost <= lost_set | (lost & ~lost_clear_now);
     end
   end
 

@@ -26,9 +26,11 @@ module cfg_port (
   output logic [10:0]      read_delay,
   output logic [3:0][10:0] offset,
   output logic             recovered_clear,
+  output logic [3:0]       lost_clear,
   output logic             drops_clear,
   input  logic [1:0]       align_state,
   input  logic             recovered,
+  input  logic [3:0]       lost,
   input  logic [3:0]       live,
   input  logic [3:0]       pending,
   input  logic [3:0]       sample_valid,
@@ -53,7 +55,7 @@ module cfg_port (
   localparam logic [1:0] BUSY    = 2'd2;
   localparam logic [1:0] RANGE   = 2'd3;
 
-  localparam logic [31:0] BLOCK_ID = 32'h5258_4101;
+  localparam logic [31:0] BLOCK_ID = 32'h5258_4102;
 
   logic [2:0]  phase;
   logic [2:0]  phase_next;
@@ -224,9 +226,11 @@ module cfg_port (
       enable          <= 1'b0;
       carrier_enable  <= 4'hF;
       recovered_clear <= 1'b0;
+      lost_clear      <= '0;
       drops_clear     <= 1'b0;
     end else begin
       recovered_clear <= top_write & (addr == 4'h6) & wdata[2];
+      lost_clear      <= {4{top_write & (addr == 4'h6)}} & wdata[19:16];
       drops_clear     <= top_write & (addr == 4'h7);
       if (top_write && addr == 4'h0) begin
         enable         <= wdata[0];
@@ -288,7 +292,7 @@ module cfg_port (
       4'h3:    top_rdata = {21'd0, offset[1]};
       4'h4:    top_rdata = {21'd0, offset[2]};
       4'h5:    top_rdata = {21'd0, offset[3]};
-      4'h6:    top_rdata = {16'd0, sample_valid, pending, live, 1'b0, recovered, align_state};
+      4'h6:    top_rdata = {12'd0, lost, sample_valid, pending, live, 1'b0, recovered, align_state};
       4'h7:    top_rdata = drops;
       4'h8:    top_rdata = frame_time[31:0];
       4'h9:    top_rdata = {16'd0, frame_time_high};

@@ -89,12 +89,14 @@ module rxa_top (
   logic [3:0]            live;
   logic [3:0]            pending;
   logic                  recovered;
+  logic [3:0]            lost;
 
   logic                  enable;
   logic [3:0]            carrier_enable;
   logic [10:0]           read_delay;
   logic [3:0][10:0]      offset;
   logic                  recovered_clear;
+  logic [3:0]            lost_clear;
   logic                  drops_clear;
   logic [31:0]           drops;
   logic [3:0]            bus_sel;
@@ -698,6 +700,7 @@ module rxa_top (
     .smp_valid      (smp_valid),
     .smp_frame      (smp_frame),
     .recovered_clear(recovered_clear),
+    .lost_clear     (lost_clear),
     .state          (align_state),
     .active         (active),
     .running        (running),
@@ -707,7 +710,8 @@ module rxa_top (
     .sample_valid   (sample_valid),
     .live           (live),
     .pending        (pending),
-    .recovered      (recovered)
+    .recovered      (recovered),
+    .lost           (lost)
   );
 
   // Output bus
@@ -750,9 +754,11 @@ module rxa_top (
     .read_delay     (read_delay),
     .offset         (offset),
     .recovered_clear(recovered_clear),
+    .lost_clear     (lost_clear),
     .drops_clear    (drops_clear),
     .align_state    (align_state),
     .recovered      (recovered),
+    .lost           (lost),
     .live           (live),
     .pending        (pending),
     .sample_valid   (sample_valid),
@@ -817,6 +823,10 @@ module rxa_top (
   assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
     $rose(clk_div4) |-> $stable(recovered))
     else $error("recovery flag changed at a clk_div4 edge");
+
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+    $rose(clk_div4) |-> $stable(lost))
+    else $error("carrier loss flags changed at a clk_div4 edge");
 
   assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
     $rose(clk_div4) |-> $stable(sample_valid))
