@@ -6,6 +6,9 @@ PNR := laypnr
 SIM := poppy sim
 EQUIV := eqcheck
 
+# Procedures that the layout scripts take from the place and route program
+PNR_HOOKS := $(abspath tools/pnr_hooks.tcl)
+
 # Synthesis inputs and outputs, paths from the checkout's root
 SYNTH_DIR := build/synth
 CARRIER_SOURCES := $(wildcard rtl/lib/*.sv rtl/carrier/*.sv)
