@@ -108,12 +108,15 @@ ci-early: $(DETAIL_PLACED_DB) $(TOP_NETLIST)
 	  tail -1 $(CI_OUT)/early/$$level.log | grep -q '^SIGNOFF PARTIAL' || status=1; \
 	done; exit $$status
 
-# Floorplan and scan targets of the placed partition, and the check on a turned capture buffer
+# Floorplan and scan targets of the placed partition, and the check on a turned capture buffer,
+# a grown outline and a floorplan under and over the utilization window
 ci-floorplan: $(DETAIL_PLACED_DB)
 	@echo "ci: floorplan check of $(CI_LAYOUT)"
 	python3 scripts/check_floorplan.py --level rxa_carrier --build $(CI_LAYOUT)
 	python3 tests/cases/turned_capture_buffer.py --build $(CI_LAYOUT)
 	python3 tests/cases/grown_outline.py --build $(CI_LAYOUT)
+	python3 tests/cases/sparse_floorplan.py --build $(CI_LAYOUT)
+	python3 tests/cases/dense_floorplan.py --build $(CI_LAYOUT)
 
 # Sign-off: every level from this checkout to GDS, the ECO on the routed top, the whole sign-off
 # of each and of the ECO's configuration, and the project's own checks on both tops. Every step

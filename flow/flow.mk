@@ -178,6 +178,8 @@ check-floorplan: $(FLOW_BUILD)/rxa_carrier/5_detail_place.odb $(FLOW_BUILD)/rxa_
 	  --lef $(CARRIER_LEF)
 	python3 $(FLOW_ROOT)/tests/cases/turned_capture_buffer.py
 	python3 $(FLOW_ROOT)/tests/cases/raised_partition.py --build $(FLOW_BUILD)/rxa_top --lef $(CARRIER_LEF)
+	python3 $(FLOW_ROOT)/tests/cases/sparse_floorplan.py --build $(FLOW_BUILD)/rxa_carrier
+	python3 $(FLOW_ROOT)/tests/cases/dense_floorplan.py --build $(FLOW_BUILD)/rxa_carrier
 
 # Small pictures of the routed levels for the README, committed with this rule as their generator
 .PHONY: readme-pictures

@@ -15,7 +15,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 PLAN = {
     "rxa_carrier": {
         "utilization": 0.56,
-        "outline": (799.68, 744.66),
+        "outline": (799.68, 721.98),
         "chains": (4, 4),
         "chain_limit": 800,
         "min_layer": "Metal2",
@@ -25,7 +25,7 @@ PLAN = {
     },
     "rxa_top": {
         "utilization": 0.56,
-        "outline": (3293.76, 1712.34),
+        "outline": (3293.76, 1678.32),
         "chains": (1, 8),
         "chain_limit": 800,
         "min_layer": "Metal2",
@@ -34,7 +34,7 @@ PLAN = {
         "clock_span": 100.0,
     },
 }
-UTILIZATION_TOLERANCE = 0.01
+UTILIZATION_TOLERANCE = 0.005
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 WIDE_TM2 = 5.0
 WIDE_TM2_SPACING = 5.0
@@ -281,17 +281,23 @@ def check_utilization(checker, level, settings, design, masters):
     utilization = (cell_area + own_macro_area) / free
     target = PLAN[level]["utilization"]
 
-    # The outline is frozen at the size that the first frozen netlist gave at the target, so
-    # a netlist that needs more area fails here, and a smaller one is reported below it
+    # The outline is sized for the netlist at the target, so a netlist that has grown or shrunk
+    # by more than the tolerance fails here on its side
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     frozen = PLAN[level]["outline"]
     checker.report("outline frozen", abs(width - frozen[0]) < 0.01 and abs(height - frozen[1]) < 0.01,
                    f"{width:.2f} x {height:.2f} um, plan {frozen[0]:.2f} x {frozen[1]:.2f} um")
-    note = "" if utilization >= target - UTILIZATION_TOLERANCE else ", under it in the frozen outline"
-    checker.report("utilization at the floorplan", utilization <= target + UTILIZATION_TOLERANCE,
-                   f"{100 * utilization:.1f}% ({cell_area:.0f} um2 of cells and {own_macro_area:.0f} um2 "
-                   f"of SRAM over {free:.0f} um2), plan {100 * target:.0f}% + {100 * UTILIZATION_TOLERANCE:.0f}{note}")
+    low, high = target - UTILIZATION_TOLERANCE, target + UTILIZATION_TOLERANCE
+    if utilization < low:
+        side = f", under {100 * low:.1f}%"
+    elif utilization > high:
+        side = f", over {100 * high:.1f}%"
+    else:
+        side = ""
+    checker.report("utilization at the floorplan", not side,
+                   f"{100 * utilization:.2f}% ({cell_area:.0f} um2 of cells and {own_macro_area:.0f} um2 "
+                   f"of SRAM over {free:.0f} um2), plan {100 * low:.1f}% to {100 * high:.1f}%{side}")
 
 
 def macros_of(design, master_name):
