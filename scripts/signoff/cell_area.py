@@ -13,6 +13,11 @@ from check_floorplan import read_settings  # noqa: E402
 HOLD_NAME = re.compile(r"(^|/)hold\d+$")
 HOLD_MASTER = re.compile(r"^sg13g2_dlygate")
 HOLD_LIMIT = 0.10
+
+# The top is also held to the project's own goal, which release 1.1 met at 2.01%, because hold
+# buffers find little room in a core started at 56%
+HOLD_GOAL = {"rxa_top": 0.025}
+
 UTILIZATION_START = 0.56
 UTILIZATION_TOLERANCE = 0.01
 
@@ -87,6 +92,7 @@ def main():
     args = parser.parse_args()
 
     print(f"{args.level}: {args.check} from {args.def_file}", flush=True)
+    lines = []
     try:
         masters = read_masters(args.lef)
         die, components = read_def(args.def_file)
@@ -97,8 +103,14 @@ def main():
             share = totals["hold"] / totals["cells"]
             passed = share < HOLD_LIMIT
             line = (f"{args.level} hold buffers {totals['hold_count']} cells, {totals['hold']:.0f} um2 of "
-                    f"{totals['cells']:.0f} um2 standard-cell area: {100 * share:.2f}% (limit under "
-                    f"{100 * HOLD_LIMIT:.0f}%)")
+                    f"{totals['cells']:.0f} um2 standard-cell area: {100 * share:.2f}% (specification's limit "
+                    f"under {100 * HOLD_LIMIT:.0f}%)")
+
+            # Judge the top against the goal as well, on a line of its own
+            goal = HOLD_GOAL.get(args.level)
+            if goal is not None:
+                lines.append((share <= goal, f"{args.level} hold buffers {100 * share:.2f}% of standard-cell "
+                                            f"area (project's goal at most {100 * goal:.1f}%)"))
         else:
             partition_area = 0.0
             own_blocks = 0.0
@@ -121,12 +133,14 @@ def main():
     except (OSError, ValueError, AttributeError, KeyError, RuntimeError) as error:
         passed = False
         line = f"{args.level} {args.check} check could not run: {type(error).__name__}: {error}"
-    result = f"{'PASS' if passed else 'FAIL'}  {line}"
-    print(result, flush=True)
+        lines = []
+    lines.insert(0, (passed, line))
+    results = [f"{'PASS' if ok else 'FAIL'}  {text}" for ok, text in lines]
+    print("\n".join(results), flush=True)
     if args.report:
         with open(args.report, "w") as channel:
-            channel.write(result + "\n")
-    return 0 if passed else 1
+            channel.write("\n".join(results) + "\n")
+    return 0 if all(ok for ok, _ in lines) else 1
 
 
 if __name__ == "__main__":

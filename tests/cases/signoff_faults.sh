@@ -58,6 +58,11 @@ expect_fail sparse_core '^FAIL  rxa_carrier utilization 0\.' \
   $make_cmd --no-print-directory -f "$mk" utilization-carrier SIGNOFF_OWN_DIR="$out/sparse_core" \
   CARRIER_FINAL_DEF=$cases/signoff_sparse_core.def
 
+# Top's hold buffers at 3.15%, inside the specification's limit and over the project's goal
+expect_fail hold_over_goal '^FAIL  rxa_top hold buffers 3\.15% .*goal at most 2\.5%' \
+  $make_cmd --no-print-directory -f "$mk" hold-share-top SIGNOFF_OWN_DIR="$out/hold_over_goal" \
+  TOP_FINAL_DEF=$cases/signoff_hold_goal.def
+
 # Wide TopMetal2 line 3 um beside a strap
 ${PYTHON_EXE:-python3} $cases/signoff_tm2_close.py "$out/tm2_close.gds" > "$out/tm2_close_gds.log" 2>&1
 expect_fail tm2_close '^FAIL  TopMetal2 spacing of rxa_top: .* 1 places closer' \
