@@ -8,10 +8,6 @@ include flow/flow.mk
 -include scripts/signoff/sim.mk
 include scripts/carrier_checks.mk
 include scripts/mutant_proofs.mk
-include flow/eco.mk
-include scripts/signoff/eco.mk
-include scripts/port_compare.mk
-include scripts/eco_bench.mk
 
 .PHONY: all ci synth synth-carrier synth-top equiv
 
@@ -27,11 +23,10 @@ equiv: equiv-carrier equiv-top
 
 # Continuous integration, in order. A trial can build apart from the layout folders in use:
 #   make ci FLOW_BUILD=$PWD/build/NAME SYNTH_DIR=build/NAME/synth CI_OUT=build/NAME/ci
-.PHONY: ci-model ci-bench ci-eco-bench ci-recovery ci-flow ci-equiv ci-early ci-floorplan check-placed \
-  check-placed-faults
+.PHONY: ci-model ci-bench ci-recovery ci-flow ci-equiv ci-early ci-floorplan check-placed check-placed-faults
 .NOTPARALLEL: ci
 
-ci: ci-model ci-bench ci-eco-bench ci-recovery ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-model ci-bench ci-recovery ci-flow ci-equiv ci-early ci-floorplan
 	@echo "ci: every step passed"
 
 CI_OUT := build/ci
@@ -55,12 +50,6 @@ ci-bench:
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out $(CI_OUT)/$$level || status=1; \
 	done; exit $$status
-
-# Lock, design, bench and coverage of the ECO's configuration on its patched copy
-ci-eco-bench: eco-src
-	@echo "ci: lock, design, bench and coverage of rxa_top_eco1"
-	@signoff run signoff/rxa_top_eco1.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) \
-	  --out $(CI_OUT)/rxa_top_eco1
 
 # Recovery from illegal state codes, and the same run seen to fail on a wrong expectation
 ci-recovery:
@@ -115,19 +104,18 @@ ci-floorplan: $(DETAIL_PLACED_DB)
 	python3 tests/cases/turned_capture_buffer.py --build $(CI_LAYOUT)
 	python3 tests/cases/grown_outline.py --build $(CI_LAYOUT)
 
-# Sign-off: every level from this checkout to GDS, the ECO on the routed top, the whole sign-off
-# of each and of the ECO's configuration, and the project's own checks on both tops. Every step
-# runs, and the target fails if any of them failed.
+# Sign-off: every level from this checkout to GDS, the whole sign-off of each, and the project's
+# own checks. Every step runs, and the target fails if any of them failed.
 .PHONY: signoff signoff-runs signoff-own
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS := 8
-SIGNOFF_CONFIGS := rxa_carrier rxa_top rxa_top_eco1
+SIGNOFF_CONFIGS := rxa_carrier rxa_top
 # Give SIGNOFF_FLAGS=--record after a change that moves the recorded figures
 SIGNOFF_FLAGS :=
 
-signoff: layout handoff eco-handoff
+signoff: layout handoff
 	@status=0; \
-	for step in signoff-runs signoff-own signoff-own-eco; do \
+	for step in signoff-runs signoff-own; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: some steps failed"; fi; \

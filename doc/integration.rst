@@ -349,22 +349,22 @@ block's ports or pins:
      - 0x52584102
 
 Software can tell the releases apart by the revision byte of ``ID``. The port
-comparison of both releases (``make port-compare-eco``) runs every bench run that both
-releases have and finds every port equal cycle for cycle, apart from the data word of
-``STATUS`` and ``ID`` read responses.
+comparison of both releases, run at the release commit of 1.3 (142848d), found every port
+equal cycle for cycle in every bench run that both releases have, apart from the data
+word of ``STATUS`` and ``ID`` read responses.
 
-The change is a functional ECO on the routed top of release 1.2 (Design plan, section ECO 1:
-lost carriers). The partition's GDS, LEF, Liberty views, netlist and
-SPEF are those of release 1.2. The top's outline, pins, pin order, placement of every
-cell of release 1.2 and its clock tree are unchanged, which the ECO's sign-off checks
-against release 1.2's routed top. The top's hand-off of release 1.3 is its GDS, netlist,
-SPEF at each corner and SDC of each mode, in build/eco1/handoff. Its LEF and pin order
-are those of release 1.2. The top's Liberty views were not written again for release
-1.3. Those of release 1.2 differ from the patched top only where the new registers
-load the ``scan_en`` and reset trees, so time the block at the chip with the netlist
-and SPEF of release 1.3, or take the arcs from ``scan_en`` and ``rst_n`` in the views of
-release 1.2 as estimates. The port budgets of the patched top are checked by the ECO's
-sign-off.
+The change is a functional ECO on the routed top of release 1.2 (Design plan, section
+ECO 1: lost carriers). The partition's GDS, LEF, Liberty views, netlist and SPEF are
+those of release 1.2. The top's outline, pins, pin order, placement of every cell of
+release 1.2 and its clock tree are unchanged, which the ECO's sign-off checks against
+release 1.2's routed top. Release 1.3 is built from its release commit, 142848d, where
+``make signoff`` writes the top's hand-off to build/eco1/handoff: its GDS, netlist, SPEF
+at each corner and SDC of each mode. Its LEF and pin order are those of release 1.2. The
+top's Liberty views were not written again for release 1.3. Those of release 1.2 differ
+from the patched top only where the new registers load the ``scan_en`` and reset trees,
+so time the block at the chip with the netlist and SPEF of release 1.3, or take the arcs
+from ``scan_en`` and ``rst_n`` in the views of release 1.2 as estimates. The port
+budgets of the patched top are checked by the ECO's sign-off.
 
 What was not checked
 --------------------

@@ -1157,15 +1157,19 @@ ECO 1: lost carriers (release 1.3)
 Release 1.3 adds the lost-carrier flags of ``STATUS`` bits 19:16 and revision 0x02 of
 ``ID`` (see the interface specification, `Top registers (unit 4)`). The change is made
 as a functional ECO on the routed top of release 1.2, whose RTL, scripts and databases
-stay as they are: ``make`` still rebuilds release 1.2 byte for byte, and the ECO runs
-on its routed top. The partitions, the block's ports, its pins and its outline do not
-change.
+stay as they are: at the release commit of 1.3 (142848d), ``make`` rebuilds release 1.2
+byte for byte and the ECO runs on its routed top. The partitions, the block's ports, its
+pins and its outline do not change.
+
+Release 1.4 takes this change into the RTL and the bench. The ECO's patches, stage and
+sign-off configuration named below stand at commit 142848d, from which you build
+release 1.3.
 
 Change and cones
 ~~~~~~~~~~~~~~~~
 
-The RTL change is eco/rtl.patch, which ``make eco-src`` applies to a copy of the RTL
-under build/eco1/src. The copy is synthesized with the frozen synthesis script. Six
+The RTL change is eco/rtl.patch, which make applies to a copy of the RTL under
+build/eco1/src. The copy is synthesized with the frozen synthesis script. Six
 registers of release 1.2 change their next-state function and ten registers are new.
 
 .. list-table::

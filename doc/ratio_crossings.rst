@@ -9,9 +9,10 @@ derated as the check takes them and after common-path removal. Scan inputs are l
 A clock gate's enable is listed as the gate's group (a name that ends in ``_gate/u_cell``). A
 gate's clock pin leads its registers by the gate and its own tree, so its arrival difference
 is larger by design and is not held to the skew limit, which applies at registers.
-The table is written by scripts/signoff/crossing_table.tcl (make crossing-table, here
-``make signoff-own-eco``) and this copy comes from the patched top of release 1.3 (the ECO
-on the routed top of commit 3c6b4b1, top-route-50) with the partitions of carrier-route-5.
+The table is written by scripts/signoff/crossing_table.tcl (make crossing-table). This
+copy comes from the patched top of release 1.3 (the ECO on the routed top of commit
+3c6b4b1, top-route-50) with the partitions of carrier-route-5. The own checks of the
+patched top wrote it at commit 142848d, from which release 1.3 is built.
 
 .. list-table::
    :header-rows: 1

@@ -4,8 +4,9 @@ Release 1.3
 Release 1.3 adds the lost-carrier flags of ``STATUS`` (bits 19:16) and revision 0x02 of
 ``ID`` (0x52584102) as a functional ECO on the routed top of release 1.2. The partitions,
 the block's ports, pins, pin order and outline, the placement of every cell of release 1.2
-and its clock tree stay as they are. Release 1.2 is still built byte for byte by
-``make``, and the ECO is a scripted stage on its routed top (the plan, section ECO 1).
+and its clock tree stay as they are. At the release commit, 142848d, ``make`` builds
+release 1.2 byte for byte and runs the ECO as a scripted stage on its routed top (the plan,
+section ECO 1). Release 1.3 is built from that commit.
 
 Change
 ------
@@ -18,8 +19,8 @@ Change
   clk_div4 cycle is kept (the interface specification, Lost carriers).
 * ``ID`` reads 0x52584102.
 * Every port matches release 1.2 cycle for cycle in every bench run that both releases
-  have, apart from the data word of ``STATUS`` and ``ID`` read responses
-  (``make port-compare-eco``).
+  have, apart from the data word of ``STATUS`` and ``ID`` read responses (the port
+  comparison of the release commit).
 * The bench gains the lost run (``+test=lost``), which aims losses at each clk_ref edge
   of a clearing write that a port can reach, and checks in every run that reads
   ``STATUS``; the recovery run checks the flags after each deposited code, at every
@@ -120,7 +121,8 @@ Changes from 1.1
   each partition (the plan, section Clock gating, and ``runs/power-gating.rst``). Where
   an enable is derived from a request, an RTL assertion checks in every bench run that
   the gated register holds what the ungated one would have taken. Every port of the top
-  matches release 1.1 cycle for cycle in every bench run (``make port-compare``).
+  matches release 1.1 cycle for cycle in every bench run (the port comparison of the
+  release commit).
 * The clock trees are built behind the gates first, then behind the bank wrappers' muxes,
   then from the roots, and each gate is placed at its registers. Scan chains pass the
   gates without lockup latches, and every gate's test enable is ``scan_en``.

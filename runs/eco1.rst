@@ -9,13 +9,13 @@ runs that decided how the ECO stage works. Every run started from the same datab
 and top DEFs and top GDS equal those of release-4 byte for byte (SHA-256 of
 ``rxa_top/final.def`` ba39e344..., of ``rxa_carrier/final.def`` b3f1545f...).
 
-The ECO stage (``make eco-layout``) dumps the routed top's cells and pins
-(flow/eco1/dump.tcl), flattens the resynthesized netlist of the patched RTL, writes an
-edit script of the cones (scripts/eco_cones.py) and applies it to the routed database
-(flow/eco1/apply.tcl): new cells and nets, rewired inputs of the changed registers, a
-sweep of dead logic, scan stitching, legalization with every start cell locked,
-incremental global routing, detailed routing of the touched nets, and repair under
-floors. A whole stage takes about a minute.
+The ECO stage (``make eco-layout`` at the release commit of 1.3, 142848d) dumps the
+routed top's cells and pins (flow/eco1/dump.tcl), flattens the resynthesized netlist of
+the patched RTL, writes an edit script of the cones (scripts/eco_cones.py) and applies
+it to the routed database (flow/eco1/apply.tcl): new cells and nets, rewired inputs of
+the changed registers, a sweep of dead logic, scan stitching, legalization with every
+start cell locked, incremental global routing, detailed routing of the touched nets, and
+repair under floors. A whole stage takes about a minute.
 
 Runs
 ----

@@ -20,10 +20,6 @@ SIM_TOP_CORES := $(SIM_CARRIER_CORES) $(SIM_TOP_SRAM_CORE)
 SIM_CARRIER_NETLIST ?= $(FLOW_BUILD)/rxa_carrier/final.v
 SIM_TOP_NETLIST ?= $(FLOW_BUILD)/rxa_top/final.v
 
-# RTL of the top and the bench folder that the top's RTL runs read, a patched copy's for an ECO
-SIM_TOP_SOURCES ?= $(TOP_SOURCES)
-SIM_BENCH_DIR ?= tb
-
 .PHONY: signoff-scan-sim signoff-scan-carrier signoff-scan-top signoff-fourstate \
   fourstate-rtl-carrier fourstate-rtl-top fourstate-netlist-carrier fourstate-netlist-top \
   signoff-sim-faults scan-faults fourstate-faults sim-netlist-from-def
@@ -72,7 +68,7 @@ endef
 FOURSTATE_RTL_CARRIER = $(call fourstate_run,rtl-carrier,fourstate_carrier_tb,\
   $(SIM_CARRIER_CORES) $(SIM_CARRIER_MODELS) $(CARRIER_SOURCES) scripts/signoff/fourstate_carrier_tb.sv)
 FOURSTATE_RTL_TOP = $(call fourstate_run,rtl-top,fourstate_top_tb,\
-  $(SIM_TOP_CORES) $(SIM_TOP_MODELS) $(SIM_TOP_SOURCES) scripts/signoff/fourstate_top_tb.sv)
+  $(SIM_TOP_CORES) $(SIM_TOP_MODELS) $(TOP_SOURCES) scripts/signoff/fourstate_top_tb.sv)
 FOURSTATE_NETLIST_CARRIER = $(call register_delays,rxa_carrier,$(SIM_CARRIER_NETLIST)); \
   $(call fourstate_run,netlist-carrier,fourstate_carrier_tb,\
   $(SIM_CARRIER_CORES) $(SIM_CARRIER_MODELS) $(SIM_CARRIER_NETLIST) scripts/signoff/fourstate_carrier_tb.sv,\
@@ -130,8 +126,7 @@ sim-netlist-from-def:
 
 # Recovery from illegal state codes, with the fault injector bound into the top's testbench.
 # It reaches inside the design, so it runs here and not among the sign-off bench's runs.
-RECOVERY_FILES = $(SIM_TOP_CORES) $(SIM_TOP_MODELS) $(SIM_TOP_SOURCES) \
-  $(addprefix $(SIM_BENCH_DIR)/,rxa_tb_pkg.sv rxa_tb.sv rxa_fault.sv)
+RECOVERY_FILES := $(SIM_TOP_CORES) $(SIM_TOP_MODELS) $(TOP_SOURCES) tb/rxa_tb_pkg.sv tb/rxa_tb.sv tb/rxa_fault.sv
 RECOVERY_ARGS := +test=recovery +seed=20 +period_ns=8.138
 RECOVERY_BAD_ARGS = $(shell grep -v '^#' tests/cases/recovery_wrong_state.args)
 

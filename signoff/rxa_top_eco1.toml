@@ -1,202 +1,0 @@
-include = "signoff/rxa_top.limits.toml"
-design = "build/eco1/src/design.json"
-
-# clock_gen divides clk_ref into clk_div2 and clk_div4 with edges aligned
-related_clocks = [["clk_ref", "clk_div2", "clk_div4"]]
-
-[files]
-synth = "build/eco1/synth/rxa_top.v"
-def = "build/eco1/rxa_top/final.def"
-gds = "build/eco1/rxa_top/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/rxa_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rxa_top.shift.sdc"]
-
-[[macro]]
-name = "rxa_carrier"
-lef = "build/rxa_carrier/views/rxa_carrier.lef"
-gds = "build/rxa_carrier/final.gds"
-lib = { slow = "build/rxa_carrier/views/rxa_carrier_slow.lib", typical = "build/rxa_carrier/views/rxa_carrier_typ.lib", fast = "build/rxa_carrier/views/rxa_carrier_fast.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched after the first global placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock tree to another"
-
-[[allow]]
-what = "constant_output"
-names = ["out_timestamp[0]", "out_timestamp[1]"]
-reason = "the timestamp is four times the common read index, so its two low bits are zero; the port keeps the reference time's width"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_gen.u_ref_sync.stage1", "u_reset_gen.u_ref_sync.stage2", "u_reset_gen.u_div*_sync.stage*"]
-modes = ["func"]
-reason = "block reset from the pin, asserted at once and released on clk_ref, then on each divided clock behind it"
-
-[[crossing]]
-scheme = "other"
-from = ["u_ref_timer.ref_time_gray"]
-to = ["u_carrier*.ref_time_gray"]
-modes = ["func"]
-reason = "Gray-coded reference time; each partition synchronizes it into its rx_clk, which the partition's own sign-off lists and checks"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-to = ["u_carrier*.scan_in"]
-modes = ["func"]
-reason = "scan chain heads, idle in function with scan_en low"
-
-[[crossing]]
-scheme = "other"
-from = ["u_carrier*.scan_out"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan chain ends, read only while shifting"
-
-[[coverage.exclude]]
-module = "align_ctrl"
-text = ["default: begin"]
-reason = "the aligner and admission state codes 3 have no entry from any port. The recovery run (make sim-recovery) deposits them inside the design and checks the recovery. No run of the bench can, because the mutant runs replace the design by a flat netlist"
-
-[[coverage.exclude]]
-module = "align_ctrl"
-text = ["end else if (illegal) begin"]
-reason = "set only by the unused state code 3 of the aligner or of an admission state, which no port sequence produces. The recovery run (make sim-recovery) deposits the codes and checks the flag"
-
-[[coverage.exclude]]
-module = "cfg_port"
-text = ["default: phase_next = HEADER;"]
-reason = "the packet sequence has seven codes and no port sequence leads to the eighth. The recovery run (make sim-recovery) deposits it and checks the port"
-
-[[coverage.exclude]]
-module = "carrier_regs"
-text = ["default: cfg_rdata <= '0;"]
-reason = "cfg_port answers a read of carrier addresses 8 to 15 with status 1 and never selects the partition for it"
-
-[[coverage.exclude]]
-module = "rate_loop"
-text = ["if (measure_valid) begin"]
-reason = "the window clears active at the clk_div2 edge where it stops its measurements, so the detector never sees an active window without one"
-
-[[coverage.exclude]]
-module = "rate_loop"
-text = ["end else if (!enable) begin"]
-reason = "a cleared CTRL.enable flushes the feeder, which stops the window within two clk_ref cycles, before the next clk_div4 edge, so the branch for an inactive window is taken first"
-
-[[timing.offset]]
-name = ["u_clock_gen/stop*", "u_clock_gen/div2_q*", "u_clock_gen/div4_q*"]
-reason = "clock generation registers, clocked at the clk_ref pin ahead of the trees so that the divided clocks leave clock_gen with the clk_ref root; they meet a port only through scan_en in shift mode"
-
-# The same bench with the checks of tb/rxa_tb_checks.sv bound to the SRAM macros: the
-# frame bank schedule and the capture buffer contents, which no port shows
-[[extra_bench]]
-top = "rxa_tb"
-files = ["build/eco1/src/tb/rxa_tb_pkg.sv", "build/eco1/src/tb/rxa_tb.sv", "build/eco1/src/tb/rxa_tb_checks.sv"]
-plusargs = [
-  "+test=workload +seed=1",
-  "+test=ppm +seed=2",
-  "+test=advance +seed=3",
-  "+test=resets +seed=4",
-  "+test=minreset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-  "+test=backpressure +seed=6",
-  "+test=frame +seed=7",
-  "+test=phases +seed=8",
-  "+test=cfg +seed=9",
-  "+test=lanes +seed=10",
-  "+test=rate +seed=11",
-  "+test=scan +seed=12",
-  "+test=lost +seed=13",
-]
-
-# Power at the bench's workload, partitions included: at most 70.0 mW, about 19%
-# below release 1.1's 86.4 mW
-[[goal]]
-figure = "power_mw"
-max = 70.0
-
-# The ECO's own targets, from the plan's estimate (doc/plan.rst, ECO 1: lost carriers)
-[[goal]]
-figure = "cells_added"
-max = 145
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 600
-
-# The ECO against the routed top of release 1.2, which make rebuilds from the frozen scripts
-[frozen]
-start = "build/rxa_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ten new registers hang on two new leaf buffers of the clk_ref and clk_div4 trees, twins of leaf buffers beside the drivers of the same parent nets; the sweep of dead logic removes what the changed registers alone read, and each removed cell is listed here"
-# Generated by scripts/eco_frozen.py from build/eco1/cones.json and
-# build/eco1/rxa_top/reports/eco_removed.txt
-except = [
-  "u_align_ctrl.clear_seen$_DFF_PN0_",
-  "u_align_ctrl.lost[0]$_DFF_PN0_",
-  "u_align_ctrl.lost[1]$_DFF_PN0_",
-  "u_align_ctrl.lost[2]$_DFF_PN0_",
-  "u_align_ctrl.lost[3]$_DFF_PN0_",
-  "u_align_ctrl.recovery_drop$_DFF_PN0_",
-  "u_cfg_port.lost_clear[0]$_DFF_PP0_",
-  "u_cfg_port.lost_clear[1]$_DFF_PP0_",
-  "u_cfg_port.lost_clear[2]$_DFF_PP0_",
-  "u_cfg_port.lost_clear[3]$_DFF_PP0_",
-  "eco1_clock_leaf1",
-  "eco1_clock_leaf2",
-  "u_cfg_port._0665_",
-  "u_cfg_port._0666_",
-  "u_cfg_port._0667_",
-  "u_cfg_port._0668_",
-  "u_cfg_port._0669_",
-  "u_cfg_port._0670_",
-  "u_cfg_port._0671_",
-  "u_cfg_port._0672_",
-  "u_cfg_port._0673_",
-  "u_cfg_port._0674_",
-  "u_cfg_port._0675_",
-  "u_cfg_port._0676_",
-  "u_cfg_port._0678_",
-  "u_cfg_port._0679_",
-  "u_cfg_port._0680_",
-  "u_cfg_port._0681_",
-  "u_cfg_port._0682_",
-  "u_cfg_port._0684_",
-  "u_cfg_port._0688_",
-  "u_cfg_port._0689_",
-  "u_cfg_port._0690_",
-  "u_cfg_port._0692_",
-  "u_cfg_port._0733_",
-  "u_cfg_port._0737_",
-  "u_cfg_port._0739_",
-  "u_cfg_port._0740_",
-  "u_cfg_port._0741_",
-  "u_cfg_port._0749_",
-  "u_cfg_port._0750_",
-  "u_cfg_port._0907_",
-  "u_cfg_port._0911_",
-  "u_cfg_port._0912_",
-  "u_cfg_port._0917_",
-  "u_cfg_port._0921_",
-  "u_cfg_port._0922_",
-  "u_cfg_port._0926_",
-  "u_cfg_port._0927_",
-]
-# 10 registers and 2 leaf buffers added on the clock tree, 37 dead cells removed

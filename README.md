@@ -155,13 +155,10 @@ commit.
 
 `.ci/run` installs what it uses and runs this. It checks the reference model, runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, runs the
-recovery run and its failing case, runs
-`signoff run signoff/rxa_top_eco1.toml --only lock,design,bench,coverage` on the ECO's
-patched copy (`make eco-src`), takes the
-partition through global placement and holds it to its constraints, floorplan and
-scan targets, proves the placed netlist equal to the RTL and runs
-`signoff run --early` on both levels. Each check of the project's own is also run
-on a broken input, on which it must fail.
+recovery run and its failing case, takes the partition through global placement and
+holds it to its constraints, floorplan and scan targets, proves the placed netlist equal
+to the RTL and runs `signoff run --early` on both levels. Each check of the project's own
+is also run on a broken input, on which it must fail.
 
 ## Building
 
@@ -171,10 +168,7 @@ on a broken input, on which it must fail.
 | `make views-carrier gds-carrier` | routed partition, its LEF, Liberty (slow, typ, fast), pin order and GDS |
 | `make gds-top` | routed top and its GDS on four copies of the partition |
 | `make handoff` | GDS, LEF, Liberty (slow, typ, fast, in both modes), netlist, SPEF per corner and SDC by mode of both levels, with the pin order of each, in `build/handoff/` |
-| `make eco-handoff` | the ECO on the routed top of release 1.2: the patched copy of RTL and bench in `build/eco1/src`, its netlist, the patched top with its GDS and parasitics, and its hand-off in `build/eco1/handoff` |
-| `make signoff-own-eco` | the project's own checks that concern the top, on the patched top and its copy of the RTL and bench, in `build/signoff-own-eco` and `build/signoff-sim-eco` |
-| `make port-compare-eco` | every bench run of the patched copy against release 1.2, cycle for cycle at every port, with only the STATUS and ID read data free (`make port-compare-eco-fault` must fail) |
-| `make signoff` | all of the above from a clean checkout, the whole sign-off of both levels and of the ECO's configuration, and the project's own checks on both tops |
+| `make signoff` | all of the above from a clean checkout, the whole sign-off of both levels and the project's own checks |
 | `make readme-pictures`, `make doc-pictures` | the pictures in `doc/images/`: the README's, the floorplans and the top's clock-arrival map |
 
 `build/` is the output folder. Every stage writes its database, DEF and reports there
