@@ -119,14 +119,21 @@ of runs and `runs/signoff.csv` the figures of the last recorded sign-off runs.
 
 ## Earlier releases
 
-Releases 1.2 and 1.1 stay buildable from their commits, on the same tools:
+Each earlier release is built from its own checkout, at its release commit, with the
+installed tools. Clone the repository again for it rather than checking out this one:
 
+    git clone REPOSITORY rxa-1.3 && cd rxa-1.3 && git checkout 142848d && make signoff
     git clone REPOSITORY rxa-1.2 && cd rxa-1.2 && git checkout b98e48c && make signoff
     git clone REPOSITORY rxa-1.1 && cd rxa-1.1 && git checkout 26c9ad8 && make signoff
 
-Their layouts, figures and verdicts are in `runs/signoff-release.rst` and the release notes.
-This checkout's `make layout` also rebuilds release 1.2's databases byte for byte, since
-its RTL and scripts are those of 1.2.
+At 142848d, release 1.3, `make signoff` builds release 1.2's layouts and then the ECO on
+its routed top. The patched top's hand-off (GDS, netlist, SPEF at each corner and SDC of
+each mode) is written to `build/eco1/handoff/`. The partition's views, and the top's LEF
+and pin order, are those of release 1.2 in `build/handoff/`.
+
+At b98e48c, the release commit of 1.2, `make signoff` builds both levels and writes their
+hand-off to `build/handoff/`. The layouts, figures and verdicts of each release are in
+`runs/signoff-release.rst` and the release notes.
 
 ## RTL freeze
 
