@@ -119,14 +119,21 @@ of runs and `runs/signoff.csv` the figures of the last recorded sign-off runs.
 
 ## Earlier releases
 
-Releases 1.2 and 1.1 stay buildable from their commits, on the same tools:
+Each earlier release is built from its own checkout, at its release commit, with the
+installed tools. Clone the repository again for it rather than checking out this one:
 
+    git clone REPOSITORY rxa-1.3 && cd rxa-1.3 && git checkout 142848d && make signoff
     git clone REPOSITORY rxa-1.2 && cd rxa-1.2 && git checkout b98e48c && make signoff
     git clone REPOSITORY rxa-1.1 && cd rxa-1.1 && git checkout 26c9ad8 && make signoff
 
-Their layouts, figures and verdicts are in `runs/signoff-release.rst` and the release notes.
-This checkout's `make layout` also rebuilds release 1.2's databases byte for byte, since
-its RTL and scripts are those of 1.2.
+At 142848d, release 1.3, `make signoff` builds release 1.2's layouts and then the ECO on
+its routed top. The patched top's hand-off (GDS, netlist, SPEF at each corner and SDC of
+each mode) is written to `build/eco1/handoff/`. The partition's views, and the top's LEF
+and pin order, are those of release 1.2 in `build/handoff/`.
+
+At b98e48c, the release commit of 1.2, `make signoff` builds both levels and writes their
+hand-off to `build/handoff/`. The layouts, figures and verdicts of each release are in
+`runs/signoff-release.rst` and the release notes.
 
 ## RTL freeze
 
@@ -155,13 +162,10 @@ commit.
 
 `.ci/run` installs what it uses and runs this. It checks the reference model, runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, runs the
-recovery run and its failing case, runs
-`signoff run signoff/rxa_top_eco1.toml --only lock,design,bench,coverage` on the ECO's
-patched copy (`make eco-src`), takes the
-partition through global placement and holds it to its constraints, floorplan and
-scan targets, proves the placed netlist equal to the RTL and runs
-`signoff run --early` on both levels. Each check of the project's own is also run
-on a broken input, on which it must fail.
+recovery run and its failing case, takes the partition through global placement and
+holds it to its constraints, floorplan and scan targets, proves the placed netlist equal
+to the RTL and runs `signoff run --early` on both levels. Each check of the project's own
+is also run on a broken input, on which it must fail.
 
 ## Building
 
@@ -171,10 +175,7 @@ on a broken input, on which it must fail.
 | `make views-carrier gds-carrier` | routed partition, its LEF, Liberty (slow, typ, fast), pin order and GDS |
 | `make gds-top` | routed top and its GDS on four copies of the partition |
 | `make handoff` | GDS, LEF, Liberty (slow, typ, fast, in both modes), netlist, SPEF per corner and SDC by mode of both levels, with the pin order of each, in `build/handoff/` |
-| `make eco-handoff` | the ECO on the routed top of release 1.2: the patched copy of RTL and bench in `build/eco1/src`, its netlist, the patched top with its GDS and parasitics, and its hand-off in `build/eco1/handoff` |
-| `make signoff-own-eco` | the project's own checks that concern the top, on the patched top and its copy of the RTL and bench, in `build/signoff-own-eco` and `build/signoff-sim-eco` |
-| `make port-compare-eco` | every bench run of the patched copy against release 1.2, cycle for cycle at every port, with only the STATUS and ID read data free (`make port-compare-eco-fault` must fail) |
-| `make signoff` | all of the above from a clean checkout, the whole sign-off of both levels and of the ECO's configuration, and the project's own checks on both tops |
+| `make signoff` | all of the above from a clean checkout, the whole sign-off of both levels and the project's own checks |
 | `make readme-pictures`, `make doc-pictures` | the pictures in `doc/images/`: the README's, the floorplans and the top's clock-arrival map |
 
 `build/` is the output folder. Every stage writes its database, DEF and reports there
