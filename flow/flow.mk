@@ -50,7 +50,7 @@ define run_stage
 	@cd $(FLOW_BUILD)/$(1) && start=$$(date +%s) && env FLOW_DIR=$(FLOW_DIR) LEVEL=$(1) \
 	  RESULTS_DIR=$(FLOW_BUILD)/$(1) REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports \
 	  NETLIST=$(abspath $($(1)_NETLIST)) SDC_FILE=$(abspath $($(1)_SDC)) \
-	  CARRIER_LEF=$(CARRIER_LEF) CARRIER_VIEWS=$(CARRIER_VIEWS) FLOW_THREADS=$(FLOW_THREADS) $(4) \
+	  CARRIER_LEF=$(CARRIER_LEF) CARRIER_VIEWS=$(CARRIER_VIEWS) FLOW_THREADS=$(FLOW_THREADS) PNR_HOOKS=$(PNR_HOOKS) $(4) \
 	  $(PNR) -exit -no_init $(FLOW_DIR)/stages/$(2).tcl > logs/$(3).log 2>&1 \
 	  || { tail -20 logs/$(3).log; echo "$(1): $(3) failed, see $(FLOW_BUILD)/$(1)/logs/$(3).log"; exit 1; } ; \
 	  echo "$(3) $$(( $$(date +%s) - start )) s" >> logs/times.log
@@ -70,7 +70,7 @@ endef
 define level_rules
 $(1)_NETLIST ?= $(or $(3),$(FLOW_BUILD)/synth/$(1)/$(1).v)
 $(1)_SDC ?= $(FLOW_ROOT)/constraints/$(1).func.sdc
-$(1)_SETUP := $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_LIB)
+$(1)_SETUP := $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_LIB) $(PNR_HOOKS)
 
 $(FLOW_BUILD)/$(1)/1_floorplan.odb: $$($(1)_NETLIST) $(wildcard $$($(1)_SDC)) $$($(1)_SETUP) \
     $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/stages/floorplan.tcl $(2)

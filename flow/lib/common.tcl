@@ -23,6 +23,15 @@ proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
+# Hold repair to a margin. The tools include may give a version of its own,
+# which stands in for this one.
+proc repair_hold {margin args} {
+  repair_timing -hold -hold_margin $margin {*}$args
+}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
 # Read technology, cells, macros and the level's views
 proc read_libraries {} {
   read_lef $::tech_lef
@@ -824,6 +833,78 @@ proc eco_end {} {
 
 # The net that leaves the cells under an instance prefix with the most loads
 # outside them, such as a synchronizer's output
+# Take out the buffers and inverter pairs that earlier repairs put on a net's
+# fanout, so that every load hangs on the net itself again
+proc collapse_buffers {net} {
+  set repeaters {}
+  set loads {}
+  set pending [list $net 0]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current inverted]
+    foreach iterm [$current getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$inst isDoNotTouch] && [regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind]} {
+        lappend repeaters $inst
+        set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+        if {$output ne "NULL"} {
+          if {[llength [$output getBTerms]] > 0} {
+            error "[$output getName] behind a repeater of [$net getName] drives a port"
+          }
+          lappend pending $output [expr {$inverted ^ ($kind eq "inv")}]
+        }
+      } else {
+        if {$inverted} {
+          error "[$inst getName]/[[$iterm getMTerm] getName] takes [$net getName] inverted"
+        }
+        lappend loads $iterm
+      }
+    }
+  }
+  foreach iterm $loads {
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  foreach inst $repeaters {
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        lappend outputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach output $outputs {
+      odb::dbNet_destroy $output
+    }
+  }
+  flow_log "[$net getName]: [llength $repeaters] repeaters taken out, [llength $loads] loads on the net"
+  return [llength $repeaters]
+}
+
+# Output net of the input buffer that buffer_ports put on a port
+proc port_buffer_net {port} {
+  set bterm [[block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no port $port"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [string match input* [$inst getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin getIoType] eq "OUTPUT"} {
+          return [$pin getNet]
+        }
+      }
+    }
+  }
+  error "port $port has no input buffer"
+}
+
 proc module_output_net {prefix} {
   set best NULL
   set best_count 0

@@ -1,15 +1,42 @@
 # rxa_carrier ECO
 
 # Repair setup and hold left on the extracted routes, and reroute what moved
-if {[worst_slack_of max] < 0 || [worst_slack_of min] < 0} {
+if {[worst_slack_of max] < 0 || [worst_slack_of min] < $eco_hold_margin} {
   eco_begin
   repair_timing -setup
-  repair_timing -hold -hold_margin 0.0
+  repair_hold $eco_hold_margin
   eco_end
   extract_routed
 } else {
   flow_log "ECO: routed timing is met, nothing to mend"
 }
+
+# Hold paths between two clock pins to the function-mode pin tolerance. The
+# top places each pin by the latency that the views give it, so the views'
+# latency difference and the top's balance come off these paths' hold.
+set func_pins {clk_ref clk_div2 clk_div4}
+foreach from $func_pins {
+  foreach to $func_pins {
+    if {$from ne $to} {
+      set_clock_uncertainty -hold [expr {0.050 + $func_pin_tolerance}] \
+        -from [get_clocks $from] -to [get_clocks $to]
+    }
+  }
+}
+report_corner_slack [file join $reports eco_func_pins_before.rpt]
+if {[worst_slack_of min] < 0} {
+  lassign [report_cell_use [file join $reports cells_before_pin_eco.rpt]] cells_before area_before
+  eco_begin
+  repair_hold 0.0
+  eco_end
+  extract_routed
+  lassign [report_cell_use [file join $reports cells_after_pin_eco.rpt]] cells_after area_after
+  flow_log [format "ECO between clock pins: %d cells, %.0f um2" \
+    [expr {$cells_after - $cells_before}] [expr {$area_after - $area_before}]]
+} else {
+  flow_log "ECO: paths between clock pins hold the tolerance, nothing to mend"
+}
+report_corner_slack [file join $reports eco_func_pins_after.rpt]
 
 # Time shift mode on scenes of its own, with the test clock split into one
 # clock a pin, so that a path between pins carries the top's tolerance
@@ -54,10 +81,10 @@ source $::platform_dir/setRC.tcl
 extract_routed
 report_corner_slack [file join $reports eco_shift_slack_before.rpt]
 
-if {[worst_slack_of min] < 0} {
+if {[worst_slack_of min] < $eco_hold_margin} {
   lassign [report_cell_use [file join $reports cells_before_shift_eco.rpt]] cells_before area_before
   eco_begin
-  repair_timing -hold -hold_margin 0.0 -max_buffer_percent [expr {100 * $hold_area_limit}]
+  repair_hold $eco_hold_margin -max_buffer_percent [expr {100 * $hold_area_limit}]
   eco_end
   extract_routed
   lassign [report_cell_use [file join $reports cells_after_shift_eco.rpt]] cells_after area_after

@@ -12,15 +12,16 @@ proc macro_libs_at {corner} {
 
 # Floorplan
 #
-# The outline is frozen at 799.68 x 744.66 um, the size that the frozen RTL's
-# netlist gave at 56% (derived in the plan). It is 1,666 sites wide, which
-# leaves 97 um beside the capture buffer (702.83 x 136.97 um) for the receive
-# pins. The core sits one row in from the south and north edges and ten sites
-# in from the east and west edges, so it is 790.08 x 737.10 um (195 rows).
-# Utilization counts the cells and the capture buffer over the core.
+# The outline is 799.68 x 721.98 um, the size that release 1.3's netlist
+# gives at 56% (derived in the plan). It is 1,666 sites wide, as wide as a
+# bank column, which leaves 97 um beside the capture buffer (702.83 x
+# 136.97 um) for the receive pins, so the height gives. The core sits one row
+# in from the south and north edges and ten sites in from the east and west
+# edges, so it is 790.08 x 714.42 um (189 rows). Utilization counts the cells
+# and the capture buffer over the core.
 set target_utilization 0.56
 set die_width 799.68
-set die_height 744.66
+set die_height 721.98
 set core_margin_x 4.80
 set core_margin_y 3.78
 set sram_halo 10.0
@@ -52,9 +53,21 @@ set scan_enable_port scan_en
 set sync_first_stage_pattern {*stage1*}
 set scan_band_height 40.0
 
+# Scan enable tree. Left to repair, scan_en became a chain of some twenty
+# buffers and inverters at the top. A tree of buffers, groups of up to eight
+# loads by place, reaches every scan flop and clock gate in a few levels.
+set tree_ports {scan_en}
+set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_fanout 8
+
 # Clock tree and repair
 set hold_margin 0.10
 set hold_area_limit 0.10
+
+# Hold margin of the ECO's repairs on the extracted routes, for the step to
+# the sign-off's extraction. Paths between clock pins carry their tolerance
+# in the uncertainty and are repaired to it without a margin.
+set eco_hold_margin 0.05
 
 # Routing
 set pin_diodes input_ports
@@ -80,3 +93,9 @@ set output_port_buffer sg13g2_buf_4
 # a clock on each pin and repairs hold between pins with this tolerance.
 set eco_modes {func shift}
 set shift_pin_tolerance 0.15
+
+# In function mode the top balances each pin by its view latency, and the
+# views of release 1.2 put clk_div2 about 0.06 ns ahead of clk_div4. With the
+# top's 0.04 ns of balance and its derates, a path between two pins loses up
+# to 0.17 ns of hold in the flat timing (plan, Clock tree budgets).
+set func_pin_tolerance 0.19

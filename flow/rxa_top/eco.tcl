@@ -17,10 +17,10 @@ proc scene_slack {scenes} {
 
 # Repair setup and hold left on the extracted routes in function mode, and reroute what moved
 set func_slack [scene_slack {slow fast}]
-if {[dict get $func_slack max] < 0 || [dict get $func_slack min] < 0} {
+if {[dict get $func_slack max] < 0 || [dict get $func_slack min] < $hold_margin} {
   eco_begin
   repair_timing -setup
-  repair_timing -hold -hold_margin 0.0
+  repair_hold $hold_margin
   eco_end
   extract_routed
 } else {
@@ -53,7 +53,7 @@ set slew_margin 20
 lassign [report_cell_use [file join $reports cells_before_shift_eco.rpt]] cells_before area_before
 eco_begin
 repair_timing -setup -setup_margin $shift_setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [expr {100 * $hold_area_limit}]
+repair_hold $hold_margin -max_buffer_percent [expr {100 * $hold_area_limit}]
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 eco_end
 extract_routed

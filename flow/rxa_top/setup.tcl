@@ -15,20 +15,21 @@ proc macro_libs_at {corner} {
 
 # Floorplan
 #
-# The outline is frozen at 3,293.76 x 1,712.34 um, the size that the frozen
-# RTL's netlist gave at 56% (derived in the plan). Four partitions with three
-# 24.96 um channels make the core 3,273.60 um wide, with margins of 10.08 um
-# east and west and 11.34 um south and north, so the core is
-# 3,273.60 x 1,689.66 um. Utilization counts the top's cells and the sixteen
-# frame banks (784.48 x 118.78 um, 1,490,888 um2 together) over the core less
-# the four partition outlines. Each column stacks a band of three rows and a
-# free row (15.12 um) for the receive ports' input buffers, its partition, a
-# 30.24 um gap, bank 0, a 100.80 um channel, bank 1, an 18.90 um gap, bank 2,
-# a channel, bank 3 and an 18.90 um gap. The north strip takes the rest of
-# the core's height, 185.12 um.
+# The outline is 3,293.76 x 1,678.32 um, the size that release 1.3's netlist
+# gives at 56% on the partition of 799.68 x 721.98 um (derived in the plan).
+# Four partitions with three 24.96 um channels make the core 3,273.60 um wide,
+# with margins of 10.08 um east and west and 11.34 um south and north, so the
+# core is 3,273.60 x 1,655.64 um (438 rows). Utilization counts the top's
+# cells and the sixteen frame banks (784.48 x 118.78 um, 1,490,888 um2
+# together) over the core less the four partition outlines. Each column
+# stacks a band of three rows and a free row (15.12 um) for the receive
+# ports' input buffers, its partition, a 30.24 um gap, bank 0, a 100.80 um
+# channel, bank 1, an 18.90 um gap, bank 2, a channel, bank 3 and an
+# 18.90 um gap. The north strip takes the rest of the core's height,
+# 173.78 um.
 set target_utilization 0.56
 set die_width 3293.76
-set die_height 1712.34
+set die_height 1678.32
 set core_margin_x 10.08
 set core_margin_y 11.34
 set partition_channel 24.96
@@ -111,6 +112,14 @@ set tie_group_pitch 30.0
 set delayed_input_ports {rx*_data* rx*_valid rx*_frame}
 set delayed_input_cell sg13g2_dlygate4sd1_1
 
+# Output bus behind a delay cell. In shift mode the output registers take the
+# test clock through the clk_div4 bypass some 0.24 ns before the mean arrival
+# that the ports' budgets count from, so hold at these ports missed by up to
+# 0.12 ns, and repair strung some 780 buffers in front of them. In function
+# mode these outputs have about 15 ns of setup to spare.
+set delayed_output_ports {out_data* out_timestamp* out_valid out_frame}
+set delayed_output_cell sg13g2_dlygate4sd3_1
+
 # Reset tree from the clk_ref reset synchronizer, whose output clears some 350
 # registers and the four partitions all over the die. Repair strung these
 # loads along one chain of about 40 repeaters, 7.1 ns long, and sign-off read
@@ -119,6 +128,11 @@ set delayed_input_cell sg13g2_dlygate4sd1_1
 set tree_sources {u_reset_gen/u_ref_sync}
 set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_fanout 8
+
+# Scan enable tree, with the same cells. Repair strung scan_en along a chain
+# of some twenty buffers and inverters, 14.6 ns from the port to partition 3
+# in release 1.3, where its shift-mode setup kept 0.331 ns.
+set tree_ports {scan_en}
 
 # Scan
 set scan_chain_count 8
@@ -131,7 +145,17 @@ set sync_first_stage_pattern {*stage1* *stop_meta*}
 set scan_band_height 60.0
 
 # Clock tree and repair
-set hold_margin 0.10
+#
+# Release 1.2 repaired hold to 0.10 ns and carried 5.2% of its cell area in
+# hold buffers, most of them on paths that met hold with room to spare. Its
+# sign-off read 0.08 ns of hold at the fast corner, so half the margin still
+# covers the difference between the flow's extraction and the sign-off's.
+set hold_margin 0.05
+
+# The global-route estimate read hold up to 0.07 ns worse than the extraction
+# of the routed design, and its repair to the margin took 616 buffers. There,
+# repair only what misses, and repair to the margin on the extracted routes.
+set route_hold_margin 0.0
 set hold_area_limit 0.10
 
 # Size the repeaters for their wires after each setup repair that sizes every

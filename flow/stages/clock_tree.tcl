@@ -48,7 +48,7 @@ if {[info exists repeater_slew]} {
   size_repeaters $repeater_cells $repeater_slew $repeater_slack
 }
 lassign [report_cell_use [file join $reports cells_before_hold.rpt]] cells_before area_before
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [expr {100 * $hold_area_limit}]
+repair_hold $hold_margin -max_buffer_percent [expr {100 * $hold_area_limit}]
 lassign [report_cell_use [file join $reports cells_after_hold.rpt]] cells_after area_after
 set hold_line [format "hold repair: %d cells, %.0f um2, %.2f%% of cell area" \
   [expr {$cells_after - $cells_before}] [expr {$area_after - $area_before}] \

@@ -52,6 +52,28 @@ if {[info exists delayed_input_ports]} {
   flow_log "$delayed input port buffers swapped to $delayed_input_cell"
 }
 
+# Give the output ports that the level names a delay cell in place of the
+# buffer, kept from later repairs
+if {[info exists delayed_output_ports]} {
+  set delayed 0
+  foreach pattern $delayed_output_ports {
+    foreach bterm [[block] getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT" || ![string match $pattern [$bterm getName]]} {
+        continue
+      }
+      foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match output* [$inst getName]]} {
+          $inst swapMaster [[ord::get_db] findMaster $delayed_output_cell]
+          $inst setDoNotTouch 1
+          incr delayed
+        }
+      }
+    }
+  }
+  flow_log "$delayed output port buffers swapped to $delayed_output_cell"
+}
+
 # Buffer the ports under case analysis one by one, since buffer_ports leaves them out
 foreach port $case_ports {
   insert_buffer -net [[[block] findBTerm $port] getNet] -buffer_cell sg13g2_buf_2 \
@@ -62,6 +84,16 @@ foreach port $case_ports {
 if {[info exists tree_sources]} {
   foreach source $tree_sources {
     buffer_tree [module_output_net $source] $tree_cells $tree_fanout [file tail $source]_tree
+  }
+}
+
+# Drive the loads of the ports that the level names from their input buffers
+# through trees of buffers, which later repairs leave as they are
+if {[info exists tree_ports]} {
+  foreach port $tree_ports {
+    set net [port_buffer_net $port]
+    collapse_buffers $net
+    buffer_tree $net $tree_cells $tree_fanout ${port}_tree
   }
 }
 

@@ -36,7 +36,11 @@ if {[worst_slack_of max] < 0 || [worst_slack_of min] < 0} {
   if {[info exists repeater_slew]} {
     size_repeaters $repeater_cells $repeater_slew $repeater_slack
   }
-  repair_timing -hold -hold_margin $hold_margin
+  # Repair hold here only where it misses. A setup miss alone brought in
+  # 415 buffers on paths that met hold in release 1.2.
+  if {[worst_slack_of min] < 0} {
+    repair_hold [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}]
+  }
   join_regions
   detailed_placement
   global_route -end_incremental
