@@ -677,62 +677,81 @@ Floorplan
 
 Utilization counts a level's standard cells and its own SRAMs over its core. At the
 top the partition outlines are taken out of the core. Both levels start at 56%
-utilization for die cost. The first estimate uses 17,000 cells per partition and
-13,000 at the top at about 16 um2 a cell (*estimate*). The first synthesis
-replaces these figures.
+utilization for die cost, counted on the synthesized netlist at the floorplan, and the
+floorplan check holds each level within half a percent of it (55.5% to 56.5%). The
+outlines below are derived from the netlists of release 1.4, whose RTL holds the
+function of release 1.3.
 
-.. list-table::
+The partition's width is set by the bank column above it. Partition n stands under
+carrier n's column of banks (784.48 um wide), and the channels between partitions are
+at most 25 um, so the partition pitch equals the column pitch and the partition keeps
+its 1,666 sites (799.68 um). Its height gives. The top's width is four partitions and
+three 24.96 um channels, so at the top the height gives as well, and of the column
+stack only the north strip changes.
+
+.. list-table:: Outlines at 56% (release 1.4)
    :header-rows: 1
 
    * - Item
      - Partition
      - Top
-   * - standard cells (*estimate*)
-     - 17,000 x 16 = 272,000 um2
-     - 13,000 x 16 = 208,000 um2
+   * - standard cells at the floorplan
+     - 219,165 um2
+     - 249,905 um2
    * - SRAMs
-     - 1 x 702.83 x 136.97 = 96,267 um2
-     - 16 x 784.48 x 118.78 = 1,490,889 um2
-   * - core needed at 56%
-     - 657,619 um2
-     - 3,033,730 um2 outside the partitions
-   * - synthesized cells and cell area (``TAPS`` = 5)
-     - 17,451 cells, 229,012 um2
-     - 11,194 cells, 266,843 um2
+     - 96,267 um2 (capture buffer)
+     - 1,490,889 um2 (16 frame banks)
+   * - core area needed at 56%
+     - 563,271 um2
+     - 3,108,561 um2 outside the partitions
+   * - core width, fixed
+     - 790.08 um (1,646 sites)
+     - 3,273.60 um
+   * - rows of 3.78 um, nearest to 56%
+     - 189 (188 gives 56.2%, 190 gives 55.6%)
+     - 438 (437 gives 56.2%, 439 gives 55.7%)
+   * - core
+     - 790.08 x 714.42 um
+     - 3,273.60 x 1,655.64 um
+   * - utilization at the floorplan
+     - 55.9%
+     - 56.0%
+   * - die (margins)
+     - 799.68 x 721.98 um (4.80 um, 3.78 um)
+     - 3,293.76 x 1,678.32 um (10.08 um, 11.34 um)
+   * - die area, against release 1.3
+     - 577,347 um2 (595,490 um2, -3.0%)
+     - 5,527,983 um2 (5,640,053 um2, -2.0%)
 
-The partition is 800 um wide, which holds the capture buffer and matches a bank
-column. With the synthesized netlist of the frozen RTL its core is 1,646 sites by
-195 rows, 790.08 x 737.10 um, so its utilization at the floorplan is 55.9% and its
-outline is 799.68 x 744.66 um (595,490 um2).
+Releases 1.1 to 1.3 kept the outlines that the frozen RTL of 1.1 gave
+(799.68 x 744.66 um and 3,293.76 x 1,712.34 um). The clock-gated netlists of release
+1.2 are about 10,000 um2 smaller per partition and gave only 54.2% and 55.2% in them.
+The run record `Area of release 1.3` (runs/area-1.3.rst) gives the cell area by kind
+and by the stage that adds it. The layout adds about 17% to the partition's netlist
+and about 70% to the top's (scan flops, port and repair buffers, clock trees), so both
+levels end at about 62% (*estimate*).
 
-The top core is as wide as four partitions with three 24.96 um channels,
-3,273.60 um. Its height gives 56% over the core less the four partition outlines:
-with the synthesized top it is 1,689.66 um, of which a 15.12 um band under the
-partitions holds the receive-port buffers and a 185.12 um strip lies north of the
-banks. Margins of 10.08 um east and west and 11.34 um south and north make the die
-3,293.76 x 1,712.34 um (5,640,053 um2), at 55.8%.
-
-Both outlines are frozen at these figures, which the floorplan scripts state
-instead of sizing the core from each netlist. The floorplan stage logs the
-utilization that a netlist gives in the frozen outline. A change that would need
-more area is reported as a finding, and the outline stays. The clock-gated netlists
-of release 1.2 are smaller and give 54.2% in the partition and 55.2% at the top,
-and the outlines of release 1.1 stay.
+The floorplan scripts state these outlines instead of sizing the core from each
+netlist, and the floorplan stage logs the utilization that a netlist gives in them.
 
 Partitions
 ~~~~~~~~~~
 
 The four partitions stand in a row along the south side, partition n under
-carrier n's bank column, with plain 25 um channels between them. No channel between
+carrier n's bank column, with plain 24.96 um channels between them. No channel between
 partitions is wider than 25 um. Below them a band of three rows and a free row
 (15.12 um) runs the width of the core and holds an input buffer for each receive
-port, right below its partition pin. The band comes out of the north strip, so the
-die stays 3,293.76 x 1,712.34 um and the core 3,273.60 x 1,689.66 um at 55.8%.
+port, right below its partition pin.
 
-In a partition the capture buffer lies on the south edge, mirrored so that its pins
-face north. The receive pins are in the 97 um gap beside it. Capture and feeder
-logic run along the SRAM's pin edge, with the interpolator and the rate loop
-above them. The partition routes signals on Metal1 to Metal5.
+In a partition the capture buffer lies on the south edge at the core's corner,
+mirrored so that its pins face north, with a 10 um halo. The receive pins are in the
+97 um gap beside it. Capture and feeder logic run along the SRAM's pin edge, with the
+interpolator and the rate loop above them. The core holds 189 rows of 1,646 sites. The
+partition routes signals on Metal1 to Metal5.
+
+The pins keep the order and the x positions of release 1.3, since they are placed
+from the middle of the north edge and from the capture buffer's east edge, and the
+width is unchanged. Only the north pins' y position follows the new height.
 
 .. list-table:: Partition pins
    :header-rows: 1
@@ -781,6 +800,15 @@ drive or take.
    * - north strip, ``out_stage``, ``cfg_port``, ``ref_timer``
      - 172
 
+The stack above each partition, from the south edge of the core, is the 15.12 um
+port band, the partition (721.98 um), a 30.24 um gap, bank 0, a 100.80 um channel,
+bank 1, an 18.90 um gap, bank 2, a 100.80 um channel, bank 3 and an 18.90 um gap, in
+all 1,481.86 um. The north strip takes the rest of the core, 173.78 um (185.12 um in
+release 1.3), which keeps room above its 60.48 um minimum. The banks are centred in
+their columns and snapped to the site grid, with a 10 um halo, and banks 0 and 2 are
+mirrored so that each pair faces across its channel. The rows in the gaps between
+bank columns beside the banks, and in the channels between partitions, are removed.
+
 ``clock_gen`` sits in the middle of the die, in the gap between columns 1 and 2 just
 above the partitions, so that the roots are equally far from the two inner
 partitions and the two outer ones are symmetric. The top routes signals on
@@ -812,24 +840,78 @@ that neither a buffer tree nor a tie cell for each pin is built for a constant.
    * - south
      - receive port n below partition n's receive pins
 
+The top's north pins keep their x positions, since the die is as wide as before and
+each row of pins is placed over its column. The west scan pins run from the core's
+south edge to bank 1 and ``frame_sync`` along the north strip, so their y positions
+follow the new stack. The receive ports follow their partition pins, whose x positions
+are unchanged.
+
 Power
 ~~~~~
 
-A partition has Metal1 rails, Metal5 and TopMetal1 stripes, Metal5 straps across
-its SRAM's Metal4 supply pins, and its supply pins on TopMetal1. The top carries
-power on TopMetal2 straps joined to the partitions' TopMetal1 pins and on a
-TopMetal2 ring, with macro grids over the banks. The SRAM array supply
-(VDDARRAY!) joins VDD inside the block.
+A partition has Metal1 rails, TopMetal1 straps 2.20 um wide at a 50.40 um pitch as its
+supply pins, and Metal5 straps 1.80 um wide at a 12 um pitch across its SRAM's Metal4
+supply pins. The straps run north to south, so the new height only shortens them. The top carries power on TopMetal2 straps 4.0 um wide at a
+40 um pitch, east to west, joined to the partitions' TopMetal1 pins and to TopMetal1
+straps at a 201.6 um pitch, with a VDD strap up each channel between partitions and
+Metal5 straps at a 36 um pitch over the banks. The SRAM array supply (VDDARRAY!) joins
+VDD inside the block.
 
 TopMetal2 lines must keep 5 um apart wherever one of them is wider than 5 um and
-they run side by side for over 50 um (the kit's rule TM2.bR). This applies to the
-straps and the ring too. The straps and ring lines are 10 um wide
-(*estimate*), so every pair of neighbouring TopMetal2 lines is laid out at 5 um
-or more, and a project script measures the spacing on the final layout.
+they run side by side for over 50 um (the kit's rule TM2.bR). The top's TopMetal2
+straps are 4.0 um wide, under the rule's width, and stand 16 um apart, and no level
+has a TopMetal2 ring. A project script measures the spacing on the final layout.
 
 The static IR-drop limit of 3% per rail is split into 1.5% for the partition and
 1.5% for the top, because the two drops add. Strap pitch is set so that the
 static analysis at the workload's activity meets each share.
+
+Margins at 56%
+~~~~~~~~~~~~~~
+
+The smaller outlines leave less room for repair, so the layout keeps the following
+margins by construction rather than by repair to a large margin.
+
+Hold between the partition's clock pins. The top balances each partition pin by the
+latency that the partition's timing view gives it, so the difference between two pins'
+view latencies, the top's balance tolerance and its derates come off every path
+between two pins in the flat timing (`Clock tree budgets`_). The partition keeps its
+view latencies as the clock gates leave them and holds every function-mode path
+between two of its clock pins to 0.19 ns of hold beyond the 50 ps uncertainty. Its
+ECO stage times function mode with 0.24 ns of hold uncertainty between the clk_ref,
+clk_div2 and clk_div4 clocks and repairs these paths to it. Shift mode keeps its
+0.15 ns between pins.
+
+Hold repair at the top. Release 1.2 repaired hold to 0.10 ns at every stage and
+carried 5.2% of its cell area in hold buffers, most of them on paths that met hold
+(run record `Top: hold buffers of release 1.2`). The top now repairs to 0.05 ns, and
+only at the ends that miss it: at the clock tree stage on the placement, at global
+route only where hold misses there (to 0 ns, since that estimate read up to 0.07 ns
+worse than the extraction), and in the ECO stage on the extracted routes in both
+modes. The output bus (``out_data``, ``out_timestamp``, ``out_valid``, ``out_frame``)
+leaves through delay cells, because in shift mode its registers take the test clock
+through the clk_div4 bypass about 0.24 ns before the mean arrival that the port budgets
+count from. These outputs have about 15 ns of setup to spare in function mode. The
+project holds the top's hold buffers, delay cells included, to 2.5% of its cell area,
+the share of release 1.1 (2.0%) with some room. The partition repairs hold to 0.10 ns
+at its clock tree stage and to 0.05 ns in its ECO stage.
+
+Skew between clk_div2 and clk_ref at ratio-path registers. The limit is 0.7 ns.
+Release 1.3 read 0.671 ns at hold, on the partitions' ``smp_data`` into the bank
+writers. The skew comes from the tree builder's balance of the gated branches, not
+from the outline, and the new layout keeps the clock stage as it was. The own skew
+check measures it on every layout.
+
+Scan enable in shift mode. ``scan_en`` has 40 ns of shift period, 16 ns of input
+delay and 1.2 ns of uncertainty, and the partition's shift view asks for its pin up to
+6.3 ns ahead of the partition's clock pins. Left to repair, its net grew into a chain
+of some twenty buffers and inverters, 14.6 ns from the port to partition 3, and the
+ECO of release 1.3 hung new loads on it, which left 0.331 ns. Each level now takes out
+the repairs' buffers on ``scan_en`` after its input buffer and drives every load
+through a tree of buffers built by place, up to eight loads a buffer, with
+sg13g2_buf_4 at the leaves and sg13g2_buf_8 and sg13g2_buf_16 above. Later repairs
+leave the tree as it is. The partition's tree has four levels over 1,573 loads and
+the top's five over 4,261.
 
 Rate loop
 ---------

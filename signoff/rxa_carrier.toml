@@ -177,3 +177,8 @@ plusargs = [
 [[goal]]
 figure = "power_mw"
 max = 13.24
+
+# Die area of the outline at 56% utilization, 799.68 x 721.98 um (the plan, section Floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 577353

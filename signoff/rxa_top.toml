@@ -128,3 +128,8 @@ plusargs = [
 [[goal]]
 figure = "power_mw"
 max = 70.0
+
+# Die area of the outline at 56% utilization, 3,293.76 x 1,678.32 um (the plan, section Floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 5527984

@@ -55,6 +55,19 @@ proc read_constraints {} {
   return 1
 }
 
+# Tighter bounds that the level's repairs aim for, beside its constraints.
+# They steer repair at the placement, clock tree and global route stages
+# only, and stay out of the views, the ECO and the sign-off.
+proc read_repair_targets {} {
+  if {![info exists ::repair_targets]} {
+    return
+  }
+  foreach command $::repair_targets {
+    eval $command
+  }
+  flow_log "[llength $::repair_targets] repair targets beside the constraints"
+}
+
 proc load_stage {stage} {
   read_libraries
   read_db [file join [flow_env RESULTS_DIR] $stage.odb]

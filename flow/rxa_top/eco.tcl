@@ -53,7 +53,7 @@ set slew_margin 20
 lassign [report_cell_use [file join $reports cells_before_shift_eco.rpt]] cells_before area_before
 eco_begin
 repair_timing -setup -setup_margin $shift_setup_margin
-repair_hold $hold_margin -max_buffer_percent [expr {100 * $hold_area_limit}]
+repair_hold $shift_hold_margin -max_buffer_percent [expr {100 * $hold_area_limit}]
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 eco_end
 extract_routed

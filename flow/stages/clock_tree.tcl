@@ -33,6 +33,7 @@ if {[llength [info procs balance_test_clocks]] > 0} {
   balance_test_clocks
 }
 read_built_constraints
+read_repair_targets
 estimate_parasitics -placement
 report_clock_trees [file join $reports clock_tree.rpt]
 report_corner_slack [file join $reports clock_tree_slack_before.rpt]

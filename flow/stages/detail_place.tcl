@@ -7,6 +7,7 @@ set_thread_count [flow_env FLOW_THREADS]
 # Load the stitched placement
 load_stage 4_scan_stitch
 set timed [read_constraints]
+read_repair_targets
 set_dont_use $dont_use_cells
 set_routing_adjustments
 

@@ -8,6 +8,7 @@ set reports [flow_env REPORTS_DIR]
 # Load the clock trees with the slow and fast corners
 load_stage_corners 6_clock_tree {slow fast}
 read_built_constraints
+read_repair_targets
 set_dont_use $dont_use_cells
 set_routing_adjustments
 
