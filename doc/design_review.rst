@@ -8,7 +8,9 @@ alignment and reset changes, C1 to C5 from a review of the top's clock stage
 after the skew closure (``runs/top-clock-skew.rst``), G1 to G6 from a review of
 the clock-gating plan of release 1.2, given the requirements and the plan alone, and E1
 to E12 from a review of the ECO of release 1.3 (the lost-carrier flags), given the
-requirements, the interface specification and the plan alone. Every fix is in the plan (doc/plan.rst) or the
+requirements, the interface specification and the plan alone, and F1 to F10 from a
+review of the floorplan of release 1.4 at 56% utilization, given the requirements and
+the plan alone. Every fix is in the plan (doc/plan.rst) or the
 interface specification (doc/interface.rst). Testbench runs are given by name,
 and the RTL assertions are checked in every testbench run.
 
@@ -341,3 +343,76 @@ and the RTL assertions are checked in every testbench run.
      - low
      - Cited by title and section.
      - none needed
+   * - F1
+     - The ratio-path skew budget leaves 0.06 ns, release 1.3 measured 0.671 ns, and a
+       rebalance of a partition pin within the top's 0.04 ns tolerance would take it
+       to 0.711 ns, over the 0.7 ns limit.
+     - high
+     - The plan states the budget against the measurement and the measured figure of
+       each release. Release 1.4 reads 0.583 ns at hold (clk_div2 into clk_ref), more
+       than the tolerance under the limit.
+     - own skew check (make clock-skew) on each layout
+   * - F2
+     - Insertion delay was budgeted at the mean sink: a sink 0.25 ns after a mean of
+       4.70 ns reads 5.20 ns late-derated.
+     - medium
+     - The budgets are upper bounds for the latest sink, which must stay within
+       4.86 ns before derating. Release 1.4 reads 3.77 ns late-derated.
+     - own skew check, insertion delay lines
+   * - F3
+     - The 0.19 ns hold margin between the partition's clock pins covers a view
+       latency difference of at most 0.065 ns, and the new views' difference was not
+       given.
+     - medium
+     - The plan gives the loss model and the new views' latencies: 0.048 ns at most
+       (clk_ref against clk_div4, fast corner), within the 0.065 ns.
+     - flat timing in function mode (make flat-timing-func) at each corner
+   * - F4
+     - The shift-mode margin of 0.15 ns between pins leaves 0.025 ns for the drift of
+       the slow-corner alignment at the fast corner.
+     - medium
+     - The plan names the flat check in shift mode as the judge of this margin, with
+       the top's arrivals at both corners.
+     - flat timing in shift mode (make flat-timing-shift)
+   * - F5
+     - The output bus's shift-mode reference was given as ``clk_div4_out`` in one
+       place and the mean arrival in another, so the delay cells on it had no stated
+       cause.
+     - medium
+     - The plan states that shift mode times every port against the mean arrival,
+       why the output registers are early, and that the 176 delay cells count among
+       the hold buffers.
+     - sign-off timing in shift mode, own hold-share check with the project's 2.5% goal
+   * - F6
+     - The partition's ECO hold target could be read as 0.05 ns of slack under the
+       0.24 ns uncertainty between pins, 0.29 ns in all.
+     - low
+     - Paths between pins are repaired to 0 ns under 0.24 ns, others to 0.05 ns
+       under 0.05 ns.
+     - partition sign-off timing, flat timing
+   * - F7
+     - The west scan pins stand mostly beside partition 0, which blocks Metal1 to
+       Metal5, so their routes leave through the die margin.
+     - low
+     - No change: the pins keep their places of release 1.3 for the chip. The routes
+       to partition 3's chains were the longest, and the layout repairs them against
+       a bound that counts the partition's internal share.
+     - sign-off routing and DRC, flat timing in function mode
+   * - F8
+     - The column-stack table (40, 100, 20 and 172 um) disagreed with the text and
+       left out the gap under the north strip.
+     - low
+     - The table gives the derived stack.
+     - floorplan check (make check-floorplan)
+   * - F9
+     - Two die areas were miscomputed (577,347 and 5,640,053 um2).
+     - low
+     - 577,353 and 5,640,037 um2.
+     - die-area goals in both sign-off configurations
+   * - F10
+     - The top's TopMetal1 straps at a 201.6 um pitch cannot line up with the
+       partitions' TopMetal1 pins at a pitch of 824.64 um.
+     - low
+     - The plan states that the top's TopMetal1 straps stop at the partition
+       outlines, and that TopMetal2 joins the partitions' pins.
+     - sign-off power grid and LVS

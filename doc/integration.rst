@@ -328,6 +328,41 @@ Inside the block, shift mode is timed whole by the flat timing of both levels
 sign-off times shift mode by the function-mode partition views, because it takes
 one view per corner for every mode, so the arcs above rest on the flat timing.
 
+Release 1.4
+-----------
+
+Release 1.4 has the function of release 1.3, now in the RTL, and new outlines for both
+levels, sized at 56% utilization (the plan, section Floorplan). The registers and ports
+are those of release 1.3, so ``ID`` still reads 0x52584102.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - partition outline
+     - 799.68 x 744.66 um
+     - 799.68 x 721.98 um
+   * - top outline
+     - 3,293.76 x 1,712.34 um
+     - 3,293.76 x 1,678.32 um
+   * - partition pins
+     - 156 signal pins
+     - the same pins in the same order and at the same x positions; the 136 north pins
+       lie 22.68 um lower, on the new north edge
+   * - top pins
+     - 
+     - the same pins in the same order; the north pins keep their x positions on the new
+       north edge, the receive ports theirs on the south edge, and the west and east pins
+       move with the column stack
+
+Take the partition's abstract and pin order from ``rxa_carrier.lef`` and
+``rxa_carrier.pins`` of release 1.4. Every view of both levels is built again from the
+final layouts by ``make handoff``, the top's Liberty views at each corner and in both
+modes included, which release 1.3 did not rewrite. The figures at the end come from
+these views.
+
 Release 1.3
 -----------
 

@@ -337,8 +337,12 @@ removal.
      - 0.25
 
 Insertion delay is 1.2 + 2.2 + 1.3 = 4.7 ns to a partition sink and
-1.2 + 3.5 = 4.7 ns to a top sink. With the 5% late derate this is 4.94 ns, which
-leaves 0.16 ns against the specification's 5.1 ns limit.
+1.2 + 3.5 = 4.7 ns to a top sink. These are targets for the mean sink, and the
+limit binds the latest one. With the 5% late derate the latest sink must stay
+within 5.1 / 1.05 = 4.86 ns, 0.16 ns above the target, so a spread of 0.25 ns
+above the mean would break it. The budgets are therefore upper bounds, and the
+routed trees come in well under them: the late-derated insertion delay of release
+1.4 is 3.77 ns in clk_ref at its latest sink, measured by the own skew check.
 
 For skew the common path ends where clk_ref splits into the matched gate and the
 divider, about 0.4 ns before the roots (*estimate*), so each of two sinks lies
@@ -383,11 +387,12 @@ partition's divided clock pins`). A path between two clock pins loses at the fas
 corner the two pins' view latency difference, plus up to 0.04 ns of balance tolerance
 at the top, plus the 5% derates on the top's tree between its split and each pin
 (about 0.85 ns each at the fast corner, so 0.085 ns): about 0.125 ns beyond the latency
-difference, with no credit taken for common path. The next hardening of the partition
-must therefore keep the view latencies of its clk_ref, clk_div2 and clk_div4 pins
-within 0.02 ns of each other, pair by pair, and hold every function-mode path between
-two of its clock pins to 0.15 ns of hold beyond the 50 ps uncertainty, or 0.19 ns
-where the latencies are left as they are in release 1.2.
+difference, with no credit taken for common path. The partition must therefore keep
+the view latencies of its clk_ref, clk_div2 and clk_div4 pins within 0.02 ns of each
+other, pair by pair, and hold every function-mode path between two of its clock pins to
+0.15 ns of hold beyond the 50 ps uncertainty, or hold those paths to 0.19 ns where the
+latencies differ by up to 0.065 ns. Release 1.4 takes the second way (`Margins at
+56%`_).
 
 With 0.64 ns of derated skew and 50 ps of hold uncertainty, direct
 register-to-register ratio paths are still about 0.5 ns short of hold. About 250
@@ -720,8 +725,8 @@ stack only the north strip changes.
      - 799.68 x 721.98 um (4.80 um, 3.78 um)
      - 3,293.76 x 1,678.32 um (10.08 um, 11.34 um)
    * - die area, against release 1.3
-     - 577,347 um2 (595,490 um2, -3.0%)
-     - 5,527,983 um2 (5,640,053 um2, -2.0%)
+     - 577,353 um2 (595,490 um2, -3.0%)
+     - 5,527,983 um2 (5,640,037 um2, -2.0%)
 
 Releases 1.1 to 1.3 kept the outlines that the frozen RTL of 1.1 gave
 (799.68 x 744.66 um and 3,293.76 x 1,712.34 um). The clock-gated netlists of release
@@ -776,34 +781,37 @@ for banks 2 and 3. The carrier's bank writer and the falling-edge input register
 and read registers of both banks sit in each channel, at the pins that they
 drive or take.
 
-.. list-table:: Column stack above the partitions (*estimate*)
+.. list-table:: Column stack, from the core's south edge
    :header-rows: 1
 
-   * - From the partition's north edge
+   * - Band
      - Height (um)
-   * - pin fan-out of the partition
-     - 40
+   * - port band, three rows and a free row
+     - 15.12
+   * - partition
+     - 721.98
+   * - gap for the partition's pin fan-out (20.24 um of rows beside bank 0's halo)
+     - 30.24
    * - bank 0, pins north
      - 118.78
    * - logic channel for banks 0 and 1
-     - 100
+     - 100.80
    * - bank 1, pins south
      - 118.78
    * - gap between the pairs
-     - 20
+     - 18.90
    * - bank 2, pins north
      - 118.78
    * - logic channel for banks 2 and 3
-     - 100
+     - 100.80
    * - bank 3, pins south
      - 118.78
-   * - north strip, ``out_stage``, ``cfg_port``, ``ref_timer``
-     - 172
+   * - gap under the north strip
+     - 18.90
+   * - north strip, ``out_stage``, ``cfg_port``, ``ref_timer``, ``align_ctrl``
+     - 173.78
 
-The stack above each partition, from the south edge of the core, is the 15.12 um
-port band, the partition (721.98 um), a 30.24 um gap, bank 0, a 100.80 um channel,
-bank 1, an 18.90 um gap, bank 2, a 100.80 um channel, bank 3 and an 18.90 um gap, in
-all 1,481.86 um. The north strip takes the rest of the core, 173.78 um (185.12 um in
+The column below the north strip is 1,481.86 um. The north strip takes the rest of the core, 173.78 um (185.12 um in
 release 1.3), which keeps room above its 60.48 um minimum. The banks are centred in
 their columns and snapped to the site grid, with a 10 um halo, and banks 0 and 2 are
 mirrored so that each pair faces across its channel. The rows in the gaps between
@@ -853,7 +861,7 @@ A partition has Metal1 rails, TopMetal1 straps 2.20 um wide at a 50.40 um pitch 
 supply pins, and Metal5 straps 1.80 um wide at a 12 um pitch across its SRAM's Metal4
 supply pins. The straps run north to south, so the new height only shortens them. The top carries power on TopMetal2 straps 4.0 um wide at a
 40 um pitch, east to west, joined to the partitions' TopMetal1 pins and to TopMetal1
-straps at a 201.6 um pitch, with a VDD strap up each channel between partitions and
+straps at a 201.6 um pitch that stop at the partition outlines, with a VDD strap up each channel between partitions and
 Metal5 straps at a 36 um pitch over the banks. The SRAM array supply (VDDARRAY!) joins
 VDD inside the block.
 
@@ -875,32 +883,54 @@ margins by construction rather than by repair to a large margin.
 Hold between the partition's clock pins. The top balances each partition pin by the
 latency that the partition's timing view gives it, so the difference between two pins'
 view latencies, the top's balance tolerance and its derates come off every path
-between two pins in the flat timing (`Clock tree budgets`_). The partition keeps its
-view latencies as the clock gates leave them and holds every function-mode path
-between two of its clock pins to 0.19 ns of hold beyond the 50 ps uncertainty. Its
-ECO stage times function mode with 0.24 ns of hold uncertainty between the clk_ref,
-clk_div2 and clk_div4 clocks and repairs these paths to it. Shift mode keeps its
-0.15 ns between pins.
+between two pins in the flat timing (`Clock tree budgets`_). That loss is the view
+difference plus about 0.125 ns (0.04 ns of balance at the top and the 5% derates on
+about 0.85 ns of tree from the split to the pins at the fast corner, less the common
+path). The partition holds every function-mode path between two of its clock pins to
+0.19 ns of hold beyond the 50 ps uncertainty, which covers a view difference of up to
+0.065 ns. Its ECO stage times function mode with 0.24 ns of hold uncertainty between
+the clk_ref, clk_div2 and clk_div4 clocks and repairs these paths to 0 ns of slack
+under it, and every other path to 0.05 ns under the 50 ps uncertainty.
+
+The new views bear this out. At the fast corner their latest internal latencies are
+0.472 ns at clk_ref, 0.515 ns at clk_div2 and 0.520 ns at clk_div4, so the largest
+difference is 0.048 ns (clk_ref against clk_div4), where release 1.3 had 0.052 ns
+between clk_div2 and clk_div4. The flat check reads every path between the pins,
+with the top's real arrivals, at each corner.
+
+Shift mode keeps 0.15 ns between pins. There the top aligns the divided roots' test
+inputs at the slow corner, and the alignment drifts at the fast corner. The flat
+check in shift mode is what judges this margin, and it reads the paths between pins
+with the top's arrivals at both corners.
 
 Hold repair at the top. Release 1.2 repaired hold to 0.10 ns at every stage and
 carried 5.2% of its cell area in hold buffers, most of them on paths that met hold
 (run record `Top: hold buffers of release 1.2`). The top now repairs to 0.05 ns, and
 only at the ends that miss it: at the clock tree stage on the placement, at global
 route only where hold misses there (to 0 ns, since that estimate read up to 0.07 ns
-worse than the extraction), and in the ECO stage on the extracted routes in both
-modes. The output bus (``out_data``, ``out_timestamp``, ``out_valid``, ``out_frame``)
-leaves through delay cells, because in shift mode its registers take the test clock
-through the clk_div4 bypass about 0.24 ns before the mean arrival that the port budgets
-count from. These outputs have about 15 ns of setup to spare in function mode. The
+worse than the extraction), and in the ECO stage on the extracted routes, to 0.05 ns
+in function mode and 0.10 ns in shift mode. In shift mode the flat timing on the fast
+corner's parasitics read up to 0.05 ns less than the layout's nominal extraction, on a
+register pair with no cell between them. The output bus (``out_data``, ``out_timestamp``, ``out_valid``, ``out_frame``)
+leaves through delay cells. In function mode these ports are timed against
+``clk_div4_out`` and have about 15 ns of setup to spare. In shift mode the dividers
+are bypassed, ``clk_div4_out`` carries no clock, and every port is timed against the
+mean arrival of the test clock at the block's registers, with 0 ns of hold. The top
+aligns the divided roots' test inputs at the partition pins, and through the clk_div4
+bypass the output registers take the test clock about 0.24 ns before that mean at the
+fast corner, so their ports missed hold by up to 0.12 ns. The 176 delay cells (about 2,900 um2) count among the hold buffers. The
 project holds the top's hold buffers, delay cells included, to 2.5% of its cell area,
 the share of release 1.1 (2.0%) with some room. The partition repairs hold to 0.10 ns
 at its clock tree stage and to 0.05 ns in its ECO stage.
 
-Skew between clk_div2 and clk_ref at ratio-path registers. The limit is 0.7 ns.
-Release 1.3 read 0.671 ns at hold, on the partitions' ``smp_data`` into the bank
-writers. The skew comes from the tree builder's balance of the gated branches, not
-from the outline, and the new layout keeps the clock stage as it was. The own skew
-check measures it on every layout.
+Skew between clk_div2 and clk_ref at ratio-path registers. The limit is 0.7 ns, and
+the budget of `Clock tree budgets`_ (0.25 ns physical and 0.39 ns of derates) leaves
+0.06 ns. Release 1.3 read 0.671 ns at hold, on the partitions' ``smp_data`` into the
+bank writers, already over the budget. The skew comes from the tree builder's balance
+of the gated branches and from the partition's view latencies, which the top
+balances to within 0.04 ns. The own skew check judges it on every layout against the
+limit. Release 1.4 reads 0.583 ns, which leaves more than the 0.04 ns of balance
+tolerance to the limit.
 
 Scan enable in shift mode. ``scan_en`` has 40 ns of shift period, 16 ns of input
 delay and 1.2 ns of uncertainty, and the partition's shift view asks for its pin up to
@@ -911,7 +941,9 @@ the repairs' buffers on ``scan_en`` after its input buffer and drives every load
 through a tree of buffers built by place, up to eight loads a buffer, with
 sg13g2_buf_4 at the leaves and sg13g2_buf_8 and sg13g2_buf_16 above. Later repairs
 leave the tree as it is. The partition's tree has four levels over 1,573 loads and
-the top's five over 4,261.
+the top's five over 4,261. In release 1.4 the port reaches partition 3's pin in
+1.86 ns at the slow corner, the partition's shift view asks for the pin 0.67 ns ahead
+of its clock, and the worst ``scan_en`` end keeps 17.3 ns of shift-mode setup.
 
 Rate loop
 ---------

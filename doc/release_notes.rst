@@ -1,3 +1,122 @@
+Release 1.4
+===========
+
+Release 1.4 has the function of release 1.3, which is now in the RTL and the bench, and
+lays out both levels again in outlines sized at 56% utilization, the start that the
+specification sets for die cost. Release 1.3 kept the outlines of release 1.1, in which
+the clock-gated netlists gave only 54.2% and 55.2%. The plan's section Floorplan derives
+the new outlines, and ``runs/area-1.3.rst`` gives the area of release 1.3 by kind and by
+the stage that added it. Releases 1.3 and 1.2 are built from their own release commits
+(see the README).
+
+Outlines
+--------
+
+========================================  ======================  ======================
+Figure                                    1.3                     1.4
+========================================  ======================  ======================
+partition outline (um)                    799.68 x 744.66         799.68 x 721.98
+partition die area (um2)                  595,490                 577,353 (-3.0%)
+partition utilization at the floorplan    54.2%                   55.9%
+partition utilization at the end          60.7%                   63.1%
+top outline (um)                          3,293.76 x 1,712.34     3,293.76 x 1,678.32
+top die area (um2)                        5,640,037               5,527,983 (-2.0%)
+top utilization at the floorplan          55.2%                   56.0%
+top utilization at the end                60.9%                   61.2%
+========================================  ======================  ======================
+
+The partition keeps its width, which the bank column above it sets, and gives 189 rows in
+place of 195. The top keeps its width, four partitions and three 24.96 um channels, and
+its north strip gives the rest, 173.78 um in place of 185.12 um. The partition's pin order
+and the x positions of its pins are unchanged. The function is that of release 1.3.
+
+Cell area by kind
+-----------------
+
+==============================  ================  ================  ================  ================
+Kind (um2)                      partition 1.3     partition 1.4     top 1.3           top 1.4
+==============================  ================  ================  ================  ================
+logic                           132,219           132,177           36,760            36,368
+registers                       98,930            98,916            266,512           266,407
+clock gates                     555               555               2,252             2,252
+clock tree                      7,261             7,515             46,568            47,775
+hold buffers and delay cells    2,252             3,358             22,181            7,733
+repair, port and tree buffers   13,470            15,177            39,167            42,579
+tie cells                       1,880             1,887             9,653             9,464
+antenna diodes                  446               446               2,569             2,498
+all standard cells              257,013           260,033           425,662           415,075
+==============================  ================  ================  ================  ================
+
+The top's hold buffers fall from 5.21% to 1.86% of its cell area (the project's goal is
+2.5%, release 1.1 had 2.01%). The layout now repairs hold only at the ends that miss the
+margin, at 0.05 ns in function mode and 0.10 ns in shift mode, and the output bus leaves
+through 176 delay cells, because in shift mode its registers take the test clock before
+the mean arrival that the port budgets count from (``runs/layout-1.4.rst``). The
+partition's hold buffers grow by the repair of its paths between clock pins to 0.19 ns
+beyond the uncertainty in function mode. Both levels drive ``scan_en`` through a planned
+tree of buffers, in place of the chains that repair built.
+
+Timing, skew and power
+----------------------
+
+From the sign-off runs and the project's own checks (flat timing and skew across both
+levels):
+
+=================================================  ================  ================
+Figure                                             1.3               1.4
+=================================================  ================  ================
+top setup, slow, function mode (ns)                +0.419            +0.318
+top hold, fast, function mode (ns)                 +0.082            +0.062
+top setup, slow, shift mode (ns)                   +0.331            +0.788
+top hold, fast, shift mode (ns)                    +0.072            +0.057
+``scan_en`` to partition 3, shift setup (ns)       +0.331            +18.690
+partition setup, slow, function mode (ns)          +1.954            +2.042
+partition hold, fast, function mode (ns)           +0.082            +0.102
+flat hold inside a partition, fast (ns)            +0.034            +0.085
+flat hold, shift mode, fast (ns)                   +0.073            +0.043
+skew within clk_ref, setup and hold (ns)           0.665, 0.609      0.590, 0.495
+skew within the test clock (ns)                    0.563, 0.655      0.606, 0.600
+skew at ratio-path registers, worst (ns)           0.671             0.583
+insertion delay from the clk_ref pin (ns)          3.61              3.77
+power at the workload, typical (mW)                66.181            67.004
+IR drop summed, VDD and VSS                        0.228%, 0.322%    0.267%, 0.309%
+=================================================  ================  ================
+
+The top's worst shift-mode setup is now the route from partition 0's last chain output to
+``scan_out`` on the east edge, bounded at 19.0 ns. The flat hold inside a partition was
+``u_farrow_interp/mu_taken`` in 1.3 and is ``u_farrow_interp/smp_valid`` in 1.4.
+
+Sign-off
+--------
+
+===================  ==============  ==============================================
+Configuration        Verdict         Run
+===================  ==============  ==============================================
+``rxa_carrier``      SIGNOFF PASS    carrier-signoff-10 (30 checks)
+``rxa_top``          SIGNOFF PASS    top-signoff-12 (30 checks, ``--record``)
+===================  ==============  ==============================================
+
+Every check of the project's own passes: flat timing in both modes at every corner,
+skew and insertion delay in both modes, the crossing table, hold buffers at both levels
+(the top's against the project's 2.5% goal as well), utilization, TopMetal2 spacing, IR
+drop summed over both levels, the scan shift simulation through every chain, the
+four-state simulation, the recovery run, the partition's second bench and the mutant
+proofs, each with its broken-input case. ``signoff run --release`` passes at
+``rxa_carrier`` (27 of 30 mutants by the design's own bench) and gives SIGNOFF FAIL at
+``rxa_top`` on the mutants alone, 24 of 30 against 26 (release14-bars).
+
+Listed misses
+-------------
+
+* Release mutants at the top, by the design's own bench: 24 of 30 against 26, with the
+  survivors 1, 2, 7, 19, 20 and 22 of release 1.3, none in logic that this release
+  changed. Five change no output in any run of the bench and 22 changes them only within
+  what the specification allows, and the top's list holds the twelve runs that the
+  sign-off takes, so the locked bench cannot gain a run for them
+  (``runs/mutants-release.rst``).
+* The lost run counts for the top's coverage, mutant and gate-level runs but not at a
+  release, because it stands in the second bench.
+
 Release 1.3
 ===========
 

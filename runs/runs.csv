@@ -98,3 +98,12 @@ eco1-signoff-1,2026-12-26,9f5fe7e,rxa_top_eco1,signoff,0.331,0.000,0.072,0,0,425
 top-signoff-9,2026-12-26,c6a35aa,rxa_top,signoff,0.448,0.000,0.073,0,0,424297,signoff run on the layouts of 3c6b4b1 with the bench of release 1.3: SIGNOFF PASS (31 checks); record 18 of 18
 release-6,2026-12-26,142848d,all,signoff,0.419,0.000,0.072,0,0,425662,make signoff in a clean clone of the release 1.3 commit (69 min): 1.2 DEFs and GDS equal to release-4 and the ECO equal to eco1-signoff-1; rxa_carrier SIGNOFF PASS (29); rxa_top SIGNOFF PASS (30); rxa_top_eco1 SIGNOFF PASS (31); every own check of both tops passed
 release-6-bars,2026-12-26,142848d,all,signoff,0.419,0.000,0.072,0,0,425662,signoff run --release on the build of the release commit: rxa_carrier SIGNOFF PASS (mutants 27 of 30); rxa_top and rxa_top_eco1 SIGNOFF FAIL on the mutants alone (24 of 30; bar 26); record passed at each
+carrier-56-1,2026-12-26,7b52dca-dirty,rxa_carrier,final,1.954,0.000,0.052,0,0,259806,outline 799.68 x 721.98 um at 55.9%; paths between clock pins repaired to 0.19 ns beyond the uncertainty (166 cells); hold share 1.23%
+carrier-56-4,2026-12-26,2ba2a55,rxa_carrier,final,2.046,0.000,0.036,0,0,260033,scan_en tree after 254 repeaters taken out; hold to the ends that miss only; ECO hold margin 0.05 ns; the partition of release 1.4
+top-56-1,2026-12-26,7b52dca-dirty,rxa_top,final,0.574,0.000,0.045,0,0,424940,outline 3293.76 x 1678.32 um at 56.0%; hold margin 0.05 ns; scan_en tree; hold share 3.98% (shift ECO 776 cells at the output bus; 616 at global route)
+top-56-2,2026-12-26,7b52dca-dirty,rxa_top,final,0.590,0.000,0.065,0,0,421284,output bus behind sg13g2_dlygate4sd3_1; hold share 3.69%; global route still 653 hold buffers for 47 ends
+top-56-3,2026-12-26,ca4f031-dirty,rxa_top,final,0.533,0.000,0.043,0,0,414286,hold repaired at the ends that miss only; hold share 1.51%
+top-56-4,2026-12-26,2ba2a55,rxa_top,final,0.356,0.000,0.052,0,0,412965,hold share 1.69%; own flat timing: setup -0.043 ns on scan_in[21] into partition 3 (top view +1.614 ns); shift hold +0.007 ns
+top-56-5,2026-12-26,2ba2a55-dirty,rxa_top,final,0.482,0.000,0.050,0,0,413594,repeaters under 2.0 ns sized; flat setup +0.009 ns; flat shift hold 0.000 ns at u_out_stage/skid_index[38]
+top-56-6,2026-12-26,2ba2a55-dirty,rxa_top,final,0.482,0.000,0.092,0,0,414901,shift hold repaired to 0.10 ns; hold share 1.94%; flat setup +0.012 ns; flat shift hold +0.054 ns
+top-56-7,2026-12-26,e466a54,rxa_top,final,0.477,0.000,0.100,0,0,415075,repair target of 6.9 ns on the scan inputs; flat setup +0.338 ns (scan_in route +1.548 ns); flat shift hold +0.043 ns; hold share 1.86%; the top of release 1.4

@@ -1,6 +1,6 @@
 # rxa_carrier floorplan
 
-# Report the utilization that the netlist gives in the frozen outline
+# Report the utilization that the netlist gives in the outline
 set capture_buffers [instances_of $capture_buffer_master]
 if {[llength $capture_buffers] != 1} {
   error "expected one $capture_buffer_master, found [llength $capture_buffers]"

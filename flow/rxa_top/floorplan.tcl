@@ -11,7 +11,7 @@ set partition_height [to_um [[[lindex $partitions 0] getMaster] getHeight]]
 set bank_width [to_um [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [to_um [[[lindex $banks 0] getMaster] getHeight]]
 
-# Fit the columns into the frozen outline, the north strip taking the rest.
+# Fit the columns into the outline, the north strip taking the rest.
 # Taller bank channels instead spread the writers and read registers away
 # from the bank pins, which cost clk_ref slack and routing at placement.
 set cell_area [standard_cell_area]
