@@ -352,10 +352,11 @@ are those of release 1.3, so ``ID`` still reads 0x52584102.
      - the same pins in the same order and at the same x positions; the 136 north pins
        lie 22.68 um lower, on the new north edge
    * - top pins
-     - 
-     - the same pins in the same order; the north pins keep their x positions on the new
-       north edge, the receive ports theirs on the south edge, and the west and east pins
-       move with the column stack
+     - 381 signal pins
+     - the same pins in the same order and at the same x positions; the 250 north pins
+       lie 34.02 um lower, on the new north edge, the 80 receive pins are unchanged, and
+       the 27 west and 24 east pins lie 0.4 to 28.1 um lower, spread over the shorter
+       column stack
 
 Take the partition's abstract and pin order from ``rxa_carrier.lef`` and
 ``rxa_carrier.pins`` of release 1.4. Every view of both levels is built again from the
