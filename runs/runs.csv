@@ -107,3 +107,9 @@ top-56-4,2026-12-26,2ba2a55,rxa_top,final,0.356,0.000,0.052,0,0,412965,hold shar
 top-56-5,2026-12-26,2ba2a55-dirty,rxa_top,final,0.482,0.000,0.050,0,0,413594,repeaters under 2.0 ns sized; flat setup +0.009 ns; flat shift hold 0.000 ns at u_out_stage/skid_index[38]
 top-56-6,2026-12-26,2ba2a55-dirty,rxa_top,final,0.482,0.000,0.092,0,0,414901,shift hold repaired to 0.10 ns; hold share 1.94%; flat setup +0.012 ns; flat shift hold +0.054 ns
 top-56-7,2026-12-26,e466a54,rxa_top,final,0.477,0.000,0.100,0,0,415075,repair target of 6.9 ns on the scan inputs; flat setup +0.338 ns (scan_in route +1.548 ns); flat shift hold +0.043 ns; hold share 1.86%; the top of release 1.4
+top-signoff-10,2026-12-26,e466a54,rxa_top,signoff,0.318,0.000,0.057,0,0,415075,first whole sign-off of top-56-7: every check passed but record (die and core area moved) and levels (the partition's run not yet recorded)
+carrier-signoff-9,2026-12-26,e466a54,rxa_carrier,signoff,2.042,0.000,0.095,0,0,260033,signoff run --record of carrier-56-4: SIGNOFF PASS (29 checks); power 10.831 mW
+carrier-signoff-10,2026-12-26,e466a54,rxa_carrier,signoff,2.042,0.000,0.095,0,0,260033,signoff run of carrier-56-4 into the levels basis of the top: SIGNOFF PASS (30 checks) with the record
+top-signoff-11,2026-12-26,e466a54,rxa_top,signoff,0.318,0.000,0.057,0,0,415075,signoff run --record started while the partition's run refilled its folder: lvs ERROR and levels FAIL; power read without the partitions (23.7 mW); overwritten by top-signoff-12
+top-signoff-12,2026-12-26,e466a54,rxa_top,signoff,0.318,0.000,0.057,0,0,415075,signoff run --record of top-56-7: SIGNOFF PASS (30 checks); power 67.004 mW; die area goal met
+release14-bars,2026-12-26,e466a54,both,signoff,0.318,0.000,0.057,0,0,415075,signoff run --release on the build of top-56-7: rxa_carrier SIGNOFF PASS (mutants 27 of 30); rxa_top SIGNOFF FAIL on the mutants (24 of 30; bar 26) and the record (written after)

@@ -1,4 +1,4 @@
-Sign-off of both levels for releases 1.0 to 1.3
+Sign-off of both levels for releases 1.0 to 1.4
 ===============================================
 
 This record covers the whole sign-off of both levels on top-route-46 (the layouts of
@@ -304,4 +304,64 @@ of the bench found no output changed by 1, 2, 7, 19 and 20, and 22 changes the o
 only within what the specification allows; the top's list holds the twelve runs that the
 command takes, so no run can be added for them (``tb/README.rst``, Survivors at a
 release). This is the listed shortfall of the release.
+
+Release 1.4
+-----------
+
+Release 1.4 lays out both levels again at 56% (``runs/layout-1.4.rst``). The partition
+is carrier-56-4 and the top top-56-7; ``make handoff`` rebuilt both from the committed
+scripts byte for byte (DEF and GDS) before the hand-off views were written.
+
+The first whole run of the top (top-signoff-10) passed every check but ``record``, whose
+die, core and cell areas had moved with the outline, and ``levels``, because the
+partition's run of the same outline had not been recorded yet. The partition's run with
+``--record`` (carrier-signoff-9) passed. The top's run with ``--record``
+(top-signoff-11) started while the partition's own run (carrier-signoff-10) was emptying
+and refilling its folder, so it read no partition power (23.7 mW for the block),
+could not run LVS against the partition's run and failed ``levels``; its record was
+overwritten by the next run. Run the partition's sign-off to its end before the top's.
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_carrier: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 1241 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rxa_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The goals now hold each level's die area to its outline at 56% (577,353 and
+5,527,984 um2) beside the power goals.
+
+==============================================  ================  ================
+Figure (sign-off)                               ``rxa_carrier``   ``rxa_top``
+==============================================  ================  ================
+setup WNS, slow, func (ns)                      +2.042            +0.318
+hold WNS, fast, func (ns)                       +0.102            +0.062
+setup WNS, slow, shift (ns)                     +13.067           +0.788
+hold WNS, fast, shift (ns)                      +0.095            +0.057
+power at the workload, typical (mW)             10.831            67.004
+die area (um2)                                  577,353           5,527,983
+cell area (um2)                                 260,033           415,075
+DRC markers                                     0                 0
+==============================================  ================  ================
+
+The project's own checks (``make signoff-own-sta`` and the simulations of
+``make signoff-own``) all passed on these layouts, among them::
+
+   PASS  IR drop VDD summed 0.267% (limit 3%): rxa_carrier 0.418 mV (0.035%) + rxa_top 2.790 mV (0.232%)
+   PASS  IR drop VSS summed 0.309% (limit 3%): rxa_carrier 0.382 mV (0.032%) + rxa_top 3.330 mV (0.278%)
+   PASS  rxa_top hold buffers 1.86% of standard-cell area (project's goal at most 2.5%)
+
+``signoff run --release`` on the same build (release14-bars) passed at the partition,
+27 of 30 mutants by the design's bench, and failed at the top on the mutants and on the
+record, which the top's recorded run had not yet written::
+
+   SIGNOFF PASS rxa_carrier: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 2 set aside)
+   SIGNOFF FAIL rxa_top (not signed off): 29 passed; failed: mutants, record; not applicable: frozen, rebuilt, faults
+
+The top draws the same thirty mutants as release 1.3 and the same six survive by the
+design's own bench (1, 2, 7, 19, 20 and 22), which is the listed shortfall of the
+release.
 
