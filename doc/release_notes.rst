@@ -103,7 +103,11 @@ drop summed over both levels, the scan shift simulation through every chain, the
 four-state simulation, the recovery run, the partition's second bench and the mutant
 proofs, each with its broken-input case. ``signoff run --release`` passes at
 ``rxa_carrier`` (27 of 30 mutants by the design's own bench) and gives SIGNOFF FAIL at
-``rxa_top`` on the mutants alone, 24 of 30 against 26 (release14-bars).
+``rxa_top`` on the mutants alone, 24 of 30 against 26 (release14-bars-2).
+
+The release commit is 29229a8. A clean clone's ``make signoff`` on it (release-7) rebuilt
+both layouts byte for byte as signed off, gave SIGNOFF PASS at both levels and passed
+every step.
 
 Listed misses
 -------------

@@ -113,3 +113,5 @@ carrier-signoff-10,2026-12-26,e466a54,rxa_carrier,signoff,2.042,0.000,0.095,0,0,
 top-signoff-11,2026-12-26,e466a54,rxa_top,signoff,0.318,0.000,0.057,0,0,415075,signoff run --record started while the partition's run refilled its folder: lvs ERROR and levels FAIL; power read without the partitions (23.7 mW); overwritten by top-signoff-12
 top-signoff-12,2026-12-26,e466a54,rxa_top,signoff,0.318,0.000,0.057,0,0,415075,signoff run --record of top-56-7: SIGNOFF PASS (30 checks); power 67.004 mW; die area goal met
 release14-bars,2026-12-26,e466a54,both,signoff,0.318,0.000,0.057,0,0,415075,signoff run --release on the build of top-56-7: rxa_carrier SIGNOFF PASS (mutants 27 of 30); rxa_top SIGNOFF FAIL on the mutants (24 of 30; bar 26) and the record (written after)
+release14-bars-2,2026-12-26,29229a8,rxa_top,signoff,0.318,0.000,0.057,0,0,415075,signoff run --release of the top on the build of the release commit: SIGNOFF FAIL on the mutants alone (24 of 30; bar 26); record 18 of 18
+release-7,2026-12-26,29229a8,all,signoff,0.318,0.000,0.057,0,0,415075,make signoff in a clean clone of the release 1.4 commit (41 min): DEFs and GDS equal to carrier-56-4 and top-56-7; rxa_carrier SIGNOFF PASS (29); rxa_top SIGNOFF PASS (30); every own check passed; CI passed in 18.2 min
