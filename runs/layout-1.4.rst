@@ -6,7 +6,10 @@ netlists of release 1.3's function (the plan, section Floorplan): the partition 
 799.68 x 721.98 um (55.9% at the floorplan), the top at 3,293.76 x 1,678.32 um (56.0%).
 The layout stages take a few minutes for both levels, so each idea below was judged on
 the routed design and the own flat checks, and the sign-off ran on the last layout only.
-The runs are in ``runs/runs.csv`` under the names given here.
+The runs are in ``runs/runs.csv`` under the names given here. The die-area goals of the
+sign-off configurations (577,353 and 5,527,984 um2) were committed with the scripts of
+top-56-7, after the trial layouts top-56-1 to top-56-6 and before any sign-off run. Their
+values are the plan's outlines, which every layout here already used.
 
 Scan enable
 -----------
