@@ -1220,7 +1220,7 @@ Targets
      - 5.1 ns
      - project script
    * - hold buffers
-     - under 10% of cell area per level
+     - under 10% of cell area per level; the project's own goal at the top is 2.5%
      - project script
    * - static IR drop
      - 1.5% per level, 3% summed
@@ -1238,8 +1238,9 @@ Targets
      - counted, never silent
      - testbench
    * - utilization
-     - 56% at the floorplan
-     - project script
+     - 56% at the floorplan, within half a percent
+     - project script (floorplan check); die area as a goal of each sign-off
+       configuration
    * - TopMetal2 spacing
      - 5 um
      - project script
