@@ -64,7 +64,7 @@ Release 1.3's figure is in brackets:
 | throughput after alignment, sets per 1,000 clk_div4 cycles | 1000 | 1000 (bench workload run) | same bench |
 | DRC and LVS with the kit's decks | clean | clean | clean |
 | coverage of lines and branches, design's own bench | 90% | 100%, 100% | 100%, 100% |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (design's bench) | passes with its second bench; 24 of 30 by the design's bench at a release |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (design's bench) | 27 of 30, 16 of 20 (with its second bench); 24 of 30 by the design's bench at a release |
 | power at the bench's workload, typical corner (goal of the project's own configuration) | 70.0 mW (top), 13.24 mW (partition) | 10.83 mW (10.71) | 67.00 mW (66.18), partitions included |
 
 Misses, each written down where it is measured:
