@@ -50,6 +50,26 @@ set scan_flop_map {
 set lockup_latch_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
 
+# Spare cells of one cluster, with their count. The flops hang on a clock tree
+# like any register and sit in reset, every other input is tied low, and each
+# cluster also holds a free tie-high cell.
+set spare_kinds {
+  sg13g2_inv_2      2
+  sg13g2_nand2_1    2
+  sg13g2_nor2_1     2
+  sg13g2_and2_1     1
+  sg13g2_or2_1      1
+  sg13g2_xor2_1     1
+  sg13g2_mux2_1     1
+  sg13g2_buf_2      2
+  sg13g2_sdfrbpq_1  1
+}
+set spare_clock_pin CLK
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+set spare_sample_step 10.0
+
 # Fill without decap cells, which break rule M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_diode sg13g2_antennanp

@@ -26,6 +26,15 @@ set core_margin_x 4.80
 set core_margin_y 3.78
 set sram_halo 10.0
 
+# Spare cells
+#
+# The same lattice and reach as at the top. The flops hang on clk_div2, the
+# partition's largest domain.
+set spare_pitch_x 200.0
+set spare_pitch_y 100.0
+set spare_reach 150.0
+set spare_clock {port clk_div2}
+
 # Pins
 set signal_pin_layer_vertical Metal4
 set signal_pin_layer_horizontal Metal3

@@ -53,6 +53,16 @@ set hub_patterns {u_cfg_port/* u_align_ctrl/* u_ref_timer/* u_out_stage/*}
 set hub_exception {u_ref_timer/ref_time_gray*}
 set port_band_height 15.12
 
+# Spare cells
+#
+# Clusters on a lattice of 200 x 100 um over the rows, and more where a row
+# is still over 150 um away, so that every row site has each kind within
+# 150 um (plan, Spare cells). The flops hang on clk_ref's root.
+set spare_pitch_x 200.0
+set spare_pitch_y 100.0
+set spare_reach 150.0
+set spare_clock {inst u_clock_gen/u_ref_root/u_cell GCLK}
+
 # Pins
 set signal_pin_layer_vertical Metal4
 set signal_pin_layer_horizontal Metal3

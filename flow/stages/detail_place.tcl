@@ -1,6 +1,7 @@
 # Repair and detailed placement
 
 source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/lib/spares.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
 set_thread_count [flow_env FLOW_THREADS]
 
@@ -100,6 +101,10 @@ if {[info exists tree_ports]} {
 
 # Bring each clock gate to its registers
 place_clock_gates
+
+# Spread the spare clusters over the rows, after the scan chains and ahead of
+# repair, which leaves them as they are
+insert_spares
 
 # Buffer high fanout nets, scan enable among them
 estimate_parasitics -placement
