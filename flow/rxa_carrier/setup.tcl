@@ -30,9 +30,9 @@ set sram_halo 10.0
 #
 # The same lattice and reach as at the top. The flops hang on clk_div2, the
 # partition's largest domain.
-set spare_pitch_x 200.0
+set spare_pitch_x 300.0
 set spare_pitch_y 100.0
-set spare_reach 150.0
+set spare_reach 200.0
 set spare_clock {port clk_div2}
 
 # Pins

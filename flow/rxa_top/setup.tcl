@@ -55,12 +55,12 @@ set port_band_height 15.12
 
 # Spare cells
 #
-# Clusters on a lattice of 200 x 100 um over the rows, and more where a row
-# is still over 150 um away, so that every row site has each kind within
-# 150 um (plan, Spare cells). The flops hang on clk_ref's root.
-set spare_pitch_x 200.0
+# Clusters on a lattice of 300 x 100 um over the rows, and more where a row
+# is still over 200 um away, so that every row site has each kind within
+# 200 um (plan, Spare cells). The flops hang on clk_ref's root.
+set spare_pitch_x 300.0
 set spare_pitch_y 100.0
-set spare_reach 150.0
+set spare_reach 200.0
 set spare_clock {inst u_clock_gen/u_ref_root/u_cell GCLK}
 
 # Pins
