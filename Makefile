@@ -8,6 +8,7 @@ include flow/flow.mk
 -include scripts/signoff/sim.mk
 include scripts/carrier_checks.mk
 include scripts/mutant_proofs.mk
+include flow/eco.mk
 
 .PHONY: all ci synth synth-carrier synth-top equiv
 
