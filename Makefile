@@ -9,6 +9,7 @@ include flow/flow.mk
 include scripts/carrier_checks.mk
 include scripts/mutant_proofs.mk
 include flow/eco.mk
+include scripts/eco_bench.mk
 
 .PHONY: all ci synth synth-carrier synth-top equiv
 
