@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import subprocess
@@ -40,6 +41,8 @@ WIDE_TM2 = 5.0
 WIDE_TM2_SPACING = 5.0
 WIDE_TM2_RUN = 50.0
 EDGE_TOLERANCE = 1.0
+# Spare cells: spare_NNN_KIND_K, spare_NNN_tielo_K and spare_NNN_tiehi_free
+SPARE = re.compile(r"^spare_(\d{3,})_(\S+)$")
 
 SETTINGS = [
     "design_name", "tech_lef", "cell_lef", "macro_lefs", "target_utilization",
@@ -47,6 +50,8 @@ SETTINGS = [
     "scan_chain_count", "scan_chain_limit", "scan_in_port", "scan_out_port",
     "sync_first_stage_pattern", "scan_flop_map", "lockup_latch_master",
     "capture_buffer_master", "frame_bank_master", "strap_layer",
+    "spare_kinds", "spare_clock_pin", "spare_tie_low", "spare_tie_high", "spare_tie_fanout",
+    "spare_sample_step", "spare_reach", "spare_clock", "spare_clusters",
 ]
 OPTIONAL_SETTINGS = [
     "sram_halo", "macro_halo", "partition_master", "partition_channel",
@@ -58,11 +63,15 @@ OPTIONAL_SETTINGS = [
 class Checker:
     def __init__(self):
         self.failures = 0
+        self.checks = 0
+        self.failed = []
 
     def report(self, name, passed, detail):
         print(f"  {'PASS' if passed else 'FAIL'}  {name}: {detail}", flush=True)
+        self.checks += 1
         if not passed:
             self.failures += 1
+            self.failed.append(name)
 
 
 # Settings of the flow, read by Tcl itself
@@ -100,9 +109,14 @@ foreach {{pattern entry}} $::clock_path_cells {{
     return settings
 
 
-# LEF macros: class, size and pins
-def read_lef(path, masters):
+# LEF macros: class, size and pins; and the sizes of the sites
+def read_lef(path, masters, sites=None):
     text = open(path).read()
+    if sites is not None:
+        for match in re.finditer(r"^SITE\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if size:
+                sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
     for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
         name, body = match.groups()
         size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
@@ -133,7 +147,13 @@ def read_def(path):
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in
            re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-    design = {"die": die, "components": {}, "pins": {}, "nets": {}, "special": []}
+    design = {"die": die, "components": {}, "pins": {}, "nets": {}, "special": [], "rows": []}
+
+    for match in re.finditer(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\w+) DO (\d+) BY (\d+) STEP (\d+) (\d+)",
+                             text, re.M):
+        name, site, x, y, orient, count_x, count_y, step_x, step_y = match.groups()
+        design["rows"].append((name, site, float(x) / units, float(y) / units, orient, int(count_x),
+                               int(count_y), float(step_x) / units, float(step_y) / units))
 
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     for entry in section.group(1).split(";"):
@@ -597,7 +617,8 @@ def check_chains(checker, level, settings, design, masters):
     scan_masters = set(settings["scan_flop_map"].split()[1::2])
     latch = settings["lockup_latch_master"]
     patterns = settings["sync_first_stage_pattern"].split()
-    flops = [n for n, c in design["components"].items() if c[0] in scan_masters]
+    flops = [n for n, c in design["components"].items() if c[0] in scan_masters and not SPARE.match(n)]
+    spare_flops = [n for n, c in design["components"].items() if c[0] in scan_masters and SPARE.match(n)]
     count = int(settings["scan_chain_count"])
     limit = PLAN[level]["chain_limit"]
     seen = set()
@@ -656,9 +677,233 @@ def check_chains(checker, level, settings, design, masters):
         checker.report(f"scan chain {k}", not problems,
                        f"{len(flop_names)} flops, {lockups} lockup latches"
                        + (f"; {'; '.join(problems[:4])}" if problems else ""))
-    missing = len(flops) - len(seen)
-    checker.report("every scan flop on a chain", missing == 0 and bool(flops),
-                   f"{len(seen)} of {len(flops)} flops stitched")
+    stitched = [n for n in flops if n in seen]
+    chained_spares = [n for n in spare_flops if n in seen]
+    passed = len(stitched) == len(flops) and bool(flops) and not chained_spares
+    checker.report("every scan flop on a chain", passed,
+                   f"{len(stitched)} of {len(flops)} flops stitched, {len(spare_flops)} spare flops left out"
+                   + (f", {len(chained_spares)} spare flops on a chain, such as {chained_spares[0]}"
+                      if chained_spares else ""))
+
+
+# Spare cells
+def short_name(master):
+    return master.split("_", 1)[1]
+
+
+def spare_inputs(master, clock_pin):
+    return [p for p, pin in master["pins"].items()
+            if pin["direction"] == "INPUT" and pin["use"] == "SIGNAL" and p != clock_pin]
+
+
+def spare_outputs(master):
+    return [p for p, pin in master["pins"].items() if pin["direction"] == "OUTPUT"]
+
+
+# Cells a cluster must hold, by name, with their masters
+def cluster_plan(index, settings, masters):
+    words = settings["spare_kinds"].split()
+    kinds = list(zip(words[0::2], (int(c) for c in words[1::2])))
+    fanout = int(settings["spare_tie_fanout"])
+    cells = {}
+    inputs = 0
+    for master, count in kinds:
+        for k in range(count):
+            cells[f"spare_{index}_{short_name(master)}_{k}"] = master
+        inputs += count * len(spare_inputs(masters[master], settings["spare_clock_pin"]))
+    for k in range(math.ceil(inputs / fanout)):
+        cells[f"spare_{index}_tielo_{k}"] = settings["spare_tie_low"]
+    cells[f"spare_{index}_{short_name(settings['spare_tie_high'])}_free"] = settings["spare_tie_high"]
+    return kinds, cells
+
+
+# Nearest distance along one row to any of the centres, at every point: the
+# distance from x is min(x - c + a) over centres left of x and min(c - x + a)
+# over those right of it, with a the centre's distance from the row
+def row_distances(xs, y, centres):
+    ordered = sorted((cx, abs(cy - y)) for cx, cy in centres)
+    best = [math.inf] * len(xs)
+    low = math.inf
+    k = 0
+    for i, x in enumerate(xs):
+        while k < len(ordered) and ordered[k][0] <= x:
+            low = min(low, ordered[k][1] - ordered[k][0])
+            k += 1
+        best[i] = x + low
+    high = math.inf
+    k = len(ordered) - 1
+    for i in range(len(xs) - 1, -1, -1):
+        while k >= 0 and ordered[k][0] >= xs[i]:
+            high = min(high, ordered[k][1] + ordered[k][0])
+            k -= 1
+        best[i] = min(best[i], high - xs[i])
+    return best
+
+
+# Row points as the flow samples them: the middle of each row, every step um from half a step in
+def row_points(design, sites, step):
+    rows = []
+    for name, site, x, y, orient, count_x, count_y, step_x, step_y in design["rows"]:
+        if site not in sites:
+            raise KeyError(f"no LEF size for site {site} of row {name}")
+        width, height = sites[site]
+        right = x + (count_x - 1) * step_x + width
+        top = y + (count_y - 1) * step_y + height
+        xs = []
+        point = x + step / 2
+        while point < right:
+            xs.append(point)
+            point += step
+        if xs:
+            rows.append(((y + top) / 2, xs))
+    return rows
+
+
+def check_spares(checker, level, settings, design, masters, sites):
+    clusters = defaultdict(dict)
+    for name, component in design["components"].items():
+        match = SPARE.match(name)
+        if match:
+            clusters[match.group(1)][name] = component
+    cells = sum(len(c) for c in clusters.values())
+    area = sum(masters[c[0]]["width"] * masters[c[0]]["height"]
+               for cluster in clusters.values() for c in cluster.values())
+    planned = int(settings["spare_clusters"])
+    checker.report("spare cluster count", len(clusters) == planned,
+                   f"{len(clusters)}, plan {planned} ({cells} cells, {area:.0f} um2)")
+    if not clusters:
+        return
+
+    # Complete clusters
+    problems = []
+    kinds = []
+    per_cluster = 0
+    for index in sorted(clusters):
+        kinds, plan = cluster_plan(index, settings, masters)
+        per_cluster = len(plan)
+        present = clusters[index]
+        missing = sorted(set(plan) - set(present))
+        extra = sorted(set(present) - set(plan))
+        wrong = sorted(n for n in plan if n in present and present[n][0] != plan[n])
+        if missing:
+            problems.append(f"spare_{index} lacks {', '.join(missing[:3])}")
+        if extra:
+            problems.append(f"spare_{index} has unplanned {', '.join(extra[:3])}")
+        if wrong:
+            problems.append(f"spare_{index} has {wrong[0]} as {present[wrong[0]][0]}, plan {plan[wrong[0]]}")
+    checker.report("spare clusters complete", not problems,
+                   f"{len(clusters)} clusters of {per_cluster} cells"
+                   + (f"; {'; '.join(problems[:4])}" if problems else ""))
+
+    # Reach of each kind from every row point, to the cell centres
+    reach = float(settings["spare_reach"])
+    rows = row_points(design, sites, float(settings["spare_sample_step"]))
+    point_count = sum(len(xs) for _, xs in rows)
+    print(f"{level}: spare reach over {point_count} row points of {len(design['rows'])} rows, "
+          f"to the cell centres", flush=True)
+    for master, _ in kinds:
+        centres = []
+        for cluster in clusters.values():
+            for name, component in cluster.items():
+                if component[0] == master and component[1] is not None:
+                    box = placed_box(component, masters)
+                    centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        worst, where, beyond = 0.0, None, 0
+        for y, xs in rows:
+            for x, distance in zip(xs, row_distances(xs, y, centres)):
+                if distance > reach:
+                    beyond += 1
+                if distance > worst:
+                    worst, where = distance, (x, y)
+        place = f" at ({where[0]:.1f}, {where[1]:.1f})" if where else ""
+        checker.report(f"spare {short_name(master)} within {reach:g} um", bool(rows) and beyond == 0,
+                       f"{len(centres)} cells, worst {worst:.1f} um{place}"
+                       + (f", {beyond} of {point_count} points beyond" if beyond else ""))
+
+    # Inputs on the cluster's tie-low nets, outputs free
+    netlist = Netlist(design, masters)
+    clock_pin = settings["spare_clock_pin"]
+    tie_low = settings["spare_tie_low"]
+    fanout = int(settings["spare_tie_fanout"])
+    loose, driven, tie_problems = [], [], []
+    tied_pins = 0
+    tie_nets = set()
+    flops = []
+    for index, cluster in sorted(clusters.items()):
+        for name, component in sorted(cluster.items()):
+            master = masters[component[0]]
+            connected = netlist.pins_of.get(name, {})
+            if component[0] == tie_low:
+                net = connected.get(spare_outputs(master)[0])
+                loads = netlist.loads.get(net, []) if net else []
+                if not loads or len(loads) > fanout:
+                    tie_problems.append(f"{name} drives {len(loads)} loads")
+                continue
+            for pin in spare_outputs(master):
+                if pin in connected:
+                    driven.append(f"{name} {pin} on {connected[pin]}")
+            if clock_pin in master["pins"] and master["pins"][clock_pin]["direction"] == "INPUT":
+                flops.append(name)
+            for pin in spare_inputs(master, clock_pin):
+                net = connected.get(pin)
+                driver = netlist.driver.get(net) if net else None
+                if driver is None or netlist.master(driver[0]) != tie_low \
+                        or not driver[0].startswith(f"spare_{index}_"):
+                    loose.append(f"{name} {pin} on {net or 'no net'}"
+                                 + (f" from {driver[0]}" if driver else ""))
+                else:
+                    tied_pins += 1
+                    tie_nets.add(net)
+    checker.report("spare inputs on their cluster's tie-low nets", not loose,
+                   f"{tied_pins} pins on {len(tie_nets)} nets"
+                   + (f", {len(loose)} not, such as {'; '.join(loose[:3])}" if loose else ""))
+    checker.report(f"spare tie-low nets of 1 to {fanout} loads", not tie_problems,
+                   "; ".join(tie_problems[:4]) or f"{len(tie_nets)} nets")
+    checker.report("spare outputs unconnected", not driven,
+                   f"{len(driven)} connected" + (f", such as {'; '.join(driven[:3])}" if driven else ""))
+
+    # Flop clocks from the planned net, through clock buffers only
+    check_spare_clocks(checker, settings, netlist, flops)
+
+
+def check_spare_clocks(checker, settings, netlist, flops):
+    words = settings["spare_clock"].split()
+    if words[0] == "port":
+        root = netlist.port_nets.get(words[1])
+        planned = f"port {words[1]}"
+    else:
+        root = netlist.pins_of.get(words[1], {}).get(words[2])
+        planned = f"{words[1]} {words[2]}"
+    if root is None:
+        checker.report("spare flop clocks", False, f"no net on {planned}")
+        return
+    buffers = [(pattern, pin) for pattern, pin, inverts in settings["clock_path"] if not inverts]
+    problems = []
+    depths = []
+    for flop in flops:
+        net = netlist.pins_of.get(flop, {}).get(settings["spare_clock_pin"])
+        depth = 0
+        while net is not None and net != root and depth < 64:
+            driver = netlist.driver.get(net)
+            if driver is None:
+                problems.append(f"{flop} on undriven {net}")
+                break
+            master = netlist.master(driver[0])
+            entry = next((e for e in buffers if fnmatch.fnmatch(master, e[0])), None)
+            if entry is None:
+                problems.append(f"{flop} on {net} from {driver[0]} ({master})")
+                break
+            net = netlist.pins_of[driver[0]].get(entry[1])
+            depth += 1
+        else:
+            if net == root:
+                depths.append(depth)
+            else:
+                problems.append(f"{flop} clock {'unconnected' if net is None else 'deeper than 64 buffers'}")
+    through = f", through {min(depths)} to {max(depths)} clock buffers" if depths else ""
+    checker.report("spare flop clocks", not problems and bool(flops),
+                   f"{len(depths)} of {len(flops)} flops on {root} of {planned}{through}"
+                   + (f"; {'; '.join(problems[:3])}" if problems else ""))
 
 
 def main():
@@ -677,8 +922,9 @@ def main():
     try:
         settings = read_settings(args.level, args.lef)
         masters = {}
+        sites = {}
         for lef in [settings["tech_lef"], settings["cell_lef"]] + settings["macro_lefs"].split():
-            read_lef(lef, masters)
+            read_lef(lef, masters, sites)
         check_settings(checker, args.level, settings)
         print(f"{args.level}: floorplan", flush=True)
         check_utilization(checker, args.level, settings, read_def(floorplan_def), masters)
@@ -689,10 +935,15 @@ def main():
         check_pins(checker, args.level, settings, design, masters)
         print(f"{args.level}: scan", flush=True)
         check_chains(checker, args.level, settings, design, masters)
+        print(f"{args.level}: spare cells", flush=True)
+        check_spares(checker, args.level, settings, design, masters, sites)
     except (OSError, RuntimeError, KeyError, ValueError, AttributeError, IndexError) as error:
         checker.report("check ran", False, f"{type(error).__name__}: {error}")
     verdict = "passed" if checker.failures == 0 else f"failed {checker.failures} checks"
     print(f"{args.level}: floorplan check {verdict}", flush=True)
+    failed = f" ({', '.join(checker.failed)})" if checker.failed else ""
+    print(f"{'PASS' if checker.failures == 0 else 'FAIL'}  floorplan and scan of {args.level}: "
+          f"{checker.failures} of {checker.checks} checks failed{failed} on {placed_def}", flush=True)
     return 0 if checker.failures == 0 else 1
 
 

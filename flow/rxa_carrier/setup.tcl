@@ -34,6 +34,7 @@ set spare_pitch_x 300.0
 set spare_pitch_y 100.0
 set spare_reach 200.0
 set spare_clock {port clk_div2}
+set spare_clusters 22
 
 # Pins
 set signal_pin_layer_vertical Metal4

@@ -62,6 +62,7 @@ set spare_pitch_x 300.0
 set spare_pitch_y 100.0
 set spare_reach 200.0
 set spare_clock {inst u_clock_gen/u_ref_root/u_cell GCLK}
+set spare_clusters 84
 
 # Pins
 set signal_pin_layer_vertical Metal4
