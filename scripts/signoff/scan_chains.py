@@ -14,6 +14,7 @@ INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
 PLAIN_FLOP = re.compile(r"^sg13g2_df\w+$")
 LATCH = re.compile(r"^sg13g2_dl[lh]\w*$")
+SPARE = re.compile(r"^spare_\d{3,}_\S+$")
 STEP_LIMIT = 100000
 FAILURES_SHOWN = 20
 
@@ -183,16 +184,31 @@ def trace_chain(design, out_port, bit):
     return start["port"], elements, start["parity"]
 
 
-def every_scan_flop(design, module_name=None, path=None):
+def every_flop(design, module_name=None, path=None):
     module = design.modules[module_name or design.top]
     path = path or []
     for inst in module.instances:
         if inst.master in design.modules:
-            yield from every_scan_flop(design, inst.master, path + [(inst.master, inst)])
+            yield from every_flop(design, inst.master, path + [(inst.master, inst)])
         elif SCAN_FLOP.match(inst.master):
             yield hier_name(path, inst.name), inst, path
         elif PLAIN_FLOP.match(inst.master):
             yield hier_name(path, inst.name), inst, None
+
+
+# Spare flops sit in reset with their scan inputs tied low, so they belong to no chain
+def is_spare(inst):
+    return bool(SPARE.match(inst.name.lstrip("\\")))
+
+
+def every_scan_flop(design):
+    for name, inst, path in every_flop(design):
+        if not is_spare(inst):
+            yield name, inst, path
+
+
+def spare_flops(design):
+    return [name for name, inst, _ in every_flop(design) if is_spare(inst)]
 
 
 def enable_source(design, inst, path, cache):
@@ -314,6 +330,7 @@ def main():
         failures.append(f"{len(orphans)} scan flops are on no chain, first {', '.join(orphans[:5])}")
     if plain:
         failures.append(f"{len(plain)} flops have no scan input, first {', '.join(plain[:5])}")
+    spares = spare_flops(design)
 
     # Report
     for record in chains:
@@ -323,14 +340,14 @@ def main():
               f"{record['length']} flops, {record['lockups']} lockup latches"
               f"{', inverted' if record['inverted'] else ''} {state}", flush=True)
     print(f"scan trace: {total} scan flops, {len(seen)} on chains, {len(plain)} without scan, "
-          f"{time.time() - began:.1f} s")
+          f"{len(spares)} spare flops left out, {time.time() - began:.1f} s")
     for failure in failures[:FAILURES_SHOWN]:
         print(f"scan trace: FAIL {failure}")
     if len(failures) > FAILURES_SHOWN:
         print(f"scan trace: FAIL {len(failures) - FAILURES_SHOWN} more faults, listed in {args.json}")
 
     with open(args.json, "w") as handle:
-        json.dump({"top": args.top, "scan_flops": total, "chains": chains,
+        json.dump({"top": args.top, "scan_flops": total, "spare_flops": len(spares), "chains": chains,
                    "failures": failures}, handle, indent=1)
 
     # Chain constants for the testbench, traced chains only
