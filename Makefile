@@ -99,8 +99,9 @@ ci-early: $(DETAIL_PLACED_DB) $(TOP_NETLIST)
 	  tail -1 $(CI_OUT)/early/$$level.log | grep -q '^SIGNOFF PARTIAL' || status=1; \
 	done; exit $$status
 
-# Floorplan and scan targets of the placed partition, and the check on a turned capture buffer,
-# a grown outline and a floorplan under and over the utilization window
+# Floorplan, scan and spare-cell targets of the placed partition, and the check on a turned capture
+# buffer, a grown outline, a floorplan under and over the utilization window, a missing spare
+# cluster and miswired spare cells
 ci-floorplan: $(DETAIL_PLACED_DB)
 	@echo "ci: floorplan check of $(CI_LAYOUT)"
 	python3 scripts/check_floorplan.py --level rxa_carrier --build $(CI_LAYOUT)
@@ -108,6 +109,8 @@ ci-floorplan: $(DETAIL_PLACED_DB)
 	python3 tests/cases/grown_outline.py --build $(CI_LAYOUT)
 	python3 tests/cases/sparse_floorplan.py --build $(CI_LAYOUT)
 	python3 tests/cases/dense_floorplan.py --build $(CI_LAYOUT)
+	python3 tests/cases/missing_spare_cluster.py --build $(CI_LAYOUT)
+	python3 tests/cases/broken_spare_wiring.py --build $(CI_LAYOUT)
 
 # Sign-off: every level from this checkout to GDS, the whole sign-off of each, and the project's
 # own checks. Every step runs, and the target fails if any of them failed.
