@@ -13,6 +13,8 @@ SIGNOFF_OWN_DIR ?= build/signoff-own
 CARRIER_FINAL_DEF ?= build/rxa_carrier/final.def
 TOP_FINAL_DEF ?= build/rxa_top/final.def
 TOP_FINAL_GDS ?= build/rxa_top/final.gds
+CARRIER_FLOORPLAN_DEF ?= $(dir $(CARRIER_FINAL_DEF))1_floorplan.def
+TOP_FLOORPLAN_DEF ?= $(dir $(TOP_FINAL_DEF))1_floorplan.def
 CARRIER_ABSTRACT ?= build/rxa_carrier/views/rxa_carrier.lef
 CARRIER_SIGNOFF_RUN ?= build/signoff/rxa_carrier
 TOP_SIGNOFF_RUN ?= build/signoff/rxa_top
@@ -34,7 +36,8 @@ TOP_LEFS := $(KIT_LEF_DIR)/sg13g2_tech.lef $(KIT_LEF_DIR)/sg13g2_stdcell.lef \
   $(KIT_SRAM_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(CARRIER_ABSTRACT)
 
 OWN_STA_CHECKS := flat-timing-func flat-timing-shift clock-skew clock-skew-shift crossing-table hold-share-carrier \
-  hold-share-top utilization-carrier utilization-top topmetal2-spacing ir-drop-sum clock-slew-limit
+  hold-share-top utilization-carrier utilization-top floorplan-carrier floorplan-top topmetal2-spacing ir-drop-sum \
+  clock-slew-limit
 
 .PHONY: signoff-own-sta signoff-own-faults crossing-table own-parasitics $(OWN_STA_CHECKS)
 
@@ -131,6 +134,15 @@ utilization-top:
 	  --def $(TOP_FINAL_DEF) $(addprefix --lef ,$(TOP_LEFS)) --partition rxa_carrier \
 	  --carrier-lef $(CARRIER_ABSTRACT))
 
+# Floorplan, scan chains and spare cells of each final layout
+floorplan-carrier:
+	$(call own_run,floorplan-carrier,python3 scripts/check_floorplan.py --level rxa_carrier \
+	  --floorplan-def $(CARRIER_FLOORPLAN_DEF) --placed-def $(CARRIER_FINAL_DEF))
+
+floorplan-top:
+	$(call own_run,floorplan-top,python3 scripts/check_floorplan.py --level rxa_top \
+	  --floorplan-def $(TOP_FLOORPLAN_DEF) --placed-def $(TOP_FINAL_DEF) --lef $(CARRIER_ABSTRACT))
+
 # TopMetal2 spacing on the top's GDS
 topmetal2-spacing:
 	$(call own_run,topmetal2-spacing,$(PYTHON_EXE) $(SIGNOFF_SCRIPTS)/topmetal2_spacing.py --gds $(TOP_FINAL_GDS) \
@@ -151,4 +163,5 @@ signoff-own-faults: own-parasitics
 	@SIGNOFF_OWN_MK=$(SIGNOFF_OWN_MK) SIGNOFF_OWN_DIR=$(SIGNOFF_OWN_DIR)/faults MAKE="$(MAKE)" \
 	  CARRIER_PARASITICS=$(CARRIER_PARASITICS) TOP_PARASITICS=$(TOP_PARASITICS) \
 	  CARRIER_FINAL_DEF=$(CARRIER_FINAL_DEF) TOP_FINAL_DEF=$(TOP_FINAL_DEF) CARRIER_ABSTRACT=$(CARRIER_ABSTRACT) \
+	  CARRIER_FLOORPLAN_DEF=$(CARRIER_FLOORPLAN_DEF) TOP_FLOORPLAN_DEF=$(TOP_FLOORPLAN_DEF) \
 	  PYTHON_EXE=$(PYTHON_EXE) sh tests/cases/signoff_faults.sh

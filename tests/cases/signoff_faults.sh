@@ -63,6 +63,18 @@ expect_fail hold_over_goal '^FAIL  rxa_top hold buffers 3\.15% .*goal at most 2\
   $make_cmd --no-print-directory -f "$mk" hold-share-top SIGNOFF_OWN_DIR="$out/hold_over_goal" \
   TOP_FINAL_DEF=$cases/signoff_hold_goal.def
 
+# Top without one spare cluster, and the partition's spare cells wired against the plan
+python3 $cases/missing_spare_cluster.py --level rxa_top --def "$TOP_FINAL_DEF" --lef "$CARRIER_ABSTRACT" \
+  --out "$out/missing_spare_cluster.def" --write-only > "$out/missing_spare_cluster_def.log" 2>&1
+expect_fail missing_spare_cluster '^FAIL  floorplan and scan of rxa_top: .*spare cluster count' \
+  $make_cmd --no-print-directory -f "$mk" floorplan-top SIGNOFF_OWN_DIR="$out/missing_spare_cluster" \
+  TOP_FINAL_DEF="$out/missing_spare_cluster.def" TOP_FLOORPLAN_DEF="${TOP_FLOORPLAN_DEF:?}"
+python3 $cases/broken_spare_wiring.py --def "$CARRIER_FINAL_DEF" --out "$out/broken_spare_wiring.def" \
+  --write-only > "$out/broken_spare_wiring_def.log" 2>&1
+expect_fail broken_spare_wiring '^FAIL  floorplan and scan of rxa_carrier: .*spare outputs unconnected, spare flop clocks' \
+  $make_cmd --no-print-directory -f "$mk" floorplan-carrier SIGNOFF_OWN_DIR="$out/broken_spare_wiring" \
+  CARRIER_FINAL_DEF="$out/broken_spare_wiring.def" CARRIER_FLOORPLAN_DEF="${CARRIER_FLOORPLAN_DEF:?}"
+
 # Wide TopMetal2 line 3 um beside a strap
 ${PYTHON_EXE:-python3} $cases/signoff_tm2_close.py "$out/tm2_close.gds" > "$out/tm2_close_gds.log" 2>&1
 expect_fail tm2_close '^FAIL  TopMetal2 spacing of rxa_top: .* 1 places closer' \
