@@ -121,13 +121,25 @@ SIGNOFF_CONFIGS := rxa_carrier rxa_top
 # Give SIGNOFF_FLAGS=--record after a change that moves the recorded figures
 SIGNOFF_FLAGS :=
 
-signoff: layout handoff
+signoff: layout handoff .WAIT spare-tables
 	@status=0; \
 	for step in signoff-runs signoff-own; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: some steps failed"; fi; \
 	exit $$status
+
+# Spare cells of both levels for integration, beside the hand-off views. The hand-off rule clears
+# its folder, so run this after it.
+.PHONY: spare-tables
+SPARE_TABLE_DIR ?= $(HANDOFF)
+
+spare-tables: $(CARRIER_FINAL_DEF) $(TOP_FINAL_DEF) $(CARRIER_ABSTRACT) scripts/spare_table.py
+	@mkdir -p $(SPARE_TABLE_DIR)
+	python3 scripts/spare_table.py --def $(CARRIER_FINAL_DEF) $(addprefix --lef ,$(CARRIER_LEFS)) \
+	  --out $(SPARE_TABLE_DIR)/rxa_carrier_spares.csv
+	python3 scripts/spare_table.py --def $(TOP_FINAL_DEF) $(addprefix --lef ,$(TOP_LEFS)) \
+	  --out $(SPARE_TABLE_DIR)/rxa_top_spares.csv
 
 signoff-runs:
 	@status=0; for level in $(SIGNOFF_CONFIGS); do \
