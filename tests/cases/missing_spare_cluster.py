@@ -43,7 +43,8 @@ for name, component in design["components"].items():
 if len(centres) < 2:
     print(f"{placed} holds {len(centres)} spare clusters with {kind}, too few to take one out")
     sys.exit(1)
-rows = row_points(design, sites, float(settings["spare_sample_step"]))
+shortest = float(settings.get("spare_min_row_length", 0.0))
+rows = row_points(design, sites, float(settings["spare_sample_step"]), shortest)
 worst = {}
 for index in centres:
     others = [c for other, cells in centres.items() if other != index for c in cells]
