@@ -69,6 +69,8 @@ set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
 set spare_tie_fanout 8
 set spare_sample_step 10.0
+set spare_min_row_length 60.0
+set spare_place_margin 20.0
 
 # Fill without decap cells, which break rule M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

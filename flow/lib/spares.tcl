@@ -1,10 +1,15 @@
 # Spare cells
 
-# Row segments of the core, as {llx lly urx ury} in um
+# Row segments of the core, as {llx lly urx ury row} in um. Segments shorter
+# than spare_min_row_length, such as the channels between the top's bank
+# columns, hold no cluster and count for no reach.
 proc row_boxes {} {
   set boxes {}
   foreach row [[block] getRows] {
     set box [$row getBBox]
+    if {[to_um [expr {[$box xMax] - [$box xMin]}]] < $::spare_min_row_length} {
+      continue
+    }
     lappend boxes [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]] $row]
   }
   return $boxes
@@ -90,6 +95,20 @@ proc row_at {x y boxes} {
   return {}
 }
 
+# Region whose box holds a point, or NULL. The placer keeps every cell out of
+# a region that it does not belong to, so a spare joins the region it stands in.
+proc region_at {x y} {
+  foreach region [[block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {[to_dbu $x] >= [$box xMin] && [to_dbu $x] < [$box xMax]
+          && [to_dbu $y] >= [$box yMin] && [to_dbu $y] < [$box yMax]} {
+        return $region
+      }
+    }
+  }
+  return NULL
+}
+
 # Input pins of a master that a spare ties off, the clock pin aside
 proc spare_inputs {master} {
   set pins {}
@@ -137,14 +156,23 @@ proc add_spare_cluster {index x y boxes clock_net} {
   if {$other ne {}} {
     lappend rows $other
   }
+  # Centre the cells on the point, half of them on each row
+  set width 0.0
+  foreach {master_name count} $::spare_kinds {
+    set width [expr {$width + $count * [to_um [[$db findMaster $master_name] getWidth]]}]
+  }
+  set start [expr {$x - $width / (2.0 * [llength $rows])}]
   set cursor [dict create]
   foreach r $rows {
-    dict set cursor [lindex $r 1] [snap_down [expr {min($x, [lindex $r 2] - 60.0)}] $::site_width]
+    set row_start [expr {min(max($start, [lindex $r 0]), [lindex $r 2] - $width)}]
+    dict set cursor [lindex $r 1] [snap_down $row_start $::site_width]
   }
 
   # Make the cells
   set inputs {}
   set kept {}
+  set region [region_at $x $y]
+  set members {}
   set side 0
   foreach {master_name count} $::spare_kinds {
     set master [$db findMaster $master_name]
@@ -154,6 +182,7 @@ proc add_spare_cluster {index x y boxes clock_net} {
     for {set k 0} {$k < $count} {incr k} {
       set short [string range $master_name [string length "sg13g2_"] end]
       set inst [odb::dbInst_create [block] $master ${prefix}_${short}_$k]
+      lappend members $inst
       set r [lindex $rows [expr {$side % [llength $rows]}]]
       incr side
       set row_y [lindex $r 1]
@@ -179,6 +208,7 @@ proc add_spare_cluster {index x y boxes clock_net} {
   set tie_count 0
   for {set first 0} {$first < [llength $inputs]} {incr first $::spare_tie_fanout} {
     set tie [odb::dbInst_create [block] $low ${prefix}_tielo_$tie_count]
+    lappend members $tie
     set net [odb::dbNet_create [block] ${prefix}_low_$tie_count]
     [$tie findITerm L_LO] connect $net
     foreach iterm [lrange $inputs $first [expr {$first + $::spare_tie_fanout - 1}]] {
@@ -209,6 +239,7 @@ proc add_spare_cluster {index x y boxes clock_net} {
     set master [$db findMaster $master_name]
     set short [string range $master_name [string length "sg13g2_"] end]
     set tie [odb::dbInst_create [block] $master ${prefix}_${short}_free]
+    lappend members $tie
     set r [lindex $rows [expr {$side % [llength $rows]}]]
     incr side
     set row_y [lindex $r 1]
@@ -219,13 +250,21 @@ proc add_spare_cluster {index x y boxes clock_net} {
     dict set cursor $row_y [expr {$row_x + [to_um [$master getWidth]]}]
     $tie setDoNotTouch 1
   }
+
+  if {$region ne "NULL"} {
+    foreach inst $members {
+      $region addInst $inst
+    }
+  }
 }
 
 # Spread clusters of spare cells over the standard-cell area, so that every
-# row lies within spare_reach um of each kind
+# row lies within spare_reach um of each kind. The points keep a margin for
+# the spread of the cells about their point and for legalization.
 proc insert_spares {} {
   set boxes [row_boxes]
-  set centres [spare_centres $boxes $::spare_pitch_x $::spare_pitch_y $::spare_reach $::spare_sample_step]
+  set centres [spare_centres $boxes $::spare_pitch_x $::spare_pitch_y \
+    [expr {$::spare_reach - $::spare_place_margin}] $::spare_sample_step]
   set clock_net [spare_clock_net]
   set index 0
   foreach centre $centres {

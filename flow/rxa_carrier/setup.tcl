@@ -32,7 +32,7 @@ set sram_halo 10.0
 # partition's largest domain.
 set spare_pitch_x 300.0
 set spare_pitch_y 100.0
-set spare_reach 200.0
+set spare_reach 220.0
 set spare_clock {port clk_div2}
 set spare_clusters 22
 

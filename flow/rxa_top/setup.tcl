@@ -56,13 +56,13 @@ set port_band_height 15.12
 # Spare cells
 #
 # Clusters on a lattice of 300 x 100 um over the rows, and more where a row
-# is still over 200 um away, so that every row site has each kind within
-# 200 um (plan, Spare cells). The flops hang on clk_ref's root.
+# is still out of reach, so that every row point has each kind within 220 um
+# (plan, Spare cells). The flops hang on clk_ref's root.
 set spare_pitch_x 300.0
 set spare_pitch_y 100.0
-set spare_reach 200.0
+set spare_reach 220.0
 set spare_clock {inst u_clock_gen/u_ref_root/u_cell GCLK}
-set spare_clusters 84
+set spare_clusters 77
 
 # Pins
 set signal_pin_layer_vertical Metal4
