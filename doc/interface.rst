@@ -545,9 +545,9 @@ Top registers (unit 4)
    * - 0xA
      - ID
      - ro
-     - 0x52584102
+     - 0x52584103
      - block identifier; bits 7:0 are the revision (0x01 in release 1.2,
-       0x02 from release 1.3)
+       0x02 in releases 1.3 and 1.4, 0x03 from release 1.5)
 
 Lost carriers
    ``STATUS`` bits 7:4 show the live carriers at the moment of the read, so a
@@ -617,16 +617,30 @@ Lost carriers
    seen, write back the bits that a read returned: a loss after the read keeps
    its bit unless it came before the write took effect.
 
-   Bit 2 keeps its rule of release 1.2: it is cleared at
-   each of the four clk_ref edges of the write's clk_div4 cycle at which no
-   illegal code is left. A code left at the fourth of these edges keeps the bit
-   set. A code left at the first, second or third sets the bit at that edge, and a
-   later edge of the same cycle clears it again, so such a recovery does not show
-   in bit 2. Bits 19:16 keep every loss of that cycle.
+   Bit 2 follows the same rule. A write of 1 to it clears it at the first clk_ref
+   rising edge after W, and a recovery from an illegal code sets it at the edge
+   that leaves the code:
 
-   An illegal admission code may be left at any clk_ref edge, so its bit, like
-   bit 2, can change at a clk_div4 edge. A read there returns the bit before or
-   after the change.
+   .. list-table::
+      :header-rows: 1
+
+      * - Illegal code left at
+        - Bit 2 after the write of 1
+      * - W or earlier
+        - cleared
+      * - the first clk_ref edge after W, where the clear acts
+        - set: a recovery and a clear at one edge leave the bit set
+      * - the second, third or fourth clk_ref edge after W
+        - set again at that edge, after the clear
+
+   So no recovery in the write's clk_div4 cycle is lost from bit 2, as no loss is
+   lost from bits 19:16. Releases 1.2 to 1.4 cleared bit 2 at each of the four
+   edges at which no code was left, so that a recovery at the first three edges
+   did not show.
+
+   An illegal code may be left at any clk_ref edge, so bit 2 and the bit of an
+   illegal admission code can be set at a clk_div4 edge. A read there returns the
+   bit before or after the change.
 
 Carrier registers (units 0 to 3)
 --------------------------------

@@ -1450,3 +1450,337 @@ routed top, with the new registers on the tree and any cell that the sweep remov
 listed as exceptions. The bench change is a second patch, eco/bench.patch, applied
 with the RTL patch, and the project's own checks run on the patched top as they run on
 release 1.2's.
+
+Spare cells
+-----------
+
+From release 1.5 both levels carry clusters of spare cells, so that a fix found after
+the base layers are fixed can be made in metal and via masks alone. A metal-only change
+rewires spares that stand in the base with their inputs tied, and reroutes only the nets
+whose pins change. `ECO 2: STATUS bit 2 (release 1.5)`_ is the first such change.
+
+Mix and count
+~~~~~~~~~~~~~
+
+Each cluster holds the same 18 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Area (um2)
+   * - inverter
+     - sg13g2_inv_2
+     - 2
+     - 14.5
+   * - NAND2, NOR2
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - 29.0
+   * - AND2, OR2
+     - sg13g2_and2_1, sg13g2_or2_1
+     - 1 each
+     - 18.1
+   * - XOR2
+     - sg13g2_xor2_1
+     - 1
+     - 14.5
+   * - MUX2
+     - sg13g2_mux2_1
+     - 1
+     - 18.1
+   * - buffer
+     - sg13g2_buf_2
+     - 2
+     - 18.1
+   * - flop with reset, scan input
+     - sg13g2_sdfrbpq_1
+     - 1
+     - 63.5
+   * - tie low, for the 25 inputs (8 loads at most each)
+     - sg13g2_tielo
+     - 4
+     - 29.0
+   * - tie high, free
+     - sg13g2_tiehi
+     - 1
+     - 7.3
+   * - cluster
+     -
+     - 18
+     - 212.3
+
+The mix follows the fixes that this block has needed. ECO 1 of release 1.3 added 123
+cells and removed 37 at the top: 10 registers, 2 clock leaf buffers, 83 gates of the
+resynthesized cones and 28 buffers for slack, fanout and hold. Most of its gates were
+AND-OR forms (a21oi, a22oi, o21ai), each of which takes two or three of the cluster's
+NAND2, NOR2 and inverters, so its logic comes to about 200 two-input spares beside its
+10 flops and about 30 buffers. The two-input gates, inverters and buffers are therefore
+most of each cluster, with one flop, an XOR2 for parity and compare fixes and a MUX2
+for a changed select or a held value.
+
+.. list-table:: Spares of release 1.5
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Area (um2)
+     - Of the level's cell area
+     - Utilization added
+   * - partition (each of four)
+     - 22
+     - 396
+     - 4,670
+     - 1.8%
+     - 0.8 points
+   * - top
+     - 77
+     - 1,386
+     - 16,346
+     - 3.8%
+     - 0.5 points
+
+The spares are inserted after the floorplan, so both levels still start at 55.9% and
+56.0%. The block holds 165 clusters (35,026 um2) in all. Within 220 um of the centre
+of align_ctrl's cells the top has 4 clusters, within 450 um 10 and within 600 um 15.
+A fix of ECO 2's size (five cells) takes one or two clusters in reach. A change of
+ECO 1's size does not fit the spares in reach: its 10 registers take the clusters
+within 450 um, and its gates those within about 650 um, whose wires cost up to
+0.4 ns each at the slow corner (below). Such a change stays a functional ECO with new
+base cells, as release 1.3's was.
+
+Placement
+~~~~~~~~~
+
+Clusters stand on a lattice of 300 um by 100 um, from half a pitch inside the core's
+lower-left corner. The layout script reads the rows after scan stitching, samples each
+row every 10 um, and puts a cluster on each lattice point whose lattice cell holds a
+row point, at the row point nearest to the lattice point. It then adds a cluster at
+every row point that is still over 200 um (Manhattan) from a cluster, half that
+distance along its row. A row point is at most 150 um across and 50 um up from its
+lattice point, so the lattice alone covers every row in this way. The cells of a
+cluster are laid side by side on the cluster's row and the next, centred on its point,
+and detailed placement legalizes them, so they stand up to about 15 um either side of
+the point and move a few um more. Every row point therefore has each kind within
+220 um of it, which is the reach that the checks hold (*the distance of a cell is
+taken to its centre*).
+
+Rows shorter than 60 um take no cluster and count for no reach. At the top these are
+the rows in the 19.68 um channels between the bank columns, which hold clock buffers
+and repeaters only, and the nearest clusters stand up to about 230 um from them. At
+the top every other row is covered: the port band under the partitions, the two
+channels between bank pairs, the gaps beside the banks and the north strip. In the
+partition the whole standard-cell area is covered. A cluster whose point falls in a
+placement region (the top's north hubs and clock_gen) joins that region, since the
+placer keeps other cells out of it.
+
+Every spare input but the flop's clock is tied low, on tie-low cells of the cluster
+with at most eight loads each, the Liberty fanout limit. The flop's reset is tied low
+too, so the flop sits in reset and its output stays at 0 from power-up in every
+simulation. Outputs are open. The logic cells, the tie cells and their nets are held
+from optimization (dont_touch), so repair never sizes, buffers or removes them. The
+flops are left free, because the clock tree builder moves their clock pins onto its
+leaves and a held instance takes no pin change. They have no timing path, so repair
+does not touch them either.
+
+The flops hang on a clock like any register, so the clock tree builder takes them as
+ordinary sinks: clk_ref's root at the top (the output of clock_gen's clk_ref gate) and
+clk_div2 in the partition, each level's largest domain. A flop tied to a constant
+clock would leave its pins unclocked, which the sign-off's check of the constraints
+rejects. The 77 flops at the top and 22 in each partition add to the trees' load and to
+clock power, and are counted in the skew and insertion-delay checks like any sink.
+
+Revision field of ID
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 1.4 is frozen, and synthesis folds the constant ``ID`` into the read
+multiplexer of ``reply_data``, so the base has no tie cell per revision bit. Each bit of
+the revision (``ID`` bits 7:0) can still be changed by a metal-only change through the
+spares near cfg_port. The netlist has the decode of a legal top read of address 0xA
+or 0xE as an active-low net (the output of ``u_cfg_port/_0730_``), and header bit 2
+tells the two addresses apart, so a spare NOR2 of the two gives the select of ``ID``.
+A bit that goes from 0 to 1 takes an OR2 of its ``reply_data`` input and the select,
+and a bit that goes from 1 to 0 an AND2 of its input and the inverted select. Every
+cluster has the cells for one such bit, and the eight clusters within 400 um of
+cfg_port's reply registers cover all eight bits.
+
+Masks that an ECO changes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only ECO changes Metal1 to Metal5 and Via1 to Via4. Metal1 changes only
+through the enclosures of new vias on cell pins, since the router starts on Metal2.
+TopVia1, TopMetal1, TopVia2 and TopMetal2 keep every shape of the base: the touched
+nets' global routes are held to Metal2 to Metal5, and the detailed router keeps the
+base's layers, since limiting it to Metal5 would make it route anew every net that
+has wires on TopMetal1 (1,271 nets at the top). Every base layer (wells, diffusion,
+poly, implants and contacts) keeps its shapes, because no cell is added, removed,
+moved or resized.
+
+Hold, antennas and fill are met without base cells:
+
+- Hold: a short path takes a detour of its route or one or two spare buffers
+  (sg13g2_buf_2, about 0.1 ns each at the fast corner) in series. No delay cell is
+  added.
+- Antennas: a touched net that breaks the rule is routed with a jump to a higher
+  layer near its gate. The clusters hold no diode. The ECO stage runs the antenna
+  check on the patched top, and the sign-off checks it again.
+- Fill: filler cells are base cells and the spares already stand in the base, so the
+  fill keeps every place. Neither level draws metal fill.
+
+Timing on a spare's wires
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare within reach is at most 220 um from the point it serves, so a gate inserted on
+a net adds up to about 440 um of wire. On Metal2 and Metal3 that is about 90 fF, which an
+inv_2 drives in about 0.3 ns and a nand2_1 in about 0.4 ns at the slow corner. A fix on
+a clk_ref path with less slack than that needs a spare nearer than the reach, or a
+spare buffer to split the wire. A ratio path from clk_div4 into clk_ref, and every
+clk_div4 and clk_div2 path at the top, has a whole clk_ref period or more and takes
+such wires easily.
+
+Clock, scan and coverage of a spare flop in use
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop that an ECO takes into use on its own clock keeps its leaf and its
+arrival. On another clock its clock pin moves to a leaf of that clock within reach
+that has fewer than eight sinks, since Liberty's fanout limit of eight binds the
+leaves. The move changes the clock tree, so such an ECO lists the flop under the
+``[frozen]`` table's exceptions, and its skew is checked as for any sink. Its reset
+pin moves from the tie to the reset of its domain, and its data pin to the new logic.
+
+A spare flop is in no scan chain, and the own scan checks leave spare flops out. An
+ECO can take a flop into use in either of two ways. It can stitch the flop into the
+nearest chain of the same clock tree by metal alone (scan input from the previous
+flop's output, scan enable from the ``scan_en`` tree, and its output to the next
+flop's scan input). Or it can leave the flop out of the chains, which loses the
+stuck-at faults of its cone for test and is written down with the ECO. ECO 2 uses no
+spare flop.
+
+ECO 2: STATUS bit 2 (release 1.5)
+---------------------------------
+
+Release 1.5 gives ``STATUS`` bit 2 the clearing rule of bits 19:16 and moves ``ID`` to
+revision 0x03 (see the interface specification, `Top registers (unit 4)`). The change
+is made as a metal-only ECO on the routed top of release 1.5's base, whose RTL and
+scripts stay as they are, so ``make`` rebuilds the base and the ECO runs on its routed
+top. The partitions, the block's ports, pins and outline do not change, and no cell
+is added, removed, moved or resized.
+
+Change
+~~~~~~
+
+The RTL change is eco/rtl.patch, which make applies to a copy of the RTL under
+build/eco2/src. Three registers change their next-state function, and no register is
+new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Clock
+     - Change
+   * - ``clear_seen``
+     - align_ctrl
+     - clk_ref
+     - also set after the first clk_ref edge of a write of 1 to bit 2, as after one to
+       bits 19:16
+   * - ``recovered``
+     - align_ctrl
+     - clk_ref
+     - cleared only at the first clk_ref edge of the write's clk_div4 cycle, where
+       ``clear_seen`` is still 0; an illegal code at that edge or later keeps it set
+   * - ``reply_data[0]``
+     - cfg_port
+     - clk_div4 (gated)
+     - a read of ``ID`` returns revision 0x03
+
+``recovered_clear`` and ``lost_clear`` come from the same write and are held for the
+same clk_div4 cycle, and writes are at least six clk_div4 cycles apart, so one
+``clear_seen`` serves both.
+
+Gate-level mapping
+~~~~~~~~~~~~~~~~~~
+
+The ECO script (flow/eco2/apply.tcl) finds each pin by query on the routed top and
+takes the spares from the cluster nearest to the pins that they serve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Inputs
+     - Output drives
+   * - OR2
+     - the old ``clear_seen`` input (NAND4 of the inverted ``lost_clear`` bits),
+       ``recovered_clear``
+     - ``clear_seen``'s data pin
+   * - inverter
+     - ``clear_seen``
+     - the AND2 below
+   * - AND2
+     - ``recovered_clear``, inverted ``clear_seen``
+     - the ``A_N`` pin of the NAND2B that forms ``recovered``'s hold term, in place of
+       ``recovered_clear``
+   * - NOR2
+     - the active-low decode of addresses 0xA and 0xE (``u_cfg_port/_0730_``), header
+       bit 2
+     - the OR2 below
+   * - OR2
+     - the old ``reply_data[0]`` input, the ``ID`` select
+     - ``reply_data[0]``'s data pin
+
+The first three come from one cluster near align_ctrl and the last two from one near
+cfg_port, both in the north strip. The script stops if a pin it looks for is missing
+or a cluster lacks a free cell of a kind, and it checks at the end that every cell
+stands as it did in the base.
+
+Nets and routes
+~~~~~~~~~~~~~~~
+
+Five nets are new (the outputs of the five spares), six nets of the base gain or lose
+pins (the old ``clear_seen`` input, ``recovered_clear``, ``clear_seen``, the old
+``reply_data[0]`` input, the decode and header bit 2's net), and the spares' inputs
+leave up to four tie-low nets. Only these nets lose their wires, and they are routed again
+incrementally, the global routes on Metal2 to Metal5.
+
+Timing
+~~~~~~
+
+The new paths are short and local, and no exception is added:
+
+- ``recovered_clear`` (clk_div4) through the AND2 into ``recovered`` (clk_ref), and
+  ``recovered_clear`` and the lost clears through the OR2 into ``clear_seen``, are ratio
+  paths with a clk_ref period of setup, hold at the launching edge.
+- ``clear_seen`` through the inverter and the AND2 into ``recovered`` is a clk_ref path
+  of four gates, with some 6 ns to spare.
+- The header bits through the NOR2 and the OR2 into ``reply_data[0]`` are clk_div4
+  paths.
+
+Each path gains one or two gates and up to 440 um of wire, which the slack of these
+paths takes. The shortest new path, ``recovered_clear`` through the OR2 into
+``clear_seen``, passes one gate and the wire to the spare and back, against the
+ratio-path skew at hold (up to 0.6 ns between clk_div4 and clk_ref registers at the
+top). If its hold were short, a spare buffer of the same cluster would go in series.
+
+Estimate
+~~~~~~~~
+
+No cell is added, removed, moved or resized. The nets rerouted are the 15 nets above
+and up to five neighbours that the router moves, at most 20 nets. These are the goals
+``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized`` and
+``nets_rerouted`` of the ECO's sign-off configuration, signoff/rxa_top_eco2.toml.
+
+Sign-off
+~~~~~~~~
+
+The ECO has a sign-off configuration of its own, signoff/rxa_top_eco2.toml. It includes
+the top's locked limits, judges the patched copy's RTL and bench (eco/bench.patch,
+applied with the RTL patch), and names the resynthesized netlist of the patched RTL as
+the reference for equivalence. Its ``[frozen]`` table holds the ports, pins, pin order,
+outline, the place of every cell, the base layers and the clock tree to the base's
+routed top, and freezes TopVia1, TopMetal1, TopVia2 and TopMetal2. The project's own
+checks run on the patched top as on the base.
