@@ -10,6 +10,7 @@ include scripts/carrier_checks.mk
 include scripts/mutant_proofs.mk
 include flow/eco.mk
 include scripts/eco_bench.mk
+-include scripts/signoff/eco.mk
 
 .PHONY: all ci synth synth-carrier synth-top equiv
 
@@ -112,18 +113,19 @@ ci-floorplan: $(DETAIL_PLACED_DB)
 	python3 tests/cases/missing_spare_cluster.py --build $(CI_LAYOUT)
 	python3 tests/cases/broken_spare_wiring.py --build $(CI_LAYOUT)
 
-# Sign-off: every level from this checkout to GDS, the whole sign-off of each, and the project's
-# own checks. Every step runs, and the target fails if any of them failed.
+# Sign-off: every level from this checkout to GDS and the metal-only ECO on the routed top, the
+# whole sign-off of each configuration, and the project's own checks on the base and on the
+# patched top. Every step runs, and the target fails if any of them failed.
 .PHONY: signoff signoff-runs signoff-own
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS := 8
-SIGNOFF_CONFIGS := rxa_carrier rxa_top
+SIGNOFF_CONFIGS := rxa_carrier rxa_top rxa_top_eco2
 # Give SIGNOFF_FLAGS=--record after a change that moves the recorded figures
 SIGNOFF_FLAGS :=
 
-signoff: layout handoff .WAIT spare-tables
+signoff: layout handoff .WAIT spare-tables .WAIT eco-handoff eco-src
 	@status=0; \
-	for step in signoff-runs signoff-own; do \
+	for step in signoff-runs signoff-own signoff-own-eco; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: some steps failed"; fi; \

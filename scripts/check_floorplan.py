@@ -762,7 +762,7 @@ def row_points(design, sites, step, shortest=0.0):
     return rows
 
 
-def check_spares(checker, level, settings, design, masters, sites):
+def check_spares(checker, level, settings, design, masters, sites, used=()):
     clusters = defaultdict(dict)
     for name, component in design["components"].items():
         match = SPARE.match(name)
@@ -833,10 +833,16 @@ def check_spares(checker, level, settings, design, masters, sites):
     tied_pins = 0
     tie_nets = set()
     flops = []
+    in_use, idle_used = [], []
     for index, cluster in sorted(clusters.items()):
         for name, component in sorted(cluster.items()):
             master = masters[component[0]]
             connected = netlist.pins_of.get(name, {})
+            if name in used:
+                in_use.append(name)
+                if not any(pin in connected for pin in spare_outputs(master)):
+                    idle_used.append(name)
+                continue
             if component[0] == tie_low:
                 net = connected.get(spare_outputs(master)[0])
                 loads = netlist.loads.get(net, []) if net else []
@@ -858,6 +864,12 @@ def check_spares(checker, level, settings, design, masters, sites):
                 else:
                     tied_pins += 1
                     tie_nets.add(net)
+    if used:
+        unknown = sorted(set(used) - set(in_use))
+        checker.report("spares in use by the ECO", not unknown and not idle_used,
+                       f"{len(in_use)} of {len(used)} listed, left out of the checks below"
+                       + (f"; not spare cells: {', '.join(unknown[:3])}" if unknown else "")
+                       + (f"; output open: {', '.join(idle_used[:3])}" if idle_used else ""))
     checker.report("spare inputs on their cluster's tie-low nets", not loose,
                    f"{tied_pins} pins on {len(tie_nets)} nets"
                    + (f", {len(loose)} not, such as {'; '.join(loose[:3])}" if loose else ""))
@@ -917,6 +929,7 @@ def main():
     parser.add_argument("--floorplan-def", help="DEF of the floorplan, default BUILD/1_floorplan.def")
     parser.add_argument("--placed-def", help="DEF after placement, default BUILD/5_detail_place.def")
     parser.add_argument("--lef", help="the partition's abstract, for the top")
+    parser.add_argument("--used-spares", help="list of the spare cells that an ECO took into use")
     args = parser.parse_args()
 
     floorplan_def = args.floorplan_def or os.path.join(args.build or "", "1_floorplan.def")
@@ -940,7 +953,10 @@ def main():
         print(f"{args.level}: scan", flush=True)
         check_chains(checker, args.level, settings, design, masters)
         print(f"{args.level}: spare cells", flush=True)
-        check_spares(checker, args.level, settings, design, masters, sites)
+        used = open(args.used_spares).read().split() if args.used_spares else []
+        if args.used_spares and not used:
+            raise ValueError(f"{args.used_spares} lists no spare cell")
+        check_spares(checker, args.level, settings, design, masters, sites, used)
     except (OSError, RuntimeError, KeyError, ValueError, AttributeError, IndexError) as error:
         checker.report("check ran", False, f"{type(error).__name__}: {error}")
     verdict = "passed" if checker.failures == 0 else f"failed {checker.failures} checks"

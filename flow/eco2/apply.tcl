@@ -217,6 +217,9 @@ dict for {name net} $touched {
 set channel [open [file join $reports eco_nets.txt] w]
 puts $channel [join [lsort $lines] "\n"]
 close $channel
+set channel [open [file join $reports eco_spares.txt] w]
+puts $channel [join [lsort $used_spares] "\n"]
+close $channel
 flow_log "ECO: $rerouted nets to reroute, listed in eco_nets.txt"
 set_routing_layers -signal $eco_bottom_layer-$eco_top_layer
 global_route -end_incremental

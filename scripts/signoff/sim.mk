@@ -67,8 +67,9 @@ endef
 
 FOURSTATE_RTL_CARRIER = $(call fourstate_run,rtl-carrier,fourstate_carrier_tb,\
   $(SIM_CARRIER_CORES) $(SIM_CARRIER_MODELS) $(CARRIER_SOURCES) scripts/signoff/fourstate_carrier_tb.sv)
+FOURSTATE_TOP_SOURCES ?= $(TOP_SOURCES)
 FOURSTATE_RTL_TOP = $(call fourstate_run,rtl-top,fourstate_top_tb,\
-  $(SIM_TOP_CORES) $(SIM_TOP_MODELS) $(TOP_SOURCES) scripts/signoff/fourstate_top_tb.sv)
+  $(SIM_TOP_CORES) $(SIM_TOP_MODELS) $(FOURSTATE_TOP_SOURCES) scripts/signoff/fourstate_top_tb.sv)
 FOURSTATE_NETLIST_CARRIER = $(call register_delays,rxa_carrier,$(SIM_CARRIER_NETLIST)); \
   $(call fourstate_run,netlist-carrier,fourstate_carrier_tb,\
   $(SIM_CARRIER_CORES) $(SIM_CARRIER_MODELS) $(SIM_CARRIER_NETLIST) scripts/signoff/fourstate_carrier_tb.sv,\
