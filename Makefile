@@ -45,10 +45,10 @@ ci-model:
 	@echo "ci: model tests"
 	python3 -m pytest -q tests
 
-# Lock, design, bench, coverage and mutants of each level
+# Lock, design, bench, coverage and mutants of each level and of the ECO's patched copy
 SIGNOFF_CORES := 4
-ci-bench:
-	@status=0; for level in rxa_top rxa_carrier; do \
+ci-bench: eco-src
+	@status=0; for level in rxa_top rxa_carrier rxa_top_eco2; do \
 	  echo "ci: lock, design, bench, coverage and mutants of $$level"; \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out $(CI_OUT)/$$level || status=1; \

@@ -53,7 +53,8 @@ $(ECO_LAYOUT)/final.odb: $(ECO_START) $(ECO_FLOW) $(CARRIER_LEF) $(CARRIER_LIBS)
 	  echo "eco $$(( $$(date +%s) - start )) s" >> logs/times.log
 	@grep -E "^\[flow\] ECO: " $(ECO_LAYOUT)/logs/eco.log
 	@for mode in func shift; do \
-	  cd $(ECO_LAYOUT) && $(ECO_ENV) ECO_MODE=$$mode $(PNR) -exit -no_init $(FLOW_DIR)/eco2/report.tcl \
+	  cd $(ECO_LAYOUT) && $(ECO_ENV) ECO_MODE=$$mode ECO_NETS=$(ECO_LAYOUT)/reports/eco_nets.txt \
+	    $(PNR) -exit -no_init $(FLOW_DIR)/eco2/report.tcl \
 	    > logs/report_$$mode.log 2>&1 || { tail -20 logs/report_$$mode.log; exit 1; }; \
 	done
 	@grep -hE "^(clk_ref|clk_div|scan_clk)" $(ECO_LAYOUT)/reports/final_func_slack.rpt $(ECO_LAYOUT)/reports/final_shift_slack.rpt

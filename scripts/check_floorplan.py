@@ -612,13 +612,18 @@ def next_scan_loads(netlist, net, scan_masters, latch, depth=0):
     return found
 
 
-def check_chains(checker, level, settings, design, masters):
+def check_chains(checker, level, settings, design, masters, used=()):
     netlist = Netlist(design, masters)
     scan_masters = set(settings["scan_flop_map"].split()[1::2])
     latch = settings["lockup_latch_master"]
     patterns = settings["sync_first_stage_pattern"].split()
-    flops = [n for n, c in design["components"].items() if c[0] in scan_masters and not SPARE.match(n)]
-    spare_flops = [n for n, c in design["components"].items() if c[0] in scan_masters and SPARE.match(n)]
+
+    # A spare flop that an ECO took into use must be on a chain like any other
+    def idle_spare(name):
+        return SPARE.match(name) and name not in used
+
+    flops = [n for n, c in design["components"].items() if c[0] in scan_masters and not idle_spare(n)]
+    spare_flops = [n for n, c in design["components"].items() if c[0] in scan_masters and idle_spare(n)]
     count = int(settings["scan_chain_count"])
     limit = PLAN[level]["chain_limit"]
     seen = set()
@@ -951,11 +956,11 @@ def main():
         check_halos(checker, settings, design, masters)
         check_pins(checker, args.level, settings, design, masters)
         print(f"{args.level}: scan", flush=True)
-        check_chains(checker, args.level, settings, design, masters)
-        print(f"{args.level}: spare cells", flush=True)
         used = open(args.used_spares).read().split() if args.used_spares else []
         if args.used_spares and not used:
             raise ValueError(f"{args.used_spares} lists no spare cell")
+        check_chains(checker, args.level, settings, design, masters, used)
+        print(f"{args.level}: spare cells", flush=True)
         check_spares(checker, args.level, settings, design, masters, sites, used)
     except (OSError, RuntimeError, KeyError, ValueError, AttributeError, IndexError) as error:
         checker.report("check ran", False, f"{type(error).__name__}: {error}")

@@ -135,6 +135,64 @@ proc take_spares {kinds pins} {
   return $taken
 }
 
+# The pin where a register's data enters from its logic: the input of the
+# first buffer or delay cell in a run of them ahead of the data pin, or the
+# data pin itself. A gate put there shares the run's delay, hold cells included.
+proc data_entry {d_pin} {
+  set entry $d_pin
+  while {1} {
+    set driver {}
+    foreach iterm [[$entry getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+      return $entry
+    }
+    set entry [$driver findITerm A]
+  }
+}
+
+# Routing and via layers of a net's wires
+proc wire_layers {net} {
+  set layers [dict create]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        dict set layers [$layer getName] 1
+      }
+      foreach box [$via getBoxes] {
+        dict set layers [[$box getTechLayer] getName] 1
+      }
+    } elseif {[$decoder getLayer] ne "NULL"} {
+      dict set layers [[$decoder getLayer] getName] 1
+    }
+  }
+  return [dict keys $layers]
+}
+
+proc frozen_shapes {net} {
+  set found {}
+  foreach layer [wire_layers $net] {
+    if {$layer in $::eco_frozen_layers} {
+      lappend found $layer
+    }
+  }
+  return $found
+}
+
 proc output_pin {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
@@ -167,11 +225,12 @@ flow_log "ECO: recovered's clear enters [$hold_gate getName]/A_N on [$clear_net 
 lassign [take_spares $eco_clear_spares [list $clear_seen_d $clear_pin]] seen_or seen_inv clear_and
 
 set seen_next [new_net eco2_clear_seen_next]
-set seen_any [$clear_seen_d getNet]
+set seen_entry [data_entry $clear_seen_d]
+set seen_any [$seen_entry getNet]
 rewire [$seen_or findITerm A] $seen_any
 rewire [$seen_or findITerm B] $clear_net
 rewire [output_pin $seen_or] $seen_next
-rewire $clear_seen_d $seen_next
+rewire $seen_entry $seen_next
 
 set seen_n [new_net eco2_clear_seen_n]
 rewire [$seen_inv findITerm A] [$clear_seen_q getNet]
@@ -198,10 +257,29 @@ rewire [$id_nor findITerm B] $address_bit
 rewire [output_pin $id_nor] $id_select
 
 set reply_next [new_net eco2_reply_data0_next]
-rewire [$id_or findITerm A] [$reply_d getNet]
+set reply_entry [data_entry $reply_d]
+rewire [$id_or findITerm A] [$reply_entry getNet]
 rewire [$id_or findITerm B] $id_select
 rewire [output_pin $id_or] $reply_next
-rewire $reply_d $reply_next
+rewire $reply_entry $reply_next
+
+# Hold every touched net to the fanout limit, and keep the frozen layers as
+# the base has them
+dict for {name net} $touched {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > $max_fanout} {
+    error "ECO: $name has $loads loads, over the limit of $max_fanout"
+  }
+  set frozen [frozen_shapes $net]
+  if {[llength $frozen] > 0} {
+    error "ECO: $name has wires on [join $frozen {, }] in the base, which the ECO keeps"
+  }
+}
 
 # Reroute the touched nets on the ECO's layers only
 set rerouted 0
@@ -244,6 +322,13 @@ for {set round 1} {$round <= $eco_route_rounds && $count > 0} {incr round} {
   }
 }
 flow_log "ECO: $count routing violations"
+dict for {name net} $touched {
+  set frozen [frozen_shapes $net]
+  if {[llength $frozen] > 0} {
+    error "ECO: $name was routed on [join $frozen {, }]"
+  }
+}
+flow_log "ECO: no touched net on [join $eco_frozen_layers {, }]"
 
 # Check that no cell was added, removed, moved or resized
 set after [placement_snapshot]

@@ -6,6 +6,10 @@
 # route anew every net that has wires on TopMetal1.
 set eco_bottom_layer Metal2
 set eco_top_layer Metal5
+set eco_frozen_layers {TopVia1 TopMetal1 TopVia2 TopMetal2}
+
+# Liberty's fanout limit, which a net that the ECO loads further must keep
+set max_fanout 8
 
 # Rounds of detailed routing while violations are left and their count falls
 set eco_route_rounds 4

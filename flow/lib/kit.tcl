@@ -62,6 +62,7 @@ set spare_kinds {
   sg13g2_xor2_1     1
   sg13g2_mux2_1     1
   sg13g2_buf_2      2
+  sg13g2_dlygate4sd3_1 1
   sg13g2_sdfrbpq_1  1
 }
 set spare_clock_pin CLK

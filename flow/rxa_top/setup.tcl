@@ -57,11 +57,12 @@ set port_band_height 15.12
 #
 # Clusters on a lattice of 300 x 100 um over the rows, and more where a row
 # is still out of reach, so that every row point has each kind within 220 um
-# (plan, Spare cells). The flops hang on clk_ref's root.
+# (plan, Spare cells). The flops hang on clk_div4's root: on clk_ref's, the
+# tree's branches out to every cluster took 2.0 mW.
 set spare_pitch_x 300.0
 set spare_pitch_y 100.0
 set spare_reach 220.0
-set spare_clock {inst u_clock_gen/u_ref_root/u_cell GCLK}
+set spare_clock {inst u_clock_gen/u_div4_mux/u_cell X}
 set spare_clusters 77
 
 # Pins

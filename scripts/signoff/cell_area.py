@@ -9,9 +9,11 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 from check_floorplan import read_settings  # noqa: E402
 
-# Instances that hold repair inserts are named hold<N>; delay cells count wherever they stand
+# Instances that hold repair inserts are named hold<N>; delay cells count wherever they stand,
+# except a spare delay cell whose output is still open
 HOLD_NAME = re.compile(r"(^|/)hold\d+$")
 HOLD_MASTER = re.compile(r"^sg13g2_dlygate")
+SPARE_NAME = re.compile(r"(^|/)spare_\d+_")
 HOLD_LIMIT = 0.10
 
 # The top is also held to the project's own goal, which release 1.1 met at 2.01%, because hold
@@ -47,10 +49,14 @@ def read_def(path):
     components = re.findall(r"^\s*- (\S+) (\S+)", section.group(2), re.M)
     if len(components) != int(section.group(1)):
         raise ValueError(f"{path}: {len(components)} components read, {section.group(1)} declared")
-    return die, components
+    nets = re.search(r"^NETS (\d+) ;(.*?)^END NETS", text, re.S | re.M)
+    if not nets:
+        raise ValueError(f"{path}: no NETS section")
+    connected = set(re.findall(r"\( (\S+) X \)", nets.group(2)))
+    return die, components, connected
 
 
-def cell_areas(components, masters):
+def cell_areas(components, masters, connected):
     totals = {"cells": 0.0, "spacers": 0.0, "blocks": {}, "hold": 0.0, "hold_count": 0, "count": 0}
     for name, master in components:
         if master not in masters:
@@ -65,7 +71,8 @@ def cell_areas(components, masters):
         elif kind[0] == "CORE":
             totals["cells"] += area
             totals["count"] += 1
-            if HOLD_NAME.search(name.replace("\\", "")) or HOLD_MASTER.match(master):
+            spare = SPARE_NAME.search(name.replace("\\", "")) and name not in connected
+            if HOLD_NAME.search(name.replace("\\", "")) or (HOLD_MASTER.match(master) and not spare):
                 totals["hold"] += area
                 totals["hold_count"] += 1
         else:
@@ -95,8 +102,8 @@ def main():
     lines = []
     try:
         masters = read_masters(args.lef)
-        die, components = read_def(args.def_file)
-        totals = cell_areas(components, masters)
+        die, components, connected = read_def(args.def_file)
+        totals = cell_areas(components, masters, connected)
         if totals["count"] == 0:
             raise ValueError("no standard cells")
         if args.check == "hold":

@@ -1,0 +1,104 @@
+Spare cells of release 1.5
+==========================
+
+Release 1.5 puts clusters of spare cells into both levels (the plan, section Spare
+cells). The layout script (flow/lib/spares.tcl) inserts them in the detailed-placement
+stage, after scan stitching and ahead of repair, and the floorplan check holds the
+count, the kinds, the reach and the ties. Both levels keep release 1.4's outlines,
+pins and pin order. A layout of both levels takes about two minutes, so each idea was
+judged on the routed design and the floorplan check. These trial layouts ran before the
+plan's section was written and reviewed, and the plan took its figures from the last
+one (spares-4). The runs are in ``runs/runs.csv`` under the names below.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Run
+     - Change
+     - Result
+   * - spares-1
+     - Lattice of 200 x 100 um and a reach of 150 um, one free tie cell of each value
+     - 28 clusters (5,944 um2) in the partition and 124 (26,323 um2) at the top, 6% of
+       the top's cell area. The first try connected the spares after setting them
+       dont_touch and stopped on ODB-0369 (a held instance takes no pin change), so the
+       script now holds them once they are connected, and the flops not at all.
+   * - spares-2
+     - Lattice of 300 x 100 um, reach 200 um, no free tie-low (a tie-low net of the
+       cluster serves)
+     - 22 clusters (4,670 um2) and 84 (17,832 um2). The floorplan check failed the
+       reach at both levels: at the top every cluster planned in the north strip stood
+       outside it (worst 336 um), and in the partition the flop was 215 um from the
+       farthest row point.
+   * - spares-3
+     - Clusters join the placement region they stand in, and rows under 60 um long
+       take none
+     - The north strip's clusters stayed in place. The placer keeps every cell out of a
+       region that it does not belong to, so the legalizer had moved the 22 clusters of
+       the north hubs to the rows above the region and to the bank channel, up to
+       330 um away. Three clusters that stood on the 19.68 um channels between the
+       bank columns had spread over 220 um of those channels. The top fell to 77
+       clusters.
+   * - spares-4
+     - Cells centred on the cluster's point, the free tie-high in the region too, and
+       the reach stated as 220 um with the points at most 200 um apart
+     - Every row point within 220 um of each kind at both levels (worst 207 um in the
+       partition and 210 um at the top, both for the flop), every cluster within 60 um
+       of its point.
+
+The check's lines for spares-4::
+
+   rxa_top: spare reach over 29430 row points of 90 of 142 rows (at least 60 um long), to the cell centres
+     PASS  spare cluster count: 77, plan 77 (1386 cells, 16346 um2)
+     PASS  spare sdfrbpq_1 within 220 um: 77 cells, worst 210.0 um at (15.1, 912.9)
+     PASS  spare flop clocks: 77 of 77 flops on _2629_ of u_clock_gen/u_ref_root/u_cell GCLK, through 16 to 18 clock buffers
+   rxa_carrier: spare reach over 12162 row points of 189 of 189 rows (at least 60 um long), to the cell centres
+     PASS  spare sdfrbpq_1 within 220 um: 22 cells, worst 207.0 um at (9.8, 398.8)
+
+Figures
+-------
+
+.. list-table:: Layout figures of the flow's own reports, slow corner for setup, fast for hold
+   :header-rows: 1
+
+   * - Run
+     - Top clk_ref setup (ns)
+     - Top hold (ns)
+     - Partition setup / hold (ns)
+     - Spare area, partition / top (um2)
+   * - release 1.4 (top-56-7)
+     - 0.318 (sign-off)
+     - 0.057 (sign-off)
+     - 2.042 / 0.102 (sign-off)
+     - 0 / 0
+   * - spares-1
+     - 0.479
+     - 0.095
+     - 2.017 / 0.043
+     - 5,944 / 26,323
+   * - spares-2
+     - 0.611
+     - 0.084
+     - not read
+     - 4,670 / 17,832
+   * - spares-3
+     - 0.047
+     - 0.101
+     - as spares-2 (the same DEF)
+     - 4,670 / 16,346
+   * - spares-4
+     - 0.581
+     - 0.096
+     - 2.042 / 0.043
+     - 4,670 / 16,346
+
+The top's setup in spares-3 stood on one path (``u_bank_reader_c1_0/read_enable[1]``,
+a carry chain of the reference time whose a21oi_2 drove 0.114 pF), which the detailed
+route left at -0.190 ns and the final repair brought to +0.047 ns. spares-4 moved the
+same clusters by some 15 um and the path read +0.581 ns, so the figure follows the
+placement of the bank readers' logic rather than the spares. The partition's hold of
+0.043 ns at the fast corner stands on the receive port ``smp_data``, as in release 1.4's
+own reports. The sign-off figures of spares-4 are in runs/signoff-release.rst.
