@@ -1457,12 +1457,15 @@ Spare cells
 From release 1.5 both levels carry clusters of spare cells, so that a fix found after
 the base layers are fixed can be made in metal and via masks alone. A metal-only change
 rewires spares that stand in the base with their inputs tied, and reroutes only the nets
-whose pins change. `ECO 2: STATUS bit 2 (release 1.5)`_ is the first such change.
+whose pins change. The spares serve no function of the base. They are the block's
+means of repair after the base masks are made, which a production block needs, and
+they cost 1.9% of a partition's cell area and 4.1% of the top's.
+`ECO 2: STATUS bit 2 (release 1.5)`_ is the first such change.
 
 Mix and count
 ~~~~~~~~~~~~~
 
-Each cluster holds the same 18 cells:
+Each cluster holds the same 19 cells:
 
 .. list-table::
    :header-rows: 1
@@ -1495,11 +1498,15 @@ Each cluster holds the same 18 cells:
      - sg13g2_buf_2
      - 2
      - 18.1
+   * - delay cell, for hold
+     - sg13g2_dlygate4sd3_1
+     - 1
+     - 16.3
    * - flop with reset, scan input
      - sg13g2_sdfrbpq_1
      - 1
      - 63.5
-   * - tie low, for the 25 inputs (8 loads at most each)
+   * - tie low, for the 26 inputs (8 loads at most each)
      - sg13g2_tielo
      - 4
      - 29.0
@@ -1509,8 +1516,8 @@ Each cluster holds the same 18 cells:
      - 7.3
    * - cluster
      -
-     - 18
-     - 212.3
+     - 19
+     - 228.6
 
 The mix follows the fixes that this block has needed. ECO 1 of release 1.3 added 123
 cells and removed 37 at the top: 10 registers, 2 clock leaf buffers, 83 gates of the
@@ -1518,8 +1525,14 @@ resynthesized cones and 28 buffers for slack, fanout and hold. Most of its gates
 AND-OR forms (a21oi, a22oi, o21ai), each of which takes two or three of the cluster's
 NAND2, NOR2 and inverters, so its logic comes to about 200 two-input spares beside its
 10 flops and about 30 buffers. The two-input gates, inverters and buffers are therefore
-most of each cluster, with one flop, an XOR2 for parity and compare fixes and a MUX2
-for a changed select or a held value.
+most of each cluster, with one flop, an XOR2 for parity and compare fixes, a MUX2 for a
+changed select or a held value, and a delay cell for the hold of a short new path.
+
+The inputs are tied in the order of the table, eight to a tie-low cell: the first
+tie-low takes the inverters, NAND2s and the first NOR2, the second the other NOR2, the
+AND2, OR2 and XOR2, the third the MUX2, the buffers, the delay cell and two of the
+flop's inputs, and the fourth the flop's other two. A change that takes a few gates from one cluster therefore
+touches one or two of its tie nets.
 
 .. list-table:: Spares of release 1.5
    :header-rows: 1
@@ -1532,25 +1545,53 @@ for a changed select or a held value.
      - Utilization added
    * - partition (each of four)
      - 22
-     - 396
-     - 4,670
-     - 1.8%
-     - 0.8 points
+     - 418
+     - 5,030
+     - 1.9%
+     - 0.9 points
    * - top
      - 77
-     - 1,386
-     - 16,346
-     - 3.8%
-     - 0.5 points
+     - 1,463
+     - 17,603
+     - 4.1%
+     - 0.6 points
 
-The spares are inserted after the floorplan, so both levels still start at 55.9% and
-56.0%. The block holds 165 clusters (35,026 um2) in all. Within 220 um of the centre
-of align_ctrl's cells the top has 4 clusters, within 450 um 10 and within 600 um 15.
-A fix of ECO 2's size (five cells) takes one or two clusters in reach. A change of
-ECO 1's size does not fit the spares in reach: its 10 registers take the clusters
-within 450 um, and its gates those within about 650 um, whose wires cost up to
-0.4 ns each at the slow corner (below). Such a change stays a functional ECO with new
-base cells, as release 1.3's was.
+The shares are of each level's final cell area (264,752 um2 and 433,634 um2), and the
+utilization added counts the spares over the core that the floorplan check counts
+(564,449 um2, and 3,110,493 um2 outside the partitions). The spares are inserted after
+the floorplan, so both levels still start at 55.9% and 56.0%. The block holds 165
+clusters (37,723 um2) in all.
+
+At the top the clusters stand in four bands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Rows of clusters
+     - Clusters
+   * - port band under the partitions
+     - 1
+     - 11
+   * - channel between banks 0 and 1
+     - 1
+     - 11
+   * - channel between banks 2 and 3
+     - 2
+     - 22
+   * - north strip (with the port rows along the north edge)
+     - 3
+     - 33
+
+Within 220 um of the centre of align_ctrl's cells the top has 4 clusters, within
+450 um 11, within 750 um 22 and within 1,200 um 40. A fix of ECO 2's size (five cells)
+takes one or two clusters in reach. A change of ECO 1's size does not fit the spares in
+reach. Its 10 registers take the clusters within 450 um. Its gates, about 200 two-input
+cells, take the NAND2, NOR2 and inverters of 34 clusters, or of 20 if every logic
+kind of a cluster serves, and so clusters up to 750 to 1,200 um away. Its 30 buffers
+take 15 clusters, and its two clock leaf buffers have no spare of their kind. Wires of
+1.5 to 2.4 mm to and from such spares cost 1.3 to 2.1 ns on a nand2_1 at the slow
+corner. Such a change stays a functional ECO with new base cells, as release 1.3's was.
 
 Placement
 ~~~~~~~~~
@@ -1560,22 +1601,24 @@ lower-left corner. The layout script reads the rows after scan stitching, sample
 row every 10 um, and puts a cluster on each lattice point whose lattice cell holds a
 row point, at the row point nearest to the lattice point. It then adds a cluster at
 every row point that is still over 200 um (Manhattan) from a cluster, half that
-distance along its row. A row point is at most 150 um across and 50 um up from its
-lattice point, so the lattice alone covers every row in this way. The cells of a
-cluster are laid side by side on the cluster's row and the next, centred on its point,
-and detailed placement legalizes them, so they stand up to about 15 um either side of
-the point and move a few um more. Every row point therefore has each kind within
-220 um of it, which is the reach that the checks hold (*the distance of a cell is
-taken to its centre*).
+distance along its row. The cells of a cluster are laid side by side on the cluster's
+row and the next, centred on its point, so they stand up to 15 um either side of it
+and one row above, and detailed placement then moves them a few um. A row point is
+thus at most 200 um from a cluster's point and about 219 um from its farthest cell
+before legalization, and the checks hold every row point to 220 um of each kind,
+measured to the cells' centres on the legalized layout. The worst is 207 um in the
+partition and 211 um at the top (the flop in both).
 
 Rows shorter than 60 um take no cluster and count for no reach. At the top these are
 the rows in the 19.68 um channels between the bank columns, which hold clock buffers
-and repeaters only, and the nearest clusters stand up to about 230 um from them. At
-the top every other row is covered: the port band under the partitions, the two
-channels between bank pairs, the gaps beside the banks and the north strip. In the
-partition the whole standard-cell area is covered. A cluster whose point falls in a
-placement region (the top's north hubs and clock_gen) joins that region, since the
-placer keeps other cells out of it.
+and repeaters only, and a cluster stands at most 231 um from any of them (in the
+channel between columns 2 and 3, beside the gap between banks 1 and 2). At the top
+every other row is covered: the port band under the partitions, the two channels
+between bank pairs and the north strip. In the partition the whole standard-cell area
+is covered. A cluster whose point falls in a placement region joins that region, since
+the placer keeps other cells out of it: the 22 clusters of the north hubs do. The
+region of clock_gen lies in the channel between columns 1 and 2, whose rows are too
+short, so no cluster stands there.
 
 Every spare input but the flop's clock is tied low, on tie-low cells of the cluster
 with at most eight loads each, the Liberty fanout limit. The flop's reset is tied low
@@ -1587,11 +1630,17 @@ leaves and a held instance takes no pin change. They have no timing path, so rep
 does not touch them either.
 
 The flops hang on a clock like any register, so the clock tree builder takes them as
-ordinary sinks: clk_ref's root at the top (the output of clock_gen's clk_ref gate) and
-clk_div2 in the partition, each level's largest domain. A flop tied to a constant
-clock would leave its pins unclocked, which the sign-off's check of the constraints
-rejects. The 77 flops at the top and 22 in each partition add to the trees' load and to
-clock power, and are counted in the skew and insertion-delay checks like any sink.
+ordinary sinks. A flop tied to a constant clock would leave its pins unclocked, which
+the sign-off's check of the constraints rejects. At the top they hang on clk_div4's
+root (the output of clock_gen's clk_div4 multiplexer). On clk_ref's root, the first
+layout's tree drew branches out to every cluster, and the top's clock buffers took
+2.0 mW more and the spare flops 0.4 mW, which brought the top to 69.6 mW against its
+goal of 70.0 mW. clk_div4 toggles at a quarter of that rate. In the partition they
+hang on clk_div2, the partition's largest domain, and add 0.08 mW. The 77 flops at the
+top and 22 in each partition are counted in the skew and insertion-delay checks like
+any sink. In the partition they leave the views' latencies within the margin of
+`Margins at 56%`_: at the fast corner the latest internal latencies are 0.490 ns at
+clk_ref, 0.481 ns at clk_div2 and 0.525 ns at clk_div4, 0.044 ns apart at most.
 
 Revision field of ID
 ~~~~~~~~~~~~~~~~~~~~
@@ -1604,26 +1653,31 @@ or 0xE as an active-low net (the output of ``u_cfg_port/_0730_``), and header bi
 tells the two addresses apart, so a spare NOR2 of the two gives the select of ``ID``.
 A bit that goes from 0 to 1 takes an OR2 of its ``reply_data`` input and the select,
 and a bit that goes from 1 to 0 an AND2 of its input and the inverted select. Every
-cluster has the cells for one such bit, and the eight clusters within 400 um of
-cfg_port's reply registers cover all eight bits.
+cluster has the cells for one such bit, and the nine clusters within 400 um of the
+centre of cfg_port's reply registers cover all eight bits.
 
 Masks that an ECO changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A metal-only ECO changes Metal1 to Metal5 and Via1 to Via4. Metal1 changes only
-through the enclosures of new vias on cell pins, since the router starts on Metal2.
-TopVia1, TopMetal1, TopVia2 and TopMetal2 keep every shape of the base: the touched
-nets' global routes are held to Metal2 to Metal5, and the detailed router keeps the
-base's layers, since limiting it to Metal5 would make it route anew every net that
-has wires on TopMetal1 (1,271 nets at the top). Every base layer (wells, diffusion,
+A metal-only ECO changes Metal1 to Metal5 and Via1 to Via4. The layouts route signals
+from Metal2 up at both levels, so Metal1 changes only through the enclosures of vias
+on cell pins and the router's short pin patches. TopVia1, TopMetal1, TopVia2 and
+TopMetal2 keep every shape of the base: the touched nets' global routes are held to
+Metal2 to Metal5, and the detailed router keeps the base's layers, since limiting it
+to Metal5 would make it route anew every net that has wires on TopMetal1 (1,271 nets
+at the top, seen in the ECO's first run). The ECO stage stops if a touched net has
+wires on a frozen layer in the base, or gets one in the patched top. Every base layer (wells, diffusion,
 poly, implants and contacts) keeps its shapes, because no cell is added, removed,
 moved or resized.
 
 Hold, antennas and fill are met without base cells:
 
-- Hold: a short path takes a detour of its route or one or two spare buffers
-  (sg13g2_buf_2, about 0.1 ns each at the fast corner) in series. No delay cell is
-  added.
+- Hold: a short path takes the cluster's delay cell (sg13g2_dlygate4sd3_1), its two
+  buffers (sg13g2_buf_2, about 0.1 ns each at the fast corner) or a detour of its
+  route. A gate that an ECO puts in front of a register goes ahead of any run of
+  buffers or delay cells on the register's data pin, so that its new inputs share the
+  run's delay. A fix on a direct or one-gate ratio path reads its hold on the base's
+  fast-corner extraction before it is taken as metal-only.
 - Antennas: a touched net that breaks the rule is routed with a jump to a higher
   layer near its gate. The clusters hold no diode. The ECO stage runs the antenna
   check on the patched top, and the sign-off checks it again.
@@ -1634,12 +1688,15 @@ Timing on a spare's wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A spare within reach is at most 220 um from the point it serves, so a gate inserted on
-a net adds up to about 440 um of wire. On Metal2 and Metal3 that is about 90 fF, which an
-inv_2 drives in about 0.3 ns and a nand2_1 in about 0.4 ns at the slow corner. A fix on
-a clk_ref path with less slack than that needs a spare nearer than the reach, or a
-spare buffer to split the wire. A ratio path from clk_div4 into clk_ref, and every
-clk_div4 and clk_div2 path at the top, has a whole clk_ref period or more and takes
-such wires easily.
+a net adds up to about 440 um of wire, some 45 fF on each leg on Metal2 and Metal3. The
+net's own driver takes the first leg and the spare the second: with a weak driver, a
+nand2_1 or an inv_1, the two legs and the gate cost about 0.6 ns at the slow corner.
+The rule is by slack, whatever the clocks: a path through a changed pin needs about
+0.6 ns of setup slack on the base for each gate inserted at the full reach, less for a
+nearer spare. A path with less uses a nearer cluster, or a spare buffer of a cluster
+half-way to split the wire. The base's worst setup slack at the top is about 0.2 to
+0.3 ns (clk_ref, the bank readers' enables), so the north strip's clk_ref paths are the
+ones that need this care.
 
 Clock, scan and coverage of a spare flop in use
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1648,26 +1705,38 @@ A spare flop that an ECO takes into use on its own clock keeps its leaf and its
 arrival. On another clock its clock pin moves to a leaf of that clock within reach
 that has fewer than eight sinks, since Liberty's fanout limit of eight binds the
 leaves. The move changes the clock tree, so such an ECO lists the flop under the
-``[frozen]`` table's exceptions, and its skew is checked as for any sink. Its reset
-pin moves from the tie to the reset of its domain, and its data pin to the new logic.
+``[frozen]`` table's exceptions. Its stub changes the arrivals of the other sinks of
+both leaves, so the ECO's skew and slack checks read every sink of the old and the new
+leaf. Its reset pin moves from the tie to a net of its domain's reset tree with fewer
+than eight loads, and its data pin to the new logic.
 
-A spare flop is in no scan chain, and the own scan checks leave spare flops out. An
-ECO can take a flop into use in either of two ways. It can stitch the flop into the
-nearest chain of the same clock tree by metal alone (scan input from the previous
-flop's output, scan enable from the ``scan_en`` tree, and its output to the next
-flop's scan input). Or it can leave the flop out of the chains, which loses the
-stuck-at faults of its cone for test and is written down with the ECO. ECO 2 uses no
-spare flop.
+A spare flop is in no scan chain, and the own scan checks leave the idle spare flops
+out. A flop that the ECO lists as taken into use counts as any flop, so it must be on
+a chain. An ECO can take a flop into use in either of two ways. It can stitch the flop
+into the nearest chain of the same clock tree by metal alone: scan input from the
+previous flop's output, scan enable from a leaf of the ``scan_en`` tree with fewer
+than eight loads, and its output to the next flop's scan input. Each new link needs
+its shift hold at the fast corner, which the cluster's delay cell and buffers give
+(a link in ECO 1 needed one or two delay cells). Or it can leave the flop out of the
+chains, which loses the stuck-at faults of its cone for test and is written down with
+the ECO. ECO 2 uses no spare flop.
+
+The reach check runs on a patched top over every spare, used or not, since an ECO
+moves none. It holds 220 um in the base only: a fix that takes a cluster's one OR2
+leaves the next OR2 farther away, which the ECO's record gives.
 
 ECO 2: STATUS bit 2 (release 1.5)
 ---------------------------------
 
 Release 1.5 gives ``STATUS`` bit 2 the clearing rule of bits 19:16 and moves ``ID`` to
 revision 0x03 (see the interface specification, `Top registers (unit 4)`). The change
-is made as a metal-only ECO on the routed top of release 1.5's base, whose RTL and
-scripts stay as they are, so ``make`` rebuilds the base and the ECO runs on its routed
-top. The partitions, the block's ports, pins and outline do not change, and no cell
-is added, removed, moved or resized.
+is made as a metal-only ECO on the routed top of release 1.5's base. The base is the
+spare-carrying layout of both levels, built by release 1.5's scripts from release 1.4's
+RTL and signed off on its own (configurations rxa_carrier and rxa_top). The ECO leaves
+the base's RTL, scripts and settings as they are: its own files are eco/, flow/eco2/
+and signoff/rxa_top_eco2.toml. So at the release commit ``make`` rebuilds the base byte
+for byte and then runs the ECO on its routed top. The partitions, the block's ports,
+pins and outline do not change, and no cell is added, removed, moved or resized.
 
 Change
 ~~~~~~
@@ -1744,33 +1813,67 @@ Nets and routes
 Five nets are new (the outputs of the five spares), six nets of the base gain or lose
 pins (the old ``clear_seen`` input, ``recovered_clear``, ``clear_seen``, the old
 ``reply_data[0]`` input, the decode and header bit 2's net), and the spares' inputs
-leave up to four tie-low nets. Only these nets lose their wires, and they are routed again
-incrementally, the global routes on Metal2 to Metal5.
+leave four tie-low nets: by the order of ties above, the inverter and NOR2 leave the
+first tie-low of their cluster and the OR2s and the AND2 the second. Only these nets
+lose their wires, and they are routed again incrementally, the global routes on Metal2
+to Metal5. Every net that gains a load stays within the fanout limit of eight, which
+the stage checks.
 
 Timing
 ~~~~~~
 
-The new paths are short and local, and no exception is added:
+No exception is added. The paths that the ECO changes are every path into the three
+changed registers and every path through a touched net:
 
 - ``recovered_clear`` (clk_div4) through the AND2 into ``recovered`` (clk_ref), and
   ``recovered_clear`` and the lost clears through the OR2 into ``clear_seen``, are ratio
-  paths with a clk_ref period of setup, hold at the launching edge.
-- ``clear_seen`` through the inverter and the AND2 into ``recovered`` is a clk_ref path
-  of four gates, with some 6 ns to spare.
-- The header bits through the NOR2 and the OR2 into ``reply_data[0]`` are clk_div4
-  paths.
+  paths with a clk_ref period of setup, hold at the launching edge. The first is a new
+  ratio crossing (into ``clear_seen``), which the crossing table of the patched top
+  lists.
+- ``clear_seen`` through the inverter and the AND2 into ``recovered`` is a clk_ref path.
+- Every path into ``reply_data[0]``, from the read multiplexer (the frame time and
+  aligner status from clk_ref, the partitions' read data) and from the header bits
+  through the NOR2, passes the new OR2. These are clk_div4 paths and ratio paths from
+  clk_ref into clk_div4 (8.138 ns of setup).
 
-Each path gains one or two gates and up to 440 um of wire, which the slack of these
-paths takes. The shortest new path, ``recovered_clear`` through the OR2 into
-``clear_seen``, passes one gate and the wire to the spare and back, against the
-ratio-path skew at hold (up to 0.6 ns between clk_div4 and clk_ref registers at the
-top). If its hold were short, a spare buffer of the same cluster would go in series.
+The shortest new path, ``recovered_clear`` through the OR2 into ``clear_seen``, passes
+one gate and the wire to the spare and back. The ECO stage reports the worst slack of
+each of these paths on the routed estimate of the base and of the patched top
+(``eco_paths_func.rpt``, function mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup, slow (ns), base / patched
+     - Hold, fast (ns), base / patched
+   * - into ``clear_seen``
+     - 6.423 / 5.883
+     - 0.129 / 0.237
+   * - into ``recovered``
+     - 6.008 / 5.916
+     - 0.242 / 0.300
+   * - into ``reply_data[0]``
+     - 4.723 / 4.804
+     - 0.257 / 0.301
+   * - through ``recovered_clear``
+     - 6.125 / 5.937
+     - 0.189 / 0.196
+   * - through the decode of 0xA and 0xE
+     - 24.875 / 23.755
+     - 1.055 / 0.769
+
+Each has several ns of setup left, and hold stays above its 50 ps uncertainty without a
+spare buffer or delay cell. The sign-off's figures of the patched top are in the run
+records.
 
 Estimate
 ~~~~~~~~
 
 No cell is added, removed, moved or resized. The nets rerouted are the 15 nets above
-and up to five neighbours that the router moves, at most 20 nets. These are the goals
+and up to five neighbours that the router moves, at most 20 nets. These goals were written
+after the ECO's first trial layout, which rerouted 15 nets, and before its first
+sign-off run. These are the goals
 ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized`` and
 ``nets_rerouted`` of the ECO's sign-off configuration, signoff/rxa_top_eco2.toml.
 
