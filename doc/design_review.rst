@@ -10,7 +10,8 @@ the clock-gating plan of release 1.2, given the requirements and the plan alone,
 to E12 from a review of the ECO of release 1.3 (the lost-carrier flags), given the
 requirements, the interface specification and the plan alone, and F1 to F10 from a
 review of the floorplan of release 1.4 at 56% utilization, given the requirements and
-the plan alone. Every fix is in the plan (doc/plan.rst) or the
+the plan alone, and M1 to M19 from a review of the spare cells and the metal-only ECO
+of release 1.5, given the requirements and the plan alone. Every fix is in the plan (doc/plan.rst) or the
 interface specification (doc/interface.rst). Testbench runs are given by name,
 and the RTL assertions are checked in every testbench run.
 
@@ -328,10 +329,12 @@ and the RTL assertions are checked in every testbench run.
      - The outcome of an illegal code left during the clear of bit 2 was not
        specified.
      - low
-     - The specification states bit 2's rule of release 1.2: cleared at each edge of
+     - Releases 1.2 to 1.4 kept bit 2's rule of release 1.2: cleared at each edge of
        the write's clk_div4 cycle without a code, so a code at the first three
-       edges does not show.
-     - recovery run
+       edges did not show. From release 1.5 (ECO 2) bit 2 takes the rule of bits
+       19:16: cleared once, at the first clk_ref edge after the write takes effect.
+     - recovery run of the patched copy (make eco-recovery), seen to fail on release
+       1.4's RTL (make eco-bench-unpatched)
    * - E11
      - No latency was given from a receive reset to its loss, so the order against a
        clearing write in that window was open.
@@ -416,3 +419,98 @@ and the RTL assertions are checked in every testbench run.
      - The plan states that the top's TopMetal1 straps stop at the partition
        outlines, and that TopMetal2 joins the partitions' pins.
      - sign-off power grid and LVS
+   * - M1
+     - The shortest new path of ECO 2 (``recovered_clear`` through one OR2 into ``clear_seen``) was reckoned to miss hold by 0.06 to 0.16 ns against 0.6 to 0.7 ns of ratio-path skew, and two spare buffers of 0.1 ns could not mend it.
+     - high
+     - Each cluster gains a delay cell, an ECO gate goes ahead of any buffer run on a data pin, and the plan gives the path's hold on the routed estimate (0.237 ns at the fast corner, against 0.129 ns on the base's path).
+     - ECO stage report (eco_paths_func.rpt), rxa_top_eco2 sign-off slack
+   * - M2
+     - ECO 2 ran on a base that no sign-off or commit froze, built by scripts of the ECO's own release.
+     - high
+     - The base of 1.5 is signed off on its own (rxa_carrier, rxa_top), and the ECO's files (eco/, flow/eco2/, its configuration) leave the base's scripts unchanged, so make rebuilds the base byte for byte at the release commit.
+     - rxa_carrier and rxa_top sign-off, clean-clone make signoff
+   * - M3
+     - The lattice rule gave 88 clusters at the top, not 77.
+     - medium
+     - The plan gives the clusters by band (11, 11, 22 and 33): rows under 60 um and the halos leave the other lattice cells without rows.
+     - floorplan check (cluster count)
+   * - M4
+     - The paths through the old data inputs of ``clear_seen`` and ``reply_data[0]`` (read multiplexer, lost clears) were not listed.
+     - medium
+     - The plan lists every path into the changed registers and through the touched nets with base and patched slack.
+     - ECO stage report, rxa_top_eco2 sign-off slack
+   * - M5
+     - Timing on a spare's wires took a clock period for slack and left out the driver's leg, and a buffer of the same cluster cannot split the wire.
+     - medium
+     - The rule is by slack: about 0.6 ns per gate at full reach; a split uses a cluster half-way.
+     - plan only (no fix of this kind in ECO 2)
+   * - M6
+     - The tie nets that ECO 2 frees were undercounted (up to eight), so 20 rerouted nets could be exceeded.
+     - medium
+     - The plan gives the tie order (eight inputs a tie-low, in kind order), by which ECO 2's five spares free four tie nets.
+     - rxa_top_eco2 frozen check (nets_rerouted 15)
+   * - M7
+     - A touched net with wires on TopMetal1 in the base would change a frozen layer.
+     - medium
+     - The ECO stage stops on a touched net with wires on a frozen layer, in the base or the patched top.
+     - ECO stage, rxa_top_eco2 frozen check (layers)
+   * - M8
+     - Spare flops on clk_div2 in the partition could raise that pin's view latency beyond the 0.065 ns that the pin-to-pin hold margin covers.
+     - medium
+     - Measured: the views' latest latencies are 0.490, 0.481 and 0.525 ns at the fast corner, 0.044 ns apart.
+     - partition views, flat timing
+   * - M9
+     - Stitching a spare flop into a chain by metal had no budget for shift hold, scan-enable and reset fanout, and the scan checks left every spare flop out.
+     - medium
+     - The plan budgets the links' hold with the delay cell and buffers and asks for leaves with fewer than eight loads; the chain check takes a listed spare flop as any flop.
+     - floorplan check with the ECO's list of spares in use
+   * - M10
+     - The new ratio crossing of ECO 2 was missing from the hand-off table.
+     - medium
+     - The patched top's crossing table is written and lists it.
+     - crossing-table of the patched top (make signoff-own-eco)
+   * - M11
+     - The figures for a change of ECO 1's size (650 um, 0.4 ns) were wrong.
+     - low
+     - 20 to 34 clusters, 750 to 1,200 um away, 1.3 to 2.1 ns of wire; the conclusion stands.
+     - plan only
+   * - M12
+     - The reach budget (200 um plus the cluster's spread) did not close at 220 um.
+     - low
+     - The plan derives about 219 um before legalization and holds 220 um on the legalized layout (worst 211 um).
+     - floorplan check (spare reach)
+   * - M13
+     - The nearest cluster to the channels between bank columns was about 250 um, not 230 um.
+     - low
+     - Measured 231 um at worst; the rows stand, which the floorplan section also says.
+     - plan only
+   * - M14
+     - Spare flops in the port band and in clock_gen's region would need long clk_ref branches or sit at the roots.
+     - low
+     - No cluster stands in clock_gen's region (its rows are too short); the top's spare flops hang on clk_div4, which also cut 2.4 mW of clock power.
+     - rxa_top sign-off clocks and power, own skew checks
+   * - M15
+     - The reach check on a patched top fails once a cluster's one OR2 is used.
+     - low
+     - On a patched top the check counts every spare, since none moves; 220 um is held in the base only.
+     - floorplan check of the patched top
+   * - M16
+     - The fanout of nets that ECO 2 loads and the arrivals on a moved flop's leaves were unchecked.
+     - low
+     - The ECO stage checks the fanout of every touched net; an ECO that moves a flop reads both leaves' sinks.
+     - ECO stage, sign-off electrical
+   * - M17
+     - "The router starts on Metal2" seemed to contradict routing on Metal1.
+     - low
+     - Both levels route signals from Metal2 up; Metal1 changes only through via enclosures and pin patches.
+     - rxa_top_eco2 frozen check
+   * - M18
+     - The spares serve no function, against "every cell serves the function".
+     - low
+     - The plan gives the reason: they are the block's repair after the base masks.
+     - plan only
+   * - M19
+     - The spare shares of cell area were not marked as estimates.
+     - low
+     - They are of the final layouts' cell area, which the plan now says.
+     - floorplan check (spare area)
