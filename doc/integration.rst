@@ -328,6 +328,91 @@ Inside the block, shift mode is timed whole by the flat timing of both levels
 sign-off times shift mode by the function-mode partition views, because it takes
 one view per corner for every mode, so the arcs above rest on the flat timing.
 
+Release 1.5
+-----------
+
+Release 1.5 adds spare cells to both levels and changes one rule of the top's
+configuration unit by a metal-only ECO on the routed top. The ports, pins, pin order
+and outlines are those of release 1.4, at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.4
+     - Release 1.5
+   * - ``STATUS`` (unit 4, address 0x6) bit 2
+     - a write of 1 clears it at each clk_ref edge of the write's clk_div4 cycle at
+       which no illegal code is left, so a recovery at the first three edges does not
+       show
+     - a write of 1 clears it once, at the first clk_ref edge after the write takes
+       effect; a recovery at that edge or later keeps it set, as bits 19:16 keep a loss
+   * - ``ID`` (unit 4, address 0xA)
+     - 0x52584102
+     - 0x52584103
+
+Software can tell release 1.5 by the revision byte of ``ID``. The interface
+specification (Top registers, Lost carriers) gives the rule.
+
+Take the partition's views and the base top from ``build/handoff`` and the patched
+top, which is the block that you integrate, from ``build/eco2/handoff``: its GDS,
+netlist, abstract and pin order, Liberty views in both modes at each corner, SPEF at
+each corner and SDC of each mode (``make eco-handoff``). The patched top's
+abstract, written anew from the patched layout, has the base's outline, pins and pin
+order.
+The base of the top without the ECO (``build/handoff/rxa_top.*``) keeps release 1.4's
+rule for bit 2 and reads ``ID`` 0x52584102.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells for later metal-only fixes (the plan, section
+Spare cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells in each cluster
+     - Cells
+     - Area (um2)
+   * - partition (each of four)
+     - 22
+     - 2 inverters, 2 NAND2, 2 NOR2, AND2, OR2, XOR2, MUX2, 2 buffers, a delay cell, a
+       scan flop with reset, 4 tie-low cells and a free tie-high
+     - 418
+     - 5,030
+   * - top
+     - 77
+     - the same
+     - 1,463
+     - 17,603
+
+``make spare-tables`` writes every spare cell of each level, with its cluster, master,
+place, orientation and the net on each pin, into ``build/handoff/rxa_carrier_spares.csv``
+and ``build/handoff/rxa_top_spares.csv`` (generator ``scripts/spare_table.py``, from
+each level's final DEF), and ``make eco-handoff`` writes the patched top's table with
+the five spares that ECO 2 took into use. Every row point of each level has each kind
+within 220 um. The spare flops hang on clk_div4 at the top and on clk_div2 in the
+partition and sit in reset, and every other spare input is tied low.
+
+A later metal-only ECO uses them as ECO 2 does (flow/eco2/apply.tcl):
+
+1. Map the change onto spares of the cluster nearest to the pins it serves, from the
+   table, within the rule for slack of the plan's section Timing on a spare's wires.
+2. In a stage of its own on the routed database, move the pins, take the wires off the
+   touched nets only, and route them again with their global routes on Metal2 to
+   Metal5. Add, remove, move or resize no cell.
+3. Sign the patched layout off with a configuration of its own whose ``[frozen]``
+   table starts from the base's routed layout and keeps ports, pins, pin order,
+   outline, placement, base layers and the clock tree, and freezes TopVia1, TopMetal1,
+   TopVia2 and TopMetal2. Then only Metal1 to Metal5 and Via1 to Via4 change.
+
+A spare flop taken into use on another clock needs a clock leaf with fewer than eight
+sinks within reach, and an entry under the frozen table's exceptions for the clock
+tree. The chip's own spares are not needed for fixes inside the block.
+
 Release 1.4
 -----------
 
