@@ -53,8 +53,9 @@ def main():
             nets.append(" ".join(f"{p}={connected.get(p, 'unconnected')}" for p in names))
         rows.append([f"spare_{index}", inst, master, f"{x:.3f}", f"{y:.3f}", orient] + nets)
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+    source = os.path.relpath(args.layout) if os.path.abspath(args.layout).startswith(os.getcwd()) else args.layout
     with open(args.out + ".part", "w", newline="") as handle:
-        handle.write(f"# Spare cells of {level}, written by scripts/spare_table.py from {args.layout}\n")
+        handle.write(f"# Spare cells of {level}, written by scripts/spare_table.py from {source}\n")
         writer = csv.writer(handle)
         writer.writerow(["cluster", "instance", "master", "x_um", "y_um", "orientation", "input_nets", "output_nets"])
         writer.writerows(rows)
