@@ -115,3 +115,18 @@ top-signoff-12,2026-12-26,e466a54,rxa_top,signoff,0.318,0.000,0.057,0,0,415075,s
 release14-bars,2026-12-26,e466a54,both,signoff,0.318,0.000,0.057,0,0,415075,signoff run --release on the build of top-56-7: rxa_carrier SIGNOFF PASS (mutants 27 of 30); rxa_top SIGNOFF FAIL on the mutants (24 of 30; bar 26) and the record (written after)
 release14-bars-2,2026-12-26,29229a8,rxa_top,signoff,0.318,0.000,0.057,0,0,415075,signoff run --release of the top on the build of the release commit: SIGNOFF FAIL on the mutants alone (24 of 30; bar 26); record 18 of 18
 release-7,2026-12-26,29229a8,all,signoff,0.318,0.000,0.057,0,0,415075,make signoff in a clean clone of the release 1.4 commit (41 min): DEFs and GDS equal to carrier-56-4 and top-56-7; rxa_carrier SIGNOFF PASS (29); rxa_top SIGNOFF PASS (30); every own check passed; CI passed in 18.2 min
+spares-1,2026-12-26,29f65b6,both,final,0.479,0.000,0.095,0,0,,spare lattice 200 x 100 um and reach 150 um: 28 clusters in the partition and 124 at the top (26323 um2 of spares at the top); setup and hold are the top's from the flow's final report; spare area 26323 um2 at the top
+spares-2,2026-12-26,29f65b6-dirty,both,final,0.611,0.000,0.084,0,0,,lattice 300 x 100 um and reach 200 um: 22 and 84 clusters; floorplan check failed the reach at both levels (north hub clusters pushed out of their region)
+carrier-signoff-11,2026-12-26,29f65b6-dirty,rxa_carrier,signoff,1.958,0.000,0.069,0,0,264740,sign-off of spares-2's partition: SIGNOFF PASS (30); power 10.943 mW
+spares-3,2026-12-26,8bea224-dirty,both,final,0.047,0.000,0.101,0,0,,clusters join their placement region and skip rows under 60 um: 77 clusters at the top; the top's setup on one bank-reader path
+eco2-1,2026-12-26,8bea224-dirty,rxa_top,eco,0.611,0.000,0.084,0,10212,,ECO with detailed routing limited to Metal5: 1271 nets routed anew and 10212 shorts left; stopped
+eco2-2,2026-12-26,8bea224-dirty,rxa_top,eco,0.627,0.000,0.096,0,0,,ECO with the touched nets' global routes on Metal2 to Metal5: 15 nets rerouted and 0 violations
+spares-4,2026-12-26,8bea224,both,final,0.581,0.000,0.096,0,0,435788,cells centred on the cluster's point and reach 220 um: every row point within 220 um at both levels
+carrier-signoff-12,2026-12-26,8bea224,rxa_carrier,signoff,2.026,0.000,0.065,0,0,263520,sign-off of spares-4's partition: SIGNOFF PASS (30); power 10.910 mW
+top-signoff-13,2026-12-26,eb6edfb,rxa_top,signoff,0.230,0.000,0.038,0,0,435790,sign-off of spares-4's top: 30 passed and the record failed on cell area and power (69.625 mW against 67.004 recorded; the goal is 70.0 mW): the spare flops on clk_ref drew 2.4 mW of clock power
+eco2-signoff-1,2026-12-26,eb6edfb,rxa_top_eco2,signoff,0.230,0.000,0.038,0,0,435790,sign-off of ECO 2 on spares-4's top: 31 passed and the record failed (no figures recorded yet); frozen passed with 0 cells changed and 15 nets rerouted
+spares-5a,2026-12-26,eb6edfb-dirty,both,final,0.654,0.000,0.100,0,0,,a delay cell in each cluster and points 25 um inside the reach: 32 and 97 clusters; the margin went back to 20 um
+spares-5,2026-12-26,1468840,both,final,0.581,0.000,0.099,0,0,433634,a delay cell in each cluster and the top's spare flops on clk_div4: 22 clusters (5030 um2) and 77 (17603 um2)
+carrier-signoff-13,2026-12-26,1468840,rxa_carrier,signoff,2.072,0.000,0.050,0,0,264750,sign-off of spares-5's partition: SIGNOFF PASS (30); power 10.886 mW
+top-signoff-14,2026-12-26,1468840,rxa_top,signoff,0.314,0.000,0.030,0,0,433630,signoff run --record of spares-5's top: SIGNOFF PASS (30); power 67.634 mW; hold 0.053 ns (function) and 0.030 ns (shift) at the fast corner
+eco2-signoff-2,2026-12-26,1468840,rxa_top_eco2,signoff,0.313,0.000,0.030,0,0,433630,signoff run --record of ECO 2 on spares-5's top: SIGNOFF PASS (31); frozen passed with 0 cells added removed moved or resized and 15 nets rerouted; power 67.634 mW
