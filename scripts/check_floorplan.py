@@ -56,7 +56,7 @@ SETTINGS = [
 OPTIONAL_SETTINGS = [
     "sram_halo", "macro_halo", "partition_master", "partition_channel",
     "power_layer", "port_row_count", "port_band_gap", "row_height",
-    "clock_gate_pattern", "clock_root_gates", "spare_min_row_length",
+    "clock_gate_pattern", "clock_root_gates", "spare_min_row_length", "spare_flop_min_y",
 ]
 
 
@@ -705,14 +705,22 @@ def spare_outputs(master):
     return [p for p, pin in master["pins"].items() if pin["direction"] == "OUTPUT"]
 
 
-# Cells a cluster must hold, by name, with their masters
-def cluster_plan(index, settings, masters):
+def is_flop(master, settings):
+    pin = master["pins"].get(settings["spare_clock_pin"])
+    return pin is not None and pin["direction"] == "INPUT"
+
+
+# Cells a cluster must hold, by name, with their masters. A cluster below
+# spare_flop_min_y holds no flop.
+def cluster_plan(index, settings, masters, flopless=False):
     words = settings["spare_kinds"].split()
     kinds = list(zip(words[0::2], (int(c) for c in words[1::2])))
     fanout = int(settings["spare_tie_fanout"])
     cells = {}
     inputs = 0
     for master, count in kinds:
+        if flopless and is_flop(masters[master], settings):
+            continue
         for k in range(count):
             cells[f"spare_{index}_{short_name(master)}_{k}"] = master
         inputs += count * len(spare_inputs(masters[master], settings["spare_clock_pin"]))
@@ -783,12 +791,17 @@ def check_spares(checker, level, settings, design, masters, sites, used=()):
         return
 
     # Complete clusters
+    flop_min_y = float(settings.get("spare_flop_min_y", 0.0))
     problems = []
     kinds = []
-    per_cluster = 0
+    sizes = set()
+    flopless = 0
     for index in sorted(clusters):
-        kinds, plan = cluster_plan(index, settings, masters)
-        per_cluster = len(plan)
+        ys = [placed_box(c, masters)[1] for c in clusters[index].values() if c[1] is not None]
+        low = bool(ys) and sum(ys) / len(ys) < flop_min_y
+        flopless += low
+        kinds, plan = cluster_plan(index, settings, masters, low)
+        sizes.add(len(plan))
         present = clusters[index]
         missing = sorted(set(plan) - set(present))
         extra = sorted(set(present) - set(plan))
@@ -800,7 +813,8 @@ def check_spares(checker, level, settings, design, masters, sites, used=()):
         if wrong:
             problems.append(f"spare_{index} has {wrong[0]} as {present[wrong[0]][0]}, plan {plan[wrong[0]]}")
     checker.report("spare clusters complete", not problems,
-                   f"{len(clusters)} clusters of {per_cluster} cells"
+                   f"{len(clusters)} clusters of {' or '.join(str(n) for n in sorted(sizes))} cells, "
+                   f"{flopless} without a flop below {flop_min_y:g} um"
                    + (f"; {'; '.join(problems[:4])}" if problems else ""))
 
     # Reach of each kind from every row point, to the cell centres
@@ -818,7 +832,10 @@ def check_spares(checker, level, settings, design, masters, sites, used=()):
                     box = placed_box(component, masters)
                     centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
         worst, where, beyond = 0.0, None, 0
+        flop = is_flop(masters[master], settings)
         for y, xs in rows:
+            if flop and y < flop_min_y:
+                continue
             for x, distance in zip(xs, row_distances(xs, y, centres)):
                 if distance > reach:
                     beyond += 1

@@ -483,11 +483,35 @@ proc clock_root_net {root} {
 
 # Bring every tree of a clock family to the mean arrival of the latest one,
 # with buffers at the roots of the earlier ones
+# Mean arrival of a clock at its registers at one corner, spare flops left
+# out: they meet no ratio path, and at the top they would draw the family's
+# target toward the far clusters. The arrivals come from the port-budget
+# procedures of the sign-off's SDC helper, which the constraints source.
+proc mean_register_arrival {clock corner} {
+  set found [::clock_arrival::sinks $clock]
+  if {![dict exists $found $corner]} {
+    error "no register arrival of $clock at $corner"
+  }
+  set sum 0.0
+  set count 0
+  dict for {pin time} [dict get $found $corner] {
+    if {[string match spare_* [get_full_name [$pin instance]]]} {
+      continue
+    }
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no register of $clock at $corner"
+  }
+  return [expr {$sum / $count}]
+}
+
 proc balance_clock_family {roots buffer tolerance} {
   estimate_parasitics -placement
   set means [dict create]
   foreach {clock root} $roots {
-    dict set means $clock [mean_clock_arrival $clock slow]
+    dict set means $clock [mean_register_arrival $clock slow]
   }
   set target [tcl::mathfunc::max {*}[dict values $means]]
   flow_log [format "family target %.3f ns at the slow corner" $target]
@@ -499,7 +523,7 @@ proc balance_clock_family {roots buffer tolerance} {
         -buffer_name ${clock}_balance -net_name ${clock}_balance
       incr added
       estimate_parasitics -placement
-      dict set means $clock [mean_clock_arrival $clock slow]
+      dict set means $clock [mean_register_arrival $clock slow]
     }
     # Resize the last buffer where it steps over the target, which one buffer's
     # whole delay can do
@@ -519,7 +543,7 @@ proc balance_clock_family {roots buffer tolerance} {
           error "$clock: cannot resize [$last getName] to $size"
         }
         estimate_parasitics -placement
-        set error [expr {abs([mean_clock_arrival $clock slow] - $target)}]
+        set error [expr {abs([mean_register_arrival $clock slow] - $target)}]
         if {$error < [lindex $best 1]} {
           set best [list $size $error]
         }
@@ -528,7 +552,7 @@ proc balance_clock_family {roots buffer tolerance} {
         error "$clock: cannot resize [$last getName] to [lindex $best 0]"
       }
       estimate_parasitics -placement
-      dict set means $clock [mean_clock_arrival $clock slow]
+      dict set means $clock [mean_register_arrival $clock slow]
     }
     flow_log [format "%s: %d balance buffers, mean arrival %.3f ns" \
       $clock $added [dict get $means $clock]]

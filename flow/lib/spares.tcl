@@ -179,6 +179,9 @@ proc add_spare_cluster {index x y boxes clock_net} {
     if {$master eq "NULL"} {
       error "no master $master_name for the spare cells"
     }
+    if {[$master isSequential] && $y < $::spare_flop_min_y} {
+      continue
+    }
     for {set k 0} {$k < $count} {incr k} {
       set short [string range $master_name [string length "sg13g2_"] end]
       set inst [odb::dbInst_create [block] $master ${prefix}_${short}_$k]

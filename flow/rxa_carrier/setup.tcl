@@ -28,13 +28,15 @@ set sram_halo 10.0
 
 # Spare cells
 #
-# The same lattice and reach as at the top. The flops hang on clk_div2, the
-# partition's largest domain.
+# The same lattice and reach as at the top. The flops hang on clk_div4: on
+# clk_div2, the largest domain, they deepened its tree and the flat hold
+# between the partition's clk_div4 and clk_div2 registers fell to 0.002 ns.
 set spare_pitch_x 300.0
 set spare_pitch_y 100.0
 set spare_reach 220.0
-set spare_clock {port clk_div2}
+set spare_clock {port clk_div4}
 set spare_clusters 22
+set spare_flop_min_y 0.0
 
 # Pins
 set signal_pin_layer_vertical Metal4

@@ -64,6 +64,9 @@ set spare_pitch_y 100.0
 set spare_reach 220.0
 set spare_clock {inst u_clock_gen/u_div4_mux/u_cell X}
 set spare_clusters 77
+# The port band under the partitions holds no register, and flops there drew
+# clk_div4's tree 700 um down the channels, which made the whole tree later
+set spare_flop_min_y 30.0
 
 # Pins
 set signal_pin_layer_vertical Metal4
