@@ -422,7 +422,7 @@ and the RTL assertions are checked in every testbench run.
    * - M1
      - The shortest new path of ECO 2 (``recovered_clear`` through one OR2 into ``clear_seen``) was reckoned to miss hold by 0.06 to 0.16 ns against 0.6 to 0.7 ns of ratio-path skew, and two spare buffers of 0.1 ns could not mend it.
      - high
-     - Each cluster gains a delay cell, an ECO gate goes ahead of any buffer run on a data pin, and the plan gives the path's hold on the routed estimate (0.237 ns at the fast corner, against 0.129 ns on the base's path).
+     - Each cluster gains a delay cell, an ECO gate goes ahead of any buffer run on a data pin, and the plan gives the path's hold on the routed estimate (0.127 ns at the fast corner, against 0.117 ns on the base's path into ``clear_seen``).
      - ECO stage report (eco_paths_func.rpt), rxa_top_eco2 sign-off slack
    * - M2
      - ECO 2 ran on a base that no sign-off or commit froze, built by scripts of the ECO's own release.
@@ -457,7 +457,7 @@ and the RTL assertions are checked in every testbench run.
    * - M8
      - Spare flops on clk_div2 in the partition could raise that pin's view latency beyond the 0.065 ns that the pin-to-pin hold margin covers.
      - medium
-     - Measured: the views' latest latencies are 0.490, 0.481 and 0.525 ns at the fast corner, 0.044 ns apart.
+     - The partition's spare flops hang on clk_div4, since on clk_div2 they cut the flat hold between its clk_div4 and clk_div2 registers to 0.002 ns; the views' latest latencies are 0.491, 0.524 and 0.525 ns at the fast corner, 0.034 ns apart.
      - partition views, flat timing
    * - M9
      - Stitching a spare flop into a chain by metal had no budget for shift hold, scan-enable and reset fanout, and the scan checks left every spare flop out.
@@ -487,7 +487,7 @@ and the RTL assertions are checked in every testbench run.
    * - M14
      - Spare flops in the port band and in clock_gen's region would need long clk_ref branches or sit at the roots.
      - low
-     - No cluster stands in clock_gen's region (its rows are too short); the top's spare flops hang on clk_div4, which also cut 2.4 mW of clock power.
+     - No cluster stands in clock_gen's region (its rows are too short), the port band's clusters hold no flop, and the top's spare flops hang on clk_div4, which also cut 2.4 mW of clock power.
      - rxa_top sign-off clocks and power, own skew checks
    * - M15
      - The reach check on a patched top fails once a cluster's one OR2 is used.

@@ -1459,13 +1459,14 @@ the base layers are fixed can be made in metal and via masks alone. A metal-only
 rewires spares that stand in the base with their inputs tied, and reroutes only the nets
 whose pins change. The spares serve no function of the base. They are the block's
 means of repair after the base masks are made, which a production block needs, and
-they cost 1.9% of a partition's cell area and 4.1% of the top's.
+they cost 1.9% of a partition's cell area and 3.8% of the top's.
 `ECO 2: STATUS bit 2 (release 1.5)`_ is the first such change.
 
 Mix and count
 ~~~~~~~~~~~~~
 
-Each cluster holds the same 19 cells:
+Each cluster holds the same 19 cells, but for the flop and its tie-low cell in the
+clusters of the top's port band:
 
 .. list-table::
    :header-rows: 1
@@ -1550,17 +1551,17 @@ touches one or two of its tie nets.
      - 1.9%
      - 0.9 points
    * - top
-     - 77
-     - 1,463
-     - 17,603
-     - 4.1%
-     - 0.6 points
+     - 77 (66 with a flop)
+     - 1,441
+     - 16,825
+     - 3.8%
+     - 0.5 points
 
-The shares are of each level's final cell area (264,752 um2 and 433,634 um2), and the
+The shares are of each level's final cell area (265,233 um2 and 437,800 um2), and the
 utilization added counts the spares over the core that the floorplan check counts
 (564,449 um2, and 3,110,493 um2 outside the partitions). The spares are inserted after
 the floorplan, so both levels still start at 55.9% and 56.0%. The block holds 165
-clusters (37,723 um2) in all.
+clusters (36,945 um2) in all.
 
 At the top the clusters stand in four bands:
 
@@ -1584,7 +1585,7 @@ At the top the clusters stand in four bands:
      - 33
 
 Within 220 um of the centre of align_ctrl's cells the top has 4 clusters, within
-450 um 11, within 750 um 22 and within 1,200 um 40. A fix of ECO 2's size (five cells)
+450 um 10, within 750 um 23 and within 1,200 um 40. A fix of ECO 2's size (five cells)
 takes one or two clusters in reach. A change of ECO 1's size does not fit the spares in
 reach. Its 10 registers take the clusters within 450 um. Its gates, about 200 two-input
 cells, take the NAND2, NOR2 and inverters of 34 clusters, or of 20 if every logic
@@ -1606,8 +1607,9 @@ row and the next, centred on its point, so they stand up to 15 um either side of
 and one row above, and detailed placement then moves them a few um. A row point is
 thus at most 200 um from a cluster's point and about 219 um from its farthest cell
 before legalization, and the checks hold every row point to 220 um of each kind,
-measured to the cells' centres on the legalized layout. The worst is 207 um in the
-partition and 211 um at the top (the flop in both).
+measured to the cells' centres on the legalized layout. The worst is 205 um in the
+partition and 210 um at the top (the flop in both). The flops' reach counts the rows
+above the port band only.
 
 Rows shorter than 60 um take no cluster and count for no reach. At the top these are
 the rows in the 19.68 um channels between the bank columns, which hold clock buffers
@@ -1631,16 +1633,28 @@ does not touch them either.
 
 The flops hang on a clock like any register, so the clock tree builder takes them as
 ordinary sinks. A flop tied to a constant clock would leave its pins unclocked, which
-the sign-off's check of the constraints rejects. At the top they hang on clk_div4's
-root (the output of clock_gen's clk_div4 multiplexer). On clk_ref's root, the first
-layout's tree drew branches out to every cluster, and the top's clock buffers took
-2.0 mW more and the spare flops 0.4 mW, which brought the top to 69.6 mW against its
-goal of 70.0 mW. clk_div4 toggles at a quarter of that rate. In the partition they
-hang on clk_div2, the partition's largest domain, and add 0.08 mW. The 77 flops at the
-top and 22 in each partition are counted in the skew and insertion-delay checks like
-any sink. In the partition they leave the views' latencies within the margin of
-`Margins at 56%`_: at the fast corner the latest internal latencies are 0.490 ns at
-clk_ref, 0.481 ns at clk_div2 and 0.525 ns at clk_div4, 0.044 ns apart at most.
+the sign-off's check of the constraints rejects. The flops hang on clk_div4 at both
+levels: at the top on clk_div4's root (the output of clock_gen's clk_div4
+multiplexer), in the partition on its clk_div4 pin. Three placements were tried:
+
+- On clk_ref's root at the top, the tree drew branches out to every cluster. The top's
+  clock buffers took 2.0 mW more and the spare flops 0.4 mW, which brought the top to
+  69.6 mW against its goal of 70.0 mW. clk_div4 toggles at a quarter of that rate.
+- In the top's port band, which holds no register, the flops drew clk_div4's tree
+  700 um down the channels between the partitions, which made the whole tree later.
+  The family balance then delayed clk_div2, and the top's clk_div2 pins reached a
+  partition 0.26 ns after its clk_div4 pins at the fast corner (0.10 ns in release
+  1.4). The port band's clusters hold no flop.
+- On clk_div2 in the partition, the flops deepened that tree, and the flat hold from
+  the partition's clk_div4 registers into its clk_div2 registers fell to 0.002 ns.
+  On clk_div4 it reads 0.087 ns.
+
+The clock family is balanced on the mean arrival of its registers without the spare
+flops, which meet no ratio path. The 66 flops at the top and 22 in each partition are
+counted in the skew and insertion-delay checks like any sink. In the partition they
+leave the views' latencies within the margin of `Margins at 56%`_: at the fast corner
+the latest internal latencies are 0.491 ns at clk_ref, 0.524 ns at clk_div2 and
+0.525 ns at clk_div4, 0.034 ns apart at most.
 
 Revision field of ID
 ~~~~~~~~~~~~~~~~~~~~
@@ -1653,7 +1667,7 @@ or 0xE as an active-low net (the output of ``u_cfg_port/_0730_``), and header bi
 tells the two addresses apart, so a spare NOR2 of the two gives the select of ``ID``.
 A bit that goes from 0 to 1 takes an OR2 of its ``reply_data`` input and the select,
 and a bit that goes from 1 to 0 an AND2 of its input and the inverted select. Every
-cluster has the cells for one such bit, and the nine clusters within 400 um of the
+cluster has the cells for one such bit, and the eight clusters within 400 um of the
 centre of cfg_port's reply registers cover all eight bits.
 
 Masks that an ECO changes
@@ -1848,20 +1862,20 @@ each of these paths on the routed estimate of the base and of the patched top
      - Setup, slow (ns), base / patched
      - Hold, fast (ns), base / patched
    * - into ``clear_seen``
-     - 6.423 / 5.883
-     - 0.129 / 0.237
+     - 6.536 / 6.091
+     - 0.117 / 0.127
    * - into ``recovered``
-     - 6.008 / 5.916
-     - 0.242 / 0.300
+     - 6.277 / 6.227
+     - 0.203 / 0.251
    * - into ``reply_data[0]``
-     - 4.723 / 4.804
-     - 0.257 / 0.301
+     - 5.007 / 4.939
+     - 0.195 / 0.278
    * - through ``recovered_clear``
-     - 6.125 / 5.937
-     - 0.189 / 0.196
+     - 6.437 / 6.284
+     - 0.187 / 0.127
    * - through the decode of 0xA and 0xE
-     - 24.875 / 23.755
-     - 1.055 / 0.769
+     - 24.974 / 24.162
+     - 1.041 / 0.783
 
 Each has several ns of setup left, and hold stays above its 50 ps uncertainty without a
 spare buffer or delay cell. The sign-off's figures of the patched top are in the run
