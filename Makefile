@@ -45,14 +45,19 @@ ci-model:
 	@echo "ci: model tests"
 	python3 -m pytest -q tests
 
-# Lock, design, bench, coverage and mutants of each level and of the ECO's patched copy
+# Lock, design, bench, coverage and mutants of each level, and lock, design, bench and coverage
+# of the ECO's patched copy. Its mutants, some ten minutes, run at sign-off and at a release.
 SIGNOFF_CORES := 4
 ci-bench: eco-src
-	@status=0; for level in rxa_top rxa_carrier rxa_top_eco2; do \
+	@status=0; for level in rxa_top rxa_carrier; do \
 	  echo "ci: lock, design, bench, coverage and mutants of $$level"; \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out $(CI_OUT)/$$level || status=1; \
-	done; exit $$status
+	done; \
+	echo "ci: lock, design, bench and coverage of rxa_top_eco2"; \
+	signoff run signoff/rxa_top_eco2.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) \
+	  --out $(CI_OUT)/rxa_top_eco2 || status=1; \
+	exit $$status
 
 # Recovery from illegal state codes, and the same run seen to fail on a wrong expectation
 ci-recovery:

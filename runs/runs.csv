@@ -130,3 +130,7 @@ spares-5,2026-12-26,1468840,both,final,0.581,0.000,0.099,0,0,433634,a delay cell
 carrier-signoff-13,2026-12-26,1468840,rxa_carrier,signoff,2.072,0.000,0.050,0,0,264750,sign-off of spares-5's partition: SIGNOFF PASS (30); power 10.886 mW
 top-signoff-14,2026-12-26,1468840,rxa_top,signoff,0.314,0.000,0.030,0,0,433630,signoff run --record of spares-5's top: SIGNOFF PASS (30); power 67.634 mW; hold 0.053 ns (function) and 0.030 ns (shift) at the fast corner
 eco2-signoff-2,2026-12-26,1468840,rxa_top_eco2,signoff,0.313,0.000,0.030,0,0,433630,signoff run --record of ECO 2 on spares-5's top: SIGNOFF PASS (31); frozen passed with 0 cells added removed moved or resized and 15 nets rerouted; power 67.634 mW
+spares-6a,2026-12-26,1468840-dirty,both,final,,,,0,0,,the clock family balanced without the spare flops: target 3.421 ns against 3.425 ns; no change
+spares-6b,2026-12-26,1468840-dirty,both,final,0.416,0.000,0.101,0,0,,no flop in the top's port band clusters: family target 2.988 ns; own flat hold 0.072 ns inside a partition and 0.032 ns in shift mode
+spares-6c,2026-12-26,1468840-dirty,both,final,,,,0,0,,spares-6b with the partition's pin tolerances at 0.21 and 0.17 ns: 0.075 ns inside a partition but the top's out_stage 0.024 ns in both modes; taken back
+spares-6,2026-12-26,1468840-dirty,both,final,0.668,0.000,0.100,0,0,437800,spares-6b with the partition's spare flops on clk_div4: own flat hold 0.087 ns inside a partition and 0.056 ns in shift mode; release 1.5's base

@@ -8,7 +8,7 @@ count, the kinds, the reach and the ties. Both levels keep release 1.4's outline
 pins and pin order. A layout of both levels takes about two minutes, so each idea was
 judged on the routed design and the floorplan check. These trial layouts ran before the
 plan's section was written and reviewed, and the plan took its figures from the last
-one (spares-5). The runs are in ``runs/runs.csv`` under the names below.
+one (spares-6). The runs are in ``runs/runs.csv`` under the names below.
 
 Runs
 ----
@@ -63,7 +63,35 @@ Runs
      - The delay cell, and the top's spare flops on clk_div4's root in place of
        clk_ref's
      - 22 clusters (5,030 um2) and 77 (17,603 um2). Sign-off (carrier-signoff-13,
-       top-signoff-14): SIGNOFF PASS at both levels, the top's power 67.63 mW.
+       top-signoff-14): SIGNOFF PASS at both levels, the top's power 67.63 mW. The
+       own flat timing then read 0.002 ns of hold at the fast corner from partition
+       3's clk_div4 registers into its clk_div2 registers
+       (``u_farrow_interp/mu_taken[8]``), against 0.085 ns in release 1.4: the top's
+       clk_div2 pin reached the partition 0.255 ns after its clk_div4 pin, against
+       0.102 ns. The family balance had taken clk_div4's mean, 0.11 ns later than in
+       1.4, as its target, and given clk_div2's root six balance buffers in place of
+       three.
+   * - spares-6a
+     - The family balanced on the mean of its registers without the spare flops
+     - The target moved by 4 ps (3.421 ns): the spare flops' own arrivals were not
+       the cause, the deeper clk_div4 tree was.
+   * - spares-6b
+     - No flop in the clusters of the top's port band
+     - Family target 2.988 ns (3.311 ns in 1.4), flat hold 0.072 ns inside a
+       partition and 0.032 ns in shift mode, skew within clk_ref 0.373 and
+       0.334 ns. The 11 flops in the port band had drawn clk_div4's tree down the
+       channels between the partitions.
+   * - spares-6c
+     - spares-6b with the partition's pin tolerances raised by 20 ps (0.21 and
+       0.17 ns)
+     - 0.075 ns inside a partition, but the top's own out_stage paths fell to
+       0.024 ns in both modes in the new layout. Taken back.
+   * - spares-6
+     - spares-6b with the partition's spare flops on clk_div4 in place of clk_div2
+     - Flat hold 0.087 ns inside a partition and 0.056 ns in shift mode, flat setup
+       0.832 ns, skew within clk_ref 0.623 and 0.506 ns, clk_div2 into clk_ref at
+       hold 0.498 ns. 22 clusters (5,030 um2) and 77 (16,825 um2, 66 flops). This
+       is release 1.5's base.
 
 The check's lines for spares-4 (spares-5 reads within a few um of these, worst 211 um)::
 
@@ -125,6 +153,11 @@ Figures
      - 0.030 (shift), 0.053 (function)
      - 2.072 / 0.050
      - 5,030 / 17,603
+   * - spares-6
+     - 0.668
+     - 0.100
+     - 2.073 / 0.046
+     - 5,030 / 16,825
 
 The top's setup in spares-3 stood on one path (``u_bank_reader_c1_0/read_enable[1]``,
 a carry chain of the reference time whose a21oi_2 drove 0.114 pF), which the detailed
@@ -132,7 +165,7 @@ route left at -0.190 ns and the final repair brought to +0.047 ns. spares-4 move
 same clusters by some 15 um and the path read +0.581 ns, so the figure follows the
 placement of the bank readers' logic rather than the spares. The partition's hold of
 0.039 to 0.043 ns at the fast corner in the flow's reports stands on the receive port
-``smp_data``, as in release 1.4's own reports. The sign-off of spares-5 reads the top's
+``smp_data``, as in release 1.4's own reports. The sign-off of spares-5 read the top's
 hold thinner than release 1.4's, 0.030 ns in shift mode against 0.057 ns and 0.053 ns
-in function mode against 0.062 ns, and the partition's 0.050 ns against 0.102 ns. Its
-other figures are in runs/signoff-release.rst.
+in function mode against 0.062 ns, and the partition's 0.050 ns against 0.102 ns. The
+sign-off figures of spares-6 are in runs/signoff-release.rst.
