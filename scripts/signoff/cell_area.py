@@ -49,10 +49,12 @@ def read_def(path):
     components = re.findall(r"^\s*- (\S+) (\S+)", section.group(2), re.M)
     if len(components) != int(section.group(1)):
         raise ValueError(f"{path}: {len(components)} components read, {section.group(1)} declared")
+    # Nets only tell a spare delay cell in use from an idle one
     nets = re.search(r"^NETS (\d+) ;(.*?)^END NETS", text, re.S | re.M)
-    if not nets:
-        raise ValueError(f"{path}: no NETS section")
-    connected = set(re.findall(r"\( (\S+) X \)", nets.group(2)))
+    spare_delays = [n for n, m in components if SPARE_NAME.search(n) and HOLD_MASTER.match(m)]
+    if not nets and spare_delays:
+        raise ValueError(f"{path}: no NETS section to tell whether {spare_delays[0]} is in use")
+    connected = set(re.findall(r"\( (\S+) X \)", nets.group(2))) if nets else set()
     return die, components, connected
 
 
