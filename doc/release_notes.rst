@@ -1,3 +1,119 @@
+Release 1.5
+===========
+
+Release 1.5 puts planned spare cells into both levels, signs that base off, and then
+uses the spares for a metal-only functional change on the routed top (ECO 2). The
+change gives ``STATUS`` bit 2 the clearing rule of bits 19:16 and moves ``ID`` to
+revision 0x03 (the interface specification, Top registers). Both levels keep release
+1.4's outlines, pins and pin order. The plan's sections Spare cells and ECO 2 derive
+the spares and the change, ``runs/spares-1.5.rst`` and ``runs/eco2.rst`` record the
+runs, and rows M1 to M19 of the design review cover the review of both sections.
+
+The base layers alone, without the ECO, are release 1.4's function: bit 2 is cleared at
+each clk_ref edge of the clearing write's clk_div4 cycle at which no illegal code is left,
+and ``ID`` reads 0x52584102. The patched top, which ``make eco-handoff`` writes to
+``build/eco2/handoff``, is release 1.5's function.
+
+Spare cells
+-----------
+
+Each cluster holds two inverters (sg13g2_inv_2), two NAND2, two NOR2, an AND2, an OR2,
+an XOR2, a MUX2, two buffers (sg13g2_buf_2), a delay cell (sg13g2_dlygate4sd3_1), a
+scan flop with reset (sg13g2_sdfrbpq_1), four tie-low cells and a free tie-high. The
+clusters of the top's port band hold no flop and one tie-low cell fewer.
+
+========================================  ================  ================
+Figure                                    partition         top
+========================================  ================  ================
+clusters                                  22                77 (66 with a flop)
+spare cells                               418               1,441
+spare area (um2)                          5,030             16,825
+share of the final cell area              1.9%              3.8%
+utilization added (points)                0.9               0.5
+utilization at the floorplan              55.9%             56.0%
+utilization at the end (1.4)              64.0% (63.1%)     62.0% (61.2%)
+worst distance of a kind from a row       205 um            210 um
+========================================  ================  ================
+
+Every row point of each level has each kind within 220 um (the floorplan check). The
+spare flops hang on clk_div4 at both levels and sit in reset. The block holds 165
+clusters and 36,945 um2 of spares.
+
+ECO 2
+-----
+
+The ECO rewires five spares near ``u_align_ctrl`` and ``u_cfg_port`` (an OR2, an
+inverter and an AND2 for bit 2, a NOR2 and an OR2 for the revision) and reroutes 15
+nets. It changes Metal1 to Metal5 and Via1 to Via4 only. TopVia1, TopMetal1, TopVia2,
+TopMetal2 and every base layer keep the base's shapes.
+
+=================  ====  ========
+[frozen] figure    goal  measured
+=================  ====  ========
+cells_added        0     0
+cells_removed      0     0
+cells_moved        0     0
+cells_resized      0     0
+nets_rerouted      20    15
+=================  ====  ========
+
+Timing, skew and power
+----------------------
+
+From the sign-off runs and the project's own checks (flat timing and skew across both
+levels). The patched top reads the base's figures to within a few ps, since the ECO
+touches 15 nets of the north strip:
+
+=================================================  ================  ================  ================
+Figure                                             1.4               1.5 base          1.5 patched
+=================================================  ================  ================  ================
+top setup, slow, function mode (ns)                +0.318            +0.655            +0.655
+top hold, fast, function mode (ns)                 +0.062            +0.048            +0.048
+top setup, slow, shift mode (ns)                   +0.788            +0.901            +0.901
+top hold, fast, shift mode (ns)                    +0.057            +0.054            +0.054
+partition setup, slow, function mode (ns)          +2.042            +2.069            (base)
+partition hold, fast, function mode (ns)           +0.102            +0.063            (base)
+flat setup, slow, function mode (ns)               +0.338            +0.832            +0.831
+flat hold inside a partition, fast (ns)            +0.085            +0.087            +0.087
+flat hold, function mode, fast, top (ns)           +0.064            +0.051            +0.051
+flat hold, shift mode, fast (ns)                   +0.043            +0.056            +0.056
+skew within clk_ref, setup and hold (ns)           0.590, 0.495      0.623, 0.506      0.623, 0.506
+skew within the test clock (ns)                    0.606, 0.600      0.636, 0.525      0.636, 0.525
+clk_div2 into clk_ref at hold, skew (ns)           0.583             0.498             0.498
+insertion delay from the clk_ref pin (ns)          3.77              3.58              3.58
+``scan_en``, worst end in shift mode (ns)          +17.3             +16.8             (base)
+hold buffers, partition and top                    1.29%, 1.86%      1.23%, 1.80%      (base), 1.80%
+power at the workload, typical (mW)                67.004            68.023            68.023
+IR drop summed, VDD and VSS                        0.267%, 0.309%    0.232%, 0.247%           0.232%, 0.247%
+=================================================  ================  ================  ================
+
+The base's ``scan_en`` trees are those of release 1.4, four levels in the partition
+(197, 25, 4 and 1 buffers) and five at the top. The top's power rises by 1.0 mW, of it
+the spare flops' clock branches on clk_div4 and their clock pins. With the spare flops on
+clk_ref the top read 69.6 mW (``runs/spares-1.5.rst``). The partition's own hold fell
+from 0.102 to 0.063 ns at sign-off, and the top's function-mode hold from 0.062 to
+0.048 ns. The new ratio crossing of the ECO, ``u_cfg_port/recovered_clear`` into
+``u_align_ctrl/clear_seen``, reads 6.031 ns of setup and 0.111 ns of hold in the
+flat design (doc/ratio_crossings.rst).
+
+Sign-off
+--------
+
+===================  ==============  ==================================================
+Configuration        Verdict         Run
+===================  ==============  ==================================================
+``rxa_carrier``      SIGNOFF PASS    carrier-signoff-14 (29 checks, ``--record``)
+``rxa_top``          SIGNOFF PASS    top-signoff-15 (30 checks, ``--record``)
+``rxa_top_eco2``     SIGNOFF PASS    eco2-signoff-3 (31 checks, ``--record``)
+===================  ==============  ==================================================
+
+RELEASE_RUNS
+
+Listed misses
+-------------
+
+LISTED_MISSES
+
 Release 1.4
 ===========
 

@@ -134,3 +134,6 @@ spares-6a,2026-12-26,1468840-dirty,both,final,,,,0,0,,the clock family balanced 
 spares-6b,2026-12-26,1468840-dirty,both,final,0.416,0.000,0.101,0,0,,no flop in the top's port band clusters: family target 2.988 ns; own flat hold 0.072 ns inside a partition and 0.032 ns in shift mode
 spares-6c,2026-12-26,1468840-dirty,both,final,,,,0,0,,spares-6b with the partition's pin tolerances at 0.21 and 0.17 ns: 0.075 ns inside a partition but the top's out_stage 0.024 ns in both modes; taken back
 spares-6,2026-12-26,1468840-dirty,both,final,0.668,0.000,0.100,0,0,437800,spares-6b with the partition's spare flops on clk_div4: own flat hold 0.087 ns inside a partition and 0.056 ns in shift mode; release 1.5's base
+carrier-signoff-14,2026-12-26,69f60b4,rxa_carrier,signoff,2.069,0.000,0.063,0,0,265230,signoff run --record of spares-6's partition: SIGNOFF PASS (29 and the record written); power 10.894 mW
+top-signoff-15,2026-12-26,69f60b4,rxa_top,signoff,0.655,0.000,0.048,0,0,437800,signoff run --record of spares-6's top: SIGNOFF PASS (30 and the record written); power 68.023 mW; shift hold 0.054 ns; every own check passed (make signoff-own)
+eco2-signoff-3,2026-12-26,69f60b4,rxa_top_eco2,signoff,0.655,0.000,0.048,0,0,437800,signoff run --record of ECO 2 on spares-6's top: SIGNOFF PASS (31 and the record written); frozen: 0 cells added removed moved or resized and 15 nets rerouted; every own check of the patched top passed (make signoff-own-eco)

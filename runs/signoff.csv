@@ -18,19 +18,19 @@ rxa_carrier,wire_length_um,593244
 rxa_top,bench_out_sets_per_kcycle,1000
 rxa_top,bench_workload_end_ns,187150
 rxa_top,bench_workload_start_ns,53817
-rxa_top,cell_area_um2,433634
+rxa_top,cell_area_um2,437800
 rxa_top,core_area_um2,5.4199e+06
 rxa_top,die_area_um2,5.52798e+06
 rxa_top,excepted_endpoints,162
 rxa_top,exceptions,17
-rxa_top,hold_slack_ns,0.030352
+rxa_top,hold_slack_ns,0.048189
 rxa_top,max_delays_ns,34.138
 rxa_top,period_ns,8.138
-rxa_top,power_mw,67.6338
-rxa_top,setup_slack_ns,0.314232
+rxa_top,power_mw,68.0226
+rxa_top,setup_slack_ns,0.654872
 rxa_top,synth_cells,8817
 rxa_top,timed_endpoints,25610
-rxa_top,wire_length_um,2.89446e+06
+rxa_top,wire_length_um,2.8591e+06
 rxa_top_eco1,bench_out_sets_per_kcycle,1000
 rxa_top_eco1,bench_workload_end_ns,187150
 rxa_top_eco1,bench_workload_start_ns,53817
@@ -50,16 +50,16 @@ rxa_top_eco1,wire_length_um,2.8435e+06
 rxa_top_eco2,bench_out_sets_per_kcycle,1000
 rxa_top_eco2,bench_workload_end_ns,187150
 rxa_top_eco2,bench_workload_start_ns,53817
-rxa_top_eco2,cell_area_um2,433634
+rxa_top_eco2,cell_area_um2,437800
 rxa_top_eco2,core_area_um2,5.4199e+06
 rxa_top_eco2,die_area_um2,5.52798e+06
 rxa_top_eco2,excepted_endpoints,162
 rxa_top_eco2,exceptions,17
-rxa_top_eco2,hold_slack_ns,0.030308
+rxa_top_eco2,hold_slack_ns,0.048298
 rxa_top_eco2,max_delays_ns,34.138
 rxa_top_eco2,period_ns,8.138
-rxa_top_eco2,power_mw,67.6343
-rxa_top_eco2,setup_slack_ns,0.313238
+rxa_top_eco2,power_mw,68.023
+rxa_top_eco2,setup_slack_ns,0.654872
 rxa_top_eco2,synth_cells,8805
 rxa_top_eco2,timed_endpoints,25610
-rxa_top_eco2,wire_length_um,2.89657e+06
+rxa_top_eco2,wire_length_um,2.86132e+06
