@@ -107,12 +107,32 @@ Configuration        Verdict         Run
 ``rxa_top_eco2``     SIGNOFF PASS    eco2-signoff-3 (31 checks, ``--record``)
 ===================  ==============  ==================================================
 
-RELEASE_RUNS
+Every check of the project's own passes on the base (``make signoff-own``) and on the
+patched top (``make signoff-own-eco``): flat timing in both modes at every corner, skew
+and insertion delay in both modes, the crossing table, hold buffers, utilization,
+TopMetal2 spacing, IR drop summed over both levels, the floorplan, scan and spare-cell
+checks (with the ECO's spares in use listed), the scan shift simulation through every
+chain, the four-state simulation, the recovery run of the checkout and of the patched
+copy, the patched bench's broken copies and its failure on release 1.4's RTL, the
+partition's second bench and the mutant proofs, each with its broken-input case. The
+release runs (``signoff run --release`` at each configuration and a clean clone's
+``make signoff``) are recorded in ``runs/signoff-release.rst``.
 
 Listed misses
 -------------
 
-LISTED_MISSES
+* Release mutants at the top, by the design's own bench: 23 of 30 against 26 at the base
+  and at the patched top, with survivors of the kinds of releases 1.3 and 1.4
+  (``runs/mutants-release.rst``). The top's list holds the twelve runs that the sign-off
+  takes, so the second bench, which catches 27 of 30, does not count at a release.
+* The lost run counts for the top's coverage, mutant and gate-level runs but not at a
+  release, because it stands in the second bench.
+* The patched copy's mutants run at sign-off and at a release but not in CI.
+* The partition's sign-off hold (+0.063 ns) and the top's function-mode hold
+  (+0.048 ns) are thinner than release 1.4's (+0.102 and +0.062 ns). The flat margins
+  of the plan's Margins at 56% hold.
+* The channels between the top's bank columns stand up to 231 um from a spare cluster,
+  beyond the 220 um reach, and the port band has no spare flop.
 
 Release 1.4
 ===========
