@@ -128,7 +128,7 @@ SIGNOFF_CONFIGS := rxa_carrier rxa_top rxa_top_eco2
 # Give SIGNOFF_FLAGS=--record after a change that moves the recorded figures
 SIGNOFF_FLAGS :=
 
-signoff: layout handoff .WAIT spare-tables .WAIT eco-handoff eco-src
+signoff: layout handoff .WAIT spare-tables .WAIT eco-handoff eco-synth
 	@status=0; \
 	for step in signoff-runs signoff-own signoff-own-eco; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
