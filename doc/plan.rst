@@ -1244,6 +1244,12 @@ Targets
    * - TopMetal2 spacing
      - 5 um
      - project script
+   * - spare cells (from release 1.5): each kind within reach of every row point
+     - 220 um, the clusters complete and tied, the plan's cluster count
+     - project script (floorplan check)
+   * - a metal-only ECO: cells added, removed, moved or resized; nets rerouted
+     - 0; the ECO's estimate
+     - sign-off of the ECO's configuration (``[frozen]``)
 
 Limits stand in the locked sign-off configuration of each level
 (signoff/rxa_carrier.limits.toml and signoff/rxa_top.limits.toml) and are never
