@@ -115,15 +115,21 @@ checks (with the ECO's spares in use listed), the scan shift simulation through 
 chain, the four-state simulation, the recovery run of the checkout and of the patched
 copy, the patched bench's broken copies and its failure on release 1.4's RTL, the
 partition's second bench and the mutant proofs, each with its broken-input case. The
-release runs (``signoff run --release`` at each configuration and a clean clone's
-``make signoff``) are recorded in ``runs/signoff-release.rst``.
+release runs are recorded in ``runs/signoff-release.rst``. ``signoff run --release``
+(release15-bars) passes at ``rxa_carrier`` (27 of 30 mutants by the design's own bench)
+and gives SIGNOFF FAIL at ``rxa_top`` and ``rxa_top_eco2`` on the mutants alone, 24 of
+30 against 26.
+
+The release commit is dac9d4d. A clean clone's ``make signoff`` on it (release-8, 72 min)
+rebuilt both levels and the patched top byte for byte as signed off, gave SIGNOFF PASS at
+all three configurations and passed every step. CI passed on it in 20.7 min.
 
 Listed misses
 -------------
 
-* Release mutants at the top, by the design's own bench: 23 of 30 against 26 at the base
-  and at the patched top, with survivors of the kinds of releases 1.3 and 1.4
-  (``runs/mutants-release.rst``). The top's list holds the twelve runs that the sign-off
+* Release mutants at the top, by the design's own bench: 24 of 30 against 26 at the base
+  and at the patched top, with the six survivors of releases 1.3 and 1.4 (1, 2, 7, 19,
+  20 and 22), none in logic that the ECO changes (``runs/mutants-release.rst``). The top's list holds the twelve runs that the sign-off
   takes, so the second bench, which catches 27 of 30, does not count at a release.
 * The lost run counts for the top's coverage, mutant and gate-level runs but not at a
   release, because it stands in the second bench.

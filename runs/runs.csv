@@ -137,3 +137,6 @@ spares-6,2026-12-26,1468840-dirty,both,final,0.668,0.000,0.100,0,0,437800,spares
 carrier-signoff-14,2026-12-26,69f60b4,rxa_carrier,signoff,2.069,0.000,0.063,0,0,265230,signoff run --record of spares-6's partition: SIGNOFF PASS (29 and the record written); power 10.894 mW
 top-signoff-15,2026-12-26,69f60b4,rxa_top,signoff,0.655,0.000,0.048,0,0,437800,signoff run --record of spares-6's top: SIGNOFF PASS (30 and the record written); power 68.023 mW; shift hold 0.054 ns; every own check passed (make signoff-own)
 eco2-signoff-3,2026-12-26,69f60b4,rxa_top_eco2,signoff,0.655,0.000,0.048,0,0,437800,signoff run --record of ECO 2 on spares-6's top: SIGNOFF PASS (31 and the record written); frozen: 0 cells added removed moved or resized and 15 nets rerouted; every own check of the patched top passed (make signoff-own-eco)
+release15-bars,2026-12-26,dac9d4d,all,signoff,0.655,0.000,0.048,0,0,437800,signoff run --release on the build of the release commit: rxa_carrier SIGNOFF PASS (30); rxa_top and rxa_top_eco2 SIGNOFF FAIL on the mutants alone (24 of 30; bar 26); record 18 of 18 at each
+ci-15,2026-12-26,dac9d4d,rxa_carrier,ci,,,,0,0,,env HOME= bash .ci/run in a clean clone of the release commit: every step passed in 20.7 min
+release-8,2026-12-26,dac9d4d,all,signoff,0.655,0.000,0.048,0,0,437800,make signoff in a clean clone of the release 1.5 commit (72 min): DEFs and GDS of both levels and the patched top equal to spares-6 and eco2-2; rxa_carrier SIGNOFF PASS (29); rxa_top SIGNOFF PASS (30); rxa_top_eco2 SIGNOFF PASS (31); every own check passed on the base and the patched top

@@ -1,4 +1,4 @@
-Sign-off of both levels for releases 1.0 to 1.4
+Sign-off of both levels for releases 1.0 to 1.5
 ===============================================
 
 This record covers the whole sign-off of both levels on top-route-46 (the layouts of
@@ -390,4 +390,86 @@ passed:
 The lock check has nothing to compare in a clone outside the project's workspace, so it
 reads not applicable there; the runs in the checkout pass it. CI (``env HOME= bash
 .ci/run``) in a fresh clone of the same commit passed in 18.2 minutes.
+
+Release 1.5
+-----------
+
+Release 1.5's base is spares-6 (``runs/spares-1.5.rst``) and its patched top eco2-2 on it
+(``runs/eco2.rst``). The runs that recorded the figures, with ``--record``, passed at each
+configuration (carrier-signoff-14, top-signoff-15 and eco2-signoff-3):
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_carrier: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rxa_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  frozen       11 of 11 items passed
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS rxa_top_eco2: 31 passed; not applicable: rebuilt, faults, record
+
+The ECO's ``[frozen]`` figures: ``cells_added`` 0, ``cells_removed`` 0, ``cells_moved``
+0, ``cells_resized`` 0 and ``nets_rerouted`` 15, against goals of 0, 0, 0, 0 and 20.
+
+==============================================  ================  ================  ================
+Figure (sign-off)                               ``rxa_carrier``   ``rxa_top``       ``rxa_top_eco2``
+==============================================  ================  ================  ================
+setup WNS, slow, func (ns)                      +2.069            +0.655            +0.655
+hold WNS, fast, func (ns)                       +0.063            +0.048            +0.048
+setup WNS, slow, shift (ns)                     +13.093           +0.901            +0.901
+hold WNS, fast, shift (ns)                      +0.063            +0.054            +0.054
+power at the workload, typical (mW)             10.894            68.023            68.023
+cell area (um2)                                 265,233           437,800           437,800
+DRC markers                                     0                 0                 0
+==============================================  ================  ================  ================
+
+The project's own checks passed on the base (``make signoff-own``) and on the patched top
+(``make signoff-own-eco``), among them::
+
+   PASS   func  fast  hold  clk_div2          0.087      0.000  u_carrier3/u_farrow_interp/smp_valid$_DFF_PN0_/D
+   PASS   shift fast  hold  scan_clk          0.056      0.000  u_out_stage/skid_data[77]$_DFF_P_/SCD
+   PASS  skew clk_div2 to clk_ref  hold   0.498 ns over 1116 endpoints
+   PASS  IR drop VDD summed 0.232% (limit 3%): rxa_carrier 0.408 mV (0.034%) + rxa_top 2.370 mV (0.198%)
+   PASS  IR drop VSS summed 0.247% (limit 3%): rxa_carrier 0.337 mV (0.028%) + rxa_top 2.630 mV (0.219%)
+   PASS  rxa_top hold buffers 1.80% of standard-cell area (project's goal at most 2.5%)
+   PASS  spares in use by the ECO: 5 of 5 listed, left out of the checks below
+
+``signoff run --release`` at each configuration on the checkout's build of the release
+commit dac9d4d, whose layouts are those of the recorded runs (release15-bars), with the
+record passing at each (18 of 18):
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_carrier: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 2 set aside)
+   SIGNOFF FAIL rxa_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+   fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 2 set aside)
+   SIGNOFF FAIL rxa_top_eco2 (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, faults
+
+The top and the ECO's configuration draw the thirty mutants of releases 1.3 and 1.4, and
+the same six survive by the design's own bench (1, 2, 7, 19, 20 and 22), none in logic
+that the ECO changes. This is the listed shortfall of the release.
+
+Release run (release-8)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone of the release commit dac9d4d, with an empty build
+folder, took 72 minutes beside other work. It built the base of both levels, the ECO on
+the base's routed top and every hand-off, then signed off all three configurations and
+ran the project's own checks on the base and on the patched top. The final DEFs and GDS
+of both levels and of the patched top came out byte for byte equal to those signed off
+above, and every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_carrier: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS rxa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS rxa_top_eco2: 31 passed; not applicable: lock, rebuilt, faults
+   own sign-off checks: PASS
+   own checks of the patched top: PASS
+   signoff: every step passed
+
+The lock check has nothing to compare in a clone outside the project's workspace, so it
+reads not applicable there; the runs in the checkout pass it. CI (``env HOME= bash
+.ci/run``) in a fresh clone of the same commit passed in 20.7 minutes. A CI run before
+it, with all three configurations' mutants, took 29.9 minutes under load, so the patched
+copy's mutants run at sign-off and at a release only.
 

@@ -40,8 +40,14 @@ eco2-signoff-3 in `runs/runs.csv`, each with `--record`) give:
 
 Every check of the project's own passes on the base (`make signoff-own`) and on the
 patched top (`make signoff-own-eco`), in both modes.
-`signoff run --release` and a clean clone's `make signoff` on the release commit are
-recorded in `runs/signoff-release.rst`.
+
+The release commit is dac9d4d. A clean clone's `make signoff` on it (release-8, 72 min,
+recorded in `runs/signoff-release.rst`) rebuilt both levels and the patched top byte for
+byte as signed off, gave SIGNOFF PASS at `rxa_carrier`, `rxa_top` and `rxa_top_eco2` and
+passed every step, and CI passed on it in 20.7 min. `signoff run --release`
+(release15-bars) passes at the partition and fails at the base top and the patched top on
+the mutants alone (see the misses below). The figures here come from the runs on commit
+dac9d4d's layouts.
 
 The figures below come from the sign-off runs (slow corner 1.08 V 125 C with 5% OCV and
 extracted parasitics, hold also at the fast corner 1.32 V -40 C, power at the typical
@@ -67,23 +73,25 @@ figure is in brackets:
 | throughput after alignment, sets per 1,000 clk_div4 cycles | 1000 | 1000 (bench workload run) | same bench |
 | DRC and LVS with the kit's decks | clean | clean | clean |
 | coverage of lines and branches, design's own bench | 90% | 100%, 100% | 100%, 100% |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (design's bench) | 27 of 30, 16 of 20 (with its second bench); 23 of 30 by the design's bench, which a release counts |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (design's bench) | 27 of 30, 16 of 20 (with its second bench); 24 of 30 by the design's bench, which a release counts |
 | power at the bench's workload, typical corner (goal of the project's own configuration) | 70.0 mW (top), 13.24 mW (partition) | 10.89 mW (10.83) | 68.02 mW (67.00), partitions included |
 
 Misses, each written down where it is measured:
 
 - A release counts the design's own bench alone for the mutants. The partition's bench
-  catches 27 of 30 there. The top's bench catches 23 of 30 at the base and at the patched
-  top against the bar of 26, with survivors of the same kinds as in releases 1.3 and 1.4
-  (`tb/README.rst`, Survivors at a release, and `runs/mutants-release.rst`): the top's list
+  catches 27 of 30 there. The top's bench catches 24 of 30 at the base and at the patched
+  top against the bar of 26 (release15-bars), with the six survivors of releases 1.3 and
+  1.4, 1, 2, 7, 19, 20 and 22 (`tb/README.rst`, Survivors at a release, and
+  `runs/mutants-release.rst`): the top's list
   already holds the twelve runs that the sign-off command takes, so the second bench, which
   catches 27 of 30, is not counted there.
 - The lost run stands in the top's second bench, since the design's list holds the twelve
   runs that the sign-off takes: the sign-off's coverage, mutant and gate-level runs include
   it, a release does not.
 - The ECO's patched copy runs its lock, design, bench and coverage in CI, but its mutants
-  only at sign-off and at a release, to keep CI near its 20 minutes; CI with all three
-  configurations' mutants took 29.9 min under load.
+  only at sign-off and at a release, to keep CI near its 20 minutes: CI with all three
+  configurations' mutants took 29.9 min under load, and without the patched copy's
+  20.7 min on the release commit.
 
 Known weaknesses, each written down where it is measured:
 
