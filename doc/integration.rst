@@ -385,17 +385,19 @@ Spare cells):
      - 5,030
    * - top
      - 77
-     - the same
-     - 1,463
-     - 17,603
+     - the same, but no flop and one tie-low cell fewer in the 11 clusters of the port
+       band under the partitions
+     - 1,441
+     - 16,825
 
 ``make spare-tables`` writes every spare cell of each level, with its cluster, master,
 place, orientation and the net on each pin, into ``build/handoff/rxa_carrier_spares.csv``
 and ``build/handoff/rxa_top_spares.csv`` (generator ``scripts/spare_table.py``, from
 each level's final DEF), and ``make eco-handoff`` writes the patched top's table with
 the five spares that ECO 2 took into use. Every row point of each level has each kind
-within 220 um. The spare flops hang on clk_div4 at the top and on clk_div2 in the
-partition and sit in reset, and every other spare input is tied low.
+within 220 um, the flops counting the rows above the top's port band. The spare flops
+hang on clk_div4 at both levels and sit in reset, and every other spare input is tied
+low.
 
 A later metal-only ECO uses them as ECO 2 does (flow/eco2/apply.tcl):
 
