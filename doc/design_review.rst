@@ -477,7 +477,7 @@ and the RTL assertions are checked in every testbench run.
    * - M12
      - The reach budget (200 um plus the cluster's spread) did not close at 220 um.
      - low
-     - The plan derives about 219 um before legalization and holds 220 um on the legalized layout (worst 211 um).
+     - The plan derives about 219 um before legalization and holds 220 um on the legalized layout (worst 210 um).
      - floorplan check (spare reach)
    * - M13
      - The nearest cluster to the channels between bank columns was about 250 um, not 230 um.

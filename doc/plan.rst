@@ -1538,7 +1538,8 @@ changed select or a held value, and a delay cell for the hold of a short new pat
 The inputs are tied in the order of the table, eight to a tie-low cell: the first
 tie-low takes the inverters, NAND2s and the first NOR2, the second the other NOR2, the
 AND2, OR2 and XOR2, the third the MUX2, the buffers, the delay cell and two of the
-flop's inputs, and the fourth the flop's other two. A change that takes a few gates from one cluster therefore
+flop's inputs, and the fourth the flop's other two. In a cluster without a flop the
+third takes six inputs and there is no fourth. A change that takes a few gates from one cluster therefore
 touches one or two of its tie nets.
 
 .. list-table:: Spares of release 1.5
