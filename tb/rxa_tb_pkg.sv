@@ -35,7 +35,7 @@ package rxa_tb_pkg;
   // reset values
   localparam logic [31:0] RESET_TOP_CTRL   = 32'h0000_00F0;
   localparam logic [31:0] RESET_READ_DELAY = 32'd64;
-  localparam logic [31:0] RESET_ID         = 32'h5258_4102;
+  localparam logic [31:0] RESET_ID         = 32'h5258_4103;
   localparam logic [31:0] RESET_CAR_CTRL   = 32'h0000_0001;
   localparam logic [31:0] RESET_RATE_NOM   = 32'h4000_0000;
   localparam logic [31:0] RESET_GAINS      = 32'h0040_0800;

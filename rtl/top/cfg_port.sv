@@ -55,7 +55,7 @@ module cfg_port (
   localparam logic [1:0] BUSY    = 2'd2;
   localparam logic [1:0] RANGE   = 2'd3;
 
-  localparam logic [31:0] BLOCK_ID = 32'h5258_4102;
+  localparam logic [31:0] BLOCK_ID = 32'h5258_4103;
 
   logic [2:0]  phase;
   logic [2:0]  phase_next;
