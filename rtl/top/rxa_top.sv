@@ -70,6 +70,7 @@ module rxa_top (
   logic [3:0]            smp_frame;
   logic [3:0]            sample_valid;
 
+`ifndef FRAME_BANK_1K
   // Bank requests by carrier, pair and bank within the pair
   logic [3:0][1:0][1:0]  write_enable;
   logic [3:0][1:0][7:0]  write_addr;
@@ -78,6 +79,7 @@ module rxa_top (
   logic [3:0][1:0][7:0]  read_addr;
   logic [3:0][3:0][63:0] bank_data;
   logic [3:0][31:0]      lower_sample;
+`endif
   logic [3:0][31:0]      lane_sample;
   logic [3:0][10:0]      lane_delay;
   logic [45:0]           set_index;
@@ -251,6 +253,69 @@ module rxa_top (
   // Top chains are stitched after placement
   assign scan_out[7:0] = 8'd0;
 
+`ifdef FRAME_BANK_1K
+  // Frame stores, one 1024x64 bank per carrier
+  frame_store u_store_c0 (
+    .clk       (clk_ref_root),
+    .rst_n     (rst_ref_n),
+    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
+    .ref_time  (ref_time[12:0]),
+    .enable    (write_allow[0]),
+    .smp_data  (smp_data[0]),
+    .smp_valid (smp_valid[0]),
+    .active    (active),
+    .lane_delay(lane_delay[0]),
+    .lane_on   (live[0]),
+    .sample    (lane_sample[0])
+  );
+
+  frame_store u_store_c1 (
+    .clk       (clk_ref_root),
+    .rst_n     (rst_ref_n),
+    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
+    .ref_time  (ref_time[12:0]),
+    .enable    (write_allow[1]),
+    .smp_data  (smp_data[1]),
+    .smp_valid (smp_valid[1]),
+    .active    (active),
+    .lane_delay(lane_delay[1]),
+    .lane_on   (live[1]),
+    .sample    (lane_sample[1])
+  );
+
+  frame_store u_store_c2 (
+    .clk       (clk_ref_root),
+    .rst_n     (rst_ref_n),
+    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
+    .ref_time  (ref_time[12:0]),
+    .enable    (write_allow[2]),
+    .smp_data  (smp_data[2]),
+    .smp_valid (smp_valid[2]),
+    .active    (active),
+    .lane_delay(lane_delay[2]),
+    .lane_on   (live[2]),
+    .sample    (lane_sample[2])
+  );
+
+  frame_store u_store_c3 (
+    .clk       (clk_ref_root),
+    .rst_n     (rst_ref_n),
+    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
+    .ref_time  (ref_time[12:0]),
+    .enable    (write_allow[3]),
+    .smp_data  (smp_data[3]),
+    .smp_valid (smp_valid[3]),
+    .active    (active),
+    .lane_delay(lane_delay[3]),
+    .lane_on   (live[3]),
+    .sample    (lane_sample[3])
+  );
+
+`else
   // Bank writers, one per bank pair in the pair's channel
   bank_writer #(.PAIR(0)) u_bank_writer_c0_0 (
     .clk         (clk_ref_root),
@@ -686,6 +751,7 @@ module rxa_top (
     .read_addr   (read_addr[3][1]),
     .sample      (lane_sample[3])
   );
+`endif
 
   // Aligner and read position
   align_ctrl u_align_ctrl (
@@ -776,6 +842,7 @@ module rxa_top (
     $rose(clk_div4) |-> (ref_time[1:0] == 2'd3))
     else $error("clk_div4 out of phase with ref_time");
 
+`ifndef FRAME_BANK_1K
   // Check that no word is read and written in one 8-cycle schedule. A request
   // on the bank inputs during the cycle before an edge is in slot ref_time - 3.
   logic [2:0] slot;
@@ -796,6 +863,7 @@ module rxa_top (
       end
     end
   end
+`endif
 
   // Check that every clk_ref register read on clk_div4 holds across each
   // clk_div4 rising edge. A zero-delay simulation gives such a reader the
