@@ -1908,3 +1908,271 @@ the reference for equivalence. Its ``[frozen]`` table holds the ports, pins, pin
 outline, the place of every cell, the base layers and the clock tree to the base's
 routed top, and freezes TopVia1, TopMetal1, TopVia2 and TopMetal2. The project's own
 checks run on the patched top as on the base.
+
+Derivative rxa_top_b1k (release 1.6)
+------------------------------------
+
+rxa_top_b1k is the same aligner for a lower die cost. Its frame store is one single-port
+1024x64 bank (RM_IHPSG13_1P_1024x64_c2_bm_bist) per carrier in place of four 256x64
+banks, around the same partition hard macro. Each carrier still holds 2,048 samples.
+The SRAM area falls from 1,490,896 um2 (16 banks of 93,181 um2) to 1,055,784 um2
+(4 banks of 263,946 um2), and the block from 20 SRAM macros to 8. The ports, the
+registers, ``ID`` (0x52584103) and the behaviour at every port, cycle for cycle, are
+those of rxa_top, which stays in the product beside it.
+
+The design module stays ``rxa_top``. Its design description designs/rxa_top_b1k.json
+sets the define ``FRAME_BANK_1K``, which makes rtl/top/rxa_top.sv instantiate four
+``frame_store`` units (rtl/top_b1k/frame_store.sv, ``u_store_c0`` to ``u_store_c3``)
+in place of the bank writers, frame banks and bank readers. Each frame store holds its
+carrier's writer, the wrapper of its bank (rtl/top_b1k/rxa_sram_1p_1024x64.sv), the
+read register and the lane register. The rest of the top is shared, so ``u_align_ctrl``
+and ``u_cfg_port`` keep their names and the recovery run deposits into them as for
+rxa_top. The views are delivered under the level's name (rxa_top_b1k.gds and so on),
+with the cell named ``rxa_top``.
+
+Bank schedule and read path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank keeps rxa_top's schedule (`Bank schedule`_). Carrier c's sample s is stored in
+word s[10:1], half s[0], so rxa_top's bank select s[10:9] becomes the top two address
+bits. The writer packs the even and the odd sample of a word and writes the word in
+slot 5, and the reader reads in slot 3 or 7 on each even lane index. The macro thus sees
+at most one write and one read in each 8-cycle schedule, never in one cycle, and the
+order of reads and writes to every word is rxa_top's, so every read returns what it
+returns in rxa_top.
+
+The bit mask is tied high. Writing each sample into its half as it arrives would save
+the even register but double the bank's writes, and the macro's Liberty gives a masked
+write the energy of a whole one.
+
+The read side cannot keep rxa_top's one-cycle read register. The Liberty gives the
+1024x64 bank a clock to data out of 7.27 ns at the slow corner with the least slew and
+load (5.15 ns for the 256x64), and 7.30 to 7.35 ns at the 0.05 to 0.10 ns clock slew and
+the 5 fF of a register at its pins. Within one clk_ref period this leaves
+
+   8.138 - 0.245 - 1.05 x 7.35 - 0.10 (setup) - 0.30 (skew) = -0.22 ns,
+
+with the 5% OCV on the macro's arc and the skew between the macro's clock pin, behind
+the wrapper's clock mux, and the read register's clock gate. The bank therefore stays on
+clk_ref, and its read register loads at the second clk_ref edge after the read edge.
+The budget is then 16.276 - 0.245 - 7.72 - 0.10 - 0.30 = 7.91 ns, and about 0.1 ns of
+OCV on the uncommon clock paths comes off it.
+
+.. list-table:: Slots of one read (reference time at each clk_ref edge, modulo 4)
+   :header-rows: 1
+
+   * - Edge
+     - rxa_top
+     - rxa_top_b1k
+   * - 1
+     - read requested (lane index even, aligner active)
+     - the same
+   * - 2
+     - macro read edge (address launched at the falling edge before)
+     - the same
+   * - 3
+     - read register of the bank loads; bank and half held
+     - half held
+   * - 0
+     - lower pair's sample loads
+     - read register loads
+   * - 1
+     - lane register loads the lane's sample, or 0 if the carrier is not live
+     - the same
+
+The lane register loads at the same edge as in rxa_top from the same word, so
+``out_stage`` takes the same sets at the same clk_div4 edges. Between the read edge and
+the load the macro sees no read, since reads are at least four cycles apart, and a
+write does not change the macro's output (its read enable is low then). The load is one
+clk_ref edge later than the macro output needs, which is the path that the constraints
+give two cycles: ``set_multicycle_path -setup 2`` and ``-hold 1`` from the macro's
+clock pin to the read register, in function mode only. This is a multicycle inside
+clk_ref, and an assertion in the frame store holds it: after every read edge, neither a
+read edge nor a load of the read register follows at the next edge. Every run of the
+bench reaches it. In shift mode the period is 40 ns and no multicycle is needed.
+
+As in rxa_top the read register loads at every edge in reset, where the macro holds its
+output, and otherwise only behind its clock gate. The lane's sample selects its half
+with the index's low bit held from the edge with reference time 3.
+
+Port conflicts
+~~~~~~~~~~~~~~
+
+The one port of each bank serves both the writer and the reader at every frame offset,
+because the slots come from the reference time alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What the bank sees
+   * - any ``READ_DELAY`` and ``OFFSET[c]``
+     - reads stay in slots 3 and 7 and writes in slot 5. The legal ranges give 16 to
+       2,031 samples between write and read index, so a word is read at least 8
+       schedules after its write and 8 before its next one, as in rxa_top
+   * - rx_clk at +/-100 ppm
+     - the partition's interpolator absorbs the rate and gives one sample per output
+       slot, so the schedule does not depend on the ppm. A slot without a valid sample
+       (start-up, flush) loses its write (``smp_valid`` low at the odd sample) and never
+       moves it
+   * - flush (``CTRL.enable`` cleared) and lane enable
+     - writes stop with ``write_allow``; reads stop when the aligner goes idle. A
+       carrier that is not live still reads, and its lane register holds 0
+   * - reset of clk_ref's domain
+     - request registers clear at once; the wrapper's falling-edge registers take the
+       low enables at the next falling edge, so at most one access that was already
+       launched follows the reset, as in rxa_top
+   * - scan mode
+     - the wrapper's registers shift on the rising test clock and the macro takes the
+       falling edge, so during shift and capture the macro reads and writes at random.
+       Its contents are lost, and function starts again from reset
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps rxa_top's width, the partitions in a row along the south side with
+the same 24.96 um channels, and the plan's rule for utilization (`Floorplan`_). A bank
+is 784.48 um wide, so one stands above each partition in the same 824.64 um column
+pitch, and the height gives.
+
+.. list-table:: Outline at 56% (trial synthesis of the derivative)
+   :header-rows: 1
+
+   * - Item
+     - rxa_top_b1k
+     - rxa_top (release 1.5)
+   * - standard cells at the floorplan
+     - 129,782 um2
+     - 249,674 um2
+   * - SRAMs
+     - 1,055,784 um2 (4 frame banks)
+     - 1,490,896 um2 (16 frame banks)
+   * - core width, fixed
+     - 3,273.60 um
+     - 3,273.60 um
+   * - rows of 3.78 um, nearest to 56%
+     - 358 (357 gives 56.2%, 359 gives 55.6%)
+     - 438
+   * - core
+     - 3,273.60 x 1,353.24 um
+     - 3,273.60 x 1,655.64 um
+   * - utilization at the floorplan, outside the partitions
+     - 55.9%
+     - 56.0%
+   * - die (margins 10.08 um, 11.34 um)
+     - 3,293.76 x 1,375.92 um
+     - 3,293.76 x 1,678.32 um
+   * - die area
+     - 4,531,970 um2 (-18.0%)
+     - 5,527,983 um2
+
+The die area lies under the specification's ceiling of 4,800,000 um2, and the
+derivative's sign-off configuration holds it to the exact outline as a goal.
+
+.. list-table:: Column stack of the derivative, from the core's south edge
+   :header-rows: 1
+
+   * - Band
+     - Height (um)
+   * - port band, three rows and a free row
+     - 15.12
+   * - partition
+     - 721.98
+   * - gap for the partition's pin fan-out and the Gray copies
+     - 30.24
+   * - bank, mirrored so that its pins face north
+     - 336.46
+   * - north strip: frame store logic at each bank's pins, ``out_stage``,
+       ``cfg_port``, ``ref_timer``, ``align_ctrl``
+     - about 249
+
+The bank faces the north strip because all of its logic lives there: the read register
+and the lane register feed ``out_stage``, and the read position comes from
+``align_ctrl``. Only the carrier's 34-bit sample stream and the register bus cross the
+bank, as they crossed rxa_top's bank rows. The stream is a clk_div2 to clk_ref ratio
+path of one clk_ref period, for about 400 um of wire. The banks are centred in their
+columns with a 10 um halo. The rows in the gaps between bank columns beside the banks
+and in the channels between partitions are removed. ``clock_gen`` stands in the middle
+of the die's width, between columns 1 and 2, just above the partitions, near the
+partitions' clock pins.
+
+The pins keep rxa_top's order along each edge. The north rows are placed over the same
+column spans and so keep their x positions, and the receive ports stand under their
+partition pins as before. ``frame_sync`` is on the west edge along the north strip, and
+the scan pins run on the west and east edges from the core's south edge up the
+partitions, so only their y positions change.
+
+The power grid is rxa_top's: TopMetal1 straps, TopMetal2 straps 4.0 um wide at a 40 um
+pitch, a VDD strap up each channel between partitions and the partitions joined from
+TopMetal2. Metal5 straps at a 36 um pitch cross each bank's Metal4 supply pins, now over
+the taller macro. The IR-drop share of the top stays 1.5%.
+
+Clocks and power
+~~~~~~~~~~~~~~~~
+
+The clocks are rxa_top's. Each bank takes clk_ref through its wrapper's clock mux, and
+its read register through a clock gate, from the same clk_ref tree as the rest of the
+frame store. The insertion delay limit (5.1 ns) is easier than in rxa_top, whose die is
+302 um taller.
+
+rxa_top's sixteen wrappers launch 1,200 registers on ungated inverted clocks, and
+these trees draw 6.7 mW (runs/power-gating.rst). The derivative has four wrappers. Their
+13 control registers (enables and address) stay ungated, since they must also take the
+low enables after each request. Their 64 write-data registers sit behind a clock gate
+that opens only for a write, one edge in eight or fewer, because the macro takes its data
+pins only at a write. The even and odd registers and the read register are gated as in
+rxa_top.
+
+.. list-table:: Power estimate at the bench's workload (typical corner)
+   :header-rows: 1
+
+   * - Part
+     - rxa_top, release 1.5 sign-off
+     - rxa_top_b1k, estimate
+   * - partitions
+     - 43.6 mW
+     - 43.6 mW
+   * - top clock cells
+     - 12.4 mW
+     - 7.5 mW, about half the registers
+   * - bank wrappers and read registers
+     - 6.7 mW
+     - 0.6 mW
+   * - bank macros
+     - 0.9 mW
+     - 1.6 mW, the same accesses to larger macros
+   * - writers and readers
+     - 1.7 mW
+     - 0.8 mW
+   * - other top logic
+     - 2.7 mW
+     - 2.6 mW
+   * - block
+     - 68.0 mW
+     - 56.7 mW (*estimate*)
+
+The derivative's sign-off configuration sets a power goal of 60.0 mW, about 12% below
+rxa_top, which leaves the estimate 3.3 mW.
+
+Spare cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare clusters follow the plan's rule (`Spare cells`_) on the derivative's rows: the
+same mix of 19 cells, the 300 um by 100 um lattice, a cluster added wherever a row point
+is still over 200 um from one, and every row point within 220 um of each kind. Most
+clusters stand in the north strip and the fan-out gap above the partitions, and those
+of the port band have no flop. The spare flops hang on clk_div4 as at rxa_top. The
+layout gives the count.
+
+Sign-off of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+signoff/rxa_top_b1k.toml includes the locked limits of the derivative, takes the
+partition's views as rxa_top does, runs the locked bench's twelve runs as its design's
+bench, and has a second bench of its own with the bank checks bound to the 1024x64
+macro in place of those of rxa_top's second bench. It holds every target of the
+specification in both modes, as rxa_top: setup and hold at both corners, skew and
+insertion delay, hold buffers under the top's 2.5%, IR drop summed over both levels,
+TopMetal2 spacing, clock slew, DRC and LVS, and the project's own checks (flat timing,
+scan shift, four-state simulation, floorplan, scan and spare checks, crossing table).
+Its goals are the die area of the outline above and the power of 60.0 mW.
