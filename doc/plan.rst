@@ -1915,7 +1915,7 @@ Derivative rxa_top_b1k (release 1.6)
 rxa_top_b1k is the same aligner for a lower die cost. Its frame store is one single-port
 1024x64 bank (RM_IHPSG13_1P_1024x64_c2_bm_bist) per carrier in place of four 256x64
 banks, around the same partition hard macro. Each carrier still holds 2,048 samples.
-The SRAM area falls from 1,490,896 um2 (16 banks of 93,181 um2) to 1,055,784 um2
+The SRAM area falls from 1,490,889 um2 (16 banks of 93,181 um2) to 1,055,784 um2
 (4 banks of 263,946 um2), and the block from 20 SRAM macros to 8. The ports, the
 registers, ``ID`` (0x52584103) and the behaviour at every port, cycle for cycle, are
 those of rxa_top, which stays in the product beside it.
@@ -1947,16 +1947,21 @@ write the energy of a whole one.
 
 The read side cannot keep rxa_top's one-cycle read register. The Liberty gives the
 1024x64 bank a clock to data out of 7.27 ns at the slow corner with the least slew and
-load (5.15 ns for the 256x64), and 7.30 to 7.35 ns at the 0.05 to 0.10 ns clock slew and
-the 5 fF of a register at its pins. Within one clk_ref period this leaves
+load (5.15 ns for the 256x64), and 7.33 ns at a 0.11 ns clock slew and the 5 fF of a
+register at its pins. The read register is a scan flop, whose setup at the slow corner
+is about 0.32 ns. Within one clk_ref period this leaves
 
-   8.138 - 0.245 - 1.05 x 7.35 - 0.10 (setup) - 0.30 (skew) = -0.22 ns,
+   8.138 - 0.245 - 1.05 x 7.33 - 0.32 (setup) - 0.30 (skew) = -0.43 ns,
 
 with the 5% OCV on the macro's arc and the skew between the macro's clock pin, behind
-the wrapper's clock mux, and the read register's clock gate. The bank therefore stays on
-clk_ref, and its read register loads at the second clk_ref edge after the read edge.
-The budget is then 16.276 - 0.245 - 7.72 - 0.10 - 0.30 = 7.91 ns, and about 0.1 ns of
-OCV on the uncommon clock paths comes off it.
+the wrapper's clock mux, and the read register's clock gate. The requirement that each
+bank read into its register fits one clk_ref period therefore holds for rxa_top only.
+The derivative's bank stays on clk_ref, and its read register loads at the second
+clk_ref edge after the read edge, as a multicycle inside clk_ref with the assertion
+below. The budget is then 16.276 - 0.245 - 7.70 - 0.32 - 0.30 = 7.71 ns, and about
+0.1 ns of OCV on the uncommon clock paths comes off it. Hold on this path is checked at
+the read edge itself, where the fast corner's clock to data out of the macro leaves
+about 2 ns.
 
 .. list-table:: Slots of one read (reference time at each clk_ref edge, modulo 4)
    :header-rows: 1
@@ -1983,17 +1988,24 @@ OCV on the uncommon clock paths comes off it.
 The lane register loads at the same edge as in rxa_top from the same word, so
 ``out_stage`` takes the same sets at the same clk_div4 edges. Between the read edge and
 the load the macro sees no read, since reads are at least four cycles apart, and a
-write does not change the macro's output (its read enable is low then). The load is one
-clk_ref edge later than the macro output needs, which is the path that the constraints
-give two cycles: ``set_multicycle_path -setup 2`` and ``-hold 1`` from the macro's
-clock pin to the read register, in function mode only. This is a multicycle inside
-clk_ref, and an assertion in the frame store holds it: after every read edge, neither a
-read edge nor a load of the read register follows at the next edge. Every run of the
-bench reaches it. In shift mode the period is 40 ns and no multicycle is needed.
+write does not change the macro's output (its read enable is low then). The constraints
+give the path from the macro's clock pin to the read register two cycles
+(``set_multicycle_path -setup 2`` and ``-hold 1``), in function mode only. This is a
+multicycle inside clk_ref, and an assertion in the frame store holds it: after every
+read edge of the macro, neither a read edge nor a load of the read register follows at
+the next edge. Every run of the bench reaches it, and it was seen to fail on a copy
+that loads one edge after the read.
 
 As in rxa_top the read register loads at every edge in reset, where the macro holds its
-output, and otherwise only behind its clock gate. The lane's sample selects its half
-with the index's low bit held from the edge with reference time 3.
+output, and otherwise only behind its clock gate. A read launched at the falling edge
+just before a reset still takes place, because the wrapper's registers have no reset,
+so the gate's enable is also held low at the edge after any read edge that the macro
+sees. A register beside the wrapper samples the macro's read enables at each rising
+edge for this. The clock-gating rule that a gated register's D equals its Q whenever
+the gate is closed (`Clock gating`_) holds here except at the edge after a read edge,
+where the macro's output is already new, and the frame store's assertion says so. The
+lane's sample selects its half with the index's low bit held from the edge with
+reference time 3.
 
 Port conflicts
 ~~~~~~~~~~~~~~
@@ -2008,8 +2020,9 @@ because the slots come from the reference time alone.
      - What the bank sees
    * - any ``READ_DELAY`` and ``OFFSET[c]``
      - reads stay in slots 3 and 7 and writes in slot 5. The legal ranges give 16 to
-       2,031 samples between write and read index, so a word is read at least 8
-       schedules after its write and 8 before its next one, as in rxa_top
+       2,031 samples between write and read index, so a word is read at least 58
+       clk_ref cycles (more than seven schedules) after its write and as long before
+       its next one, as in rxa_top
    * - rx_clk at +/-100 ppm
      - the partition's interpolator absorbs the rate and gives one sample per output
        slot, so the schedule does not depend on the ppm. A slot without a valid sample
@@ -2021,7 +2034,8 @@ because the slots come from the reference time alone.
    * - reset of clk_ref's domain
      - request registers clear at once; the wrapper's falling-edge registers take the
        low enables at the next falling edge, so at most one access that was already
-       launched follows the reset, as in rxa_top
+       launched follows the reset, as in rxa_top. The read register does not load at
+       the edge after it
    * - scan mode
      - the wrapper's registers shift on the rising test clock and the macro takes the
        falling edge, so during shift and capture the macro reads and writes at random.
@@ -2063,11 +2077,12 @@ pitch, and the height gives.
      - 3,293.76 x 1,375.92 um
      - 3,293.76 x 1,678.32 um
    * - die area
-     - 4,531,970 um2 (-18.0%)
+     - 4,531,950 um2 (-18.0%)
      - 5,527,983 um2
 
-The die area lies under the specification's ceiling of 4,800,000 um2, and the
-derivative's sign-off configuration holds it to the exact outline as a goal.
+The die area lies under the ceiling of 4,800,000 um2 that the derivative's locked limits
+set, and the derivative's sign-off configuration holds it to the exact outline as a
+goal.
 
 .. list-table:: Column stack of the derivative, from the core's south edge
    :header-rows: 1
@@ -2082,15 +2097,20 @@ derivative's sign-off configuration holds it to the exact outline as a goal.
      - 30.24
    * - bank, mirrored so that its pins face north
      - 336.46
-   * - north strip: frame store logic at each bank's pins, ``out_stage``,
+   * - the bank's halo and the part row above it
+     - 11.30
+   * - north strip, 63 rows: frame store logic at each bank's pins, ``out_stage``,
        ``cfg_port``, ``ref_timer``, ``align_ctrl``
-     - about 249
+     - 238.14
 
 The bank faces the north strip because all of its logic lives there: the read register
 and the lane register feed ``out_stage``, and the read position comes from
-``align_ctrl``. Only the carrier's 34-bit sample stream and the register bus cross the
-bank, as they crossed rxa_top's bank rows. The stream is a clk_div2 to clk_ref ratio
-path of one clk_ref period, for about 400 um of wire. The banks are centred in their
+``align_ctrl``. The carrier's 34-bit sample stream, the register bus, the reference
+time into the Gray copies at the partition pins and the resets cross the bank, as they
+crossed rxa_top's bank rows, on TopMetal1 over the macro (about 239 tracks a column for
+some 125 signals). No row stands over the bank, so these wires run 360 um without a
+repeater, which TopMetal1 carries within the slew limit. The stream is a clk_div2 to
+clk_ref ratio path of one clk_ref period, for about 400 um of wire. The banks are centred in their
 columns with a 10 um halo. The rows in the gaps between bank columns beside the banks
 and in the channels between partitions are removed. ``clock_gen`` stands in the middle
 of the die's width, between columns 1 and 2, just above the partitions, near the
@@ -2116,12 +2136,12 @@ frame store. The insertion delay limit (5.1 ns) is easier than in rxa_top, whose
 302 um taller.
 
 rxa_top's sixteen wrappers launch 1,200 registers on ungated inverted clocks, and
-these trees draw 6.7 mW (runs/power-gating.rst). The derivative has four wrappers. Their
-13 control registers (enables and address) stay ungated, since they must also take the
-low enables after each request. Their 64 write-data registers sit behind a clock gate
-that opens only for a write, one edge in eight or fewer, because the macro takes its data
-pins only at a write. The even and odd registers and the read register are gated as in
-rxa_top.
+these trees draw 6.7 mW (runs/power-gating.rst). The derivative has four wrappers with
+308 such registers, about 1.7 mW. They stay on the free launch clock by the clock-gating
+rule (`Clock gating`_): a gate behind the wrapper's mux with its own tree across the
+784 um bank put rxa_top's registers 1.6 to 2.4 ns behind the mux, and the derivative's
+banks stand farther from ``clock_gen``. The even and odd registers and the read register
+are gated as in rxa_top.
 
 .. list-table:: Power estimate at the bench's workload (typical corner)
    :header-rows: 1
@@ -2137,10 +2157,10 @@ rxa_top.
      - 7.5 mW, about half the registers
    * - bank wrappers and read registers
      - 6.7 mW
-     - 0.6 mW
+     - 1.9 mW
    * - bank macros
      - 0.9 mW
-     - 1.6 mW, the same accesses to larger macros
+     - 3.5 mW
    * - writers and readers
      - 1.7 mW
      - 0.8 mW
@@ -2149,20 +2169,35 @@ rxa_top.
      - 2.6 mW
    * - block
      - 68.0 mW
-     - 56.7 mW (*estimate*)
+     - 59.9 mW (*estimate*)
 
-The derivative's sign-off configuration sets a power goal of 60.0 mW, about 12% below
-rxa_top, which leaves the estimate 3.3 mW.
+The power analysis weighs each of the macro's Liberty states by the probabilities of
+its enables taken one by one. One macro per carrier has each enable high four times as
+often as one of four banks, so the four banks read about 3.5 mW where rxa_top's sixteen
+read 0.9 mW. By the Liberty's energy per access (111 pJ a write and 92 pJ a read at the
+typical corner, 63 and 50 pJ for the 256x64) and the schedule's 15.36 million writes
+and reads a second per carrier, the banks draw 12.5 mW in the derivative against
+6.9 mW in rxa_top, so the derivative's saving in power is smaller than the analysis
+shows. The derivative's sign-off configuration sets a power goal of 62.0 mW, about 9%
+below rxa_top, which leaves the estimate 2.1 mW.
 
 Spare cells of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Spare clusters follow the plan's rule (`Spare cells`_) on the derivative's rows: the
 same mix of 19 cells, the 300 um by 100 um lattice, a cluster added wherever a row point
-is still over 200 um from one, and every row point within 220 um of each kind. Most
-clusters stand in the north strip and the fan-out gap above the partitions, and those
-of the port band have no flop. The spare flops hang on clk_div4 as at rxa_top. The
-layout gives the count.
+is still over 200 um from one, and every row point within 220 um of each kind. The
+lattice gives 11 clusters in the port band (without a flop), 11 in the fan-out gap above
+the partitions and 33 in the north strip, 55 in all with 44 flops and about 11,800 um2,
+and every row point then lies within about 185 um of a cluster. That is about 5% of the
+top's expected cell area, against 3.8% in rxa_top, since the derivative spreads less
+logic over the same width. The spare flops hang on clk_div4 as at rxa_top.
+
+Hold buffers. The top's cell area after layout is expected at about 227,600 um2 (the
+trial netlist grown as rxa_top's grew), so the top's goal of 2.5% allows about
+5,690 um2. The 176 delay cells of the output bus (about 2,900 um2) stay, since the ports
+and the clk_div4 bypass set them, and leave about 2,790 um2 for every other hold repair,
+where rxa_top used about 5,000 um2. The layout must show that this fits.
 
 Sign-off of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -34,8 +34,11 @@ module frame_store (
   logic [9:0]  read_addr;
   logic [9:0]  addr;
   logic [63:0] sram_data;
+  logic        macro_reading;
+  logic        read_edge;
   logic        read_wait;
   logic        read_load;
+  logic        read_gate_enable;
   logic        read_clk;
   logic [63:0] read_data;
   logic        half;
@@ -137,19 +140,20 @@ module frame_store (
   rxa_sram_1p_1024x64 u_sram (
     .clk      (clk),
     .scan_mode(scan_mode),
-    .scan_en  (scan_en),
     .enable   (write_enable | read_enable),
     .write    (write_enable),
     .addr     (addr),
     .wdata    ({odd_q, even_q}),
-    .rdata    (sram_data)
+    .rdata    (sram_data),
+    .reading  (macro_reading)
   );
 
   // Load the read register two cycles after the macro's read edge, since the
   // macro's output takes most of a clk_ref period at the slow corner. The
-  // constraints give the macro's output a two-cycle path, which the checks
-  // below hold: no read edge and no load between. The enable is set in reset,
-  // where the register takes the output that the macro holds from power-up.
+  // constraints give the macro's output a two-cycle path. The enable is set in
+  // reset, where the register takes the output that the macro holds, but never
+  // at the edge after a read edge: a read launched just before a reset still
+  // takes place.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_wait <= 1'b0;
@@ -160,9 +164,15 @@ module frame_store (
     end
   end
 
+  always_ff @(posedge clk) begin
+    read_edge <= macro_reading;
+  end
+
+  assign read_gate_enable = read_load & ~read_edge;
+
   rxa_clock_gate u_read_gate (
     .clk        (clk),
-    .enable     (read_load),
+    .enable     (read_gate_enable),
     .test_enable(scan_en),
     .clk_out    (read_clk)
   );
@@ -212,9 +222,16 @@ module frame_store (
   assert property (@(posedge clk) disable iff (!rst_n) !(write_enable && read_enable))
     else $error("frame store: read and write requested in one cycle");
 
-  // Check the two-cycle read: after a read edge, no read edge and no load at the next edge
-  assert property (@(posedge clk) disable iff (!rst_n) read_enable |=> (!read_enable && !read_load))
+  // Check the two-cycle read: after a read edge of the macro, in reset too, no read
+  // edge and no load of the read register at the next edge
+  assert property (@(posedge clk) macro_reading |=> (!macro_reading && !read_gate_enable))
     else $error("frame store: read register loaded, or bank read, one cycle after a read");
+
+  // Check that the read register holds what it would load on a held edge, but at the
+  // edge after a read edge, where the macro's output is new
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (!read_gate_enable && !read_edge) |-> (read_data === sram_data))
+    else $error("frame store: macro output changed while the read register was held");
 
   // Check that held registers keep what they would load on a held edge
   assert property (@(posedge clk) disable iff (!rst_n) !address_step |-> (write_addr === ref_time[12:3]))

@@ -3,18 +3,17 @@
 module rxa_sram_1p_1024x64 (
   input  logic        clk,
   input  logic        scan_mode,
-  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [9:0]  addr,
   input  logic [63:0] wdata,
-  output logic [63:0] rdata
+  output logic [63:0] rdata,
+  output logic        reading
 );
 
   logic        clk_inverted;
   logic        launch_clk;
   logic        macro_clk;
-  logic        data_clk;
   logic        men_q;
   logic        wen_q;
   logic        ren_q;
@@ -41,27 +40,19 @@ module rxa_sram_1p_1024x64 (
     .clk_out    (macro_clk)
   );
 
-  // Control registers take no reset: the clock runs during reset and the logic in
-  // front holds the enables low, and a reset here would leave half a period for recovery.
+  // These registers take no reset: the clock runs during reset and the logic in front
+  // holds the enables low, and a reset here would leave half a period for recovery.
   always_ff @(posedge launch_clk) begin
-    men_q  <= enable;
-    wen_q  <= enable & write;
-    ren_q  <= enable & ~write;
-    addr_q <= addr;
-  end
-
-  // Load the write data only for a write. The macro takes its data pins only when
-  // a write is clocked, which is the edge right after this load.
-  rxa_clock_gate u_data_gate (
-    .clk        (launch_clk),
-    .enable     (enable & write),
-    .test_enable(scan_en),
-    .clk_out    (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
+    men_q   <= enable;
+    wen_q   <= enable & write;
+    ren_q   <= enable & ~write;
+    addr_q  <= addr;
     wdata_q <= wdata;
   end
+
+  // The macro reads at the coming rising edge, also where the request was launched
+  // just before a reset
+  assign reading = men_q & ren_q;
 
   RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
     .A_CLK      (macro_clk),
