@@ -11,7 +11,10 @@ to E12 from a review of the ECO of release 1.3 (the lost-carrier flags), given t
 requirements, the interface specification and the plan alone, and F1 to F10 from a
 review of the floorplan of release 1.4 at 56% utilization, given the requirements and
 the plan alone, and M1 to M19 from a review of the spare cells and the metal-only ECO
-of release 1.5, given the requirements and the plan alone. Every fix is in the plan (doc/plan.rst) or the
+of release 1.5, given the requirements and the plan alone, and D1 to D11 from a review of
+the derivative rxa_top_b1k of release 1.6 (one 1024x64 bank per carrier), given the
+requirements, the interface specification, the kit's views of the two SRAMs and the
+plan alone. Every fix is in the plan (doc/plan.rst) or the
 interface specification (doc/interface.rst). Testbench runs are given by name,
 and the RTL assertions are checked in every testbench run.
 
@@ -514,3 +517,58 @@ and the RTL assertions are checked in every testbench run.
      - low
      - They are of the final layouts' cell area, which the plan now says.
      - floorplan check (spare area)
+   * - D1
+     - The 1024x64 bank's clock to data out (7.33 ns at the slow corner with 5% OCV, 0.32 ns scan-flop setup, 0.30 ns skew) misses one clk_ref period by 0.43 ns, against the requirement that each bank read fits one period, and the plan did not say so.
+     - high
+     - The plan states that the one-period read holds for rxa_top only; the derivative reads in two clk_ref cycles as a multicycle inside clk_ref, held by an RTL assertion. Two 512x64 banks per carrier would fit one period but would put the die at or over its ceiling and are not the derivative's macro.
+     - derivative sign-off timing (read path slack), frame store assertion in every bench run, seen failing on a copy that loads one edge after the read
+   * - D2
+     - A read launched at the falling edge just before a reset still takes place, and the read register, which loads at every edge in reset, took the new output one edge later, a one-cycle path under the multicycle.
+     - medium
+     - A register samples the wrapper's read enables at each rising edge and holds the read register's gate closed at the edge after any read edge, in reset too; the assertion runs without the reset's disable.
+     - runs resets and minreset (random start), frame store assertion
+   * - D3
+     - The clock-gating rule's check that D equals Q while the gate is closed fails at the edge after every read, where the macro's output is already new.
+     - medium
+     - The derivative's check excludes the edge after a read edge; the plan says so.
+     - frame store assertion in every bench run, seen failing with the exclusion removed
+   * - D4
+     - Gating the 64 write-data registers behind the wrapper's mux broke the plan's own rule, which rxa_top's trial had shown costs 1.6 to 2.4 ns of tree.
+     - medium
+     - The write-data registers stay on the free launch clock (about 1.4 mW more in the estimate).
+     - derivative sign-off clocks, own skew check
+   * - D5
+     - The banks' power of 1.6 mW was scaled from rxa_top's analysis, which weighs the enables one by one; one bank per carrier raises each enable's duty, and by access energy the four banks draw 12.5 mW.
+     - medium
+     - The estimate takes 3.5 mW by the analysis's method and states the 12.5 mW against rxa_top's 6.9 mW by access energy; the power goal is 62.0 mW.
+     - derivative sign-off power and goals
+   * - D6
+     - At the least distance a word is read 58 clk_ref cycles after its write, not at least eight schedules.
+     - low
+     - The plan gives 58 cycles; no conflict results, since reads and writes keep their slots.
+     - plan only; the second bench's bank checks judge every access's slot
+   * - D7
+     - The north strip is 63 rows (238.14 um), since the bank's halo was left out of the stack; the die area is 4,531,950 um2; rxa_top's SRAM area is 1,490,889 um2.
+     - low
+     - Figures corrected; the die area goal holds the exact outline.
+     - derivative floorplan check, sign-off goals
+   * - D8
+     - The 4,800,000 um2 ceiling appeared in neither the requirements nor the interface specification.
+     - low
+     - The plan cites the derivative's locked limits, which hold it.
+     - derivative sign-off goals
+   * - D9
+     - The spare-cluster count was left to the layout.
+     - low
+     - The plan gives 55 clusters, 44 with a flop, by its rule on the derivative's rows.
+     - derivative floorplan check
+   * - D10
+     - The top's 2.5% hold-buffer goal was not re-derived for a top of half the cell area; the output bus's 176 delay cells alone take about 1.3%.
+     - low
+     - The plan derives the allowance (about 2,790 um2 besides the delay cells) and leaves its proof to the layout.
+     - own hold-share check of the derivative
+   * - D11
+     - The signals that cross the bank left out the reference time into the Gray copies, and no place was given for repeaters over the bank.
+     - low
+     - The plan lists every crossing group and routes them on TopMetal1 over the bank without repeaters.
+     - derivative sign-off electrical (slew), routing
