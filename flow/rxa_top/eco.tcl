@@ -61,3 +61,16 @@ lassign [report_cell_use [file join $reports cells_after_shift_eco.rpt]] cells_a
 flow_log [format "ECO in shift mode: %d cells, %.0f um2, %.2f%% of cell area" \
   [expr {$cells_after - $cells_before}] [expr {$area_after - $area_before}] \
   [expr {100.0 * ($area_after - $area_before) / $area_after}]]
+
+# Mend the slew and load that legalization left behind. A repair buffer that
+# found no free place near its net was moved 178 um, and its net then missed
+# the slew limit at sign-off by 0.09 ns. A second round sees the moved cells on
+# their new routes.
+lassign [report_cell_use [file join $reports cells_before_final_eco.rpt]] cells_before area_before
+eco_begin
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+eco_end
+extract_routed
+lassign [report_cell_use [file join $reports cells_after_final_eco.rpt]] cells_after area_after
+flow_log [format "ECO after legalization: %d cells, %d slew and %d capacitance violations left" \
+  [expr {$cells_after - $cells_before}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
