@@ -7,6 +7,7 @@ include flow/flow.mk
 -include scripts/signoff/signoff.mk
 -include scripts/signoff/sim.mk
 include scripts/carrier_checks.mk
+include scripts/b1k_benches.mk
 include scripts/mutant_proofs.mk
 include flow/eco.mk
 include scripts/eco_bench.mk
