@@ -153,7 +153,8 @@ module frame_store (
   // constraints give the macro's output a two-cycle path. The enable is set in
   // reset, where the register takes the output that the macro holds, but never
   // at the edge after a read edge: a read launched just before a reset still
-  // takes place.
+  // takes place. In scan mode the macro reads on the falling edge, half a cycle
+  // after the launch, so that term would close the gate at the load's own edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_wait <= 1'b0;
@@ -168,7 +169,7 @@ module frame_store (
     read_edge <= macro_reading;
   end
 
-  assign read_gate_enable = read_load & ~read_edge;
+  assign read_gate_enable = read_load & (scan_mode | ~read_edge);
 
   rxa_clock_gate u_read_gate (
     .clk        (clk),
@@ -222,9 +223,9 @@ module frame_store (
   assert property (@(posedge clk) disable iff (!rst_n) !(write_enable && read_enable))
     else $error("frame store: read and write requested in one cycle");
 
-  // Check the two-cycle read: after a read edge of the macro, in reset too, no read
-  // edge and no load of the read register at the next edge
-  assert property (@(posedge clk) macro_reading |=> (!macro_reading && !read_gate_enable))
+  // Check the two-cycle read in function mode: after a read edge of the macro, in
+  // reset too, no read edge and no load of the read register at the next edge
+  assert property (@(posedge clk) disable iff (scan_mode) macro_reading |=> (!macro_reading && !read_gate_enable))
     else $error("frame store: read register loaded, or bank read, one cycle after a read");
 
   // Check that the read register holds what it would load on a held edge, but at the
