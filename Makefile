@@ -8,9 +8,6 @@ include flow/flow.mk
 -include scripts/signoff/sim.mk
 include scripts/carrier_checks.mk
 include scripts/mutant_proofs.mk
-include flow/eco.mk
-include scripts/eco_bench.mk
--include scripts/signoff/eco.mk
 
 .PHONY: all ci synth synth-carrier synth-top equiv
 
@@ -45,19 +42,14 @@ ci-model:
 	@echo "ci: model tests"
 	python3 -m pytest -q tests
 
-# Lock, design, bench, coverage and mutants of each level, and lock, design, bench and coverage
-# of the ECO's patched copy. Its mutants, some ten minutes, run at sign-off and at a release.
+# Lock, design, bench, coverage and mutants of each level
 SIGNOFF_CORES := 4
-ci-bench: eco-src
+ci-bench:
 	@status=0; for level in rxa_top rxa_carrier; do \
 	  echo "ci: lock, design, bench, coverage and mutants of $$level"; \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out $(CI_OUT)/$$level || status=1; \
-	done; \
-	echo "ci: lock, design, bench and coverage of rxa_top_eco2"; \
-	signoff run signoff/rxa_top_eco2.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) \
-	  --out $(CI_OUT)/rxa_top_eco2 || status=1; \
-	exit $$status
+	done; exit $$status
 
 # Recovery from illegal state codes, and the same run seen to fail on a wrong expectation
 ci-recovery:
@@ -118,19 +110,18 @@ ci-floorplan: $(DETAIL_PLACED_DB)
 	python3 tests/cases/missing_spare_cluster.py --build $(CI_LAYOUT)
 	python3 tests/cases/broken_spare_wiring.py --build $(CI_LAYOUT)
 
-# Sign-off: every level from this checkout to GDS and the metal-only ECO on the routed top, the
-# whole sign-off of each configuration, and the project's own checks on the base and on the
-# patched top. Every step runs, and the target fails if any of them failed.
+# Sign-off: every level from this checkout to GDS, the whole sign-off of each, and the project's
+# own checks. Every step runs, and the target fails if any of them failed.
 .PHONY: signoff signoff-runs signoff-own
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS := 8
-SIGNOFF_CONFIGS := rxa_carrier rxa_top rxa_top_eco2
+SIGNOFF_CONFIGS := rxa_carrier rxa_top
 # Give SIGNOFF_FLAGS=--record after a change that moves the recorded figures
 SIGNOFF_FLAGS :=
 
-signoff: layout handoff .WAIT spare-tables .WAIT eco-handoff eco-synth
+signoff: layout handoff .WAIT spare-tables
 	@status=0; \
-	for step in signoff-runs signoff-own signoff-own-eco; do \
+	for step in signoff-runs signoff-own; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: some steps failed"; fi; \
@@ -158,7 +149,7 @@ signoff-runs:
 	done; exit $$status
 
 signoff-own:
-	@status=0; for check in signoff-own-sta signoff-scan-sim signoff-fourstate sim-recovery signoff-own-faults signoff-sim-faults sim-recovery-fault carrier-checks carrier-checks-faults mutant-proofs mutant-proofs-fault mutant-proofs-scan mutant-proofs-scan-fault; do \
+	@status=0; for check in signoff-own-sta signoff-scan-sim signoff-fourstate sim-recovery signoff-own-faults signoff-sim-faults sim-recovery-fault bench-faults carrier-checks carrier-checks-faults mutant-proofs mutant-proofs-fault mutant-proofs-scan mutant-proofs-scan-fault; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; exit $$status

@@ -11,7 +11,9 @@ to E12 from a review of the ECO of release 1.3 (the lost-carrier flags), given t
 requirements, the interface specification and the plan alone, and F1 to F10 from a
 review of the floorplan of release 1.4 at 56% utilization, given the requirements and
 the plan alone, and M1 to M19 from a review of the spare cells and the metal-only ECO
-of release 1.5, given the requirements and the plan alone. Every fix is in the plan (doc/plan.rst) or the
+of release 1.5, given the requirements and the plan alone. The ECO stage,
+``rxa_top_eco2`` and the patched top's own checks that rows M1 to M19 name stand at
+release 1.5's commit, dac9d4d. Every fix is in the plan (doc/plan.rst) or the
 interface specification (doc/interface.rst). Testbench runs are given by name,
 and the RTL assertions are checked in every testbench run.
 
@@ -333,8 +335,9 @@ and the RTL assertions are checked in every testbench run.
        the write's clk_div4 cycle without a code, so a code at the first three
        edges did not show. From release 1.5 (ECO 2) bit 2 takes the rule of bits
        19:16: cleared once, at the first clk_ref edge after the write takes effect.
-     - recovery run of the patched copy (make eco-recovery), seen to fail on release
-       1.4's RTL (make eco-bench-unpatched)
+     - recovery run (make sim-recovery), which fails on each broken copy of bit 2's
+       rule (make bench-faults); at commit dac9d4d the patched copy's recovery run,
+       seen to fail on release 1.4's RTL
    * - E11
      - No latency was given from a receive reset to its loss, so the order against a
        clearing write in that window was open.
@@ -468,7 +471,7 @@ and the RTL assertions are checked in every testbench run.
      - The new ratio crossing of ECO 2 was missing from the hand-off table.
      - medium
      - The patched top's crossing table is written and lists it.
-     - crossing-table of the patched top (make signoff-own-eco)
+     - crossing-table of the patched top (own checks at commit dac9d4d)
    * - M11
      - The figures for a change of ECO 1's size (650 um, 0.4 ns) were wrong.
      - low

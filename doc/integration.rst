@@ -354,14 +354,14 @@ and outlines are those of release 1.4, at both levels.
 Software can tell release 1.5 by the revision byte of ``ID``. The interface
 specification (Top registers, Lost carriers) gives the rule.
 
-Take the partition's views and the base top from ``build/handoff`` and the patched
-top, which is the block that you integrate, from ``build/eco2/handoff``: its GDS,
-netlist, abstract and pin order, Liberty views in both modes at each corner, SPEF at
-each corner and SDC of each mode (``make eco-handoff``). The patched top's
-abstract, written anew from the patched layout, has the base's outline, pins and pin
-order.
-The base of the top without the ECO (``build/handoff/rxa_top.*``) keeps release 1.4's
-rule for bit 2 and reads ``ID`` 0x52584102.
+Release 1.5 is built from its release commit, dac9d4d, where ``make signoff`` writes
+the partition's views and the base top to ``build/handoff`` and the patched top, which
+is the block that you integrate, to ``build/eco2/handoff``: its GDS, netlist, abstract
+and pin order, Liberty views in both modes at each corner, SPEF at each corner and SDC
+of each mode. The patched top's abstract, written anew from the patched layout, has the
+base's outline, pins and pin order. The base of the top without the ECO
+(``build/handoff/rxa_top.*`` at that commit) keeps release 1.4's rule for bit 2 and
+reads ``ID`` 0x52584102.
 
 Spare cells
 ~~~~~~~~~~~
@@ -393,13 +393,14 @@ Spare cells):
 ``make spare-tables`` writes every spare cell of each level, with its cluster, master,
 place, orientation and the net on each pin, into ``build/handoff/rxa_carrier_spares.csv``
 and ``build/handoff/rxa_top_spares.csv`` (generator ``scripts/spare_table.py``, from
-each level's final DEF), and ``make eco-handoff`` writes the patched top's table with
-the five spares that ECO 2 took into use. Every row point of each level has each kind
+each level's final DEF). At the release commit of 1.5, ``make signoff`` also writes the
+patched top's table, with the five spares that ECO 2 took into use, to
+``build/eco2/handoff``. Every row point of each level has each kind
 within 220 um, the flops counting the rows above the top's port band. The spare flops
 hang on clk_div4 at both levels and sit in reset, and every other spare input is tied
 low.
 
-A later metal-only ECO uses them as ECO 2 does (flow/eco2/apply.tcl):
+A later metal-only ECO uses them as ECO 2 did (flow/eco2/apply.tcl at commit dac9d4d):
 
 1. Map the change onto spares of the cluster nearest to the pins it serves, from the
    table, within the rule for slack of the plan's section Timing on a spare's wires.

@@ -1759,10 +1759,14 @@ and signoff/rxa_top_eco2.toml. So at the release commit ``make`` rebuilds the ba
 for byte and then runs the ECO on its routed top. The partitions, the block's ports,
 pins and outline do not change, and no cell is added, removed, moved or resized.
 
+The checkout now holds this change in its RTL and bench. The ECO's patches, stage and
+sign-off configuration named below stand at commit dac9d4d, from which you build
+release 1.5.
+
 Change
 ~~~~~~
 
-The RTL change is eco/rtl.patch, which make applies to a copy of the RTL under
+The RTL change is eco/rtl.patch, which make applied to a copy of the RTL under
 build/eco2/src. Three registers change their next-state function, and no register is
 new.
 

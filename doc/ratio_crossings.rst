@@ -11,7 +11,8 @@ gate's clock pin leads its registers by the gate and its own tree, so its arriva
 is larger by design and is not held to the skew limit, which applies at registers.
 The table is written by scripts/signoff/crossing_table.tcl (make crossing-table). This
 copy comes from the patched top of release 1.5 (ECO 2 on the base spares-6, with the
-partition of spares-6), written by make signoff-own-eco on the layouts of commit 69f60b4.
+partition of spares-6), written by the own checks of the patched top on the layouts of
+commit 69f60b4. Release 1.5 and its patched top are built from commit dac9d4d.
 The row with capture register ``u_align_ctrl/clear_seen`` gains the launch register
 ``u_cfg_port/recovered_clear`` in this release.
 

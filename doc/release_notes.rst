@@ -11,8 +11,9 @@ runs, and rows M1 to M19 of the design review cover the review of both sections.
 
 The base layers alone, without the ECO, are release 1.4's function: bit 2 is cleared at
 each clk_ref edge of the clearing write's clk_div4 cycle at which no illegal code is left,
-and ``ID`` reads 0x52584102. The patched top, which ``make eco-handoff`` writes to
-``build/eco2/handoff``, is release 1.5's function.
+and ``ID`` reads 0x52584102. The patched top is release 1.5's function. Release 1.5 is
+built from its release commit, dac9d4d, where ``make signoff`` writes the patched top's
+hand-off to ``build/eco2/handoff``.
 
 Spare cells
 -----------
@@ -107,8 +108,8 @@ Configuration        Verdict         Run
 ``rxa_top_eco2``     SIGNOFF PASS    eco2-signoff-3 (31 checks, ``--record``)
 ===================  ==============  ==================================================
 
-Every check of the project's own passes on the base (``make signoff-own``) and on the
-patched top (``make signoff-own-eco``): flat timing in both modes at every corner, skew
+Every check of the project's own passed on the base and on the patched top at the
+release commit: flat timing in both modes at every corner, skew
 and insertion delay in both modes, the crossing table, hold buffers, utilization,
 TopMetal2 spacing, IR drop summed over both levels, the floorplan, scan and spare-cell
 checks (with the ECO's spares in use listed), the scan shift simulation through every

@@ -3,11 +3,12 @@ ECO 2 on the routed top of release 1.5's base
 
 Release 1.5 gives ``STATUS`` bit 2 the clearing rule of bits 19:16 and ``ID`` revision
 0x03 by a metal-only ECO on the routed top of its base (the plan, section ECO 2). The
-stage (``make eco-layout``, flow/eco2/apply.tcl) finds the pins by query, takes five
-spares from the two clusters nearest to them, rewires them, takes the wires off the
-touched nets and routes those nets again. eco2-1 started from the base's routed top of
-spares-2 (runs/spares-1.5.rst), and eco2-2 ran on it and on each later base up to
-spares-6, with the same counts. The stage takes a few seconds.
+stage (``make eco-layout`` at the release commit of 1.5, dac9d4d, flow/eco2/apply.tcl)
+finds the pins by query, takes five spares from the two clusters nearest to them,
+rewires them, takes the wires off the touched nets and routes those nets again. eco2-1
+started from the base's routed top of spares-2 (runs/spares-1.5.rst), and eco2-2 ran on
+it and on each later base up to spares-6, with the same counts. The stage takes a few
+seconds.
 
 Runs
 ----

@@ -67,9 +67,8 @@ endef
 
 FOURSTATE_RTL_CARRIER = $(call fourstate_run,rtl-carrier,fourstate_carrier_tb,\
   $(SIM_CARRIER_CORES) $(SIM_CARRIER_MODELS) $(CARRIER_SOURCES) scripts/signoff/fourstate_carrier_tb.sv)
-FOURSTATE_TOP_SOURCES ?= $(TOP_SOURCES)
 FOURSTATE_RTL_TOP = $(call fourstate_run,rtl-top,fourstate_top_tb,\
-  $(SIM_TOP_CORES) $(SIM_TOP_MODELS) $(FOURSTATE_TOP_SOURCES) scripts/signoff/fourstate_top_tb.sv)
+  $(SIM_TOP_CORES) $(SIM_TOP_MODELS) $(TOP_SOURCES) scripts/signoff/fourstate_top_tb.sv)
 FOURSTATE_NETLIST_CARRIER = $(call register_delays,rxa_carrier,$(SIM_CARRIER_NETLIST)); \
   $(call fourstate_run,netlist-carrier,fourstate_carrier_tb,\
   $(SIM_CARRIER_CORES) $(SIM_CARRIER_MODELS) $(SIM_CARRIER_NETLIST) scripts/signoff/fourstate_carrier_tb.sv,\
@@ -153,3 +152,58 @@ sim-recovery-fault:
 	  grep -q 'ERROR aligner state 0 at the clk_ref edge after code 3, expected 1' \
 	    $(SIM_SIGNOFF_DIR)/recovery/wrong_state.log || { echo "recovery: failed, but not on the recovery check"; exit 1; }; \
 	  echo "recovery: the run with a wrong expectation failed on the recovery check, as it must"
+
+# Broken copies of the top's RTL, each of which the lost or recovery run must fail
+BENCH_FAULT_DIR := $(SIM_SIGNOFF_DIR)/bench-faults
+BENCH_FAULT_CASES := $(sort $(wildcard tests/cases/bench_*.patch))
+BENCH_LOST_ARGS := +test=lost +seed=13
+BENCH_RECOVERY_ARGS := +test=recovery +seed=20
+
+.PHONY: bench-faults
+
+# One bench run of the RTL and bench in the folder $$tree, which sets status to 1 where the run
+# fails: $(1) log, $(2) plusargs. The recovery run adds the fault injector.
+define bench_fault_run
+files="$(SIM_TOP_CORES) $(SIM_TOP_MODELS)"; \
+for source in $(TOP_SOURCES) tb/rxa_tb_pkg.sv tb/rxa_tb.sv; do files="$$files $$tree/$$source"; done; \
+case "$(2)" in *test=recovery*) files="$$files $$tree/tb/rxa_fault.sv" ;; esac; \
+$(SIM_RUN) --top rxa_tb -- $$files $(2) +period_ns=8.138 > $(1) 2>&1; \
+if test $$? -ne 0 || test "$$(tail -n 1 $(1))" != "BENCH PASS"; then status=1; fi
+endef
+
+# Each case patches a copy of rtl/ and tb/. Every run that its Run lines name must fail, with a
+# line for each of its Expect patterns, and the checkout's own runs must show none of them.
+bench-faults:
+	@test -n "$(BENCH_FAULT_CASES)" || { echo "bench faults: no case in tests/cases"; exit 1; }
+	@mkdir -p $(BENCH_FAULT_DIR)
+	@echo "bench faults: lost and recovery runs of the checkout"
+	@status=0; tree=.; \
+	  $(call bench_fault_run,$(BENCH_FAULT_DIR)/checkout_lost.log,$(BENCH_LOST_ARGS)); \
+	  $(call bench_fault_run,$(BENCH_FAULT_DIR)/checkout_recovery.log,$(BENCH_RECOVERY_ARGS)); \
+	  for run in lost recovery; do echo "  $$run: $$(grep -E '^BENCH ' $(BENCH_FAULT_DIR)/checkout_$$run.log)"; done; \
+	  test $$status -eq 0 || echo "  the checkout fails, see $(BENCH_FAULT_DIR)/checkout_*.log"; \
+	  for case in $(BENCH_FAULT_CASES); do \
+	    grep '^Expect: ' $$case | cut -c9- | { found=0; while read -r pattern; do \
+	      if grep -qE "$$pattern" $(BENCH_FAULT_DIR)/checkout_*.log; then \
+	        echo "  $$case expects '$$pattern', which the checkout shows already"; found=1; fi; \
+	    done; test $$found -eq 0; } || status=1; \
+	  done; \
+	  for case in $(BENCH_FAULT_CASES); do \
+	    name=$$(basename $$case .patch); copy=$(BENCH_FAULT_DIR)/$$name; \
+	    echo "bench faults: $$name, $$(head -n 1 $$case | sed 's/^Bench fault: //')"; \
+	    rm -rf $$copy; mkdir -p $$copy; cp -r rtl tb $$copy/; \
+	    if ! patch -d $$copy -p1 --no-backup-if-mismatch --quiet < $$case; then \
+	      echo "  $$case does not apply"; status=1; continue; fi; \
+	    grep '^Run: ' $$case | cut -c6- | { runs=0; passed=0; while read -r plusargs; do \
+	      runs=$$((runs + 1)); log=$$copy/run$$runs.log; status=0; tree=$$copy; \
+	      $(call bench_fault_run,$$log,$$plusargs); \
+	      if test $$status -eq 0; then echo "  $$plusargs: passed on the broken copy, see $$log"; passed=1; \
+	      else echo "  $$plusargs: failed, see $$log"; fi; \
+	    done; test $$runs -gt 0 && test $$passed -eq 0; } || { echo "  a run passed, or the case has no Run line"; status=1; continue; }; \
+	    grep '^Expect: ' $$case | cut -c9- | { missing=0; while read -r pattern; do \
+	      if grep -qE "$$pattern" $$copy/run*.log; then grep -hE -m1 "$$pattern" $$copy/run*.log | cut -c1-150 | sed 's/^/  /'; \
+	      else echo "  no line of $$copy/run*.log matches '$$pattern'"; missing=1; fi; \
+	    done; test $$missing -eq 0; } || status=1; \
+	  done; \
+	  test $$status -eq 0 && echo "bench faults: every broken copy failed where it must" \
+	    || { echo "bench faults: FAIL"; exit 1; }

@@ -1,166 +1,0 @@
-include = "signoff/rxa_top.limits.toml"
-design = "build/eco2/src/design.json"
-
-# clock_gen divides clk_ref into clk_div2 and clk_div4 with edges aligned
-related_clocks = [["clk_ref", "clk_div2", "clk_div4"]]
-
-[files]
-synth = "build/eco2/synth/rxa_top.v"
-def = "build/eco2/rxa_top/final.def"
-gds = "build/eco2/rxa_top/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/rxa_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rxa_top.shift.sdc"]
-
-[[macro]]
-name = "rxa_carrier"
-lef = "build/rxa_carrier/views/rxa_carrier.lef"
-gds = "build/rxa_carrier/final.gds"
-lib = { slow = "build/rxa_carrier/views/rxa_carrier_slow.lib", typical = "build/rxa_carrier/views/rxa_carrier_typ.lib", fast = "build/rxa_carrier/views/rxa_carrier_fast.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched after the first global placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock tree to another"
-
-[[allow]]
-what = "constant_output"
-names = ["out_timestamp[0]", "out_timestamp[1]"]
-reason = "the timestamp is four times the common read index, so its two low bits are zero; the port keeps the reference time's width"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_gen.u_ref_sync.stage1", "u_reset_gen.u_ref_sync.stage2", "u_reset_gen.u_div*_sync.stage*"]
-modes = ["func"]
-reason = "block reset from the pin, asserted at once and released on clk_ref, then on each divided clock behind it"
-
-[[crossing]]
-scheme = "other"
-from = ["u_ref_timer.ref_time_gray"]
-to = ["u_carrier*.ref_time_gray"]
-modes = ["func"]
-reason = "Gray-coded reference time; each partition synchronizes it into its rx_clk, which the partition's own sign-off lists and checks"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-to = ["u_carrier*.scan_in"]
-modes = ["func"]
-reason = "scan chain heads, idle in function with scan_en low"
-
-[[crossing]]
-scheme = "other"
-from = ["u_carrier*.scan_out"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan chain ends, read only while shifting"
-
-[[coverage.exclude]]
-module = "align_ctrl"
-text = ["default: begin"]
-reason = "the aligner and admission state codes 3 have no entry from any port. The recovery run (make sim-recovery) deposits them inside the design and checks the recovery. No run of the bench can, because the mutant runs replace the design by a flat netlist"
-
-[[coverage.exclude]]
-module = "align_ctrl"
-text = ["end else if (illegal) begin"]
-reason = "set only by the unused state code 3 of the aligner or of an admission state, which no port sequence produces. The recovery run (make sim-recovery) deposits the codes and checks the flag"
-
-[[coverage.exclude]]
-module = "cfg_port"
-text = ["default: phase_next = HEADER;"]
-reason = "the packet sequence has seven codes and no port sequence leads to the eighth. The recovery run (make sim-recovery) deposits it and checks the port"
-
-[[coverage.exclude]]
-module = "carrier_regs"
-text = ["default: cfg_rdata <= '0;"]
-reason = "cfg_port answers a read of carrier addresses 8 to 15 with status 1 and never selects the partition for it"
-
-[[coverage.exclude]]
-module = "rate_loop"
-text = ["if (measure_valid) begin"]
-reason = "the window clears active at the clk_div2 edge where it stops its measurements, so the detector never sees an active window without one"
-
-[[coverage.exclude]]
-module = "rate_loop"
-text = ["end else if (!enable) begin"]
-reason = "a cleared CTRL.enable flushes the feeder, which stops the window within two clk_ref cycles, before the next clk_div4 edge, so the branch for an inactive window is taken first"
-
-[[timing.offset]]
-name = ["u_clock_gen/stop*", "u_clock_gen/div2_q*", "u_clock_gen/div4_q*"]
-reason = "clock generation registers, clocked at the clk_ref pin ahead of the trees so that the divided clocks leave clock_gen with the clk_ref root; they meet a port only through scan_en in shift mode"
-
-# The same bench with the checks of tb/rxa_tb_checks.sv bound to the SRAM macros: the
-# frame bank schedule and the capture buffer contents, which no port shows. The lost run
-# stands here because the design's list already holds the command's limit of twelve runs.
-[[extra_bench]]
-top = "rxa_tb"
-files = ["build/eco2/src/tb/rxa_tb_pkg.sv", "build/eco2/src/tb/rxa_tb.sv", "build/eco2/src/tb/rxa_tb_checks.sv"]
-plusargs = [
-  "+test=workload +seed=1",
-  "+test=ppm +seed=2",
-  "+test=advance +seed=3",
-  "+test=resets +seed=4",
-  "+test=minreset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-  "+test=backpressure +seed=6",
-  "+test=frame +seed=7",
-  "+test=phases +seed=8",
-  "+test=cfg +seed=9",
-  "+test=lanes +seed=10",
-  "+test=rate +seed=11",
-  "+test=scan +seed=12",
-  "+test=lost +seed=13",
-]
-
-# Power at the bench's workload, partitions included: at most 70.0 mW, about 19%
-# below release 1.1's 86.4 mW
-[[goal]]
-figure = "power_mw"
-max = 70.0
-
-# Die area of the outline at 56% utilization, 3,293.76 x 1,678.32 um (the plan, section Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 5527984
-
-# The ECO's own targets, from the plan's estimate (doc/plan.rst, ECO 2: STATUS bit 2)
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 20
-
-# The metal-only ECO against the routed top of release 1.5's base, which make rebuilds from
-# the frozen scripts. It rewires five spare cells and reroutes the nets whose pins changed on
-# Metal1 to Metal5 and their vias, so TopVia1, TopMetal1, TopVia2 and TopMetal2 keep every
-# shape of the base.
-[frozen]
-start = "build/rxa_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change: the spares that the ECO takes into use were placed, tied and routed in the base, and the plan lets the ECO change Metal1 to Metal5 and Via1 to Via4 alone"

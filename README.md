@@ -38,8 +38,8 @@ eco2-signoff-3 in `runs/runs.csv`, each with `--record`) give:
   its `[frozen]` table passing with 0 cells added, removed, moved or resized and 15 nets
   rerouted against a goal of 20.
 
-Every check of the project's own passes on the base (`make signoff-own`) and on the
-patched top (`make signoff-own-eco`), in both modes.
+Every check of the project's own passed on the base and on the patched top at the
+release commit, in both modes.
 
 The release commit is dac9d4d. A clean clone's `make signoff` on it (release-8, 72 min,
 recorded in `runs/signoff-release.rst`) rebuilt both levels and the patched top byte for
@@ -48,6 +48,10 @@ passed every step, and CI passed on it in 20.7 min. `signoff run --release`
 (release15-bars) passes at the partition and fails at the base top and the patched top on
 the mutants alone (see the misses below). The figures here come from the runs on commit
 dac9d4d's layouts.
+
+This checkout holds ECO 2's change in `rtl/` and `tb/`, so its `make signoff` builds
+the top from that RTL in full and no longer runs the ECO. Release 1.5 and its patched top
+are built from commit dac9d4d (see Earlier releases).
 
 The figures below come from the sign-off runs (slow corner 1.08 V 125 C with 5% OCV and
 extracted parasitics, hold also at the fast corner 1.32 V -40 C, power at the typical
@@ -88,10 +92,10 @@ Misses, each written down where it is measured:
 - The lost run stands in the top's second bench, since the design's list holds the twelve
   runs that the sign-off takes: the sign-off's coverage, mutant and gate-level runs include
   it, a release does not.
-- The ECO's patched copy runs its lock, design, bench and coverage in CI, but its mutants
-  only at sign-off and at a release, to keep CI near its 20 minutes: CI with all three
-  configurations' mutants took 29.9 min under load, and without the patched copy's
-  20.7 min on the release commit.
+- At the release commit the ECO's patched copy ran its lock, design, bench and coverage
+  in CI, but its mutants only at sign-off and at a release, to keep CI near its 20
+  minutes: CI with all three configurations' mutants took 29.9 min under load, and
+  without the patched copy's 20.7 min.
 
 Known weaknesses, each written down where it is measured:
 
@@ -124,10 +128,16 @@ of runs and `runs/signoff.csv` the figures of the last recorded sign-off runs.
 Each earlier release is built from its own checkout, at its release commit, with the
 installed tools. Clone the repository again for it rather than checking out this one:
 
+    git clone REPOSITORY rxa-1.5 && cd rxa-1.5 && git checkout dac9d4d && make signoff
     git clone REPOSITORY rxa-1.4 && cd rxa-1.4 && git checkout 29229a8 && make signoff
     git clone REPOSITORY rxa-1.3 && cd rxa-1.3 && git checkout 142848d && make signoff
     git clone REPOSITORY rxa-1.2 && cd rxa-1.2 && git checkout b98e48c && make signoff
     git clone REPOSITORY rxa-1.1 && cd rxa-1.1 && git checkout 26c9ad8 && make signoff
+
+At dac9d4d, release 1.5, `make signoff` builds both levels with their spare cells and
+writes their hand-off to `build/handoff/`, then runs the metal-only ECO on the routed top
+and writes the patched top's hand-off to `build/eco2/handoff/`. Integrate the patched top,
+with the partition's views from `build/handoff/`.
 
 At 29229a8, the release commit of 1.4, `make signoff` builds both levels without spares
 and writes their hand-off to `build/handoff/`.
@@ -149,10 +159,12 @@ and for simulation-only arming of the partition's RTL checks, which the sign-off
 gate-level runs asked for. Release 1.3 changed it through a patch that make applied to a
 copy for the ECO on the routed top. Release 1.4 takes that change into `rtl/` and `tb/`,
 which now hold exactly the RTL and bench of release 1.3, and the sign-off's lock check
-holds them to it. Release 1.5 keeps `rtl/` and `tb/` as they are: its change of `STATUS`
-bit 2 and `ID` is `eco/rtl.patch` with its bench change `eco/bench.patch`, which make
-applies to a copy under `build/eco2/src` for the ECO. A further change needs a reason
-from a report, a review or a failing test, named in its commit.
+holds them to it. Release 1.5 kept `rtl/` and `tb/` as they were and made its change of
+`STATUS` bit 2 and `ID` through `eco/rtl.patch` and its bench change `eco/bench.patch`,
+which make applied to a copy for the ECO. The checkout now takes that change into `rtl/`
+and `tb/`, which hold exactly the RTL and bench of release 1.5 (commit dac9d4d with both
+patches), and the sign-off's lock check holds the bench to it. A further change needs a
+reason from a report, a review or a failing test, named in its commit.
 
 ## What you need
 
@@ -169,8 +181,7 @@ from a report, a review or a failing test, named in its commit.
     make ci
 
 `.ci/run` installs what it uses and runs this. It checks the reference model, runs
-`signoff run --only lock,design,bench,coverage,mutants` at both levels and
-`--only lock,design,bench,coverage` on the ECO's patched copy, runs the
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, runs the
 recovery run and its failing case, takes the partition through global placement and
 holds it to its constraints, floorplan, scan and spare-cell targets (with the floorplan
 check seen to fail on each side of 56% +/- 0.5%, on a missing spare cluster and on
@@ -187,8 +198,7 @@ is also run on a broken input, on which it must fail.
 | `make gds-top` | routed top and its GDS on four copies of the partition |
 | `make handoff` | GDS, LEF, Liberty (slow, typ, fast, in both modes), netlist, SPEF per corner and SDC by mode of both levels, with the pin order of each, in `build/handoff/` |
 | `make spare-tables` | every spare cell of both levels, with its place and nets, in `build/handoff/*_spares.csv` |
-| `make eco-layout`, `make eco-handoff` | the metal-only ECO on the routed top, and the patched top's views and spare table in `build/eco2/handoff/` |
-| `make signoff` | all of the above from a clean checkout, the whole sign-off of both levels and of the patched top, and the project's own checks on the base and the patched top |
+| `make signoff` | all of the above from a clean checkout, the whole sign-off of both levels and the project's own checks |
 | `make readme-pictures`, `make doc-pictures` | the pictures in `doc/images/`: the README's, the floorplans and the top's clock-arrival map |
 
 `build/` is the output folder. Every stage writes its database, DEF and reports there
