@@ -80,13 +80,3 @@ $(2)/pass: $(1) $(CARRIER_NETLIST) tools/equiv.sh tools/scan_netlist.tcl
 	@tail -1 $(2).log
 	@touch $$@
 endef
-
-# Synthesize a level from a patched copy, in the copy's folder since the script reads the RTL and
-# constraints by relative path: $(1) level, $(2) copy, $(3) output folder
-define synthesize_copy
-	@mkdir -p $(3)
-	@echo "synth: $(1) of $(2) into $(3)"
-	@cd $(2) && $(SYNTH) $(CURDIR)/tools/synth.tcl $(1) $(CURDIR)/$(3) > $(CURDIR)/$(3)/synth.log 2>&1 \
-	  || { tail -30 $(CURDIR)/$(3)/synth.log; echo "synth: $(1) of $(2) failed, see $(3)/synth.log"; exit 1; }
-	@grep -h "FLOW-040" $(3)/synth.log
-endef
