@@ -2,24 +2,30 @@
 # Equivalence of a synthesized level with its RTL
 set -euo pipefail
 
+# RTL from another folder that holds rtl/, such as an earlier release's tree
+rtl_root=$(pwd -P)
+if [ "${1:-}" = --rtl ]; then
+    rtl_root=$(cd "$2" && pwd -P)
+    shift 2
+fi
+
 level=$1
 netlist=$2
 stages=$3
 work=$4
 swapped=${5:-}
-root=$(pwd -P)
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 # Sources and libraries as synthesis reads them
 case $level in
     rxa_carrier)
-        sources=(rtl/lib/*.sv rtl/carrier/*.sv)
+        units=(lib carrier)
         macros=(RM_IHPSG13_2P_256x32_c2_bm_bist)
         boxes=()
         clocks="[clk_ref, clk_div2, clk_div4, rx_clk]"
         ;;
     rxa_top)
-        sources=(rtl/lib/*.sv rtl/carrier/*.sv rtl/top/*.sv)
+        units=(lib carrier top)
         macros=(RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist)
         boxes=(--blackbox rxa_carrier)
         clocks="[clk_ref, rx0_clk, rx1_clk, rx2_clk, rx3_clk]"
@@ -29,6 +35,11 @@ case $level in
         exit 2
         ;;
 esac
+sources=()
+for unit in "${units[@]}"; do
+    sources+=("$rtl_root"/rtl/$unit/*.sv)
+done
+[ -f "${sources[0]}" ] || { echo "equiv: no RTL in $rtl_root/rtl" >&2; exit 2; }
 libs=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 for macro in "${macros[@]}"; do
     libs+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
@@ -53,13 +64,13 @@ if [ "$swapped" = scan ]; then
 fi
 
 # Write the reference
-echo "equiv: $level reference"
+echo "equiv: $level reference from $rtl_root/rtl"
 lib_words=()
 for lib in "${libs[@]}"; do
     lib_words+=(--lib "$lib")
 done
 gatesyn ref --top "$level" "${lib_words[@]}" "${boxes[@]}" "${remove_ports[@]}" --threads 4 \
-    --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]/#/$root/}"
+    --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}"
 
 # Let an x of the RTL take any value where the reference holds one
 golden_x=free
@@ -89,13 +100,38 @@ report_json: 'report.json'
 log_file: 'equiv.log'
 EOF
 
-# Only exit 0 is a proof
+# Only exit 0 is a proof. Exit 1 is a difference, which is listed by output and register;
+# exit 2 is no answer within the budget, and a higher one a refused job or a failed run.
 echo "equiv: $level check"
 cd "$work"
-if eqcheck --config job.yaml; then
-    echo "equiv: $level PASS"
-else
-    status=$?
-    echo "equiv: $level FAIL (eqcheck exit $status, see $work/equiv.log)"
-    exit 1
-fi
+rm -f report.json
+status=0
+eqcheck --config job.yaml || status=$?
+grep -m1 -o 'Verdict: .*' equiv.log | sed "s/^/equiv: $level /" || true
+case $status in
+    0)
+        echo "equiv: $level PASS"
+        ;;
+    1)
+        echo "equiv: $level FAIL, not equivalent (eqcheck exit 1, see $work/equiv.log)"
+        python3 - "$level" report.json <<'PYTHON' || true
+import json
+import sys
+
+level, report = sys.argv[1], json.load(open(sys.argv[2]))
+for difference in report.get("comparison", {}).get("differences", []):
+    print(f"equiv: {level} differs at output {difference['golden']}")
+for point in report.get("diagnosis", {}).get("failing", []):
+    print(f"equiv: {level} differs at register {point['candidate'].split('$')[0].split(':')[0]}")
+PYTHON
+        exit 1
+        ;;
+    2)
+        echo "equiv: $level FAIL, no answer (eqcheck exit 2, see $work/equiv.log)"
+        exit 1
+        ;;
+    *)
+        echo "equiv: $level FAIL, refused or not run (eqcheck exit $status, see $work/equiv.log)"
+        exit 1
+        ;;
+esac
