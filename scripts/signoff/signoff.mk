@@ -37,7 +37,7 @@ TOP_LEFS := $(KIT_LEF_DIR)/sg13g2_tech.lef $(KIT_LEF_DIR)/sg13g2_stdcell.lef \
 
 OWN_STA_CHECKS := flat-timing-func flat-timing-shift clock-skew clock-skew-shift crossing-table hold-share-carrier \
   hold-share-top utilization-carrier utilization-top floorplan-carrier floorplan-top topmetal2-spacing ir-drop-sum \
-  clock-slew-limit
+  clock-slew-limit equiv-release15 equiv-release15-fault
 
 .PHONY: signoff-own-sta signoff-own-faults crossing-table own-parasitics $(OWN_STA_CHECKS)
 
@@ -157,6 +157,21 @@ ir-drop-sum:
 # until the measurement stands beside it.
 clock-slew-limit:
 	$(call own_run,clock-slew-limit,sh $(SIGNOFF_SCRIPTS)/clock_slew_limit.sh $(CLOCK_SLEW_SDC))
+
+# The top's synthesized netlist against release 1.5's RTL, which is rtl/ of its release commit
+# with the ECO's patch, and the same proof against that RTL with ID's old revision, which must fail
+RELEASE15_COMMIT := dac9d4d
+RELEASE15_NETLIST ?= build/synth/rxa_top/rxa_top.v
+RELEASE15_STAGES ?= $(dir $(RELEASE15_NETLIST))stages
+
+equiv-release15: $(RELEASE15_NETLIST)
+	$(call own_run,equiv-release15,sh $(SIGNOFF_SCRIPTS)/release_equiv.sh equiv-release15 $(RELEASE15_COMMIT) \
+	  $(RELEASE15_NETLIST) $(RELEASE15_STAGES) $(SIGNOFF_OWN_DIR)/equiv-release15)
+
+equiv-release15-fault: $(RELEASE15_NETLIST)
+	$(call own_run,equiv-release15-fault,sh $(SIGNOFF_SCRIPTS)/release_equiv.sh equiv-release15-fault \
+	  $(RELEASE15_COMMIT) $(RELEASE15_NETLIST) $(RELEASE15_STAGES) $(SIGNOFF_OWN_DIR)/equiv-release15-fault \
+	  tests/cases/equiv_release15_id.patch)
 
 # Each check on its broken input
 signoff-own-faults: own-parasitics

@@ -51,7 +51,9 @@ dac9d4d's layouts.
 
 This checkout holds ECO 2's change in `rtl/` and `tb/`, so its `make signoff` builds
 the top from that RTL in full and no longer runs the ECO. Release 1.5 and its patched top
-are built from commit dac9d4d (see Earlier releases).
+are built from commit dac9d4d (see Earlier releases). `make equiv-release15` proves the
+checkout's synthesized top equal to release 1.5's RTL, rebuilt from that commit
+(`runs/equiv-release15.rst`).
 
 The figures below come from the sign-off runs (slow corner 1.08 V 125 C with 5% OCV and
 extracted parasitics, hold also at the fast corner 1.32 V -40 C, power at the typical
@@ -163,8 +165,9 @@ holds them to it. Release 1.5 kept `rtl/` and `tb/` as they were and made its ch
 `STATUS` bit 2 and `ID` through `eco/rtl.patch` and its bench change `eco/bench.patch`,
 which make applied to a copy for the ECO. The checkout now takes that change into `rtl/`
 and `tb/`, which hold exactly the RTL and bench of release 1.5 (commit dac9d4d with both
-patches), and the sign-off's lock check holds the bench to it. A further change needs a
-reason from a report, a review or a failing test, named in its commit.
+patches). The sign-off's lock check holds the bench to it, and `make equiv-release15`
+proves the synthesized top equal to that RTL. A further change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## What you need
 
@@ -198,6 +201,7 @@ is also run on a broken input, on which it must fail.
 | `make gds-top` | routed top and its GDS on four copies of the partition |
 | `make handoff` | GDS, LEF, Liberty (slow, typ, fast, in both modes), netlist, SPEF per corner and SDC by mode of both levels, with the pin order of each, in `build/handoff/` |
 | `make spare-tables` | every spare cell of both levels, with its place and nets, in `build/handoff/*_spares.csv` |
+| `make equiv-release15` | the synthesized top proved equal to release 1.5's RTL, rebuilt from commit dac9d4d (`make equiv-release15-fault` must fail) |
 | `make signoff` | all of the above from a clean checkout, the whole sign-off of both levels and the project's own checks |
 | `make readme-pictures`, `make doc-pictures` | the pictures in `doc/images/`: the README's, the floorplans and the top's clock-arrival map |
 
