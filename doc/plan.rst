@@ -2005,7 +2005,9 @@ output, and otherwise only behind its clock gate. A read launched at the falling
 just before a reset still takes place, because the wrapper's registers have no reset,
 so the gate's enable is also held low at the edge after any read edge that the macro
 sees. A register beside the wrapper samples the macro's read enables at each rising
-edge for this. The clock-gating rule that a gated register's D equals its Q whenever
+edge for this. In scan mode the macro reads on the falling edge half a cycle after the
+launch, where that register would close the gate at the load's own edge, so the gate
+then ignores it. The clock-gating rule that a gated register's D equals its Q whenever
 the gate is closed (`Clock gating`_) holds here except at the edge after a read edge,
 where the macro's output is already new, and the frame store's assertion says so. The
 lane's sample selects its half with the index's low bit held from the edge with
