@@ -229,8 +229,9 @@ module frame_store (
     else $error("frame store: read register loaded, or bank read, one cycle after a read");
 
   // Check that the read register holds what it would load on a held edge, but at the
-  // edge after a read edge, where the macro's output is new
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // edge after a read edge, where the macro's output is new. In scan mode the macro
+  // reads between rising edges, so the check judges function mode.
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     (!read_gate_enable && !read_edge) |-> (read_data === sram_data))
     else $error("frame store: macro output changed while the read register was held");
 
