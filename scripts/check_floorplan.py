@@ -56,7 +56,7 @@ SETTINGS = [
 OPTIONAL_SETTINGS = [
     "sram_halo", "macro_halo", "partition_master", "partition_channel",
     "power_layer", "port_row_count", "port_band_gap", "row_height",
-    "clock_gate_pattern", "clock_root_gates", "spare_min_row_length", "spare_flop_min_y",
+    "clock_gate_pattern", "clock_root_gates", "spare_flop_min_y",
 ]
 
 
@@ -754,8 +754,9 @@ def row_distances(xs, y, centres):
 
 
 # Row points as the flow samples them: the middle of each row, every step um from half a step in.
-# Rows shorter than the flow's shortest spare row count for no reach.
-def row_points(design, sites, step, shortest=0.0):
+# Short rows count too, such as those between the top's bank columns, although the flow puts no
+# cluster on them.
+def row_points(design, sites, step):
     rows = []
     for name, site, x, y, orient, count_x, count_y, step_x, step_y in design["rows"]:
         if site not in sites:
@@ -763,8 +764,6 @@ def row_points(design, sites, step, shortest=0.0):
         width, height = sites[site]
         right = x + (count_x - 1) * step_x + width
         top = y + (count_y - 1) * step_y + height
-        if right - x < shortest:
-            continue
         xs = []
         point = x + step / 2
         while point < right:
@@ -819,11 +818,10 @@ def check_spares(checker, level, settings, design, masters, sites, used=()):
 
     # Reach of each kind from every row point, to the cell centres
     reach = float(settings["spare_reach"])
-    shortest = float(settings.get("spare_min_row_length", 0.0))
-    rows = row_points(design, sites, float(settings["spare_sample_step"]), shortest)
+    rows = row_points(design, sites, float(settings["spare_sample_step"]))
     point_count = sum(len(xs) for _, xs in rows)
-    print(f"{level}: spare reach over {point_count} row points of {len(rows)} of {len(design['rows'])} rows "
-          f"(at least {shortest:g} um long), to the cell centres", flush=True)
+    print(f"{level}: spare reach over {point_count} row points of {len(rows)} of {len(design['rows'])} rows, "
+          f"to the cell centres", flush=True)
     for master, _ in kinds:
         centres = []
         for cluster in clusters.values():

@@ -43,8 +43,7 @@ for name, component in design["components"].items():
 if len(centres) < 2:
     print(f"{placed} holds {len(centres)} spare clusters with {kind}, too few to take one out")
     sys.exit(1)
-shortest = float(settings.get("spare_min_row_length", 0.0))
-rows = row_points(design, sites, float(settings["spare_sample_step"]), shortest)
+rows = row_points(design, sites, float(settings["spare_sample_step"]))
 worst = {}
 for index in centres:
     others = [c for other, cells in centres.items() if other != index for c in cells]
