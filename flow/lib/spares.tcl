@@ -1,13 +1,15 @@
 # Spare cells
 
-# Row segments of the core, as {llx lly urx ury row} in um. Segments shorter
-# than spare_min_row_length, such as the channels between the top's bank
-# columns, hold no cluster and count for no reach.
-proc row_boxes {} {
+# Row segments of the core, as {llx lly urx ury row} in um: the long ones, or
+# those shorter than spare_min_row_length. Short segments, such as the rows
+# between the top's bank columns, hold no cluster, since a cluster there
+# spreads along the channel at legalization.
+proc row_boxes {length} {
   set boxes {}
   foreach row [[block] getRows] {
     set box [$row getBBox]
-    if {[to_um [expr {[$box xMax] - [$box xMin]}]] < $::spare_min_row_length} {
+    set short [expr {[to_um [expr {[$box xMax] - [$box xMin]}]] < $::spare_min_row_length}]
+    if {$short != ($length eq "short")} {
       continue
     }
     lappend boxes [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]] $row]
@@ -40,10 +42,11 @@ proc nearest_distance {x y centres} {
   return $best
 }
 
-# Cluster centres: one on each lattice point that has rows within its own
-# lattice cell, moved to the nearest row point, then one more at each row
-# point that is still out of reach
-proc spare_centres {boxes pitch_x pitch_y reach step} {
+# Cluster centres: one on each lattice point that has long rows within its
+# own lattice cell, moved to the nearest row point, then one more at each row
+# point that is still out of reach, and one at the long row point nearest to
+# each short row point still out of reach
+proc spare_centres {boxes short_boxes pitch_x pitch_y reach step} {
   lassign [core_box] core_llx core_lly core_urx core_ury
   set samples [row_samples $boxes $step]
   set centres {}
@@ -81,7 +84,28 @@ proc spare_centres {boxes pitch_x pitch_y reach step} {
     }
     lappend centres $shifted
   }
-  flow_log "spare clusters: $lattice on the lattice, [expr {[llength $centres] - $lattice}] more to close gaps"
+  set filled [llength $centres]
+
+  # Reach the short rows from the long ones
+  foreach point [lsort -real -index 0 [lsort -real -index 1 [row_samples $short_boxes $step]]] {
+    lassign $point x y
+    if {[nearest_distance $x $y $centres] <= $reach} {
+      continue
+    }
+    set best {}
+    set best_distance 1e30
+    foreach sample $samples {
+      lassign $sample sample_x sample_y
+      set distance [expr {abs($x - $sample_x) + abs($y - $sample_y)}]
+      if {$distance < $best_distance} {
+        set best $sample
+        set best_distance $distance
+      }
+    }
+    lappend centres $best
+  }
+  flow_log [format "spare clusters: %d on the lattice, %d more to close gaps, %d for the short rows" \
+    $lattice [expr {$filled - $lattice}] [expr {[llength $centres] - $filled}]]
   return $centres
 }
 
@@ -265,8 +289,8 @@ proc add_spare_cluster {index x y boxes clock_net} {
 # row lies within spare_reach um of each kind. The points keep a margin for
 # the spread of the cells about their point and for legalization.
 proc insert_spares {} {
-  set boxes [row_boxes]
-  set centres [spare_centres $boxes $::spare_pitch_x $::spare_pitch_y \
+  set boxes [row_boxes long]
+  set centres [spare_centres $boxes [row_boxes short] $::spare_pitch_x $::spare_pitch_y \
     [expr {$::spare_reach - $::spare_place_margin}] $::spare_sample_step]
   set clock_net [spare_clock_net]
   set index 0

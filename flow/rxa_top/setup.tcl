@@ -57,13 +57,15 @@ set port_band_height 15.12
 #
 # Clusters on a lattice of 300 x 100 um over the rows, and more where a row
 # is still out of reach, so that every row point has each kind within 220 um
-# (plan, Spare cells). The flops hang on clk_div4's root: on clk_ref's, the
-# tree's branches out to every cluster took 2.0 mW.
+# (plan, Spare cells). Two of the 79 stand in the channel between banks 0 and
+# 1 for the short rows between banks 1 and 2 in the gaps between columns. The
+# flops hang on clk_div4's root: on clk_ref's, the tree's branches out to
+# every cluster took 2.0 mW.
 set spare_pitch_x 300.0
 set spare_pitch_y 100.0
 set spare_reach 220.0
 set spare_clock {inst u_clock_gen/u_div4_mux/u_cell X}
-set spare_clusters 77
+set spare_clusters 79
 # The port band under the partitions holds no register, and flops there drew
 # clk_div4's tree 700 um down the channels, which made the whole tree later
 set spare_flop_min_y 30.0
