@@ -16,16 +16,19 @@ proc scene_slack {scenes} {
 }
 
 # Repair setup and hold left on the extracted routes in function mode, and reroute what moved
-set func_slack [scene_slack {slow fast}]
-if {[dict get $func_slack max] < 0 || [dict get $func_slack min] < $hold_margin} {
-  eco_begin
-  repair_timing -setup
-  repair_hold $hold_margin
-  eco_end
-  extract_routed
-} else {
-  flow_log "ECO: routed timing is met in function mode, nothing to mend"
+proc mend_function_mode {} {
+  set func_slack [scene_slack {slow fast}]
+  if {[dict get $func_slack max] < 0 || [dict get $func_slack min] < $::hold_margin} {
+    eco_begin
+    repair_timing -setup
+    repair_hold $::hold_margin
+    eco_end
+    extract_routed
+  } else {
+    flow_log "ECO: routed timing is met in function mode, nothing to mend"
+  }
 }
+mend_function_mode
 
 # Time shift mode on scenes of its own beside function mode. The stages
 # before repair function mode alone.
@@ -61,3 +64,10 @@ lassign [report_cell_use [file join $reports cells_after_shift_eco.rpt]] cells_a
 flow_log [format "ECO in shift mode: %d cells, %.0f um2, %.2f%% of cell area" \
   [expr {$cells_after - $cells_before}] [expr {$area_after - $area_before}] \
   [expr {100.0 * ($area_after - $area_before) / $area_after}]]
+
+# Time function mode again. The shift round reroutes some 550 nets, and on one
+# layout it took a net of the reference time's carry chain, from the north
+# edge down to carrier 1's bank readers, from 85 to 203 fF. The path into
+# read_enable lost 1.0 ns of setup, and no later step timed function mode.
+set_mode func
+mend_function_mode
