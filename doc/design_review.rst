@@ -482,8 +482,8 @@ and the RTL assertions are checked in every testbench run.
    * - M13
      - The nearest cluster to the channels between bank columns was about 250 um, not 230 um.
      - low
-     - Measured 231 um at worst; the rows stand, which the floorplan section also says.
-     - plan only
+     - The short rows count for reach, and the layout script adds a cluster on the nearest long row for each short row point out of reach: two clusters at the top, worst 209 um on the short rows (spares-reach-2).
+     - floorplan check (spare reach)
    * - M14
      - Spare flops in the port band and in clock_gen's region would need long clk_ref branches or sit at the roots.
      - low

@@ -1615,19 +1615,29 @@ and one row above, and detailed placement then moves them a few um. A row point 
 thus at most 200 um from a cluster's point and about 219 um from its farthest cell
 before legalization, and the checks hold every row point to 220 um of each kind,
 measured to the cells' centres on the legalized layout. The worst is 205 um in the
-partition and 210 um at the top (the flop in both). The flops' reach counts the rows
-above the port band only.
+partition and 214 um at the top (the flop in both, run spares-reach-2). The flops'
+reach counts the rows above the port band only.
 
-Rows shorter than 60 um take no cluster and count for no reach. At the top these are
-the rows in the 19.68 um channels between the bank columns, which hold clock buffers
-and repeaters only, and a cluster stands at most 231 um from any of them (in the
-channel between columns 2 and 3, beside the gap between banks 1 and 2). At the top
-every other row is covered: the port band under the partitions, the two channels
-between bank pairs and the north strip. In the partition the whole standard-cell area
-is covered. A cluster whose point falls in a placement region joins that region, since
-the placer keeps other cells out of it: the 22 clusters of the north hubs do. The
-region of clock_gen lies in the channel between columns 1 and 2, whose rows are too
-short, so no cluster stands there.
+Rows shorter than 60 um take no cluster, because the legalizer spreads a cluster along
+such a row (spares-3 had three clusters spread over 220 um of the channels), but they
+count for reach like every other row. At the top these are the 52 rows of 19.68 um in
+the gaps between the bank columns, which hold clock buffers and repeaters only: those
+beside bank 0 in the gap between columns 1 and 2, where clock_gen's region lies, and
+single rows at the edges of the bank channels and between banks 1 and 2. After the
+lattice and the gap fill, the layout script samples the short rows too, and for each
+short row point still over 200 um from a cluster it adds a cluster at the nearest
+point of a long row. At the top this adds two clusters to the 77 of release 1.5, in
+the channel between banks 0 and 1 below the gaps between columns 0 and 1 and between
+columns 2 and 3. They serve the rows between banks 1 and 2 in those gaps, which lie
+about 144 um from the bank channels above and below and stood up to 254 um from a
+spare flop in release 1.5's top. Every short row point is now within 209 um of each
+kind (the flop, beside bank 0 in the gap between columns 1 and 2). The partition has
+no row under 60 um, so its clusters stand as in release 1.5.
+
+A cluster whose point falls in a placement region joins that region, since the placer
+keeps other cells out of it: the 22 clusters of the north hubs do. The region of
+clock_gen lies in the gap between columns 1 and 2, whose rows are too short, so no
+cluster stands there.
 
 Every spare input but the flop's clock is tied low, on tie-low cells of the cluster
 with at most eight loads each, the Liberty fanout limit. The flop's reset is tied low

@@ -140,3 +140,7 @@ eco2-signoff-3,2026-12-26,69f60b4,rxa_top_eco2,signoff,0.655,0.000,0.048,0,0,437
 release15-bars,2026-12-26,dac9d4d,all,signoff,0.655,0.000,0.048,0,0,437800,signoff run --release on the build of the release commit: rxa_carrier SIGNOFF PASS (30); rxa_top and rxa_top_eco2 SIGNOFF FAIL on the mutants alone (24 of 30; bar 26); record 18 of 18 at each
 ci-15,2026-12-26,dac9d4d,rxa_carrier,ci,,,,0,0,,env HOME= bash .ci/run in a clean clone of the release commit: every step passed in 20.7 min
 release-8,2026-12-26,dac9d4d,all,signoff,0.655,0.000,0.048,0,0,437800,make signoff in a clean clone of the release 1.5 commit (72 min): DEFs and GDS of both levels and the patched top equal to spares-6 and eco2-2; rxa_carrier SIGNOFF PASS (29); rxa_top SIGNOFF PASS (30); rxa_top_eco2 SIGNOFF PASS (31); every own check passed on the base and the patched top
+reach-base,2026-12-26,f9262d5,rxa_top,signoff,0.299,0.000,0.035,0,,,signoff run --only timing on the top before the short-row change: setup met; electrical fails with 4 pins over the slew limit (2.594 ns at load_slew68931/A into u_bank_reader_c1_0); flow final +0.610 ns
+spares-reach-1,2026-12-26,f9262d5-dirty,both,final,-0.639,-1.077,0.100,0,,434580,short rows counted for spare reach: 2 more clusters at the top (79) and the partition's final.def equal to release 1.5's; sign-off timing -1.176 ns into u_bank_reader_c1_0/read_enable[0] after the shift round's reroute took a carry-chain net from 85 to 203 fF
+spares-reach-2,2026-12-26,f9262d5-dirty,both,final,0.253,0.000,0.100,0,0,434583,spares-reach-1 with function mode timed and mended again after the shift round: sign-off timing -0.241 ns on the same reader (inv_1 on 249 fF) and electrical passes; every spare kind within 220 um of every row (worst 213.8 um)
+spares-reach-2b,2026-12-26,f9262d5-dirty,rxa_top,final,0.071,0.000,,0,,,spares-reach-2 with the shift round's margins in the last round: sign-off timing -0.455 ns; taken back
