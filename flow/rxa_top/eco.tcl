@@ -15,17 +15,24 @@ proc scene_slack {scenes} {
   return $worst
 }
 
-# Repair setup and hold left on the extracted routes in function mode, and reroute what moved
-set func_slack [scene_slack {slow fast}]
-if {[dict get $func_slack max] < 0 || [dict get $func_slack min] < $hold_margin} {
-  eco_begin
-  repair_timing -setup
-  repair_hold $hold_margin
-  eco_end
-  extract_routed
-} else {
-  flow_log "ECO: routed timing is met in function mode, nothing to mend"
+# Repair setup and hold left on the extracted routes in function mode, and reroute what
+# moved. The sign-off's slow corner takes 1.12 times this extraction's capacitance and
+# read a long carry chain into the bank readers 0.49 ns slower than here, so setup is
+# mended to that margin.
+set func_setup_margin 0.50
+proc mend_function_mode {} {
+  set func_slack [scene_slack {slow fast}]
+  if {[dict get $func_slack max] < $::func_setup_margin || [dict get $func_slack min] < $::hold_margin} {
+    eco_begin
+    repair_timing -setup -setup_margin $::func_setup_margin
+    repair_hold $::hold_margin
+    eco_end
+    extract_routed
+  } else {
+    flow_log "ECO: routed timing is met in function mode, nothing to mend"
+  }
 }
+mend_function_mode
 
 # Time shift mode on scenes of its own beside function mode. The stages
 # before repair function mode alone.
@@ -74,3 +81,10 @@ extract_routed
 lassign [report_cell_use [file join $reports cells_after_final_eco.rpt]] cells_after area_after
 flow_log [format "ECO after legalization: %d cells, %d slew and %d capacitance violations left" \
   [expr {$cells_after - $cells_before}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
+# Time function mode again. The shift round reroutes some 550 nets, and on one
+# layout it took a net of the reference time's carry chain, from the north
+# edge down to carrier 1's bank readers, from 85 to 203 fF. The path into
+# read_enable lost 1.0 ns of setup, and no later step timed function mode.
+set_mode func
+mend_function_mode
