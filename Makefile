@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include scripts/signoff/signoff.mk
 -include scripts/signoff/sim.mk
+include scripts/signoff/b1k.mk
 include scripts/carrier_checks.mk
 include scripts/mutant_proofs.mk
 include flow/eco.mk

@@ -16,9 +16,9 @@ HOLD_MASTER = re.compile(r"^sg13g2_dlygate")
 SPARE_NAME = re.compile(r"(^|/)spare_\d+_")
 HOLD_LIMIT = 0.10
 
-# The top is also held to the project's own goal, which release 1.1 met at 2.01%, because hold
-# buffers find little room in a core started at 56%
-HOLD_GOAL = {"rxa_top": 0.025}
+# The top and its derivative are also held to the project's own goal, which release 1.1 met at
+# 2.01%, because hold buffers find little room in a core started at 56%
+HOLD_GOAL = {"rxa_top": 0.025, "rxa_top_b1k": 0.025}
 
 UTILIZATION_START = 0.56
 UTILIZATION_TOLERANCE = 0.01
@@ -92,7 +92,7 @@ def core_area(die, settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", required=True, choices=["hold", "utilization"])
-    parser.add_argument("--level", required=True)
+    parser.add_argument("--level", required=True, choices=["rxa_carrier", *HOLD_GOAL])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--partition", help="master of the partition, whose outline leaves the core")

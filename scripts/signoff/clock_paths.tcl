@@ -62,7 +62,7 @@ proc register_clock_pin {pin} {
 }
 
 # Register group of a pin: instance path without bit indices and register suffix, with
-# the carrier and bank numbers folded
+# the carrier and bank numbers folded (u_bank_c0_1 and the derivative's u_store_c0 alike)
 proc register_group {pin} {
   set name [get_full_name [get_cells -of_objects $pin]]
   regsub {\$.*$} $name {} name
@@ -73,6 +73,7 @@ proc register_group {pin} {
   foreach part [lrange $parts 0 end-1] {
     regsub {^u_carrier\d+$} $part {u_carrier*} part
     regsub -all {_c\d+_\d+$} $part {_c*_*} part
+    regsub {_c\d+$} $part {_c*} part
     lappend folded $part
   }
   lappend folded [lindex $parts end]

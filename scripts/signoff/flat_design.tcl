@@ -51,7 +51,11 @@ foreach corner $corners {
 }
 define_corners {*}$corners
 
-# Cells and SRAMs of each corner
+# Cells and SRAMs of each corner, with a derivative's own frame bank
+if {[info exists ::env(FRAME_BANK_MASTER)] && $::env(FRAME_BANK_MASTER) ne ""} {
+  set frame_bank_master $::env(FRAME_BANK_MASTER)
+}
+note "frame bank $frame_bank_master"
 foreach corner $corners {
   foreach lib [list [cell_lib $corner] [sram_lib $capture_buffer_master $corner] \
       [sram_lib $frame_bank_master $corner]] {
@@ -72,6 +76,19 @@ read_verilog $top_netlist
 if {![link_design rxa_top]} {
   fail_run "rxa_top does not link"
 }
+
+# Fail on a cell that no Liberty names, which links as an empty box whose paths drop out of timing
+set empty {}
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] in {"" NULL}} {
+    lappend empty $cell
+  }
+}
+if {[llength $empty] > 0} {
+  set first [lindex $empty 0]
+  fail_run "[llength $empty] instances have no Liberty cell, first [get_full_name $first] ([get_property $first ref_name])"
+}
+
 set partitions [get_cells -quiet u_carrier*]
 if {[llength $partitions] != 4} {
   fail_run "expected 4 partitions u_carrier0..3, found [llength $partitions]"

@@ -8,8 +8,12 @@ OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 SIGNOFF_SCRIPTS := scripts/signoff
 
-# Inputs, which default to the final layouts of both levels
+# Inputs, which default to the final layouts of both levels. A derivative top names its level,
+# its frame bank and the top cell of its GDS.
 SIGNOFF_OWN_DIR ?= build/signoff-own
+TOP_LEVEL ?= rxa_top
+TOP_BANK_MASTER ?= RM_IHPSG13_1P_256x64_c2_bm_bist
+TOP_GDS_CELL ?= rxa_top
 CARRIER_FINAL_DEF ?= build/rxa_carrier/final.def
 TOP_FINAL_DEF ?= build/rxa_top/final.def
 TOP_FINAL_GDS ?= build/rxa_top/final.gds
@@ -24,16 +28,16 @@ CLOCK_SLEW_SDC ?= $(wildcard constraints/*.sdc)
 
 # Parasitics and netlists of each level, written together from its final DEF
 CARRIER_PARASITICS ?= $(SIGNOFF_OWN_DIR)/parasitics/rxa_carrier
-TOP_PARASITICS ?= $(SIGNOFF_OWN_DIR)/parasitics/rxa_top
+TOP_PARASITICS ?= $(SIGNOFF_OWN_DIR)/parasitics/$(TOP_LEVEL)
 CARRIER_FLAT_NETLIST ?= $(CARRIER_PARASITICS)/rxa_carrier.v
-TOP_FLAT_NETLIST ?= $(TOP_PARASITICS)/rxa_top.v
+TOP_FLAT_NETLIST ?= $(TOP_PARASITICS)/$(TOP_LEVEL).v
 
 KIT_LEF_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 KIT_SRAM_LEF_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 CARRIER_LEFS := $(KIT_LEF_DIR)/sg13g2_tech.lef $(KIT_LEF_DIR)/sg13g2_stdcell.lef \
   $(KIT_SRAM_LEF_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 TOP_LEFS := $(KIT_LEF_DIR)/sg13g2_tech.lef $(KIT_LEF_DIR)/sg13g2_stdcell.lef \
-  $(KIT_SRAM_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(CARRIER_ABSTRACT)
+  $(KIT_SRAM_LEF_DIR)/$(TOP_BANK_MASTER).lef $(CARRIER_ABSTRACT)
 
 OWN_STA_CHECKS := flat-timing-func flat-timing-shift clock-skew clock-skew-shift crossing-table hold-share-carrier \
   hold-share-top utilization-carrier utilization-top floorplan-carrier floorplan-top topmetal2-spacing ir-drop-sum \
@@ -61,7 +65,7 @@ define flat_run
 	@echo "own sign-off: $(2)"
 	@test -n "$(FLAT_TIMER)" || { echo "FLAT_TIMER is not set: include the tools make file"; exit 1; }
 	@env FLAT_MODE=$(3) FLAT_CORNERS="$(4)" CARRIER_NETLIST=$(CARRIER_FLAT_NETLIST) TOP_NETLIST=$(TOP_FLAT_NETLIST) \
-	  CARRIER_PARASITICS=$(CARRIER_PARASITICS) TOP_PARASITICS=$(TOP_PARASITICS) \
+	  FRAME_BANK_MASTER=$(TOP_BANK_MASTER) CARRIER_PARASITICS=$(CARRIER_PARASITICS) TOP_PARASITICS=$(TOP_PARASITICS) \
 	  TOP_SDC=$(TOP_CONSTRAINTS).$(3).sdc FLAT_SDC="$(SIGNOFF_SCRIPTS)/flat_partitions.sdc $(FLAT_EXTRA_SDC)" $(5) \
 	  $(FLAT_TIMER) $(SIGNOFF_SCRIPTS)/$(1) > $(SIGNOFF_OWN_DIR)/$(2).log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL) ' $(SIGNOFF_OWN_DIR)/$(2).log > $(SIGNOFF_OWN_DIR)/$(2).result; \
@@ -96,7 +100,7 @@ $(CARRIER_PARASITICS)/slow.spef: $(CARRIER_FINAL_DEF) $(SIGNOFF_SCRIPTS)/extract
 $(TOP_PARASITICS)/slow.spef: $(TOP_FINAL_DEF) $(CARRIER_ABSTRACT) $(SIGNOFF_SCRIPTS)/extract.tcl
 	@mkdir -p $(TOP_PARASITICS)
 	@echo "own sign-off: parasitics of $(TOP_FINAL_DEF)"
-	@EXTRACT_LEVEL=rxa_top EXTRACT_DEF=$(TOP_FINAL_DEF) CARRIER_LEF=$(CARRIER_ABSTRACT) EXTRACT_DIR=$(TOP_PARASITICS) \
+	@EXTRACT_LEVEL=$(TOP_LEVEL) EXTRACT_DEF=$(TOP_FINAL_DEF) CARRIER_LEF=$(CARRIER_ABSTRACT) EXTRACT_DIR=$(TOP_PARASITICS) \
 	  $(OPENROAD) -threads 4 -no_init -no_splash -exit $(SIGNOFF_SCRIPTS)/extract.tcl \
 	  > $(TOP_PARASITICS)/extract.log 2>&1 || { tail -5 $(TOP_PARASITICS)/extract.log; exit 1; }
 
@@ -122,7 +126,7 @@ hold-share-carrier:
 	  --def $(CARRIER_FINAL_DEF) $(addprefix --lef ,$(CARRIER_LEFS)))
 
 hold-share-top:
-	$(call own_run,hold-share-top,python3 $(SIGNOFF_SCRIPTS)/cell_area.py --check hold --level rxa_top \
+	$(call own_run,hold-share-top,python3 $(SIGNOFF_SCRIPTS)/cell_area.py --check hold --level $(TOP_LEVEL) \
 	  --def $(TOP_FINAL_DEF) $(addprefix --lef ,$(TOP_LEFS)))
 
 utilization-carrier:
@@ -130,7 +134,7 @@ utilization-carrier:
 	  --level rxa_carrier --def $(CARRIER_FINAL_DEF) $(addprefix --lef ,$(CARRIER_LEFS)))
 
 utilization-top:
-	$(call own_run,utilization-top,python3 $(SIGNOFF_SCRIPTS)/cell_area.py --check utilization --level rxa_top \
+	$(call own_run,utilization-top,python3 $(SIGNOFF_SCRIPTS)/cell_area.py --check utilization --level $(TOP_LEVEL) \
 	  --def $(TOP_FINAL_DEF) $(addprefix --lef ,$(TOP_LEFS)) --partition rxa_carrier \
 	  --carrier-lef $(CARRIER_ABSTRACT))
 
@@ -140,28 +144,34 @@ floorplan-carrier:
 	  --floorplan-def $(CARRIER_FLOORPLAN_DEF) --placed-def $(CARRIER_FINAL_DEF))
 
 floorplan-top:
-	$(call own_run,floorplan-top,python3 scripts/check_floorplan.py --level rxa_top \
+	$(call own_run,floorplan-top,python3 scripts/check_floorplan.py --level $(TOP_LEVEL) \
 	  --floorplan-def $(TOP_FLOORPLAN_DEF) --placed-def $(TOP_FINAL_DEF) --lef $(CARRIER_ABSTRACT))
 
 # TopMetal2 spacing on the top's GDS
 topmetal2-spacing:
 	$(call own_run,topmetal2-spacing,$(PYTHON_EXE) $(SIGNOFF_SCRIPTS)/topmetal2_spacing.py --gds $(TOP_FINAL_GDS) \
-	  --top rxa_top)
+	  --top $(TOP_GDS_CELL))
 
 # IR drop of both levels added, from their sign-off runs
 ir-drop-sum:
 	$(call own_run,ir-drop-sum,python3 $(SIGNOFF_SCRIPTS)/ir_sum.py \
-	  --run rxa_carrier=$(CARRIER_SIGNOFF_RUN):$(CARRIER_FINAL_DEF) --run rxa_top=$(TOP_SIGNOFF_RUN):$(TOP_FINAL_DEF))
+	  --run rxa_carrier=$(CARRIER_SIGNOFF_RUN):$(CARRIER_FINAL_DEF) --run $(TOP_LEVEL)=$(TOP_SIGNOFF_RUN):$(TOP_FINAL_DEF))
 
 # No SDC limits the slew on clock paths, so no clock-pin slew is measured. Fail once one does,
 # until the measurement stands beside it.
 clock-slew-limit:
 	$(call own_run,clock-slew-limit,sh $(SIGNOFF_SCRIPTS)/clock_slew_limit.sh $(CLOCK_SLEW_SDC))
 
-# Each check on its broken input
+# Each check on its broken input. A derivative top leaves out the partition's cases and adds one
+# of flat timing with a frame bank that its netlist does not hold.
+FAULT_PARTITION ?= yes
+FAULT_BANK_MASTER ?=
+
 signoff-own-faults: own-parasitics
 	@SIGNOFF_OWN_MK=$(SIGNOFF_OWN_MK) SIGNOFF_OWN_DIR=$(SIGNOFF_OWN_DIR)/faults MAKE="$(MAKE)" \
 	  CARRIER_PARASITICS=$(CARRIER_PARASITICS) TOP_PARASITICS=$(TOP_PARASITICS) \
 	  CARRIER_FINAL_DEF=$(CARRIER_FINAL_DEF) TOP_FINAL_DEF=$(TOP_FINAL_DEF) CARRIER_ABSTRACT=$(CARRIER_ABSTRACT) \
 	  CARRIER_FLOORPLAN_DEF=$(CARRIER_FLOORPLAN_DEF) TOP_FLOORPLAN_DEF=$(TOP_FLOORPLAN_DEF) \
+	  TOP_LEVEL=$(TOP_LEVEL) TOP_GDS_CELL=$(TOP_GDS_CELL) TOP_CONSTRAINTS=$(TOP_CONSTRAINTS) \
+	  FAULT_PARTITION=$(FAULT_PARTITION) FAULT_BANK_MASTER=$(FAULT_BANK_MASTER) \
 	  PYTHON_EXE=$(PYTHON_EXE) sh tests/cases/signoff_faults.sh

@@ -9,7 +9,8 @@ SIM_CELLS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SIM_PRIMITIVES := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 SIM_CARRIER_SRAM := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 SIM_CARRIER_SRAM_CORE := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-SIM_TOP_SRAM := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+TOP_BANK_MASTER ?= RM_IHPSG13_1P_256x64_c2_bm_bist
+SIM_TOP_SRAM := $(SIM_KIT)/sg13g2_sram/verilog/$(TOP_BANK_MASTER).v
 SIM_TOP_SRAM_CORE := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SIM_CARRIER_MODELS := $(SIM_CELLS) $(SIM_CARRIER_SRAM)
 SIM_TOP_MODELS := $(SIM_CARRIER_MODELS) $(SIM_TOP_SRAM)
@@ -67,9 +68,12 @@ endef
 
 FOURSTATE_RTL_CARRIER = $(call fourstate_run,rtl-carrier,fourstate_carrier_tb,\
   $(SIM_CARRIER_CORES) $(SIM_CARRIER_MODELS) $(CARRIER_SOURCES) scripts/signoff/fourstate_carrier_tb.sv)
+# A derivative top gives its own sources and defines
 FOURSTATE_TOP_SOURCES ?= $(TOP_SOURCES)
+FOURSTATE_TOP_DEFINES ?=
 FOURSTATE_RTL_TOP = $(call fourstate_run,rtl-top,fourstate_top_tb,\
-  $(SIM_TOP_CORES) $(SIM_TOP_MODELS) $(FOURSTATE_TOP_SOURCES) scripts/signoff/fourstate_top_tb.sv)
+  $(SIM_TOP_CORES) $(SIM_TOP_MODELS) $(FOURSTATE_TOP_SOURCES) scripts/signoff/fourstate_top_tb.sv,\
+  $(addprefix --define ,$(FOURSTATE_TOP_DEFINES)))
 FOURSTATE_NETLIST_CARRIER = $(call register_delays,rxa_carrier,$(SIM_CARRIER_NETLIST)); \
   $(call fourstate_run,netlist-carrier,fourstate_carrier_tb,\
   $(SIM_CARRIER_CORES) $(SIM_CARRIER_MODELS) $(SIM_CARRIER_NETLIST) scripts/signoff/fourstate_carrier_tb.sv,\

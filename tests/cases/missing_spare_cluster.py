@@ -10,11 +10,11 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
-from check_floorplan import (SPARE, placed_box, read_def, read_lef, read_settings,  # noqa: E402
+from check_floorplan import (PLAN, SPARE, placed_box, read_def, read_lef, read_settings,  # noqa: E402
                              row_distances, row_points, short_name)
 
 parser = argparse.ArgumentParser(description=__doc__)
-parser.add_argument("--level", default="rxa_carrier", choices=["rxa_carrier", "rxa_top"])
+parser.add_argument("--level", default="rxa_carrier", choices=sorted(PLAN))
 parser.add_argument("--build", help="folder of the level's layout databases, default build/LEVEL")
 parser.add_argument("--def", dest="placed", help="DEF to break, default BUILD/5_detail_place.def")
 parser.add_argument("--floorplan-def", help="floorplan DEF for the check, default BUILD/1_floorplan.def")

@@ -5,6 +5,9 @@ cases=tests/cases
 out=${SIGNOFF_OWN_DIR:?}
 mk=${SIGNOFF_OWN_MK:?}
 make_cmd=${MAKE:-make}
+level=${TOP_LEVEL:-rxa_top}
+top_cell=${TOP_GDS_CELL:-rxa_top}
+constraints=${TOP_CONSTRAINTS:-constraints/rxa_top}
 mkdir -p "$out"
 missed=0
 
@@ -35,6 +38,13 @@ expect_fail flat_no_parasitics '^FAIL  CARRIER_PARASITICS: cannot read .*typ.spe
   $make_cmd --no-print-directory -f "$mk" flat-timing-func SIGNOFF_OWN_DIR="$out/flat_no_parasitics" \
   CARRIER_PARASITICS="$out/slow_only" FLAT_CORNER_LIST="slow typ"
 
+# Flat timing with a frame bank other than the one that the netlist holds
+if test -n "${FAULT_BANK_MASTER:-}"; then
+  expect_fail flat_wrong_bank '^FAIL  [0-9]+ instances have no Liberty cell, first .*u_macro' \
+    $make_cmd --no-print-directory -f "$mk" flat-timing-func SIGNOFF_OWN_DIR="$out/flat_wrong_bank" \
+    TOP_BANK_MASTER="$FAULT_BANK_MASTER" FLAT_CORNER_LIST=slow
+fi
+
 # Skew and insertion delay with clock paths 60% slower
 expect_fail clock_slow_tree '^FAIL  insertion delay clk_(ref|div2|div4) ' \
   $make_cmd --no-print-directory -f "$mk" clock-skew SIGNOFF_OWN_DIR="$out/clock_slow_tree" \
@@ -51,33 +61,43 @@ expect_fail crossing_cut '^FAIL  no timed paths from clk_div4 to clk_div2' \
   FLAT_EXTRA_SDC=$cases/signoff_cut_ratio.sdc
 
 # Hold buffers over a tenth of the cell area, and a core far too large
-expect_fail hold_heavy '^FAIL  rxa_carrier hold buffers 3 cells' \
-  $make_cmd --no-print-directory -f "$mk" hold-share-carrier SIGNOFF_OWN_DIR="$out/hold_heavy" \
-  CARRIER_FINAL_DEF=$cases/signoff_hold_heavy.def
-expect_fail sparse_core '^FAIL  rxa_carrier utilization 0\.' \
-  $make_cmd --no-print-directory -f "$mk" utilization-carrier SIGNOFF_OWN_DIR="$out/sparse_core" \
-  CARRIER_FINAL_DEF=$cases/signoff_sparse_core.def
+if test "${FAULT_PARTITION:-yes}" = yes; then
+  expect_fail hold_heavy '^FAIL  rxa_carrier hold buffers 3 cells' \
+    $make_cmd --no-print-directory -f "$mk" hold-share-carrier SIGNOFF_OWN_DIR="$out/hold_heavy" \
+    CARRIER_FINAL_DEF=$cases/signoff_hold_heavy.def
+  expect_fail sparse_core '^FAIL  rxa_carrier utilization 0\.' \
+    $make_cmd --no-print-directory -f "$mk" utilization-carrier SIGNOFF_OWN_DIR="$out/sparse_core" \
+    CARRIER_FINAL_DEF=$cases/signoff_sparse_core.def
+fi
 
 # Top's hold buffers at 3.15%, inside the specification's limit and over the project's goal
-expect_fail hold_over_goal '^FAIL  rxa_top hold buffers 3\.15% .*goal at most 2\.5%' \
+expect_fail hold_over_goal "^FAIL  $level hold buffers 3\\.15% .*goal at most 2\\.5%" \
   $make_cmd --no-print-directory -f "$mk" hold-share-top SIGNOFF_OWN_DIR="$out/hold_over_goal" \
   TOP_FINAL_DEF=$cases/signoff_hold_goal.def
 
+# Top with its macros alone, far under the utilization window
+python3 $cases/signoff_sparse_top.py "$TOP_FINAL_DEF" "$out/sparse_top.def" > "$out/sparse_top_def.log" 2>&1
+expect_fail sparse_top "^FAIL  $level utilization [0-9.]+%: [0-9]+ um2 of cells and [0-9]+ um2 of SRAM" \
+  $make_cmd --no-print-directory -f "$mk" utilization-top SIGNOFF_OWN_DIR="$out/sparse_top" \
+  TOP_FINAL_DEF="$out/sparse_top.def"
+
 # Top without one spare cluster, and the partition's spare cells wired against the plan
-python3 $cases/missing_spare_cluster.py --level rxa_top --def "$TOP_FINAL_DEF" --lef "$CARRIER_ABSTRACT" \
+python3 $cases/missing_spare_cluster.py --level "$level" --def "$TOP_FINAL_DEF" --lef "$CARRIER_ABSTRACT" \
   --out "$out/missing_spare_cluster.def" --write-only > "$out/missing_spare_cluster_def.log" 2>&1
-expect_fail missing_spare_cluster '^FAIL  floorplan and scan of rxa_top: .*spare cluster count' \
+expect_fail missing_spare_cluster "^FAIL  floorplan and scan of $level: .*spare cluster count" \
   $make_cmd --no-print-directory -f "$mk" floorplan-top SIGNOFF_OWN_DIR="$out/missing_spare_cluster" \
   TOP_FINAL_DEF="$out/missing_spare_cluster.def" TOP_FLOORPLAN_DEF="${TOP_FLOORPLAN_DEF:?}"
-python3 $cases/broken_spare_wiring.py --def "$CARRIER_FINAL_DEF" --out "$out/broken_spare_wiring.def" \
-  --write-only > "$out/broken_spare_wiring_def.log" 2>&1
-expect_fail broken_spare_wiring '^FAIL  floorplan and scan of rxa_carrier: .*spare outputs unconnected, spare flop clocks' \
-  $make_cmd --no-print-directory -f "$mk" floorplan-carrier SIGNOFF_OWN_DIR="$out/broken_spare_wiring" \
-  CARRIER_FINAL_DEF="$out/broken_spare_wiring.def" CARRIER_FLOORPLAN_DEF="${CARRIER_FLOORPLAN_DEF:?}"
+if test "${FAULT_PARTITION:-yes}" = yes; then
+  python3 $cases/broken_spare_wiring.py --def "$CARRIER_FINAL_DEF" --out "$out/broken_spare_wiring.def" \
+    --write-only > "$out/broken_spare_wiring_def.log" 2>&1
+  expect_fail broken_spare_wiring '^FAIL  floorplan and scan of rxa_carrier: .*spare outputs unconnected, spare flop clocks' \
+    $make_cmd --no-print-directory -f "$mk" floorplan-carrier SIGNOFF_OWN_DIR="$out/broken_spare_wiring" \
+    CARRIER_FINAL_DEF="$out/broken_spare_wiring.def" CARRIER_FLOORPLAN_DEF="${CARRIER_FLOORPLAN_DEF:?}"
+fi
 
 # Wide TopMetal2 line 3 um beside a strap
-${PYTHON_EXE:-python3} $cases/signoff_tm2_close.py "$out/tm2_close.gds" > "$out/tm2_close_gds.log" 2>&1
-expect_fail tm2_close '^FAIL  TopMetal2 spacing of rxa_top: .* 1 places closer' \
+${PYTHON_EXE:-python3} $cases/signoff_tm2_close.py "$out/tm2_close.gds" "$top_cell" > "$out/tm2_close_gds.log" 2>&1
+expect_fail tm2_close "^FAIL  TopMetal2 spacing of $top_cell: .* 1 places closer" \
   $make_cmd --no-print-directory -f "$mk" topmetal2-spacing SIGNOFF_OWN_DIR="$out/tm2_close" \
   TOP_FINAL_GDS="$out/tm2_close.gds"
 
@@ -95,7 +115,7 @@ expect_fail ir_stale 'judged another' \
 # Clock-path slew limit that no script measures
 expect_fail clock_slew '^FAIL  clock-path slew: the constraints limit' \
   $make_cmd --no-print-directory -f "$mk" clock-slew-limit SIGNOFF_OWN_DIR="$out/clock_slew" \
-  CLOCK_SLEW_SDC="constraints/rxa_top.func.sdc $cases/signoff_clock_slew.sdc"
+  CLOCK_SLEW_SDC="$constraints.func.sdc $cases/signoff_clock_slew.sdc"
 
 if test $missed -gt 0; then
   echo "own sign-off faults: $missed cases were not caught"
