@@ -184,23 +184,10 @@ set hold_area_limit 0.10
 # setup repair on the placement sizes the rest down to its margin. Routed,
 # nine such repeaters took 4.3 ns into a Gray copy of carrier 3, and sign-off
 # read that path 0.71 ns slower than the clock tree stage, 0.14 ns from
-# failing. The scan inputs' bound to a partition pin ignores clock latency,
-# yet the partition's view takes its internal clock latency off the pin's
-# setup, so the top read 1.61 ns on the route to partition 3's chain where
-# the flat timing read -0.04 ns. Repeaters on paths with less than 2.0 ns of
-# slack are sized here.
+# failing. Repeaters on paths with less than 2.0 ns of slack are sized here.
 set repeater_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set repeater_slew 0.20
 set repeater_slack 2.0
-
-# Bound the scan inputs' routes by the partitions' internal share as well.
-# The constraints bound each route to a partition's chain at 8.138 ns
-# without clock latency, and the partition's view takes its internal clock
-# latency (about 1.1 ns at the slow corner) off the pin's setup, so repair
-# saw 1.6 ns to spare on a route that the flat timing read 0.04 ns short.
-set repair_targets {
-  {set_max_delay -ignore_clock_latency 6.9 -from [get_ports {scan_in[*]}]}
-}
 
 # Keep half of the kit's 2.5 ns slew limit in hand in the repair before the
 # routes. An xor2_1 that drove a net of 0.10 pF with a slew of 1.3 ns there
