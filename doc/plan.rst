@@ -670,12 +670,34 @@ Port timing
    * - scan, shift mode
      - input and output 16.0 ns
      - 40.0 - 16.0 - 1.2 = 22.8
+   * - scan inputs, function mode
+     - input 0 ns against the mean clk_ref arrival, bounded to 8.138 ns with latency
+     - 8.138 less the capture clock's uncertainty (7.16 to 7.89) to a reference-family
+       chain, about 5.3 to an rx_clk chain
 
 The frame sync and configuration budgets count from the mean clock arrival at the
 block's registers, because the chip balances clk_ref to them, so these ports
 need no delay cells for hold. ``clk_div4_out`` leaves the divider beside the
 clk_div4 root, so the ``out_`` data, launched from sinks of the same tree, change after it at
 the pins and meet the 0 ns minimum.
+
+In function mode the scan ports carry nothing, since the tester holds ``scan_in`` still
+and ``scan_en`` is low. The scan inputs still count 0 ns from the mean clk_ref arrival, as
+each partition's own scan inputs do, and every path from them to a register is bounded to
+one clk_ref period with the clock latency counted at both ends and no hold check. A chain
+that starts on clk_ref or a divided clock then has the time of a ratio path. Each
+partition's first chain starts on an rx_clk register, so its scan input crosses into
+rx_clk, and there the bound also loses the lead of the mean clk_ref arrival over the
+register's rx_clk latency (3.3 against 0.95 ns at the slow corner, run record `Top: scan
+inputs against flat timing`). The route from the west edge, the partition's input buffer
+and the register's setup must fit the rest, about 5.3 ns.
+
+The latency must be counted because the partition's timing view folds the clock latency of
+each chain's first register, 0.9 to 1.2 ns at the slow corner, into the setup of its
+``scan_in`` pin. A bound that ignores latency, as the partition's own crossings use, takes
+only the top's share of the capture latency off, and the top then reads these paths that
+much better than the flat timing does. With latency at both ends the two agree within
+0.14 ns, the top on the pessimistic side.
 
 Floorplan
 ---------

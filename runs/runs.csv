@@ -140,3 +140,6 @@ eco2-signoff-3,2026-12-26,69f60b4,rxa_top_eco2,signoff,0.655,0.000,0.048,0,0,437
 release15-bars,2026-12-26,dac9d4d,all,signoff,0.655,0.000,0.048,0,0,437800,signoff run --release on the build of the release commit: rxa_carrier SIGNOFF PASS (30); rxa_top and rxa_top_eco2 SIGNOFF FAIL on the mutants alone (24 of 30; bar 26); record 18 of 18 at each
 ci-15,2026-12-26,dac9d4d,rxa_carrier,ci,,,,0,0,,env HOME= bash .ci/run in a clean clone of the release commit: every step passed in 20.7 min
 release-8,2026-12-26,dac9d4d,all,signoff,0.655,0.000,0.048,0,0,437800,make signoff in a clean clone of the release 1.5 commit (72 min): DEFs and GDS of both levels and the patched top equal to spares-6 and eco2-2; rxa_carrier SIGNOFF PASS (29); rxa_top SIGNOFF PASS (30); rxa_top_eco2 SIGNOFF PASS (31); every own check passed on the base and the patched top
+scan-inputs-0,2026-12-26,fcd5b40,rxa_top,final,0.610,0.000,0.099,0,0,434580,layout of fcd5b40 as built: the scan inputs read 0.94 to 1.21 ns better at the top than flat at the slow corner; signoff run --only timing: electrical FAIL (4 slow-corner slew pins over 2.507 ns) and 7 groups passed with setup 0.299 and hold 0.035 ns; own flat timing passed in both modes
+scan-inputs-e1,2026-12-26,a65e29a-dirty,rxa_top,final,0.583,0.000,0.100,0,0,435222,trial: the old scan-input constraints without the repair target; own clock skew passed in both modes (0.381 ns within clk_ref); not signed off
+scan-inputs-1,2026-12-26,a65e29a,rxa_top,final,0.595,0.000,0.101,0,0,434540,scan inputs bounded with latency at both ends and no repair target: top within 0.14 ns of flat on them; signoff run --only timing: 8 groups passed with setup 0.460 and hold 0.059 ns; own flat timing passed in both modes (hold 0.014 ns inside partition 1); own clock skew FAIL at 0.782 ns within clk_ref and 0.718 and 0.717 ns from clk_ref to the divided clocks

@@ -112,9 +112,6 @@ Known weaknesses, each written down where it is measured:
   reviewed; the plan took its figures from the last of them.
 - The sixteen SRAM wrappers' launch registers are not gated, and their trees draw 6.7 mW
   (`runs/power-gating.rst`).
-- The scan inputs' routes to the partitions are bounded without clock latency while the
-  partition's view takes its internal clock latency off the pin's setup, so the layout
-  repairs them against a 6.9 ns target.
 
 The records in `runs/` say how each figure was reached; `runs/runs.csv` has the table
 of runs and `runs/signoff.csv` the figures of the last recorded sign-off runs.
