@@ -144,3 +144,6 @@ reach-base,2026-12-26,f9262d5,rxa_top,signoff,0.299,0.000,0.035,0,,,signoff run 
 spares-reach-1,2026-12-26,f9262d5-dirty,both,final,-0.639,-1.077,0.100,0,,434580,short rows counted for spare reach: 2 more clusters at the top (79) and the partition's final.def equal to release 1.5's; sign-off timing -1.176 ns into u_bank_reader_c1_0/read_enable[0] after the shift round's reroute took a carry-chain net from 85 to 203 fF
 spares-reach-2,2026-12-26,f9262d5-dirty,both,final,0.253,0.000,0.100,0,0,434583,spares-reach-1 with function mode timed and mended again after the shift round: sign-off timing -0.241 ns on the same reader (inv_1 on 249 fF) and electrical passes; every spare kind within 220 um of every row (worst 213.8 um)
 spares-reach-2b,2026-12-26,f9262d5-dirty,rxa_top,final,0.071,0.000,,0,,,spares-reach-2 with the shift round's margins in the last round: sign-off timing -0.455 ns; taken back
+scan-inputs-0,2026-12-26,fcd5b40,rxa_top,final,0.610,0.000,0.099,0,0,434580,layout of fcd5b40 as built: the scan inputs read 0.94 to 1.21 ns better at the top than flat at the slow corner; signoff run --only timing: electrical FAIL (4 slow-corner slew pins over 2.507 ns) and 7 groups passed with setup 0.299 and hold 0.035 ns; own flat timing passed in both modes
+scan-inputs-e1,2026-12-26,a65e29a-dirty,rxa_top,final,0.583,0.000,0.100,0,0,435222,trial: the old scan-input constraints without the repair target; own clock skew passed in both modes (0.381 ns within clk_ref); not signed off
+scan-inputs-1,2026-12-26,a65e29a,rxa_top,final,0.595,0.000,0.101,0,0,434540,scan inputs bounded with latency at both ends and no repair target: top within 0.14 ns of flat on them; signoff run --only timing: 8 groups passed with setup 0.460 and hold 0.059 ns; own flat timing passed in both modes (hold 0.014 ns inside partition 1); own clock skew FAIL at 0.782 ns within clk_ref and 0.718 and 0.717 ns from clk_ref to the divided clocks
