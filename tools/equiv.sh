@@ -10,7 +10,9 @@ swapped=${5:-}
 root=$(pwd -P)
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
-# Sources and libraries as synthesis reads them
+# Sources, defines and libraries as synthesis reads them
+top=$level
+defines=()
 case $level in
     rxa_carrier)
         sources=(rtl/lib/*.sv rtl/carrier/*.sv)
@@ -21,6 +23,17 @@ case $level in
     rxa_top)
         sources=(rtl/lib/*.sv rtl/carrier/*.sv rtl/top/*.sv)
         macros=(RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist)
+        boxes=(--blackbox rxa_carrier)
+        clocks="[clk_ref, rx0_clk, rx1_clk, rx2_clk, rx3_clk]"
+        ;;
+    rxa_top_b1k)
+        top=rxa_top
+        mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+            designs/$level.json)
+        mapfile -t defines < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["defines"]))' \
+            designs/$level.json)
+        defines=("${defines[@]/#/-D}")
+        macros=(RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist)
         boxes=(--blackbox rxa_carrier)
         clocks="[clk_ref, rx0_clk, rx1_clk, rx2_clk, rx3_clk]"
         ;;
@@ -58,7 +71,7 @@ lib_words=()
 for lib in "${libs[@]}"; do
     lib_words+=(--lib "$lib")
 done
-gatesyn ref --top "$level" "${lib_words[@]}" "${boxes[@]}" "${remove_ports[@]}" --threads 4 \
+gatesyn ref --top "$top" "${lib_words[@]}" "${boxes[@]}" "${remove_ports[@]}" "${defines[@]}" --threads 4 \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]/#/$root/}"
 
 # Let an x of the RTL take any value where the reference holds one
@@ -73,8 +86,8 @@ cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '$level'
-verilog_design2_top: '$level'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: $golden_x

@@ -1,9 +1,10 @@
 # Synthesis of one level
 
-# Arguments: level (rxa_carrier or rxa_top), output folder, and TAPS, empty for the RTL's own value
+# Arguments: level (rxa_carrier, rxa_top or rxa_top_b1k), output folder, and TAPS, empty for the
+# RTL's own value
 lassign $argv level out_dir taps
-if {$level ni {rxa_carrier rxa_top}} {
-    error "synth: level must be rxa_carrier or rxa_top, not '$level'"
+if {$level ni {rxa_carrier rxa_top rxa_top_b1k}} {
+    error "synth: level must be rxa_carrier, rxa_top or rxa_top_b1k, not '$level'"
 }
 puts "synth: $level into $out_dir"
 file mkdir $out_dir
@@ -13,6 +14,9 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macros {RM_IHPSG13_2P_256x32_c2_bm_bist}
 if {$level eq "rxa_top"} {
     lappend macros RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+if {$level eq "rxa_top_b1k"} {
+    lappend macros RM_IHPSG13_1P_1024x64_c2_bm_bist
 }
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
@@ -41,20 +45,41 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 set_keep_hierarchy {rxa_clock_* rxa_sync* rxa_reset_sync* rxa_sram_*}
 
-# Read the RTL, with the partition as a black box at the top
-set folders {rtl/lib rtl/carrier}
-if {$level eq "rxa_top"} {
-    lappend folders rtl/top
+# Read the RTL, with the partition as a black box at the top. The derivative takes the files and
+# defines of its design description, and its design module stays rxa_top.
+set top $level
+if {$level eq "rxa_top_b1k"} {
+    set top rxa_top
+    set channel [open designs/$level.json]
+    set description [read $channel]
+    close $channel
+    if {![regexp {"files":\s*\[([^]]*)\]} $description -> file_list]
+        || ![regexp {"defines":\s*\[([^]]*)\]} $description -> define_list]} {
+        error "synth: no files or defines in designs/$level.json"
+    }
+    set design_files [regexp -all -inline {[^\s",]+} $file_list]
+    set defines [regexp -all -inline {[^\s",]+} $define_list]
+    puts "synth: $top from [llength $design_files] files of designs/$level.json, defines $defines"
     read_rtl -blackbox rxa_carrier
+    foreach define $defines {
+        read_rtl -define $define
+    }
+    read_rtl -top $top {*}$design_files
+} else {
+    set folders {rtl/lib rtl/carrier}
+    if {$level eq "rxa_top"} {
+        lappend folders rtl/top
+        read_rtl -blackbox rxa_carrier
+    }
+    if {$level eq "rxa_carrier" && $taps ne ""} {
+        puts "synth: TAPS = $taps"
+        read_rtl -parameter TAPS=$taps
+    }
+    foreach folder $folders {
+        read_rtl -top $level $folder/*.sv
+    }
 }
-if {$level eq "rxa_carrier" && $taps ne ""} {
-    puts "synth: TAPS = $taps"
-    read_rtl -parameter TAPS=$taps
-}
-foreach folder $folders {
-    read_rtl -top $level $folder/*.sv
-}
-link_design $level
+link_design $top
 
 # Hold the kit cells of the clock wrappers. An always-enabled clock gate would otherwise be removed,
 # and the two clk_div4 muxes joined.
@@ -75,5 +100,5 @@ report_results
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
 report_estimate > $out_dir/estimate.rpt
-write_netlist $out_dir/$level.v
-puts "synth: wrote $out_dir/$level.v"
+write_netlist $out_dir/$top.v
+puts "synth: wrote $out_dir/$top.v"

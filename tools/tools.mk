@@ -18,6 +18,12 @@ TOP_NETLIST := $(SYNTH_DIR)/rxa_top/rxa_top.v
 CARRIER_SYNTH_INPUTS := tools/synth.tcl constraints/rxa_carrier.func.sdc $(CARRIER_SOURCES)
 TOP_SYNTH_INPUTS := tools/synth.tcl constraints/rxa_top.func.sdc $(TOP_SOURCES)
 
+# The derivative with one 1024x64 frame bank per carrier, whose design module is rxa_top
+B1K_DESIGN := designs/rxa_top_b1k.json
+B1K_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(B1K_DESIGN))
+B1K_NETLIST := $(SYNTH_DIR)/rxa_top_b1k/rxa_top.v
+B1K_SYNTH_INPUTS := tools/synth.tcl constraints/rxa_top_b1k.func.sdc $(B1K_DESIGN) $(B1K_SOURCES)
+
 # Tap counts that the sizing sweep builds
 TAPS_SWEEP := 3 4 5 6
 
@@ -35,6 +41,9 @@ $(CARRIER_NETLIST): $(CARRIER_SYNTH_INPUTS)
 
 $(TOP_NETLIST): $(TOP_SYNTH_INPUTS)
 	$(call synthesize,rxa_top,$(SYNTH_DIR)/rxa_top,)
+
+$(B1K_NETLIST): $(B1K_SYNTH_INPUTS)
+	$(call synthesize,rxa_top_b1k,$(SYNTH_DIR)/rxa_top_b1k,)
 
 $(SYNTH_DIR)/taps-%/rxa_carrier.v: $(CARRIER_SYNTH_INPUTS)
 	$(call synthesize,rxa_carrier,$(SYNTH_DIR)/taps-$*,$*)
@@ -59,14 +68,17 @@ endef
 
 $(eval $(call equiv_rules,rxa_carrier,$(CARRIER_NETLIST)))
 $(eval $(call equiv_rules,rxa_top,$(TOP_NETLIST)))
+$(eval $(call equiv_rules,rxa_top_b1k,$(B1K_NETLIST)))
 
-.PHONY: equiv-carrier equiv-top
+.PHONY: equiv-carrier equiv-top equiv-b1k
 equiv-carrier: $(SYNTH_DIR)/rxa_carrier/equiv/pass
 equiv-top: $(SYNTH_DIR)/rxa_top/equiv/pass
+equiv-b1k: $(SYNTH_DIR)/rxa_top_b1k/equiv/pass
 
 # Let rules that name the netlists by absolute path reach the rules above
 $(abspath $(CARRIER_NETLIST)): $(CARRIER_NETLIST) ;
 $(abspath $(TOP_NETLIST)): $(TOP_NETLIST) ;
+$(abspath $(B1K_NETLIST)): $(B1K_NETLIST) ;
 
 # Prove a placed partition equal to its RTL, with scan flops swapped in and scan_en held at 0:
 # $(1) netlist, $(2) working folder
