@@ -12,17 +12,18 @@ include flow/eco.mk
 include scripts/eco_bench.mk
 -include scripts/signoff/eco.mk
 
-.PHONY: all ci synth synth-carrier synth-top equiv
+.PHONY: all ci synth synth-carrier synth-top synth-b1k equiv
 
 all: synth equiv
 
-# Synthesis of both levels, the partition a black box at the top
-synth: synth-carrier synth-top
+# Synthesis of both levels and the derivative top, the partition a black box at the tops
+synth: synth-carrier synth-top synth-b1k
 synth-carrier: $(CARRIER_NETLIST)
 synth-top: $(TOP_NETLIST)
+synth-b1k: $(B1K_NETLIST)
 
 # Synthesized netlists against the RTL
-equiv: equiv-carrier equiv-top
+equiv: equiv-carrier equiv-top equiv-b1k
 
 # Continuous integration, in order. A trial can build apart from the layout folders in use:
 #   make ci FLOW_BUILD=$PWD/build/NAME SYNTH_DIR=build/NAME/synth CI_OUT=build/NAME/ci

@@ -25,9 +25,14 @@ KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 KIT_MAP := $(KIT_PLATFORM)/sg13g2.map
 rxa_carrier_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 rxa_top_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+rxa_top_b1k_SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+# Design module of each level, where it is not the level's name
+rxa_top_b1k_DESIGN := rxa_top
 
 .PHONY: floorplan-carrier place-carrier route-carrier views-carrier gds-carrier \
-  floorplan-top place-top route-top gds-top layout pictures routed-pictures check-floorplan
+  floorplan-top place-top route-top gds-top floorplan-b1k place-b1k route-b1k gds-b1k \
+  layout pictures routed-pictures check-floorplan
 
 floorplan-carrier: $(FLOW_BUILD)/rxa_carrier/1_floorplan.odb
 place-carrier: $(FLOW_BUILD)/rxa_carrier/5_detail_place.odb
@@ -38,9 +43,15 @@ floorplan-top: $(FLOW_BUILD)/rxa_top/1_floorplan.odb
 place-top: $(FLOW_BUILD)/rxa_top/5_detail_place.odb
 route-top: $(FLOW_BUILD)/rxa_top/final.odb
 gds-top: $(FLOW_BUILD)/rxa_top/final.gds
-layout: views-carrier gds-carrier gds-top
-pictures: $(FLOW_BUILD)/rxa_carrier/rxa_carrier.png $(FLOW_BUILD)/rxa_top/rxa_top.png
-routed-pictures: $(FLOW_BUILD)/rxa_carrier/rxa_carrier_routed.png $(FLOW_BUILD)/rxa_top/rxa_top_routed.png
+floorplan-b1k: $(FLOW_BUILD)/rxa_top_b1k/1_floorplan.odb
+place-b1k: $(FLOW_BUILD)/rxa_top_b1k/5_detail_place.odb
+route-b1k: $(FLOW_BUILD)/rxa_top_b1k/final.odb
+gds-b1k: $(FLOW_BUILD)/rxa_top_b1k/final.gds
+layout: views-carrier gds-carrier gds-top gds-b1k
+pictures: $(FLOW_BUILD)/rxa_carrier/rxa_carrier.png $(FLOW_BUILD)/rxa_top/rxa_top.png \
+  $(FLOW_BUILD)/rxa_top_b1k/rxa_top_b1k.png
+routed-pictures: $(FLOW_BUILD)/rxa_carrier/rxa_carrier_routed.png $(FLOW_BUILD)/rxa_top/rxa_top_routed.png \
+  $(FLOW_BUILD)/rxa_top_b1k/rxa_top_b1k_routed.png
 
 # Run one stage of one level: $(1) level, $(2) stage script, $(3) log name, $(4) more variables
 define run_stage
@@ -66,11 +77,12 @@ define draw
 endef
 
 # Stages of one level, each from the last one's database: $(1) level, $(2) partition views, $(3) netlist,
-# $(4) partition GDS
+# $(4) partition GDS, $(5) scripts of other folders that the level's scripts source
 define level_rules
 $(1)_NETLIST ?= $(or $(3),$(FLOW_BUILD)/synth/$(1)/$(1).v)
 $(1)_SDC ?= $(FLOW_ROOT)/constraints/$(1).func.sdc
-$(1)_SETUP := $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_LIB) $(PNR_HOOKS)
+$(1)_SETUP := $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_LIB) $(PNR_HOOKS) $(5)
+$(1)_DESIGN ?= $(1)
 
 $(FLOW_BUILD)/$(1)/1_floorplan.odb: $$($(1)_NETLIST) $(wildcard $$($(1)_SDC)) $$($(1)_SETUP) \
     $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/stages/floorplan.tcl $(2)
@@ -112,7 +124,7 @@ $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.v: $(FLOW_BUILD)/$(1)/fina
 
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def $(FLOW_ROOT)/scripts/write_gds.py $(4)
 	@echo "$(1): gds"
-	@cd $(FLOW_BUILD)/$(1) && $(PYTHON_EXE) $(FLOW_ROOT)/scripts/write_gds.py --def final.def --top $(1) \
+	@cd $(FLOW_BUILD)/$(1) && $(PYTHON_EXE) $(FLOW_ROOT)/scripts/write_gds.py --def final.def --top $$($(1)_DESIGN) \
 	  --map $(KIT_MAP) $(foreach lef,$(KIT_LEFS) $(KIT_SRAM)/lef/$($(1)_SRAM).lef $(filter %.lef,$(2)),--lef $(lef)) \
 	  $(foreach gds,$(KIT_GDS) $(KIT_SRAM)/gds/$($(1)_SRAM).gds $(4),--gds $(gds)) \
 	  --out final.gds > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
@@ -124,8 +136,13 @@ $(FLOW_BUILD)/$(1)/$(1)_routed.png: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_DIR)/sta
 	$$(call draw,$(1),$(FLOW_BUILD)/$(1)/final.def,$$@,800)
 endef
 
+# The top's pins and grid serve the derivative's floorplan too, and the derivative's settings, clock
+# trees and ECO start from the top's
+TOP_SHARED := $(FLOW_DIR)/rxa_top/pins.tcl $(FLOW_DIR)/rxa_top/power.tcl
+B1K_SHARED := $(TOP_SHARED) $(foreach script,setup clock eco,$(FLOW_DIR)/rxa_top/$(script).tcl)
 $(eval $(call level_rules,rxa_carrier,,$(CARRIER_NETLIST),))
-$(eval $(call level_rules,rxa_top,$(CARRIER_LEF) $(CARRIER_LIBS),$(TOP_NETLIST),$(CARRIER_GDS)))
+$(eval $(call level_rules,rxa_top,$(CARRIER_LEF) $(CARRIER_LIBS),$(TOP_NETLIST),$(CARRIER_GDS),$(TOP_SHARED)))
+$(eval $(call level_rules,rxa_top_b1k,$(CARRIER_LEF) $(CARRIER_LIBS),$(B1K_NETLIST),$(CARRIER_GDS),$(B1K_SHARED)))
 
 # Parasitics of each level at each corner, from the sign-off scripts' extraction, so that the
 # hand-off carries the parasitics that the flat timing reads: $(1) level, $(2) partition abstract
@@ -142,6 +159,7 @@ endef
 
 $(eval $(call parasitics_rules,rxa_carrier,))
 $(eval $(call parasitics_rules,rxa_top,$(CARRIER_LEF)))
+$(eval $(call parasitics_rules,rxa_top_b1k,$(CARRIER_LEF)))
 
 # Views of each level from its final database, each timing view in a session of its own with one
 # corner loaded: $(1) level, $(2) partition views that the shift views time with
@@ -168,13 +186,18 @@ endef
 
 $(eval $(call view_rules,rxa_carrier,))
 $(eval $(call view_rules,rxa_top,$(CARRIER_VIEWS)/rxa_carrier_shift_%.lib))
+$(eval $(call view_rules,rxa_top_b1k,$(CARRIER_VIEWS)/rxa_carrier_shift_%.lib))
 
-.PHONY: views-top
+.PHONY: views-top views-b1k
 views-top: $(rxa_top_VIEWS)/rxa_top.lef $(rxa_top_FUNC_LIBS) $(rxa_top_SHIFT_LIBS)
+views-b1k: $(rxa_top_b1k_VIEWS)/rxa_top_b1k.lef $(rxa_top_b1k_FUNC_LIBS) $(rxa_top_b1k_SHIFT_LIBS)
 
-check-floorplan: $(FLOW_BUILD)/rxa_carrier/5_detail_place.odb $(FLOW_BUILD)/rxa_top/5_detail_place.odb
+check-floorplan: $(FLOW_BUILD)/rxa_carrier/5_detail_place.odb $(FLOW_BUILD)/rxa_top/5_detail_place.odb \
+    $(FLOW_BUILD)/rxa_top_b1k/5_detail_place.odb
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --level rxa_carrier --build $(FLOW_BUILD)/rxa_carrier
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --level rxa_top --build $(FLOW_BUILD)/rxa_top \
+	  --lef $(CARRIER_LEF)
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --level rxa_top_b1k --build $(FLOW_BUILD)/rxa_top_b1k \
 	  --lef $(CARRIER_LEF)
 	python3 $(FLOW_ROOT)/tests/cases/turned_capture_buffer.py
 	python3 $(FLOW_ROOT)/tests/cases/raised_partition.py --build $(FLOW_BUILD)/rxa_top --lef $(CARRIER_LEF)
@@ -189,10 +212,10 @@ $(FLOW_ROOT)/doc/images/%.png: $(FLOW_BUILD)/%/final.odb $(FLOW_DIR)/stages/pict
 	@mkdir -p $(dir $@)
 	$(call draw,$*,$(FLOW_BUILD)/$*/final.def,$@,480)
 
-# Hand-off views of both levels: GDS, netlist, abstract and pin order, Liberty of each mode at each
+# Hand-off views of every level: GDS, netlist, abstract and pin order, Liberty of each mode at each
 # corner, SPEF at each corner and SDC of each mode
 HANDOFF := $(FLOW_BUILD)/handoff
-HANDOFF_LEVELS := rxa_carrier rxa_top
+HANDOFF_LEVELS := rxa_carrier rxa_top rxa_top_b1k
 .PHONY: handoff
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(FLOW_BUILD)/$(level)/final.gds $(FLOW_BUILD)/$(level)/final.v \

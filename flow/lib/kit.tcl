@@ -12,6 +12,7 @@ set site_width 0.48
 
 set capture_buffer_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set frame_bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set frame_store_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set sram_masters [list $capture_buffer_master $frame_bank_master]
 
 proc sram_lef {master} {

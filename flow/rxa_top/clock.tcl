@@ -205,8 +205,19 @@ proc nearest_early_net {leaf_net wanted pin} {
 # Hang some clock pins of a wrapper on a buffer of their own, on the latest
 # tree net that brings the side's sinks to the target or earlier, then pad
 proc hang_side {wrapper side pins measure target} {
-  set leaf_net [[lindex $pins 0] getNet]
-  set at_pins [rise_arrival [[[lindex $pins 0] getInst] getName]/[[[lindex $pins 0] getMTerm] getName]]
+  # Time the side from its first pin, or from its latest where the level asks
+  set latest [lindex $pins 0]
+  set at_pins [rise_arrival [[$latest getInst] getName]/[[$latest getMTerm] getName]]
+  if {[info exists ::bank_side_latest_pin] && $::bank_side_latest_pin} {
+    foreach pin [lrange $pins 1 end] {
+      set at_pin [rise_arrival [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+      if {$at_pin > $at_pins} {
+        set latest $pin
+        set at_pins $at_pin
+      }
+    }
+  }
+  set leaf_net [$latest getNet]
   set side_delay [expr {[$measure $wrapper] - $at_pins}]
   set wanted [expr {$target - $side_delay}]
   set candidates {}

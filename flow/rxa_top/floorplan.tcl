@@ -166,89 +166,10 @@ foreach inst $hub_cells {
 flow_log [format "north hubs: %d cells in a region from %.2f to %.2f um" \
   [llength $hub_cells] $hub_lly $hub_ury]
 
-# Place receive pins straight below their partition pins
-foreach partition $partitions {
-  regexp {u_carrier(\d)} [$partition getName] -> carrier
-  foreach iterm [$partition getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {![string match rx_* $pin]} {
-      continue
-    }
-    set port [regsub {^rx_} $pin "rx${carrier}_"]
-    set box [$iterm getBBox]
-    set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    place_pin -pin_name $port -layer $signal_pin_layer_vertical -location [list $x 0] \
-      -force_to_die_boundary
-  }
-}
-
-# Place the output bus north, each lane above its column
-proc column_span {carrier from to} {
-  set left [expr {[dict get $::column_x $carrier]}]
-  return [list [expr {$left + $from * $::partition_width}] [expr {$left + $to * $::partition_width}]]
-}
-proc lane {carrier} {
-  set bits {}
-  foreach bit [ports out_data] {
-    regexp {\[(\d+)\]} $bit -> index
-    if {$index / 32 == $carrier} {
-      lappend bits $bit
-    }
-  }
-  return $bits
-}
-set north $signal_pin_layer_vertical
-place_pin_row [ports cfg_in_data cfg_in_valid cfg_in_ready] north $north {*}[column_span 0 0.05 0.45]
-place_pin_row [lane 0] north $north {*}[column_span 0 0.55 0.95]
-place_pin_row [lane 1] north $north {*}[column_span 1 0.05 0.45]
-place_pin_row [lrange [ports out_timestamp] 0 23] north $north {*}[column_span 1 0.55 0.95]
-place_pin_row [ports out_valid out_ready rst_n clk_ref clk_div4_out out_frame] north $north \
-  [expr {$middle_x - 60}] [expr {$middle_x + 60}]
-place_pin_row [lrange [ports out_timestamp] 24 47] north $north {*}[column_span 2 0.05 0.45]
-place_pin_row [lane 2] north $north {*}[column_span 2 0.55 0.95]
-place_pin_row [lane 3] north $north {*}[column_span 3 0.05 0.45]
-place_pin_row [ports cfg_out_data cfg_out_valid cfg_out_ready] north $north {*}[column_span 3 0.55 0.95]
-
-# Place frame sync and scan inputs west, scan outputs east
+# Place the pins, frame sync along the north strip and the scan pins up to bank 1
 set north_strip_lly [expr {$bank_y3 + $bank_height + $north_gap}]
-set side $signal_pin_layer_horizontal
-place_pin_row [ports frame_sync] west $side $north_strip_lly $core_ury
-place_pin_row [ports scan_mode scan_en scan_in] west $side $core_lly $bank_y1
-place_pin_row [ports scan_out] east $side $core_lly $bank_y1
+set scan_pin_top $bank_y1
+source $::env(FLOW_DIR)/rxa_top/pins.tcl
 
-# Connect supplies
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-# Build rails, TopMetal1 straps and TopMetal2 power straps as the supply pins
-define_pdn_grid -name core_grid -voltage_domains CORE -pins $power_layer
-add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core_grid -layer $strap_layer -width $strap_width \
-  -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core_grid -layer $power_layer -width $power_width \
-  -pitch $power_pitch -offset $power_offset
-
-# Run a VDD strap up each channel between partitions. The partitions cut the
-# TopMetal1 straps, so only a strap in a channel joins the TopMetal2 straps
-# over the partitions to the grid above, and at this pitch only VSS lands in one.
-add_pdn_stripe -grid core_grid -layer $strap_layer -width $strap_width -nets VDD \
-  -pitch $column_pitch -offset [expr {$partition_width + $partition_channel / 2}] -number_of_straps 3
-add_pdn_connect -grid core_grid -layers [list Metal1 $strap_layer]
-add_pdn_connect -grid core_grid -layers [list $strap_layer $power_layer]
-
-# Cross each bank's Metal4 supply pins with Metal5 straps
-define_pdn_grid -name bank_grid -macro -cells $frame_bank_master -voltage_domains CORE
-add_pdn_stripe -grid bank_grid -layer Metal5 -width $sram_strap_width \
-  -pitch $sram_strap_pitch -offset $sram_strap_offset
-add_pdn_connect -grid bank_grid -layers {Metal4 Metal5}
-add_pdn_connect -grid bank_grid -layers [list Metal5 $strap_layer]
-
-# Join the partitions' TopMetal1 supply pins from TopMetal2
-define_pdn_grid -name partition_grid -macro -cells $partition_master -voltage_domains CORE
-add_pdn_connect -grid partition_grid -layers [list $strap_layer $power_layer]
-pdngen
+# Connect supplies and build the grid
+source $::env(FLOW_DIR)/rxa_top/power.tcl

@@ -7,6 +7,9 @@ set views [flow_env VIEWS_DIR]
 set view [flow_env VIEW]
 file mkdir $views
 
+# Name the files by the level, which a derivative keeps apart from its design module
+set level [flow_env LEVEL]
+
 # Edge of the die that a pin shape lies on
 proc pin_edge {box} {
   lassign [die_box] llx lly urx ury
@@ -24,7 +27,7 @@ if {$view eq "abstract"} {
   # Write the outline, pins, blockages and supply pins
   read_corner_libraries slow
   read_db [file join [flow_env RESULTS_DIR] final.odb]
-  write_abstract_lef -bloat_occupied_layers [file join $views $design_name.lef]
+  write_abstract_lef -bloat_occupied_layers [file join $views $level.lef]
 
   # Sort signal pins by edge, then by position along it: west to east on the
   # north and south edges, south to north on the east and west edges
@@ -50,7 +53,7 @@ if {$view eq "abstract"} {
       }
     }
   }
-  set channel [open [file join $views $design_name.pins] w]
+  set channel [open [file join $views $level.pins] w]
   puts $channel [format "%-20s %-7s %-6s %-6s %5s %-9s %10s %10s" \
     pin dir use edge index layer x_um y_um]
   set index 0
@@ -74,12 +77,12 @@ if {$view eq "abstract"} {
     puts $channel [format "%-20s %-7s %-9s %10.3f %10.3f %10.3f %10.3f" $name $type $layer $x0 $y0 $x1 $y1]
   }
   close $channel
-  flow_log "wrote $design_name.lef and $design_name.pins, [llength $signals] signal pins and\
+  flow_log "wrote $level.lef and $level.pins, [llength $signals] signal pins and\
     [llength $supplies] supply shapes"
 } else {
   set corner [flow_env CORNER]
   set mode [flow_env MODE func]
-  set name [expr {$mode eq "func" ? "${design_name}_$corner" : "${design_name}_${mode}_$corner"}]
+  set name [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
   set sdc_file [flow_env VIEW_SDC]
 
   # Time the top's shift mode on the partition's shift views. The shift SDC

@@ -22,10 +22,10 @@ file mkdir $out_dir
 
 # Read technology, cells, the level's SRAMs and, at the top, the partition's abstract
 set lefs [list $tech_lef $cell_lef]
-if {$level eq "rxa_carrier"} {
-  lappend lefs [sram_lef $capture_buffer_master]
-} else {
-  lappend lefs [sram_lef $frame_bank_master] [input CARRIER_LEF]
+switch $level {
+  rxa_carrier { lappend lefs [sram_lef $capture_buffer_master] }
+  rxa_top_b1k { lappend lefs [sram_lef $frame_store_master] [input CARRIER_LEF] }
+  default { lappend lefs [sram_lef $frame_bank_master] [input CARRIER_LEF] }
 }
 foreach lef $lefs {
   if {![file readable $lef]} {

@@ -1,0 +1,40 @@
+# rxa_top_b1k settings
+
+# Take the top's settings, then change what the derivative's frame banks change
+source $::env(FLOW_DIR)/rxa_top/setup.tcl
+
+# One 1024x64 frame bank per carrier in place of four 256x64 banks
+set frame_bank_master $frame_store_master
+set sram_masters [list $capture_buffer_master $frame_bank_master]
+set macro_lefs [list [sram_lef $frame_bank_master] [flow_env CARRIER_LEF]]
+set macro_libs [list [sram_lib $frame_bank_master slow] $carrier_views/${partition_master}_slow.lib]
+
+# Floorplan
+#
+# The outline is 3,293.76 x 1,375.92 um. The core keeps the top's width of
+# four partitions and three 24.96 um channels, 3,273.60 um, and its margins
+# of 10.08 um and 11.34 um. Its height is 358 rows, 1,353.24 um, where the
+# netlist of 1,185,566 um2, the four banks (784.48 x 336.46 um) included,
+# fills 55.9% of the core outside the partitions (357 rows give 56.2%, 359
+# give 55.6%). Each column stacks the port band (15.12 um), its partition, a
+# 30.24 um gap for the partition's pin fan-out and the Gray copies, and its
+# bank, mirrored so that its pins face north. The north strip above the
+# banks takes the rest of the core, 249.44 um.
+set die_height 1375.92
+
+# Keep each carrier's frame store with the north strip's units, where it
+# stands above its bank's pins
+lappend hub_patterns u_store_c*
+
+# Spare cells
+set spare_clusters 55
+
+# Clock tree
+#
+# Time each bank wrapper's side from its latest clock pin. The tree builder
+# hung the launch mux's test input of two banks on an early leaf near the
+# root and the inverter, which the function-mode side runs through, on a
+# late leaf 1,300 um away. Timed from the early pin, the side read 3.5 ns,
+# no net of the tree left room for it, and the launch registers took the
+# clock 1.57 ns after the target.
+set bank_side_latest_pin 1
