@@ -199,6 +199,7 @@ check-floorplan: $(FLOW_BUILD)/rxa_carrier/5_detail_place.odb $(FLOW_BUILD)/rxa_
 	  --lef $(CARRIER_LEF)
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --level rxa_top_b1k --build $(FLOW_BUILD)/rxa_top_b1k \
 	  --lef $(CARRIER_LEF)
+	python3 $(FLOW_ROOT)/tests/cases/turned_frame_store_bank.py --build $(FLOW_BUILD)/rxa_top_b1k --lef $(CARRIER_LEF)
 	python3 $(FLOW_ROOT)/tests/cases/turned_capture_buffer.py
 	python3 $(FLOW_ROOT)/tests/cases/raised_partition.py --build $(FLOW_BUILD)/rxa_top --lef $(CARRIER_LEF)
 	python3 $(FLOW_ROOT)/tests/cases/sparse_floorplan.py --build $(FLOW_BUILD)/rxa_carrier

@@ -33,7 +33,25 @@ PLAN = {
         "max_layer": "TopMetal1",
         "supply_layer": "TopMetal2",
         "clock_span": 100.0,
+        "channel_top": "bank",
     },
+    "rxa_top_b1k": {
+        "utilization": 0.56,
+        "outline": (3293.76, 1375.92),
+        "chains": (1, 8),
+        "chain_limit": 800,
+        "min_layer": "Metal2",
+        "max_layer": "TopMetal1",
+        "supply_layer": "TopMetal2",
+        "clock_span": 100.0,
+        "channel_top": "partition",
+    },
+}
+# Frame banks of each top: count, instance name with the carrier, and the edge that each bank's
+# pins face, by its index within the carrier where a carrier has several
+BANKS = {
+    "rxa_top": (16, re.compile(r"u_bank_c(\d)_(\d)"), {0: "north", 1: "south"}),
+    "rxa_top_b1k": (4, re.compile(r"u_store_c(\d)/"), {0: "north"}),
 }
 UTILIZATION_TOLERANCE = 0.005
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -350,22 +368,26 @@ def check_macros(checker, level, settings, design, masters):
             checker.report("capture buffer on the south core edge", abs(box[1] - core[1]) < 1e-3,
                            f"lower edge {box[1]:.2f}, core {core[1]:.2f}")
     else:
+        count, pattern, faces = BANKS[level]
         banks = macros_of(design, settings["frame_bank_master"])
-        checker.report("frame bank count", len(banks) == 16, f"{len(banks)}")
+        checker.report("frame bank count", len(banks) == count, f"{len(banks)}")
         wrong = []
         for name, component in banks:
-            match = re.search(r"u_bank_c(\d)_(\d)", name)
+            match = pattern.search(name)
             if not match:
                 wrong.append(f"{name} unnamed")
                 continue
-            index = int(match.group(2))
-            expected = "north" if index % 2 == 0 else "south"
+            index = int(match.group(2)) if pattern.groups > 1 else 0
+            expected = faces[index % len(faces)]
             edge = pin_edge(masters[component[0]], component[3])
             if edge != expected:
                 wrong.append(f"{name} {component[3]} pins {edge}")
-        checker.report("bank pins face their channel (0 and 2 north, 1 and 3 south)", not wrong,
-                       "; ".join(wrong) if wrong else f"{len(banks)} banks")
-        check_columns(checker, settings, design, masters, banks)
+        if len(faces) > 1:
+            facing = "bank pins face their channel (0 and 2 north, 1 and 3 south)"
+        else:
+            facing = "bank pins face north"
+        checker.report(facing, not wrong, "; ".join(wrong) if wrong else f"{len(banks)} banks")
+        check_columns(checker, level, settings, design, masters, banks, pattern)
 
 
 # Height of the row band between the south core edge and the partitions
@@ -377,7 +399,7 @@ def port_band(settings):
 
 
 # Partitions in a row along the south side, above the port band, each under its bank column
-def check_columns(checker, settings, design, masters, banks):
+def check_columns(checker, level, settings, design, masters, banks, pattern):
     core = core_box(design, settings)
     partitions = macros_of(design, settings["partition_master"])
     checker.report("partition count", len(partitions) == 4, f"{len(partitions)}")
@@ -396,20 +418,22 @@ def check_columns(checker, settings, design, masters, banks):
                    all(0 < c <= 25.0 + 1e-6 for c in channels), ", ".join(f"{c:.2f}" for c in channels))
     misplaced = []
     for name, component in banks:
-        carrier = int(re.search(r"u_bank_c(\d)_", name).group(1))
+        carrier = int(pattern.search(name).group(1))
         box = placed_box(component, masters)
         column = boxes.get(carrier)
         if column is None or box[0] < column[0] or box[2] > column[2] or box[1] < column[3]:
             misplaced.append(name)
     checker.report("banks above their partition", not misplaced,
-                   ", ".join(misplaced) if misplaced else "16 banks")
+                   ", ".join(misplaced) if misplaced else f"{len(banks)} banks")
 
-    # No cells in the plain channels
+    # No cells in the plain channels, which end at the banks, or at the partitions' top where the
+    # gap above them holds rows
     cells = [(n, c) for n, c in design["components"].items() if masters[c[0]]["class"] == "CORE"]
     lowest_bank = min(placed_box(c, masters)[1] for _, c in banks) if banks else core[3]
     intruders = 0
     for k in range(len(boxes) - 1):
-        channel = (boxes[k][2], boxes[k][1], boxes[k + 1][0], lowest_bank)
+        top = lowest_bank if PLAN[level]["channel_top"] == "bank" else min(boxes[k][3], boxes[k + 1][3])
+        channel = (boxes[k][2], boxes[k][1], boxes[k + 1][0], top)
         intruders += sum(1 for _, c in cells if c[1] is not None and overlap(placed_box(c, masters), channel))
     checker.report("partition channels plain", intruders == 0, f"{intruders} cells in them")
 
@@ -483,7 +507,7 @@ def check_pins(checker, level, settings, design, masters):
     checker.report("clock pins in the middle of the north edge", not far,
                    ", ".join(far) or f"within {span:.0f} um of {middle:.0f}")
 
-    if level == "rxa_top":
+    if level in BANKS:
         check_top_pins(checker, settings, design, masters, signal_pins)
 
 
