@@ -571,9 +571,10 @@ proc add_diode {name net x y} {
 
 # Share each tie net among tie cells of up to group_size neighbouring loads.
 # The buffers that synthesis or an earlier repair put on a tie net are taken
-# off first. The cell loads are binned on a grid of pitch um, and each run of
-# up to group_size loads in a bin, in order along x, gets a tie cell of its
-# own at its first load, under dont_touch so that later repairs leave it as it
+# off first. The cell loads are binned on a grid of pitch um, by the cell's
+# origin or, where the level sets tie_at_pins, by the pin, and each run of up
+# to group_size loads in a bin, in order along x, gets a tie cell of its own
+# at its first load, under dont_touch so that later repairs leave it as it
 # is. A tie net that also drives ports keeps its tie cell for them.
 proc share_tie_cells {masters group_size pitch} {
   set tie_buffers {}
@@ -627,8 +628,12 @@ proc share_tie_cells {masters group_size pitch} {
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "INPUT"} {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend loads [list [expr {int($x / $grid)}] [expr {int($y / $grid)}] $x $iterm]
+        if {[info exists ::tie_at_pins] && $::tie_at_pins} {
+          lassign [$iterm getAvgXY] found x y
+        } else {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend loads [list [expr {int($x / $grid)}] [expr {int($y / $grid)}] $x $iterm $y]
       }
     }
     if {[llength $loads] <= $group_size} {
@@ -653,7 +658,11 @@ proc share_tie_cells {masters group_size pitch} {
           $iterm disconnect
           $iterm connect $new_net
         }
-        $new_tie setLocation {*}[[[lindex [lindex $group 0] 3] getInst] getLocation]
+        if {[info exists ::tie_at_pins] && $::tie_at_pins} {
+          $new_tie setLocation [lindex [lindex $group 0] 2] [lindex [lindex $group 0] 4]
+        } else {
+          $new_tie setLocation {*}[[[lindex [lindex $group 0] 3] getInst] getLocation]
+        }
         $new_tie setPlacementStatus PLACED
         $new_net setDoNotTouch 1
         incr groups
@@ -724,7 +733,13 @@ proc worst_slack_of {delay} {
   return [sta::time_sta_ui [[lindex $path_ends 0] slack]]
 }
 
+# Extract the routes, with the cut resistances in ohms that the level names
 proc extract_routed {} {
+  if {[info exists ::routed_cut_resistance]} {
+    foreach {layer ohms} $::routed_cut_resistance {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+  }
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
 }
 

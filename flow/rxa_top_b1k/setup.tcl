@@ -29,6 +29,14 @@ lappend hub_patterns u_store_c*
 # Spare cells
 set spare_clusters 55
 
+# Placement
+#
+# Bin the tie loads by their pins, and put each tie cell at its first pin.
+# Binned by their cell, the 64 A_BM pins along a bank's north edge were tied
+# at the bank's south-west corner, and the tie nets ran round the bank with a
+# slew of 0.54 ns at the pins, over the macro's limit of 0.476 ns at typical.
+set tie_at_pins 1
+
 # Clock tree
 #
 # Time each bank wrapper's side from its latest clock pin. The tree builder
@@ -38,3 +46,11 @@ set spare_clusters 55
 # no net of the tree left room for it, and the launch registers took the
 # clock 1.57 ns after the target.
 set bank_side_latest_pin 1
+
+# Routing
+#
+# Extract the routes with the cut resistances of the kit's technology LEF, in
+# ohms, Via3 as Via2 and Via4. The platform's RC settings take a tenth of
+# them, and the ECO read the hold of out_stage's scan hops into its gated
+# skid registers 0.11 ns above the sign-off, which found them short.
+set routed_cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
