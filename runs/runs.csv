@@ -140,3 +140,10 @@ eco2-signoff-3,2026-12-26,69f60b4,rxa_top_eco2,signoff,0.655,0.000,0.048,0,0,437
 release15-bars,2026-12-26,dac9d4d,all,signoff,0.655,0.000,0.048,0,0,437800,signoff run --release on the build of the release commit: rxa_carrier SIGNOFF PASS (30); rxa_top and rxa_top_eco2 SIGNOFF FAIL on the mutants alone (24 of 30; bar 26); record 18 of 18 at each
 ci-15,2026-12-26,dac9d4d,rxa_carrier,ci,,,,0,0,,env HOME= bash .ci/run in a clean clone of the release commit: every step passed in 20.7 min
 release-8,2026-12-26,dac9d4d,all,signoff,0.655,0.000,0.048,0,0,437800,make signoff in a clean clone of the release 1.5 commit (72 min): DEFs and GDS of both levels and the patched top equal to spares-6 and eco2-2; rxa_carrier SIGNOFF PASS (29); rxa_top SIGNOFF PASS (30); rxa_top_eco2 SIGNOFF PASS (31); every own check passed on the base and the patched top
+b1k-layout-1,2026-12-26,f9262d5-dirty,rxa_top_b1k,final,0.345,0.000,0.101,,,236449,derivative's first layout on rxa_top's settings; the Gray copies in the port rows for want of rows above the partitions; the ECO's shift mode added 517 cells (2.75%)
+b1k-layout-3,2026-12-26,f9262d5-dirty,rxa_top_b1k,final,0.555,0.000,0.099,,,239733,two rows in the gap above the partitions and the bank wrappers' clock sides timed from their latest pin; every launch side within 0.08 ns of the target
+b1k-layout-4,2026-12-26,6acba71,rxa_top_b1k,final,0.299,0.000,0.100,,,237810,banks kept out of the hubs' region
+so-b1k-t1,2026-12-26,6acba71,rxa_top_b1k,signoff,0.193,0.000,-0.007,,0,237810,signoff run --only timing,layout of b1k-layout-4: FAIL on the slew at the banks' A_BM pins (0.541 ns against 0.476) and hold at 2 scan hops into out_stage (-0.007 ns at fast)
+b1k-layout-5,2026-12-26,1bd2782,rxa_top_b1k,final,0.577,0.000,0.095,2,0,235502,tie cells at the A_BM pins and the routes extracted with the technology LEF's cut resistances
+so-b1k-t2,2026-12-26,1bd2782,rxa_top_b1k,signoff,0.572,0.000,0.080,2,0,235502,signoff run --only timing,layout of b1k-layout-5: SIGNOFF PARTIAL with all 15 checks passed; shift setup 1.546 ns and hold 0.080 ns
+b1k-regions,2026-12-26,1bd2782-dirty,rxa_top_b1k,final,0.055,0.000,0.069,1,,236480,trial of a 60.48 um band for each frame store above its bank: clk_ref setup -2.342 ns after placement and more ECO cells; not kept

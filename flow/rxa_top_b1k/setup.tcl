@@ -20,6 +20,7 @@ set macro_libs [list [sram_lib $frame_bank_master slow] $carrier_views/${partiti
 # 30.24 um gap for the partition's pin fan-out and the Gray copies, and its
 # bank, mirrored so that its pins face north. The north strip above the
 # banks takes the rest of the core, 249.44 um.
+set die_width 3293.76
 set die_height 1375.92
 
 # Keep each carrier's frame store with the north strip's units, where it
@@ -40,11 +41,11 @@ set tie_at_pins 1
 # Clock tree
 #
 # Time each bank wrapper's side from its latest clock pin. The tree builder
-# hung the launch mux's test input of two banks on an early leaf near the
-# root and the inverter, which the function-mode side runs through, on a
-# late leaf 1,300 um away. Timed from the early pin, the side read 3.5 ns,
-# no net of the tree left room for it, and the launch registers took the
-# clock 1.57 ns after the target.
+# hung the launch mux's test input of two banks on a leaf two levels below
+# the root and the inverter, which the function-mode side runs through, on a
+# leaf among the registers. Timed from the early pin, the side read 3.5 ns,
+# no net of the tree was early enough for it, and the launch registers took
+# the clock 1.57 ns after the target.
 set bank_side_latest_pin 1
 
 # Routing
