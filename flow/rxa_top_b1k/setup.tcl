@@ -23,8 +23,10 @@ set macro_libs [list [sram_lib $frame_bank_master slow] $carrier_views/${partiti
 set die_width 3293.76
 set die_height 1375.92
 
-# Keep each carrier's frame store with the north strip's units, where it
-# stands above its bank's pins
+# Keep the frame stores in the north strip's region with its units, above
+# their banks' pins. A band of its own above each bank pushed align_ctrl and
+# out_stage above the bands, away from the lanes, and the routed clk_ref
+# setup fell from 0.66 to 0.06 ns (runs/b1k-layout.rst).
 lappend hub_patterns u_store_c*
 
 # Spare cells
