@@ -147,3 +147,10 @@ spares-reach-2b,2026-12-26,f9262d5-dirty,rxa_top,final,0.071,0.000,,0,,,spares-r
 scan-inputs-0,2026-12-26,fcd5b40,rxa_top,final,0.610,0.000,0.099,0,0,434580,layout of fcd5b40 as built: the scan inputs read 0.94 to 1.21 ns better at the top than flat at the slow corner; signoff run --only timing: electrical FAIL (4 slow-corner slew pins over 2.507 ns) and 7 groups passed with setup 0.299 and hold 0.035 ns; own flat timing passed in both modes
 scan-inputs-e1,2026-12-26,a65e29a-dirty,rxa_top,final,0.583,0.000,0.100,0,0,435222,trial: the old scan-input constraints without the repair target; own clock skew passed in both modes (0.381 ns within clk_ref); not signed off
 scan-inputs-1,2026-12-26,a65e29a,rxa_top,final,0.595,0.000,0.101,0,0,434540,scan inputs bounded with latency at both ends and no repair target: top within 0.14 ns of flat on them; signoff run --only timing: 8 groups passed with setup 0.460 and hold 0.059 ns; own flat timing passed in both modes (hold 0.014 ns inside partition 1); own clock skew FAIL at 0.782 ns within clk_ref and 0.718 and 0.717 ns from clk_ref to the divided clocks
+b1k-layout-1,2026-12-26,f9262d5-dirty,rxa_top_b1k,final,0.345,0.000,0.101,,,236449,derivative's first layout on rxa_top's settings; the Gray copies in the port rows for want of rows above the partitions; the ECO's shift mode added 517 cells (2.75%)
+b1k-layout-3,2026-12-26,f9262d5-dirty,rxa_top_b1k,final,0.555,0.000,0.099,,,239733,two rows in the gap above the partitions and the bank wrappers' clock sides timed from their latest pin; every launch side within 0.08 ns of the target
+b1k-layout-4,2026-12-26,6acba71,rxa_top_b1k,final,0.299,0.000,0.100,,,237810,banks kept out of the hubs' region
+so-b1k-t1,2026-12-26,6acba71,rxa_top_b1k,signoff,0.193,0.000,-0.007,,0,237810,signoff run --only timing,layout of b1k-layout-4: FAIL on the slew at the banks' A_BM pins (0.541 ns against 0.476) and hold at 2 scan hops into out_stage (-0.007 ns at fast)
+b1k-layout-5,2026-12-26,1bd2782,rxa_top_b1k,final,0.577,0.000,0.095,2,0,235502,tie cells at the A_BM pins and the routes extracted with the technology LEF's cut resistances
+so-b1k-t2,2026-12-26,1bd2782,rxa_top_b1k,signoff,0.572,0.000,0.080,2,0,235502,signoff run --only timing,layout of b1k-layout-5: SIGNOFF PARTIAL with all 15 checks passed; shift setup 1.546 ns and hold 0.080 ns
+b1k-regions,2026-12-26,1bd2782-dirty,rxa_top_b1k,final,0.055,0.000,0.069,1,,236480,trial of a 60.48 um band for each frame store above its bank: clk_ref setup -2.342 ns after placement and more ECO cells; not kept

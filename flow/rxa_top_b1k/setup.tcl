@@ -1,0 +1,59 @@
+# rxa_top_b1k settings
+
+# Take the top's settings, then change what the derivative's frame banks change
+source $::env(FLOW_DIR)/rxa_top/setup.tcl
+
+# One 1024x64 frame bank per carrier in place of four 256x64 banks
+set frame_bank_master $frame_store_master
+set sram_masters [list $capture_buffer_master $frame_bank_master]
+set macro_lefs [list [sram_lef $frame_bank_master] [flow_env CARRIER_LEF]]
+set macro_libs [list [sram_lib $frame_bank_master slow] $carrier_views/${partition_master}_slow.lib]
+
+# Floorplan
+#
+# The outline is 3,293.76 x 1,375.92 um. The core keeps the top's width of
+# four partitions and three 24.96 um channels, 3,273.60 um, and its margins
+# of 10.08 um and 11.34 um. Its height is 358 rows, 1,353.24 um, where the
+# netlist of 1,185,566 um2, the four banks (784.48 x 336.46 um) included,
+# fills 55.9% of the core outside the partitions (357 rows give 56.2%, 359
+# give 55.6%). Each column stacks the port band (15.12 um), its partition, a
+# 30.24 um gap for the partition's pin fan-out and the Gray copies, and its
+# bank, mirrored so that its pins face north. The north strip above the
+# banks takes the rest of the core, 249.44 um.
+set die_width 3293.76
+set die_height 1375.92
+
+# Keep the frame stores in the north strip's region with its units, above
+# their banks' pins. A band of its own above each bank pushed align_ctrl and
+# out_stage above the bands, away from the lanes, and the routed clk_ref
+# setup fell from 0.66 to 0.06 ns (runs/b1k-layout.rst).
+lappend hub_patterns u_store_c*
+
+# Spare cells
+set spare_clusters 55
+
+# Placement
+#
+# Bin the tie loads by their pins, and put each tie cell at its first pin.
+# Binned by their cell, the 64 A_BM pins along a bank's north edge were tied
+# at the bank's south-west corner, and the tie nets ran round the bank with a
+# slew of 0.54 ns at the pins, over the macro's limit of 0.476 ns at typical.
+set tie_at_pins 1
+
+# Clock tree
+#
+# Time each bank wrapper's side from its latest clock pin. The tree builder
+# hung the launch mux's test input of two banks on a leaf two levels below
+# the root and the inverter, which the function-mode side runs through, on a
+# leaf among the registers. Timed from the early pin, the side read 3.5 ns,
+# no net of the tree was early enough for it, and the launch registers took
+# the clock 1.57 ns after the target.
+set bank_side_latest_pin 1
+
+# Routing
+#
+# Extract the routes with the cut resistances of the kit's technology LEF, in
+# ohms, Via3 as Via2 and Via4. The platform's RC settings take a tenth of
+# them, and the ECO read the hold of out_stage's scan hops into its gated
+# skid registers 0.11 ns above the sign-off, which found them short.
+set routed_cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
