@@ -16,7 +16,9 @@ work=$4
 swapped=${5:-}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
-# Sources and libraries as synthesis reads them
+# Sources, defines and libraries as synthesis reads them
+top=$level
+defines=()
 case $level in
     rxa_carrier)
         units=(lib carrier)
@@ -30,6 +32,18 @@ case $level in
         boxes=(--blackbox rxa_carrier)
         clocks="[clk_ref, rx0_clk, rx1_clk, rx2_clk, rx3_clk]"
         ;;
+    rxa_top_b1k)
+        top=rxa_top
+        units=()
+        mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+            designs/$level.json)
+        mapfile -t defines < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["defines"]))' \
+            designs/$level.json)
+        defines=("${defines[@]/#/-D}")
+        macros=(RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist)
+        boxes=(--blackbox rxa_carrier)
+        clocks="[clk_ref, rx0_clk, rx1_clk, rx2_clk, rx3_clk]"
+        ;;
     *)
         echo "equiv: unknown level $level" >&2
         exit 2
@@ -39,6 +53,9 @@ sources=()
 for unit in "${units[@]}"; do
     sources+=("$rtl_root"/rtl/$unit/*.sv)
 done
+if [ ${#units[@]} -eq 0 ]; then
+    sources=("${files[@]/#/$rtl_root/}")
+fi
 [ -f "${sources[0]}" ] || { echo "equiv: no RTL in $rtl_root/rtl" >&2; exit 2; }
 libs=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 for macro in "${macros[@]}"; do
@@ -69,7 +86,7 @@ lib_words=()
 for lib in "${libs[@]}"; do
     lib_words+=(--lib "$lib")
 done
-gatesyn ref --top "$level" "${lib_words[@]}" "${boxes[@]}" "${remove_ports[@]}" --threads 4 \
+gatesyn ref --top "$top" "${lib_words[@]}" "${boxes[@]}" "${remove_ports[@]}" "${defines[@]}" --threads 4 \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}"
 
 # Let an x of the RTL take any value where the reference holds one
@@ -84,8 +101,8 @@ cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '$level'
-verilog_design2_top: '$level'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: $golden_x
