@@ -101,15 +101,37 @@ reason = "a cleared CTRL.enable flushes the feeder, which stops the window withi
 name = ["u_clock_gen/stop*", "u_clock_gen/div2_q*", "u_clock_gen/div4_q*"]
 reason = "clock generation registers, clocked at the clk_ref pin ahead of the trees so that the divided clocks leave clock_gen with the clk_ref root; they meet a port only through scan_en in shift mode"
 
-# The same bench with checks bound to the derivative's frame banks comes next, as an [[extra_bench]]
+# The same bench with the checks of tb/rxa_tb_b1k_checks.sv bound to the 1024x64 banks, and
+# the capture buffer's checks of tb/rxa_tb_checks.sv, whose bind to the 256x64 bank finds no
+# target here. The lost run stands here because the design's list already holds the
+# command's limit of twelve runs.
+[[extra_bench]]
+top = "rxa_tb"
+files = ["tb/rxa_tb_pkg.sv", "tb/rxa_tb.sv", "tb/rxa_tb_checks.sv", "tb/rxa_tb_b1k_checks.sv"]
+plusargs = [
+  "+test=workload +seed=1",
+  "+test=ppm +seed=2",
+  "+test=advance +seed=3",
+  "+test=resets +seed=4",
+  "+test=minreset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+  "+test=backpressure +seed=6",
+  "+test=frame +seed=7",
+  "+test=phases +seed=8",
+  "+test=cfg +seed=9",
+  "+test=lanes +seed=10",
+  "+test=rate +seed=11",
+  "+test=scan +seed=12",
+  "+test=lost +seed=13",
+]
 
-# Power at the bench's workload, partitions included: at most 60.0 mW, above the plan's
-# estimate of 56.7 mW for the derivative
+# Power at the bench's workload, partitions included: at most 62.0 mW, about 9% below
+# rxa_top's 68.0 mW and above the plan's estimate of 59.9 mW for the derivative
 [[goal]]
 figure = "power_mw"
-max = 60.0
+max = 62.0
 
-# Die area of the outline at 56% utilization, 3,293.76 x 1,375.92 um (the plan, section Floorplan)
+# Die area of the outline at 56% utilization, 3,293.76 x 1,375.92 um (the plan, section
+# Derivative rxa_top_b1k)
 [[goal]]
 figure = "die_area_um2"
 max = 4531951
