@@ -190,7 +190,14 @@ most on the frame stores' ``sample`` registers into ``out_stage`` and on
 ``align_ctrl``'s ``set_index`` into the skid registers, which stand close together in the
 north strip.
 
-Not run on the derivative: the sign-off's lock, design, bench, coverage, mutants,
-equivalence, DRC, LVS, goals and levels checks, and the project's own checks of flat
-timing, skew, insertion delay, IR and the scan shift simulation. The power figure of
-these runs (12.5 mW) leaves the partitions out.
+On the same layout the sign-off's design, equivalence, structure, RTL and crossing checks
+pass (``so-b1k-eq``, ``so-b1k-struct``), and DRC passes in 44 minutes (``so-b1k-decks``).
+LVS passes 11 of its 12 items there. The last one needs a passing sign-off run of the
+partition on the same GDS, which this build folder does not hold::
+
+    error inside/rxa_carrier: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+Not run on the derivative: the sign-off's bench, coverage, mutants, gate-level, goals and
+levels checks, and the project's own checks of flat timing, skew, insertion delay, IR
+and the scan shift simulation. The power figure of the timing run (12.5 mW) leaves the
+partitions out.
