@@ -147,6 +147,6 @@ so-b1k-t1,2026-12-26,6acba71,rxa_top_b1k,signoff,0.193,0.000,-0.007,,0,237810,si
 b1k-layout-5,2026-12-26,1bd2782,rxa_top_b1k,final,0.577,0.000,0.095,2,0,235502,tie cells at the A_BM pins and the routes extracted with the technology LEF's cut resistances
 so-b1k-t2,2026-12-26,1bd2782,rxa_top_b1k,signoff,0.572,0.000,0.080,2,0,235502,signoff run --only timing,layout of b1k-layout-5: SIGNOFF PARTIAL with all 15 checks passed; shift setup 1.546 ns and hold 0.080 ns
 b1k-regions,2026-12-26,1bd2782-dirty,rxa_top_b1k,final,0.055,0.000,0.069,1,,236480,trial of a 60.48 um band for each frame store above its bank: clk_ref setup -2.342 ns after placement and more ECO cells; not kept
-so-b1k-eq,2026-12-26,baba904,rxa_top_b1k,signoff,,,,,,,signoff run --only lock,design,equiv on the synthesized netlist: design and equiv pass
-so-b1k-struct,2026-12-26,baba904,rxa_top_b1k,signoff,,,,,,,signoff run --only structure,rtl,crossings: all three pass
+so-b1k-eq,2026-12-26,17feff1,rxa_top_b1k,signoff,,,,,,,signoff run --only lock,design,equiv on the synthesized netlist: design and equiv pass
+so-b1k-struct,2026-12-26,17feff1-dirty,rxa_top_b1k,signoff,,,,,,,signoff run --only structure,rtl,crossings: all three pass
 so-b1k-decks,2026-12-26,baba904,rxa_top_b1k,signoff,,,,2,0,235502,signoff run --only drc,lvs of b1k-layout-5 (44 min): DRC passes; LVS 11 of 12 items and an error on rxa_carrier for want of the partition's own sign-off run in this build folder
