@@ -197,6 +197,12 @@ set repeater_slack 2.0
 set repair_slew_margin 50
 
 # Routing
+#
+# Extract the routes with the cut resistances of the kit's technology LEF, in
+# ohms, Via3 as Via2 and Via4, as the sign-off does. The platform's RC settings
+# take a tenth of them, and the ECO then left a net of a bank reader at 3.26 ns
+# of slew and a Gray copy's path 0.05 ns short, both of which it saw as met.
+set routed_cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set pin_diodes partition_loads
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
