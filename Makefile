@@ -45,14 +45,19 @@ ci-model:
 	@echo "ci: model tests"
 	python3 -m pytest -q tests
 
-# Lock, design, bench, coverage and mutants of each level
+# Lock, design, bench, coverage and mutants of each level, and lock, design, bench and coverage
+# of the derivative top. Its mutants, some ten minutes, run at sign-off and at a release.
 SIGNOFF_CORES := 4
 ci-bench:
 	@status=0; for level in rxa_top rxa_carrier; do \
 	  echo "ci: lock, design, bench, coverage and mutants of $$level"; \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out $(CI_OUT)/$$level || status=1; \
-	done; exit $$status
+	done; \
+	echo "ci: lock, design, bench and coverage of rxa_top_b1k"; \
+	signoff run signoff/rxa_top_b1k.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) \
+	  --out $(CI_OUT)/rxa_top_b1k || status=1; \
+	exit $$status
 
 # Recovery from illegal state codes, and the same run seen to fail on a wrong expectation
 ci-recovery:
@@ -60,7 +65,7 @@ ci-recovery:
 	@$(MAKE) --no-print-directory sim-recovery sim-recovery-fault
 
 # Synthesis of both levels, and the partition through global placement
-ci-flow: $(CARRIER_NETLIST) $(TOP_NETLIST) check-placed check-placed-faults
+ci-flow: $(CARRIER_NETLIST) $(TOP_NETLIST) $(B1K_NETLIST) check-placed check-placed-faults
 
 check-placed: $(PLACED_DB)
 	@mkdir -p $(CI_OUT)/rxa_carrier
@@ -90,9 +95,10 @@ $(eval $(call placed_equiv_rules,$(CI_OUT)/rxa_carrier/placed.v,$(CI_OUT)/rxa_ca
 # Constraints and taps of each level before routing: the partition placed, the top synthesized.
 # The detailed placement has its scan chains stitched, so the sign-off judges their ports too.
 # The best verdict of such a run is SIGNOFF PARTIAL.
-ci-early: $(DETAIL_PLACED_DB) $(TOP_NETLIST)
+ci-early: $(DETAIL_PLACED_DB) $(TOP_NETLIST) $(B1K_NETLIST)
 	@mkdir -p $(CI_OUT)/early
-	@status=0; for run in rxa_carrier:$(CI_LAYOUT)/5_detail_place.def rxa_top:$(TOP_NETLIST); do \
+	@status=0; for run in rxa_carrier:$(CI_LAYOUT)/5_detail_place.def rxa_top:$(TOP_NETLIST) \
+	    rxa_top_b1k:$(B1K_NETLIST); do \
 	  level=$${run%%:*}; design=$${run#*:}; \
 	  echo "ci: early sign-off of $$level on $$design"; \
 	  signoff run signoff/$$level.toml --early $$design -j $(SIGNOFF_CORES) --out $(CI_OUT)/early/$$level 2>&1 \
@@ -118,13 +124,13 @@ ci-floorplan: $(DETAIL_PLACED_DB)
 .PHONY: signoff signoff-runs signoff-own
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS := 8
-SIGNOFF_CONFIGS := rxa_carrier rxa_top
+SIGNOFF_CONFIGS := rxa_carrier rxa_top rxa_top_b1k
 # Give SIGNOFF_FLAGS=--record after a change that moves the recorded figures
 SIGNOFF_FLAGS :=
 
 signoff: layout handoff .WAIT spare-tables
 	@status=0; \
-	for step in signoff-runs signoff-own; do \
+	for step in signoff-runs signoff-own signoff-own-b1k; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: some steps failed"; fi; \
@@ -134,13 +140,17 @@ signoff: layout handoff .WAIT spare-tables
 # its folder, so run this after it.
 .PHONY: spare-tables
 SPARE_TABLE_DIR ?= $(HANDOFF)
+B1K_LEFS := $(KIT_LEF_DIR)/sg13g2_tech.lef $(KIT_LEF_DIR)/sg13g2_stdcell.lef \
+  $(KIT_SRAM_LEF_DIR)/$(B1K_BANK_MASTER).lef $(CARRIER_ABSTRACT)
 
-spare-tables: $(CARRIER_FINAL_DEF) $(TOP_FINAL_DEF) $(CARRIER_ABSTRACT) scripts/spare_table.py
+spare-tables: $(CARRIER_FINAL_DEF) $(TOP_FINAL_DEF) $(B1K_BUILD)/final.def $(CARRIER_ABSTRACT) scripts/spare_table.py
 	@mkdir -p $(SPARE_TABLE_DIR)
 	python3 scripts/spare_table.py --def $(CARRIER_FINAL_DEF) $(addprefix --lef ,$(CARRIER_LEFS)) \
 	  --out $(SPARE_TABLE_DIR)/rxa_carrier_spares.csv
 	python3 scripts/spare_table.py --def $(TOP_FINAL_DEF) $(addprefix --lef ,$(TOP_LEFS)) \
 	  --out $(SPARE_TABLE_DIR)/rxa_top_spares.csv
+	python3 scripts/spare_table.py --def $(B1K_BUILD)/final.def $(addprefix --lef ,$(B1K_LEFS)) \
+	  --out $(SPARE_TABLE_DIR)/rxa_top_b1k_spares.csv
 
 signoff-runs:
 	@status=0; for level in $(SIGNOFF_CONFIGS); do \

@@ -207,7 +207,8 @@ check-floorplan: $(FLOW_BUILD)/rxa_carrier/5_detail_place.odb $(FLOW_BUILD)/rxa_
 
 # Small pictures of the routed levels for the README, committed with this rule as their generator
 .PHONY: readme-pictures
-readme-pictures: $(FLOW_ROOT)/doc/images/rxa_carrier.png $(FLOW_ROOT)/doc/images/rxa_top.png
+readme-pictures: $(FLOW_ROOT)/doc/images/rxa_carrier.png $(FLOW_ROOT)/doc/images/rxa_top.png \
+    $(FLOW_ROOT)/doc/images/rxa_top_b1k.png
 
 $(FLOW_ROOT)/doc/images/%.png: $(FLOW_BUILD)/%/final.odb $(FLOW_DIR)/stages/picture.tcl
 	@mkdir -p $(dir $@)
