@@ -1272,10 +1272,19 @@ Targets
    * - a metal-only ECO: cells added, removed, moved or resized; nets rerouted
      - 0; the ECO's estimate
      - sign-off of the ECO's configuration (``[frozen]``)
+   * - derivative rxa_top_b1k (from release 1.6): ports cycle for cycle as rxa_top
+     - every run of the design's bench; the lane samples equal to rxa_top's frame banks
+     - sign-off bench, the lane comparison (``make compare-frame-store``)
+   * - derivative rxa_top_b1k: die area
+     - under 4,800,000 um2, at the 56% outline
+     - sign-off goal (4,531,951 um2) and the floorplan check
+   * - derivative rxa_top_b1k: power at the bench's workload
+     - 62.0 mW (the plan's estimate 59.9 mW)
+     - sign-off goal
 
 Limits stand in the locked sign-off configuration of each level
-(signoff/rxa_carrier.limits.toml and signoff/rxa_top.limits.toml) and are never
-relaxed.
+(signoff/rxa_carrier.limits.toml, signoff/rxa_top.limits.toml and
+signoff/rxa_top_b1k.limits.toml) and are never relaxed.
 
 RTL freeze
 ----------
