@@ -79,3 +79,17 @@ signoff-sim-faults-b1k: $(B1K_BUILD)/final.v $(B1K_PARTITION_NETLIST)
 	  $(foreach model,$(B1K_SIM_MODELS),--cells $(model)) $(foreach model,$(B1K_SIM_CORES),--primitives $(model)) \
 	  --simulate "$(SIM_RUN)" --out $(B1K_SIM_DIR)/faults/scan || status=1; \
 	exit $$status
+
+# The derivative's crossing table, and its copy in the design documents. Give LAYOUT_COMMIT when the
+# layouts in build/ were made at another commit than the checkout's.
+.PHONY: crossing-table-b1k doc-crossings-b1k
+B1K_CROSSING_DOC := doc/ratio_crossings_b1k.rst
+LAYOUT_COMMIT ?=
+
+crossing-table-b1k:
+	@$(MAKE) --no-print-directory crossing-table $(B1K_OWN_INPUTS)
+
+doc-crossings-b1k: crossing-table-b1k
+	python3 scripts/crossing_doc.py --table $(B1K_OWN_DIR)/crossings.rst --log $(B1K_OWN_DIR)/crossing-table.log \
+	  --level $(B1K_LEVEL) --layouts $(B1K_BUILD) $(if $(LAYOUT_COMMIT),--layout-commit $(LAYOUT_COMMIT)) \
+	  --command "make doc-crossings-b1k" --out $(B1K_CROSSING_DOC)
