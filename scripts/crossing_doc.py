@@ -57,7 +57,6 @@ def main():
     # Name the commit and the run in the copy
     commit = git(["describe", "--always", "--dirty"])
     layouts = git(["rev-parse", "--short", f"{args.layout_commit}^{{commit}}"]) if args.layout_commit else commit
-    command = args.command + (f" LAYOUT_COMMIT={layouts}" if args.layout_commit else "")
     heading = f"Ratio crossings of {args.level}"
     body = text[title.end():]
     intro, table = body.split(".. list-table::", 1)
@@ -66,7 +65,8 @@ def main():
            f" with {groups} capturing register groups and {negative} negative slacks.")
     lines = [f".. Copied by scripts/crossing_doc.py at commit {commit} from {args.table}, which the",
              f"   crossing check wrote on the layouts of commit {layouts}. Do not edit. Regenerate after a",
-             f"   rebuild with {command}",
+             f"   rebuild with {args.command}, and add LAYOUT_COMMIT=COMMIT if the layouts were built at",
+             "   another commit than the checkout's.",
              "",
              heading,
              "=" * len(heading),

@@ -268,6 +268,7 @@ def main():
            f"   of commit {layouts}. Do not edit. Regenerate after a rebuild with",
            "   make handoff spare-tables",
            "   python3 scripts/handoff_tables.py --out doc/handoff_figures.rst",
+           "   and add --layout-commit COMMIT if the layouts were built at another commit than the checkout's.",
            "", "Hand-off figures", "----------------", ""]
     out.append(f"The figures below come from the views of `make handoff` on the layouts of commit {layouts}.\n")
     print(f"handoff tables: reading {build}, layouts of commit {layouts}", file=sys.stderr)
