@@ -21,6 +21,15 @@ def git(arguments):
     return result.stdout.strip()
 
 
+def checkout_commit():
+    """Short commit of the checkout, marked dirty for changes outside doc/, which no figure reads."""
+    commit = git(["rev-parse", "--short", "HEAD"])
+    changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ":/", ":(top,exclude)doc"],
+                             capture_output=True, text=True)
+    if changes.returncode != 0:
+        raise CopyError(f"git status failed: {changes.stderr.strip()}")
+    return commit + ("-dirty" if changes.stdout.strip() else "")
+
 def main():
     parser = argparse.ArgumentParser(description="Copy a level's crossing table into the design documents")
     parser.add_argument("--table", required=True, type=Path, help="crossings.rst of the level's own checks")
@@ -55,7 +64,7 @@ def main():
         raise CopyError(f"{args.table} has {rows} rows, its run reported {groups}")
 
     # Name the commit and the run in the copy
-    commit = git(["describe", "--always", "--dirty"])
+    commit = checkout_commit()
     layouts = git(["rev-parse", "--short", f"{args.layout_commit}^{{commit}}"]) if args.layout_commit else commit
     heading = f"Ratio crossings of {args.level}"
     body = text[title.end():]
