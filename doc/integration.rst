@@ -11,9 +11,10 @@ and margins are derived in the plan.
 
 The figures that depend on the layout are printed by ``scripts/handoff_tables.py``
 from the outputs of ``make handoff`` into ``doc/handoff_figures.rst``, which is
-included at the end of these notes and names the commit of its run. After a
-rebuild, run ``make handoff`` and then
-``python3 scripts/handoff_tables.py > doc/handoff_figures.rst``.
+included at the end of these notes and names the commit of its layouts. After a
+rebuild, run ``make handoff spare-tables`` and then
+``python3 scripts/handoff_tables.py --out doc/handoff_figures.rst``. The script
+fails, and leaves the file as it was, if a view that it reads is missing.
 
 What the block needs
 --------------------
@@ -227,8 +228,11 @@ pins.
 What you receive
 ----------------
 
-``make handoff`` builds every view from a clean checkout and collects it in
-``build/handoff``. Each timing view is written in a session of its own with one
+``make handoff`` builds every view of ``rxa_carrier``, ``rxa_top`` and the
+derivative ``rxa_top_b1k`` from a clean checkout and collects it in
+``build/handoff``, and ``make spare-tables`` then adds each level's
+``LEVEL_spares.csv``. The derivative's files carry its level's name and hold the
+cell ``rxa_top``. Each timing view is written in a session of its own with one
 corner loaded, from the SDC of its mode without the driving cells. The views are
 timed on the router's extraction at its nominal rules, while the SPEF files carry
 the extraction at the corners (slow with 11.5% more and fast with 12.2% less
@@ -261,7 +265,10 @@ them.
 The corners are slow (1.08 V, 125 C), typ (1.2 V, 25 C) and fast (1.32 V, -40 C),
 with the SRAMs' fast view at -55 C. The ratio crossings among clk_ref, clk_div2
 and clk_div4, with their worst slack and clock-arrival differences, are tabulated
-in the ratio-crossing table of the design documents, from the flat timing.
+from the flat timing in the design documents' Ratio crossings for ``rxa_top``, and
+for the derivative in a document of its own, Ratio crossings of rxa_top_b1k, which
+``make doc-crossings-b1k`` writes from the derivative's own crossing check and
+which names the commit of its run and of its layouts.
 
 How the top uses the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

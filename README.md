@@ -196,11 +196,12 @@ is also run on a broken input, on which it must fail.
 | `make synth` | netlists of both levels in `build/synth/` |
 | `make views-carrier gds-carrier` | routed partition, its LEF, Liberty (slow, typ, fast), pin order and GDS |
 | `make gds-top` | routed top and its GDS on four copies of the partition |
-| `make handoff` | GDS, LEF, Liberty (slow, typ, fast, in both modes), netlist, SPEF per corner and SDC by mode of both levels, with the pin order of each, in `build/handoff/` |
-| `make spare-tables` | every spare cell of both levels, with its place and nets, in `build/handoff/*_spares.csv` |
+| `make handoff` | GDS, LEF, Liberty (slow, typ, fast, in both modes), netlist, SPEF per corner and SDC by mode of rxa_carrier, rxa_top and rxa_top_b1k, with the pin order of each, in `build/handoff/` |
+| `make spare-tables` | every spare cell of each of the three levels, with its place and nets, in `build/handoff/*_spares.csv` |
 | `make equiv-release15` | the synthesized top proved equal to release 1.5's RTL, rebuilt from commit dac9d4d (`make equiv-release15-fault` must fail) |
 | `make signoff` | all of the above from a clean checkout, the whole sign-off of both levels and the project's own checks |
 | `make readme-pictures`, `make doc-pictures` | the pictures in `doc/images/`: the README's, the floorplans and the top's clock-arrival map |
+| `make doc-crossings-b1k` | the derivative's crossing table from its own check, copied into `doc/ratio_crossings_b1k.rst` |
 
 `build/` is the output folder. Every stage writes its database, DEF and reports there
 and restarts from the last one's database.
@@ -211,6 +212,7 @@ and restarts from the last one's database.
 - [doc/interface.rst](doc/interface.rst): ports, registers and packet format of both levels.
 - [doc/integration.rst](doc/integration.rst): what the block needs from the chip and the hand-off views.
 - [doc/ratio_crossings.rst](doc/ratio_crossings.rst): every ratio crossing with its slacks and clock-arrival difference.
+- [doc/ratio_crossings_b1k.rst](doc/ratio_crossings_b1k.rst): the same for the derivative rxa_top_b1k.
 - [doc/release_notes.rst](doc/release_notes.rst): releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them.
 - [doc/model.rst](doc/model.rst): the reference model.
