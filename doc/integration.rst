@@ -335,6 +335,57 @@ Inside the block, shift mode is timed whole by the flat timing of both levels
 sign-off times shift mode by the function-mode partition views, because it takes
 one view per corner for every mode, so the arcs above rest on the flat timing.
 
+Release 1.6
+-----------
+
+Release 1.6 delivers two tops around the same partition hard macro: ``rxa_top`` with
+sixteen 256x64 frame banks, which now holds release 1.5's change in its RTL, and the
+derivative ``rxa_top_b1k`` with one 1024x64 bank per carrier, for a lower die cost. Both
+have release 1.5's ports, registers, ``ID`` (0x52584103) and behaviour at every port,
+cycle for cycle, and both are signed off on their own configurations. You take one of
+them. The derivative's views are delivered under the level's name
+(``build/handoff/rxa_top_b1k.*``), but the cell inside them is ``rxa_top``, so the chip
+can swap one for the other without renaming, and cannot load both into one database.
+
+A chip that takes ``rxa_top_b1k`` in place of ``rxa_top`` sees these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``rxa_top``
+     - ``rxa_top_b1k``
+   * - outline
+     - 3,293.76 x 1,678.32 um
+     - 3,293.76 x 1,375.92 um, the same width and 302.40 um less height
+   * - north and south pins
+     - placed over the columns and under the partitions
+     - the same order and the same x positions
+   * - west and east pins
+     - ``frame_sync`` along the north strip, scan pins up the partitions and banks
+     - the same order, with y positions that follow the lower stack
+   * - views
+     - ``rxa_top.gds``, ``.lef``, ``.pins``, ``.v``, Liberty and SPEF at each corner
+     - the same set named ``rxa_top_b1k``, with the SDC ``rxa_top_b1k.func.sdc`` and
+       ``rxa_top_b1k.shift.sdc``
+   * - spare cells
+     - ``rxa_top_spares.csv``
+     - ``rxa_top_b1k_spares.csv``
+   * - ratio crossings
+     - Ratio crossings
+     - Ratio crossings of rxa_top_b1k (bank read registers and lane registers in
+       ``u_store_c0`` to ``u_store_c3``)
+   * - the bank read
+     - one clk_ref period from the bank's clock into its read register
+     - two clk_ref periods, as a multicycle inside clk_ref in the function-mode SDC
+       with its reason; the ports see the same latency
+
+The partition, its views and its GDS are the same hard macro at both tops, byte for byte
+release 1.5's. The derivative's forwarded clock ``clk_div4_out`` leaves about 0.7 ns
+earlier than rxa_top's, since its trees are shorter, and the output bus keeps its
+budget against it. Power, die area and timing of both tops are compared in the release
+notes.
+
 Release 1.5
 -----------
 
