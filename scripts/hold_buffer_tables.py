@@ -9,10 +9,10 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "signoff"))
-from cell_area import HOLD_MASTER, HOLD_NAME, read_masters  # noqa: E402
+from cell_area import HOLD_MASTER, HOLD_NAME, SPARE_NAME, read_masters  # noqa: E402
 
 STAGES = [
-    ("5_detail_place", "receive inputs (detail place)", "shift"),
+    ("5_detail_place", "port delay cells (detail place)", "shift"),
     ("6_clock_tree", "clock tree repair", "func"),
     ("7_global_route", "global route repair", "func"),
     ("9_eco", "ECO repair", "shift"),
@@ -30,15 +30,16 @@ def read_components(path):
             for name, master in re.findall(r"^\s*- (\S+) (\S+)", section.group(2), re.M)}
 
 
+# Spare delay cells stand idle in their clusters and are left out
 def is_hold(name, master):
-    return bool(HOLD_NAME.search(name) or HOLD_MASTER.match(master))
+    return bool(HOLD_NAME.search(name) or (HOLD_MASTER.match(master) and not SPARE_NAME.search(name)))
 
 
 # Stage at which each hold buffer of the final layout first stands in a stage's DEF
-def first_stages(build):
+def first_stages(build, level):
     stage_of = {}
     for stage, _, _ in STAGES:
-        for name, master in read_components(f"{build}/rxa_top/{stage}.def").items():
+        for name, master in read_components(f"{build}/{level}/{stage}.def").items():
             if is_hold(name, master) and name not in stage_of:
                 stage_of[name] = stage
     return stage_of
@@ -46,8 +47,10 @@ def first_stages(build):
 
 # The ECO repairs function mode first, then shift mode: its first few new hold<N>
 # names belong to the function-mode round, as many as that round's log line gives
-def eco_function_cells(build, stage_of):
-    log = open(f"{build}/rxa_top/logs/eco.log").read()
+def eco_function_cells(build, level, stage_of):
+    log = open(f"{build}/{level}/logs/eco.log").read()
+    # The function-mode round ends where the shift-mode scenes are first reported
+    log = log.split("shift_slow", 1)[0]
     if "nothing to mend" in log:
         return set()
     found = re.search(r"Inserted (\d+) hold buffers", log)
@@ -98,11 +101,11 @@ def branch_kind(branch):
 
 
 class Release:
-    def __init__(self, label, build, paths_dir, masters):
+    def __init__(self, label, build, level, paths_dir, masters):
         self.label = label
-        final = read_components(f"{build}/rxa_top/final.def")
-        self.stage_of = first_stages(build)
-        self.eco_function = eco_function_cells(build, self.stage_of)
+        final = read_components(f"{build}/{level}/final.def")
+        self.stage_of = first_stages(build, level)
+        self.eco_function = eco_function_cells(build, level, self.stage_of)
         self.cell_area = sum(masters[m][1] for n, m in final.items() if m in masters
                              and masters[m][0][0] == "CORE" and "SPACER" not in masters[m][0])
         self.area = {name: masters[final[name]][1] for name in self.stage_of}
@@ -251,6 +254,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--release", nargs=2, action="append", metavar=("LABEL", "BUILD"), required=True,
                         help="a release's label and build folder, oldest first")
+    parser.add_argument("--level", default="rxa_top", help="the level's folder under each build folder")
     parser.add_argument("--paths", required=True, help="folder of paths-LABEL-MODE.tsv from hold_buffer_paths.tcl")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--groups", type=int, default=24)
@@ -261,7 +265,7 @@ def main():
     releases = []
     for label, build in args.release:
         print(f"reading {label} from {build}", flush=True)
-        releases.append(Release(label, build, args.paths, masters))
+        releases.append(Release(label, build, args.level, args.paths, masters))
         print(f"{label}: {len(releases[-1].stage_of)} hold buffers", flush=True)
     text = tables(releases, args.groups)
     if args.out:
