@@ -50,6 +50,27 @@ set tie_at_pins 1
 # the clock 1.57 ns after the target.
 set bank_side_latest_pin 1
 
+# Delay the frame stores' read and lane gates until the lane registers take
+# clk_ref 0.32 ns after out_stage's skid registers take clk_div4, by the
+# clock-tree stage's estimate at the slow corner in function mode. The lag
+# holds the 0.11 ns by which the clk_div4 tree takes the test clock later in
+# shift mode, and the growth of the skid registers' tree on routed wires,
+# 0.05 to 0.12 ns over that estimate where the lane trees grow by at most
+# 0.05 ns. At 0.20 ns the routed skew in shift mode still needed 117 buffers
+# on these paths (runs/b1k-hold-buffers.rst).
+set lane_gate_lag 0.32
+set lane_gate_buffer sg13g2_buf_2
+
+# Repair
+#
+# Repair shift mode to the margin of function mode. The top's 0.10 ns covers
+# its extraction, which read hold at the fast corner 0.05 ns above the flat
+# timing. With the cut resistances below, the ECO's extraction of the
+# derivative reads the shift-mode hold at the fast corner of every top
+# endpoint within 0.25 ns of failing 0.002 ns above the flat timing on the
+# mean and at most 0.036 ns above.
+set shift_hold_margin 0.05
+
 # Routing
 #
 # Extract the routes with the cut resistances of the kit's technology LEF, in
