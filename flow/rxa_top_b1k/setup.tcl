@@ -57,7 +57,7 @@ set bank_side_latest_pin 1
 # shift mode, and the growth of the skid registers' tree on routed wires,
 # 0.05 to 0.12 ns over that estimate where the lane trees grow by at most
 # 0.05 ns. At 0.20 ns the routed skew in shift mode still needed 117 buffers
-# on these paths (runs/b1k-hold-buffers.rst).
+# on these paths (run record "Derivative rxa_top_b1k: hold buffers").
 set lane_gate_lag 0.32
 set lane_gate_buffer sg13g2_buf_2
 
