@@ -2235,7 +2235,14 @@ Hold buffers. The top's cell area after layout is expected at about 227,600 um2 
 trial netlist grown as rxa_top's grew), so the top's goal of 2.5% allows about
 5,690 um2. The 176 delay cells of the output bus (about 2,900 um2) stay, since the ports
 and the clk_div4 bypass set them, and leave about 2,790 um2 for every other hold repair,
-where rxa_top used about 5,000 um2. The layout must show that this fits.
+where rxa_top used about 5,000 um2. Each frame store's lane register stands beside the
+``out_stage`` skid register that loads its word, so the derivative's clock stage delays
+the frame store's read and lane gates until the lane registers take clk_ref 0.32 ns after
+the skid registers take clk_div4 at the slow corner, and the ECO repairs shift-mode hold
+to the function mode's 0.05 ns. On layout b1k-hold-3 the top then holds 5,209 um2 of
+227,716 um2 (2.29%): 2,874 um2 on the output bus, 1,045 um2 on the receive inputs and
+1,290 um2 of repair. The 28 delay buffers on the gates' clock pins (254 um2) are clock
+cells and are not counted.
 
 Sign-off of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -157,3 +157,8 @@ b1k-regions,2026-12-26,1bd2782-dirty,rxa_top_b1k,final,0.055,0.000,0.069,1,,2364
 so-b1k-eq,2026-12-26,17feff1,rxa_top_b1k,signoff,,,,,,,signoff run --only lock,design,equiv on the synthesized netlist: design and equiv pass
 so-b1k-struct,2026-12-26,17feff1-dirty,rxa_top_b1k,signoff,,,,,,,signoff run --only structure,rtl,crossings: all three pass
 so-b1k-decks,2026-12-26,baba904,rxa_top_b1k,signoff,,,,2,0,235502,signoff run --only drc,lvs of b1k-layout-5 (44 min): DRC passes; LVS 11 of 12 items and an error on rxa_carrier for want of the partition's own sign-off run in this build folder
+b1k-base,2026-12-26,ecb8ba2,rxa_top_b1k,final,0.542,0.000,0.100,,0,231111,main's derivative layout as built: own hold share 3.70% (636 cells and 8555 um2) against the goal of 2.5%; 2611 um2 on the lane registers into out_stage's skid registers
+b1k-hold-1,2026-12-26,ecb8ba2-dirty,rxa_top_b1k,final,0.516,0.000,0.051,,0,228952,lane gates alone delayed 0.08 ns behind the skid registers and shift-mode hold repaired to 0.05 ns: hold share 2.87%; not kept
+b1k-hold-2,2026-12-26,ecb8ba2-dirty,rxa_top_b1k,final,0.542,0.000,0.052,,0,228304,read and lane gates delayed together to 0.20 ns: hold share 2.82% with 117 buffers left on skid_data in shift mode since the skid tree grew 0.12 ns once routed; not kept
+b1k-hold-3,2026-12-26,19cf7a9,rxa_top_b1k,final,0.520,0.000,0.051,,0,227716,read and lane gates delayed to 0.32 ns and shift-mode margin 0.05 ns: hold share 2.29% (363 cells and 5209 um2); own flat timing and skew checks pass in both modes (hold 0.045 ns at fast; skew within clk_ref 0.585 ns)
+so-hold,2026-12-26,19cf7a9,rxa_top_b1k,signoff,0.502,0.000,0.045,,,227716,signoff run --only slack and electrical and clocks of b1k-hold-3: all three pass; SIGNOFF PARTIAL
