@@ -224,7 +224,11 @@ What was run
   clock arrivals and the extraction comparison came from short timer sessions on the
   same flat design and on the ECO's view of the final database.
 
+- On b1k-hold-3 also the own crossing table (81 groups, no negative slack), utilization
+  (60.5%), floorplan and scan checks (0 of 53 failed), TopMetal2 spacing and the scan
+  shift simulation through every chain, which all pass.
+
 What was not run: the rest of the sign-off (layout, DRC, LVS, power, IR drop) and the
-other own checks (scan shift, four-state, floorplan, crossing table) on the new layout.
+four-state simulations and IR-drop sum of the own checks on the new layout.
 The typical corner was read by flat timing only. The sign-off's hold at the fast corner,
 0.045 ns, is positive but below the 0.080 ns of b1k-layout-5.
