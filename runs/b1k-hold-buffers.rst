@@ -26,8 +26,8 @@ The clock arrivals decide these paths. The lane registers hang behind their lane
 on the clk_ref tree, and the skid registers behind one gate on the clk_div4 tree, whose
 128 registers spread across the strip. On the path below, at the fast corner, the skid
 register took the clock 0.155 ns after the lane register in function mode and 0.213 ns
-after it in shift mode. In shift mode the clk_div4 tree takes the test clock behind the divided
-root's test delay, which the clock stage sets so that the partitions' clk_div4 pins
+after it in shift mode. In shift mode the clk_div4 tree takes the test clock behind the
+divided root's test delay, which the clock stage sets so that the partitions' clk_div4 pins
 follow their clk_ref pins, and it then runs some 0.06 ns (fast) to 0.11 ns (slow) later
 against clk_ref than in function mode. A path of the group at the fast corner, flat
 timing, before the change (the delay cell 0.253 ns, slack 0.245 ns, so -0.008 ns without
@@ -46,8 +46,8 @@ trees moved by -0.05 to +0.03 ns. The clock-tree stage repaired ``skid_data`` to
 the routed design read it 0.009 ns short (``clk_div4 hold fast wns -0.009``), and the
 ECO's function-mode round inserted 85 buffers.
 
-The shift-mode repair margin of 0.10 ns doubled what the shift-mode paths took. It was
-set for rxa_top, whose extraction read hold at the fast corner 0.05 ns above the flat
+The shift-mode repair margin of 0.10 ns, twice that of function mode, adds buffers on
+every shift-mode path that reads between 0.05 and 0.10 ns. It was set for rxa_top, whose extraction read hold at the fast corner 0.05 ns above the flat
 timing. The derivative extracts its routes with the technology LEF's cut resistances,
 and there the ECO's extraction (both modes and both corners loaded, as the ECO runs)
 reads the shift-mode hold at the fast corner of the 2,764 top endpoints within 0.25 ns
