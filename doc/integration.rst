@@ -265,7 +265,7 @@ them.
 The corners are slow (1.08 V, 125 C), typ (1.2 V, 25 C) and fast (1.32 V, -40 C),
 with the SRAMs' fast view at -55 C. The ratio crossings among clk_ref, clk_div2
 and clk_div4, with their worst slack and clock-arrival differences, are tabulated
-from the flat timing in the design documents' Ratio crossings for ``rxa_top``, and
+from the flat timing in the design documents' Ratio crossings of rxa_top, and
 for the derivative in a document of its own, Ratio crossings of rxa_top_b1k, which
 ``make doc-crossings-b1k`` writes from the derivative's own crossing check and
 which names the commit of its run and of its layouts.

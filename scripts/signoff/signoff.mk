@@ -120,6 +120,14 @@ clock-skew-shift: own-parasitics
 crossing-table: own-parasitics
 	$(call flat_run,crossing_table.tcl,crossing-table,func,slow fast,CROSSING_TABLE=$(SIGNOFF_OWN_DIR)/crossings.rst)
 
+# The top's crossing table copied into the design documents, with the commit of its run
+TOP_CROSSING_DOC := doc/ratio_crossings.rst
+.PHONY: doc-crossings
+doc-crossings: crossing-table
+	python3 scripts/crossing_doc.py --table $(SIGNOFF_OWN_DIR)/crossings.rst --log $(SIGNOFF_OWN_DIR)/crossing-table.log \
+	  --level $(TOP_LEVEL) --layouts $(dir $(TOP_FINAL_DEF)) $(if $(LAYOUT_COMMIT),--layout-commit $(LAYOUT_COMMIT)) \
+	  --command "make doc-crossings" --out $(TOP_CROSSING_DOC)
+
 # Hold-buffer share and utilization of each level
 hold-share-carrier:
 	$(call own_run,hold-share-carrier,python3 $(SIGNOFF_SCRIPTS)/cell_area.py --check hold --level rxa_carrier \
