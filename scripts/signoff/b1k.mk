@@ -24,9 +24,9 @@ B1K_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 # The checks of the top alone. The partition is the base's, so its own checks are those of
 # make signoff-own.
 B1K_STA_CHECKS := flat-timing-func flat-timing-shift clock-skew clock-skew-shift crossing-table hold-share-top \
-  utilization-top floorplan-top topmetal2-spacing ir-drop-sum clock-slew-limit
+  utilization-top floorplan-top topmetal2-spacing ir-drop-sum clock-slew-limit bank-read-path
 B1K_OWN_CHECKS := signoff-own-sta signoff-scan-top fourstate-rtl-top fourstate-netlist-top signoff-own-faults \
-  signoff-sim-faults-b1k
+  signoff-sim-faults-b1k bank-read-path-fault-b1k
 
 # Inputs of the own checks moved to the derivative. Netlists are named relative to the checkout,
 # so that no layout rule rebuilds them. The broken-input cases leave out the partition's, which
@@ -93,3 +93,20 @@ doc-crossings-b1k: crossing-table-b1k
 	python3 scripts/crossing_doc.py --table $(B1K_OWN_DIR)/crossings.rst --log $(B1K_OWN_DIR)/crossing-table.log \
 	  --level $(B1K_LEVEL) --layouts $(B1K_BUILD) $(if $(LAYOUT_COMMIT),--layout-commit $(LAYOUT_COMMIT)) \
 	  --command "make doc-crossings-b1k" --out $(B1K_CROSSING_DOC)
+
+# The bank read paths timed in one clk_ref period, as the constraints without the
+# multicycle give them, must fail: the check then shows what the two-cycle read buys
+.PHONY: bank-read-path-fault-b1k
+B1K_SINGLE_CYCLE := $(B1K_OWN_DIR)/single_cycle/rxa_top_b1k
+bank-read-path-fault-b1k:
+	@mkdir -p $(dir $(B1K_SINGLE_CYCLE))
+	@grep -v '^set_multicycle_path' $(B1K_CONSTRAINTS).func.sdc > $(B1K_SINGLE_CYCLE).func.sdc
+	@! grep -q set_multicycle_path $(B1K_SINGLE_CYCLE).func.sdc
+	@if $(MAKE) --no-print-directory bank-read-path $(B1K_OWN_INPUTS) TOP_CONSTRAINTS=$(B1K_SINGLE_CYCLE) \
+	    SIGNOFF_OWN_DIR=$(B1K_OWN_DIR)/single_cycle CARRIER_PARASITICS=$(B1K_OWN_DIR)/parasitics/rxa_carrier \
+	    TOP_PARASITICS=$(B1K_OWN_DIR)/parasitics/$(B1K_LEVEL) > $(B1K_SINGLE_CYCLE).log 2>&1; then \
+	  echo "bank read path: passed in one clk_ref period, see $(B1K_SINGLE_CYCLE).log"; exit 1; \
+	fi
+	@grep -q '^FAIL  bank read setup at slow' $(B1K_SINGLE_CYCLE).log \
+	  || { tail -5 $(B1K_SINGLE_CYCLE).log; echo "bank read path: failed, but not on setup"; exit 1; }
+	@grep '^FAIL  bank read setup' $(B1K_SINGLE_CYCLE).log; echo "bank read path: one clk_ref period fails, as it must"

@@ -108,6 +108,10 @@ $(TOP_PARASITICS)/slow.spef: $(TOP_FINAL_DEF) $(CARRIER_ABSTRACT) $(SIGNOFF_SCRI
 flat-timing-func flat-timing-shift: flat-timing-%: own-parasitics
 	$(call flat_run,flat_timing.tcl,flat-timing-$*,$*,$(FLAT_CORNER_LIST),FLAT_REPORT=$(SIGNOFF_OWN_DIR)/flat-timing-$*.rpt)
 
+# Bank read paths into their read registers, setup at the slow corner and hold at the fast one
+bank-read-path: own-parasitics
+	$(call flat_run,read_path.tcl,bank-read-path,func,slow fast,READ_PATH_REPORT=$(SIGNOFF_OWN_DIR)/bank-read-path.rpt)
+
 # Skew and insertion delay, function mode at the slow corner
 clock-skew: own-parasitics
 	$(call flat_run,clock_skew.tcl,clock-skew,func,slow,SKEW_REPORT=$(SIGNOFF_OWN_DIR)/clock-skew.rpt)
