@@ -162,3 +162,9 @@ b1k-hold-1,2026-12-26,ecb8ba2-dirty,rxa_top_b1k,final,0.516,0.000,0.051,,0,22895
 b1k-hold-2,2026-12-26,ecb8ba2-dirty,rxa_top_b1k,final,0.542,0.000,0.052,,0,228304,read and lane gates delayed together to 0.20 ns: hold share 2.82% with 117 buffers left on skid_data in shift mode since the skid tree grew 0.12 ns once routed; not kept
 b1k-hold-3,2026-12-26,19cf7a9,rxa_top_b1k,final,0.520,0.000,0.051,,0,227716,read and lane gates delayed to 0.32 ns and shift-mode margin 0.05 ns: hold share 2.29% (363 cells and 5209 um2); own flat timing and skew checks pass in both modes (hold 0.045 ns at fast; skew within clk_ref 0.585 ns)
 so-hold,2026-12-26,19cf7a9,rxa_top_b1k,signoff,0.502,0.000,0.045,,,227716,signoff run --only slack and electrical and clocks of b1k-hold-3: all three pass; SIGNOFF PARTIAL
+carrier-signoff-15,2026-12-26,fcd5b40,rxa_carrier,signoff,2.069,0.000,0.063,0,0,265233,signoff run of the partition rebuilt from release 1.5's frozen RTL and scripts: final.def and GDS byte-equal to release 1.5's; SIGNOFF PASS (30 checks; record 18 of 18 without --record)
+top-signoff-16,2026-12-26,b253122,rxa_top,signoff,0.301,0.000,0.088,0,0,437466,signoff run --record of rxa_top laid out from rtl/ with ECO 2 folded in (scan inputs timed with latency; short rows counted for spare reach; routes extracted with the LEF's cut resistances): SIGNOFF PASS (30 checks); mutants 27 of 30 with the second bench; power 67.80 mW
+b1k-signoff-1,2026-12-26,f21e7bf,rxa_top_b1k,signoff,0.502,0.000,0.045,0,0,227716,signoff run --record of the derivative b1k-hold-3: SIGNOFF PASS (30 checks); mutants 26 of 30 with its second bench (25 by the design's bench); power 57.58 mW; die 4531950 um2
+own-16a,2026-12-26,266c211,both,own,0.315,0.000,0.092,,,,make signoff-own on the partition and rxa_top: every own check passed (flat timing both modes, skew 0.556 and 0.603 ns, hold buffers 2.30%, IR summed 0.240 and 0.265%, floorplan 0 of 53 failed, each broken input failing)
+own-b1k-16a,2026-12-26,266c211,rxa_top_b1k,own,0.920,0.000,0.045,,,,make signoff-own-b1k: every check passed but the derivative's four-state broken-input case, which named the write-data gate that the plan's review took out; the case now leaves the write-data registers unloaded and fails the check as it must; bank read +7.455 ns over two periods and -0.683 ns in one
+ci-16a,2026-12-26,4a568a0,all,ci,,,,0,0,,env HOME= bash .ci/run in a clean clone: every step passed in 21.7 min with the derivative's lock, design, bench and coverage

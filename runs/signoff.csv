@@ -18,19 +18,36 @@ rxa_carrier,wire_length_um,593244
 rxa_top,bench_out_sets_per_kcycle,1000
 rxa_top,bench_workload_end_ns,187150
 rxa_top,bench_workload_start_ns,53817
-rxa_top,cell_area_um2,437800
+rxa_top,cell_area_um2,437466
 rxa_top,core_area_um2,5.4199e+06
 rxa_top,die_area_um2,5.52798e+06
 rxa_top,excepted_endpoints,162
 rxa_top,exceptions,17
-rxa_top,hold_slack_ns,0.048189
+rxa_top,hold_slack_ns,0.087815
 rxa_top,max_delays_ns,34.138
 rxa_top,period_ns,8.138
-rxa_top,power_mw,68.0226
-rxa_top,setup_slack_ns,0.654872
-rxa_top,synth_cells,8817
+rxa_top,power_mw,67.8001
+rxa_top,setup_slack_ns,0.301415
+rxa_top,synth_cells,8805
 rxa_top,timed_endpoints,25610
-rxa_top,wire_length_um,2.8591e+06
+rxa_top,wire_length_um,2.88672e+06
+rxa_top_b1k,bench_out_sets_per_kcycle,1000
+rxa_top_b1k,bench_workload_end_ns,187150
+rxa_top_b1k,bench_workload_start_ns,53817
+rxa_top_b1k,cell_area_um2,227716
+rxa_top_b1k,core_area_um2,4.42997e+06
+rxa_top_b1k,die_area_um2,4.53195e+06
+rxa_top_b1k,excepted_endpoints,674
+rxa_top_b1k,exceptions,19
+rxa_top_b1k,hold_slack_ns,0.045179
+rxa_top_b1k,max_delays_ns,34.138
+rxa_top_b1k,multicycles,3
+rxa_top_b1k,period_ns,8.138
+rxa_top_b1k,power_mw,57.5824
+rxa_top_b1k,setup_slack_ns,0.501947
+rxa_top_b1k,synth_cells,5081
+rxa_top_b1k,timed_endpoints,12974
+rxa_top_b1k,wire_length_um,1.58984e+06
 rxa_top_eco1,bench_out_sets_per_kcycle,1000
 rxa_top_eco1,bench_workload_end_ns,187150
 rxa_top_eco1,bench_workload_start_ns,53817

@@ -33,8 +33,8 @@ CASES = {
     },
     "fourstate_b1k_write_data": {
         "file": "rtl/top_b1k/rxa_sram_1p_1024x64.sv",
-        "old": "    .enable     (enable & write),\n",
-        "new": "    .enable     (1'b0),\n",
+        "old": "    wdata_q <= wdata;\n",
+        "new": "",
         "fault": "the write-data registers of the 1024x64 bank never load, so every word written is unknown",
         "bench": "fourstate_top_tb",
         "design": "designs/rxa_top_b1k.json",

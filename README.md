@@ -4,120 +4,108 @@ frascati-rxa is the four-carrier receive capture aligner of a radio-unit front-e
 chip, in IHP SG13G2 at 122.88 MHz. Four hardened carrier partitions (`rxa_carrier`)
 each capture one receive path on its own forwarded clock, tag every sample with the
 reference time, lock a rate loop to the tags and resample onto the reference grid
-with a Farrow interpolator of five taps. The top (`rxa_top`) writes the four carriers
-into sixteen frame banks, reads them back at a common frame offset and delivers one
-aligned 128-bit set per `clk_div4` cycle, with a frame strobe and a 48-bit timestamp.
-Configuration travels as packets on a 32-bit valid/ready port.
+with a Farrow interpolator of five taps. The top writes the four carriers into its
+frame banks, reads them back at a common frame offset and delivers one aligned 128-bit
+set per `clk_div4` cycle, with a frame strobe and a 48-bit timestamp. Configuration
+travels as packets on a 32-bit valid/ready port. Two tops are built around the same
+partition: `rxa_top` with sixteen 256x64 frame banks, and the derivative `rxa_top_b1k`
+with one 1024x64 bank per carrier, for a smaller die.
 
-![rxa_top, routed](doc/images/rxa_top.png)
+![rxa_top_b1k, routed](doc/images/rxa_top_b1k.png)
 
-The routed top of release 1.5 (spares-6), 3,293.76 x 1,678.32 um: the four partitions
-along the south side, each under its column of four frame banks, and the configuration,
-alignment and output units in the strip along the north edge. `make readme-pictures` draws
-it, and the partition alone (`doc/images/rxa_carrier.png`, 799.68 x 721.98 um), from the
-routed databases.
+The routed derivative `rxa_top_b1k` of release 1.6 (b1k-hold-3), 3,293.76 x 1,375.92 um:
+the four partitions along the south side, each under its 1024x64 bank, and the frame
+stores, configuration, alignment and output units in the strip along the north edge.
+`make readme-pictures` draws it, `rxa_top` (`doc/images/rxa_top.png`, 3,293.76 x
+1,678.32 um) and the partition (`doc/images/rxa_carrier.png`, 799.68 x 721.98 um) from
+the routed databases.
 
 ## Status
 
-Release 1.5 (see [doc/release_notes.rst](doc/release_notes.rst)) puts planned spare cells
-into both levels and uses them for a metal-only change on the routed top (ECO 2): `STATUS`
-bit 2 is now cleared once, at the first clk_ref edge after the clearing write takes effect,
-as bits 19:16 are, and `ID` reads 0x52584103. The partition carries 22 clusters of spares
-(5,030 um2, 1.9% of its cell area) and the top 77 (16,825 um2, 3.8%), each kind within
-220 um of every row. The ECO rewires five spares and reroutes 15 nets on Metal1 to Metal5:
-no cell is added, removed, moved or resized. Both levels keep release 1.4's outlines, pins
-and pin order. The plan's sections Spare cells and ECO 2 derive both, and `runs/spares-1.5.rst`
-and `runs/eco2.rst` record the runs.
+Release 1.6 (see [doc/release_notes.rst](doc/release_notes.rst)) adds the derivative
+`rxa_top_b1k` and takes release 1.5's ECO 2 into `rxa_top`'s RTL. Both tops have release
+1.5's ports, registers, `ID` (0x52584103) and behaviour at every port, cycle for cycle,
+around the same partition hard macro, whose layout is release 1.5's byte for byte. The
+derivative keeps rxa_top's bank schedule, and its bank's read register loads two clk_ref
+cycles after the read edge, since the 1024x64 macro's output takes 7.3 ns at the slow
+corner (the plan, section Derivative rxa_top_b1k). `rxa_top` is laid out again from
+`rtl/` on release 1.5's outline, pins and pin order, with its spare cells all free, and
+`make equiv-release15` proves its netlist equal to release 1.5's patched RTL.
 
-The sign-off runs on these layouts in the checkout (carrier-signoff-14, top-signoff-15 and
-eco2-signoff-3 in `runs/runs.csv`, each with `--record`) give:
+The sign-off runs in the checkout, each with `--record` where its figures moved
+(carrier-signoff-15, top-signoff-16 and b1k-signoff-1 in `runs/runs.csv`), give:
 
-- `rxa_carrier`: **SIGNOFF PASS** (29 checks and the record written).
-- `rxa_top`, the base: **SIGNOFF PASS** (30 checks and the record written).
-- `rxa_top_eco2`, the patched top: **SIGNOFF PASS** (31 checks and the record written),
-  its `[frozen]` table passing with 0 cells added, removed, moved or resized and 15 nets
-  rerouted against a goal of 20.
+- `rxa_carrier`: **SIGNOFF PASS** (30 checks).
+- `rxa_top`: **SIGNOFF PASS** (30 checks, the record written).
+- `rxa_top_b1k`: **SIGNOFF PASS** (30 checks, the record written).
 
-Every check of the project's own passed on the base and on the patched top at the
-release commit, in both modes.
-
-The release commit is dac9d4d. A clean clone's `make signoff` on it (release-8, 72 min,
-recorded in `runs/signoff-release.rst`) rebuilt both levels and the patched top byte for
-byte as signed off, gave SIGNOFF PASS at `rxa_carrier`, `rxa_top` and `rxa_top_eco2` and
-passed every step, and CI passed on it in 20.7 min. `signoff run --release`
-(release15-bars) passes at the partition and fails at the base top and the patched top on
-the mutants alone (see the misses below). The figures here come from the runs on commit
-dac9d4d's layouts.
-
-This checkout holds ECO 2's change in `rtl/` and `tb/`, so its `make signoff` builds
-the top from that RTL in full and no longer runs the ECO. Release 1.5 and its patched top
-are built from commit dac9d4d (see Earlier releases). `make equiv-release15` proves the
-checkout's synthesized top equal to release 1.5's RTL, rebuilt from that commit
-(`runs/equiv-release15.rst`).
+Every check of the project's own passed on both tops (`make signoff-own` and
+`make signoff-own-b1k`). The release commit and its clean-clone run are named in
+`runs/signoff-release.rst`.
 
 The figures below come from the sign-off runs (slow corner 1.08 V 125 C with 5% OCV and
 extracted parasitics, hold also at the fast corner 1.32 V -40 C, power at the typical
-corner) and from the project's own checks where the command does not measure a target.
-They are the patched top's, which read the base's to within a few ps. Release 1.4's
-figure is in brackets:
+corner) and from the project's own checks where the command does not measure a target,
+on the layouts of commit b253122 (partition and `rxa_top`) and of the derivative's
+b1k-hold-3 (merged at f21e7bf). Release 1.5's `rxa_top` is in brackets:
 
-| Target (specification) | Limit | `rxa_carrier` | `rxa_top` (patched) |
-|---|---|---|---|
-| setup, function mode, slow | slack >= 0 | +2.069 ns (+2.042) | +0.655 ns (+0.318) |
-| hold, function mode, fast | slack >= 0 | +0.063 ns (+0.102) | +0.048 ns (+0.062) |
-| setup, shift mode, slow | slack >= 0 | +13.093 ns (+13.067) | +0.901 ns (+0.788) |
-| hold, shift mode, fast | slack >= 0 | +0.063 ns (+0.095) | +0.054 ns (+0.057) |
-| flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.831 ns (func, clk_ref), +12.344 ns (shift); hold +0.051 ns (func, fast), +0.087 ns inside a partition, +0.056 ns (shift, fast) |
-| skew within each domain, function mode, derated (own check, flat) | <= 0.7 ns | - | met: clk_ref 0.623 ns (setup), 0.506 ns (hold) (0.590, 0.495); others 0.12 to 0.34 ns |
-| skew within the test clock, shift mode, derated (own check, flat) | <= 0.7 ns | - | met: 0.636 ns (setup), 0.525 ns (hold) (0.606, 0.600) |
-| skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.23 to 0.50 ns (0.26 to 0.58) |
-| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 3.58 ns (clk_ref; 3.77), 3.35 (clk_div2), 3.34 (clk_div4), 3.58 (test clock) |
-| hold buffers, share of cell area (own check; the top's project goal 2.5%) | < 10% | 1.23% (1.29%) | 1.80% (1.86%) |
-| static IR drop, both levels added (own check) | <= 3% per rail | 0.034% VDD, 0.028% VSS (partition) | 0.232% VDD, 0.247% VSS, both levels (0.267, 0.309) |
-| utilization at the floorplan (floorplan check, 56% +/- 0.5%) | 56% | 55.9%, 799.68 x 721.98 um | 56.0%, 3,293.76 x 1,678.32 um |
-| spare cells within reach of every row, each kind (floorplan check) | 220 um (plan) | 205 um worst | 210 um worst |
-| throughput after alignment, sets per 1,000 clk_div4 cycles | 1000 | 1000 (bench workload run) | same bench |
-| DRC and LVS with the kit's decks | clean | clean | clean |
-| coverage of lines and branches, design's own bench | 90% | 100%, 100% | 100%, 100% |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (design's bench) | 27 of 30, 16 of 20 (with its second bench); 24 of 30 by the design's bench, which a release counts |
-| power at the bench's workload, typical corner (goal of the project's own configuration) | 70.0 mW (top), 13.24 mW (partition) | 10.89 mW (10.83) | 68.02 mW (67.00), partitions included |
+| Target (specification) | Limit | `rxa_carrier` | `rxa_top` | `rxa_top_b1k` |
+|---|---|---|---|---|
+| setup, function mode, slow | slack >= 0 | +2.069 ns | +0.301 ns (+0.655) | +0.502 ns |
+| hold, function mode, fast | slack >= 0 | +0.063 ns | +0.091 ns (+0.048) | +0.045 ns |
+| setup, shift mode, slow (ports) | slack >= 0 | +13.093 ns | +1.490 ns (+0.901) | +1.286 ns |
+| hold, shift mode, fast | slack >= 0 | +0.063 ns | +0.088 ns (+0.054) | +0.045 ns |
+| flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.315 ns (func, clk_ref); hold +0.092 ns (func, fast), +0.057 ns (shift, fast) | met: setup +0.920 ns; hold +0.045 ns (func and shift, fast) |
+| bank read into its read register, slow (own check, flat) | slack >= 0 | - | +1.507 ns in one clk_ref period | +7.455 ns over two (-0.683 ns in one) |
+| skew within clk_ref, function mode, derated (own check, flat) | <= 0.7 ns | - | 0.556 ns setup, 0.494 ns hold (0.623, 0.506) | 0.421 ns, 0.585 ns |
+| skew within the test clock, shift mode, derated (own check, flat) | <= 0.7 ns | - | 0.603 ns, 0.658 ns (0.636, 0.525) | 0.536 ns, 0.556 ns |
+| skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.662 ns worst (0.498) | 0.601 ns worst |
+| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 3.645 ns (3.58) | 3.668 ns |
+| hold buffers, share of cell area (own check; the tops' project goal 2.5%) | < 10% | 1.23% | 2.30% (1.80%) | 2.29% |
+| static IR drop, both levels added (own check) | <= 3% per rail | 0.034% VDD, 0.028% VSS | 0.240% VDD, 0.265% VSS (0.232, 0.247) | 0.536% VDD, 0.434% VSS |
+| utilization at the floorplan (floorplan check, 56% +/- 0.5%) | 56% | 55.9% | 56.0% | 55.9% |
+| spare cells within 220 um of every row point, short rows included (floorplan check) | 220 um (plan) | met | met, 79 clusters | met, 55 clusters |
+| throughput after alignment, sets per 1,000 clk_div4 cycles | 1000 | 1000 | 1000 | 1000 |
+| DRC and LVS with the kit's decks | clean | clean | clean | clean |
+| coverage of lines and branches, design's own bench | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
+| mutants caught, all and control draws, with the second bench | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 16 of 20 | 26 of 30, 17 of 20 |
+| power at the bench's workload, typical corner (goal of the project's configuration) | 70.0 mW, 62.0 mW (derivative) | 10.89 mW | 67.80 mW (68.02) | 57.58 mW |
+| die area (goal of the project's configuration; the derivative's locked ceiling 4,800,000 um2) | at the 56% outline | 577,353 um2 | 5,527,983 um2 | 4,531,950 um2 (-18.0%) |
 
 Misses, each written down where it is measured:
 
-- A release counts the design's own bench alone for the mutants. The partition's bench
-  catches 27 of 30 there. The top's bench catches 24 of 30 at the base and at the patched
-  top against the bar of 26 (release15-bars), with the six survivors of releases 1.3 and
-  1.4, 1, 2, 7, 19, 20 and 22 (`tb/README.rst`, Survivors at a release, and
-  `runs/mutants-release.rst`): the top's list
-  already holds the twelve runs that the sign-off command takes, so the second bench, which
-  catches 27 of 30, is not counted there.
-- The lost run stands in the top's second bench, since the design's list holds the twelve
-  runs that the sign-off takes: the sign-off's coverage, mutant and gate-level runs include
-  it, a release does not.
-- At the release commit the ECO's patched copy ran its lock, design, bench and coverage
-  in CI, but its mutants only at sign-off and at a release, to keep CI near its 20
-  minutes: CI with all three configurations' mutants took 29.9 min under load, and
-  without the patched copy's 20.7 min.
+- A release counts the design's own bench alone for the mutants. By it `rxa_top` catches
+  23 of 30 and `rxa_top_b1k` 25 of 30, against the bar of 26; the partition catches 27.
+  The locked bench holds the twelve runs that the sign-off command takes, so the second
+  benches, which catch 27 and 26, are not counted there. `tb/README.rst` (Survivors at a
+  release) gives each survivor's analysis for both tops.
+- The lost run stands in each top's second bench, since the design's list holds the
+  twelve runs that the sign-off takes: the sign-off's coverage, mutant and gate-level
+  runs include it, a release does not.
+- CI runs lock, design, bench and coverage of all three configurations and the mutants
+  of `rxa_carrier` and `rxa_top`; the derivative's mutants run at sign-off and at a
+  release only, to keep CI near its 20 minutes (21.7 min on commit 4a568a0).
 
 Known weaknesses, each written down where it is measured:
 
-- The partition's own hold at sign-off is +0.063 ns and the top's function-mode hold
-  +0.048 ns at the fast corner, thinner than release 1.4's +0.102 and +0.062 ns; the
-  flat hold inside a partition (+0.087 ns) and in shift mode (+0.056 ns) hold release
-  1.4's margins (`runs/spares-1.5.rst`).
-- The rows of the 19.68 um channels between the top's bank columns take no spare cluster,
-  and the nearest cluster stands up to 231 um from them, beyond the 220 um reach; they
-  hold clock buffers and repeaters only. The top's port band holds no spare flop.
-- The base has no tie cell per revision bit of `ID`, since the locked RTL and synthesis
-  fold the constant; each bit is changed through spares and an existing decode net
-  (the plan, Revision field of ID).
-- The own scan shift simulation leaves every spare flop out by name; a later ECO that
-  stitches a spare flop into a chain must list it there as the floorplan check's chain
-  test already takes it. ECO 2 uses no spare flop.
-- The spare trial layouts ran before the plan's section on spares was written and
-  reviewed; the plan took its figures from the last of them.
-- The sixteen SRAM wrappers' launch registers are not gated, and their trees draw 6.7 mW
-  (`runs/power-gating.rst`).
+- The derivative's bank read takes two clk_ref periods, where the requirements ask that
+  each bank read fits one. The 1024x64 macro's clock to output alone is 7.3 ns at the
+  slow corner, so no register on clk_ref can take it within one period; the multicycle is
+  held by an RTL assertion that every bench run reaches (the plan, design review row D1).
+- The power analysis weighs the macros' enable states one by one, so it reads the banks
+  low at both tops (0.9 mW at `rxa_top`); by the Liberty's energy per access the
+  derivative's four banks draw about 12.5 mW against 6.9 mW, so its real saving in power
+  is smaller than the 10.2 mW that the sign-off shows (the plan, Clocks and power).
+- Hold at the fast corner is +0.045 ns at the derivative, on a scan hop into its delayed
+  read registers, and the ratio-path skew of `rxa_top` is 0.662 ns, 0.038 ns under its
+  limit. `rxa_top`'s setup is +0.301 ns, thinner than release 1.5's +0.655 ns.
+- The derivative's 28 clock buffers that delay its frame stores' lane and read registers
+  for hold are clock cells, which the hold-share check does not count; counted, its share
+  would be 2.40% (`runs/b1k-hold-buffers.rst`).
+- The base has no tie cell per revision bit of `ID`, since synthesis folds the constant;
+  a revision change goes through spares and an existing decode net (the plan, Revision
+  field of ID).
+- The own scan shift simulation leaves every spare flop out by name.
 
 The records in `runs/` say how each figure was reached; `runs/runs.csv` has the table
 of runs and `runs/signoff.csv` the figures of the last recorded sign-off runs.
