@@ -1,3 +1,97 @@
+Release 1.6
+===========
+
+Release 1.6 adds the derivative top ``rxa_top_b1k``, whose frame store is one single-port
+1024x64 bank per carrier in place of four 256x64 banks, around the same partition hard
+macro, for a lower die cost. It also takes release 1.5's ECO 2 into ``rxa_top``'s RTL and
+lays ``rxa_top`` out again from ``rtl/`` on release 1.5's outline, pins and pin order.
+Both tops have release 1.5's ports, registers, ``ID`` (0x52584103) and behaviour at every
+port, cycle for cycle. The partition's RTL and scripts are release 1.5's, and its layout
+is rebuilt byte for byte. The plan's section Derivative rxa_top_b1k derives the
+derivative, and rows D1 to D11 of the design review cover its review.
+
+The derivative keeps rxa_top's bank schedule: a packed write of two samples in slot 5
+and a read in slot 3 or 7 on each even lane index, the bank select bits becoming the top
+two address bits. Its read register loads two clk_ref cycles after the read edge, since
+the 1024x64 macro's output takes 7.3 ns at the slow corner, and its lane register loads
+at the edge where rxa_top's does. A lane comparison of the two frame stores
+(``make compare-frame-store``) found no difference over 400,000 edges in each mode.
+
+Derivative against rxa_top
+--------------------------
+
+From the sign-off runs top-signoff-16 and b1k-signoff-1 and the project's own checks, on
+the layouts of commit f21e7bf:
+
+=================================================  ================  ================
+Figure                                             rxa_top           rxa_top_b1k
+=================================================  ================  ================
+die (um)                                           3,293.76 x        3,293.76 x
+                                                   1,678.32          1,375.92
+die area (um2)                                     5,527,983         4,531,950 (-18.0%)
+SRAM macros in the block                           20                8
+SRAM area at the top (um2)                         1,490,889         1,055,785
+top standard-cell area, final (um2)                437,466           227,716
+top placed cells                                   18,383            10,289
+synthesized top cells                              8,805             5,081
+power at the workload, typical (mW)                67.80             57.58
+setup, function mode, slow (ns)                    +0.301            +0.502
+hold, function mode, fast (ns)                     +0.091            +0.045
+setup at the ports, shift mode, slow (ns)          +1.490            +1.286
+hold, shift mode, fast (ns)                        +0.088            +0.045
+flat setup, function mode, slow (ns)               +0.315            +0.920
+flat hold, function and shift mode, fast (ns)     +0.092, +0.057    +0.045, +0.045
+bank read into its register, slow (ns)             +1.507 (one       +7.455 (two
+                                                   period)           periods)
+skew within clk_ref, setup and hold (ns)           0.556, 0.494      0.421, 0.585
+skew within the test clock (ns)                    0.603, 0.658      0.536, 0.556
+ratio-path skew, worst (ns)                        0.662             0.601
+insertion delay, clk_ref (ns)                      3.645             3.668
+hold buffers, share of top cell area               2.30%             2.29%
+IR drop summed over both levels, VDD and VSS       0.240%, 0.265%    0.536%, 0.434%
+spare clusters at the top                          79                55
+=================================================  ================  ================
+
+The partition is the same in both: setup +2.069 ns, hold +0.063 ns, 10.89 mW, 1.23% of
+hold buffers. Timed in one clk_ref period, the derivative's bank read misses by
+0.683 ns (``make bank-read-path-fault-b1k``), which is why it takes two.
+
+By the Liberty's energy per access, the derivative's four banks draw about 12.5 mW
+against 6.9 mW for rxa_top's sixteen, while the power analysis, which weighs the macro's
+enable states one by one, reads them at 3 to 4 mW and 0.9 mW. The 10.2 mW that the
+sign-off shows between the tops is therefore more than the derivative saves.
+
+rxa_top against release 1.5
+---------------------------
+
+``rxa_top`` is laid out again from its RTL with ECO 2 in it. The scan inputs are now timed
+with clock latency at both ends, as the partition times its own (``runs/scan-inputs.rst``),
+the short rows between its bank columns count for the spare cells' reach (two clusters
+more, ``runs/spares-reach.rst``), and its routes are extracted with the technology LEF's
+cut resistances, as the sign-off's are. Setup at the slow corner is +0.301 ns against
++0.655 ns, hold at the fast corner +0.091 ns against +0.048 ns, power 67.80 mW against
+68.02 mW, and hold buffers 2.30% against 1.80%. ``make equiv-release15`` proves its
+netlist equal to release 1.5's patched RTL, rebuilt from commit dac9d4d.
+
+Verdicts
+--------
+
+In the checkout: ``rxa_carrier``, ``rxa_top`` and ``rxa_top_b1k`` SIGNOFF PASS (30 checks
+each), and every own check of both tops passed. The release commit's clean-clone run
+and ``signoff run --release`` at each configuration are recorded in
+``runs/signoff-release.rst``.
+
+Listed misses
+-------------
+
+- A release counts the design's own bench alone for the mutants: ``rxa_top`` catches 23
+  of 30 and ``rxa_top_b1k`` 25 of 30, against the bar of 26. Their second benches catch
+  27 and 26. The bench is locked, and ``tb/README.rst`` gives each survivor's analysis.
+- The lost run stands in each top's second bench, so a release does not count it.
+- The derivative's mutants run at sign-off and at a release, not in CI.
+- The derivative's bank read takes two clk_ref periods, where the requirements ask for
+  one; the 1024x64 macro cannot meet one (design review row D1).
+
 Release 1.5
 ===========
 
