@@ -162,34 +162,39 @@ report, a review or a failing test, named in its commit.
   [tools/README.rst](tools/README.rst) names, with their versions and the step that
   each one runs.
 - OpenROAD (pictures, parasitics of the own checks), KLayout's Python module (GDS
-  merge), Verilator, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
+  merge), Verilator, Python 3 with pytest, `patch` (the own checks' broken copies), git
+  (the reference of `make equiv-release15`, from commit dac9d4d) and the IHP SG13G2 kit
+  in `$PDK_ROOT`.
 
 ## Test command
 
     make ci
 
 `.ci/run` installs what it uses and runs this. It checks the reference model, runs
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, runs the
+`signoff run --only lock,design,bench,coverage,mutants` at the partition and `rxa_top`
+and `--only lock,design,bench,coverage` at `rxa_top_b1k`, runs the
 recovery run and its failing case, takes the partition through global placement and
 holds it to its constraints, floorplan, scan and spare-cell targets (with the floorplan
 check seen to fail on each side of 56% +/- 0.5%, on a missing spare cluster and on
 miswired spares), proves the placed netlist equal
-to the RTL and runs `signoff run --early` on both levels. Each check of the project's own
+to the RTL and runs `signoff run --early` on all three. Each check of the project's own
 is also run on a broken input, on which it must fail.
 
 ## Building
 
 | Command | Result |
 |---|---|
-| `make synth` | netlists of both levels in `build/synth/` |
+| `make synth` | netlists of the partition and both tops in `build/synth/` |
 | `make views-carrier gds-carrier` | routed partition, its LEF, Liberty (slow, typ, fast), pin order and GDS |
-| `make gds-top` | routed top and its GDS on four copies of the partition |
+| `make gds-top`, `make gds-b1k` | routed `rxa_top` or `rxa_top_b1k` and its GDS on four copies of the partition |
 | `make handoff` | GDS, LEF, Liberty (slow, typ, fast, in both modes), netlist, SPEF per corner and SDC by mode of rxa_carrier, rxa_top and rxa_top_b1k, with the pin order of each, in `build/handoff/` |
 | `make spare-tables` | every spare cell of each of the three levels, with its place and nets, in `build/handoff/*_spares.csv` |
 | `make equiv-release15` | the synthesized top proved equal to release 1.5's RTL, rebuilt from commit dac9d4d (`make equiv-release15-fault` must fail) |
-| `make signoff` | all of the above from a clean checkout, the whole sign-off of both levels and the project's own checks |
+| `make signoff` | all of the above from a clean checkout, the whole sign-off of `rxa_carrier`, `rxa_top` and `rxa_top_b1k`, and the project's own checks (`make signoff-own`, `make signoff-own-b1k`) |
+| `make compare-frame-store` | the derivative's frame store against `rxa_top`'s banks, lane by lane, in both modes (`make compare-frame-store-faults` must fail on its broken copies) |
+| `make bank-read-path` | the bank read paths into their read registers, flat (the derivative's with `make signoff-own-b1k`, and `make bank-read-path-fault-b1k` times them in one period, which must fail) |
 | `make readme-pictures`, `make doc-pictures` | the pictures in `doc/images/`: the README's, the floorplans and the top's clock-arrival map |
-| `make doc-crossings-b1k` | the derivative's crossing table from its own check, copied into `doc/ratio_crossings_b1k.rst` |
+| `make doc-crossings`, `make doc-crossings-b1k` | each top's crossing table from its own check, copied into `doc/ratio_crossings.rst` and `doc/ratio_crossings_b1k.rst` |
 
 `build/` is the output folder. Every stage writes its database, DEF and reports there
 and restarts from the last one's database.
