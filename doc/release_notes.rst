@@ -84,9 +84,10 @@ and ``signoff run --release`` at each configuration are recorded in
 Listed misses
 -------------
 
-- A release counts the design's own bench alone for the mutants: ``rxa_top`` catches 23
-  of 30 and ``rxa_top_b1k`` 25 of 30, against the bar of 26. Their second benches catch
-  27 and 26. The bench is locked, and ``tb/README.rst`` gives each survivor's analysis.
+- A release counts the design's own bench alone for the mutants: ``rxa_top`` catches 24
+  of 30 and ``rxa_top_b1k`` 25 of 30, against the bar of 26 (rel16-bars). Their second
+  benches catch 27 and 26. The bench is locked, and ``tb/README.rst`` gives each
+  survivor's analysis.
 - The lost run stands in each top's second bench, so a release does not count it.
 - The derivative's mutants run at sign-off and at a release, not in CI.
 - The derivative's bank read takes two clk_ref periods, where the requirements ask for

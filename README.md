@@ -75,7 +75,9 @@ b1k-hold-3 (merged at f21e7bf). Release 1.5's `rxa_top` is in brackets:
 Misses, each written down where it is measured:
 
 - A release counts the design's own bench alone for the mutants. By it `rxa_top` catches
-  23 of 30 and `rxa_top_b1k` 25 of 30, against the bar of 26; the partition catches 27.
+  24 of 30 (survivors 1, 2, 7, 19, 20 and 22, as in release 1.5) and `rxa_top_b1k` 25 of 30
+  (survivors 1, 2, 7, 20 and 30), against the bar of 26 (rel16-bars); the partition
+  passes with 27.
   The locked bench holds the twelve runs that the sign-off command takes, so the second
   benches, which catch 27 and 26, are not counted there. `tb/README.rst` (Survivors at a
   release) gives each survivor's analysis for both tops.
