@@ -76,10 +76,13 @@ netlist equal to release 1.5's patched RTL, rebuilt from commit dac9d4d.
 Verdicts
 --------
 
-In the checkout: ``rxa_carrier``, ``rxa_top`` and ``rxa_top_b1k`` SIGNOFF PASS (30 checks
-each), and every own check of both tops passed. The release commit's clean-clone run
-and ``signoff run --release`` at each configuration are recorded in
-``runs/signoff-release.rst``.
+The release commit is c9ad74a. In the checkout, ``rxa_carrier``, ``rxa_top`` and
+``rxa_top_b1k`` gave SIGNOFF PASS (30 checks each), and every own check of both tops
+passed. ``make signoff`` in a clean clone of c9ad74a (release-9, 63 minutes) rebuilt the
+three levels byte for byte, gave SIGNOFF PASS at all three and passed every step, and CI
+passed on it in 20.8 minutes. ``signoff run --release`` (rel16-bars) gives SIGNOFF PASS at
+``rxa_carrier`` and SIGNOFF FAIL at ``rxa_top`` (24 of 30 mutants) and ``rxa_top_b1k``
+(25 of 30), on the mutants alone. ``runs/signoff-release.rst`` records the runs.
 
 Listed misses
 -------------

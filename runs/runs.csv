@@ -168,3 +168,6 @@ b1k-signoff-1,2026-12-26,f21e7bf,rxa_top_b1k,signoff,0.502,0.000,0.045,0,0,22771
 own-16a,2026-12-26,266c211,both,own,0.315,0.000,0.092,,,,make signoff-own on the partition and rxa_top: every own check passed (flat timing both modes, skew 0.556 and 0.603 ns, hold buffers 2.30%, IR summed 0.240 and 0.265%, floorplan 0 of 53 failed, each broken input failing)
 own-b1k-16a,2026-12-26,266c211,rxa_top_b1k,own,0.920,0.000,0.045,,,,make signoff-own-b1k: every check passed but the derivative's four-state broken-input case, which named the write-data gate that the plan's review took out; the case now leaves the write-data registers unloaded and fails the check as it must; bank read +7.455 ns over two periods and -0.683 ns in one
 ci-16a,2026-12-26,4a568a0,all,ci,,,,0,0,,env HOME= bash .ci/run in a clean clone: every step passed in 21.7 min with the derivative's lock, design, bench and coverage
+ci-16b,2026-12-26,c9ad74a,all,ci,,,,0,0,,env HOME= bash .ci/run in a clean clone of the release commit: every step passed in 20.8 min
+rel16-bars,2026-12-26,c9ad74a,all,signoff,0.301,0.000,0.045,0,0,,signoff run --release on the checkout's build of the release layouts: rxa_carrier SIGNOFF PASS (30); rxa_top FAIL on the mutants alone (24 of 30; survivors 1 2 7 19 20 22) and rxa_top_b1k FAIL on the mutants alone (25 of 30; survivors 1 2 7 20 30); record passes at each
+release-9,2026-12-26,c9ad74a,all,signoff,0.301,0.000,0.045,0,0,,make signoff in a clean clone of the release 1.6 commit (63 min): DEF and GDS of all three levels equal to the checkout's (the partition's to release 1.5's); rxa_carrier SIGNOFF PASS (29); rxa_top SIGNOFF PASS (30); rxa_top_b1k SIGNOFF PASS (30); every own check of both tops passed

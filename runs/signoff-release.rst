@@ -1,5 +1,5 @@
-Sign-off of both levels for releases 1.0 to 1.5
-===============================================
+Sign-off for releases 1.0 to 1.6
+================================
 
 This record covers the whole sign-off of both levels on top-route-46 (the layouts of
 commit 312c5fa, unchanged to the release commit) and the release run that followed it.
@@ -472,4 +472,54 @@ reads not applicable there; the runs in the checkout pass it. CI (``env HOME= ba
 .ci/run``) in a fresh clone of the same commit passed in 20.7 minutes. A CI run before
 it, with all three configurations' mutants, took 29.9 minutes under load, so the patched
 copy's mutants run at sign-off and at a release only.
+
+Release 1.6
+-----------
+
+Release 1.6's commit is c9ad74a. It holds the partition of release 1.5, ``rxa_top`` laid
+out again from its RTL with ECO 2 in it, and the derivative ``rxa_top_b1k``; their
+sign-off in the checkout is recorded in ``runs/signoff-1.6.rst`` (top-signoff-16 and
+b1k-signoff-1 with ``--record``).
+
+Release run (release-9)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone of c9ad74a, with an empty build folder, took 63
+minutes beside other work. It built the three levels and every hand-off (48 files and the
+three spare tables), signed off all three configurations and ran the project's own
+checks of the partition and ``rxa_top`` and of the derivative. The final DEF and GDS of
+each level came out byte for byte equal to those signed off in the checkout, and the
+partition's to release 1.5's. Every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_carrier: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS rxa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS rxa_top_b1k: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   own sign-off checks: PASS
+   own checks of rxa_top_b1k: PASS
+   signoff: every step passed
+
+As before, the lock check reads not applicable in a clone outside the workspace; the runs
+in the checkout pass it. CI (``env HOME= bash .ci/run``) in a fresh clone of c9ad74a
+passed in 20.8 minutes (ci-16b), with the derivative's lock, design, bench and coverage
+and without its mutants.
+
+Release bars (rel16-bars)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on the checkout's build of the same layouts:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_carrier: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 2 set aside)
+   SIGNOFF FAIL rxa_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL rxa_top_b1k (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+Both tops fail on the mutants alone, which a release counts by the design's own (locked)
+bench: ``rxa_top`` keeps release 1.5's six survivors (1, 2, 7, 19, 20 and 22) and
+``rxa_top_b1k`` five (1, 2, 7, 20 and 30). The record passes at each (18 and 19 items).
+``tb/README.rst`` (Survivors at a release) gives their analysis.
 

@@ -40,8 +40,15 @@ The sign-off runs in the checkout, each with `--record` where its figures moved
 - `rxa_top_b1k`: **SIGNOFF PASS** (30 checks, the record written).
 
 Every check of the project's own passed on both tops (`make signoff-own` and
-`make signoff-own-b1k`). The release commit and its clean-clone run are named in
-`runs/signoff-release.rst`.
+`make signoff-own-b1k`).
+
+The release commit is c9ad74a. A clean clone's `make signoff` on it (release-9, 63 min,
+recorded in `runs/signoff-release.rst`) rebuilt all three levels byte for byte as signed
+off, the partition as release 1.5's, gave SIGNOFF PASS at `rxa_carrier`, `rxa_top` and
+`rxa_top_b1k` and passed every step, and CI passed on it in 20.8 min. `signoff run
+--release` (rel16-bars) passes at the partition and fails at both tops on the mutants
+alone (see the misses below). The figures here come from the runs on the layouts of
+commit f21e7bf, which c9ad74a rebuilds unchanged.
 
 The figures below come from the sign-off runs (slow corner 1.08 V 125 C with 5% OCV and
 extracted parasitics, hold also at the fast corner 1.32 V -40 C, power at the typical
