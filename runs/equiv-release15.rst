@@ -50,7 +50,7 @@ difference::
      - no answer (2)
      - none named
 
-The checker's own verdict lines are kept in ``tools/eqcheck_release15.log``.
+The checker's own verdict lines are kept among the log excerpts in tools/.
 
 What is not checked
 -------------------
