@@ -215,7 +215,7 @@ and restarts from the last one's database.
 - [doc/integration.rst](doc/integration.rst): what the block needs from the chip and the hand-off views.
 - [doc/ratio_crossings.rst](doc/ratio_crossings.rst): every ratio crossing with its slacks and clock-arrival difference.
 - [doc/ratio_crossings_b1k.rst](doc/ratio_crossings_b1k.rst): the same for the derivative rxa_top_b1k.
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0.
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them.
 - [doc/model.rst](doc/model.rst): the reference model.
 - [tb/README.rst](tb/README.rst): the testbench and its runs.
