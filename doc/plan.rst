@@ -2264,4 +2264,4 @@ specification in both modes, as rxa_top: setup and hold at both corners, skew an
 insertion delay, hold buffers under the top's 2.5%, IR drop summed over both levels,
 TopMetal2 spacing, clock slew, DRC and LVS, and the project's own checks (flat timing,
 scan shift, four-state simulation, floorplan, scan and spare checks, crossing table).
-Its goals are the die area of the outline above and the power of 60.0 mW.
+Its goals are the die area of the outline above and the power of 62.0 mW.
