@@ -10,6 +10,7 @@ include scripts/signoff/b1k.mk
 include scripts/carrier_checks.mk
 include scripts/b1k_benches.mk
 include scripts/mutant_proofs.mk
+include scripts/sram_access.mk
 
 .PHONY: all ci synth synth-carrier synth-top synth-b1k equiv
 
