@@ -129,6 +129,12 @@ module = "rxa_reset_sync"
 text = ["assign rst_out_n = scan_mode ? rst_in_n : stage2;"]
 reason = "the bypass serves scan shift alone, and functional operation needs scan_mode at 0"
 
+# The analysis weighs the capture buffer's clock-pin energy by the product of its enable
+# duties and so counts about 72% of its access energy. Add the rest per instance, as
+# derived in the plan, section SRAM access power.
+[power]
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 0.938
+
 # The same bench with the partition checks of tests/benches/carrier_checks.sv bound to the capture
 # buffer macro, the feeder's clock gates and the partition pins, the points that keep their names in
 # the flattened design of the mutant runs

@@ -101,6 +101,13 @@ reason = "a cleared CTRL.enable flushes the feeder, which stops the window withi
 name = ["u_clock_gen/stop*", "u_clock_gen/div2_q*", "u_clock_gen/div4_q*"]
 reason = "clock generation registers, clocked at the clk_ref pin ahead of the trees so that the divided clocks leave clock_gen with the clk_ref root; they meet a port only through scan_en in shift mode"
 
+# The analysis weighs each frame bank's clock-pin energy by the product of its enable
+# duties and so misses most of the accesses. Add the rest per instance, as derived in the
+# plan, section SRAM access power. Each partition counts with its own run's power, which
+# holds its capture buffer's share.
+[power]
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.381
+
 # The same bench with the checks of tb/rxa_tb_checks.sv bound to the SRAM macros: the
 # frame bank schedule and the capture buffer contents, which no port shows. The lost run
 # stands here because the design's list already holds the command's limit of twelve runs.
