@@ -1370,8 +1370,12 @@ Targets
    * - derivative rxa_top_b1k: die area
      - under 4,800,000 um2, at the 56% outline
      - sign-off goal (4,531,951 um2) and the floorplan check
-   * - derivative rxa_top_b1k: power at the bench's workload
-     - 62.0 mW (the plan's estimate 59.9 mW)
+   * - power at the bench's workload, SRAM access included (`SRAM access power`_)
+     - partition 14.178 mW, rxa_top 79.848 mW: 13.24 mW and 70.0 mW raised by exactly the
+       access power that each level adds
+     - sign-off goal
+   * - derivative rxa_top_b1k: power at the bench's workload, SRAM access included
+     - 74.788 mW: 62.0 mW raised by exactly the access power that the level adds
      - sign-off goal
 
 Limits stand in the locked sign-off configuration of each level
@@ -2316,9 +2320,13 @@ often as one of four banks, so the four banks read about 3.5 mW where rxa_top's 
 read 0.9 mW. By the Liberty's energy per access (111 pJ a write and 92 pJ a read at the
 typical corner, 63 and 50 pJ for the 256x64) and the schedule's 15.36 million writes
 and reads a second per carrier, the banks draw 12.5 mW in the derivative against
-6.9 mW in rxa_top, so the derivative's saving in power is smaller than the analysis
-shows. The derivative's sign-off configuration sets a power goal of 62.0 mW, about 9%
-below rxa_top, which leaves the estimate 2.1 mW.
+6.9 mW in rxa_top in the bench's workload window, so the derivative's saving in power is
+smaller than the analysis shows. Each sign-off configuration adds the access power that
+the analysis leaves out, 2.259 mW to each 1024x64 bank and 0.381 mW to each 256x64 bank
+over the analysis's run, as derived in `SRAM access power`_. With it the derivative draws
+70.4 mW against rxa_top's 77.6 mW, 9% less. Its goal of 62.0 mW, about 9% below rxa_top
+before the access power was counted, is raised by the 12.788 mW that the level adds to
+74.788 mW.
 
 Spare cells of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2356,4 +2364,5 @@ specification in both modes, as rxa_top: setup and hold at both corners, skew an
 insertion delay, hold buffers under the top's 2.5%, IR drop summed over both levels,
 TopMetal2 spacing, clock slew, DRC and LVS, and the project's own checks (flat timing,
 scan shift, four-state simulation, floorplan, scan and spare checks, crossing table).
-Its goals are the die area of the outline above and the power of 62.0 mW.
+Its goals are the die area of the outline above and the power of 74.788 mW, SRAM access
+included (`SRAM access power`_).

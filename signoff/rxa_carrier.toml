@@ -179,10 +179,11 @@ plusargs = [
   "+test=overflow +seed=13",
 ]
 
-# Power at the bench's workload, no higher than release 1.1's
+# Power at the bench's workload: release 1.1's 13.24 mW, raised by exactly the capture
+# buffer's access power that [power] adds, 0.938 mW
 [[goal]]
 figure = "power_mw"
-max = 13.24
+max = 14.178
 
 # Die area of the outline at 56% utilization, 799.68 x 721.98 um (the plan, section Floorplan)
 [[goal]]

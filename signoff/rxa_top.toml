@@ -130,11 +130,12 @@ plusargs = [
   "+test=lost +seed=13",
 ]
 
-# Power at the bench's workload, partitions included: at most 70.0 mW, about 19%
-# below release 1.1's 86.4 mW
+# Power at the bench's workload, partitions included: 70.0 mW, about 19% below release
+# 1.1's 86.4 mW, raised by exactly the SRAM access power that [power] adds, 16 x 0.381 mW
+# in the frame banks and 4 x 0.938 mW in the partitions' capture buffers
 [[goal]]
 figure = "power_mw"
-max = 70.0
+max = 79.848
 
 # Die area of the outline at 56% utilization, 3,293.76 x 1,678.32 um (the plan, section Floorplan)
 [[goal]]
