@@ -168,44 +168,82 @@ must be budgeted by the chip. Chip TopMetal2 lines beside the block must keep 5 
 from its straps where either is wider than 5 um and they run side by side for over
 50 um.
 
-At the bench's workload the block draws 66.0 mW from VDD at 1.2 V (typical corner,
-25 C, function mode, release 1.2's sign-off run on the layouts of that release, which
-``runs/signoff-release.rst`` names). Budget the supply by level and kind from the
-table. The four partitions count the figure of the partition's own run each. Glitch
-power is not in these figures, since the activity comes from a simulation without cell
-delays, and the other corners were not run.
+At the bench's workload the block draws 77.65 mW from VDD at 1.2 V as ``rxa_top`` and
+70.37 mW as ``rxa_top_b1k`` (typical corner, 25 C, function mode). The figures come from
+the power and IR checks of the sign-off on release 1.6's layouts, with the SRAM access
+power that the analysis leaves out added by each level's configuration (Design plan, section
+SRAM access power). The run record "SRAM access power in the sign-off" names the runs.
+Budget the supply by level and kind from the table. Each partition counts the figure of the
+partition's own run. The SRAM figures rest on the kit's typical Liberty alone and are
+estimates. Glitch power is not in these figures, since the activity comes from a simulation
+without cell delays, and the other corners were not run.
 
 .. list-table::
    :header-rows: 1
 
    * - Kind (mW)
-     - ``rxa_top``, own cells
      - ``rxa_carrier``, each
-     - Block
+     - ``rxa_top``, own cells
+     - ``rxa_top``, block
+     - ``rxa_top_b1k``, own cells
+     - ``rxa_top_b1k``, block
    * - clock tree
-     - 12.51
-     - 1.82
-     - 19.79
+     - 1.954
+     - 13.480
+     - 21.295
+     - 6.391
+     - 14.206
    * - registers
-     - 8.42
-     - 4.16
-     - 25.05
+     - 4.192
+     - 8.572
+     - 25.342
+     - 3.921
+     - 20.691
    * - logic
-     - 1.37
-     - 2.28
-     - 10.49
-   * - SRAM macros
-     - 0.93
-     - 2.45
-     - 10.73
+     - 2.297
+     - 1.244
+     - 10.433
+     - 0.748
+     - 9.938
+   * - SRAM macros, as the analysis weighs them
+     - 2.451
+     - 0.927
+     - 10.729
+     - 2.945
+     - 12.747
+   * - SRAM access that the analysis leaves out
+     - 0.938
+     - 6.096
+     - 9.848
+     - 9.036
+     - 12.788
    * - total
-     - 23.22
-     - 10.71
-     - 66.05
+     - 11.832
+     - 30.319
+     - 77.648
+     - 23.041
+     - 70.370
+   * - leakage, included above
+     - 0.004
+     - 0.010
+     - 0.024
+     - 0.007
+     - 0.021
 
-The workload of 187.15 us takes 12,360.6 nJ. At this power the static drop from the
-block's supply pins is 0.195% on VDD and 0.226% on VSS at the top, and 0.033% and
-0.030% inside a partition, 0.228% and 0.256% added, against the 3% limit.
+The kinds are the report's clock, sequential and combinational power and its macro power,
+split into what the analysis gives the SRAM instances and the access power that the
+configuration adds to them. These figures average the whole workload run of 187.15 us, which
+holds the reset, the configuration and the carriers' lock. In the bench's workload window all
+four carriers are live, and the SRAM accesses draw more: 3.65 mW in each capture buffer
+against 3.33 mW, 6.95 mW in rxa_top's banks against 6.52 mW, and 12.46 mW in the
+derivative's banks against 11.71 mW. For the steady state, add 1.72 mW to rxa_top's figure
+or 2.04 mW to the derivative's. The rest of the block was not analysed over the window.
+
+The workload run takes 14,531.8 nJ at rxa_top and 13,169.8 nJ at the derivative. At this
+power the static drop from the block's supply pins is 0.207% on VDD and 0.237% on VSS at
+rxa_top's top level, 0.502% and 0.406% at the derivative's, and 0.034% and 0.028% inside a
+partition. The levels add up to at most 0.271% at rxa_top and 0.536% at the derivative,
+against the 3% limit and each level's share of 1.5%.
 
 Pins and keep-outs
 ~~~~~~~~~~~~~~~~~~

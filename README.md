@@ -76,7 +76,7 @@ b1k-hold-3 (merged at f21e7bf). Release 1.5's `rxa_top` is in brackets:
 | DRC and LVS with the kit's decks | clean | clean | clean | clean |
 | coverage of lines and branches, design's own bench | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
 | mutants caught, all and control draws, with the second bench | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 16 of 20 | 26 of 30, 17 of 20 |
-| power at the bench's workload, typical corner (goal of the project's configuration) | 70.0 mW, 62.0 mW (derivative) | 10.89 mW | 67.80 mW (68.02) | 57.58 mW |
+| power at the bench's workload, typical corner, SRAM access included (goal of the project's configuration; power and IR checks alone, on the same layouts) | 14.178 mW, 79.848 mW, 74.788 mW (derivative) | 11.83 mW | 77.65 mW | 70.37 mW |
 | die area (goal of the project's configuration; the derivative's locked ceiling 4,800,000 um2) | at the 56% outline | 577,353 um2 | 5,527,983 um2 | 4,531,950 um2 (-18.0%) |
 
 Misses, each written down where it is measured:
@@ -101,10 +101,13 @@ Known weaknesses, each written down where it is measured:
   each bank read fits one. The 1024x64 macro's clock to output alone is 7.3 ns at the
   slow corner, so no register on clk_ref can take it within one period; the multicycle is
   held by an RTL assertion that every bench run reaches (the plan, design review row D1).
-- The power analysis weighs the macros' enable states one by one, so it reads the banks
-  low at both tops (0.9 mW at `rxa_top`); by the Liberty's energy per access the
-  derivative's four banks draw about 12.5 mW against 6.9 mW, so its real saving in power
-  is smaller than the 10.2 mW that the sign-off shows (the plan, Clocks and power).
+- The power analysis weighs the macros' enable states one by one, so it reads the SRAM
+  accesses low (0.9 mW for `rxa_top`'s sixteen banks). Each configuration adds what it
+  leaves out per instance, from the typical Liberty's energy per access and the
+  workload's access counts, 9.8 mW at `rxa_top` and 12.8 mW at the derivative, partitions
+  included (the plan, SRAM access power). These figures are estimates, and like the rest
+  of the power they average the whole workload run, where the steady state of the bench's
+  window draws 1.7 to 2.0 mW more at the tops (integration notes, Power).
 - Hold at the fast corner is +0.045 ns at the derivative, on a scan hop into its delayed
   read registers, and the ratio-path skew of `rxa_top` is 0.662 ns, 0.038 ns under its
   limit. `rxa_top`'s setup is +0.301 ns, thinner than release 1.5's +0.655 ns.
