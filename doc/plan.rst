@@ -1107,10 +1107,11 @@ for each state of the enables MEN, WEN and REN. The sign-off's power analysis we
 state by the product of the enables' duties, each pin taken alone. In the wrappers MEN and
 the write or read enable are one event: the single-port wrappers derive WEN and REN from the
 enable, and each port of the capture buffer ties MEN to its own WEN or REN. The analysis
-therefore counts a write at the product of two equal duties. A frame bank of rxa_top that is
-written in 2.2% of its cycles counts 0.05% of them as writes, and port A of the capture
-buffer, written in 92% of its cycles, counts 84%. The analysis also gives weight to states
-that never occur, such as WEN and REN together.
+therefore counts a write at the product of the MEN and WEN duties, where the write rate is
+the WEN duty alone. A frame bank of rxa_top that is written in 2.2% of its cycles and
+enabled in 5.6% counts 0.12% of them as writes, and port A of the capture buffer, written in
+92% of its cycles, counts 84%. The analysis also gives weight to states that never occur,
+such as WEN and REN together.
 
 The access power of each instance is therefore derived apart from the analysis, as its
 writes times the energy of a write plus its reads times the energy of a read, over the run.
@@ -1130,12 +1131,12 @@ steady state draws more, as the last table below shows.
 The analysis's figure for an instance is split into its clock pins, which carry the access
 energy, and its other pins (address, data and enables). The derivation recomputes the
 instance's internal power from the activity and the Liberty as the analysis weighs them, and
-stops where the sum differs from the analysis's own figure by more than 0.5%. On the sign-off
-runs of release 1.6 it agrees within 0.01% at all 21 instances. What the analysis leaves out
-is the derived access power less the clock pins' share. Each level's sign-off configuration
-adds the mean of that over the instances of its macro to every instance, as ``[power]
-macro_mw``. The partition's figure reaches both tops through the partition's own power, which
-each top takes for every ``u_carrier`` instance.
+stops where the sum differs from the analysis's own figure by more than 0.5%. On the
+sign-off runs of release 1.6 it agrees within 0.01% at all 21 instances. What the analysis
+leaves out is the derived access power less the clock pins' share. Each level's sign-off
+configuration adds the mean of that over the instances of its macro to every instance, as
+``[power] macro_mw``. The partition's figure reaches both tops through the partition's own
+power, which each top takes for every ``u_carrier`` instance.
 
 You regenerate the tables with ``make sram-access`` after a sign-off run of every level. The
 script (scripts/sram_access_power.py) fails where a count in the window departs from the
