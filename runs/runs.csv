@@ -171,3 +171,10 @@ ci-16a,2026-12-26,4a568a0,all,ci,,,,0,0,,env HOME= bash .ci/run in a clean clone
 ci-16b,2026-12-26,c9ad74a,all,ci,,,,0,0,,env HOME= bash .ci/run in a clean clone of the release commit: every step passed in 20.8 min
 rel16-bars,2026-12-26,c9ad74a,all,signoff,0.301,0.000,0.045,0,0,,signoff run --release on the checkout's build of the release layouts: rxa_carrier SIGNOFF PASS (30); rxa_top FAIL on the mutants alone (24 of 30; survivors 1 2 7 19 20 22) and rxa_top_b1k FAIL on the mutants alone (25 of 30; survivors 1 2 7 20 30); record passes at each
 release-9,2026-12-26,c9ad74a,all,signoff,0.301,0.000,0.045,0,0,,make signoff in a clean clone of the release 1.6 commit (63 min): DEF and GDS of all three levels equal to the checkout's (the partition's to release 1.5's); rxa_carrier SIGNOFF PASS (29); rxa_top SIGNOFF PASS (30); rxa_top_b1k SIGNOFF PASS (30); every own check of both tops passed
+pw-rxa_carrier-1,2026-12-26,9a94d93-dirty,rxa_carrier,power,,,,,,,signoff run --only power,ir with the capture buffer's macro_mw 0.938: power 11.832 mW; IR 0.034% VDD unchanged; its report holds no GDS digest, so the tops passed it over
+pw-rxa_top-1,2026-12-26,d252570-dirty,rxa_top,power,,,,,,,signoff run --only power,ir with the banks' macro_mw 0.381: 30.319 mW with the partitions counted as nothing (no partition report on their GDS)
+pw-rxa_top_b1k-1,2026-12-26,d252570-dirty,rxa_top_b1k,power,,,,,,,signoff run --only power,ir with the banks' macro_mw 2.259: 23.041 mW with the partitions counted as nothing
+pw-rxa_carrier-2,2026-12-26,d252570-dirty,rxa_carrier,power,,,,,,,signoff run --only power,ir,lvs: power 11.832 mW; IR 0.034% VDD 0.028% VSS; LVS passes; the tops take this report
+pw-rxa_top-2,2026-12-26,22f912b,rxa_top,power,,,,,,,signoff run --only power,ir --record: power 77.648 mW (goal 79.848) with each partition at 11.83 mW; IR 0.207% VDD 0.237% VSS
+pw-rxa_top_b1k-2,2026-12-26,22f912b,rxa_top_b1k,power,,,,,,,signoff run --only power,ir --record: power 70.370 mW (goal 74.788) with each partition at 11.83 mW; IR 0.502% VDD 0.406% VSS
+pw-rxa_carrier-3,2026-12-26,22f912b-dirty,rxa_carrier,power,,,,,,,signoff run --only power --record: power 11.832 mW (goal 14.178) recorded

@@ -10,7 +10,7 @@ rxa_carrier,exceptions,19
 rxa_carrier,hold_slack_ns,0.063318
 rxa_carrier,max_delays_ns,19.138
 rxa_carrier,period_ns,8.138
-rxa_carrier,power_mw,10.8943
+rxa_carrier,power_mw,11.8323
 rxa_carrier,setup_slack_ns,2.06873
 rxa_carrier,synth_cells,16450
 rxa_carrier,timed_endpoints,8981
@@ -26,7 +26,7 @@ rxa_top,exceptions,17
 rxa_top,hold_slack_ns,0.087815
 rxa_top,max_delays_ns,34.138
 rxa_top,period_ns,8.138
-rxa_top,power_mw,67.8001
+rxa_top,power_mw,77.6481
 rxa_top,setup_slack_ns,0.301415
 rxa_top,synth_cells,8805
 rxa_top,timed_endpoints,25610
@@ -43,7 +43,7 @@ rxa_top_b1k,hold_slack_ns,0.045179
 rxa_top_b1k,max_delays_ns,34.138
 rxa_top_b1k,multicycles,3
 rxa_top_b1k,period_ns,8.138
-rxa_top_b1k,power_mw,57.5824
+rxa_top_b1k,power_mw,70.3704
 rxa_top_b1k,setup_slack_ns,0.501947
 rxa_top_b1k,synth_cells,5081
 rxa_top_b1k,timed_endpoints,12974
