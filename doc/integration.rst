@@ -233,11 +233,13 @@ without cell delays, and the other corners were not run.
 The kinds are the report's clock, sequential and combinational power and its macro power,
 split into what the analysis gives the SRAM instances and the access power that the
 configuration adds to them. These figures average the whole workload run of 187.15 us, which
-holds the reset, the configuration and the carriers' lock. In the bench's workload window all
-four carriers are live, and the SRAM accesses draw more: 3.65 mW in each capture buffer
-against 3.33 mW, 6.95 mW in rxa_top's banks against 6.52 mW, and 12.46 mW in the
-derivative's banks against 11.71 mW. For the steady state, add 1.72 mW to rxa_top's figure
-or 2.04 mW to the derivative's. The rest of the block was not analysed over the window.
+holds the reset, the configuration and the carriers' lock. In the bench's workload window
+(53.82 to 187.15 us) all four carriers are live, and the block draws more. Analysed over the
+window alone, with the access power derived for the window in the same way, each partition
+draws 12.60 mW, ``rxa_top`` 81.30 mW and ``rxa_top_b1k`` 74.29 mW. Of the increase, the SRAM
+accesses take 3.65 mW in each capture buffer against 3.33 mW, 6.95 mW in rxa_top's banks
+against 6.52 mW, and 12.46 mW in the derivative's banks against 11.71 mW. Budget the
+window's figures for continuous operation.
 
 The workload run takes 14,531.8 nJ at rxa_top and 13,169.8 nJ at the derivative. At this
 power the static drop from the block's supply pins is 0.207% on VDD and 0.237% on VSS at

@@ -123,5 +123,43 @@ Both tops' goal checks end in an error on the throughput goal
 (``bench_out_sets_per_kcycle``), which needs the bench that these runs left out. The die
 area goals pass at every level.
 
+The analysis averages the whole workload run, because no configuration sets a window. A
+trial judged the power over the bench's window alone (win-rxa_carrier-1, win-rxa_top-1,
+win-rxa_top_b1k-1, ``--only power``), each with a configuration in build/ that holds the
+level's configuration with ``[power] from_ns = "workload_start_ns"`` and ``to_ns =
+"workload_end_ns"`` in place of ``macro_mw``. Its activity gives every SRAM exactly the
+schedule's rates (3.840, 15.360 and 61.44 million writes and reads a second), which
+confirms that an enable's duty times the clock's edges counts the accesses. The access
+power that the analysis leaves out there was derived as above and added by hand.
+
+.. list-table:: Power over the bench's workload window, typical corner (trial)
+   :header-rows: 1
+
+   * - Level
+     - Analysis alone (mW)
+     - Access left out (mW)
+     - With access (mW)
+     - Goal (mW)
+   * - rxa_carrier
+     - 11.811
+     - 0.790
+     - 12.600
+     - 14.178
+   * - rxa_top
+     - 71.675
+     - 6.468 + 4 x 0.790
+     - 81.299
+     - 79.848
+   * - rxa_top_b1k
+     - 61.682
+     - 9.455 + 4 x 0.790
+     - 74.294
+     - 74.788
+
+The tops' rows count each partition at its window figure (the trial's top runs took the
+partition's whole-run 11.83 mW, which was taken out again). Over the window rxa_top would
+miss its goal by 1.45 mW, and its analysis alone already reads 71.68 mW against the 70.0 mW
+of the goal before the raise.
+
 Not run: a whole sign-off of any level with the new configurations, the project's own IR
-check that adds the levels, and a power analysis over the bench's workload window alone.
+check that adds the levels, and IR drop at the window's power.

@@ -178,3 +178,6 @@ pw-rxa_carrier-2,2026-12-26,d252570-dirty,rxa_carrier,power,,,,,,,signoff run --
 pw-rxa_top-2,2026-12-26,22f912b,rxa_top,power,,,,,,,signoff run --only power,ir --record: power 77.648 mW (goal 79.848) with each partition at 11.83 mW; IR 0.207% VDD 0.237% VSS
 pw-rxa_top_b1k-2,2026-12-26,22f912b,rxa_top_b1k,power,,,,,,,signoff run --only power,ir --record: power 70.370 mW (goal 74.788) with each partition at 11.83 mW; IR 0.502% VDD 0.406% VSS
 pw-rxa_carrier-3,2026-12-26,22f912b-dirty,rxa_carrier,power,,,,,,,signoff run --only power --record: power 11.832 mW (goal 14.178) recorded
+win-rxa_carrier-1,2026-12-26,b798f25-dirty,rxa_carrier,power,,,,,,,trial: signoff run --only power with the window 53817 to 187150 ns in place of macro_mw: 11.811 mW; 12.600 mW with the window's left-out access (0.790 mW)
+win-rxa_top-1,2026-12-26,b798f25-dirty,rxa_top,power,,,,,,,trial: the same over the window: 81.30 mW with the access added and the partitions at their window figure, 1.45 mW over the goal of 79.848 mW
+win-rxa_top_b1k-1,2026-12-26,b798f25-dirty,rxa_top_b1k,power,,,,,,,trial: the same over the window: 74.29 mW with the access added and the partitions at their window figure (goal 74.788 mW)

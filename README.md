@@ -106,8 +106,9 @@ Known weaknesses, each written down where it is measured:
   leaves out per instance, from the typical Liberty's energy per access and the
   workload's access counts, 9.8 mW at `rxa_top` and 12.8 mW at the derivative, partitions
   included (the plan, SRAM access power). These figures are estimates, and like the rest
-  of the power they average the whole workload run, where the steady state of the bench's
-  window draws 1.7 to 2.0 mW more at the tops (integration notes, Power).
+  of the power they average the whole workload run. Over the bench's workload window alone
+  the tops draw 81.30 mW and 74.29 mW, so `rxa_top` then lies 1.45 mW over its goal
+  (integration notes, Power).
 - Hold at the fast corner is +0.045 ns at the derivative, on a scan hop into its delayed
   read registers, and the ratio-path skew of `rxa_top` is 0.662 ns, 0.038 ns under its
   limit. `rxa_top`'s setup is +0.301 ns, thinner than release 1.5's +0.655 ns.
