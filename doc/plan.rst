@@ -1126,7 +1126,9 @@ Note that the analysis averages the activity over the whole workload run (0 to 1
 reset, configuration and the carriers' lock included, and not over the bench's workload
 window (53.82 to 187.15 us). The figure that a configuration adds is the part left out on the
 same basis, so that the sign-off's ``power_mw`` stays the average of one run. The window's
-steady state draws more, as the last table below shows.
+steady state draws more, in the SRAMs as the last table below shows and in the logic as
+well. Analysed over the window alone, rxa_top draws 81.30 mW, 1.45 mW over its goal, and the
+derivative 74.29 mW (run record SRAM access power in the sign-off).
 
 The analysis's figure for an instance is split into its clock pins, which carry the access
 energy, and its other pins (address, data and enables). The derivation recomputes the
