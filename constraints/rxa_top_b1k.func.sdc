@@ -94,17 +94,22 @@ foreach carrier {0 1 2 3} {
 set_max_delay -ignore_clock_latency 2.0 -to [get_pins u_carrier*/rx_rst_n]
 
 # Scan ports, which carry chain data in shift mode only, and which that mode times.
-# Give them a delay anyway, so that no input or output of this mode is left without one.
-set_input_delay -clock clk_ref 0.0 [get_ports {scan_in[*]}]
+# Give them a delay anyway, so that no input or output of this mode is left without one. The
+# inputs count from the mean clock arrival, as each partition's own scan inputs do.
+set_input_delay {*}[at_mean_arrival clk_ref] 0.0 [get_ports {scan_in[*]}]
 set_output_delay -clock clk_ref 0.0 [get_ports {scan_out[*]}]
 
 # Bound the scan inputs to one clk_ref period, and cut their hold. The tester holds them still in
 # this mode and scan_en low keeps every chain from reading them, but each partition's first chain
 # starts on a receive-clock register, so they cross into rx_clk there and keep a bound, the same
-# clk_ref period as the partition's other crossings. The 3.0 ns of routing that the partition's
-# shift budget leaves the top is a shift-mode figure, and the flat timing of that mode times these
-# paths whole against the tester clock.
-set_max_delay -ignore_clock_latency 8.138 -from [get_ports {scan_in[*]}]
+# clk_ref period as the partition's other crossings. The bound counts clock latency, unlike those.
+# A partition's view folds the clock latency of each chain's first register (0.9 to 1.2 ns at the
+# slow corner) into the pin's setup, where a bound without latency can't take it off, and the top
+# then read these paths that much better than the flat design. The rx_clk registers take their
+# clock some 2.4 ns before the mean clk_ref arrival, so the crossing's bound is the tighter for it.
+# The bound ends at clocked pins, since the antenna diodes at the partitions' scan pins would end it
+# in the flat design with no capture latency, out of the top's sight.
+set_max_delay 8.138 -from [get_ports {scan_in[*]}] -to [all_clocks]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # Cut the scan output in this mode, since the tester reads it only while shifting
