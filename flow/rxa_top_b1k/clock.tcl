@@ -10,16 +10,17 @@ source $::env(FLOW_DIR)/rxa_top/clock.tcl
 # words, with almost no wire between them, and in shift mode the clk_div4 tree
 # takes the test clock some 0.1 ns later than in function mode, behind the
 # divided roots' test delay. The read gate takes the same buffers because the
-# scan chains hop both ways between read and lane registers.
+# scan chains hop both ways between read and lane registers. Buffers are added
+# until the lag is reached, never to the nearest step: a store left 0.035 ns
+# short took 30 hold buffers on its skid registers in shift mode.
 proc delay_read_gates {} {
   estimate_parasitics -placement
   set target [expr {[mean_pin_arrival u_out_stage/skid_data*/CLK] + $::lane_gate_lag}]
   foreach store [lsort [lmap gate [get_cells u_store_c*/u_lane_gate/u_cell] {lindex [split [get_full_name $gate] /] 0}]] {
     set arrival [mean_pin_arrival $store/sample*/CLK]
     set early [expr {$target - $arrival}]
-    set step 0.08
     set added 0
-    while {$target - $arrival > $step / 2 && $added < 6} {
+    while {$target - $arrival > 0 && $added < 6} {
       foreach gate {u_read_gate u_lane_gate} {
         set cell $store/$gate/u_cell
         set location [[[block] findInst $cell] getLocation]
@@ -31,9 +32,7 @@ proc delay_read_gates {} {
       }
       incr added
       estimate_parasitics -placement
-      set next [mean_pin_arrival $store/sample*/CLK]
-      set step [expr {$next - $arrival}]
-      set arrival $next
+      set arrival [mean_pin_arrival $store/sample*/CLK]
     }
     flow_log [format "%s: lane registers %.3f ns ahead of the target, %d delay buffers at each gate, %.3f ns after them" \
       $store $early $added [expr {$target - $arrival}]]
