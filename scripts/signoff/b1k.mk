@@ -23,7 +23,8 @@ B1K_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 
 # The checks of the top alone. The partition is the base's, so its own checks are those of
 # make signoff-own.
-B1K_STA_CHECKS := flat-timing-func flat-timing-shift clock-skew clock-skew-shift crossing-table hold-share-top \
+B1K_STA_CHECKS := flat-timing-func flat-timing-shift clock-skew clock-skew-shift crossing-table ref-time-spread-slow \
+  ref-time-spread-fast hold-share-top \
   utilization-top floorplan-top topmetal2-spacing ir-drop-sum clock-slew-limit bank-read-path
 B1K_OWN_CHECKS := signoff-own-sta signoff-scan-top fourstate-rtl-top fourstate-netlist-top signoff-own-faults \
   signoff-sim-faults-b1k bank-read-path-fault-b1k

@@ -39,11 +39,11 @@ CARRIER_LEFS := $(KIT_LEF_DIR)/sg13g2_tech.lef $(KIT_LEF_DIR)/sg13g2_stdcell.lef
 TOP_LEFS := $(KIT_LEF_DIR)/sg13g2_tech.lef $(KIT_LEF_DIR)/sg13g2_stdcell.lef \
   $(KIT_SRAM_LEF_DIR)/$(TOP_BANK_MASTER).lef $(CARRIER_ABSTRACT)
 
-OWN_STA_CHECKS := flat-timing-func flat-timing-shift clock-skew clock-skew-shift crossing-table hold-share-carrier \
-  hold-share-top utilization-carrier utilization-top floorplan-carrier floorplan-top topmetal2-spacing ir-drop-sum \
-  clock-slew-limit equiv-release15 equiv-release15-fault
+OWN_STA_CHECKS := flat-timing-func flat-timing-shift clock-skew clock-skew-shift crossing-table ref-time-spread-slow \
+  ref-time-spread-fast hold-share-carrier hold-share-top utilization-carrier utilization-top floorplan-carrier \
+  floorplan-top topmetal2-spacing ir-drop-sum clock-slew-limit equiv-release15 equiv-release15-fault
 
-.PHONY: signoff-own-sta signoff-own-faults crossing-table own-parasitics $(OWN_STA_CHECKS)
+.PHONY: signoff-own-sta signoff-own-faults crossing-table own-parasitics ref-time-spread $(OWN_STA_CHECKS)
 
 # Run every own check, each to its end, and list the verdicts
 signoff-own-sta:
@@ -131,6 +131,15 @@ doc-crossings: crossing-table
 	python3 scripts/crossing_doc.py --table $(SIGNOFF_OWN_DIR)/crossings.rst --log $(SIGNOFF_OWN_DIR)/crossing-table.log \
 	  --level $(TOP_LEVEL) --layouts $(dir $(TOP_FINAL_DEF)) $(if $(LAYOUT_COMMIT),--layout-commit $(LAYOUT_COMMIT)) \
 	  --command "make doc-crossings" --out $(TOP_CROSSING_DOC)
+
+# Arrival of the reference time at the four partitions' first registers, one corner a session.
+# The alignment accuracy takes their spread as under 1 ns.
+REF_TIME_SPREAD_NS := 1.0
+ref-time-spread: ref-time-spread-slow ref-time-spread-fast
+
+ref-time-spread-slow ref-time-spread-fast: ref-time-spread-%: own-parasitics
+	$(call flat_run,ref_time_spread.tcl,ref-time-spread-$*,func,$*,SPREAD_REPORT=$(SIGNOFF_OWN_DIR)/ref-time-spread-$*.rpt \
+	  SPREAD_LIMIT_NS=$(REF_TIME_SPREAD_NS))
 
 # Hold-buffer share and utilization of each level
 hold-share-carrier:

@@ -38,6 +38,14 @@ expect_fail flat_no_parasitics '^FAIL  CARRIER_PARASITICS: cannot read .*typ.spe
   $make_cmd --no-print-directory -f "$mk" flat-timing-func SIGNOFF_OWN_DIR="$out/flat_no_parasitics" \
   CARRIER_PARASITICS="$out/slow_only" FLAT_CORNER_LIST="slow typ"
 
+# Reference time with partition 3's Gray copies far too slow, and with the fast parasitics missing
+expect_fail ref_time_slow_copies '^FAIL  reference time spread at slow: [0-9.]+ ns early to late' \
+  $make_cmd --no-print-directory -f "$mk" ref-time-spread-slow SIGNOFF_OWN_DIR="$out/ref_time_slow_copies" \
+  FLAT_EXTRA_SDC=$cases/signoff_slow_ref_time.sdc
+expect_fail ref_time_no_parasitics '^FAIL  CARRIER_PARASITICS: cannot read .*fast.spef' \
+  $make_cmd --no-print-directory -f "$mk" ref-time-spread-fast SIGNOFF_OWN_DIR="$out/ref_time_no_parasitics" \
+  CARRIER_PARASITICS="$out/slow_only"
+
 # Flat timing with a frame bank other than the one that the netlist holds
 if test -n "${FAULT_BANK_MASTER:-}"; then
   expect_fail flat_wrong_bank '^FAIL  [0-9]+ instances have no Liberty cell, first .*u_macro' \
