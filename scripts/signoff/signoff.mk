@@ -141,6 +141,11 @@ ref-time-spread-slow ref-time-spread-fast: ref-time-spread-%: own-parasitics
 	$(call flat_run,ref_time_spread.tcl,ref-time-spread-$*,func,$*,SPREAD_REPORT=$(SIGNOFF_OWN_DIR)/ref-time-spread-$*.rpt \
 	  SPREAD_LIMIT_NS=$(REF_TIME_SPREAD_NS))
 
+# Slack of the scan inputs into the partitions in each mode, beside the top's own timing
+.PHONY: scan-input-slack-func scan-input-slack-shift
+scan-input-slack-func scan-input-slack-shift: scan-input-slack-%: own-parasitics
+	$(call flat_run,scan_input_slack.tcl,scan-input-slack-$*,$*,slow fast,SCAN_INPUT_REPORT=$(SIGNOFF_OWN_DIR)/scan-input-slack-$*.rpt)
+
 # Hold-buffer share and utilization of each level
 hold-share-carrier:
 	$(call own_run,hold-share-carrier,python3 $(SIGNOFF_SCRIPTS)/cell_area.py --check hold --level rxa_carrier \
