@@ -68,10 +68,14 @@ set config [get_ports {cfg_in_ready cfg_out_data[*] cfg_out_valid}]
 set_output_delay {*}[at_mean_arrival clk_div4] -max 14.6 $config
 set_output_delay {*}[at_mean_arrival clk_div4] -min 0.0 $config
 
-# Bound the reference time from the clk_ref register clock pin to each partition's pins to 1.0 ns,
-# which keeps the spread of the four routes under 1 ns, as the alignment accuracy assumes. Inside the
-# partitions the word goes to rx_clk synchronizers, whose hold the partition cuts, and to a clk_ref
-# register, whose hold stays timed.
+# Bound the reference time from each Gray copy's clock pin to its partition's pins to 1.0 ns. The bound
+# ends on the setup arcs of the partition's view, which take the partition's clock latency off its
+# path to the first registers, so each copy gets 1.2 to 1.3 ns at the slow corner for its clock to
+# output and its route. It bounds each route, not their spread, and the copies' own clock skew is out
+# of it. The spread of the arrivals at the four partitions' first registers, which the alignment
+# accuracy takes as under 1 ns, is measured flat (make ref-time-spread). Inside the partitions the word
+# goes to rx_clk synchronizers, whose hold the partition cuts, and to a clk_ref register, whose hold
+# stays timed.
 set_max_delay -ignore_clock_latency 1.0 -from [get_clocks clk_ref] -to [get_pins {u_carrier*/ref_time_gray[*]}]
 
 # Time each bank's read into its read register over two clk_ref cycles. The register's clock gate

@@ -1048,10 +1048,61 @@ Alignment accuracy
 
 The tag resolves one clk_ref period, 8.138 ns, and when the receive clock has no
 drift to dither it, two carriers captured less than a period apart can keep equal
-tags. The four ``ref_time_gray`` routes from ``ref_timer`` to the partitions are
-bounded by a maximum-delay constraint so that their spread stays under 1 ns. The
-alignment bound is the sum, one clk_ref period plus the route spread, and the
-testbench checks it.
+tags. The tags of two carriers also differ by the spread of the times at which a bit
+of the reference time changes at their synchronizers. ``ref_timer`` registers one
+Gray copy of the reference time for each partition, placed at that partition's pins,
+and the alignment bound takes the spread of the copies' arrivals at the four
+partitions' synchronizers as under 1 ns. The alignment bound is the sum, one clk_ref
+period plus that spread, and the testbench checks it.
+
+The top's constraints bound each copy from its clock pin to its partition's pins to
+1.0 ns without clock latency. This bound ends on the setup arc of the partition's
+timing view at the pin, which takes the partition's clock latency off its own path
+to the first register, so each copy gets 1.2 to 1.3 ns at the slow corner for its
+clock-to-output delay and its route. It bounds each route, not their spread, and the
+skew between the copies' clocks is not in it. The flat timing, where these pins lie
+inside the design, times the same paths whole against the 6.0 ns that the two levels
+share for this crossing.
+
+The spread itself is measured on the flat layout by ``make ref-time-spread``, one of
+the own checks of both tops. At each corner it takes the arrival of each bit and edge
+at the four synchronizers, counted from the clk_ref edge at the port, so the copies'
+clock skew is included. The window runs from the earliest early arrival to the latest
+late arrival, with the 5% OCV at both ends, and must stay under 1 ns at every bit.
+
+.. list-table:: Spread of the reference time at the synchronizers, worst bit (ns)
+   :header-rows: 1
+
+   * - Layout
+     - Corner
+     - Window
+     - Late arrivals alone
+     - From the copies' clock pins
+   * - rxa_top, release 1.6
+     - slow
+     - 0.742
+     - 0.355
+     - 0.199
+   * - rxa_top, release 1.6
+     - fast
+     - 0.264
+     - 0.101
+     - 0.073
+   * - rxa_top_b1k, layout b1k-scan-3
+     - slow
+     - 0.835
+     - 0.454
+     - 0.495
+   * - rxa_top_b1k, layout b1k-scan-3
+     - fast
+     - 0.361
+     - 0.201
+     - 0.190
+
+The spread meets the 1 ns at both tops and both corners, so the 1.0 ns bound stays as
+it is. The clk_ref registers behind the same pins spread by up to 0.02 ns more than
+the synchronizers. The run record "Reference time at the partitions" gives the
+figures in full.
 
 The rate estimate's LSB is 2^-30 input samples per output. Across the 2,048
 samples of a frame bank column the error that it can add is
@@ -1255,7 +1306,7 @@ Targets
      - RTL assertion
    * - alignment accuracy
      - one clk_ref period plus the ``ref_time_gray`` spread
-     - testbench
+     - testbench, and the spread under 1 ns by project script
    * - dropped sets under back-pressure
      - counted, never silent
      - testbench
