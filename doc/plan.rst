@@ -2228,10 +2228,12 @@ the taller macro. The IR-drop share of the top stays 1.5%.
 Clocks and power
 ~~~~~~~~~~~~~~~~
 
-The clocks are rxa_top's. Each bank takes clk_ref through its wrapper's clock mux, and
-its read register through a clock gate, from the same clk_ref tree as the rest of the
-frame store. The insertion delay limit (5.1 ns) is easier than in rxa_top, whose die is
-302 um taller.
+The clocks and the constraints of both modes are rxa_top's, with the frame stores in
+place of the banks and the bank read's two cycles. The scan inputs are bounded with
+clock latency at both ends, as `Port timing`_ describes. Each bank takes clk_ref
+through its wrapper's clock mux, and its read register through a clock gate, from the
+same clk_ref tree as the rest of the frame store. The insertion delay limit (5.1 ns)
+is easier than in rxa_top, whose die is 302 um taller.
 
 rxa_top's sixteen wrappers launch 1,200 registers on ungated inverted clocks, and
 these trees draw 6.7 mW (runs/power-gating.rst). The derivative has four wrappers with

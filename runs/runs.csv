@@ -171,3 +171,13 @@ ci-16a,2026-12-26,4a568a0,all,ci,,,,0,0,,env HOME= bash .ci/run in a clean clone
 ci-16b,2026-12-26,c9ad74a,all,ci,,,,0,0,,env HOME= bash .ci/run in a clean clone of the release commit: every step passed in 20.8 min
 rel16-bars,2026-12-26,c9ad74a,all,signoff,0.301,0.000,0.045,0,0,,signoff run --release on the checkout's build of the release layouts: rxa_carrier SIGNOFF PASS (30); rxa_top FAIL on the mutants alone (24 of 30; survivors 1 2 7 19 20 22) and rxa_top_b1k FAIL on the mutants alone (25 of 30; survivors 1 2 7 20 30); record passes at each
 release-9,2026-12-26,c9ad74a,all,signoff,0.301,0.000,0.045,0,0,,make signoff in a clean clone of the release 1.6 commit (63 min): DEF and GDS of all three levels equal to the checkout's (the partition's to release 1.5's); rxa_carrier SIGNOFF PASS (29); rxa_top SIGNOFF PASS (30); rxa_top_b1k SIGNOFF PASS (30); every own check of both tops passed
+b1k-scan-1,2026-12-26,59898dd,rxa_top_b1k,final,0.570,0.000,0.050,15,0,227640,derivative's scan inputs timed as rxa_top's (mean clk_ref arrival and latency at both ends); netlist unchanged; placement setup -3.399 ns against -4.078 ns on release 1.6
+so-b1k-1,2026-12-26,59898dd-dirty,rxa_top_b1k,signoff,0.434,0.000,0.042,,0,227640,signoff run of b1k-scan-1: SIGNOFF PASS (30 checks)
+own-b1k-1,2026-12-26,59898dd-dirty,rxa_top_b1k,own,,,,,,,make signoff-own-b1k on b1k-scan-1: every check passed but the hold-buffer goal (2.52% against 2.5%); 49 shift-mode hold buffers on out_stage's skid data registers where three frame stores' lane gates stopped short of the 0.32 ns lag
+b1k-scan-2,2026-12-26,542cac4,rxa_top_b1k,final,0.483,0.000,0.050,15,0,227680,lane gates' delay buffers rounded up to the lag: hold share 2.31%
+so-b1k-2,2026-12-26,542cac4-dirty,rxa_top_b1k,signoff,0.313,0.000,0.044,,0,227680,signoff run of b1k-scan-2: SIGNOFF FAIL on the record alone (setup 0.313 ns at ref_time[2] to align_ctrl/lane_index[9] against 0.502 ns recorded); the flow read that path at 0.675 ns and its 0.50 ns round stopped at the ref_time_gray bound
+b1k-scan-3,2026-12-26,f74d183,rxa_top_b1k,final,0.483,0.000,0.050,15,0,227800,last function-mode ECO round to 0.85 ns with the ref_time_gray bound eased while it runs: 29 cells resized
+so-b1k-3,2026-12-26,f74d183-dirty,rxa_top_b1k,signoff,0.438,0.000,0.044,,0,227800,signoff run of b1k-scan-3: SIGNOFF PASS (30 checks); lane_index[9] at 0.772 ns; scan inputs at the top 0.105 to 0.179 ns under flat at the slow corner (0.933 to 1.200 ns over on release 1.6)
+own-b1k-3,2026-12-26,f74d183-dirty,rxa_top_b1k,own,0.573,0.000,0.044,,,227800,make signoff-own-b1k on b1k-scan-3: every check passed but the sparse-top broken-input case: it kept a fill cell of the new DEF and stopped on no standard cell
+own-b1k-4,2026-12-26,2d1581e-dirty,rxa_top_b1k,own,0.573,0.000,0.044,,,227800,make signoff-own-b1k on b1k-scan-3 with the sparse-top case mended: every check passed; reference time spread 0.835 ns at slow and 0.361 ns at fast; skew clk_ref to clk_div4 0.678 ns
+ref-time-1,2026-12-26,ac26511-dirty,rxa_top,own,,,,,,,make ref-time-spread on release 1.6's layout: 0.742 ns at slow and 0.264 ns at fast against 1 ns; rxa_top laid out again after its constraint comment changed: netlist DEF GDS and views byte-equal to release 1.6's
