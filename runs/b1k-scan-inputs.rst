@@ -79,7 +79,7 @@ The flow's ECO read the same path at 0.675 ns, 0.36 ns better, with the last gat
 slew at 0.87 ns. Its function-mode round repairs setup to 0.50 ns, but the worst ends
 that it sees are the bounded routes to the partitions' ``ref_time_gray`` pins
 (0.474 ns), which no repair can shorten, and the repair stopped there with nothing
-changed (RSZ-9933, "further steps gained less than they cost"). The derivative's ECO
+changed, since no step raised the worst slack. The derivative's ECO
 now ends with one more function-mode round to 0.85 ns, with that bound eased to one
 period while it runs and read back from the constraints after it. The round resizes
 29 cells. The sign-off reads ``lane_index[9]`` at 0.772 ns, and its worst setup is

@@ -28,9 +28,9 @@ Each copy thus gets 1.2 to 1.3 ns at the slow corner (rxa_top 1.20 to 1.21 ns on
 worst paths, the derivative 1.27 to 1.31 ns) for its clock-to-output delay and its
 route, and 1.12 to 1.15 ns at the fast corner. The bound holds each route on its own.
 It does not hold the spread, and the skew between the four copies' clocks lies outside
-it. In the flat design the pins are hierarchical, so the timer drops the bound there
-(STA-3440, "no path can end at 'u_carrier0/ref_time_gray[15]'"). The flat timing
-times these paths whole, through the pins, against the 6.0 ns that the two levels share.
+it. In the flat design the pins are hierarchical and no path can end at them, so the timer
+drops the bound there with a warning. The flat timing times these paths whole, through
+the pins, against the 6.0 ns that the two levels share.
 
 Measurement
 -----------
