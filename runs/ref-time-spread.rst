@@ -117,8 +117,8 @@ Checks on broken inputs
 
 The first makes partition 3's copies four times slower (``tests/cases/signoff_slow_ref_time.sdc``),
 the second leaves out the fast corner's parasitics. These lines are from the derivative's
-own checks (own-b1k-4). Run alone on rxa_top, the cases failed the same way (2.276 ns at
-bit 10, and the missing parasitics).
+own checks (own-b1k-4). On rxa_top the cases failed the same way (2.276 ns at bit 10, and
+the missing parasitics).
 
 Runs
 ----
@@ -136,6 +136,7 @@ the SDC text changes, in the hand-off's ``rxa_top.func.sdc`` and in the views' w
 copies (``views/rxa_top_slow.sdc`` and the typical and fast ones). The derivative,
 laid out again after the same comment change, was byte-equal too.
 
-Not run: the rest of ``make signoff-own`` on rxa_top, whose layout and views are
-byte-equal to those that passed it for release 1.6 (own-16a). The new check and its two
-broken-input cases were run on it alone, as above.
+On rxa_top, ``make signoff-own-faults`` (own-faults-top-1) caught every case, the two
+above and the sparse top among them. Not run: the rest of ``make signoff-own`` on
+rxa_top, whose layout and views are byte-equal to those that passed it for release 1.6
+(own-16a).

@@ -181,3 +181,4 @@ so-b1k-3,2026-12-26,f74d183-dirty,rxa_top_b1k,signoff,0.438,0.000,0.044,,0,22780
 own-b1k-3,2026-12-26,f74d183-dirty,rxa_top_b1k,own,0.573,0.000,0.044,,,227800,make signoff-own-b1k on b1k-scan-3: every check passed but the sparse-top broken-input case: it kept a fill cell of the new DEF and stopped on no standard cell
 own-b1k-4,2026-12-26,2d1581e-dirty,rxa_top_b1k,own,0.573,0.000,0.044,,,227800,make signoff-own-b1k on b1k-scan-3 with the sparse-top case mended: every check passed; reference time spread 0.835 ns at slow and 0.361 ns at fast; skew clk_ref to clk_div4 0.678 ns
 ref-time-1,2026-12-26,ac26511-dirty,rxa_top,own,,,,,,,make ref-time-spread on release 1.6's layout: 0.742 ns at slow and 0.264 ns at fast against 1 ns; rxa_top laid out again after its constraint comment changed: netlist DEF GDS and views byte-equal to release 1.6's
+own-faults-top-1,2026-12-26,b906b39,rxa_top,own,,,,,,,make signoff-own-faults on rxa_top of release 1.6: every case caught; the reference time with partition 3's copies four times slower fails at 2.276 ns and the sparse top at 47.9%
