@@ -2148,6 +2148,94 @@ module rxa_tb;
       fail($sformatf("request %08h %08h answered with status %0d, expected %0d", header, data, status, expect_status));
   endtask
 
+  // Lock counted from the first output of a window
+
+  // With both gains at 0 and RATE_NOM at 1.0, a carrier at 0 ppm moves its window only by forced
+  // advances, each of which takes 4 clk_ref periods off a positive error. With the first error e0
+  // below LOCK.threshold, every update up to the one that locks is forced, so the error stays at
+  // e0 less 4 periods for each of the LOCK.count outputs once the loop has locked.
+  localparam int RELOCK_COUNT = 8;
+
+  int relock_from = 1;
+
+  // Enable carrier c again and read PHASE_ERR with the header taken a number of clk_div4 edges
+  // after the edge that took the enabling write. Return the edges that it actually took. The
+  // carrier stays disabled until its capture buffer has drained, so that every restart begins
+  // from the same words.
+  task automatic relock_read(input int c, input int delay, output logic [31:0] error, output int taken);
+    longint enabled;
+    int     waited;
+    cfg_write(c, CAR_CTRL, 32'h0, STATUS_OK);
+    run_cycles(64);
+    cfg_write(c, CAR_CTRL, RESET_CAR_CTRL, STATUS_OK);
+    enabled = cfg_taken_edge;
+    cfg_acquire();
+    while (div4_edges < enabled + delay - 1) @(div4_tick);
+    read_at_once(c, CAR_PHASE_ERR, error, waited);
+    cfg_release();
+    taken = int'(cfg_taken_edge - enabled);
+  endtask
+
+  // Find e0 as the first PHASE_ERR after a run of zeros, one edge later at each restart, then
+  // let the loop lock and compare the error that it keeps
+  task automatic relock_check(input int c);
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] settled;
+    logic [31:0] first;
+    longint      expected;
+    int          taken;
+    int          last_zero;
+    bit          found;
+    real         ppm;
+    ppm = rx_ppm[c];
+    cfg_write(c, CAR_CTRL, 32'h0, STATUS_OK);
+    rx_retime(c, 0.0);
+    cfg_write(c, CAR_GAINS, 32'h0, STATUS_OK);
+    cfg_write(c, CAR_LOCK, {16'(RELOCK_COUNT), 16'hFFFF}, STATUS_OK);
+    last_zero = -1;
+    found     = 1'b0;
+    for (int delay = relock_from; delay < 64 && !found; delay++) begin
+      relock_read(c, delay, value, taken);
+      if (value === '0) begin
+        last_zero = taken;
+      end else if (taken == last_zero + 1) begin
+        first = value;
+        found = 1'b1;
+      end else if (last_zero < 0) begin
+        fail($sformatf("carrier %0d PHASE_ERR reads %08h at the first read after it was enabled, before any could be 0", c, value));
+        break;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("carrier %0d PHASE_ERR never left 0 in 64 clk_div4 cycles after it was enabled", c));
+    end else begin
+      // Start the next carrier's search a few edges early
+      relock_from = last_zero > 4 ? last_zero - 3 : 1;
+      run_cycles(200);
+      cfg_read(c, CAR_STATUS, status, STATUS_OK);
+      cfg_read(c, CAR_PHASE_ERR, settled, STATUS_OK);
+      cfg_read(c, CAR_PHASE_ERR, value, STATUS_OK);
+      expected = longint'($signed(first)) - ($signed(first) > 0 ? 1 : -1) * 1024 * RELOCK_COUNT;
+      note($sformatf("carrier %0d: first error %0d, read from clk_div4 edge W + %0d of the enabling write, and %0d once locked",
+                     c, $signed(first), last_zero + 2, $signed(settled)));
+      if ($signed(first) >= 32'sh0000_FFFF || $signed(first) <= -32'sh0000_FFFF ||
+          expected >= -4096 - 1024 && expected <= 4096 + 1024)
+        fail($sformatf("carrier %0d first error %0d is not below the lock threshold with room for %0d forced advances",
+                       c, $signed(first), RELOCK_COUNT));
+      else if (status[0] !== 1'b1 || status[2:1] !== 2'b00)
+        fail($sformatf("carrier %0d STATUS %08h after a lock count of %0d, expected locked", c, status, RELOCK_COUNT));
+      else if (settled !== value || longint'($signed(settled)) != expected)
+        fail($sformatf("carrier %0d PHASE_ERR %0d and %0d after a lock count of %0d, expected %0d, the first error %0d less %0d forced advances",
+                       c, $signed(settled), $signed(value), RELOCK_COUNT, expected, $signed(first), RELOCK_COUNT));
+    end
+    cfg_write(c, CAR_CTRL, 32'h0, STATUS_OK);
+    rx_retime(c, ppm);
+    cfg_write(c, CAR_GAINS, RESET_GAINS, STATUS_OK);
+    cfg_write(c, CAR_LOCK, RESET_LOCK, STATUS_OK);
+    cfg_write(c, CAR_CTRL, RESET_CAR_CTRL, STATUS_OK);
+  endtask
+
   // cfg: every register, illegal packets, busy, range, back-to-back packets
   task automatic test_cfg();
     logic [31:0] value;
@@ -2434,6 +2522,9 @@ module rxa_tb;
       if (value[0] !== 1'b0) fail($sformatf("carrier %0d STATUS %08h shows lock within 400 outputs of a count of 4096", c, value));
     end
     for (int c = 0; c < 4; c++) cfg_write(c, CAR_LOCK, RESET_LOCK, STATUS_OK);
+
+    note("lock counted from the first output of a window");
+    for (int c = 0; c < 4; c++) relock_check(c);
 
     // A disabled carrier discards what reaches its read side, and 16 words allow for the pointer synchronizers
     note("every carrier disabled by its CTRL.enable");
