@@ -1859,6 +1859,9 @@ module rxa_tb;
     enable_aligner();
     wait_live(4'hF, 300000.0);
     run_fits(1);
+
+    note("lost carriers at 0 ppm from power-on");
+    lost_carriers();
   endtask
 
   // Reset the top in mid-traffic and read a carrier's FILL as the first access, a given number of
@@ -3094,15 +3097,32 @@ module rxa_tb;
   endtask
 
   task automatic test_lost();
+    watchdog_ns = 1.0e6;
+    lost_carriers();
+  endtask
+
+  // The lost carriers from power-on, alone or after another run. A run before it leaves its
+  // delay references, which the new receive phases may move, so the first fits set them again.
+  task automatic lost_carriers();
     logic [31:0] value;
     int          waited;
     bit          pending;
     int          admitted;
-    watchdog_ns = 1.0e6;
+    poll_stop();
+    frame_stop();
+    for (int c = 0; c < 4; c++) begin
+      dref_known[c]   = 1'b0;
+      last_fit_set[c] = -1;
+      fit_clear(c);
+    end
 
     // Fixed receive phases in the second half of the clk_ref period, so that a receive reset
     // ends in its low phase. Carrier 1 stays pending for READ_DELAY + 300 samples.
-    for (int c = 0; c < 4; c++) rx_start(c, 0.0, 4.6 + 0.6 * c, real'($urandom_range(0, 2000)));
+    for (int c = 0; c < 4; c++) begin
+      rx_run[c] = 1'b0;
+      wait (!rx_running[c]);
+      rx_start(c, 0.0, 4.6 + 0.6 * c, real'($urandom_range(0, 2000)));
+    end
     power_on(32, 16);
     out_ready = 1'b1;
     cfg_write(UNIT_TOP, TOP_OFFSET0 + 1, 300, STATUS_OK);
