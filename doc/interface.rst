@@ -273,6 +273,24 @@ The loop is locked once ``|e|`` has stayed below ``LOCK.threshold`` for
 the threshold, when the capture buffer overflows or underflows, when the
 carrier is disabled, and by any reset of the carrier.
 
+The window starts again after every reset of the carrier, after an underflow and
+after ``CTRL.enable`` is set, once it holds its first samples. Its loop then starts
+from the reset state: integrator 0, rate ``RATE_NOM``, NCO phase 0, unlocked. The
+first update takes the error of the window's first output, and the count towards
+``LOCK.count`` starts with that output, so no error measured before the window
+started is used again. The loop therefore locks at the earliest at the update that
+takes the error of the window's output number ``LOCK.count`` - 1, counted from 0.
+The advance is forced according to the lock state before each update, so the
+update that completes the count still forces its advance.
+
+You can see this at the registers. With both gains at 0 and ``RATE_NOM`` at 1.0, a
+window at 0 ppm moves only by forced advances, each of which moves ``e`` by 4
+clk_ref periods (1,024 units) towards 0. If the first error e0 is below
+``LOCK.threshold`` and ``|e|`` stays at 16 periods or more until the loop locks,
+the loop locks after exactly ``LOCK.count`` forced advances and then keeps
+``e`` = e0 - 1,024 ``LOCK.count`` units (e0 + 1,024 ``LOCK.count`` for a negative
+e0), which ``PHASE_ERR`` shows.
+
 The interpolator is a Farrow structure of ``TAPS`` complex taps with fixed Lagrange
 coefficients of order ``TAPS - 1``, through the samples n-floor((TAPS-1)/2) to
 n+ceil((TAPS-1)/2). Results are rounded to the nearest and saturated to 16 bits.
@@ -689,7 +707,8 @@ Carrier registers (units 0 to 3)
      - PHASE_ERR
      - ro
      - 0
-     - 23:0 last phase error ``e``, sign-extended to 32 bits
+     - 23:0 last phase error ``e``, sign-extended to 32 bits; 0 from a write of
+       0 to ``CTRL.enable`` until the first output of the next window
    * - 0x7
      - FILL
      - ro
