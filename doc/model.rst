@@ -17,7 +17,9 @@ TAPS+1 samples that advances by 0, 1 or 2 per output. The interpolator
 (``model/farrow.py``) evaluates the Lagrange polynomial of order TAPS-1 exactly at
 the 14-bit mu, rounds half up and saturates to 16 bits. The rate loop
 (``model/rate_loop.py``) uses the specification's widths, update equations, coarse
-pull-in and lock rules. The loop latency ``L`` is counted in outputs, from the
+pull-in and lock rules. A receive reset restarts the window with the loop in its
+reset state, so the count towards ``LOCK.count`` starts with the new window's first
+output. The loop latency ``L`` is counted in outputs, from the
 output whose phase error is measured to the first output whose phase includes the
 correction.
 
@@ -69,7 +71,7 @@ Run these from the top of the checkout::
    python3 -m pytest tests/test_model.py
 
 To see that a test can fail, set ``RXA_MODEL_BREAK`` to one of ``fill``, ``lock``,
-``alignment``, ``lanes``, ``frames``, ``admission``, ``drops``, ``throughput``,
+``relock``, ``alignment``, ``lanes``, ``frames``, ``admission``, ``drops``, ``throughput``,
 ``interpolator`` or ``stability``. The named test then runs with a wrong setting and
 must fail.
 

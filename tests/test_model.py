@@ -55,6 +55,19 @@ def test_lock_reached(ppm):
         assert all(o.locked for o in after), "unlocked after lock"
 
 
+def test_lock_counted_from_first_output():
+    count = 8
+    forced = count - 1 if wrong("relock") else count
+    model = CarrierModel(ReceivePath(ppm=0, phase=0.7), gains=0, lock=count << 16 | 0xFFFF)
+    outputs = model.run(3000)
+    first = outputs[0].error
+    settled = outputs[-1].error
+    report(f"first error {first}, {settled} once locked after a count of {count}")
+    assert 4096 + 1024 * count < first < 0xFFFF
+    assert outputs[-1].locked
+    assert sum(1 for o in outputs if o.forced) == count
+    assert settled == first - 1024 * forced
+
 def test_alignment_fixed_phases():
     spread = 3.0 if wrong("alignment") else 1.0
     for paths in (figures.fixed_phase_paths(spread), figures.worst_fixed_phase_pair(spread)):
