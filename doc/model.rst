@@ -61,6 +61,9 @@ The model takes these choices until the specification settles them.
    * - feeder depth
      - not stated
      - two complex samples beyond the window
+   * - window after an underflow
+     - starts again, with the loop in its reset state
+     - the loop unlocks and the window goes on from where it stood
 
 Running it
 ----------
