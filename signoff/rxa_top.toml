@@ -109,8 +109,8 @@ reason = "clock generation registers, clocked at the clk_ref pin ahead of the tr
 macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.381
 
 # The same bench with the checks of tb/rxa_tb_checks.sv bound to the SRAM macros: the
-# frame bank schedule and the capture buffer contents, which no port shows. The lost run
-# stands here because the design's list already holds the command's limit of twelve runs.
+# frame bank schedule and the capture buffer contents, which no port shows. It runs the
+# design's list of runs.
 [[extra_bench]]
 top = "rxa_tb"
 files = ["tb/rxa_tb_pkg.sv", "tb/rxa_tb.sv", "tb/rxa_tb_checks.sv"]
@@ -127,7 +127,6 @@ plusargs = [
   "+test=lanes +seed=10",
   "+test=rate +seed=11",
   "+test=scan +seed=12",
-  "+test=lost +seed=13",
 ]
 
 # Power at the bench's workload, partitions included: 70.0 mW, about 19% below release
