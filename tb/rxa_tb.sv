@@ -2816,6 +2816,41 @@ module rxa_tb;
     cfg_write(UNIT_TOP, TOP_CTRL, RESET_TOP_CTRL, STATUS_OK);
     poll_stop();
     frame_stop();
+
+    // The buffers hold words from before, and none may be written after rst_n until a frame word
+    note("rst_n with scan_mode at 1, FILL read at each clk_ref edge up to 16 after release");
+    for (int c = 0; c < 4; c++)
+      for (int edge_index = 2; edge_index <= 16; edge_index++) scan_fill_probe(c, edge_index);
+  endtask
+
+  // Reset the top with scan_mode at 1, with no receive word on any path, and read a carrier's FILL
+  // in a packet whose header the port takes at the given clk_ref edge after release
+  task automatic scan_fill_probe(input int c, input int edge_index);
+    int          waited;
+    logic [31:0] response [2];
+    bit          ok;
+    cfg_acquire();
+    rst_assert(0);
+    cfg_out_ready = 1'b1;
+    rst_release(RST_MIN_REF_CYCLES, 1'b0, '0);
+    repeat (edge_index - 1) @(ref_tick);
+    cfg_resp_words = 2;
+    cfg_in_data    = cfg_header(OP_READ, c, next_tag(), CAR_FILL);
+    cfg_in_valid   = 1'b1;
+    cfg_in_last    = 1'b1;
+    waited = edge_index - 1;
+    do begin
+      @(div4_tick);
+      waited++;
+    end while (!cfg_taken && waited < 32);
+    cfg_in_valid = 1'b0;
+    cfg_in_last  = 1'b0;
+    if (waited != edge_index) fail($sformatf("FILL read header taken at clk_ref edge %0d after rst_n, not at %0d", waited, edge_index));
+    cfg_collect(2, response, ok);
+    cfg_release();
+    if (ok && response[1] !== '0)
+      fail($sformatf("carrier %0d FILL reads %0d with scan_mode at 1, header taken at clk_ref edge %0d after rst_n and no receive word since",
+                     c, response[1], edge_index));
   endtask
 
   // Replace the tones by constant levels, then by their complements, which every lane must
