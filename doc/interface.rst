@@ -402,7 +402,11 @@ clk_div4 edge at which the output stage takes the set, less ``READ_DELAY``. Cons
 dropped set. ``out_frame`` is high on the set whose R equals bits 47:2 of the
 reference time captured at the last ``frame_sync`` rising edge, which is the set
 whose samples were accepted in the 4-cycle window that holds the frame sync. If
-that set is dropped, no frame strobe appears for that frame. The captured time
+that set is dropped, no frame strobe appears for that frame. For set R the last
+rising edge is the last one at a reference time up to 4 (R + ``READ_DELAY`` + 1),
+two clk_ref cycles before the clk_div4 edge at which the output stage takes the
+set. A later edge up to that time takes the strobe from the set, so of rising edges
+closer together than about 4 ``READ_DELAY`` cycles only the last is marked. The captured time
 is that of the first clk_ref edge that sees ``frame_sync`` high after seeing it
 low; a level already high when reset ends is no rising edge, and no set carries
 ``out_frame`` before the first one. While no set is offered, ``out_frame`` has no

@@ -423,6 +423,8 @@ module rxa_tb;
   bit     lag_known       = 1'b0;
   longint lag_cycles      = 0;
   bit     frame_expected  [longint];
+  bit     frame_keep_all  = 1'b0;
+  int     frame_cutoff    = 0;       // moves the last reference time that counts for a set, to show the check fail
   int     frames_seen     = 0;
   bit [7:0] frame_positions = '0;
   real    first_set_at    = -1.0;
@@ -1493,7 +1495,7 @@ module rxa_tb;
     repeat (width) @(ref_tick);
     frame_sync = 1'b0;
     frame_pulses++;
-    if (time_offset_known) frame_expected[(capture_edge - time_base) >> 2] = 1'b1;
+    if (time_offset_known) frame_capture(capture_edge);
     cfg_read(UNIT_TOP, TOP_FRAME_LO, low, STATUS_OK);
     cfg_read(UNIT_TOP, TOP_FRAME_HI, high, STATUS_OK);
     if (rst_n !== 1'b1 || $realtime < release_time) return;
@@ -1510,6 +1512,79 @@ module rxa_tb;
     end else if (captured != capture_edge - time_base) begin
       fail($sformatf("FRAME_TIME reads %0d, expected %0d", captured, capture_edge - time_base));
     end
+  endtask
+
+  // Expect the strobe on the set of a new capture, and take it from every set whose last capture
+  // this one becomes: set R counts the captures up to reference time 4 (R + READ_DELAY + 1)
+  function automatic void frame_capture(input longint capture_edge);
+    longint capture;
+    longint indices [$];
+    capture = capture_edge - time_base;
+    foreach (frame_expected[index]) indices.push_back(index);
+    foreach (indices[k])
+      if (!frame_keep_all && capture <= 4 * (indices[k] + read_delay + 1) + frame_cutoff) frame_expected.delete(indices[k]);
+    frame_expected[capture >> 2] = 1'b1;
+  endfunction
+
+  // Drive a frame_sync rising edge, then a second one at the given distance from the last reference
+  // time that counts for the first one's set, and check FRAME_TIME against the second
+  task automatic frame_pair(input int distance);
+    longint capture_edge;
+    longint second;
+    logic [31:0] low;
+    logic [31:0] high;
+    frame_stop();
+    @(ref_tick);
+    frame_sync   = 1'b1;
+    capture_edge = ref_edges;
+    frame_capture(capture_edge);
+    frame_pulses++;
+    @(ref_tick);
+    frame_sync = 1'b0;
+    second = 4 * (((capture_edge - time_base) >> 2) + read_delay + 1) + distance;
+    while (ref_edges - time_base < second) @(ref_tick);
+    frame_sync   = 1'b1;
+    capture_edge = ref_edges;
+    frame_capture(capture_edge);
+    frame_pulses++;
+    @(ref_tick);
+    frame_sync = 1'b0;
+    cfg_read(UNIT_TOP, TOP_FRAME_LO, low, STATUS_OK);
+    cfg_read(UNIT_TOP, TOP_FRAME_HI, high, STATUS_OK);
+    if ({high[15:0], low} != second)
+      fail($sformatf("FRAME_TIME reads %0d after two frame_sync edges, expected the second at %0d", {high[15:0], low}, second));
+  endtask
+
+  // Drive frame_sync rising edges at the given spacings in clk_ref cycles, each pulse high for a
+  // random part of its spacing, and check FRAME_TIME against the last edge
+  task automatic frame_burst(input int spacings [$]);
+    longint capture_edge;
+    logic [31:0] low;
+    logic [31:0] high;
+    int width;
+    frame_stop();
+    foreach (spacings[k]) begin
+      @(ref_tick);
+      frame_sync   = 1'b1;
+      capture_edge = ref_edges;
+      frame_capture(capture_edge);
+      frame_pulses++;
+      width = spacings[k] > 2 ? $urandom_range(1, spacings[k] - 1) : 1;
+      repeat (width) @(ref_tick);
+      frame_sync = 1'b0;
+      repeat (spacings[k] - width - 1) @(ref_tick);
+    end
+    @(ref_tick);
+    frame_sync   = 1'b1;
+    capture_edge = ref_edges;
+    frame_capture(capture_edge);
+    frame_pulses++;
+    @(ref_tick);
+    frame_sync = 1'b0;
+    cfg_read(UNIT_TOP, TOP_FRAME_LO, low, STATUS_OK);
+    cfg_read(UNIT_TOP, TOP_FRAME_HI, high, STATUS_OK);
+    if ({high[15:0], low} != capture_edge - time_base)
+      fail($sformatf("FRAME_TIME reads %0d after a burst of frame_sync edges, expected the last at %0d", {high[15:0], low}, capture_edge - time_base));
   endtask
 
   initial begin
@@ -2077,6 +2152,7 @@ module rxa_tb;
 
   // frame: frame sync at every position, carriers admitted at both parities
   task automatic test_frame();
+    int strobes_before;
     watchdog_ns = 1.5e6;
     frame_period = 1027;
     for (int c = 0; c < 4; c++) rx_start(c, 0.0, 1.3 + 3.7 * c, real'($urandom_range(0, 3000)));
@@ -2099,6 +2175,24 @@ module rxa_tb;
     for (int c = 0; c < 4; c++)
       if (parity_seen[c] != 3) fail($sformatf("carrier %0d admitted at one parity of its sample index only", c));
     if (frame_positions != 8'hFF) fail($sformatf("frame sync seen at positions %08b of the 8-cycle schedule only", frame_positions));
+
+    // Edges closer than the sets' lag: only the last capture before a set is taken marks it
+    if ($test$plusargs("wrong_frame_last")) frame_keep_all = 1'b1;
+    if ($test$plusargs("wrong_frame_cutoff")) frame_cutoff = 1;
+    frame_stop();
+    run_cycles(4 * read_delay + 64);
+    strobes_before = frames_seen;
+    note("frame_sync edges 2 to 13 cycles apart");
+    frame_burst('{2, 2, 2, 3, 4, 5, 6, 7, 8, 9, 13});
+    run_cycles(4 * read_delay + 64);
+    note("a second frame_sync edge at the last and the first reference time after the first's set");
+    frame_pair(0);
+    run_cycles(4 * read_delay + 64);
+    frame_pair(1);
+    run_cycles(4 * read_delay + 64);
+    note($sformatf("%0d frame strobes from 16 close frame_sync edges", frames_seen - strobes_before));
+    if (frames_seen - strobes_before != 4)
+      fail($sformatf("%0d frame strobes from the close frame_sync edges, expected 4", frames_seen - strobes_before));
     note($sformatf("%0d frame sync pulses, %0d frame strobes on the output", frame_pulses, frames_seen));
   endtask
 
