@@ -1071,6 +1071,15 @@ module rxa_tb;
     end
   endtask
 
+  // Assert rst_n 1 ns after this point, without waiting for a clk_div4_out edge
+  task automatic rst_assert_now();
+    bit judged;
+    judged = clock_judge;
+    clock_judge = 1'b0;
+    rst_assert(0);
+    clock_judge = judged;
+  endtask
+
   // Release rst_n after the given number of clk_ref cycles, optionally offering a packet word
   task automatic rst_release(input int cycles, input bit offer_word, input logic [31:0] word);
     while (rst_cycles < cycles) @(ref_tick);
@@ -2049,6 +2058,37 @@ module rxa_tb;
     run_cycles(8);
     frame_sync = 1'b0;
     cfg_expect(UNIT_TOP, TOP_FRAME_LO, '0, "FRAME_TIME_LO after frame_sync held high through reset");
+
+    // A frame_sync edge in the capture's pipeline when rst_n asserts is forgotten
+    for (int lead = 1; lead <= 4; lead++) begin
+      note($sformatf("frame_sync rising edge %0d clk_ref edges before rst_n", lead));
+      poll_stop();
+      frame_stop();
+      cfg_acquire();
+      @(div4_tick);
+      frame_sync = 1'b1;
+      repeat (lead) @(ref_tick);
+      rst_assert_now();
+      frame_sync = 1'b0;
+      cfg_release();
+      reset_with_access(0, RST_MIN_REF_CYCLES);
+      cfg_expect(UNIT_TOP, TOP_FRAME_LO, '0, "FRAME_TIME_LO after a frame_sync edge just before rst_n");
+    end
+
+    // rst_n asserted again before the divided clocks have started, and just after
+    for (int high = 1; high <= 8; high++) begin
+      note($sformatf("rst_n asserted again %0d clk_ref edges after its release", high));
+      poll_stop();
+      frame_stop();
+      cfg_acquire();
+      rst_assert(0);
+      rst_release(RST_MIN_REF_CYCLES, 1'b0, '0);
+      repeat (high) @(ref_tick);
+      wait_first_div4 = 1'b0;
+      rst_assert_now();
+      cfg_release();
+      reset_with_access(0, RST_MIN_REF_CYCLES);
+    end
 
     // rst_n in each cycle of a configuration packet
     for (int step = 0; step < 4; step++) reset_in_packet(step);
