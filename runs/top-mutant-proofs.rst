@@ -422,6 +422,88 @@ name them, and their patches, the frame group and its check and invariants were
 removed. They stay in commit 26c9ad8 with their results in this record's
 version of that commit.
 
+Release 1.6: the proofs' inputs against the specification
+---------------------------------------------------------
+
+Mutants 1 and 2 survive release 1.6 at both tops, unchanged from the draw above, in
+RTL that both tops share: every unit of their groups and of the shared front is the
+same file at ``rxa_top`` and ``rxa_top_b1k``. The table sets each input of the two
+proofs against what the interface specification allows, and names the bench phase
+that drives the sequence on the whole design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Interface specification
+     - Proofs of mutants 1 and 2
+     - Bench
+   * - ``frame_sync``
+     - any level at any clk_ref edge; rising edges at any spacing, a level high
+       across the release is no edge (Output bus)
+     - free in every cycle
+     - minreset: high across the release, a rising edge 1 to 4 edges before
+       ``rst_n`` asserts. frame: pulses of 1 and 3 cycles at every place of the
+       8-cycle schedule, edges 2 to 13 cycles apart, and a second edge at the last
+       and the first reference time that counts for a set
+   * - ``rst_n`` length and spacing
+     - at least 16 clk_ref cycles, with clk_ref running; nothing on the time between
+       two resets (Resets)
+     - low in the first cycle and for 16 cycles each time, then any high time
+     - minreset: 16 cycles in each clk_ref cycle of two clk_div4 periods and of a
+       packet, asserted again 1 to 8 edges after its release
+   * - ``rst_n`` timing
+     - asynchronous assertion, release through synchronizers (Resets)
+     - changes at clk_ref edges, a clear acts in the cycle in which it asserts
+     - every run asserts and releases 1 ns after a clk_ref falling edge
+   * - receive resets, ``CTRL.enable`` of a carrier, the register bus, capture
+       buffer contents
+     - as the specification gives them
+     - free inputs of the group in every cycle
+     - resets, minreset, advance, lanes, cfg and rate runs
+   * - the window of carrier 3
+     - inactive after each reset, flush, disable and underflow (Rate loop and
+       resampling)
+     - whatever the free inputs give
+     - every run starts it after ``rst_n``; resets, minreset, frame and advance
+       stop it by a receive reset in mid-traffic
+   * - ``scan_mode``, ``scan_en``
+     - static; ``scan_en`` 0 outside shifting (Scan mode)
+     - 0 and 0 in function mode, 1 and 0 in scan capture
+     - scan run
+
+The proofs leave out only what the specification excludes: a reset shorter than 16
+cycles, a reset with clk_ref stopped, ``scan_mode`` changed in operation and a state
+loaded by shifting. Mutant 2 does not need even the reset length. ``sync_prev``
+loads ``sync_q`` at every clk_ref edge, and ``sync_q`` holds 1 while the reference
+reset is asserted, so both copies hold 1 from the first clk_ref edge in reset. In
+function mode the reset synchronizer keeps the reference reset asserted for two
+clk_ref edges after any ``rst_n`` pulse, and in scan mode a pulse of 16 cycles spans
+sixteen edges. Mutant 1 loads an advance of 2 only where the loop sees the window
+inactive. The window becomes active only at a boundary, and clk_div4 rises at the
+clk_div2 edge between two boundaries, where the loop sees the window active and
+loads the advance again before the next boundary reads it. In scan capture every
+clk_ref edge clocks both, with the same result. The stale value could reach a
+boundary only if clk_div4 rose at the boundaries, and the divided clocks restart
+in step with the reference time after every reset that the specification allows.
+
+The proofs were repeated on the RTL of release 1.6 (``make mutant-proofs`` and
+``mutant-proofs-scan`` with ``MUTANT_PROOFS="m01 m02"``, and the faults m90 and m91):
+
+::
+
+    mutant proof m01: PASS, equivalent in 2.3 s
+    mutant proof m02: PASS, equivalent in 5.1 s
+    mutant proof m01 scan: PASS, equivalent in 2.8 s
+    mutant proof m02 scan: PASS, equivalent in 5.2 s
+    mutant proof m90: PASS, counterexample found as expected in 88.5 s
+    mutant proof m91: PASS, counterexample found as expected in 1.3 s
+
+The sign-off's mutant netlists of both tops were also run with and without each
+survivor in every run of the design's bench, the new phases included, with every
+output recorded after each clk_ref edge, and the records are equal (the run record
+of the mutants of release 1.6).
+
 What failed or was not checked
 ------------------------------
 
