@@ -420,7 +420,11 @@ clk_div4 edge at which the output stage takes the set, less ``READ_DELAY``. Cons
 dropped set. ``out_frame`` is high on the set whose R equals bits 47:2 of the
 reference time captured at the last ``frame_sync`` rising edge, which is the set
 whose samples were accepted in the 4-cycle window that holds the frame sync. If
-that set is dropped, no frame strobe appears for that frame. The captured time
+that set is dropped, no frame strobe appears for that frame. For set R the last
+rising edge is the last one at a reference time up to 4 (R + ``READ_DELAY`` + 1),
+two clk_ref cycles before the clk_div4 edge at which the output stage takes the
+set. A later edge up to that time takes the strobe from the set, so of rising edges
+closer together than about 4 ``READ_DELAY`` cycles only the last is marked. The captured time
 is that of the first clk_ref edge that sees ``frame_sync`` high after seeing it
 low; a level already high when reset ends is no rising edge, and no set carries
 ``out_frame`` before the first one. While no set is offered, ``out_frame`` has no
@@ -797,4 +801,7 @@ The configuration port and the output bus transfer at clk_ref rising edges. The
 aligner keeps the bank schedule of `Frame banks and alignment`_ on the reference
 time, and in run the output stage takes one set at every clk_ref rising edge.
 The rate loops and the interpolators also run on clk_ref, at four times their
-rate, so lock, ``FILL`` and the lane contents are not defined in this mode.
+rate, so lock, ``FILL`` and the lane contents are not defined in this mode. The one
+exception is a capture buffer after ``rst_n``: nothing is written to it until its
+carrier's first frame word is captured, so from the release of ``rst_n`` until then
+the carrier's ``FILL`` reads 0, as in function mode.

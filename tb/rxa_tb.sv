@@ -423,6 +423,8 @@ module rxa_tb;
   bit     lag_known       = 1'b0;
   longint lag_cycles      = 0;
   bit     frame_expected  [longint];
+  bit     frame_keep_all  = 1'b0;
+  int     frame_cutoff    = 0;       // moves the last reference time that counts for a set, to show the check fail
   int     frames_seen     = 0;
   bit [7:0] frame_positions = '0;
   real    first_set_at    = -1.0;
@@ -1069,6 +1071,15 @@ module rxa_tb;
     end
   endtask
 
+  // Assert rst_n 1 ns after this point, without waiting for a clk_div4_out edge
+  task automatic rst_assert_now();
+    bit judged;
+    judged = clock_judge;
+    clock_judge = 1'b0;
+    rst_assert(0);
+    clock_judge = judged;
+  endtask
+
   // Release rst_n after the given number of clk_ref cycles, optionally offering a packet word
   task automatic rst_release(input int cycles, input bit offer_word, input logic [31:0] word);
     while (rst_cycles < cycles) @(ref_tick);
@@ -1493,7 +1504,7 @@ module rxa_tb;
     repeat (width) @(ref_tick);
     frame_sync = 1'b0;
     frame_pulses++;
-    if (time_offset_known) frame_expected[(capture_edge - time_base) >> 2] = 1'b1;
+    if (time_offset_known) frame_capture(capture_edge);
     cfg_read(UNIT_TOP, TOP_FRAME_LO, low, STATUS_OK);
     cfg_read(UNIT_TOP, TOP_FRAME_HI, high, STATUS_OK);
     if (rst_n !== 1'b1 || $realtime < release_time) return;
@@ -1510,6 +1521,79 @@ module rxa_tb;
     end else if (captured != capture_edge - time_base) begin
       fail($sformatf("FRAME_TIME reads %0d, expected %0d", captured, capture_edge - time_base));
     end
+  endtask
+
+  // Expect the strobe on the set of a new capture, and take it from every set whose last capture
+  // this one becomes: set R counts the captures up to reference time 4 (R + READ_DELAY + 1)
+  function automatic void frame_capture(input longint capture_edge);
+    longint capture;
+    longint indices [$];
+    capture = capture_edge - time_base;
+    foreach (frame_expected[index]) indices.push_back(index);
+    foreach (indices[k])
+      if (!frame_keep_all && capture <= 4 * (indices[k] + read_delay + 1) + frame_cutoff) frame_expected.delete(indices[k]);
+    frame_expected[capture >> 2] = 1'b1;
+  endfunction
+
+  // Drive a frame_sync rising edge, then a second one at the given distance from the last reference
+  // time that counts for the first one's set, and check FRAME_TIME against the second
+  task automatic frame_pair(input int distance);
+    longint capture_edge;
+    longint second;
+    logic [31:0] low;
+    logic [31:0] high;
+    frame_stop();
+    @(ref_tick);
+    frame_sync   = 1'b1;
+    capture_edge = ref_edges;
+    frame_capture(capture_edge);
+    frame_pulses++;
+    @(ref_tick);
+    frame_sync = 1'b0;
+    second = 4 * (((capture_edge - time_base) >> 2) + read_delay + 1) + distance;
+    while (ref_edges - time_base < second) @(ref_tick);
+    frame_sync   = 1'b1;
+    capture_edge = ref_edges;
+    frame_capture(capture_edge);
+    frame_pulses++;
+    @(ref_tick);
+    frame_sync = 1'b0;
+    cfg_read(UNIT_TOP, TOP_FRAME_LO, low, STATUS_OK);
+    cfg_read(UNIT_TOP, TOP_FRAME_HI, high, STATUS_OK);
+    if ({high[15:0], low} != second)
+      fail($sformatf("FRAME_TIME reads %0d after two frame_sync edges, expected the second at %0d", {high[15:0], low}, second));
+  endtask
+
+  // Drive frame_sync rising edges at the given spacings in clk_ref cycles, each pulse high for a
+  // random part of its spacing, and check FRAME_TIME against the last edge
+  task automatic frame_burst(input int spacings [$]);
+    longint capture_edge;
+    logic [31:0] low;
+    logic [31:0] high;
+    int width;
+    frame_stop();
+    foreach (spacings[k]) begin
+      @(ref_tick);
+      frame_sync   = 1'b1;
+      capture_edge = ref_edges;
+      frame_capture(capture_edge);
+      frame_pulses++;
+      width = spacings[k] > 2 ? $urandom_range(1, spacings[k] - 1) : 1;
+      repeat (width) @(ref_tick);
+      frame_sync = 1'b0;
+      repeat (spacings[k] - width - 1) @(ref_tick);
+    end
+    @(ref_tick);
+    frame_sync   = 1'b1;
+    capture_edge = ref_edges;
+    frame_capture(capture_edge);
+    frame_pulses++;
+    @(ref_tick);
+    frame_sync = 1'b0;
+    cfg_read(UNIT_TOP, TOP_FRAME_LO, low, STATUS_OK);
+    cfg_read(UNIT_TOP, TOP_FRAME_HI, high, STATUS_OK);
+    if ({high[15:0], low} != capture_edge - time_base)
+      fail($sformatf("FRAME_TIME reads %0d after a burst of frame_sync edges, expected the last at %0d", {high[15:0], low}, capture_edge - time_base));
   endtask
 
   initial begin
@@ -1978,6 +2062,37 @@ module rxa_tb;
     frame_sync = 1'b0;
     cfg_expect(UNIT_TOP, TOP_FRAME_LO, '0, "FRAME_TIME_LO after frame_sync held high through reset");
 
+    // A frame_sync edge in the capture's pipeline when rst_n asserts is forgotten
+    for (int lead = 1; lead <= 4; lead++) begin
+      note($sformatf("frame_sync rising edge %0d clk_ref edges before rst_n", lead));
+      poll_stop();
+      frame_stop();
+      cfg_acquire();
+      @(div4_tick);
+      frame_sync = 1'b1;
+      repeat (lead) @(ref_tick);
+      rst_assert_now();
+      frame_sync = 1'b0;
+      cfg_release();
+      reset_with_access(0, RST_MIN_REF_CYCLES);
+      cfg_expect(UNIT_TOP, TOP_FRAME_LO, '0, "FRAME_TIME_LO after a frame_sync edge just before rst_n");
+    end
+
+    // rst_n asserted again before the divided clocks have started, and just after
+    for (int high = 1; high <= 8; high++) begin
+      note($sformatf("rst_n asserted again %0d clk_ref edges after its release", high));
+      poll_stop();
+      frame_stop();
+      cfg_acquire();
+      rst_assert(0);
+      rst_release(RST_MIN_REF_CYCLES, 1'b0, '0);
+      repeat (high) @(ref_tick);
+      wait_first_div4 = 1'b0;
+      rst_assert_now();
+      cfg_release();
+      reset_with_access(0, RST_MIN_REF_CYCLES);
+    end
+
     // rst_n in each cycle of a configuration packet
     for (int step = 0; step < 4; step++) reset_in_packet(step);
     cfg_read(UNIT_TOP, TOP_ID, value, STATUS_OK);
@@ -2080,6 +2195,7 @@ module rxa_tb;
 
   // frame: frame sync at every position, carriers admitted at both parities
   task automatic test_frame();
+    int strobes_before;
     watchdog_ns = 1.5e6;
     frame_period = 1027;
     for (int c = 0; c < 4; c++) rx_start(c, 0.0, 1.3 + 3.7 * c, real'($urandom_range(0, 3000)));
@@ -2102,6 +2218,24 @@ module rxa_tb;
     for (int c = 0; c < 4; c++)
       if (parity_seen[c] != 3) fail($sformatf("carrier %0d admitted at one parity of its sample index only", c));
     if (frame_positions != 8'hFF) fail($sformatf("frame sync seen at positions %08b of the 8-cycle schedule only", frame_positions));
+
+    // Edges closer than the sets' lag: only the last capture before a set is taken marks it
+    if ($test$plusargs("wrong_frame_last")) frame_keep_all = 1'b1;
+    if ($test$plusargs("wrong_frame_cutoff")) frame_cutoff = 1;
+    frame_stop();
+    run_cycles(4 * read_delay + 64);
+    strobes_before = frames_seen;
+    note("frame_sync edges 2 to 13 cycles apart");
+    frame_burst('{2, 2, 2, 3, 4, 5, 6, 7, 8, 9, 13});
+    run_cycles(4 * read_delay + 64);
+    note("a second frame_sync edge at the last and the first reference time after the first's set");
+    frame_pair(0);
+    run_cycles(4 * read_delay + 64);
+    frame_pair(1);
+    run_cycles(4 * read_delay + 64);
+    note($sformatf("%0d frame strobes from 16 close frame_sync edges", frames_seen - strobes_before));
+    if (frames_seen - strobes_before != 4)
+      fail($sformatf("%0d frame strobes from the close frame_sync edges, expected 4", frames_seen - strobes_before));
     note($sformatf("%0d frame sync pulses, %0d frame strobes on the output", frame_pulses, frames_seen));
   endtask
 
@@ -2910,6 +3044,41 @@ module rxa_tb;
     cfg_write(UNIT_TOP, TOP_CTRL, RESET_TOP_CTRL, STATUS_OK);
     poll_stop();
     frame_stop();
+
+    // The buffers hold words from before, and none may be written after rst_n until a frame word
+    note("rst_n with scan_mode at 1, FILL read at each clk_ref edge up to 16 after release");
+    for (int c = 0; c < 4; c++)
+      for (int edge_index = 2; edge_index <= 16; edge_index++) scan_fill_probe(c, edge_index);
+  endtask
+
+  // Reset the top with scan_mode at 1, with no receive word on any path, and read a carrier's FILL
+  // in a packet whose header the port takes at the given clk_ref edge after release
+  task automatic scan_fill_probe(input int c, input int edge_index);
+    int          waited;
+    logic [31:0] response [2];
+    bit          ok;
+    cfg_acquire();
+    rst_assert(0);
+    cfg_out_ready = 1'b1;
+    rst_release(RST_MIN_REF_CYCLES, 1'b0, '0);
+    repeat (edge_index - 1) @(ref_tick);
+    cfg_resp_words = 2;
+    cfg_in_data    = cfg_header(OP_READ, c, next_tag(), CAR_FILL);
+    cfg_in_valid   = 1'b1;
+    cfg_in_last    = 1'b1;
+    waited = edge_index - 1;
+    do begin
+      @(div4_tick);
+      waited++;
+    end while (!cfg_taken && waited < 32);
+    cfg_in_valid = 1'b0;
+    cfg_in_last  = 1'b0;
+    if (waited != edge_index) fail($sformatf("FILL read header taken at clk_ref edge %0d after rst_n, not at %0d", waited, edge_index));
+    cfg_collect(2, response, ok);
+    cfg_release();
+    if (ok && response[1] !== '0)
+      fail($sformatf("carrier %0d FILL reads %0d with scan_mode at 1, header taken at clk_ref edge %0d after rst_n and no receive word since",
+                     c, response[1], edge_index));
   endtask
 
   // Replace the tones by constant levels, then by their complements, which every lane must
