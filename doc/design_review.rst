@@ -14,7 +14,7 @@ the plan alone, and M1 to M19 from a review of the spare cells and the metal-onl
 of release 1.5, given the requirements and the plan alone, and D1 to D11 from a review of
 the derivative rxa_top_b1k of release 1.6 (one 1024x64 bank per carrier), given the
 requirements, the interface specification, the kit's views of the two SRAMs and the
-plan alone. The ECO stage, ``rxa_top_eco2`` and the patched top's own checks that rows
+plan alone, and V1 to V6 from a review of release 1.6 as released (commit c9ad74a). The ECO stage, ``rxa_top_eco2`` and the patched top's own checks that rows
 M1 to M19 name stand at release 1.5's commit, dac9d4d. Every fix is in the plan (doc/plan.rst) or the
 interface specification (doc/interface.rst). Testbench runs are given by name,
 and the RTL assertions are checked in every testbench run.
@@ -574,3 +574,33 @@ and the RTL assertions are checked in every testbench run.
      - low
      - The plan lists every crossing group and routes them on TopMetal1 over the bank without repeaters.
      - derivative sign-off electrical (slew), routing
+   * - V1
+     - The derivative's function-mode constraints took ``scan_in`` from a plain clk_ref input delay with a bound that ignores clock latency, the form that read each path 0.94 to 1.23 ns better at the top than flat at rxa_top in release 1.5.
+     - medium
+     - The derivative times the scan inputs as rxa_top does, from the mean clk_ref arrival with latency at both ends and the bound ending at clocked pins, and is laid out again. The top now reads these paths 0.105 to 0.179 ns worse than flat at the slow corner (``runs/b1k-scan-inputs.rst``).
+     - derivative sign-off timing, own checks ``scan-input-slack-func`` and ``scan-input-slack-shift`` on the flat layout
+   * - V2
+     - The reference-time bound was said to keep the spread of the four routes under 1 ns, but it ends on the partition view's setup arcs, so it bounds each copy's route and part of the partition's inside and leaves out the skew between the copies' clocks.
+     - medium
+     - The spread is measured on each top's flat layout at the partitions' first registers (0.742 ns at rxa_top and 0.835 ns at the derivative, slow corner, against 1 ns); both tops' constraints and the plan's Alignment accuracy say what the bound holds, and the bound is unchanged.
+     - own check ``ref-time-spread`` at both tops (``runs/ref-time-spread.rst``), seen failing with partition 3's copies four times slower
+   * - V3
+     - The power figures left out most of the SRAMs' access energy: the analysis weighs each macro's clock-pin energy by the product of its enable duties.
+     - high
+     - The plan's section SRAM access power derives each SRAM's access power from the typical Liberty and the workload's access counts; each configuration adds the part that the analysis leaves out per instance, and each power goal rises by exactly that part.
+     - sign-off power, IR and goals at the three levels; ``make sram-access``, seen failing on a wrong analysis figure, a short count and a missing addition
+   * - V4
+     - A release counts the design's own bench alone, by which both tops stayed under the mutant bar, and the lost run stood in the second benches only.
+     - medium
+     - The specification now states the loop's restart after ``CTRL.enable`` is set, the frame strobe for close ``frame_sync`` edges and ``FILL`` after ``rst_n`` in scan mode; the design's bench checks them, and the lost scenario is the resets run's last phase.
+     - release mutant check at both tops (``tb/README.rst``, ``runs/mutants-16.rst``)
+   * - V5
+     - The plan gave the derivative's power goal as 60.0 mW where its configuration held 62.0 mW.
+     - low
+     - Corrected, and raised by the access power with the configuration.
+     - derivative sign-off goals
+   * - V6
+     - The README's list of documents stopped at release 1.5.
+     - low
+     - Corrected.
+     - none (document)
