@@ -782,7 +782,13 @@ The configuration port and the output bus transfer at clk_ref rising edges. The
 aligner keeps the bank schedule of `Frame banks and alignment`_ on the reference
 time, and in run the output stage takes one set at every clk_ref rising edge.
 The rate loops and the interpolators also run on clk_ref, at four times their
-rate, so lock, ``FILL`` and the lane contents are not defined in this mode. The one
-exception is a capture buffer after ``rst_n``: nothing is written to it until its
-carrier's first frame word is captured, so from the release of ``rst_n`` until then
-the carrier's ``FILL`` reads 0, as in function mode.
+rate, so lock, ``FILL`` and the lane contents are not defined in this mode, with two
+exceptions:
+
+- Nothing is written to a capture buffer after ``rst_n`` until its carrier's first
+  frame word is captured, so from the release of ``rst_n`` until then the carrier's
+  ``FILL`` reads 0, as in function mode.
+- While every I word that a carrier has captured since its last reset holds one level,
+  and every Q word another, the carrier's lane carries zeros or those two levels
+  within 1 LSB. The interpolator's weights sum to one at any ``mu``, so its timing
+  does not matter there.

@@ -940,7 +940,8 @@ module rxa_tb;
     end
     if (pre_valid === 1'b1 && out_ready === 1'b1) begin
       if (measuring) measure_sets++;
-      process_set(pre_data, pre_ts, pre_frame);
+      if (scan_levels) scan_level_set(pre_data);
+      else process_set(pre_data, pre_ts, pre_frame);
     end else if (pre_valid === 1'b1) begin
       hold_set   = 1'b1;
       hold_data  = pre_data;
@@ -2836,6 +2837,29 @@ module rxa_tb;
   int scan_first_take   = 2;
   bit scan_clock_flip   = 1'b0;
 
+  // constant levels on the lanes with scan_mode at 1
+  bit          scan_levels         = 1'b0;
+  logic [15:0] scan_level_i    [4] = '{16'h1000, 16'h2000, 16'h3000, 16'h4000};
+  logic [15:0] scan_level_q    [4] = '{16'hF000, 16'hEF00, 16'hEE00, 16'hED00};
+  int          scan_level_sets [4] = '{default: 0};
+  bit          scan_level_wrong    = 1'b0;   // expects lane 2's Q level inverted, to show the check fail
+
+  // Take a set with scan_mode at 1: each lane carries zeros or its carrier's levels
+  function automatic void scan_level_set(input logic [127:0] data);
+    int          yi;
+    int          yq;
+    logic [15:0] level_q;
+    for (int c = 0; c < 4; c++) begin
+      yi = int'($signed(data[32 * c + 16 +: 16]));
+      yq = int'($signed(data[32 * c +: 16]));
+      level_q = scan_level_wrong && c == 2 ? ~scan_level_q[c] : scan_level_q[c];
+      if (yi == 0 && yq == 0) continue;
+      if (near(yi, scan_level_i[c]) && near(yq, level_q)) scan_level_sets[c]++;
+      else lane_fail(c, $sformatf("I %0d Q %0d with scan_mode at 1, expected zeros or the levels %0d %0d",
+                                  yi, yq, $signed(scan_level_i[c]), $signed(level_q)));
+    end
+  endfunction
+
   // Compare clk_div4_out with clk_ref in the middle of each half period
   always @(clk_ref) begin
     if (scan_mode === 1'b1) begin
@@ -2955,6 +2979,35 @@ module rxa_tb;
     note("rst_n with scan_mode at 1, FILL read at each clk_ref edge up to 16 after release");
     for (int c = 0; c < 4; c++)
       for (int edge_index = 2; edge_index <= 16; edge_index++) scan_fill_probe(c, edge_index);
+
+    // Hold the loops locked by gains of 0 and the widest lock threshold, so that the carriers are
+    // admitted, and feed constant levels long enough for every lane index to pass every bank
+    note("constant levels with scan_mode at 1, loops held by gains of 0 and LOCK 0001ffff");
+    scan_level_wrong = $test$plusargs("wrong_scan_level");
+    for (int c = 0; c < 4; c++) begin
+      cfg_write(c, CAR_GAINS, 32'h0, STATUS_OK);
+      cfg_write(c, CAR_LOCK, 32'h0001_FFFF, STATUS_OK);
+    end
+    cfg_write(UNIT_TOP, TOP_CTRL, 32'h0000_00F1, STATUS_OK);
+    scan_levels = 1'b1;
+    out_ready   = 1'b1;
+    for (int k = 0; k < 12000; k++) begin
+      for (int c = 0; c < 4; c++) begin
+        rx_valid[c] = 1'b1;
+        rx_frame[c] = k % 1026 == 0;
+        rx_data[c]  = k % 2 == 0 ? scan_level_i[c] : scan_level_q[c];
+      end
+      @(ref_tick);
+    end
+    rx_valid    = '0;
+    rx_frame    = '0;
+    out_ready   = 1'b0;
+    scan_levels = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      note($sformatf("lane %0d carried its levels in %0d sets with scan_mode at 1", c, scan_level_sets[c]));
+      if (scan_level_sets[c] < 8192)
+        fail($sformatf("lane %0d carried its levels in %0d sets with scan_mode at 1, too few to pass every bank", c, scan_level_sets[c]));
+    end
   endtask
 
   // Reset the top with scan_mode at 1, with no receive word on any path, and read a carrier's FILL
