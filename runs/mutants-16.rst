@@ -41,8 +41,9 @@ ports show:
        reads 1 for a packet whose header is taken at edge 8
    * - ``rxa_top`` 19
      - launch clock of ``u_bank_c2_3.u_sram`` stuck at 0, which acts only in scan mode
-     - not visible under the specification as it stood. The bank is then neither
-       written nor read, which shows only in lane 2 while carrier 2 is live, and scan
+     - not visible under the specification as it stood. The bank's input registers
+       then never load, so its scheduled writes and reads do not happen. That shows
+       only in lane 2 while carrier 2 is live, and scan
        mode left lock and the lane contents undefined. A scratch run of the scan run
        with constant levels and the loops held locked admitted every carrier, lanes
        0, 1 and 3 carried their levels exactly, and lane 2 read -1 in I and Q
