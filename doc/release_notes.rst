@@ -1,3 +1,148 @@
+Release 1.7
+===========
+
+Release 1.7 keeps the RTL of release 1.6 at every level and the layouts of the partition
+and of ``rxa_top`` byte for byte. It gives the design's own bench the stimulus and the
+checks that the release mutant bars ask for, counts the SRAMs' access power in every power
+figure, and lays the derivative ``rxa_top_b1k`` out again with its scan inputs timed as
+``rxa_top``'s. Rows V1 to V6 of the design review cover the review of release 1.6.
+
+Specification and bench
+-----------------------
+
+The interface specification now states four behaviours that it had left open, each from
+the RTL:
+
+- a rate loop starts every window from its reset state and counts towards
+  ``LOCK.count`` from the window's first output, and ``PHASE_ERR`` reads 0 from a write of
+  0 to ``CTRL.enable`` until that output (Rate loop and resampling)
+- set R carries ``out_frame`` for the last ``frame_sync`` rising edge up to reference
+  time 4 (R + ``READ_DELAY`` + 1), so of edges closer than the sets' lag only the last is
+  marked (Output bus)
+- in scan mode a carrier's ``FILL`` reads 0 from the release of ``rst_n`` until its first
+  frame word (Scan mode)
+- in scan mode a carrier whose I and Q words have each held one level since its reset
+  carries zeros or those two levels in its lane, within 1 LSB (Scan mode)
+
+The design's bench checks each of them: the cfg run re-enables each carrier at 0 ppm with
+both gains at 0 and judges the error that it keeps after lock, the frame run drives
+``frame_sync`` edges 2 to 13 cycles apart and on both sides of the last reference time
+that counts for a set, and the scan run resets the top with ``scan_mode`` at 1, reads
+``FILL`` at every edge from 2 to 16 after release and runs constant levels through every
+bank. The minreset run adds a ``frame_sync`` edge just before ``rst_n`` and a second reset
+1 to 8 edges after the first. The lost carriers' scenario is now the last phase of the
+resets run, so a release counts it, and the second benches run the design's twelve runs.
+The twelve runs take about 18 s together, lines and branches stay at 100%, and the
+gate-level runs pass. ``tb/README.rst`` gives the runs and the survivors, and
+``runs/mutants-16.rst`` the port records behind them.
+
+Mutants counted by the design's own bench (the release bar is 26 of 30, and 14 of 20 in
+control logic):
+
+==================  =====================  =====================  ==========================
+Level               release 1.6            release 1.7            survivors in 1.7
+==================  =====================  =====================  ==========================
+``rxa_carrier``     27 of 30, 18 of 20     27 of 30, 18 of 20     4, 12, 30
+``rxa_top``         24 of 30, 15 of 20     27 of 30, 16 of 20     1, 2, 20
+``rxa_top_b1k``     25 of 30, 17 of 20     27 of 30, 18 of 20     1, 2, 30
+==================  =====================  =====================  ==========================
+
+Mutant 7 (both tops) is caught by the scan run's ``FILL`` reads, 19 (``rxa_top``) by its
+constant levels, and ``rxa_top``'s 22 and the derivative's 20 by the cfg run's lock check.
+Mutants 1 and 2 are proved equivalent under every input that the specification allows, 30
+(derivative) differs only where both branches give a rate of 0, and 20 (``rxa_top``) never
+reaches the read register. Their port records equal the design's in every run, the new
+phases included.
+
+SRAM access power
+-----------------
+
+The sign-off's power analysis weighs each SRAM's clock-pin energy by the probability of
+each enable taken alone, and so counts an access at the product of the enable duties. The
+plan's section SRAM access power derives each SRAM's access power from the typical
+Liberty's energy per read and per write and the accesses of the workload run, and each
+configuration adds what the analysis leaves out per instance: 0.938 mW for the partition's
+capture buffer, 0.381 mW for each of ``rxa_top``'s sixteen banks and 2.259 mW for each of
+the derivative's four. ``make sram-access`` derives the table and fails where a
+configuration no longer holds its derived addition. Each power goal rose by exactly the
+access power added at its level.
+
+=================  =============  ===========  ============  ===========================
+Level (mW)         release 1.6    access       release 1.7   goal, 1.6 to 1.7
+                                  added
+=================  =============  ===========  ============  ===========================
+``rxa_carrier``    10.89          0.94         11.83         13.24 to 14.178
+``rxa_top``        67.80          9.85         77.65         70.0 to 79.848
+``rxa_top_b1k``    57.58          12.79        70.26         62.0 to 74.788
+=================  =============  ===========  ============  ===========================
+
+The derivative's figure of 1.7 is on its new layout, 57.47 mW without the access power.
+The figures average the whole workload run, as the analysis does. Over the bench's
+workload window alone, where all four carriers are live, the block draws 81.30 mW as
+``rxa_top`` and 74.29 mW as the derivative (the integration notes, Power, which give each
+level's power by kind for the chip's budget).
+
+Derivative laid out again
+-------------------------
+
+The derivative now times ``scan_in`` from the mean clk_ref arrival with clock latency at
+both ends, as ``rxa_top`` does, and the top reads these paths 0.105 to 0.179 ns worse than
+the flat timing at the slow corner, where release 1.6 read them 0.93 to 1.20 ns better
+(``runs/b1k-scan-inputs.rst``). The clock stage now delays the frame stores' read and lane
+gates until the lag is reached, and the ECO ends with a function-mode round to 0.85 ns.
+From the sign-off and own checks of the release commit's layouts:
+
+=================================================  ===================  ===================
+Figure of ``rxa_top_b1k``                          release 1.6          release 1.7
+=================================================  ===================  ===================
+setup, function mode, slow (ns)                    +0.502               +0.438
+hold, function mode, fast (ns)                     +0.045               +0.044
+setup at the ports, shift mode, slow (ns)          +1.286               +1.576
+hold, shift mode, fast (ns)                        +0.045               +0.044
+flat setup, function mode, slow (ns)               +0.920               +0.573
+flat hold, function and shift mode, fast (ns)      +0.045, +0.045       +0.044, +0.044
+skew within clk_ref, setup and hold (ns)           0.421, 0.585         0.398, 0.622
+skew within the test clock, setup and hold (ns)    0.536, 0.556         0.574, 0.604
+ratio-path skew, worst (ns)                        0.601                0.678
+insertion delay, clk_ref (ns)                      3.668                3.787
+hold buffers, share of top cell area               2.29%                2.31%
+bank read into its register, two periods (ns)      +7.455               +7.426
+top standard-cell area (um2)                       227,716              227,800
+=================================================  ===================  ===================
+
+Reference time
+--------------
+
+The reference-time bound of both tops ends on the partition views' setup arcs, so it
+bounds each Gray copy's route and part of the partition's inside, not the spread of the
+four copies. ``make ref-time-spread``, now an own check of both tops, measures the spread
+of each bit's arrival at the four partitions' first registers on the flat layout: 0.742 ns
+at ``rxa_top`` and 0.835 ns at the derivative at the slow corner, against the 1 ns that the
+alignment accuracy assumes (``runs/ref-time-spread.rst``). The bound is unchanged, and both
+tops' constraints and the plan say what it holds.
+
+Verdicts
+--------
+
+RELEASE_VERDICTS
+
+Listed misses
+-------------
+
+- The derivative's bank read takes two clk_ref periods, where the requirements ask for
+  one (design review row D1).
+- The derivative's ratio-path skew is 0.678 ns against the limit of 0.7 ns, and its hold
+  at the fast corner +0.044 ns.
+- The sign-off's power averages the whole workload run. Over the workload window alone
+  ``rxa_top`` draws 81.30 mW, 1.45 mW over its goal.
+- The SRAM access power rests on the typical Liberty alone, and each configuration adds
+  the mean of its instances (``rxa_top``'s banks spread from 0.321 to 0.430 mW).
+- The constant-level check of the scan run relies on the carriers being admitted in scan
+  mode, which the specification does not promise; the run fails if too few level sets are
+  seen. The first loop update after a receive reset or an underflow is not checked at the
+  ports.
+- The derivative's mutants run at sign-off and at a release, not in CI.
+
 Release 1.6
 ===========
 

@@ -163,8 +163,10 @@ holds them to it. Release 1.5 kept `rtl/` and `tb/` as they were and made its ch
 `STATUS` bit 2 and `ID` through `eco/rtl.patch` and its bench change `eco/bench.patch`,
 which make applied to a copy for the ECO. The checkout now takes that change into `rtl/`
 and `tb/`, which hold exactly the RTL and bench of release 1.5 (commit dac9d4d with both
-patches). The sign-off's lock check holds the bench to it, and `make equiv-release15`
-proves the synthesized top equal to that RTL. A further change needs a reason from a
+patches), and `make equiv-release15` proves the synthesized top equal to that RTL.
+Release 1.6 added the derivative's frame store in `rtl/top_b1k/`. Release 1.7 keeps the
+RTL of every level at release 1.6's, which the sign-off's lock check holds it to, and
+changes the bench in `tb/` alone. A further change of the RTL needs a reason from a
 report, a review or a failing test, named in its commit.
 
 ## What you need
@@ -206,6 +208,9 @@ is also run on a broken input, on which it must fail.
 | `make signoff` | all of the above from a clean checkout, the whole sign-off of `rxa_carrier`, `rxa_top` and `rxa_top_b1k`, and the project's own checks (`make signoff-own`, `make signoff-own-b1k`) |
 | `make compare-frame-store` | the derivative's frame store against `rxa_top`'s banks, lane by lane, in both modes (`make compare-frame-store-faults` must fail on its broken copies) |
 | `make bank-read-path` | the bank read paths into their read registers, flat (the derivative's with `make signoff-own-b1k`, and `make bank-read-path-fault-b1k` times them in one period, which must fail) |
+| `make ref-time-spread` | the spread of the reference time's arrival at the four partitions' first registers, flat, at the slow and fast corners (part of the own checks of both tops) |
+| `make scan-input-slack-func`, `make scan-input-slack-shift` | the flat slack of each scan input into the partitions, to set beside the top's timing of the same paths |
+| `make sram-access` | each SRAM's accesses in the workload run of both tops, its access power from the typical Liberty against the last sign-off's analysis, in `doc/sram_access_power.rst`; fails where a configuration's addition differs from the derived one |
 | `make readme-pictures`, `make doc-pictures` | the pictures in `doc/images/`: the README's, the floorplans and the top's clock-arrival map |
 | `make doc-crossings`, `make doc-crossings-b1k` | each top's crossing table from its own check, copied into `doc/ratio_crossings.rst` and `doc/ratio_crossings_b1k.rst` |
 
