@@ -13,7 +13,7 @@ with one 1024x64 bank per carrier, for a smaller die.
 
 ![rxa_top_b1k, routed](doc/images/rxa_top_b1k.png)
 
-The routed derivative `rxa_top_b1k` of release 1.6 (b1k-hold-3), 3,293.76 x 1,375.92 um:
+The routed derivative `rxa_top_b1k` of release 1.7 (b1k-scan-3), 3,293.76 x 1,375.92 um:
 the four partitions along the south side, each under its 1024x64 bank, and the frame
 stores, configuration, alignment and output units in the strip along the north edge.
 `make readme-pictures` draws it, `rxa_top` (`doc/images/rxa_top.png`, 3,293.76 x
