@@ -192,3 +192,10 @@ own-b1k-3,2026-12-26,f74d183-dirty,rxa_top_b1k,own,0.573,0.000,0.044,,,227800,ma
 own-b1k-4,2026-12-26,2d1581e-dirty,rxa_top_b1k,own,0.573,0.000,0.044,,,227800,make signoff-own-b1k on b1k-scan-3 with the sparse-top case mended: every check passed; reference time spread 0.835 ns at slow and 0.361 ns at fast; skew clk_ref to clk_div4 0.678 ns
 ref-time-1,2026-12-26,ac26511-dirty,rxa_top,own,,,,,,,make ref-time-spread on release 1.6's layout: 0.742 ns at slow and 0.264 ns at fast against 1 ns; rxa_top laid out again after its constraint comment changed: netlist DEF GDS and views byte-equal to release 1.6's
 own-faults-top-1,2026-12-26,b906b39,rxa_top,own,,,,,,,make signoff-own-faults on rxa_top of release 1.6: every case caught; the reference time with partition 3's copies four times slower fails at 2.276 ns and the sparse top at 47.9%
+mb17,2026-12-26,bd451f8,all,bench,,,,,,,signoff run --only lock design bench coverage at the three levels on the merged bench: every run passes; lines and branches 100% by the design's bench alone
+rel17a,2026-12-26,bd451f8,all,signoff,0.301,0.000,0.044,0,0,,signoff run --release as a trial on the merged bench before its last scan-run phase: rxa_carrier PASS (30; 27 of 30); rxa_top PASS (31; 26 of 30); rxa_top_b1k PASS (31; 27 of 30); the tops took the partition's power with its access added
+mut17,2026-12-26,56f19f4,all,mutants,,,,,,,signoff run --only design bench coverage mutants with the extra benches taken out of copies of both tops' configurations: rxa_top 27 of 30 and 16 of 20 (survivors 1 2 20); rxa_top_b1k 27 of 30 and 18 of 20 (survivors 1 2 30)
+b1k-signoff-2,2026-12-26,471a9b8,rxa_top_b1k,signoff,0.438,0.000,0.044,0,0,227800,signoff run --record on the derivative's new layout: SIGNOFF PASS (30) but it took the partition's power from an older report without the capture buffer's access (66.505 mW); its record was not kept and own-b1k-17a failed only its IR sum on the stale report
+ci-17,2026-12-26,471a9b8,all,ci,,,,0,0,,env HOME= bash .ci/run in a clean clone of the release commit: every step passed in 24.5 min beside the release run and the release bars
+rel17b,2026-12-26,471a9b8,all,signoff,0.301,0.000,0.044,0,0,,signoff run --release on the checkout's build of the release layouts: rxa_carrier SIGNOFF PASS (30; 27 of 30 and 18 of 20); rxa_top SIGNOFF PASS (31; 27 of 30 and 16 of 20; survivors 1 2 20); rxa_top_b1k SIGNOFF PASS (31; 27 of 30 and 18 of 20; survivors 1 2 30); record passes at each
+rel17b-b1k-record,2026-12-26,471a9b8,rxa_top_b1k,signoff,0.438,0.000,0.044,0,0,227800,signoff run --record on the release build beside the partition's release run: SIGNOFF PASS (30); power 70.257 mW with each partition at 11.83 mW; runs/signoff.csv written for the derivative's new layout

@@ -34,20 +34,20 @@ rxa_top,wire_length_um,2.88672e+06
 rxa_top_b1k,bench_out_sets_per_kcycle,1000
 rxa_top_b1k,bench_workload_end_ns,187150
 rxa_top_b1k,bench_workload_start_ns,53817
-rxa_top_b1k,cell_area_um2,227716
+rxa_top_b1k,cell_area_um2,227800
 rxa_top_b1k,core_area_um2,4.42997e+06
 rxa_top_b1k,die_area_um2,4.53195e+06
 rxa_top_b1k,excepted_endpoints,674
 rxa_top_b1k,exceptions,19
-rxa_top_b1k,hold_slack_ns,0.045179
+rxa_top_b1k,hold_slack_ns,0.043821
 rxa_top_b1k,max_delays_ns,34.138
 rxa_top_b1k,multicycles,3
 rxa_top_b1k,period_ns,8.138
-rxa_top_b1k,power_mw,70.3704
-rxa_top_b1k,setup_slack_ns,0.501947
+rxa_top_b1k,power_mw,70.257
+rxa_top_b1k,setup_slack_ns,0.437777
 rxa_top_b1k,synth_cells,5081
 rxa_top_b1k,timed_endpoints,12974
-rxa_top_b1k,wire_length_um,1.58984e+06
+rxa_top_b1k,wire_length_um,1.59411e+06
 rxa_top_eco1,bench_out_sets_per_kcycle,1000
 rxa_top_eco1,bench_workload_end_ns,187150
 rxa_top_eco1,bench_workload_start_ns,53817
