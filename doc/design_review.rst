@@ -265,7 +265,7 @@ and the RTL assertions are checked in every testbench run.
      - high
      - The configuration port's timing now gives W = E + 2 and the read's edge E + 3,
        counted from the edge E that takes the packet's last word.
-     - bench run lost (a loss at W + 2, the only edge of a clearing write that a
+     - the lost phase of bench run resets (a loss at W + 2, the only edge of a clearing write that a
        port reaches) and the recovery run (admission codes left at each edge from
        W - 3 to W + 4), both with the edge W from E + 2
    * - E2
@@ -328,7 +328,7 @@ and the RTL assertions are checked in every testbench run.
      - The top's ``CTRL`` (unit 4) is named, a carrier's own ``CTRL`` is listed as a
        cause, and the admission-code row says that it sets the flag whatever the
        state.
-     - bench run lost (a carrier's loop disabled), recovery run
+     - the lost phase of bench run resets (a carrier's loop disabled), recovery run
    * - E10
      - The outcome of an illegal code left during the clear of bit 2 was not
        specified.
@@ -345,7 +345,7 @@ and the RTL assertions are checked in every testbench run.
        clearing write in that window was open.
      - low
      - The specification states that the order is free within that window.
-     - none needed; bench run lost checks the flag only after the drop
+     - none needed; the lost phase of bench run resets checks the flag only after the drop
    * - E12
      - The new text cited two documents by file name.
      - low
@@ -592,8 +592,8 @@ and the RTL assertions are checked in every testbench run.
    * - V4
      - A release counts the design's own bench alone, by which both tops stayed under the mutant bar, and the lost run stood in the second benches only.
      - medium
-     - The specification now states the loop's restart after ``CTRL.enable`` is set, the frame strobe for close ``frame_sync`` edges and ``FILL`` after ``rst_n`` in scan mode; the design's bench checks them, and the lost scenario is the resets run's last phase.
-     - release mutant check at both tops (``tb/README.rst``, ``runs/mutants-16.rst``)
+     - The specification now states the loop's restart after ``CTRL.enable`` is set, the frame strobe for close ``frame_sync`` edges, and ``FILL`` after ``rst_n`` and the lanes of constant levels in scan mode; the design's bench checks them, and the lost scenario is the resets run's last phase. The design's bench alone catches 27 of 30 at both tops.
+     - bench runs cfg, frame, scan and resets; release mutant check at both tops (``tb/README.rst``, ``runs/mutants-16.rst``)
    * - V5
      - The plan gave the derivative's power goal as 60.0 mW where its configuration held 62.0 mW.
      - low

@@ -169,8 +169,8 @@ from its straps where either is wider than 5 um and they run side by side for ov
 50 um.
 
 At the bench's workload the block draws 77.65 mW from VDD at 1.2 V as ``rxa_top`` and
-70.37 mW as ``rxa_top_b1k`` (typical corner, 25 C, function mode). The figures come from
-the power and IR checks of the sign-off on release 1.6's layouts, with the SRAM access
+70.26 mW as ``rxa_top_b1k`` (typical corner, 25 C, function mode). The figures come from
+the sign-off runs of release 1.7's layouts (release-10), with the SRAM access
 power that the analysis leaves out added by each level's configuration (Design plan, section
 SRAM access power). The run record "SRAM access power in the sign-off" names the runs.
 Budget the supply by level and kind from the table. Each partition counts the figure of the
@@ -191,26 +191,26 @@ without cell delays, and the other corners were not run.
      - 1.954
      - 13.480
      - 21.295
-     - 6.391
-     - 14.206
+     - 6.271
+     - 14.087
    * - registers
      - 4.192
      - 8.572
      - 25.342
-     - 3.921
-     - 20.691
+     - 3.911
+     - 20.679
    * - logic
      - 2.297
      - 1.244
      - 10.433
-     - 0.748
-     - 9.938
+     - 0.763
+     - 9.951
    * - SRAM macros, as the analysis weighs them
      - 2.451
      - 0.927
      - 10.729
-     - 2.945
-     - 12.747
+     - 2.946
+     - 12.750
    * - SRAM access that the analysis leaves out
      - 0.938
      - 6.096
@@ -221,13 +221,13 @@ without cell delays, and the other corners were not run.
      - 11.832
      - 30.319
      - 77.648
-     - 23.041
-     - 70.370
+     - 22.928
+     - 70.257
    * - leakage, included above
      - 0.004
      - 0.010
      - 0.024
-     - 0.007
+     - 0.006
      - 0.021
 
 The kinds are the report's clock, sequential and combinational power and its macro power,
@@ -236,15 +236,16 @@ configuration adds to them. These figures average the whole workload run of 187.
 holds the reset, the configuration and the carriers' lock. In the bench's workload window
 (53.82 to 187.15 us) all four carriers are live, and the block draws more. Analysed over the
 window alone, with the access power derived for the window in the same way, each partition
-draws 12.60 mW, ``rxa_top`` 81.30 mW and ``rxa_top_b1k`` 74.29 mW. Of the increase, the SRAM
+draws 12.60 mW, ``rxa_top`` 81.30 mW and ``rxa_top_b1k`` 74.29 mW (on release 1.6's
+layouts, whose derivative drew 0.11 mW more over the whole run). Of the increase, the SRAM
 accesses take 3.65 mW in each capture buffer against 3.33 mW, 6.95 mW in rxa_top's banks
 against 6.52 mW, and 12.46 mW in the derivative's banks against 11.71 mW. Budget the
 window's figures for continuous operation.
 
-The workload run takes 14,531.8 nJ at rxa_top and 13,169.8 nJ at the derivative. At this
+The workload run takes 14,531.8 nJ at rxa_top and 13,148.6 nJ at the derivative. At this
 power the static drop from the block's supply pins is 0.207% on VDD and 0.237% on VSS at
-rxa_top's top level, 0.502% and 0.406% at the derivative's, and 0.034% and 0.028% inside a
-partition. The levels add up to at most 0.271% at rxa_top and 0.536% at the derivative,
+rxa_top's top level, 0.448% and 0.399% at the derivative's, and 0.034% and 0.028% inside a
+partition. The levels add up to at most 0.265% at rxa_top and 0.482% at the derivative,
 against the 3% limit and each level's share of 1.5%.
 
 Pins and keep-outs

@@ -124,7 +124,18 @@ tops' constraints and the plan say what it holds.
 Verdicts
 --------
 
-RELEASE_VERDICTS
+The release commit is 471a9b8. ``make signoff`` in a clean clone of it (release-10, 63
+minutes) rebuilt the three levels byte for byte as in the checkout, the partition and
+``rxa_top`` as release 1.6's, gave SIGNOFF PASS at ``rxa_carrier`` (29 checks, the lock not
+applicable outside the workspace), ``rxa_top`` (30) and ``rxa_top_b1k`` (30), and passed
+every own check of both tops. ``signoff run --release`` on the same layouts (rel17b) gives
+SIGNOFF PASS at all three levels (30, 31 and 31 checks), with 27 of 30 mutants caught by
+the design's own bench at each. CI passed on the release commit in 24.5 minutes, beside
+the release runs. ``runs/signoff-release.rst`` records the runs.
+
+IR drop at the new power, both levels added, is 0.241% on VDD and 0.265% on VSS at
+``rxa_top`` and 0.482% and 0.427% at the derivative (0.536% and 0.434% in release 1.6),
+against 3%.
 
 Listed misses
 -------------

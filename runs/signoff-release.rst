@@ -523,3 +523,68 @@ bench: ``rxa_top`` keeps release 1.5's six survivors (1, 2, 7, 19, 20 and 22) an
 ``rxa_top_b1k`` five (1, 2, 7, 20 and 30). The record passes at each (18 and 19 items).
 ``tb/README.rst`` (Survivors at a release) gives their analysis.
 
+
+Release 1.7
+-----------
+
+Release 1.7's commit is 471a9b8. It holds release 1.6's RTL at every level, the bench with
+the new checks of ``runs/mutants-16.rst`` and ``tb/README.rst``, the SRAM access power in
+each configuration's power (``runs/power-sram-access.rst``), and the derivative laid out
+again with rxa_top's scan-input constraints (``runs/b1k-scan-inputs.rst``).
+
+Release run (release-10)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone of 471a9b8, with an empty build folder, took
+63 minutes beside CI and the release bars. The final DEF and GDS of each level
+came out byte for byte equal to the checkout's, and those of the partition and of
+``rxa_top`` to release 1.6's (release-9). Every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_carrier: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS rxa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS rxa_top_b1k: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   own sign-off checks: PASS
+   own checks of rxa_top_b1k: PASS
+   signoff: every step passed
+
+Its sign-off of ``rxa_top``, which counts the second bench too, caught 28 of 30 mutants, and
+the partition's 27 of 30. The own checks give the summed IR drop at the new power::
+
+   PASS  IR drop VDD summed 0.241% (limit 3%): rxa_carrier 0.408 mV (0.034%) + rxa_top 2.480 mV (0.207%)
+   PASS  IR drop VSS summed 0.265% (limit 3%): rxa_carrier 0.337 mV (0.028%) + rxa_top 2.840 mV (0.237%)
+   PASS  IR drop VDD summed 0.482% (limit 3%): rxa_carrier 0.408 mV (0.034%) + rxa_top_b1k 5.380 mV (0.448%)
+   PASS  IR drop VSS summed 0.427% (limit 3%): rxa_carrier 0.337 mV (0.028%) + rxa_top_b1k 4.790 mV (0.399%)
+
+The lock check reads not applicable in a clone outside the workspace; the runs in the
+checkout pass it. CI (``env HOME= bash .ci/run``) in a fresh clone of 471a9b8 passed in
+24.5 minutes (ci-17), beside the release run and the release bars; release 1.6's took 20.8
+minutes alone.
+
+Release bars (rel17b)
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on the checkout's build of the same layouts passes at every
+level, the mutants counted by the design's own bench alone:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 652 s
+   SIGNOFF PASS rxa_carrier: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 955 s
+   SIGNOFF PASS rxa_top: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  mutants      2 of 2 items passed, 726 s
+   SIGNOFF PASS rxa_top_b1k: 31 passed; not applicable: frozen, rebuilt, faults
+
+=================  ==========================  ==========================  ================
+Level              all draw                    control draw                survivors
+=================  ==========================  ==========================  ================
+``rxa_carrier``    27 of 30 (1 proved equal)   18 of 20                    4, 12, 30
+``rxa_top``        27 of 30                    16 of 20                    1, 2, 20
+``rxa_top_b1k``    27 of 30                    18 of 20                    1, 2, 30
+=================  ==========================  ==========================  ================
+
+The record passes at each level (18, 18 and 19 items). The derivative's record was then
+written in a run of its own on the same build (rel17b-b1k-record), since a release run
+compares with the record and cannot write it.

@@ -22,99 +22,87 @@ the routed databases.
 
 ## Status
 
-Release 1.6 (see [doc/release_notes.rst](doc/release_notes.rst)) adds the derivative
-`rxa_top_b1k` and takes release 1.5's ECO 2 into `rxa_top`'s RTL. Both tops have release
-1.5's ports, registers, `ID` (0x52584103) and behaviour at every port, cycle for cycle,
-around the same partition hard macro, whose layout is release 1.5's byte for byte. The
-derivative keeps rxa_top's bank schedule, and its bank's read register loads two clk_ref
-cycles after the read edge, since the 1024x64 macro's output takes 7.3 ns at the slow
-corner (the plan, section Derivative rxa_top_b1k). `rxa_top` is laid out again from
-`rtl/` on release 1.5's outline, pins and pin order, with its spare cells all free, and
-`make equiv-release15` proves its netlist equal to release 1.5's patched RTL.
+Release 1.7 (see [doc/release_notes.rst](doc/release_notes.rst)) keeps the RTL of release
+1.6 at every level, and the layouts of the partition and of `rxa_top` byte for byte. Its
+design's bench now catches the mutants that the release bars count, every power figure
+counts the SRAMs' access power (the plan, section SRAM access power), and the derivative
+`rxa_top_b1k` is laid out again with its scan inputs timed as `rxa_top`'s
+(`runs/b1k-scan-inputs.rst`). Both tops have release 1.5's ports, registers, `ID`
+(0x52584103) and behaviour at every port, cycle for cycle, around the same partition hard
+macro. The derivative's bank read takes two clk_ref periods (the plan, section Derivative
+rxa_top_b1k).
 
-The sign-off runs in the checkout, each with `--record` where its figures moved
-(carrier-signoff-15, top-signoff-16 and b1k-signoff-1 in `runs/runs.csv`), give:
+The release commit is 471a9b8. A clean clone's `make signoff` on it (release-10, 63 min,
+recorded in `runs/signoff-release.rst`) rebuilt all three levels byte for byte as in the
+checkout, the partition and `rxa_top` as release 1.6's, and gave:
 
-- `rxa_carrier`: **SIGNOFF PASS** (30 checks).
-- `rxa_top`: **SIGNOFF PASS** (30 checks, the record written).
-- `rxa_top_b1k`: **SIGNOFF PASS** (30 checks, the record written).
+- `rxa_carrier`: **SIGNOFF PASS** (29 checks, the lock not applicable outside the workspace).
+- `rxa_top`: **SIGNOFF PASS** (30 checks).
+- `rxa_top_b1k`: **SIGNOFF PASS** (30 checks).
+- every own check of both tops (`make signoff-own`, `make signoff-own-b1k`): PASS.
 
-Every check of the project's own passed on both tops (`make signoff-own` and
-`make signoff-own-b1k`).
-
-The release commit is c9ad74a. A clean clone's `make signoff` on it (release-9, 63 min,
-recorded in `runs/signoff-release.rst`) rebuilt all three levels byte for byte as signed
-off, the partition as release 1.5's, gave SIGNOFF PASS at `rxa_carrier`, `rxa_top` and
-`rxa_top_b1k` and passed every step, and CI passed on it in 20.8 min. `signoff run
---release` (rel16-bars) passes at the partition and fails at both tops on the mutants
-alone (see the misses below). The figures here come from the runs on the layouts of
-commit f21e7bf, which c9ad74a rebuilds unchanged.
+`signoff run --release` on the same layouts (rel17b) gives **SIGNOFF PASS** at all three
+levels, with the mutants counted by the design's own bench alone: 27 of 30 at each level
+(18, 16 and 18 of 20 in control logic). CI passed on the release commit in 24.5 min
+(ci-17), beside the release runs.
 
 The figures below come from the sign-off runs (slow corner 1.08 V 125 C with 5% OCV and
 extracted parasitics, hold also at the fast corner 1.32 V -40 C, power at the typical
 corner) and from the project's own checks where the command does not measure a target,
-on the layouts of commit b253122 (partition and `rxa_top`) and of the derivative's
-b1k-hold-3 (merged at f21e7bf). Release 1.5's `rxa_top` is in brackets:
+on the layouts of the release commit 471a9b8, which are release 1.6's for the partition and
+`rxa_top`. The derivative's figures of release 1.6 are in brackets:
 
 | Target (specification) | Limit | `rxa_carrier` | `rxa_top` | `rxa_top_b1k` |
 |---|---|---|---|---|
-| setup, function mode, slow | slack >= 0 | +2.069 ns | +0.301 ns (+0.655) | +0.502 ns |
-| hold, function mode, fast | slack >= 0 | +0.063 ns | +0.091 ns (+0.048) | +0.045 ns |
-| setup, shift mode, slow (ports) | slack >= 0 | +13.093 ns | +1.490 ns (+0.901) | +1.286 ns |
-| hold, shift mode, fast | slack >= 0 | +0.063 ns | +0.088 ns (+0.054) | +0.045 ns |
-| flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.315 ns (func, clk_ref); hold +0.092 ns (func, fast), +0.057 ns (shift, fast) | met: setup +0.920 ns; hold +0.045 ns (func and shift, fast) |
-| bank read into its read register, slow (own check, flat) | slack >= 0 | - | +1.507 ns in one clk_ref period | +7.455 ns over two (-0.683 ns in one) |
-| skew within clk_ref, function mode, derated (own check, flat) | <= 0.7 ns | - | 0.556 ns setup, 0.494 ns hold (0.623, 0.506) | 0.421 ns, 0.585 ns |
-| skew within the test clock, shift mode, derated (own check, flat) | <= 0.7 ns | - | 0.603 ns, 0.658 ns (0.636, 0.525) | 0.536 ns, 0.556 ns |
-| skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.662 ns worst (0.498) | 0.601 ns worst |
-| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 3.645 ns (3.58) | 3.668 ns |
-| hold buffers, share of cell area (own check; the tops' project goal 2.5%) | < 10% | 1.23% | 2.30% (1.80%) | 2.29% |
-| static IR drop, both levels added (own check) | <= 3% per rail | 0.034% VDD, 0.028% VSS | 0.240% VDD, 0.265% VSS (0.232, 0.247) | 0.536% VDD, 0.434% VSS |
+| setup, function mode, slow | slack >= 0 | +2.069 ns | +0.301 ns | +0.438 ns (+0.502) |
+| hold, function mode, fast | slack >= 0 | +0.063 ns | +0.091 ns | +0.044 ns (+0.045) |
+| setup, shift mode, slow (ports) | slack >= 0 | +13.093 ns | +1.490 ns | +1.576 ns (+1.286) |
+| hold, shift mode, fast | slack >= 0 | +0.063 ns | +0.088 ns | +0.044 ns (+0.045) |
+| flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.315 ns (func, clk_ref); hold +0.092 ns (func, fast), +0.057 ns (shift, fast) | met: setup +0.573 ns (+0.920); hold +0.044 ns (func and shift, fast) |
+| scan inputs, top against flat, function mode, slow (own check) | top no better than flat | - | 0.059 to 0.135 ns worse | 0.105 to 0.179 ns worse (0.93 to 1.20 ns better) |
+| reference time spread at the partitions' first registers, slow (own check, flat) | < 1 ns (alignment accuracy) | - | 0.742 ns | 0.835 ns |
+| bank read into its read register, slow (own check, flat) | slack >= 0 | - | +1.507 ns in one clk_ref period | +7.426 ns over two (+7.455) |
+| skew within clk_ref, function mode, derated (own check, flat) | <= 0.7 ns | - | 0.556 ns setup, 0.494 ns hold | 0.398 ns, 0.622 ns (0.421, 0.585) |
+| skew within the test clock, shift mode, derated (own check, flat) | <= 0.7 ns | - | 0.603 ns, 0.658 ns | 0.574 ns, 0.604 ns (0.536, 0.556) |
+| skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.662 ns worst | 0.678 ns worst (0.601) |
+| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 3.645 ns | 3.787 ns (3.668) |
+| hold buffers, share of cell area (own check; the tops' project goal 2.5%) | < 10% | 1.23% | 2.30% | 2.31% (2.29%) |
+| static IR drop, both levels added (own check) | <= 3% per rail | 0.034% VDD, 0.028% VSS | 0.241% VDD, 0.265% VSS | 0.482% VDD, 0.427% VSS (0.536, 0.434) |
 | utilization at the floorplan (floorplan check, 56% +/- 0.5%) | 56% | 55.9% | 56.0% | 55.9% |
 | spare cells within 220 um of every row point, short rows included (floorplan check) | 220 um (plan) | met | met, 79 clusters | met, 55 clusters |
 | throughput after alignment, sets per 1,000 clk_div4 cycles | 1000 | 1000 | 1000 | 1000 |
 | DRC and LVS with the kit's decks | clean | clean | clean | clean |
 | coverage of lines and branches, design's own bench | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
-| mutants caught, all and control draws, with the second bench | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 16 of 20 | 26 of 30, 17 of 20 |
-| power at the bench's workload, typical corner, SRAM access included (goal of the project's configuration; power and IR checks alone, on the same layouts) | 14.178 mW, 79.848 mW, 74.788 mW (derivative) | 11.83 mW | 77.65 mW | 70.37 mW |
+| mutants caught by the design's own bench, all and control draws (release bars) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 16 of 20 | 27 of 30, 18 of 20 |
+| power at the bench's workload, typical corner, SRAM access included (goal of the project's configuration) | 14.178 mW, 79.848 mW, 74.788 mW (derivative) | 11.83 mW (10.89 without) | 77.65 mW (67.80 without) | 70.26 mW (57.47 without) |
 | die area (goal of the project's configuration; the derivative's locked ceiling 4,800,000 um2) | at the 56% outline | 577,353 um2 | 5,527,983 um2 | 4,531,950 um2 (-18.0%) |
 
-Misses, each written down where it is measured:
-
-- A release counts the design's own bench alone for the mutants. By it `rxa_top` catches
-  24 of 30 (survivors 1, 2, 7, 19, 20 and 22, as in release 1.5) and `rxa_top_b1k` 25 of 30
-  (survivors 1, 2, 7, 20 and 30), against the bar of 26 (rel16-bars); the partition
-  passes with 27.
-  The locked bench holds the twelve runs that the sign-off command takes, so the second
-  benches, which catch 27 and 26, are not counted there. `tb/README.rst` (Survivors at a
-  release) gives each survivor's analysis for both tops.
-- The lost run stands in each top's second bench, since the design's list holds the
-  twelve runs that the sign-off takes: the sign-off's coverage, mutant and gate-level
-  runs include it, a release does not.
-- CI runs lock, design, bench and coverage of all three configurations and the mutants
-  of `rxa_carrier` and `rxa_top`; the derivative's mutants run at sign-off and at a
-  release only, to keep CI near its 20 minutes (21.7 min on commit 4a568a0).
-
-Known weaknesses, each written down where it is measured:
+Misses and known weaknesses, each written down where it is measured:
 
 - The derivative's bank read takes two clk_ref periods, where the requirements ask that
   each bank read fits one. The 1024x64 macro's clock to output alone is 7.3 ns at the
   slow corner, so no register on clk_ref can take it within one period; the multicycle is
   held by an RTL assertion that every bench run reaches (the plan, design review row D1).
-- The power analysis weighs the macros' enable states one by one, so it reads the SRAM
-  accesses low (0.9 mW for `rxa_top`'s sixteen banks). Each configuration adds what it
-  leaves out per instance, from the typical Liberty's energy per access and the
-  workload's access counts, 9.8 mW at `rxa_top` and 12.8 mW at the derivative, partitions
-  included (the plan, SRAM access power). These figures are estimates, and like the rest
-  of the power they average the whole workload run. Over the bench's workload window alone
-  the tops draw 81.30 mW and 74.29 mW, so `rxa_top` then lies 1.45 mW over its goal
-  (integration notes, Power).
-- Hold at the fast corner is +0.045 ns at the derivative, on a scan hop into its delayed
-  read registers, and the ratio-path skew of `rxa_top` is 0.662 ns, 0.038 ns under its
-  limit. `rxa_top`'s setup is +0.301 ns, thinner than release 1.5's +0.655 ns.
-- The derivative's 28 clock buffers that delay its frame stores' lane and read registers
-  for hold are clock cells, which the hold-share check does not count; counted, its share
-  would be 2.40% (`runs/b1k-hold-buffers.rst`).
+- The sign-off's power averages the whole workload run, reset, configuration and lock
+  included. Over the bench's workload window alone, with all four carriers live, the tops
+  draw 81.30 mW and 74.29 mW, so `rxa_top` then lies 1.45 mW over its goal (integration
+  notes, Power). The SRAM access power rests on the typical Liberty alone, and each
+  configuration adds the mean over its instances.
+- Mutants that survive the design's bench: 1 and 2 at both tops (proved equivalent under
+  every input that the specification allows), 20 at `rxa_top` (extra bank reads that never
+  reach the read register) and 30 at the derivative (a comparison that differs only where
+  both branches give a rate of 0); `tb/README.rst` gives each one's records.
+- The scan run's constant-level check relies on the carriers being admitted in scan mode,
+  which the specification does not promise (the run fails if too few level sets are seen),
+  and the first loop update after a receive reset or an underflow is not checked at the
+  ports.
+- The derivative's ratio-path skew is 0.678 ns, 0.022 ns under its limit, and its hold at
+  the fast corner +0.044 ns, on a scan hop into its delayed read registers. `rxa_top`'s
+  ratio-path skew is 0.662 ns and its setup +0.301 ns.
+- The derivative's clock buffers that delay its frame stores' lane and read registers for
+  hold are clock cells, which the hold-share check does not count (`runs/b1k-hold-buffers.rst`).
+- CI runs the mutants of `rxa_carrier` and `rxa_top`; the derivative's run at sign-off and
+  at a release only, to keep CI near its 20 minutes.
 - The base has no tie cell per revision bit of `ID`, since synthesis folds the constant;
   a revision change goes through spares and an existing decode net (the plan, Revision
   field of ID).
@@ -128,11 +116,17 @@ of runs and `runs/signoff.csv` the figures of the last recorded sign-off runs.
 Each earlier release is built from its own checkout, at its release commit, with the
 installed tools. Clone the repository again for it rather than checking out this one:
 
+    git clone REPOSITORY rxa-1.6 && cd rxa-1.6 && git checkout c9ad74a && make signoff
     git clone REPOSITORY rxa-1.5 && cd rxa-1.5 && git checkout dac9d4d && make signoff
     git clone REPOSITORY rxa-1.4 && cd rxa-1.4 && git checkout 29229a8 && make signoff
     git clone REPOSITORY rxa-1.3 && cd rxa-1.3 && git checkout 142848d && make signoff
     git clone REPOSITORY rxa-1.2 && cd rxa-1.2 && git checkout b98e48c && make signoff
     git clone REPOSITORY rxa-1.1 && cd rxa-1.1 && git checkout 26c9ad8 && make signoff
+
+At c9ad74a, release 1.6, `make signoff` builds the partition, `rxa_top` and the derivative
+`rxa_top_b1k` with the locked bench of that release, writes their hand-off to
+`build/handoff/` and runs the own checks of both tops. Its power figures leave out most of
+the SRAMs' access power, and its derivative times the scan inputs without clock latency.
 
 At dac9d4d, release 1.5, `make signoff` builds both levels with their spare cells and
 writes their hand-off to `build/handoff/`, then runs the metal-only ECO on the routed top
