@@ -200,3 +200,4 @@ ci-17,2026-12-26,471a9b8,all,ci,,,,0,0,,env HOME= bash .ci/run in a clean clone 
 rel17b,2026-12-26,471a9b8,all,signoff,0.301,0.000,0.044,0,0,,signoff run --release on the checkout's build of the release layouts: rxa_carrier SIGNOFF PASS (30; 27 of 30 and 18 of 20); rxa_top SIGNOFF PASS (31; 27 of 30 and 16 of 20; survivors 1 2 20); rxa_top_b1k SIGNOFF PASS (31; 27 of 30 and 18 of 20; survivors 1 2 30); record passes at each
 rel17b-b1k-record,2026-12-26,471a9b8,rxa_top_b1k,signoff,0.438,0.000,0.044,0,0,227800,signoff run --record on the release build beside the partition's release run: SIGNOFF PASS (30); power 70.257 mW with each partition at 11.83 mW; runs/signoff.csv written for the derivative's new layout
 release-10,2026-12-26,471a9b8,all,signoff,0.301,0.000,0.044,0,0,,make signoff in a clean clone of the release 1.7 commit (63 min): DEF and GDS of all three levels equal to the checkout's (the partition's and rxa_top's to release 1.6's); rxa_carrier SIGNOFF PASS (29); rxa_top SIGNOFF PASS (30); rxa_top_b1k SIGNOFF PASS (30); every own check of both tops passed
+ci-17b,2026-12-26,21fc4f3,all,ci,,,,0,0,,env HOME= bash .ci/run in a clean clone of the release documents' commit (no source change after 471a9b8): every step passed in 21.6 min alone

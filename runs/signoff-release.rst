@@ -559,8 +559,9 @@ the partition's 27 of 30. The own checks give the summed IR drop at the new powe
 
 The lock check reads not applicable in a clone outside the workspace; the runs in the
 checkout pass it. CI (``env HOME= bash .ci/run``) in a fresh clone of 471a9b8 passed in
-24.5 minutes (ci-17), beside the release run and the release bars; release 1.6's took 20.8
-minutes alone.
+24.5 minutes (ci-17), beside the release run and the release bars, and in 21.6 minutes
+alone on commit 21fc4f3 (ci-17b), which changes documents and records only; release 1.6's
+took 20.8 minutes.
 
 Release bars (rel17b)
 ~~~~~~~~~~~~~~~~~~~~~

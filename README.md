@@ -44,7 +44,7 @@ checkout, the partition and `rxa_top` as release 1.6's, and gave:
 `signoff run --release` on the same layouts (rel17b) gives **SIGNOFF PASS** at all three
 levels, with the mutants counted by the design's own bench alone: 27 of 30 at each level
 (18, 16 and 18 of 20 in control logic). CI passed on the release commit in 24.5 min
-(ci-17), beside the release runs. The commits after 471a9b8 add documents and run records
+(ci-17), beside the release runs, and in 21.6 min alone on 21fc4f3 (ci-17b). The commits after 471a9b8 add documents and run records
 only.
 
 The figures below come from the sign-off runs (slow corner 1.08 V 125 C with 5% OCV and
