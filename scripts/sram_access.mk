@@ -5,7 +5,7 @@ SRAM_ACCESS_SIGNOFF ?= build/signoff
 SRAM_ACCESS_BENCH := tests/benches/sram_access_count.sv
 SRAM_ACCESS_RUN := +test=workload +seed=1 +period_ns=8.138
 
-.PHONY: sram-access sram-access-runs sram-access-tools
+.PHONY: sram-access sram-access-runs sram-access-tools sram-access-faults
 
 # Stop early where the simulator and source variables of the Makefile are missing
 sram-access-tools:
@@ -31,3 +31,7 @@ sram-access-runs: sram-access-tools
 sram-access: sram-access-runs
 	@python3 scripts/sram_access_power.py --counts $(SRAM_ACCESS_DIR) --signoff $(SRAM_ACCESS_SIGNOFF) \
 	  --out doc/sram_access_power.rst
+
+# Run the derivation on broken counts, runs and configurations, each of which must fail
+sram-access-faults:
+	@python3 tests/cases/sram_access_faults.py $(SRAM_ACCESS_DIR)/faults $(SRAM_ACCESS_DIR) $(SRAM_ACCESS_SIGNOFF)

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""SRAM access power at the workload
-
-Writes the tables of doc/sram_access_power.rst: each SRAM's access power from the typical
-Liberty's clock-pin energy per write and per read and the workload's access counts, the part
-of it that the sign-off's power analysis counts, and the per-instance figure that each
-configuration's [power] macro_mw adds for the rest.
-"""
+"""SRAM access power in the workload window"""
 
 import argparse
 import json
@@ -33,6 +27,17 @@ SCHEDULE = {
 def fail(message):
     print('sram access power: ' + message, file=sys.stderr)
     sys.exit(1)
+
+
+def power_window(report, folder):
+    """(start, end) in ns of the activity that the run's power analysis averaged"""
+    notes = report['checks'].get('power', {}).get('notes', [])
+    for note in notes:
+        found = re.match(r"activity is counted from ([\d.]+) to ([\d.]+) ns of the run's", note)
+        if found:
+            return float(found[1]), float(found[2])
+    fail('%s: the power analysis averaged the whole workload run, and the derivation needs the '
+         'bench\'s workload window ([power] from_ns and to_ns)' % folder)
 
 
 def parse_liberty(path):
@@ -197,6 +202,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('--counts', required=True, help='folder with the counting runs rxa_top.log and rxa_top_b1k.log')
     parser.add_argument('--signoff', required=True, help='folder with the sign-off runs of the three levels')
+    parser.add_argument('--configs', default='signoff', help='folder with the sign-off configurations')
     parser.add_argument('--kit', default=os.path.expandvars('$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib'))
     parser.add_argument('--out', required=True)
     options = parser.parse_args()
@@ -217,8 +223,9 @@ def main():
     for level, macro, top in LEVELS:
         folder = os.path.join(options.signoff, level)
         print('sram access power: sign-off run of %s in %s' % (level, folder))
-        figures = {name: entry['value'] for name, entry in
-                   json.load(open(os.path.join(folder, 'report.json')))['checks']['power']['figures'].items()}
+        report = json.load(open(os.path.join(folder, 'report.json')))
+        figures = {name: entry['value'] for name, entry in report['checks']['power']['figures'].items()}
+        analysed = power_window(report, folder)
         instances = []
         with open(os.path.join(folder, 'power', 'instances.tsv')) as rows:
             for row in rows:
@@ -254,34 +261,38 @@ def main():
             window_ns = window_end - window_start
             window_writes = sum(counts[key]['window_writes'] for key in matches) / (len(matches) / len(ports))
             window_reads = sum(counts[key]['window_reads'] for key in matches) / (len(matches) / len(ports))
-            run_writes = sum(counts[key]['writes'] for key in matches) / (len(matches) / len(ports))
-            run_reads = sum(counts[key]['reads'] for key in matches) / (len(matches) / len(ports))
-            run_ns = counts[matches[0]]['run_ns']
             window_w = (window_writes * write_pj + window_reads * read_pj) * 1e-12 / (window_ns * 1e-9)
             rows.append({'instance': instance, 'writes': writes, 'reads': reads, 'derived': derived_w,
                          'clock': clock_w, 'total': total_w, 'missing': derived_w - clock_w,
                          'window_writes': window_writes / (window_ns * 1e-9), 'window_reads': window_reads / (window_ns * 1e-9),
-                         'window': window_w, 'run_writes': run_writes / (run_ns * 1e-9), 'run_reads': run_reads / (run_ns * 1e-9)})
-        # The window must show the schedule's rates exactly
+                         'window': window_w})
+
+        # Hold both the analysis's window and the counting run's window to the schedule's rates
         scheduled_writes, scheduled_reads = SCHEDULE[macro]
         for row in rows:
-            for kind, scheduled in (('window_writes', scheduled_writes), ('window_reads', scheduled_reads)):
+            for kind, scheduled, source in (('writes', scheduled_writes, 'the analysis\'s activity'),
+                                            ('reads', scheduled_reads, 'the analysis\'s activity'),
+                                            ('window_writes', scheduled_writes, 'the counting run'),
+                                            ('window_reads', scheduled_reads, 'the counting run')):
                 if abs(row[kind] - scheduled) > 0.001 * scheduled:
-                    fail('%s %s: %.4f M %s a second in the window, the schedule gives %.4f M'
-                         % (level, row['instance'], row[kind] / 1e6, kind.split('_')[1], scheduled / 1e6))
+                    fail('%s %s: %.4f M %s a second in the window of %s, the schedule gives %.4f M'
+                         % (level, row['instance'], row[kind] / 1e6, kind.split('_')[-1], source, scheduled / 1e6))
         results[level] = {'macro': macro, 'rows': rows, 'write_pj': write_pj, 'read_pj': read_pj, 'figures': figures,
-                          'window': (window_start, window_end), 'states': states}
+                          'window': (window_start, window_end), 'analysed': analysed, 'states': states}
         missing = [row['missing'] * 1e3 for row in rows]
         print('sram access power: %s %s, %d instances, %.4f mW left out on average (%.4f to %.4f)'
               % (level, macro, len(rows), statistics.mean(missing), min(missing), max(missing)))
 
-    # Compare each configuration's macro_mw with the mean that it must hold
+    # Compare each configuration's window and macro_mw with what the derivation rests on
     mismatched = []
     for level, macro, _ in LEVELS:
         wanted = round(statistics.mean(row['missing'] for row in results[level]['rows']) * 1e3, 3)
-        configured = tomllib.load(open('signoff/%s.toml' % level, 'rb')).get('power', {}).get('macro_mw', {}).get(macro)
+        power = tomllib.load(open(os.path.join(options.configs, '%s.toml' % level), 'rb')).get('power', {})
+        configured = power.get('macro_mw', {}).get(macro)
         results[level]['wanted'] = wanted
         results[level]['configured'] = configured
+        if (power.get('from_ns'), power.get('to_ns')) != ('workload_start_ns', 'workload_end_ns'):
+            mismatched.append('%s does not average the bench\'s workload window' % level)
         if configured != wanted:
             mismatched.append('%s sets %s for %s, the derivation gives %s' % (level, configured, macro, wanted))
 
@@ -313,8 +324,9 @@ def write_document(path, results):
 
     for level, macro, _ in LEVELS:
         result = results[level]
-        figures = result['figures']
-        add('``%s`` at %s, whole run of %s us (the analysis\'s basis):' % (macro, level, number(figures['workload_ns'] / 1e3, 2)))
+        start, end = result['analysed']
+        add('``%s`` at %s, workload window of the sign-off run, %s to %s us (the analysis\'s basis):'
+            % (macro, level, number(start / 1e3, 3), number(end / 1e3, 3)))
         add('')
         rows = []
         for row in result['rows']:
@@ -335,23 +347,23 @@ def write_document(path, results):
     add(table(['Level', 'Macro', 'Instances', 'Left out, mean (mW)', 'Spread (mW)', '``macro_mw``'], rows))
     add('')
 
-    add('In the bench\'s workload window, from the counting runs (steady state):')
+    add('The counting runs in the bench\'s workload window, against the analysis\'s activity:')
     add('')
     rows = []
     for level, macro, _ in LEVELS:
         result = results[level]
         start, end = result['window']
         window = [row['window'] * 1e3 for row in result['rows']]
-        whole = sum(row['run_writes'] + row['run_reads'] for row in result['rows'])
+        counted = sum(row['window_writes'] + row['window_reads'] for row in result['rows'])
         analysed = sum(row['writes'] + row['reads'] for row in result['rows'])
         rows.append([level, '%s to %s' % (number(start / 1e3, 3), number(end / 1e3, 3)),
                      number(statistics.mean(row['window_writes'] for row in result['rows']) / 1e6, 2),
                      number(statistics.mean(row['window_reads'] for row in result['rows']) / 1e6, 2),
                      number(statistics.mean(window), 4), number(sum(window), 3),
-                     '%+.1f%%' % (100 * (whole - analysed) / analysed)])
-    add(table(['Level', 'Window (us)', 'Writes per instance (M/s)', 'Reads per instance (M/s)',
+                     '%+.2f%%' % (100 * (counted - analysed) / analysed)])
+    add(table(['Level', 'Counting window (us)', 'Writes per instance (M/s)', 'Reads per instance (M/s)',
                'Access power per instance (mW)', 'All instances (mW)',
-               'Whole-run accesses, counting run against the analysis\'s activity'], rows))
+               'Accesses, counting run against the analysis\'s activity'], rows))
     with open(path, 'w') as out:
         out.write('\n'.join(text).rstrip() + '\n')
 
