@@ -1159,43 +1159,44 @@ state by the product of the enables' duties, each pin taken alone. In the wrappe
 the write or read enable are one event: the single-port wrappers derive WEN and REN from the
 enable, and each port of the capture buffer ties MEN to its own WEN or REN. The analysis
 therefore counts a write at the product of the MEN and WEN duties, where the write rate is
-the WEN duty alone. A frame bank of rxa_top that is written in 2.2% of its cycles and
-enabled in 5.6% counts 0.12% of them as writes, and port A of the capture buffer, written in
-92% of its cycles, counts 84%. The analysis also gives weight to states that never occur,
-such as WEN and REN together.
+the WEN duty alone. In the bench's workload window a frame bank of rxa_top is written in
+3.1% of its cycles and enabled in 6.3%, so the analysis counts 0.2% of them as writes. Port
+B of the capture buffer, read in half of the clk_ref cycles, counts a quarter. The analysis
+also gives weight to states that never occur, such as WEN and REN together.
 
 The access power of each instance is therefore derived apart from the analysis, as its
-writes times the energy of a write plus its reads times the energy of a read, over the run.
-The counts come from the workload run of the sign-off itself. Its activity gives each
-enable's duty, and because the wrappers launch the enables from falling-edge registers, an
-enable is steady across every rising edge of the macro's clock, so its duty times the
-clock's rising edges is the number of accesses. A counting testbench
-(tests/benches/sram_access_count.sv, bound to the kit's macro models in the bench's workload
-run) counts the accesses directly, over the run and in the bench's workload window.
+writes times the energy of a write plus its reads times the energy of a read. The counts
+come from the workload run of the sign-off itself. Its activity gives each enable's duty,
+and because the wrappers launch the enables from falling-edge registers, an enable is
+steady across every rising edge of the macro's clock, so its duty times the clock's rising
+edges is the number of accesses. A counting testbench (tests/benches/sram_access_count.sv,
+bound to the kit's macro models in the bench's workload run) counts the accesses directly
+in the bench's workload window, as a second source.
 
-Note that the analysis averages the activity over the whole workload run (0 to 187.15 us),
-reset, configuration and the carriers' lock included, and not over the bench's workload
-window (53.82 to 187.15 us). The figure that a configuration adds is the part left out on the
-same basis, so that the sign-off's ``power_mw`` stays the average of one run. The window's
-steady state draws more, in the SRAMs as the last table below shows and in the logic as
-well. Analysed over the window alone, rxa_top draws 81.30 mW, 1.45 mW over its goal, and the
-derivative 74.29 mW (run record SRAM access power in the sign-off).
+Every level's sign-off averages its power over the bench's workload window, from the bench's
+``workload_start_ns`` to its ``workload_end_ns`` figure (``[power] from_ns`` and ``to_ns``),
+where all four carriers are live. Reset, configuration and the carriers' lock are left out,
+so the figure is that of continuous operation. Up to release 1.7 the analysis averaged the
+whole workload run of 187.15 us, which draws less. The figure that a configuration adds is
+derived on the same window, so that ``power_mw`` stays the average of one basis.
 
 The analysis's figure for an instance is split into its clock pins, which carry the access
 energy, and its other pins (address, data and enables). The derivation recomputes the
 instance's internal power from the activity and the Liberty as the analysis weighs them, and
-stops where the sum differs from the analysis's own figure by more than 0.5%. On the
-sign-off runs of release 1.6 it agrees within 0.01% at all 21 instances. What the analysis
+stops where the sum differs from the analysis's own figure by more than 0.5%. On the window
+runs of release 1.7's layouts it agrees within 0.001% at all 21 instances. What the analysis
 leaves out is the derived access power less the clock pins' share. Each level's sign-off
 configuration adds the mean of that over the instances of its macro to every instance, as
 ``[power] macro_mw``. The partition's figure reaches both tops through the partition's own
 power, which each top takes for every ``u_carrier`` instance.
 
 You regenerate the tables with ``make sram-access`` after a sign-off run of every level. The
-script (scripts/sram_access_power.py) fails where a count in the window departs from the
-schedule by more than 0.1%, or where a configuration does not hold the mean that it derives.
-Every figure of this section rests on the typical Liberty of the kit's macros alone and is an
-*estimate*.
+script (scripts/sram_access_power.py) fails where a rate in the window departs from the
+schedule by more than 0.1%, in the analysis's activity or in the counting run, where a run
+averages the whole workload run, or where a configuration does not set the window or the
+mean that it derives. ``make sram-access-faults`` runs it on broken copies of its inputs,
+each of which must fail. Every figure of this section rests on the typical Liberty of the
+kit's macros alone and is an *estimate*.
 
 .. include:: sram_access_power.rst
 
@@ -1203,43 +1204,47 @@ In the window every frame bank of rxa_top is written and read 3.84 million times
 (one of its carrier's four banks, one write and one read in each 8-cycle schedule), every
 1024x64 bank 15.36 million times, and every capture buffer takes 61.44 million writes and
 reads a second, one per receive sample and one per feeder take. These are the rates of
-`Data flow and rates`_ and `Bank schedule`_. Over the whole run, the counting testbench and
-the analysis's activity agree within 2% in each macro's total. The counting run uses the
-project's simulator, which draws the bench's start-up spread differently from the sign-off's
-run, so its window starts 520 ns later. The instances of one macro differ because each
-carrier goes live at its own time and fills its banks in order. In the window they are
-equal.
+`Data flow and rates`_ and `Bank schedule`_, and both sources give them exactly. The
+counting run uses the project's simulator, which draws the bench's start-up spread
+differently from the sign-off's run, so its window starts 520 ns later.
 
-.. list-table:: Power at the bench's workload with the SRAM access added (*estimate*)
+.. list-table:: Power over the bench's workload window with the SRAM access added (*estimate*)
    :header-rows: 1
 
    * - Level
      - Analysis alone (mW)
      - Added at the level (mW)
      - With access (mW)
-     - Goal before (mW)
+     - Whole run, release 1.7 (mW)
      - Goal (mW)
    * - rxa_carrier
-     - 10.894
-     - 0.938, the capture buffer
+     - 11.811
+     - 0.790, the capture buffer
+     - 12.601
      - 11.832
-     - 13.24
      - 14.178
    * - rxa_top
-     - 67.800
-     - 16 x 0.381 in the frame banks and 4 x 0.938 in the partitions, 9.848
+     - 71.673
+     - 16 x 0.404 in the frame banks and 4 x 0.790 in the partitions, 9.624
+     - 81.297
      - 77.648
-     - 70.0
      - 79.848
    * - rxa_top_b1k
-     - 57.582
-     - 4 x 2.259 in the frame banks and 4 x 0.938 in the partitions, 12.788
-     - 70.370
-     - 62.0
+     - 61.564
+     - 4 x 2.364 in the frame banks and 4 x 0.790 in the partitions, 12.616
+     - 74.180
+     - 70.257
      - 74.788
 
-Each goal is raised by exactly the access power that its level adds, so the margin that
-each level had against its goal stays as it was.
+The window figures come from the runs base18-rxa_carrier, base18-rxa_top and
+base18-rxa_top_b1k on release 1.7's layouts, and the whole-run figures from its release run
+(release-10). The goals were set in release 1.7 on the whole run: 13.24, 70.0 and 62.0 mW,
+each raised by the access power that its level added over the whole run (0.938 mW at the
+partition, 9.848 mW at rxa_top and 12.788 mW at the derivative). They keep these values and
+are judged over the window from release 1.8. The window draws more than the whole run, so
+the same goal is stricter, and no goal is raised for the new basis. On release 1.7's layouts
+rxa_top misses its goal by 1.449 mW over the window, while the partition and the derivative
+meet theirs.
 
 Resets
 ------
@@ -1424,12 +1429,13 @@ Targets
    * - derivative rxa_top_b1k: die area
      - under 4,800,000 um2, at the 56% outline
      - sign-off goal (4,531,951 um2) and the floorplan check
-   * - power at the bench's workload, SRAM access included (`SRAM access power`_)
-     - partition 14.178 mW, rxa_top 79.848 mW: 13.24 mW and 70.0 mW raised by exactly the
-       access power that each level adds
+   * - power over the bench's workload window, SRAM access included (`SRAM access power`_)
+     - partition 14.178 mW, rxa_top 79.848 mW: 13.24 mW and 70.0 mW raised by the access
+       power over the whole run in release 1.7, judged over the window from release 1.8
      - sign-off goal
-   * - derivative rxa_top_b1k: power at the bench's workload, SRAM access included
-     - 74.788 mW: 62.0 mW raised by exactly the access power that the level adds
+   * - derivative rxa_top_b1k: power over the bench's workload window, SRAM access included
+     - 74.788 mW: 62.0 mW raised by the access power over the whole run in release 1.7, judged
+       over the window from release 1.8
      - sign-off goal
 
 Limits stand in the locked sign-off configuration of each level
@@ -2378,11 +2384,12 @@ typical corner, 63 and 50 pJ for the 256x64) and the schedule's 15.36 million wr
 and reads a second per carrier, the banks draw 12.5 mW in the derivative against
 6.9 mW in rxa_top in the bench's workload window, so the derivative's saving in power is
 smaller than the analysis shows. Each sign-off configuration adds the access power that
-the analysis leaves out, 2.259 mW to each 1024x64 bank and 0.381 mW to each 256x64 bank
-over the analysis's run, as derived in `SRAM access power`_. With it the derivative draws
-70.4 mW against rxa_top's 77.6 mW, 9% less. Its goal of 62.0 mW, about 9% below rxa_top
-before the access power was counted, is raised by the 12.788 mW that the level adds to
-74.788 mW.
+the analysis leaves out over the bench's workload window, 2.364 mW to each 1024x64 bank and
+0.404 mW to each 256x64 bank, as derived in `SRAM access power`_. With it the derivative
+draws 74.2 mW against rxa_top's 81.3 mW over the window, 9% less, on release 1.7's layouts.
+Its goal of 62.0 mW, about 9% below rxa_top before the access power was counted, was raised
+in release 1.7 by the 12.788 mW that the level added over the whole run to 74.788 mW, and
+keeps that value over the window.
 
 Spare cells of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

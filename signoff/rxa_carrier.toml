@@ -129,11 +129,14 @@ module = "rxa_reset_sync"
 text = ["assign rst_out_n = scan_mode ? rst_in_n : stage2;"]
 reason = "the bypass serves scan shift alone, and functional operation needs scan_mode at 0"
 
-# The analysis weighs the capture buffer's clock-pin energy by the product of its enable
-# duties and so counts about 72% of its access energy. Add the rest per instance, as
-# derived in the plan, section SRAM access power.
+# Average over the bench's workload window, where every carrier is live. The analysis weighs
+# the capture buffer's clock-pin energy by the product of its enable duties and so counts
+# about 78% of its access energy in the window. Add the rest per instance, as derived in the
+# plan, section SRAM access power.
 [power]
-macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 0.938
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 0.790
 
 # The same bench with the partition checks of tests/benches/carrier_checks.sv bound to the capture
 # buffer macro, the feeder's clock gates and the partition pins, the points that keep their names in
@@ -179,8 +182,9 @@ plusargs = [
   "+test=overflow +seed=13",
 ]
 
-# Power at the bench's workload: release 1.1's 13.24 mW, raised by exactly the capture
-# buffer's access power that [power] adds, 0.938 mW
+# Power at the bench's workload: release 1.1's 13.24 mW, raised in release 1.7 by the capture
+# buffer's access power over the whole run, 0.938 mW. The goal keeps that value and is judged
+# over the workload window from release 1.8, which draws more and so makes it stricter.
 [[goal]]
 figure = "power_mw"
 max = 14.178

@@ -101,12 +101,15 @@ reason = "a cleared CTRL.enable flushes the feeder, which stops the window withi
 name = ["u_clock_gen/stop*", "u_clock_gen/div2_q*", "u_clock_gen/div4_q*"]
 reason = "clock generation registers, clocked at the clk_ref pin ahead of the trees so that the divided clocks leave clock_gen with the clk_ref root; they meet a port only through scan_en in shift mode"
 
-# The analysis weighs each frame bank's clock-pin energy by the product of its enable
-# duties and so misses most of the accesses. Add the rest per instance, as derived in the
-# plan, section SRAM access power. Each partition counts with its own run's power, which
-# holds its capture buffer's share.
+# Average over the bench's workload window, where every carrier is live. The analysis weighs
+# each frame bank's clock-pin energy by the product of its enable duties and so misses most
+# of the accesses. Add the rest per instance, as derived in the plan, section SRAM access
+# power. Each partition counts with its own run's power over the same window, which holds
+# its capture buffer's share.
 [power]
-macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.259
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.364
 
 # The same bench with the checks of tb/rxa_tb_b1k_checks.sv bound to the 1024x64 banks, and
 # the capture buffer's checks of tb/rxa_tb_checks.sv, whose bind to the 256x64 bank finds no
@@ -130,8 +133,10 @@ plusargs = [
 ]
 
 # Power at the bench's workload, partitions included: 62.0 mW, about 9% below rxa_top's
-# 68.0 mW, raised by exactly the SRAM access power that [power] adds, 4 x 2.259 mW in the
-# frame banks and 4 x 0.938 mW in the partitions' capture buffers
+# 68.0 mW, raised in release 1.7 by the SRAM access power over the whole run, 4 x 2.259 mW
+# in the frame banks and 4 x 0.938 mW in the partitions' capture buffers. The goal keeps
+# that value and is judged over the workload window from release 1.8, which draws more and
+# so makes it stricter.
 [[goal]]
 figure = "power_mw"
 max = 74.788
