@@ -10,6 +10,9 @@ import sys
 
 LIMIT_PCT = 3.0
 RAILS = ["VDD", "VSS"]
+PARTITION = "rxa_carrier"
+WINDOW_NOTE = re.compile(r"activity is counted from ([\d.]+) to ([\d.]+) ns of the run's")
+PARTITION_NOTE = re.compile(rf"each {PARTITION} counts with the ([\d.]+) mW of its own run")
 
 
 def sha256(path):
@@ -50,7 +53,25 @@ def check_run(run, layout):
     status = report.get("checks", {}).get("ir", {}).get("status")
     if status is None:
         raise ValueError(f"{run}/report.json has no ir check")
-    return status
+    return status, report
+
+
+# The drops must rest on the power over the bench's workload window, which the goals judge
+def power_basis(run, report):
+    power = report.get("checks", {}).get("power")
+    if not power or "figures" not in power:
+        raise ValueError(f"{run}/report.json has no power check")
+    window, partition = None, None
+    for note in power.get("notes", []):
+        found = WINDOW_NOTE.search(note)
+        if found:
+            window = (float(found.group(1)), float(found.group(2)))
+        found = PARTITION_NOTE.search(note)
+        if found:
+            partition = float(found.group(1))
+    if window is None:
+        raise ValueError(f"{run}: the power averages the whole workload run, not the bench's workload window")
+    return power["figures"]["power_mw"]["value"], window, partition
 
 
 def main():
@@ -65,20 +86,35 @@ def main():
     try:
         totals = {rail: 0.0 for rail in RAILS}
         parts = {rail: [] for rail in RAILS}
+        bases = {}
         for entry in args.run:
             level, _, rest = entry.partition("=")
             run, _, layout = rest.partition(":")
             if not level or not run or not layout:
                 raise ValueError(f"cannot read --run {entry}")
             print(f"IR drop: {level} from {run}", flush=True)
-            status = check_run(run, layout)
+            status, report = check_run(run, layout)
+            power, window, partition = power_basis(run, report)
+            bases[level] = (power, window, partition)
             supply = supply_voltage(run)
             for rail in RAILS:
                 drop = rail_drop(run, rail)
                 share = 100.0 * drop / supply
                 totals[rail] += share
                 parts[rail].append(f"{level} {1000 * drop:.3f} mV ({share:.3f}%)")
-            lines.append(f"  {level}: sign-off ir check {status}, supply {supply:.2f} V")
+            counted = f", each {PARTITION} at {partition:.2f} mW" if partition is not None else ""
+            lines.append(f"  {level}: sign-off ir check {status}, supply {supply:.2f} V, power {power:.3f} mW "
+                         f"over {window[0] / 1e3:.3f} to {window[1] / 1e3:.3f} us{counted}")
+
+        # Every level on one window, and each top on its partition's own figure
+        if len({window for _, window, _ in bases.values()}) != 1:
+            raise ValueError("the runs average different windows: " +
+                             ", ".join(f"{level} {window}" for level, (_, window, _) in bases.items()))
+        if PARTITION in bases:
+            for level, (_, _, partition) in bases.items():
+                if level != PARTITION and (partition is None or abs(partition - bases[PARTITION][0]) > 0.0051):
+                    raise ValueError(f"{level} counted each {PARTITION} at {partition} mW, "
+                                     f"its run draws {bases[PARTITION][0]:.3f} mW")
         results = []
         for rail in RAILS:
             rail_passed = totals[rail] <= LIMIT_PCT

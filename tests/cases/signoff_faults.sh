@@ -109,7 +109,8 @@ expect_fail tm2_close "^FAIL  TopMetal2 spacing of $top_cell: .* 1 places closer
   $make_cmd --no-print-directory -f "$mk" topmetal2-spacing SIGNOFF_OWN_DIR="$out/tm2_close" \
   TOP_FINAL_GDS="$out/tm2_close.gds"
 
-# IR drops that pass alone and fail added, and a run of another layout
+# IR drops that pass alone and fail added, a run of another layout, a run over the whole workload
+# run and a top that counted its partitions at another figure
 python3 $cases/signoff_ir_runs.py "$out/ir_runs" $cases/signoff_hold_heavy.def > "$out/ir_runs.log" 2>&1
 expect_fail ir_sum '^FAIL  IR drop VDD summed 3\.08' \
   $make_cmd --no-print-directory -f "$mk" ir-drop-sum SIGNOFF_OWN_DIR="$out/ir_sum" \
@@ -118,6 +119,14 @@ expect_fail ir_sum '^FAIL  IR drop VDD summed 3\.08' \
 expect_fail ir_stale 'judged another' \
   $make_cmd --no-print-directory -f "$mk" ir-drop-sum SIGNOFF_OWN_DIR="$out/ir_stale" \
   CARRIER_SIGNOFF_RUN="$out/ir_runs/partition" TOP_SIGNOFF_RUN="$out/ir_runs/stale" \
+  CARRIER_FINAL_DEF=$cases/signoff_hold_heavy.def TOP_FINAL_DEF=$cases/signoff_hold_heavy.def
+expect_fail ir_whole 'averages the whole workload run' \
+  $make_cmd --no-print-directory -f "$mk" ir-drop-sum SIGNOFF_OWN_DIR="$out/ir_whole" \
+  CARRIER_SIGNOFF_RUN="$out/ir_runs/partition" TOP_SIGNOFF_RUN="$out/ir_runs/whole" \
+  CARRIER_FINAL_DEF=$cases/signoff_hold_heavy.def TOP_FINAL_DEF=$cases/signoff_hold_heavy.def
+expect_fail ir_misread 'counted each rxa_carrier at 11.83 mW' \
+  $make_cmd --no-print-directory -f "$mk" ir-drop-sum SIGNOFF_OWN_DIR="$out/ir_misread" \
+  CARRIER_SIGNOFF_RUN="$out/ir_runs/partition" TOP_SIGNOFF_RUN="$out/ir_runs/misread" \
   CARRIER_FINAL_DEF=$cases/signoff_hold_heavy.def TOP_FINAL_DEF=$cases/signoff_hold_heavy.def
 
 # Clock-path slew limit that no script measures
