@@ -201,3 +201,7 @@ rel17b,2026-12-26,471a9b8,all,signoff,0.301,0.000,0.044,0,0,,signoff run --relea
 rel17b-b1k-record,2026-12-26,471a9b8,rxa_top_b1k,signoff,0.438,0.000,0.044,0,0,227800,signoff run --record on the release build beside the partition's release run: SIGNOFF PASS (30); power 70.257 mW with each partition at 11.83 mW; runs/signoff.csv written for the derivative's new layout
 release-10,2026-12-26,471a9b8,all,signoff,0.301,0.000,0.044,0,0,,make signoff in a clean clone of the release 1.7 commit (63 min): DEF and GDS of all three levels equal to the checkout's (the partition's and rxa_top's to release 1.6's); rxa_carrier SIGNOFF PASS (29); rxa_top SIGNOFF PASS (30); rxa_top_b1k SIGNOFF PASS (30); every own check of both tops passed
 ci-17b,2026-12-26,21fc4f3,all,ci,,,,0,0,,env HOME= bash .ci/run in a clean clone of the release documents' commit (no source change after 471a9b8): every step passed in 21.6 min alone
+base18-pre,2026-12-26,4cae27b-dirty,all,power,,,,,,,"signoff run --only power at each level on the release 1.7 layouts with the workload window and release 1.7's macro_mw: the window activity from which each SRAM's macro_mw was derived again (0.790; 0.404; 2.364 mW); the tops counted no partition power"
+base18-rxa_carrier,2026-12-26,4cae27b-dirty,rxa_carrier,signoff,2.069,0.000,0.063,,0,265233,"whole signoff run on the release 1.7 layout with the window and macro_mw 0.790: 12.601 mW; every check passes except record (power_mw 12.601 against the recorded 11.832); IR 0.035% VDD and 0.030% VSS"
+base18-rxa_top,2026-12-26,4cae27b-dirty,rxa_top,power,,,,,,,"signoff run --only power,ir,goals on the release 1.7 layout with the window and macro_mw 0.404: 81.297 mW with each partition at 12.60 mW; goal power_mw fails (at most 79.848); IR 0.207% and 0.237%; summed with the partition 0.242% and 0.266%"
+base18-rxa_top_b1k,2026-12-26,4cae27b-dirty,rxa_top_b1k,power,,,,,,,"signoff run --only power,ir,goals on the release 1.7 layout with the window and macro_mw 2.364: 74.180 mW with each partition at 12.60 mW; goal power_mw passes (at most 74.788); IR 0.447% and 0.398%; summed 0.482% and 0.428%"

@@ -12,11 +12,15 @@ import subprocess
 import sys
 import tempfile
 import textwrap
+import tomllib
 
-LEVELS = ('rxa_top', 'rxa_carrier')
 PARTITION = 'rxa_carrier'
+TOPS = ('rxa_top', 'rxa_top_b1k')
 GATE_CELL = 'sg13g2_slgcp_1'
-KINDS = ('clock tree', 'registers', 'logic', 'SRAM macros', 'partitions')
+KINDS = ('clock tree', 'registers', 'logic', 'SRAM macros', 'SRAM access', 'partitions')
+LAUNCH_MUX = '/u_launch_clk_mux/u_cell'
+WINDOW_NOTE = re.compile(r"activity is counted from ([\d.]+) to ([\d.]+) ns of the run's ([\d.]+)")
+PARTITION_NOTE = re.compile(r'each %s counts with the ([\d.]+) mW of its own run' % PARTITION)
 TREE_KINDS = ('buffer', 'balance/delay', 'inverter', 'clock gate', 'mux')
 
 # Dump the routed database in OpenROAD's Python, since the standard library has no odb reader.
@@ -457,7 +461,8 @@ def liberty_voltage(liberty):
 
 def analyse(folder, scratch):
     report = read_report(folder)
-    level = report.get('top') or report.get('name')
+    level = report.get('name') or report.get('top')
+    basis = power_basis(report, folder)
     say('%s: reading power, activity and constraints' % level)
     instances = read_instances(folder)
     activity = read_activity(folder)
@@ -494,10 +499,56 @@ def analyse(folder, scratch):
                           'depth': endpoint['level'], 'frequency': frequency, 'q_rate': output[0],
                           'load': output[0] / frequency if frequency else 0.0,
                           'internal': power['internal'], 'total': power['total']})
-    return {'level': level, 'folder': folder, 'report': report, 'figures': report['figures'],
+    return {'level': level, 'folder': folder, 'report': report, 'figures': report['figures'], 'basis': basis,
             'instances': instances, 'activity': activity, 'power_groups': power_groups, 'clocks': clocks,
             'generated': generated, 'design': design, 'tree': tree, 'endpoints': endpoints,
             'owners': owners, 'registers': registers, 'scratch': scratch}
+
+
+def power_basis(report, folder):
+    """Window of the averaged activity, or None for the whole run, and the partition figure that a top took"""
+    power = report.get('checks', {}).get('power')
+    if not power or power.get('status') != 'pass':
+        raise SystemExit('%s: report.json has no passed power check' % folder)
+    window, partition, run_end = None, None, None
+    for note in power.get('notes', []):
+        match = WINDOW_NOTE.search(note)
+        if match:
+            window = (float(match.group(1)), float(match.group(2)))
+            run_end = float(match.group(3))
+        match = PARTITION_NOTE.search(note)
+        if match:
+            partition = float(match.group(1))
+    return {'window': window, 'partition_mw': partition, 'run_ns': report['figures']['workload_ns'],
+            'run_end_ns': run_end or report['figures']['workload_ns']}
+
+
+def sram_access(data, partition_power, configs):
+    """Share the power that the configuration adds to the SRAMs, as the report's power_mw holds it"""
+    instances = data['instances']
+    srams = sorted(name for name, power in instances.items() if power['cell'].startswith('RM_'))
+    partitions = sum(1 for power in instances.values() if power['cell'] == PARTITION)
+    own = sum(power['total'] for power in instances.values())
+    added = data['figures']['power_mw'] / 1e3 - own - partitions * partition_power
+    if partitions:
+        taken = data['basis']['partition_mw']
+        if taken is None or abs(taken - partition_power * 1e3) > 0.0051:
+            raise SystemExit('%s: the top counted each partition with %s mW, its partition run draws %.4f mW'
+                             % (data['level'], taken, partition_power * 1e3))
+    if not srams:
+        raise SystemExit('%s has no SRAM instance' % data['level'])
+    each = added / len(srams)
+    if configs:
+        path = os.path.join(configs, '%s.toml' % data['level'])
+        with open(path, 'rb') as handle:
+            configured = tomllib.load(handle).get('power', {}).get('macro_mw', {})
+        wanted = sum(configured.get(instances[name]['cell'], 0.0) for name in srams) / 1e3
+        if abs(wanted - added) > 1e-6:
+            raise SystemExit('%s: the run adds %.4f mW to its SRAMs, %s adds %.4f mW'
+                             % (data['level'], added * 1e3, path, wanted * 1e3))
+    data['access'] = {name: each for name in srams}
+    data['partition_power'] = partition_power if partitions else 0.0
+    data['partitions'] = partitions
 
 
 def register_groups(data):
@@ -611,21 +662,31 @@ def kind_power(data):
         entry[2] += power['switching']
         entry[3] += power['leakage']
         entry[4] += power['total']
+    sums['SRAM access'][4] = sum(data['access'].values())
+    sums['partitions'][0] = data['partitions']
+    sums['partitions'][4] = data['partitions'] * data['partition_power']
     return sums
 
 
-def unit_power(data, partition_power):
+def unit_power(data, split_launch=False):
     units = collections.defaultdict(lambda: collections.defaultdict(float))
+    launch = data['launch_cells']
     for name, power in data['instances'].items():
         kind = instance_kind(name, power['cell'], data['tree'])
-        if kind == 'clock tree':
+        # Give a bank its whole launch side, since the scan lockup latch at its end belongs to no unit.
+        if name in launch:
+            unit = launch[name]
+            kind = 'clock tree, launch side' if split_launch else kind
+        elif kind == 'clock tree':
             unit = data['owners'].get(name) or '(shared clock tree)'
         elif kind == 'partitions':
             unit = name
         else:
             unit = unit_of(name) or '(top level)'
-        value = partition_power if kind == 'partitions' else power['total']
+        value = data['partition_power'] if kind == 'partitions' else power['total']
         units[unit][kind] += value
+    for name, value in data['access'].items():
+        units[unit_of(name) or '(top level)']['SRAM access'] += value
     return units
 
 
@@ -642,6 +703,19 @@ def unit_rows(units):
     return [[family, count] + [number(value * 1e3, 2) if value else '' for value in kinds] +
             [number(total * 1e3, 2), number(low * 1e3, 2) if count > 1 else '', number(high * 1e3, 2) if count > 1 else '']
             for family, count, kinds, total, low, high in rows]
+
+
+def largest_items(data):
+    """The top's own power by unit family and kind, the launch side of the frame banks apart"""
+    items = collections.defaultdict(lambda: [0.0, set()])
+    for unit, kinds in unit_power(data, split_launch=True).items():
+        family = family_of(unit) if not unit.startswith('(') else unit
+        for kind, value in kinds.items():
+            if kind == 'partitions':
+                continue
+            items[(family, kind)][0] += value
+            items[(family, kind)][1].add(unit)
+    return {key: (value, len(members)) for key, (value, members) in items.items()}
 
 
 def group_families(rows):
@@ -664,6 +738,70 @@ def group_families(rows):
     result.sort(key=lambda row: -row['saving'])
     return result
 
+
+# Launch side of the frame-bank wrappers
+
+def launch_trees(data):
+    """Each wrapper's launch mux with the tree below it, and the unit's own cells that feed it"""
+    design = data['design']
+    instances = data['instances']
+    banks = []
+    for mux in sorted(name for name in design.cells if name.endswith(LAUNCH_MUX)):
+        unit = unit_of(mux)
+
+        # Walk down from the mux to the clock pins of the input registers
+        below, registers, latches = {mux}, [], []
+        stack = [mux]
+        while stack:
+            name = stack.pop()
+            for net in design.outputs(name):
+                for sink, pin in design.sinks.get(net, []):
+                    cell = design.cells[sink]['cell'] if sink else ''
+                    if is_latch(cell):
+                        latches.append(sink)
+                    elif is_register(cell) and not cell.startswith('sg13g2_dlygate'):
+                        registers.append(sink)
+                    elif sink and sink not in below:
+                        below.add(sink)
+                        stack.append(sink)
+
+        # Walk up through the unit's own buffers and inverter to the shared tree
+        feed = set()
+        stack = [mux]
+        while stack:
+            name = stack.pop()
+            for pin, direction, net in design.cells[name]['pins']:
+                if direction != 'I' or (name == mux and pin == 'S'):
+                    continue
+                driver = (design.drivers.get(net) or (None, None))[0]
+                if (driver and driver.startswith(unit + '/') and driver not in feed
+                        and tree_kind(driver, design.cells[driver]['cell']) in ('buffer', 'balance/delay', 'inverter')):
+                    feed.add(driver)
+                    stack.append(driver)
+
+        # The macro mux's test input hangs on the same inverter through pads of its own
+        beside = set()
+        stack = [sink for name in feed for net in design.outputs(name) for sink, _ in design.sinks.get(net, [])
+                 if sink and sink not in feed and sink not in below]
+        while stack:
+            name = stack.pop()
+            if name in beside or tree_kind(name, design.cells[name]['cell']) not in ('buffer', 'balance/delay'):
+                continue
+            beside.add(name)
+            stack.extend(sink for net in design.outputs(name) for sink, _ in design.sinks.get(net, []) if sink)
+
+        def power(names):
+            return sum(instances[name]['total'] for name in names if name in instances)
+        banks.append({'unit': unit, 'feed': feed, 'below': below, 'beside': beside, 'registers': registers,
+                      'latches': latches, 'feed_power': power(feed), 'below_power': power(below),
+                      'beside_power': power(beside), 'register_power': power(registers),
+                      'inverters': sum(1 for name in feed if tree_kind(name, design.cells[name]['cell']) == 'inverter')})
+    data['launch'] = banks
+    data['launch_cells'] = {name: bank['unit'] for bank in banks for name in bank['feed'] | bank['below']}
+    return banks
+
+
+# Report text
 
 def tree_by_level(data):
     levels = collections.defaultdict(lambda: collections.Counter())
@@ -718,19 +856,20 @@ def tree_by_clock(data):
     return rows
 
 
-def check_rows(data, kinds, partition_power, partitions):
+def check_rows(data, kinds):
     figures = data['figures']
-    own = sum(entry[4] for kind, entry in kinds.items() if kind != 'partitions')
+    total = sum(entry[4] for entry in kinds.values())
+    cells = [kind for kind in kinds if kind not in ('SRAM access', 'partitions')]
     checks = [
-        ('power_mw', own + partitions * partition_power),
-        ('internal_power_mw', sum(entry[1] for entry in kinds.values())),
-        ('switching_power_mw', sum(entry[2] for entry in kinds.values())),
-        ('leakage_power_mw', sum(entry[3] for entry in kinds.values())),
+        ('power_mw', total),
+        ('internal_power_mw', sum(kinds[kind][1] for kind in cells)),
+        ('switching_power_mw', sum(kinds[kind][2] for kind in cells)),
+        ('leakage_power_mw', sum(kinds[kind][3] for kind in cells)),
         ('clock_power_mw', kinds['clock tree'][4]),
         ('sequential_power_mw', kinds['registers'][4]),
         ('combinational_power_mw', kinds['logic'][4]),
-        ('macro_power_mw', kinds['SRAM macros'][4] + partitions * partition_power),
-        ('workload_energy_nj', (own + partitions * partition_power) * 1e3 * figures['workload_ns'] / 1e3),
+        ('macro_power_mw', kinds['SRAM macros'][4] + kinds['SRAM access'][4] + kinds['partitions'][4]),
+        ('workload_energy_nj', total * 1e3 * figures['workload_ns'] / 1e3),
     ]
     rows = []
     for name, value in checks:
@@ -750,7 +889,7 @@ def write_load_rates(runs, groups, path):
              '# load = Q toggle rate / clock frequency, with clock edges = clock pin toggle rate / 2.',
              '# saving_uW = (clock power of the registers + their share of the leaf net) * (1 - load_max)'
              ' - the gate\'s own power.',
-             '# A saving at rxa_carrier counts four times at rxa_top.',
+             '# A saving at rxa_carrier counts four times at each top.',
              '%-12s %-24s %-48s %6s %10s %9s %9s %-9s %10s'
              % ('level', 'unit', 'group', 'count', 'power_uW', 'load_mean', 'load_max', 'clock', 'saving_uW')]
     for data in runs:
@@ -762,61 +901,110 @@ def write_load_rates(runs, groups, path):
         handle.write('\n'.join(lines) + '\n')
 
 
-def record(runs, groups, arguments, command):
-    top, carrier = runs
-    partition_power = carrier['figures']['power_mw'] / 1e3
-    partitions = sum(1 for power in top['instances'].values() if power['cell'] == PARTITION)
-    figures = top['figures']
+def basis_text(data):
+    window = data['basis']['window']
+    if window:
+        return 'the bench\'s workload window, %s to %s us' % (number(window[0] / 1e3, 3), number(window[1] / 1e3, 3))
+    return 'the whole workload run, 0 to %s us' % number(data['basis']['run_ns'] / 1e3, 2)
+
+
+def span(data):
+    return 'over the window' if data['basis']['window'] else 'over the whole run'
+
+
+def column(data, capital=True):
+    label = 'Window (mW)' if data['basis']['window'] else 'Whole run (mW)'
+    return label if capital else label[0].lower() + label[1:]
+
+
+def record(runs, whole, groups, arguments, command):
+    levels = {data['level']: data for data in runs}
+    carrier = levels[PARTITION]
+    tops = [levels[level] for level in TOPS if level in levels]
+    ordered = [carrier] + tops
     text = []
     add = text.append
 
-    title = 'Power of release %s' % arguments.release if arguments.release else 'Power of %s' % arguments.run
+    title = ('Power of release %s' % arguments.release if arguments.release else 'Power of %s' % arguments.run)
+    if carrier['basis']['window']:
+        title += ' over the workload window'
     add(heading(title, '='))
     add('')
     add('This record breaks down the power of %s, at the typical corner in the functional mode with the '
-        'activity of the bench\'s workload test. rxa_top draws %s mW and each rxa_carrier %s mW. '
-        'The record was generated from that run, and you regenerate it with::' % (arguments.source or arguments.run, number(figures['power_mw'], 2),
-                                     number(carrier['figures']['power_mw'], 2)))
+        'activity of the bench\'s workload test averaged over %s. %s, and each rxa_carrier %s mW.'
+        % (arguments.source or arguments.run, basis_text(carrier),
+           ' and '.join('%s draws %s mW' % (data['level'], number(data['figures']['power_mw'], 2)) for data in tops),
+           number(carrier['figures']['power_mw'], 2)))
+    if whole:
+        add('')
+        add('Beside it stand the figures of %s, which average the whole workload run of %s us on the same '
+            'layouts.' % (arguments.whole_source or arguments.whole,
+                          number(whole[PARTITION]['basis']['run_ns'] / 1e3, 2)))
+    add('')
+    add('The record was generated from these runs, and you regenerate it with::')
     add('')
     add('    ' + command)
     add('')
     add('The script reads each level\'s report.json, power/instances.tsv, activity/activity.tcl, '
         'power/mode.sdc and power/clocks.log, and traces the clock trees through layout/final.odb in '
         'OpenROAD. Every power figure below is the sign-off\'s own per-instance power (internal, switching '
-        'and leakage), summed.')
+        'and leakage), summed, except the SRAM access, which the configuration adds to each SRAM instance '
+        '(``[power] macro_mw``), and the partitions, which each top counts with the partition\'s own run.')
     add('')
 
     # Levels and kinds
-    top_kinds = kind_power(top)
-    carrier_kinds = kind_power(carrier)
-    own = sum(entry[4] for kind, entry in top_kinds.items() if kind != 'partitions')
+    kinds = {data['level']: kind_power(data) for data in ordered}
+    whole_kinds = {level: kind_power(data) for level, data in whole.items()} if whole else {}
     add(heading('Power by level and kind', '-'))
     add('')
-    add('The top counts each partition with the power of the partition\'s own run, because the partition '
-        'instances carry no power of their own in the top\'s instances.tsv.')
-    add('')
+    headers = ['Kind']
+    for data in ordered:
+        headers += ['%s cells' % data['level'], column(carrier, False)] + (['whole run (mW)'] if whole else [])
     rows = []
-    for kind in KINDS:
-        top_value = top_kinds[kind][4] if kind != 'partitions' else partitions * partition_power
-        carrier_value = carrier_kinds[kind][4] if kind in carrier_kinds else 0.0
-        rows.append([kind, top_kinds[kind][0] if kind in top_kinds else 0, number(top_value * 1e3, 3),
-                     carrier_kinds[kind][0] if kind in carrier_kinds else 0, number(carrier_value * 1e3, 3)])
-    rows.append(['total', '', number((own + partitions * partition_power) * 1e3, 3), '',
-                 number(sum(entry[4] for entry in carrier_kinds.values()) * 1e3, 3)])
-    add(table(['Kind', 'rxa_top cells', 'rxa_top (mW)', 'rxa_carrier cells', 'rxa_carrier (mW)'], rows))
+    for kind in KINDS + ('total',):
+        row = [kind]
+        for data in ordered:
+            level = data['level']
+            if kind == 'total':
+                row += ['', number(sum(entry[4] for entry in kinds[level].values()) * 1e3, 3)]
+                if whole:
+                    row.append(number(sum(entry[4] for entry in whole_kinds[level].values()) * 1e3, 3))
+                continue
+            row += [kinds[level][kind][0] if kind != 'SRAM access' else '', number(kinds[level][kind][4] * 1e3, 3)]
+            if whole:
+                row.append(number(whole_kinds[level][kind][4] * 1e3, 3))
+        rows.append(row)
+    add(table(headers, rows))
     add('')
-    add('rxa_top\'s own cells and SRAMs draw %s mW, and the %d partitions %s mW. The clock tree is every '
-        'cell that the trace below passes from a clock port to a clock pin. The divider registers are counted '
-        'as registers, as the sign-off counts them, and fill and tap cells are left out of the counts.'
-        % (number(own * 1e3, 2), partitions, number(partitions * partition_power * 1e3, 2)))
+    access = []
+    for data in ordered:
+        count = len(data['access'])
+        each = next(iter(data['access'].values()))
+        access.append('%s mW to %s of %s%s' % (
+            number(each * 1e3, 3), 'each of the %d SRAMs' % count if count > 1 else 'the SRAM', data['level'],
+            ' (%s mW over the whole run)' % number(next(iter(whole[data['level']]['access'].values())) * 1e3, 3)
+            if whole else ''))
+    add('SRAM macros is what the analysis gives the SRAM instances, and SRAM access is what the '
+        'configuration adds for the accesses that the analysis leaves out (the plan, section SRAM access '
+        'power): %s. Each top counts its %d partitions at %s mW each, the figure of the partition\'s run '
+        '%s%s. The clock tree is every cell that the trace below passes from a clock port to a clock pin. '
+        'The divider registers are counted as registers, as the sign-off counts them, and fill and tap '
+        'cells are left out of the counts.'
+        % ('; '.join(access), tops[0]['partitions'] if tops else 0, number(carrier['figures']['power_mw'], 3),
+           span(carrier), ' (%s mW over the whole run)' % number(whole[PARTITION]['figures']['power_mw'], 3) if whole else ''))
     add('')
-    checks = {data['level']: check_rows(data, kinds, partition_power, count)
-              for data, kinds, count in ((top, top_kinds, partitions), (carrier, carrier_kinds, 0))}
+    own = ['%s %s mW' % (data['level'], number((sum(entry[4] for entry in kinds[data['level']].values())
+                                                - kinds[data['level']]['partitions'][4]) * 1e3, 2)) for data in tops]
+    if own:
+        add('The tops\' own cells and SRAMs, with the SRAM access, draw %s %s.' % (' and '.join(own), span(carrier)))
+        add('')
+    checks = {data['level']: check_rows(data, kinds[data['level']]) for data in ordered}
     apart = ['%s at %s (%s mW, %s)' % (row[0], level, row[3], '%.2f%%' % (100 * float(row[4])))
              for level, rows in checks.items() for row in rows if float(row[4]) > 1e-9]
-    worst = max(float(row[4]) for rows in checks.values() for row in rows if float(row[4]) <= 1e-9)
-    add('The sums were held against report.json. Every figure agrees to rounding (relative %.0e at most)%s.'
-        % (max(worst, 1e-16), ', except ' + ' and '.join(apart) + ' for the reason given below' if apart else ''))
+    agreeing = [float(row[4]) for rows in checks.values() for row in rows if float(row[4]) <= 1e-9]
+    add('The sums of the runs were held against report.json. Every figure agrees to rounding (relative '
+        '%.0e at most)%s.' % (max(agreeing + [1e-16]), ', except ' + ' and '.join(apart) +
+                              ' for the reason given below' if apart else ''))
     add('')
     for level, rows in checks.items():
         add('.. code-block:: text')
@@ -825,88 +1013,202 @@ def record(runs, groups, arguments, command):
         for row in rows:
             add('   %-24s %14s %14s %10s %8s' % tuple(row))
         add('')
-    add(differences(top, carrier, top_kinds, partitions))
+    add(differences(ordered, kinds))
     add('')
+
+    # Launch side of the frame banks
+    for data in tops:
+        add(launch_section(data, whole.get(data['level']) if whole else None))
+
+    # Largest items
+    for data in tops:
+        add(items_section(data, whole.get(data['level']) if whole else None))
 
     # Units
     add(heading('Power by unit', '-'))
     add('')
     add('A unit is a module instance at the level\'s top, taken from the instance names. A clock tree cell '
-        'belongs to the unit whose clock pins it alone feeds, and to the shared tree otherwise. Units that '
+        'belongs to the unit whose clock pins it alone feeds, and to the shared tree otherwise, except that '
+        'each frame bank holds its whole launch side. Units that '
         'differ only in their index are summed in one row, with the smallest and largest unit beside it. '
-        'Figures are in mW.')
+        'Figures are in mW %s.' % span(carrier))
     add('')
-    headers = ['Unit', 'Units', 'Clock tree', 'Registers', 'Logic', 'SRAM', 'Partition', 'Total', 'Least',
-               'Most']
-    add('rxa_top:')
-    add('')
-    add(table(headers, unit_rows(unit_power(top, partition_power))))
-    add('')
-    add('rxa_carrier:')
-    add('')
-    add(table(headers, unit_rows(unit_power(carrier, partition_power))))
-    add('')
+    headers = ['Unit', 'Units', 'Clock tree', 'Registers', 'Logic', 'SRAM', 'Access', 'Partition', 'Total',
+               'Least', 'Most']
+    for data in tops + [carrier]:
+        add('%s:' % data['level'])
+        add('')
+        add(table(headers, unit_rows(unit_power(data))))
+        add('')
 
     # Register groups
-    add(registers_section(runs, groups, partitions))
+    add(registers_section(tops + [carrier], groups))
 
     # Clock trees
-    add(tree_section(top, carrier))
+    add(tree_section(tops + [carrier]))
 
     # Not checked
     add(heading('What was not checked', '-'))
     add('')
-    add('The savings are estimates on the activity of this run. They assume that every gated register '
+    add('The savings are estimates on the activity of these runs. They assume that every gated register '
         'keeps its present toggles, that the tree is not rebuilt and that the enable logic stays, so the '
         'hold-the-value multiplexers that a gate makes redundant and the smaller tree are not counted. No '
         'layout with gates was built and no power was measured on one. The trees were traced in the '
         'functional mode only, with each mux on the input that its select pin holds in the activity. Glitch '
         'power is left out of every figure, because the activity comes from a simulation without cell '
-        'delays.')
+        'delays. The SRAM access rests on the kit\'s typical Liberty alone and is an estimate, and no other '
+        'corner was run. The launch side of each frame bank is found from its launch mux by the netlist, '
+        'down through every cell to the clock pins and up through the bank\'s own buffers and inverter, so '
+        'a gate ahead of the inverter stops exactly these cells only if the rebuilt tree keeps that shape. '
+        'The saving of such a gate is not worked out here, since it needs the gated layout.')
     add('')
     return wrap('\n'.join(text).rstrip()) + '\n'
 
 
-def differences(top, carrier, top_kinds, partitions):
-    lines = []
-    traced = {name for name, entry in top['tree'].items() if entry['kind'] != 'divider'}
-    extra = sorted(traced - top['power_groups']['clock'])
-    missing = sorted(top['power_groups']['clock'] - traced)
-    extra_power = sum(top['instances'][name]['total'] for name in extra)
-    missing_power = sum(top['instances'][name]['total'] for name in missing)
-    figures = top['figures']
-    window = figures['bench_workload_end_ns'] - figures['bench_workload_start_ns']
-    lines.append('Some figures do not add up as their names suggest:')
-    lines.append('')
-    lines.append('- At rxa_top, power_mw and macro_power_mw hold the partitions, but internal_power_mw, '
-                 'switching_power_mw and leakage_power_mw hold only the top\'s own cells, so the three sum to '
-                 '%s mW and not to power_mw.' % number(sum(top_kinds[kind][4] for kind in top_kinds) * 1e3, 2))
-    if extra or missing:
-        note = 'The traced clock tree of rxa_top'
-        if extra:
-            note += (' has %d cells that the sign-off\'s clock group lacks (%s mW, %s)'
-                     % (len(extra), number(extra_power * 1e3, 3), ', '.join('``%s``' % name for name in extra[:4])))
-        if missing:
-            note += '%s lacks %d of its cells (%s mW)' % (' and' if extra else '', len(missing),
-                                                          number(missing_power * 1e3, 3))
-        note += ('. Cells behind a divider register up to a port, such as the exported clock\'s mux and '
-                 'buffers, carry data to the timer, so its clock_power_mw leaves them out and counts them as '
-                 'logic.')
-        lines.append('- ' + note)
-    lines.append('- The activity is counted over the whole simulation, 0 to %s us, and not over the bench\'s '
-                 'workload window (%s to %s us, %s us long). The reset, the configuration and the filling of '
-                 'the banks are therefore in the average, and workload_energy_nj is power_mw times %s us.'
-                 % (number(figures['workload_ns'] / 1e3, 2), number(figures['bench_workload_start_ns'] / 1e3, 2),
-                    number(figures['bench_workload_end_ns'] / 1e3, 2), number(window / 1e3, 2),
-                    number(figures['workload_ns'] / 1e3, 2)))
+def launch_section(data, whole):
+    text = []
+    add = text.append
+    banks = data['launch']
+    whole_banks = {bank['unit']: bank for bank in whole['launch']} if whole else {}
+    registers = sorted({len(bank['registers']) for bank in banks})
+    add(heading('Launch clocks of the frame banks at %s' % data['level'], '-'))
+    add('')
+    add('Each of the %d frame-bank wrappers of %s launches its %s input registers on the falling edge through '
+        'an inverter and the launch mux (``u_launch_clk_mux``). The launch side is the mux with every tree cell '
+        'from its output to the registers\' clock pins, and the wrapper\'s own cells that feed the mux: the '
+        'hook buffer at the end of the shared tree, the pad buffers after it and the inverter. A clock gate '
+        'ahead of the inverter stops all of them while the bank is idle. The pads that carry the inverted '
+        'clock on to the macro mux\'s test input are listed apart, because the macro side keeps an ungated '
+        'clock. The registers\' own power is given for comparison and is not in the launch side. %s'
+        % (len(banks), data['level'], ' or '.join(str(count) for count in registers),
+           'Each wrapper also has one scan lockup latch on its launch clock, counted with the registers.'
+           if all(len(bank['latches']) == 1 for bank in banks) else
+           'The launch clocks also reach %d scan lockup latches, counted with the registers.'
+           % sum(len(bank['latches']) for bank in banks)))
+    add('')
+    headers = ['Bank', 'Feed cells', 'Feed (mW)', 'Mux and tree cells', 'Mux and tree (mW)', 'Launch side (mW)']
+    if data['basis']['window']:
+        headers[-1] = 'Window (mW)'
+    if whole:
+        headers.append('Whole run (mW)')
+    headers += ['Registers', 'Registers (mW)', 'Macro-side pads', 'Pads (mW)']
+    rows = []
+    for bank in banks + [None]:
+        if bank is None:
+            picked = banks
+            name, cells = 'total', lambda key: sum(len(entry[key]) for entry in banks)
+        else:
+            picked = [bank]
+            name, cells = bank['unit'], lambda key: len(bank[key])
+        side = sum(entry['feed_power'] + entry['below_power'] for entry in picked)
+        row = [name, cells('feed'), number(sum(entry['feed_power'] for entry in picked) * 1e3, 3), cells('below'),
+               number(sum(entry['below_power'] for entry in picked) * 1e3, 3), number(side * 1e3, 3)]
+        if whole:
+            row.append(number(sum(whole_banks[entry['unit']]['feed_power'] + whole_banks[entry['unit']]['below_power']
+                                  for entry in picked) * 1e3, 3))
+        row += ['%d + %d' % (sum(len(entry['registers']) for entry in picked), sum(len(entry['latches']) for entry in picked)),
+                number(sum(entry['register_power'] for entry in picked) * 1e3, 3), cells('beside'),
+                number(sum(entry['beside_power'] for entry in picked) * 1e3, 3)]
+        rows.append(row)
+    add(table(headers, rows))
+    add('')
+    side = sum(bank['feed_power'] + bank['below_power'] for bank in banks)
+    tree = sum(data['instances'][name]['total'] for name, entry in data['tree'].items()
+               if entry['kind'] != 'divider' and name in data['instances'])
+    own = data['figures']['power_mw'] / 1e3 - data['partitions'] * data['partition_power']
+    powers = [bank['feed_power'] + bank['below_power'] for bank in banks]
+    add('The launch side of the %d banks draws %s mW %s (%s to %s mW a bank)%s, %d%% of the '
+        'traced clock tree of %s (%s mW) and %d%% of the top\'s own %s mW.'
+        % (len(banks), number(side * 1e3, 2), span(data), number(min(powers) * 1e3, 3), number(max(powers) * 1e3, 3),
+           ' and %s mW over the whole run' % number(sum(bank['feed_power'] + bank['below_power']
+                                                       for bank in whole['launch']) * 1e3, 2) if whole else '',
+           round(100 * side / tree), data['level'], number(tree * 1e3, 2), round(100 * side / own),
+           number(own * 1e3, 2)))
+    add('')
+    return '\n'.join(text)
+
+
+def items_section(data, whole, limit=12):
+    text = []
+    add = text.append
+    items = largest_items(data)
+    whole_items = largest_items(whole) if whole else {}
+    own = data['figures']['power_mw'] / 1e3 - data['partitions'] * data['partition_power']
+    ranked = sorted(items.items(), key=lambda item: -item[1][0])
+    add(heading('Largest items of %s\'s own power' % data['level'], '-'))
+    add('')
+    add('The top\'s own power by unit and kind, with units that differ only in their index in one row and '
+        'the launch side of the frame banks apart from the rest of their clock tree. The partitions are left '
+        'out. Share is of the top\'s own %s mW %s.' % (number(own * 1e3, 2), span(data)))
+    add('')
+    headers = ['Unit', 'Kind', 'Units', column(data)] + (['Whole run (mW)'] if whole else []) + ['Share']
+    rows = []
+    for (family, kind), (value, count) in ranked[:limit]:
+        row = [family, kind, count, number(value * 1e3, 3)]
+        if whole:
+            row.append(number(whole_items.get((family, kind), (0.0, 0))[0] * 1e3, 3))
+        row.append('%.1f%%' % (100 * value / own))
+        rows.append(row)
+    rest = ranked[limit:]
+    row = ['%d other items' % len(rest), '', '', number(sum(value for _, (value, _) in rest) * 1e3, 3)]
+    if whole:
+        row.append(number(sum(value for key, (value, _) in whole_items.items()
+                              if key not in dict(ranked[:limit])) * 1e3, 3))
+    row.append('%.1f%%' % (100 * sum(value for _, (value, _) in rest) / own))
+    rows.append(row)
+    add(table(headers, rows, ['l', 'l'] + ['r'] * (len(headers) - 2)))
+    add('')
+    return '\n'.join(text)
+
+
+def differences(ordered, kinds):
+    lines = ['Some figures do not add up as their names suggest:', '']
+    for data in ordered:
+        level = data['level']
+        if data['partitions']:
+            cells = sum(kinds[level][kind][4] for kind in kinds[level] if kind not in ('SRAM access', 'partitions'))
+            lines.append('- At %s, power_mw and macro_power_mw hold the partitions and the SRAM access, but '
+                         'internal_power_mw, switching_power_mw and leakage_power_mw hold only the top\'s own cells, '
+                         'so the three sum to %s mW and not to power_mw.' % (level, number(cells * 1e3, 2)))
+        traced = {name for name, entry in data['tree'].items() if entry['kind'] != 'divider'}
+        extra = sorted(traced - data['power_groups']['clock'])
+        missing = sorted(data['power_groups']['clock'] - traced)
+        if extra or missing:
+            note = 'The traced clock tree of %s' % level
+            if extra:
+                note += (' has %d cells that the sign-off\'s clock group lacks (%s mW, %s)'
+                         % (len(extra), number(sum(data['instances'][name]['total'] for name in extra) * 1e3, 3),
+                            ', '.join('``%s``' % name for name in extra[:4])))
+            if missing:
+                note += '%s lacks %d of its cells (%s mW)' % (
+                    ' and' if extra else '', len(missing),
+                    number(sum(data['instances'][name]['total'] for name in missing) * 1e3, 3))
+            note += ('. Cells behind a divider register up to a port, such as the exported clock\'s mux and '
+                     'buffers, carry data to the timer, so its clock_power_mw leaves them out and counts them as '
+                     'logic.')
+            lines.append('- ' + note)
+    data = ordered[0]
+    window = data['basis']['window']
+    if window:
+        lines.append('- The activity is counted over the bench\'s workload window, %s to %s us (%s us), and not over '
+                     'the whole run of %s us, so reset, configuration and the carriers\' lock are left out. '
+                     'workload_energy_nj is power_mw times the window\'s %s us.'
+                     % (number(window[0] / 1e3, 3), number(window[1] / 1e3, 3),
+                        number(data['basis']['run_ns'] / 1e3, 2), number(data['basis']['run_end_ns'] / 1e3, 2),
+                        number(data['basis']['run_ns'] / 1e3, 2)))
+    else:
+        lines.append('- The activity is counted over the whole simulation, 0 to %s us, so the reset, the '
+                     'configuration and the filling of the banks are in the average, and workload_energy_nj is '
+                     'power_mw times %s us.' % (number(data['basis']['run_ns'] / 1e3, 2),
+                                                number(data['basis']['run_ns'] / 1e3, 2)))
     return '\n'.join(lines)
 
 
-def registers_section(runs, groups, partitions):
+def registers_section(runs, groups):
     text = []
     add = text.append
-    top, carrier = runs
-    method = groups[top['level']][1]
+    first = runs[0]
+    method = groups[first['level']][1]
     add(heading('Register groups and clock gating', '-'))
     add('')
     energies = ', '.join('%s %s fJ' % (cell, number(energy * 1e15, 1))
@@ -923,7 +1225,7 @@ def registers_section(runs, groups, partitions):
         'at the largest load rate of the group, and that rate is used.')
     add('- A register\'s clock power is its clock energy per cycle times its clock frequency, at most its '
         'internal power. The energy per cycle is the median over the run\'s registers of that cell whose Q '
-        'never toggled (%s at rxa_top).%s' % (energies, engine_note(method)))
+        'never toggled (%s at %s).%s' % (energies, first['level'], engine_note(method)))
     add('- The leaf clock net is shared evenly among its sinks, and the group\'s share of its switching '
         'power is stopped while the gate is closed.')
     add('- The gate\'s own power is measured with the sign-off\'s power engine on the typical Liberty '
@@ -933,15 +1235,16 @@ def registers_section(runs, groups, partitions):
                                              number(method['gate_capacitance'] * 1e15, 2)))
     add('')
     add('The saving is (clock power + leaf net share) x (1 - load rate) - gate power. The scan lockup latches '
-        '(%d at rxa_top) are left out. Groups that differ only in their unit\'s index are summed in one row. '
+        '(%d at %s) are left out. Groups that differ only in their unit\'s index are summed in one row. '
         'A clock marked fall reaches its registers through an inverter, so they take the falling edge. A '
         'gate of the latch kind ahead of that inverter holds the enable from the rising edge before, so the '
         'enable must be ready half a cycle earlier there. The largest families by expected saving:'
-        % method['latches'])
+        % (method['latches'], first['level']))
     add('')
     headers = ['Group', 'Clock', 'Groups', 'Registers', 'Power (uW)', 'Mean load', 'Max load',
                'Saving (uW)']
-    for data, limit in ((top, 20), (carrier, 15)):
+    for data in runs:
+        limit = 15 if data['level'] == PARTITION else 20
         families = group_families(groups[data['level']][0])
         rows = [[('``%s``' % row['group']), row['clock'], row['groups'], row['count'],
                  number(row['power'] * 1e6, 1), '%.4f' % row['mean'], '%.4f' % row['max'],
@@ -960,18 +1263,21 @@ def registers_section(runs, groups, partitions):
         rows = groups[data['level']][0]
         positive = [row for row in rows if row['saving'] > 0]
         totals[data['level']] = (len(positive), sum(row['saving'] for row in positive),
-                                 sum(row['count'] for row in positive), len(rows))
-    top_total = totals[top['level']]
-    carrier_total = totals[carrier['level']]
-    add('Gating every group whose saving is positive would take %d gates and save about %s mW at rxa_top '
-        '(%d registers) and %d gates and %s mW in each rxa_carrier (%d registers), so %s mW in all at the top\'s '
-        'figure, against the %s mW that the top now draws. These are upper bounds, because the load rate '
-        'bounds the enable\'s duty from below. The list of every group comes from the same command with '
-        '``--load-rates FILE``.'
-        % (top_total[0], number(top_total[1] * 1e3, 2), top_total[2], carrier_total[0],
-           number(carrier_total[1] * 1e3, 2), carrier_total[2],
-           number((top_total[1] + partitions * carrier_total[1]) * 1e3, 2),
-           number(top['figures']['power_mw'], 2)))
+                                 sum(row['count'] for row in positive))
+    carrier = totals.get(PARTITION)
+    for data in runs:
+        if data['level'] == PARTITION:
+            continue
+        top = totals[data['level']]
+        add('Gating every group whose saving is positive would take %d gates and save about %s mW at %s '
+            '(%d registers) and %d gates and %s mW in each rxa_carrier (%d registers), so %s mW in all at the '
+            'top\'s figure, against the %s mW that the top now draws.'
+            % (top[0], number(top[1] * 1e3, 2), data['level'], top[2], carrier[0], number(carrier[1] * 1e3, 2),
+               carrier[2], number((top[1] + data['partitions'] * carrier[1]) * 1e3, 2),
+               number(data['figures']['power_mw'], 2)))
+        add('')
+    add('These are upper bounds, because the load rate bounds the enable\'s duty from below. The list of every '
+        'group comes from the same command with ``--load-rates FILE``.')
     add('')
     return '\n'.join(text)
 
@@ -998,10 +1304,8 @@ def engine_note(method):
 def tree_notes(data):
     tree = data['tree']
     instances = data['instances']
+    gates = sorted((entry['level'], name) for name, entry in tree.items() if entry['kind'] == 'clock gate')
     roots = []
-    for name, entry in sorted(tree.items(), key=lambda item: item[1]['level']):
-        if entry['kind'] == 'clock gate':
-            roots.append('the gate ``%s`` is at level %d' % (name, entry['level']))
     for clock, entry in sorted(data['generated'].items()):
         source = entry['object'].rsplit('/', 1)[0]
         if entry['kind'] == 'pins' and source in tree:
@@ -1013,9 +1317,11 @@ def tree_notes(data):
     leaf_cells = sum(instances[name]['internal'] + instances[name]['leakage'] for name in leaves)
     leaf_nets = sum(instances[name]['switching'] for name in leaves)
     text = ''
-    if roots:
-        listed = roots[0] if len(roots) == 1 else ', '.join(roots[:-1]) + ' and ' + roots[-1]
-        text = 'In %s, %s. ' % (data['level'], listed)
+    if gates:
+        text = ('In %s, %d clock gates sit at levels %d to %d' % (data['level'], len(gates), gates[0][0], gates[-1][0]))
+        text += ', and %s. ' % ' and '.join(roots) if roots else '. '
+    elif roots:
+        text = 'In %s, %s. ' % (data['level'], ' and '.join(roots))
     text += ('The %d cells that drive clock pins draw %s mW and their nets %s mW, %d%% of the tree\'s %s mW. '
              'Gates at the registers stop only the leaf nets, while the leaf cells and the tree above them go '
              'on toggling until the tree is rebuilt for its smaller load.'
@@ -1024,7 +1330,7 @@ def tree_notes(data):
     return text
 
 
-def tree_section(top, carrier):
+def tree_section(runs):
     text = []
     add = text.append
     add(heading('Clock trees', '-'))
@@ -1037,7 +1343,7 @@ def tree_section(top, carrier):
         'the switching power of the nets that the cells of that level drive. The port nets are driven by no '
         'cell, so their switching is in no figure.')
     add('')
-    for data in (top, carrier):
+    for data in runs:
         add(heading('%s' % data['level'], '~'))
         add('')
         add(tree_notes(data))
@@ -1061,42 +1367,67 @@ def tree_section(top, carrier):
 
 
 def main():
-    parser = argparse.ArgumentParser(description='Write the power record of a sign-off run.')
-    parser.add_argument('run', help='sign-off run folder that holds rxa_top and rxa_carrier')
+    parser = argparse.ArgumentParser(description='Write the power record of sign-off runs.')
+    parser.add_argument('run', help='folder that holds the sign-off runs rxa_carrier, rxa_top and rxa_top_b1k')
     parser.add_argument('--release', help='release named in the title')
-    parser.add_argument('--source', help='description of the run, in place of its folder')
+    parser.add_argument('--source', help='description of the runs, in place of their folder')
+    parser.add_argument('--whole', help='folder with runs of the same layouts over the whole workload run, shown beside')
+    parser.add_argument('--whole-source', help='description of those runs')
+    parser.add_argument('--output', help='record file named in the regenerating command')
+    parser.add_argument('--configs', default='signoff',
+                        help='folder of the configurations whose macro_mw the runs must hold')
     parser.add_argument('--load-rates', help='also write the table of every register group to this file')
     parser.add_argument('--scratch', help='folder for the database dumps and probes')
     arguments = parser.parse_args()
 
     shown = ['python3', 'scripts/power_record.py']
-    for option in ('release', 'source'):
+    for option in ('release', 'source', 'whole', 'whole_source'):
         if getattr(arguments, option):
-            shown += ['--' + option, getattr(arguments, option)]
+            shown += ['--' + option.replace('_', '-'), getattr(arguments, option)]
     command = ' '.join(shlex.quote(value) for value in shown + [arguments.run])
-    if arguments.release:
+    if arguments.output:
+        command += ' > ' + arguments.output
+    elif arguments.release:
         command += ' > runs/power-%s.rst' % arguments.release
     if arguments.scratch:
         os.makedirs(arguments.scratch, exist_ok=True)
-        write(arguments, command, arguments.scratch)
+        write(arguments, command, os.path.abspath(arguments.scratch))
     else:
         with tempfile.TemporaryDirectory(prefix='power_record.') as scratch:
             write(arguments, command, scratch)
 
 
-def write(arguments, command, scratch):
-    runs = []
-    for level in LEVELS:
-        folder = os.path.join(arguments.run, level)
-        if not os.path.isfile(os.path.join(folder, 'report.json')):
-            raise SystemExit('%s has no report.json' % folder)
+def read_runs(folder, scratch, configs):
+    runs = {}
+    for level in (PARTITION,) + TOPS:
+        path = os.path.join(folder, level)
+        if not os.path.isfile(os.path.join(path, 'report.json')):
+            if level == PARTITION or level == TOPS[0]:
+                raise SystemExit('%s has no report.json' % path)
+            continue
         os.makedirs(os.path.join(scratch, level), exist_ok=True)
-        runs.append(analyse(folder, os.path.join(scratch, level)))
-    groups = {data['level']: register_groups(data) for data in runs}
+        runs[level] = analyse(path, os.path.join(scratch, level))
+    partition_power = runs[PARTITION]['figures']['power_mw'] / 1e3
+    windows = {level: data['basis']['window'] for level, data in runs.items()}
+    if len(set(windows.values())) != 1:
+        raise SystemExit('the runs in %s average different windows: %s' % (folder, windows))
+    for data in runs.values():
+        sram_access(data, partition_power, configs)
+        launch_trees(data)
+    return runs
+
+
+def write(arguments, command, scratch):
+    runs = read_runs(arguments.run, os.path.join(scratch, 'runs'), arguments.configs)
+    whole = read_runs(arguments.whole, os.path.join(scratch, 'whole'), None) if arguments.whole else None
+    if whole and set(whole) != set(runs):
+        raise SystemExit('%s holds %s, %s holds %s' % (arguments.run, sorted(runs), arguments.whole, sorted(whole)))
+    ordered = [runs[level] for level in TOPS + (PARTITION,) if level in runs]
+    groups = {data['level']: register_groups(data) for data in ordered}
     if arguments.load_rates:
-        write_load_rates(runs, groups, arguments.load_rates)
+        write_load_rates(ordered, groups, arguments.load_rates)
         say('wrote %s' % arguments.load_rates)
-    sys.stdout.write(record(runs, groups, arguments, command))
+    sys.stdout.write(record(ordered, whole, groups, arguments, command))
     say('record written')
 
 
