@@ -168,85 +168,36 @@ must be budgeted by the chip. Chip TopMetal2 lines beside the block must keep 5 
 from its straps where either is wider than 5 um and they run side by side for over
 50 um.
 
-At the bench's workload the block draws 77.65 mW from VDD at 1.2 V as ``rxa_top`` and
-70.26 mW as ``rxa_top_b1k`` (typical corner, 25 C, function mode). The figures come from
-the sign-off runs of release 1.7's layouts (release-10), with the SRAM access
-power that the analysis leaves out added by each level's configuration (Design plan, section
-SRAM access power). The run record "SRAM access power in the sign-off" names the runs.
-Budget the supply by level and kind from the table. Each partition counts the figure of the
-partition's own run. The SRAM figures rest on the kit's typical Liberty alone and are
-estimates. Glitch power is not in these figures, since the activity comes from a simulation
-without cell delays, and the other corners were not run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Kind (mW)
-     - ``rxa_carrier``, each
-     - ``rxa_top``, own cells
-     - ``rxa_top``, block
-     - ``rxa_top_b1k``, own cells
-     - ``rxa_top_b1k``, block
-   * - clock tree
-     - 1.954
-     - 13.480
-     - 21.295
-     - 6.271
-     - 14.087
-   * - registers
-     - 4.192
-     - 8.572
-     - 25.342
-     - 3.911
-     - 20.679
-   * - logic
-     - 2.297
-     - 1.244
-     - 10.433
-     - 0.763
-     - 9.951
-   * - SRAM macros, as the analysis weighs them
-     - 2.451
-     - 0.927
-     - 10.729
-     - 2.946
-     - 12.750
-   * - SRAM access that the analysis leaves out
-     - 0.938
-     - 6.096
-     - 9.848
-     - 9.036
-     - 12.788
-   * - total
-     - 11.832
-     - 30.319
-     - 77.648
-     - 22.928
-     - 70.257
-   * - leakage, included above
-     - 0.004
-     - 0.010
-     - 0.024
-     - 0.006
-     - 0.021
+Budget the block's supply for continuous operation by the figures over the bench's workload
+window, where all four carriers are live. On release 1.7's layouts the block draws 81.30 mW
+from VDD at 1.2 V as ``rxa_top`` and 74.18 mW as ``rxa_top_b1k`` there (typical corner, 25 C,
+function mode), and each partition 12.60 mW. The sign-off of each level averages this window
+from release 1.8 on, with the SRAM access power that the analysis leaves out added by the
+level's configuration (Design plan, section SRAM access power). The whole workload run, which
+also holds the reset, the configuration and the carriers' lock, draws 77.65 mW and 70.26 mW,
+and release 1.7 signed off those figures. The tables below give both by level and kind, each
+partition counted with the figure of the partition's own run. The run records "Power over the
+workload window" and "Power of release 1.7 over the workload window" name the runs and break
+the figures down by unit.
 
 The kinds are the report's clock, sequential and combinational power and its macro power,
 split into what the analysis gives the SRAM instances and the access power that the
-configuration adds to them. These figures average the whole workload run of 187.15 us, which
-holds the reset, the configuration and the carriers' lock. In the bench's workload window
-(53.82 to 187.15 us) all four carriers are live, and the block draws more. Analysed over the
-window alone, with the access power derived for the window in the same way, each partition
-draws 12.60 mW, ``rxa_top`` 81.30 mW and ``rxa_top_b1k`` 74.29 mW (on release 1.6's
-layouts, whose derivative drew 0.11 mW more over the whole run). Of the increase, the SRAM
-accesses take 3.65 mW in each capture buffer against 3.33 mW, 6.95 mW in rxa_top's banks
-against 6.52 mW, and 12.46 mW in the derivative's banks against 11.71 mW. Budget the
-window's figures for continuous operation.
+configuration adds to them. The SRAM figures rest on the kit's typical Liberty alone and are
+estimates. Glitch power is not in these figures, since the activity comes from a simulation
+without cell delays, and the other corners were not run. You regenerate the tables from the
+sign-off reports with scripts/power_budget.py, whose command for them stands at the head of
+the included table file, and add the window runs of a new set of layouts as one more
+``--window``. The script fails where a window run averages the whole workload run, or where a
+top counted its partitions at another figure than the partition's run.
 
-The workload run takes 14,531.8 nJ at rxa_top and 13,148.6 nJ at the derivative. At this
-power the static drop from the block's supply pins is 0.207% on VDD and 0.237% on VSS at
-rxa_top's top level, 0.448% and 0.399% at the derivative's, and 0.034% and 0.028% inside a
-partition. The levels add up to at most 0.265% at rxa_top and 0.482% at the derivative,
-against the 3% limit and each level's share of 1.5%.
+.. include:: power_budget.rst
+
+Over the window the workload takes 10,839.6 nJ at rxa_top and 9,890.6 nJ at the derivative in
+133.33 us. At that power the static drop from the block's supply pins is 0.207% on VDD and
+0.237% on VSS at rxa_top's top level, 0.447% and 0.398% at the derivative's, and 0.035% and
+0.030% inside a partition. The levels add up to at most 0.266% at rxa_top and 0.482% at the
+derivative, against the 3% limit and each level's share of 1.5%. The project's IR sum reads
+these window runs and checks that every level rests on the same window.
 
 Pins and keep-outs
 ~~~~~~~~~~~~~~~~~~

@@ -45,9 +45,8 @@ rxa_top        ``RM_IHPSG13_1P_256x64_c2_bm_bist``                 0.381        
 rxa_top_b1k    ``RM_IHPSG13_1P_1024x64_c2_bm_bist``                2.259               2.364
 =============  ==================================  =====================  ==================
 
-The capture buffer's figure falls because its read port is counted at a quarter of its
-reads in either basis, and its write port, written in every rx_clk cycle of the window,
-at all of its writes there. The tops took each partition at its window figure::
+The capture buffer's figure falls because its write port, written in every rx_clk cycle of
+the window, is weighed at all of its writes there. The tops took each partition at its window figure::
 
    note: activity is counted from 53817 to 187150 ns of the run's 187150
    note: each rxa_carrier counts with the 12.6 mW of its own run
