@@ -12,7 +12,7 @@ Beside it stand the figures of the release run release-10 (make signoff in a cle
 
 The record was generated from these runs, and you regenerate it with::
 
-    python3 scripts/power_record.py --release 1.7 --source 'the window runs base18-rxa_carrier (a whole sign-off), base18-rxa_top and base18-rxa_top_b1k (power, IR and goals) on the layouts of release 1.7 (commit 471a9b8)' --whole /var/cache/frascati-rxa/rel17/build/signoff --whole-source 'the release run release-10 (make signoff in a clean clone of 471a9b8)' build/base18 > runs/power-1.7-window.rst
+    python3 scripts/power_record.py --release 1.7 --source 'the window runs base18-rxa_carrier (a whole sign-off), base18-rxa_top and base18-rxa_top_b1k (power, IR and goals) on the layouts of release 1.7 (commit 471a9b8)' --whole /var/cache/frascati-rxa/rel17/build/signoff --whole-source 'the release run release-10 (make signoff in a clean clone of 471a9b8)' --output runs/power-1.7-window.rst build/base18 > runs/power-1.7-window.rst
 
 The script reads each level's report.json, power/instances.tsv, activity/activity.tcl,
 power/mode.sdc and power/clocks.log, and traces the clock trees through layout/final.odb in

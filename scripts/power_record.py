@@ -1381,7 +1381,7 @@ def main():
     arguments = parser.parse_args()
 
     shown = ['python3', 'scripts/power_record.py']
-    for option in ('release', 'source', 'whole', 'whole_source'):
+    for option in ('release', 'source', 'whole', 'whole_source', 'output'):
         if getattr(arguments, option):
             shown += ['--' + option.replace('_', '-'), getattr(arguments, option)]
     command = ' '.join(shlex.quote(value) for value in shown + [arguments.run])
