@@ -12,6 +12,7 @@ module bank_reader #(
   input  logic            lane_on,
   input  logic [1:0][63:0] bank_data,
   input  logic [31:0]     lower_sample,
+  output logic [1:0]      read_next,
   output logic [1:0]      read_enable,
   output logic [7:0]      read_addr,
   output logic [31:0]     sample
@@ -33,13 +34,15 @@ module bank_reader #(
   // Only an even index reads, and the odd one after it uses the same word.
   assign launch = ref_time[1:0] == 2'd1;
 
+  for (genvar b = 0; b < 2; b++) begin : g_read_next
+    assign read_next[b] = launch & active & ~lane_next[0] & (lane_next[10:9] == 2'(2 * PAIR + b));
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable <= '0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        read_enable[b] <= launch & active & ~lane_next[0] & (lane_next[10:9] == 2'(2 * PAIR + b));
-      end
+      read_enable <= read_next;
     end
   end
 

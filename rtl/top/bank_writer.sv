@@ -10,6 +10,7 @@ module bank_writer #(
   input  logic        enable,
   input  logic [31:0] smp_data,
   input  logic        smp_valid,
+  output logic [1:0]  write_next,
   output logic [1:0]  write_enable,
   output logic [7:0]  write_addr,
   output logic [63:0] write_data
@@ -63,11 +64,16 @@ module bank_writer #(
   // Bank s[9] and word s[8:1] come from ref_time[11] and ref_time[10:3].
   assign bank_select = {ref_time[11], ~ref_time[11]};
 
+  // Mark the bank's write slot for its launch gate from the schedule alone. smp_valid and
+  // enable come from the divided clocks and are left out, because the gate's clock pin
+  // leads the registers by the wrapper's inverter, mux and launch tree.
+  assign write_next = {2{accept_odd}} & bank_select;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= '0;
     end else begin
-      write_enable <= {2{accept_odd & smp_valid & enable}} & bank_select;
+      write_enable <= write_next & {2{smp_valid & enable}};
     end
   end
 

@@ -5,15 +5,18 @@ module frame_bank (
   input  logic        rst_n,
   input  logic        scan_mode,
   input  logic        scan_en,
+  input  logic        write_next,
   input  logic        write_enable,
   input  logic [7:0]  write_addr,
   input  logic [63:0] write_data,
+  input  logic        read_next,
   input  logic        read_enable,
   input  logic [7:0]  read_addr,
   output logic [63:0] read_data
 );
 
   logic [7:0]  addr;
+  logic        launch_enable;
   logic [63:0] sram_data;
   logic        read_load;
   logic        read_clk;
@@ -21,14 +24,22 @@ module frame_bank (
   // Writes come in slot 1 or 5 and reads in slot 3 or 7, so one request at most
   assign addr = write_enable ? write_addr : read_addr;
 
+  // Open the launch gate for the cycle of a request, so that its falling edge loads it,
+  // and for the cycle after, so that the next one clears it. The gate is open in reset,
+  // where the registers clear from power-up, and in scan mode, where they load at the
+  // rising edge after the request.
+  assign launch_enable = write_next | read_next | write_enable | read_enable | ~rst_n | scan_mode;
+
   rxa_sram_1p_256x64 u_sram (
-    .clk      (clk),
-    .scan_mode(scan_mode),
-    .enable(write_enable | read_enable),
-    .write (write_enable),
-    .addr  (addr),
-    .wdata (write_data),
-    .rdata (sram_data)
+    .clk          (clk),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .launch_enable(launch_enable),
+    .enable       (write_enable | read_enable),
+    .write        (write_enable),
+    .addr         (addr),
+    .wdata        (write_data),
+    .rdata        (sram_data)
   );
 
   // Load the read register at the end of the cycle after each read request,

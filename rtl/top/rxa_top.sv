@@ -72,9 +72,11 @@ module rxa_top (
 
 `ifndef FRAME_BANK_1K
   // Bank requests by carrier, pair and bank within the pair
+  logic [3:0][1:0][1:0]  write_next;
   logic [3:0][1:0][1:0]  write_enable;
   logic [3:0][1:0][7:0]  write_addr;
   logic [3:0][1:0][63:0] write_data;
+  logic [3:0][1:0][1:0]  read_next;
   logic [3:0][1:0][1:0]  read_enable;
   logic [3:0][1:0][7:0]  read_addr;
   logic [3:0][3:0][63:0] bank_data;
@@ -325,6 +327,7 @@ module rxa_top (
     .enable      (write_allow[0]),
     .smp_data    (smp_data[0]),
     .smp_valid   (smp_valid[0]),
+    .write_next  (write_next[0][0]),
     .write_enable(write_enable[0][0]),
     .write_addr  (write_addr[0][0]),
     .write_data  (write_data[0][0])
@@ -338,6 +341,7 @@ module rxa_top (
     .enable      (write_allow[0]),
     .smp_data    (smp_data[0]),
     .smp_valid   (smp_valid[0]),
+    .write_next  (write_next[0][1]),
     .write_enable(write_enable[0][1]),
     .write_addr  (write_addr[0][1]),
     .write_data  (write_data[0][1])
@@ -351,6 +355,7 @@ module rxa_top (
     .enable      (write_allow[1]),
     .smp_data    (smp_data[1]),
     .smp_valid   (smp_valid[1]),
+    .write_next  (write_next[1][0]),
     .write_enable(write_enable[1][0]),
     .write_addr  (write_addr[1][0]),
     .write_data  (write_data[1][0])
@@ -364,6 +369,7 @@ module rxa_top (
     .enable      (write_allow[1]),
     .smp_data    (smp_data[1]),
     .smp_valid   (smp_valid[1]),
+    .write_next  (write_next[1][1]),
     .write_enable(write_enable[1][1]),
     .write_addr  (write_addr[1][1]),
     .write_data  (write_data[1][1])
@@ -377,6 +383,7 @@ module rxa_top (
     .enable      (write_allow[2]),
     .smp_data    (smp_data[2]),
     .smp_valid   (smp_valid[2]),
+    .write_next  (write_next[2][0]),
     .write_enable(write_enable[2][0]),
     .write_addr  (write_addr[2][0]),
     .write_data  (write_data[2][0])
@@ -390,6 +397,7 @@ module rxa_top (
     .enable      (write_allow[2]),
     .smp_data    (smp_data[2]),
     .smp_valid   (smp_valid[2]),
+    .write_next  (write_next[2][1]),
     .write_enable(write_enable[2][1]),
     .write_addr  (write_addr[2][1]),
     .write_data  (write_data[2][1])
@@ -403,6 +411,7 @@ module rxa_top (
     .enable      (write_allow[3]),
     .smp_data    (smp_data[3]),
     .smp_valid   (smp_valid[3]),
+    .write_next  (write_next[3][0]),
     .write_enable(write_enable[3][0]),
     .write_addr  (write_addr[3][0]),
     .write_data  (write_data[3][0])
@@ -416,6 +425,7 @@ module rxa_top (
     .enable      (write_allow[3]),
     .smp_data    (smp_data[3]),
     .smp_valid   (smp_valid[3]),
+    .write_next  (write_next[3][1]),
     .write_enable(write_enable[3][1]),
     .write_addr  (write_addr[3][1]),
     .write_data  (write_data[3][1])
@@ -427,9 +437,11 @@ module rxa_top (
     .rst_n       (rst_ref_n),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
+    .write_next  (write_next[0][0][0]),
     .write_enable(write_enable[0][0][0]),
     .write_addr  (write_addr[0][0]),
     .write_data  (write_data[0][0]),
+    .read_next   (read_next[0][0][0]),
     .read_enable (read_enable[0][0][0]),
     .read_addr   (read_addr[0][0]),
     .read_data   (bank_data[0][0])
@@ -440,9 +452,11 @@ module rxa_top (
     .rst_n       (rst_ref_n),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
+    .write_next  (write_next[0][0][1]),
     .write_enable(write_enable[0][0][1]),
     .write_addr  (write_addr[0][0]),
     .write_data  (write_data[0][0]),
+    .read_next   (read_next[0][0][1]),
     .read_enable (read_enable[0][0][1]),
     .read_addr   (read_addr[0][0]),
     .read_data   (bank_data[0][1])
@@ -453,9 +467,11 @@ module rxa_top (
     .rst_n       (rst_ref_n),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
+    .write_next  (write_next[0][1][0]),
     .write_enable(write_enable[0][1][0]),
     .write_addr  (write_addr[0][1]),
     .write_data  (write_data[0][1]),
+    .read_next   (read_next[0][1][0]),
     .read_enable (read_enable[0][1][0]),
     .read_addr   (read_addr[0][1]),
     .read_data   (bank_data[0][2])
@@ -466,9 +482,11 @@ module rxa_top (
     .rst_n       (rst_ref_n),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
+    .write_next  (write_next[0][1][1]),
     .write_enable(write_enable[0][1][1]),
     .write_addr  (write_addr[0][1]),
     .write_data  (write_data[0][1]),
+    .read_next   (read_next[0][1][1]),
     .read_enable (read_enable[0][1][1]),
     .read_addr   (read_addr[0][1]),
     .read_data   (bank_data[0][3])
@@ -479,9 +497,11 @@ module rxa_top (
     .rst_n       (rst_ref_n),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
+    .write_next  (write_next[1][0][0]),
     .write_enable(write_enable[1][0][0]),
     .write_addr  (write_addr[1][0]),
     .write_data  (write_data[1][0]),
+    .read_next   (read_next[1][0][0]),
     .read_enable (read_enable[1][0][0]),
     .read_addr   (read_addr[1][0]),
     .read_data   (bank_data[1][0])
@@ -492,9 +512,11 @@ module rxa_top (
     .rst_n       (rst_ref_n),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
+    .write_next  (write_next[1][0][1]),
     .write_enable(write_enable[1][0][1]),
     .write_addr  (write_addr[1][0]),
     .write_data  (write_data[1][0]),
+    .read_next   (read_next[1][0][1]),
     .read_enable (read_enable[1][0][1]),
     .read_addr   (read_addr[1][0]),
     .read_data   (bank_data[1][1])
@@ -505,9 +527,11 @@ module rxa_top (
     .rst_n       (rst_ref_n),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
+    .write_next  (write_next[1][1][0]),
     .write_enable(write_enable[1][1][0]),
     .write_addr  (write_addr[1][1]),
     .write_data  (write_data[1][1]),
+    .read_next   (read_next[1][1][0]),
     .read_enable (read_enable[1][1][0]),
     .read_addr   (read_addr[1][1]),
     .read_data   (bank_data[1][2])
@@ -518,9 +542,11 @@ module rxa_top (
     .rst_n       (rst_ref_n),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
+    .write_next  (write_next[1][1][1]),
     .write_enable(write_enable[1][1][1]),
     .write_addr  (write_addr[1][1]),
     .write_data  (write_data[1][1]),
+    .read_next   (read_next[1][1][1]),
     .read_enable (read_enable[1][1][1]),
     .read_addr   (read_addr[1][1]),
     .read_data   (bank_data[1][3])
@@ -531,9 +557,11 @@ module rxa_top (
     .rst_n       (rst_ref_n),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
+    .write_next  (write_next[2][0][0]),
     .write_enable(write_enable[2][0][0]),
     .write_addr  (write_addr[2][0]),
     .write_data  (write_data[2][0]),
+    .read_next   (read_next[2][0][0]),
     .read_enable (read_enable[2][0][0]),
     .read_addr   (read_addr[2][0]),
     .read_data   (bank_data[2][0])
@@ -544,9 +572,11 @@ module rxa_top (
     .rst_n       (rst_ref_n),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
+    .write_next  (write_next[2][0][1]),
     .write_enable(write_enable[2][0][1]),
     .write_addr  (write_addr[2][0]),
     .write_data  (write_data[2][0]),
+    .read_next   (read_next[2][0][1]),
     .read_enable (read_enable[2][0][1]),
     .read_addr   (read_addr[2][0]),
     .read_data   (bank_data[2][1])
@@ -557,9 +587,11 @@ module rxa_top (
     .rst_n       (rst_ref_n),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
+    .write_next  (write_next[2][1][0]),
     .write_enable(write_enable[2][1][0]),
     .write_addr  (write_addr[2][1]),
     .write_data  (write_data[2][1]),
+    .read_next   (read_next[2][1][0]),
     .read_enable (read_enable[2][1][0]),
     .read_addr   (read_addr[2][1]),
     .read_data   (bank_data[2][2])
@@ -570,9 +602,11 @@ module rxa_top (
     .rst_n       (rst_ref_n),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
+    .write_next  (write_next[2][1][1]),
     .write_enable(write_enable[2][1][1]),
     .write_addr  (write_addr[2][1]),
     .write_data  (write_data[2][1]),
+    .read_next   (read_next[2][1][1]),
     .read_enable (read_enable[2][1][1]),
     .read_addr   (read_addr[2][1]),
     .read_data   (bank_data[2][3])
@@ -583,9 +617,11 @@ module rxa_top (
     .rst_n       (rst_ref_n),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
+    .write_next  (write_next[3][0][0]),
     .write_enable(write_enable[3][0][0]),
     .write_addr  (write_addr[3][0]),
     .write_data  (write_data[3][0]),
+    .read_next   (read_next[3][0][0]),
     .read_enable (read_enable[3][0][0]),
     .read_addr   (read_addr[3][0]),
     .read_data   (bank_data[3][0])
@@ -596,9 +632,11 @@ module rxa_top (
     .rst_n       (rst_ref_n),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
+    .write_next  (write_next[3][0][1]),
     .write_enable(write_enable[3][0][1]),
     .write_addr  (write_addr[3][0]),
     .write_data  (write_data[3][0]),
+    .read_next   (read_next[3][0][1]),
     .read_enable (read_enable[3][0][1]),
     .read_addr   (read_addr[3][0]),
     .read_data   (bank_data[3][1])
@@ -609,9 +647,11 @@ module rxa_top (
     .rst_n       (rst_ref_n),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
+    .write_next  (write_next[3][1][0]),
     .write_enable(write_enable[3][1][0]),
     .write_addr  (write_addr[3][1]),
     .write_data  (write_data[3][1]),
+    .read_next   (read_next[3][1][0]),
     .read_enable (read_enable[3][1][0]),
     .read_addr   (read_addr[3][1]),
     .read_data   (bank_data[3][2])
@@ -622,9 +662,11 @@ module rxa_top (
     .rst_n       (rst_ref_n),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
+    .write_next  (write_next[3][1][1]),
     .write_enable(write_enable[3][1][1]),
     .write_addr  (write_addr[3][1]),
     .write_data  (write_data[3][1]),
+    .read_next   (read_next[3][1][1]),
     .read_enable (read_enable[3][1][1]),
     .read_addr   (read_addr[3][1]),
     .read_data   (bank_data[3][3])
@@ -642,6 +684,7 @@ module rxa_top (
     .lane_on     (1'b0),
     .bank_data   (bank_data[0][1:0]),
     .lower_sample(32'd0),
+    .read_next   (read_next[0][0]),
     .read_enable (read_enable[0][0]),
     .read_addr   (read_addr[0][0]),
     .sample      (lower_sample[0])
@@ -657,6 +700,7 @@ module rxa_top (
     .lane_on     (live[0]),
     .bank_data   (bank_data[0][3:2]),
     .lower_sample(lower_sample[0]),
+    .read_next   (read_next[0][1]),
     .read_enable (read_enable[0][1]),
     .read_addr   (read_addr[0][1]),
     .sample      (lane_sample[0])
@@ -672,6 +716,7 @@ module rxa_top (
     .lane_on     (1'b0),
     .bank_data   (bank_data[1][1:0]),
     .lower_sample(32'd0),
+    .read_next   (read_next[1][0]),
     .read_enable (read_enable[1][0]),
     .read_addr   (read_addr[1][0]),
     .sample      (lower_sample[1])
@@ -687,6 +732,7 @@ module rxa_top (
     .lane_on     (live[1]),
     .bank_data   (bank_data[1][3:2]),
     .lower_sample(lower_sample[1]),
+    .read_next   (read_next[1][1]),
     .read_enable (read_enable[1][1]),
     .read_addr   (read_addr[1][1]),
     .sample      (lane_sample[1])
@@ -702,6 +748,7 @@ module rxa_top (
     .lane_on     (1'b0),
     .bank_data   (bank_data[2][1:0]),
     .lower_sample(32'd0),
+    .read_next   (read_next[2][0]),
     .read_enable (read_enable[2][0]),
     .read_addr   (read_addr[2][0]),
     .sample      (lower_sample[2])
@@ -717,6 +764,7 @@ module rxa_top (
     .lane_on     (live[2]),
     .bank_data   (bank_data[2][3:2]),
     .lower_sample(lower_sample[2]),
+    .read_next   (read_next[2][1]),
     .read_enable (read_enable[2][1]),
     .read_addr   (read_addr[2][1]),
     .sample      (lane_sample[2])
@@ -732,6 +780,7 @@ module rxa_top (
     .lane_on     (1'b0),
     .bank_data   (bank_data[3][1:0]),
     .lower_sample(32'd0),
+    .read_next   (read_next[3][0]),
     .read_enable (read_enable[3][0]),
     .read_addr   (read_addr[3][0]),
     .sample      (lower_sample[3])
@@ -747,6 +796,7 @@ module rxa_top (
     .lane_on     (live[3]),
     .bank_data   (bank_data[3][3:2]),
     .lower_sample(lower_sample[3]),
+    .read_next   (read_next[3][1]),
     .read_enable (read_enable[3][1]),
     .read_addr   (read_addr[3][1]),
     .sample      (lane_sample[3])

@@ -22,17 +22,20 @@ module frame_store (
   logic        odd_clk;
   logic [31:0] even_q;
   logic [31:0] odd_q;
+  logic        write_next;
   logic        write_enable;
   logic        address_step;
   logic        address_clk;
   logic [9:0]  write_addr;
   logic [10:0] lane_next;
   logic        launch;
+  logic        read_next;
   logic        read_enable;
   logic        index_step;
   logic        index_clk;
   logic [9:0]  read_addr;
   logic [9:0]  addr;
+  logic        launch_enable;
   logic [63:0] sram_data;
   logic        macro_reading;
   logic        read_edge;
@@ -78,12 +81,16 @@ module frame_store (
   end
 
   // Write the word in the cycle after the odd sample's edge, to word
-  // ref_time[12:3], the sample index without its parity bit
+  // ref_time[12:3], the sample index without its parity bit. The launch gate
+  // takes the write slot from the schedule alone, because smp_valid and enable
+  // come from the divided clocks and the gate's clock pin leads the registers.
+  assign write_next = accept_odd;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= 1'b0;
     end else begin
-      write_enable <= accept_odd & smp_valid & enable;
+      write_enable <= write_next & smp_valid & enable;
     end
   end
 
@@ -110,11 +117,13 @@ module frame_store (
   // after each uses the same word.
   assign launch = ref_time[1:0] == 2'd1;
 
+  assign read_next = launch & active & ~lane_next[0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable <= 1'b0;
     end else begin
-      read_enable <= launch & active & ~lane_next[0];
+      read_enable <= read_next;
     end
   end
 
@@ -137,15 +146,23 @@ module frame_store (
   // after ref_time 1 mod 4, so one request at most
   assign addr = write_enable ? write_addr : read_addr;
 
+  // Open the launch gate for the cycle of a request, so that its falling edge
+  // loads it, and for the cycle after, so that the next one clears it. The gate
+  // is open in reset, where the registers clear from power-up, and in scan mode,
+  // where they load at the rising edge after the request.
+  assign launch_enable = write_next | read_next | write_enable | read_enable | ~rst_n | scan_mode;
+
   rxa_sram_1p_1024x64 u_sram (
-    .clk      (clk),
-    .scan_mode(scan_mode),
-    .enable   (write_enable | read_enable),
-    .write    (write_enable),
-    .addr     (addr),
-    .wdata    ({odd_q, even_q}),
-    .rdata    (sram_data),
-    .reading  (macro_reading)
+    .clk          (clk),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .launch_enable(launch_enable),
+    .enable       (write_enable | read_enable),
+    .write        (write_enable),
+    .addr         (addr),
+    .wdata        ({odd_q, even_q}),
+    .rdata        (sram_data),
+    .reading      (macro_reading)
   );
 
   // Load the read register two cycles after the macro's read edge, since the

@@ -23,9 +23,11 @@ module frame_store_compare;
   logic        smp_valid  = 1'b0;
 
   // Release 1.5: two writers, four banks and two readers, indexed [pair][bank in pair]
+  logic [1:0][1:0]  write_next;
   logic [1:0][1:0]  write_enable;
   logic [1:0][7:0]  write_addr;
   logic [1:0][63:0] write_data;
+  logic [1:0][1:0]  read_next;
   logic [1:0][1:0]  read_enable;
   logic [1:0][7:0]  read_addr;
   logic [3:0][63:0] bank_data;
@@ -44,6 +46,7 @@ module frame_store_compare;
       .enable      (enable),
       .smp_data    (smp_data),
       .smp_valid   (smp_valid),
+      .write_next  (write_next[pair]),
       .write_enable(write_enable[pair]),
       .write_addr  (write_addr[pair]),
       .write_data  (write_data[pair])
@@ -55,9 +58,11 @@ module frame_store_compare;
         .rst_n       (rst_n),
         .scan_mode   (scan_mode),
         .scan_en     (scan_en),
+        .write_next  (write_next[pair][bank]),
         .write_enable(write_enable[pair][bank]),
         .write_addr  (write_addr[pair]),
         .write_data  (write_data[pair]),
+        .read_next   (read_next[pair][bank]),
         .read_enable (read_enable[pair][bank]),
         .read_addr   (read_addr[pair]),
         .read_data   (bank_data[2 * pair + bank])
@@ -75,6 +80,7 @@ module frame_store_compare;
     .lane_on     (1'b0),
     .bank_data   (bank_data[1:0]),
     .lower_sample(32'd0),
+    .read_next   (read_next[0]),
     .read_enable (read_enable[0]),
     .read_addr   (read_addr[0]),
     .sample      (lower_sample)
@@ -90,6 +96,7 @@ module frame_store_compare;
     .lane_on     (lane_on),
     .bank_data   (bank_data[3:2]),
     .lower_sample(lower_sample),
+    .read_next   (read_next[1]),
     .read_enable (read_enable[1]),
     .read_addr   (read_addr[1]),
     .sample      (sample_banks)

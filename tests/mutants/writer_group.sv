@@ -8,6 +8,7 @@ module writer_group (
   input  logic        enable,
   input  logic [31:0] smp_data,
   input  logic        smp_valid,
+  output logic [1:0]  write_next,
   output logic [1:0]  write_enable,
   output logic [7:0]  write_addr,
   output logic [63:0] write_data
