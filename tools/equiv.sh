@@ -53,6 +53,15 @@ sources=()
 for unit in "${units[@]}"; do
     sources+=("$rtl_root"/rtl/$unit/*.sv)
 done
+
+# The frame-bank wrapper in rtl/lib belongs to the tops
+if [ "$level" = rxa_carrier ]; then
+    kept=()
+    for source in "${sources[@]}"; do
+        [ "$source" = "$rtl_root/rtl/lib/rxa_sram_1p_256x64.sv" ] || kept+=("$source")
+    done
+    sources=("${kept[@]}")
+fi
 if [ ${#units[@]} -eq 0 ]; then
     sources=("${files[@]/#/$rtl_root/}")
 fi

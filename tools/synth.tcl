@@ -75,8 +75,14 @@ if {$level eq "rxa_top_b1k"} {
         puts "synth: TAPS = $taps"
         read_rtl -parameter TAPS=$taps
     }
+    # The frame-bank wrapper in rtl/lib belongs to the tops
     foreach folder $folders {
-        read_rtl -top $level $folder/*.sv
+        if {$level eq "rxa_carrier" && $folder eq "rtl/lib"} {
+            set lib_files [lsort [glob rtl/lib/*.sv]]
+            read_rtl -top $level {*}[lsearch -all -inline -exact -not $lib_files rtl/lib/rxa_sram_1p_256x64.sv]
+        } else {
+            read_rtl -top $level $folder/*.sv
+        }
     }
 }
 link_design $top

@@ -11,8 +11,10 @@ PNR_HOOKS := $(abspath tools/pnr_hooks.tcl)
 
 # Synthesis inputs and outputs, paths from the checkout's root
 SYNTH_DIR := build/synth
-CARRIER_SOURCES := $(wildcard rtl/lib/*.sv rtl/carrier/*.sv)
-TOP_SOURCES := $(CARRIER_SOURCES) $(wildcard rtl/top/*.sv)
+# The frame-bank wrapper in rtl/lib belongs to the tops and stays out of the partition's build
+BANK_WRAPPER := rtl/lib/rxa_sram_1p_256x64.sv
+CARRIER_SOURCES := $(filter-out $(BANK_WRAPPER),$(wildcard rtl/lib/*.sv rtl/carrier/*.sv))
+TOP_SOURCES := $(CARRIER_SOURCES) $(BANK_WRAPPER) $(wildcard rtl/top/*.sv)
 CARRIER_NETLIST := $(SYNTH_DIR)/rxa_carrier/rxa_carrier.v
 TOP_NETLIST := $(SYNTH_DIR)/rxa_top/rxa_top.v
 CARRIER_SYNTH_INPUTS := tools/synth.tcl constraints/rxa_carrier.func.sdc $(CARRIER_SOURCES)
