@@ -4,7 +4,6 @@
     "rtl/lib/rxa_clock_gate.sv",
     "rtl/lib/rxa_clock_mux.sv",
     "rtl/lib/rxa_reset_sync.sv",
-    "rtl/lib/rxa_sram_1p_256x64.sv",
     "rtl/lib/rxa_sram_2p_256x32.sv",
     "rtl/lib/rxa_sync.sv",
     "rtl/carrier/capture_buffer.sv",
