@@ -537,8 +537,8 @@ and the RTL assertions are checked in every testbench run.
    * - D4
      - Gating the 64 write-data registers behind the wrapper's mux broke the plan's own rule, which rxa_top's trial had shown costs 1.6 to 2.4 ns of tree.
      - medium
-     - The write-data registers stay on the free launch clock (about 1.4 mW more in the estimate).
-     - derivative sign-off clocks, own skew check
+     - The write-data registers stay on the free launch clock (about 1.4 mW more in the estimate). The wrappers' input registers were later gated ahead of the launch inverter instead, where the gate adds no tree behind the mux (plan, Clock gating); that change has not been through a review.
+     - derivative sign-off clocks, own skew check, bank gate proof
    * - D5
      - The banks' power of 1.6 mW was scaled from rxa_top's analysis, which weighs the enables one by one; one bank per carrier raises each enable's duty, and by access energy the four banks draw 12.5 mW.
      - medium

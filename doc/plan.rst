@@ -464,6 +464,12 @@ the group takes a new value at the workload, from the 1.1 activity.
      - ``read_load``, a register that follows ``read_enable`` one edge later and is set in reset
      - 64
      - 3.1%
+   * - rxa_top, rxa_top_b1k
+     - rxa_sram_1p_256x64 (16), rxa_sram_1p_1024x64 (4)
+     - ``men_q``, ``wen_q``, ``ren_q``, ``addr_q``, ``wdata_q``
+     - ``launch_enable`` from ``frame_bank`` or ``frame_store``: the next request, the current one, reset or scan mode
+     - 75 or 77
+     - 12.5% or 50%, from the schedule
    * - rxa_top
      - bank_writer (8)
      - ``even_q``, ``odd_q``
@@ -576,13 +582,15 @@ The rules for a group are as follows.
   clock, as the output register and the reference time do.
 * Synchronizers, the reset synchronizers, the clock generator's registers and
   the scan lockup latches are never gated.
-* The frame-bank SRAM wrappers' input registers stay on the free launch clock.
-  Their clock already passes an inverter and a clock mux, and the tree is hung
-  on an earlier net to make up for them (see `Clock tree budgets`_). A gate
-  behind the mux, with its own tree across the 784 um bank, put the registers
-  1.6 to 2.4 ns behind the mux, and eight of the sixteen banks found no net early
-  enough on the register tree. Gates for each data byte at the macro pins did not
-  bring them all within reach either (``runs/power-gating.rst``).
+* The frame-bank SRAM wrappers' input registers are gated by one gate in each
+  wrapper (``u_launch_gate``), placed ahead of the launch inverter and the launch
+  mux. A gate behind the mux, with its own tree across the 784 um bank, put the
+  registers 1.6 to 2.4 ns behind the mux, and eight of the sixteen banks found no
+  net early enough on the register tree, also with a gate for each data byte at
+  the macro pins (``runs/power-gating.rst``). Ahead of the inverter the gate adds
+  only its own delay to the launch side, which is hung on an earlier net of the
+  register tree as before (see `Clock tree budgets`_). The macro mux keeps the
+  free clock through an inverter of its own.
 * Where a group had an enable, the gate takes that enable. Where the registers
   loaded at every edge but take a new value only after an event, the enable is
   derived from the request that causes the event, and an RTL assertion checks
@@ -594,6 +602,55 @@ The rules for a group are as follows.
   is asserted, on the same reset input as the registers. The clear does not need
   a clock edge, but a simulation that starts with the reset low applies it only
   at one.
+
+The wrapper's launch gate needs an enable of its own, because its registers take the
+falling edge. The gate's latch holds the enable from the rising edge, so an open gate
+passes the falling edge of the same cycle. For a request in cycle N the enable must be
+high before rising edge N, so that the registers load the request, and high again
+before rising edge N+1, so that they load the enables back to 0. ``launch_enable`` in
+``frame_bank`` and ``frame_store`` is therefore the OR of these terms:
+
+* the next request, which the writer and the reader give beside their request
+  registers (``write_next``, ``read_next``);
+* the current request (``write_enable``, ``read_enable``);
+* ``~rst_n``, so that the registers clear from power-up in reset, as they did on the
+  free clock;
+* ``scan_mode``. In scan mode the registers take the rising edge after the request,
+  one edge later than the current request covers, so the gate stays open there.
+
+The reader's term is the D input of its ``read_enable``. The writer's term is its
+write slot from the schedule alone (``accept_odd`` with the bank select), without
+``smp_valid`` and the carrier enable. Those two come from the divided clocks, with
+1.99 and 2.45 ns of setup slack into ``write_enable`` in the hand-off table of ratio
+crossings of rxa_top, and the gate's clock pin leads the launch registers by the
+inverter, the mux and the launch tree. In a write slot without a sample the registers
+load 0.
+
+The registers load a new address and new data in every open cycle, so the check that D
+equals Q while the gate is closed does not apply to them. Assertions in the wrapper
+check instead, in every testbench run, that at each rising edge where the gate is
+closed in function mode ``men_q``, ``wen_q`` and ``ren_q`` are 0 and the cycle that
+follows brings no request, and that the gate is open throughout scan mode. The bank
+gate proof (``make bank-gate-proof``) shows each bank pair of rxa_top and the frame
+store of rxa_top_b1k equal to release 1.7's at the macro pins by induction, in
+function and in scan mode: A_MEN, A_WEN, A_REN and the macro clock at every instant
+from the first falling edge in reset, A_ADDR and A_DIN whenever A_MEN is high, and the
+derivative's ``reading``.
+
+In the bench's workload window each 256x64 bank takes one write and one read in 32
+cycles, so its gate opens in 4 of 32 cycles. Each 1024x64 bank takes two accesses in 8
+cycles, so its gate opens in 4 of 8. In release 1.2's layout the trees behind the
+sixteen launch muxes drew 6.7 mW (``runs/power-gating.rst``, gate-6) and the 1,200
+launch registers 5.3 mW (``wdata_q`` 4.45, ``addr_q`` 0.57 and the enables 0.28 mW,
+``runs/power-1.2.rst``). Both fall to 4 of 32, a saving of 0.875 x 12.0 = 10.5 mW, less
+about 0.1 mW for the sixteen gates and the macro sides' second inverters (*estimate*,
+typical corner, before any layout of the change). The analysis averages over the whole
+workload run, where a bank is enabled in 5.6% of its cycles (`SRAM access power`_), so
+the gate opens in about 11% of them there, and in every cycle of reset. The derivative's
+308 launch registers, about 1.7 mW of tree and 1.4 mW of register clock power by the same
+figures, save half of it, about 1.5 mW (*estimate*). The gate does not change the
+enables that the macros see, so the SRAM access power that each configuration adds stays
+as it is.
 
 Gates in the clock tree
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -620,7 +677,9 @@ Gates in scan
 Every gate's test enable is ``scan_en``. While ``scan_en`` is high every gate
 passes the clock, so every register shifts. In scan capture (``scan_mode`` at 1,
 ``scan_en`` at 0) each gate follows its functional enable, and a capture cycle
-tests the enable logic as function mode does. The gate's latch is not a scan
+tests the enable logic as function mode does. The frame-bank wrappers' launch gates
+are the exception: ``scan_mode`` holds them open (`Clock gating`_), so a capture
+cycle does not test the OR that forms their enable. The gate's latch is not a scan
 cell. In the shift-mode constraints ``scan_en`` reaches the gates' test enables
 within the 40 ns shift period, like the scan flops' select pins.
 
@@ -2334,13 +2393,14 @@ through its wrapper's clock mux, and its read register through a clock gate, fro
 same clk_ref tree as the rest of the frame store. The insertion delay limit (5.1 ns)
 is easier than in rxa_top, whose die is 302 um taller.
 
-rxa_top's sixteen wrappers launch 1,200 registers on ungated inverted clocks, and
-these trees draw 6.7 mW (runs/power-gating.rst). The derivative has four wrappers with
-308 such registers, about 1.7 mW. They stay on the free launch clock by the clock-gating
-rule (`Clock gating`_): a gate behind the wrapper's mux with its own tree across the
-784 um bank put rxa_top's registers 1.6 to 2.4 ns behind the mux, and the derivative's
-banks stand farther from ``clock_gen``. The even and odd registers and the read register
-are gated as in rxa_top.
+The four wrappers' 308 input registers are gated ahead of the launch inverter as in
+rxa_top (`Clock gating`_). Each frame store opens its gate for its writer's write slot
+and its reader's next read, for the cycle after each, in reset and in scan mode. A bank
+takes two accesses in each 8-cycle schedule, so the gate opens in 4 of 8 cycles, and
+the launch side, about 1.7 mW of tree on the free clock, saves about half of its power
+(*estimate*). A gate behind the wrapper's mux was not an option here either, since the
+derivative's banks stand farther from ``clock_gen`` than rxa_top's. The even and odd
+registers and the read register are gated as in rxa_top.
 
 .. list-table:: Power estimate at the bench's workload (typical corner)
    :header-rows: 1

@@ -201,3 +201,8 @@ rel17b,2026-12-26,471a9b8,all,signoff,0.301,0.000,0.044,0,0,,signoff run --relea
 rel17b-b1k-record,2026-12-26,471a9b8,rxa_top_b1k,signoff,0.438,0.000,0.044,0,0,227800,signoff run --record on the release build beside the partition's release run: SIGNOFF PASS (30); power 70.257 mW with each partition at 11.83 mW; runs/signoff.csv written for the derivative's new layout
 release-10,2026-12-26,471a9b8,all,signoff,0.301,0.000,0.044,0,0,,make signoff in a clean clone of the release 1.7 commit (63 min): DEF and GDS of all three levels equal to the checkout's (the partition's and rxa_top's to release 1.6's); rxa_carrier SIGNOFF PASS (29); rxa_top SIGNOFF PASS (30); rxa_top_b1k SIGNOFF PASS (30); every own check of both tops passed
 ci-17b,2026-12-26,21fc4f3,all,ci,,,,0,0,,env HOME= bash .ci/run in a clean clone of the release documents' commit (no source change after 471a9b8): every step passed in 21.6 min alone
+h-rtl-top,2026-12-26,be814e4,rxa_top,rtl,,,,,,,signoff run --only lock,design,bench,coverage with the frame-bank wrappers' launch gates: bench 19 of 19 items (12 runs BENCH PASS) and coverage 100% of lines and branches with the extra bench; lock N/A in the worktree
+h-rtl-b1k,2026-12-26,be814e4,rxa_top_b1k,rtl,,,,,,,the same for the derivative: bench 19 of 19 items and coverage 100% of lines and branches with the extra bench
+h-rtl-carrier-mutants,2026-12-26,77fa4e6,rxa_carrier,rtl,,,,,,,signoff run --only mutants with the bank wrapper out of the partition's files: mutated.v and the draw (53 rows of number and change) equal to rel17b's; all 90.0% and control 90.0% by the design's bench; mutant 93 caught by the extra bench, which rel17b's release run leaves out
+h-rtl-top-gatesim,2026-12-26,be814e4,rxa_top,synth,,,,,,,signoff run --only gatesim: 12 runs pass on the synthesized netlist from three random starts and all ones; the final-netlist half fails for want of a layout
+h-rtl-b1k-gatesim,2026-12-26,be814e4,rxa_top_b1k,synth,,,,,,,the same for the derivative: 12 runs pass on the synthesized netlist, the final-netlist half fails for want of a layout
