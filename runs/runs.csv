@@ -205,3 +205,8 @@ base18-pre,2026-12-26,4cae27b-dirty,all,power,,,,,,,"signoff run --only power at
 base18-rxa_carrier,2026-12-26,4cae27b-dirty,rxa_carrier,signoff,2.069,0.000,0.063,,0,265233,"whole signoff run on the release 1.7 layout with the window and macro_mw 0.790: 12.601 mW; every check passes except record (power_mw 12.601 against the recorded 11.832); IR 0.035% VDD and 0.030% VSS"
 base18-rxa_top,2026-12-26,4cae27b-dirty,rxa_top,power,,,,,,,"signoff run --only power,ir,goals on the release 1.7 layout with the window and macro_mw 0.404: 81.297 mW with each partition at 12.60 mW; goal power_mw fails (at most 79.848); IR 0.207% and 0.237%; summed with the partition 0.242% and 0.266%"
 base18-rxa_top_b1k,2026-12-26,4cae27b-dirty,rxa_top_b1k,power,,,,,,,"signoff run --only power,ir,goals on the release 1.7 layout with the window and macro_mw 2.364: 74.180 mW with each partition at 12.60 mW; goal power_mw passes (at most 74.788); IR 0.447% and 0.398%; summed 0.482% and 0.428%"
+h-rtl-top,2026-12-26,be814e4,rxa_top,rtl,,,,,,,signoff run --only lock,design,bench,coverage with the frame-bank wrappers' launch gates: bench 19 of 19 items (12 runs BENCH PASS) and coverage 100% of lines and branches with the extra bench; lock N/A in the worktree
+h-rtl-b1k,2026-12-26,be814e4,rxa_top_b1k,rtl,,,,,,,the same for the derivative: bench 19 of 19 items and coverage 100% of lines and branches with the extra bench
+h-rtl-carrier-mutants,2026-12-26,77fa4e6,rxa_carrier,rtl,,,,,,,signoff run --only mutants with the bank wrapper out of the partition's files: mutated.v and the draw (53 rows of number and change) equal to rel17b's; all 90.0% and control 90.0% by the design's bench; mutant 93 caught by the extra bench, which rel17b's release run leaves out
+h-rtl-top-gatesim,2026-12-26,be814e4,rxa_top,synth,,,,,,,signoff run --only gatesim: 12 runs pass on the synthesized netlist from three random starts and all ones; the final-netlist half fails for want of a layout
+h-rtl-b1k-gatesim,2026-12-26,be814e4,rxa_top_b1k,synth,,,,,,,the same for the derivative: 12 runs pass on the synthesized netlist, the final-netlist half fails for want of a layout
