@@ -91,10 +91,10 @@ foreach kind {gate cell root} {
 
 # Bring each bank's launch registers and macro clock pin to the mean arrival
 # of the clk_ref registers. The builder treats the wrapper's clock cells as
-# sinks of a leaf, so the launch registers, behind the inverter, the launch
-# mux and a tree of their own, took the clock up to 1.1 ns after the macro pin
-# beside them, and the macro pin, behind its own mux, 0.2 ns after the
-# registers around it. Each side moves up the register tree on a buffer of
+# sinks of a leaf, so the launch registers, behind the launch gate, the
+# inverter, the launch mux and a tree of their own, took the clock up to 1.1 ns
+# after the macro pin beside them, and the macro pin, behind its own mux, 0.2 ns
+# after the registers around it. Each side moves up the register tree on a buffer of
 # its own, to the latest net that leaves it early, and delay buffers make up
 # the rest. The common path then ends no higher than needed, which keeps the
 # derates on the separate branches small.
@@ -205,16 +205,14 @@ proc nearest_early_net {leaf_net wanted pin} {
 # Hang some clock pins of a wrapper on a buffer of their own, on the latest
 # tree net that brings the side's sinks to the target or earlier, then pad
 proc hang_side {wrapper side pins measure target} {
-  # Time the side from its first pin, or from its latest where the level asks
+  # Time the side from its latest pin
   set latest [lindex $pins 0]
   set at_pins [rise_arrival [[$latest getInst] getName]/[[$latest getMTerm] getName]]
-  if {[info exists ::bank_side_latest_pin] && $::bank_side_latest_pin} {
-    foreach pin [lrange $pins 1 end] {
-      set at_pin [rise_arrival [[$pin getInst] getName]/[[$pin getMTerm] getName]]
-      if {$at_pin > $at_pins} {
-        set latest $pin
-        set at_pins $at_pin
-      }
+  foreach pin [lrange $pins 1 end] {
+    set at_pin [rise_arrival [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+    if {$at_pin > $at_pins} {
+      set latest $pin
+      set at_pins $at_pin
     }
   }
   set leaf_net [$latest getNet]
@@ -279,7 +277,7 @@ proc hang_side {wrapper side pins measure target} {
 }
 
 # Delay a bank clock mux's test input to its functional input's arrival. In shift
-# mode the launch mux passes the clock ahead of the inverter and the macro mux
+# mode the launch mux passes the gated clock ahead of the inverter and the macro mux
 # the inverted clock from high on the tree, so without this the launch registers
 # took the test clock 0.33 ns early and the macro pin 0.8 ns early. Function
 # mode cuts these inputs, so repair sees the delay buffers as idle and took them
@@ -313,11 +311,10 @@ foreach mux [[block] getInsts] {
     continue
   }
   set wrapper [file dirname [file dirname [$mux getName]]]
-  lassign [net_driver [[$mux findITerm A0] getNet]] kind inverter_pin
   set macro_mux [[block] findInst $wrapper/u_macro_clk_mux/u_cell]
+  set launch_gate [[block] findInst $wrapper/u_launch_gate/u_cell]
   hang_side $wrapper macro [list [$macro_mux findITerm A0]] macro_arrival $register_target
-  hang_side $wrapper launch [list [$mux findITerm A1] [[$inverter_pin getInst] findITerm A]] \
-    launch_arrival $register_target
+  hang_side $wrapper launch [list [$launch_gate findITerm CLK]] launch_arrival $register_target
   pad_test_input $wrapper/u_launch_clk_mux/u_cell $half_period 0
   pad_test_input $wrapper/u_macro_clk_mux/u_cell 0 $half_period
 }

@@ -42,14 +42,6 @@ set tie_at_pins 1
 
 # Clock tree
 #
-# Time each bank wrapper's side from its latest clock pin. The tree builder
-# hung the launch mux's test input of two banks on a leaf two levels below
-# the root and the inverter, which the function-mode side runs through, on a
-# leaf among the registers. Timed from the early pin, the side read 3.5 ns,
-# no net of the tree was early enough for it, and the launch registers took
-# the clock 1.57 ns after the target.
-set bank_side_latest_pin 1
-
 # Delay the frame stores' read and lane gates until the lane registers take
 # clk_ref 0.32 ns after out_stage's skid registers take clk_div4, by the
 # clock-tree stage's estimate at the slow corner in function mode. The lag
