@@ -40,6 +40,23 @@ if ! patch -d "$reference" -p1 --no-backup-if-mismatch < "$out/rtl.patch"; then
   exit 1
 fi
 
+# Apply the RTL changes made since the release, each a patch that RELEASE_CHANGES names
+for change in ${RELEASE_CHANGES:-}; do
+  if test ! -s "$change"; then
+    echo "FAIL  $name: no $change"
+    exit 1
+  fi
+  echo "$name: $(head -n 1 "$change")"
+  if ! patch -d "$reference" -p1 --no-backup-if-mismatch < "$change"; then
+    echo "FAIL  $name: $change does not apply"
+    exit 1
+  fi
+done
+changes=""
+if test -n "${RELEASE_CHANGES:-}"; then
+  changes=" and $(echo $RELEASE_CHANGES | tr ' ' '\n' | xargs -n 1 basename | tr '\n' ' ' | sed 's/ $//')"
+fi
+
 # Break the reference where a case asks for it
 if test -n "$case_file"; then
   echo "$name: $(head -n 1 "$case_file")"
@@ -58,10 +75,10 @@ grep '^equiv: ' "$out/equiv.log"
 # Without a case only a proof passes
 if test -z "$case_file"; then
   if test $status -eq 0 && grep -q '^equiv: rxa_top PASS$' "$out/equiv.log"; then
-    echo "PASS  $name: $netlist equals rtl/ of $commit with its eco/rtl.patch"
+    echo "PASS  $name: $netlist equals rtl/ of $commit with its eco/rtl.patch$changes"
     exit 0
   fi
-  echo "FAIL  $name: no proof that $netlist equals rtl/ of $commit with its eco/rtl.patch"
+  echo "FAIL  $name: no proof that $netlist equals rtl/ of $commit with its eco/rtl.patch$changes"
   exit 1
 fi
 

@@ -189,17 +189,28 @@ clock-slew-limit:
 	$(call own_run,clock-slew-limit,sh $(SIGNOFF_SCRIPTS)/clock_slew_limit.sh $(CLOCK_SLEW_SDC))
 
 # The top's synthesized netlist against release 1.5's RTL, which is rtl/ of its release commit
-# with the ECO's patch, and the same proof against that RTL with ID's old revision, which must fail
+# with the ECO's patch and the frame-bank launch gates of release 1.8, and the same proof against
+# that RTL with ID's old revision, which must fail. The bank gate proof shows the gates leave the
+# macro pins as they were.
 RELEASE15_COMMIT := dac9d4d
 RELEASE15_NETLIST ?= build/synth/rxa_top/rxa_top.v
 RELEASE15_STAGES ?= $(dir $(RELEASE15_NETLIST))stages
+RELEASE15_CHANGES := scripts/signoff/launch_gate.patch
 
 equiv-release15: $(RELEASE15_NETLIST)
-	$(call own_run,equiv-release15,sh $(SIGNOFF_SCRIPTS)/release_equiv.sh equiv-release15 $(RELEASE15_COMMIT) \
-	  $(RELEASE15_NETLIST) $(RELEASE15_STAGES) $(SIGNOFF_OWN_DIR)/equiv-release15)
+	$(call own_run,equiv-release15,RELEASE_CHANGES=$(RELEASE15_CHANGES) sh $(SIGNOFF_SCRIPTS)/release_equiv.sh \
+	  equiv-release15 $(RELEASE15_COMMIT) $(RELEASE15_NETLIST) $(RELEASE15_STAGES) $(SIGNOFF_OWN_DIR)/equiv-release15)
+
+# The launch gates' RTL change, release 1.7's commit against the one that made it
+LAUNCH_GATE_FILES := rtl/lib/rxa_sram_1p_256x64.sv rtl/top/frame_bank.sv rtl/top/bank_writer.sv \
+  rtl/top/bank_reader.sv rtl/top/rxa_top.sv
+.PHONY: launch-gate-patch
+launch-gate-patch:
+	@{ echo "Frame-bank launch gates of release 1.8 (make launch-gate-patch: git diff 471a9b8 f854f9f)"; \
+	  git diff 471a9b8 f854f9f -- $(LAUNCH_GATE_FILES); } > $(RELEASE15_CHANGES)
 
 equiv-release15-fault: $(RELEASE15_NETLIST)
-	$(call own_run,equiv-release15-fault,sh $(SIGNOFF_SCRIPTS)/release_equiv.sh equiv-release15-fault \
+	$(call own_run,equiv-release15-fault,RELEASE_CHANGES=$(RELEASE15_CHANGES) sh $(SIGNOFF_SCRIPTS)/release_equiv.sh equiv-release15-fault \
 	  $(RELEASE15_COMMIT) $(RELEASE15_NETLIST) $(RELEASE15_STAGES) $(SIGNOFF_OWN_DIR)/equiv-release15-fault \
 	  tests/cases/equiv_release15_id.patch)
 
