@@ -733,14 +733,82 @@ proc worst_slack_of {delay} {
   return [sta::time_sta_ui [[lindex $path_ends 0] slack]]
 }
 
-# Extract the routes, with the cut resistances in ohms that the level names
+# Extract the routes, with the cut resistances in ohms that the level names. A level
+# that names a capacitance scale for each corner is extracted as the sign-off does.
 proc extract_routed {} {
   if {[info exists ::routed_cut_resistance]} {
     foreach {layer ohms} $::routed_cut_resistance {
       [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
   }
+  if {[info exists ::routed_capacitance_scale]} {
+    extract_routed_by_corner $::routed_capacitance_scale
+    return
+  }
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
+}
+
+# Extract a DEF of the design in OpenROAD with the same rules, model and cut resistances
+# as the sign-off, and give each scene a copy with the capacitance scale of its corner in
+# the C_UNIT line, as the sign-off scales its corners. Each scene's name ends with the
+# name of its corner.
+proc extract_routed_by_corner {scales} {
+  set folder [file join [flow_env RESULTS_DIR] extraction]
+  file mkdir $folder
+  set stem [file join $folder routed_[pid]]
+  write_def $stem.def
+  set lefs [concat [list $::tech_lef $::cell_lef] $::macro_lefs]
+  set cuts [expr {[info exists ::routed_cut_resistance] ? $::routed_cut_resistance : {}}]
+  set script [file normalize [file join [flow_env FLOW_DIR] .. scripts extract_routed.tcl]]
+  set start [clock seconds]
+  if {[catch {exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$stem.def EXTRACT_SPEF=$stem.spef \
+      EXTRACT_RULES=$::platform_dir/rcx_patterns.rules EXTRACT_CUTS=$cuts \
+      [flow_env OPENROAD openroad] -threads [flow_env FLOW_THREADS 1] -no_init -no_splash -exit $script \
+      > $stem.log 2>@1} message]} {
+    error "extraction of $stem.def failed, see $stem.log: $message"
+  }
+  set channel [open $stem.spef]
+  set nominal [read $channel]
+  close $channel
+  if {![regexp -line {^\*C_UNIT 1 PF$} $nominal]} {
+    error "$stem.spef has no nominal C_UNIT line"
+  }
+
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    set scale {}
+    dict for {corner value} $scales {
+      if {[string match *$corner $scene]} {
+        set scale $value
+      }
+    }
+    if {$scale eq {}} {
+      error "no capacitance scale for scene $scene"
+    }
+    set channel [open $stem.$scene.spef w]
+    puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF"]
+    close $channel
+    read_spef -corner $scene $stem.$scene.spef
+    file delete $stem.$scene.spef
+  }
+  file delete $stem.def $stem.spef $stem.log
+  flow_log "extracted the routes in OpenROAD in [expr {[clock seconds] - $start}] s, scenes [join [lmap scene [sta::scenes] {$scene name}] {, }]"
+}
+
+# Worst setup ends of function mode at the slow corner, one line each: slack, end, start
+proc report_setup_ends {file count} {
+  set channel [open $file w]
+  set written 0
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count $count \
+      -endpoint_path_count 1 -sort_by_slack] {
+    if {[$path_end check_role] ne "setup" || $written == $count} {
+      continue
+    }
+    incr written
+    puts $channel [format "%.4f %s %s" [sta::time_sta_ui [$path_end slack]] \
+      [get_full_name [[$path_end vertex] pin]] [get_full_name [get_property $path_end startpoint]]]
+  }
+  close $channel
+  flow_log "wrote [file tail $file]"
 }
 
 # Put each logic cell outside every region into the region of the cells that it

@@ -203,6 +203,12 @@ set repair_slew_margin 50
 # take a tenth of them, and the ECO then left a net of a bank reader at 3.26 ns
 # of slew and a Gray copy's path 0.05 ns short, both of which it saw as met.
 set routed_cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+# Extract the routes in OpenROAD as the sign-off does, and scale the capacitance
+# of each corner as it does. Both corners took the router's one nominal
+# extraction, which also reads the long carry nets into the bank readers up to
+# 8% above OpenROAD's, and the ECO read their paths up to 0.23 ns better than the
+# sign-off (run record "Flow against sign-off timing").
+set routed_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 set pin_diodes partition_loads
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
@@ -218,3 +224,7 @@ set routing_adjustments {Metal2 0.20 Metal3 0.30 Metal4 0.0 Metal5 0.15 TopMetal
 # The stages before the ECO repair function mode alone, so the ECO times
 # shift mode beside it and mends what that mode alone sees.
 set eco_modes {func shift}
+
+# Worst function-mode setup ends at the slow corner that the final report lists,
+# for the table against the sign-off
+set final_setup_ends 100

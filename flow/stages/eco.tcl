@@ -30,6 +30,9 @@ flow_log "wrote final.odb, final.def and final.v"
 # Report the final figures
 extract_routed
 report_corner_slack [file join $reports final_slack.rpt]
+if {[info exists final_setup_ends]} {
+  report_setup_ends [file join $reports final_setup_ends.rpt] $final_setup_ends
+}
 report_clock_trees [file join $reports final_clock_tree.rpt]
 report_cell_use [file join $reports final_cells.rpt]
 report_design_area
