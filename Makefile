@@ -11,6 +11,7 @@ include scripts/carrier_checks.mk
 include scripts/b1k_benches.mk
 include scripts/mutant_proofs.mk
 include scripts/sram_access.mk
+include scripts/timing_correlation.mk
 
 .PHONY: all ci synth synth-carrier synth-top synth-b1k equiv
 
