@@ -794,6 +794,140 @@ proc extract_routed_by_corner {scales} {
   flow_log "extracted the routes in OpenROAD in [expr {[clock seconds] - $start}] s, scenes [join [lmap scene [sta::scenes] {$scene name}] {, }]"
 }
 
+# Signal nets with a load pin over a slew
+proc slow_nets {slew} {
+  set found {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "" && [get_property $pin slew_max] > $slew} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Drive each net from a buffer beside its driver, of the smallest of the cells
+# whose loads' slew is within the target, or else the last
+proc buffer_at_drivers {nets cells target} {
+  foreach net $nets {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set name [$net getName]
+    insert_buffer -net [get_nets $name] -buffer_cell [lindex $cells 0] -location [list [to_um $x] [to_um $y]] \
+      -buffer_name slew_driver -net_name slew_driver
+    set buffer NULL
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [string match slew_driver* [[$iterm getInst] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "NULL"} {
+      error "no buffer was put on $name"
+    }
+    set output [[$buffer findITerm X] getNet]
+    foreach cell $cells {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      if {[llength [slow_loads $output $target]] == 0} {
+        break
+      }
+    }
+    flow_log [format "%s: %s beside its driver" $name [[$buffer getMaster] getName]]
+  }
+}
+
+proc slow_loads {net slew} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[$iterm getIoType] eq "INPUT" && $pin ne "" && [get_property $pin slew_max] > $slew} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# Free the buffer trees' nets among some nets, and return those freed
+proc free_tree_nets {nets} {
+  set freed {}
+  foreach net $nets {
+    if {[$net isDoNotTouch] && [string match *_tree_* [$net getName]]} {
+      $net setDoNotTouch 0
+      lappend freed $net
+    }
+  }
+  return $freed
+}
+
+# Mend the slew that the ECO's reroutes left, in the current mode, with the case
+# analysis of the level's case ports lifted: the router's timer gives a net that
+# case analysis holds no slew, where the sign-off read 1.31 ns on a branch of
+# scan_mode. repair_design mends the nets over the margin first, with the trees'
+# nets among them free, which every other repair leaves alone. Its buffers half
+# way along a net that crosses a bank row find no row there and were moved up to
+# 436 um, so each net still over the limit then takes a buffer beside its driver.
+# The case analysis comes back with the constraints, read again.
+proc mend_routed_slew {margin cells} {
+  foreach port $::case_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  set limit [sta::max_slew_check_limit]
+  set target [expr {$limit * (1.0 - $margin / 100.0)}]
+  set nets [slow_nets $target]
+  flow_log [format "slew: %d nets over %.3f ns, %d over the limit of %.3f ns" \
+    [llength $nets] $target [llength [slow_nets $limit]] $limit]
+  if {[llength $nets] > 0} {
+    set freed [free_tree_nets $nets]
+    eco_begin
+    repair_design -slew_margin $margin -cap_margin $margin
+    foreach net $freed {
+      $net setDoNotTouch 1
+    }
+    read_built_constraints
+    eco_end
+    extract_routed
+    foreach port $::case_ports {
+      unset_case_analysis [get_ports $port]
+    }
+    set nets [slow_nets $limit]
+    flow_log "slew: [llength $nets] nets over the limit after repair_design"
+  }
+  if {[llength $nets] > 0} {
+    set freed [free_tree_nets $nets]
+    eco_begin
+    buffer_at_drivers $nets $cells $target
+    foreach net $freed {
+      $net setDoNotTouch 1
+    }
+    read_built_constraints
+    eco_end
+    extract_routed
+    foreach port $::case_ports {
+      unset_case_analysis [get_ports $port]
+    }
+    set nets [slow_nets $limit]
+  }
+  read_built_constraints
+  flow_log "slew: [llength $nets] nets left over the limit"
+  return [llength $nets]
+}
+
 # Worst setup ends of function mode at the slow corner, one line each: slack, end, start
 proc report_setup_ends {file count} {
   set channel [open $file w]
@@ -817,6 +951,7 @@ proc report_setup_ends {file count} {
 # region out to the region's edge, and their nets crossed the bank rows twice.
 # A cell joins when every load that it drives lies in one region, and an antenna
 # diode when every other load on its net does. Registers stay put.
+# A buffer that mends slew beside its driver stays there.
 proc join_regions {} {
   if {[llength [[block] getRegions]] == 0} {
     return 0
@@ -825,7 +960,7 @@ proc join_regions {} {
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     if {[$inst getRegion] eq "NULL" && ![$master isBlock] && ![$master isSequential]
-        && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        && [$inst getPlacementStatus] ni {FIRM LOCKED COVER} && ![string match slew_driver* [$inst getName]]} {
       lappend candidates $inst
     }
   }

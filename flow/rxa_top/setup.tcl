@@ -225,6 +225,13 @@ set routing_adjustments {Metal2 0.20 Metal3 0.30 Metal4 0.0 Metal5 0.15 TopMetal
 # shift mode beside it and mends what that mode alone sees.
 set eco_modes {func shift}
 
+# Repair slew once more after the ECO's rounds, in function mode, with the buffer
+# trees and the case ports free. The last round in shift mode left 19 pins over
+# the constraints' limit at the top, on a branch of the scan_en tree, on nets that
+# its own reroutes had lengthened and on a branch of scan_mode, whose slew the
+# router's timer does not show under case analysis.
+set final_slew_margin 20
+
 # Worst function-mode setup ends at the slow corner that the final report lists,
 # for the table against the sign-off
 set final_setup_ends 100

@@ -19,6 +19,16 @@ extract_routed
 
 # Mend the last violations
 source $::env(FLOW_DIR)/$::env(LEVEL)/eco.tcl
+
+# Mend the slew that the last reroutes left, then function mode's timing again
+# where the level's ECO gives a round for it
+if {[info exists final_slew_margin]} {
+  mend_routed_slew $final_slew_margin $repeater_cells
+  if {[info commands mend_function_mode] ne ""} {
+    mend_function_mode
+  }
+}
+
 write_stage 9_eco
 
 # Write the final database, DEF and netlist
