@@ -46,6 +46,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
+# Hold every net far under the kit's 2.5 ns of slew, where a slew error costs little (plan, Slew limit)
+set_max_transition 0.80 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # Frame sync, from the mean clock arrival

@@ -38,6 +38,9 @@ set_disable_timing -from A0 -to X [get_cells u_store_c*/u_sram/u_*_clk_mux/u_cel
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
+# Hold every net far under the kit's 2.5 ns of slew, where a slew error costs little (plan, Slew limit)
+set_max_transition 0.80 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # Every port but the clocks, from the mean clock arrival. The receive clocks stand idle in this mode

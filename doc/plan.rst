@@ -699,6 +699,38 @@ only the top's share of the capture latency off, and the top then reads these pa
 much better than the flat timing does. With latency at both ends the two agree within
 0.14 ns, the top on the pessimistic side.
 
+Slew limit
+~~~~~~~~~~
+
+Every net of both tops is held to a slew of 0.80 ns, set by ``set_max_transition`` in
+the constraints of both modes, so that the sign-off's electrical check holds it at
+every corner. The kit's own limit on every cell pin is 2.507 ns, the largest input
+slew that its tables are characterized for, and under it the repairs had left nets of
+the bank readers at over 2 ns. The value follows from the slow corner's Liberty
+(1.08 V, 125 C) and the period:
+
+- The delay tables index input slew at 0.019, 0.097, 0.174, 0.329, 0.641, 1.263 and
+  2.507 ns, so above 0.64 ns the timer interpolates over steps of 0.62 ns and more. At
+  39 fF the table value at 0.64 ns lies 15 to 23 ps above the line from 0.33 to 1.26 ns
+  (``inv_1``, ``nand2_1``, ``a21oi_1``, ``nand3_1``, ``o21ai_1``, ``xor2_1``), which is
+  the error that such a step can hide.
+- Between 0.64 and 1.26 ns these gates' delay grows by 0.30 to 0.37 ns for each ns of
+  input slew (``buf_1`` by 0.15 ns). A slew read 10% short, as the router's extraction
+  read the derivative's ``xor2_1`` on 73 fF (0.87 against 0.96 ns), then takes 0.036 ns
+  off the next gate alone at 0.96 ns and at most 0.030 ns at 0.80 ns. The flow's timing
+  must follow the sign-off's within 0.05 ns.
+- A transition of 0.80 ns is a tenth of the clk_ref period (8.138 ns).
+
+The tables' own point of 0.64 ns was tried as the limit. The derivative's ECO then
+repaired slew in shift mode, where ``rst_n`` is not timed, strung 40 buffers along
+``rst_n``, and its 4.0 ns bound missed by 3.44 ns.
+
+On release 1.7's layouts 434 nets of rxa_top (1,143 pins, worst 2.13 ns) and 232 of
+rxa_top_b1k (622 pins, worst 1.32 ns) break the limit at the slow corner on the
+sign-off's parasitics. Every one is a data net, clock-gate enables included. The SRAMs'
+input pins keep the tighter 0.595 ns of their own views, and clock pins the sign-off's
+150 ps at the typical corner.
+
 Floorplan
 ---------
 
