@@ -733,14 +733,216 @@ proc worst_slack_of {delay} {
   return [sta::time_sta_ui [[lindex $path_ends 0] slack]]
 }
 
-# Extract the routes, with the cut resistances in ohms that the level names
+# Extract the routes, with the cut resistances in ohms that the level names. A level
+# that names a capacitance scale for each corner is extracted as the sign-off does.
 proc extract_routed {} {
   if {[info exists ::routed_cut_resistance]} {
     foreach {layer ohms} $::routed_cut_resistance {
       [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
   }
+  if {[info exists ::routed_capacitance_scale]} {
+    extract_routed_by_corner $::routed_capacitance_scale
+    return
+  }
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
+}
+
+# Extract a DEF of the design in OpenROAD with the same rules, model and cut resistances
+# as the sign-off, and give each scene a copy with the capacitance scale of its corner in
+# the C_UNIT line, as the sign-off scales its corners. Each scene's name ends with the
+# name of its corner.
+proc extract_routed_by_corner {scales} {
+  set folder [file join [flow_env RESULTS_DIR] extraction]
+  file mkdir $folder
+  set stem [file join $folder routed_[pid]]
+  write_def $stem.def
+  set lefs [concat [list $::tech_lef $::cell_lef] $::macro_lefs]
+  set cuts [expr {[info exists ::routed_cut_resistance] ? $::routed_cut_resistance : {}}]
+  set script [file normalize [file join [flow_env FLOW_DIR] .. scripts extract_routed.tcl]]
+  set start [clock seconds]
+  if {[catch {exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$stem.def EXTRACT_SPEF=$stem.spef \
+      EXTRACT_RULES=$::platform_dir/rcx_patterns.rules EXTRACT_CUTS=$cuts \
+      [flow_env OPENROAD openroad] -threads [flow_env FLOW_THREADS 1] -no_init -no_splash -exit $script \
+      > $stem.log 2>@1} message]} {
+    error "extraction of $stem.def failed, see $stem.log: $message"
+  }
+  set channel [open $stem.spef]
+  set nominal [read $channel]
+  close $channel
+  if {![regexp -line {^\*C_UNIT 1 PF$} $nominal]} {
+    error "$stem.spef has no nominal C_UNIT line"
+  }
+
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    set scale {}
+    dict for {corner value} $scales {
+      if {[string match *$corner $scene]} {
+        set scale $value
+      }
+    }
+    if {$scale eq {}} {
+      error "no capacitance scale for scene $scene"
+    }
+    set channel [open $stem.$scene.spef w]
+    puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF"]
+    close $channel
+    read_spef -corner $scene $stem.$scene.spef
+    file delete $stem.$scene.spef
+  }
+  file delete $stem.def $stem.spef $stem.log
+  flow_log "extracted the routes in OpenROAD in [expr {[clock seconds] - $start}] s, scenes [join [lmap scene [sta::scenes] {$scene name}] {, }]"
+}
+
+# Signal nets with a load pin over a slew
+proc slow_nets {slew} {
+  set found {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "" && [get_property $pin slew_max] > $slew} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Drive each net from a buffer beside its driver, of the smallest of the cells
+# whose loads' slew is within the target, or else the last
+proc buffer_at_drivers {nets cells target} {
+  foreach net $nets {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set name [$net getName]
+    insert_buffer -net [get_nets $name] -buffer_cell [lindex $cells 0] -location [list [to_um $x] [to_um $y]] \
+      -buffer_name slew_driver -net_name slew_driver
+    set buffer NULL
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [string match slew_driver* [[$iterm getInst] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "NULL"} {
+      error "no buffer was put on $name"
+    }
+    set output [[$buffer findITerm X] getNet]
+    foreach cell $cells {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      if {[llength [slow_loads $output $target]] == 0} {
+        break
+      }
+    }
+    flow_log [format "%s: %s beside its driver" $name [[$buffer getMaster] getName]]
+  }
+}
+
+proc slow_loads {net slew} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[$iterm getIoType] eq "INPUT" && $pin ne "" && [get_property $pin slew_max] > $slew} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# Free the buffer trees' nets among some nets, and return those freed
+proc free_tree_nets {nets} {
+  set freed {}
+  foreach net $nets {
+    if {[$net isDoNotTouch] && [string match *_tree_* [$net getName]]} {
+      $net setDoNotTouch 0
+      lappend freed $net
+    }
+  }
+  return $freed
+}
+
+# Mend the slew that the ECO's reroutes left, in the current mode, with the case
+# analysis of the level's case ports lifted: the router's timer gives a net that
+# case analysis holds no slew, where the sign-off read 1.31 ns on a branch of
+# scan_mode. repair_design mends the nets over the margin first, with the trees'
+# nets among them free, which every other repair leaves alone. Its buffers half
+# way along a net that crosses a bank row find no row there and were moved up to
+# 436 um, so each net still over the limit then takes a buffer beside its driver.
+# The case analysis comes back with the constraints, read again.
+proc mend_routed_slew {margin cells} {
+  foreach port $::case_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  set limit [sta::max_slew_check_limit]
+  set target [expr {$limit * (1.0 - $margin / 100.0)}]
+  set nets [slow_nets $target]
+  flow_log [format "slew: %d nets over %.3f ns, %d over the limit of %.3f ns" \
+    [llength $nets] $target [llength [slow_nets $limit]] $limit]
+  if {[llength $nets] > 0} {
+    set freed [free_tree_nets $nets]
+    eco_begin
+    repair_design -slew_margin $margin -cap_margin $margin
+    foreach net $freed {
+      $net setDoNotTouch 1
+    }
+    read_built_constraints
+    eco_end
+    extract_routed
+    foreach port $::case_ports {
+      unset_case_analysis [get_ports $port]
+    }
+    set nets [slow_nets $limit]
+    flow_log "slew: [llength $nets] nets over the limit after repair_design"
+  }
+  if {[llength $nets] > 0} {
+    set freed [free_tree_nets $nets]
+    eco_begin
+    buffer_at_drivers $nets $cells $target
+    foreach net $freed {
+      $net setDoNotTouch 1
+    }
+    read_built_constraints
+    eco_end
+    extract_routed
+    foreach port $::case_ports {
+      unset_case_analysis [get_ports $port]
+    }
+    set nets [slow_nets $limit]
+  }
+  read_built_constraints
+  flow_log "slew: [llength $nets] nets left over the limit"
+  return [llength $nets]
+}
+
+# Worst setup ends of function mode at the slow corner, one line each: slack, end, start
+proc report_setup_ends {file count} {
+  set channel [open $file w]
+  set written 0
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count $count \
+      -endpoint_path_count 1 -sort_by_slack] {
+    if {[$path_end check_role] ne "setup" || $written == $count} {
+      continue
+    }
+    incr written
+    puts $channel [format "%.4f %s %s" [sta::time_sta_ui [$path_end slack]] \
+      [get_full_name [[$path_end vertex] pin]] [get_full_name [get_property $path_end startpoint]]]
+  }
+  close $channel
+  flow_log "wrote [file tail $file]"
 }
 
 # Put each logic cell outside every region into the region of the cells that it
@@ -749,6 +951,7 @@ proc extract_routed {} {
 # region out to the region's edge, and their nets crossed the bank rows twice.
 # A cell joins when every load that it drives lies in one region, and an antenna
 # diode when every other load on its net does. Registers stay put.
+# A buffer that mends slew beside its driver stays there.
 proc join_regions {} {
   if {[llength [[block] getRegions]] == 0} {
     return 0
@@ -757,7 +960,7 @@ proc join_regions {} {
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     if {[$inst getRegion] eq "NULL" && ![$master isBlock] && ![$master isSequential]
-        && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        && [$inst getPlacementStatus] ni {FIRM LOCKED COVER} && ![string match slew_driver* [$inst getName]]} {
       lappend candidates $inst
     }
   }
