@@ -201,3 +201,12 @@ rel17b,2026-12-26,471a9b8,all,signoff,0.301,0.000,0.044,0,0,,signoff run --relea
 rel17b-b1k-record,2026-12-26,471a9b8,rxa_top_b1k,signoff,0.438,0.000,0.044,0,0,227800,signoff run --record on the release build beside the partition's release run: SIGNOFF PASS (30); power 70.257 mW with each partition at 11.83 mW; runs/signoff.csv written for the derivative's new layout
 release-10,2026-12-26,471a9b8,all,signoff,0.301,0.000,0.044,0,0,,make signoff in a clean clone of the release 1.7 commit (63 min): DEF and GDS of all three levels equal to the checkout's (the partition's and rxa_top's to release 1.6's); rxa_carrier SIGNOFF PASS (29); rxa_top SIGNOFF PASS (30); rxa_top_b1k SIGNOFF PASS (30); every own check of both tops passed
 ci-17b,2026-12-26,21fc4f3,all,ci,,,,0,0,,env HOME= bash .ci/run in a clean clone of the release documents' commit (no source change after 471a9b8): every step passed in 21.6 min alone
+corr-17,2026-12-26,4cae27b-dirty,both tops,probe,,,,,,,release 1.7's final databases timed in the flow's session against rel17b: the flow reads the sign-off's ten worst setup ends up to 0.230 ns (rxa_top) and 0.049 ns better; with the sign-off's SPEF 0.002 and 0.001 ns; program; corners; -for_timing; derates and settings no factor (run record "Flow against sign-off timing")
+so-top-new,2026-12-26,21ce76e,rxa_top,final,0.468,0.000,0.098,15,0,,routes extracted in OpenROAD with each corner's capacitance scale; sign-off timing passes; ten worst ends within 0.002 ns of the flow
+so-b1k-eased,2026-12-26,21ce76e,rxa_top_b1k,final,0.473,0.000,0.051,15,0,231138,the same at the derivative; with the eased-bound round to 0.85 ns; ten worst ends within 0.001 ns
+so-b1k-plain,2026-12-26,21ce76e-dirty,rxa_top_b1k,final,0.473,0.000,0.046,15,0,227595,without the eased-bound round: same worst setup; worst other path 0.490 ns against 0.914 ns; round dropped
+so-slew064,2026-12-26,b5cb459-dirty,both tops,final,-3.599,,0.051,15,0,,slew limit 0.64 ns: rxa_top 21 pins over (setup 0.586 ns); rxa_top_b1k rst_n bound -3.599 ns after the shift-mode repair strung 40 buffers along rst_n; limit raised
+so-slew080,2026-12-26,b5cb459-dirty,both tops,final,0.462,0.000,0.051,15,0,,slew limit 0.80 ns; ECO as before: 22 pins over at rxa_top (worst 1.351 ns on a scan_mode branch); 3 at rxa_top_b1k by at most 2 ps
+so-slew-r3,2026-12-26,b5cb459-dirty,both tops,final,-0.812,,0.047,15,0,,a last repair_design round with every tree net free: rxa_top still 22 pins over; rxa_top_b1k setup -0.812 ns at stop_meta through the rebuilt reset tree
+so-final,2026-12-26,f877336,rxa_top,final,0.464,0.000,0.069,15,0,446595,last slew round after the ECO; limit 0.80 ns: sign-off timing passes every item; 0 pins over; ten worst ends within 0.001 ns; hold buffers 2.02%
+so-final-b1k,2026-12-26,f877336,rxa_top_b1k,final,0.474,0.000,0.052,15,0,237908,the same at the derivative: every timing item passes; ten worst ends within 0.000 ns; hold buffers 2.38%
