@@ -210,3 +210,12 @@ h-rtl-b1k,2026-12-26,be814e4,rxa_top_b1k,rtl,,,,,,,the same for the derivative: 
 h-rtl-carrier-mutants,2026-12-26,77fa4e6,rxa_carrier,rtl,,,,,,,signoff run --only mutants with the bank wrapper out of the partition's files: mutated.v and the draw (53 rows of number and change) equal to rel17b's; all 90.0% and control 90.0% by the design's bench; mutant 93 caught by the extra bench, which rel17b's release run leaves out
 h-rtl-top-gatesim,2026-12-26,be814e4,rxa_top,synth,,,,,,,signoff run --only gatesim: 12 runs pass on the synthesized netlist from three random starts and all ones; the final-netlist half fails for want of a layout
 h-rtl-b1k-gatesim,2026-12-26,be814e4,rxa_top_b1k,synth,,,,,,,the same for the derivative: 12 runs pass on the synthesized netlist, the final-netlist half fails for want of a layout
+corr-17,2026-12-26,4cae27b-dirty,both tops,probe,,,,,,,release 1.7's final databases timed in the flow's session against rel17b: the flow reads the sign-off's ten worst setup ends up to 0.230 ns (rxa_top) and 0.049 ns better; with the sign-off's SPEF 0.002 and 0.001 ns; program; corners; -for_timing; derates and settings no factor (run record "Flow against sign-off timing")
+so-top-new,2026-12-26,21ce76e,rxa_top,final,0.468,0.000,0.098,15,0,,routes extracted in OpenROAD with each corner's capacitance scale; sign-off timing passes; ten worst ends within 0.002 ns of the flow
+so-b1k-eased,2026-12-26,21ce76e,rxa_top_b1k,final,0.473,0.000,0.051,15,0,231138,the same at the derivative; with the eased-bound round to 0.85 ns; ten worst ends within 0.001 ns
+so-b1k-plain,2026-12-26,21ce76e-dirty,rxa_top_b1k,final,0.473,0.000,0.046,15,0,227595,without the eased-bound round: same worst setup; worst other path 0.490 ns against 0.914 ns; round dropped
+so-slew064,2026-12-26,b5cb459-dirty,both tops,final,-3.599,,0.051,15,0,,slew limit 0.64 ns: rxa_top 21 pins over (setup 0.586 ns); rxa_top_b1k rst_n bound -3.599 ns after the shift-mode repair strung 40 buffers along rst_n; limit raised
+so-slew080,2026-12-26,b5cb459-dirty,both tops,final,0.462,0.000,0.051,15,0,,slew limit 0.80 ns; ECO as before: 22 pins over at rxa_top (worst 1.351 ns on a scan_mode branch); 3 at rxa_top_b1k by at most 2 ps
+so-slew-r3,2026-12-26,b5cb459-dirty,both tops,final,-0.812,,0.047,15,0,,a last repair_design round with every tree net free: rxa_top still 22 pins over; rxa_top_b1k setup -0.812 ns at stop_meta through the rebuilt reset tree
+so-final,2026-12-26,f877336,rxa_top,final,0.464,0.000,0.069,15,0,446595,last slew round after the ECO; limit 0.80 ns: sign-off timing passes every item; 0 pins over; ten worst ends within 0.001 ns; hold buffers 2.02%
+so-final-b1k,2026-12-26,f877336,rxa_top_b1k,final,0.474,0.000,0.052,15,0,237908,the same at the derivative: every timing item passes; ten worst ends within 0.000 ns; hold buffers 2.38%
