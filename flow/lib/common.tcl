@@ -832,9 +832,10 @@ proc buffer_at_drivers {nets cells target} {
     set name [$net getName]
     insert_buffer -net [get_nets $name] -buffer_cell [lindex $cells 0] -location [list [to_um $x] [to_um $y]] \
       -buffer_name slew_driver -net_name slew_driver
+    # Find the buffer by its last name part, since it takes the driver's hierarchy
     set buffer NULL
     foreach iterm [[$driver getNet] getITerms] {
-      if {[$iterm getIoType] eq "INPUT" && [string match slew_driver* [[$iterm getInst] getName]]} {
+      if {[$iterm getIoType] eq "INPUT" && [string match slew_driver* [file tail [[$iterm getInst] getName]]]} {
         set buffer [$iterm getInst]
       }
     }
@@ -960,7 +961,7 @@ proc join_regions {} {
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     if {[$inst getRegion] eq "NULL" && ![$master isBlock] && ![$master isSequential]
-        && [$inst getPlacementStatus] ni {FIRM LOCKED COVER} && ![string match slew_driver* [$inst getName]]} {
+        && [$inst getPlacementStatus] ni {FIRM LOCKED COVER} && ![string match slew_driver* [file tail [$inst getName]]]} {
       lappend candidates $inst
     }
   }
