@@ -351,9 +351,10 @@ about 3.9 ns from the split point. The derates then add 5% of both arrivals,
 against the 0.7 ns limit. Within one domain the common path is longer and the
 derated skew is smaller.
 
-Each frame bank's launch registers sit behind the wrapper's inverter, launch mux and a
-tree of their own, and its macro clock pin behind the macro mux. The tree builder sees
-only the wrapper's clock cells as sinks, so after the tree is built each side hangs on a
+Each frame bank's launch registers sit behind the wrapper's launch gate, inverter,
+launch mux and a tree of their own, and its macro clock pin behind the macro mux. The
+tree builder sees only the wrapper's clock cells as sinks, so after the tree is built
+each side (the launch gate's clock pin, and the macro mux's functional input) hangs on a
 buffer of its own, on the latest net of the register tree that leaves it early, and
 delay buffers bring it to the mean arrival of the clk_ref registers. The builder is
 given a skew bound of 0.05 ns, which keeps it from spending skew on timing. The tree it
@@ -361,7 +362,8 @@ builds does not keep that bound (the clk_ref tree reports 0.14 ns), and the skew
 judged on the routed design.
 
 In shift mode the banks' muxes take the test clock at their other inputs: the launch
-mux ahead of the inverter and the macro mux from the inverter. These test inputs take
+mux from the launch gate, ahead of the launch inverter, and the macro mux from the macro
+side's own inverter, which stays on the bank's leaf of the register tree. These test inputs take
 delay buffers up to their functional inputs' arrival, so that the banks keep their
 balance in both modes. The divided roots skip the divider registers. Their test inputs
 are delayed, once the family is balanced, until each partition's clk_div2 and clk_div4
@@ -670,6 +672,18 @@ launched from a rising-edge register of the same tree has one clk_ref period
 less the gate's lead of up to 0.7 ns, the setup uncertainty and the latch setup,
 about 6.9 ns. Hold at a gate is easier than at a register, since its clock
 arrives early. Every gate is on the rising edge.
+
+A frame-bank wrapper's launch gate differs in both respects. It drives only the
+launch inverter and the launch mux, so it is moved beside them at the macro pins, and
+its clock pin heads the launch side, which hangs on the register tree ahead of the
+registers by the gate, the inverter, the mux and the launch tree (see `Clock tree
+budgets`_). In the layouts of release 1.8 that lead is 0.87 to 1.11 ns at rxa_top
+and 0.93 to 1.21 ns at the derivative (slow corner, flow timing on the sign-off's
+extraction), so the enable has about 8.138 - 1.1 - 0.245 - 0.26 = 6.5 ns from a
+rising-edge register. The longest path into it is the reader's term, the 11-bit
+subtraction of ``lane_next`` and its compare, which keeps 0.59 ns of setup slack at
+worst at rxa_top and 3.09 ns at the derivative. The writer's term leaves out the
+partitions' ``smp_valid`` for the same reason (`Clock gating`_).
 
 Gates in scan
 ^^^^^^^^^^^^^
