@@ -29,10 +29,10 @@ equiv: equiv-carrier equiv-top equiv-b1k
 
 # Continuous integration, in order. A trial can build apart from the layout folders in use:
 #   make ci FLOW_BUILD=$PWD/build/NAME SYNTH_DIR=build/NAME/synth CI_OUT=build/NAME/ci
-.PHONY: ci-model ci-bench ci-recovery ci-flow ci-equiv ci-early ci-floorplan check-placed check-placed-faults
+.PHONY: ci-model ci-bench ci-recovery ci-proof ci-flow ci-equiv ci-early ci-floorplan check-placed check-placed-faults
 .NOTPARALLEL: ci
 
-ci: ci-model ci-bench ci-recovery ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-model ci-bench ci-recovery ci-proof ci-flow ci-equiv ci-early ci-floorplan
 	@echo "ci: every step passed"
 
 CI_OUT := build/ci
@@ -66,6 +66,11 @@ ci-bench:
 ci-recovery:
 	@echo "ci: recovery run"
 	@$(MAKE) --no-print-directory sim-recovery sim-recovery-fault
+
+# Frame-bank launch gates against release 1.7 at the macro pins, and the proof's broken copies
+ci-proof:
+	@echo "ci: bank gate proof"
+	@$(MAKE) --no-print-directory bank-gate-proof bank-gate-proof-fault
 
 # Synthesis of both levels, and the partition through global placement
 ci-flow: $(CARRIER_NETLIST) $(TOP_NETLIST) $(B1K_NETLIST) check-placed check-placed-faults
@@ -165,7 +170,7 @@ signoff-runs:
 	done; exit $$status
 
 signoff-own:
-	@status=0; for check in signoff-own-sta signoff-scan-sim signoff-fourstate sim-recovery signoff-own-faults signoff-sim-faults sim-recovery-fault bench-faults carrier-checks carrier-checks-faults mutant-proofs mutant-proofs-fault mutant-proofs-scan mutant-proofs-scan-fault; do \
+	@status=0; for check in signoff-own-sta signoff-scan-sim signoff-fourstate sim-recovery signoff-own-faults signoff-sim-faults sim-recovery-fault bench-faults carrier-checks carrier-checks-faults mutant-proofs mutant-proofs-fault mutant-proofs-scan mutant-proofs-scan-fault bank-gate-proof bank-gate-proof-fault timing-correlation-check timing-correlation-faults; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; exit $$status

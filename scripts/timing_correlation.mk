@@ -8,7 +8,7 @@ CORRELATION_OUT ?= runs/timing-correlation
 CORRELATION_SOURCE ?=
 CORRELATION_FAULTS_DIR ?= build/timing-correlation-faults
 
-.PHONY: timing-correlation timing-correlation-faults
+.PHONY: timing-correlation timing-correlation-check timing-correlation-faults
 
 # Write one table a top, and fail where an end differs by over 0.05 ns or is missing
 timing-correlation:
@@ -18,6 +18,10 @@ timing-correlation:
 	    --signoff $(CORRELATION_SIGNOFF)/$$level/timing/func/$(CORRELATION_CORNER)/sta.tsv \
 	    --source "$(CORRELATION_SOURCE)" --out $(CORRELATION_OUT)-$$level.rst || status=1; \
 	done; exit $$status
+
+# The same among the own checks of a sign-off, with the tables in the build folder
+timing-correlation-check:
+	@$(MAKE) --no-print-directory timing-correlation CORRELATION_OUT=build/signoff-own/timing-correlation
 
 # The same on a flow report that reads every end 0.06 ns better and lacks its worst end
 timing-correlation-faults:
