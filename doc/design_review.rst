@@ -14,7 +14,8 @@ the plan alone, and M1 to M19 from a review of the spare cells and the metal-onl
 of release 1.5, given the requirements and the plan alone, and D1 to D11 from a review of
 the derivative rxa_top_b1k of release 1.6 (one 1024x64 bank per carrier), given the
 requirements, the interface specification, the kit's views of the two SRAMs and the
-plan alone, and V1 to V6 from a review of release 1.6 as released (commit c9ad74a). The ECO stage, ``rxa_top_eco2`` and the patched top's own checks that rows
+plan alone, and V1 to V6 from a review of release 1.6 as released (commit c9ad74a), and W1 to W7
+from a review of release 1.7 as released (commit 471a9b8) and of the changes of release 1.8. The ECO stage, ``rxa_top_eco2`` and the patched top's own checks that rows
 M1 to M19 name stand at release 1.5's commit, dac9d4d. Every fix is in the plan (doc/plan.rst) or the
 interface specification (doc/interface.rst). Testbench runs are given by name,
 and the RTL assertions are checked in every testbench run.
@@ -604,3 +605,38 @@ and the RTL assertions are checked in every testbench run.
      - low
      - Corrected.
      - none (document)
+   * - W1
+     - Every power figure averaged the whole workload run, reset, configuration and the carriers' lock included, where the integration notes budget continuous operation. Over the bench's workload window rxa_top drew 81.30 mW against its goal of 79.848 mW.
+     - high
+     - Every configuration averages the bench's workload window (``[power] from_ns``, ``to_ns``), each SRAM's access power is derived again on the window's counts, and the goals keep their values on that stricter basis. The integration notes budget the window's figures, the whole run's beside them.
+     - sign-off power and goals at the three levels; ``make sram-access``, seen failing on a whole-run report and a configuration without the window; the own IR sum, seen failing on a whole-run top
+   * - W2
+     - The clock trees behind the sixteen frame-bank wrappers' launch muxes clocked the wrappers' 75 input registers in every cycle: 7.27 mW of tree and about 5 mW of register clock power at rxa_top over the window, for a bank that is accessed in 2 of 32 cycles.
+     - high
+     - Each wrapper's input registers take a clock gate ahead of the launch inverter, open for a request's cycle and the one after, in reset and in scan mode; the writer's term comes from the schedule alone. The ports and the macro pins behave as in release 1.7.
+     - bank gate proof in function and scan mode (``make bank-gate-proof``, seen failing on two broken copies), wrapper assertions in every bench run, sign-off power, the top's netlist against release 1.5's RTL with the gates' patch
+   * - W3
+     - The flow's final timing read the sign-off's worst setup paths up to 0.23 ns better at rxa_top and 0.36 ns better on the derivative's reference-time path, which the derivative's ECO made up for with a wider margin under an eased bound. Both corners took one nominal extraction, and the router's extractor reads the long carry nets up to 8% above the sign-off's.
+     - medium
+     - The tops extract their routes as the sign-off does, with each corner's capacitance scale, and the derivative's eased-bound round is gone (run record Flow against sign-off timing).
+     - ``make timing-correlation`` among the own checks, within 0.05 ns over the sign-off's ten worst ends at both tops, seen failing on a shifted report with a missing end
+   * - W4
+     - No limit short of the kit's 2.507 ns bounded a data net's slew, and nets of the bank readers slewed up to 2.13 ns at the slow corner, where the delay tables step by 0.62 ns and more.
+     - medium
+     - Every net of both tops is held to 0.80 ns in both modes (the plan, section Slew limit), and the flow repairs it to that limit after its last reroute.
+     - sign-off electrical check at both tops
+   * - W5
+     - The frame-bank wrapper stood among the partition's design files and synthesis inputs, though the partition never instantiates it, so a change of the wrapper reached the partition's build.
+     - low
+     - The partition's design list, synthesis and equivalence reference leave it out; its benches, which run the whole top, keep it.
+     - the partition's netlist, DEF and GDS byte-equal to release 1.6's in the release run; the partition's mutant draw equal to release 1.7's
+   * - W6
+     - With ``scan_mode`` holding the launch gates open, a scan capture cycle no longer tests the OR that forms each gate's enable.
+     - low
+     - Listed as a test weakness; the enable's terms are held by the bank gate proof and by the function-mode runs.
+     - bank gate proof in function mode, wrapper assertions in every bench run
+   * - W7
+     - The own proof of the top's netlist against release 1.5's RTL found the wrappers' gated input registers different, as designed.
+     - low
+     - The proof's reference now takes the launch gates' RTL change after the ECO's patch, so that every other register is still held to release 1.5's RTL.
+     - own check ``equiv-release15`` and its fault case

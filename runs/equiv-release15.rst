@@ -62,3 +62,24 @@ by the recovery run (``make sim-recovery``) and its broken copies
 (``make bench-faults``). The proof covers the synthesized netlist of this checkout. Release
 1.5's routed patched top was proved against its own resynthesized netlist by the
 sign-off of ``rxa_top_eco2`` at dac9d4d (eco2-signoff-3).
+
+Launch gates of release 1.8
+---------------------------
+
+Release 1.8 gates the frame-bank wrappers' input registers (the plan, section Clock
+gating). Against release 1.5's RTL the proof then failed at every wrapper, as it must,
+since the registers now hold between requests (trial int-2 on the gated netlist)::
+
+    equiv: rxa_top FAIL, not equivalent (eqcheck exit 1, ...)
+    equiv: rxa_top differs at output u_bank_c0_0.u_sram.u_macro.A_ADDR[6]
+    equiv: rxa_top differs at register u_bank_c0_0.u_sram.men_q
+
+The reference now takes the gates' RTL change after the ECO's patch
+(``scripts/signoff/launch_gate.patch``, the diff of the five RTL files from release 1.7's
+commit 471a9b8 to f854f9f, written by ``make launch-gate-patch``), so every register
+outside the gates' change is still held to release 1.5's RTL. The bank gate proof
+(``make bank-gate-proof``) shows the gated columns equal to release 1.7's at the macro
+pins. With the patch both runs pass on the gated netlist of 8,861 cells::
+
+    PASS  equiv-release15: build/synth/rxa_top/rxa_top.v equals rtl/ of dac9d4d with its eco/rtl.patch and launch_gate.patch
+    PASS  equiv-release15-fault: not equivalent with equiv_release15_id.patch, at the points that it expects
