@@ -372,8 +372,11 @@ proc rising_arc_delay {cell from to} {
 
 # The divided pins take the test clock with the clk_ref pins. Each partition
 # holds its paths between pins to its shift-mode pin tolerance, which covers
-# what this alignment at the slow corner leaves at the fast one.
-set shift_divided_lead -0.08
+# what this alignment at the slow corner leaves at the fast one. A level may
+# set its own lead.
+if {![info exists shift_divided_lead]} {
+  set shift_divided_lead -0.08
+}
 
 proc balance_test_clocks {} {
   estimate_parasitics -placement

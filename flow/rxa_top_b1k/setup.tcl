@@ -42,15 +42,24 @@ set tie_at_pins 1
 
 # Clock tree
 #
+# Aim the divided roots' test inputs 0.12 ns ahead of the partitions' clk_ref
+# pins. With the frame stores' launch gates the routed wires put the
+# partitions' clk_div4 pins 0.18 ns later in shift mode than the clock stage's
+# estimate, so the top's default of 0.08 ns behind left them 0.30 ns behind,
+# and the skew within the test clock reached 0.80 ns between clk_ref and
+# clk_div4 registers (run record "Frame-bank launch gates: layouts").
+set shift_divided_lead 0.12
+
 # Delay the frame stores' read and lane gates until the lane registers take
-# clk_ref 0.32 ns after out_stage's skid registers take clk_div4, by the
+# clk_ref 0.20 ns after out_stage's skid registers take clk_div4, by the
 # clock-tree stage's estimate at the slow corner in function mode. The lag
-# holds the 0.11 ns by which the clk_div4 tree takes the test clock later in
-# shift mode, and the growth of the skid registers' tree on routed wires,
-# 0.05 to 0.12 ns over that estimate where the lane trees grow by at most
-# 0.05 ns. At 0.20 ns the routed skew in shift mode still needed 117 buffers
-# on these paths (run record "Derivative rxa_top_b1k: hold buffers").
-set lane_gate_lag 0.32
+# covers the growth of the skid registers' tree on routed wires, 0.05 to
+# 0.12 ns over that estimate where the lane trees grow by at most 0.05 ns.
+# It held another 0.11 ns while the clk_div4 tree took the test clock that
+# much later in shift mode. With the lead above it takes the test clock
+# first, and at the earlier 0.32 ns the function-mode ratio skew from the
+# lane registers into out_stage reached 0.71 to 0.72 ns.
+set lane_gate_lag 0.20
 set lane_gate_buffer sg13g2_buf_2
 
 # Repair
