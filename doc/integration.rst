@@ -169,16 +169,18 @@ from its straps where either is wider than 5 um and they run side by side for ov
 50 um.
 
 Budget the block's supply for continuous operation by the figures over the bench's workload
-window, where all four carriers are live. On release 1.7's layouts the block draws 81.30 mW
-from VDD at 1.2 V as ``rxa_top`` and 74.18 mW as ``rxa_top_b1k`` there (typical corner, 25 C,
-function mode), and each partition 12.60 mW. The sign-off of each level averages this window
-from release 1.8 on, with the SRAM access power that the analysis leaves out added by the
-level's configuration (Design plan, section SRAM access power). The whole workload run, which
-also holds the reset, the configuration and the carriers' lock, draws 77.65 mW and 70.26 mW,
-and release 1.7 signed off those figures. The tables below give both by level and kind, each
-partition counted with the figure of the partition's own run. The run records "Power over the
-workload window" and "Power of release 1.7 over the workload window" name the runs and break
-the figures down by unit.
+window, where all four carriers are live. On release 1.8's layouts the block draws 69.93 mW
+from VDD at 1.2 V as ``rxa_top`` and 72.63 mW as ``rxa_top_b1k`` there (typical corner, 25 C,
+function mode), and each partition 12.60 mW. The sign-off of each level averages this window,
+with the SRAM access power that the analysis leaves out added by the level's configuration
+(Design plan, section SRAM access power). The whole workload run, which also holds the reset,
+the configuration and the carriers' lock, draws 66.27 mW and 68.66 mW. Release 1.7's layouts,
+whose figures stand beside for comparison, drew 81.30 mW and 74.18 mW over the window, and the
+frame-bank wrappers' launch gates of release 1.8 make the difference (Design plan, section
+Clock gating). The tables below give every figure by level and kind, each partition counted
+with the figure of the partition's own run. The run records "Power over the workload window",
+"Power of release 1.7 over the workload window" and "Power of release 1.8 over the workload
+window" name the runs and break the figures down by unit.
 
 The kinds are the report's clock, sequential and combinational power and its macro power,
 split into what the analysis gives the SRAM instances and the access power that the
@@ -192,10 +194,10 @@ top counted its partitions at another figure than the partition's run.
 
 .. include:: power_budget.rst
 
-Over the window the workload takes 10,839.6 nJ at rxa_top and 9,890.6 nJ at the derivative in
-133.33 us. At that power the static drop from the block's supply pins is 0.207% on VDD and
-0.237% on VSS at rxa_top's top level, 0.447% and 0.398% at the derivative's, and 0.035% and
-0.030% inside a partition. The levels add up to at most 0.266% at rxa_top and 0.482% at the
+Over the window the workload takes 9,324.2 nJ at rxa_top and 9,684.2 nJ at the derivative in
+133.33 us. At that power the static drop from the block's supply pins is 0.170% on VDD and
+0.164% on VSS at rxa_top's top level, 0.409% and 0.455% at the derivative's, and 0.035% and
+0.030% inside a partition. The levels add up to at most 0.205% at rxa_top and 0.484% at the
 derivative, against the 3% limit and each level's share of 1.5%. The project's IR sum reads
 these window runs and checks that every level rests on the same window.
 

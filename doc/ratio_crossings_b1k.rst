@@ -1,5 +1,5 @@
-.. Copied by scripts/crossing_doc.py at commit 94329bb from build/signoff-own-b1k/crossings.rst, which the
-   crossing check wrote on the layouts of commit 471a9b8. Do not edit. Regenerate after a
+.. Copied by scripts/crossing_doc.py at commit f90b9bf-dirty from build/signoff-own-b1k/crossings.rst, which the
+   crossing check wrote on the layouts of commit f90b9bf. Do not edit. Regenerate after a
    rebuild with make doc-crossings-b1k, and add LAYOUT_COMMIT=COMMIT if the layouts were built at
    another commit than the checkout's.
 
@@ -15,7 +15,7 @@ A clock gate's enable is listed as the gate's group (a name that ends in ``_gate
 gate's clock pin leads its registers by the gate and its own tree, so its arrival difference
 is larger by design and is not held to the skew limit, which applies at registers.
 The table is written by scripts/signoff/crossing_table.tcl (make crossing-table).
-This copy comes from the crossing check among the own checks of rxa_top_b1k (make doc-crossings-b1k), run at commit 94329bb on the layouts of commit 471a9b8 in build/rxa_top_b1k. The check passed with 81 capturing register groups and 0 negative slacks.
+This copy comes from the crossing check among the own checks of rxa_top_b1k (make doc-crossings-b1k), run at commit f90b9bf-dirty on the layouts of commit f90b9bf in build/rxa_top_b1k. The check passed with 81 capturing register groups and 0 negative slacks.
 
 .. list-table::
    :header-rows: 1
@@ -33,646 +33,646 @@ This copy comes from the crossing check among the own checks of rxa_top_b1k (mak
      - ``u_carrier*/u_carrier_regs/underflow_sticky``
      - ``u_carrier*/u_farrow_interp/underflow``
      - 4
-     - 13.776
-     - 0.168
-     - -0.310 to -0.210
+     - 13.753
+     - 0.234
+     - -0.333 to -0.263
    * - clk_div2
      - clk_div4
      - ``u_carrier*/u_rate_loop/advance``
      - ``u_carrier*/u_farrow_interp/active``
      - 8
-     - 13.304
-     - 0.240
-     - -0.310 to -0.206
+     - 13.281
+     - 0.306
+     - -0.333 to -0.258
    * - clk_div2
      - clk_div4
      - ``u_carrier*/u_rate_loop/below_count``
      - ``u_carrier*/u_farrow_interp/active``, ``u_carrier*/u_farrow_interp/underflow``
      - 64
-     - 11.186
-     - 0.289
-     - -0.332 to -0.209
+     - 11.163
+     - 0.355
+     - -0.355 to -0.261
    * - clk_div2
      - clk_div4
      - ``u_carrier*/u_rate_loop/error``
      - ``u_carrier*/u_farrow_interp/active``, ``u_carrier*/u_farrow_interp/measure_tag``, ``u_carrier*/u_farrow_interp/measure_valid``
      - 96
-     - 10.733
-     - 0.183
-     - -0.355 to -0.205
+     - 10.711
+     - 0.249
+     - -0.378 to -0.258
    * - clk_div2
      - clk_div4
      - ``u_carrier*/u_rate_loop/error_valid``
      - ``u_carrier*/u_farrow_interp/active``, ``u_carrier*/u_farrow_interp/measure_valid``
      - 4
-     - 12.153
-     - 0.201
-     - -0.310 to -0.210
+     - 12.131
+     - 0.267
+     - -0.332 to -0.262
    * - clk_div2
      - clk_div4
      - ``u_carrier*/u_rate_loop/forced``
      - ``u_carrier*/u_farrow_interp/active``
      - 4
-     - 11.227
-     - 0.878
-     - -0.309 to -0.209
+     - 11.204
+     - 0.945
+     - -0.332 to -0.262
    * - clk_div2
      - clk_div4
      - ``u_carrier*/u_rate_loop/forced_two``
      - ``u_carrier*/u_farrow_interp/active``
      - 4
-     - 11.179
-     - 0.894
-     - -0.309 to -0.210
+     - 11.156
+     - 0.961
+     - -0.332 to -0.262
    * - clk_div2
      - clk_div4
      - ``u_carrier*/u_rate_loop/integrator``
      - ``u_carrier*/u_farrow_interp/active``
      - 144
-     - 10.738
-     - 0.421
-     - -0.321 to -0.198
+     - 10.716
+     - 0.488
+     - -0.343 to -0.251
    * - clk_div2
      - clk_div4
      - ``u_carrier*/u_rate_loop/locked``
      - ``u_carrier*/u_farrow_interp/active``, ``u_carrier*/u_farrow_interp/underflow``
      - 4
-     - 11.964
-     - 0.296
-     - -0.331 to -0.232
+     - 11.941
+     - 0.363
+     - -0.354 to -0.284
    * - clk_div2
      - clk_div4
      - ``u_carrier*/u_rate_loop/phase``
      - ``u_carrier*/u_farrow_interp/active``
      - 120
-     - 12.920
-     - 0.239
-     - -0.331 to -0.209
+     - 12.897
+     - 0.305
+     - -0.353 to -0.261
    * - clk_div2
      - clk_div4
      - ``u_carrier*/u_rate_loop/rate``
      - ``u_carrier*/u_farrow_interp/active``
      - 128
-     - 10.094
-     - 0.549
-     - -0.314 to -0.198
+     - 10.072
+     - 0.615
+     - -0.336 to -0.251
    * - clk_div2
      - clk_ref
      - ``u_align_ctrl/sample_frame``
      - ``u_carrier*/u_farrow_interp/smp_frame``
      - 4
-     - 4.491
-     - 0.428
-     - -0.197 to -0.157
+     - 5.101
+     - 0.486
+     - -0.135 to -0.121
    * - clk_div2
      - clk_ref
      - ``u_align_ctrl/sample_valid``
      - ``u_carrier*/u_farrow_interp/smp_valid``
      - 4
-     - 3.804
-     - 0.423
-     - -0.198 to -0.149
+     - 5.240
+     - 0.477
+     - -0.135 to -0.118
    * - clk_div2
      - clk_ref
      - ``u_carrier*/u_sample_feeder/count``
      - ``u_carrier*/u_farrow_interp/take_toggle``
      - 12
-     - 4.632
-     - 0.435
-     - -0.377 to -0.347
+     - 4.688
+     - 0.408
+     - -0.321 to -0.252
    * - clk_div2
      - clk_ref
      - ``u_carrier*/u_sample_feeder/g_entry.frame``
      - ``u_carrier*/u_farrow_interp/take_toggle``
      - 12
-     - 4.063
-     - 0.611
-     - -0.374 to -0.324
+     - 4.119
+     - 0.584
+     - -0.318 to -0.229
    * - clk_div2
      - clk_ref
      - ``u_carrier*/u_sample_feeder/g_entry.sample_i``
      - ``u_carrier*/u_farrow_interp/take_toggle``
      - 192
-     - 3.759
-     - 0.488
-     - -0.390 to -0.326
+     - 3.814
+     - 0.461
+     - -0.334 to -0.230
    * - clk_div2
      - clk_ref
      - ``u_carrier*/u_sample_feeder/g_entry.sample_q``
      - ``u_carrier*/u_farrow_interp/take_toggle``
      - 192
-     - 3.772
-     - 0.527
-     - -0.390 to -0.326
+     - 3.828
+     - 0.499
+     - -0.334 to -0.230
    * - clk_div2
      - clk_ref
      - ``u_carrier*/u_sample_feeder/g_entry.tag``
      - ``u_carrier*/u_farrow_interp/take_toggle``
      - 168
-     - 4.026
-     - 0.601
-     - -0.390 to -0.324
+     - 4.082
+     - 0.574
+     - -0.334 to -0.229
    * - clk_div2
      - clk_ref
      - ``u_carrier*/u_sample_feeder/g_entry.u_entry_gate/u_cell``
      - ``u_carrier*/u_farrow_interp/take_toggle``
      - 16
-     - 3.424
-     - 0.543
-     - -0.891 to -0.821
+     - 3.480
+     - 0.516
+     - -0.836 to -0.725
    * - clk_div2
      - clk_ref
      - ``u_carrier*/u_sample_feeder/take_seen``
      - ``u_carrier*/u_farrow_interp/take_toggle``
      - 4
-     - 6.166
-     - 0.238
-     - -0.373 to -0.345
+     - 6.222
+     - 0.211
+     - -0.317 to -0.250
    * - clk_div2
      - clk_ref
      - ``u_store_c*/even_q``
      - ``u_carrier*/u_farrow_interp/smp_data``
      - 128
-     - 5.158
-     - 0.235
-     - -0.341 to -0.254
+     - 5.254
+     - 0.242
+     - -0.483 to -0.222
    * - clk_div2
      - clk_ref
      - ``u_store_c*/odd_q``
      - ``u_carrier*/u_farrow_interp/smp_data``
      - 128
-     - 5.123
-     - 0.222
-     - -0.365 to -0.297
+     - 5.521
+     - 0.248
+     - -0.423 to -0.288
    * - clk_div2
      - clk_ref
      - ``u_store_c*/write_enable``
      - ``u_carrier*/u_farrow_interp/smp_valid``
      - 4
-     - 3.177
-     - 0.417
-     - -0.205 to -0.142
+     - 4.761
+     - 0.500
+     - -0.143 to -0.077
    * - clk_div4
      - clk_div2
      - ``u_carrier*/u_farrow_interp/active``
      - ``u_carrier*/u_rate_loop/advance``
      - 4
-     - 13.045
-     - 0.485
-     - -0.373 to -0.264
+     - 13.118
+     - 0.444
+     - -0.301 to -0.227
    * - clk_div4
      - clk_div2
      - ``u_carrier*/u_farrow_interp/count``
      - ``u_carrier*/u_rate_loop/advance``
      - 12
-     - 12.636
-     - 0.444
-     - -0.368 to -0.258
+     - 12.708
+     - 0.403
+     - -0.296 to -0.221
    * - clk_div4
      - clk_div2
      - ``u_carrier*/u_farrow_interp/exists_line``
      - ``u_carrier*/u_rate_loop/advance``
      - 4
-     - 12.858
-     - 0.558
-     - -0.373 to -0.263
+     - 12.931
+     - 0.516
+     - -0.301 to -0.227
    * - clk_div4
      - clk_div2
      - ``u_carrier*/u_farrow_interp/mark_line``
      - ``u_carrier*/u_rate_loop/advance``
      - 4
-     - 13.265
-     - 0.246
-     - -0.373 to -0.263
+     - 13.337
+     - 0.204
+     - -0.301 to -0.227
    * - clk_div4
      - clk_div2
      - ``u_carrier*/u_farrow_interp/measure_tag``
      - ``u_carrier*/u_rate_loop/advance``
      - 56
-     - 12.329
-     - 0.231
-     - -0.337 to -0.221
+     - 12.401
+     - 0.189
+     - -0.264 to -0.184
    * - clk_div4
      - clk_div2
      - ``u_carrier*/u_farrow_interp/measure_valid``
      - ``u_carrier*/u_rate_loop/advance``
      - 4
-     - 12.859
-     - 0.558
-     - -0.373 to -0.263
+     - 12.931
+     - 0.516
+     - -0.301 to -0.227
    * - clk_div4
      - clk_div2
      - ``u_carrier*/u_farrow_interp/mu_taken``
      - ``u_carrier*/u_rate_loop/phase``
      - 56
-     - 14.259
-     - 0.142
-     - -0.335 to -0.219
+     - 14.331
+     - 0.100
+     - -0.263 to -0.182
    * - clk_div4
      - clk_div2
      - ``u_carrier*/u_farrow_interp/smp_frame``
      - ``u_carrier*/u_rate_loop/locked``
      - 4
-     - 14.217
-     - 0.191
-     - -0.364 to -0.255
+     - 14.289
+     - 0.150
+     - -0.292 to -0.218
    * - clk_div4
      - clk_div2
      - ``u_carrier*/u_farrow_interp/smp_valid``
      - ``u_carrier*/u_rate_loop/locked``
      - 4
-     - 14.402
-     - 0.140
-     - -0.364 to -0.255
+     - 14.474
+     - 0.098
+     - -0.292 to -0.218
    * - clk_div4
      - clk_div2
      - ``u_carrier*/u_farrow_interp/spare_full``
      - ``u_carrier*/u_rate_loop/advance``
      - 4
-     - 13.189
-     - 0.236
-     - -0.367 to -0.258
+     - 13.261
+     - 0.195
+     - -0.295 to -0.221
    * - clk_div4
      - clk_div2
      - ``u_carrier*/u_farrow_interp/take_toggle``
      - ``u_carrier*/u_rate_loop/advance``
      - 4
-     - 13.068
-     - 0.484
-     - -0.367 to -0.257
+     - 13.140
+     - 0.443
+     - -0.295 to -0.221
    * - clk_div4
      - clk_div2
      - ``u_carrier*/u_farrow_interp/u_shift_gate/u_cell``
      - ``u_carrier*/u_rate_loop/advance``
      - 4
-     - 12.538
-     - 0.670
-     - -0.959 to -0.849
+     - 12.610
+     - 0.629
+     - -0.886 to -0.812
    * - clk_div4
      - clk_div2
      - ``u_carrier*/u_farrow_interp/underflow``
      - ``u_carrier*/u_rate_loop/advance``
      - 4
-     - 13.409
-     - 0.389
-     - -0.367 to -0.258
+     - 13.482
+     - 0.348
+     - -0.295 to -0.221
    * - clk_div4
      - clk_div2
      - ``u_carrier*/u_farrow_interp/window_frame``
      - ``u_carrier*/u_rate_loop/advance``
      - 8
-     - 13.108
-     - 0.308
-     - -0.337 to -0.223
+     - 13.180
+     - 0.267
+     - -0.265 to -0.186
    * - clk_div4
      - clk_div2
      - ``u_carrier*/u_farrow_interp/window_i``
      - ``u_carrier*/u_rate_loop/advance``
      - 320
-     - 11.041
-     - 0.305
-     - -0.338 to -0.220
+     - 11.114
+     - 0.263
+     - -0.265 to -0.184
    * - clk_div4
      - clk_div2
      - ``u_carrier*/u_farrow_interp/window_q``
      - ``u_carrier*/u_rate_loop/advance``
      - 320
-     - 11.121
-     - 0.301
-     - -0.338 to -0.220
+     - 11.193
+     - 0.260
+     - -0.266 to -0.184
    * - clk_div4
      - clk_ref
      - ``u_align_ctrl/carrier``
      - ``u_cfg_port/carrier_enable``
      - 8
-     - 3.740
-     - 0.311
-     - -0.284 to -0.267
+     - 3.898
+     - 0.468
+     - -0.212 to -0.196
    * - clk_div4
      - clk_ref
      - ``u_align_ctrl/clear_seen``
      - ``u_cfg_port/lost_clear``, ``u_cfg_port/recovered_clear``
      - 1
-     - 6.386
-     - 0.135
-     - -0.351 to -0.351
+     - 6.385
+     - 0.083
+     - -0.268 to -0.268
    * - clk_div4
      - clk_ref
      - ``u_align_ctrl/fill_count``
      - ``u_cfg_port/enable``, ``u_cfg_port/read_delay``
      - 11
-     - 4.199
-     - 0.155
-     - -0.231 to -0.224
+     - 4.509
+     - 0.142
+     - -0.237 to -0.203
    * - clk_div4
      - clk_ref
      - ``u_align_ctrl/lane_delay``
      - ``u_cfg_port/g_offset.lane_offset``, ``u_cfg_port/read_delay``
      - 44
-     - 2.252
-     - 0.110
-     - -0.377 to -0.359
+     - 3.528
+     - 0.132
+     - -0.263 to -0.239
    * - clk_div4
      - clk_ref
      - ``u_align_ctrl/lost``
      - ``u_cfg_port/carrier_enable``, ``u_cfg_port/enable``, ``u_cfg_port/lost_clear``
      - 4
-     - 4.466
-     - 0.166
-     - -0.270 to -0.262
+     - 4.585
+     - 0.111
+     - -0.231 to -0.194
    * - clk_div4
      - clk_ref
      - ``u_align_ctrl/recovered``
      - ``u_cfg_port/recovered_clear``
      - 1
-     - 6.262
-     - 0.205
-     - -0.343 to -0.343
+     - 6.267
+     - 0.144
+     - -0.262 to -0.262
    * - clk_div4
      - clk_ref
      - ``u_align_ctrl/set_index``
      - ``u_cfg_port/read_delay``
      - 46
-     - 0.783
-     - 0.177
-     - -0.325 to -0.307
+     - 0.896
+     - 0.148
+     - -0.224 to -0.207
    * - clk_div4
      - clk_ref
      - ``u_align_ctrl/state``
      - ``u_cfg_port/enable``
      - 2
-     - 5.845
-     - 0.158
-     - -0.272 to -0.269
+     - 5.664
+     - 0.283
+     - -0.241 to -0.235
    * - clk_div4
      - clk_ref
      - ``u_carrier*/u_sample_feeder/flushing``
      - ``u_carrier*/u_carrier_regs/enable``
      - 4
-     - 6.302
-     - 0.178
-     - -0.449 to -0.312
+     - 6.468
+     - 0.133
+     - -0.284 to -0.212
    * - clk_div4
      - clk_ref
      - ``u_store_c*/write_enable``
      - ``u_cfg_port/carrier_enable``
      - 4
-     - 4.369
-     - 0.271
-     - -0.318 to -0.232
+     - 4.139
+     - 0.357
+     - -0.208 to -0.141
    * - clk_ref
      - clk_div2
      - ``u_carrier*/u_farrow_interp/active``
      - ``u_carrier*/u_sample_feeder/count``, ``u_carrier*/u_sample_feeder/flushing``
      - 4
-     - 5.302
-     - 0.220
-     - -0.225 to -0.193
+     - 5.211
+     - 0.214
+     - -0.316 to -0.244
    * - clk_ref
      - clk_div2
      - ``u_carrier*/u_farrow_interp/count``
      - ``u_carrier*/u_sample_feeder/count``, ``u_carrier*/u_sample_feeder/flushing``
      - 12
-     - 4.932
-     - 0.180
-     - -0.220 to -0.187
+     - 4.841
+     - 0.173
+     - -0.311 to -0.238
    * - clk_ref
      - clk_div2
      - ``u_carrier*/u_farrow_interp/exists_line``
      - ``u_carrier*/u_sample_feeder/count``, ``u_carrier*/u_sample_feeder/flushing``
      - 4
-     - 5.127
-     - 0.293
-     - -0.224 to -0.193
+     - 5.036
+     - 0.287
+     - -0.316 to -0.243
    * - clk_ref
      - clk_div2
      - ``u_carrier*/u_farrow_interp/measure_tag``
      - ``u_carrier*/u_sample_feeder/g_entry.tag``
      - 56
-     - 6.144
-     - 0.149
-     - -0.214 to -0.139
+     - 6.052
+     - 0.142
+     - -0.305 to -0.190
    * - clk_ref
      - clk_div2
      - ``u_carrier*/u_farrow_interp/measure_valid``
      - ``u_carrier*/u_sample_feeder/count``, ``u_carrier*/u_sample_feeder/flushing``
      - 4
-     - 5.127
-     - 0.293
-     - -0.224 to -0.193
+     - 5.036
+     - 0.287
+     - -0.316 to -0.244
    * - clk_ref
      - clk_div2
      - ``u_carrier*/u_farrow_interp/spare_frame``
      - ``u_carrier*/u_sample_feeder/g_entry.frame``
      - 4
-     - 6.303
-     - 0.179
-     - -0.207 to -0.175
+     - 6.212
+     - 0.173
+     - -0.298 to -0.226
    * - clk_ref
      - clk_div2
      - ``u_carrier*/u_farrow_interp/spare_full``
      - ``u_carrier*/u_sample_feeder/count``, ``u_carrier*/u_sample_feeder/flushing``
      - 4
-     - 5.448
-     - 0.184
-     - -0.219 to -0.187
+     - 5.356
+     - 0.178
+     - -0.310 to -0.238
    * - clk_ref
      - clk_div2
      - ``u_carrier*/u_farrow_interp/spare_i``
      - ``u_carrier*/u_sample_feeder/g_entry.sample_i``
      - 64
-     - 6.065
-     - 0.160
-     - -0.201 to -0.132
+     - 5.974
+     - 0.154
+     - -0.292 to -0.183
    * - clk_ref
      - clk_div2
      - ``u_carrier*/u_farrow_interp/spare_q``
      - ``u_carrier*/u_sample_feeder/g_entry.sample_q``
      - 64
-     - 6.054
-     - 0.170
-     - -0.204 to -0.130
+     - 5.962
+     - 0.163
+     - -0.295 to -0.181
    * - clk_ref
      - clk_div2
      - ``u_carrier*/u_farrow_interp/spare_tag``
      - ``u_carrier*/u_sample_feeder/g_entry.tag``
      - 56
-     - 6.022
-     - 0.160
-     - -0.207 to -0.130
+     - 5.931
+     - 0.153
+     - -0.298 to -0.180
    * - clk_ref
      - clk_div2
      - ``u_carrier*/u_farrow_interp/take_toggle``
      - ``u_carrier*/u_sample_feeder/count``, ``u_carrier*/u_sample_feeder/flushing``
      - 4
-     - 5.542
-     - 0.227
-     - -0.219 to -0.187
+     - 5.451
+     - 0.221
+     - -0.310 to -0.238
    * - clk_ref
      - clk_div2
      - ``u_carrier*/u_farrow_interp/u_shift_gate/u_cell``
      - ``u_carrier*/u_sample_feeder/count``, ``u_carrier*/u_sample_feeder/flushing``
      - 4
-     - 4.874
-     - 0.538
-     - -0.816 to -0.784
+     - 4.783
+     - 0.532
+     - -0.907 to -0.835
    * - clk_ref
      - clk_div2
      - ``u_carrier*/u_farrow_interp/underflow``
      - ``u_carrier*/u_sample_feeder/count``, ``u_carrier*/u_sample_feeder/flushing``
      - 4
-     - 5.709
-     - 0.207
-     - -0.219 to -0.187
+     - 5.618
+     - 0.201
+     - -0.310 to -0.238
    * - clk_ref
      - clk_div2
      - ``u_carrier*/u_farrow_interp/window_frame``
      - ``u_carrier*/u_sample_feeder/g_entry.frame``
      - 4
-     - 6.226
-     - 0.188
-     - -0.215 to -0.183
+     - 6.135
+     - 0.181
+     - -0.306 to -0.234
    * - clk_ref
      - clk_div2
      - ``u_carrier*/u_farrow_interp/window_i``
      - ``u_carrier*/u_sample_feeder/g_entry.sample_i``
      - 64
-     - 6.115
-     - 0.174
-     - -0.210 to -0.134
+     - 6.024
+     - 0.168
+     - -0.301 to -0.184
    * - clk_ref
      - clk_div2
      - ``u_carrier*/u_farrow_interp/window_q``
      - ``u_carrier*/u_sample_feeder/g_entry.sample_q``
      - 64
-     - 6.149
-     - 0.178
-     - -0.210 to -0.134
+     - 6.058
+     - 0.171
+     - -0.301 to -0.185
    * - clk_ref
      - clk_div2
      - ``u_reset_gen/u_div2_sync/stage1``
      - ``u_reset_gen/u_ref_sync/stage2``
      - 1
-     - 4.185
-     - 0.927
-     - -0.196 to -0.196
+     - 4.963
+     - 0.658
+     - -0.280 to -0.280
    * - clk_ref
      - clk_div4
      - ``u_carrier*/u_carrier_regs/cfg_rdata``
      - ``u_carrier*/u_capture_buffer/fill``
      - 36
-     - 5.242
-     - 0.139
-     - -0.221 to -0.087
+     - 5.146
+     - 0.231
+     - -0.316 to -0.237
    * - clk_ref
      - clk_div4
      - ``u_carrier*/u_rate_loop/error``
      - ``u_carrier*/u_rate_loop/expected``
      - 64
-     - 2.946
-     - 0.128
-     - -0.241 to -0.101
+     - 2.851
+     - 0.220
+     - -0.337 to -0.251
    * - clk_ref
      - clk_div4
      - ``u_cfg_port/frame_time_high``
      - ``u_ref_timer/frame_time``
      - 16
-     - 5.683
-     - 0.160
-     - -0.154 to -0.134
+     - 5.977
+     - 0.116
+     - -0.265 to -0.255
    * - clk_ref
      - clk_div4
      - ``u_cfg_port/reply_data``
      - ``u_align_ctrl/carrier``, ``u_align_ctrl/lost``, ``u_align_ctrl/recovered``, and 3 more
      - 32
-     - 4.642
-     - 0.145
-     - -0.246 to -0.148
+     - 3.575
+     - 0.185
+     - -0.367 to -0.200
    * - clk_ref
      - clk_div4
      - ``u_out_stage/drops``
      - ``u_align_ctrl/state``
      - 1
-     - 4.642
-     - 0.361
-     - -0.238 to -0.238
+     - 4.668
+     - 0.444
+     - -0.311 to -0.311
    * - clk_ref
      - clk_div4
      - ``u_out_stage/main_index``
      - ``u_align_ctrl/set_index``
      - 46
-     - 4.748
-     - 0.177
-     - -0.335 to -0.214
+     - 5.478
+     - 0.249
+     - -0.415 to -0.324
    * - clk_ref
      - clk_div4
      - ``u_out_stage/out_data``
      - ``u_store_c*/sample``
      - 128
-     - 4.693
-     - 0.252
-     - -0.678 to -0.514
+     - 5.295
+     - 0.214
+     - -0.596 to -0.366
    * - clk_ref
      - clk_div4
      - ``u_out_stage/out_frame``
-     - ``u_align_ctrl/set_index``, ``u_ref_timer/frame_seen``
+     - ``u_align_ctrl/set_index``, ``u_ref_timer/frame_time``
      - 1
-     - 3.449
-     - 0.236
-     - -0.262 to -0.262
+     - 4.112
+     - 0.342
+     - -0.350 to -0.350
    * - clk_ref
      - clk_div4
      - ``u_out_stage/out_valid``
      - ``u_align_ctrl/state``
      - 1
-     - 5.450
-     - 0.224
-     - -0.260 to -0.260
+     - 5.380
+     - 0.286
+     - -0.371 to -0.371
    * - clk_ref
      - clk_div4
      - ``u_out_stage/skid_data``
      - ``u_store_c*/sample``
      - 128
-     - 5.534
-     - 0.145
-     - -0.611 to -0.485
+     - 5.726
+     - 0.120
+     - -0.552 to -0.323
    * - clk_ref
      - clk_div4
      - ``u_out_stage/skid_frame``
-     - ``u_align_ctrl/set_index``, ``u_ref_timer/frame_seen``
+     - ``u_align_ctrl/set_index``, ``u_ref_timer/frame_time``
      - 1
-     - 3.488
-     - 0.246
-     - -0.281 to -0.281
+     - 4.146
+     - 0.333
+     - -0.349 to -0.349
    * - clk_ref
      - clk_div4
      - ``u_out_stage/skid_index``
      - ``u_align_ctrl/set_index``
      - 46
-     - 5.614
-     - 0.136
-     - -0.272 to -0.212
+     - 5.829
+     - 0.117
+     - -0.377 to -0.270
    * - clk_ref
      - clk_div4
      - ``u_out_stage/skid_valid``
      - ``u_align_ctrl/state``
      - 1
-     - 5.362
-     - 0.204
-     - -0.260 to -0.260
+     - 5.275
+     - 0.275
+     - -0.371 to -0.371
    * - clk_ref
      - clk_div4
      - ``u_out_stage/u_drops_gate/u_cell``
      - ``u_align_ctrl/state``
      - 1
-     - 4.090
-     - 0.662
-     - -0.993 to -0.993
+     - 4.024
+     - 0.806
+     - -1.067 to -1.067
    * - clk_ref
      - clk_div4
      - ``u_reset_gen/u_div4_sync/stage1``
      - ``u_reset_gen/u_ref_sync/stage2``
      - 1
-     - 3.673
-     - 0.979
-     - -0.220 to -0.220
+     - 3.956
+     - 0.882
+     - -0.340 to -0.340

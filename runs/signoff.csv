@@ -10,7 +10,7 @@ rxa_carrier,exceptions,19
 rxa_carrier,hold_slack_ns,0.063318
 rxa_carrier,max_delays_ns,19.138
 rxa_carrier,period_ns,8.138
-rxa_carrier,power_mw,11.8323
+rxa_carrier,power_mw,12.6006
 rxa_carrier,setup_slack_ns,2.06873
 rxa_carrier,synth_cells,16450
 rxa_carrier,timed_endpoints,8981
@@ -18,36 +18,36 @@ rxa_carrier,wire_length_um,593244
 rxa_top,bench_out_sets_per_kcycle,1000
 rxa_top,bench_workload_end_ns,187150
 rxa_top,bench_workload_start_ns,53817
-rxa_top,cell_area_um2,437466
+rxa_top,cell_area_um2,446778
 rxa_top,core_area_um2,5.4199e+06
 rxa_top,die_area_um2,5.52798e+06
 rxa_top,excepted_endpoints,162
 rxa_top,exceptions,17
-rxa_top,hold_slack_ns,0.087815
+rxa_top,hold_slack_ns,0.08455
 rxa_top,max_delays_ns,34.138
 rxa_top,period_ns,8.138
-rxa_top,power_mw,77.6481
-rxa_top,setup_slack_ns,0.301415
-rxa_top,synth_cells,8805
-rxa_top,timed_endpoints,25610
-rxa_top,wire_length_um,2.88672e+06
+rxa_top,power_mw,69.9321
+rxa_top,setup_slack_ns,0.58651
+rxa_top,synth_cells,8841
+rxa_top,timed_endpoints,25642
+rxa_top,wire_length_um,2.90794e+06
 rxa_top_b1k,bench_out_sets_per_kcycle,1000
 rxa_top_b1k,bench_workload_end_ns,187150
 rxa_top_b1k,bench_workload_start_ns,53817
-rxa_top_b1k,cell_area_um2,227800
+rxa_top_b1k,cell_area_um2,240265
 rxa_top_b1k,core_area_um2,4.42997e+06
 rxa_top_b1k,die_area_um2,4.53195e+06
 rxa_top_b1k,excepted_endpoints,674
 rxa_top_b1k,exceptions,19
-rxa_top_b1k,hold_slack_ns,0.043821
+rxa_top_b1k,hold_slack_ns,0.049782
 rxa_top_b1k,max_delays_ns,34.138
 rxa_top_b1k,multicycles,3
 rxa_top_b1k,period_ns,8.138
-rxa_top_b1k,power_mw,70.257
-rxa_top_b1k,setup_slack_ns,0.437777
-rxa_top_b1k,synth_cells,5081
-rxa_top_b1k,timed_endpoints,12974
-rxa_top_b1k,wire_length_um,1.59411e+06
+rxa_top_b1k,power_mw,72.6317
+rxa_top_b1k,setup_slack_ns,0.491195
+rxa_top_b1k,synth_cells,5099
+rxa_top_b1k,timed_endpoints,12982
+rxa_top_b1k,wire_length_um,1.66237e+06
 rxa_top_eco1,bench_out_sets_per_kcycle,1000
 rxa_top_eco1,bench_workload_end_ns,187150
 rxa_top_eco1,bench_workload_start_ns,53817

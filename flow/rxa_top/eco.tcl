@@ -16,9 +16,10 @@ proc scene_slack {scenes} {
 }
 
 # Repair setup and hold left on the extracted routes in function mode, and reroute what
-# moved. The sign-off's slow corner takes 1.12 times this extraction's capacitance and
-# read a long carry chain into the bank readers 0.49 ns slower than here, so setup is
-# mended to that margin.
+# moved. Setup is mended to 0.50 ns, the margin that once covered the 0.49 ns by which
+# the router's own extraction read a long carry chain into the bank readers faster than
+# the sign-off. The extraction now follows the sign-off's, and the margin stays so that
+# the tops keep the setup slack that they had.
 set func_setup_margin 0.50
 proc mend_function_mode {} {
   set func_slack [scene_slack {slow fast}]

@@ -13,7 +13,7 @@ with one 1024x64 bank per carrier, for a smaller die.
 
 ![rxa_top_b1k, routed](doc/images/rxa_top_b1k.png)
 
-The routed derivative `rxa_top_b1k` of release 1.7 (b1k-scan-3), 3,293.76 x 1,375.92 um:
+The routed derivative `rxa_top_b1k` of release 1.8 (layout-18c), 3,293.76 x 1,375.92 um:
 the four partitions along the south side, each under its 1024x64 bank, and the frame
 stores, configuration, alignment and output units in the strip along the north edge.
 `make readme-pictures` draws it, `rxa_top` (`doc/images/rxa_top.png`, 3,293.76 x
@@ -22,84 +22,90 @@ the routed databases.
 
 ## Status
 
-Release 1.7 (see [doc/release_notes.rst](doc/release_notes.rst)) keeps the RTL of release
-1.6 at every level, and the layouts of the partition and of `rxa_top` byte for byte. Its
-design's bench now catches the mutants that the release bars count, every power figure
-counts the SRAMs' access power (the plan, section SRAM access power), and the derivative
-`rxa_top_b1k` is laid out again with its scan inputs timed as `rxa_top`'s
-(`runs/b1k-scan-inputs.rst`). Both tops have release 1.5's ports, registers, `ID`
-(0x52584103) and behaviour at every port, cycle for cycle, around the same partition hard
-macro. The derivative's bank read takes two clk_ref periods (the plan, section Derivative
-rxa_top_b1k).
+Release 1.8 (see [doc/release_notes.rst](doc/release_notes.rst)) judges every level's power
+over the bench's workload window, gates the frame-bank wrappers' input registers at both
+tops, and makes the flow's final timing read the sign-off's (within 0.001 ns over the
+sign-off's ten worst setup ends at both tops). `rxa_top` now draws 69.93 mW over the window
+against its goal of 79.848 mW, where release 1.7's layout drew 81.30 mW. The partition is
+release 1.6's hard macro, byte for byte, and both tops have release 1.5's ports, registers,
+`ID` (0x52584103) and behaviour at every port, cycle for cycle. The derivative's bank read
+takes two clk_ref periods (the plan, section Derivative rxa_top_b1k).
 
-The release commit is 471a9b8. A clean clone's `make signoff` on it (release-10, 63 min,
-recorded in `runs/signoff-release.rst`) rebuilt all three levels byte for byte as in the
-checkout, the partition and `rxa_top` as release 1.6's, and gave:
+The checkout's sign-off runs of the release layouts (so18-rxa_carrier, so18-rxa_top and
+so18-rxa_top_b1k, recorded in `runs/signoff.csv`) give:
 
-- `rxa_carrier`: **SIGNOFF PASS** (29 checks, the lock not applicable outside the workspace).
+- `rxa_carrier`: **SIGNOFF PASS** (29 checks).
 - `rxa_top`: **SIGNOFF PASS** (30 checks).
 - `rxa_top_b1k`: **SIGNOFF PASS** (30 checks).
-- every own check of both tops (`make signoff-own`, `make signoff-own-b1k`): PASS.
-
-`signoff run --release` on the same layouts (rel17b) gives **SIGNOFF PASS** at all three
-levels, with the mutants counted by the design's own bench alone: 27 of 30 at each level
-(18, 16 and 18 of 20 in control logic). CI passed on the release commit in 24.5 min
-(ci-17), beside the release runs, and in 21.6 min alone on 21fc4f3 (ci-17b). The commits after 471a9b8 add documents and run records
-only.
+- every own check of `rxa_top` (`make signoff-own`): PASS.
+- every own check of the derivative (`make signoff-own-b1k`) but its hold-buffer share,
+  2.97% against the project's goal of 2.5%, which is a listed miss below.
 
 The figures below come from the sign-off runs (slow corner 1.08 V 125 C with 5% OCV and
 extracted parasitics, hold also at the fast corner 1.32 V -40 C, power at the typical
-corner) and from the project's own checks where the command does not measure a target,
-on the layouts of the release commit 471a9b8, which are release 1.6's for the partition and
-`rxa_top`. The derivative's figures of release 1.6 are in brackets:
+corner over the bench's workload window) and from the project's own checks where the
+command does not measure a target, on the layouts of commit f90b9bf, whose partition
+is release 1.6's. Release 1.7's figures are in brackets:
 
 | Target (specification) | Limit | `rxa_carrier` | `rxa_top` | `rxa_top_b1k` |
 |---|---|---|---|---|
-| setup, function mode, slow | slack >= 0 | +2.069 ns | +0.301 ns | +0.438 ns (+0.502) |
-| hold, function mode, fast | slack >= 0 | +0.063 ns | +0.091 ns | +0.044 ns (+0.045) |
-| setup, shift mode, slow (ports) | slack >= 0 | +13.093 ns | +1.490 ns | +1.576 ns (+1.286) |
-| hold, shift mode, fast | slack >= 0 | +0.063 ns | +0.088 ns | +0.044 ns (+0.045) |
-| flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.315 ns (func, clk_ref); hold +0.092 ns (func, fast), +0.057 ns (shift, fast) | met: setup +0.573 ns (+0.920); hold +0.044 ns (func and shift, fast) |
-| scan inputs, top against flat, function mode, slow (own check) | top no better than flat | - | 0.059 to 0.135 ns worse | 0.105 to 0.179 ns worse (0.93 to 1.20 ns better) |
-| reference time spread at the partitions' first registers, slow (own check, flat) | < 1 ns (alignment accuracy) | - | 0.742 ns | 0.835 ns |
-| bank read into its read register, slow (own check, flat) | slack >= 0 | - | +1.507 ns in one clk_ref period | +7.426 ns over two (+7.455) |
-| skew within clk_ref, function mode, derated (own check, flat) | <= 0.7 ns | - | 0.556 ns setup, 0.494 ns hold | 0.398 ns, 0.622 ns (0.421, 0.585) |
-| skew within the test clock, shift mode, derated (own check, flat) | <= 0.7 ns | - | 0.603 ns, 0.658 ns | 0.574 ns, 0.604 ns (0.536, 0.556) |
-| skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.662 ns worst | 0.678 ns worst (0.601) |
-| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 3.645 ns | 3.787 ns (3.668) |
-| hold buffers, share of cell area (own check; the tops' project goal 2.5%) | < 10% | 1.23% | 2.30% | 2.31% (2.29%) |
-| static IR drop, both levels added (own check) | <= 3% per rail | 0.034% VDD, 0.028% VSS | 0.241% VDD, 0.265% VSS | 0.482% VDD, 0.427% VSS (0.536, 0.434) |
+| setup, function mode, slow | slack >= 0 | +2.069 ns | +0.587 ns (+0.301) | +0.491 ns (+0.438) |
+| hold, function mode, fast | slack >= 0 | +0.063 ns | +0.085 ns (+0.091) | +0.051 ns (+0.044) |
+| setup, shift mode, slow (ports) | slack >= 0 | +13.093 ns | +1.169 ns (+1.490) | +1.224 ns (+1.576) |
+| hold, shift mode, fast | slack >= 0 | +0.063 ns | +0.099 ns (+0.088) | +0.050 ns (+0.044) |
+| flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.597 ns (func, clk_ref); hold +0.086 ns (func, fast), +0.046 ns (shift, fast) | met: setup +0.808 ns; hold +0.051 ns (func, fast), +0.041 ns (shift, fast) |
+| flow's final setup against the sign-off's, ten worst ends, slow (own check) | within 0.05 ns | - | 0.001 ns | 0.001 ns |
+| reference time spread at the partitions' first registers, slow (own check, flat) | < 1 ns (alignment accuracy) | - | 0.736 ns (0.742) | 0.899 ns (0.835) |
+| bank read into its read register, slow (own check, flat) | slack >= 0 | - | +1.507 ns in one clk_ref period | +7.255 ns over two (+7.426) |
+| skew within clk_ref, function mode, derated (own check, flat) | <= 0.7 ns | - | 0.497 ns setup, 0.462 ns hold | 0.437 ns, 0.402 ns (0.398, 0.622) |
+| skew within the test clock, shift mode, derated (own check, flat) | <= 0.7 ns | - | 0.546 ns, 0.524 ns | 0.526 ns, 0.507 ns (0.574, 0.604) |
+| skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.641 ns worst (0.662) | 0.596 ns worst (0.678) |
+| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 3.710 ns (3.645) | 3.567 ns (3.787) |
+| hold buffers, share of cell area (own check; the tops' project goal 2.5%) | < 10% | 1.23% | 1.90% (2.30%) | 2.97% (2.31%), over the goal |
+| slew of every net, both modes (sign-off electrical) | 0.80 ns (plan, Slew limit) | kit's limits | met | met |
+| static IR drop at the window's power, both levels added (own check) | <= 3% per rail | 0.035% VDD, 0.030% VSS | 0.205% VDD, 0.194% VSS | 0.445% VDD, 0.484% VSS |
 | utilization at the floorplan (floorplan check, 56% +/- 0.5%) | 56% | 55.9% | 56.0% | 55.9% |
 | spare cells within 220 um of every row point, short rows included (floorplan check) | 220 um (plan) | met | met, 79 clusters | met, 55 clusters |
 | throughput after alignment, sets per 1,000 clk_div4 cycles | 1000 | 1000 | 1000 | 1000 |
 | DRC and LVS with the kit's decks | clean | clean | clean | clean |
 | coverage of lines and branches, design's own bench | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
-| mutants caught by the design's own bench, all and control draws (release bars) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 16 of 20 | 27 of 30, 18 of 20 |
-| power at the bench's workload, typical corner, SRAM access included (goal of the project's configuration) | 14.178 mW, 79.848 mW, 74.788 mW (derivative) | 11.83 mW (10.89 without) | 77.65 mW (67.80 without) | 70.26 mW (57.47 without) |
-| die area (goal of the project's configuration; the derivative's locked ceiling 4,800,000 um2) | at the 56% outline | 577,353 um2 | 5,527,983 um2 | 4,531,950 um2 (-18.0%) |
+| mutants caught by the design's own bench, all and control draws (release bars) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 25 of 30, 15 of 20 | 27 of 30, 17 of 20 |
+| power over the bench's workload window, typical corner, SRAM access included (goal of the project's configuration) | 14.178 mW, 79.848 mW, 74.788 mW (derivative) | 12.60 mW (whole run 11.83) | 69.93 mW (81.30; whole run 66.27) | 72.63 mW (74.18; whole run 68.66) |
+| die area (goal of the project's configuration; the derivative's locked ceiling 4,800,000 um2) | at the 56% outline | 577,353 um2 | 5,527,983 um2 | 4,531,950 um2 |
 
 Misses and known weaknesses, each written down where it is measured:
 
+- The mutants' draws changed with the tops' RTL. At `rxa_top` the design's own bench, which
+  is locked at release 1.7's in this release, catches 25 of the 30 drawn over all modules,
+  one under the release bar of 26 (15 of 20 in control logic, over its bar), so
+  `signoff run --release` fails there on that bar alone. It stands as a pending item, with
+  these survivors: 1 and 2 are proved equivalent under every input that the specification
+  allows (`runs/top-mutant-proofs.rst`); 18 holds the frame-bank launch gate open, which is
+  release 1.7's clocking and equal at the macro pins by the bank gate proof; 5 holds one
+  bank's MEN high between requests, with WEN and REN low, so the macro stays idle; 15 lets
+  one bank writer load its samples and write its word in more cycles of the schedule than
+  its own slot, and the design's bench sees no difference at the ports. The second bench,
+  whose checks are bound to the macros, catches 5 and 15. These reasons were not proved,
+  apart from 1 and 2. The row cannot stand in
+  `signoff/pending` at the release commit: the whole sign-off counts the second bench, the
+  check passes there, and the sign-off fails a pending row under which nothing fails.
+- The derivative's hold buffers take 2.97% of its cell area, over the project's goal of
+  2.5% (under the specification's 10%): 152 of them stand at the frame stores' write data
+  registers, which take the test clock behind the launch gate. Taking the test clock ahead
+  of the gate removed them, but the shift ECO then strung buffers along the untimed reset
+  network in every trial (run record Frame-bank launch gates: layouts).
 - The derivative's bank read takes two clk_ref periods, where the requirements ask that
   each bank read fits one. The 1024x64 macro's clock to output alone is 7.3 ns at the
   slow corner, so no register on clk_ref can take it within one period; the multicycle is
   held by an RTL assertion that every bench run reaches (the plan, design review row D1).
-- The sign-off's power averages the whole workload run, reset, configuration and lock
-  included. Over the bench's workload window alone, with all four carriers live, the tops
-  draw 81.30 mW and 74.29 mW, so `rxa_top` then lies 1.45 mW over its goal (integration
-  notes, Power). The SRAM access power rests on the typical Liberty alone, and each
-  configuration adds the mean over its instances.
-- Mutants that survive the design's bench: 1 and 2 at both tops (proved equivalent under
-  every input that the specification allows), 20 at `rxa_top` (extra bank reads that never
-  reach the read register) and 30 at the derivative (a comparison that differs only where
-  both branches give a rate of 0); `tb/README.rst` gives each one's records.
+- A scan capture cycle does not test the OR that forms each launch gate's enable, since
+  `scan_mode` holds the gates open (design review W6).
+- The SRAM access power rests on the typical Liberty alone, and each configuration adds the
+  mean over its instances.
 - The scan run's constant-level check relies on the carriers being admitted in scan mode,
   which the specification does not promise (the run fails if too few level sets are seen),
   and the first loop update after a receive reset or an underflow is not checked at the
   ports.
-- The derivative's ratio-path skew is 0.678 ns, 0.022 ns under its limit, and its hold at
-  the fast corner +0.044 ns, on a scan hop into its delayed read registers. `rxa_top`'s
-  ratio-path skew is 0.662 ns and its setup +0.301 ns.
 - The derivative's clock buffers that delay its frame stores' lane and read registers for
   hold are clock cells, which the hold-share check does not count (`runs/b1k-hold-buffers.rst`).
 - CI runs the mutants of `rxa_carrier` and `rxa_top`; the derivative's run at sign-off and
@@ -108,6 +114,10 @@ Misses and known weaknesses, each written down where it is measured:
   a revision change goes through spares and an existing decode net (the plan, Revision
   field of ID).
 - The own scan shift simulation leaves every spare flop out by name.
+- The hand-off's own extraction (`scripts/signoff/extract.tcl`) scales the capacitance by
+  1.115 and 0.878 and the resistance by 1.016 and 0.984, against the sign-off's 1.12 and 0.88
+  on capacitance alone, so the own flat checks rest on parasitics within 0.5% of the
+  sign-off's.
 
 The records in `runs/` say how each figure was reached; `runs/runs.csv` has the table
 of runs and `runs/signoff.csv` the figures of the last recorded sign-off runs.
@@ -117,12 +127,18 @@ of runs and `runs/signoff.csv` the figures of the last recorded sign-off runs.
 Each earlier release is built from its own checkout, at its release commit, with the
 installed tools. Clone the repository again for it rather than checking out this one:
 
+    git clone REPOSITORY rxa-1.7 && cd rxa-1.7 && git checkout 471a9b8 && make signoff
     git clone REPOSITORY rxa-1.6 && cd rxa-1.6 && git checkout c9ad74a && make signoff
     git clone REPOSITORY rxa-1.5 && cd rxa-1.5 && git checkout dac9d4d && make signoff
     git clone REPOSITORY rxa-1.4 && cd rxa-1.4 && git checkout 29229a8 && make signoff
     git clone REPOSITORY rxa-1.3 && cd rxa-1.3 && git checkout 142848d && make signoff
     git clone REPOSITORY rxa-1.2 && cd rxa-1.2 && git checkout b98e48c && make signoff
     git clone REPOSITORY rxa-1.1 && cd rxa-1.1 && git checkout 26c9ad8 && make signoff
+
+At 471a9b8, release 1.7, `make signoff` builds release 1.6's partition and `rxa_top` byte
+for byte and the derivative laid out again, with the bench of that release. Its power
+figures average the whole workload run, its frame-bank wrappers clock their input registers
+in every cycle, and its flow times the routed tops on the router's own nominal extraction.
 
 At c9ad74a, release 1.6, `make signoff` builds the partition, `rxa_top` and the derivative
 `rxa_top_b1k` with the locked bench of that release, writes their hand-off to
@@ -161,8 +177,11 @@ and `tb/`, which hold exactly the RTL and bench of release 1.5 (commit dac9d4d w
 patches), and `make equiv-release15` proves the synthesized top equal to that RTL.
 Release 1.6 added the derivative's frame store in `rtl/top_b1k/`. Release 1.7 keeps the
 RTL of every level at release 1.6's, which the sign-off's lock check holds it to, and
-changes the bench in `tb/` alone. A further change of the RTL needs a reason from a
-report, a review or a failing test, named in its commit.
+changes the bench in `tb/` alone. Release 1.8 gates the frame-bank wrappers' input
+registers in `rtl/lib/rxa_sram_1p_256x64.sv`, `rtl/top/` and `rtl/top_b1k/`, for the clock
+power that the window's power record found behind them; the partition's RTL and the bench
+are release 1.7's, which the lock check holds them to. A further change of the RTL needs a
+reason from a report, a review or a failing test, named in its commit.
 
 ## What you need
 
@@ -172,7 +191,7 @@ report, a review or a failing test, named in its commit.
   [tools/README.rst](tools/README.rst) names, with their versions and the step that
   each one runs.
 - OpenROAD (pictures, parasitics of the own checks), KLayout's Python module (GDS
-  merge), Verilator, Python 3 with pytest, `patch` (the own checks' broken copies), git
+  merge), Verilator, Yosys and SBY (the bank gate proof), Python 3 with pytest, `patch` (the own checks' broken copies), git
   (the reference of `make equiv-release15`, from commit dac9d4d) and the IHP SG13G2 kit
   in `$PDK_ROOT`.
 
@@ -183,7 +202,8 @@ report, a review or a failing test, named in its commit.
 `.ci/run` installs what it uses and runs this. It checks the reference model, runs
 `signoff run --only lock,design,bench,coverage,mutants` at the partition and `rxa_top`
 and `--only lock,design,bench,coverage` at `rxa_top_b1k`, runs the
-recovery run and its failing case, takes the partition through global placement and
+recovery run and its failing case, runs the bank gate proof and its broken copies, takes
+the partition through global placement and
 holds it to its constraints, floorplan, scan and spare-cell targets (with the floorplan
 check seen to fail on each side of 56% +/- 0.5%, on a missing spare cluster and on
 miswired spares), proves the placed netlist equal
@@ -205,7 +225,9 @@ is also run on a broken input, on which it must fail.
 | `make bank-read-path` | the bank read paths into their read registers, flat (the derivative's with `make signoff-own-b1k`, and `make bank-read-path-fault-b1k` times them in one period, which must fail) |
 | `make ref-time-spread` | the spread of the reference time's arrival at the four partitions' first registers, flat, at the slow and fast corners (part of the own checks of both tops) |
 | `make scan-input-slack-func`, `make scan-input-slack-shift` | the flat slack of each scan input into the partitions, to set beside the top's timing of the same paths |
-| `make sram-access` | each SRAM's accesses in the workload run of both tops, its access power from the typical Liberty against the last sign-off's analysis, in `doc/sram_access_power.rst`; fails where a configuration's addition differs from the derived one |
+| `make sram-access` | each SRAM's accesses over the bench's workload window, its access power from the typical Liberty against the last sign-off's analysis, in `doc/sram_access_power.rst`; fails where a configuration's addition differs from the derived one |
+| `make bank-gate-proof` | each gated frame-bank column proved equal to release 1.7's at the macro pins, in function and scan mode (`make bank-gate-proof-fault` must find a difference on its broken copies) |
+| `make timing-correlation` | the flow's final setup slack against the sign-off's ten worst ends at both tops, in `runs/timing-correlation-*.rst`; fails over 0.05 ns (`make timing-correlation-faults` must fail) |
 | `make readme-pictures`, `make doc-pictures` | the pictures in `doc/images/`: the README's, the floorplans and the top's clock-arrival map |
 | `make doc-crossings`, `make doc-crossings-b1k` | each top's crossing table from its own check, copied into `doc/ratio_crossings.rst` and `doc/ratio_crossings_b1k.rst` |
 
@@ -220,8 +242,9 @@ and restarts from the last one's database.
 - [doc/ratio_crossings.rst](doc/ratio_crossings.rst): every ratio crossing with its slacks and clock-arrival difference.
 - [doc/ratio_crossings_b1k.rst](doc/ratio_crossings_b1k.rst): the same for the derivative rxa_top_b1k.
 - [doc/sram_access_power.rst](doc/sram_access_power.rst): each SRAM's access power at the workload against the power analysis's own figure (generated by `make sram-access`).
+- [doc/power_budget.rst](doc/power_budget.rst): each level's power by kind over the workload window and the whole run, for the chip's budget (included in the integration notes).
 - [doc/handoff_figures.rst](doc/handoff_figures.rst): clock latencies and port delays of the hand-off views.
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.7, 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0.
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.8, 1.7, 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them.
 - [doc/model.rst](doc/model.rst): the reference model.
 - [tb/README.rst](tb/README.rst): the testbench and its runs.
