@@ -14,7 +14,7 @@ the plan alone, and M1 to M19 from a review of the spare cells and the metal-onl
 of release 1.5, given the requirements and the plan alone, and D1 to D11 from a review of
 the derivative rxa_top_b1k of release 1.6 (one 1024x64 bank per carrier), given the
 requirements, the interface specification, the kit's views of the two SRAMs and the
-plan alone, and V1 to V6 from a review of release 1.6 as released (commit c9ad74a), and W1 to W7
+plan alone, and V1 to V6 from a review of release 1.6 as released (commit c9ad74a), and W1 to W9
 from a review of release 1.7 as released (commit 471a9b8) and of the changes of release 1.8. The ECO stage, ``rxa_top_eco2`` and the patched top's own checks that rows
 M1 to M19 name stand at release 1.5's commit, dac9d4d. Every fix is in the plan (doc/plan.rst) or the
 interface specification (doc/interface.rst). Testbench runs are given by name,
@@ -640,3 +640,14 @@ and the RTL assertions are checked in every testbench run.
      - low
      - The proof's reference now takes the launch gates' RTL change after the ECO's patch, so that every other register is still held to release 1.5's RTL.
      - own check ``equiv-release15`` and its fault case
+   * - W8
+     - With the launch gates, the derivative's routed clk_div4 pins took the test clock 0.30 ns behind its clk_ref pins, where the clock stage had placed them 0.12 ns behind on placement estimates, and the skew within the test clock reached 0.80 ns between clk_ref and clk_div4 registers, with 421 hold buffers in the shift ECO.
+     - medium
+     - The derivative aims its divided test inputs 0.12 ns ahead of the partitions' clk_ref pins and delays its lane gates by 0.20 ns in place of 0.32 ns (run record Frame-bank launch gates: layouts). The test-clock skew is 0.526 / 0.507 ns and the ratio-path skew 0.596 ns.
+     - own checks ``clock-skew`` and ``clock-skew-shift`` of the derivative
+   * - W9
+     - The derivative's frame stores' write data registers take the test clock behind the launch gate, 0.255 ns after the writer's registers that feed them at the fast corner, and 152 hold buffers stand there: 2.97% of the cell area against the project's goal of 2.5%.
+     - low
+     - Not fixed. Taking the test clock ahead of the gate removed them, but the shift ECO then strung buffers along the untimed reset network in every trial; listed as a miss.
+     - own check ``hold-share-top`` of the derivative, which fails
+

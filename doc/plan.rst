@@ -2522,6 +2522,16 @@ to the function mode's 0.05 ns. On layout b1k-hold-3 the top then holds 5,209 um
 1,290 um2 of repair. The 28 delay buffers on the gates' clock pins (254 um2) are clock
 cells and are not counted.
 
+From release 1.8 the frame stores' launch gates stand in the launch registers' test-clock
+path, and the routed clk_div4 pins came 0.30 ns behind the clk_ref pins in shift mode
+where the clock stage aims them 0.08 ns behind. The derivative therefore aims its divided
+test inputs 0.12 ns ahead of the partitions' clk_ref pins, and its lane gates' lag is
+0.20 ns, since the clk_div4 tree now takes the test clock first. Its hold buffers are then
+7,143 um2 of 240,265 um2 (2.97%), over the 2.5% goal: 152 of the 253 repair buffers stand
+at the frame stores' write data registers, which take the test clock 0.26 ns after the
+writer's registers that feed them at the fast corner (run record Frame-bank launch gates:
+layouts). This is a listed miss.
+
 Sign-off of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

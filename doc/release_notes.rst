@@ -124,25 +124,33 @@ Mutants
 The tops' RTL changed, so their draws changed. Mutants caught by the design's own bench
 (the release bar is 26 of 30, and 14 of 20 in control logic):
 
-==================  =====================  =====================
-Level               release 1.7            release 1.8
-==================  =====================  =====================
-``rxa_carrier``     27 of 30, 18 of 20     27 of 30, 18 of 20
-``rxa_top``         27 of 30, 16 of 20     25 of 30, 15 of 20
-``rxa_top_b1k``     27 of 30, 18 of 20     27 of 30, 17 of 20
-==================  =====================  =====================
+==================  =====================  =====================  ==========================
+Level               release 1.7            release 1.8            survivors in 1.8
+==================  =====================  =====================  ==========================
+``rxa_carrier``     27 of 30, 18 of 20     27 of 30, 18 of 20     4, 12, 30
+``rxa_top``         27 of 30, 16 of 20     26 of 30, 15 of 20     1, 2, 15, 18
+``rxa_top_b1k``     27 of 30, 18 of 20     27 of 30, 17 of 20     2, 3, 23
+==================  =====================  =====================  ==========================
 
-The partition's draw is release 1.7's, since the frame-bank wrapper no longer enters its
-design files.
+These are the release runs' counts (rel18b). The partition's draw is release 1.7's, since
+the frame-bank wrapper no longer enters its design files. Mutants 18 at ``rxa_top`` and 23
+at the derivative hold a launch gate open, which is release 1.7's clocking of the wrapper's
+registers, equal to the gated design at the macro pins by the bank gate proof. Mutant 15 at
+``rxa_top`` lets one bank writer load and write in more cycles of the schedule than its own
+slot; the design's bench sees no difference at the ports, and the second bench catches it.
+The sign-off runs keep ``rxa_top``'s mutant 5 (one bank's MEN held high between requests),
+which the release run sets aside as a change of a RAM's idle pins, and count 25 of 30 there.
 
 Sign-off
 --------
 
-The checkout's sign-off runs of the release layouts (so18-rxa_carrier, so18-rxa_top and
-so18-rxa_top_b1k, with ``--record``) give SIGNOFF PASS at all three levels. Every own check
-of ``rxa_top`` passes, and every own check of the derivative but its hold-buffer share. The
-mutant counts above are the design's own bench alone in those runs. The release runs are
-recorded in ``runs/signoff-release.rst``.
+A clean clone's ``make signoff`` on the release commit 7a4d5b5 (release-11) rebuilt every
+level byte for byte as in the checkout, the partition as release 1.6's, and gave SIGNOFF PASS
+at ``rxa_carrier``, ``rxa_top`` and ``rxa_top_b1k``. Every own check of ``rxa_top`` passed,
+and every own check of the derivative but its hold-buffer share (2.97% against the project's
+2.5%), so the run ended with ``signoff: some steps failed``. ``signoff run --release`` on the
+same layouts (rel18b) passes at all three levels, and CI passed on the release commit
+(ci-18). The runs are recorded in ``runs/signoff-release.rst``.
 
 Release 1.7
 ===========

@@ -589,3 +589,77 @@ Level              all draw                    control draw                survi
 The record passes at each level (18, 18 and 19 items). The derivative's record was then
 written in a run of its own on the same build (rel17b-b1k-record), since a release run
 compares with the record and cannot write it.
+
+Release 1.8
+-----------
+
+Release 1.8's commit is 7a4d5b5. It judges every level's power over the bench's workload
+window (``runs/power-window.rst``), gates the frame-bank wrappers' input registers at both
+tops (``runs/launch-gate-layouts.rst``), and extracts the routed tops in the flow as the
+sign-off does (``runs/flow-signoff-timing.rst``). The partition is release 1.6's, byte for
+byte.
+
+Release run (release-11)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone of 7a4d5b5, with an empty build folder, took 85 minutes
+beside the release bars and CI. The final DEF and GDS of each level came out byte for byte
+equal to the checkout's, and the partition's to release 1.7's and 1.6's. Every level
+signed off, every own check of ``rxa_top`` passed, and every own check of the derivative
+but its hold-buffer share, so make ended with ``signoff: some steps failed``:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_carrier: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS rxa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS rxa_top_b1k: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   own sign-off checks: PASS
+   FAIL  rxa_top_b1k hold buffers 2.97% of standard-cell area (project's goal at most 2.5%)
+   own checks of rxa_top_b1k: FAIL
+   signoff: some steps failed
+
+The derivative's hold-buffer share is a listed miss (run record Frame-bank launch gates:
+layouts); every other own check of it passed. The own checks give the summed IR drop at the
+window's power::
+
+   PASS  IR drop VDD summed 0.205% (limit 3%): rxa_carrier 0.425 mV (0.035%) + rxa_top 2.040 mV (0.170%)
+   PASS  IR drop VSS summed 0.194% (limit 3%): rxa_carrier 0.354 mV (0.030%) + rxa_top 1.970 mV (0.164%)
+   PASS  IR drop VDD summed 0.445% (limit 3%): rxa_carrier 0.425 mV (0.035%) + rxa_top_b1k 4.910 mV (0.409%)
+   PASS  IR drop VSS summed 0.484% (limit 3%): rxa_carrier 0.354 mV (0.030%) + rxa_top_b1k 5.460 mV (0.455%)
+
+The lock check reads not applicable in a clone outside the workspace; the runs in the
+checkout pass it. CI (``env HOME= bash .ci/run``) in a fresh clone of 7a4d5b5 passed in
+28.8 minutes (ci-18), beside the release run and the release bars.
+
+Release bars (rel18b)
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on the checkout's build of the same layouts passes at every
+level, the mutants counted by the design's own bench alone, and the record passes at each:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 756 s
+   SIGNOFF PASS rxa_carrier: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 1015 s
+   SIGNOFF PASS rxa_top: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  mutants      2 of 2 items passed, 848 s
+   SIGNOFF PASS rxa_top_b1k: 31 passed; not applicable: frozen, rebuilt, faults
+
+=================  ==========================  ==========================  ================
+Level              all draw                    control draw                survivors
+=================  ==========================  ==========================  ================
+``rxa_carrier``    27 of 30 (1 proved equal)   18 of 20 (1 proved equal)   4, 12, 30
+``rxa_top``        26 of 30                    15 of 20                    1, 2, 15, 18
+``rxa_top_b1k``    27 of 30                    17 of 20                    2, 3, 23
+=================  ==========================  ==========================  ================
+
+The figures of these layouts were written to ``runs/signoff.csv`` by the checkout's
+sign-off runs so18-rxa_carrier, so18-rxa_top and so18-rxa_top_b1k with ``--record``, each
+of which passed (29, 30 and 30 checks):
+
+.. code-block:: text
+
+   rxa_carrier  power_mw=12.601 setup_slack_ns=2.0687 hold_slack_ns=0.063318
+   rxa_top      power_mw=69.932 setup_slack_ns=0.58651 hold_slack_ns=0.08455 cell_area_um2=4.4678e+05
+   rxa_top_b1k  power_mw=72.632 setup_slack_ns=0.49119 hold_slack_ns=0.049782 cell_area_um2=2.4026e+05
