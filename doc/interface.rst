@@ -198,7 +198,8 @@ complex sample every 4 clk_ref periods.
 Each word is tagged with the reference time at which it was captured, read
 through a Gray-coded copy of ``ref_time[15:0]`` that is synchronized into the rx
 clock. The tag has a resolution of one clk_ref period and a fixed offset, which is
-the same for every carrier.
+the same for every carrier, so output k (see `Rate loop and resampling`_) carries
+the input at ``T_k - D`` plus 2 to 3 clk_ref periods.
 
 After any reset of the carrier (``rx{n}_rst_n``, or ``rst_n``), the capture side
 writes nothing until the next word with ``rx{n}_frame`` high, and the I/Q
@@ -214,8 +215,8 @@ way when a reset asserts may still be written and read behind the old ones.
 
 The capture buffer holds 256 words. If it is full, an arriving word is discarded
 and the carrier's sticky overflow flag is set. If the read side finds it empty
-when a sample is needed, the sticky underflow flag is set. Both unlock the
-carrier's loop.
+when a sample is needed, the sticky underflow flag is set. A reset sets neither
+flag. Both unlock the carrier's loop.
 
 Rate loop and resampling
 ------------------------
@@ -223,9 +224,10 @@ Rate loop and resampling
 Each carrier's rate loop resamples its receive stream onto the reference grid.
 Output k of a carrier is produced at a fixed clk_div2 edge, the same for every
 carrier, once every two clk_div2 cycles. It is the interpolated value of the
-carrier's input signal at reference time ``T_k - D``, where ``T_k`` is the reference
-time at which the bank writer accepts output k and ``D`` is a constant given in the
-plan. ``D`` places each capture buffer near half full.
+carrier's input signal at the time whose tag is ``T_k - D``, where ``T_k`` is the
+reference time at which the bank writer accepts output k and ``D`` is a constant given
+in the plan. ``D`` places each capture buffer near half full, so that ``FILL`` reads
+127 to 129 once the loop has settled.
 
 Arithmetic of the loop, per output:
 
@@ -274,7 +276,8 @@ the threshold, when the capture buffer overflows or underflows, when the
 carrier is disabled, and by any reset of the carrier.
 
 The window starts again after every reset of the carrier, after an underflow and
-after ``CTRL.enable`` is set, once it holds its first samples. Its loop then starts
+after ``CTRL.enable`` changes from 0 to 1, once it holds its first samples. A write
+of 1 to an enabled carrier restarts nothing. Its loop then starts
 from the reset state: integrator 0, rate ``RATE_NOM``, NCO phase 0, unlocked. The
 first update takes the error of the window's first output, and the count towards
 ``LOCK.count`` starts with that output, so no error measured before the window
@@ -305,7 +308,7 @@ outputs, mostly in pairs of 0 and 2 while ``mu`` sits near a wrap. The window
 holds ``TAPS + 1`` samples, so the advance of two never waits.
 
 While a carrier's ``CTRL.enable`` is 0, its read side discards every word that
-reaches it, so the capture buffer stays nearly empty, the loop is held in its
+reaches it, so the capture buffer stays nearly empty (``FILL`` at most 2), the loop is held in its
 reset state and ``smp_valid`` is low. Setting the bit starts pull-in from the
 words that arrive next.
 
@@ -377,7 +380,10 @@ Admission of a carrier
 
 Aligner states
    The aligner is idle after reset and while ``CTRL.enable`` is 0, and every
-   carrier is then dropped. Setting it starts fill, which lasts ``READ_DELAY`` samples, then run. In run one set is
+   carrier is then dropped. Fill starts at the first output slot after the write that
+   sets ``CTRL.enable`` takes effect (W), lasts ``READ_DELAY`` samples and is
+   followed by run. The first set reaches the output stage ``READ_DELAY`` + 1
+   clk_div4 cycles after W, and it carries zeros in every lane. In run one set is
    produced every clk_div4 cycle, each lane carrying its carrier's sample or
    zeros.
 
@@ -426,15 +432,19 @@ two clk_ref cycles before the clk_div4 edge at which the output stage takes the
 set. A later edge up to that time takes the strobe from the set, so of rising edges
 closer together than about 4 ``READ_DELAY`` cycles only the last is marked. The captured time
 is that of the first clk_ref edge that sees ``frame_sync`` high after seeing it
-low; a level already high when reset ends is no rising edge, and no set carries
-``out_frame`` before the first one. While no set is offered, ``out_frame`` has no
+low. ``frame_sync`` is first sampled at the clk_ref edge with reference time 0, the
+third after ``rst_n`` rises, and a level high there is no rising edge. No set carries
+``out_frame`` before the first rising edge. While no set is offered, ``out_frame`` has no
 defined value, except that it stays low in every cycle from ``rst_n`` until the first
 ``frame_sync`` rising edge after it.
 
 Alignment accuracy: on a locked carrier, lane values represent the input signals
 at one reference time. The error between two carriers is at most one clk_ref
 period plus the spread of the ``ref_time_gray`` routes (under 1 ns), so 9.14 ns,
-plus the interpolator's own error.
+plus the interpolator's own error, once both loops have settled. While a loop
+settles, after lock or after a step in its input's timing such as a gap in its
+words, its lane can be off by up to four times ``LOCK.threshold`` (in 1/256 clk_ref
+period units), which ``PHASE_ERR`` shows.
 
 With ``out_ready`` high, one set is accepted per clk_div4 cycle in run: 1,000
 sets per 1,000 cycles.
@@ -444,7 +454,8 @@ Configuration port
 
 Packets travel on ``cfg_in_*`` and responses on ``cfg_out_*``, one word a transfer.
 One packet is handled at a time: ``cfg_in_ready`` stays low from the last word of
-a packet until its response has been taken.
+a packet until its response has been taken, and rises at the edge that takes the
+response's last word.
 
 Request header:
 
@@ -558,7 +569,8 @@ Top registers (unit 4)
      - ro
      - 0
      - 31:0 of the reference time captured at the last ``frame_sync``; a read
-       also holds bits 47:32 for the next FRAME_TIME_HI read
+       returns the time of a rising edge seen at the second clk_ref edge before
+       E + 3 or earlier, and holds bits 47:32 for the next FRAME_TIME_HI read
    * - 0x9
      - FRAME_TIME_HI
      - ro
@@ -572,9 +584,9 @@ Top registers (unit 4)
        0x02 in releases 1.3 and 1.4, 0x03 from release 1.5)
 
 Lost carriers
-   ``STATUS`` bits 7:4 show the live carriers at the moment of the read, so a
-   carrier that is dropped and admitted again between two reads does not show
-   there. Bit 16 + c is set when carrier c is dropped for any cause other than a
+   ``STATUS`` bits 7:4 and 11:8 of a read belong to the set that reaches the output
+   stage at E + 3, so a carrier that is dropped and admitted again between two
+   reads does not show there. Bit 16 + c is set when carrier c is dropped for any cause other than a
    write to the top's ``CTRL`` (unit 4) or ``rst_n``:
 
    .. list-table::
@@ -586,7 +598,8 @@ Lost carriers
           fill or run, carrier c is live or pending, and ``CTRL.enable`` and
           ``CTRL.carrier_enable`` bit c are 1. A receive reset, a write of 0 to
           carrier c's own ``CTRL`` (unit c) and an unlocked loop all show this
-          way.
+          way. A write of 0 to carrier c's ``CTRL`` removes ``smp_valid`` from the
+          third output slot after W at the latest.
         - set at the clk_ref edge that drops the carrier
       * - recovery from an illegal aligner code: the first output slot whose edge
           leaves the code or comes after the edge that leaves it
@@ -701,7 +714,9 @@ Carrier registers (units 0 to 3)
      - 0
      - 0 locked; 1 capture overflow (sticky); 2 capture underflow (sticky);
        3 receive domain in reset; 4 a frame word was captured since the last
-       reset
+       reset. Bits 3 and 4 reach the register through a two-stage synchronizer
+       on clk_div4, up to 3 clk_div4 cycles after the change. Bit 3 falls in
+       the receive domain 3 ``rx{n}_clk`` cycles after ``rx{n}_rst_n`` rises.
    * - 0x5
      - RATE_EST
      - ro
@@ -750,8 +765,8 @@ Both resets assert asynchronously and are released through synchronizers. While
 ``clk_div4_out`` stops low within 8 clk_ref cycles. The divider reset passes through
 two clk_ref registers that have no asynchronous reset, so it never changes near a
 clk_ref edge. After ``rst_n`` rises, the divided clocks start within 6 clk_ref
-cycles, and the configuration port takes words once its clk_div4 logic is out of
-reset, within 4 clk_div4 cycles.
+cycles. ``cfg_in_ready`` rises at the third clk_div4 rising edge after ``rst_n``
+rises, and the first word is taken at the fourth.
 
 A receive reset alone drops its carrier: the capture buffer is flushed on both
 sides, the loop unlocks, the lane carries zeros, and the carrier is readmitted as
@@ -762,9 +777,10 @@ Scan mode
 
 With ``scan_mode`` = 1 the block runs every clock domain on ``clk_ref``, which
 carries the tester clock, and hands every reset to its pin. This mode serves scan
-test. The chains themselves are stitched in the layout, so ``scan_en``,
-``scan_in`` and ``scan_out`` act only in the netlist, and ``scan_out`` is 0 in the
-RTL. With ``scan_en`` = 0 the logic works as it does in function mode, with these
+test. The chains themselves are stitched in the layout, so ``scan_in`` and
+``scan_out`` act only in the netlist, and ``scan_out`` is 0 in the RTL. ``scan_en``
+opens every clock gate, in the RTL as well, so after ``scan_en`` = 1 the state is not
+defined until ``rst_n`` is asserted. With ``scan_en`` = 0 the logic works as it does in function mode, with these
 differences:
 
 .. list-table::
@@ -799,7 +815,9 @@ in function mode, one word per clk_ref cycle at most.
 
 The configuration port and the output bus transfer at clk_ref rising edges. The
 aligner keeps the bank schedule of `Frame banks and alignment`_ on the reference
-time, and in run the output stage takes one set at every clk_ref rising edge.
+time, and in run the output stage takes one set at every clk_ref rising edge: the
+set of the edge before it, whose R is the index of the last sample accepted before
+that earlier edge, less ``READ_DELAY``.
 The rate loops and the interpolators also run on clk_ref, at four times their
 rate, so lock, ``FILL`` and the lane contents are not defined in this mode, with two
 exceptions:
