@@ -232,7 +232,7 @@ module farrow_interp #(
   assign starved       = (take_boundary | take_spare) & ~head_valid & ~flush;
 
   assign boundary_taken = take_boundary & head_valid & ~flush;
-  assign spare_taken    = take_spare & head_valid & ~flush;
+  assign spare_taken    = (take_fill | take_spare) & head_valid & ~flush;
 
   assign shift_one = (take_fill & head_valid & ~flush) | (boundary & active & (step == 2'd1));
   assign shift_two = take_boundary;
@@ -279,7 +279,7 @@ module farrow_interp #(
         if (start) begin
           active <= 1'b1;
         end
-        if ((take_fill | take_spare) & head_valid) begin
+        if (spare_taken) begin
           spare_full <= 1'b1;
         end else if (boundary & active & (step != 2'd0)) begin
           spare_full <= 1'b0;
@@ -294,7 +294,7 @@ module farrow_interp #(
 
   // Move the window by the NCO's advance and take the feeder head where needed
   assign window_shift = shift_one | shift_two;
-  assign spare_load   = take_fill | take_spare;
+  assign spare_load   = spare_taken;
 
   rxa_clock_gate u_shift_gate (
     .clk        (clk),
