@@ -134,9 +134,9 @@ module rate_loop #(
   assign integral_sum  = 44'(integrator) + integral_step;
 
   always_comb begin
-    if (integral_sum > 44'sh007_FFFF_FFFF) begin
+    if (integral_sum > 44'sh07F_FFFF_FFFF) begin
       integral_next = 40'sh7F_FFFF_FFFF;
-    end else if (integral_sum < -44'sh008_0000_0000) begin
+    end else if (integral_sum < -44'sh080_0000_0000) begin
       integral_next = -40'sh80_0000_0000;
     end else begin
       integral_next = 40'(integral_sum);
