@@ -105,7 +105,8 @@ module capture_buffer (
     end
   end
 
-  // Report discards to the register side with a four-phase handshake
+  // Report discards to the register side with a four-phase handshake. The flush clears a
+  // request and a pending discard, because rst_n resets the register side without the write side.
   rxa_sync u_ack_sync (
     .clk     (write_clk),
     .rst_n   (write_rst_n),
@@ -117,6 +118,9 @@ module capture_buffer (
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
+      overflow_request <= 1'b0;
+      overflow_pending <= 1'b0;
+    end else if (write_flush) begin
       overflow_request <= 1'b0;
       overflow_pending <= 1'b0;
     end else begin
