@@ -249,8 +249,21 @@ module capture_buffer (
     end
   end
 
+  // Leave out the checks of gated registers from scan_en until the next reset. Every gate
+  // passes the clock while scan_en is high, so those registers then hold any value.
+  logic scan_seen = 1'b0;
+
+  always_ff @(posedge read_clk) begin
+    if (scan_en) begin
+      scan_seen <= 1'b1;
+    end else if (!read_rst_n) begin
+      scan_seen <= 1'b0;
+    end
+  end
+
   // Check that the read register holds what it would load on a held edge
-  assert property (@(posedge read_clk) disable iff (!read_rst_n || !checks_armed) !read_load |-> read_data === macro_data)
+  assert property (@(posedge read_clk) disable iff (!read_rst_n || !checks_armed || scan_en || scan_seen)
+    !read_load |-> read_data === macro_data)
     else $error("capture_buffer: macro output changed while the read register was held");
 `endif
 

@@ -369,6 +369,18 @@ module farrow_interp #(
     end
   end
 
+  // Leave out the checks of gated registers from scan_en until the next reset. Every gate
+  // passes the clock while scan_en is high, so those registers then hold any value.
+  logic scan_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      scan_seen <= 1'b1;
+    end else if (!rst_n) begin
+      scan_seen <= 1'b0;
+    end
+  end
+
   // Check that the window never shifts by one and by two at once
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(shift_one && shift_two))
     else $error("farrow_interp: window shift by one and by two in one cycle");
@@ -488,7 +500,8 @@ module farrow_interp #(
 
 `ifndef SYNTHESIS
       // Check that the stage holds its input on each edge where its clock is off
-      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !mu_odd_load |-> mu_stage === mu_before)
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en || scan_seen)
+        !mu_odd_load |-> mu_stage === mu_before)
         else $error("farrow_interp: mu stage %0d changed while its clock was off", m);
 `endif
     end else begin : g_mu_even
@@ -498,7 +511,8 @@ module farrow_interp #(
 
 `ifndef SYNTHESIS
       // Check that the stage holds its input on each edge where its clock is off
-      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !mu_even_load |-> mu_stage === mu_before)
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en || scan_seen)
+        !mu_even_load |-> mu_stage === mu_before)
         else $error("farrow_interp: mu stage %0d changed while its clock was off", m);
 `endif
     end

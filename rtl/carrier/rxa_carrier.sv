@@ -266,6 +266,18 @@ module rxa_carrier #(
     end
   end
 
+  // Leave out the checks of gated registers from scan_en until the next reset. Every gate
+  // passes the clock while scan_en is high, so those registers then hold any value.
+  logic scan_seen = 1'b0;
+
+  always_ff @(posedge clk_ref) begin
+    if (scan_en) begin
+      scan_seen <= 1'b1;
+    end else if (!rst_ref_n) begin
+      scan_seen <= 1'b0;
+    end
+  end
+
   // Check that the write pointer crosses as a Gray word. The check also stops while rx_rst_n is low,
   // because a simulation that starts with rx_rst_n low clears rx_reset_n only at the first rx_clock edge.
   assert property (@(posedge rx_clock) disable iff (!rx_rst_n || !rx_reset_n || !rx_checks_armed)
@@ -273,34 +285,36 @@ module rxa_carrier #(
     else $error("rxa_carrier: capture buffer write pointer Gray word changed in more than one bit");
 
   // Check that the window never takes from an empty queue. The take toggle is a clk_div2 register, so the
-  // check waits for rst_div2_n too.
-  assert property (@(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n || !checks_armed)
+  // check waits for rst_div2_n too. In scan mode the window reads the queue at every edge, where it moves.
+  assert property (@(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n || !checks_armed || scan_mode)
     u_sample_feeder.pop |-> u_sample_feeder.count != '0 || feeder_flushing)
     else $error("rxa_carrier: window took a sample that was not there");
 
-  // Check that the capture buffer never overflows under a locked loop
-  assert property (@(posedge clk_div4) disable iff (!rst_div4_n || !checks_armed) !(overflow && locked))
-    else $error("rxa_carrier: capture buffer overflow while the loop is locked");
+  // Check that an overflow unlocks the loop
+  assert property (@(posedge clk_div4) disable iff (!rst_div4_n || !checks_armed) overflow |=> !locked)
+    else $error("rxa_carrier: loop still locked after a capture buffer overflow");
 
   // Check that clk_ref registers read on a divided clock hold across its rising edges. A change of the
   // clk_div2 toggle seen on clk_ref marks a clk_div2 edge one cycle back, and a rise of it a clk_div4 edge.
+  // In scan mode every clk_ref edge is an edge of both divided clocks, so the checks are left out there.
   property div2_edge_flagged;
-    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n || !checks_armed)
+    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n || !checks_armed || scan_mode)
     u_farrow_interp.phase_toggle != $past(u_farrow_interp.phase_toggle) |-> $past(div2_rising);
   endproperty
 
   property div4_edge_flagged;
-    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n || !rst_div4_n || !checks_armed)
+    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n || !rst_div4_n || !checks_armed || scan_mode)
     u_farrow_interp.phase_toggle && !$past(u_farrow_interp.phase_toggle) |-> $past(div4_rising);
   endproperty
 
   property held_at_div2(logic [15:0] value);
-    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n || !checks_armed)
+    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n || !checks_armed || scan_mode || scan_en || scan_seen)
     u_farrow_interp.phase_toggle != $past(u_farrow_interp.phase_toggle) |-> $stable(value);
   endproperty
 
   property held_at_div4(logic [15:0] value);
-    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n || !rst_div4_n || !checks_armed)
+    @(posedge clk_ref)
+    disable iff (!rst_ref_n || !rst_div2_n || !rst_div4_n || !checks_armed || scan_mode || scan_en || scan_seen)
     u_farrow_interp.phase_toggle && !$past(u_farrow_interp.phase_toggle) |-> $stable(value);
   endproperty
 

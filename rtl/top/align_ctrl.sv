@@ -122,16 +122,30 @@ module align_ctrl (
     end
   end
 
+`ifndef SYNTHESIS
+  // Leave out the checks of gated registers from scan_en until the next reset. Every gate
+  // passes the clock while scan_en is high, so those registers then hold any value.
+  logic scan_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      scan_seen <= 1'b1;
+    end else if (!rst_n) begin
+      scan_seen <= 1'b0;
+    end
+  end
+
   // Check that the distances and the read index hold what they would load on a held edge
   for (genvar c = 0; c < 4; c++) begin : g_delay_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en || scan_seen)
       !delay_load |-> (lane_delay[c] === 11'(read_delay + offset[c])))
       else $error("aligner: lane %0d distance changed while held", c);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || scan_seen)
     !index_step |-> (set_index === ref_time[47:2] - {35'd0, read_delay} - 46'd1))
     else $error("aligner: read index changed while held");
+`endif
 
   assign active  = (state == FILL) | (state == RUN);
   assign running = state == RUN;

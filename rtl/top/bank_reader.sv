@@ -61,9 +61,24 @@ module bank_reader #(
     read_addr <= lane_next[8:1];
   end
 
+`ifndef SYNTHESIS
+  // Leave out the checks of gated registers from scan_en until the next reset. Every gate
+  // passes the clock while scan_en is high, so those registers then hold any value.
+  logic scan_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      scan_seen <= 1'b1;
+    end else if (!rst_n) begin
+      scan_seen <= 1'b0;
+    end
+  end
+
   // Check that the address holds what it would load on a held edge
-  assert property (@(posedge clk) disable iff (!rst_n) !index_step |-> (read_addr === lane_next[8:1]))
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || scan_seen)
+    !index_step |-> (read_addr === lane_next[8:1]))
     else $error("bank reader: read address changed while held");
+`endif
 
   // Hold the pair, bank and half of the index from ref_time 3 mod 4, one
   // edge after the read, until the next set
@@ -92,9 +107,12 @@ module bank_reader #(
       sample <= pair_word;
     end
 
+`ifndef SYNTHESIS
     // Check that the sample holds what it would load on a held edge
-    assert property (@(posedge clk) disable iff (!rst_n) !index_step |-> (sample === pair_word))
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en || scan_seen)
+      !index_step |-> (sample === pair_word))
       else $error("bank reader: lower sample changed while held");
+`endif
   end else begin : g_upper
     logic lane_load;
     logic lane_gate_enable;

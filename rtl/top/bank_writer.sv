@@ -93,8 +93,23 @@ module bank_writer #(
     write_addr <= ref_time[10:3];
   end
 
+`ifndef SYNTHESIS
+  // Leave out the checks of gated registers from scan_en until the next reset. Every gate
+  // passes the clock while scan_en is high, so those registers then hold any value.
+  logic scan_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      scan_seen <= 1'b1;
+    end else if (!rst_n) begin
+      scan_seen <= 1'b0;
+    end
+  end
+
   // Check that the address holds what it would load on a held edge
-  assert property (@(posedge clk) disable iff (!rst_n) !address_step |-> (write_addr === ref_time[10:3]))
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || scan_seen)
+    !address_step |-> (write_addr === ref_time[10:3]))
     else $error("bank writer: write address changed while held");
+`endif
 
 endmodule

@@ -70,8 +70,23 @@ module frame_bank (
   assert property (@(posedge clk) disable iff (!rst_n) !(write_enable && read_enable))
     else $error("frame bank: read and write requested in one cycle");
 
+`ifndef SYNTHESIS
+  // Leave out the checks of gated registers from scan_en until the next reset. Every gate
+  // passes the clock while scan_en is high, so those registers then hold any value.
+  logic scan_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      scan_seen <= 1'b1;
+    end else if (!rst_n) begin
+      scan_seen <= 1'b0;
+    end
+  end
+
   // Check that the read register holds what it would load on a held edge
-  assert property (@(posedge clk) disable iff (!rst_n) !read_load |-> (read_data === sram_data))
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || scan_seen)
+    !read_load |-> (read_data === sram_data))
     else $error("frame bank: macro output changed while the read register was held");
+`endif
 
 endmodule

@@ -882,6 +882,19 @@ module rxa_top (
     .frame_time     (frame_time)
   );
 
+`ifndef SYNTHESIS
+  // Leave out the checks of gated registers from scan_en until the next reset. Every gate
+  // passes the clock while scan_en is high, so those registers then hold any value.
+  logic scan_seen = 1'b0;
+
+  always_ff @(posedge clk_ref_root) begin
+    if (scan_en) begin
+      scan_seen <= 1'b1;
+    end else if (!rst_ref_n) begin
+      scan_seen <= 1'b0;
+    end
+  end
+
   // Check the divided clocks between clk_ref edges, where they are stable
   assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
     $rose(clk_div4) |-> $rose(clk_div2))
@@ -902,11 +915,11 @@ module rxa_top (
   for (genvar c = 0; c < 4; c++) begin : g_schedule_check
     for (genvar b = 0; b < 4; b++) begin : g_bank
       for (genvar k = 1; k < 8; k++) begin : g_distance
-        assert property (@(posedge clk_ref_root) disable iff (!rst_ref_n)
+        assert property (@(posedge clk_ref_root) disable iff (!rst_ref_n || scan_en || scan_seen)
           (read_enable[c][b / 2][b % 2] && slot >= k && $past(write_enable[c][b / 2][b % 2], k))
           |-> (read_addr[c][b / 2] != $past(write_addr[c][b / 2], k)))
           else $error("bank c%0d_%0d: read after write of one word in one schedule", c, b);
-        assert property (@(posedge clk_ref_root) disable iff (!rst_ref_n)
+        assert property (@(posedge clk_ref_root) disable iff (!rst_ref_n || scan_en || scan_seen)
           (write_enable[c][b / 2][b % 2] && slot >= k && $past(read_enable[c][b / 2][b % 2], k))
           |-> (write_addr[c][b / 2] != $past(read_addr[c][b / 2], k)))
           else $error("bank c%0d_%0d: write after read of one word in one schedule", c, b);
@@ -918,44 +931,45 @@ module rxa_top (
   // Check that every clk_ref register read on clk_div4 holds across each
   // clk_div4 rising edge. A zero-delay simulation gives such a reader the
   // value after the edge, while the silicon gives it the value before.
-  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode || scan_en || scan_seen)
     $rose(clk_div4) |-> $stable(lane_sample))
     else $error("lane samples changed at a clk_div4 edge");
 
-  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode || scan_en || scan_seen)
     $rose(clk_div4) |-> $stable(set_index))
     else $error("set index changed at a clk_div4 edge");
 
-  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode || scan_en || scan_seen)
     $rose(clk_div4) |-> $stable(align_state))
     else $error("aligner state changed at a clk_div4 edge");
 
-  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode || scan_en || scan_seen)
     $rose(clk_div4) |-> $stable(live))
     else $error("live carriers changed at a clk_div4 edge");
 
-  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode || scan_en || scan_seen)
     $rose(clk_div4) |-> $stable(pending))
     else $error("pending carriers changed at a clk_div4 edge");
 
-  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode || scan_en || scan_seen)
     $rose(clk_div4) |-> $stable(recovered))
     else $error("recovery flag changed at a clk_div4 edge");
 
-  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode || scan_en || scan_seen)
     $rose(clk_div4) |-> $stable(lost))
     else $error("carrier loss flags changed at a clk_div4 edge");
 
-  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode || scan_en || scan_seen)
     $rose(clk_div4) |-> $stable(sample_valid))
     else $error("slot status changed at a clk_div4 edge");
 
-  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode || scan_en || scan_seen)
     $rose(clk_div4) |-> $stable(frame_time))
     else $error("frame time changed at a clk_div4 edge");
 
-  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode)
+  assert property (@(negedge clk_ref) disable iff (!rst_ref_n || scan_mode || scan_en || scan_seen)
     $rose(clk_div4) |-> $stable(frame_seen))
     else $error("frame seen flag changed at a clk_div4 edge");
+`endif
 
 endmodule

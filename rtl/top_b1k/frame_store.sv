@@ -245,18 +245,33 @@ module frame_store (
   assert property (@(posedge clk) disable iff (scan_mode) macro_reading |=> (!macro_reading && !read_gate_enable))
     else $error("frame store: read register loaded, or bank read, one cycle after a read");
 
+`ifndef SYNTHESIS
+  // Leave out the checks of gated registers from scan_en until the next reset. Every gate
+  // passes the clock while scan_en is high, so those registers then hold any value.
+  logic scan_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      scan_seen <= 1'b1;
+    end else if (!rst_n) begin
+      scan_seen <= 1'b0;
+    end
+  end
+
   // Check that the read register holds what it would load on a held edge, but at the
   // edge after a read edge, where the macro's output is new. In scan mode the macro
   // reads between rising edges, so the check judges function mode.
-  assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode || scan_en || scan_seen)
     (!read_gate_enable && !read_edge) |-> (read_data === sram_data))
     else $error("frame store: macro output changed while the read register was held");
 
   // Check that held registers keep what they would load on a held edge
-  assert property (@(posedge clk) disable iff (!rst_n) !address_step |-> (write_addr === ref_time[12:3]))
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || scan_seen)
+    !address_step |-> (write_addr === ref_time[12:3]))
     else $error("frame store: write address changed while held");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !index_step |-> (read_addr === lane_next[10:1]))
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || scan_seen)
+    !index_step |-> (read_addr === lane_next[10:1]))
     else $error("frame store: read address changed while held");
 
   // Check that no word is read and written in one 8-cycle schedule. A request
@@ -266,12 +281,13 @@ module frame_store (
   assign slot = ref_time[2:0] - 3'd3;
 
   for (genvar k = 1; k < 8; k++) begin : g_distance
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en || scan_seen)
       (read_enable && slot >= k && $past(write_enable, k)) |-> (read_addr != $past(write_addr, k)))
       else $error("frame store: read after write of one word in one schedule");
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en || scan_seen)
       (write_enable && slot >= k && $past(read_enable, k)) |-> (write_addr != $past(read_addr, k)))
       else $error("frame store: write after read of one word in one schedule");
   end
+`endif
 
 endmodule
