@@ -12,6 +12,7 @@ include scripts/b1k_benches.mk
 include scripts/mutant_proofs.mk
 include scripts/sram_access.mk
 include scripts/bank_gate_proof.mk
+include scripts/loop_latency.mk
 include scripts/timing_correlation.mk
 
 .PHONY: all ci synth synth-carrier synth-top synth-b1k equiv
@@ -170,7 +171,7 @@ signoff-runs:
 	done; exit $$status
 
 signoff-own:
-	@status=0; for check in signoff-own-sta signoff-scan-sim signoff-fourstate sim-recovery signoff-own-faults signoff-sim-faults sim-recovery-fault bench-faults carrier-checks carrier-checks-faults mutant-proofs mutant-proofs-fault mutant-proofs-scan mutant-proofs-scan-fault bank-gate-proof bank-gate-proof-fault timing-correlation-check timing-correlation-faults; do \
+	@status=0; for check in signoff-own-sta signoff-scan-sim signoff-fourstate sim-recovery signoff-own-faults signoff-sim-faults sim-recovery-fault bench-faults carrier-checks carrier-checks-faults mutant-proofs mutant-proofs-fault mutant-proofs-scan mutant-proofs-scan-fault bank-gate-proof bank-gate-proof-fault loop-latency-fault timing-correlation-check timing-correlation-faults; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; exit $$status

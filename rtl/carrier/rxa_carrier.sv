@@ -348,26 +348,94 @@ module rxa_carrier #(
   assert property (held_at_div4(16'(fill)))
     else $error("rxa_carrier: fill level changed at a clk_div4 edge");
 
-  // Check the loop latency of each tag that the phase detector uses first-hand. A tag taken at a
-  // boundary (advance 2) reaches the window as a phase 6 clk_div2 edges later, and one taken as the
-  // spare at the clk_div4 edge before the boundary 7 edges later. The bound is 12 edges, or 6 clk_div4
-  // cycles. Each check also needs the detector, filter and NCO to have loaded in turn.
+  // Follow each tag from its take by the window to the boundary at which the window takes the phase
+  // that the tag produced, through the valid flag of each stage between. A tag counts at its first use
+  // in the phase detector, and only while the window runs, since the fill waits for the feeder.
+  // The bound is 12 clk_div2 edges, or 6 clk_div4 cycles. The loop's state is not defined in scan mode.
   localparam int LATENCY_LIMIT = 12;
-  localparam int LATENCY_TAKEN = 6;
-  localparam int LATENCY_SPARE = 7;
+  localparam int IN_FLIGHT     = 8;
 
-  assert property (@(posedge clk_div2) disable iff (!rst_div2_n || !rst_div4_n || !checks_armed)
-    $past(u_farrow_interp.output_now && u_farrow_interp.boundary_taken, LATENCY_TAKEN)
-    && $past(active, 5) && $past(active, 3) && $past(active, 1) && active
-    |-> u_farrow_interp.boundary && $past(u_rate_loop.error_valid, 3) && LATENCY_TAKEN <= LATENCY_LIMIT)
-    else $error("rxa_carrier: loop latency over the bound for a tag taken at a boundary");
+  int   edge_count = 0;
+  int   spare_time;
+  logic spare_fresh;
+  int   flight_time [IN_FLIGHT];
+  logic flight_counted [IN_FLIGHT];
+  int   flight_in = 0;
+  int   flight_out = 0;
+  logic filter_done;
+  int   filter_time;
+  logic filter_counted;
+  logic phase_ready;
+  int   phase_time;
+  logic phase_counted;
+  logic latency_tracked;
 
-  assert property (@(posedge clk_div2) disable iff (!rst_div2_n || !rst_div4_n || !checks_armed)
-    $past(u_farrow_interp.spare_taken, LATENCY_SPARE)
-    && $past(u_farrow_interp.output_now && u_farrow_interp.step != 2'd2, LATENCY_SPARE - 1)
-    && $past(active, 5) && $past(active, 3) && $past(active, 1) && active
-    |-> u_farrow_interp.boundary && $past(u_rate_loop.error_valid, 3) && LATENCY_SPARE <= LATENCY_LIMIT)
-    else $error("rxa_carrier: loop latency over the bound for a tag taken as the spare");
+  assign latency_tracked = rst_div2_n && rst_div4_n && checks_armed && !scan_mode && !scan_en && !scan_seen;
+
+  // Sample the window and the loop before their registers move, at each clk_div2 edge
+  always_ff @(posedge clk_div2) begin
+    edge_count <= edge_count + 1;
+
+    if (!latency_tracked) begin
+      spare_fresh <= 1'b0;
+      flight_out  <= flight_in;
+      filter_done <= 1'b0;
+      phase_ready <= 1'b0;
+    end else begin
+      // Note the take of each spare entry
+      if (u_farrow_interp.spare_taken) begin
+        spare_time  <= edge_count;
+        spare_fresh <= active;
+      end
+
+      if (u_farrow_interp.boundary) begin
+        // Measure the tag's latency where the window takes its phase
+        if (phase_ready && active && phase_counted) begin
+          assert (edge_count - phase_time <= LATENCY_LIMIT)
+            else $error("rxa_carrier: loop latency of %0d clk_div2 edges from a tag to its phase, over %0d",
+                        edge_count - phase_time, LATENCY_LIMIT);
+        end
+        phase_ready <= 1'b0;
+
+        // Queue each measured tag with the edge of its take
+        if (u_farrow_interp.output_now && !u_farrow_interp.starved && !u_farrow_interp.flush) begin
+          assert (flight_in - flight_out < IN_FLIGHT)
+            else $error("rxa_carrier: more than %0d measured tags in the loop", IN_FLIGHT);
+          if (u_farrow_interp.step == 2'd2) begin
+            flight_time[flight_in % IN_FLIGHT]    <= edge_count;
+            flight_counted[flight_in % IN_FLIGHT] <= 1'b1;
+          end else begin
+            flight_time[flight_in % IN_FLIGHT]    <= spare_time;
+            flight_counted[flight_in % IN_FLIGHT] <= spare_fresh;
+            spare_fresh                           <= 1'b0;
+          end
+          flight_in <= flight_in + 1;
+        end
+      end else if (!active || !enable) begin
+        // Drop the tags of a loop that restarts
+        flight_out  <= flight_in;
+        filter_done <= 1'b0;
+      end else begin
+        // Pass the filter's last update to the NCO, which adds it at this clk_div4 edge
+        filter_done <= 1'b0;
+        if (filter_done) begin
+          phase_ready   <= 1'b1;
+          phase_time    <= filter_time;
+          phase_counted <= filter_counted;
+        end
+
+        // Take the oldest queued tag into the filter with each valid error
+        if (u_rate_loop.error_valid) begin
+          assert (flight_in != flight_out)
+            else $error("rxa_carrier: loop filter updated without a measured tag");
+          filter_done    <= 1'b1;
+          filter_time    <= flight_time[flight_out % IN_FLIGHT];
+          filter_counted <= flight_counted[flight_out % IN_FLIGHT];
+          flight_out     <= flight_out + 1;
+        end
+      end
+    end
+  end
 `endif
 
 endmodule
