@@ -105,7 +105,8 @@ module capture_buffer (
     end
   end
 
-  // Report discards to the register side with a four-phase handshake
+  // Report discards to the register side with a four-phase handshake. The flush clears a
+  // request and a pending discard, because rst_n resets the register side without the write side.
   rxa_sync u_ack_sync (
     .clk     (write_clk),
     .rst_n   (write_rst_n),
@@ -117,6 +118,9 @@ module capture_buffer (
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
+      overflow_request <= 1'b0;
+      overflow_pending <= 1'b0;
+    end else if (write_flush) begin
       overflow_request <= 1'b0;
       overflow_pending <= 1'b0;
     end else begin
@@ -245,8 +249,21 @@ module capture_buffer (
     end
   end
 
+  // Leave out the checks of gated registers from scan_en until the next reset. Every gate
+  // passes the clock while scan_en is high, so those registers then hold any value.
+  logic scan_seen = 1'b0;
+
+  always_ff @(posedge read_clk) begin
+    if (scan_en) begin
+      scan_seen <= 1'b1;
+    end else if (!read_rst_n) begin
+      scan_seen <= 1'b0;
+    end
+  end
+
   // Check that the read register holds what it would load on a held edge
-  assert property (@(posedge read_clk) disable iff (!read_rst_n || !checks_armed) !read_load |-> read_data === macro_data)
+  assert property (@(posedge read_clk) disable iff (!read_rst_n || !checks_armed || scan_en || scan_seen)
+    !read_load |-> read_data === macro_data)
     else $error("capture_buffer: macro output changed while the read register was held");
 `endif
 

@@ -232,7 +232,7 @@ module farrow_interp #(
   assign starved       = (take_boundary | take_spare) & ~head_valid & ~flush;
 
   assign boundary_taken = take_boundary & head_valid & ~flush;
-  assign spare_taken    = take_spare & head_valid & ~flush;
+  assign spare_taken    = (take_fill | take_spare) & head_valid & ~flush;
 
   assign shift_one = (take_fill & head_valid & ~flush) | (boundary & active & (step == 2'd1));
   assign shift_two = take_boundary;
@@ -279,7 +279,7 @@ module farrow_interp #(
         if (start) begin
           active <= 1'b1;
         end
-        if ((take_fill | take_spare) & head_valid) begin
+        if (spare_taken) begin
           spare_full <= 1'b1;
         end else if (boundary & active & (step != 2'd0)) begin
           spare_full <= 1'b0;
@@ -294,7 +294,7 @@ module farrow_interp #(
 
   // Move the window by the NCO's advance and take the feeder head where needed
   assign window_shift = shift_one | shift_two;
-  assign spare_load   = take_fill | take_spare;
+  assign spare_load   = spare_taken;
 
   rxa_clock_gate u_shift_gate (
     .clk        (clk),
@@ -366,6 +366,18 @@ module farrow_interp #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       checks_armed <= 1'b1;
+    end
+  end
+
+  // Leave out the checks of gated registers from scan_en until the next reset. Every gate
+  // passes the clock while scan_en is high, so those registers then hold any value.
+  logic scan_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      scan_seen <= 1'b1;
+    end else if (!rst_n) begin
+      scan_seen <= 1'b0;
     end
   end
 
@@ -488,7 +500,8 @@ module farrow_interp #(
 
 `ifndef SYNTHESIS
       // Check that the stage holds its input on each edge where its clock is off
-      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !mu_odd_load |-> mu_stage === mu_before)
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en || scan_seen)
+        !mu_odd_load |-> mu_stage === mu_before)
         else $error("farrow_interp: mu stage %0d changed while its clock was off", m);
 `endif
     end else begin : g_mu_even
@@ -498,7 +511,8 @@ module farrow_interp #(
 
 `ifndef SYNTHESIS
       // Check that the stage holds its input on each edge where its clock is off
-      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !mu_even_load |-> mu_stage === mu_before)
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en || scan_seen)
+        !mu_even_load |-> mu_stage === mu_before)
         else $error("farrow_interp: mu stage %0d changed while its clock was off", m);
 `endif
     end
