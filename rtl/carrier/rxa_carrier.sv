@@ -348,92 +348,229 @@ module rxa_carrier #(
   assert property (held_at_div4(16'(fill)))
     else $error("rxa_carrier: fill level changed at a clk_div4 edge");
 
-  // Follow each tag from its take by the window to the boundary at which the window takes the phase
-  // that the tag produced, through the valid flag of each stage between. A tag counts at its first use
-  // in the phase detector, and only while the window runs, since the fill waits for the feeder.
-  // The bound is 12 clk_div2 edges, or 6 clk_div4 cycles. The loop's state is not defined in scan mode.
-  localparam int LATENCY_LIMIT = 12;
-  localparam int IN_FLIGHT     = 8;
+  // Follow each tag through the loop by its value. The check copies the tag from the feeder head at
+  // the window's take, forms the error, the filter's update and the NCO step from it, and compares each
+  // with the register that must hold it: the error where the filter updates, the rate and integrator
+  // after the update, the NCO phase at the next clk_div4 edge and the mu and advance that the window
+  // takes at the boundary after that. Only the filter's update is found by its valid flag, so a late
+  // flag shows as latency and late data as a mismatch. A tag's latency counts at its first use in the
+  // phase detector, and only while the window runs, since the fill waits for the feeder. The bound is
+  // 12 clk_div2 edges, or 6 clk_div4 cycles. The loop's state is not defined in scan mode.
+  localparam int     LATENCY_LIMIT   = 12;
+  localparam int     IN_FLIGHT       = 8;
+  localparam int     COARSE_ERROR    = 4096;
+  localparam longint INTEGRATOR_MOST = (64'sd1 <<< 39) - 1;
+  localparam longint RATE_MOST       = (64'sd1 <<< 31) - 1;
 
-  int   edge_count = 0;
-  int   spare_time;
-  logic spare_fresh;
-  int   flight_time [IN_FLIGHT];
-  logic flight_counted [IN_FLIGHT];
-  int   flight_in = 0;
-  int   flight_out = 0;
-  logic filter_done;
-  int   filter_time;
-  logic filter_counted;
-  logic phase_ready;
-  int   phase_time;
-  logic phase_counted;
-  logic latency_tracked;
+  // Integrator and rate after one update, in wide integers
+  function automatic longint integrator_update(longint integrator, longint error, longint gain, logic held);
+    longint sum;
+    sum = integrator + gain * error * 16;
+    if (held) begin
+      return integrator;
+    end else if (sum > INTEGRATOR_MOST) begin
+      return INTEGRATOR_MOST;
+    end else if (sum < -INTEGRATOR_MOST - 1) begin
+      return -INTEGRATOR_MOST - 1;
+    end
+    return sum;
+  endfunction
+
+  function automatic longint rate_update(longint nominal, longint error, longint gain, longint integrator);
+    longint sum;
+    sum = nominal - gain * error * 16 - ((integrator + 128) >>> 8);
+    if (sum < 0) begin
+      return 0;
+    end else if (sum > RATE_MOST) begin
+      return RATE_MOST;
+    end
+    return sum;
+  endfunction
+
+  int                 edge_count = 0;
+  logic [13:0]        spare_copy;
+  int                 spare_time;
+  logic               spare_fresh;
+  logic               spare_known;
+  logic               measured;
+  logic [13:0]        measured_tag;
+  logic [13:0]        measured_mu;
+  int                 measured_time;
+  logic               measured_counted;
+  logic               measured_known;
+  logic signed [21:0] flight_error   [IN_FLIGHT];
+  int                 flight_time    [IN_FLIGHT];
+  logic               flight_counted [IN_FLIGHT];
+  logic               flight_known   [IN_FLIGHT];
+  int                 flight_in = 0;
+  int                 flight_out = 0;
+  logic signed [21:0] head_error;
+  logic signed [21:0] filter_input;
+  logic               filter_coarse;
+  longint             integrator_expected;
+  logic               filter_done;
+  logic [31:0]        filter_rate;
+  logic signed [39:0] filter_integrator;
+  logic               filter_forced;
+  logic [1:0]         filter_forced_step;
+  int                 filter_time;
+  logic               filter_counted;
+  logic [32:0]        phase_sum_expected;
+  logic               phase_ready;
+  logic [29:0]        phase_expected;
+  logic [1:0]         advance_expected;
+  logic               window_ready;
+  logic [13:0]        mu_expected;
+  int                 phase_time;
+  logic               phase_counted;
+  int                 latency;
+  int                 latency_tags = 0;
+  int                 latency_least = 0;
+  int                 latency_most = 0;
+  int                 data_compared = 0;
+  logic               latency_tracked;
 
   assign latency_tracked = rst_div2_n && rst_div4_n && checks_armed && !scan_mode && !scan_en && !scan_seen;
+
+  // Take the RTL's error where the tag was taken before the check could copy it
+  assign head_error    = flight_error[flight_out % IN_FLIGHT];
+  assign filter_input  = flight_known[flight_out % IN_FLIGHT] ? head_error : $signed(error[21:0]);
+  assign filter_coarse = !locked && (filter_input >= COARSE_ERROR || filter_input <= -COARSE_ERROR);
+
+  assign integrator_expected = integrator_update(longint'(u_rate_loop.integrator), longint'(filter_input),
+                                                 longint'(ki), filter_coarse);
+
+  assign phase_sum_expected = {3'd0, u_rate_loop.phase} + {1'b0, filter_rate};
+  assign latency            = edge_count - phase_time;
 
   // Sample the window and the loop before their registers move, at each clk_div2 edge
   always_ff @(posedge clk_div2) begin
     edge_count <= edge_count + 1;
 
     if (!latency_tracked) begin
-      spare_fresh <= 1'b0;
-      flight_out  <= flight_in;
-      filter_done <= 1'b0;
-      phase_ready <= 1'b0;
+      spare_fresh  <= 1'b0;
+      spare_known  <= 1'b0;
+      measured     <= 1'b0;
+      flight_out   <= flight_in;
+      filter_done  <= 1'b0;
+      phase_ready  <= 1'b0;
+      window_ready <= 1'b0;
     end else begin
-      // Note the take of each spare entry
+      // Compare the mu that the interpolator took at the boundary before
+      if (window_ready) begin
+        assert (u_farrow_interp.mu_taken == mu_expected)
+          else $error("rxa_carrier: loop window took mu %0d, the NCO step gives %0d", u_farrow_interp.mu_taken,
+                      mu_expected);
+      end
+      window_ready <= 1'b0;
+
+      // Copy each tag that the spare entry takes
       if (u_farrow_interp.spare_taken) begin
+        spare_copy  <= head_tag;
         spare_time  <= edge_count;
         spare_fresh <= active;
+        spare_known <= 1'b1;
       end
 
       if (u_farrow_interp.boundary) begin
-        // Measure the tag's latency where the window takes its phase
-        if (phase_ready && active && phase_counted) begin
-          assert (edge_count - phase_time <= LATENCY_LIMIT)
-            else $error("rxa_carrier: loop latency of %0d clk_div2 edges from a tag to its phase, over %0d",
-                        edge_count - phase_time, LATENCY_LIMIT);
+        // Compare the NCO step and the window's advance with the update, and measure the latency
+        if (phase_ready && active) begin
+          assert (u_rate_loop.phase == phase_expected)
+            else $error("rxa_carrier: loop NCO phase 0x%h, the rate of the update gives 0x%h", u_rate_loop.phase,
+                        phase_expected);
+          assert (u_farrow_interp.step == advance_expected)
+            else $error("rxa_carrier: loop window advanced by %0d, the NCO step gives %0d", u_farrow_interp.step,
+                        advance_expected);
+          window_ready <= 1'b1;
+          mu_expected  <= phase_expected[29:16];
+          if (phase_counted) begin
+            assert (latency <= LATENCY_LIMIT)
+              else $error("rxa_carrier: loop latency of %0d clk_div2 edges from a tag to its phase, over %0d",
+                          latency, LATENCY_LIMIT);
+            latency_tags  <= latency_tags + 1;
+            latency_least <= latency_tags == 0 || latency < latency_least ? latency : latency_least;
+            latency_most  <= latency > latency_most ? latency : latency_most;
+          end
         end
         phase_ready <= 1'b0;
 
-        // Queue each measured tag with the edge of its take
+        // Note the tag of each measured output, corrected back to sample n
+        measured <= 1'b0;
         if (u_farrow_interp.output_now && !u_farrow_interp.starved && !u_farrow_interp.flush) begin
-          assert (flight_in - flight_out < IN_FLIGHT)
-            else $error("rxa_carrier: more than %0d measured tags in the loop", IN_FLIGHT);
+          measured    <= 1'b1;
+          measured_mu <= mu;
           if (u_farrow_interp.step == 2'd2) begin
-            flight_time[flight_in % IN_FLIGHT]    <= edge_count;
-            flight_counted[flight_in % IN_FLIGHT] <= 1'b1;
+            measured_tag     <= head_tag;
+            measured_time    <= edge_count;
+            measured_counted <= 1'b1;
+            measured_known   <= 1'b1;
           end else begin
-            flight_time[flight_in % IN_FLIGHT]    <= spare_time;
-            flight_counted[flight_in % IN_FLIGHT] <= spare_fresh;
-            spare_fresh                           <= 1'b0;
+            measured_tag     <= u_farrow_interp.step == 2'd1 ? spare_copy : spare_copy - 14'd4;
+            measured_time    <= spare_time;
+            measured_counted <= spare_fresh;
+            measured_known   <= spare_known;
+            spare_fresh      <= 1'b0;
           end
-          flight_in <= flight_in + 1;
         end
       end else if (!active || !enable) begin
         // Drop the tags of a loop that restarts
+        measured    <= 1'b0;
         flight_out  <= flight_in;
         filter_done <= 1'b0;
       end else begin
-        // Pass the filter's last update to the NCO, which adds it at this clk_div4 edge
+        // Form the error of the output measured at the boundary before, against T_k - D
+        if (measured) begin
+          assert (flight_in - flight_out < IN_FLIGHT)
+            else $error("rxa_carrier: loop holds more than %0d measured tags", IN_FLIGHT);
+          flight_error[flight_in % IN_FLIGHT]   <= $signed({measured_tag - u_rate_loop.expected, 8'd0})
+                                                   + $signed({12'd0, measured_mu[13:4]});
+          flight_time[flight_in % IN_FLIGHT]    <= measured_time;
+          flight_counted[flight_in % IN_FLIGHT] <= measured_counted;
+          flight_known[flight_in % IN_FLIGHT]   <= measured_known;
+          flight_in                             <= flight_in + 1;
+        end
+        measured <= 1'b0;
+
+        // Check the last update's result, then step the NCO by its rate
         filter_done <= 1'b0;
         if (filter_done) begin
-          phase_ready   <= 1'b1;
-          phase_time    <= filter_time;
-          phase_counted <= filter_counted;
+          assert (rate == filter_rate && u_rate_loop.integrator == filter_integrator)
+            else $error("rxa_carrier: loop filter loaded rate 0x%h and integrator 0x%h, the error gives 0x%h and 0x%h",
+                        rate, u_rate_loop.integrator, filter_rate, filter_integrator);
+          phase_ready      <= 1'b1;
+          phase_expected   <= phase_sum_expected[29:0];
+          advance_expected <= filter_forced ? filter_forced_step : phase_sum_expected[31:30];
+          phase_time       <= filter_time;
+          phase_counted    <= filter_counted;
+          data_compared    <= data_compared + 1;
         end
 
-        // Take the oldest queued tag into the filter with each valid error
+        // Update the filter with the oldest error at each valid flag
         if (u_rate_loop.error_valid) begin
           assert (flight_in != flight_out)
             else $error("rxa_carrier: loop filter updated without a measured tag");
-          filter_done    <= 1'b1;
-          filter_time    <= flight_time[flight_out % IN_FLIGHT];
-          filter_counted <= flight_counted[flight_out % IN_FLIGHT];
-          flight_out     <= flight_out + 1;
+          assert (!flight_known[flight_out % IN_FLIGHT] || error == 24'(head_error))
+            else $error("rxa_carrier: loop filter took error %0d, the tag taken at edge %0d gave %0d",
+                        $signed(error), flight_time[flight_out % IN_FLIGHT], head_error);
+          filter_done        <= 1'b1;
+          filter_integrator  <= 40'(integrator_expected);
+          filter_rate        <= 32'(rate_update(longint'(rate_nom), longint'(filter_input), longint'(kp),
+                                                integrator_expected));
+          filter_forced      <= filter_coarse;
+          filter_forced_step <= filter_input < 0 ? 2'd2 : 2'd0;
+          filter_time        <= flight_time[flight_out % IN_FLIGHT];
+          filter_counted     <= flight_counted[flight_out % IN_FLIGHT];
+          flight_out         <= flight_out + 1;
         end
       end
+    end
+  end
+
+  // Report the latencies seen, where a run asks for them
+  final begin
+    if ($test$plusargs("loop_latency_report")) begin
+      $display("%m: loop latency of %0d tags from %0d to %0d clk_div2 edges, %0d updates followed to the window",
+               latency_tags, latency_least, latency_most, data_compared);
     end
   end
 `endif
