@@ -68,10 +68,13 @@ ci-recovery:
 	@echo "ci: recovery run"
 	@$(MAKE) --no-print-directory sim-recovery sim-recovery-fault
 
-# Frame-bank launch gates against release 1.7 at the macro pins, and the proof's broken copies
+# Frame-bank launch gates against release 1.7 at the macro pins, and the proof's broken copies;
+# the loop latency check on the RTL and on its broken copies
 ci-proof:
 	@echo "ci: bank gate proof"
 	@$(MAKE) --no-print-directory bank-gate-proof bank-gate-proof-fault
+	@echo "ci: loop latency check"
+	@$(MAKE) --no-print-directory loop-latency-fault
 
 # Synthesis of both levels, and the partition through global placement
 ci-flow: $(CARRIER_NETLIST) $(TOP_NETLIST) $(B1K_NETLIST) check-placed check-placed-faults
