@@ -44,7 +44,8 @@ and the RTL assertions are checked in every testbench run.
      - medium
      - Latency counts from the clk_div2 edge at which the window takes the
        tagged sample. The plan is 4 clk_div4 cycles against the bound of 6.
-     - RTL assertion on loop latency, on every tag
+     - RTL check that follows each tag's value to its phase (over 12 clk_div2
+       edges fails), seen firing on five broken copies by ``make loop-latency-fault``
    * - R3
      - With bank slots tied only to clk_div4, a read register reloads between
        the two halves of a word, and a writer's even sample overwrites a word

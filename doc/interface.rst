@@ -300,8 +300,10 @@ n+ceil((TAPS-1)/2). Results are rounded to the nearest and saturated to 16 bits.
 
 The latency from the clk_div2 edge at which the window takes a tagged sample to
 the clk_div2 edge at which the interpolator takes the phase that this tag
-produced is at most 6 clk_div4 cycles. An assertion in the RTL checks it on
-every tag.
+produced is at most 6 clk_div4 cycles. An assertion in the RTL checks it for every
+tag at its first use by the phase detector once the window has filled, and checks
+that the error, the rate, the NCO phase and ``mu`` that follow are the ones this tag
+produced.
 
 At +100 ppm the window advances by two samples a few tens of times in 10,000
 outputs, mostly in pairs of 0 and 2 while ``mu`` sits near a wrap. The window

@@ -1103,12 +1103,11 @@ RTL may widen them, never narrow them.
 The loop aims output k at reference time ``T_k - D``. ``D`` is 304 clk_ref periods.
 At lock the buffer holds (D - P) / 2 words, where P is the time in clk_ref periods
 that a sample spends outside the buffer between its tag and the bank writer. With
-the RTL's pipeline the buffer settles at 129 to 132 of its 256 words in a 2 ms
-simulation at +-100 ppm, near half full, with room on both sides for the
-start-up spread and for the slewing during pull-in. Measured in that simulation,
-output k carries the input at ``T_k - D`` plus about 2.5 clk_ref periods, the
-same on every carrier; the difference is the Gray register's lag and the
-synchronizer.
+the RTL's pipeline ``FILL`` reads 127 to 129 of the 256 words once the loop has
+settled, near half full, with room on both sides for the start-up spread and for
+the slewing during pull-in. Output k carries the input at ``T_k - D`` plus 2 to 3
+clk_ref periods, the same on every carrier, because the tag lags the capture by the
+Gray register and the synchronizer (interface specification, section Receive path).
 
 Latency
 ~~~~~~~
@@ -1117,7 +1116,16 @@ Loop latency counts from the clk_div2 edge at which the window takes a tagged
 sample to the clk_div2 edge at which the interpolator takes the phase that this tag
 produced. Time that a sample waits in the buffer or the feeder is outside the loop,
 since its tag fixes when it was captured. The specification's bound is 6 clk_div4
-cycles, and an RTL assertion checks it on every tag.
+cycles. An RTL check in ``rxa_carrier`` copies each tag as the window takes it, forms
+its error, and follows that value through the filter's error, rate and integrator,
+the NCO phase and the window's ``mu``, each compared exactly with what the
+specification's formulas give. It fails where a value differs or where the tag's
+phase arrives more than 12 clk_div2 edges after its take. ``make loop-latency-fault``
+runs it on five broken copies (four more clk_div4 registers ahead of the filter, a
+late error value, a filter on a flag of its own, a register between the rate and the
+NCO, a late ``mu``), and each must stop on its own part of the check. The bench runs
+measure 6 edges for a tag taken at a boundary and 7 for one taken as the spare
+entry.
 
 .. list-table::
    :header-rows: 1
