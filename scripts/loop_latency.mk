@@ -2,7 +2,7 @@
 
 LOOP_LATENCY_DIR ?= build/loop-latency-fault
 LOOP_LATENCY_CASE_DIR ?= tests/cases
-LOOP_LATENCY_ARGS := +test=advance +seed=3 +loop_latency_report
+LOOP_LATENCY_ARGS := +test=advance +seed=3
 
 # Broken copies, each with the part of the check that must fire on it
 LOOP_LATENCY_FAULTS ?= stages:latency error_late:error filter_late:rate rate_late:phase mu_late:mu

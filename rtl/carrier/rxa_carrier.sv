@@ -566,12 +566,10 @@ module rxa_carrier #(
     end
   end
 
-  // Report the latencies seen, where a run asks for them
+  // Report the latencies seen
   final begin
-    if ($test$plusargs("loop_latency_report")) begin
-      $display("%m: loop latency of %0d tags from %0d to %0d clk_div2 edges, %0d updates followed to the window",
-               latency_tags, latency_least, latency_most, data_compared);
-    end
+    $display("%m: loop latency of %0d tags from %0d to %0d clk_div2 edges, %0d updates followed to the window",
+             latency_tags, latency_least, latency_most, data_compared);
   end
 `endif
 
