@@ -89,7 +89,16 @@ module rxa_tb;
   real worst_drift   = 0.0;   // largest window delay change of one carrier
   real worst_curve   = 0.0;   // largest residual of the tone's recurrence
 
+  // After scan_en has been high in function mode or in scan capture, the state is not defined
+  // until rst_n asserts. Bench checks that fire in that time are counted apart and not judged.
+  bit state_undefined = 1'b0;
+  int unjudged        = 0;
+
   function automatic void fail(input string message);
+    if (state_undefined) begin
+      unjudged++;
+      return;
+    end
     errors++;
     if (errors <= error_limit) $display("%t ERROR %s", $realtime, message);
     if (errors == error_limit) $display("%t further errors are counted but not printed", $realtime);
@@ -213,6 +222,9 @@ module rxa_tb;
   int      frame_samples [4] = '{default: 512};
   int      frame_shift   [4] = '{default: 0};
   bit      force_frame   [4] = '{default: 1'b0};
+  bit      frame_periodic[4] = '{default: 1'b1};   // frame words every frame_samples samples
+  int      frame_solo    [4] = '{default: 0};      // after a receive reset, the one frame word on this I word
+  int      frame_countdown[4] = '{default: 0};
   int      rx_edges_up   [4] = '{default: 0};    // rx rises since rx_rst_n release
   real     tone_mhz      [4] = '{default: 0.1};
   real     tone_phase    [4] = '{default: 0.0};
@@ -287,7 +299,7 @@ module rxa_tb;
       if (rx_rst_n[c] !== 1'b1 || rx_edges_up[c] <= 2) kind = STROBE_IGNORED;
       else if (rst_n !== 1'b1 || $realtime < release_time + 1000.0) kind = STROBE_UNSURE;
       strobes[c].push_back('{t: $realtime, kind: kind});
-      if (strobes[c].size() > 64) void'(strobes[c].pop_front());
+      if (strobes[c].size() > 256) void'(strobes[c].pop_front());
     end
   endtask
 
@@ -313,6 +325,10 @@ module rxa_tb;
         rx_edges_up[c]    = 0;
         rx_rst_rose_at[c] = $realtime;
         if (rx_rst_inject[c]) force_frame[c] = 1'b1;
+        if (frame_solo[c] > 0) begin
+          frame_periodic[c]  = 1'b0;
+          frame_countdown[c] = frame_solo[c];
+        end
         rx_reset_released(c);
       end
     end
@@ -331,7 +347,11 @@ module rxa_tb;
     end
     q_word = rx_next_q[c];
     if (!q_word) begin
-      if ((rx_samples[c] + frame_shift[c]) % frame_samples[c] == 0) word_frame = 1'b1;
+      if (frame_periodic[c] && (rx_samples[c] + frame_shift[c]) % frame_samples[c] == 0) word_frame = 1'b1;
+      if (frame_countdown[c] > 0) begin
+        frame_countdown[c]--;
+        if (frame_countdown[c] == 0) word_frame = 1'b1;
+      end
       if (force_frame[c]) begin
         word_frame = 1'b1;
         force_frame[c] = 1'b0;
@@ -394,6 +414,7 @@ module rxa_tb;
   bit     admit_block     [4] = '{default: 1'b0};
   longint hold_until      [4] = '{default: 0};
   bit     magnitude_only  [4] = '{default: 1'b0};    // during hold_until, still check the I/Q magnitude
+  bit     admit_unjudged  [4] = '{default: 1'b0};    // an admission at a delay that the loop settings move
   real    epoch_at        [4] = '{default: 0.0};     // strobes before this can't admit
   int     lock_phase      [4] = '{default: 0};       // 0 unknown, 1 unlocked seen, 2 locked seen
   real    lock_seen_at    [4] = '{default: 0.0};
@@ -555,6 +576,83 @@ module rxa_tb;
     if (admit_pending[c]) check_admission(c);
   endfunction
 
+  // Lane probe: the first sets after an admission, judged against a delay fitted afterwards
+
+  // With both gains at 0 the sampling step is RATE_NOM in every output, so a live lane keeps one
+  // delay that moves by (1 - RATE_NOM) x 4 clk_ref periods an output. For RATE_NOM 0x3FFF0000 that
+  // is 0.53 ns over the probe's 272 sets, and 1 ns covers it and the fit's own error. Every set,
+  // the first one included, must match the tone fitted over the last 256 within that time error
+  // at the tone's slope, plus twice the interpolator's rounding.
+  localparam int  PROBE_FIRST = 16;
+  localparam int  PROBE_SETS  = PROBE_FIRST + FIT_SETS;
+  localparam real PROBE_NS    = 1.0;
+
+  typedef struct {
+    real t;
+    int  yi;
+    int  yq;
+  } probe_t;
+
+  bit     probe_on   [4] = '{default: 1'b0};
+  bit     probe_done [4] = '{default: 1'b0};
+  real    probe_worst[4] = '{default: 0.0};
+  probe_t probe_sets [4][$];
+
+  function automatic void probe_take(input int c, input real t_set, input int yi, input int yq);
+    if (lane_state[c] != LANE_LIVE) begin
+      probe_sets[c].delete();
+      return;
+    end
+    probe_sets[c].push_back('{t: t_set, yi: yi, yq: yq});
+    if (probe_sets[c].size() < PROBE_SETS) return;
+    probe_on[c]   = 1'b0;
+    probe_done[c] = 1'b1;
+    probe_judge(c);
+  endfunction
+
+  function automatic void probe_judge(input int c);
+    real cc, ss, cs, ic, is, qc, qs, det, ai, bi, aq, bq, angle, expect_i, expect_q, tol, w, error;
+    int  bad;
+    w = omega(c);
+    cc = 0.0; ss = 0.0; cs = 0.0; ic = 0.0; is = 0.0; qc = 0.0; qs = 0.0;
+    for (int k = PROBE_FIRST; k < PROBE_SETS; k++) begin
+      angle = w * probe_sets[c][k].t + tone_phase[c];
+      cc += $cos(angle) * $cos(angle);
+      ss += $sin(angle) * $sin(angle);
+      cs += $cos(angle) * $sin(angle);
+      ic += real'(probe_sets[c][k].yi) * $cos(angle);
+      is += real'(probe_sets[c][k].yi) * $sin(angle);
+      qc += real'(probe_sets[c][k].yq) * $cos(angle);
+      qs += real'(probe_sets[c][k].yq) * $sin(angle);
+    end
+    det = cc * ss - cs * cs;
+    ai = (ic * ss - is * cs) / det;
+    bi = (is * cc - ic * cs) / det;
+    aq = (qc * ss - qs * cs) / det;
+    bq = (qs * cc - qc * cs) / det;
+    bad = 0;
+    for (int k = 0; k < PROBE_SETS; k++) begin
+      angle = w * probe_sets[c][k].t + tone_phase[c];
+      expect_i = ai * $cos(angle) + bi * $sin(angle);
+      expect_q = aq * $cos(angle) + bq * $sin(angle);
+      tol = TONE_AMPLITUDE * w * PROBE_NS + 2.0 * INTERP_LSB;
+      error = real'(probe_sets[c][k].yi) - expect_i;
+      if (error < 0.0) error = -error;
+      if (real'(probe_sets[c][k].yq) - expect_q > error) error = real'(probe_sets[c][k].yq) - expect_q;
+      if (expect_q - real'(probe_sets[c][k].yq) > error) error = expect_q - real'(probe_sets[c][k].yq);
+      if (error > probe_worst[c]) probe_worst[c] = error;
+      if (error > tol) begin
+        bad++;
+        if (bad <= 3)
+          lane_fail(c, $sformatf("live set %0d after admission at %0.1f ns: I %0d Q %0d, the tone fitted over the next %0d sets gives %0.1f %0.1f, allowed %0.1f",
+                                 k, probe_sets[c][k].t, probe_sets[c][k].yi, probe_sets[c][k].yq, FIT_SETS, expect_i, expect_q, tol));
+      end
+    end
+    note($sformatf("carrier %0d: %0d live sets from its admission on, within %0.1f LSB of the tone fitted over the last %0d",
+                   c, PROBE_SETS, probe_worst[c], FIT_SETS));
+    probe_sets[c].delete();
+  endfunction
+
   // The first live sample must follow a frame word captured after the carrier's last disturbance
   function automatic void check_admission(input int c);
     real represented;
@@ -678,7 +776,8 @@ module rxa_tb;
           note($sformatf("carrier %0d live from timestamp %0d (s0 %0s)", c, ts,
                          (((longint'(ts) >> 2) - lane_offset[c]) % 2 == 0) ? "even" : "odd"));
           fit_clear(c);
-          if (dref_known[c]) check_admission(c);
+          if (admit_unjudged[c]) admit_pending[c] = 1'b0;
+          else if (dref_known[c]) check_admission(c);
         end
       end else if (yi[c] == 0 && yq[c] == 0) begin
         if (!may_drop[c]) lane_fail(c, "dropped with no cause");
@@ -696,6 +795,7 @@ module rxa_tb;
       end else if (magnitude_only[c]) begin
         check_magnitude(c, longint'(ts), yi[c], yq[c]);
       end
+      if (probe_on[c]) probe_take(c, t_set, yi[c], yq[c]);
     end
 
     // consecutive samples of a lane follow the tone's recurrence
@@ -1945,8 +2045,82 @@ module rxa_tb;
     wait_live(4'hF, 300000.0);
     run_fits(1);
 
+    note("capture overflow on a locked carrier, then rst_n");
+    for (int c = 0; c < 3; c++) overflow_reset(c, 8 * c);
+    run_fits(1);
+
     note("lost carriers at 0 ppm from power-on");
     lost_carriers();
+  endtask
+
+  // Stop a locked carrier's window by LOCK ffffffff, both gains at 0 and RATE_NOM 0, so that its
+  // capture buffer overflows while the loop is still locked. The flag sets and unlocks the loop.
+  // Its words are held back until the buffer holds exactly 256, so that the word that overflows it
+  // comes at a known time, and flow on after it. STATUS is read at once, and rst_n follows at its
+  // minimum length a given number of clk_ref cycles after the response, with the receive clocks
+  // running and every receive reset high, while the overflow still crosses to the register side.
+  // rst_n clears both sides of the capture buffer, so the carrier's STATUS, read as the first
+  // access after release and again later, must show no overflow.
+  task automatic overflow_reset(input int c, input int lag);
+    logic [31:0] value;
+    logic [31:0] header;
+    logic [31:0] response [2];
+    int          waited;
+    int          held;
+    bit          ok;
+    poll_stop();
+    cfg_read(c, CAR_STATUS, value, STATUS_OK);
+    if (value[2:0] !== 3'b001) fail($sformatf("carrier %0d STATUS %08h before its window is stopped, expected locked", c, value));
+    flags_allowed[c] = 1'b1;
+    lane_disturb(c, 1'b1, 4096);
+    hold_until[c]  = set_count + 64'd1_000_000;
+    admit_block[c] = 1'b1;
+    cfg_write(c, CAR_LOCK, 32'hFFFF_FFFF, STATUS_OK);
+    cfg_write(c, CAR_GAINS, 32'h0, STATUS_OK);
+    cfg_write(c, CAR_RATE_NOM, 32'h0, STATUS_OK);
+    run_cycles(16);
+    rx_gap[c] = 1 << 30;
+    run_cycles(8);
+    cfg_read(c, CAR_FILL, value, STATUS_OK);
+    held = int'(value[8:0]);
+    rx_let_through(c, 256 - held);
+    run_cycles(8);
+    frame_stop();
+    cfg_acquire();
+    rx_let_through(c, 1);
+    rx_gap[c] = 0;
+    for (int tries = 0; tries < 4; tries++) begin
+      read_at_once(c, CAR_STATUS, value, waited);
+      if (value[1]) break;
+    end
+    if (value[1:0] !== 2'b10)
+      fail($sformatf("carrier %0d STATUS %08h after a word arrived at 256 words held, expected overflow and no lock", c, value));
+    repeat (lag) @(ref_tick);
+    note($sformatf("rst_n %0d clk_ref cycles after carrier %0d's STATUS showed its overflow", lag, c));
+    rst_assert_now();
+    cfg_out_ready  = 1'b1;
+    header         = cfg_header(OP_READ, c, next_tag(), CAR_STATUS);
+    cfg_resp_words = 2;
+    cfg_in_last    = 1'b1;
+    rst_release(RST_MIN_REF_CYCLES, 1'b1, header);
+    waited = 0;
+    do begin
+      @(div4_tick);
+      waited++;
+    end while (!cfg_taken && waited < 16);
+    cfg_in_valid = 1'b0;
+    cfg_in_last  = 1'b0;
+    cfg_collect(2, response, ok);
+    cfg_release();
+    if (ok && response[1][2:0] !== 3'b000)
+      fail($sformatf("carrier %0d STATUS reads %08h as the first access after rst_n, expected bits 2:0 at 0", c, response[1]));
+    run_cycles(32);
+    cfg_read(c, CAR_STATUS, value, STATUS_OK);
+    if (value[2:1] !== 2'b00) fail($sformatf("carrier %0d STATUS %08h 32 clk_div4 cycles after rst_n, expected no capture flag", c, value));
+    flags_allowed[c] = 1'b0;
+    hold_until[c]    = 0;
+    enable_aligner();
+    wait_live(4'hF, 300000.0);
   endtask
 
   // Reset the top in mid-traffic and read a carrier's FILL as the first access, a given number of
@@ -2122,7 +2296,50 @@ module rxa_tb;
     enable_aligner();
     wait_live(4'hF, 300000.0);
     run_fits(1);
+
+    scan_enable_burst(2000);
+    enable_aligner();
+    wait_live(4'hF, 300000.0);
+    run_fits(1);
     note($sformatf("%0d resets of the top, %0d high pulses cut to one clk_ref period", reset_count, cut_pulses));
+  endtask
+
+  // scan_en at 1 for 8 clk_ref cycles with the aligner running, then at random for a number of
+  // cycles, then at 0 for 64 cycles before rst_n. The state is not defined from the first cycle
+  // with scan_en at 1 until rst_n asserts, so the bench judges no output in that time, while the
+  // RTL's assertions stay on. From rst_n on every check applies again.
+  task automatic scan_enable_burst(input int random_cycles);
+    bit judged;
+    note($sformatf("scan_en at 1 for 8 clk_ref cycles with the aligner running, then at random for %0d, then 0 and rst_n",
+                   random_cycles));
+    poll_stop();
+    frame_stop();
+    cfg_acquire();
+    for (int c = 0; c < 4; c++) begin
+      may_drop[c]       = 1'b1;
+      unlock_allowed[c] = 1'b1;
+    end
+    @(ref_tick);
+    judged          = clock_judge;
+    state_undefined = 1'b1;
+    port_judge      = 1'b0;
+    clock_judge     = 1'b0;
+    scan_en         = 1'b1;
+    repeat (8) @(ref_tick);
+    repeat (random_cycles) begin
+      scan_en = 1'($urandom_range(0, 1));
+      @(ref_tick);
+    end
+    scan_en = 1'b0;
+    repeat (64) @(ref_tick);
+    rst_assert_now();
+    state_undefined = 1'b0;
+    port_judge      = 1'b1;
+    clock_judge     = judged;
+    note($sformatf("%0d bench checks fired while the state was not defined, not judged", unjudged));
+    cfg_release();
+    rst_release(RST_MIN_REF_CYCLES, 1'b0, '0);
+    run_cycles(8);
   endtask
 
   // Stall the output for a number of cycles and check the sets missing.
@@ -2238,6 +2455,125 @@ module rxa_tb;
     if (frames_seen - strobes_before != 4)
       fail($sformatf("%0d frame strobes from the close frame_sync edges, expected 4", frames_seen - strobes_before));
     note($sformatf("%0d frame sync pulses, %0d frame strobes on the output", frame_pulses, frames_seen));
+
+    fill_settings();
+    for (int step = 0; step < 8; step++) fill_single_frame(step);
+    fill_restore();
+    note("window fill after a receive reset, a frame word on every sample");
+    fill_settings();
+    fill_every_frame();
+    fill_restore();
+  endtask
+
+  // Window fill after a receive reset
+
+  // Loop settings under which the window stands still until the loop locks, and locks at the first
+  // output within 20 clk_ref periods: gains 0, RATE_NOM 1 - 2^-14, LOCK threshold 0x1400, count 1
+  localparam logic [31:0] FILL_RATE_NOM = 32'h3FFF_0000;
+  localparam logic [31:0] FILL_LOCK     = 32'h0001_1400;
+
+  task automatic fill_settings();
+    for (int c = 0; c < 4; c++) begin
+      lane_disturb(c, 1'b0, 0);
+      admit_unjudged[c] = 1'b1;
+      hold_until[c] = set_count + 64'd1_000_000;
+      cfg_write(c, CAR_GAINS, 32'h0, STATUS_OK);
+      cfg_write(c, CAR_RATE_NOM, FILL_RATE_NOM, STATUS_OK);
+      cfg_write(c, CAR_LOCK, FILL_LOCK, STATUS_OK);
+    end
+  endtask
+
+  // Reset every receive path for 8 cycles at once, each released before an I or a Q word
+  task automatic fill_resets(input bit release_on_q);
+    for (int c = 0; c < 4; c++) begin
+      rx_rst_len[c]       = RST_MIN_RX_CYCLES;
+      rx_rst_release_q[c] = release_on_q;
+      rx_rst_inject[c]    = 1'b0;
+      rx_rst_cmd[c]       = 1'b1;
+    end
+    for (int c = 0; c < 4; c++) wait (!rx_rst_cmd[c] && !rx_rst_active[c]);
+  endtask
+
+  // Restore the loops, let them settle at their old delay and admit the carriers again at
+  // frame words every 512 samples
+  task automatic fill_restore();
+    for (int c = 0; c < 4; c++) begin
+      cfg_write(c, CAR_RATE_NOM, RESET_RATE_NOM, STATUS_OK);
+      cfg_write(c, CAR_GAINS, RESET_GAINS, STATUS_OK);
+      cfg_write(c, CAR_LOCK, RESET_LOCK, STATUS_OK);
+    end
+    run_cycles(1500);
+    for (int c = 0; c < 4; c++) begin
+      frame_samples[c]  = 512;
+      frame_periodic[c] = 1'b1;
+      frame_solo[c]     = 0;
+      admit_block[c]    = 1'b0;
+      admit_unjudged[c] = 1'b0;
+      magnitude_only[c] = 1'b0;
+      hold_until[c]     = set_count + 16;
+      fit_clear(c);
+    end
+    wait_live(4'hF, 300000.0);
+    run_fits(1);
+  endtask
+
+  // Frame words on every second sample, then a receive reset after which one frame word comes, on
+  // the third I word. The loop locks long after that word has passed sample n, so its output is
+  // unlocked and carries no mark, and no carrier may be admitted until a later frame word.
+  // The receive clocks restart at a new phase for each step, and the resets alternate between
+  // releases before an I word and before a Q word, so that the words reach the window at every
+  // phase of its clk_div2 pairs.
+  task automatic fill_single_frame(input int step);
+    logic [31:0] value;
+    note($sformatf("window fill after a receive reset released before a%0s word, one frame word after it, receive clocks moved by %0.1f ns",
+                   step % 2 ? " Q" : "n I", 4.1 * (step / 2)));
+    for (int c = 0; c < 4; c++) begin
+      admit_block[c]   = 1'b0;
+      frame_periodic[c] = 1'b1;
+      frame_samples[c] = 2;
+      frame_solo[c]    = 0;
+      rx_restart(c, 1.3 + 3.7 * c + 4.1 * (step / 2));
+      frame_solo[c]    = 3;
+    end
+    run_cycles(300);
+    fill_resets(step % 2);
+    for (int c = 0; c < 4; c++) admit_block[c] = 1'b1;
+    run_cycles(600);
+    for (int c = 0; c < 4; c++) begin
+      cfg_read(c, CAR_STATUS, value, STATUS_OK);
+      if (value[0] !== 1'b1)
+        fail($sformatf("carrier %0d STATUS %08h 600 outputs after its reset, expected locked with LOCK %08h", c, value, FILL_LOCK));
+    end
+    cfg_read(UNIT_TOP, TOP_STATUS, value, STATUS_OK);
+    if (value[11:8] !== 4'h0 || value[7:4] !== 4'h0)
+      fail($sformatf("top STATUS %08h with no frame word since the one after each receive reset, expected no carrier pending or live", value));
+  endtask
+
+  // A frame word on every sample, so that each carrier is admitted at its first locked output. Every
+  // live set from the admission on must be an interpolation of the tone.
+  task automatic fill_every_frame();
+    bit done;
+    // Print this phase's lane errors even where the first phase has used up their limit
+    lane_errors = '{default: 0};
+    for (int c = 0; c < 4; c++) frame_samples[c] = 1;
+    run_cycles(300);
+    for (int c = 0; c < 4; c++) begin
+      probe_sets[c].delete();
+      probe_done[c]     = 1'b0;
+      probe_on[c]       = 1'b1;
+      magnitude_only[c] = 1'b1;
+    end
+    fill_resets(1'b0);
+    repeat (200) begin
+      run_cycles(64);
+      done = 1'b1;
+      for (int c = 0; c < 4; c++) if (!probe_done[c]) done = 1'b0;
+      if (done) break;
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (!probe_done[c]) fail($sformatf("carrier %0d was not live for %0d sets after its reset", c, PROBE_SETS));
+      probe_on[c] = 1'b0;
+    end
   endtask
 
   // Restart a receive clock at a new phase under its reset
@@ -2752,6 +3088,91 @@ module rxa_tb;
     run_fits(2);
     for (int c = 0; c < 4; c++)
       if (lane_state[c] != LANE_LIVE) fail($sformatf("carrier %0d is not live after the rate steps", c));
+
+    integrator_pull_in();
+  endtask
+
+  // Pull-in from a RATE_NOM far from the input rate
+
+  // At 0 ppm the loop must end with its integrator at (RATE_NOM - 1) x 2^38, beyond +-2^35 for
+  // every RATE_NOM here, and inside the 40-bit limits. Once settled, the mean rate is 1.0 and the
+  // phase error keeps within two tag quanta of 0 (512 units), one for the tag's resolution and one
+  // for where the receive edge falls between clk_ref edges. The proportional path then moves
+  // RATE_EST by at most Kp x 512 x 2^4 = 2^24 units of 2^-30 from 1.0, so 2^-6.
+  localparam logic [31:0] PULL_GAINS = 32'h0200_0800;
+  localparam logic [31:0] PULL_LOCK  = 32'h0010_2000;
+  localparam int          PULL_ERROR = 512;
+  localparam longint      PULL_RATE  = 64'h0100_0000;
+  localparam int          PULL_OUTPUTS = 10000;
+
+  task automatic integrator_pull_in();
+    logic [31:0] nominal [4];
+    logic [31:0] status;
+    logic [31:0] error;
+    logic [31:0] rate;
+    longint      offset;
+    nominal = '{32'h3333_3333, 32'h3666_6666, 32'h4999_999A, 32'h5333_3333};
+    note("integrator pull-in at 0 ppm from RATE_NOM 0.80, 0.85, 1.15 and 1.30, GAINS 02000800, LOCK 00102000");
+    poll_stop();
+    for (int c = 0; c < 4; c++) begin
+      lane_disturb(c, 1'b1, 64);
+      admit_unjudged[c] = 1'b1;
+      hold_until[c]    = set_count + 64'd1_000_000;
+      flags_allowed[c] = 1'b1;
+      cfg_write(c, CAR_CTRL, 32'h0, STATUS_OK);
+    end
+    for (int c = 0; c < 4; c++) begin
+      rx_retime(c, 0.0);
+      cfg_write(c, CAR_RATE_NOM, nominal[c], STATUS_OK);
+      cfg_write(c, CAR_GAINS, PULL_GAINS, STATUS_OK);
+      cfg_write(c, CAR_LOCK, PULL_LOCK, STATUS_OK);
+    end
+    run_cycles(64);
+    for (int c = 0; c < 4; c++) cfg_write(c, CAR_CTRL, RESET_CAR_CTRL, STATUS_OK);
+
+    // Read every loop at intervals, and judge the reads after PULL_OUTPUTS outputs
+    for (int round = 1; round <= 12; round++) begin
+      run_cycles(PULL_OUTPUTS / 10);
+      for (int c = 0; c < 4; c++) begin
+        cfg_read(c, CAR_STATUS, status, STATUS_OK);
+        cfg_read(c, CAR_PHASE_ERR, error, STATUS_OK);
+        cfg_read(c, CAR_RATE_EST, rate, STATUS_OK);
+        offset = longint'(rate) - 64'h4000_0000;
+        if (round % 2 == 0)
+          note($sformatf("carrier %0d about %0d outputs after its window started: STATUS %08h PHASE_ERR %0d RATE_EST %08h",
+                         c, round * PULL_OUTPUTS / 10, status, $signed(error), rate));
+        if (round > 10) begin
+          if (status[0] !== 1'b1)
+            fail($sformatf("carrier %0d STATUS %08h %0d outputs after a start at RATE_NOM %08h, expected locked",
+                           c, status, round * PULL_OUTPUTS / 10, nominal[c]));
+          if ($signed(error) > PULL_ERROR || $signed(error) < -PULL_ERROR)
+            fail($sformatf("carrier %0d PHASE_ERR %0d %0d outputs after a start at RATE_NOM %08h, expected within %0d of 0",
+                           c, $signed(error), round * PULL_OUTPUTS / 10, nominal[c], PULL_ERROR));
+          if (offset > PULL_RATE || offset < -PULL_RATE)
+            fail($sformatf("carrier %0d RATE_EST %08h %0d outputs after a start at RATE_NOM %08h, expected 40000000 +- %08h",
+                           c, rate, round * PULL_OUTPUTS / 10, nominal[c], PULL_RATE));
+        end
+      end
+    end
+
+    // Restart every window from RATE_NOM 1.0, which also clears the integrators
+    for (int c = 0; c < 4; c++) begin
+      cfg_write(c, CAR_CTRL, 32'h0, STATUS_OK);
+      cfg_write(c, CAR_RATE_NOM, RESET_RATE_NOM, STATUS_OK);
+      cfg_write(c, CAR_GAINS, RESET_GAINS, STATUS_OK);
+      cfg_write(c, CAR_LOCK, RESET_LOCK, STATUS_OK);
+      cfg_write(c, CAR_STATUS, 32'h0000_0006, STATUS_OK);
+      cfg_write(c, CAR_CTRL, RESET_CAR_CTRL, STATUS_OK);
+    end
+    for (int c = 0; c < 4; c++) begin
+      flags_allowed[c]  = 1'b0;
+      admit_unjudged[c] = 1'b0;
+      hold_until[c]     = set_count + 16;
+      fit_clear(c);
+    end
+    poll_enable = 1'b1;
+    wait_live(4'hF, 300000.0);
+    run_fits(1);
   endtask
 
   // overflow: a capture buffer filled to exactly its size while its read side stands still
@@ -2823,13 +3244,9 @@ module rxa_tb;
     if (value[1] !== 1'b0)
       fail($sformatf("carrier %0d STATUS %08h shows an overflow with %0d words held", C, value, buffer_words));
 
-    // One word more finds the buffer full: it is discarded, sets the flag and unlocks the loop.
-    // The RTL asserts that its buffer never overflows under a locked loop, which this stopped
-    // window breaks on purpose, so its assertions are off until the loop has unlocked.
-    $assertoff;
+    // One word more finds the buffer full: it is discarded, sets the flag and unlocks the loop
     rx_let_through(C, 1);
     run_cycles(8);
-    $asserton;
     cfg_read(C, CAR_STATUS, value, STATUS_OK);
     if (value[1] !== 1'b1)
       fail($sformatf("carrier %0d STATUS %08h after a word arrived at %0d words held, expected overflow", C, value, buffer_words));
@@ -2991,9 +3408,6 @@ module rxa_tb;
     // A wrong expectation on request, to show that the checks fail
     if ($test$plusargs("wrong_scan_take")) scan_first_take = 1;
     if ($test$plusargs("wrong_scan_clock")) scan_clock_flip = 1'b1;
-    // Turn the RTL assertions off: the partition's clock-phase assertions assume
-    // divided clocks and do not stop for scan_mode
-    $assertoff;
     scan_mode   = 1'b1;
     for (int c = 0; c < 4; c++) begin
       flags_allowed[c]  = 1'b1;
@@ -3065,6 +3479,8 @@ module rxa_tb;
     for (int c = 0; c < 4 && macro_checks; c++)
       if (capture_writes[c] - writes_before[c] != 64)
         fail($sformatf("carrier %0d: %0d of 64 words written after its receive reset", c, capture_writes[c] - writes_before[c]));
+
+    scan_enable_burst(400);
     cfg_write(UNIT_TOP, TOP_CTRL, RESET_TOP_CTRL, STATUS_OK);
     poll_stop();
     frame_stop();
