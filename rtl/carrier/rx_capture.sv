@@ -47,11 +47,12 @@ module rx_capture (
     data_q <= rx_data;
   end
 
-  // Synchronize the reference time bit by bit
+  // Synchronize the reference time bit by bit. The synchronizers take no reset, so that they
+  // follow the time through a receive reset and the first word taken after it gets a fresh tag.
   for (genvar b = 0; b < 16; b++) begin : g_time_sync
     rxa_sync u_sync (
       .clk     (clk),
-      .rst_n   (rst_n),
+      .rst_n   (1'b1),
       .data_in (ref_time_gray[b]),
       .data_out(time_gray[b])
     );
