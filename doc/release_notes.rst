@@ -44,7 +44,7 @@ Level              1.7 layouts,        1.8 layouts,        1.7 layouts,        1
 =================  ==================  ==================  ==================  ==================  =======
 ``rxa_carrier``    12.60               12.60               11.83               11.83               14.178
 ``rxa_top``        81.30               69.93               77.65               66.27               79.848
-``rxa_top_b1k``    74.18               72.63          70.26               68.73               74.788
+``rxa_top_b1k``    74.18               72.63               70.26               68.66               74.788
 =================  ==================  ==================  ==================  ==================  =======
 
 By kind over the window, at rxa_top the clock tree falls from 13.45 to 6.76 mW and the
@@ -110,7 +110,7 @@ The losses have these causes:
 - The derivative's reference-time spread (+0.064 ns at bit 13) stays under the 1 ns that
   the alignment accuracy assumes; the bound on each copy's route is unchanged, and no other
   cause was traced.
-- Cell area (+2.1% at rxa_top, 240,265PCT at the derivative): the slew limit's repair buffers and
+- Cell area (+2.1% at rxa_top, +5.5% at the derivative): the slew limit's repair buffers and
   the tighter repair on the sign-off's extraction.
 
 The derivative's clock stage now aims its divided test inputs 0.12 ns ahead of the
