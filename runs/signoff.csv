@@ -2,19 +2,19 @@ name,figure,value
 rxa_carrier,bench_out_sets_per_kcycle,1000
 rxa_carrier,bench_workload_end_ns,187150
 rxa_carrier,bench_workload_start_ns,53817
-rxa_carrier,cell_area_um2,265233
+rxa_carrier,cell_area_um2,264467
 rxa_carrier,core_area_um2,564449
 rxa_carrier,die_area_um2,577353
 rxa_carrier,excepted_endpoints,126
 rxa_carrier,exceptions,19
-rxa_carrier,hold_slack_ns,0.063318
+rxa_carrier,hold_slack_ns,0.07225
 rxa_carrier,max_delays_ns,19.138
 rxa_carrier,period_ns,8.138
-rxa_carrier,power_mw,12.6006
-rxa_carrier,setup_slack_ns,2.06873
-rxa_carrier,synth_cells,16450
-rxa_carrier,timed_endpoints,8981
-rxa_carrier,wire_length_um,593244
+rxa_carrier,power_mw,12.3594
+rxa_carrier,setup_slack_ns,1.97553
+rxa_carrier,synth_cells,16507
+rxa_carrier,timed_endpoints,8917
+rxa_carrier,wire_length_um,584145
 rxa_top,bench_out_sets_per_kcycle,1000
 rxa_top,bench_workload_end_ns,187150
 rxa_top,bench_workload_start_ns,53817
