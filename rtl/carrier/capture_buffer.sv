@@ -239,30 +239,21 @@ module capture_buffer (
   );
 
 `ifndef SYNTHESIS
-  // Arm the check of the gated read register at the first edge in reset. Before it, as
-  // from a random start, the register holds any value.
+  // Arm the check of the gated read register at the first edge in reset, and disarm it at an
+  // edge with scan_en high. Before the first, as from a random start, and from the second until
+  // the next reset, the register holds any value, since scan_en opens its gate.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge read_clk) begin
-    if (!read_rst_n) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (!read_rst_n) begin
       checks_armed <= 1'b1;
     end
   end
 
-  // Leave out the checks of gated registers from scan_en until the next reset. Every gate
-  // passes the clock while scan_en is high, so those registers then hold any value.
-  logic scan_seen = 1'b0;
-
-  always_ff @(posedge read_clk) begin
-    if (scan_en) begin
-      scan_seen <= 1'b1;
-    end else if (!read_rst_n) begin
-      scan_seen <= 1'b0;
-    end
-  end
-
   // Check that the read register holds what it would load on a held edge
-  assert property (@(posedge read_clk) disable iff (!read_rst_n || !checks_armed || scan_en || scan_seen)
+  assert property (@(posedge read_clk) disable iff (!read_rst_n || !checks_armed || scan_en)
     !read_load |-> read_data === macro_data)
     else $error("capture_buffer: macro output changed while the read register was held");
 `endif

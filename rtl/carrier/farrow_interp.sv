@@ -359,25 +359,16 @@ module farrow_interp #(
   end
 
 `ifndef SYNTHESIS
-  // Arm the checks of the gated registers at the first edge in reset. Before it, as
-  // from a random start, the registers hold any value.
+  // Arm the checks at the first edge in reset, and disarm them at an edge with scan_en high.
+  // Before the first, as from a random start, and from the second until the next reset, the
+  // registers hold any value: scan_en opens every gate, and in the netlist it shifts every flop.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
-
-  // Leave out the checks of gated registers from scan_en until the next reset. Every gate
-  // passes the clock while scan_en is high, so those registers then hold any value.
-  logic scan_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
     if (scan_en) begin
-      scan_seen <= 1'b1;
+      checks_armed <= 1'b0;
     end else if (!rst_n) begin
-      scan_seen <= 1'b0;
+      checks_armed <= 1'b1;
     end
   end
 
@@ -500,7 +491,7 @@ module farrow_interp #(
 
 `ifndef SYNTHESIS
       // Check that the stage holds its input on each edge where its clock is off
-      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en || scan_seen)
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en)
         !mu_odd_load |-> mu_stage === mu_before)
         else $error("farrow_interp: mu stage %0d changed while its clock was off", m);
 `endif
@@ -511,7 +502,7 @@ module farrow_interp #(
 
 `ifndef SYNTHESIS
       // Check that the stage holds its input on each edge where its clock is off
-      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en || scan_seen)
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en)
         !mu_even_load |-> mu_stage === mu_before)
         else $error("farrow_interp: mu stage %0d changed while its clock was off", m);
 `endif

@@ -249,13 +249,17 @@ module rxa_carrier #(
   assign unused_scan = ^scan_in;
 
 `ifndef SYNTHESIS
-  // Arm the checks at the first edge in reset. Before it, as from a random start,
-  // the registers hold any value.
+  // Arm the checks at the first edge in reset, and disarm them at an edge with scan_en high.
+  // Before the first, as from a random start, and from the second until the next reset, the
+  // registers hold any value: scan_en opens every gate, and in the netlist it shifts every flop,
+  // the top's dividers and reset synchronizers among them.
   logic checks_armed = 1'b0;
   logic rx_checks_armed = 1'b0;
 
   always_ff @(posedge clk_ref) begin
-    if (!rst_ref_n) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (!rst_ref_n) begin
       checks_armed <= 1'b1;
     end
   end
@@ -263,18 +267,6 @@ module rxa_carrier #(
   always_ff @(posedge rx_clock) begin
     if (!rx_rst_n) begin
       rx_checks_armed <= 1'b1;
-    end
-  end
-
-  // Leave out the checks of gated registers from scan_en until the next reset. Every gate
-  // passes the clock while scan_en is high, so those registers then hold any value.
-  logic scan_seen = 1'b0;
-
-  always_ff @(posedge clk_ref) begin
-    if (scan_en) begin
-      scan_seen <= 1'b1;
-    end else if (!rst_ref_n) begin
-      scan_seen <= 1'b0;
     end
   end
 
@@ -308,13 +300,13 @@ module rxa_carrier #(
   endproperty
 
   property held_at_div2(logic [15:0] value);
-    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n || !checks_armed || scan_mode || scan_en || scan_seen)
+    @(posedge clk_ref) disable iff (!rst_ref_n || !rst_div2_n || !checks_armed || scan_mode || scan_en)
     u_farrow_interp.phase_toggle != $past(u_farrow_interp.phase_toggle) |-> $stable(value);
   endproperty
 
   property held_at_div4(logic [15:0] value);
     @(posedge clk_ref)
-    disable iff (!rst_ref_n || !rst_div2_n || !rst_div4_n || !checks_armed || scan_mode || scan_en || scan_seen)
+    disable iff (!rst_ref_n || !rst_div2_n || !rst_div4_n || !checks_armed || scan_mode || scan_en)
     u_farrow_interp.phase_toggle && !$past(u_farrow_interp.phase_toggle) |-> $stable(value);
   endproperty
 
@@ -430,7 +422,7 @@ module rxa_carrier #(
   int                 data_compared = 0;
   logic               latency_tracked;
 
-  assign latency_tracked = rst_div2_n && rst_div4_n && checks_armed && !scan_mode && !scan_en && !scan_seen;
+  assign latency_tracked = rst_div2_n && rst_div4_n && checks_armed && !scan_mode && !scan_en;
 
   // Take the RTL's error where the tag was taken before the check could copy it
   assign head_error    = flight_error[flight_out % IN_FLIGHT];
