@@ -249,17 +249,27 @@ module rxa_carrier #(
   assign unused_scan = ^scan_in;
 
 `ifndef SYNTHESIS
-  // Arm the checks at the first edge in reset, and disarm them at an edge with scan_en high.
-  // Before the first, as from a random start, and from the second until the next reset, the
-  // registers hold any value: scan_en opens every gate, and in the netlist it shifts every flop,
-  // the top's dividers and reset synchronizers among them.
+  // Arm the checks at the eighth edge of a reset with scan_en low, and disarm them at an edge
+  // with scan_en high. Before the first, as from a random start, and from the second until the
+  // next reset, the registers hold any value: scan_en opens every gate, and in the top's netlist
+  // it shifts every flop, the dividers and reset synchronizers among them, so that a shift can
+  // pulse the partition's resets. A reset of rst_n lasts at least 16 clk_ref edges.
+  localparam int ARM_EDGES = 8;
+
   logic checks_armed = 1'b0;
   logic rx_checks_armed = 1'b0;
+  int   reset_edges = 0;
 
   always_ff @(posedge clk_ref) begin
+    if (scan_en || rst_ref_n) begin
+      reset_edges <= 0;
+    end else if (reset_edges < ARM_EDGES) begin
+      reset_edges <= reset_edges + 1;
+    end
+
     if (scan_en) begin
       checks_armed <= 1'b0;
-    end else if (!rst_ref_n) begin
+    end else if (!rst_ref_n && reset_edges == ARM_EDGES - 1) begin
       checks_armed <= 1'b1;
     end
   end
