@@ -3277,6 +3277,62 @@ module rxa_tb;
     wait_live(4'hF, 300000.0);
     run_fits(1);
     if (admissions[C] < 2) fail($sformatf("carrier %0d was not admitted again after its overflow", C));
+
+    scan_first_capture();
+  endtask
+
+  // With scan_mode at 1, release the receive resets just after a clk_ref falling edge and present
+  // one frame word that holds only across the next rising edge. That edge is the first after the
+  // release, so every carrier must capture the word, and STATUS bit 4 must show it.
+  task automatic scan_first_capture();
+    logic [31:0] value;
+    note("scan_mode at 1: receive resets released after a clk_ref falling edge, one frame word at the next rising edge");
+    poll_stop();
+    frame_stop();
+    for (int c = 0; c < 4; c++) begin
+      rx_stream[c]      = 1'b0;
+      rx_run[c]         = 1'b0;
+      flags_allowed[c]  = 1'b1;
+      unlock_allowed[c] = 1'b1;
+      may_drop[c]       = 1'b1;
+    end
+    for (int c = 0; c < 4; c++) wait (!rx_running[c]);
+    rx_valid = '0;
+    rx_frame = '0;
+
+    // Enter scan mode with every reset asserted
+    rx_rst_n = '0;
+    rst_assert(0);
+    clock_judge = 1'b0;
+    scan_mode   = 1'b1;
+    rst_release(RST_MIN_REF_CYCLES, 1'b0, '0);
+    run_cycles(16);
+    for (int c = 0; c < 4; c++) begin
+      cfg_read(c, CAR_STATUS, value, STATUS_OK);
+      if (value[4:3] !== 2'b01)
+        fail($sformatf("carrier %0d STATUS %08h with scan_mode at 1 and its receive reset held, expected bit 3 set and bit 4 clear", c, value));
+    end
+
+    // Release after a falling edge, with the frame word from there to just past the next rising edge
+    @(ref_tick);
+    #1;
+    rx_rst_n = '1;
+    for (int c = 0; c < 4; c++) begin
+      rx_valid[c] = 1'b1;
+      rx_frame[c] = 1'b1;
+      rx_data[c]  = 16'(16'h3000 + 256 * c);
+    end
+    @(posedge clk_ref);
+    #1;
+    rx_valid = '0;
+    rx_frame = '0;
+    run_cycles(16);
+    for (int c = 0; c < 4; c++) begin
+      cfg_read(c, CAR_STATUS, value, STATUS_OK);
+      if (value[4:3] !== 2'b10)
+        fail($sformatf("carrier %0d STATUS %08h with scan_mode at 1 after a frame word at the first clk_ref edge after its receive reset, expected bit 4 set and bit 3 clear",
+                       c, value));
+    end
   endtask
 
   // lanes: lane order, I in the upper half, offsets, read delay, dropping carriers
