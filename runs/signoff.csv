@@ -18,36 +18,36 @@ rxa_carrier,wire_length_um,584145
 rxa_top,bench_out_sets_per_kcycle,1000
 rxa_top,bench_workload_end_ns,187150
 rxa_top,bench_workload_start_ns,53817
-rxa_top,cell_area_um2,446778
+rxa_top,cell_area_um2,451767
 rxa_top,core_area_um2,5.4199e+06
 rxa_top,die_area_um2,5.52798e+06
 rxa_top,excepted_endpoints,162
 rxa_top,exceptions,17
-rxa_top,hold_slack_ns,0.08455
+rxa_top,hold_slack_ns,0.076114
 rxa_top,max_delays_ns,34.138
 rxa_top,period_ns,8.138
-rxa_top,power_mw,69.9321
-rxa_top,setup_slack_ns,0.58651
+rxa_top,power_mw,69.5947
+rxa_top,setup_slack_ns,0.529807
 rxa_top,synth_cells,8841
 rxa_top,timed_endpoints,25642
-rxa_top,wire_length_um,2.90794e+06
+rxa_top,wire_length_um,2.96167e+06
 rxa_top_b1k,bench_out_sets_per_kcycle,1000
 rxa_top_b1k,bench_workload_end_ns,187150
 rxa_top_b1k,bench_workload_start_ns,53817
-rxa_top_b1k,cell_area_um2,240265
+rxa_top_b1k,cell_area_um2,239744
 rxa_top_b1k,core_area_um2,4.42997e+06
 rxa_top_b1k,die_area_um2,4.53195e+06
 rxa_top_b1k,excepted_endpoints,674
 rxa_top_b1k,exceptions,19
-rxa_top_b1k,hold_slack_ns,0.049782
+rxa_top_b1k,hold_slack_ns,0.050014
 rxa_top_b1k,max_delays_ns,34.138
 rxa_top_b1k,multicycles,3
 rxa_top_b1k,period_ns,8.138
-rxa_top_b1k,power_mw,72.6317
-rxa_top_b1k,setup_slack_ns,0.491195
+rxa_top_b1k,power_mw,71.9762
+rxa_top_b1k,setup_slack_ns,0.425041
 rxa_top_b1k,synth_cells,5099
 rxa_top_b1k,timed_endpoints,12982
-rxa_top_b1k,wire_length_um,1.66237e+06
+rxa_top_b1k,wire_length_um,1.67287e+06
 rxa_top_eco1,bench_out_sets_per_kcycle,1000
 rxa_top_eco1,bench_workload_end_ns,187150
 rxa_top_eco1,bench_workload_start_ns,53817
