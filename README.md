@@ -184,7 +184,11 @@ RTL of every level at release 1.6's, which the sign-off's lock check holds it to
 changes the bench in `tb/` alone. Release 1.8 gates the frame-bank wrappers' input
 registers in `rtl/lib/rxa_sram_1p_256x64.sv`, `rtl/top/` and `rtl/top_b1k/`, for the clock
 power that the window's power record found behind them; the partition's RTL and the bench
-are release 1.7's, which the lock check holds them to. A further change of the RTL needs a
+were release 1.7's. Release 1.9 repairs the partition's RTL in `rtl/carrier/` (the window's
+fill, the integrator's saturation, the overflow handshake under `rst_n` and the reset of the
+reference-time synchronizers) and the RTL checks of every level, for the faults that the new
+phases of the bench in `tb/` show; the tops' synthesized netlists are unchanged. The lock
+check holds the library RTL but the frame-bank wrapper. A further change of the RTL needs a
 reason from a report, a review or a failing test, named in its commit.
 
 ## What you need
@@ -206,7 +210,8 @@ reason from a report, a review or a failing test, named in its commit.
 `.ci/run` installs what it uses and runs this. It checks the reference model, runs
 `signoff run --only lock,design,bench,coverage,mutants` at the partition and `rxa_top`
 and `--only lock,design,bench,coverage` at `rxa_top_b1k`, runs the
-recovery run and its failing case, runs the bank gate proof and its broken copies, takes
+recovery run and its failing case, runs the bank gate proof and the loop latency check with
+their broken copies, takes
 the partition through global placement and
 holds it to its constraints, floorplan, scan and spare-cell targets (with the floorplan
 check seen to fail on each side of 56% +/- 0.5%, on a missing spare cluster and on
@@ -232,6 +237,7 @@ is also run on a broken input, on which it must fail.
 | `make sram-access` | each SRAM's accesses over the bench's workload window, its access power from the typical Liberty against the last sign-off's analysis, in `doc/sram_access_power.rst`; fails where a configuration's addition differs from the derived one |
 | `make bank-gate-proof` | each gated frame-bank column proved equal to release 1.7's at the macro pins, in function and scan mode (`make bank-gate-proof-fault` must find a difference on its broken copies) |
 | `make timing-correlation` | the flow's final setup slack against the sign-off's ten worst ends at both tops, in `runs/timing-correlation-*.rst`; fails over 0.05 ns (`make timing-correlation-faults` must fail) |
+| `make loop-latency-fault` | the bench on the RTL, where the partition's loop latency check must measure tags in every carrier, and on five broken copies, on each of which its own part of the check must fire |
 | `make readme-pictures`, `make doc-pictures` | the pictures in `doc/images/`: the README's, the floorplans and the top's clock-arrival map |
 | `make doc-crossings`, `make doc-crossings-b1k` | each top's crossing table from its own check, copied into `doc/ratio_crossings.rst` and `doc/ratio_crossings_b1k.rst` |
 
