@@ -169,17 +169,15 @@ from its straps where either is wider than 5 um and they run side by side for ov
 50 um.
 
 Budget the block's supply for continuous operation by the figures over the bench's workload
-window, where all four carriers are live. On release 1.8's layouts the block draws 69.93 mW
-from VDD at 1.2 V as ``rxa_top`` and 72.63 mW as ``rxa_top_b1k`` there (typical corner, 25 C,
-function mode), and each partition 12.60 mW. The sign-off of each level averages this window,
+window, where all four carriers are live. On release 1.9's layouts the block draws 69.60 mW
+from VDD at 1.2 V as ``rxa_top`` and 71.98 mW as ``rxa_top_b1k`` there (typical corner, 25 C,
+function mode), and each partition 12.36 mW. The sign-off of each level averages this window,
 with the SRAM access power that the analysis leaves out added by the level's configuration
 (Design plan, section SRAM access power). The whole workload run, which also holds the reset,
-the configuration and the carriers' lock, draws 66.27 mW and 68.66 mW. Release 1.7's layouts,
-whose figures stand beside for comparison, drew 81.30 mW and 74.18 mW over the window, and the
-frame-bank wrappers' launch gates of release 1.8 make the difference (Design plan, section
-Clock gating). The tables below give every figure by level and kind, each partition counted
-with the figure of the partition's own run. The run records "Power over the workload window",
-"Power of release 1.7 over the workload window" and "Power of release 1.8 over the workload
+the configuration and the carriers' lock, was last measured on release 1.8's layouts, at
+66.27 mW and 68.66 mW, where the window drew 69.93 mW and 72.63 mW. The table below gives every
+figure by level and kind, each partition counted with the figure of the partition's own run.
+The run records "Power over the workload window" and "Power of release 1.9 over the workload
 window" name the runs and break the figures down by unit.
 
 The kinds are the report's clock, sequential and combinational power and its macro power,
