@@ -65,19 +65,19 @@ module fourstate_carrier_tb;
   );
 
   // Reference family as the top makes it. The divided clocks are stopped low until rst_ref_n is
-  // released, then first rise together where ref_time is 4, clk_div2 at every even count and
-  // clk_div4 where the count is 0 mod 4.
+  // released, then first rise together where ref_time is 6, clk_div2 at every even count and
+  // clk_div4 where the count is 2 mod 4, the edges that the partition flags from ref_time_gray.
   logic divided_running = 1'b0;
 
   always #(REF_PERIOD / 2.0) clk_ref = ~clk_ref;
 
   always @(posedge clk_ref) begin
-    if (rst_ref_n && (divided_running || ref_time == 4)) begin
+    if (rst_ref_n && (divided_running || ref_time == 6)) begin
       divided_running = 1'b1;
       clk_div2 = ref_time[0] == 1'b0;
-      if (ref_time[1:0] == 2'd0)
+      if (ref_time[1:0] == 2'd2)
         clk_div4 = 1'b1;
-      else if (ref_time[1:0] == 2'd2)
+      else if (ref_time[1:0] == 2'd0)
         clk_div4 = 1'b0;
     end
   end
@@ -184,9 +184,16 @@ module fourstate_carrier_tb;
       begin
         repeat (RESET_CYCLES) @(posedge clk_ref);
         #1 rst_ref_n = 1'b1;
-        repeat (2) @(posedge clk_div4);
-        #1 rst_div2_n = 1'b1;
-        rst_div4_n = 1'b1;
+        fork
+          begin
+            repeat (2) @(posedge clk_div2);
+            #1 rst_div2_n = 1'b1;
+          end
+          begin
+            repeat (2) @(posedge clk_div4);
+            #1 rst_div4_n = 1'b1;
+          end
+        join
       end
     join
     $display("fourstate: resets released at %t", $realtime);

@@ -143,7 +143,7 @@ mkdir -p $(SIM_SIGNOFF_DIR)/recovery; echo "recovery: $(1), log $(SIM_SIGNOFF_DI
 start=$$(date +%s); $(SIM_RUN) --top rxa_tb -- $(RECOVERY_FILES) $(2) > $(SIM_SIGNOFF_DIR)/recovery/$(1).log 2>&1; \
 run_status=$$?; grep -E 'ERROR|^BENCH ' $(SIM_SIGNOFF_DIR)/recovery/$(1).log | head -8; \
 echo "recovery: $(1) took $$(( $$(date +%s) - start )) s"; \
-if test $$run_status -ne 0 || test "$$(tail -n 1 $(SIM_SIGNOFF_DIR)/recovery/$(1).log)" != "BENCH PASS"; then status=1; fi
+if test $$run_status -ne 0 || test "$$(grep '^BENCH ' $(SIM_SIGNOFF_DIR)/recovery/$(1).log | tail -n 1)" != "BENCH PASS"; then status=1; fi
 endef
 
 sim-recovery:
@@ -173,7 +173,7 @@ files="$(SIM_TOP_CORES) $(SIM_TOP_MODELS)"; \
 for source in $(TOP_SOURCES) tb/rxa_tb_pkg.sv tb/rxa_tb.sv; do files="$$files $$tree/$$source"; done; \
 case "$(2)" in *test=recovery*) files="$$files $$tree/tb/rxa_fault.sv" ;; esac; \
 $(SIM_RUN) --top rxa_tb -- $$files $(2) +period_ns=8.138 > $(1) 2>&1; \
-if test $$? -ne 0 || test "$$(tail -n 1 $(1))" != "BENCH PASS"; then status=1; fi
+if test $$? -ne 0 || test "$$(grep '^BENCH ' $(1) | tail -n 1)" != "BENCH PASS"; then status=1; fi
 endef
 
 # Each case patches a copy of rtl/ and tb/. Every run that its Run lines name must fail, with a
