@@ -697,6 +697,12 @@ cycle does not test the OR that forms their enable. The gate's latch is not a sc
 cell. In the shift-mode constraints ``scan_en`` reaches the gates' test enables
 within the 40 ns shift period, like the scan flops' select pins.
 
+Because ``scan_en`` opens every gate in the RTL too, the state is not defined from the
+first edge with ``scan_en`` at 1 until ``rst_n`` is asserted. The tops' RTL checks of gated
+registers are left out in that time, and the partition leaves out all its checks until the
+eighth clk_ref edge of the reset, since in the top's netlist, which the gate-level runs
+simulate around the partition's RTL, a shift also pulses the partition's resets.
+
 Budgets
 ^^^^^^^
 

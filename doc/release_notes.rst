@@ -1,3 +1,164 @@
+Release 1.9
+===========
+
+Release 1.9 repairs four faults of the partition's RTL and the RTL checks that fired on legal
+input or could not fail, and corrects the interface specification where it was false or left a
+reader guessing. The partition is laid out again from the new netlist, and both tops are laid
+out again around it. The tops' synthesized netlists are unchanged, since their RTL changed only
+in checks that synthesis does not see, and ``ID`` still reads 0x52584103, so software cannot
+tell release 1.9 from 1.8 by it.
+
+Partition repairs
+-----------------
+
+Each fault is shown by a phase of the design's bench that fails on release 1.8's RTL and passes
+on release 1.9's, on both tops (``tb/README.rst`` gives each phase and its message):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in release 1.8
+     - Seen at the ports
+     - Repair
+     - Bench phase
+   * - The window's fill loaded its spare entry at every clk_div2 edge, also where the feeder
+       offered no sample, so stale entries (frame flags, tags, samples) entered the window.
+     - A carrier admitted at a sample that is no frame word; first live samples that are no
+       interpolation of the input (up to 46 LSB off in the bench).
+     - The spare entry loads only at a valid take of the feeder head, as the window does.
+     - frame run, window fill after a receive reset
+   * - The PI integrator saturated at plus or minus 2^35 and then stuck at the 40-bit limit.
+     - A loop pulled in from a ``RATE_NOM`` 0.2 or more away from the input rate ends unlocked
+       or locked far off.
+     - Saturation at the 40-bit limits that the specification states.
+     - rate run, pull-in from ``RATE_NOM`` 0.80, 0.85, 1.15 and 1.30
+   * - ``rst_n`` left the write side's overflow request and pending discard set, since only the
+       receive reset cleared them.
+     - ``STATUS`` bit 1 set after ``rst_n`` on a carrier that had overflowed.
+     - The capture buffer's flush clears both and raises no request while it is high.
+     - resets run, overflow on a locked carrier and ``rst_n``
+   * - The reference-time synchronizers took the receive reset, so they held 0 up to the second
+       receive edge after its release.
+     - A frame word at the first edge that a receive reset lets through was captured with tag 0.
+     - The synchronizers take no reset and follow the time through it.
+     - frame run with the macro checks (the second bench); the design's bench does not see it
+
+RTL checks
+----------
+
+Every RTL check now holds for every input that the documents allow, in both modes and with
+``scan_en`` at 0 or 1. The check that a capture buffer never overflows under a locked loop now
+checks that an overflow unlocks the loop at the next clk_div4 edge, as the specification has it.
+The divided-clock checks are left out in scan mode, where every clk_ref edge is a clk_div2 and
+a clk_div4 edge. From the first edge with ``scan_en`` at 1 until the next reset, the state is
+not defined: the gates' test enable opens every gate, and in a netlist ``scan_en`` shifts every
+flop. The tops' checks that a gated register holds while its gate is closed are left out in that
+time, and the partition leaves out all its checks until the eighth clk_ref edge of a reset,
+because a shift in the top's netlist, which the gate-level runs simulate around the partition's
+RTL, can pulse the partition's resets. The bench now runs with the RTL's assertions on in
+every run, the scan run and the partition's overflow run included, and raises ``scan_en`` with
+the aligner running in the minreset and scan runs.
+
+The loop latency check at the end of ``rxa_carrier`` could not fail. It is replaced by a check
+that copies each tag as the window takes it, forms its error and follows that value through the
+filter, the NCO and the window's ``mu``, each compared exactly with the specification's formulas,
+and fails where a value differs or where the phase comes more than 12 clk_div2 edges (6 clk_div4
+cycles) after the take. The bench runs measure 6 and 7 edges. ``make loop-latency-fault``, now in
+CI, runs the bench on five broken copies (four more clk_div4 registers ahead of the filter, a late
+error value, a filter on a flag of its own, a register between the rate and the NCO, a late
+``mu``), and each stops on its own part of the check.
+
+Specification
+-------------
+
+Two statements were false. ``scan_en`` opens every clock gate in the RTL as well as in the
+netlist, so after ``scan_en`` at 1 the state is not defined until ``rst_n`` is asserted (Scan
+mode). The alignment bound of 9.14 ns holds once both loops have settled, and a settling loop's
+lane can be off by up to four times ``LOCK.threshold``, which ``PHASE_ERR`` shows (Output bus).
+The specification now also gives the tags' offset, ``FILL`` once settled and while disabled,
+the restart on ``CTRL.enable`` changing from 0 to 1, the first set after fill, the first sample of
+``frame_sync``, ``cfg_in_ready`` after a response and after ``rst_n``, what ``FRAME_TIME_LO`` and
+``STATUS`` bits 7:4 and 11:8 return against the read's edge, ``smp_valid`` after a carrier's
+``CTRL`` is cleared, ``STATUS`` bits 3 and 4 through their synchronizer and the set that scan
+mode's output stage takes.
+
+Layouts
+-------
+
+The partition is laid out from its new netlist (16,507 cells after synthesis against 16,451), and
+both tops are laid out around its new views with the flow of release 1.8 unchanged. From the
+sign-off and own checks of the release layouts, release 1.8 in brackets:
+
+=================================================  ==================  ==================  ==================
+Figure                                             ``rxa_carrier``     ``rxa_top``         ``rxa_top_b1k``
+=================================================  ==================  ==================  ==================
+setup, function mode, slow (ns)                    +1.976 (+2.069)     +0.530 (+0.587)     +0.425 (+0.491)
+hold, function mode, fast (ns)                     +0.103 (+0.063)     +0.099 (+0.085)     +0.050 (+0.051)
+setup at the ports, shift mode, slow (ns)          +13.068 (+13.093)   +1.409 (+1.169)     +1.207 (+1.224)
+hold, shift mode, fast (ns)                        +0.072 (+0.063)     +0.076 (+0.099)     +0.050 (+0.050)
+flat setup, function mode, slow (ns)               -                   +0.770 (+0.597)     +0.667 (+0.808)
+flat hold, function and shift mode, fast (ns)      -                   +0.099, +0.070      +0.053, +0.019
+                                                                       (+0.086, +0.046)    (+0.051, +0.041)
+skew within clk_ref, setup and hold (ns)           -                   0.451, 0.399        0.421, 0.467
+                                                                       (0.497, 0.462)      (0.437, 0.402)
+skew within the test clock, setup and hold (ns)    -                   0.507, 0.534        0.594, 0.559
+                                                                       (0.546, 0.524)      (0.526, 0.507)
+ratio-path skew, worst (ns)                        -                   0.569 (0.641)       0.573 (0.596)
+insertion delay, clk_ref, late-derated (ns)        -                   3.562 (3.710)       3.660 (3.567)
+hold buffers, share of cell area                   1.29% (1.23%)       2.61% (1.90%)       2.31% (2.97%)
+reference time spread, slow (ns)                   -                   0.697 (0.736)       0.869 (0.899)
+standard-cell area (um2)                           264,467             451,767 (446,778)   239,744 (240,265)
+power over the workload window (mW)                12.36 (12.60)       69.60 (69.93)       71.98 (72.63)
+=================================================  ==================  ==================  ==================
+
+``rxa_top``'s hold buffers now take 2.61% of its cell area, over the project's goal of 2.5%
+(under the specification's 10%). The hold repair of its shift mode strings buffers ahead of
+the frame banks' write data registers (``wdata_q``), which take the test clock behind the
+launch gate: the nets from hold buffers into them rose from 194 to 707, and the top's hold
+repair cells from 377 to 705. No cause beyond the new placement and clock tree around the
+partition's new views was traced. The derivative, which missed the goal in release 1.8 at the
+same registers, now meets it with 179 hold repair cells against 253. The derivative's flat
+shift-mode hold at the fast corner falls to +0.019 ns, at a divider reset synchronizer.
+
+The partition's power falls by 0.24 mW, most of it in its clock tree (1.98 to 1.76 mW), and
+each top counts its four partitions at 12.36 mW. ``rxa_top``'s own cells draw 0.63 mW more,
+0.62 mW of it in its clock tree (6.76 to 7.38 mW). The record Power of release 1.9 over the
+workload window breaks the figures down by unit, and the integration notes give the budget.
+
+Mutants
+-------
+
+The partition's RTL changed, so every level drew again. Mutants caught by the design's own bench
+(the release bar is 26 of 30, and 14 of 20 in control logic):
+
+==================  =====================  =====================  ================================
+Level               release 1.8            release 1.9            survivors in 1.9
+==================  =====================  =====================  ================================
+``rxa_carrier``     27 of 30, 18 of 20     RELCAR                 2, 13, 31; 97 (control)
+``rxa_top``         26 of 30, 15 of 20     RELTOP                 1, 2, 18; 98, 100, 104 (control)
+``rxa_top_b1k``     27 of 30, 17 of 20     RELB1K                 2, 3, 23; 96, 98 (control)
+==================  =====================  =====================  ================================
+
+These are the release run's counts (REL). The partition's overflow run gained a scan-mode phase
+that catches its mutant 5 (the test input of the receive clock mux inverted); ``tb/README.rst``
+gives each partition survivor's verdict. The tops keep release 1.8's survivors but for
+``rxa_top``'s 15: an advance of 2 loaded into an idle window and the reference timer's
+``sync_prev`` without reset (1 and 2 at ``rxa_top``, 2 and 3 at the derivative), proved
+equivalent under every input that the specification allows by ``make mutant-proofs``
+(``runs/top-mutant-proofs.rst``), and a launch gate held open (18 and 23), equal at the macro
+pins by the bank gate proof. Their control survivors are the output stage's ``skid_valid``
+without reset, a feeder's ``held_valid`` held at 1 during a flush and, at ``rxa_top``, a bank
+reader's lane gate enable inverted; these were not analysed further. The sign-off runs count
+``rxa_top`` at 25 of 30 and 15 of 20, since they keep mutant 5 (one bank's ``men_q`` held at 1),
+which the second bench alone catches and the release run sets aside as a change of a RAM's idle
+pins; its mutant 15 (a bank writer's accept in every cycle of its half of the schedule) is also
+caught by the second bench alone.
+
+Sign-off
+--------
+
+SIGNOFF_TEXT
+
 Release 1.8
 ===========
 

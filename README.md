@@ -22,82 +22,85 @@ the routed databases.
 
 ## Status
 
-Release 1.8 (see [doc/release_notes.rst](doc/release_notes.rst)) judges every level's power
-over the bench's workload window, gates the frame-bank wrappers' input registers at both
-tops, and makes the flow's final timing read the sign-off's (within 0.001 ns over the
-sign-off's ten worst setup ends at both tops). `rxa_top` now draws 69.93 mW over the window
-against its goal of 79.848 mW, where release 1.7's layout drew 81.30 mW. The partition is
-release 1.6's hard macro, byte for byte, and both tops have release 1.5's ports, registers,
-`ID` (0x52584103) and behaviour at every port, cycle for cycle. The derivative's bank read
-takes two clk_ref periods (the plan, section Derivative rxa_top_b1k).
+Release 1.9 (see [doc/release_notes.rst](doc/release_notes.rst)) repairs four faults of the
+partition's RTL: the window's fill took stale feeder entries, the PI integrator saturated at
+2^35, `rst_n` left a capture overflow pending, and the first frame word after a receive reset
+could take tag 0. It also makes every RTL check hold for every input that the documents allow,
+replaces the loop latency check, which could not fail, by one that follows each tag's value to
+its phase, and corrects the interface specification where it was false. The partition is laid
+out again from its new netlist and both tops around it; the tops' synthesized netlists, ports,
+registers and `ID` (0x52584103) are release 1.8's. The derivative's bank read takes two clk_ref
+periods (the plan, section Derivative rxa_top_b1k).
 
-The release commit is 7a4d5b5. A clean clone's `make signoff` on it (release-11, 85 min,
-recorded in `runs/signoff-release.rst`) rebuilt all three levels byte for byte as in the
-checkout, the partition as release 1.6's, and gave:
+The release commit is RELCOMMIT. CLEANCLONE
 
 - `rxa_carrier`: **SIGNOFF PASS** (29 checks, the lock not applicable outside the workspace).
 - `rxa_top`: **SIGNOFF PASS** (30 checks).
 - `rxa_top_b1k`: **SIGNOFF PASS** (30 checks).
-- every own check of `rxa_top` (`make signoff-own`): PASS.
-- every own check of the derivative (`make signoff-own-b1k`) but its hold-buffer share,
-  2.97% against the project's goal of 2.5%, a listed miss below, so make ends with
-  `signoff: some steps failed`.
+- every own check of the derivative (`make signoff-own-b1k`): PASS.
+- every own check of `rxa_top` (`make signoff-own`) but its hold-buffer share, 2.61% against
+  the project's goal of 2.5%, a listed miss below, so make ends with `signoff: some steps
+  failed`.
 
-`signoff run --release` on the same layouts (rel18b) gives **SIGNOFF PASS** at all three
-levels, with the mutants counted by the design's own bench alone: 27, 26 and 27 of 30 (18,
-15 and 17 of 20 in control logic). CI passed on the release commit in 28.8 min (ci-18),
-beside the release runs. The commits after 7a4d5b5 add documents and run records only.
+RELEASERUN CIRUN The commits after RELCOMMIT add documents and run records only.
 
 The figures below come from the sign-off runs (slow corner 1.08 V 125 C with 5% OCV and
 extracted parasitics, hold also at the fast corner 1.32 V -40 C, power at the typical
 corner over the bench's workload window) and from the project's own checks where the
-command does not measure a target, on the layouts of the release commit 7a4d5b5 (the same bytes as first built at f90b9bf), whose partition
-is release 1.6's. Release 1.7's figures are in brackets:
+command does not measure a target, on the layouts of the release commit RELCOMMIT (the same
+bytes as first built at e331236). Release 1.8's figures are in brackets:
 
 | Target (specification) | Limit | `rxa_carrier` | `rxa_top` | `rxa_top_b1k` |
 |---|---|---|---|---|
-| setup, function mode, slow | slack >= 0 | +2.069 ns | +0.587 ns (+0.301) | +0.491 ns (+0.438) |
-| hold, function mode, fast | slack >= 0 | +0.063 ns | +0.085 ns (+0.091) | +0.051 ns (+0.044) |
-| setup, shift mode, slow (ports) | slack >= 0 | +13.093 ns | +1.169 ns (+1.490) | +1.224 ns (+1.576) |
-| hold, shift mode, fast | slack >= 0 | +0.063 ns | +0.099 ns (+0.088) | +0.050 ns (+0.044) |
-| flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.597 ns (func, clk_ref); hold +0.086 ns (func, fast), +0.046 ns (shift, fast) | met: setup +0.808 ns; hold +0.051 ns (func, fast), +0.041 ns (shift, fast) |
-| flow's final setup against the sign-off's, ten worst ends, slow (own check) | within 0.05 ns | - | 0.001 ns | 0.001 ns |
-| reference time spread at the partitions' first registers, slow (own check, flat) | < 1 ns (alignment accuracy) | - | 0.736 ns (0.742) | 0.899 ns (0.835) |
-| bank read into its read register, slow (own check, flat) | slack >= 0 | - | +1.507 ns in one clk_ref period | +7.255 ns over two (+7.426) |
-| skew within clk_ref, function mode, derated (own check, flat) | <= 0.7 ns | - | 0.497 ns setup, 0.462 ns hold | 0.437 ns, 0.402 ns (0.398, 0.622) |
-| skew within the test clock, shift mode, derated (own check, flat) | <= 0.7 ns | - | 0.546 ns, 0.524 ns | 0.526 ns, 0.507 ns (0.574, 0.604) |
-| skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.641 ns worst (0.662) | 0.596 ns worst (0.678) |
-| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 3.710 ns (3.645) | 3.567 ns (3.787) |
-| hold buffers, share of cell area (own check; the tops' project goal 2.5%) | < 10% | 1.23% | 1.90% (2.30%) | 2.97% (2.31%), over the goal |
+| setup, function mode, slow | slack >= 0 | +1.976 ns (+2.069) | +0.530 ns (+0.587) | +0.425 ns (+0.491) |
+| hold, function mode, fast | slack >= 0 | +0.103 ns (+0.063) | +0.099 ns (+0.085) | +0.050 ns (+0.051) |
+| setup, shift mode, slow (ports) | slack >= 0 | +13.068 ns (+13.093) | +1.409 ns (+1.169) | +1.207 ns (+1.224) |
+| hold, shift mode, fast | slack >= 0 | +0.072 ns (+0.063) | +0.076 ns (+0.099) | +0.050 ns (+0.050) |
+| flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.770 ns (func, clk_ref); hold +0.099 ns (func, fast), +0.070 ns (shift, fast) | met: setup +0.667 ns; hold +0.053 ns (func, fast), +0.019 ns (shift, fast) |
+| flow's final setup against the sign-off's, ten worst ends, slow (own check) | within 0.05 ns | - | TC_TOP | TC_B1K |
+| reference time spread at the partitions' first registers, slow (own check, flat) | < 1 ns (alignment accuracy) | - | 0.697 ns (0.736) | 0.869 ns (0.899) |
+| bank read into its read register, slow (own check, flat) | slack >= 0 | - | BANK_TOP in one clk_ref period (+1.507) | +7.452 ns over two (+7.255) |
+| skew within clk_ref, function mode, derated (own check, flat) | <= 0.7 ns | - | 0.451 ns setup, 0.399 ns hold (0.497, 0.462) | 0.421 ns, 0.467 ns (0.437, 0.402) |
+| skew within the test clock, shift mode, derated (own check, flat) | <= 0.7 ns | - | 0.507 ns, 0.534 ns (0.546, 0.524) | 0.594 ns, 0.559 ns (0.526, 0.507) |
+| skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.569 ns worst (0.641) | 0.573 ns worst (0.596) |
+| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 3.562 ns (3.710) | 3.660 ns (3.567) |
+| hold buffers, share of cell area (own check; the tops' project goal 2.5%) | < 10% | 1.29% (1.23%) | 2.61% (1.90%), over the goal | 2.31% (2.97%) |
 | slew of every net, both modes (sign-off electrical) | 0.80 ns (plan, Slew limit) | kit's limits | met | met |
-| static IR drop at the window's power, both levels added (own check) | <= 3% per rail | 0.035% VDD, 0.030% VSS | 0.205% VDD, 0.194% VSS | 0.445% VDD, 0.484% VSS |
+| static IR drop at the window's power, both levels added (own check) | <= 3% per rail | 0.034% VDD, 0.030% VSS | 0.216% VDD, 0.207% VSS | 0.419% VDD, 0.414% VSS |
 | utilization at the floorplan (floorplan check, 56% +/- 0.5%) | 56% | 55.9% | 56.0% | 55.9% |
 | spare cells within 220 um of every row point, short rows included (floorplan check) | 220 um (plan) | met | met, 79 clusters | met, 55 clusters |
 | throughput after alignment, sets per 1,000 clk_div4 cycles | 1000 | 1000 | 1000 | 1000 |
 | DRC and LVS with the kit's decks | clean | clean | clean | clean |
-| coverage of lines and branches, design's own bench | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
-| mutants caught by the design's own bench, all and control draws (release bars) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 26 of 30, 15 of 20 (release run; 25 in the sign-off runs) | 27 of 30, 17 of 20 |
-| power over the bench's workload window, typical corner, SRAM access included (goal of the project's configuration) | 14.178 mW, 79.848 mW, 74.788 mW (derivative) | 12.60 mW (whole run 11.83) | 69.93 mW (81.30; whole run 66.27) | 72.63 mW (74.18; whole run 68.66) |
+| coverage of lines and branches, design's own bench | 90% | 100%, 99.5% | 100%, 99.7% | 100%, 99.7% |
+| mutants caught by the design's own bench, all and control draws (release bars) | 26 of 30, 14 of 20 | MUT_CAR | MUT_TOP | MUT_B1K |
+| power over the bench's workload window, typical corner, SRAM access included (goal of the project's configuration) | 14.178 mW, 79.848 mW, 74.788 mW (derivative) | 12.36 mW (12.60) | 69.60 mW (69.93) | 71.98 mW (72.63) |
 | die area (goal of the project's configuration; the derivative's locked ceiling 4,800,000 um2) | at the 56% outline | 577,353 um2 | 5,527,983 um2 | 4,531,950 um2 |
 
 Misses and known weaknesses, each written down where it is measured:
 
-- The mutants' draws changed with the tops' RTL. At a release `rxa_top`'s design bench
-  catches 26 of 30, exactly the bar, and 15 of 20 in control logic; the sign-off runs, which
-  keep mutant 5 (one bank's MEN held high between requests) where the release run sets it
-  aside as a change of a RAM's idle pins, count 25 of 30 by the design's bench alone. The
-  survivors at the release: 1 and 2, proved equivalent under every input that the
-  specification allows (`runs/top-mutant-proofs.rst`); 18, which holds a frame-bank launch
-  gate open, release 1.7's clocking and equal at the macro pins by the bank gate proof; and
-  15, which lets one bank writer load its samples and write its word in more cycles of the
-  schedule than its own slot, with no difference at the ports in the design's bench (not
-  proved). The derivative keeps 2, 3 and 23 (its launch gate held open), the partition 4, 12
-  and 30 (`tb/README.rst`).
-- The derivative's hold buffers take 2.97% of its cell area, over the project's goal of
-  2.5% (under the specification's 10%): 152 of them stand at the frame stores' write data
-  registers, which take the test clock behind the launch gate. Taking the test clock ahead
-  of the gate removed them, but the shift ECO then strung buffers along the untimed reset
-  network in every trial (run record Frame-bank launch gates: layouts).
+- `rxa_top`'s hold buffers take 2.61% of its cell area, over the project's goal of 2.5%
+  (under the specification's 10%): the shift-mode hold repair ahead of the frame banks' write
+  data registers, which take the test clock behind the launch gate, grew with the new layout
+  around the partition's new views, and no cause beyond that was traced (run record Partition
+  repairs: layouts and sign-off). The derivative, which missed the goal in release 1.8, meets
+  it at 2.31%.
+- MUTANTS_TEXT
+- `ID` still reads 0x52584103, so software cannot tell release 1.9's partition from release
+  1.8's by it.
+- The loop latency check reads the RTL's expected time ``T_k - D`` and starts each update from
+  the RTL's integrator rather than forming them itself, a delay of a value that stays constant
+  does not show, and tags taken while a window fills are not counted. Its one branch that no run
+  takes is in the check (lines 100%, branches 99.5 to 99.7% at the three levels).
+- From the first edge with `scan_en` at 1 until the next `rst_n` the bench judges no output and
+  counts its checks that fire, and the partition's RTL checks stay off until the eighth clk_ref
+  edge of that reset, because the state is not defined there.
+- The frame run's fill phase fails release 1.8's RTL only with its sweep of receive clock phases,
+  and its check of the first live sets rests on the bench's tone, which put release 1.8's error
+  at 46 LSB. The resets run shows the overflow left by `rst_n` only after the RTL assertion of
+  release 1.8 that fires first, with `+verilator+error+limit+100` (`tb/README.rst`).
+- The derivative's flat shift-mode hold at the fast corner is +0.019 ns, at a divider reset
+  synchronizer.
+- The whole workload run's power was not measured on release 1.9's layouts.
 - The derivative's bank read takes two clk_ref periods, where the requirements ask that
   each bank read fits one. The 1024x64 macro's clock to output alone is 7.3 ns at the
   slow corner, so no register on clk_ref can take it within one period; the multicycle is
