@@ -134,25 +134,25 @@ The partition's RTL changed, so every level drew again. Mutants caught by the de
 ==================  =====================  =====================  ================================
 Level               release 1.8            release 1.9            survivors in 1.9
 ==================  =====================  =====================  ================================
-``rxa_carrier``     27 of 30, 18 of 20     RELCAR                 2, 13, 31; 97 (control)
-``rxa_top``         26 of 30, 15 of 20     RELTOP                 1, 2, 18; 98, 100, 104 (control)
-``rxa_top_b1k``     27 of 30, 17 of 20     RELB1K                 2, 3, 23; 96, 98 (control)
+``rxa_carrier``     27 of 30, 18 of 20     27 of 30, 18 of 20     2, 13, 31; 93, 97 (control)
+``rxa_top``         26 of 30, 15 of 20     26 of 30, 15 of 20     1, 2, 15, 18; 92, 95, 98, 100,
+                                                                  104 (control)
+``rxa_top_b1k``     27 of 30, 17 of 20     27 of 30, 17 of 20     2, 3, 23; 96, 98, 107 (control)
 ==================  =====================  =====================  ================================
 
-These are the release run's counts (REL). The partition's overflow run gained a scan-mode phase
-that catches its mutant 5 (the test input of the receive clock mux inverted); ``tb/README.rst``
-gives each partition survivor's verdict. The tops keep release 1.8's survivors but for
-``rxa_top``'s 15: an advance of 2 loaded into an idle window and the reference timer's
-``sync_prev`` without reset (1 and 2 at ``rxa_top``, 2 and 3 at the derivative), proved
-equivalent under every input that the specification allows by ``make mutant-proofs``
-(``runs/top-mutant-proofs.rst``), and a launch gate held open (18 and 23), equal at the macro
-pins by the bank gate proof. Their control survivors are the output stage's ``skid_valid``
-without reset, a feeder's ``held_valid`` held at 1 during a flush and, at ``rxa_top``, a bank
-reader's lane gate enable inverted; these were not analysed further. The sign-off runs count
-``rxa_top`` at 25 of 30 and 15 of 20, since they keep mutant 5 (one bank's ``men_q`` held at 1),
-which the second bench alone catches and the release run sets aside as a change of a RAM's idle
-pins; its mutant 15 (a bank writer's accept in every cycle of its half of the schedule) is also
-caught by the second bench alone.
+These are the release runs' counts (rel19b). The partition's overflow run gained a scan-mode
+phase that catches its mutant 5 (the test input of the receive clock mux inverted), and
+``tb/README.rst`` gives each partition survivor's verdict. The tops keep release 1.8's
+survivors: an advance of 2 loaded into an idle window and the reference timer's ``sync_prev``
+without reset (1 and 2 at ``rxa_top``, 2 and 3 at the derivative), proved equivalent under every
+input that the specification allows by ``make mutant-proofs`` (``runs/top-mutant-proofs.rst``);
+a launch gate held open (18 and 23), equal at the macro pins by the bank gate proof; and
+``rxa_top``'s 15, a bank writer's accept in every cycle of its half of the schedule, which the
+second bench catches. The control survivors (launch gate enables, a bank writer's accept, the
+output stage's ``skid_valid`` without reset, a feeder's ``held_valid`` held at 1 during a flush,
+a bank reader's lane gate enable) were not analysed further. The sign-off runs count
+``rxa_top`` at 25 of 30, since they keep mutant 5 (one bank's ``men_q`` held at 1), which the
+second bench alone catches and the release run sets aside as a change of a RAM's idle pins.
 
 Sign-off
 --------
@@ -511,7 +511,7 @@ hold, function mode, fast (ns)                     +0.091            +0.045
 setup at the ports, shift mode, slow (ns)          +1.490            +1.286
 hold, shift mode, fast (ns)                        +0.088            +0.045
 flat setup, function mode, slow (ns)               +0.315            +0.920
-flat hold, function and shift mode, fast (ns)     +0.092, +0.057    +0.045, +0.045
+flat hold, function and shift mode, fast (ns)      +0.092, +0.057    +0.045, +0.045
 bank read into its register, slow (ns)             +1.507 (one       +7.455 (two
                                                    period)           periods)
 skew within clk_ref, setup and hold (ns)           0.556, 0.494      0.421, 0.585

@@ -590,6 +590,52 @@ The record passes at each level (18, 18 and 19 items). The derivative's record w
 written in a run of its own on the same build (rel17b-b1k-record), since a release run
 compares with the record and cannot write it.
 
+Release 1.9
+-----------
+
+Release 1.9's commit is a77ec93. It repairs the partition's RTL and its checks and lays out
+all three levels again (``runs/partition-repairs.rst``); the tops' synthesized netlists are
+release 1.8's.
+
+Release run (release-12)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+CLEAN_CLONE_SECTION
+
+Release bars (rel19b)
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on the checkout's build of the same layouts passes at every
+level, the mutants counted by the design's own bench alone, and the record passes at each:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 551 s
+   SIGNOFF PASS rxa_carrier: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 926 s
+   SIGNOFF PASS rxa_top: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  mutants      2 of 2 items passed, 685 s
+   SIGNOFF PASS rxa_top_b1k: 31 passed; not applicable: frozen, rebuilt, faults
+
+=================  ==========================  ==========================  ====================
+Level              all draw                    control draw                survivors
+=================  ==========================  ==========================  ====================
+``rxa_carrier``    27 of 30                    18 of 20                    2, 13, 31; 93, 97
+``rxa_top``        26 of 30                    15 of 20                    1, 2, 15, 18; 92, 95,
+                                                                           98, 100, 104
+``rxa_top_b1k``    27 of 30                    17 of 20                    2, 3, 23; 96, 98, 107
+=================  ==========================  ==========================  ====================
+
+The figures of these layouts were written to ``runs/signoff.csv`` by the checkout's
+sign-off runs so19-rxa_carrier, so19-rxa_top and so19-rxa_top_b1k with ``--record``, each
+of which passed (29, 30 and 30 checks):
+
+.. code-block:: text
+
+   rxa_carrier  power_mw=12.359 setup_slack_ns=1.9755 hold_slack_ns=0.07225
+   rxa_top      power_mw=69.595 setup_slack_ns=0.52981 hold_slack_ns=0.076114 cell_area_um2=4.5177e+05
+   rxa_top_b1k  power_mw=71.976 setup_slack_ns=0.42504 hold_slack_ns=0.050014 cell_area_um2=2.3974e+05
+
 Release 1.8
 -----------
 

@@ -57,9 +57,9 @@ bytes as first built at e331236). Release 1.8's figures are in brackets:
 | setup, shift mode, slow (ports) | slack >= 0 | +13.068 ns (+13.093) | +1.409 ns (+1.169) | +1.207 ns (+1.224) |
 | hold, shift mode, fast | slack >= 0 | +0.072 ns (+0.063) | +0.076 ns (+0.099) | +0.050 ns (+0.050) |
 | flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.770 ns (func, clk_ref); hold +0.099 ns (func, fast), +0.070 ns (shift, fast) | met: setup +0.667 ns; hold +0.053 ns (func, fast), +0.019 ns (shift, fast) |
-| flow's final setup against the sign-off's, ten worst ends, slow (own check) | within 0.05 ns | - | TC_TOP | TC_B1K |
+| flow's final setup against the sign-off's, ten worst ends, slow (own check) | within 0.05 ns | - | 0.001 ns (0.001) | 0.000 ns (0.001) |
 | reference time spread at the partitions' first registers, slow (own check, flat) | < 1 ns (alignment accuracy) | - | 0.697 ns (0.736) | 0.869 ns (0.899) |
-| bank read into its read register, slow (own check, flat) | slack >= 0 | - | BANK_TOP in one clk_ref period (+1.507) | +7.452 ns over two (+7.255) |
+| bank read into its read register, slow (own check, flat) | slack >= 0 | - | +1.359 ns in one clk_ref period (+1.507) | +7.452 ns over two (+7.255) |
 | skew within clk_ref, function mode, derated (own check, flat) | <= 0.7 ns | - | 0.451 ns setup, 0.399 ns hold (0.497, 0.462) | 0.421 ns, 0.467 ns (0.437, 0.402) |
 | skew within the test clock, shift mode, derated (own check, flat) | <= 0.7 ns | - | 0.507 ns, 0.534 ns (0.546, 0.524) | 0.594 ns, 0.559 ns (0.526, 0.507) |
 | skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.569 ns worst (0.641) | 0.573 ns worst (0.596) |
@@ -72,7 +72,7 @@ bytes as first built at e331236). Release 1.8's figures are in brackets:
 | throughput after alignment, sets per 1,000 clk_div4 cycles | 1000 | 1000 | 1000 | 1000 |
 | DRC and LVS with the kit's decks | clean | clean | clean | clean |
 | coverage of lines and branches, design's own bench | 90% | 100%, 99.5% | 100%, 99.7% | 100%, 99.7% |
-| mutants caught by the design's own bench, all and control draws (release bars) | 26 of 30, 14 of 20 | MUT_CAR | MUT_TOP | MUT_B1K |
+| mutants caught by the design's own bench, all and control draws (release bars) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (27, 18) | 26 of 30, 15 of 20 (26, 15; 25 of 30 in the sign-off runs) | 27 of 30, 17 of 20 (27, 17) |
 | power over the bench's workload window, typical corner, SRAM access included (goal of the project's configuration) | 14.178 mW, 79.848 mW, 74.788 mW (derivative) | 12.36 mW (12.60) | 69.60 mW (69.93) | 71.98 mW (72.63) |
 | die area (goal of the project's configuration; the derivative's locked ceiling 4,800,000 um2) | at the 56% outline | 577,353 um2 | 5,527,983 um2 | 4,531,950 um2 |
 
@@ -84,7 +84,17 @@ Misses and known weaknesses, each written down where it is measured:
   around the partition's new views, and no cause beyond that was traced (run record Partition
   repairs: layouts and sign-off). The derivative, which missed the goal in release 1.8, meets
   it at 2.31%.
-- MUTANTS_TEXT
+- The partition's RTL changed, so every level drew its mutants again. At a release the design's
+  bench catches 27, 26 and 27 of 30 (18, 15 and 17 of 20 in control logic), and the sign-off runs
+  count `rxa_top` at 25 of 30, since they keep mutant 5 (one bank's MEN held high between
+  requests), which the release run sets aside as a change of a RAM's idle pins. The partition's
+  survivors 2 (a discard during the overflow handshake lost), 13 (a feeder bit inverted where
+  entry 0 takes a pair) and 97 have no test, 31 is argued equivalent, and 93 is caught by the
+  second bench alone (`tb/README.rst`). The tops keep release 1.8's survivors: 1 and 2 at
+  `rxa_top`, 2 and 3 at the derivative, proved equivalent (`runs/top-mutant-proofs.rst`); 18
+  and 23, a launch gate held open, equal at the macro pins by the bank gate proof; and
+  `rxa_top`'s 15, caught by the second bench alone. The tops' control survivors were not
+  analysed.
 - `ID` still reads 0x52584103, so software cannot tell release 1.9's partition from release
   1.8's by it.
 - The loop latency check reads the RTL's expected time ``T_k - D`` and starts each update from
@@ -134,6 +144,7 @@ of runs and `runs/signoff.csv` the figures of the last recorded sign-off runs.
 Each earlier release is built from its own checkout, at its release commit, with the
 installed tools. Clone the repository again for it rather than checking out this one:
 
+    git clone REPOSITORY rxa-1.8 && cd rxa-1.8 && git checkout 7a4d5b5 && make signoff
     git clone REPOSITORY rxa-1.7 && cd rxa-1.7 && git checkout 471a9b8 && make signoff
     git clone REPOSITORY rxa-1.6 && cd rxa-1.6 && git checkout c9ad74a && make signoff
     git clone REPOSITORY rxa-1.5 && cd rxa-1.5 && git checkout dac9d4d && make signoff
@@ -141,6 +152,10 @@ installed tools. Clone the repository again for it rather than checking out this
     git clone REPOSITORY rxa-1.3 && cd rxa-1.3 && git checkout 142848d && make signoff
     git clone REPOSITORY rxa-1.2 && cd rxa-1.2 && git checkout b98e48c && make signoff
     git clone REPOSITORY rxa-1.1 && cd rxa-1.1 && git checkout 26c9ad8 && make signoff
+
+At 7a4d5b5, release 1.8, `make signoff` builds release 1.6's partition, whose window fill,
+integrator saturation, overflow handshake and reference-time synchronizers release 1.9
+repairs, and both tops around it, and ends with the derivative's hold-buffer share failed.
 
 At 471a9b8, release 1.7, `make signoff` builds release 1.6's partition and `rxa_top` byte
 for byte and the derivative laid out again, with the bench of that release. Its power
