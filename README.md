@@ -32,7 +32,7 @@ out again from its new netlist and both tops around it; the tops' synthesized ne
 registers and `ID` (0x52584103) are release 1.8's. The derivative's bank read takes two clk_ref
 periods (the plan, section Derivative rxa_top_b1k).
 
-The release commit is RELCOMMIT. CLEANCLONE
+The release commit is a77ec93. CLEANCLONE
 
 - `rxa_carrier`: **SIGNOFF PASS** (29 checks, the lock not applicable outside the workspace).
 - `rxa_top`: **SIGNOFF PASS** (30 checks).
@@ -42,12 +42,15 @@ The release commit is RELCOMMIT. CLEANCLONE
   the project's goal of 2.5%, a listed miss below, so make ends with `signoff: some steps
   failed`.
 
-RELEASERUN CIRUN The commits after RELCOMMIT add documents and run records only.
+`signoff run --release` on the same layouts (rel19b) gives **SIGNOFF PASS** at all three
+levels, with the mutants counted by the design's own bench alone: 27, 26 and 27 of 30 (18,
+15 and 17 of 20 in control logic). CI passed on the release commit in 27.9 min (ci-19),
+beside the release runs. The commits after a77ec93 add documents and run records only.
 
 The figures below come from the sign-off runs (slow corner 1.08 V 125 C with 5% OCV and
 extracted parasitics, hold also at the fast corner 1.32 V -40 C, power at the typical
 corner over the bench's workload window) and from the project's own checks where the
-command does not measure a target, on the layouts of the release commit RELCOMMIT (the same
+command does not measure a target, on the layouts of the release commit a77ec93 (the same
 bytes as first built at e331236). Release 1.8's figures are in brackets:
 
 | Target (specification) | Limit | `rxa_carrier` | `rxa_top` | `rxa_top_b1k` |
