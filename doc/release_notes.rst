@@ -157,7 +157,13 @@ second bench alone catches and the release run sets aside as a change of a RAM's
 Sign-off
 --------
 
-SIGNOFF_TEXT
+A clean clone's ``make signoff`` on the release commit a77ec93 (release-12) rebuilt every
+level byte for byte as in the checkout and gave SIGNOFF PASS at ``rxa_carrier``, ``rxa_top``
+and ``rxa_top_b1k``. Every own check of the derivative passed, and every own check of
+``rxa_top`` but its hold-buffer share (2.61% against the project's 2.5%), so the run ended with
+``signoff: some steps failed``. ``signoff run --release`` on the same layouts (rel19b) passes at
+all three levels, and CI passed on the release commit (ci-19). The runs are recorded in
+``runs/signoff-release.rst``.
 
 Release 1.8
 ===========

@@ -600,7 +600,33 @@ release 1.8's.
 Release run (release-12)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-CLEAN_CLONE_SECTION
+``make signoff`` in a fresh clone of a77ec93, with an empty build folder, took 68 minutes
+beside the release bars. The final DEF and GDS of each level came out byte for byte equal to
+the checkout's. Every level signed off, every own check of the derivative passed, and every
+own check of ``rxa_top`` but its hold-buffer share, so make ended with ``signoff: some steps
+failed``:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_carrier: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS rxa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS rxa_top_b1k: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   FAIL  rxa_top hold buffers 2.61% of standard-cell area (project's goal at most 2.5%)
+   own checks of rxa_top_b1k: PASS
+   signoff: some steps failed
+
+``rxa_top``'s hold-buffer share is a listed miss (run record Partition repairs: layouts and
+sign-off); every other own check of it passed. The own checks give the summed IR drop at the
+window's power::
+
+   PASS  IR drop VDD summed 0.216% (limit 3%): rxa_carrier 0.411 mV (0.034%) + rxa_top 2.180 mV (0.182%)
+   PASS  IR drop VSS summed 0.207% (limit 3%): rxa_carrier 0.359 mV (0.030%) + rxa_top 2.130 mV (0.177%)
+   PASS  IR drop VDD summed 0.419% (limit 3%): rxa_carrier 0.411 mV (0.034%) + rxa_top_b1k 4.620 mV (0.385%)
+   PASS  IR drop VSS summed 0.414% (limit 3%): rxa_carrier 0.359 mV (0.030%) + rxa_top_b1k 4.610 mV (0.384%)
+
+The lock check reads not applicable in a clone outside the workspace; the runs in the
+checkout pass it. CI (``env HOME= bash .ci/run``) in a fresh clone of a77ec93 passed in
+27.9 minutes (ci-19), beside the release run and the release bars.
 
 Release bars (rel19b)
 ~~~~~~~~~~~~~~~~~~~~~
