@@ -102,7 +102,7 @@ Misses and known weaknesses, each written down where it is measured:
   analysed.
 - `ID` still reads 0x52584103, so software cannot tell release 1.9's partition from release
   1.8's by it.
-- The loop latency check reads the RTL's expected time ``T_k - D`` and starts each update from
+- The loop latency check reads the RTL's expected time `T_k - D` and starts each update from
   the RTL's integrator rather than forming them itself, a delay of a value that stays constant
   does not show, and tags taken while a window fills are not counted. Its one branch that no run
   takes is in the check (lines 100%, branches 99.5 to 99.7% at the three levels).
