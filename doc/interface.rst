@@ -227,7 +227,7 @@ carrier, once every two clk_div2 cycles. It is the interpolated value of the
 carrier's input signal at the time whose tag is ``T_k - D``, where ``T_k`` is the
 reference time at which the bank writer accepts output k and ``D`` is a constant given
 in the plan. ``D`` places each capture buffer near half full, so that ``FILL`` reads
-127 to 129 once the loop has settled.
+126 to 129 once the loop has settled.
 
 Arithmetic of the loop, per output:
 

@@ -1109,7 +1109,7 @@ RTL may widen them, never narrow them.
 The loop aims output k at reference time ``T_k - D``. ``D`` is 304 clk_ref periods.
 At lock the buffer holds (D - P) / 2 words, where P is the time in clk_ref periods
 that a sample spends outside the buffer between its tag and the bank writer. With
-the RTL's pipeline ``FILL`` reads 127 to 129 of the 256 words once the loop has
+the RTL's pipeline ``FILL`` reads 126 to 129 of the 256 words once the loop has
 settled, near half full, with room on both sides for the start-up spread and for
 the slewing during pull-in. Output k carries the input at ``T_k - D`` plus 2 to 3
 clk_ref periods, the same on every carrier, because the tag lags the capture by the
