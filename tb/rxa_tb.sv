@@ -2207,11 +2207,14 @@ module rxa_tb;
     reset_with_access(0, RST_MIN_REF_CYCLES);
     out_ready = 1'b1;
 
-    // state after release
+    // state after release. This run starts from random register values, so FRAME_TIME_HI,
+    // read before any FRAME_TIME_LO read loads it, shows whether rst_n cleared it.
     cfg_expect(UNIT_TOP, TOP_CTRL, RESET_TOP_CTRL, "CTRL");
     cfg_expect(UNIT_TOP, TOP_READ_DELAY, RESET_READ_DELAY, "READ_DELAY");
     cfg_expect(UNIT_TOP, TOP_STATUS, '0, "STATUS");
     cfg_expect(UNIT_TOP, TOP_DROPS, '0, "DROPS");
+    cfg_expect(UNIT_TOP, TOP_FRAME_HI, '0, "FRAME_TIME_HI after the power-up reset, before any FRAME_TIME_LO read");
+    cfg_expect(UNIT_TOP, TOP_FRAME_LO, '0, "FRAME_TIME_LO after the power-up reset");
     for (int c = 0; c < 4; c++) begin
       cfg_expect(c, CAR_CTRL, RESET_CAR_CTRL, $sformatf("carrier %0d CTRL", c));
       cfg_expect(c, CAR_RATE_NOM, RESET_RATE_NOM, $sformatf("carrier %0d RATE_NOM", c));
@@ -2737,6 +2740,9 @@ module rxa_tb;
     for (int c = 0; c < 4; c++) cfg_expect(UNIT_TOP, TOP_OFFSET0 + c, '0, $sformatf("OFFSET%0d", c));
     cfg_expect(UNIT_TOP, TOP_STATUS, '0, "STATUS");
     cfg_expect(UNIT_TOP, TOP_DROPS, '0, "DROPS");
+    // FRAME_TIME_HI first: a FRAME_TIME_LO read would load its register, so only a read
+    // ahead of it shows the reset value of FRAME_TIME_HI itself
+    cfg_expect(UNIT_TOP, TOP_FRAME_HI, '0, "FRAME_TIME_HI before any FRAME_TIME_LO read");
     cfg_expect(UNIT_TOP, TOP_FRAME_LO, '0, "FRAME_TIME_LO");
     cfg_expect(UNIT_TOP, TOP_FRAME_HI, '0, "FRAME_TIME_HI");
     cfg_expect(UNIT_TOP, TOP_ID, RESET_ID, "ID");

@@ -219,8 +219,10 @@ module fourstate_top_tb;
     cfg_collect(1, words);
   endtask
 
+  // The top's registers from the last down, so that FRAME_TIME_HI is read before the
+  // FRAME_TIME_LO read that loads it, and shows its own reset value after rst_n
   task automatic read_every_register();
-    for (int address = 0; address <= 10; address++)
+    for (int address = 10; address >= 0; address--)
       cfg_read(4, address);
     for (int unit = 0; unit < 4; unit++)
       for (int address = 0; address <= 7; address++)

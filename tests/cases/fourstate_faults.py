@@ -23,6 +23,14 @@ CASES = {
         "bench": "fourstate_top_tb",
         "units": ["lib", "carrier", "top"],
     },
+    "fourstate_frame_time_high": {
+        "file": "rtl/top/cfg_port.sv",
+        "old": "      frame_time_high <= '0;\n",
+        "new": "      ;\n",
+        "fault": "the register that FRAME_TIME_HI reads has no reset",
+        "bench": "fourstate_top_tb",
+        "units": ["lib", "carrier", "top"],
+    },
     "fourstate_underflow_flag": {
         "file": "rtl/carrier/carrier_regs.sv",
         "old": "      overflow_sticky  <= 1'b0;\n      underflow_sticky <= 1'b0;\n",

@@ -100,6 +100,10 @@ Misses and known weaknesses, each written down where it is measured:
   and 23, a launch gate held open, equal at the macro pins by the bank gate proof; and
   `rxa_top`'s 15, caught by the second bench alone. The tops' control survivors were not
   analysed.
+- Bits 47:32 of the reference time stay 0 for the first 2^32 clk_ref periods (34.95 s) after
+  `rst_n`, longer than any run, so no run shows a fault in the path from them to
+  `FRAME_TIME_HI`; the reset of its register shows only from the minreset run's random start
+  and in four states (`tb/README.rst`).
 - `ID` still reads 0x52584103, so software cannot tell release 1.9's partition from release
   1.8's by it.
 - The loop latency check reads the RTL's expected time `T_k - D` and starts each update from
