@@ -1042,9 +1042,11 @@ carried 5.2% of its cell area in hold buffers, most of them on paths that met ho
 only at the ends that miss it: at the clock tree stage on the placement, at global
 route only where hold misses there (to 0 ns, since that estimate read up to 0.07 ns
 worse than the extraction), and in the ECO stage on the extracted routes, to 0.05 ns
-in function mode and 0.10 ns in shift mode. In shift mode the flat timing on the fast
-corner's parasitics read up to 0.05 ns less than the layout's nominal extraction, on a
-register pair with no cell between them. The output bus (``out_data``, ``out_timestamp``, ``out_valid``, ``out_frame``)
+in both modes. The ECO stage extracts the routes with the technology's cut resistances and
+the sign-off's capacitance scales, and its view of the final layout reads the shift-mode
+hold of the top's endpoints at the fast corner within 0.016 ns of the flat timing on the
+sign-off's extraction, and within 0.003 ns under 0.12 ns (run record `Top: shift-mode hold
+margin`). The output bus (``out_data``, ``out_timestamp``, ``out_valid``, ``out_frame``)
 leaves through delay cells. In function mode these ports are timed against
 ``clk_div4_out`` and have about 15 ns of setup to spare. In shift mode the dividers
 are bypassed, ``clk_div4_out`` carries no clock, and every port is timed against the

@@ -1083,8 +1083,57 @@ proc eco_end {} {
   global_route -end_incremental
   filler_placement $::fill_cells
   global_connect
-  detailed_route -output_drc [file join [flow_env REPORTS_DIR] eco_drc.rpt] -verbose 1
+  set report [file join [flow_env REPORTS_DIR] eco_drc.rpt]
+  detailed_route -output_drc $report -verbose 1
+  reroute_marker_nets $report
   return [dict size $nets]
+}
+
+# Signal nets named in a detailed route's report of the violations left
+proc marker_nets {report} {
+  if {![file readable $report]} {
+    error "no report of the detailed route's violations at $report"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names [dict create]
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set names $name $net
+    }
+  }
+  return $names
+}
+
+# Route the signal nets of the violations that a detailed route left again from
+# the global route, where the rest of the design's wires now stand. An
+# incremental session keeps the guides of the nets that it did not change, and
+# the detailed router gives up with more nets than tracks where those guides
+# and the new routes crowd the few TopMetal1 tracks over the frame banks. The
+# markers' clock nets are left to the detailed router. Returns the signal nets
+# left in markers.
+proc reroute_marker_nets {report {rounds 2}} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set names [marker_nets $report]
+    if {[dict size $names] == 0} {
+      return 0
+    }
+    global_route -start_incremental
+    dict for {name net} $names {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    flow_log "route repair, round $round: [dict size $names] signal nets in the violations left, routed again from the global route"
+    global_route -end_incremental
+    detailed_route -output_drc $report -verbose 1
+  }
+  set left [dict size [marker_nets $report]]
+  flow_log "route repair: $left signal nets still in violations after $rounds rounds"
+  return $left
 }
 
 # The net that leaves the cells under an instance prefix with the most loads

@@ -174,10 +174,13 @@ set hold_margin 0.05
 # repair only what misses, and repair to the margin on the extracted routes.
 set route_hold_margin 0.0
 
-# Shift mode repairs to twice the margin. On a register pair without a buffer
-# between them (align_ctrl into out_stage), the flat timing on the fast
-# corner's parasitics read 0.05 ns less hold than this stage's extraction.
-set shift_hold_margin 0.10
+# Shift mode repairs to the margin of function mode. With the cut resistances
+# and capacitance scales below, the ECO's view of the final layout reads the
+# shift-mode hold of the 5,755 top endpoints within 0.25 ns of failing at the
+# fast corner from 0.016 ns below to 0.017 ns above the flat timing on the
+# sign-off's extraction, and the 1,032 within 0.12 ns from 0.010 ns below to
+# 0.001 ns above it (runs/top-shift-hold-margin.rst).
+set shift_hold_margin 0.05
 set hold_area_limit 0.10
 
 # Size the repeaters for their wires after each setup repair that sizes every
