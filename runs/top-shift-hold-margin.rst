@@ -1,14 +1,15 @@
 Top: shift-mode hold margin
 ===========================
 
-A clean clone's ``make signoff`` on commit 4cb7576 (run rel43) ended with ``signoff: some
-steps failed`` and exit status 2, as release 1.9's did. Its one failed step is ``rxa_top``'s
-own hold-buffer check::
+``make signoff`` on release 1.9 (release-12 in ``runs/signoff-release.rst``) ended with
+``signoff: some steps failed`` and exit status 2, and its one failed step was ``rxa_top``'s own
+hold-buffer check. The commits up to 4cb7576 kept its flow and layouts. On the layouts of a clean clone of 4cb7576 (rel43, its
+sign-off stopped after the partition's) the check reads::
 
+   PASS  rxa_top hold buffers 972 cells, 11790 um2 of 451767 um2 standard-cell area: 2.61% (specification's limit under 10%)
    FAIL  rxa_top hold buffers 2.61% of standard-cell area (project's goal at most 2.5%)
 
-with 972 cells and 11,790 um2 of 451,767 um2 of standard-cell area. This record finds the
-cause and gives the layout that meets the goal.
+This record finds the cause and gives the layout that meets the goal.
 
 Cause
 -----
@@ -52,6 +53,10 @@ gives the ECO's view less the flat timing at each endpoint in both:
      - 5,755
      - -0.0001, -0.0163 to +0.0167
      - 1,032, -0.0008, -0.0097 to +0.0009
+   * - try-2 (margin 0.05 ns, the route repair)
+     - 5,743
+     - -0.0002, -0.0164 to +0.0175
+     - 1,035, -0.0008, -0.0104 to +0.0010
 
 The ECO's view reads the endpoints near the margin at most 1 ps above the flat timing, so
 a repair to 0.05 ns leaves them at no less than 0.049 ns in the flat timing. The second
@@ -113,8 +118,10 @@ check::
      - +0.052
 
 Function-mode hold falls with shift mode's, since the buffers that the wider margin strung
-stood in both modes. The flat timing and the sign-off's figures of the layout are in the
-release notes.
+stood in both modes. The flat timing of ``try-2`` (``make flat-timing-shift
+flat-timing-func``) reads hold at the fast corner +0.053 ns in shift mode and +0.053 ns in
+function mode, and clk_ref setup at the slow corner +0.782 ns. The sign-off's figures of the
+layout are in the release notes.
 
 What was run
 ------------
