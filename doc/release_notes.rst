@@ -1,3 +1,87 @@
+Release 1.10
+============
+
+Release 1.10 lays out ``rxa_top`` again with its shift-mode hold repaired to the 0.05 ns margin
+of function mode, which brings its hold buffers from 2.61% to 1.43% of its cell area, under the
+project's goal of 2.5%, so that ``make signoff`` passes every step. The ECO stage now routes the
+nets of any violations that a round's detailed route leaves again from the global route. The
+partition and the derivative are release 1.9's layouts, byte for byte, and no RTL changed, so
+``ID`` still reads 0x52584103.
+
+Hold repair of rxa_top
+----------------------
+
+The ECO stage repaired shift-mode hold to 0.10 ns, a margin set when the stage's extraction
+read hold at the fast corner up to 0.05 ns above the flat timing. The stage now extracts with
+the technology's cut resistances and the sign-off's capacitance scales, and its view of the
+final layout reads the shift-mode hold of the top's endpoints at the fast corner within 0.018
+ns of the flat timing, and never more than 1 ps above it within 0.12 ns of failing. Repaired to
+0.05 ns, the shift-mode round inserts 31 hold buffers where it inserted 545. With fewer nets to
+reroute, that round's detailed route stopped with 317 violations on TopMetal1 over the frame
+banks, where the router found more nets than tracks; the signal nets of those violations are
+now routed again from the global route and in detail, and the second such round ends clean
+(run record Top: shift-mode hold margin).
+
+From the sign-off and own checks of the release layouts, release 1.9 in brackets:
+
+=================================================  ====================
+Figure of ``rxa_top``                              release 1.10 (1.9)
+=================================================  ====================
+setup, function mode, slow (ns)                    +0.540 (+0.530)
+hold, function mode, fast (ns)                     +0.052 (+0.099)
+setup at the ports, shift mode, slow (ns)          +1.410 (+1.409)
+hold, shift mode, fast (ns)                        +0.052 (+0.076)
+flat setup, function mode, slow (ns)               +0.782 (+0.770)
+flat hold, function and shift mode, fast (ns)      +0.053, +0.053
+                                                   (+0.099, +0.070)
+skew within clk_ref, setup and hold (ns)           0.460, 0.381
+                                                   (0.451, 0.399)
+skew within the test clock, setup and hold (ns)    0.499, 0.527
+                                                   (0.507, 0.534)
+ratio-path skew, worst (ns)                        0.568 (0.569)
+insertion delay, clk_ref, late-derated (ns)        3.541 (3.562)
+bank read into its read register, slow (ns)        +1.347 (+1.359)
+hold buffers, share of cell area                   1.43% (2.61%)
+reference time spread, slow (ns)                   0.682 (0.697)
+standard-cell area (um2)                           446,344 (451,767)
+power over the workload window (mW)                69.57 (69.60)
+summed IR drop, VDD and VSS                        0.214%, 0.209%
+                                                   (0.216%, 0.207%)
+=================================================  ====================
+
+Hold at the fast corner is now within a few picoseconds of the 0.05 ns margin in both modes,
+where the wider shift-mode margin had also lifted function-mode paths, since its buffers stand
+in both modes. The partition's and the derivative's figures are release 1.9's.
+
+Bench
+-----
+
+A ``FRAME_TIME_LO`` read loads the register that ``FRAME_TIME_HI`` reads, and the bench read
+``FRAME_TIME_LO`` first wherever it read reset values, so a missing reset of that register
+passed every run. The minreset run, which starts from random register values, now reads
+``FRAME_TIME_HI`` after the power-up reset before any ``FRAME_TIME_LO`` read, and the cfg run
+does so in its reset values; the four-state check reads the top's registers from the last
+down. Each fails on a copy without that reset (``tests/cases/fourstate_faults.py`` and
+``tests/cases/bench_frame_time_high_reset.patch``). Bits 47:32 of the reference time stay 0 for
+the first 2^32 clk_ref periods after ``rst_n`` (34.95 s), longer than any run, so no run shows
+a fault in the path from them to ``FRAME_TIME_HI``.
+
+Mutants
+-------
+
+No RTL changed, so every level draws the mutants of release 1.9. The release runs (rel110)
+count the design's own bench at 27, 26 and 27 of 30 (18, 15 and 17 of 20 in control logic),
+with release 1.9's survivors at each level.
+
+Sign-off
+--------
+
+A clean clone's ``make signoff`` on commit 9b1c7b7 (release-13), the flow of this release,
+rebuilt every level, ``rxa_top`` as in the checkout and the partition and the derivative byte for
+byte as in release 1.9, gave SIGNOFF PASS at all three levels, passed every own check of both
+tops, and ended with ``signoff: every step passed``. ``signoff run --release`` on the same
+layouts (rel110) passes at all three levels. The runs are recorded in ``runs/signoff-release.rst``.
+
 Release 1.9
 ===========
 

@@ -590,6 +590,87 @@ The record passes at each level (18, 18 and 19 items). The derivative's record w
 written in a run of its own on the same build (rel17b-b1k-record), since a release run
 compares with the record and cannot write it.
 
+Release 1.10
+------------
+
+Release 1.10's layouts are those of commit 9b1c7b7. It lays out ``rxa_top`` again with its
+shift-mode hold repaired to 0.05 ns and the ECO's route repair (``runs/top-shift-hold-margin.rst``);
+the partition and the derivative are release 1.9's, and no RTL changed.
+
+Release run (release-13)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 9b1c7b7, with an empty build folder,
+took 87 minutes beside the release bars. ``rxa_top``'s final DEF, GDS and netlist came out byte
+for byte equal to the checkout's (top-try2), and the partition's and the derivative's DEF equal
+to those of a clean clone of 4cb7576 (rel43). Every level signed off and every own check of both
+tops passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_carrier: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rxa_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   SIGNOFF PASS rxa_top_b1k: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   PASS  rxa_top hold buffers 463 cells, 6392 um2 of 446344 um2 standard-cell area: 1.43% (specification's limit under 10%)
+   PASS  rxa_top hold buffers 1.43% of standard-cell area (project's goal at most 2.5%)
+   PASS  rxa_top: 10 ends within 0.050 ns, largest difference 0.001 ns
+   own sign-off checks: PASS
+   own checks of rxa_top_b1k: PASS
+   signoff: every step passed
+
+The record check reads not applicable under ``--record``, which wrote this run's figures to
+``runs/signoff.csv``; the lock check reads not applicable in a clone outside the workspace. The
+own checks give the summed IR drop at the window's power::
+
+   PASS  IR drop VDD summed 0.214% (limit 3%): rxa_carrier 0.411 mV (0.034%) + rxa_top 2.160 mV (0.180%)
+   PASS  IR drop VSS summed 0.209% (limit 3%): rxa_carrier 0.359 mV (0.030%) + rxa_top 2.150 mV (0.179%)
+
+``rxa_top``'s bank read into its read registers, which ``make signoff`` does not run at that
+level, was run in the checkout on the same layout (``make bank-read-path``)::
+
+   PASS  bank read setup at slow: worst slack 1.347 ns, u_bank_c0_2/u_sram/u_macro to u_bank_c0_2/read_data[3]$_DFF_P_
+   PASS  bank read hold at fast: worst slack 1.666 ns, u_bank_c1_3/u_sram/u_macro to u_bank_c1_3/read_data[31]$_DFF_P_
+
+The clone at 9b1c7b7 runs ``make bench-faults`` without the case
+``tests/cases/bench_frame_time_high_reset.patch`` of commit e15a06d, which changes no layout;
+the checkout ran the bench faults with it, and every broken copy failed where it must.
+
+Release bars (rel110)
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on the checkout's build of the same layouts passes at every level,
+the mutants counted by the design's own bench alone, and the record passes at each:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 572 s
+   SIGNOFF PASS rxa_carrier: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 1030 s
+   SIGNOFF PASS rxa_top: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  mutants      2 of 2 items passed, 707 s
+   SIGNOFF PASS rxa_top_b1k: 31 passed; not applicable: frozen, rebuilt, faults
+
+=================  ==========================  ==========================  ====================
+Level              all draw                    control draw                survivors
+=================  ==========================  ==========================  ====================
+``rxa_carrier``    27 of 30                    18 of 20                    2, 13, 31; 93, 97
+``rxa_top``        26 of 30                    15 of 20                    1, 2, 15, 18; 92, 95,
+                                                                           98, 100, 104
+``rxa_top_b1k``    27 of 30                    17 of 20                    2, 3, 23; 96, 98, 107
+=================  ==========================  ==========================  ====================
+
+A first ``rxa_top`` release run on the checkout's build failed its DRC check because that
+build's GDS was still ``top-try1``'s while its DEF was ``top-try2``'s; it was stopped, the GDS
+written again (equal to release-13's) and the run repeated as above.
+
+The recorded figures of release-13 (``runs/signoff.csv``):
+
+.. code-block:: text
+
+   rxa_carrier  power_mw=12.3594 setup_slack_ns=1.97553 hold_slack_ns=0.07225
+   rxa_top      power_mw=69.5725 setup_slack_ns=0.540364 hold_slack_ns=0.05167 cell_area_um2=446344
+   rxa_top_b1k  power_mw=71.9762 setup_slack_ns=0.425041 hold_slack_ns=0.050014 cell_area_um2=239744
+
 Release 1.9
 -----------
 

@@ -18,19 +18,19 @@ rxa_carrier,wire_length_um,584145
 rxa_top,bench_out_sets_per_kcycle,1000
 rxa_top,bench_workload_end_ns,187150
 rxa_top,bench_workload_start_ns,53817
-rxa_top,cell_area_um2,451767
+rxa_top,cell_area_um2,446344
 rxa_top,core_area_um2,5.4199e+06
 rxa_top,die_area_um2,5.52798e+06
 rxa_top,excepted_endpoints,162
 rxa_top,exceptions,17
-rxa_top,hold_slack_ns,0.076114
+rxa_top,hold_slack_ns,0.05167
 rxa_top,max_delays_ns,34.138
 rxa_top,period_ns,8.138
-rxa_top,power_mw,69.5947
-rxa_top,setup_slack_ns,0.529807
+rxa_top,power_mw,69.5725
+rxa_top,setup_slack_ns,0.540364
 rxa_top,synth_cells,8841
 rxa_top,timed_endpoints,25642
-rxa_top,wire_length_um,2.96167e+06
+rxa_top,wire_length_um,2.95042e+06
 rxa_top_b1k,bench_out_sets_per_kcycle,1000
 rxa_top_b1k,bench_workload_end_ns,187150
 rxa_top_b1k,bench_workload_start_ns,53817

@@ -13,84 +13,81 @@ with one 1024x64 bank per carrier, for a smaller die.
 
 ![rxa_top_b1k, routed](doc/images/rxa_top_b1k.png)
 
-The routed derivative `rxa_top_b1k` of release 1.9 (layout-19b), 3,293.76 x 1,375.92 um:
+The routed derivative `rxa_top_b1k` of releases 1.9 and 1.10 (layout-19b, the same bytes in
+release-13), 3,293.76 x 1,375.92 um:
 the four partitions along the south side, each under its 1024x64 bank, and the frame
 stores, configuration, alignment and output units in the strip along the north edge.
 `make readme-pictures` draws it, `rxa_top` (`doc/images/rxa_top.png`, 3,293.76 x
-1,678.32 um) and the partition (`doc/images/rxa_carrier.png`, 799.68 x 721.98 um) from
+1,678.32 um, release 1.10's layout of commit 9b1c7b7) and the partition (`doc/images/rxa_carrier.png`, 799.68 x 721.98 um) from
 the routed databases.
 
 ## Status
 
-Release 1.9 (see [doc/release_notes.rst](doc/release_notes.rst)) repairs four faults of the
-partition's RTL: the window's fill took stale feeder entries, the PI integrator saturated at
-2^35, `rst_n` left a capture overflow pending, and the first frame word after a receive reset
-could take tag 0. It also makes every RTL check hold for every input that the documents allow,
-replaces the loop latency check, which could not fail, by one that follows each tag's value to
-its phase, and corrects the interface specification where it was false. The partition is laid
-out again from its new netlist and both tops around it; the tops' synthesized netlists, ports,
-registers and `ID` (0x52584103) are release 1.8's. The derivative's bank read takes two clk_ref
-periods (the plan, section Derivative rxa_top_b1k).
+Release 1.10 (see [doc/release_notes.rst](doc/release_notes.rst)) lays out `rxa_top` again
+with its shift-mode hold repaired to the 0.05 ns margin of function mode: its hold buffers fall
+from 2.61% to 1.43% of its cell area, under the project's goal of 2.5%, and `make signoff` now
+passes every step. The ECO stage routes the nets of any violations that a round's detailed
+route leaves again from the global route. The bench reads `FRAME_TIME_HI` after reset before
+any `FRAME_TIME_LO` read, so a missing reset of its register fails the minreset run. The
+partition and the derivative are release 1.9's layouts byte for byte, and no RTL changed since
+release 1.9, which repaired four faults of the partition's RTL, made every RTL check hold for
+every input that the documents allow and corrected the interface specification. The tops'
+synthesized netlists, ports, registers and `ID` (0x52584103) are release 1.8's. The
+derivative's bank read takes two clk_ref periods (the plan, section Derivative rxa_top_b1k).
 
-The release commit is a77ec93. A clean clone's `make signoff` on it (release-12, 68 min,
-recorded in `runs/signoff-release.rst`) rebuilt all three levels byte for byte as in the
-checkout and gave:
+The layouts are those of commit 9b1c7b7. A clean clone's `make signoff` on it (release-13, 87
+min, recorded in `runs/signoff-release.rst`) rebuilt `rxa_top` byte for byte as in the checkout
+and the partition and the derivative as in release 1.9, and gave:
 
-- `rxa_carrier`: **SIGNOFF PASS** (29 checks, the lock not applicable outside the workspace).
-- `rxa_top`: **SIGNOFF PASS** (30 checks).
-- `rxa_top_b1k`: **SIGNOFF PASS** (30 checks).
-- every own check of the derivative (`make signoff-own-b1k`): PASS.
-- every own check of `rxa_top` (`make signoff-own`) but its hold-buffer share, 2.61% against
-  the project's goal of 2.5%, a listed miss below, so make ends with `signoff: some steps
-  failed`.
+- `rxa_carrier`: **SIGNOFF PASS** (28 checks, the lock not applicable outside the workspace and
+  the record under `--record`).
+- `rxa_top`: **SIGNOFF PASS** (29 checks).
+- `rxa_top_b1k`: **SIGNOFF PASS** (29 checks).
+- every own check of `rxa_top` (`make signoff-own`) and of the derivative
+  (`make signoff-own-b1k`): PASS, so make ends with `signoff: every step passed`.
 
-`signoff run --release` on the same layouts (rel19b) gives **SIGNOFF PASS** at all three
+`signoff run --release` on the same layouts (rel110) gives **SIGNOFF PASS** at all three
 levels, with the mutants counted by the design's own bench alone: 27, 26 and 27 of 30 (18,
-15 and 17 of 20 in control logic). CI passed on the release commit in 27.9 min (ci-19),
-beside the release runs. The commits after a77ec93 add documents and run records only.
+15 and 17 of 20 in control logic). The commits after 9b1c7b7 add a broken copy to the bench
+faults, run records and documents; CI on them is recorded as ci-43 in `runs/runs.csv`.
 
 The figures below come from the sign-off runs (slow corner 1.08 V 125 C with 5% OCV and
 extracted parasitics, hold also at the fast corner 1.32 V -40 C, power at the typical
 corner over the bench's workload window) and from the project's own checks where the
-command does not measure a target, on the layouts of the release commit a77ec93 (the same
-bytes as first built at e331236). Release 1.8's figures are in brackets:
+command does not measure a target, on the layouts of commit 9b1c7b7 (release-13, and the
+release bars rel110). Release 1.9's figures of `rxa_top` are in brackets; the partition's and
+the derivative's layouts, and so their figures, are release 1.9's:
 
 | Target (specification) | Limit | `rxa_carrier` | `rxa_top` | `rxa_top_b1k` |
 |---|---|---|---|---|
-| setup, function mode, slow | slack >= 0 | +1.976 ns (+2.069) | +0.530 ns (+0.587) | +0.425 ns (+0.491) |
-| hold, function mode, fast | slack >= 0 | +0.103 ns (+0.063) | +0.099 ns (+0.085) | +0.050 ns (+0.051) |
-| setup, shift mode, slow (ports) | slack >= 0 | +13.068 ns (+13.093) | +1.409 ns (+1.169) | +1.207 ns (+1.224) |
-| hold, shift mode, fast | slack >= 0 | +0.072 ns (+0.063) | +0.076 ns (+0.099) | +0.050 ns (+0.050) |
-| flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.770 ns (func, clk_ref); hold +0.099 ns (func, fast), +0.070 ns (shift, fast) | met: setup +0.667 ns; hold +0.053 ns (func, fast), +0.019 ns (shift, fast) |
-| flow's final setup against the sign-off's, ten worst ends, slow (own check) | within 0.05 ns | - | 0.001 ns (0.001) | 0.000 ns (0.001) |
-| reference time spread at the partitions' first registers, slow (own check, flat) | < 1 ns (alignment accuracy) | - | 0.697 ns (0.736) | 0.869 ns (0.899) |
-| bank read into its read register, slow (own check, flat) | slack >= 0 | - | +1.359 ns in one clk_ref period (+1.507) | +7.452 ns over two (+7.255) |
-| skew within clk_ref, function mode, derated (own check, flat) | <= 0.7 ns | - | 0.451 ns setup, 0.399 ns hold (0.497, 0.462) | 0.421 ns, 0.467 ns (0.437, 0.402) |
-| skew within the test clock, shift mode, derated (own check, flat) | <= 0.7 ns | - | 0.507 ns, 0.534 ns (0.546, 0.524) | 0.594 ns, 0.559 ns (0.526, 0.507) |
-| skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.569 ns worst (0.641) | 0.573 ns worst (0.596) |
-| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 3.562 ns (3.710) | 3.660 ns (3.567) |
-| hold buffers, share of cell area (own check; the tops' project goal 2.5%) | < 10% | 1.29% (1.23%) | 2.61% (1.90%), over the goal | 2.31% (2.97%) |
+| setup, function mode, slow | slack >= 0 | +1.976 ns | +0.540 ns (+0.530) | +0.425 ns |
+| hold, function mode, fast | slack >= 0 | +0.103 ns | +0.052 ns (+0.099) | +0.050 ns |
+| setup, shift mode, slow (ports) | slack >= 0 | +13.068 ns | +1.410 ns (+1.409) | +1.207 ns |
+| hold, shift mode, fast | slack >= 0 | +0.072 ns | +0.052 ns (+0.076) | +0.050 ns |
+| flat timing of both levels, both modes, every corner (own check) | slack >= 0 | - | met: setup +0.782 ns (func, clk_ref); hold +0.053 ns (func, fast), +0.053 ns (shift, fast) (+0.770; +0.099, +0.070) | met: setup +0.667 ns; hold +0.053 ns (func, fast), +0.019 ns (shift, fast) |
+| flow's final setup against the sign-off's, ten worst ends, slow (own check) | within 0.05 ns | - | 0.001 ns (0.001) | 0.000 ns |
+| reference time spread at the partitions' first registers, slow (own check, flat) | < 1 ns (alignment accuracy) | - | 0.682 ns (0.697) | 0.869 ns |
+| bank read into its read register, slow (own check, flat) | slack >= 0 | - | +1.347 ns in one clk_ref period (+1.359) | +7.452 ns over two |
+| skew within clk_ref, function mode, derated (own check, flat) | <= 0.7 ns | - | 0.460 ns setup, 0.381 ns hold (0.451, 0.399) | 0.421 ns, 0.467 ns |
+| skew within the test clock, shift mode, derated (own check, flat) | <= 0.7 ns | - | 0.499 ns, 0.527 ns (0.507, 0.534) | 0.594 ns, 0.559 ns |
+| skew between clk_ref and each divided clock at ratio-path registers (own check, flat) | <= 0.7 ns | - | 0.568 ns worst (0.569) | 0.573 ns worst |
+| insertion delay from the clk_ref pin, late-derated (own check, flat) | <= 5.1 ns | - | 3.541 ns (3.562) | 3.660 ns |
+| hold buffers, share of cell area (own check; the tops' project goal 2.5%) | < 10% | 1.29% | 1.43% (2.61%, over the goal) | 2.31% |
 | slew of every net, both modes (sign-off electrical) | 0.80 ns (plan, Slew limit) | kit's limits | met | met |
-| static IR drop at the window's power, both levels added (own check) | <= 3% per rail | 0.034% VDD, 0.030% VSS | 0.216% VDD, 0.207% VSS | 0.419% VDD, 0.414% VSS |
+| static IR drop at the window's power, both levels added (own check) | <= 3% per rail | 0.034% VDD, 0.030% VSS | 0.214% VDD, 0.209% VSS (0.216%, 0.207%) | 0.419% VDD, 0.414% VSS |
 | utilization at the floorplan (floorplan check, 56% +/- 0.5%) | 56% | 55.9% | 56.0% | 55.9% |
 | spare cells within 220 um of every row point, short rows included (floorplan check) | 220 um (plan) | met | met, 79 clusters | met, 55 clusters |
 | throughput after alignment, sets per 1,000 clk_div4 cycles | 1000 | 1000 | 1000 | 1000 |
 | DRC and LVS with the kit's decks | clean | clean | clean | clean |
 | coverage of lines and branches, design's own bench | 90% | 100%, 99.5% | 100%, 99.7% | 100%, 99.7% |
-| mutants caught by the design's own bench, all and control draws (release bars) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (27, 18) | 26 of 30, 15 of 20 (26, 15; 25 of 30 in the sign-off runs) | 27 of 30, 17 of 20 (27, 17) |
-| power over the bench's workload window, typical corner, SRAM access included (goal of the project's configuration) | 14.178 mW, 79.848 mW, 74.788 mW (derivative) | 12.36 mW (12.60) | 69.60 mW (69.93) | 71.98 mW (72.63) |
+| mutants caught by the design's own bench, all and control draws (release bars) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 26 of 30, 15 of 20 (26, 15; the sign-off run 25 of 30 by this bench alone, 27 of 30 with the second) | 27 of 30, 17 of 20 |
+| power over the bench's workload window, typical corner, SRAM access included (goal of the project's configuration) | 14.178 mW, 79.848 mW, 74.788 mW (derivative) | 12.36 mW | 69.57 mW (69.60) | 71.98 mW |
 | die area (goal of the project's configuration; the derivative's locked ceiling 4,800,000 um2) | at the 56% outline | 577,353 um2 | 5,527,983 um2 | 4,531,950 um2 |
 
 Misses and known weaknesses, each written down where it is measured:
 
-- `rxa_top`'s hold buffers take 2.61% of its cell area, over the project's goal of 2.5%
-  (under the specification's 10%): the shift-mode hold repair ahead of the frame banks' write
-  data registers, which take the test clock behind the launch gate, grew with the new layout
-  around the partition's new views, and no cause beyond that was traced (run record Partition
-  repairs: layouts and sign-off). The derivative, which missed the goal in release 1.8, meets
-  it at 2.31%.
-- The partition's RTL changed, so every level drew its mutants again. At a release the design's
-  bench catches 27, 26 and 27 of 30 (18, 15 and 17 of 20 in control logic), and the sign-off runs
+- No RTL changed since release 1.9, so every level draws release 1.9's mutants. At a release
+  the design's bench catches 27, 26 and 27 of 30 (18, 15 and 17 of 20 in control logic), and the sign-off runs
   count `rxa_top` at 25 of 30, since they keep mutant 5 (one bank's MEN held high between
   requests), which the release run sets aside as a change of a RAM's idle pins. The partition's
   survivors 2 (a discard during the overflow handshake lost), 13 (a feeder bit inverted where
@@ -153,6 +150,7 @@ of runs and `runs/signoff.csv` the figures of the last recorded sign-off runs.
 Each earlier release is built from its own checkout, at its release commit, with the
 installed tools. Clone the repository again for it rather than checking out this one:
 
+    git clone REPOSITORY rxa-1.9 && cd rxa-1.9 && git checkout a77ec93 && make signoff
     git clone REPOSITORY rxa-1.8 && cd rxa-1.8 && git checkout 7a4d5b5 && make signoff
     git clone REPOSITORY rxa-1.7 && cd rxa-1.7 && git checkout 471a9b8 && make signoff
     git clone REPOSITORY rxa-1.6 && cd rxa-1.6 && git checkout c9ad74a && make signoff
@@ -161,6 +159,10 @@ installed tools. Clone the repository again for it rather than checking out this
     git clone REPOSITORY rxa-1.3 && cd rxa-1.3 && git checkout 142848d && make signoff
     git clone REPOSITORY rxa-1.2 && cd rxa-1.2 && git checkout b98e48c && make signoff
     git clone REPOSITORY rxa-1.1 && cd rxa-1.1 && git checkout 26c9ad8 && make signoff
+
+At a77ec93, release 1.9, `make signoff` builds the partition and the derivative as in this
+release and `rxa_top` with its shift-mode hold repaired to 0.10 ns, and ends with `rxa_top`'s
+hold-buffer share (2.61%) failed.
 
 At 7a4d5b5, release 1.8, `make signoff` builds release 1.6's partition, whose window fill,
 integrator saturation, overflow handshake and reference-time synchronizers release 1.9
