@@ -649,6 +649,6 @@ and the RTL assertions are checked in every testbench run.
    * - W9
      - The derivative's frame stores' write data registers take the test clock behind the launch gate, 0.255 ns after the writer's registers that feed them at the fast corner, and 152 hold buffers stand there: 2.97% of the cell area against the project's goal of 2.5%.
      - low
-     - Not fixed. Taking the test clock ahead of the gate removed them, but the shift ECO then strung buffers along the untimed reset network in every trial; listed as a miss.
-     - own check ``hold-share-top`` of the derivative, which fails
+     - The clock stage delays each frame store's read and lane gates, and shift-mode hold is repaired to 0.05 ns (``runs/b1k-hold-buffers.rst``); the derivative's hold buffers take 2.31% of its cell area. Taking the test clock ahead of the gate had removed them, but the shift ECO then strung buffers along the untimed reset network in every trial.
+     - own check ``hold-share-top`` of the derivative, which passes (release-13)
 
