@@ -49,7 +49,8 @@ and the partition and the derivative as in release 1.9, and gave:
 `signoff run --release` on the same layouts (rel110) gives **SIGNOFF PASS** at all three
 levels, with the mutants counted by the design's own bench alone: 27, 26 and 27 of 30 (18,
 15 and 17 of 20 in control logic). The commits after 9b1c7b7 add a broken copy to the bench
-faults, run records and documents; CI on them is recorded as ci-43 in `runs/runs.csv`.
+faults, run records and documents. CI (`env HOME= bash .ci/run`) passed on a clean clone of
+e15a06d, which holds the flow, bench and checks of this release, in 39.6 min (ci-43).
 
 The figures below come from the sign-off runs (slow corner 1.08 V 125 C with 5% OCV and
 extracted parasitics, hold also at the fast corner 1.32 V -40 C, power at the typical
