@@ -80,7 +80,8 @@ A clean clone's ``make signoff`` on commit 9b1c7b7 (release-13), the flow of thi
 rebuilt every level, ``rxa_top`` as in the checkout and the partition and the derivative byte for
 byte as in release 1.9, gave SIGNOFF PASS at all three levels, passed every own check of both
 tops, and ended with ``signoff: every step passed``. ``signoff run --release`` on the same
-layouts (rel110) passes at all three levels. The runs are recorded in ``runs/signoff-release.rst``.
+layouts (rel110) passes at all three levels, and CI passed on commit e15a06d (ci-43). The runs are
+recorded in ``runs/signoff-release.rst``.
 
 Release 1.9
 ===========

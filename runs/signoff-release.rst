@@ -633,7 +633,8 @@ level, was run in the checkout on the same layout (``make bank-read-path``)::
 
 The clone at 9b1c7b7 runs ``make bench-faults`` without the case
 ``tests/cases/bench_frame_time_high_reset.patch`` of commit e15a06d, which changes no layout;
-the checkout ran the bench faults with it, and every broken copy failed where it must.
+the checkout ran the bench faults with it, and every broken copy failed where it must. CI
+(``env HOME= bash .ci/run``) in a fresh clone of e15a06d passed in 39.6 minutes (ci-43).
 
 Release bars (rel110)
 ~~~~~~~~~~~~~~~~~~~~~
