@@ -103,7 +103,7 @@ Misses and known weaknesses, each written down where it is measured:
   `FRAME_TIME_HI`; the reset of its register shows only from the minreset run's random start
   and in four states (`tb/README.rst`).
 - `ID` still reads 0x52584103, so software cannot tell release 1.9's partition from release
-  1.8's by it.
+  1.8's by it, nor release 1.10's layout from release 1.9's.
 - The loop latency check reads the RTL's expected time `T_k - D` and starts each update from
   the RTL's integrator rather than forming them itself, a delay of a value that stays constant
   does not show, and tags taken while a window fills are not counted. Its one branch that no run
@@ -117,7 +117,7 @@ Misses and known weaknesses, each written down where it is measured:
   release 1.8 that fires first, with `+verilator+error+limit+100` (`tb/README.rst`).
 - The derivative's flat shift-mode hold at the fast corner is +0.019 ns, at a divider reset
   synchronizer.
-- The whole workload run's power was not measured on release 1.9's layouts.
+- The whole workload run's power was not measured on the layouts of releases 1.9 and 1.10.
 - The derivative's bank read takes two clk_ref periods, where the requirements ask that
   each bank read fits one. The 1024x64 macro's clock to output alone is 7.3 ns at the
   slow corner, so no register on clk_ref can take it within one period; the multicycle is
