@@ -205,7 +205,12 @@ After any reset of the carrier (``rx{n}_rst_n``, or ``rst_n``), the capture side
 writes nothing until the next word with ``rx{n}_frame`` high, and the I/Q
 alternation restarts at that word. Words presented during the first two
 ``rx{n}_clk`` rising edges after ``rx{n}_rst_n`` rises are ignored, so a frame
-strobe there is missed and capture starts at the following one.
+strobe there is missed and capture starts at the following one. After ``rst_n``
+rises, words are ignored in the same way for up to 2.5 ``rx{n}_clk`` periods. Those
+at the first two ``rx{n}_clk`` rising edges are always ignored. One at the third is
+ignored too when the first ``rx{n}_clk`` rising edge after the release comes no
+later than the first clk_ref rising edge. A frame word at the fourth edge or later
+is captured.
 
 The capture buffer is empty after each reset. Its first word is that frame word,
 and every later valid word follows in the order it arrived, each with its frame
@@ -798,8 +803,8 @@ differences:
      - clocked by ``clk_ref``, so ``rx{n}_data``, ``rx{n}_valid`` and
        ``rx{n}_frame`` are taken at its rising edges and ``rx{n}_clk`` is not used
    * - resets
-     - the synchronizers are bypassed, so ``rst_n`` and ``rx{n}_rst_n`` assert and
-       release their domains at once
+     - the reset synchronizers are bypassed, so ``rst_n`` and ``rx{n}_rst_n``
+       assert and release their domains at once
    * - frame bank and capture buffer macros
      - clocked on the falling edge of their clock, with their input registers on
        the rising edge (the other way round in function mode)
@@ -812,8 +817,11 @@ differences:
 Because the resets pass straight through, the first clk_ref rising edge after
 ``rst_n`` rises sees reference time 0, and ``cfg_in_ready`` rises at that edge,
 so the first packet word is taken at the second. A frame word at the first clk_ref
-edge after ``rx{n}_rst_n`` rises is captured, and the capture buffer then fills as
-in function mode, one word per clk_ref cycle at most.
+edge after ``rx{n}_rst_n`` rises is captured. Words at the first two clk_ref edges
+after ``rst_n`` rises are ignored, because the read side's reset-state flag still
+reaches the receive domain through a two-stage synchronizer, and a frame word at the
+third is captured. The capture buffer then fills as in function mode, one word per
+clk_ref cycle at most.
 
 The configuration port and the output bus transfer at clk_ref rising edges. The
 aligner keeps the bank schedule of `Frame banks and alignment`_ on the reference
